@@ -1,0 +1,409 @@
+nemophila-trg implementation plan
+=================================
+
+nemophila-trg is the trigger core of a liquid-argon TPC readout concentrator. It takes four hit streams, one per anode
+module, finds wire crossings in each module with a hardened matcher partition, merges the candidates by tick, counts
+crossings in a sliding window to issue trigger primitives, and keeps the last 512 candidate records for readout. It is
+built in IHP SG13G2 at 150 MHz (period 6.666 ns), as one block of about 136,000 cells and 22 SRAMs.
+
+Ports, registers and the outcome of colliding requests are in *nemophila-trg interface*. This document gives the function,
+the numbers that verification needs, the floorplan and the clocking.
+
+Levels
+------
+
+========= ============== ===================================================================
+level     module         contents
+========= ============== ===================================================================
+top       ``trg_top``    spine logic, six SRAMs, four ``trg_matcher`` instances as hard macros
+partition ``trg_matcher`` one module's matcher, four SRAMs
+========= ============== ===================================================================
+
+Instances ``u_matcher0`` to ``u_matcher3`` serve modules 0 to 3 and sit at NW, NE, SW and SE. The partition takes no module
+number. The top adds it when it merges.
+
+The sizing parameter ``LANES`` is the number of matcher lanes in a partition. It is planned at 4 and accepted from 2 to 6. A
+channel has at most four segments, so a hit takes one pass when ``LANES`` is 4 or more.
+
+Clocks are ``clk`` (core, 150 MHz) and ``pclk`` (APB, 50 MHz, asynchronous to ``clk``). Modes are ``func`` and ``shift``. In
+``shift`` both clocks run at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and every flop shifts. Resets are ``rst_n`` for the
+core domain and ``presetn`` for the APB domain, both active low with asynchronous assertion. Each level synchronizes its own
+reset, and ``test_mode`` bypasses the synchronizers.
+
+Module geometry
+---------------
+
+A module has 640 channels.
+
+============= ============ ============================
+channels      plane        index in plane
+============= ============ ============================
+0 to 119      collection   wire 0 to 119 of face 0
+120 to 239    collection   wire 0 to 119 of face 1
+240 to 439    U            channel minus 240
+440 to 639    V            channel minus 440
+============= ============ ============================
+
+Induction wires wrap around the frame, so an induction channel crosses each face in one or more segments. Along a face,
+one collection pitch is 5/6 of an induction pitch, and U and V slope in opposite directions. Following an induction wire of
+in-plane channel *n* across collection wire *c* of face *f*, the other induction plane's channel at the crossing is
+
+   O(n, f, c) = (P(c) + 100 f - n) mod 200, with P(c) = floor((10 c + 3) / 6)
+
+P(c) is 5c/3 rounded to the nearest integer, so the predicted channel advances by 1 or 2 per collection wire. The formula
+is the same from U to V and from V to U. The offset of 100 is the back face's shift of half the wrap period. The model's
+test set checks O against crossings computed from wire coordinates.
+
+Words
+-----
+
+Hit word (48 bits), on every hit port:
+
+======== ========== ===========================================================
+bits     field      meaning
+======== ========== ===========================================================
+47       last       final word of its tick
+46       empty      the tick has no hits; the word only marks the tick
+45:30    tick       tick number, 500 ns per tick, compared modulo 2^16
+29:20    channel    0 to 639; 640 and above are invalid
+19:12    peak       peak time within the tick
+11:0     charge     integrated charge
+======== ========== ===========================================================
+
+Every stream carries each tick in order, and every tick ends with a word whose ``last`` is set, so an end of tick costs no
+cycle. A tick with no hits is one word with ``empty`` and ``last`` set. Within a tick, words come in ascending channel order,
+so every collection hit comes before the induction hits of its tick. Tick *a* is later than tick *b* when (a - b) mod 2^16
+lies from 1 to 32767.
+
+Candidate word (64 bits), on the partition's candidate port:
+
+======== ================ ==================================================================
+bits     field            meaning
+======== ================ ==================================================================
+63       marker           0 for a candidate
+62:47    tick             tick of the hit
+46       plane            0 for U, 1 for V
+45:38    channel          channel in plane, 0 to 199
+37:36    slot             segment slot, 0 to 3
+35       face             face of the segment
+34:28    first            lowest accepted collection wire of the segment
+27:12    mask             bit i is set when wire first + i is accepted
+11       assist           some accepted wire of the segment was accepted through a dead channel
+10:6     vote             the segment's vote after this hit's update
+5        more             an accepted wire lies beyond first + 15
+4:0      peak             peak time bits 7:3 of the hit
+======== ================ ==================================================================
+
+End-of-tick marker (64 bits), on the partition's candidate port after the last candidate of a tick:
+
+======== ================ ==================================================================
+bits     field            meaning
+======== ================ ==================================================================
+63       marker           1
+62:47    tick             the tick that ended
+46:39    candidates       candidates the partition emitted for the tick, saturating at 255
+38:31    words            words the partition received for the tick, saturating at 255
+30:0     zero             0
+======== ================ ==================================================================
+
+A record (64 bits) is a candidate with the module number in place of two fields: bit 63 holds module bit 1 and bit 5 holds
+module bit 0. All other bits are the candidate's.
+
+A trigger primitive (32 bits) holds the tick in bits 31:16, the window sum in bits 15:4 (saturating at 4095) and in bits
+3:0 the modules that have a candidate in the window.
+
+Partition
+---------
+
+Intake
+~~~~~~
+
+The hit port takes one word per cycle through a skid buffer. A word is a hit when ``empty`` is 0, its channel is below 640
+and its charge is at least the threshold of its plane (three thresholds: collection, U and V). Words pass one ordering
+point, the extract stage, in stream order. There each word, in this order:
+
+#. Closes the previous tick. When the word's tick is later than the current tick *T* and tick *T* had no ``last`` word,
+   the partition first emits the end-of-tick marker of *T* and counts an order error.
+#. Rolls the window. *T* is the tick of the last word that passed. A word of a later tick *t* shifts the window by
+   (t - T) mod 2^16 ticks, so masks older than *t* - 2 are cleared, and *T* becomes *t*. A word of an earlier tick counts as
+   an order error and is processed as if it were of tick *T*. The first word after reset sets *T* without a shift.
+#. Is tested by the lanes, if it is a U or V hit, against the window as it stands.
+#. Sets its own bit in the mask of tick *T*, if it is a hit. Other words change no mask.
+#. Ends the tick, if ``last`` or ``empty`` is set, by emitting the end-of-tick marker of tick *T* after the word's
+   candidates.
+
+Within a tick, a word whose channel is not above the previous word's channel counts as an order error. So does a word with
+a channel of 640 or more. Both are still processed by the rules above.
+
+The intake keeps the hit masks of ticks *T*, *T* - 1 and *T* - 2 (three masks of 640 bits) and the dead-channel mask (640 bits,
+set by configuration). A channel *fires in the window* when its bit is set in any of the three masks.
+
+Segment expander
+~~~~~~~~~~~~~~~~
+
+Each induction plane has a segment table of 256 entries of 64 bits, one entry per in-plane channel (entries 200 to 255 are
+unused by hits). An entry holds four slots of 16 bits, slot *s* in bits 16s + 15 to 16s.
+
+==== ========= ===========================================
+bits field     meaning
+==== ========= ===========================================
+15   valid     the slot holds a segment
+14   face      face that the segment crosses
+13:7 first     first collection wire of the segment
+6:0  last      last collection wire of the segment
+==== ========= ===========================================
+
+A slot is active when ``valid`` is set, ``first`` is at most ``last`` and ``last`` is at most 119. A segment spans wires
+``first`` to ``last`` of its face, up to the whole face of 120 wires. The tables are not cleared by reset, so they must be
+written before any stream is enabled.
+
+Matcher lanes
+~~~~~~~~~~~~~
+
+A lane tests one active segment over its whole span. For a hit of in-plane channel *n* and a segment on face *f*, wire *c* of
+the span is accepted when, with the collection channel 120 f + c and the other-plane channel O(n, f, c):
+
+* the collection channel and the other-plane channel both fire in the window, or
+* the collection channel fires and the other-plane channel is dead, or
+* the collection channel is dead and the other-plane channel fires.
+
+The hit itself is the third plane. A wire accepted without both other planes firing is dead-assisted. A segment with at
+least one accepted wire gives one candidate. Its ``first`` is the lowest accepted wire, its ``mask`` covers the 16 wires from
+there (bits beyond ``last`` are 0), ``more`` is set when an accepted wire lies beyond ``first`` + 15, and ``assist`` is set
+when any accepted wire of the segment is dead-assisted.
+
+With ``LANES`` of 4 or more, all active segments of a hit are tested in one pass, and their candidates leave in ascending
+slot order. With fewer lanes, a hit with more active segments than lanes takes one pass for each ``LANES`` segments, in rank
+order. The rank orders the active segments by decayed vote, highest first, and the lower slot first among equal votes.
+Candidates then leave in rank order. In that case, every hit waits before its table read until no older hit of the same
+plane and channel is still in flight, so that the rank uses every earlier update.
+
+A crossing is found by the later of its two induction hits, provided its collection hit came earlier. A crossing whose
+collection hit comes in a later tick than both induction hits is not found. This is listed as an open item in *nemophila-trg
+design review*.
+
+Vote scorer
+~~~~~~~~~~~
+
+Each induction plane has a vote table of 256 entries of 32 bits, one per in-plane channel.
+
+======== ======== ==================================================
+bits     field    meaning
+======== ======== ==================================================
+31:27    vote 3   vote of slot 3
+26:22    vote 2   vote of slot 2
+21:17    vote 1   vote of slot 1
+16:12    vote 0   vote of slot 0
+11:0     stamp    bits 11:0 of the tick of the last update
+======== ======== ==================================================
+
+Every U or V hit updates its channel's entry once, after all its passes. A vote halves each tick. The decayed vote of a
+slot at tick *T* is vote >> min(age, 5), where age = (T - stamp) mod 4096. Each channel has two flags that mark an update
+in the current half and the previous half of the stamp period (a half is 2048 ticks, numbered by tick bits 15:11). When a
+word's tick falls in a later half than the previous word's, the flags shift by one half, or are all cleared when two or more
+halves have passed. An entry with neither flag set reads as fully decayed, all votes 0. The update writes, for each slot,
+min(decayed + 4, 31) if the slot's segment gave a candidate and the decayed vote otherwise, with the stamp of tick *T*, and sets
+the channel's current-half flag. The candidate's ``vote`` field is the slot's new vote.
+
+The update is a read-modify-write in one stage. Its base entry is the previous stage's result when the hit one ahead had the
+same plane and channel, else the newest match among the last four write-backs, else the SRAM word. The SRAM returns a
+written word only to reads issued after the write, and this covers hits one to five cycles behind. Decay is applied to the
+base entry from its stamp, because a sweep of 400 entries does not fit in a 75-cycle tick.
+
+After reset the scorer clears both vote tables, which takes 256 cycles, and the hit port stays not ready until it is done.
+
+Candidate emitter
+~~~~~~~~~~~~~~~~~
+
+The emitter holds up to ``LANES`` candidates per cycle in a FIFO and drives the candidate port, one word per cycle, with the
+FIFO's head as the output flop. It never drops a candidate. When ``cand_ready`` is low, the partition stops taking hits once
+the FIFO could not hold the output of the words in flight.
+
+Pipeline
+~~~~~~~~
+
+===== ====================================================================================
+stage work
+===== ====================================================================================
+P0    hit port register and skid buffer
+P1    address to the segment table and the vote table of the hit's plane
+P2    SRAM access; read data goes straight into flops beside the SRAM pins
+P3    lane assignment (by rank only when a hit has more segments than lanes)
+P4    ordering point: window roll, mask windows extracted for each lane, own mask bit
+P5    accept per wire, first wire and mask, vote read-modify-write
+P6    vote write-back through port B, candidates into the emitter
+===== ====================================================================================
+
+The vote loop runs from the table read (P1) to the write-back (P6), inside the limit of 8 cycles. A back-to-back hit on the
+same channel sees the update. A configuration write to a table freezes P0 and P1 for one cycle, so that a bubble reaches P1
+and the write takes the SRAM port there.
+
+The other-plane masks are rotated once per face for each hit, by (100 f - n) mod 200, and the lanes pick the predicted bits
+at the fixed positions P(c). Both faces are rotated in P4, so every lane takes the rotation of its segment's face.
+
+Top
+---
+
+APB slave and configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave runs on ``pclk``. An access holds its address, write data and direction in flops that ``presetn`` does not
+clear, raises a request level, and waits for the acknowledge level from the core domain. Both cross through two-flop
+synchronizers. The core performs the access on the configuration bus, which reaches the top's registers and, through a
+request and acknowledge pulse pair, each partition. The APB side completes the access (``PREADY`` high for one cycle) once
+the acknowledge arrives, and lowers the request. The next access waits until the acknowledge has fallen.
+
+Aligner
+~~~~~~~
+
+Each stream has a flop FIFO of 8 words and a spill FIFO in one ``RM_IHPSG13_1P_256x48_c2_bm_bist``. A word of tick *t* leaves
+for its partition when every enabled and joined stream has started tick *t*, that is, has received a word of tick *t* or
+later. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead spills to the SRAM, which
+is written only while the stream's output is blocked. Once the output may advance, the SRAM is read every cycle and the
+stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back into the source and the
+stream realigns.
+
+A disabled stream's words are taken and discarded. When streams are enabled by a write of the control register, the
+aligner sets one join tick *J*, one later than the latest tick received on any stream since reset. A newly enabled stream
+discards words of ticks before *J* and joins at its first word of tick *J* or later. Its join tick is then passed to the merger
+and the window counter, which take the module in from that tick. When no word has been received since reset, *J* is the
+tick of the first word that an enabled stream presents. Disabling a stream discards its queued words at once.
+
+Merger
+~~~~~~
+
+The merger takes the four candidate streams through skid buffers and emits one merged stream in tick order, up to two
+candidates per cycle, with the module number added. For tick *t* it takes candidates of that tick from every joined
+module. Within a tick, each module's candidates keep their order, and the interleaving between modules is free. When every
+joined module's next word is its end-of-tick marker for *t*, the merger takes all of them and closes tick *t*. Candidates and
+markers of a disabled module, and those of ticks before a module's join tick, are taken and discarded.
+
+Window counter
+~~~~~~~~~~~~~~
+
+The window counter keeps the candidates of each module for each of the last 16 ticks (saturating at 255). Ticks with no
+close count 0. When tick *t* closes, the window sum is the count over all modules of ticks *t* - W + 1 to *t*, with *W* from 1
+to 16 set by register. When the sum is at least the threshold and above 0, one trigger primitive for tick *t* enters a
+four-word output FIFO, whose head drives ``tp_*``. The primitive appears at the port exactly 2 cycles after the tick closes
+when the FIFO is empty. When the FIFO is full, the merger waits before closing a tick.
+
+Record buffer
+~~~~~~~~~~~~~
+
+Merged candidates are stored as records, up to two per cycle, in 512 entries held in two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks (even and odd records). The buffer keeps the last 512 records. A dump, started
+by register, pauses recording and sends the stored records oldest first on the record port, one per cycle, at most 512 and
+only those written since reset, with ``rec_last`` on the final one. A dump with no stored record sends nothing. A dump
+leaves the records stored. Records merged during a dump are counted and not stored.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+========================================================================== =================
+figure                                                                     limit
+========================================================================== =================
+partition: hit accepted at ``hit_*`` to its fourth candidate at ``cand_*``   at most 12 cycles
+top: hit merged, counted from ``hitN_*``, first candidate                  at most 17 cycles
+top: hit merged, counted from ``hitN_*``, fourth candidate                 at most 20 cycles
+top: last hit of a tick at ``hitN_*`` to that tick's primitive at ``tp_*``   at most 23 cycles
+sustained input per module, aligned streams, no stall                      75 hits per tick
+sustained merged candidates, all modules                                   2 per cycle
+========================================================================== =================
+
+The latency figures hold when streams are aligned and nothing stalls. The budget for the first candidate is 5 cycles in
+the top before the partition, 9 in the partition with the emitter FIFO's head as the output flop, and 3 in the merger. The
+fourth candidate of a hit leaves the partition three cycles after the first. The top bench measures at the trigger
+primitive port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The throughput
+workload keeps the candidate load below 0.5 per hit.
+
+Resets
+------
+
+A core reset (``rst_n``) alone clears the core domain of both levels: masks, votes (by the 256-cycle clear), queues,
+aligner, merger, window, record count and the core registers. While the core is in reset, no ``hitN_ready``,
+``tp_valid`` or ``rec_valid`` is high, and an APB access to any core register ends with ``PSLVERR``. An APB access in
+flight when the core reset starts also ends with ``PSLVERR`` and read data 0.
+
+An APB reset (``presetn``) alone clears the APB slave and changes no core register. An access that ``presetn`` interrupts
+may take effect in the core, whole and with its own address and data, or not at all. After ``presetn``, ``PREADY`` stays
+low and no request is sent until the core has finished the old access, so that a new access never takes the old one's
+acknowledge or read data.
+
+Floorplan
+---------
+
+The first outline is 2490 x 2470 um, about 6.15 mm2. It is recomputed after the first synthesis from the measured cell area
+at 62% utilization.
+
+================== ============================================= ===========
+region             place (um, lower left to upper right)          orientation
+================== ============================================= ===========
+``u_matcher2`` SW  (0, 0) to (1225, 1040)                         MX
+``u_matcher3`` SE  (1265, 0) to (2490, 1040)                      MX
+spine              (0, 1040) to (2490, 1430)
+``u_matcher0`` NW  (0, 1430) to (1225, 2470)                      R0
+``u_matcher1`` NE  (1265, 1430) to (2490, 2470)                   R0
+monitor keep-out   (1545, 1135) to (1745, 1335)
+================== ============================================= ===========
+
+The keep-out sits 400 um east of the die centre (1245, 1235). It gets a hard placement blockage and routing blockages from
+Metal1 to TopMetal1, so that only TopMetal2 power crosses it. The channels between the west and east partitions are 40 um
+wide. The spine has an SRAM band from y 1116 to 1354 and a logic band of 76 um along each partition edge. Each SRAM row
+holds, from the west, an aligner SRAM at x 20, a record SRAM at x 656 and an aligner SRAM at x 1825. The north row is
+mirrored so that its pins face the north band, and the south row is R0 with its pins facing the south band. Each aligner
+SRAM faces the partition its stream feeds. The passage from x 1440 to 1545 joins the two bands for the merger.
+
+Inside a partition (R0, spine edge at the bottom) the four SRAMs form a stack at the far edge from local x 20:
+``u_utable`` with pins down, a 60 um channel, ``u_vtable`` mirrored with pins up, ``u_uvote`` with pins down, a 60 um
+channel, ``u_vvote`` mirrored with pins up. The read capture flops sit in the two channels. Intake masks, lanes, scorer
+logic and emitter fill the 408 um band along the spine edge and the 420 um column beside the stack. All partition pins sit
+on the spine edge around its middle, with ``clk`` at its middle.
+
+Partitions route on Metal1 to Metal5 and use TopMetal1 for their grid. The top routes up to TopMetal1 and owns TopMetal2.
+
+Clocking
+--------
+
+The H-tree is a script of the top. The trunk runs on TopMetal1 from the ``clk`` pin up the south channel to the die centre.
+The bar on TopMetal2 reaches x 612.5 and 1877.5, the middle of each partition column, and vertical TopMetal1 segments drop
+to the four partition ``clk`` pins on the spine edges. The east half detours north around the keep-out, and the west half
+carries the mirrored detour, so both halves have the same length, layers and buffers. Tap buffers sit in the logic bands.
+The top's own flops hang from a branch at the centre, balanced to the partitions' leaf latency.
+
+================================================== ============
+figure                                             target
+================================================== ============
+insertion, block pin to any flop or SRAM           at most 5.1 ns
+skew across the block                              at most 0.7 ns
+four tap arrivals                                  within 150 ps
+planned split                                      1.5 ns to the taps, 2 ns inside a partition
+================================================== ============
+
+Port budgets count from the mean clock arrival at the registers. Paths across a partition boundary leave the trunk early on
+one side and arrive deep on the other, so hold across every boundary is met at both corners with 5% OCV, and hold buffers
+stay under 2% of cell area at each level. SRAM input hold is up to 0.85 ns on address and 1.05 ns on data at the slow
+corner, so hold is fixed at the slow corner too. Late-clocked driving flops are the first remedy.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition data port has a flop beside its pin on both sides of the boundary. ``clk``, ``rst_n``, ``test_mode`` and
+``scan_en`` have none. ``rst_n`` goes straight to the partition's synchronizer, and ``scan_en`` and ``test_mode`` are
+buffered nets timed in ``shift`` mode. A path across the boundary is therefore one flop to one flop through the top's
+wiring. The partition's constraints give that wiring and the far flop's clock-to-output and setup their share of the period,
+and the rest belongs inside the partition.
+
+Power
+-----
+
+Partitions use Metal1 rails, Metal5 straps over their SRAMs and logic, and TopMetal1 straps that are their supply pins. The
+top uses the same in the spine and TopMetal2 straps over the whole die, joined to the partitions' TopMetal1 pins. The block
+is fed at the TopMetal2 strap ends on its west and east edges. The static drop limit of 3% is shared, 1.5% at each level.
+
+Test
+----
+
+Full scan with muxed scan flops is inserted after the floorplan and stitched by placement after global placement. A
+partition has 4 chains and the block 8, each block chain taking a top segment and two partition chains. No chain crosses a
+clock domain without a lockup latch, and none ends on a synchronizer's first stage. Clock gates take ``scan_en`` as test
+enable. Every SRAM wrapper closes the memory enables while ``scan_en`` is high, so shifting never writes an SRAM.
