@@ -1,0 +1,87 @@
+source flow/common/libraries.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design trg_matcher
+read_sdc $::env(SDC)
+
+# die, rows and tracks
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site CoreSite
+source flow/common/tracks.tcl
+source flow/common/parasitics.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row [lindex [$block getRows] 0]
+set row_height [[$row getSite] getHeight]
+set site_width [[$row getSite] getWidth]
+
+# SRAM stack
+# The stack hangs from the top of the core, the edge away from the spine. Each SRAM is found
+# by its master and instance name, and is put on the site and row grid, which are multiples
+# of the manufacturing grid.
+set left [expr {[$core xMin] + int(ceil(($::env(MACRO_LEFT) * $dbu - [$core xMin]) / double($site_width))) * $site_width}]
+set top [$core yMax]
+set stack {}
+foreach {name orient gap} $::env(MACRO_STACK) {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match RM_IHPSG13_* [$master getName]] && [string match "${name}*u_sram" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] SRAMs match $name"
+  }
+  set inst [lindex $found 0]
+  set height [[$inst getMaster] getHeight]
+  set y [expr {[$core yMin] + (($top - $height - [$core yMin]) / $row_height) * $row_height}]
+  $inst setOrient $orient
+  $inst setLocation $left $y
+  $inst setPlacementStatus FIRM
+  lappend stack $inst
+  puts "floorplan: [$inst getName] [$inst getOrient] at [expr {$left / double($dbu)}] [expr {$y / double($dbu)}]"
+  set top [expr {$y - int($gap * $dbu)}]
+}
+
+# rows under and beside the stack
+# The strip between the die edge and the stack is narrower than any useful placement
+# region and reaches no pin, so its rows go with those under the SRAMs.
+cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 30
+
+# channels
+# The read-capture flops sit between the SRAMs that face each other. Both pin rows open into
+# these channels, so other logic is held to a low density there to leave their routing room.
+set boxes [lmap inst $stack { $inst getBBox }]
+foreach {upper lower} [list [lindex $boxes 0] [lindex $boxes 1] [lindex $boxes 2] [lindex $boxes 3]] {
+  create_blockage -region [list [expr {[$upper xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
+    [expr {[$upper xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]] -max_density $::env(CHANNEL_DENSITY)
+}
+
+# pins
+# Every pin is on the spine edge. The clock pin is fixed at the edge's middle, where the top's
+# clock tree lands, and the rest are placed around it.
+lassign $::env(PIN_SPAN) span_start span_end
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $::env(CLOCK_PIN_X) 0] -force_to_die_boundary
+place_pins -hor_layers Metal3 -ver_layers $::env(PIN_LAYER) -min_distance 1.92 \
+  -exclude left:* -exclude right:* -exclude top:* \
+  -exclude bottom:0-$span_start -exclude bottom:$span_end-$die_width
+
+# scan flops
+# Scan flops go in before the power grid, over which the swap is not safe.
+source flow/common/scan_replace.tcl
+
+# power grid
+source flow/trg_matcher/pdn.tcl
+
+report_design_area
+write_db $::env(OUT)/floorplan.odb
+write_def $::env(OUT)/floorplan.def

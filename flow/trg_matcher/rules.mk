@@ -1,0 +1,58 @@
+include flow/trg_matcher/config.mk
+
+MATCHER := build/trg_matcher
+MATCHER_NETLIST := $(MATCHER)/synth/trg_matcher.v
+MATCHER_FLOW_SDC := constraints/trg_matcher.sdc
+MATCHER_SCRIPTS = $(wildcard flow/common/*.tcl) flow/trg_matcher/config.mk
+
+.PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher views-trg_matcher check-floorplan-trg_matcher
+synth-trg_matcher: $(MATCHER_NETLIST)
+floorplan-trg_matcher: $(MATCHER)/floorplan/floorplan.odb
+place-trg_matcher: $(MATCHER)/place/place.odb
+views-trg_matcher: $(MATCHER)/views/trg_matcher.lef
+
+# synthesis
+$(MATCHER)/synth/inputs.sha: force
+	$(call stamp,$(MATCHER_RTL) $(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),SYNTH_EFFORT SYNTH_DONT_USE)
+
+$(MATCHER_NETLIST): SYNTH_TOP = trg_matcher
+$(MATCHER_NETLIST): SYNTH_FILES = $(MATCHER_RTL)
+$(MATCHER_NETLIST): SYNTH_LIBS = $(SLOW_LIB_FILES)
+$(MATCHER_NETLIST): SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS)
+$(MATCHER_NETLIST): SYNTH_SDC = $(MATCHER_FLOW_SDC)
+$(MATCHER_NETLIST): SYNTH_OUT = $(MATCHER)/synth
+$(MATCHER_NETLIST): $(MATCHER)/synth/inputs.sha
+	$(SYNTHESIZE) 2>&1 | tee $(MATCHER)/synth/synth.log
+	@test -s $@
+
+# floorplan, power grid and scan flops
+$(MATCHER)/floorplan/inputs.sha: $(MATCHER_NETLIST) force
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/floorplan.tcl flow/trg_matcher/pdn.tcl $(MATCHER_SCRIPTS),THREADS)
+
+$(MATCHER)/floorplan/floorplan.odb: $(MATCHER)/floorplan/inputs.sha
+	NETLIST=$(MATCHER_NETLIST) SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/floorplan.log flow/trg_matcher/floorplan.tcl
+	@test -s $@
+
+# placement with scan stitching and timing repair
+$(MATCHER)/place/inputs.sha: $(MATCHER)/floorplan/floorplan.odb force
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/place.tcl $(MATCHER_SCRIPTS),THREADS)
+
+$(MATCHER)/place/place.odb: $(MATCHER)/place/inputs.sha
+	INPUT=$(MATCHER)/floorplan/floorplan.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/place.log flow/trg_matcher/place.tcl
+	@test -s $@
+
+# abstract views for the top, one session per corner
+$(MATCHER)/views/inputs.sha: $(MATCHER)/place/place.odb force
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/views.tcl $(MATCHER_SCRIPTS),)
+
+$(MATCHER)/views/trg_matcher.lef: $(MATCHER)/views/inputs.sha
+	for corner in $(CORNERS); do \
+	  INPUT=$(MATCHER)/place/place.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) VIEW_CORNER=$$corner \
+	  $(LAYOUT) -log $(@D)/views_$$corner.log flow/trg_matcher/views.tcl || exit 1; \
+	done
+	@test -s $@
+
+check-floorplan-trg_matcher: $(MATCHER)/place/place.odb
+	openroad -python -exit scripts/check_floorplan.py $(MATCHER)/place/place.def flow/trg_matcher/config.mk
