@@ -6,7 +6,6 @@ export DIE_AREA := 0 0 1225 1040
 export CORE_AREA := 4.8 3.78 1220.16 1035.72
 export MACRO_LEFT := 20
 export MACRO_STACK := u_utable R0 60 u_vtable MX 0 u_uvote R0 60 u_vvote MX 0
-export CHANNEL_DENSITY := 40
 export PIN_EDGE := bottom
 export PIN_SPAN := 300 925
 export CLOCK_PIN_X := 612.5

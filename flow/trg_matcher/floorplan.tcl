@@ -55,12 +55,13 @@ foreach {name orient gap} $::env(MACRO_STACK) {
 cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 30
 
 # channels
-# The read-capture flops sit between the SRAMs that face each other. Both pin rows open into
-# these channels, so other logic is held to a low density there to leave their routing room.
+# Both pin rows of a channel open into it, and the read-capture flops are fixed there by
+# flow/common/capture_flops.tcl. A soft blockage keeps other logic out, so that the SRAM pins
+# keep their routing room, but lets repair put buffers there.
 set boxes [lmap inst $stack { $inst getBBox }]
 foreach {upper lower} [list [lindex $boxes 0] [lindex $boxes 1] [lindex $boxes 2] [lindex $boxes 3]] {
   create_blockage -region [list [expr {[$upper xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
-    [expr {[$upper xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]] -max_density $::env(CHANNEL_DENSITY)
+    [expr {[$upper xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]] -soft
 }
 
 # pins
@@ -78,6 +79,7 @@ place_pins -hor_layers Metal3 -ver_layers $::env(PIN_LAYER) -min_distance 1.92 \
 # scan flops
 # Scan flops go in before the power grid, over which the swap is not safe.
 source flow/common/scan_replace.tcl
+source flow/common/capture_flops.tcl
 
 # power grid
 source flow/trg_matcher/pdn.tcl
