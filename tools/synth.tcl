@@ -26,6 +26,10 @@ if {[info exists env(SYNTH_BLACKBOXES)]} {
 foreach box $blackboxes {
   read_rtl -blackbox $box
 }
+# other modules come from the library folders, one module to a file of its name
+foreach folder $env(SYNTH_LIBRARY_DIRS) {
+  read_rtl -library_dir $folder
+}
 read_rtl -top $top {*}$env(SYNTH_FILES)
 
 read_sdc -read_dir [file dirname $env(SYNTH_SDC)] -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
