@@ -1,5 +1,5 @@
 # synthesis
-MATCHER_RTL ?= $(wildcard rtl/*.sv)
+MATCHER_RTL ?= rtl/trg_matcher.sv
 
 # floorplan
 export DIE_AREA := 0 0 1225 1040

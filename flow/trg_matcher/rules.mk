@@ -13,10 +13,11 @@ views-trg_matcher: $(MATCHER)/views/trg_matcher.lef
 
 # synthesis
 $(MATCHER)/synth/inputs.sha: force
-	$(call stamp,$(MATCHER_RTL) $(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),SYNTH_EFFORT SYNTH_DONT_USE)
+	$(call stamp,$(MATCHER_RTL) $(wildcard rtl/*.sv) $(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),SYNTH_EFFORT SYNTH_DONT_USE)
 
 $(MATCHER_NETLIST): SYNTH_TOP = trg_matcher
 $(MATCHER_NETLIST): SYNTH_FILES = $(MATCHER_RTL)
+$(MATCHER_NETLIST): SYNTH_LIBRARY_DIRS = rtl
 $(MATCHER_NETLIST): SYNTH_LIBS = $(SLOW_LIB_FILES)
 $(MATCHER_NETLIST): SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS)
 $(MATCHER_NETLIST): SYNTH_SDC = $(MATCHER_FLOW_SDC)
@@ -48,6 +49,7 @@ $(MATCHER)/views/inputs.sha: $(MATCHER)/place/place.odb force
 	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/views.tcl $(MATCHER_SCRIPTS),)
 
 $(MATCHER)/views/trg_matcher.lef: $(MATCHER)/views/inputs.sha
+	mkdir -p $(@D)
 	for corner in $(CORNERS); do \
 	  INPUT=$(MATCHER)/place/place.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) VIEW_CORNER=$$corner \
 	  $(LAYOUT) -log $(@D)/views_$$corner.log flow/trg_matcher/views.tcl || exit 1; \

@@ -1,0 +1,21 @@
+source flow/common/libraries.tcl
+read_db $::env(INPUT)
+set corner $::env(VIEW_CORNER)
+
+# The views are written without the port drivers, whose delay would be counted into every
+# arc at the top, and with only this corner loaded, so that each corner keeps its own delays.
+set constraints [open $::env(SDC)]
+set lines [split [read $constraints] \n]
+close $constraints
+set view_sdc $::env(OUT)/trg_matcher_$corner.sdc
+set filtered [open $view_sdc w]
+puts $filtered [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+close $filtered
+read_sdc $view_sdc
+source flow/common/parasitics.tcl
+estimate_parasitics -placement
+
+write_timing_model -corner $corner -library_name trg_matcher_$corner $::env(OUT)/trg_matcher_$corner.lib
+if {$corner eq [lindex $::env(CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/trg_matcher.lef
+}
