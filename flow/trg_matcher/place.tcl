@@ -24,9 +24,8 @@ estimate_parasitics -placement
 report_design_area
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $::env(OUT)/setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/electrical.rpt
-puts "timing: wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]]"
-report_tns
-report_wns
+puts "timing: setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]],\
+  hold wns [format %.3f [sta::worst_slack -min]]"
 
 write_db $::env(OUT)/place.odb
 write_def $::env(OUT)/place.def
