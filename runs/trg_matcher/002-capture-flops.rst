@@ -10,8 +10,8 @@ figure                        run 001     run 002
 worst setup slack (ns)        -0.970      -0.317
 total negative slack (ns)     -35.08      -7.09
 worst hold slack, ideal (ns)              -0.399
-cells after placement                     31,061
-cell area (um2)                           556,600
+cells after placement                     35,109
+cell area (um2)                           556,720
 logic row utilization                     65.5%
 ============================  ==========  ==========
 
