@@ -46,7 +46,10 @@ set_input_delay {*}$outside -max 2.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.1 [get_ports {scan_en test_mode}]
 
 # reset
-# rst_n asserts asynchronously and goes straight to the reset synchronizer, so it keeps
-# a bound on its delay and has no hold check.
+# rst_n asserts asynchronously and goes straight to the reset synchronizer, or in test to
+# every flop, so its delay from the pin keeps a bound in place of a clocked budget.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is released at any time, which the synchronizer absorbs, and held still in test, so
+# it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
