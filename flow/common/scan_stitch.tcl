@@ -101,3 +101,6 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+# supplies of the new buffers
+global_connect
