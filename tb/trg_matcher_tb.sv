@@ -100,8 +100,6 @@ module trg_matcher_tb;
   int  reset_release_cycle;
   bit  released;
   int  resets;
-  bit  hits_finished;
-  bit  cfg_finished;
 
   // candidate port
   int          ready_mode;
@@ -278,7 +276,7 @@ module trg_matcher_tb;
   // port stimulus helpers
   task automatic idle_hit();
     hit_valid = 1'b0;
-    hit_data = {$urandom, $urandom};
+    hit_data = 48'({$urandom, $urandom});
   endtask
 
   task automatic idle_cfg();
@@ -424,7 +422,6 @@ module trg_matcher_tb;
       endcase
     end
     idle_hit();
-    hits_finished = 1'b1;
   endtask
 
   task automatic cfg_access(logic write, logic [10:0] addr, logic [31:0] data);
@@ -515,7 +512,6 @@ module trg_matcher_tb;
       endcase
       cfg_done = i;
     end
-    cfg_finished = 1'b1;
   endtask
 
   // watchdog
@@ -555,8 +551,6 @@ module trg_matcher_tb;
     latency_checked = 0;
     window_arm = 1'b0;
     window_open = 1'b0;
-    hits_finished = 1'b0;
-    cfg_finished = 1'b0;
     idle_hit();
     idle_cfg();
 
