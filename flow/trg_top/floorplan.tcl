@@ -1,0 +1,156 @@
+source flow/common/libraries.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(MATCHER_LEF)
+read_verilog $::env(NETLIST)
+link_design trg_top
+read_sdc $::env(SDC)
+
+# die, rows and tracks
+# The core is the whole die, so that the TopMetal2 straps of the core grid reach over the
+# partitions. Rows under the partitions and in the channels are cut below.
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(DIE_AREA) -site CoreSite
+source flow/common/tracks.tcl
+source flow/common/parasitics.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# partitions
+# The lower pair is mirrored, so that every partition's spine edge, which is its bottom
+# edge in R0, faces the spine. The partitions reach the die's edges, beyond the last whole
+# site of the core, so they are placed directly rather than by the macro placer.
+foreach {name x y orient} $::env(PARTITIONS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    error "floorplan: no partition $name"
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts "floorplan: $name $orient at [microns [$box xMin]] [microns [$box yMin]] to [microns [$box xMax]] [microns [$box yMax]]"
+}
+
+# partition clock pins
+# The H-tree drops onto each partition's clk pin at the middle of its spine edge, so a view
+# with the pin elsewhere stops the floorplan here.
+lassign $::env(SPINE) spine_left spine_bottom spine_right spine_top
+foreach {name x y orient} $::env(PARTITIONS) {
+  set box [[[$block findInst $name] findITerm clk] getBBox]
+  set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set edge_y [expr {$orient eq "MX" ? [microns [$box yMax]] : [microns [$box yMin]]}]
+  set spine_y [expr {$orient eq "MX" ? $spine_bottom : $spine_top}]
+  if {abs($pin_x - $x - $::env(PARTITION_CLOCK_X)) > 0.5 || abs($edge_y - $spine_y) > 0.5} {
+    error "floorplan: $name/clk lies at $pin_x $edge_y, away from the middle of its spine edge"
+  }
+  puts "floorplan: $name/clk at $pin_x $edge_y"
+}
+
+# SRAMs
+# Two rows fill the band between the logic bands. The north row is mirrored and the south row
+# upright, so that every SRAM's pins face the nearer logic band. Each aligner SRAM lies on the
+# side of the partition that its stream feeds.
+lassign $::env(SRAM_BAND) band_bottom band_top
+proc find_sram {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match RM_IHPSG13_* [$master getName]] && [string match "${name}?u_sram" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] SRAMs match $name"
+  }
+  return [lindex $found 0]
+}
+set srams {}
+foreach {row orient} {SRAMS_NORTH MX SRAMS_SOUTH R0} {
+  foreach {name x} $::env($row) {
+    set inst [find_sram $name]
+    set height [microns [[$inst getMaster] getHeight]]
+    set y [expr {$orient eq "MX" ? $band_top - $height : $band_bottom}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend srams $inst
+    puts "floorplan: [$inst getName] $orient at $x $y"
+  }
+}
+
+# monitor keep-out
+# The monitor is placed by the chip's analog team. Cells stay out of it, and so do all
+# wires below TopMetal2, whose power straps alone cross it.
+set keep_out [create_blockage -region $::env(KEEP_OUT)]
+lassign $::env(KEEP_OUT) left bottom right top
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {int($left * $dbu)}] [expr {int($bottom * $dbu)}] [expr {int($right * $dbu)}] [expr {int($top * $dbu)}]
+}
+foreach inst $srams {
+  set box [$inst getBBox]
+  set gap [expr {max($left - [microns [$box xMax]], [microns [$box xMin]] - $right)}]
+  if {$gap < 40} {
+    error "floorplan: [$inst getName] lies $gap um from the keep-out"
+  }
+}
+
+# clock trunk
+# The trunk climbs the south channel, which has no rows, and crosses the south logic band to
+# the die centre. That stretch of the band stays free of cells.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(CHANNEL) channel_left channel_right
+create_blockage -region [list $channel_left $spine_bottom $channel_right $band_bottom]
+
+# clock tap sites
+# Each partition's tap buffer goes in the logic band in front of the partition's clk pin.
+# These blockages hold the sites until the clock tree script replaces them with the buffers.
+set partition_clock_x $::env(PARTITION_CLOCK_X)
+foreach x [list $partition_clock_x [expr {$channel_right + $partition_clock_x}]] {
+  create_blockage -region [list [expr {$x - 6}] $spine_bottom [expr {$x + 6}] [expr {$spine_bottom + 12}]]
+  create_blockage -region [list [expr {$x - 6}] [expr {$spine_top - 12}] [expr {$x + 6}] $spine_top]
+}
+
+# rows
+# Rows left in the channels are removed, so that neither cells nor rails go there.
+cut_rows -halo_width_x 2 -halo_width_y 1 -row_min_width 10
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box xMin]] >= $channel_left && [microns [$box xMax]] <= $channel_right
+      && ([microns [$box yMin]] < $spine_bottom || [microns [$box yMax]] > $spine_top)} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# pins
+# Hit streams enter on the west edge in the logic band of the partition that they feed, and
+# the trigger and record ports leave on the east edge. The APB and the south controls use the
+# channel mouths, so their wires run straight along the channels. The clock pin is fixed on
+# TopMetal1 at the middle of the south edge, where the trunk starts.
+set north_band "[expr {$band_top}]-$spine_top"
+set south_band "$spine_bottom-$band_bottom"
+set channel_mouth "$channel_left-$channel_right"
+set_io_pin_constraint -pin_names [get_ports {hit0_* hit1_*}] -region left:$north_band
+set_io_pin_constraint -pin_names [get_ports {hit2_* hit3_*}] -region left:$south_band
+set_io_pin_constraint -pin_names [get_ports {tp_* rec_*}] -region right:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names [get_ports {pclk presetn apb_*}] -region top:$channel_mouth
+set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_en scan_in[*] scan_out[*]}] -region bottom:$channel_mouth
+place_pin -pin_name clk -layer TopMetal1 -location [list $::env(CLOCK_PIN_X) 2.0] -pin_size {1.64 4.0}
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+# scan flops
+# Scan flops go in before the power grid, over which the swap is not safe.
+source flow/common/scan_replace.tcl
+
+# power grid
+source flow/trg_top/pdn.tcl
+
+report_design_area
+write_db $::env(OUT)/floorplan.odb
+write_def $::env(OUT)/floorplan.def

@@ -1,0 +1,72 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine and die
+# The straps leave the H-tree's wires in the middle of their gaps. TopMetal1 straps, a pair
+# 12 um wide, repeat every 57.5 um, an eleventh of the distance from a partition clock pin
+# to the die's middle column, so that the gaps are centred on the columns of the trunk, the
+# tap drops and the detours. TopMetal2 pairs, 33 um wide, repeat every 50 um, so that gaps
+# are centred every 25 um from the die's middle row, where the bar runs.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+set column_offset [expr {fmod($::env(PARTITION_CLOCK_X) - 12.0 - (57.5 - 12.0) / 2, 57.5)}]
+set row_offset [expr {fmod(($die_bottom + $die_top) / 2.0 - 8.0 - 17.0 / 2, 25.0)}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 57.5 -offset $column_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 17.0 -pitch 50.0 -offset $row_offset \
+  -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAMs
+# Their supply pins run upright on Metal4, so Metal5 straps cross them.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_*} -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# partitions
+# A partition's supply pins are its TopMetal1 straps, joined where the TopMetal2 straps cross them.
+define_pdn_grid -name partition -macro -cells {trg_matcher} -voltage_domains CORE
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# supply pins
+# The block is fed at both ends of its TopMetal2 straps, on the west and east edges, so the
+# pins are squares at the strap ends and not the whole straps.
+set block [ord::get_db_block]
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+set die [$block getDieArea]
+foreach name {VDD VSS} {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [odb::dbBTerm_create [$block findNet $name] $name]
+  }
+  $term setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+  $term setIoType INOUT
+  foreach pin [$term getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $term]
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_layer} {
+        continue
+      }
+      if {[$box xMin] != [$die xMin] || [$box xMax] != [$die xMax]} {
+        continue
+      }
+      set width [expr {[$box yMax] - [$box yMin]}]
+      odb::dbBox_create $pin $top_layer [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]
+      odb::dbBox_create $pin $top_layer [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  $pin setPlacementStatus FIRM
+}

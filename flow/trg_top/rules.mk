@@ -1,0 +1,50 @@
+TOP := build/trg_top
+TOP_RTL ?= $(wildcard rtl/*.sv)
+TOP_NETLIST := $(TOP)/synth/trg_top.v
+TOP_FLOW_SDC := constraints/trg_top_func.sdc
+TOP_SCRIPTS = $(wildcard flow/common/*.tcl) $(wildcard flow/trg_top/*.tcl) flow/trg_top/config.mk
+
+# The partition's abstract: its LEF and one Liberty file per corner.
+TOP_MATCHER_VIEWS ?= build/trg_matcher/views
+TOP_MATCHER_LEF = $(TOP_MATCHER_VIEWS)/trg_matcher.lef
+TOP_MATCHER_LIBS = $(foreach corner,$(CORNERS),$(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib)
+
+include flow/trg_top/config.mk
+
+.PHONY: synth-trg_top floorplan-trg_top place-trg_top
+synth-trg_top: $(TOP_NETLIST)
+floorplan-trg_top: $(TOP)/floorplan/floorplan.odb
+place-trg_top: $(TOP)/place/place.def
+
+# synthesis, with the partition as a black box timed by its abstract
+$(TOP)/synth/inputs.sha: force
+	$(call stamp,$(TOP_RTL) $(TOP_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES) $(TOP_MATCHER_LIBS),SYNTH_EFFORT SYNTH_DONT_USE)
+
+$(TOP_NETLIST): SYNTH_TOP = trg_top
+$(TOP_NETLIST): SYNTH_FILES = $(TOP_RTL)
+$(TOP_NETLIST): SYNTH_BLACKBOXES = trg_matcher
+$(TOP_NETLIST): SYNTH_LIBS = $(SLOW_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_slow.lib
+$(TOP_NETLIST): SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(TOP_MATCHER_LEF)
+$(TOP_NETLIST): SYNTH_SDC = $(TOP_FLOW_SDC)
+$(TOP_NETLIST): SYNTH_OUT = $(TOP)/synth
+$(TOP_NETLIST): $(TOP)/synth/inputs.sha
+	$(SYNTHESIZE) 2>&1 | tee $(TOP)/synth/synth.log
+	@test -s $@
+
+# floorplan, power grid and scan flops
+$(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) force
+	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_MATCHER_LEF) $(TOP_MATCHER_LIBS) $(TOP_SCRIPTS),THREADS)
+
+$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
+	NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) MATCHER_LEF=$(TOP_MATCHER_LEF) OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/floorplan.log flow/trg_top/floorplan.tcl
+	@test -s $@
+
+# placement with scan stitching, timed at the slow corner alone
+$(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.odb force
+	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_SCRIPTS),THREADS)
+
+$(TOP)/place/place.def: $(TOP)/place/inputs.sha
+	INPUT=$(TOP)/floorplan/floorplan.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) VIEW_CORNER=slow \
+	$(LAYOUT) -log $(@D)/place.log flow/trg_top/place.tcl
+	@test -s $@
