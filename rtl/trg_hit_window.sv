@@ -1,0 +1,251 @@
+module trg_hit_window (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         issue3,
+  input  logic         first3,
+  input  logic         last3,
+  input  logic [15:0]  s3_tick,
+  input  logic [9:0]   s3_channel,
+  input  logic [4:0]   s3_peak,
+  input  logic         s3_end,
+  input  logic         s3_is_hit,
+  input  logic         s3_induction,
+  input  logic         s3_plane_v,
+  input  logic [7:0]   s3_index,
+  input  logic         s3_channel_invalid,
+  input  logic         s3_may_output,
+  input  logic         any_active3,
+  output logic [15:0]  s3_tick_now,
+  output logic [1:0]   order_errors,
+  output logic         refine3,
+  output logic         s5_valid,
+  output logic         s5_first,
+  output logic         s5_plane_v,
+  output logic [7:0]   s5_rotation,
+  output logic [15:0]  s5_tick,
+  output logic [15:0]  s5_closed_tick,
+  output logic         s5_close,
+  output logic         s5_end,
+  output logic [4:0]   s5_peak,
+  output logic         s5_may_output,
+  output logic [239:0] s5_collection_fire,
+  output logic [199:0] s5_other_fire
+);
+
+  // tick order, tracked one stage ahead of the masks
+  logic        started;
+  logic        had_last;
+  logic [15:0] tick_now;
+  logic [9:0]  last_channel;
+  logic [1:0]  pointer;
+  logic        word;
+  logic [15:0] difference;
+  logic        later;
+  logic        earlier;
+  logic        close;
+  logic        channel_error;
+  logic [1:0]  step;
+  logic [2:0]  clear;
+  logic [1:0]  pointer_next;
+  logic [15:0] tick_next;
+
+  assign word = issue3 & first3;
+  assign difference = s3_tick - tick_now;
+  assign later = started & (difference != 16'd0) & ~difference[15];
+  assign earlier = started & (difference != 16'd0) & difference[15];
+  assign close = later & ~had_last;
+  assign channel_error = started & ~later & (s3_channel <= last_channel);
+  assign step = (difference > 16'd2) ? 2'd3 : difference[1:0];
+  assign tick_next = (later | ~started) ? s3_tick : tick_now;
+  assign s3_tick_now = tick_next;
+
+  // slot k holds tick T when k is the pointer; a roll clears the oldest slots first
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [1:0] age;
+      age = 2'((k + 5 - int'(pointer)) % 3);
+      clear[k] = later & (age < step);
+    end
+  end
+
+  always_comb begin
+    pointer_next = pointer;
+    if (later) begin
+      case (step)
+        2'd1: pointer_next = (pointer == 2'd2) ? 2'd0 : pointer + 2'd1;
+        2'd2: pointer_next = (pointer == 2'd0) ? 2'd2 : pointer - 2'd1;
+        default: pointer_next = pointer;
+      endcase
+    end
+  end
+
+  assign order_errors = word ? ({1'b0, close} + {1'b0, earlier | channel_error | s3_channel_invalid}) : 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      had_last <= 1'b0;
+      tick_now <= 16'd0;
+      last_channel <= 10'd0;
+      pointer <= 2'd0;
+    end else if (word) begin
+      started <= 1'b1;
+      had_last <= (later | ~started) ? s3_end : (had_last | s3_end);
+      tick_now <= tick_next;
+      last_channel <= s3_channel;
+      pointer <= pointer_next;
+    end
+  end
+
+  // output is possible only with an active segment or a marker
+  logic may_output;
+
+  assign may_output = s3_may_output & ((s3_induction & any_active3) | (word & close) | (last3 & s3_end));
+  assign refine3 = issue3 & s3_may_output & ~may_output;
+
+  // p4 register
+  logic        s4_valid;
+  logic        s4_first;
+  logic [2:0]  s4_clear;
+  logic [1:0]  s4_pointer;
+  logic        s4_set;
+  logic [9:0]  s4_channel;
+  logic        s4_induction;
+  logic        s4_plane_v;
+  logic [7:0]  s4_rotation;
+  logic [15:0] s4_tick;
+  logic [15:0] s4_closed_tick;
+  logic        s4_close;
+  logic        s4_end;
+  logic [4:0]  s4_peak;
+  logic        s4_may_output;
+  logic        s4_clk;
+  logic [7:0]  rotation;
+
+  assign rotation = (s3_index == 8'd0) ? 8'd0 : 8'd200 - s3_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s4_clear <= 3'd0;
+      s4_set <= 1'b0;
+    end else begin
+      s4_valid <= issue3;
+      s4_clear <= word ? clear : 3'd0;
+      s4_set <= word & s3_is_hit;
+    end
+  end
+
+  trg_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (issue3),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_first <= first3;
+    s4_pointer <= pointer_next;
+    s4_channel <= s3_channel;
+    s4_induction <= s3_induction;
+    s4_plane_v <= s3_plane_v;
+    s4_rotation <= rotation;
+    s4_tick <= tick_next;
+    s4_closed_tick <= tick_now;
+    s4_close <= word & close;
+    s4_end <= last3 & s3_end;
+    s4_peak <= s3_peak;
+    s4_may_output <= may_output;
+  end
+
+  // hit masks of ticks T, T - 1 and T - 2 in three rotating slots
+  logic [639:0] slot_mask [3];
+  logic [639:0] fire;
+
+  always_comb begin
+    fire = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (!s4_clear[k]) begin
+        fire = fire | slot_mask[k];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_slot
+    for (genvar g = 0; g < 20; g++) begin : g_group
+      logic group_set;
+      logic group_enable;
+      logic group_clk;
+
+      assign group_set = s4_set & (s4_pointer == 2'(k)) & (s4_channel[9:5] == 5'(g));
+      assign group_enable = s4_clear[k] | group_set;
+
+      trg_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_enable),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      logic [31:0] bits;
+
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bits <= 32'd0;
+        end else begin
+          for (int b = 0; b < 32; b++) begin
+            bits[b] <= (bits[b] & ~s4_clear[k]) | (group_set & (s4_channel[4:0] == 5'(b)));
+          end
+        end
+      end
+
+      assign slot_mask[k][32*g+31:32*g] = bits;
+    end
+  end
+
+  // p5 register: masks as the word sees them
+  logic s5_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  trg_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_first <= s4_first;
+    s5_plane_v <= s4_plane_v;
+    s5_rotation <= s4_rotation;
+    s5_tick <= s4_tick;
+    s5_closed_tick <= s4_closed_tick;
+    s5_close <= s4_close;
+    s5_end <= s4_end;
+    s5_peak <= s4_peak;
+    s5_may_output <= s4_may_output;
+  end
+
+  logic mask_clk;
+
+  trg_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (s4_valid & s4_induction),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    s5_collection_fire <= fire[239:0];
+    s5_other_fire <= s4_plane_v ? fire[439:240] : fire[639:440];
+  end
+
+endmodule

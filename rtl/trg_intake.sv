@@ -1,0 +1,183 @@
+module trg_intake (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [47:0] hit_data,
+  input  logic        hit_valid,
+  output logic        hit_ready,
+  input  logic [11:0] threshold_c,
+  input  logic [11:0] threshold_u,
+  input  logic [11:0] threshold_v,
+  input  logic        vote_clear_done,
+  input  logic        load1,
+  input  logic        admit_enable,
+  output logic        word_taken,
+  output logic        admit_reserve,
+  output logic        p1_valid,
+  output logic [15:0] p1_tick,
+  output logic [9:0]  p1_channel,
+  output logic [4:0]  p1_peak,
+  output logic        p1_end,
+  output logic        p1_is_hit,
+  output logic        p1_induction,
+  output logic        p1_plane_v,
+  output logic [7:0]  p1_index,
+  output logic        p1_channel_invalid,
+  output logic        p1_may_output
+);
+
+  // port register beside the pins
+  logic        port_valid;
+  logic [47:0] port_data;
+  logic        ready_q;
+
+  assign hit_ready = ready_q;
+  assign word_taken = hit_valid & ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= word_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_taken) begin
+      port_data <= hit_data;
+    end
+  end
+
+  // skid buffer of two words behind the port register
+  logic [1:0]  skid_count;
+  logic [47:0] skid_head;
+  logic [47:0] skid_tail;
+  logic        skid_empty;
+  logic        source_valid;
+  logic [47:0] source;
+  logic        take;
+  logic        pop;
+  logic        push;
+  logic [1:0]  count_after_pop;
+  logic [1:0]  skid_count_next;
+  logic        head_load;
+  logic        tail_load;
+
+  assign skid_empty = (skid_count == 2'd0);
+  assign source_valid = ~skid_empty | port_valid;
+  assign source = skid_empty ? port_data : skid_head;
+  assign take = load1 & admit_enable & source_valid;
+  assign pop = take & ~skid_empty;
+  assign push = port_valid & ~(take & skid_empty);
+  assign count_after_pop = skid_count - {1'b0, pop};
+  assign skid_count_next = count_after_pop + {1'b0, push};
+  assign head_load = (pop & (skid_count == 2'd2)) | (push & (count_after_pop == 2'd0));
+  assign tail_load = push & (count_after_pop == 2'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      ready_q <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      ready_q <= vote_clear_done & ((skid_count_next + {1'b0, word_taken}) <= 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      skid_head <= (pop & (skid_count == 2'd2)) ? skid_tail : port_data;
+    end
+    if (tail_load) begin
+      skid_tail <= port_data;
+    end
+  end
+
+  // word fields
+  logic        source_last;
+  logic        source_empty;
+  logic [15:0] source_tick;
+  logic [9:0]  source_channel;
+  logic [4:0]  source_peak;
+  logic [11:0] source_charge;
+
+  assign source_last = source[47];
+  assign source_empty = source[46];
+  assign source_tick = source[45:30];
+  assign source_channel = source[29:20];
+  assign source_peak = source[19:15];
+  assign source_charge = source[11:0];
+
+  // plane and charge threshold
+  logic        is_collection;
+  logic        is_u;
+  logic        is_v;
+  logic        channel_invalid;
+  logic [11:0] threshold;
+  logic [7:0]  index_u;
+  logic [7:0]  index_v;
+  logic [7:0]  index;
+  logic        is_hit;
+  logic        induction;
+
+  assign is_collection = (source_channel < 10'd240);
+  assign is_u = ~is_collection & (source_channel < 10'd440);
+  assign channel_invalid = (source_channel >= 10'd640);
+  assign is_v = ~is_collection & ~is_u & ~channel_invalid;
+  assign threshold = is_collection ? threshold_c : (is_u ? threshold_u : threshold_v);
+  assign index_u = source_channel[7:0] - 8'd240;
+  assign index_v = source_channel[7:0] - 8'd184;
+  assign index = is_u ? index_u : index_v;
+  assign is_hit = ~source_empty & ~channel_invalid & (source_charge >= threshold);
+  assign induction = is_hit & (is_u | is_v);
+
+  // a word can give output when it may hold candidates or touch a tick boundary
+  logic        started;
+  logic [15:0] last_tick;
+  logic        may_output;
+
+  assign may_output = induction | source_last | source_empty | ~started | (source_tick != last_tick);
+  assign admit_reserve = take & may_output;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      last_tick <= 16'd0;
+    end else if (take) begin
+      started <= 1'b1;
+      last_tick <= source_tick;
+    end
+  end
+
+  // p1 register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+    end else if (load1) begin
+      p1_valid <= take;
+    end
+  end
+
+  logic p1_clk;
+
+  trg_clock_gate u_p1_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
+    p1_tick <= source_tick;
+    p1_channel <= source_channel;
+    p1_peak <= source_peak;
+    p1_end <= source_last | source_empty;
+    p1_is_hit <= is_hit;
+    p1_induction <= induction;
+    p1_plane_v <= is_v;
+    p1_index <= index;
+    p1_channel_invalid <= channel_invalid;
+    p1_may_output <= may_output;
+  end
+
+endmodule
