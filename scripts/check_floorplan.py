@@ -83,7 +83,7 @@ check(len(macros) == len(stack) // 3, f"{len(macros)} SRAMs, {len(stack) // 3} e
 top = core.yMax()
 gap_above = 0.0
 for name, orient, gap in zip(stack[0::3], stack[1::3], stack[2::3]):
-    matches = [inst for inst in macros if re.match(re.escape(name) + r"\W+u_sram$", inst.getName())]
+    matches = [inst for inst in macros if re.search(r"(^|[./\\])" + re.escape(name) + r"[./\\]+u_sram$", inst.getName())]
     if len(matches) != 1:
         check(False, f"{name}: {len(matches)} SRAMs match")
         continue

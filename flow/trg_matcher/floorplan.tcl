@@ -31,7 +31,8 @@ foreach {name orient gap} $::env(MACRO_STACK) {
   set found {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [string match RM_IHPSG13_* [$master getName]] && [string match "${name}*u_sram" [$inst getName]]} {
+    if {[$master isBlock] && [string match RM_IHPSG13_* [$master getName]]
+        && [regexp {([^./\\]+)[./\\]+u_sram$} [$inst getName] -> wrapper] && $wrapper eq $name} {
       lappend found $inst
     }
   }

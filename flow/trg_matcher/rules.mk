@@ -4,6 +4,9 @@ MATCHER := build/trg_matcher
 MATCHER_NETLIST := $(MATCHER)/synth/trg_matcher.v
 MATCHER_FLOW_SDC := constraints/trg_matcher.sdc
 MATCHER_SCRIPTS = $(wildcard flow/common/*.tcl) flow/trg_matcher/config.mk
+MATCHER_FLOORPLAN_SETTINGS := THREADS CORNERS DIE_AREA CORE_AREA MACRO_LEFT MACRO_STACK PIN_EDGE PIN_SPAN CLOCK_PIN_X \
+	PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+MATCHER_PLACE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_NOT_LAST PLACE_DENSITY
 
 .PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher views-trg_matcher check-floorplan-trg_matcher
 synth-trg_matcher: $(MATCHER_NETLIST)
@@ -13,7 +16,7 @@ views-trg_matcher: $(MATCHER)/views/trg_matcher.lef
 
 # synthesis
 $(MATCHER)/synth/inputs.sha: force
-	$(call stamp,$(MATCHER_RTL) $(wildcard rtl/*.sv) $(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),SYNTH_EFFORT SYNTH_DONT_USE)
+	$(call stamp,$(MATCHER_RTL) $(wildcard rtl/*.sv) $(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),MATCHER_RTL SYNTH_EFFORT SYNTH_DONT_USE THREADS)
 
 $(MATCHER_NETLIST): SYNTH_TOP = trg_matcher
 $(MATCHER_NETLIST): SYNTH_FILES = $(MATCHER_RTL)
@@ -28,7 +31,7 @@ $(MATCHER_NETLIST): $(MATCHER)/synth/inputs.sha
 
 # floorplan, power grid and scan flops
 $(MATCHER)/floorplan/inputs.sha: $(MATCHER_NETLIST) force
-	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/floorplan.tcl flow/trg_matcher/pdn.tcl $(MATCHER_SCRIPTS),THREADS)
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/floorplan.tcl flow/trg_matcher/pdn.tcl $(MATCHER_SCRIPTS),$(MATCHER_FLOORPLAN_SETTINGS))
 
 $(MATCHER)/floorplan/floorplan.odb: $(MATCHER)/floorplan/inputs.sha
 	NETLIST=$(MATCHER_NETLIST) SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) \
@@ -37,7 +40,7 @@ $(MATCHER)/floorplan/floorplan.odb: $(MATCHER)/floorplan/inputs.sha
 
 # placement with scan stitching and timing repair
 $(MATCHER)/place/inputs.sha: $(MATCHER)/floorplan/floorplan.odb force
-	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/place.tcl $(MATCHER_SCRIPTS),THREADS)
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/place.tcl $(MATCHER_SCRIPTS),$(MATCHER_PLACE_SETTINGS))
 
 $(MATCHER)/place/place.odb: $(MATCHER)/place/inputs.sha
 	INPUT=$(MATCHER)/floorplan/floorplan.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) \
@@ -46,7 +49,7 @@ $(MATCHER)/place/place.odb: $(MATCHER)/place/inputs.sha
 
 # abstract views for the top, one session per corner
 $(MATCHER)/views/inputs.sha: $(MATCHER)/place/place.odb force
-	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/views.tcl $(MATCHER_SCRIPTS),)
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/views.tcl $(MATCHER_SCRIPTS),CORNERS)
 
 $(MATCHER)/views/trg_matcher.lef: $(MATCHER)/views/inputs.sha
 	mkdir -p $(@D)
