@@ -1,0 +1,204 @@
+module trg_align_control (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             ctrl_write,
+  input  logic [3:0]       ctrl_value,
+  output logic [3:0]       enabled,
+
+  input  logic [3:0]       port_valid,
+  input  logic [3:0][15:0] port_tick,
+  input  logic [3:0]       last_valid,
+  input  logic [3:0][15:0] last_tick,
+  input  logic [3:0][8:0]  discarded,
+  output logic [3:0]       keep,
+  output logic [3:0]       flush,
+  output logic [15:0]      release_tick,
+  output logic             release_valid,
+
+  output logic [3:0]       joined,
+  output logic [3:0][15:0] stream_join_tick,
+  output logic [15:0]      join_tick,
+  output logic             join_set,
+  output logic [15:0]      discarded_total
+);
+
+  function automatic logic later(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return (difference != 16'd0) & ~difference[15];
+  endfunction
+
+  logic [3:0] waiting;
+
+  // join tick of a write, one later than the latest tick received
+  logic [15:0] latest_low;
+  logic [15:0] latest_high;
+  logic [15:0] latest;
+  logic        latest_low_valid;
+  logic        latest_high_valid;
+  logic        received;
+
+  always_comb begin
+    latest_low = last_tick[0];
+    if (!last_valid[0] || (last_valid[1] && later(last_tick[1], last_tick[0]))) begin
+      latest_low = last_tick[1];
+    end
+    latest_high = last_tick[2];
+    if (!last_valid[2] || (last_valid[3] && later(last_tick[3], last_tick[2]))) begin
+      latest_high = last_tick[3];
+    end
+    latest = latest_low;
+    if (!latest_low_valid || (latest_high_valid && later(latest_high, latest_low))) begin
+      latest = latest_high;
+    end
+  end
+
+  assign latest_low_valid = last_valid[0] | last_valid[1];
+  assign latest_high_valid = last_valid[2] | last_valid[3];
+  assign received = latest_low_valid | latest_high_valid;
+
+  // first word after reset sets the join tick when nothing had been received
+  logic [15:0] first_tick;
+  logic [3:0]  first_candidates;
+  logic [15:0] effective_join;
+
+  assign first_candidates = port_valid & enabled & waiting;
+
+  always_comb begin
+    first_tick = port_tick[3];
+    if (first_candidates[2]) begin
+      first_tick = port_tick[2];
+    end
+    if (first_candidates[1]) begin
+      first_tick = port_tick[1];
+    end
+    if (first_candidates[0]) begin
+      first_tick = port_tick[0];
+    end
+  end
+
+  assign effective_join = join_set ? join_tick : first_tick;
+
+  // word classes
+  logic [3:0] joining;
+
+  for (genvar s = 0; s < 4; s++) begin : g_class
+    assign joining[s] = first_candidates[s] & ~later(effective_join, port_tick[s]);
+    assign keep[s] = port_valid[s] & enabled[s] & (joined[s] | joining[s]);
+  end
+
+  // enables, joins and flushes
+  logic [3:0] newly;
+  logic [3:0] dropped;
+
+  assign newly = ctrl_value & ~enabled;
+  assign dropped = enabled & ~ctrl_value;
+  assign flush = {4{ctrl_write}} & dropped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled <= '0;
+      waiting <= '0;
+      joined <= '0;
+    end else if (ctrl_write) begin
+      enabled <= ctrl_value;
+      waiting <= ((waiting & ~joining) | newly) & ctrl_value;
+      joined <= (joined | joining) & ctrl_value & ~newly;
+    end else begin
+      waiting <= waiting & ~joining;
+      joined <= joined | joining;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_stream_join
+    logic        join_clk;
+    logic [15:0] value;
+
+    trg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (joining[s]),
+      .test_enable (scan_en),
+      .gated_clk   (join_clk)
+    );
+
+    always_ff @(posedge join_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= port_tick[s];
+      end
+    end
+
+    assign stream_join_tick[s] = value;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      join_tick <= '0;
+      join_set <= 1'b0;
+    end else if (ctrl_write && (|newly) && received) begin
+      join_tick <= latest + 1'b1;
+      join_set <= 1'b1;
+    end else if (!join_set && (|joining)) begin
+      join_tick <= first_tick;
+      join_set <= 1'b1;
+    end
+  end
+
+  // release tick, the slowest tick started by the streams that take part
+  logic [3:0][15:0] bound;
+  logic [3:0]       bound_valid;
+  logic [15:0]      bound_low;
+  logic [15:0]      bound_high;
+  logic [15:0]      slowest;
+
+  for (genvar s = 0; s < 4; s++) begin : g_bound
+    assign bound[s] = joined[s] ? last_tick[s] : join_tick - 1'b1;
+    assign bound_valid[s] = enabled[s] & (joined[s] | (waiting[s] & join_set));
+  end
+
+  always_comb begin
+    bound_low = bound[0];
+    if (!bound_valid[0] || (bound_valid[1] && later(bound[0], bound[1]))) begin
+      bound_low = bound[1];
+    end
+    bound_high = bound[2];
+    if (!bound_valid[2] || (bound_valid[3] && later(bound[2], bound[3]))) begin
+      bound_high = bound[3];
+    end
+    slowest = bound_low;
+    if (!(bound_valid[0] | bound_valid[1]) || ((bound_valid[2] | bound_valid[3]) && later(bound_low, bound_high))) begin
+      slowest = bound_high;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_tick <= '0;
+      release_valid <= 1'b0;
+    end else begin
+      release_tick <= slowest;
+      release_valid <= |bound_valid;
+    end
+  end
+
+  // discarded words, saturating
+  logic [10:0] discarded_sum;
+  logic [16:0] discarded_next;
+
+  assign discarded_sum = 11'(discarded[0]) + 11'(discarded[1]) + 11'(discarded[2]) + 11'(discarded[3]);
+  assign discarded_next = 17'(discarded_total) + 17'(discarded_sum);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discarded_total <= '0;
+    end else if (discarded_next[16]) begin
+      discarded_total <= 16'hffff;
+    end else begin
+      discarded_total <= discarded_next[15:0];
+    end
+  end
+
+endmodule

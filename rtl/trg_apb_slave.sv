@@ -1,0 +1,126 @@
+module trg_apb_slave (
+  input  logic        pclk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [15:2] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  input  logic        core_running,
+  output logic        request,
+  output logic [15:2] request_addr,
+  output logic [31:0] request_wdata,
+  output logic        request_write,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  logic acknowledge_sync;
+  logic core_running_sync;
+
+  trg_sync u_acknowledge_sync (
+    .clk      (pclk),
+    .rst_n    (rst_n),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_sync)
+  );
+
+  trg_sync u_core_sync (
+    .clk      (pclk),
+    .rst_n    (rst_n),
+    .async_in (core_running),
+    .sync_out (core_running_sync)
+  );
+
+  // both synchronizers hold reset values for two cycles after the reset
+  logic [1:0] settle;
+  logic       settled;
+
+  assign settled = settle == 2'd2;
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (!settled) begin
+      settle <= settle + 1'b1;
+    end
+  end
+
+  // address decode
+  logic valid_addr;
+  logic access;
+  logic start;
+  logic refuse;
+
+  assign valid_addr = paddr[15] | ((paddr[14:6] == 9'd0) & (paddr[5:2] <= 4'd8));
+  assign access = psel & penable & ~pready & ~request;
+  assign start = access & settled & ~acknowledge_sync;
+  assign refuse = ~core_running_sync | ~valid_addr;
+
+  // held access, not cleared by presetn so that an access cut off by it stays whole
+  logic hold_clk;
+  logic hold_load;
+
+  assign hold_load = start & ~refuse;
+
+  trg_clock_gate u_hold_gate (
+    .clk         (pclk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    request_addr <= paddr;
+    request_wdata <= pwdata;
+    request_write <= pwrite;
+  end
+
+  // response
+  logic response_clk;
+  logic finish;
+  logic fail;
+
+  assign finish = request & acknowledge_sync;
+  assign fail = (request & ~acknowledge_sync & ~core_running_sync) | (start & refuse);
+
+  trg_clock_gate u_response_gate (
+    .clk         (pclk),
+    .enable      (finish | fail),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prdata <= '0;
+    end else if (finish) begin
+      prdata <= read_data;
+    end else begin
+      prdata <= '0;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+    end else begin
+      pready <= finish | fail;
+      pslverr <= fail;
+      if (hold_load) begin
+        request <= 1'b1;
+      end else if (finish || fail) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,286 @@
+module trg_merger (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [3:0][63:0] cand_data,
+  input  logic [3:0]       cand_valid,
+  output logic [3:0]       cand_ready,
+
+  input  logic [3:0]       enabled,
+  input  logic [3:0]       joined,
+  input  logic [3:0][15:0] stream_join_tick,
+  input  logic [15:0]      join_tick,
+  input  logic             join_set,
+
+  input  logic             close_allowed,
+  output logic             close,
+  output logic             step,
+  output logic             clear,
+  output logic [15:0]      close_tick,
+  output logic [3:0]       taken,
+  output logic [1:0]       record_valid,
+  output logic [1:0][63:0] record_data
+);
+
+  function automatic logic later(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return (difference != 16'd0) & ~difference[15];
+  endfunction
+
+  logic [15:0] tick;
+  logic        tick_valid;
+
+  // module inputs
+  logic [3:0]       head_valid;
+  logic [3:0][63:0] head_data;
+  logic [3:0]       pop;
+  logic [3:0]       discard;
+  logic [3:0]       done;
+  logic [3:0]       eligible;
+  logic [3:0]       marker_now;
+  logic [3:0]       participating;
+  logic [3:0]       waiting;
+
+  for (genvar m = 0; m < 4; m++) begin : g_input
+    logic        in_valid;
+    logic [63:0] in_data;
+    logic        in_take;
+    logic        in_clk;
+    logic [2:0]  count;
+    logic [2:0]  count_next;
+    logic [15:0] head_tick;
+    logic        head_marker;
+    logic        stale;
+    logic        same;
+    logic        ahead;
+
+    assign in_take = cand_valid[m] & cand_ready[m];
+
+    trg_clock_gate u_in_gate (
+      .clk         (clk),
+      .enable      (in_take),
+      .test_enable (scan_en),
+      .gated_clk   (in_clk)
+    );
+
+    always_ff @(posedge in_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_data <= '0;
+      end else begin
+        in_data <= cand_data[m];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_valid <= 1'b0;
+      end else begin
+        in_valid <= in_take;
+      end
+    end
+
+    trg_fifo #(
+      .WIDTH (64),
+      .DEPTH (4)
+    ) u_fifo (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .flush      (1'b0),
+      .push       (in_valid),
+      .push_data  (in_data),
+      .pop        (pop[m]),
+      .head_valid (head_valid[m]),
+      .head_data  (head_data[m]),
+      .count      (count)
+    );
+
+    // room for the word in the input register and one more behind it
+    assign count_next = count + 3'(in_valid) - 3'(pop[m]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cand_ready[m] <= 1'b0;
+      end else begin
+        cand_ready[m] <= (count_next + 3'(cand_ready[m])) <= 3'd3;
+      end
+    end
+
+    // head classes against the tick being merged
+    assign head_tick = head_data[m][62:47];
+    assign head_marker = head_data[m][63];
+    assign stale = later(tick, head_tick);
+    assign same = head_tick == tick;
+    assign ahead = later(head_tick, tick);
+    assign waiting[m] = enabled[m] & ~joined[m];
+    assign participating[m] = enabled[m] & joined[m] & tick_valid & ~later(stream_join_tick[m], tick);
+
+    always_comb begin
+      discard[m] = 1'b0;
+      done[m] = 1'b1;
+      eligible[m] = 1'b0;
+      marker_now[m] = 1'b0;
+      if (!enabled[m]) begin
+        discard[m] = head_valid[m];
+      end else if (waiting[m]) begin
+        discard[m] = head_valid[m] & join_set & later(join_tick, head_tick);
+        done[m] = ~join_set | ~tick_valid | later(join_tick, tick);
+      end else if (!participating[m]) begin
+        discard[m] = head_valid[m] & later(stream_join_tick[m], head_tick);
+      end else begin
+        discard[m] = head_valid[m] & stale;
+        done[m] = head_valid[m] & ~stale & (head_marker | ahead);
+        eligible[m] = head_valid[m] & same & ~head_marker;
+        marker_now[m] = head_valid[m] & same & head_marker;
+      end
+    end
+  end
+
+  // candidate choice, the two lowest eligible modules
+  logic [3:0] first;
+  logic [3:0] second;
+  logic [3:0] remaining;
+
+  assign first = eligible & ~(eligible - 4'd1);
+  assign remaining = eligible & ~first;
+  assign second = remaining & ~(remaining - 4'd1);
+
+  // tick advance
+  logic        close_now;
+  logic        step_now;
+  logic        clear_now;
+  logic [15:0] target;
+  logic        target_valid;
+  logic [15:0] distance;
+  logic [3:0]  joined_first;
+
+  assign joined_first = (enabled & joined) & ~((enabled & joined) - 4'd1);
+
+  always_comb begin
+    target = join_tick;
+    target_valid = join_set & (|waiting);
+    if (!target_valid) begin
+      target_valid = |(enabled & joined);
+      target = '0;
+      for (int m = 0; m < 4; m++) begin
+        if (joined_first[m]) begin
+          target = stream_join_tick[m];
+        end
+      end
+    end
+  end
+
+  assign distance = target - tick;
+
+  always_comb begin
+    close_now = 1'b0;
+    step_now = 1'b0;
+    clear_now = 1'b0;
+    if (|participating) begin
+      if (&done) begin
+        close_now = (|marker_now) & close_allowed;
+        step_now = ~(|marker_now);
+      end
+    end else if (target_valid) begin
+      if (!tick_valid || distance[15:4] != 12'd0) begin
+        clear_now = 1'b1;
+      end else if (distance != 16'd0) begin
+        step_now = 1'b1;
+      end
+    end
+  end
+
+  assign pop = discard | first | second | (marker_now & {4{close_now}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick <= '0;
+      tick_valid <= 1'b0;
+    end else if (clear_now) begin
+      tick <= target;
+      tick_valid <= 1'b1;
+    end else if (close_now || step_now) begin
+      tick <= tick + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close <= 1'b0;
+      step <= 1'b0;
+      clear <= 1'b0;
+      taken <= '0;
+      record_valid <= '0;
+    end else begin
+      close <= close_now;
+      step <= step_now;
+      clear <= clear_now;
+      taken <= first | second;
+      record_valid <= {|second, |first};
+    end
+  end
+
+  // merged records, the module number replaces bits 63 and 5
+  logic [1:0]  first_module;
+  logic [1:0]  second_module;
+  logic [63:0] first_record;
+  logic [63:0] second_record;
+  logic        records_clk;
+  logic        close_clk;
+
+  always_comb begin
+    first_module = 2'd0;
+    second_module = 2'd0;
+    for (int m = 3; m >= 0; m--) begin
+      if (first[m]) begin
+        first_module = 2'(m);
+      end
+      if (second[m]) begin
+        second_module = 2'(m);
+      end
+    end
+  end
+
+  always_comb begin
+    first_record = head_data[first_module];
+    first_record[63] = first_module[1];
+    first_record[5] = first_module[0];
+    second_record = head_data[second_module];
+    second_record[63] = second_module[1];
+    second_record[5] = second_module[0];
+  end
+
+  trg_clock_gate u_records_gate (
+    .clk         (clk),
+    .enable      (|first),
+    .test_enable (scan_en),
+    .gated_clk   (records_clk)
+  );
+
+  always_ff @(posedge records_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_data <= '0;
+    end else begin
+      record_data[0] <= first_record;
+      record_data[1] <= second_record;
+    end
+  end
+
+  trg_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close_now),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_tick <= '0;
+    end else begin
+      close_tick <= tick;
+    end
+  end
+
+endmodule

@@ -1,0 +1,164 @@
+module trg_window (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        close,
+  input  logic        step,
+  input  logic        clear,
+  input  logic [15:0] close_tick,
+  input  logic [3:0]  taken,
+  output logic        close_allowed,
+
+  input  logic [3:0]  window_length,
+  input  logic [11:0] threshold,
+  output logic [31:0] triggers,
+
+  output logic [31:0] tp_data,
+  output logic        tp_valid,
+  input  logic        tp_ready
+);
+
+  localparam int HISTORY = 15;
+
+  // candidates of the open tick per module
+  logic [3:0][7:0] current;
+  logic            shift;
+
+  assign shift = close | step | clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        if (shift) begin
+          current[m] <= '0;
+        end else if (taken[m] && current[m] != 8'hff) begin
+          current[m] <= current[m] + 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [9:0] current_total;
+  logic [3:0] current_modules;
+
+  assign current_total = 10'(current[0]) + 10'(current[1]) + 10'(current[2]) + 10'(current[3]);
+
+  for (genvar m = 0; m < 4; m++) begin : g_current
+    assign current_modules[m] = current[m] != 8'd0;
+  end
+
+  // closed ticks, newest first: the total and the modules with candidates
+  logic [HISTORY-1:0][9:0] total;
+  logic [HISTORY-1:0][3:0] modules;
+  logic                    history_clk;
+
+  trg_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total <= '0;
+      modules <= '0;
+    end else if (clear) begin
+      total <= '0;
+      modules <= '0;
+    end else begin
+      total <= {total[HISTORY-2:0], close ? current_total : 10'd0};
+      modules <= {modules[HISTORY-2:0], close ? current_modules : 4'd0};
+    end
+  end
+
+  // window sum at the close
+  logic [HISTORY-1:0][9:0] counted;
+  logic [13:0]             window_sum;
+  logic [3:0]              window_modules;
+
+  always_comb begin
+    window_modules = current_modules;
+    for (int k = 0; k < HISTORY; k++) begin
+      counted[k] = (4'(k) < window_length) ? total[k] : 10'd0;
+      if (4'(k) < window_length) begin
+        window_modules = window_modules | modules[k];
+      end
+    end
+  end
+
+  assign window_sum = 14'(current_total)
+                    + ((14'(counted[0]) + 14'(counted[1])) + (14'(counted[2]) + 14'(counted[3])))
+                    + ((14'(counted[4]) + 14'(counted[5])) + (14'(counted[6]) + 14'(counted[7])))
+                    + ((14'(counted[8]) + 14'(counted[9])) + (14'(counted[10]) + 14'(counted[11])))
+                    + ((14'(counted[12]) + 14'(counted[13])) + 14'(counted[14]));
+
+  logic        sum_valid;
+  logic [11:0] sum;
+  logic [3:0]  sum_modules;
+  logic [15:0] sum_tick;
+  logic        sum_clk;
+
+  trg_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (close),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum <= '0;
+      sum_modules <= '0;
+      sum_tick <= '0;
+    end else begin
+      sum <= (window_sum > 14'd4095) ? 12'hfff : window_sum[11:0];
+      sum_modules <= window_modules;
+      sum_tick <= close_tick;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= close;
+    end
+  end
+
+  // trigger primitives
+  logic       issue;
+  logic [2:0] fifo_count;
+
+  assign issue = sum_valid & (sum >= threshold) & (sum != 12'd0);
+
+  trg_fifo #(
+    .WIDTH (32),
+    .DEPTH (4)
+  ) u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .flush      (1'b0),
+    .push       (issue),
+    .push_data  ({sum_tick, sum, sum_modules}),
+    .pop        (tp_valid & tp_ready),
+    .head_valid (tp_valid),
+    .head_data  (tp_data),
+    .count      (fifo_count)
+  );
+
+  assign close_allowed = (fifo_count + 3'(close) + 3'(sum_valid)) < 3'd4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      triggers <= '0;
+    end else if (issue) begin
+      triggers <= triggers + 1'b1;
+    end
+  end
+
+endmodule
