@@ -1,0 +1,216 @@
+`timescale 1ns/1ps
+
+module trg_top_rec_monitor (
+  input  logic        clk,
+  input  logic        judge,
+  input  logic        core_reset,
+  input  logic [63:0] rec_data,
+  input  logic        rec_valid,
+  input  logic        rec_last,
+  input  logic        rec_ready,
+  input  int          armed,
+  output int          done,
+  output int          failures
+);
+
+  localparam int DEPTH = 8192;
+
+  localparam logic [3:0] KIND_RECORD = 4'h0;
+  localparam logic [3:0] KIND_DUMP   = 4'h1;
+  localparam logic [3:0] KIND_GROUP  = 4'h2;
+  localparam logic [3:0] KIND_END    = 4'hF;
+
+  logic [95:0] entries [DEPTH];
+  string       test;
+  int          position;
+
+  // dump in progress
+  logic        active;
+  int          dump_remaining;
+  int          empty_wait;
+  int          dump_received;
+
+  // group of one tick
+  int          group_start;
+  int          group_size;
+  int          group_remaining;
+  logic [15:0] group_tick;
+  logic        group_partial;
+  int          pointer [4];
+  logic        started [4];
+
+  // output hold
+  logic        held;
+  logic [63:0] held_data;
+  logic        held_last;
+
+  initial begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entries[i] = {KIND_END, 92'd0};
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "registers";
+    end
+    $readmemh($sformatf("tests/cases/trg_top/%0s/records.hex", test), entries);
+  end
+
+  task automatic fail(input string message);
+    $display("ERROR %t records: %s", $time, message);
+    failures++;
+  endtask
+
+  function automatic logic [1:0] module_of(input logic [63:0] record);
+    return {record[63], record[5]};
+  endfunction
+
+  function automatic int next_of_module(input int from, input logic [1:0] module_number);
+    for (int i = from; i < group_size; i++) begin
+      if (module_of(entries[group_start + i][63:0]) == module_number) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic open_group();
+    if (entries[position][95:92] != KIND_GROUP) begin
+      fail($sformatf("more records than expected in dump %0d", done));
+      return;
+    end
+    group_tick      = entries[position][15:0];
+    group_partial   = entries[position][16];
+    group_size      = int'(entries[position][63:32]);
+    group_remaining = int'(entries[position][91:64]);
+    group_start     = position + 1;
+    position        = group_start + group_size;
+    for (int m = 0; m < 4; m++) begin
+      pointer[m] = 0;
+      started[m] = 1'b0;
+    end
+  endtask
+
+  task automatic close_group();
+    if (group_partial) begin
+      for (int m = 0; m < 4; m++) begin
+        if (started[m] && next_of_module(pointer[m], 2'(m)) >= 0) begin
+          fail($sformatf("tick %0h of module %0d is not kept to its end", group_tick, m));
+        end
+      end
+    end
+  endtask
+
+  task automatic take(input logic [63:0] record, input logic last);
+    logic [1:0] module_number;
+    int         index;
+    if (!active) begin
+      fail($sformatf("record %016h outside a dump", record));
+      return;
+    end
+    if (dump_remaining == 0) begin
+      fail($sformatf("record %016h in a dump that sends nothing", record));
+      return;
+    end
+    if (group_remaining == 0) begin
+      open_group();
+    end
+    module_number = module_of(record);
+    if (record[62:47] != group_tick) begin
+      fail($sformatf("record %016h of tick %0h, expected tick %0h", record, record[62:47], group_tick));
+    end
+    if (group_partial && !started[module_number]) begin
+      index = pointer[module_number];
+      while (index >= 0 && entries[group_start + index][63:0] != record) begin
+        index = next_of_module(index + 1, module_number);
+      end
+      if (index < 0) begin
+        fail($sformatf("record %016h is not one of tick %0h", record, group_tick));
+        index = group_size;
+      end
+      started[module_number] = 1'b1;
+    end else begin
+      index = next_of_module(pointer[module_number], module_number);
+      if (index < 0) begin
+        fail($sformatf("record %016h beyond module %0d's records of tick %0h", record, module_number, group_tick));
+        index = group_size;
+      end else if (entries[group_start + index][63:0] != record) begin
+        fail($sformatf("record %016h, expected %016h", record, entries[group_start + index][63:0]));
+      end
+    end
+    pointer[module_number] = index + 1;
+    group_remaining--;
+    dump_remaining--;
+    dump_received++;
+    if (group_remaining == 0) begin
+      close_group();
+    end
+    if (last != (dump_remaining == 0)) begin
+      fail($sformatf("rec_last %0d on record %0d of dump %0d", last, dump_received, done));
+    end
+    if (dump_remaining == 0) begin
+      active = 1'b0;
+      done++;
+    end
+  endtask
+
+  initial begin
+    done            = 0;
+    failures        = 0;
+    position        = 0;
+    active          = 1'b0;
+    dump_remaining  = 0;
+    dump_received   = 0;
+    empty_wait      = 0;
+    group_remaining = 0;
+    group_size      = 0;
+    group_start     = 0;
+    group_tick      = '0;
+    group_partial   = 1'b0;
+    held            = 1'b0;
+    held_data       = '0;
+    held_last       = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (judge) begin
+
+        // no valid in reset, and a record holds until taken
+        if (core_reset && rec_valid) begin
+          fail("rec_valid during core reset");
+        end
+        if (held && (!rec_valid || rec_data != held_data || rec_last != held_last)) begin
+          fail("record changed before it was taken");
+        end
+        held      = rec_valid && !rec_ready;
+        held_data = rec_data;
+        held_last = rec_last;
+
+        // next armed dump
+        if (!active && armed > done) begin
+          if (entries[position][95:92] != KIND_DUMP) begin
+            fail($sformatf("dump %0d armed but not expected", done));
+          end
+          active         = 1'b1;
+          dump_remaining = int'(entries[position][91:64]);
+          empty_wait     = int'(entries[position][31:0]);
+          dump_received  = 0;
+          group_remaining = 0;
+          position++;
+        end
+
+        if (rec_valid && rec_ready) begin
+          take(rec_data, rec_last);
+        end
+
+        // a dump of nothing ends after its quiet time
+        if (active && dump_remaining == 0) begin
+          if (empty_wait == 0) begin
+            active = 1'b0;
+            done++;
+          end else begin
+            empty_wait--;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
