@@ -1,0 +1,39 @@
+include = "signoff/trg_matcher.limits.toml"
+design = "designs/trg_matcher.json"
+
+[files]
+synth = "build/trg_matcher/synth/trg_matcher.v"
+def = "build/trg_matcher/final/trg_matcher.def"
+gds = "build/trg_matcher/final/trg_matcher.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_matcher_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_matcher_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the partition's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so scan drives the reset from the pin"
