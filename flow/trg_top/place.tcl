@@ -8,7 +8,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_dfrb
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # scan chains
+# The lockup latch and its tie cell take their supplies, and the chains' new wires pull the
+# placement once more.
 source flow/trg_top/stitch.tcl
+global_connect
+global_placement -incremental -density $::env(PLACE_DENSITY)
 
 # port buffers and electrical repair
 # scan_en and test_mode are constant under the functional SDC, which would leave their nets
@@ -27,14 +31,32 @@ check_placement -verbose
 
 # reports
 estimate_parasitics -placement
-report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT)/setup_slow.rpt
-report_checks -corner slow -path_delay min -group_path_count 20 -format full_clock_expanded > $::env(OUT)/hold_slow.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT)/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $::env(OUT)/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/electrical.rpt
 report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+puts "timing: setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]],\
+  hold wns [format %.3f [sta::worst_slack -min]]"
+
+# utilization of the rows
+set block [ord::get_db_block]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box getDX]) * [$box getDY]}]
+}
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    incr cells
+  }
+}
+set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+puts "placement: $cells cells, [format %.0f [expr {$cell_area / $dbu2}]] um2 of cells in [format %.0f [expr {$row_area / $dbu2}]] um2 of rows,\
+  [format %.1f [expr {100 * $cell_area / $row_area}]]% used"
 
 write_db $::env(OUT)/place.odb
 write_def $::env(OUT)/place.def

@@ -1,15 +1,19 @@
 TOP := build/trg_top
-TOP_RTL ?= $(wildcard rtl/*.sv)
+TOP_RTL ?= rtl/trg_top.sv
 TOP_NETLIST := $(TOP)/synth/trg_top.v
 TOP_FLOW_SDC := constraints/trg_top_func.sdc
-TOP_SCRIPTS = $(wildcard flow/common/*.tcl) $(wildcard flow/trg_top/*.tcl) flow/trg_top/config.mk
+TOP_CONFIG ?= flow/trg_top/config.mk
+TOP_SCRIPTS = $(wildcard flow/common/*.tcl) $(wildcard flow/trg_top/*.tcl) $(TOP_CONFIG)
 
 # The partition's abstract: its LEF and one Liberty file per corner.
 TOP_MATCHER_VIEWS ?= build/trg_matcher/views
 TOP_MATCHER_LEF = $(TOP_MATCHER_VIEWS)/trg_matcher.lef
 TOP_MATCHER_LIBS = $(foreach corner,$(CORNERS),$(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib)
 
-include flow/trg_top/config.mk
+# The level's settings and libraries are handed to its layout steps alone.
+TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TOP_CONFIG)) \
+	$(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIB_FILES='$($(call uppercase,$(corner))_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib')
+uppercase = $(shell echo $(1) | tr a-z A-Z)
 
 .PHONY: synth-trg_top floorplan-trg_top place-trg_top
 synth-trg_top: $(TOP_NETLIST)
@@ -18,10 +22,11 @@ place-trg_top: $(TOP)/place/place.def
 
 # synthesis, with the partition as a black box timed by its abstract
 $(TOP)/synth/inputs.sha: force
-	$(call stamp,$(TOP_RTL) $(TOP_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES) $(TOP_MATCHER_LIBS),SYNTH_EFFORT SYNTH_DONT_USE)
+	$(call stamp,$(TOP_RTL) $(wildcard rtl/*.sv) $(TOP_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF),TOP_RTL SYNTH_EFFORT SYNTH_DONT_USE THREADS)
 
 $(TOP_NETLIST): SYNTH_TOP = trg_top
 $(TOP_NETLIST): SYNTH_FILES = $(TOP_RTL)
+$(TOP_NETLIST): SYNTH_LIBRARY_DIRS = rtl
 $(TOP_NETLIST): SYNTH_BLACKBOXES = trg_matcher
 $(TOP_NETLIST): SYNTH_LIBS = $(SLOW_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_slow.lib
 $(TOP_NETLIST): SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(TOP_MATCHER_LEF)
@@ -33,18 +38,18 @@ $(TOP_NETLIST): $(TOP)/synth/inputs.sha
 
 # floorplan, power grid and scan flops
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) force
-	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_MATCHER_LEF) $(TOP_MATCHER_LIBS) $(TOP_SCRIPTS),THREADS)
+	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_MATCHER_LEF) $(TOP_MATCHER_LIBS) $(TOP_SCRIPTS),THREADS CORNERS)
 
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
-	NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) MATCHER_LEF=$(TOP_MATCHER_LEF) OUT=$(@D) \
+	env $(TOP_SETTINGS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) MATCHER_LEF=$(TOP_MATCHER_LEF) OUT=$(@D) \
 	$(LAYOUT) -log $(@D)/floorplan.log flow/trg_top/floorplan.tcl
 	@test -s $@
 
 # placement with scan stitching, timed at the slow corner alone
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.odb force
-	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_SCRIPTS),THREADS)
+	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_MATCHER_LIBS) $(TOP_SCRIPTS),THREADS CORNERS)
 
 $(TOP)/place/place.def: $(TOP)/place/inputs.sha
-	INPUT=$(TOP)/floorplan/floorplan.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) VIEW_CORNER=slow \
+	env $(TOP_SETTINGS) INPUT=$(TOP)/floorplan/floorplan.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) VIEW_CORNER=slow \
 	$(LAYOUT) -log $(@D)/place.log flow/trg_top/place.tcl
 	@test -s $@
