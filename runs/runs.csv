@@ -1,3 +1,6 @@
 run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 trg_matcher/001,trg_matcher,1589aba,place,-0.970,-35.08,,0.099,,,,stand-in RTL; read-capture flops placed far from their SRAMs
 trg_matcher/002,trg_matcher,1efb5e6,place,-0.317,-7.09,-0.399,0.099,,556720,35109,stand-in RTL; read-capture flops fixed beside their SRAMs
+trg_top/001,trg_top,2932bb8,place,,,,0.099,,429556,,stand-in RTL; designed spine; detailed placement refused at 100.7% of the rows
+trg_top/002,trg_top,2932bb8,place,0.365,0.000,-0.636,0.100,,444294,24136,stand-in RTL; logic bands of 150 um (die 2490 x 2618); hold against ideal clocks
+trg_top/003,trg_top,2932bb8,early,,,,,,,,early sign-off PARTIAL on 001's floorplan and 002's placement once scan and shift ports have budgets
