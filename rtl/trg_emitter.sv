@@ -42,7 +42,7 @@ module trg_emitter #(
   endfunction
 
   localparam int LANE_BITS = 33;
-  localparam int LANE_BASE = 78;
+  localparam int LANE_BASE = 55;
   localparam int BUNDLE_BITS = LANE_BASE + LANE_BITS * LANE_COUNT;
   localparam int ITEMS = LANE_COUNT + 2;
   localparam int DEPTH = 10;
@@ -116,14 +116,10 @@ module trg_emitter #(
     s7_peak <= s6_peak;
   end
 
-  // per-tick counts for the markers
-  logic [7:0] tick_candidates;
+  // words per tick for the markers; candidates are counted as they leave
   logic [7:0] tick_words;
-  logic [7:0] base_candidates;
   logic [7:0] base_words;
-  logic [8:0] sum_candidates;
   logic [8:0] sum_words;
-  logic [7:0] after_candidates;
   logic [7:0] after_words;
 
   always_comb begin
@@ -133,19 +129,14 @@ module trg_emitter #(
     end
   end
 
-  assign base_candidates = s7_close ? 8'd0 : tick_candidates;
   assign base_words = s7_close ? 8'd0 : tick_words;
-  assign sum_candidates = {1'b0, base_candidates} + {6'd0, candidates};
   assign sum_words = {1'b0, base_words} + {8'd0, s7_first};
-  assign after_candidates = sum_candidates[8] ? 8'd255 : sum_candidates[7:0];
   assign after_words = sum_words[8] ? 8'd255 : sum_words[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tick_candidates <= 8'd0;
       tick_words <= 8'd0;
     end else if (s7_valid) begin
-      tick_candidates <= s7_end ? 8'd0 : after_candidates;
       tick_words <= s7_end ? 8'd0 : after_words;
     end
   end
@@ -154,15 +145,14 @@ module trg_emitter #(
   logic [BUNDLE_BITS-1:0] in_bundle;
   logic [ITEMS-1:0]       in_pending;
 
+  // a closed tick's words go with the bundle, and the new tick then holds this one word
   assign in_bundle[15:0] = s7_tick;
   assign in_bundle[31:16] = s7_closed_tick;
   assign in_bundle[32] = s7_plane_v;
   assign in_bundle[40:33] = s7_index;
   assign in_bundle[45:41] = s7_peak;
-  assign in_bundle[53:46] = tick_candidates;
-  assign in_bundle[61:54] = tick_words;
-  assign in_bundle[69:62] = after_candidates;
-  assign in_bundle[77:70] = after_words;
+  assign in_bundle[53:46] = s7_close ? tick_words : after_words;
+  assign in_bundle[54] = s7_close;
   assign in_pending[0] = s7_valid & s7_close;
   assign in_pending[ITEMS-1] = s7_valid & s7_end;
 
@@ -215,14 +205,21 @@ module trg_emitter #(
   assign write_pending = from_input ? source_rest : in_pending;
 
   logic [63:0] item_word;
+  logic [7:0]  out_candidates;
+  logic [7:0]  marker_words;
+  logic [8:0]  counted;
+
+  // the end marker of a bundle that also closed a tick counts only its own word
+  assign marker_words = (source_item[ITEMS-1] & source_bundle[54]) ? 8'd1 : source_bundle[53:46];
+  assign counted = {1'b0, out_candidates} + 9'd1;
 
   always_comb begin
     item_word = 64'd0;
     if (source_item[0]) begin
-      item_word = {1'b1, source_bundle[31:16], source_bundle[53:46], source_bundle[61:54], 31'd0};
+      item_word = {1'b1, source_bundle[31:16], out_candidates, marker_words, 31'd0};
     end
     if (source_item[ITEMS-1]) begin
-      item_word = {1'b1, source_bundle[15:0], source_bundle[69:62], source_bundle[77:70], 31'd0};
+      item_word = {1'b1, source_bundle[15:0], out_candidates, marker_words, 31'd0};
     end
     for (int k = 0; k < LANE_COUNT; k++) begin
       if (source_item[k+1]) begin
@@ -238,6 +235,18 @@ module trg_emitter #(
                      source_bundle[LANE_BASE+LANE_BITS*k+28+:5],
                      source_bundle[LANE_BASE+LANE_BITS*k+26],
                      source_bundle[45:41]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_candidates <= 8'd0;
+    end else if (from_queue | from_input) begin
+      if (source_item[0] | source_item[ITEMS-1]) begin
+        out_candidates <= 8'd0;
+      end else if (!counted[8]) begin
+        out_candidates <= counted[7:0];
       end
     end
   end

@@ -16,13 +16,12 @@ module trg_hit_window (
   input  logic         s3_channel_invalid,
   input  logic         s3_may_output,
   input  logic         any_active3,
+  input  logic [399:0] induction_dead,
   output logic [15:0]  s3_tick_now,
   output logic [1:0]   order_errors,
   output logic         refine3,
   output logic         s5_valid,
   output logic         s5_first,
-  output logic         s5_plane_v,
-  output logic [7:0]   s5_rotation,
   output logic [15:0]  s5_tick,
   output logic [15:0]  s5_closed_tick,
   output logic         s5_close,
@@ -30,7 +29,8 @@ module trg_hit_window (
   output logic [4:0]   s5_peak,
   output logic         s5_may_output,
   output logic [239:0] s5_collection_fire,
-  output logic [199:0] s5_other_fire
+  output logic [199:0] s5_fire_rotated,
+  output logic [199:0] s5_dead_rotated
 );
 
   // tick order, tracked one stage ahead of the masks
@@ -224,8 +224,6 @@ module trg_hit_window (
 
   always_ff @(posedge s5_clk) begin
     s5_first <= s4_first;
-    s5_plane_v <= s4_plane_v;
-    s5_rotation <= s4_rotation;
     s5_tick <= s4_tick;
     s5_closed_tick <= s4_closed_tick;
     s5_close <= s4_close;
@@ -233,6 +231,27 @@ module trg_hit_window (
     s5_peak <= s4_peak;
     s5_may_output <= s4_may_output;
   end
+
+  // other-plane masks turned to the hit's frame
+  logic [199:0] other_fire;
+  logic [199:0] other_dead;
+  logic [199:0] fire_rotated;
+  logic [199:0] dead_rotated;
+
+  assign other_fire = s4_plane_v ? fire[439:240] : fire[639:440];
+  assign other_dead = s4_plane_v ? induction_dead[199:0] : induction_dead[399:200];
+
+  trg_face_rotator u_fire_rotator (
+    .plane_bits (other_fire),
+    .amount     (s4_rotation),
+    .rotated    (fire_rotated)
+  );
+
+  trg_face_rotator u_dead_rotator (
+    .plane_bits (other_dead),
+    .amount     (s4_rotation),
+    .rotated    (dead_rotated)
+  );
 
   logic mask_clk;
 
@@ -245,7 +264,8 @@ module trg_hit_window (
 
   always_ff @(posedge mask_clk) begin
     s5_collection_fire <= fire[239:0];
-    s5_other_fire <= s4_plane_v ? fire[439:240] : fire[639:440];
+    s5_fire_rotated <= fire_rotated;
+    s5_dead_rotated <= dead_rotated;
   end
 
 endmodule

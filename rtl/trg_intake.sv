@@ -11,7 +11,7 @@ module trg_intake (
   input  logic        vote_clear_done,
   input  logic        load1,
   input  logic        admit_enable,
-  output logic        word_taken,
+  output logic        word_arrived,
   output logic        admit_reserve,
   output logic        p1_valid,
   output logic [15:0] p1_tick,
@@ -30,9 +30,11 @@ module trg_intake (
   logic        port_valid;
   logic [47:0] port_data;
   logic        ready_q;
+  logic        word_taken;
 
   assign hit_ready = ready_q;
   assign word_taken = hit_valid & ready_q;
+  assign word_arrived = port_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -61,7 +61,7 @@ module trg_matcher #(
   logic         read_return;
   logic [63:0]  utable_entry;
   logic [63:0]  vtable_entry;
-  logic         word_taken;
+  logic         word_arrived;
   logic [1:0]   order_errors;
   logic [2:0]   candidates;
   logic         clear_done;
@@ -91,7 +91,7 @@ module trg_matcher #(
     .read_return     (read_return),
     .utable_entry    (utable_entry),
     .vtable_entry    (vtable_entry),
-    .word_taken      (word_taken),
+    .word_arrived    (word_arrived),
     .order_errors    (order_errors),
     .candidates      (candidates),
     .vote_clear_done (clear_done)
@@ -126,7 +126,7 @@ module trg_matcher #(
     .vote_clear_done    (clear_done),
     .load1              (load1),
     .admit_enable       (clear_done & ~table_request & allow_admit),
-    .word_taken         (word_taken),
+    .word_arrived       (word_arrived),
     .admit_reserve      (admit_reserve),
     .p1_valid           (p1_valid),
     .p1_tick            (p1_tick),
@@ -231,8 +231,6 @@ module trg_matcher #(
   logic         refine3;
   logic         s5_valid;
   logic         s5_first;
-  logic         s5_plane_v;
-  logic [7:0]   s5_rotation;
   logic [15:0]  s5_tick;
   logic [15:0]  s5_closed_tick;
   logic         s5_close;
@@ -240,7 +238,8 @@ module trg_matcher #(
   logic [4:0]   s5_peak;
   logic         s5_may_output;
   logic [239:0] s5_collection_fire;
-  logic [199:0] s5_other_fire;
+  logic [199:0] s5_fire_rotated;
+  logic [199:0] s5_dead_rotated;
 
   trg_hit_window u_window (
     .clk                (clk),
@@ -260,13 +259,12 @@ module trg_matcher #(
     .s3_channel_invalid (s3_channel_invalid),
     .s3_may_output      (s3_may_output),
     .any_active3        (any_active3),
+    .induction_dead     (dead[639:240]),
     .s3_tick_now        (s3_tick_now),
     .order_errors       (order_errors),
     .refine3            (refine3),
     .s5_valid           (s5_valid),
     .s5_first           (s5_first),
-    .s5_plane_v         (s5_plane_v),
-    .s5_rotation        (s5_rotation),
     .s5_tick            (s5_tick),
     .s5_closed_tick     (s5_closed_tick),
     .s5_close           (s5_close),
@@ -274,26 +272,21 @@ module trg_matcher #(
     .s5_peak            (s5_peak),
     .s5_may_output      (s5_may_output),
     .s5_collection_fire (s5_collection_fire),
-    .s5_other_fire      (s5_other_fire)
+    .s5_fire_rotated    (s5_fire_rotated),
+    .s5_dead_rotated    (s5_dead_rotated)
   );
 
-  // p5: other-plane masks turned to the hit's frame, then the lanes
-  logic [199:0] other_dead;
-  logic [199:0] fire_rotated;
-  logic [199:0] dead_rotated;
+  // p5: crossings per face, then each lane takes its segment's span
+  logic [119:0] face_accepted [2];
+  logic [119:0] face_assisted [2];
 
-  assign other_dead = s5_plane_v ? dead[439:240] : dead[639:440];
-
-  trg_face_rotator u_fire_rotator (
-    .plane_bits (s5_other_fire),
-    .amount     (s5_rotation),
-    .rotated    (fire_rotated)
-  );
-
-  trg_face_rotator u_dead_rotator (
-    .plane_bits (other_dead),
-    .amount     (s5_rotation),
-    .rotated    (dead_rotated)
+  trg_crossing u_crossing (
+    .fire_rotated    (s5_fire_rotated),
+    .dead_rotated    (s5_dead_rotated),
+    .collection_fire (s5_collection_fire),
+    .collection_dead (dead[239:0]),
+    .accepted        (face_accepted),
+    .assisted        (face_assisted)
   );
 
   logic [LANE_COUNT-1:0] s6_gave;
@@ -316,10 +309,8 @@ module trg_matcher #(
       .s4_face         (s4_lane_face[k]),
       .s4_first        (s4_lane_first[k]),
       .s4_last         (s4_lane_last[k]),
-      .fire_rotated    (fire_rotated),
-      .dead_rotated    (dead_rotated),
-      .collection_fire (s5_collection_fire),
-      .collection_dead (dead[239:0]),
+      .face_accepted   (face_accepted),
+      .face_assisted   (face_assisted),
       .s6_gave         (s6_gave[k]),
       .s6_slot         (s6_slot[k]),
       .s7_valid        (s7_lane_valid[k]),

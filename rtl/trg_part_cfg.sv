@@ -23,7 +23,7 @@ module trg_part_cfg (
   input  logic         read_return,
   input  logic [63:0]  utable_entry,
   input  logic [63:0]  vtable_entry,
-  input  logic         word_taken,
+  input  logic         word_arrived,
   input  logic [1:0]   order_errors,
   input  logic [2:0]   candidates,
   input  logic         vote_clear_done
@@ -193,7 +193,7 @@ module trg_part_cfg (
       candidate_count <= 32'd0;
     end else begin
       order_count <= order_sum[16] ? 16'hffff : order_sum[15:0];
-      word_count <= word_count + {31'd0, word_taken};
+      word_count <= word_count + {31'd0, word_arrived};
       candidate_count <= candidate_count + {29'd0, candidates};
     end
   end

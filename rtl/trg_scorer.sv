@@ -147,9 +147,8 @@ module trg_scorer #(
   logic        s6_write;
   logic        s6_first;
   logic [8:0]  s6_key;
-  logic [19:0] s6_entry;
+  logic [31:0] s6_entry;
   logic [15:0] s6_tick;
-  logic        s7_induction;
   logic [8:0]  s7_key;
 
   assign s7_plane_v = s7_key[8];
@@ -166,7 +165,6 @@ module trg_scorer #(
       s6_valid <= 1'b0;
       s6_induction <= 1'b0;
       s6_write <= 1'b0;
-      s7_induction <= 1'b0;
       s7_write <= 1'b0;
     end else begin
       s4_valid <= issue3;
@@ -178,7 +176,6 @@ module trg_scorer #(
       s6_valid <= s5_valid;
       s6_induction <= s5_induction;
       s6_write <= s5_write;
-      s7_induction <= s6_induction;
       s7_write <= s6_write;
     end
   end
@@ -269,12 +266,9 @@ module trg_scorer #(
 
   // base entry for the unit in p5, chosen one stage ahead: the unit in p6 will be in p7,
   // and the record will have taken the write-back of the unit now in p7
-  logic             forward;
+  logic               forward;
   logic [RECORDS-1:0] record_match;
   logic [RECORDS-1:0] record_select;
-  logic [11:0]      base_stamp;
-  logic [11:0]      age;
-  logic [2:0]       shift;
 
   assign forward = s6_write & (s6_key == s5_key);
 
@@ -295,26 +289,16 @@ module trg_scorer #(
 
   always_comb begin
     record_select = '0;
-    base_stamp = s5_entry[11:0];
     for (int i = RECORDS - 1; i >= 0; i--) begin
       if (record_match[i]) begin
         record_select = '0;
         record_select[i] = 1'b1;
-        if (s7_write) begin
-          base_stamp = (i == 0) ? s7_entry[11:0] : record_entry[i-1][11:0];
-        end else begin
-          base_stamp = record_entry[i][11:0];
-        end
       end
     end
     if (forward) begin
       record_select = '0;
-      base_stamp = s6_tick[11:0];
     end
   end
-
-  assign age = s5_tick[11:0] - base_stamp;
-  assign shift = (age > 12'd5) ? 3'd5 : age[2:0];
 
   // half-period flags, two per channel
   logic [199:0] current_half [2];
@@ -329,17 +313,15 @@ module trg_scorer #(
   // p6 selection register
   logic               s6_forward;
   logic [RECORDS-1:0] s6_record_select;
-  logic [2:0]         s6_shift;
   logic               s6_raw_current;
   logic               s6_raw_previous;
 
   always_ff @(posedge s6_clk) begin
     s6_first <= s5_first;
     s6_key <= s5_key;
-    s6_entry <= s5_entry[31:12];
+    s6_entry <= s5_entry;
     s6_forward <= forward;
     s6_record_select <= record_select;
-    s6_shift <= shift;
     s6_raw_current <= raw_current;
     s6_raw_previous <= raw_previous;
   end
@@ -371,7 +353,9 @@ module trg_scorer #(
   assign live = current_seen | previous_seen;
 
   // read-modify-write
-  logic [19:0] base;
+  logic [31:0] base;
+  logic [11:0] age;
+  logic [2:0]  shift;
   logic [3:0]  gave;
   logic [3:0]  gave_before;
   logic [3:0]  gave_total;
@@ -381,13 +365,16 @@ module trg_scorer #(
     base = s6_entry;
     for (int i = RECORDS - 1; i >= 0; i--) begin
       if (s6_record_select[i]) begin
-        base = record_entry[i][31:12];
+        base = record_entry[i];
       end
     end
     if (s6_forward) begin
-      base = s7_entry[31:12];
+      base = s7_entry;
     end
   end
+
+  assign age = s6_tick[11:0] - base[11:0];
+  assign shift = (age > 12'd5) ? 3'd5 : age[2:0];
 
   always_comb begin
     gave = 4'd0;
@@ -405,8 +392,8 @@ module trg_scorer #(
     logic [4:0] decayed;
     logic [5:0] raised;
 
-    assign stored = base[5*s+4:5*s];
-    assign decayed = live ? (stored >> s6_shift) : 5'd0;
+    assign stored = base[12+5*s+4:12+5*s];
+    assign decayed = live ? (stored >> shift) : 5'd0;
     assign raised = {1'b0, decayed} + 6'd4;
     assign new_votes[5*s+4:5*s] = gave_total[s] ? (raised[5] ? 5'd31 : raised[4:0]) : decayed;
   end
@@ -509,6 +496,15 @@ module trg_scorer #(
   if (LANE_COUNT < 4) begin : g_wait
     logic [8:0] p1_key;
     logic       busy;
+    logic       s7_induction;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s7_induction <= 1'b0;
+      end else begin
+        s7_induction <= s6_induction;
+      end
+    end
 
     assign p1_key = {p1_plane_v, p1_index};
     assign busy = (s2_valid & s2_induction & ({s2_plane_v, s2_index} == p1_key))
