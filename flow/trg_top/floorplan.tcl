@@ -23,9 +23,8 @@ proc microns {value} {
 }
 
 # partitions
-# The lower pair is mirrored, so that every partition's spine edge, which is its bottom
-# edge in R0, faces the spine. The partitions reach the die's edges, beyond the last whole
-# site of the core, so they are placed directly rather than by the macro placer.
+# The partitions reach the die's edges, beyond the last whole site of the core, which the
+# macro placer refuses, so they are placed directly.
 foreach {name x y orient} $::env(PARTITIONS) {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
@@ -54,15 +53,13 @@ foreach {name x y orient} $::env(PARTITIONS) {
 }
 
 # SRAMs
-# Two rows fill the band between the logic bands. The north row is mirrored and the south row
-# upright, so that every SRAM's pins face the nearer logic band. Each aligner SRAM lies on the
-# side of the partition that its stream feeds.
 lassign $::env(SRAM_BAND) band_bottom band_top
 proc find_sram {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [string match RM_IHPSG13_* [$master getName]] && [string match "${name}?u_sram" [$inst getName]]} {
+    if {[$master isBlock] && [string match RM_IHPSG13_* [$master getName]]
+        && [regexp {([^./\\]+)[./\\]+u_sram$} [$inst getName] -> wrapper] && $wrapper eq $name} {
       lappend found $inst
     }
   }
@@ -85,9 +82,8 @@ foreach {row orient} {SRAMS_NORTH MX SRAMS_SOUTH R0} {
 }
 
 # monitor keep-out
-# The monitor is placed by the chip's analog team. Cells stay out of it, and so do all
-# wires below TopMetal2, whose power straps alone cross it.
-set keep_out [create_blockage -region $::env(KEEP_OUT)]
+# Only the TopMetal2 power straps may cross the monitor, so every layer below is blocked.
+create_blockage -region $::env(KEEP_OUT)
 lassign $::env(KEEP_OUT) left bottom right top
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
@@ -104,7 +100,6 @@ foreach inst $srams {
 # clock trunk
 # The trunk climbs the south channel, which has no rows, and crosses the south logic band to
 # the die centre. That stretch of the band stays free of cells.
-lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
 lassign $::env(CHANNEL) channel_left channel_right
 create_blockage -region [list $channel_left $spine_bottom $channel_right $band_bottom]
 
@@ -129,11 +124,8 @@ foreach row [$block getRows] {
 }
 
 # pins
-# Hit streams enter on the west edge in the logic band of the partition that they feed, and
-# the trigger and record ports leave on the east edge. The APB and the south controls use the
-# channel mouths, so their wires run straight along the channels. The clock pin is fixed on
-# TopMetal1 at the middle of the south edge, where the trunk starts.
-set north_band "[expr {$band_top}]-$spine_top"
+# The clock pin is on TopMetal1, the trunk's layer.
+set north_band "$band_top-$spine_top"
 set south_band "$spine_bottom-$band_bottom"
 set channel_mouth "$channel_left-$channel_right"
 set_io_pin_constraint -pin_names [get_ports {hit0_* hit1_*}] -region left:$north_band

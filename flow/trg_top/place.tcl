@@ -23,8 +23,8 @@ repair_design -case_ports
 detailed_placement
 
 # setup repair at placement, with ideal clocks
-# Cells stay where detailed placement put them: in rows this full, moving cells for timing
-# pushed others far and lost more than it gained.
+# The repair moves no cells: in full rows such moves pushed neighbours far and lost more
+# than they gained.
 repair_timing -setup -skip_last_gasp -skip_cell_moves
 detailed_placement
 check_placement -verbose

@@ -56,7 +56,7 @@ proc serpentine {insts target_y} {
   set rows {}
   foreach inst $insts {
     lassign [location $inst] x y
-    dict lappend rows [expr {int(abs($y - $target_y) / 20000)}] [list $x $inst]
+    dict lappend rows [expr {int(abs($y - $target_y) / (20.0 * [[ord::get_db_block] getDbUnitsPerMicron]))}] [list $x $inst]
   }
   set order {}
   set east 1
