@@ -123,6 +123,7 @@ module trg_matcher_tb;
   int latency_worst;
   int latency_first_worst;
   int latency_checked;
+  int latency_requested;
 
   // throughput
   bit window_arm;
@@ -376,6 +377,11 @@ module trg_matcher_tb;
           end
         end
         HIT_LATENCY: begin
+          idle_hit();
+          while (latency_active) begin
+            @(negedge clk);
+          end
+          latency_requested++;
           latency_armed = 1'b1;
           latency_first_index = int'(value);
           latency_count = int'(arg);
@@ -549,6 +555,7 @@ module trg_matcher_tb;
     latency_worst = 0;
     latency_first_worst = 0;
     latency_checked = 0;
+    latency_requested = 0;
     window_arm = 1'b0;
     window_open = 1'b0;
     idle_hit();
@@ -593,6 +600,9 @@ module trg_matcher_tb;
     ready_mode = 0;
     repeat (64) @(negedge clk);
 
+    if (latency_checked != latency_requested) begin
+      report($sformatf("%0d of %0d latency measurements completed", latency_checked, latency_requested));
+    end
     if (latency_checked > 0) begin
       $display("FIGURE hit_to_first_candidate_cycles %0d", latency_first_worst);
       $display("FIGURE hit_to_fourth_candidate_cycles %0d", latency_worst);
