@@ -1,5 +1,6 @@
 # synthesis
 MATCHER_RTL ?= rtl/trg_matcher.sv
+MATCHER_RTL_DIRS ?= rtl
 
 # floorplan
 export DIE_AREA := 0 0 1225 1040
