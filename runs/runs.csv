@@ -4,3 +4,5 @@ trg_matcher/002,trg_matcher,1efb5e6,place,-0.317,-7.09,-0.399,0.099,,556720,3510
 trg_top/001,trg_top,2932bb8,place,,,,0.099,,429556,,stand-in RTL; designed spine; detailed placement refused at 100.7% of the rows
 trg_top/002,trg_top,2932bb8,place,0.365,0.000,-0.636,0.100,,444294,24136,stand-in RTL; logic bands of 150 um (die 2490 x 2618); hold against ideal clocks
 trg_top/003,trg_top,2932bb8,early,,,,,,,,early sign-off PARTIAL on 001's floorplan and 002's placement once scan and shift ports have budgets
+trg_matcher/003,trg_matcher,fd72f72,floorplan,,,,,,765372,,RTL of 5a0fb14; 1225 x 1040 outline; global placement refused at 100.3% (GPL-0301)
+trg_matcher/004,trg_matcher,fd72f72,place,0.349,0.00,-0.087,0.099,,853189,46102,RTL of 5a0fb14; trial outline 1225 x 1430; 64.5% of the logic rows
