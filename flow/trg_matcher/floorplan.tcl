@@ -71,14 +71,13 @@ foreach {upper lower} [list [lindex $boxes 0] [lindex $boxes 1] [lindex $boxes 2
 lassign $::env(PIN_SPAN) span_start span_end
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
 place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $::env(CLOCK_PIN_X) 0] -force_to_die_boundary
 place_pins -hor_layers Metal3 -ver_layers $::env(PIN_LAYER) -min_distance 1.92 \
   -exclude left:* -exclude right:* -exclude top:* \
   -exclude bottom:0-$span_start -exclude bottom:$span_end-$die_width
 
 # scan flops
-# Scan flops go in before the power grid, over which the swap is not safe.
+# The swap comes before the power grid, behind which scan insertion has crashed on this kit.
 source flow/common/scan_replace.tcl
 source flow/common/capture_flops.tcl
 
