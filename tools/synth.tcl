@@ -57,7 +57,12 @@ foreach cell [get_cells *] {
   }
   set area [expr {$area + [get_property $cell area]}]
 }
-set registers [llength [all_registers -cells]]
+set registers 0
+foreach cell [all_registers -cells] {
+  if {![get_property $cell is_macro]} {
+    incr registers
+  }
+}
 set counts [open $out/counts.txt w]
 puts $counts "cells $total"
 puts $counts "cells_without_buffers [expr {$total - $buffers}]"
