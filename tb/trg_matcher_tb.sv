@@ -100,6 +100,9 @@ module trg_matcher_tb;
   int  reset_release_cycle;
   bit  released;
   int  resets;
+  bit  streams_start = 1'b0;
+  bit  hits_done;
+  bit  cfg_all_done;
 
   // candidate port
   int          ready_mode;
@@ -520,6 +523,21 @@ module trg_matcher_tb;
     end
   endtask
 
+  // both streams run on their own and meet through the progress counters
+  initial begin
+    hits_done = 1'b0;
+    wait (streams_start);
+    run_hits();
+    hits_done = 1'b1;
+  end
+
+  initial begin
+    cfg_all_done = 1'b0;
+    wait (streams_start);
+    run_cfg();
+    cfg_all_done = 1'b1;
+  end
+
   // watchdog
   always @(negedge clk) begin
     if (cycle > RUN_LIMIT || (checking && cycle - last_progress > IDLE_LIMIT)) begin
@@ -589,10 +607,8 @@ module trg_matcher_tb;
     // the first access is sampled at the third rising edge after rst_n rises
     repeat (2) @(negedge clk);
 
-    fork
-      run_hits();
-      run_cfg();
-    join
+    streams_start = 1'b1;
+    wait (hits_done && cfg_all_done);
 
     while (out_index < expect_count) begin
       @(negedge clk);
