@@ -37,3 +37,15 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so scan drives the reset from the pin"
+
+# the top's flop beside each partition pin and its wiring take the rest of the period
+[[timing.port]]
+name = ["hit_*", "cand_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.1, 1.2]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
