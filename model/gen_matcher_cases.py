@@ -539,6 +539,17 @@ def run_order():
     case.hit(hit_word(97, 4, last=True))
     case.check_counters()
 
+    # half the tick space ahead counts as earlier, one less as later
+    case.hit(hit_word(105, coll))
+    case.hit(hit_word(105, other))
+    case.hit(hit_word(105 + 32768, own, 0x30))
+    case.hit(hit_word(105, own + 2, last=True))
+    case.hit(hit_word(105 + 32767, 9))
+    case.hit(hit_word(105 + 32767, own, last=True))
+    case.hit(hit_word(105 + 32767 + 32768, 11))
+    case.hit(hit_word(106, 12, last=True))
+    case.check_counters()
+
     # a tick of more than 255 words
     channels = sorted(rng.sample(range(640), 300))
     push_tick(case, 100, channels)
