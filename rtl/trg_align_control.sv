@@ -33,31 +33,32 @@ module trg_align_control (
   logic [3:0] waiting;
 
   // join tick of a write, one later than the latest tick received
-  logic [15:0] latest_low;
-  logic [15:0] latest_high;
-  logic [15:0] latest;
-  logic        latest_low_valid;
-  logic        latest_high_valid;
-  logic        received;
+  logic [3:0]       latest_select;
+  logic [3:0][15:0] next_tick;
+  logic [15:0]      latest;
+  logic [15:0]      latest_next;
+  logic             received;
 
+  // every pair is compared at once and the latest is picked by an and-or, equal ticks may both be picked
   always_comb begin
-    latest_low = last_tick[0];
-    if (!last_valid[0] || (last_valid[1] && later(last_tick[1], last_tick[0]))) begin
-      latest_low = last_tick[1];
-    end
-    latest_high = last_tick[2];
-    if (!last_valid[2] || (last_valid[3] && later(last_tick[3], last_tick[2]))) begin
-      latest_high = last_tick[3];
-    end
-    latest = latest_low;
-    if (!latest_low_valid || (latest_high_valid && later(latest_high, latest_low))) begin
-      latest = latest_high;
+    latest = '0;
+    latest_next = '0;
+    for (int i = 0; i < 4; i++) begin
+      latest_select[i] = last_valid[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && last_valid[j] && later(last_tick[j], last_tick[i])) begin
+          latest_select[i] = 1'b0;
+        end
+      end
+      next_tick[i] = last_tick[i] + 1'b1;
+      if (latest_select[i]) begin
+        latest = latest | last_tick[i];
+        latest_next = latest_next | next_tick[i];
+      end
     end
   end
 
-  assign latest_low_valid = last_valid[0] | last_valid[1];
-  assign latest_high_valid = last_valid[2] | last_valid[3];
-  assign received = latest_low_valid | latest_high_valid;
+  assign received = |last_valid;
 
   // first word after reset sets the join tick when nothing had been received
   logic [15:0] first_tick;
@@ -137,40 +138,43 @@ module trg_align_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       join_tick <= '0;
+      join_previous <= '0;
       join_set <= 1'b0;
     end else if (ctrl_write && (|newly) && received) begin
-      join_tick <= latest + 1'b1;
+      join_tick <= latest_next;
+      join_previous <= latest;
       join_set <= 1'b1;
     end else if (!join_set && (|joining)) begin
       join_tick <= first_tick;
+      join_previous <= first_tick - 1'b1;
       join_set <= 1'b1;
     end
   end
 
   // release tick, the slowest tick started by the streams that take part
+  logic [15:0]      join_previous;
   logic [3:0][15:0] bound;
   logic [3:0]       bound_valid;
-  logic [15:0]      bound_low;
-  logic [15:0]      bound_high;
+  logic [3:0]       slowest_select;
   logic [15:0]      slowest;
 
   for (genvar s = 0; s < 4; s++) begin : g_bound
-    assign bound[s] = joined[s] ? last_tick[s] : join_tick - 1'b1;
+    assign bound[s] = joined[s] ? last_tick[s] : join_previous;
     assign bound_valid[s] = enabled[s] & (joined[s] | (waiting[s] & join_set));
   end
 
   always_comb begin
-    bound_low = bound[0];
-    if (!bound_valid[0] || (bound_valid[1] && later(bound[0], bound[1]))) begin
-      bound_low = bound[1];
-    end
-    bound_high = bound[2];
-    if (!bound_valid[2] || (bound_valid[3] && later(bound[2], bound[3]))) begin
-      bound_high = bound[3];
-    end
-    slowest = bound_low;
-    if (!(bound_valid[0] | bound_valid[1]) || ((bound_valid[2] | bound_valid[3]) && later(bound_low, bound_high))) begin
-      slowest = bound_high;
+    slowest = '0;
+    for (int i = 0; i < 4; i++) begin
+      slowest_select[i] = bound_valid[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && bound_valid[j] && later(bound[i], bound[j])) begin
+          slowest_select[i] = 1'b0;
+        end
+      end
+      if (slowest_select[i]) begin
+        slowest = slowest | bound[i];
+      end
     end
   end
 

@@ -18,11 +18,13 @@ module trg_apb_slave (
   output logic [31:0] request_wdata,
   output logic        request_write,
   input  logic        acknowledge,
+  input  logic        core_busy,
   input  logic [31:0] read_data
 );
 
   logic acknowledge_sync;
   logic core_running_sync;
+  logic core_busy_sync;
 
   trg_sync u_acknowledge_sync (
     .clk      (pclk),
@@ -38,11 +40,19 @@ module trg_apb_slave (
     .sync_out (core_running_sync)
   );
 
-  // both synchronizers hold reset values for two cycles after the reset
+  trg_sync u_busy_sync (
+    .clk      (pclk),
+    .rst_n    (rst_n),
+    .async_in (core_busy),
+    .sync_out (core_busy_sync)
+  );
+
+  // The synchronizers hold reset values for two cycles after the reset. One more cycle lets a
+  // request cut off by the reset show up as core busy before a new access may start.
   logic [1:0] settle;
   logic       settled;
 
-  assign settled = settle == 2'd2;
+  assign settled = settle == 2'd3;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,7 +70,7 @@ module trg_apb_slave (
 
   assign valid_addr = paddr[15] | ((paddr[14:6] == 9'd0) & (paddr[5:2] <= 4'd8));
   assign access = psel & penable & ~pready & ~request;
-  assign start = access & settled & ~acknowledge_sync;
+  assign start = access & settled & ~acknowledge_sync & ~core_busy_sync;
   assign refuse = ~core_running_sync | ~valid_addr;
 
   // held access, not cleared by presetn so that an access cut off by it stays whole

@@ -4,6 +4,7 @@ module trg_cfg_bridge (
   input  logic             scan_en,
 
   output logic             running,
+  output logic             busy,
   input  logic             request,
   input  logic [15:2]      request_addr,
   input  logic [31:0]      request_wdata,
@@ -194,6 +195,16 @@ module trg_cfg_bridge (
       read_data <= '0;
     end else begin
       read_data <= respond_data;
+    end
+  end
+
+  // busy from the request's arrival until its acknowledge falls, so that the apb side
+  // can tell after its own reset whether an earlier access is still under way
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (state != IDLE) | access_load;
     end
   end
 

@@ -138,14 +138,42 @@ module trg_merger (
     end
   end
 
-  // candidate choice, the two lowest eligible modules
+  // candidate choice, two modules in turn from a rotating start
+  logic [1:0] turn;
+  logic [3:0] rotated;
+  logic [3:0] rotated_first;
+  logic [3:0] rotated_second;
+  logic [3:0] remaining;
   logic [3:0] first;
   logic [3:0] second;
-  logic [3:0] remaining;
+  logic [1:0] last_module;
 
-  assign first = eligible & ~(eligible - 4'd1);
-  assign remaining = eligible & ~first;
-  assign second = remaining & ~(remaining - 4'd1);
+  assign rotated = 4'({eligible, eligible} >> turn);
+  assign rotated_first = rotated & ~(rotated - 4'd1);
+  assign remaining = rotated & ~rotated_first;
+  assign rotated_second = remaining & ~(remaining - 4'd1);
+  assign first = 4'({rotated_first, rotated_first} >> (3'd4 - 3'(turn)));
+  assign second = 4'({rotated_second, rotated_second} >> (3'd4 - 3'(turn)));
+
+  always_comb begin
+    last_module = turn;
+    for (int m = 0; m < 4; m++) begin
+      if (rotated_first[m] && !(|rotated_second)) begin
+        last_module = turn + 2'(m);
+      end
+      if (rotated_second[m]) begin
+        last_module = turn + 2'(m);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (|eligible) begin
+      turn <= last_module + 1'b1;
+    end
+  end
 
   // tick advance
   logic        close_now;

@@ -50,16 +50,24 @@ module trg_regs (
     .gated_clk   (settings_clk)
   );
 
+  // threshold bit 0 is held inverted, so that every register clears to zero and needs no reset edge
+  logic [11:1] threshold_high;
+  logic        threshold_low_inverted;
+
   always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_length <= '0;
-      threshold <= 12'd1;
+      threshold_high <= '0;
+      threshold_low_inverted <= 1'b0;
     end else if (index == WINDOW) begin
       window_length <= wdata[3:0];
     end else begin
-      threshold <= wdata[11:0];
+      threshold_high <= wdata[11:1];
+      threshold_low_inverted <= ~wdata[0];
     end
   end
+
+  assign threshold = {threshold_high, ~threshold_low_inverted};
 
   // read data
   always_comb begin

@@ -63,6 +63,7 @@ module trg_top (
 
   // apb side
   logic        core_running;
+  logic        core_busy;
   logic        request;
   logic [15:2] request_addr;
   logic [31:0] request_wdata;
@@ -88,6 +89,7 @@ module trg_top (
     .request_wdata (request_wdata),
     .request_write (request_write),
     .acknowledge   (acknowledge),
+    .core_busy     (core_busy),
     .read_data     (read_data)
   );
 
@@ -108,6 +110,7 @@ module trg_top (
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .running       (core_running),
+    .busy          (core_busy),
     .request       (request),
     .request_addr  (request_addr),
     .request_wdata (request_wdata),

@@ -75,9 +75,8 @@ module trg_window (
     end
   end
 
-  // window sum at the close
+  // window sum at the close, in two steps
   logic [HISTORY-1:0][9:0] counted;
-  logic [13:0]             window_sum;
   logic [3:0]              window_modules;
 
   always_comb begin
@@ -90,17 +89,11 @@ module trg_window (
     end
   end
 
-  assign window_sum = 14'(current_total)
-                    + ((14'(counted[0]) + 14'(counted[1])) + (14'(counted[2]) + 14'(counted[3])))
-                    + ((14'(counted[4]) + 14'(counted[5])) + (14'(counted[6]) + 14'(counted[7])))
-                    + ((14'(counted[8]) + 14'(counted[9])) + (14'(counted[10]) + 14'(counted[11])))
-                    + ((14'(counted[12]) + 14'(counted[13])) + 14'(counted[14]));
-
-  logic        sum_valid;
-  logic [11:0] sum;
-  logic [3:0]  sum_modules;
-  logic [15:0] sum_tick;
-  logic        sum_clk;
+  logic             sum_valid;
+  logic [3:0][11:0] group;
+  logic [3:0]       sum_modules;
+  logic [15:0]      sum_tick;
+  logic             sum_clk;
 
   trg_clock_gate u_sum_gate (
     .clk         (clk),
@@ -111,11 +104,14 @@ module trg_window (
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum <= '0;
+      group <= '0;
       sum_modules <= '0;
       sum_tick <= '0;
     end else begin
-      sum <= (window_sum > 14'd4095) ? 12'hfff : window_sum[11:0];
+      group[0] <= (12'(current_total) + 12'(counted[0])) + (12'(counted[1]) + 12'(counted[2]));
+      group[1] <= (12'(counted[3]) + 12'(counted[4])) + (12'(counted[5]) + 12'(counted[6]));
+      group[2] <= (12'(counted[7]) + 12'(counted[8])) + (12'(counted[9]) + 12'(counted[10]));
+      group[3] <= (12'(counted[11]) + 12'(counted[12])) + (12'(counted[13]) + 12'(counted[14]));
       sum_modules <= window_modules;
       sum_tick <= close_tick;
     end
@@ -128,6 +124,12 @@ module trg_window (
       sum_valid <= close;
     end
   end
+
+  logic [13:0] window_sum;
+  logic [11:0] sum;
+
+  assign window_sum = (14'(group[0]) + 14'(group[1])) + (14'(group[2]) + 14'(group[3]));
+  assign sum = window_sum[13:12] != 2'd0 ? 12'hfff : window_sum[11:0];
 
   // trigger primitives
   logic       issue;
