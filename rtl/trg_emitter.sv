@@ -7,11 +7,8 @@ module trg_emitter #(
   output logic [63:0]           cand_data,
   output logic                  cand_valid,
   input  logic                  cand_ready,
-  input  logic                  admit_reserve,
-  input  logic                  pass_reserve,
-  input  logic                  refine3,
-  output logic                  allow_admit,
-  output logic                  allow_pass,
+  input  logic                  reserve,
+  output logic                  allow,
   input  logic                  s5_valid,
   input  logic                  s5_first,
   input  logic                  s5_close,
@@ -45,7 +42,7 @@ module trg_emitter #(
   localparam int LANE_BASE = 55;
   localparam int BUNDLE_BITS = LANE_BASE + LANE_BITS * LANE_COUNT;
   localparam int ITEMS = LANE_COUNT + 2;
-  localparam int DEPTH = 10;
+  localparam int DEPTH = 8;
   localparam int POINTER_BITS = width_of(DEPTH - 1);
   localparam int COUNT_BITS = width_of(DEPTH);
 
@@ -259,10 +256,18 @@ module trg_emitter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_queue | from_input) begin
-      cand_data <= item_word;
-    end
+  // a gate keeps the pin's ready off the data enables
+  logic out_clk;
+
+  trg_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (from_queue | from_input),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    cand_data <= item_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -318,17 +323,14 @@ module trg_emitter #(
   logic [COUNT_BITS:0] committed;
 
   assign committed = reserved + {1'b0, queue_count};
-  assign allow_pass = (committed < (COUNT_BITS+1)'(DEPTH));
-  assign allow_admit = ((committed + {{COUNT_BITS{1'b0}}, pass_reserve}) < (COUNT_BITS+1)'(DEPTH));
+  assign allow = (committed < (COUNT_BITS+1)'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
       reserved <= reserved
-                + {{COUNT_BITS{1'b0}}, admit_reserve}
-                + {{COUNT_BITS{1'b0}}, pass_reserve}
-                - {{COUNT_BITS{1'b0}}, refine3}
+                + {{COUNT_BITS{1'b0}}, reserve}
                 - {{COUNT_BITS{1'b0}}, refine6}
                 - {{COUNT_BITS{1'b0}}, s7_may_output & s7_valid};
     end

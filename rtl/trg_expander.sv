@@ -16,7 +16,6 @@ module trg_expander #(
   input  logic                  p1_plane_v,
   input  logic [7:0]            p1_index,
   input  logic                  p1_channel_invalid,
-  input  logic                  p1_may_output,
   input  logic                  slot_valid,
   input  logic                  slot_write,
   input  logic                  slot_plane_v,
@@ -29,6 +28,7 @@ module trg_expander #(
   output logic                  s2_induction,
   output logic                  s2_plane_v,
   output logic [7:0]            s2_index,
+  output logic [15:0]           s2_tick,
   output logic                  s3_valid,
   output logic [15:0]           s3_tick,
   output logic [9:0]            s3_channel,
@@ -39,15 +39,14 @@ module trg_expander #(
   output logic                  s3_plane_v,
   output logic [7:0]            s3_index,
   output logic                  s3_channel_invalid,
-  output logic                  s3_may_output,
   input  logic [19:0]           s3_rank_votes,
-  input  logic                  allow_pass,
+  input  logic                  close3,
+  input  logic                  allow,
   output logic                  hold3,
   output logic                  issue3,
   output logic                  first3,
   output logic                  last3,
-  output logic                  pass_reserve,
-  output logic                  any_active3,
+  output logic                  output3,
   output logic [LANE_COUNT-1:0] s4_lane_valid,
   output logic [1:0]            s4_lane_slot [LANE_COUNT],
   output logic                  s4_lane_face [LANE_COUNT],
@@ -102,13 +101,11 @@ module trg_expander #(
   logic        s2_read_u;
   logic        s2_read_v;
   logic        s2_slot_read;
-  logic [15:0] s2_tick;
   logic [9:0]  s2_channel;
   logic [4:0]  s2_peak;
   logic        s2_end;
   logic        s2_is_hit;
   logic        s2_channel_invalid;
-  logic        s2_may_output;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,7 +140,6 @@ module trg_expander #(
     s2_plane_v <= p1_plane_v;
     s2_index <= p1_index;
     s2_channel_invalid <= p1_channel_invalid;
-    s2_may_output <= p1_may_output;
   end
 
   // table read data goes straight into flops
@@ -211,7 +207,6 @@ module trg_expander #(
     s3_plane_v <= s2_plane_v;
     s3_index <= s2_index;
     s3_channel_invalid <= s2_channel_invalid;
-    s3_may_output <= s2_may_output;
   end
 
   // active slots of the entry
@@ -230,8 +225,6 @@ module trg_expander #(
     assign active[s] = s3_induction & entry[16*s+15] & (slot_first[s] <= slot_last[s]) & (slot_last[s] <= 7'd119);
   end
 
-  assign any_active3 = |active;
-
   // lane assignment
   logic [LANE_COUNT-1:0] lane_valid;
   logic [1:0]            lane_slot [LANE_COUNT];
@@ -241,11 +234,11 @@ module trg_expander #(
     for (genvar k = 0; k < 4; k++) begin : g_lane
       assign lane_slot[k] = 2'(k);
     end
-    assign hold3 = 1'b0;
-    assign issue3 = s3_valid;
+    assign output3 = (|active) | close3 | s3_end;
+    assign issue3 = s3_valid & (~output3 | allow);
+    assign hold3 = s3_valid & ~issue3;
     assign first3 = 1'b1;
     assign last3 = 1'b1;
-    assign pass_reserve = 1'b0;
   end else begin : g_ranked
     // a hit with more segments than lanes takes passes in rank order
     logic [2:0] active_count;
@@ -297,12 +290,12 @@ module trg_expander #(
       end
     end
 
-    assign issue = s3_valid & ((pass == 2'd0) | allow_pass);
+    assign output3 = (|lane_valid) | ((pass == 2'd0) & close3) | (last_pass & s3_end);
+    assign issue = s3_valid & (~output3 | allow);
     assign hold3 = s3_valid & ~(issue & last_pass);
     assign issue3 = issue;
     assign first3 = (pass == 2'd0);
     assign last3 = last_pass;
-    assign pass_reserve = issue & (pass != 2'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -2,6 +2,8 @@ module trg_hit_window (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         load3,
+  input  logic [15:0]  s2_tick,
   input  logic         issue3,
   input  logic         first3,
   input  logic         last3,
@@ -14,12 +16,11 @@ module trg_hit_window (
   input  logic         s3_plane_v,
   input  logic [7:0]   s3_index,
   input  logic         s3_channel_invalid,
-  input  logic         s3_may_output,
-  input  logic         any_active3,
+  input  logic         output3,
   input  logic [399:0] induction_dead,
   output logic [15:0]  s3_tick_now,
+  output logic         close3,
   output logic [1:0]   order_errors,
-  output logic         refine3,
   output logic         s5_valid,
   output logic         s5_first,
   output logic [15:0]  s5_tick,
@@ -40,23 +41,39 @@ module trg_hit_window (
   logic [9:0]  last_channel;
   logic [1:0]  pointer;
   logic        word;
-  logic [15:0] difference;
   logic        later;
   logic        earlier;
   logic        close;
   logic        channel_error;
-  logic [1:0]  step;
   logic [2:0]  clear;
   logic [1:0]  pointer_next;
   logic [15:0] tick_next;
 
+  // the word in p2 is compared with the tick that the word in p3 leaves behind,
+  // so the loop through the tick register holds no subtraction
+  logic [15:0] tick_ahead;
+  logic [15:0] difference;
+  logic        same_tick;
+  logic        behind;
+  logic [1:0]  step;
+
+  assign tick_ahead = word ? tick_next : tick_now;
+  assign difference = s2_tick - tick_ahead;
+
+  always_ff @(posedge clk) begin
+    if (load3) begin
+      same_tick <= (difference == 16'd0);
+      behind <= difference[15];
+      step <= (difference > 16'd2) ? 2'd3 : difference[1:0];
+    end
+  end
+
   assign word = issue3 & first3;
-  assign difference = s3_tick - tick_now;
-  assign later = started & (difference != 16'd0) & ~difference[15];
-  assign earlier = started & (difference != 16'd0) & difference[15];
+  assign later = started & ~same_tick & ~behind;
+  assign earlier = started & ~same_tick & behind;
   assign close = later & ~had_last;
+  assign close3 = close;
   assign channel_error = started & ~later & (s3_channel <= last_channel);
-  assign step = (difference > 16'd2) ? 2'd3 : difference[1:0];
   assign tick_next = (later | ~started) ? s3_tick : tick_now;
   assign s3_tick_now = tick_next;
 
@@ -80,7 +97,14 @@ module trg_hit_window (
     end
   end
 
-  assign order_errors = word ? ({1'b0, close} + {1'b0, earlier | channel_error | s3_channel_invalid}) : 2'd0;
+  // counted a cycle later, away from the tick compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_errors <= 2'd0;
+    end else begin
+      order_errors <= word ? ({1'b0, close} + {1'b0, earlier | channel_error | s3_channel_invalid}) : 2'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,16 +122,9 @@ module trg_hit_window (
     end
   end
 
-  // output is possible only with an active segment or a marker
-  logic may_output;
-
-  assign may_output = s3_may_output & ((s3_induction & any_active3) | (word & close) | (last3 & s3_end));
-  assign refine3 = issue3 & s3_may_output & ~may_output;
-
   // p4 register
   logic        s4_valid;
   logic        s4_first;
-  logic [2:0]  s4_clear;
   logic [1:0]  s4_pointer;
   logic        s4_set;
   logic [9:0]  s4_channel;
@@ -128,11 +145,9 @@ module trg_hit_window (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
-      s4_clear <= 3'd0;
       s4_set <= 1'b0;
     end else begin
       s4_valid <= issue3;
-      s4_clear <= word ? clear : 3'd0;
       s4_set <= word & s3_is_hit;
     end
   end
@@ -156,21 +171,19 @@ module trg_hit_window (
     s4_close <= word & close;
     s4_end <= last3 & s3_end;
     s4_peak <= s3_peak;
-    s4_may_output <= may_output;
+    s4_may_output <= output3;
   end
 
   // hit masks of ticks T, T - 1 and T - 2 in three rotating slots
   logic [639:0] slot_mask [3];
   logic [639:0] fire;
 
-  always_comb begin
-    fire = '0;
-    for (int k = 0; k < 3; k++) begin
-      if (!s4_clear[k]) begin
-        fire = fire | slot_mask[k];
-      end
-    end
-  end
+  // a roll clears its slots when the word leaves p3, so the word in p4 sees its own roll;
+  // a bit set in the same cycle belongs to a tick that the roll drops
+  logic [2:0] roll_clear;
+
+  assign roll_clear = word ? clear : 3'd0;
+  assign fire = slot_mask[0] | slot_mask[1] | slot_mask[2];
 
   for (genvar k = 0; k < 3; k++) begin : g_slot
     for (genvar g = 0; g < 20; g++) begin : g_group
@@ -179,7 +192,7 @@ module trg_hit_window (
       logic group_clk;
 
       assign group_set = s4_set & (s4_pointer == 2'(k)) & (s4_channel[9:5] == 5'(g));
-      assign group_enable = s4_clear[k] | group_set;
+      assign group_enable = roll_clear[k] | group_set;
 
       trg_clock_gate u_gate (
         .clk         (clk),
@@ -195,7 +208,7 @@ module trg_hit_window (
           bits <= 32'd0;
         end else begin
           for (int b = 0; b < 32; b++) begin
-            bits[b] <= (bits[b] & ~s4_clear[k]) | (group_set & (s4_channel[4:0] == 5'(b)));
+            bits[b] <= ~roll_clear[k] & (bits[b] | (group_set & (s4_channel[4:0] == 5'(b))));
           end
         end
       end

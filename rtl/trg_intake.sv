@@ -12,7 +12,6 @@ module trg_intake (
   input  logic        load1,
   input  logic        admit_enable,
   output logic        word_arrived,
-  output logic        admit_reserve,
   output logic        p1_valid,
   output logic [15:0] p1_tick,
   output logic [9:0]  p1_channel,
@@ -22,13 +21,12 @@ module trg_intake (
   output logic        p1_induction,
   output logic        p1_plane_v,
   output logic [7:0]  p1_index,
-  output logic        p1_channel_invalid,
-  output logic        p1_may_output
+  output logic        p1_channel_invalid
 );
 
-  // port register beside the pins
+  // port register beside the pins, without the peak bits that no candidate carries
   logic        port_valid;
-  logic [47:0] port_data;
+  logic [44:0] port_data;
   logic        ready_q;
   logic        word_taken;
 
@@ -44,19 +42,27 @@ module trg_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_taken) begin
-      port_data <= hit_data;
-    end
+  // a gate keeps the pin's valid off the data enables
+  logic port_clk;
+
+  trg_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (word_taken),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= {hit_data[47:15], hit_data[11:0]};
   end
 
   // skid buffer of two words behind the port register
   logic [1:0]  skid_count;
-  logic [47:0] skid_head;
-  logic [47:0] skid_tail;
+  logic [44:0] skid_head;
+  logic [44:0] skid_tail;
   logic        skid_empty;
   logic        source_valid;
-  logic [47:0] source;
+  logic [44:0] source;
   logic        take;
   logic        pop;
   logic        push;
@@ -103,11 +109,11 @@ module trg_intake (
   logic [4:0]  source_peak;
   logic [11:0] source_charge;
 
-  assign source_last = source[47];
-  assign source_empty = source[46];
-  assign source_tick = source[45:30];
-  assign source_channel = source[29:20];
-  assign source_peak = source[19:15];
+  assign source_last = source[44];
+  assign source_empty = source[43];
+  assign source_tick = source[42:27];
+  assign source_channel = source[26:17];
+  assign source_peak = source[16:12];
   assign source_charge = source[11:0];
 
   // plane and charge threshold
@@ -132,24 +138,6 @@ module trg_intake (
   assign index = is_u ? index_u : index_v;
   assign is_hit = ~source_empty & ~channel_invalid & (source_charge >= threshold);
   assign induction = is_hit & (is_u | is_v);
-
-  // a word can give output when it may hold candidates or touch a tick boundary
-  logic        started;
-  logic [15:0] last_tick;
-  logic        may_output;
-
-  assign may_output = induction | source_last | source_empty | ~started | (source_tick != last_tick);
-  assign admit_reserve = take & may_output;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      started <= 1'b0;
-      last_tick <= 16'd0;
-    end else if (take) begin
-      started <= 1'b1;
-      last_tick <= source_tick;
-    end
-  end
 
   // p1 register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,7 +167,6 @@ module trg_intake (
     p1_plane_v <= is_v;
     p1_index <= index;
     p1_channel_invalid <= channel_invalid;
-    p1_may_output <= may_output;
   end
 
 endmodule

@@ -118,13 +118,29 @@ module trg_lane (
     end
   end
 
+  // sixteen wires from the first accepted one lie in the two groups from its group on
+  logic [143:0] extended;
+  logic [31:0]  window;
+
+  assign extended = {16'd0, padded};
+
+  always_comb begin
+    window = 32'd0;
+    for (int g = 0; g < 8; g++) begin
+      if (low_group == 3'(g)) begin
+        window = extended[16*g+:32];
+      end
+    end
+  end
+
   // p6 register
-  logic [119:0] s6_accepted;
-  logic [6:0]   s6_first;
-  logic [6:0]   s6_highest;
-  logic         s6_face;
-  logic         s6_assist;
-  logic         s6_clk;
+  logic [31:0] s6_window;
+  logic [3:0]  s6_offset;
+  logic [6:0]  s6_first;
+  logic [6:0]  s6_highest;
+  logic        s6_face;
+  logic        s6_assist;
+  logic        s6_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,7 +158,8 @@ module trg_lane (
   );
 
   always_ff @(posedge s6_clk) begin
-    s6_accepted <= accepted;
+    s6_window <= window;
+    s6_offset <= group_low[low_group];
     s6_first <= {low_group, group_low[low_group]};
     s6_highest <= {high_group, group_high[high_group]};
     s6_slot <= s5_slot;
@@ -154,7 +171,7 @@ module trg_lane (
   logic [15:0] mask;
   logic [7:0]  span_end;
 
-  assign mask = 16'(s6_accepted >> s6_first);
+  assign mask = 16'(s6_window >> s6_offset);
   assign span_end = {1'b0, s6_first} + 8'd16;
 
   // p7 register

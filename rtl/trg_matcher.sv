@@ -98,9 +98,7 @@ module trg_matcher #(
   );
 
   // p0 and p1
-  logic        allow_admit;
-  logic        allow_pass;
-  logic        admit_reserve;
+  logic        allow;
   logic        p1_valid;
   logic [15:0] p1_tick;
   logic [9:0]  p1_channel;
@@ -111,7 +109,6 @@ module trg_matcher #(
   logic        p1_plane_v;
   logic [7:0]  p1_index;
   logic        p1_channel_invalid;
-  logic        p1_may_output;
 
   trg_intake u_intake (
     .clk                (clk),
@@ -125,9 +122,8 @@ module trg_matcher #(
     .threshold_v        (threshold_v),
     .vote_clear_done    (clear_done),
     .load1              (load1),
-    .admit_enable       (clear_done & ~table_request & allow_admit),
+    .admit_enable       (clear_done & ~table_request),
     .word_arrived       (word_arrived),
-    .admit_reserve      (admit_reserve),
     .p1_valid           (p1_valid),
     .p1_tick            (p1_tick),
     .p1_channel         (p1_channel),
@@ -137,8 +133,7 @@ module trg_matcher #(
     .p1_induction       (p1_induction),
     .p1_plane_v         (p1_plane_v),
     .p1_index           (p1_index),
-    .p1_channel_invalid (p1_channel_invalid),
-    .p1_may_output      (p1_may_output)
+    .p1_channel_invalid (p1_channel_invalid)
   );
 
   // p2 and p3: segment tables and lane assignment
@@ -146,6 +141,7 @@ module trg_matcher #(
   logic                  s2_induction;
   logic                  s2_plane_v;
   logic [7:0]            s2_index;
+  logic [15:0]           s2_tick;
   logic                  s3_valid;
   logic [15:0]           s3_tick;
   logic [9:0]            s3_channel;
@@ -156,13 +152,12 @@ module trg_matcher #(
   logic                  s3_plane_v;
   logic [7:0]            s3_index;
   logic                  s3_channel_invalid;
-  logic                  s3_may_output;
   logic [19:0]           s3_rank_votes;
   logic                  issue3;
   logic                  first3;
   logic                  last3;
-  logic                  pass_reserve;
-  logic                  any_active3;
+  logic                  output3;
+  logic                  close3;
   logic [LANE_COUNT-1:0] s4_lane_valid;
   logic [1:0]            s4_lane_slot [LANE_COUNT];
   logic                  s4_lane_face [LANE_COUNT];
@@ -187,7 +182,6 @@ module trg_matcher #(
     .p1_plane_v         (p1_plane_v),
     .p1_index           (p1_index),
     .p1_channel_invalid (p1_channel_invalid),
-    .p1_may_output      (p1_may_output),
     .slot_valid         (slot_valid),
     .slot_write         (slot_write),
     .slot_plane_v       (slot_plane_v),
@@ -200,6 +194,7 @@ module trg_matcher #(
     .s2_induction       (s2_induction),
     .s2_plane_v         (s2_plane_v),
     .s2_index           (s2_index),
+    .s2_tick            (s2_tick),
     .s3_valid           (s3_valid),
     .s3_tick            (s3_tick),
     .s3_channel         (s3_channel),
@@ -210,15 +205,14 @@ module trg_matcher #(
     .s3_plane_v         (s3_plane_v),
     .s3_index           (s3_index),
     .s3_channel_invalid (s3_channel_invalid),
-    .s3_may_output      (s3_may_output),
     .s3_rank_votes      (s3_rank_votes),
-    .allow_pass         (allow_pass),
+    .close3             (close3),
+    .allow              (allow),
     .hold3              (hold3),
     .issue3             (issue3),
     .first3             (first3),
     .last3              (last3),
-    .pass_reserve       (pass_reserve),
-    .any_active3        (any_active3),
+    .output3            (output3),
     .s4_lane_valid      (s4_lane_valid),
     .s4_lane_slot       (s4_lane_slot),
     .s4_lane_face       (s4_lane_face),
@@ -228,7 +222,6 @@ module trg_matcher #(
 
   // p4: ordering point
   logic [15:0]  s3_tick_now;
-  logic         refine3;
   logic         s5_valid;
   logic         s5_first;
   logic [15:0]  s5_tick;
@@ -245,6 +238,8 @@ module trg_matcher #(
     .clk                (clk),
     .rst_n              (sync_rst_n),
     .scan_en            (scan_en),
+    .load3              (load3),
+    .s2_tick            (s2_tick),
     .issue3             (issue3),
     .first3             (first3),
     .last3              (last3),
@@ -257,12 +252,11 @@ module trg_matcher #(
     .s3_plane_v         (s3_plane_v),
     .s3_index           (s3_index),
     .s3_channel_invalid (s3_channel_invalid),
-    .s3_may_output      (s3_may_output),
-    .any_active3        (any_active3),
+    .output3            (output3),
     .induction_dead     (dead[639:240]),
     .s3_tick_now        (s3_tick_now),
     .order_errors       (order_errors),
-    .refine3            (refine3),
+    .close3             (close3),
     .s5_valid           (s5_valid),
     .s5_first           (s5_first),
     .s5_tick            (s5_tick),
@@ -375,11 +369,8 @@ module trg_matcher #(
     .cand_data      (cand_data),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
-    .admit_reserve  (admit_reserve),
-    .pass_reserve   (pass_reserve),
-    .refine3        (refine3),
-    .allow_admit    (allow_admit),
-    .allow_pass     (allow_pass),
+    .reserve        (issue3 & output3),
+    .allow          (allow),
     .s5_valid       (s5_valid),
     .s5_first       (s5_first),
     .s5_close       (s5_close),

@@ -34,7 +34,8 @@ module trg_scorer #(
   output logic [7:0]            s7_index
 );
 
-  localparam int RECORDS = 5;
+  // a unit held in p3 after its read lets the six units ahead of it write back first
+  localparam int RECORDS = 6;
 
   // clear both vote tables after reset
   logic [7:0] clear_address;
