@@ -182,13 +182,13 @@ class Case:
         self.write_partition(m, table_address(plane, n, 0), entry & 0xFFFFFFFF)
         self.write_partition(m, table_address(plane, n, 1), entry >> 32)
 
-    def configure(self, m, module, thresholds=True):
+    def configure(self, m, module, tables_only=False):
         for n, entry in module.u.items():
             self.write_entry(m, 0, n, entry)
         for n, entry in module.v.items():
             self.write_entry(m, 1, n, entry)
-        self.write_dead(m, module.dead)
-        if thresholds:
+        if not tables_only:
+            self.write_dead(m, module.dead)
             self.write_thresholds(m, module.thresholds)
 
     def write_dead(self, m, dead):
@@ -309,6 +309,8 @@ class Case:
     # files
 
     def finish(self):
+        self.release(self.gate)
+        self.wait_streams(self.barrier + 1)
         self.op(OP_END)
         os.makedirs(os.path.join(CASES, self.name), exist_ok=True)
         self.save("settings.hex", [self.pclk_ps, self.offset_ps, 2 * self.cycles + 5000], 16)
@@ -607,7 +609,7 @@ def stalls():
             words[m] += module.random_tick(t, 20, 6, 6)
     case.send(words, gap=(10, 25, 0, 40), wait=False)
     for m, module in enumerate(later):
-        case.configure(m, module, thresholds=False)
+        case.configure(m, module, tables_only=True)
         if m == 1:
             case.op(OP_TP_READY, arg=READY_LOW)
             case.wait_clk(400)
@@ -813,7 +815,7 @@ def apb_reset():
     # a top register write cut by presetn, before traffic
     for wait in (0, 2, 5):
         case.op(OP_APB, APB_WRITE | APB_BACKGROUND, ADDR_WINDOW, 0, 9, cycles=40)
-        case.op(OP_APB_RESET, arg=2, data=wait, cycles=20)
+        case.op(OP_APB_RESET, flags=1, arg=2, data=wait, cycles=20)
         case.read(ADDR_WINDOW, APB_START_NOW | APB_ALTERNATE, other=9)
         case.write(ADDR_WINDOW, 1)
         case.read(ADDR_WINDOW)
@@ -834,7 +836,7 @@ def apb_reset():
         old = case.model.partitions[1].tables[0][free_u]
         case.write(address, low)
         case.op(OP_APB, APB_WRITE | APB_BACKGROUND, address + 4, 0, high, cycles=40)
-        case.op(OP_APB_RESET, arg=2 + wait % 2, data=wait, cycles=20)
+        case.op(OP_APB_RESET, flags=1, arg=2 + wait % 2, data=wait, cycles=20)
         case.read(address, APB_START_NOW | APB_ALTERNATE | APB_ALT_FIRST, expected=old & 0xFFFFFFFF, other=low)
         case.read(address + 4, APB_ALTERNATE | APB_ALT_FOLLOW, expected=old >> 32, other=high)
         case.read_partition(1, ADDR_THRESHOLD_U)
@@ -845,7 +847,7 @@ def apb_reset():
     address = partition_address(2, table_address(1, free_v, 0))
     for wait in (0, 1, 2, 4, 7):
         case.op(OP_APB, APB_BACKGROUND | APB_ANY_DATA, address, 0, 0, cycles=40)
-        case.op(OP_APB_RESET, arg=3, data=wait, cycles=20)
+        case.op(OP_APB_RESET, flags=1, arg=3, data=wait, cycles=20)
         case.read(ADDR_THRESHOLD, APB_START_NOW)
         case.read(address + 4)
         case.read(address)

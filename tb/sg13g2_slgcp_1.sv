@@ -7,8 +7,9 @@ module sg13g2_slgcp_1 (
 
   logic enable;
 
-  // the kit's own model does not build in the simulator
-  always_latch begin
+  // the kit's own model does not build in the simulator, and an always_latch here let gated flops race their
+  // data in it, so the latch is an event process
+  always @(CLK or GATE or SCE) begin
     if (!CLK) begin
       enable = GATE | SCE;
     end

@@ -43,9 +43,9 @@ module trg_top_tb;
   logic pclk;
   logic rst_n;
   logic presetn;
-  real  clk_period;
-  real  pclk_period;
-  real  pclk_offset;
+  real  clk_period = 0.0;
+  real  pclk_period = 0.0;
+  real  pclk_offset = 0.0;
 
   // block ports
   logic [47:0] hit_data [4];
@@ -200,19 +200,23 @@ module trg_top_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    fork
-      forever begin
-        #(clk_period / 2.0);
-        clk = ~clk;
-      end
-      begin
-        #(pclk_offset);
-        forever begin
-          #(pclk_period / 2.0);
-          pclk = ~pclk;
-        end
-      end
-    join_none
+  end
+
+  initial begin
+    wait (clk_period > 0.0);
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (pclk_period > 0.0);
+    #(pclk_offset);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
   end
 
   // cycle count and the core reset seen at the pins
@@ -388,6 +392,9 @@ module trg_top_tb;
 
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
+      if (verbose && rst_n && hit_valid[s] && !hit_ready[s]) begin
+        $display("%t stream %0d stalled at tick %04h channel %0d", $time, s, hit_data[s][45:30], hit_data[s][29:20]);
+      end
       if (hit_valid[s]) begin
         words_offered[s] <= words_offered[s] + 1;
         if (hit_ready[s]) begin
@@ -422,49 +429,63 @@ module trg_top_tb;
     apb_pwdata  = $urandom;
   endtask
 
+  // an access is dropped by the APB reset wherever it stands
+  int presetn_falls;
+
+  initial begin
+    presetn_falls = 0;
+    forever begin
+      @(negedge presetn);
+      presetn_falls++;
+    end
+  end
+
   task automatic apb_transfer(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                               input logic start_now);
     int waited;
+    int falls;
     apb_busy    = 1'b1;
     apb_aborted = 1'b0;
     apb_error   = 1'b0;
     apb_rdata   = '0;
+    falls       = presetn_falls;
     if (!start_now) begin
       @(negedge pclk);
     end
-    while (!presetn) begin
-      @(negedge pclk);
-    end
-
-    // setup phase
-    apb_psel    = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite  = write;
-    apb_paddr   = address;
-    apb_pwdata  = wdata;
-    @(negedge pclk or negedge presetn);
-
-    // access phase, left at once when presetn falls
-    waited = 0;
-    while (presetn) begin
-      apb_penable = 1'b1;
-      @(posedge pclk or negedge presetn);
-      if (presetn && apb_pready) begin
-        apb_rdata = apb_prdata;
-        apb_error = apb_pslverr;
-        @(negedge pclk);
-        apb_idle();
-        break;
-      end
-      waited++;
-      if (waited > 4000) begin
-        fail($sformatf("APB access to %04h never ended", address));
-        break;
-      end
-    end
-    if (!presetn) begin
+    if (!presetn || presetn_falls != falls) begin
       apb_aborted = 1'b1;
-      apb_idle();
+    end else begin
+
+      // setup phase
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = write;
+      apb_paddr   = address;
+      apb_pwdata  = wdata;
+      @(negedge pclk or negedge presetn);
+
+      // access phase, left at once when presetn falls
+      waited = 0;
+      while (presetn) begin
+        apb_penable = 1'b1;
+        @(posedge pclk or negedge presetn);
+        if (presetn && apb_pready) begin
+          apb_rdata = apb_prdata;
+          apb_error = apb_pslverr;
+          @(negedge pclk);
+          apb_idle();
+          break;
+        end
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("APB access to %04h never ended", address));
+          break;
+        end
+      end
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+        apb_idle();
+      end
     end
     if (verbose) begin
       $display("%t apb %s %04h data %08h %s%s", $time, write ? "write" : "read", address, write ? wdata : apb_rdata,
@@ -551,10 +572,22 @@ module trg_top_tb;
     apb_check(op);
   endtask
 
+  // an access that runs beside the sequencer
+  logic [127:0] background_op;
+  logic         background_request;
+
+  initial begin
+    background_request = 1'b0;
+    forever begin
+      wait (background_request);
+      apb_run(background_op);
+      background_request = 1'b0;
+    end
+  end
+
   // sequencer
   int          op_index;
   logic [127:0] op;
-  logic [127:0] background_op;
   logic         reset_release_pending;
 
   task automatic wait_clk(input longint count);
@@ -567,8 +600,8 @@ module trg_top_tb;
     longint lowest;
     logic   any_stall;
 
-    rst_n     = 1'b0;
-    presetn   = 1'b0;
+    rst_n     = 1'b1;
+    presetn   = 1'b1;
     released  = 0;
     failures  = 0;
     op_index  = 0;
@@ -580,7 +613,11 @@ module trg_top_tb;
     $readmemh($sformatf("tests/cases/trg_top/%0s/ops.hex", test), ops);
     apb_idle();
 
-    // both resets at start
+    // both resets fall only after the synchronizers have run, so that every asynchronous reset sees an edge
+    repeat (3) @(posedge pclk);
+    @(negedge clk);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
     repeat (6) @(posedge clk);
     @(negedge pclk);
     presetn = 1'b1;
@@ -595,11 +632,9 @@ module trg_top_tb;
       case (op[127:120])
         OP_APB: begin
           if (op[104 + APB_BACKGROUND]) begin
-            background_op = op;
-            apb_busy      = 1'b1;
-            fork
-              apb_run(background_op);
-            join_none
+            background_op      = op;
+            apb_busy           = 1'b1;
+            background_request = 1'b1;
             #0;
           end else begin
             apb_run(op);
@@ -653,6 +688,9 @@ module trg_top_tb;
         end
         OP_APB_RESET: begin
           // presetn falls inside the access in flight and rises at a falling pclk edge
+          if (op[104]) begin
+            wait (apb_psel);
+          end
           repeat (int'(op[31:0])) @(posedge pclk);
           #(pclk_period * 0.3);
           presetn = 1'b0;
