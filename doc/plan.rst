@@ -332,32 +332,48 @@ acknowledge or read data.
 Floorplan
 ---------
 
-The first outline is 2490 x 2470 um, about 6.15 mm2. It is recomputed after the first synthesis from the measured cell area
-at 62% utilization.
+The outline follows the cell area of the first synthesis at 62% utilization, and is near square.
+
+=================================================== ============== ==============
+figure                                              partition      top's logic
+=================================================== ============== ==============
+cells after synthesis (run trg_matcher/006, trg_top/004) 35,959     17,103
+registers                                           7,277          5,439
+cell area after synthesis                           614,900 um2    374,900 um2
+cell area with scan flops (about 10.5 um2 a flop)   691,000 um2    432,000 um2
+row area needed at 62%                              1.11 mm2       0.70 mm2
+=================================================== ============== ==============
+
+A partition holds its SRAM stack (805 x 632 um with its margin and channels) and 1.11 mm2 of rows, so it is 1420 x 1190 um
+(1.69 mm2). Two partitions side by side with a 40 um channel make the die 2880 um wide. The spine then needs two logic
+bands of 131 um beside its SRAM band of 238 um, together with the passage beside the keep-out, so it is 500 um tall and the
+die is 2880 x 2880 um (8.29 mm2). The outline is larger than the first estimate of 6.2 mm2 because flops, which scan makes
+larger still, are two thirds of the cell area at both levels.
 
 ================== ============================================= ===========
 region             place (um, lower left to upper right)          orientation
 ================== ============================================= ===========
-``u_matcher2`` SW  (0, 0) to (1225, 1040)                         MX
-``u_matcher3`` SE  (1265, 0) to (2490, 1040)                      MX
-spine              (0, 1040) to (2490, 1430)
-``u_matcher0`` NW  (0, 1430) to (1225, 2470)                      R0
-``u_matcher1`` NE  (1265, 1430) to (2490, 2470)                   R0
-monitor keep-out   (1545, 1135) to (1745, 1335)
+``u_matcher2`` SW  (0, 0) to (1420, 1190)                         MX
+``u_matcher3`` SE  (1460, 0) to (2880, 1190)                      MX
+spine              (0, 1190) to (2880, 1690)
+``u_matcher0`` NW  (0, 1690) to (1420, 2880)                      R0
+``u_matcher1`` NE  (1460, 1690) to (2880, 2880)                   R0
+monitor keep-out   (1740, 1340) to (1940, 1540)
 ================== ============================================= ===========
 
-The keep-out sits 400 um east of the die centre (1245, 1235). It gets a hard placement blockage and routing blockages from
+The keep-out sits 400 um east of the die centre (1440, 1440). It gets a hard placement blockage and routing blockages from
 Metal1 to TopMetal1, so that only TopMetal2 power crosses it. The channels between the west and east partitions are 40 um
-wide. The spine has an SRAM band from y 1116 to 1354 and a logic band of 76 um along each partition edge. Each SRAM row
-holds, from the west, an aligner SRAM at x 20, a record SRAM at x 656 and an aligner SRAM at x 1825. The north row is
-mirrored so that its pins face the north band, and the south row is R0 with its pins facing the south band. Each aligner
-SRAM faces the partition its stream feeds. The passage from x 1440 to 1545 joins the two bands for the merger.
+wide. The spine has an SRAM band from y 1321 to 1559 and a logic band of 131 um along each partition edge. Each SRAM row
+holds, from the west, an aligner SRAM at x 20, a record SRAM at x 656 and an aligner SRAM at x 2263.5, which ends 20 um
+short of the east edge. The north row is mirrored so that its pins face the north band, and the south row is R0 with its
+pins facing the south band. Each aligner SRAM faces the partition its stream feeds. No SRAM stands within 40 um of the
+keep-out. The passage from x 1441 to 1740 joins the two bands for the merger.
 
 Inside a partition (R0, spine edge at the bottom) the four SRAMs form a stack at the far edge from local x 20:
 ``u_utable`` with pins down, a 60 um channel, ``u_vtable`` mirrored with pins up, ``u_uvote`` with pins down, a 60 um
 channel, ``u_vvote`` mirrored with pins up. The read capture flops sit in the two channels. Intake masks, lanes, scorer
-logic and emitter fill the 408 um band along the spine edge and the 420 um column beside the stack. All partition pins sit
-on the spine edge around its middle, with ``clk`` at its middle.
+logic and emitter fill the 558 um band along the spine edge and the 615 um column beside the stack. All partition pins sit
+on the spine edge around its middle, with ``clk`` at its middle (local x 710).
 
 Partitions route on Metal1 to Metal5 and use TopMetal1 for their grid. The top routes up to TopMetal1 and owns TopMetal2.
 
@@ -365,7 +381,7 @@ Clocking
 --------
 
 The H-tree is a script of the top. The trunk runs on TopMetal1 from the ``clk`` pin up the south channel to the die centre.
-The bar on TopMetal2 reaches x 612.5 and 1877.5, the middle of each partition column, and vertical TopMetal1 segments drop
+The bar on TopMetal2 reaches x 710 and 2170, the middle of each partition column, and vertical TopMetal1 segments drop
 to the four partition ``clk`` pins on the spine edges. The east half detours north around the keep-out, and the west half
 carries the mirrored detour, so both halves have the same length, layers and buffers. Tap buffers sit in the logic bands.
 The top's own flops hang from a branch at the centre, balanced to the partitions' leaf latency.

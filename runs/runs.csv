@@ -7,3 +7,5 @@ trg_top/003,trg_top,2932bb8,early,,,,,,,,early sign-off PARTIAL on 001's floorpl
 trg_matcher/003,trg_matcher,fd72f72,floorplan,,,,,,765372,,RTL of 5a0fb14; 1225 x 1040 outline; global placement refused at 100.3% (GPL-0301)
 trg_matcher/004,trg_matcher,fd72f72,place,0.349,0.00,-0.087,0.099,,853189,46102,RTL of 5a0fb14; trial outline 1225 x 1430; 64.5% of the logic rows
 trg_matcher/005,trg_matcher,0e184bb,place,0.348,0.00,-0.535,0.099,,855326,45683,RTL of 6ca1a63; 1225 x 1040 refused at 102.5% (GPL-0301); trial outline 1225 x 1430 placed at 64.7% of the logic rows
+trg_matcher/006,trg_matcher,7d2ecae,synth,,,,,,614924,35959,outline 1420 x 1190 from the measured area at 62%
+trg_top/004,trg_top,7d2ecae,synth,,,,,,374920,17103,outline 2880 x 2880 from the measured area at 62%
