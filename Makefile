@@ -21,3 +21,4 @@ help:
 
 include flow/trg_matcher/rules.mk
 -include flow/trg_top/rules.mk
+-include ci.mk
