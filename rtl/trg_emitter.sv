@@ -12,7 +12,6 @@ module trg_emitter #(
   input  logic                  s5_valid,
   input  logic                  s5_first,
   input  logic                  s5_close,
-  input  logic [15:0]           s5_closed_tick,
   input  logic                  s5_end,
   input  logic [4:0]            s5_peak,
   input  logic                  s5_may_output,
@@ -50,14 +49,12 @@ module trg_emitter #(
   logic        s6_valid;
   logic        s6_first;
   logic        s6_close;
-  logic [15:0] s6_closed_tick;
   logic        s6_end;
   logic [4:0]  s6_peak;
   logic        s6_may_output;
   logic        s7_valid;
   logic        s7_first;
   logic        s7_close;
-  logic [15:0] s7_closed_tick;
   logic        s7_end;
   logic [4:0]  s7_peak;
   logic        s7_may_output;
@@ -100,7 +97,6 @@ module trg_emitter #(
   always_ff @(posedge s6_clk) begin
     s6_first <= s5_first;
     s6_close <= s5_close;
-    s6_closed_tick <= s5_closed_tick;
     s6_end <= s5_end;
     s6_peak <= s5_peak;
   end
@@ -108,12 +104,12 @@ module trg_emitter #(
   always_ff @(posedge s7_clk) begin
     s7_first <= s6_first;
     s7_close <= s6_close;
-    s7_closed_tick <= s6_closed_tick;
     s7_end <= s6_end;
     s7_peak <= s6_peak;
   end
 
   // words per tick for the markers; candidates are counted as they leave
+  logic [15:0] last_tick;
   logic [7:0] tick_words;
   logic [7:0] base_words;
   logic [8:0] sum_words;
@@ -133,7 +129,9 @@ module trg_emitter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_words <= 8'd0;
+      last_tick <= 16'd0;
     end else if (s7_valid) begin
+      last_tick <= s7_tick;
       tick_words <= s7_end ? 8'd0 : after_words;
     end
   end
@@ -144,7 +142,7 @@ module trg_emitter #(
 
   // a closed tick's words go with the bundle, and the new tick then holds this one word
   assign in_bundle[15:0] = s7_tick;
-  assign in_bundle[31:16] = s7_closed_tick;
+  assign in_bundle[31:16] = last_tick;
   assign in_bundle[32] = s7_plane_v;
   assign in_bundle[40:33] = s7_index;
   assign in_bundle[45:41] = s7_peak;

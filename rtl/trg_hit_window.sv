@@ -17,21 +17,19 @@ module trg_hit_window (
   input  logic [7:0]   s3_index,
   input  logic         s3_channel_invalid,
   input  logic         output3,
-  input  logic [399:0] induction_dead,
+  input  logic [639:0] dead,
   output logic [15:0]  s3_tick_now,
   output logic         close3,
   output logic [1:0]   order_errors,
   output logic         s5_valid,
   output logic         s5_first,
   output logic [15:0]  s5_tick,
-  output logic [15:0]  s5_closed_tick,
   output logic         s5_close,
   output logic         s5_end,
   output logic [4:0]   s5_peak,
   output logic         s5_may_output,
-  output logic [239:0] s5_collection_fire,
-  output logic [199:0] s5_fire_rotated,
-  output logic [199:0] s5_dead_rotated
+  output logic [119:0] s5_accepted [2],
+  output logic [119:0] s5_assisted [2]
 );
 
   // tick order, tracked one stage ahead of the masks
@@ -132,7 +130,6 @@ module trg_hit_window (
   logic        s4_plane_v;
   logic [7:0]  s4_rotation;
   logic [15:0] s4_tick;
-  logic [15:0] s4_closed_tick;
   logic        s4_close;
   logic        s4_end;
   logic [4:0]  s4_peak;
@@ -167,7 +164,6 @@ module trg_hit_window (
     s4_plane_v <= s3_plane_v;
     s4_rotation <= rotation;
     s4_tick <= tick_next;
-    s4_closed_tick <= tick_now;
     s4_close <= word & close;
     s4_end <= last3 & s3_end;
     s4_peak <= s3_peak;
@@ -238,7 +234,6 @@ module trg_hit_window (
   always_ff @(posedge s5_clk) begin
     s5_first <= s4_first;
     s5_tick <= s4_tick;
-    s5_closed_tick <= s4_closed_tick;
     s5_close <= s4_close;
     s5_end <= s4_end;
     s5_peak <= s4_peak;
@@ -252,7 +247,7 @@ module trg_hit_window (
   logic [199:0] dead_rotated;
 
   assign other_fire = s4_plane_v ? fire[439:240] : fire[639:440];
-  assign other_dead = s4_plane_v ? induction_dead[199:0] : induction_dead[399:200];
+  assign other_dead = s4_plane_v ? dead[439:240] : dead[639:440];
 
   trg_face_rotator u_fire_rotator (
     .plane_bits (other_fire),
@@ -266,6 +261,19 @@ module trg_hit_window (
     .rotated    (dead_rotated)
   );
 
+  // crossings of each face as the word sees them
+  logic [119:0] accepted [2];
+  logic [119:0] assisted [2];
+
+  trg_crossing u_crossing (
+    .fire_rotated    (fire_rotated),
+    .dead_rotated    (dead_rotated),
+    .collection_fire (fire[239:0]),
+    .collection_dead (dead[239:0]),
+    .accepted        (accepted),
+    .assisted        (assisted)
+  );
+
   logic mask_clk;
 
   trg_clock_gate u_mask_gate (
@@ -276,9 +284,8 @@ module trg_hit_window (
   );
 
   always_ff @(posedge mask_clk) begin
-    s5_collection_fire <= fire[239:0];
-    s5_fire_rotated <= fire_rotated;
-    s5_dead_rotated <= dead_rotated;
+    s5_accepted <= accepted;
+    s5_assisted <= assisted;
   end
 
 endmodule

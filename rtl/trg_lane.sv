@@ -38,23 +38,13 @@ module trg_lane (
     end
   endfunction
 
-  // span of the segment, decoded a stage early
-  logic [119:0] span;
-
-  for (genvar c = 0; c < 120; c++) begin : g_wire
-    if (c == 0) begin : g_start
-      assign span[c] = s4_valid & (s4_first == 7'd0);
-    end else begin : g_inside
-      assign span[c] = s4_valid & (s4_first <= 7'(c)) & (7'(c) <= s4_last);
-    end
-  end
-
   // p5 segment
-  logic         s5_valid;
-  logic [1:0]   s5_slot;
-  logic         s5_face;
-  logic [119:0] s5_span;
-  logic         s5_clk;
+  logic       s5_valid;
+  logic [1:0] s5_slot;
+  logic       s5_face;
+  logic [6:0] s5_first;
+  logic [6:0] s5_last;
+  logic       s5_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,7 +64,19 @@ module trg_lane (
   always_ff @(posedge s5_clk) begin
     s5_slot <= s4_slot;
     s5_face <= s4_face;
-    s5_span <= span;
+    s5_first <= s4_first;
+    s5_last <= s4_last;
+  end
+
+  // span of the segment
+  logic [119:0] s5_span;
+
+  for (genvar c = 0; c < 120; c++) begin : g_wire
+    if (c == 0) begin : g_start
+      assign s5_span[c] = (s5_first == 7'd0);
+    end else begin : g_inside
+      assign s5_span[c] = (s5_first <= 7'(c)) & (7'(c) <= s5_last);
+    end
   end
 
   // accept per wire of the span

@@ -225,14 +225,12 @@ module trg_matcher #(
   logic         s5_valid;
   logic         s5_first;
   logic [15:0]  s5_tick;
-  logic [15:0]  s5_closed_tick;
   logic         s5_close;
   logic         s5_end;
   logic [4:0]   s5_peak;
   logic         s5_may_output;
-  logic [239:0] s5_collection_fire;
-  logic [199:0] s5_fire_rotated;
-  logic [199:0] s5_dead_rotated;
+  logic [119:0] face_accepted [2];
+  logic [119:0] face_assisted [2];
 
   trg_hit_window u_window (
     .clk                (clk),
@@ -253,36 +251,22 @@ module trg_matcher #(
     .s3_index           (s3_index),
     .s3_channel_invalid (s3_channel_invalid),
     .output3            (output3),
-    .induction_dead     (dead[639:240]),
+    .dead               (dead),
     .s3_tick_now        (s3_tick_now),
     .order_errors       (order_errors),
     .close3             (close3),
     .s5_valid           (s5_valid),
     .s5_first           (s5_first),
     .s5_tick            (s5_tick),
-    .s5_closed_tick     (s5_closed_tick),
     .s5_close           (s5_close),
     .s5_end             (s5_end),
     .s5_peak            (s5_peak),
     .s5_may_output      (s5_may_output),
-    .s5_collection_fire (s5_collection_fire),
-    .s5_fire_rotated    (s5_fire_rotated),
-    .s5_dead_rotated    (s5_dead_rotated)
+    .s5_accepted        (face_accepted),
+    .s5_assisted        (face_assisted)
   );
 
-  // p5: crossings per face, then each lane takes its segment's span
-  logic [119:0] face_accepted [2];
-  logic [119:0] face_assisted [2];
-
-  trg_crossing u_crossing (
-    .fire_rotated    (s5_fire_rotated),
-    .dead_rotated    (s5_dead_rotated),
-    .collection_fire (s5_collection_fire),
-    .collection_dead (dead[239:0]),
-    .accepted        (face_accepted),
-    .assisted        (face_assisted)
-  );
-
+  // p5: each lane takes its segment's span of its face
   logic [LANE_COUNT-1:0] s6_gave;
   logic [1:0]            s6_slot [LANE_COUNT];
   logic [LANE_COUNT-1:0] s7_lane_valid;
@@ -374,7 +358,6 @@ module trg_matcher #(
     .s5_valid       (s5_valid),
     .s5_first       (s5_first),
     .s5_close       (s5_close),
-    .s5_closed_tick (s5_closed_tick),
     .s5_end         (s5_end),
     .s5_peak        (s5_peak),
     .s5_may_output  (s5_may_output),

@@ -148,7 +148,7 @@ module trg_scorer #(
   logic        s6_write;
   logic        s6_first;
   logic [8:0]  s6_key;
-  logic [31:0] s6_entry;
+  logic [19:0] s6_entry;
   logic [15:0] s6_tick;
   logic [8:0]  s7_key;
 
@@ -288,16 +288,46 @@ module trg_scorer #(
     end
   end
 
+  // every candidate base has its stamp now, so each decay is found beside the compares
+  function automatic logic [2:0] decay_shift(input logic [11:0] now, input logic [11:0] stamp);
+    logic [11:0] age;
+    age = now - stamp;
+    decay_shift = (age > 12'd5) ? 3'd5 : age[2:0];
+  endfunction
+
+  logic [2:0] forward_shift;
+  logic [2:0] table_shift;
+  logic [2:0] record_shift [RECORDS];
+  logic [2:0] shift;
+
+  assign forward_shift = decay_shift(s5_tick[11:0], s6_tick[11:0]);
+  assign table_shift = decay_shift(s5_tick[11:0], s5_entry[11:0]);
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      logic [11:0] stamp_next;
+      if (s7_write) begin
+        stamp_next = (i == 0) ? s7_entry[11:0] : record_entry[i-1][11:0];
+      end else begin
+        stamp_next = record_entry[i][11:0];
+      end
+      record_shift[i] = decay_shift(s5_tick[11:0], stamp_next);
+    end
+  end
+
   always_comb begin
     record_select = '0;
+    shift = table_shift;
     for (int i = RECORDS - 1; i >= 0; i--) begin
       if (record_match[i]) begin
         record_select = '0;
         record_select[i] = 1'b1;
+        shift = record_shift[i];
       end
     end
     if (forward) begin
       record_select = '0;
+      shift = forward_shift;
     end
   end
 
@@ -316,15 +346,17 @@ module trg_scorer #(
   logic [RECORDS-1:0] s6_record_select;
   logic               s6_raw_current;
   logic               s6_raw_previous;
+  logic [2:0]         s6_shift;
 
   always_ff @(posedge s6_clk) begin
     s6_first <= s5_first;
     s6_key <= s5_key;
-    s6_entry <= s5_entry;
+    s6_entry <= s5_entry[31:12];
     s6_forward <= forward;
     s6_record_select <= record_select;
     s6_raw_current <= raw_current;
     s6_raw_previous <= raw_previous;
+    s6_shift <= shift;
   end
 
   // flags as the unit in p6 sees them
@@ -354,9 +386,7 @@ module trg_scorer #(
   assign live = current_seen | previous_seen;
 
   // read-modify-write
-  logic [31:0] base;
-  logic [11:0] age;
-  logic [2:0]  shift;
+  logic [19:0] base;
   logic [3:0]  gave;
   logic [3:0]  gave_before;
   logic [3:0]  gave_total;
@@ -366,16 +396,14 @@ module trg_scorer #(
     base = s6_entry;
     for (int i = RECORDS - 1; i >= 0; i--) begin
       if (s6_record_select[i]) begin
-        base = record_entry[i];
+        base = record_entry[i][31:12];
       end
     end
     if (s6_forward) begin
-      base = s7_entry;
+      base = s7_entry[31:12];
     end
   end
 
-  assign age = s6_tick[11:0] - base[11:0];
-  assign shift = (age > 12'd5) ? 3'd5 : age[2:0];
 
   always_comb begin
     gave = 4'd0;
@@ -393,8 +421,8 @@ module trg_scorer #(
     logic [4:0] decayed;
     logic [5:0] raised;
 
-    assign stored = base[12+5*s+4:12+5*s];
-    assign decayed = live ? (stored >> shift) : 5'd0;
+    assign stored = base[5*s+4:5*s];
+    assign decayed = live ? (stored >> s6_shift) : 5'd0;
     assign raised = {1'b0, decayed} + 6'd4;
     assign new_votes[5*s+4:5*s] = gave_total[s] ? (raised[5] ? 5'd31 : raised[4:0]) : decayed;
   end
