@@ -1,0 +1,51 @@
+-include tools/equiv.mk
+-include flow/check.mk
+
+LEVELS := trg_matcher trg_top
+CI := build/ci
+
+# the furthest stage that each level reaches in CI
+CI_LAYOUT_trg_matcher := place-trg_matcher views-trg_matcher
+CI_LAYOUT_trg_top := place-trg_top
+
+.PHONY: ci ci-lock ci-model ci-function ci-layout ci-early ci-floorplan ci-gate ci-equiv
+.PHONY: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+
+ci: ci-lock ci-model ci-function ci-layout ci-early ci-floorplan ci-gate ci-equiv
+	@echo "ci: every check passed"
+
+ci-lock:
+	signoff lock
+
+ci-model:
+	python3 -m pytest -q model
+
+# benches, with mutants from the first landing whose benches pass
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+
+ci-layout:
+	$(MAKE) $(CI_LAYOUT_trg_matcher)
+	$(MAKE) $(CI_LAYOUT_trg_top)
+
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+
+ci-floorplan: ci-layout
+	$(MAKE) check-floorplan-trg_matcher check-floorplan-trg_top
+
+ci-gate: ci-layout
+	$(MAKE) check-flow-trg_matcher check-flow-trg_top
+
+ci-equiv: ci-layout
+	$(MAKE) equiv-trg_matcher equiv-trg_top
+
+define level_checks
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j 4 --out $(CI)/$(1)/function
+
+ci-early-$(1): ci-layout
+	signoff run signoff/$(1).toml --early build/$(1)/place/place.def -j 4 --out $(CI)/$(1)/early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
