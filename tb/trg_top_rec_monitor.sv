@@ -119,7 +119,7 @@ module trg_top_rec_monitor (
     end
     if (group_partial && !started[module_number]) begin
       index = pointer[module_number];
-      while (index >= 0 && entries[group_start + index][63:0] != record) begin
+      while (index >= 0 && entries[group_start + index][63:0] !== record) begin
         index = next_of_module(index + 1, module_number);
       end
       if (index < 0) begin
@@ -132,7 +132,7 @@ module trg_top_rec_monitor (
       if (index < 0) begin
         fail($sformatf("record %016h beyond module %0d's records of tick %0h", record, module_number, group_tick));
         index = group_size;
-      end else if (entries[group_start + index][63:0] != record) begin
+      end else if (entries[group_start + index][63:0] !== record) begin
         fail($sformatf("record %016h, expected %016h", record, entries[group_start + index][63:0]));
       end
     end
@@ -176,7 +176,7 @@ module trg_top_rec_monitor (
         if (core_reset && rec_valid) begin
           fail("rec_valid during core reset");
         end
-        if (held && (!rec_valid || rec_data != held_data || rec_last != held_last)) begin
+        if (held && (!rec_valid || rec_data !== held_data || rec_last !== held_last)) begin
           fail("record changed before it was taken");
         end
         held      = rec_valid && !rec_ready;

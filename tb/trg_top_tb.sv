@@ -253,9 +253,17 @@ module trg_top_tb;
     finish_run();
   end
 
-  // hit ports in and after reset
+  // hit ports in and after reset, and no unknown on a control output once the reset has acted
   always @(posedge clk) begin
     if (judge) begin
+      for (int s = 0; s < 4; s++) begin
+        if ($isunknown(hit_ready[s])) begin
+          fail($sformatf("hit%0d_ready unknown", s));
+        end
+      end
+      if ($isunknown(tp_valid) || $isunknown(rec_valid) || (rec_valid && $isunknown(rec_last))) begin
+        fail("tp_valid, rec_valid or rec_last unknown");
+      end
       for (int s = 0; s < 4; s++) begin
         if (core_in_reset && hit_ready[s]) begin
           fail($sformatf("hit%0d_ready during core reset", s));
@@ -319,7 +327,7 @@ module trg_top_tb;
       if (core_in_reset && tp_valid) begin
         fail("tp_valid during core reset");
       end
-      if (tp_held && (!tp_valid || tp_data != tp_held_data)) begin
+      if (tp_held && (!tp_valid || tp_data !== tp_held_data)) begin
         fail("trigger primitive changed before it was taken");
       end
       tp_held      = tp_valid && !tp_ready;
@@ -348,7 +356,7 @@ module trg_top_tb;
       if (tp_valid && tp_ready) begin
         if (tp_index >= tp_count) begin
           fail($sformatf("unexpected trigger primitive %08h", tp_data));
-        end else if (tp_data != tp_expected[tp_index][31:0]) begin
+        end else if (tp_data !== tp_expected[tp_index][31:0]) begin
           fail($sformatf("trigger primitive %0d is %08h, expected %08h", tp_index, tp_data, tp_expected[tp_index][31:0]));
         end
         tp_index++;
@@ -469,6 +477,9 @@ module trg_top_tb;
       while (presetn) begin
         apb_penable = 1'b1;
         @(posedge pclk or negedge presetn);
+        if (presetn && ($isunknown(apb_pready) || (apb_pready && $isunknown(apb_pslverr)))) begin
+          fail($sformatf("APB response to %04h unknown", address));
+        end
         if (presetn && apb_pready) begin
           apb_rdata = apb_prdata;
           apb_error = apb_pslverr;
@@ -541,8 +552,8 @@ module trg_top_tb;
       data     = data & other;
       expected = expected & other;
     end
-    match_first = data == expected;
-    match_other = flags[APB_ALTERNATE] && data == other;
+    match_first = data === expected;
+    match_other = flags[APB_ALTERNATE] && data === other;
     if (flags[APB_ALT_FOLLOW]) begin
       match_first = match_first && alternate_choice == 0;
       match_other = match_other && alternate_choice == 1;
