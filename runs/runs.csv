@@ -9,3 +9,4 @@ trg_matcher/004,trg_matcher,fd72f72,place,0.349,0.00,-0.087,0.099,,853189,46102,
 trg_matcher/005,trg_matcher,0e184bb,place,0.348,0.00,-0.535,0.099,,855326,45683,RTL of 6ca1a63; 1225 x 1040 refused at 102.5% (GPL-0301); trial outline 1225 x 1430 placed at 64.7% of the logic rows
 trg_matcher/006,trg_matcher,7d2ecae,synth,,,,,,614924,35959,outline 1420 x 1190 from the measured area at 62%
 trg_top/004,trg_top,7d2ecae,synth,,,,,,374920,17103,outline 2880 x 2880 from the measured area at 62%
+trg_matcher/007,trg_matcher,5087075,place,0.348,0.00,-0.299,0.099,,760996,41482,RTL of 7ecd925; outline 1420 x 1190; clk at x 709.92; 60.2% of the logic rows

@@ -62,6 +62,13 @@ dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
 die = block.getDieArea()
 
+# outline
+for name, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+    expected = [round(float(value) * dbu) for value in settings[name].split()]
+    found = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+    check(found == expected, f"{name.split('_')[0].lower()} {' '.join(f'{value / dbu:g}' for value in found)}, "
+          f"{settings[name]} expected")
+
 # utilization of the logic rows
 row_area = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows())
 cell_area = 0

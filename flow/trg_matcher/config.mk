@@ -3,13 +3,13 @@ MATCHER_RTL ?= rtl/trg_matcher.sv
 MATCHER_RTL_DIRS ?= rtl
 
 # floorplan
-export DIE_AREA := 0 0 1225 1040
-export CORE_AREA := 4.8 3.78 1220.16 1035.72
+export DIE_AREA := 0 0 1420 1190
+export CORE_AREA := 4.8 3.78 1415.04 1186.92
 export MACRO_LEFT := 20
 export MACRO_STACK := u_utable R0 60 u_vtable MX 0 u_uvote R0 60 u_vvote MX 0
 export PIN_EDGE := bottom
-export PIN_SPAN := 300 925
-export CLOCK_PIN_X := 612.5
+export PIN_SPAN := 397.5 1022.5
+export CLOCK_PIN_X := 710
 export PIN_LAYER := Metal2
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
