@@ -47,6 +47,7 @@ CFG_WAIT_CYCLES = 4
 CFG_WAIT_RESET = 5
 CFG_POLL = 6
 CFG_READ_STATUS_EARLY = 7
+CFG_RESET_AT_ACK = 8
 
 READY_ALWAYS = 0
 READY_HALF = 1
@@ -110,6 +111,14 @@ class Case:
 
     def window_end(self):
         self.hit_ops.append((HIT_WINDOW_END, 0, 0))
+
+    def reset_at_ack(self, addr, low_cycles=4):
+        self.cfg_quiet()
+        self.cfg_ops.append((CFG_RESET_AT_ACK, addr, low_cycles, len(self.expect), 0))
+        self.model.reset()
+        self.resets += 1
+        self.quiet_at = self.hits_issued
+        self.hits_wait_cfg()
 
     def reset(self, low_cycles=10):
         self.hit_ops.append((HIT_RESET, low_cycles, len(self.expect)))
@@ -696,6 +705,36 @@ def run_stamp_wrap():
         case.hit(empty_word(0x9FF1))
         case.hit(empty_word(0x9FF2))
 
+    # flags of every channel in both planes
+    for n in range(200):
+        entry = table_entry([slot(0, 60, 60) if s == n % 4 else 0 for s in range(4)])
+        case.write_entry(0, n, entry)
+        case.write_entry(1, n, entry)
+    case.hits_wait_cfg()
+
+    # induction channels dead, so every hit accepts with the collection hit alone
+    case.set_dead(list(range(U_START, 640)))
+    case.hits_wait_cfg()
+
+    def vote_all(tick):
+        push_tick(case, tick, [60] + list(range(U_START, 640)), charge_range=(1, 9))
+
+    # two single half steps clear the flags
+    errors = case.model.order_errors
+    vote_all(0xA80A)
+    quiet(0xB100)
+    quiet(0xB800)
+    vote_all(0xB80A)
+
+    # one half step keeps them
+    vote_all(0xBFFF)
+    vote_all(0xC000)
+
+    # two halves at once clear them
+    vote_all(0xC805)
+    vote_all(0xD805)
+    assert case.model.order_errors == errors
+
     case.check_counters()
     return case
 
@@ -814,6 +853,16 @@ def run_reset():
     case.ready_mode(READY_ALWAYS)
     case.check_counters()
 
+    # a reset in the cycle of an acknowledge
+    case.write(ADDR_THRESHOLD_C, 3)
+    case.reset_at_ack(ADDR_STATUS)
+    case.cfg_wait_reset()
+    case.read(ADDR_THRESHOLD_C)
+    case.poll(ADDR_STATUS, 1)
+    case.hits_wait_cfg()
+    random_traffic(case, 30, 2, 20, 30, 30)
+    case.check_counters()
+
     # a second reset while idle, then traffic at once
     case.reset(3)
     case.cfg_wait_reset()
@@ -889,6 +938,16 @@ def run_geometry():
         push_tick(case, t, support(0, 60, 0, [70]))
         case.hit(hit_word(t + gap, U_START + 60, 0, 100, last=True))
         tick[0] += gap + 6
+
+    # mask ages over random tick gaps
+    t = tick[0] + 10
+    for k in range(70):
+        t += rng.choice((1, 1, 2, 2, 3, 4))
+        channels = rng.sample(range(0, 240), 3)
+        channels += rng.sample(range(U_START, V_START), 5)
+        channels += rng.sample(range(V_START, 640), 5)
+        push_tick(case, t, channels)
+    tick[0] = t + 10
 
     # tracks through the geometry with noise
     for k in range(30):

@@ -34,6 +34,7 @@ module trg_matcher_tb;
   localparam logic [3:0] CFG_WAIT_RESET = 4'd5;
   localparam logic [3:0] CFG_POLL = 4'd6;
   localparam logic [3:0] CFG_READ_STATUS_EARLY = 4'd7;
+  localparam logic [3:0] CFG_RESET_AT_ACK = 4'd8;
 
   logic        clk;
   logic        rst_n;
@@ -173,7 +174,7 @@ module trg_matcher_tb;
   always @(negedge clk) begin
     logic next_ready;
 
-    if (in_reset && cycle - reset_start_cycle >= 2) begin
+    if (in_reset && cycle - reset_start_cycle >= 1) begin
       if (hit_ready !== 1'b0) begin
         report("hit_ready not low during reset");
       end
@@ -296,6 +297,13 @@ module trg_matcher_tb;
     rst_n = 1'b0;
     reset_start_cycle = cycle;
     in_reset = 1'b1;
+
+    // the reset asserts at once, so the port flops clear before the next edge
+    #(period_ns / 8.0);
+    if (hit_ready !== 1'b0 || cand_valid !== 1'b0 || cfg_ack !== 1'b0) begin
+      report($sformatf("outputs not cleared as the reset asserts: hit_ready %b cand_valid %b cfg_ack %b",
+                       hit_ready, cand_valid, cfg_ack));
+    end
     @(negedge clk);
     checking = 1'b0;
     held_valid = 1'b0;
@@ -514,6 +522,24 @@ module trg_matcher_tb;
             report($sformatf("STATUS read %h %0d cycles after reset", cfg_read_data,
                              cfg_ack_cycle - reset_release_cycle));
           end
+        end
+        CFG_RESET_AT_ACK: begin
+          cfg_req = 1'b1;
+          cfg_write = 1'b0;
+          cfg_addr = addr;
+          cfg_outstanding = 1'b1;
+          cfg_request_cycle = cycle;
+          @(negedge clk);
+          idle_cfg();
+          while (cfg_ack !== 1'b1) begin
+            @(negedge clk);
+            idle_cfg();
+          end
+          if (out_index > int'(data)) begin
+            report("more words than expected before the reset");
+          end
+          apply_reset(int'(condition));
+          out_index = int'(data);
         end
         default: begin
           report($sformatf("bad configuration operation %h", cfg_ops[i]));
