@@ -54,6 +54,7 @@ KIND_WORD = 0x0
 KIND_BARRIER = 0x1
 KIND_IDLE = 0x2
 KIND_GAP = 0x3
+KIND_REPEAT = 0x4
 KIND_END = 0xF
 
 READY_LOW = 0
@@ -240,6 +241,29 @@ class Case:
             self.streams[s].append((KIND_WORD, word))
             if model:
                 self.model.receive(s, word)
+
+    def stream_repeat(self, s, word, count):
+        self.streams[s].append((KIND_REPEAT, count))
+        self.streams[s].append((KIND_WORD, word))
+        for _ in range(count):
+            self.model.receive(s, word)
+
+    def send_pieces(self, pieces):
+        # each stream gets a list of (word, count) pairs
+        for s in range(4):
+            for word, count in pieces[s]:
+                if count == 1:
+                    self.stream_words(s, [word])
+                else:
+                    self.stream_repeat(s, word, count)
+        self.model.merge()
+        start = self.gate
+        self.gate = self.new_barrier()
+        for s in range(4):
+            self.stream_barrier(s, self.gate)
+        self.release(start)
+        longest = max(sum(count for _, count in piece) for piece in pieces)
+        self.wait_streams(self.gate, cycles=longest * 5 + 100)
 
     def release(self, barrier):
         self.op(OP_RELEASE, data=barrier)
@@ -585,6 +609,24 @@ def stream_enable():
         case.read_partition(m, ADDR_WORDS)
         case.read_partition(m, ADDR_CANDIDATES)
     case.dump()
+
+    # every stream out, some ticks discarded, then all back a few ticks later
+    case.enable(0)
+    last = join + 14
+    words = [[] for _ in range(4)]
+    for t in range(last, last + 3):
+        for m in range(4):
+            words[m] += modules[m].random_tick(t, 12, 5, 5)
+    case.send(words)
+    case.enable(0xF)
+    join = case.model.join_tick
+    case.read(ADDR_JOIN)
+    words = [[] for _ in range(4)]
+    for t in range(join, join + 6):
+        for m in range(4):
+            words[m] += modules[m].random_tick(t, 12, 5, 5)
+    case.send(words)
+    case.read_registers()
     case.finish()
 
 
@@ -650,6 +692,31 @@ def stalls():
     case.send(words, gap=(30, 0, 15, 5))
     case.dump(READY_RANDOM, 60)
     case.op(OP_TP_READY, arg=READY_HIGH)
+    case.read_registers()
+
+    # a dump held through a long burst of four candidates per word, so the missed count saturates
+    crossing = Crossing(123)
+    for m in (0, 1):
+        crossing.configure(case, m)
+    case.op(OP_REC_READY, arg=READY_LOW)
+    case.model.apb_write(ADDR_DUMP, 1)
+    case.dumps.append(case.model.start_dump())
+    case.op(OP_ARM_DUMP)
+    case.op(OP_APB, APB_WRITE, ADDR_DUMP, 0, 1, cycles=40)
+    t = 0x5030
+    burst = hit_word(t, V_START + crossing.v, 9, 3000)
+    pieces = []
+    for m in range(4):
+        if m < 2:
+            words = crossing.tick(t, 4)
+            pieces.append([(w, 1) for w in words[:-1]] + [(burst, 8200), (words[-1], 1)])
+        else:
+            pieces.append([(tick_words(t, [])[0], 1)])
+    case.send_pieces(pieces)
+    case.settle()
+    case.read(ADDR_RECORDS_MISSED)
+    case.op(OP_REC_READY, arg=READY_HIGH)
+    case.wait_dump()
     case.read_registers()
     case.finish()
 
@@ -958,6 +1025,12 @@ def registers():
     case.read_registers()
     case.dump()
     case.read_registers()
+
+    # enough discarded words to saturate the count
+    case.enable(0)
+    case.send_pieces([[(hit_word(0x0785, 100 + s, 1, 2), 16400)] for s in range(4)])
+    case.read(ADDR_DISCARDED)
+    case.read(ADDR_JOIN)
     case.finish()
 
 
@@ -1033,7 +1106,7 @@ def window():
     case.window(4, 1)
     run([light(t, 0xF) for t in (0xF100, 0xF101, 0xF104, 0xF105, 0xF106)])
     case.window(16, 1)
-    run([light(t, 0xF) for t in (0xF107, 0xF108, 0xF11C, 0xF11D, 0xF130)])
+    run([light(t, 0xF) for t in (0xF108, 0xF10A, 0xF11C, 0xF11D, 0xF130)])
 
     # across tick 0
     case.window(5, 1)

@@ -18,12 +18,14 @@ module trg_top_stream #(
   localparam logic [3:0] KIND_BARRIER = 4'h1;
   localparam logic [3:0] KIND_IDLE    = 4'h2;
   localparam logic [3:0] KIND_GAP     = 4'h3;
+  localparam logic [3:0] KIND_REPEAT  = 4'h4;
   localparam logic [3:0] KIND_END     = 4'hF;
 
   logic [63:0] entries [DEPTH];
   string       test;
   int          position;
   int          gap_percent;
+  int          repeats;
   logic        taken;
 
   // source words leave at the falling edge and are taken at the rising edge
@@ -34,6 +36,7 @@ module trg_top_stream #(
     finished    = 1'b0;
     position    = 0;
     gap_percent = 0;
+    repeats     = 1;
     for (int i = 0; i < DEPTH; i++) begin
       entries[i] = {KIND_END, 60'd0};
     end
@@ -61,6 +64,14 @@ module trg_top_stream #(
             taken = hit_ready;
           end
           @(negedge clk);
+          repeats--;
+          if (repeats == 0) begin
+            repeats = 1;
+            position++;
+          end
+        end
+        KIND_REPEAT: begin
+          repeats = int'(entries[position][31:0]);
           position++;
         end
         KIND_BARRIER: begin
