@@ -1,5 +1,6 @@
 TOP := build/trg_top
 TOP_RTL ?= rtl/trg_top.sv
+TOP_RTL_DIRS ?= rtl
 TOP_NETLIST := $(TOP)/synth/trg_top.v
 TOP_FLOW_SDC := constraints/trg_top_func.sdc
 TOP_CONFIG ?= flow/trg_top/config.mk
@@ -22,11 +23,11 @@ place-trg_top: $(TOP)/place/place.def
 
 # synthesis, with the partition as a black box timed by its abstract
 $(TOP)/synth/inputs.sha: force
-	$(call stamp,$(TOP_RTL) $(wildcard rtl/*.sv) $(TOP_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF),TOP_RTL SYNTH_EFFORT SYNTH_DONT_USE THREADS)
+	$(call stamp,$(TOP_RTL) $(foreach dir,$(TOP_RTL_DIRS),$(wildcard $(dir)/*.sv)) $(TOP_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF),TOP_RTL TOP_RTL_DIRS SYNTH_EFFORT SYNTH_DONT_USE THREADS)
 
 $(TOP_NETLIST): SYNTH_TOP = trg_top
 $(TOP_NETLIST): SYNTH_FILES = $(TOP_RTL)
-$(TOP_NETLIST): SYNTH_LIBRARY_DIRS = rtl
+$(TOP_NETLIST): SYNTH_LIBRARY_DIRS = $(TOP_RTL_DIRS)
 $(TOP_NETLIST): SYNTH_BLACKBOXES = trg_matcher
 $(TOP_NETLIST): SYNTH_LIBS = $(SLOW_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_slow.lib
 $(TOP_NETLIST): SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(TOP_MATCHER_LEF)
