@@ -11,6 +11,7 @@ module trg_align_control (
   input  logic [3:0][15:0] port_tick,
   input  logic [3:0]       last_valid,
   input  logic [3:0][15:0] last_tick,
+  input  logic [3:0][15:0] next_tick,
   input  logic [3:0][8:0]  discarded,
   output logic [3:0]       keep,
   output logic [3:0]       flush,
@@ -24,17 +25,30 @@ module trg_align_control (
   output logic [15:0]      discarded_total
 );
 
+  // a is later than b when (a - b) mod 2^16 lies from 1 to 32767; the borrow into bit 15 comes
+  // from a compare of the low bits in five groups of three, so that no carry ripples
   function automatic logic later(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    return (difference != 16'd0) & ~difference[15];
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
   logic [3:0] waiting;
 
   // join tick of a write, one later than the latest tick received
   logic [3:0]       latest_select;
-  logic [3:0][15:0] next_tick;
+  logic [3:0][15:0] following_tick;
   logic [15:0]      latest;
   logic [15:0]      latest_next;
   logic             received;
@@ -50,43 +64,40 @@ module trg_align_control (
           latest_select[i] = 1'b0;
         end
       end
-      next_tick[i] = last_tick[i] + 1'b1;
+      following_tick[i] = last_tick[i] + 1'b1;
       if (latest_select[i]) begin
         latest = latest | last_tick[i];
-        latest_next = latest_next | next_tick[i];
+        latest_next = latest_next | following_tick[i];
       end
     end
   end
 
   assign received = |last_valid;
 
-  // first word after reset sets the join tick when nothing had been received
+  // the first word after reset sets the join tick when nothing had been received, and words
+  // of other streams presented in that same cycle join with it
   logic [15:0] first_tick;
+  logic [15:0] first_previous;
   logic [3:0]  first_candidates;
-  logic [15:0] effective_join;
 
   assign first_candidates = port_valid & enabled & waiting;
 
   always_comb begin
     first_tick = port_tick[3];
-    if (first_candidates[2]) begin
-      first_tick = port_tick[2];
-    end
-    if (first_candidates[1]) begin
-      first_tick = port_tick[1];
-    end
-    if (first_candidates[0]) begin
-      first_tick = port_tick[0];
+    first_previous = port_tick[3] - 1'b1;
+    for (int s = 2; s >= 0; s--) begin
+      if (first_candidates[s]) begin
+        first_tick = port_tick[s];
+        first_previous = port_tick[s] - 1'b1;
+      end
     end
   end
-
-  assign effective_join = join_set ? join_tick : first_tick;
 
   // word classes
   logic [3:0] joining;
 
   for (genvar s = 0; s < 4; s++) begin : g_class
-    assign joining[s] = first_candidates[s] & ~later(effective_join, port_tick[s]);
+    assign joining[s] = first_candidates[s] & (~join_set | ~later(join_tick, port_tick[s]));
     assign keep[s] = port_valid[s] & enabled[s] & (joined[s] | joining[s]);
   end
 
@@ -146,21 +157,33 @@ module trg_align_control (
       join_set <= 1'b1;
     end else if (!join_set && (|joining)) begin
       join_tick <= first_tick;
-      join_previous <= first_tick - 1'b1;
+      join_previous <= first_previous;
       join_set <= 1'b1;
     end
   end
 
-  // release tick, the slowest tick started by the streams that take part
+  // Release tick, the slowest tick started by the streams that take part. Each stream's bound is
+  // registered, so the compares start at registers. The bounds are stale in the cycle after a
+  // write or after the first join sets the join tick, and nothing is released from them.
   logic [15:0]      join_previous;
   logic [3:0][15:0] bound;
   logic [3:0]       bound_valid;
+  logic             bound_stale;
   logic [3:0]       slowest_select;
   logic [15:0]      slowest;
 
-  for (genvar s = 0; s < 4; s++) begin : g_bound
-    assign bound[s] = joined[s] ? last_tick[s] : join_previous;
-    assign bound_valid[s] = enabled[s] & (joined[s] | (waiting[s] & join_set));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound <= '0;
+      bound_valid <= '0;
+      bound_stale <= 1'b0;
+    end else begin
+      bound_stale <= ctrl_write | (~join_set & (|joining));
+      for (int s = 0; s < 4; s++) begin
+        bound[s] <= (joined[s] | joining[s]) ? next_tick[s] : join_previous;
+        bound_valid[s] <= enabled[s] & (joined[s] | joining[s] | (waiting[s] & join_set));
+      end
+    end
   end
 
   always_comb begin
@@ -184,7 +207,7 @@ module trg_align_control (
       release_valid <= 1'b0;
     end else begin
       release_tick <= slowest;
-      release_valid <= |bound_valid;
+      release_valid <= (|bound_valid) & ~bound_stale;
     end
   end
 
@@ -192,7 +215,14 @@ module trg_align_control (
   logic [10:0] discarded_sum;
   logic [16:0] discarded_next;
 
-  assign discarded_sum = 11'(discarded[0]) + 11'(discarded[1]) + 11'(discarded[2]) + 11'(discarded[3]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discarded_sum <= '0;
+    end else begin
+      discarded_sum <= 11'(discarded[0]) + 11'(discarded[1]) + 11'(discarded[2]) + 11'(discarded[3]);
+    end
+  end
+
   assign discarded_next = 17'(discarded_total) + 17'(discarded_sum);
 
   always_ff @(posedge clk or negedge rst_n) begin

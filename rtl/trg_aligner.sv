@@ -11,6 +11,7 @@ module trg_aligner (
   output logic [15:0] port_tick,
   output logic        last_valid,
   output logic [15:0] last_tick,
+  output logic [15:0] next_tick,
   input  logic        keep,
   input  logic        flush,
   input  logic [15:0] release_tick,
@@ -28,10 +29,23 @@ module trg_aligner (
   input  logic        part_ready
 );
 
+  // a is later than b when (a - b) mod 2^16 lies from 1 to 32767; the borrow into bit 15 comes
+  // from a compare of the low bits in five groups of three, so that no carry ripples
   function automatic logic later(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    return (difference != 16'd0) & ~difference[15];
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
   // port register
@@ -52,10 +66,8 @@ module trg_aligner (
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_data <= '0;
-      last_tick <= '0;
     end else begin
       port_data <= hit_data;
-      last_tick <= hit_data[45:30];
     end
   end
 
@@ -70,6 +82,8 @@ module trg_aligner (
   end
 
   assign port_tick = port_data[45:30];
+  assign last_tick = port_data[45:30];
+  assign next_tick = take ? hit_data[45:30] : port_data[45:30];
 
   // flop fifo
   logic        fifo_push;

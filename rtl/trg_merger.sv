@@ -23,10 +23,23 @@ module trg_merger (
   output logic [1:0][63:0] record_data
 );
 
+  // a is later than b when (a - b) mod 2^16 lies from 1 to 32767; the borrow into bit 15 comes
+  // from a compare of the low bits in five groups of three, so that no carry ripples
   function automatic logic later(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    return (difference != 16'd0) & ~difference[15];
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
   logic [15:0] tick;
@@ -44,42 +57,16 @@ module trg_merger (
   logic [3:0]       waiting;
 
   for (genvar m = 0; m < 4; m++) begin : g_input
-    logic        in_valid;
-    logic [63:0] in_data;
     logic        in_take;
-    logic        in_clk;
     logic [2:0]  count;
-    logic [2:0]  count_next;
     logic [15:0] head_tick;
     logic        head_marker;
     logic        stale;
     logic        same;
     logic        ahead;
 
+    // the fifo entries are the registers beside the partition's candidate port
     assign in_take = cand_valid[m] & cand_ready[m];
-
-    trg_clock_gate u_in_gate (
-      .clk         (clk),
-      .enable      (in_take),
-      .test_enable (scan_en),
-      .gated_clk   (in_clk)
-    );
-
-    always_ff @(posedge in_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        in_data <= '0;
-      end else begin
-        in_data <= cand_data[m];
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        in_valid <= 1'b0;
-      end else begin
-        in_valid <= in_take;
-      end
-    end
 
     trg_fifo #(
       .WIDTH (64),
@@ -89,22 +76,20 @@ module trg_merger (
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .flush      (1'b0),
-      .push       (in_valid),
-      .push_data  (in_data),
+      .push       (in_take),
+      .push_data  (cand_data[m]),
       .pop        (pop[m]),
       .head_valid (head_valid[m]),
       .head_data  (head_data[m]),
       .count      (count)
     );
 
-    // room for the word in the input register and one more behind it
-    assign count_next = count + 3'(in_valid) - 3'(pop[m]);
-
+    // a word may arrive in every cycle that ready is high, so room is kept for one beyond the count
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cand_ready[m] <= 1'b0;
       end else begin
-        cand_ready[m] <= (count_next + 3'(cand_ready[m])) <= 3'd3;
+        cand_ready[m] <= (count + 3'(cand_ready[m])) <= 3'd3;
       end
     end
 
@@ -186,21 +171,55 @@ module trg_merger (
 
   assign joined_first = (enabled & joined) & ~((enabled & joined) - 4'd1);
 
-  always_comb begin
-    target = join_tick;
-    target_valid = join_set & (|waiting);
-    if (!target_valid) begin
-      target_valid = |(enabled & joined);
-      target = '0;
-      for (int m = 0; m < 4; m++) begin
-        if (joined_first[m]) begin
-          target = stream_join_tick[m];
+  // The tick to move to when no module takes part is taken a cycle late from registered state,
+  // and is not used in the cycle after the enables or joins change, while it is still stale.
+  logic [3:0] enabled_before;
+  logic [3:0] joined_before;
+  logic       changed;
+
+  assign changed = (enabled != enabled_before) | (joined != joined_before);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled_before <= '0;
+      joined_before <= '0;
+      target <= '0;
+      target_valid <= 1'b0;
+    end else begin
+      enabled_before <= enabled;
+      joined_before <= joined;
+      if (join_set && (|waiting)) begin
+        target <= join_tick;
+        target_valid <= ~changed;
+      end else begin
+        target_valid <= ~changed & (|(enabled & joined));
+        for (int m = 0; m < 4; m++) begin
+          if (joined_first[m]) begin
+            target <= stream_join_tick[m];
+          end
         end
       end
     end
   end
 
+  // the distance to that tick is registered, and is used only once it is fresh
+  logic distance_near;
+  logic distance_zero;
+  logic fresh;
+
   assign distance = target - tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance_near <= 1'b0;
+      distance_zero <= 1'b0;
+      fresh <= 1'b0;
+    end else begin
+      distance_near <= distance[15:4] == 12'd0;
+      distance_zero <= distance == 16'd0;
+      fresh <= ~(close_now | step_now | clear_now) & ~changed;
+    end
+  end
 
   always_comb begin
     close_now = 1'b0;
@@ -211,10 +230,10 @@ module trg_merger (
         close_now = (|marker_now) & close_allowed;
         step_now = ~(|marker_now);
       end
-    end else if (target_valid) begin
-      if (!tick_valid || distance[15:4] != 12'd0) begin
+    end else if (target_valid && fresh) begin
+      if (!tick_valid || !distance_near) begin
         clear_now = 1'b1;
-      end else if (distance != 16'd0) begin
+      end else if (!distance_zero) begin
         step_now = 1'b1;
       end
     end

@@ -175,6 +175,7 @@ module trg_top (
   logic [3:0][15:0] port_tick;
   logic [3:0]       last_valid;
   logic [3:0][15:0] last_tick;
+  logic [3:0][15:0] next_tick;
   logic [3:0]       keep;
   logic [3:0]       flush;
   logic [3:0][8:0]  discarded;
@@ -209,6 +210,7 @@ module trg_top (
     .port_tick        (port_tick),
     .last_valid       (last_valid),
     .last_tick        (last_tick),
+    .next_tick        (next_tick),
     .discarded        (discarded),
     .keep             (keep),
     .flush            (flush),
@@ -232,6 +234,7 @@ module trg_top (
     .port_tick     (port_tick[0]),
     .last_valid    (last_valid[0]),
     .last_tick     (last_tick[0]),
+    .next_tick     (next_tick[0]),
     .keep          (keep[0]),
     .flush         (flush[0]),
     .release_tick  (release_tick),
@@ -258,6 +261,7 @@ module trg_top (
     .port_tick     (port_tick[1]),
     .last_valid    (last_valid[1]),
     .last_tick     (last_tick[1]),
+    .next_tick     (next_tick[1]),
     .keep          (keep[1]),
     .flush         (flush[1]),
     .release_tick  (release_tick),
@@ -284,6 +288,7 @@ module trg_top (
     .port_tick     (port_tick[2]),
     .last_valid    (last_valid[2]),
     .last_tick     (last_tick[2]),
+    .next_tick     (next_tick[2]),
     .keep          (keep[2]),
     .flush         (flush[2]),
     .release_tick  (release_tick),
@@ -310,6 +315,7 @@ module trg_top (
     .port_tick     (port_tick[3]),
     .last_valid    (last_valid[3]),
     .last_tick     (last_tick[3]),
+    .next_tick     (next_tick[3]),
     .keep          (keep[3]),
     .flush         (flush[3]),
     .release_tick  (release_tick),

@@ -43,8 +43,27 @@ module trg_window (
 
   logic [9:0] current_total;
   logic [3:0] current_modules;
+  logic [2:0] counted_now;
 
-  assign current_total = 10'(current[0]) + 10'(current[1]) + 10'(current[2]) + 10'(current[3]);
+  // the tick's total grows with the counts, so that the close needs no adder on the counts
+  always_comb begin
+    counted_now = '0;
+    for (int m = 0; m < 4; m++) begin
+      if (taken[m] && current[m] != 8'hff) begin
+        counted_now = counted_now + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_total <= '0;
+    end else if (shift) begin
+      current_total <= '0;
+    end else begin
+      current_total <= current_total + 10'(counted_now);
+    end
+  end
 
   for (genvar m = 0; m < 4; m++) begin : g_current
     assign current_modules[m] = current[m] != 8'd0;
@@ -75,15 +94,26 @@ module trg_window (
     end
   end
 
-  // window sum at the close, in two steps
+  // window sum at the close, in two steps; the ticks in the window are decoded a cycle ahead
+  logic [HISTORY-1:0]      in_window;
   logic [HISTORY-1:0][9:0] counted;
   logic [3:0]              window_modules;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_window <= '0;
+    end else begin
+      for (int k = 0; k < HISTORY; k++) begin
+        in_window[k] <= 4'(k) < window_length;
+      end
+    end
+  end
 
   always_comb begin
     window_modules = current_modules;
     for (int k = 0; k < HISTORY; k++) begin
-      counted[k] = (4'(k) < window_length) ? total[k] : 10'd0;
-      if (4'(k) < window_length) begin
+      counted[k] = in_window[k] ? total[k] : 10'd0;
+      if (in_window[k]) begin
         window_modules = window_modules | modules[k];
       end
     end
