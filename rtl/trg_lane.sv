@@ -38,13 +38,25 @@ module trg_lane (
     end
   endfunction
 
+  // the span bounds go into p5 as group numbers and offset thermometers,
+  // which keeps the compare against every wire out of p5
+  logic [14:0] from_offset;
+  logic [15:1] to_offset;
+
+  for (genvar j = 0; j < 15; j++) begin : g_offset
+    assign from_offset[j] = (s4_first[3:0] <= 4'(j));
+    assign to_offset[j+1] = (s4_last[3:0] >= 4'(j + 1));
+  end
+
   // p5 segment
-  logic       s5_valid;
-  logic [1:0] s5_slot;
-  logic       s5_face;
-  logic [6:0] s5_first;
-  logic [6:0] s5_last;
-  logic       s5_clk;
+  logic        s5_valid;
+  logic [1:0]  s5_slot;
+  logic        s5_face;
+  logic [2:0]  s5_first_group;
+  logic [2:0]  s5_last_group;
+  logic [14:0] s5_from_offset;
+  logic [15:1] s5_to_offset;
+  logic        s5_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,18 +76,53 @@ module trg_lane (
   always_ff @(posedge s5_clk) begin
     s5_slot <= s4_slot;
     s5_face <= s4_face;
-    s5_first <= s4_first;
-    s5_last <= s4_last;
+    s5_first_group <= s4_first[6:4];
+    s5_last_group <= s4_last[6:4];
+    s5_from_offset <= from_offset;
+    s5_to_offset <= to_offset;
   end
 
   // span of the segment
   logic [119:0] s5_span;
 
-  for (genvar c = 0; c < 120; c++) begin : g_wire
-    if (c == 0) begin : g_start
-      assign s5_span[c] = (s5_first == 7'd0);
-    end else begin : g_inside
-      assign s5_span[c] = (s5_first <= 7'(c)) & (7'(c) <= s5_last);
+  for (genvar g = 0; g < 8; g++) begin : g_span_group
+    logic after_first;
+    logic at_first;
+    logic before_last;
+    logic at_last;
+
+    if (g == 0) begin : g_first_group
+      assign after_first = 1'b0;
+    end else begin : g_later_group
+      assign after_first = (s5_first_group < 3'(g));
+    end
+
+    if (g == 7) begin : g_last_group
+      assign before_last = 1'b0;
+    end else begin : g_earlier_group
+      assign before_last = (s5_last_group > 3'(g));
+    end
+
+    assign at_first = (s5_first_group == 3'(g));
+    assign at_last = (s5_last_group == 3'(g));
+
+    for (genvar j = 0; j < 16 && 16 * g + j < 120; j++) begin : g_wire
+      logic from_here;
+      logic to_here;
+
+      if (j == 15) begin : g_top
+        assign from_here = 1'b1;
+      end else begin : g_below_top
+        assign from_here = s5_from_offset[j];
+      end
+
+      if (j == 0) begin : g_bottom
+        assign to_here = 1'b1;
+      end else begin : g_above_bottom
+        assign to_here = s5_to_offset[j];
+      end
+
+      assign s5_span[16*g+j] = (after_first | (at_first & from_here)) & (before_last | (at_last & to_here));
     end
   end
 
