@@ -108,7 +108,7 @@ module trg_emitter #(
     s7_peak <= s6_peak;
   end
 
-  // words per tick for the markers; candidates are counted as they leave
+  // words per tick for the markers, whose candidates are counted as they leave
   logic [15:0] last_tick;
   logic [7:0] tick_words;
   logic [7:0] base_words;

@@ -174,8 +174,8 @@ module trg_hit_window (
   logic [639:0] slot_mask [3];
   logic [639:0] fire;
 
-  // a roll clears its slots when the word leaves p3, so the word in p4 sees its own roll;
-  // a bit set in the same cycle belongs to a tick that the roll drops
+  // a roll clears its slots as the word leaves p3, so the word in p4 already sees its own roll.
+  // A bit set in the same cycle belongs to a tick that the roll drops, so the clear wins.
   logic [2:0] roll_clear;
 
   assign roll_clear = word ? clear : 3'd0;
@@ -213,7 +213,7 @@ module trg_hit_window (
     end
   end
 
-  // p5 register: masks as the word sees them
+  // p5 register
   logic s5_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
