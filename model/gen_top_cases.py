@@ -627,6 +627,34 @@ def stream_enable():
             words[m] += modules[m].random_tick(t, 12, 5, 5)
     case.send(words)
     case.read_registers()
+
+    # words queued behind the other streams are discarded when their stream is disabled
+    t = join + 6
+    words = [modules[m].random_tick(t, 12, 5, 5) for m in range(4)]
+    queued = modules[1].random_tick(t + 1, 12, 0, 0)[:5]
+    start = case.gate
+    for m in range(4):
+        case.stream_words(m, words[m])
+    case.stream_words(1, queued, model=False)
+    case.model.note_received(t + 1)
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for m in range(4):
+        case.stream_barrier(m, case.gate)
+    case.release(start)
+    case.wait_streams(case.gate, cycles=200)
+    case.settle()
+    case.enable(0xD)
+    for _ in queued:
+        case.model.count_discard()
+    case.read(ADDR_DISCARDED)
+    words = [[] for _ in range(4)]
+    for t in range(t + 1, t + 4):
+        for m in (0, 2, 3):
+            words[m] += modules[m].random_tick(t, 12, 5, 5)
+    case.send(words)
+    case.read_registers()
+    case.read_partition(1, ADDR_WORDS)
     case.finish()
 
 

@@ -449,7 +449,7 @@ module trg_top_tb;
   end
 
   task automatic apb_transfer(input logic write, input logic [15:0] address, input logic [31:0] wdata,
-                              input logic start_now);
+                              input logic start_now, input logic keep_select = 1'b0);
     int waited;
     int falls;
     apb_busy    = 1'b1;
@@ -484,7 +484,9 @@ module trg_top_tb;
           apb_rdata = apb_prdata;
           apb_error = apb_pslverr;
           @(negedge pclk);
-          apb_idle();
+          if (!keep_select) begin
+            apb_idle();
+          end
           break;
         end
         waited++;
@@ -570,10 +572,23 @@ module trg_top_tb;
     end
   endtask
 
-  task automatic apb_run(input logic [127:0] op);
+  // back-to-back accesses keep PSEL high from one into the next setup phase
+  logic apb_chained;
+
+  initial begin
+    apb_chained = 1'b0;
+  end
+
+  task automatic apb_run(input logic [127:0] op, input logic chain = 1'b0);
     logic [15:0] flags;
-    flags = op[119:104];
-    apb_transfer(flags[APB_WRITE], op[95:80], op[31:0], flags[APB_START_NOW]);
+    logic        start_now;
+    flags       = op[119:104];
+    start_now   = flags[APB_START_NOW] || apb_chained;
+    apb_chained = chain && !flags[APB_RETRY];
+    apb_transfer(flags[APB_WRITE], op[95:80], op[31:0], start_now, apb_chained);
+    if (apb_aborted || !presetn) begin
+      apb_chained = 1'b0;
+    end
 
     // repeated at once while the slave still reports the core in reset
     for (int attempt = 0; flags[APB_RETRY] && apb_error && !apb_aborted && attempt < 20; attempt++) begin
@@ -648,7 +663,8 @@ module trg_top_tb;
             background_request = 1'b1;
             #0;
           end else begin
-            apb_run(op);
+            apb_run(op, ops[op_index][127:120] == OP_APB && ops[op_index][104 + APB_BACKGROUND] == 1'b0
+                        && ops[op_index][104 + APB_START_NOW] == 1'b0 && ($urandom % 2) == 1);
           end
         end
         OP_APB_JOIN: begin
