@@ -94,6 +94,8 @@ bits     field            meaning
 4:0      peak             peak time bits 7:3 of the hit
 ======== ================ ==================================================================
 
+The partition reads no other peak time bit, so bits 14:12 of its hit port are unread.
+
 End-of-tick marker (64 bits), on the partition's candidate port after the last candidate of a tick:
 
 ======== ================ ==================================================================

@@ -49,3 +49,8 @@ output_ns = [0.0, 1.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[12]", "hit_data[13]", "hit_data[14]"]
+reason = "peak time bits 2:0; a candidate carries the peak time at eight-sample resolution"
