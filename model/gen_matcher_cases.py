@@ -1042,6 +1042,86 @@ def run_registers():
     return case
 
 
+class RecordingModel(MatcherModel):
+    def __init__(self):
+        super().__init__()
+        self.vectors = {}
+
+    def test_segment(self, plane, n, fields):
+        face = fields["face"]
+        for c in range(fields["first"], fields["last"] + 1):
+            other = other_plane_channel(n, face, c) + (U_START if plane else V_START)
+            collection = 120 * face + c
+            vector = (self.fires(collection), self.fires(other), self.is_dead(collection), self.is_dead(other))
+            self.vectors.setdefault((face, c), set()).add(vector)
+        return super().test_segment(plane, n, fields)
+
+
+def run_crossings():
+    case = Case("crossings", 1212)
+    case.model = RecordingModel()
+    rng = case.rng
+
+    # every U slot holds one wire, so each candidate shows one wire's accept and assist; V hits only fire
+    u_entries = []
+    for n in range(200):
+        slots = []
+        for s in range(4):
+            w = (4 * n + s) % 240
+            slots.append(slot(w // 120, w % 120, w % 120))
+        u_entries.append(table_entry(slots))
+    write_tables(case, u_entries, [0] * 200)
+
+    # a group of 60 channels tests every wire once. Over four rounds the collection
+    # channel and the other-plane channel of each wire take all four fire states, and
+    # the second phase inverts the dead state of both with the same channels
+    collection_dead = [rng.randint(0, 1) for _ in range(240)]
+    other_dead = [rng.randint(0, 1) for _ in range(200)]
+    phases = [
+        ([w for w in range(240) if collection_dead[w]] + [V_START + o for o in range(200) if other_dead[o]], 4),
+        ([w for w in range(240) if not collection_dead[w]] + [V_START + o for o in range(200) if not other_dead[o]], 4),
+        (list(range(640)), 4),
+    ]
+    tick = 100
+    for group, (dead, rounds) in zip((0, 0, 1), phases):
+        case.set_dead(dead)
+        case.hits_wait_cfg()
+        channels = list(range(60 * group, 60 * group + 60))
+        collection_flip = [rng.randint(0, 1) for _ in range(240)]
+        other_flip = [rng.randint(0, 1) for _ in range(200)]
+        for r in range(rounds):
+            collection = [w for w in range(240) if (r & 1) ^ collection_flip[w]]
+            other = [V_START + o for o in range(200) if ((r >> 1) & 1) ^ other_flip[o]]
+            push_tick(case, tick, collection + other)
+            push_tick(case, tick + 1, [U_START + n for n in channels])
+            tick += 5
+
+    wanted = {
+        "both fire": lambda v: v[0] and v[1],
+        "collection fires, other dead": lambda v: v[0] and not v[1] and v[3],
+        "collection dead, other fires": lambda v: not v[0] and v[1] and v[2],
+        "collection fires alone": lambda v: v[0] and not v[1] and not v[3],
+        "other fires alone": lambda v: not v[0] and v[1] and not v[2],
+        "both dead, neither fires": lambda v: not v[0] and not v[1] and v[2] and v[3],
+    }
+    for name, test in wanted.items():
+        missing = [w for w in range(240) if not any(test(v) for v in case.model.vectors.get((w // 120, w % 120), ()))]
+        assert not missing, (name, missing)
+
+    # long segments in all four lanes with sparse and dense accepts for first, mask and more
+    for n in range(0, 200, 4):
+        case.write_entry(0, n, random_short_entry(case.rng, (4, 4), (12, 70), inactive=False))
+    case.set_dead(rng.sample(range(640), 40))
+    case.hits_wait_cfg()
+    for density in (6, 15, 40):
+        tick += 6
+        push_tick(case, tick, rng.sample(range(0, 240), density) + rng.sample(range(V_START, 640), 120))
+        push_tick(case, tick + 1, [U_START + n for n in range(0, 200, 4)])
+
+    case.check_counters()
+    return case
+
+
 RUNS = [
     run_workload,
     run_same_channel,
@@ -1054,6 +1134,7 @@ RUNS = [
     run_reset,
     run_geometry,
     run_registers,
+    run_crossings,
 ]
 
 
