@@ -544,7 +544,7 @@ def stream_enable():
     case.send(words)
     case.read(ADDR_DISCARDED)
 
-    # all four join at the same tick; module 2 has no candidate in its last four ticks
+    # all four join at the same tick, and module 2 has no candidate in its last four ticks
     words = [[] for _ in range(4)]
     for t in range(join, 222):
         for m in range(4):
@@ -587,7 +587,7 @@ def stream_enable():
     case.send(words)
     case.read(ADDR_DISCARDED)
 
-    # re-enable: join tick one later than the latest tick of the other streams
+    # a join tick one later than the latest tick of the other streams
     case.enable(0xF)
     join = case.model.join_tick
     assert join == 230
@@ -672,7 +672,7 @@ def stalls():
     case.enable(0xF)
     case.op(OP_TP_READY, arg=READY_RANDOM, data=50)
 
-    # sources with gaps, primitives stalled at random and once for long; tables of later hits written meanwhile
+    # sources with gaps and stalled primitives while the tables of later hits are written
     words = [[] for _ in range(4)]
     for t in range(0x5000, 0x5014):
         for m, module in enumerate(modules):
@@ -831,7 +831,7 @@ def core_reset():
     case.window(3, 2)
     case.enable(0xF)
 
-    # traffic cut by the core reset: the primitives seen are the first of those expected
+    # traffic cut by the core reset, whose primitives are the first of those expected
     words = [[] for _ in range(4)]
     last = 0x7010
     for t in range(0x7000, last + 1):
@@ -872,7 +872,7 @@ def core_reset():
     case.op(OP_TP_LENIENT, arg=tps, data=0)
     case.read(ADDR_TRIGGERS)
 
-    # after the reset: thresholds again, one join tick beyond the traffic before it
+    # thresholds again after the reset, and one join tick beyond the traffic before it
     for m, module in enumerate(modules):
         case.write_thresholds(m, module.thresholds)
         case.write_dead(m, module.dead)
@@ -923,7 +923,7 @@ def apb_reset():
             words[m] += module.random_tick(t, 20, 6, 6, below=0.1)
     case.send(words, gap=(20, 20, 20, 20), wait=False)
 
-    # half 1 of a table entry cut by presetn: the entry is old or new, never mixed
+    # half 1 of a table entry cut by presetn leaves the old entry or the new one
     address = partition_address(1, table_address(0, free_u, 0))
     for wait in (0, 1, 2, 3, 4, 6, 9):
         low = rng.getrandbits(32)
@@ -938,7 +938,7 @@ def apb_reset():
         entry_u = rng.getrandbits(64)
         case.write_entry(1, 0, free_u, entry_u)
 
-    # a read cut by presetn: the next read returns its own data
+    # after a read cut by presetn the next read returns its own data
     address = partition_address(2, table_address(1, free_v, 0))
     for wait in (0, 1, 2, 4, 7):
         case.op(OP_APB, APB_BACKGROUND | APB_ANY_DATA, address, 0, 0, cycles=40)
@@ -963,7 +963,7 @@ def registers():
     case = Case("registers", 20000, 0, 19)
     rng = case.rng
 
-    # top registers: reset values, writable fields, read-only registers, decoding
+    # reset values, fields, read-only registers and decoding of the top registers
     case.read_registers()
     case.write(ADDR_WINDOW, 0xFFFFFFF5)
     case.write(ADDR_THRESHOLD, 0xFFFFFABC)

@@ -48,7 +48,7 @@ class TopModel:
         self.merged = 0
         self.reset()
 
-    # core reset: the partitions keep their segment tables
+    # a core reset keeps the segment tables
 
     def reset(self):
         for partition in self.partitions:

@@ -7,8 +7,8 @@ module sg13g2_slgcp_1 (
 
   logic enable;
 
-  // the kit's own model does not build in the simulator, and an always_latch here let gated flops race their
-  // data in it, so the latch is an event process
+  // the kit's model does not build in the simulator, and with an always_latch the simulator once ordered a
+  // gated flop after its data, so the latch is an event process
   always @(CLK or GATE or SCE) begin
     if (!CLK) begin
       enable = GATE | SCE;
