@@ -9,11 +9,15 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
+# repair corners, and the corners of the partition's timing views
 export CORNERS := slow fast
+export VIEW_CORNERS := slow typ fast
 export SLOW_LIB_FILES := $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES := $(CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
 # kept out of synthesis: clock gates and hold cells are placed by hand or by repair, scan flops by the scan step
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_dlygate*

@@ -22,3 +22,9 @@ export SCAN_NOT_LAST := *sync*stage1*
 export PLACE_DENSITY := 0.70
 export UTILIZATION_TARGET := 62
 export UTILIZATION_BOUND := 8
+
+# clock tree and hold
+export CTS_CLUSTER_SIZE := 8
+export CTS_MAX_SKEW := 0.3
+export HOLD_SLACK_MARGIN := 0.1
+export HOLD_AREA_LIMIT := 2

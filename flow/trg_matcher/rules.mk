@@ -7,11 +7,15 @@ MATCHER_SCRIPTS = $(wildcard flow/common/*.tcl) flow/trg_matcher/config.mk
 MATCHER_FLOORPLAN_SETTINGS := THREADS CORNERS DIE_AREA CORE_AREA MACRO_LEFT MACRO_STACK PIN_EDGE PIN_SPAN CLOCK_PIN_X \
 	PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 MATCHER_PLACE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_NOT_LAST PLACE_DENSITY
+MATCHER_CTS_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN \
+	HOLD_AREA_LIMIT
 
-.PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher views-trg_matcher check-floorplan-trg_matcher
+.PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher cts-trg_matcher views-trg_matcher \
+	check-floorplan-trg_matcher
 synth-trg_matcher: $(MATCHER_NETLIST)
 floorplan-trg_matcher: $(MATCHER)/floorplan/floorplan.odb
 place-trg_matcher: $(MATCHER)/place/place.odb
+cts-trg_matcher: $(MATCHER)/cts/cts.odb
 views-trg_matcher: $(MATCHER)/views/trg_matcher.lef
 
 # synthesis
@@ -47,14 +51,25 @@ $(MATCHER)/place/place.odb: $(MATCHER)/place/inputs.sha
 	$(LAYOUT) -log $(@D)/place.log flow/trg_matcher/place.tcl
 	@test -s $@
 
+# clock tree, then setup and hold repair against the tree
+$(MATCHER)/cts/inputs.sha: $(MATCHER)/place/place.odb force
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/cts.tcl $(MATCHER_SCRIPTS),$(MATCHER_CTS_SETTINGS))
+
+$(MATCHER)/cts/cts.odb: $(MATCHER)/cts/inputs.sha
+	INPUT=$(MATCHER)/place/place.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/cts.log flow/trg_matcher/cts.tcl
+	@test -s $@
+
 # abstract views for the top, one session per corner
-$(MATCHER)/views/inputs.sha: $(MATCHER)/place/place.odb force
-	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/views.tcl $(MATCHER_SCRIPTS),CORNERS)
+MATCHER_VIEW_SOURCE := $(MATCHER)/cts/cts.odb
+
+$(MATCHER)/views/inputs.sha: $(MATCHER_VIEW_SOURCE) force
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/views.tcl $(MATCHER_SCRIPTS),VIEW_CORNERS)
 
 $(MATCHER)/views/trg_matcher.lef: $(MATCHER)/views/inputs.sha
 	mkdir -p $(@D)
-	for corner in $(CORNERS); do \
-	  INPUT=$(MATCHER)/place/place.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) VIEW_CORNER=$$corner \
+	for corner in $(VIEW_CORNERS); do \
+	  INPUT=$(MATCHER_VIEW_SOURCE) SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) VIEW_CORNER=$$corner \
 	  $(LAYOUT) -log $(@D)/views_$$corner.log flow/trg_matcher/views.tcl || exit 1; \
 	done
 	@test -s $@
