@@ -53,7 +53,7 @@ module trg_align_control (
   logic [15:0]      latest_next;
   logic             received;
 
-  // every pair is compared at once and the latest is picked by an and-or, equal ticks may both be picked
+  // all pairs compared at once, equal ticks may both be picked
   always_comb begin
     latest = '0;
     latest_next = '0;
@@ -162,9 +162,9 @@ module trg_align_control (
     end
   end
 
-  // Release tick, the slowest tick started by the streams that take part. Each stream's bound is
-  // registered, so the compares start at registers. The bounds are stale in the cycle after a
-  // write or after the first join sets the join tick, and nothing is released from them.
+  // release tick, the slowest tick started by the streams that take part; the bounds are stale
+  // in the cycle after a write or after the first join sets the join tick, so nothing is
+  // released from them then
   logic [15:0]      join_previous;
   logic [3:0][15:0] bound;
   logic [3:0]       bound_valid;

@@ -47,8 +47,8 @@ module trg_apb_slave (
     .sync_out (core_busy_sync)
   );
 
-  // The synchronizers hold reset values for two cycles after the reset. One more cycle lets a
-  // request cut off by the reset show up as core busy before a new access may start.
+  // the synchronizers hold reset values for two cycles after the reset, and one more cycle lets
+  // a request cut off by the reset show up as core busy before a new access may start
   logic [1:0] settle;
   logic       settled;
 

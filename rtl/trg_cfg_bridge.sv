@@ -44,18 +44,12 @@ module trg_cfg_bridge (
     .sync_out (request_sync)
   );
 
-  // reset status for the apb side
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-    end else begin
-      running <= 1'b1;
-    end
-  end
-
-  // a request already high when the reset ended is ignored until it falls
+  // a request already high when the reset ended is ignored until it falls, and until then the
+  // apb side sees the core as in reset, so that it ends that access with an error
   logic [1:0] settle;
   logic       armed;
+
+  assign running = armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

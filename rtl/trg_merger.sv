@@ -58,38 +58,75 @@ module trg_merger (
 
   for (genvar m = 0; m < 4; m++) begin : g_input
     logic        in_take;
-    logic [2:0]  count;
+    logic [1:0]  count;
+    logic        queued;
+    logic [63:0] queued_data;
+    logic        queue_pop;
+    logic        head_load;
+    logic        head_clk;
+    logic        head_present;
+    logic [63:0] head_value;
     logic [15:0] head_tick;
     logic        head_marker;
     logic        stale;
     logic        same;
     logic        ahead;
 
-    // the fifo entries are the registers beside the partition's candidate port
+    // the queue and the head are the registers beside the partition's candidate port
     assign in_take = cand_valid[m] & cand_ready[m];
+    assign head_load = ~head_valid[m] | pop[m];
+    assign queue_pop = head_load & queued;
 
     trg_fifo #(
       .WIDTH (64),
-      .DEPTH (4)
+      .DEPTH (3)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .flush      (1'b0),
-      .push       (in_take),
+      .push       (in_take & ~(head_load & ~queued)),
       .push_data  (cand_data[m]),
-      .pop        (pop[m]),
-      .head_valid (head_valid[m]),
-      .head_data  (head_data[m]),
+      .pop        (queue_pop),
+      .head_valid (queued),
+      .head_data  (queued_data),
       .count      (count)
     );
+
+    trg_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load & (queued | in_take)),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_value <= '0;
+      end else if (queued) begin
+        head_value <= queued_data;
+      end else begin
+        head_value <= cand_data[m];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_present <= 1'b0;
+      end else if (head_load) begin
+        head_present <= queued | in_take;
+      end
+    end
+
+    assign head_data[m] = head_value;
+    assign head_valid[m] = head_present;
 
     // a word may arrive in every cycle that ready is high, so room is kept for one beyond the count
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cand_ready[m] <= 1'b0;
       end else begin
-        cand_ready[m] <= (count + 3'(cand_ready[m])) <= 3'd3;
+        cand_ready[m] <= (3'(count) + 3'(cand_ready[m])) <= 3'd2;
       end
     end
 
@@ -171,8 +208,8 @@ module trg_merger (
 
   assign joined_first = (enabled & joined) & ~((enabled & joined) - 4'd1);
 
-  // The tick to move to when no module takes part is taken a cycle late from registered state,
-  // and is not used in the cycle after the enables or joins change, while it is still stale.
+  // the tick to move to when no module takes part is registered, and is not used in the cycle
+  // after the enables or joins change, while it is stale
   logic [3:0] enabled_before;
   logic [3:0] joined_before;
   logic       changed;
@@ -203,20 +240,21 @@ module trg_merger (
   end
 
   // the distance to that tick is registered, and is used only once it is fresh
-  logic distance_near;
-  logic distance_zero;
-  logic fresh;
+  logic [15:0] distance_held;
+  logic        distance_near;
+  logic        distance_zero;
+  logic        fresh;
 
   assign distance = target - tick;
+  assign distance_near = distance_held[15:4] == 12'd0;
+  assign distance_zero = distance_held[3:0] == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      distance_near <= 1'b0;
-      distance_zero <= 1'b0;
+      distance_held <= '0;
       fresh <= 1'b0;
     end else begin
-      distance_near <= distance[15:4] == 12'd0;
-      distance_zero <= distance == 16'd0;
+      distance_held <= distance;
       fresh <= ~(close_now | step_now | clear_now) & ~changed;
     end
   end

@@ -120,7 +120,7 @@ module trg_window (
   end
 
   logic             sum_valid;
-  logic [3:0][11:0] group;
+  logic [1:0][12:0] half;
   logic [3:0]       sum_modules;
   logic [15:0]      sum_tick;
   logic             sum_clk;
@@ -134,14 +134,14 @@ module trg_window (
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      group <= '0;
+      half <= '0;
       sum_modules <= '0;
       sum_tick <= '0;
     end else begin
-      group[0] <= (12'(current_total) + 12'(counted[0])) + (12'(counted[1]) + 12'(counted[2]));
-      group[1] <= (12'(counted[3]) + 12'(counted[4])) + (12'(counted[5]) + 12'(counted[6]));
-      group[2] <= (12'(counted[7]) + 12'(counted[8])) + (12'(counted[9]) + 12'(counted[10]));
-      group[3] <= (12'(counted[11]) + 12'(counted[12])) + (12'(counted[13]) + 12'(counted[14]));
+      half[0] <= ((13'(current_total) + 13'(counted[0])) + (13'(counted[1]) + 13'(counted[2])))
+               + ((13'(counted[3]) + 13'(counted[4])) + (13'(counted[5]) + 13'(counted[6])));
+      half[1] <= ((13'(counted[7]) + 13'(counted[8])) + (13'(counted[9]) + 13'(counted[10])))
+               + ((13'(counted[11]) + 13'(counted[12])) + (13'(counted[13]) + 13'(counted[14])));
       sum_modules <= window_modules;
       sum_tick <= close_tick;
     end
@@ -158,7 +158,7 @@ module trg_window (
   logic [13:0] window_sum;
   logic [11:0] sum;
 
-  assign window_sum = (14'(group[0]) + 14'(group[1])) + (14'(group[2]) + 14'(group[3]));
+  assign window_sum = 14'(half[0]) + 14'(half[1]);
   assign sum = window_sum[13:12] != 2'd0 ? 12'hfff : window_sum[11:0];
 
   // trigger primitives
@@ -185,11 +185,26 @@ module trg_window (
 
   assign close_allowed = (fifo_count + 3'(close) + 3'(sum_valid)) < 3'd4;
 
+  // triggers issued, counted a cycle later
+  logic       issued;
+  logic [3:0] byte_step;
+
+  assign byte_step[0] = 1'b1;
+  assign byte_step[1] = &triggers[7:0];
+  assign byte_step[2] = &triggers[15:0];
+  assign byte_step[3] = &triggers[23:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issued <= 1'b0;
       triggers <= '0;
-    end else if (issue) begin
-      triggers <= triggers + 1'b1;
+    end else begin
+      issued <= issue;
+      for (int b = 0; b < 4; b++) begin
+        if (issued && byte_step[b]) begin
+          triggers[8*b +: 8] <= triggers[8*b +: 8] + 1'b1;
+        end
+      end
     end
   end
 
