@@ -12,3 +12,4 @@ trg_top/004,trg_top,7d2ecae,synth,,,,,,374920,17103,outline 2880 x 2880 from the
 trg_matcher/007,trg_matcher,5087075,place,0.348,0.00,-0.299,0.099,,760996,41482,RTL of 7ecd925; outline 1420 x 1190; clk at x 709.92; 60.2% of the logic rows
 trg_top/005,trg_top,7c92c5d,place,0.391,0.000,-0.653,0.0998,,521816,23203,RTL of 7ecd925; outline 2880 x 2880 with placeholder partition abstracts; 55.9% of the rows; hold against ideal clocks; early sign-off fails on the missing typical view and the scan and shift port budgets
 trg_matcher/008,trg_matcher,85ce6d8,views,,,,,,,,views behind the clock tree: clk pin 0.092 pF at slow; hit_data[14:12] have no load in the RTL and no arcs
+trg_matcher/009,trg_matcher,9fd5097,cts,0.475,0.00,0.100,,,782435,42926,RTL of 7ecd925; tree depth 6 to 9 with 300 ps skew limit; 293 hold cells 0.30% of cell area
