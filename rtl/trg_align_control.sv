@@ -44,7 +44,8 @@ module trg_align_control (
     return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
-  logic [3:0] waiting;
+  logic [3:0]  waiting;
+  logic [15:0] join_previous;
 
   // join tick of a write, one later than the latest tick received
   logic [3:0]       latest_select;
@@ -165,7 +166,6 @@ module trg_align_control (
   // release tick, the slowest tick started by the streams that take part; the bounds are stale
   // in the cycle after a write or after the first join sets the join tick, so nothing is
   // released from them then
-  logic [15:0]      join_previous;
   logic [3:0][15:0] bound;
   logic [3:0]       bound_valid;
   logic             bound_stale;
