@@ -85,10 +85,15 @@ foreach {row orient} {SRAMS_NORTH MX SRAMS_SOUTH R0} {
 # Only the TopMetal2 power straps may cross the monitor, so every layer below is blocked.
 create_blockage -region $::env(KEEP_OUT)
 lassign $::env(KEEP_OUT) left bottom right top
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [expr {int($left * $dbu)}] [expr {int($bottom * $dbu)}] [expr {int($right * $dbu)}] [expr {int($top * $dbu)}]
 }
+
+# The grid stops its TopMetal1 straps at an obstruction without the spacing that the router
+# checks against it, so the obstruction is 2 um wider until the grid is built.
+set keep_out_hold [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+  [expr {int(($left - 2) * $dbu)}] [expr {int(($bottom - 2) * $dbu)}] [expr {int(($right + 2) * $dbu)}] [expr {int(($top + 2) * $dbu)}]]
 foreach inst $srams {
   set box [$inst getBBox]
   set gap [expr {max($left - [microns [$box xMax]], [microns [$box xMin]] - $right)}]
@@ -103,6 +108,13 @@ foreach inst $srams {
 lassign $::env(CHANNEL) channel_left channel_right
 create_blockage -region [list $channel_left $spine_bottom $channel_right $band_bottom]
 
+# The grid joins the straps over the south partitions to the spine's rails by short TopMetal1
+# straps in the channel, which would stand on the trunk's column. The column is blocked on
+# TopMetal1 until the grid is built.
+set trunk_x $::env(CLOCK_PIN_X)
+set trunk_hold [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+  [expr {int(($trunk_x - 10) * $dbu)}] 0 [expr {int(($trunk_x + 10) * $dbu)}] [expr {int($band_bottom * $dbu)}]]
+
 # clock tap sites
 # Each partition's tap buffer goes in the logic band in front of the partition's clk pin.
 # These blockages hold the sites until the clock tree script replaces them with the buffers.
@@ -113,8 +125,10 @@ foreach x [list $partition_clock_x [expr {$channel_right + $partition_clock_x}]]
 }
 
 # rows
-# Rows left in the channels are removed, so that neither cells nor rails go there.
-cut_rows -halo_width_x 2 -halo_width_y 1 -row_min_width 10
+# Rows left in the channels are removed, so that neither cells nor rails go there. The rows
+# of 18 um between the outer aligner SRAMs and the die's edges are cut too, as their rails
+# leave too little room for whole via stacks up to the straps.
+cut_rows -halo_width_x 2 -halo_width_y 1 -row_min_width 20
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[microns [$box xMin]] >= $channel_left && [microns [$box xMax]] <= $channel_right
@@ -142,6 +156,10 @@ source flow/common/scan_replace.tcl
 
 # power grid
 source flow/trg_top/pdn.tcl
+odb::dbObstruction_destroy $trunk_hold
+odb::dbObstruction_destroy $keep_out_hold
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+  [expr {int($left * $dbu)}] [expr {int($bottom * $dbu)}] [expr {int($right * $dbu)}] [expr {int($top * $dbu)}]
 
 report_design_area
 write_db $::env(OUT)/floorplan.odb

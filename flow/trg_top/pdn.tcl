@@ -12,10 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 12 um wide, repeat every 73 um, a tenth of the distance from a partition clock pin to the
 # die's middle column, so that the gaps are centred on the columns of the trunk, the tap
 # drops and the detours. TopMetal2 pairs, 33 um wide, repeat every 50 um, so that gaps
-# are centred every 25 um from the die's middle row, where the bar runs.
+# are centred every 25 um from the die's middle row, where the bar runs. An offset gives
+# the centre line of the first strap.
 lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
-set column_offset [expr {fmod($::env(PARTITION_CLOCK_X) - 12.0 - (73.0 - 12.0) / 2, 73.0)}]
-set row_offset [expr {fmod(($die_bottom + $die_top) / 2.0 - 8.0 - 17.0 / 2, 25.0)}]
+set column_offset [expr {fmod($::env(PARTITION_CLOCK_X) - (73.0 - 12.0) / 2 - 12.0 + 4.0 / 2, 73.0)}]
+set row_offset [expr {fmod(($die_bottom + $die_top) / 2.0 - 17.0 / 2 - 8.0 / 2, 25.0)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 73.0 -offset $column_offset
