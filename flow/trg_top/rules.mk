@@ -16,10 +16,11 @@ TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TO
 	$(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIB_FILES='$($(call uppercase,$(corner))_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib')
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
-.PHONY: synth-trg_top floorplan-trg_top place-trg_top
+.PHONY: synth-trg_top floorplan-trg_top place-trg_top cts-trg_top
 synth-trg_top: $(TOP_NETLIST)
 floorplan-trg_top: $(TOP)/floorplan/floorplan.odb
 place-trg_top: $(TOP)/place/place.def
+cts-trg_top: $(TOP)/cts/cts.odb
 
 # synthesis, with the partition as a black box timed by its abstract
 $(TOP)/synth/inputs.sha: force
@@ -53,4 +54,13 @@ $(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.odb force
 $(TOP)/place/place.def: $(TOP)/place/inputs.sha
 	env $(TOP_SETTINGS) INPUT=$(TOP)/floorplan/floorplan.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) VIEW_CORNER=slow \
 	$(LAYOUT) -log $(@D)/place.log flow/trg_top/place.tcl
+	@test -s $@
+
+# H-tree and the top's own clock tree, balanced at the slow corner
+$(TOP)/cts/inputs.sha: $(TOP)/place/place.def force
+	$(call stamp,$(TOP)/place/place.odb $(TOP_FLOW_SDC) $(TOP_MATCHER_LIBS) $(TOP_SCRIPTS),THREADS CORNERS)
+
+$(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha
+	env $(TOP_SETTINGS) INPUT=$(TOP)/place/place.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) VIEW_CORNER=slow \
+	$(LAYOUT) -log $(@D)/cts.log flow/trg_top/htree.tcl
 	@test -s $@

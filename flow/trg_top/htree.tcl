@@ -1,0 +1,411 @@
+source flow/common/libraries.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source flow/common/parasitics.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc dbu {microns} {
+  return [expr {int(round($microns * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc centre {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(SPINE) spine_left spine_bottom spine_right spine_top
+lassign $::env(KEEP_OUT) keep_left keep_bottom keep_right keep_top
+set centre_x [expr {($die_left + $die_right) / 2.0}]
+set centre_y [expr {($die_bottom + $die_top) / 2.0}]
+
+# clock sinks
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set partitions {}
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
+    lappend partitions $iterm
+  } else {
+    lappend top_sinks $iterm
+  }
+}
+if {[llength $partitions] != 4} {
+  error "htree: clk reaches [llength $partitions] partitions"
+}
+puts "htree: clk reaches [llength $partitions] partitions and [llength $top_sinks] other pins"
+
+# strap gaps
+# The tree's wires run in the gaps between the power straps of their layer. A gap is a free
+# span across the straps that cross the given span of the other axis.
+proc strap_gaps {layer_name axis low high} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set taken {}
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$axis eq "x"} {
+          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] across_low across_high first last
+        } else {
+          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] across_low across_high first last
+        }
+        if {$across_high > [dbu $low] && $across_low < [dbu $high]} {
+          lappend taken [list [microns $first] [microns $last]]
+        }
+      }
+    }
+  }
+  set gaps {}
+  set edge -1e9
+  foreach span [lsort -real -index 0 $taken] {
+    lassign $span first last
+    if {$first > $edge} {
+      lappend gaps [list $edge $first]
+    }
+    set edge [expr {max($edge, $last)}]
+  }
+  lappend gaps [list $edge 1e9]
+  return $gaps
+}
+
+proc clearance {gaps position} {
+  foreach gap $gaps {
+    lassign $gap first last
+    if {$position > $first && $position < $last} {
+      return [expr {min($position - $first, $last - $position)}]
+    }
+  }
+  return 0
+}
+
+# A wire at position on the layer, from low to high along it, keeps 8 um from the straps.
+proc check_clearance {layer position low high what} {
+  set room [clearance [strap_gaps $layer [expr {$layer eq "TopMetal1" ? "x" : "y"}] $low $high] $position]
+  if {$room < 8} {
+    error "htree: $what at $position leaves $room um to the power straps"
+  }
+}
+
+proc middles {gaps} {
+  return [lmap gap $gaps { expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0} }]
+}
+
+# geometry
+# The trunk climbs from the clock pin to just below the die centre. The bar leaves the centre
+# both ways. East of the centre it rises before the keep-out to the first TopMetal2 gap 40 um
+# above it, passes the keep-out there and comes down in the first TopMetal1 gap 60 um beyond
+# it. The west half is the mirror image, so that both halves have the same wire on each layer.
+lassign [centre [$clock_port getBBox]] trunk_x
+check_clearance TopMetal1 $trunk_x $die_bottom $centre_y "the trunk"
+check_clearance TopMetal2 $centre_y $spine_left $spine_right "the bar"
+
+set detour_y ""
+foreach middle [middles [strap_gaps TopMetal2 y $spine_left $spine_right]] {
+  if {$detour_y eq "" && $middle >= $keep_top + 40} {
+    set detour_y $middle
+  }
+}
+set rise_x ""
+set fall_x ""
+foreach middle [middles [strap_gaps TopMetal1 x $centre_y $detour_y]] {
+  if {$middle <= $keep_left - 60} {
+    set rise_x $middle
+  }
+  if {$fall_x eq "" && $middle >= $keep_right + 60} {
+    set fall_x $middle
+  }
+}
+set rise [expr {$rise_x - $centre_x}]
+set fall [expr {$fall_x - $centre_x}]
+foreach x [list $rise_x $fall_x [expr {$centre_x - $rise}] [expr {$centre_x - $fall}]] {
+  check_clearance TopMetal1 $x $centre_y $detour_y "a detour"
+}
+check_clearance TopMetal2 $detour_y [expr {$centre_x - $fall}] [expr {$centre_x + $fall}] "the detour"
+puts "htree: trunk at x $trunk_x, bar at y $centre_y, detour from $rise to $fall um off the centre at y $detour_y"
+
+# partitions
+set drops {}
+foreach iterm $partitions {
+  lassign [centre [$iterm getBBox]] x y
+  set half [expr {$x < $centre_x ? "west" : "east"}]
+  set side [expr {$y < $centre_y ? "south" : "north"}]
+  check_clearance TopMetal1 $x $spine_bottom $spine_top "the drop to [[$iterm getInst] getName]"
+  dict set drops $half $side [list $iterm $x $y]
+}
+
+# tap sites
+# The floorplan holds each tap site with a placement blockage, which gives way to the buffer.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach iterm $partitions {
+    lassign [centre [$iterm getBBox]] x y
+    if {[microns [$box xMin]] < $x && [microns [$box xMax]] > $x
+        && [microns [$box yMin]] <= $y + 1 && [microns [$box yMax]] >= $y - 1} {
+      odb::dbBlockage_destroy $blockage
+      break
+    }
+  }
+}
+
+# cells
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# An antenna diode sits beside each input that a long wire of the tree reaches only through
+# TopMetal2, as the wire below counts against that gate alone until TopMetal2 is made.
+proc add_diode {inst} {
+  set box [$inst getBBox]
+  set diode [add_cell sg13g2_antennanp [$inst getName]_diode [microns [$box xMax]] [microns [$box yMin]]]
+  [$diode findITerm A] connect [[$inst findITerm A] getNet]
+  return $diode
+}
+
+# The root, the two bar buffers and the branch to the top's own registers stand together
+# in the passage east of the centre, where the rows begin.
+set root [add_cell sg13g2_buf_16 clk_root [expr {$centre_x + 4}] [expr {$centre_y - 12}]]
+set west [add_cell sg13g2_buf_16 clk_bar_west [expr {$centre_x + 4}] [expr {$centre_y - 4}]]
+set east [add_cell sg13g2_buf_16 clk_bar_east [expr {$centre_x + 4}] [expr {$centre_y + 4}]]
+set branch [add_cell sg13g2_buf_16 clk_branch [expr {$centre_x + 30}] $centre_y]
+set root_net [add_net clk_root]
+set top_net [add_net clk_top]
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $root_net
+foreach inst [list $west $east $branch] {
+  [$inst findITerm A] connect $root_net
+}
+[$branch findITerm X] connect $top_net
+foreach iterm $top_sinks {
+  $iterm disconnect
+  $iterm connect $top_net
+}
+set tree_cells [list $root $west $east [add_diode $root]]
+
+# The tap buffers stand in the logic band in front of each partition's clock pin.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set row_height [microns [$tap_master getHeight]]
+set tap_nets {}
+foreach half {west east} {
+  set bar_net [add_net clk_bar_$half]
+  [[set $half] findITerm X] connect $bar_net
+  foreach side {south north} {
+    lassign [dict get $drops $half $side] iterm x y
+    set name [[$iterm getInst] getName]
+    set tap_y [expr {$side eq "south" ? $y : $y - $row_height}]
+    set tap [add_cell sg13g2_buf_8 clk_tap_$name [expr {$x - [microns [$tap_master getWidth]] / 2}] $tap_y]
+    set tap_net [add_net clk_tap_$name]
+    [$tap findITerm A] connect $bar_net
+    [$tap findITerm X] connect $tap_net
+    $iterm disconnect
+    $iterm connect $tap_net
+    lappend tree_cells $tap [add_diode $tap]
+    lappend tap_nets $tap_net
+  }
+}
+detailed_placement
+foreach inst $tree_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# wires
+# The router keeps wires drawn by script and joins the pins to their ends, which all lie on
+# TopMetal1.
+set via [$tech findVia TopVia2EWNS]
+proc draw {net paths {bterm ""}} {
+  upvar #0 via via tech tech
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $paths {
+    set steps [lassign $path layer]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    foreach step $steps {
+      if {$step eq "via"} {
+        $encoder addTechVia $via
+      } else {
+        $encoder addPoint [dbu [lindex $step 0]] [dbu [lindex $step 1]]
+        if {$bterm ne ""} {
+          $encoder addBTerm $bterm
+          set bterm ""
+        }
+      }
+    }
+  }
+  $encoder end
+  set_dont_touch [$net getName]
+}
+
+set pin_y [lindex [centre [$clock_port getBBox]] 1]
+draw $clock_net [list [list TopMetal1 [list $trunk_x $pin_y] [list $trunk_x [expr {$centre_y - 16}]]]] $clock_port
+
+foreach half {west east} sign {-1 1} {
+  set x_at [lmap offset [list 10 $rise $fall] { expr {$centre_x + $sign * $offset} }]
+  lassign $x_at start_x rise_x fall_x
+  lassign [dict get $drops $half north] iterm drop_x
+  set bar [list TopMetal1 [list $start_x [expr {$centre_y - 6}]] [list $start_x $centre_y] via \
+    [list $rise_x $centre_y] via [list $rise_x $detour_y] via [list $fall_x $detour_y] via \
+    [list $fall_x $centre_y] via [list $drop_x $centre_y] via [list $drop_x [expr {$spine_top - 12}]]]
+  set south [list TopMetal1 [list $drop_x $centre_y] [list $drop_x [expr {$spine_bottom + 12}]]]
+  draw [$block findNet clk_bar_$half] [list $bar $south]
+}
+foreach inst $tree_cells {
+  set_dont_touch [$inst getName]
+}
+set_dont_touch clk_root
+foreach net $tap_nets {
+  set_dont_touch [$net getName]
+}
+
+# the top's own tree
+# The trees behind the clock gates are built first, so that the tree of the branch's net,
+# built after them, is balanced against their delays.
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend found {*}[gated_nets $gated] [$gated getName]
+    }
+  }
+  return $found
+}
+set roots [list $top_net [[$block findBTerm pclk] getNet]]
+set behind [concat {*}[lmap net $roots { gated_nets $net }]]
+puts "htree: the top's tree is built on [llength $roots] nets and [llength $behind] nets behind clock gates"
+set tree_options {-sink_clustering_size 8 -max_skew 0.15 -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
+clock_tree_synthesis -clk_nets $behind {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net $roots { $net getName }] {*}$tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# balance
+# The top's registers are to be clocked with the partitions' registers, that is at the
+# arrival at the taps plus the insertion delay that the partition's view gives. The
+# difference is made up by delay cells ahead of the branch.
+proc partition_insertion {master} {
+  foreach path $::env([string toupper [lindex $::env(CORNERS) 0]]_LIB_FILES) {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp [format {cell\s*\(\s*"?%s"?\s*\)} $master] $text]} {
+      continue
+    }
+    set values {}
+    foreach kind {min max} {
+      if {![regexp [format {timing_type\s*:\s*%s_clock_tree_path\s*;[^\}]*values\s*\(\s*"([-0-9.eE]+)} $kind] $text -> value]} {
+        error "htree: the view $path gives no ${kind}_clock_tree_path"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  }
+  error "htree: no view of $master"
+}
+
+proc arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc top_arrival {} {
+  upvar #0 partitions partitions
+  set skip [lmap iterm $partitions { [$iterm getInst] getName }]
+  set times {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_name [$pin instance]] ni $skip} {
+      lappend times [arrival $pin]
+    }
+  }
+  return [mean $times]
+}
+
+proc tap_arrival {} {
+  upvar #0 partitions partitions
+  return [mean [lmap iterm $partitions { arrival [get_pins [[$iterm getInst] getName]/clk] }]]
+}
+
+set delay_master sg13g2_dlygate4sd1_1
+proc set_delay_cells {count} {
+  upvar #0 root_net root_net branch branch centre_x centre_x centre_y centre_y delay_master delay_master
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match clk_delay_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clk_delay_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set input [$branch findITerm A]
+  $input disconnect
+  set net $root_net
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [add_cell $delay_master clk_delay_$i [expr {$centre_x + 12 + 5 * ($i % 8)}] [expr {$centre_y - 16 - 4 * ($i / 8)}]]
+    [$inst findITerm A] connect $net
+    set net [add_net clk_delay_$i]
+    [$inst findITerm X] connect $net
+  }
+  $input connect $net
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set insertion [partition_insertion [[[[lindex $partitions 0] getInst] getMaster] getName]]
+set target [expr {[tap_arrival] + $insertion}]
+set start [top_arrival]
+puts "htree: taps at [format %.3f [tap_arrival]] ns, partition insertion $insertion ns, the top's registers at [format %.3f $start] ns"
+# The first cell drives the branch buffer and is slower than the rest, so the count is
+# corrected by the average delay of the chain that stands.
+set count 1
+set_delay_cells $count
+for {set round 0} {$round < 3} {incr round} {
+  set step [expr {([top_arrival] - $start) / $count}]
+  set wanted [expr {max(0, int(round(($target - $start) / $step)))}]
+  if {$wanted == $count} {
+    break
+  }
+  set count $wanted
+  set_delay_cells $count
+  if {$count == 0} {
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clk_delay_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [$inst getName]
+  }
+}
+$branch setPlacementStatus FIRM
+set_dont_touch clk_branch
+puts "htree: $count delay cells of [format %.3f $step] ns; the top's registers at [format %.3f [top_arrival]] ns against [format %.3f $target] ns"
+
+report_clock_latency -include_internal_latency -digits 3
+check_placement
+report_design_area
+puts "timing: setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]],\
+  hold wns [format %.3f [sta::worst_slack -min]]"
+write_db $::env(OUT)/cts.odb
+write_def $::env(OUT)/cts.def
