@@ -16,7 +16,7 @@ TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TO
 	$(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIB_FILES='$($(call uppercase,$(corner))_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib')
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
-.PHONY: synth-trg_top floorplan-trg_top place-trg_top cts-trg_top
+.PHONY: synth-trg_top floorplan-trg_top place-trg_top cts-trg_top clock-report-trg_top
 synth-trg_top: $(TOP_NETLIST)
 floorplan-trg_top: $(TOP)/floorplan/floorplan.odb
 place-trg_top: $(TOP)/place/place.def
@@ -64,3 +64,11 @@ $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha
 	env $(TOP_SETTINGS) INPUT=$(TOP)/place/place.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) VIEW_CORNER=slow \
 	$(LAYOUT) -log $(@D)/cts.log flow/trg_top/htree.tcl
 	@test -s $@
+
+# clock figures of the latest layout, one corner to a session
+CLOCK_REPORT_DB ?= $(TOP)/cts/cts.odb
+clock-report-trg_top:
+	status=0; for corner in $(CORNERS); do \
+	  env $(TOP_SETTINGS) CLOCK_DB=$(CLOCK_REPORT_DB) SDC=$(TOP_FLOW_SDC) VIEW_CORNER=$$corner \
+	  $(LAYOUT) -log $(TOP)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; exit $$status
