@@ -2,18 +2,19 @@
   "top": "trg_matcher",
   "files": [
     "rtl/trg_matcher.sv",
+    "rtl/trg_reset_sync.sv",
+    "rtl/trg_part_cfg.sv",
+    "rtl/trg_clock_gate.sv",
     "rtl/trg_intake.sv",
-    "rtl/trg_hit_window.sv",
     "rtl/trg_expander.sv",
+    "rtl/trg_sram_1p_256x64.sv",
+    "rtl/trg_hit_window.sv",
     "rtl/trg_face_rotator.sv",
+    "rtl/trg_crossing.sv",
     "rtl/trg_lane.sv",
     "rtl/trg_scorer.sv",
-    "rtl/trg_emitter.sv",
-    "rtl/trg_part_cfg.sv",
-    "rtl/trg_sram_1p_256x64.sv",
     "rtl/trg_sram_2p_256x32.sv",
-    "rtl/trg_clock_gate.sv",
-    "rtl/trg_reset_sync.sv"
+    "rtl/trg_emitter.sv"
   ],
   "inc": [],
   "clocks": [

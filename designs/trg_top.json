@@ -2,31 +2,32 @@
   "top": "trg_top",
   "files": [
     "rtl/trg_top.sv",
+    "rtl/trg_reset_sync.sv",
     "rtl/trg_apb_slave.sv",
+    "rtl/trg_sync.sv",
+    "rtl/trg_clock_gate.sv",
     "rtl/trg_cfg_bridge.sv",
     "rtl/trg_regs.sv",
     "rtl/trg_align_control.sv",
     "rtl/trg_aligner.sv",
-    "rtl/trg_merger.sv",
-    "rtl/trg_window.sv",
-    "rtl/trg_records.sv",
     "rtl/trg_fifo.sv",
     "rtl/trg_skid.sv",
     "rtl/trg_sram_1p_256x48.sv",
-    "rtl/trg_sync.sv",
     "rtl/trg_matcher.sv",
+    "rtl/trg_part_cfg.sv",
     "rtl/trg_intake.sv",
-    "rtl/trg_hit_window.sv",
     "rtl/trg_expander.sv",
+    "rtl/trg_sram_1p_256x64.sv",
+    "rtl/trg_hit_window.sv",
     "rtl/trg_face_rotator.sv",
+    "rtl/trg_crossing.sv",
     "rtl/trg_lane.sv",
     "rtl/trg_scorer.sv",
-    "rtl/trg_emitter.sv",
-    "rtl/trg_part_cfg.sv",
-    "rtl/trg_sram_1p_256x64.sv",
     "rtl/trg_sram_2p_256x32.sv",
-    "rtl/trg_clock_gate.sv",
-    "rtl/trg_reset_sync.sv"
+    "rtl/trg_emitter.sv",
+    "rtl/trg_merger.sv",
+    "rtl/trg_window.sv",
+    "rtl/trg_records.sv"
   ],
   "inc": [],
   "clocks": [
