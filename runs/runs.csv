@@ -13,4 +13,4 @@ trg_matcher/007,trg_matcher,5087075,place,0.348,0.00,-0.299,0.099,,760996,41482,
 trg_top/005,trg_top,7c92c5d,place,0.391,0.000,-0.653,0.0998,,521816,23203,RTL of 7ecd925; outline 2880 x 2880 with placeholder partition abstracts; 55.9% of the rows; hold against ideal clocks; early sign-off fails on the missing typical view and the scan and shift port budgets
 trg_matcher/008,trg_matcher,85ce6d8,views,,,,,,,,views behind the clock tree: clk pin 0.092 pF at slow; hit_data[14:12] have no load in the RTL and no arcs
 trg_matcher/009,trg_matcher,9fd5097,cts,0.475,0.00,0.100,,,782435,42926,RTL of 7ecd925; tree depth 6 to 9 with 300 ps skew limit; 293 hold cells 0.30% of cell area
-trg_top/006,trg_top,1c40da2,cts,0.215,0.000,-0.768,,,,24434,H-tree and top tree on run 005's placement; insertion 3.564 ns slow; skew 0.163 ns slow and 0.279 fast; taps within 53 ps (estimated wires)
+trg_top/006,trg_top,e89c085,cts,0.215,0.000,-0.768,,,,24434,H-tree and top tree on run 005's placement; insertion 3.564 ns slow; skew 0.163 ns slow and 0.279 fast; taps within 53 ps (estimated wires)
