@@ -1118,6 +1118,25 @@ def run_crossings():
         push_tick(case, tick, rng.sample(range(0, 240), density) + rng.sample(range(V_START, 640), 120))
         push_tick(case, tick + 1, [U_START + n for n in range(0, 200, 4)])
 
+    # two accepted wires about sixteen apart in every lane, so that more turns on and off
+    for n in range(4):
+        case.write_entry(0, n, full_entry(faces=(0, 1, 0, 0), spans=((0, 119), (0, 119), (0, 5), (0, 119))))
+        case.write_entry(0, 100 + n, full_entry(faces=(1, 0, 1, 1), spans=((0, 119), (0, 119), (0, 5), (0, 119))))
+    case.set_dead([])
+    case.hits_wait_cfg()
+    for k in range(64):
+        n = k % 4 + (100 if k % 8 >= 4 else 0)
+        face = 0 if n < 100 else 1
+        first = rng.randrange(0, 100)
+        highest = min(119, first + 15 + rng.randint(0, 5))
+        channels = []
+        for c in (first, highest):
+            coll, other, _ = crossing_channels(0, n, face, c)
+            channels += [coll, other]
+        tick += 5
+        push_tick(case, tick, channels)
+        case.hit(hit_word(tick + 1, U_START + n, k, 100, last=True))
+
     case.check_counters()
     return case
 
