@@ -14,7 +14,7 @@ EQUIV_BLACKBOXES_trg_top := trg_matcher
 EQUIV_TIED_BOX_INPUTS_trg_top := trg_matcher/scan_in
 
 # the furthest stage that the flow has written, unless EQUIV_NETLIST names a netlist
-equiv_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard build/$(1)/final/$(1).v build/$(1)/place/place.odb build/$(1)/synth/$(1).v)))
+equiv_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard build/$(1)/final/$(1).v build/$(1)/cts/cts.odb build/$(1)/place/place.odb build/$(1)/synth/$(1).v)))
 
 # The checker refuses a path through a symbolic link and inputs in its working folder.
 equiv_folder = $(shell realpath -m build)/equiv/$(1)
