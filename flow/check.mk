@@ -1,0 +1,36 @@
+CHECK_FLOW := build/check_flow
+CHECK_FLOW_PENDING ?= signoff/pending
+
+# the constraints and abstract views that the flow uses
+CHECK_FLOW_SDC_trg_matcher = $(MATCHER_FLOW_SDC)
+CHECK_FLOW_SDC_trg_top = $(TOP_FLOW_SDC)
+
+CHECK_FLOW_VIEWS ?= $(or $(TOP_MATCHER_VIEWS),build/trg_matcher/views)
+CHECK_FLOW_BLOCK_LEFS_trg_top = $(CHECK_FLOW_VIEWS)/trg_matcher.lef
+check_flow_block_lib_trg_top = $(CHECK_FLOW_VIEWS)/trg_matcher_$(1).lib
+
+# the furthest stage of the layout, unless CHECK_FLOW_DEF and CHECK_FLOW_STAGE name another
+check_flow_stage = $(or $(CHECK_FLOW_STAGE),$(if $(wildcard build/$(1)/final/$(1).def),route,$(if $(wildcard build/$(1)/cts/cts.def),cts,place)))
+check_flow_def = $(or $(CHECK_FLOW_DEF),$(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/cts/cts.def build/$(1)/place/place.def)))
+
+# the floorplan's core, which is the whole die where the floorplan names no other
+check_flow_setting = $(shell sed -n 's/^export $(2) := //p' flow/$(1)/config.mk)
+check_flow_core = $(or $(call check_flow_setting,$(1),CORE_AREA),$(call check_flow_setting,$(1),DIE_AREA))
+check_flow_upper = $(shell echo $(1) | tr a-z A-Z)
+check_flow_libraries = $(foreach corner,$(CORNERS),$(call check_flow_upper,$(corner))_LIB_FILES='$($(call check_flow_upper,$(corner))_LIB_FILES) $(call check_flow_block_lib_$(1),$(corner))')
+
+.PHONY: check-flow-trg_matcher check-flow-trg_top
+check-flow-trg_matcher check-flow-trg_top: check-flow-%:
+	@test -n "$(call check_flow_def,$*)" || { echo "check-flow-$*: no layout of $*"; exit 1; }
+	@test -f "$(call check_flow_def,$*)" || { echo "check-flow-$*: no file $(call check_flow_def,$*)"; exit 1; }
+	@test -f "$(CHECK_FLOW_SDC_$*)" || { echo "check-flow-$*: no constraints '$(CHECK_FLOW_SDC_$*)'"; exit 1; }
+	@test -n "$(call check_flow_core,$*)" || { echo "check-flow-$*: flow/$*/config.mk gives no core"; exit 1; }
+	@echo "check-flow-$*: $(call check_flow_stage,$*) stage, $(call check_flow_def,$*)"
+	rm -rf $(CHECK_FLOW)/$*
+	mkdir -p $(CHECK_FLOW)/$*
+	env $(call check_flow_libraries,$*) STAGE=$(call check_flow_stage,$*) DEF=$(call check_flow_def,$*) \
+	  SDC=$(CHECK_FLOW_SDC_$*) BLOCK_LEFS='$(CHECK_FLOW_BLOCK_LEFS_$*)' CORE_AREA='$(call check_flow_core,$*)' REPORT=$(CHECK_FLOW)/$*/report.txt \
+	  $(if $(wildcard build/$*/final/$*.spef),SPEF=build/$*/final/$*.spef) \
+	  openroad -no_splash -threads $(THREADS) -exit -log $(CHECK_FLOW)/$*/flow_report.log scripts/flow_report.tcl > /dev/null \
+	  || { tail -5 $(CHECK_FLOW)/$*/flow_report.log; exit 1; }
+	python3 scripts/check_flow.py $(CHECK_FLOW)/$*/report.txt --name $* --pending $(CHECK_FLOW_PENDING)
