@@ -939,6 +939,20 @@ def run_geometry():
         case.hit(hit_word(t + gap, U_START + 60, 0, 100, last=True))
         tick[0] += gap + 6
 
+    # two rolls in a row from every slot of the ring: a mask lives exactly three ticks
+    for pre in range(3):
+        for first_gap in (1, 2, 3):
+            for second_gap in (1, 2):
+                t = tick[0]
+                for k in range(pre):
+                    case.hit(empty_word(t + k))
+                t += pre
+                coll, other = support(0, 60, 0, [70])
+                case.hit(hit_word(t, coll, last=True))
+                case.hit(hit_word(t + first_gap, other, last=True))
+                case.hit(hit_word(t + first_gap + second_gap, U_START + 60, 0, 100, last=True))
+                tick[0] = t + first_gap + second_gap + 6
+
     # mask ages over random tick gaps
     t = tick[0] + 10
     for k in range(70):
