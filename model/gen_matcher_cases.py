@@ -129,7 +129,7 @@ class Case:
     # configuration stream
 
     def write(self, addr, data, concurrent=False):
-        # a write that hits in flight could see waits until they are out
+        # hits in flight may see either value, so a write waits until they are out
         if not concurrent and self.hits_issued != self.quiet_at:
             self.cfg_quiet()
         self.cfg_ops.append((CFG_WRITE, addr, 0, data & MASK32, 0))
@@ -646,7 +646,7 @@ def run_stamp_wrap():
     def quiet(tick, channel=5):
         case.hit(hit_word(tick, channel, last=True))
 
-    # aliasing stamp after two halves: idle channel reads fully decayed
+    # an idle channel reads fully decayed after two halves, though its stamp aliases
     vote(5, 30, times=8)
     quiet(2000)
     vote(4094, 31, times=8)
@@ -681,7 +681,7 @@ def run_stamp_wrap():
     case.hit(empty_word(0x6FFF))
     vote(0x7000, 30)
 
-    # same half, many ticks: decay saturates at five ticks
+    # decay within one half saturates after five ticks
     for gap in (1, 2, 3, 4, 5, 6, 40):
         vote(0x9000, 31, times=8)
         quiet(0x9000 + gap)
@@ -910,7 +910,7 @@ def run_geometry():
     isolated(support(1, 90, 1, [60]), V_START + 90)
     isolated(support(1, 90, 0, [60]), V_START + 90)
 
-    # short segments: nothing beyond their last wire or before their first
+    # short segments accept nothing beyond their last wire or before their first
     isolated(support(0, 60, 0, [9, 21, 22]), U_START + 60)
     isolated(support(0, 60, 0, [20, 21]), U_START + 60)
     isolated(support(0, 60, 0, [10, 9]), U_START + 60)
@@ -939,7 +939,7 @@ def run_geometry():
         case.hit(hit_word(t + gap, U_START + 60, 0, 100, last=True))
         tick[0] += gap + 6
 
-    # two rolls in a row from every slot of the ring: a mask lives exactly three ticks
+    # two rolls in a row from every slot of the mask ring
     for pre in range(3):
         for first_gap in (1, 2, 3):
             for second_gap in (1, 2):
