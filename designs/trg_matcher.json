@@ -50,7 +50,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=geometry",
-      "+test=registers"
+      "+test=registers",
+      "+test=crossings"
     ]
   },
   "spec": "doc/plan.rst",
