@@ -14,3 +14,5 @@ trg_top/005,trg_top,7c92c5d,place,0.391,0.000,-0.653,0.0998,,521816,23203,RTL of
 trg_matcher/008,trg_matcher,85ce6d8,views,,,,,,,,views behind the clock tree: clk pin 0.092 pF at slow; hit_data[14:12] have no load in the RTL and no arcs
 trg_matcher/009,trg_matcher,9fd5097,cts,0.475,0.00,0.100,,,782435,42926,RTL of 7ecd925; tree depth 6 to 9 with 300 ps skew limit; 293 hold cells 0.30% of cell area
 trg_top/006,trg_top,e89c085,cts,0.215,0.000,-0.768,,,,24434,H-tree and top tree on run 005's placement; insertion 3.564 ns slow; skew 0.163 ns slow and 0.279 fast; taps within 53 ps (estimated wires)
+trg_matcher/010,trg_matcher,045a277,global_route,0.333,0.00,0.100,4,,791187,43915,overflow against the adjusted capacity of 0.3 0.2 0.1; channel blockages to the stack's right edge
+trg_matcher/010,trg_matcher,045a277,route,0.395,0.00,0.023,,0,791285,43933,extracted; 801 hold cells 0.86% of cell area; 18 antenna diodes; 62.6% of the logic rows

@@ -7,6 +7,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -33,6 +34,23 @@ def read_settings(path):
 def repeater(inst):
     name = inst.getMaster().getName()
     return any(name.startswith(kind) for kind in ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate"))
+
+
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer().getName())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer().getName())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer().getName())
+        opcode = decoder.next()
+    return layers
 
 
 def chain_successors(net):
@@ -145,10 +163,8 @@ high = set()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    for shape in net.getWire().getShapes():
-        layer = shape.getTechLayer().getName()
-        if layer in LAYERS and LAYERS.index(layer) > top_index:
-            high.add(net.getName())
+    if any(layer in LAYERS and LAYERS.index(layer) > top_index for layer in wire_layers(net.getWire())):
+        high.add(net.getName())
 check(not high, f"no signal wire above {TOP_SIGNAL_LAYER} ({len(high)} nets)")
 
 # scan chains

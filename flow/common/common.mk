@@ -8,6 +8,12 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export CELL_GDS := $(CELL_DIR)/gds/sg13g2_stdcell.gds
+export SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+# the SRAMs' layouts hold empty bit-cell placeholders
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_.*
 
 # repair corners, and the corners of the partition's timing views
 export CORNERS := slow fast

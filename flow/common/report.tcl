@@ -31,3 +31,30 @@ proc report_stage {stage} {
   }
   puts "cells: $stage $cells cells, [format %.0f $area] um2, [format %.1f [expr {100 * $area / $rows}]]% of the logic rows"
 }
+
+# Hold repair names its buffers hold*, and these must stay under HOLD_AREA_LIMIT percent of
+# the cell area.
+proc report_hold_cells {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set hold_area 0.0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {$area + $cell_area}]
+    if {[string match hold* [$inst getName]]} {
+      incr cells
+      set hold_area [expr {$hold_area + $cell_area}]
+    }
+  }
+  set share [expr {100 * $hold_area / $area}]
+  puts "hold: $cells cells, [format %.0f $hold_area] um2, [format %.2f $share]% of the cell area"
+  if {$share >= $::env(HOLD_AREA_LIMIT)} {
+    error "hold: cells take [format %.2f $share]% of the cell area, limit $::env(HOLD_AREA_LIMIT)%"
+  }
+}

@@ -58,11 +58,13 @@ cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 30
 # channels
 # Both pin rows of a channel open into it, and the read-capture flops are fixed there by
 # flow/common/capture_flops.tcl. A soft blockage keeps other logic out, so that the SRAM pins
-# keep their routing room, but lets repair put buffers there.
+# keep their routing room, but lets repair put buffers there. It reaches the stack's right
+# edge, since logic beside the narrower vote SRAMs closed their channel's mouth.
 set boxes [lmap inst $stack { $inst getBBox }]
-foreach {upper lower} [list [lindex $boxes 0] [lindex $boxes 1] [lindex $boxes 2] [lindex $boxes 3]] {
+set stack_right [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+foreach {upper lower} $boxes {
   create_blockage -region [list [expr {[$upper xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
-    [expr {[$upper xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]] -soft
+    [expr {$stack_right / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]] -soft
 }
 
 # pins

@@ -9,13 +9,18 @@ MATCHER_FLOORPLAN_SETTINGS := THREADS CORNERS DIE_AREA CORE_AREA MACRO_LEFT MACR
 MATCHER_PLACE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_NOT_LAST PLACE_DENSITY
 MATCHER_CTS_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN \
 	HOLD_AREA_LIMIT
+MATCHER_ROUTE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS HOLD_SLACK_MARGIN \
+	HOLD_AREA_LIMIT ANTENNA_MARGIN FILL_CELLS
+MATCHER_FINAL := $(MATCHER)/final/trg_matcher
 
-.PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher cts-trg_matcher views-trg_matcher \
-	check-floorplan-trg_matcher
+.PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher cts-trg_matcher route-trg_matcher \
+	final-trg_matcher views-trg_matcher check-floorplan-trg_matcher
 synth-trg_matcher: $(MATCHER_NETLIST)
 floorplan-trg_matcher: $(MATCHER)/floorplan/floorplan.odb
 place-trg_matcher: $(MATCHER)/place/place.odb
 cts-trg_matcher: $(MATCHER)/cts/cts.odb
+route-trg_matcher: $(MATCHER)/route/route.odb
+final-trg_matcher: $(MATCHER_FINAL).def $(MATCHER_FINAL).gds $(MATCHER_FINAL).v $(MATCHER)/views/trg_matcher.lef
 views-trg_matcher: $(MATCHER)/views/trg_matcher.lef
 
 # synthesis
@@ -60,8 +65,32 @@ $(MATCHER)/cts/cts.odb: $(MATCHER)/cts/inputs.sha
 	$(LAYOUT) -log $(@D)/cts.log flow/trg_matcher/cts.tcl
 	@test -s $@
 
+# global route, repair, antennas, detailed route and fill
+$(MATCHER)/route/inputs.sha: $(MATCHER)/cts/cts.odb force
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/route.tcl $(MATCHER_SCRIPTS),$(MATCHER_ROUTE_SETTINGS))
+
+$(MATCHER)/route/route.odb: $(MATCHER)/route/inputs.sha
+	INPUT=$(MATCHER)/cts/cts.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/route.log flow/trg_matcher/route.tcl
+	@test -s $@
+
+# final database, netlist and layout
+$(MATCHER)/final/inputs.sha: $(MATCHER)/route/route.odb force
+	$(call stamp,$< flow/trg_matcher/final.tcl scripts/stream_gds.py $(MATCHER_SCRIPTS),FILL_CELLS CELL_GDS SRAM_GDS KLAYOUT_TECH LAYER_MAP GDS_ALLOW_EMPTY)
+
+$(MATCHER_FINAL).def $(MATCHER_FINAL).odb $(MATCHER_FINAL).v &: $(MATCHER)/final/inputs.sha
+	INPUT=$(MATCHER)/route/route.odb OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/final.log flow/trg_matcher/final.tcl
+	@test -s $(MATCHER_FINAL).def && test -s $(MATCHER_FINAL).v
+
+$(MATCHER_FINAL).gds: $(MATCHER_FINAL).def
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd top=trg_matcher -rd out=$@ \
+	  -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream.log
+	@test -s $@
+
 # abstract views for the top, one session per corner
-MATCHER_VIEW_SOURCE := $(MATCHER)/cts/cts.odb
+MATCHER_VIEW_SOURCE := $(MATCHER_FINAL).odb
 
 $(MATCHER)/views/inputs.sha: $(MATCHER_VIEW_SOURCE) force
 	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/views.tcl $(MATCHER_SCRIPTS),VIEW_CORNERS)
@@ -74,5 +103,5 @@ $(MATCHER)/views/trg_matcher.lef: $(MATCHER)/views/inputs.sha
 	done
 	@test -s $@
 
-check-floorplan-trg_matcher: $(MATCHER)/place/place.odb
-	openroad -python -exit scripts/check_floorplan.py $(MATCHER)/place/place.def flow/trg_matcher/config.mk
+check-floorplan-trg_matcher: $(MATCHER_FINAL).def
+	openroad -python -exit scripts/check_floorplan.py $< flow/trg_matcher/config.mk

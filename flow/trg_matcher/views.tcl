@@ -19,7 +19,7 @@ source flow/common/parasitics.tcl
 
 set block [ord::get_db_block]
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -1,0 +1,47 @@
+source flow/common/libraries.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/common/parasitics.tcl
+source flow/common/report.tcl
+
+# global route
+# The vote SRAMs' read data leave their channel through its mouths, and the strip left of
+# the stack is only 20 um wide. With 0.5 taken off Metal3 the channel's horizontal tracks
+# could not carry the right mouth's share, and the strip overflowed.
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# setup and hold against the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repair
+report_hold_cells
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+check_placement -verbose
+
+# detailed route and fill
+# Decap cells break the kit's Metal1 spacing (M1.b), so the rows take plain fill only.
+detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
+check_antennas -report_file $::env(OUT)/antenna.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# the database is written ahead of extraction, which drops the router's patches
+write_db $::env(OUT)/route.odb
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage route
+report_hold_cells
