@@ -443,8 +443,8 @@ def skew():
         case.op(OP_MEASURE_END, flags=2)
         case.wait_streams(case.gate, cycles=ticks * size * 2)
         case.settle()
+        case.dump()
     case.read_registers()
-    case.dump()
     case.finish()
 
 
@@ -1101,6 +1101,8 @@ def window():
             for m in range(4):
                 words[m] += per_module[m]
         case.send(words)
+        if case.model.written <= 512:
+            case.dump()
 
     def sums(ticks, length):
         trial = copy.deepcopy(case.model)
