@@ -103,7 +103,7 @@ flat-timing-$(1)-$(2):
 	  TOP_NETLIST=$$(call flat_timing_netlist,trg_top) PARTITION_NETLIST=$$(call flat_timing_netlist,trg_matcher) \
 	  TOP_SPEF=$$(call flat_timing_spef,trg_top,$(2)) PARTITION_SPEF=$$(call flat_timing_spef,trg_matcher,$(2)) \
 	  OUT=$(FLAT_TIMING)/$(1)_$(2).rpt $$(LAYOUT) -log $(FLAT_TIMING)/$(1)_$(2).log scripts/flat_timing.tcl \
-	  | grep '^flat timing'
+	  | grep '^flat timing\|^Error'
 endef
 $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(eval $(call flat_timing_session,$(mode),$(corner)))))
 
@@ -118,12 +118,12 @@ hold-area-$(1):
 	@test -n "$$(call check_database,$(1))" || $$(call check_no_database,hold-area,$(1))
 	mkdir -p $(CHECKS)/hold_area
 	INPUT=$$(call check_database,$(1)) STAGE=$$(call check_stage,$(1)) OUT=$(CHECKS)/hold_area/$(1).rpt \
-	  $$(LAYOUT) -log $(CHECKS)/hold_area/$(1).log scripts/hold_area.tcl | grep '^hold area\|^  '
+	  $$(LAYOUT) -log $(CHECKS)/hold_area/$(1).log scripts/hold_area.tcl | grep '^hold area\|^  \|^Error'
 
 utilization-$(1):
 	@test -n "$$(call check_database,$(1))" || $$(call check_no_database,utilization,$(1))
 	mkdir -p $(CHECKS)/utilization
 	INPUT=$$(call check_database,$(1)) STAGE=$$(call check_stage,$(1)) OUT=$(CHECKS)/utilization/$(1).rpt \
-	  $$(LAYOUT) -log $(CHECKS)/utilization/$(1).log scripts/utilization.tcl | grep '^utilization'
+	  $$(LAYOUT) -log $(CHECKS)/utilization/$(1).log scripts/utilization.tcl | grep '^utilization\|^Error'
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call level_area_checks,$(level))))

@@ -10,12 +10,20 @@ set partitions [lsort [lmap cell [get_cells -filter "ref_name == $::env(PARTITIO
 if {[llength $partitions] == 0} {
   error "flat timing: no instance of $::env(PARTITION) in $::env(TOP_NETLIST)"
 }
+foreach {spef design} [list $::env(TOP_SPEF) trg_top $::env(PARTITION_SPEF) $::env(PARTITION)] {
+  set handle [open $spef]
+  set header [read $handle 2000]
+  close $handle
+  if {![regexp {\*DESIGN "([^"]*)"} $header match name] || $name ne $design} {
+    error "flat timing: $spef is no extraction of $design"
+  }
+}
 read_spef $::env(TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(PARTITION_SPEF)
 }
 
-# A SPEF of another netlist leaves most nets bare, where an extraction of the same netlist leaves
+# A SPEF of another netlist leaves many nets bare, where an extraction of the same netlist leaves
 # out only tie cells and open outputs.
 report_parasitic_annotation > $::env(OUT).annotation
 set handle [open $::env(OUT).annotation]
@@ -25,7 +33,7 @@ if {![regexp {Found (\d+) unannotated drivers} [read $handle] match bare]} {
 close $handle
 set nets [llength [get_nets -hierarchical *]]
 set annotated [expr {100.0 * ($nets - $bare) / $nets}]
-set least_annotated 95.0
+set least_annotated 99.0
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -123,6 +131,12 @@ foreach {check delay} {setup max hold min} {
 }
 if {[llength $untimed]} {
   puts $report "\nno timed path through: [join $untimed { }]"
+}
+foreach {check delay} {setup max hold min} {
+  puts $report "\nworst $check path of the design"
+  close $report
+  report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $::env(OUT)
+  set report [open $::env(OUT) a]
 }
 
 set summary "flat timing $mode $corner: $timed partition pins timed, [llength $untimed] without a path,\
