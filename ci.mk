@@ -1,5 +1,6 @@
 -include tools/equiv.mk
 -include flow/check.mk
+-include flow/own_checks.mk
 
 LEVELS := trg_matcher trg_top
 CI := build/ci
