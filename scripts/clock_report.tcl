@@ -46,7 +46,7 @@ foreach net [$block getNets] {
   }
 }
 if {$wired > $nets / 2} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
@@ -54,25 +54,7 @@ if {$wired > $nets / 2} {
 }
 set_propagated_clock [all_clocks]
 
-# clock tree paths inside macros, from their views at this corner
-proc tree_paths {master} {
-  foreach path $::lib_files {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {![regexp [format {cell\s*\(\s*"?%s"?\s*\)} $master] $text]} {
-      continue
-    }
-    set found {}
-    foreach kind {min max} {
-      if {[regexp [format {timing_type\s*:\s*%s_clock_tree_path\s*;[^\}]*values\s*\(\s*"([-0-9.eE]+)} $kind] $text -> value]} {
-        dict set found $kind $value
-      }
-    }
-    return $found
-  }
-  stop "no view of $master at $::corner"
-}
+source flow/trg_top/clock_views.tcl
 
 # sinks
 # A partition is a macro whose view gives the delay of its own tree, which is added to the
@@ -84,7 +66,6 @@ if {$clock eq ""} {
 }
 set sinks {}
 set taps {}
-set paths {}
 foreach pin [all_registers -clock $clock -clock_pins] {
   set cell [$pin instance]
   if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
@@ -96,19 +77,18 @@ foreach pin [all_registers -clock $clock -clock_pins] {
     stop "no arrival at [get_full_name $pin]"
   }
   set middle [expr {($early + $late) / 2}]
-  set master [get_property [get_property $cell liberty_cell] name]
   if {[get_property $cell is_macro]} {
-    if {![dict exists $paths $master]} {
-      dict set paths $master [tree_paths $master]
+    set master [get_property [get_property $cell liberty_cell] name]
+    set slew [get_property $pin slew_max_rise]
+    set first [clock_tree_path $lib_files $master min $slew]
+    set last [clock_tree_path $lib_files $master max $slew]
+    if {($first eq "") != ($last eq "")} {
+      stop "the view of $master gives only one of min_ and max_clock_tree_path"
     }
-    set tree [dict get $paths $master]
-    if {[dict size $tree]} {
-      if {[dict size $tree] != 2} {
-        stop "the view of $master gives only [dict keys $tree]_clock_tree_path"
-      }
+    if {$first ne ""} {
       dict set taps [get_full_name $pin] $middle
-      lappend sinks [list "[get_full_name $cell] (first leaf)" [expr {$middle + [dict get $tree min]}] [expr {$late + [dict get $tree min]}]]
-      lappend sinks [list "[get_full_name $cell] (last leaf)" [expr {$middle + [dict get $tree max]}] [expr {$late + [dict get $tree max]}]]
+      lappend sinks [list "[get_full_name $cell] (first leaf)" [expr {$middle + $first}] [expr {$late + $first}]]
+      lappend sinks [list "[get_full_name $cell] (last leaf)" [expr {$middle + $last}] [expr {$late + $last}]]
       continue
     }
   }

@@ -299,25 +299,7 @@ estimate_parasitics -placement
 # The top's registers are to be clocked with the partitions' registers, that is at the
 # arrival at the taps plus the insertion delay that the partition's view gives. The
 # difference is made up by delay cells ahead of the branch.
-proc partition_insertion {master} {
-  foreach path $::env([string toupper [lindex $::env(CORNERS) 0]]_LIB_FILES) {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {![regexp [format {cell\s*\(\s*"?%s"?\s*\)} $master] $text]} {
-      continue
-    }
-    set values {}
-    foreach kind {min max} {
-      if {![regexp [format {timing_type\s*:\s*%s_clock_tree_path\s*;[^\}]*values\s*\(\s*"([-0-9.eE]+)} $kind] $text -> value]} {
-        error "htree: the view $path gives no ${kind}_clock_tree_path"
-      }
-      lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-  }
-  error "htree: no view of $master"
-}
+source flow/trg_top/clock_views.tcl
 
 proc arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
@@ -342,6 +324,24 @@ proc top_arrival {} {
 proc tap_arrival {} {
   upvar #0 partitions partitions
   return [mean [lmap iterm $partitions { arrival [get_pins [[$iterm getInst] getName]/clk] }]]
+}
+
+# the middle of a partition's leaves, from its view at the slew that its clock pin sees
+proc leaf_arrival {} {
+  upvar #0 partitions partitions
+  set lib_files $::env([string toupper [lindex $::env(CORNERS) 0]]_LIB_FILES)
+  set times {}
+  foreach iterm $partitions {
+    set pin [get_pins [[$iterm getInst] getName]/clk]
+    set master [[[$iterm getInst] getMaster] getName]
+    set slew [get_property $pin slew_max_rise]
+    set paths [lmap kind {min max} { clock_tree_path $lib_files $master $kind $slew }]
+    if {"" in $paths} {
+      error "htree: the view of $master gives no clock tree path"
+    }
+    lappend times [expr {[arrival $pin] + [mean $paths]}]
+  }
+  return [mean $times]
 }
 
 set delay_master sg13g2_dlygate4sd1_1
@@ -372,10 +372,9 @@ proc set_delay_cells {count} {
   estimate_parasitics -placement
 }
 
-set insertion [partition_insertion [[[[lindex $partitions 0] getInst] getMaster] getName]]
-set target [expr {[tap_arrival] + $insertion}]
+set target [leaf_arrival]
 set start [top_arrival]
-puts "htree: taps at [format %.3f [tap_arrival]] ns, partition insertion $insertion ns, the top's registers at [format %.3f $start] ns"
+puts "htree: taps at [format %.3f [tap_arrival]] ns, the partitions' leaves at [format %.3f $target] ns, the top's registers at [format %.3f $start] ns"
 # The first cell drives the branch buffer and is slower than the rest, so the count is
 # corrected by the average delay of the chain that stands.
 set count 1

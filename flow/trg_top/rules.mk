@@ -16,11 +16,14 @@ TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TO
 	$(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIB_FILES='$($(call uppercase,$(corner))_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib')
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
-.PHONY: synth-trg_top floorplan-trg_top place-trg_top cts-trg_top clock-report-trg_top
+.PHONY: synth-trg_top floorplan-trg_top place-trg_top cts-trg_top repair-trg_top route-trg_top gds-trg_top clock-report-trg_top
 synth-trg_top: $(TOP_NETLIST)
 floorplan-trg_top: $(TOP)/floorplan/floorplan.odb
 place-trg_top: $(TOP)/place/place.def
 cts-trg_top: $(TOP)/cts/cts.odb
+repair-trg_top: $(TOP)/repair/repair.odb
+route-trg_top: $(TOP)/final/trg_top.def
+gds-trg_top: $(TOP)/final/trg_top.gds
 
 # synthesis, with the partition as a black box timed by its abstract
 $(TOP)/synth/inputs.sha: force
@@ -63,6 +66,33 @@ $(TOP)/cts/inputs.sha: $(TOP)/place/place.def force
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha
 	env $(TOP_SETTINGS) INPUT=$(TOP)/place/place.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) VIEW_CORNER=slow \
 	$(LAYOUT) -log $(@D)/cts.log flow/trg_top/htree.tcl
+	@test -s $@
+
+# setup and hold repair behind the tree, at both corners
+$(TOP)/repair/inputs.sha: $(TOP)/cts/cts.odb force
+	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_MATCHER_LIBS) $(TOP_SCRIPTS),THREADS CORNERS)
+
+$(TOP)/repair/repair.odb: $(TOP)/repair/inputs.sha
+	env $(TOP_SETTINGS) INPUT=$(TOP)/cts/cts.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/repair.log flow/trg_top/repair.tcl
+	@test -s $@
+
+# antenna diodes, routing, repair on extracted wires and fill
+$(TOP)/final/inputs.sha: $(TOP)/repair/repair.odb force
+	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_MATCHER_LIBS) $(TOP_SCRIPTS),THREADS CORNERS)
+
+$(TOP)/final/trg_top.def: $(TOP)/final/inputs.sha
+	env $(TOP_SETTINGS) INPUT=$(TOP)/repair/repair.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/route.log flow/trg_top/route.tcl
+	@test -s $@
+
+# layout with the cells', SRAMs' and partitions' own merged in
+TOP_MATCHER_GDS ?= build/trg_matcher/final/trg_matcher.gds
+
+$(TOP)/final/trg_top.gds: $(TOP)/final/trg_top.def $(TOP_MATCHER_GDS) scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd top=trg_top -rd out=$@ \
+	  -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TOP_MATCHER_LEF)" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS) $(TOP_MATCHER_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream.log
 	@test -s $@
 
 # clock figures of the latest layout, one corner to a session

@@ -1,0 +1,128 @@
+source flow/common/libraries.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source flow/common/parasitics.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc report_slacks {stage} {
+  foreach corner $::env(CORNERS) {
+    puts "timing: $stage $corner setup wns [format %.3f [sta::worst_slack -max -scene $corner]]\
+      tns [format %.3f [sta::total_negative_slack -max -scene $corner]],\
+      hold wns [format %.3f [sta::worst_slack -min -scene $corner]] tns [format %.3f [sta::total_negative_slack -min -scene $corner]]"
+  }
+}
+
+# antenna diodes at the partitions
+# A partition's abstract states no gate or diffusion area, so the router counts neither the
+# gates behind its inputs nor the wire inside it that its outputs drive. A diode stands
+# beside each partition input and beside each gate that a partition drives.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  upvar #0 diode_master diode_master diodes diodes
+  set diode [odb::dbInst_create [ord::get_db_block] $diode_master antenna_partition_$diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+foreach {name x y orient} $::env(PARTITIONS) {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set box [[$load getInst] getBBox]
+          add_diode $net [$box xMax] [$box yMin]
+        }
+      }
+    }
+  }
+}
+puts "route: $diodes antenna diodes at the partitions"
+global_connect
+detailed_placement
+
+# global route
+# The south logic band carries the west half's traffic past the SRAM row to the passage.
+# With capacity cuts of 0.65, 0.5 and 0.15 on Metal2, Metal3 and above, that band could not
+# take it (GRT-1285).
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+global_route -congestion_report_file $::env(OUT)/congestion.rpt
+estimate_parasitics -global_routing
+report_slacks global_route
+
+# setup repair on the global routes
+# Hold waits for extracted wires, as the global routes' estimate called for 528 hold cells
+# where extraction found no miss.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slacks global_repair
+
+# antennas
+# Diodes for long wires go in on the global routes, and the router cures what is left with
+# diodes and bridges, for which it needs free sites, so the filler cells come after it.
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_placement -verbose
+
+# detailed route and repair on extracted wires
+detailed_route -output_drc $::env(OUT)/route_drc.rpt
+repair_routed_timing -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# fill, without decap cells, whose Metal1 breaks the rules
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# checks
+set antenna_count [check_antennas -report_file $::env(OUT)/antenna.rpt]
+set wiring_faults [check_wiring]
+drt::check_drc -output_file $::env(OUT)/drc.rpt
+puts "route: $antenna_count antenna violations, $wiring_faults wiring faults"
+write_db $::env(OUT)/trg_top.odb
+write_def $::env(OUT)/trg_top.def
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_slacks route
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT)/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $::env(OUT)/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/electrical.rpt
+report_design_area
+
+# hold cells, the repairs' own and the delay cells at the ports
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / [$block getDbUnitsPerMicron] ** 2}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]] || ([string match sg13g2_dlygate* [$master getName]] && ![string match clk_* [$inst getName]])} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+puts "route: $hold_cells hold cells take [format %.0f $hold_area] um2, [format %.2f [expr {100 * $hold_area / $cell_area}]]% of [format %.0f $cell_area] um2 of cells"
