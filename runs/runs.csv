@@ -16,3 +16,5 @@ trg_matcher/009,trg_matcher,9fd5097,cts,0.475,0.00,0.100,,,782435,42926,RTL of 7
 trg_top/006,trg_top,e89c085,cts,0.215,0.000,-0.768,,,,24434,H-tree and top tree on run 005's placement; insertion 3.564 ns slow; skew 0.163 ns slow and 0.279 fast; taps within 53 ps (estimated wires)
 trg_matcher/010,trg_matcher,045a277,global_route,0.333,0.00,0.100,4,,791187,43915,overflow against the adjusted capacity of 0.3 0.2 0.1; channel blockages to the stack's right edge
 trg_matcher/010,trg_matcher,045a277,route,0.395,0.00,0.023,,0,791285,43933,extracted; 801 hold cells 0.86% of cell area; 18 antenna diodes; 62.6% of the logic rows
+trg_matcher/011,trg_matcher,b94f2da,route,0.380,0.00,0.064,5,0,787673,43701,RTL of 7ecd925; a buffer at every port; 614 hold cells 0.65% of cell area
+trg_matcher/011,trg_matcher,b94f2da,signoff,0.383,0.00,0.043,,,,,slack electrical clocks constrained exceptions pass; sdc fails on scan and shift port budgets that the configuration lacks

@@ -9,6 +9,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/common/scan_stitch.tcl
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
+# a buffer at every port, so that the top drives one pin and sees one cell's drive
+buffer_ports
+
 # electrical repair, with the buffer tree of scan_en
 estimate_parasitics -placement
 repair_design
