@@ -1,6 +1,7 @@
 # synthesis
-MATCHER_RTL ?= rtl/trg_matcher.sv
-MATCHER_RTL_DIRS ?= rtl
+# The partition is built from the RTL of a commit, HEAD unless named, and never from the work
+# tree, where the RTL changes under the layout.
+MATCHER_COMMIT ?= HEAD
 
 # floorplan
 export DIE_AREA := 0 0 1420 1190

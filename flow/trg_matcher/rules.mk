@@ -12,6 +12,8 @@ MATCHER_CTS_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_
 MATCHER_ROUTE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS HOLD_SLACK_MARGIN \
 	HOLD_AREA_LIMIT ANTENNA_MARGIN FILL_CELLS
 MATCHER_FINAL := $(MATCHER)/final/trg_matcher
+MATCHER_RTL_TREE := $(shell git rev-parse --verify --quiet $(MATCHER_COMMIT):rtl)
+MATCHER_RTL_COPY := $(MATCHER)/rtl_commit
 
 .PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher cts-trg_matcher route-trg_matcher \
 	final-trg_matcher views-trg_matcher check-floorplan-trg_matcher
@@ -23,18 +25,21 @@ route-trg_matcher: $(MATCHER)/route/route.odb
 final-trg_matcher: $(MATCHER_FINAL).def $(MATCHER_FINAL).gds $(MATCHER_FINAL).v $(MATCHER)/views/trg_matcher.lef
 views-trg_matcher: $(MATCHER)/views/trg_matcher.lef
 
-# synthesis
+# synthesis, from a copy of the committed rtl folder
 $(MATCHER)/synth/inputs.sha: force
-	$(call stamp,$(MATCHER_RTL) $(foreach dir,$(MATCHER_RTL_DIRS),$(wildcard $(dir)/*.sv)) $(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),MATCHER_RTL MATCHER_RTL_DIRS SYNTH_EFFORT SYNTH_DONT_USE THREADS)
+	$(call stamp,$(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),MATCHER_RTL_TREE SYNTH_EFFORT SYNTH_DONT_USE THREADS)
 
 $(MATCHER_NETLIST): SYNTH_TOP = trg_matcher
-$(MATCHER_NETLIST): SYNTH_FILES = $(MATCHER_RTL)
-$(MATCHER_NETLIST): SYNTH_LIBRARY_DIRS = $(MATCHER_RTL_DIRS)
+$(MATCHER_NETLIST): SYNTH_FILES = $(MATCHER_RTL_COPY)/trg_matcher.sv
+$(MATCHER_NETLIST): SYNTH_LIBRARY_DIRS = $(MATCHER_RTL_COPY)
 $(MATCHER_NETLIST): SYNTH_LIBS = $(SLOW_LIB_FILES)
 $(MATCHER_NETLIST): SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS)
 $(MATCHER_NETLIST): SYNTH_SDC = $(MATCHER_FLOW_SDC)
 $(MATCHER_NETLIST): SYNTH_OUT = $(MATCHER)/synth
 $(MATCHER_NETLIST): $(MATCHER)/synth/inputs.sha
+	@test -n '$(MATCHER_RTL_TREE)' || { echo "synthesis: $(MATCHER_COMMIT) has no rtl folder"; exit 1; }
+	rm -rf $(MATCHER_RTL_COPY) && mkdir -p $(MATCHER_RTL_COPY)
+	git archive $(MATCHER_RTL_TREE) | tar -x -C $(MATCHER_RTL_COPY)
 	$(SYNTHESIZE) 2>&1 | tee $(MATCHER)/synth/synth.log
 	@test -s $@
 
