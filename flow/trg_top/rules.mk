@@ -87,11 +87,12 @@ $(TOP)/final/trg_top.def: $(TOP)/final/inputs.sha
 	@test -s $@
 
 # layout with the cells', SRAMs' and partitions' own merged in
+# The stream finds LEF files from the DEF's folder, so the partition's is named in full.
 TOP_MATCHER_GDS ?= build/trg_matcher/final/trg_matcher.gds
 
 $(TOP)/final/trg_top.gds: $(TOP)/final/trg_top.def $(TOP_MATCHER_GDS) scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd top=trg_top -rd out=$@ \
-	  -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TOP_MATCHER_LEF)" \
+	  -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(abspath $(TOP_MATCHER_LEF))" \
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS) $(TOP_MATCHER_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream.log
 	@test -s $@
 
