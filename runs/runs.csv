@@ -18,3 +18,6 @@ trg_matcher/010,trg_matcher,045a277,global_route,0.333,0.00,0.100,4,,791187,4391
 trg_matcher/010,trg_matcher,045a277,route,0.395,0.00,0.023,,0,791285,43933,extracted; 801 hold cells 0.86% of cell area; 18 antenna diodes; 62.6% of the logic rows
 trg_matcher/011,trg_matcher,b94f2da,route,0.380,0.00,0.064,5,0,787673,43701,RTL of 7ecd925; a buffer at every port; 614 hold cells 0.65% of cell area
 trg_matcher/011,trg_matcher,b94f2da,signoff,0.383,0.00,0.043,,,,,slack electrical clocks constrained exceptions pass; sdc fails on scan and shift port budgets that the configuration lacks
+trg_top/007,trg_top,26fd89c,place,0.439,0.000,-0.656,0.0991,,503630,22485,RTL of 1870728; routed partition views; 54.4% of the rows; hold against ideal clocks
+trg_top/007,trg_top,26fd89c,cts,0.365,0.000,-0.697,,,547624,23596,two delay cells before the branch; fast hold -0.309
+trg_top/007,trg_top,26fd89c,route,0.117,0.000,0.158,,0,567123,26084,extracted; fast setup +2.279 hold +0.067; 778 hold cells 1.91% of cell area; no antenna or wiring fault; skew 0.455 ns slow; taps within 18 ps; early sign-off fails sdc on scan and shift port budgets
