@@ -1,6 +1,9 @@
 TOP := build/trg_top
-TOP_RTL ?= rtl/trg_top.sv
-TOP_RTL_DIRS ?= rtl
+# The top is built from the RTL of a commit, HEAD unless named, and never from the work tree,
+# where the RTL changes under the layout.
+TOP_COMMIT ?= HEAD
+TOP_RTL_TREE := $(shell git rev-parse --verify --quiet $(TOP_COMMIT):rtl)
+TOP_RTL_COPY := $(TOP)/rtl_commit
 TOP_NETLIST := $(TOP)/synth/trg_top.v
 TOP_FLOW_SDC := constraints/trg_top_func.sdc
 TOP_CONFIG ?= flow/trg_top/config.mk
@@ -25,19 +28,22 @@ repair-trg_top: $(TOP)/repair/repair.odb
 route-trg_top: $(TOP)/final/trg_top.def
 gds-trg_top: $(TOP)/final/trg_top.gds
 
-# synthesis, with the partition as a black box timed by its abstract
+# synthesis from a copy of the committed rtl folder, with the partition as a black box timed by its abstract
 $(TOP)/synth/inputs.sha: force
-	$(call stamp,$(TOP_RTL) $(foreach dir,$(TOP_RTL_DIRS),$(wildcard $(dir)/*.sv)) $(TOP_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF),TOP_RTL TOP_RTL_DIRS SYNTH_EFFORT SYNTH_DONT_USE THREADS)
+	$(call stamp,$(TOP_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF),TOP_RTL_TREE SYNTH_EFFORT SYNTH_DONT_USE THREADS)
 
 $(TOP_NETLIST): SYNTH_TOP = trg_top
-$(TOP_NETLIST): SYNTH_FILES = $(TOP_RTL)
-$(TOP_NETLIST): SYNTH_LIBRARY_DIRS = $(TOP_RTL_DIRS)
+$(TOP_NETLIST): SYNTH_FILES = $(TOP_RTL_COPY)/trg_top.sv
+$(TOP_NETLIST): SYNTH_LIBRARY_DIRS = $(TOP_RTL_COPY)
 $(TOP_NETLIST): SYNTH_BLACKBOXES = trg_matcher
 $(TOP_NETLIST): SYNTH_LIBS = $(SLOW_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_slow.lib
 $(TOP_NETLIST): SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(TOP_MATCHER_LEF)
 $(TOP_NETLIST): SYNTH_SDC = $(TOP_FLOW_SDC)
 $(TOP_NETLIST): SYNTH_OUT = $(TOP)/synth
 $(TOP_NETLIST): $(TOP)/synth/inputs.sha
+	@test -n '$(TOP_RTL_TREE)' || { echo "synthesis: $(TOP_COMMIT) has no rtl folder"; exit 1; }
+	rm -rf $(TOP_RTL_COPY) && mkdir -p $(TOP_RTL_COPY)
+	git archive $(TOP_RTL_TREE) | tar -x -C $(TOP_RTL_COPY)
 	$(SYNTHESIZE) 2>&1 | tee $(TOP)/synth/synth.log
 	@test -s $@
 
