@@ -297,8 +297,10 @@ estimate_parasitics -placement
 
 # balance
 # The top's registers are to be clocked with the partitions' registers, that is at the
-# arrival at the taps plus the insertion delay that the partition's view gives. The
-# difference is made up by delay cells ahead of the branch.
+# arrival at the taps plus the delay of the tree that the partition's view gives, and the
+# difference is made up by delay cells ahead of the branch. In shift mode one tester clock
+# drives clk and pclk, and the pclk registers hold data into clk registers, so pclk is
+# brought to the top's clk registers the same way, ahead of its own tree.
 source flow/trg_top/clock_views.tcl
 
 proc arrival {pin} {
@@ -309,11 +311,11 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc top_arrival {} {
+proc register_arrival {clock} {
   upvar #0 partitions partitions
   set skip [lmap iterm $partitions { [$iterm getInst] getName }]
   set times {}
-  foreach pin [all_registers -clock clk -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     if {[get_name [$pin instance]] ni $skip} {
       lappend times [arrival $pin]
     }
@@ -344,62 +346,77 @@ proc leaf_arrival {} {
   return [mean $times]
 }
 
-set delay_master sg13g2_dlygate4sd1_1
-proc set_delay_cells {count} {
-  upvar #0 root_net root_net branch branch centre_x centre_x centre_y centre_y delay_master delay_master
+# A chain of delay cells named prefix_0, prefix_1 and on from the source net to the loads,
+# built anew on each call near x y.
+proc set_delay_cells {prefix source loads count x y} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {[string match clk_delay_* [$inst getName]]} {
+    if {[string match ${prefix}_* [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
   foreach net [$block getNets] {
-    if {[string match clk_delay_* [$net getName]]} {
+    if {[string match ${prefix}_* [$net getName]]} {
       odb::dbNet_destroy $net
     }
   }
-  set input [$branch findITerm A]
-  $input disconnect
-  set net $root_net
+  set net $source
   for {set i 0} {$i < $count} {incr i} {
-    set inst [add_cell $delay_master clk_delay_$i [expr {$centre_x + 12 + 5 * ($i % 8)}] [expr {$centre_y - 16 - 4 * ($i / 8)}]]
+    set inst [add_cell sg13g2_dlygate4sd1_1 ${prefix}_$i [expr {$x + 5 * ($i % 8)}] [expr {$y - 4 * ($i / 8)}]]
     [$inst findITerm A] connect $net
-    set net [add_net clk_delay_$i]
+    set net [add_net ${prefix}_$i]
     [$inst findITerm X] connect $net
   }
-  $input connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
   detailed_placement
   estimate_parasitics -placement
 }
 
-set target [leaf_arrival]
-set start [top_arrival]
-puts "htree: taps at [format %.3f [tap_arrival]] ns, the partitions' leaves at [format %.3f $target] ns, the top's registers at [format %.3f $start] ns"
-# The first cell drives the branch buffer and is slower than the rest, so the count is
+# The first cell drives the next stage's buffer and is slower than the rest, so the count is
 # corrected by the average delay of the chain that stands.
-set count 1
-set_delay_cells $count
-for {set round 0} {$round < 3} {incr round} {
-  set step [expr {([top_arrival] - $start) / $count}]
-  set wanted [expr {max(0, int(round(($target - $start) / $step)))}]
-  if {$wanted == $count} {
-    break
+proc balance {prefix source loads target measure x y} {
+  set start [{*}$measure]
+  set count 1
+  set_delay_cells $prefix $source $loads $count $x $y
+  for {set round 0} {$round < 3} {incr round} {
+    set step [expr {([{*}$measure] - $start) / $count}]
+    set wanted [expr {max(0, int(round(($target - $start) / $step)))}]
+    if {$wanted == $count} {
+      break
+    }
+    set count $wanted
+    set_delay_cells $prefix $source $loads $count $x $y
+    if {$count == 0} {
+      break
+    }
   }
-  set count $wanted
-  set_delay_cells $count
-  if {$count == 0} {
-    break
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      set_dont_touch [$inst getName]
+    }
   }
+  puts "htree: $prefix has $count delay cells of [format %.3f $step] ns, [format %.3f $start] to [format %.3f [{*}$measure]] ns against [format %.3f $target] ns"
 }
-foreach inst [$block getInsts] {
-  if {[string match clk_delay_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    set_dont_touch [$inst getName]
-  }
-}
+
+puts "htree: taps at [format %.3f [tap_arrival]] ns, the partitions' leaves at [format %.3f [leaf_arrival]] ns"
+balance clk_delay $root_net [list [$branch findITerm A]] [leaf_arrival] {register_arrival clk} \
+  [expr {$centre_x + 12}] [expr {$centre_y - 16}]
 $branch setPlacementStatus FIRM
 set_dont_touch clk_branch
-puts "htree: $count delay cells of [format %.3f $step] ns; the top's registers at [format %.3f [top_arrival]] ns against [format %.3f $target] ns"
+
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_loads {}
+foreach iterm [$pclk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend pclk_loads $iterm
+  }
+}
+lassign [centre [[[lindex $pclk_loads 0] getInst] getBBox]] pclk_x pclk_y
+balance pclk_delay $pclk_net $pclk_loads [register_arrival clk] {register_arrival pclk} $pclk_x $pclk_y
 
 report_clock_latency -include_internal_latency -digits 3
 check_placement

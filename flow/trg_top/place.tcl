@@ -22,6 +22,17 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
+# Sign-off asks for a buffer at every port, which setup repair took away from some inputs
+# with long budgets, so the wire between each port and its buffer is left as it is. The
+# clock ports are left to the clock trees.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports} {
+    set_dont_touch [$net getName]
+  }
+}
+
 # setup repair at placement, with ideal clocks
 # The repair moves no cells: in full rows such moves pushed neighbours far and lost more
 # than they gained.

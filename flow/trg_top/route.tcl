@@ -29,7 +29,10 @@ proc add_diode {net x y} {
   set diode [odb::dbInst_create [ord::get_db_block] $diode_master antenna_partition_$diodes]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   incr diodes
 }
 foreach {name x y orient} $::env(PARTITIONS) {
@@ -120,7 +123,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / [$block getDbUnitsPerMicron] ** 2}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]] || ([string match sg13g2_dlygate* [$master getName]] && ![string match clk_* [$inst getName]])} {
+  if {[string match hold* [$inst getName]] || ([string match sg13g2_dlygate* [$master getName]] && ![string match *clk_delay_* [$inst getName]])} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
   }
