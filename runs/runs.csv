@@ -21,3 +21,8 @@ trg_matcher/011,trg_matcher,b94f2da,signoff,0.383,0.00,0.043,,,,,slack electrica
 trg_top/007,trg_top,26fd89c,place,0.439,0.000,-0.656,0.0991,,503630,22485,RTL of 1870728; routed partition views; 54.4% of the rows; hold against ideal clocks
 trg_top/007,trg_top,26fd89c,cts,0.365,0.000,-0.697,,,547624,23596,two delay cells before the branch; fast hold -0.309
 trg_top/007,trg_top,26fd89c,route,0.117,0.000,0.158,,0,567123,26084,extracted; fast setup +2.279 hold +0.067; 778 hold cells 1.91% of cell area; no antenna or wiring fault; skew 0.455 ns slow; taps within 18 ps; early sign-off fails sdc on scan and shift port budgets
+trg_matcher/012,trg_matcher,8ed63af,place,-0.082,-0.49,-0.155,0.099,,772328,42739,RTL tree 931117f of commit 1870728; 61.1% of the logic rows
+trg_matcher/012,trg_matcher,8ed63af,cts,-0.100,-0.60,0.100,,,796767,44206,tree 1230 buffers 7 to 9 levels
+trg_matcher/012,trg_matcher,8ed63af,global_route,0.085,0.00,0.100,6,,802451,44633,after repair; overflow against the adjusted capacity
+trg_matcher/012,trg_matcher,8ed63af,route,0.128,0.00,0.104,,0,804002,44847,repair on extracted wires with the LEF's cut resistances; 646 hold cells 0.63% of cell area
+trg_matcher/012,trg_matcher,8ed63af,signoff,0.057,0.00,0.0995,,,,,slack electrical clocks constrained exceptions pass; sdc fails on scan and shift port budgets that the configuration lacks

@@ -35,6 +35,13 @@ check_placement -verbose
 # detailed route and fill
 # Decap cells break the kit's Metal1 spacing (M1.b), so the rows take plain fill only.
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
+
+# setup and hold on extracted wires
+# Weak gates on long routed wires lost 0.4 ns against the global routes' estimate. Sign-off
+# adds 12% to the slow corner's wire capacitance, which the setup margin covers.
+use_lef_cut_resistance
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 check_antennas -report_file $::env(OUT)/antenna.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -19,6 +19,7 @@ source flow/common/parasitics.tcl
 
 set block [ord::get_db_block]
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
+  use_lef_cut_resistance
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
