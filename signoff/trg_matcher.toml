@@ -38,10 +38,9 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so scan drives the reset from the pin"
 
-# the top's flop beside each partition pin and its wiring take the rest of the period
+# the top's flop beside each partition pin and its wiring take the rest of the period, in both modes
 [[timing.port]]
-name = ["hit_*", "cand_*", "cfg_*"]
-modes = ["func"]
+name = ["hit_*", "cand_*", "cfg_*", "scan_in*", "scan_out*"]
 input_ns = [0.1, 1.2]
 output_ns = [0.0, 1.0]
 
