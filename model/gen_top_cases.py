@@ -525,8 +525,9 @@ def stream_enable():
     # streams in different ticks while every stream is disabled
     sent = [4, 6, 2, 0]
     words = [[] for _ in range(4)]
+    base = 0x7000
     for m in range(4):
-        for t in range(200, 200 + sent[m]):
+        for t in range(base + 200, base + 200 + sent[m]):
             words[m] += modules[m].random_tick(t, 10, 4, 4)
     case.send(words)
     case.read(ADDR_DISCARDED)
@@ -535,10 +536,10 @@ def stream_enable():
     # one join tick, one later than the latest tick received
     case.enable(0xF)
     join = case.model.join_tick
-    assert join == 206
+    assert join == base + 206
     case.read(ADDR_JOIN)
     words = [[] for _ in range(4)]
-    for m, begin in enumerate([204, 206, 202, 203]):
+    for m, begin in enumerate([base + 204, base + 206, base + 202, base + 203]):
         for t in range(begin, join):
             words[m] += modules[m].random_tick(t, 20, 8, 8)
     case.send(words)
@@ -546,21 +547,21 @@ def stream_enable():
 
     # all four join at the same tick, and module 2 has no candidate in its last four ticks
     words = [[] for _ in range(4)]
-    for t in range(join, 222):
+    for t in range(join, base + 222):
         for m in range(4):
-            if m == 2 and t >= 218:
+            if m == 2 and t >= base + 218:
                 words[m] += modules[m].random_tick(t, 12, 0, 0)
             else:
                 words[m] += modules[m].random_tick(t, 12, 5, 5)
     case.send(words)
     case.dump()
 
-    # stream 2 stops inside tick 222 and the merger waits for its marker
+    # stream 2 stops inside a tick and the merger waits for its marker
     words = [[] for _ in range(4)]
-    for t in range(222, 230):
+    for t in list(range(base + 222, base + 230)) + [0x8100, 0x8101]:
         for m in (0, 1, 3):
             words[m] += modules[m].random_tick(t, 12, 5, 5)
-    rest = tick_words(222, [(c, 1000, 5) for c in (3, 30, 60, 90, 150, 200)])
+    rest = tick_words(base + 222, [(c, 1000, 5) for c in (3, 30, 60, 90, 150, 200)])
     words[2] = [w & ~(1 << 47) for w in rest[:4]]
     rest = rest[4:]
     start = case.gate
@@ -582,18 +583,18 @@ def stream_enable():
 
     # its source goes on in old ticks, all discarded
     words = [[], [], rest, []]
-    for t in range(223, 227):
+    for t in range(base + 223, base + 227):
         words[2] += modules[2].random_tick(t, 20, 8, 8)
     case.send(words)
     case.read(ADDR_DISCARDED)
 
-    # a join tick one later than the latest tick of the other streams
+    # a join tick one later than the latest tick of the other streams, after their jump across tick 0x8000
     case.enable(0xF)
     join = case.model.join_tick
-    assert join == 230
+    assert join == 0x8102
     case.read(ADDR_JOIN)
     words = [[], [], [], []]
-    for t in range(227, join):
+    for t in (base + 227, base + 228, 0x80FF, 0x8100, 0x8101):
         words[2] += modules[2].random_tick(t, 40, 8, 8)
     case.send(words)
     case.read(ADDR_DISCARDED)
@@ -655,6 +656,7 @@ def stream_enable():
     case.send(words)
     case.read_registers()
     case.read_partition(1, ADDR_WORDS)
+    case.dump()
     case.finish()
 
 
@@ -989,10 +991,10 @@ def registers():
         case.write_partition(m, ADDR_THRESHOLD_C, 0x100 + m)
         case.write_partition(m, ADDR_THRESHOLD_U, 0x210 + m)
         case.write_partition(m, ADDR_THRESHOLD_V, 0x320 + m)
-        for w in (0, 7, 19):
+        for w in range(20):
             case.write_partition(m, ADDR_DEAD + w, rng.getrandbits(32))
     for m in range(4):
-        for addr in (ADDR_THRESHOLD_C, ADDR_THRESHOLD_U, ADDR_THRESHOLD_V, ADDR_DEAD, ADDR_DEAD + 7, ADDR_DEAD + 19):
+        for addr in [ADDR_THRESHOLD_C, ADDR_THRESHOLD_U, ADDR_THRESHOLD_V] + [ADDR_DEAD + w for w in range(20)]:
             case.read_partition(m, addr)
         case.read(partition_address(m, ADDR_THRESHOLD_V) | 3)
     for m in range(4):
@@ -1002,6 +1004,8 @@ def registers():
         for addr in (ADDR_ORDER_ERRORS, ADDR_WORDS, ADDR_CANDIDATES, ADDR_STATUS):
             case.write_partition(m, addr, 0xFFFFFFFF)
             case.read_partition(m, addr)
+        for w in range(20):
+            case.read_partition(m, ADDR_DEAD + w)
 
     # table halves: half 0 is held until half 1 writes the entry
     for m in range(4):
@@ -1029,10 +1033,10 @@ def registers():
     case.enable(0xF)
     case.read(ADDR_JOIN)
     words = [[] for _ in range(4)]
-    for t in range(0x0777, 0x0781):
+    for t in range(0xC777, 0xC781):
         for m, module in enumerate(modules):
             tick = module.random_tick(t, 30, 4, 4, below=0.3)
-            if m == 1 and t == 0x0779:
+            if m == 1 and t == 0xC779:
                 # a repeated channel and a channel beyond 639 count as order errors
                 tick = tick[:3] + [tick[2]] + tick[3:-1] + [tick[-1] & ~(1 << 47), hit_word(t, 700, 0, 4095, True)]
             words[m] += tick
@@ -1046,7 +1050,7 @@ def registers():
     # words of a disabled stream are taken and discarded
     case.enable(0x7)
     words = [[] for _ in range(4)]
-    for t in range(0x0781, 0x0785):
+    for t in range(0xC781, 0xC785):
         for m, module in enumerate(modules):
             words[m] += module.random_tick(t, 30, 4, 4)
     case.send(words)
@@ -1056,7 +1060,7 @@ def registers():
 
     # enough discarded words to saturate the count
     case.enable(0)
-    case.send_pieces([[(hit_word(0x0785, 100 + s, 1, 2), 16400)] for s in range(4)])
+    case.send_pieces([[(hit_word(0xC785, 100 + s, 1, 2), 16400)] for s in range(4)])
     case.read(ADDR_DISCARDED)
     case.read(ADDR_JOIN)
     case.finish()
@@ -1095,13 +1099,13 @@ def window():
             hits += [(V_START + n, 3000, 120)] * repeats
         return tick_words(t, hits)
 
-    def run(ticks):
+    def run(ticks, dump=True):
         words = [[] for _ in range(4)]
         for per_module in ticks:
             for m in range(4):
                 words[m] += per_module[m]
         case.send(words)
-        if case.model.written <= 512:
+        if dump:
             case.dump()
 
     def sums(ticks, length):
@@ -1142,17 +1146,24 @@ def window():
     case.window(5, 1)
     run([light(t & 0xFFFF, 0xF) for t in range(0xFFFC, 0x10004)])
 
+    # every window length
+    t = 0x0010
+    for length in range(1, 17):
+        case.window(length, rng.randint(1, 40))
+        run([light(t + i, rng.randint(0, 15)) for i in range(3)], dump=length % 4 == 0)
+        t += 3
+
     # one module beyond 255 candidates in a tick
     case.window(1, 0)
-    run([[heavy(0x0010, 0, 9), tick_words(0x0010, []), tick_words(0x0010, []), tick_words(0x0010, [])],
-         light(0x0011, 0xF)])
+    run([[heavy(0x0040, 0, 9), tick_words(0x0040, []), tick_words(0x0040, []), tick_words(0x0040, [])],
+         light(0x0041, 0xF)], dump=False)
     case.read_partition(0, ADDR_CANDIDATES)
 
     # a window sum beyond 4095, at the highest threshold
     case.window(16, 0xFFF)
-    run([[heavy(0x0020 + i, 0, 3), heavy(0x0020 + i, 1, 3), tick_words(0x0020 + i, []), tick_words(0x0020 + i, [])]
-         for i in range(17)])
-    run([light(0x0040 + i, 0xF) for i in range(3)])
+    run([[heavy(0x0050 + i, 0, 3), heavy(0x0050 + i, 1, 3), tick_words(0x0050 + i, []), tick_words(0x0050 + i, [])]
+         for i in range(17)], dump=False)
+    run([light(0x0070 + i, 0xF) for i in range(3)], dump=False)
     case.read_registers()
     case.dump()
     case.finish()
