@@ -437,6 +437,20 @@ module trg_top_tb;
     apb_pwdata  = $urandom;
   endtask
 
+  // PREADY is high for one cycle per access
+  logic pready_before;
+
+  initial begin
+    pready_before = 1'b0;
+  end
+
+  always @(posedge pclk) begin
+    if (judge && presetn && pready_before && apb_pready === 1'b1) begin
+      fail("apb_pready high for two cycles");
+    end
+    pready_before = presetn && apb_pready === 1'b1;
+  end
+
   // an access is dropped by the APB reset wherever it stands
   int presetn_falls;
 
