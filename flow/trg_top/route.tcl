@@ -3,6 +3,8 @@ read_db $::env(INPUT)
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# The rows are little over half full, so the repairs may spend more area on each gain.
+set_opt_config -area_per_period 10
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -88,8 +90,12 @@ detailed_placement
 check_placement -verbose
 
 # detailed route and repair on extracted wires
+# Sign-off extracts the slow corner with 12% more resistance and capacitance than these
+# rules give, which cost up to 0.3 ns on long wires, and read one net 1% over its load
+# limit, so the repair keeps 0.35 ns and 5% of each load limit in hand.
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
-repair_routed_timing -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_routed_timing -setup_margin 0.35 -design_args {-cap_margin 5} \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # fill, without decap cells, whose Metal1 breaks the rules
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
