@@ -13,6 +13,21 @@ EQUIV_BLACKBOXES_trg_top := trg_matcher
 # that it ignores them while scan_en is low.
 EQUIV_TIED_BOX_INPUTS_trg_top := trg_matcher/scan_in
 
+# synthesis as the flow runs it, again with its stages for hints
+equiv-trg_matcher: SYNTH_TOP = trg_matcher
+equiv-trg_matcher: SYNTH_LIBS = $(SLOW_LIB_FILES)
+equiv-trg_matcher: SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS)
+equiv-trg_matcher: SYNTH_SDC = $(MATCHER_FLOW_SDC)
+equiv-trg_top: SYNTH_TOP = trg_top
+equiv-trg_top: SYNTH_BLACKBOXES = trg_matcher
+equiv-trg_top: SYNTH_LIBS = $(SLOW_LIB_FILES) $(EQUIV_VIEWS)/trg_matcher_slow.lib
+equiv-trg_top: SYNTH_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(EQUIV_VIEWS)/trg_matcher.lef
+equiv-trg_top: SYNTH_SDC = $(TOP_FLOW_SDC)
+equiv-%: SYNTH_FILES = $(EQUIV_RTL_DIR)/$*.sv
+equiv-%: SYNTH_LIBRARY_DIRS = $(EQUIV_RTL_DIR)
+equiv-%: SYNTH_OUT = $(call equiv_folder,$*)/synthesis
+EQUIV_VIEWS ?= $(or $(TOP_MATCHER_VIEWS),build/trg_matcher/views)
+
 # the furthest stage that the flow has written, unless EQUIV_NETLIST names a netlist
 equiv_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard build/$(1)/final/$(1).v build/$(1)/cts/cts.odb build/$(1)/place/place.odb build/$(1)/synth/$(1).v)))
 
@@ -43,6 +58,18 @@ equiv-trg_matcher equiv-trg_top: equiv-%:
 	  $(call equiv_folder,$*)/in/reference.v --top $* $(addprefix --tie-box-input ,$(EQUIV_TIED_BOX_INPUTS_$*)) \
 	  --boxes $(call equiv_folder,$*)/in/reference.v.boxes)
 
+# stages for hints, which the checker reads only with the boxes declared in each
+# A failed run leaves the proof without hints.
+	EQUIV_STAGES=$(call equiv_folder,$*)/in/stages $(subst tools/synth.tcl,tools/equiv/hints.tcl,$(SYNTHESIZE)) \
+	  > $(call equiv_folder,$*)/synthesis.log 2>&1 || echo "equiv-$*: synthesis for hints failed, see $(call equiv_folder,$*)/synthesis.log"
+	@if cmp -s $(call equiv_folder,$*)/synthesis/$*.v build/$*/synth/$*.v; then \
+	  echo "equiv-$*: hints from a synthesis equal to the flow's"; \
+	else \
+	  echo "equiv-$*: note: the hints come from a synthesis that differs from build/$*/synth/$*.v"; \
+	fi
+	$(if $(EQUIV_BLACKBOXES_$*),for stage in $(call equiv_folder,$*)/in/stages/*.v; do \
+	  [ -f $$stage ] || continue; tail -n +2 $(call equiv_folder,$*)/in/reference.v.boxes >> $$stage; done)
+
 # netlist, written from the layout database if need be, without the scan outputs
 	$(if $(filter %.odb,$(call equiv_netlist,$*)), \
 	  INPUT=$(call equiv_netlist,$*) OUTPUT=$(call equiv_folder,$*)/layout.v \
@@ -62,6 +89,7 @@ equiv-trg_matcher equiv-trg_top: equiv-%:
 	  sed -e "s|@TOP@|$*|; s|@LIBRARIES@|$(equiv_libraries)|; s|@GOLDEN_X@|$$golden_x|" \
 	      -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|; s|@THREADS@|$(THREADS)|; s|@JOB@|$$job|" $(abspath tools/equiv/job.yaml) > $$job.yaml; \
 	  cat $$settings >> $$job.yaml; \
+	  if [ -f in/stages/hints.lec ]; then echo "hints: ['in/stages']" >> $$job.yaml; fi; \
 	  start=$$(date +%s); \
 	  code=0; \
 	  timeout $$(($(EQUIV_BUDGET_S) + 300)) $(EQUIV_TOOL) --config $$job.yaml > $$job.out 2>&1 || code=$$?; \
