@@ -133,8 +133,8 @@ fact setup_slack [format %.4f [sta::worst_slack -max]]
 fact setup_tns [format %.4f [sta::total_negative_slack -max]]
 fact hold_slack [format %.4f [sta::worst_slack -min]]
 fact hold_tns [format %.4f [sta::total_negative_slack -min]]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/hold.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out_dir/hold.rpt
 
 # placement
 set placement_failed [catch {check_placement -verbose -report_file_name $out_dir/placement.rpt} placement_error]
