@@ -29,7 +29,8 @@ equiv-%: SYNTH_OUT = $(call equiv_folder,$*)/synthesis
 EQUIV_VIEWS ?= $(or $(TOP_MATCHER_VIEWS),build/trg_matcher/views)
 
 # the furthest stage that the flow has written, unless EQUIV_NETLIST names a netlist
-equiv_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard build/$(1)/final/$(1).v build/$(1)/cts/cts.odb build/$(1)/place/place.odb build/$(1)/synth/$(1).v)))
+equiv_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard build/$(1)/final/$(1).v build/$(1)/final/$(1).odb \
+	build/$(1)/repair/repair.odb build/$(1)/cts/cts.odb build/$(1)/place/place.odb build/$(1)/synth/$(1).v)))
 
 # The checker refuses a path through a symbolic link and inputs in its working folder.
 equiv_folder = $(shell realpath -m build)/equiv/$(1)
