@@ -9,9 +9,10 @@ CHECK_FLOW_VIEWS ?= $(or $(TOP_MATCHER_VIEWS),build/trg_matcher/views)
 CHECK_FLOW_BLOCK_LEFS_trg_top = $(CHECK_FLOW_VIEWS)/trg_matcher.lef
 check_flow_block_lib_trg_top = $(CHECK_FLOW_VIEWS)/trg_matcher_$(1).lib
 
-# the furthest stage of the layout, unless CHECK_FLOW_DEF and CHECK_FLOW_STAGE name another
-check_flow_stage = $(or $(CHECK_FLOW_STAGE),$(if $(wildcard build/$(1)/final/$(1).def),route,$(if $(wildcard build/$(1)/cts/cts.def),cts,place)))
-check_flow_def = $(or $(CHECK_FLOW_DEF),$(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/cts/cts.def build/$(1)/place/place.def)))
+# the furthest stage of the layout, the clock tree's repair counted with the tree, unless
+# CHECK_FLOW_DEF and CHECK_FLOW_STAGE name another
+check_flow_stage = $(or $(CHECK_FLOW_STAGE),$(if $(wildcard build/$(1)/final/$(1).def),route,$(if $(wildcard build/$(1)/repair/repair.def build/$(1)/cts/cts.def),cts,place)))
+check_flow_def = $(or $(CHECK_FLOW_DEF),$(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/repair/repair.def build/$(1)/cts/cts.def build/$(1)/place/place.def)))
 
 # the floorplan's core, which is the whole die where the floorplan names no other
 check_flow_setting = $(shell sed -n 's/^export $(2) := //p' flow/$(1)/config.mk)
