@@ -14,6 +14,9 @@ check_flow_block_lib_trg_top = $(CHECK_FLOW_VIEWS)/trg_matcher_$(1).lib
 check_flow_stage = $(or $(CHECK_FLOW_STAGE),$(if $(wildcard build/$(1)/final/$(1).def),route,$(if $(wildcard build/$(1)/repair/repair.def build/$(1)/cts/cts.def),cts,place)))
 check_flow_def = $(or $(CHECK_FLOW_DEF),$(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/repair/repair.def build/$(1)/cts/cts.def build/$(1)/place/place.def)))
 
+# the router's own rule reports, from the route and after the fill
+check_flow_router_reports = $(or $(CHECK_FLOW_DRC),$(wildcard build/$(1)/route/*drc*.rpt build/$(1)/final/*drc*.rpt))
+
 # the floorplan's core, which is the whole die where the floorplan names no other
 check_flow_setting = $(shell sed -n 's/^export $(2) := //p' flow/$(1)/config.mk)
 check_flow_core = $(or $(call check_flow_setting,$(1),CORE_AREA),$(call check_flow_setting,$(1),DIE_AREA))
@@ -34,4 +37,5 @@ check-flow-trg_matcher check-flow-trg_top: check-flow-%:
 	  $(if $(wildcard build/$*/final/$*.spef),SPEF=build/$*/final/$*.spef) \
 	  openroad -no_splash -threads $(THREADS) -exit -log $(CHECK_FLOW)/$*/flow_report.log scripts/flow_report.tcl > /dev/null \
 	  || { tail -5 $(CHECK_FLOW)/$*/flow_report.log; exit 1; }
-	python3 scripts/check_flow.py $(CHECK_FLOW)/$*/report.txt --name $* --pending $(CHECK_FLOW_PENDING)
+	python3 scripts/check_flow.py $(CHECK_FLOW)/$*/report.txt --name $* --pending $(CHECK_FLOW_PENDING) \
+	  $(if $(filter route,$(call check_flow_stage,$*)),$(addprefix --drc ,$(call check_flow_router_reports,$*)))

@@ -39,6 +39,31 @@ def read_report(path):
     return single, lists, problems
 
 
+def read_rule_report(path, problems):
+    violations = []
+    try:
+        with open(path) as report:
+            lines = report.read().splitlines()
+    except OSError as error:
+        problems.append(f"the router's rule report can't be read: {error}")
+        return violations
+    kind = None
+    kinds = 0
+    for line in lines:
+        found = re.match(r"\s*violation type:\s*(.*\S)", line)
+        if found:
+            kind = found.group(1)
+            kinds += 1
+            continue
+        found = re.search(r"bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - .* on Layer (\S+)", line)
+        if found and kind:
+            violations.append(f"{kind} {found.group(3)} {found.group(1)} {found.group(2)}")
+            kind = None
+    if kinds != len(violations):
+        problems.append(f"{path} has {kinds} violations, of which {len(violations)} could be read")
+    return violations
+
+
 def read_pending(paths):
     rows = []
     for path in paths:
@@ -82,7 +107,7 @@ def number(single, key, problems):
         return None
 
 
-def failures(single, lists, problems):
+def failures(single, lists, router_violations, problems):
     found = []
 
     def add(check, item, detail):
@@ -116,13 +141,14 @@ def failures(single, lists, problems):
         add("flow_supply", pin, "supply pin without a net")
 
     if single.get("stage") == "route":
-        if single.get("drc_checked") != "1":
-            add("flow_drc", None, "the router's rule report could not be read")
         for net in lists["unrouted_net"]:
             add("flow_unrouted", net, "net without wires")
-        for violation in lists["drc_violation"]:
-            kind, layer, x, y = violation.rsplit(" ", 3)
-            add("flow_drc", f"{layer}/{kind.replace(' ', '_')}", f"router rule violation at {x} {y}")
+        for check, violations in (("flow_drc", router_violations), ("flow_drc_check", lists["drc_violation"])):
+            for violation in violations:
+                kind, layer, x, y = violation.rsplit(" ", 3)
+                add(check, f"{layer}/{kind.replace(' ', '_')}", f"rule violation at {x} {y}")
+        if single.get("drc_checked") != "1":
+            add("flow_drc_check", None, "the rule check of the layout could not be read")
     return found
 
 
@@ -131,10 +157,17 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--name", required=True)
     parser.add_argument("--pending", action="append", default=[])
+    parser.add_argument("--drc", action="append", default=[], help="the router's rule report")
     arguments = parser.parse_args()
 
     single, lists, problems = read_report(arguments.report)
-    found = failures(single, lists, problems) if not problems else []
+    router_violations = []
+    if single.get("stage") == "route":
+        if not arguments.drc:
+            problems.append("a routed layout needs the router's rule report")
+        for path in arguments.drc:
+            router_violations += read_rule_report(path, problems)
+    found = failures(single, lists, router_violations, problems) if not problems else []
     for problem in problems:
         print(f"check_flow: {problem}")
     if problems:

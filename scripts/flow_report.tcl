@@ -28,7 +28,7 @@ fact design [$block getName]
 fact stage $stage
 fact corners [join $corners ,]
 
-# routing and the router's design rules
+# routing, and the rule check of the layout as written
 # The rule check comes before extraction, whose shapes it would take for violations.
 if {$stage eq "route"} {
   set routed 0
