@@ -39,6 +39,59 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# channels
+# The TopMetal2 straps over the partitions cross no strap of the spine, so a TopMetal1 strap
+# of each net runs the length of the channel between the partitions, 2 um inside its edges,
+# and joins them where they cross. VDD takes the east side, where the grid's own repair
+# strap beside the trunk is VDD, and the trunk climbs between the two.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bottom_layer [[ord::get_db_tech] findLayer TopMetal1]
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+set channel_via ""
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getBottomLayer] eq $bottom_layer} {
+      set channel_via [$box getBlockVia]
+    }
+  }
+}
+if {$channel_via eq ""} {
+  error "pdn: the grid has no via from TopMetal1 to TopMetal2"
+}
+lassign $::env(CHANNEL) channel_left channel_right
+foreach name {VSS VDD} strap_left [list [expr {$channel_left + 2}] [expr {$channel_right - 6}]] {
+  set net [$block findNet $name]
+  set x0 [expr {int($strap_left * $dbu)}]
+  set x1 [expr {int(($strap_left + 4) * $dbu)}]
+  set crossings {}
+  set joined {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] eq $channel_via && [$box xMax] > $x0 && [$box xMin] < $x1} {
+        lappend joined [list [$box yMin] [$box yMax]]
+      } elseif {![$box isVia] && [$box getTechLayer] eq $top_layer && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+        lappend crossings [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $bottom_layer $x0 [expr {int($die_bottom * $dbu)}] $x1 [expr {int($die_top * $dbu)}] STRIPE
+
+  # A crossing that a repair strap of the grid has joined already keeps that via alone.
+  foreach y $crossings {
+    set free 1
+    foreach span $joined {
+      if {[lindex $span 0] < $y && [lindex $span 1] > $y} {
+        set free 0
+      }
+    }
+    if {$free} {
+      odb::dbSBox_create $swire $channel_via [expr {($x0 + $x1) / 2}] $y STRIPE
+    }
+  }
+}
+
 # supply pins
 # The block is fed at both ends of its TopMetal2 straps, on the west and east edges, so the
 # pins are squares at the strap ends and not the whole straps.

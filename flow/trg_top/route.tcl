@@ -4,7 +4,7 @@ read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # The rows are little over half full, so the repairs may spend more area on each gain.
-set_opt_config -area_per_period 10
+set_opt_config -area_per_period 20
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -94,7 +94,7 @@ check_placement -verbose
 # rules give, which cost up to 0.3 ns on long wires, and read one net 1% over its load
 # limit, so the repair keeps 0.35 ns and 5% of each load limit in hand.
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
-repair_routed_timing -setup_margin 0.35 -design_args {-cap_margin 5} \
+repair_routed_timing -setup_margin 0.35 -design_args {-cap_margin 5} -more_rounds \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # fill, without decap cells, whose Metal1 breaks the rules
