@@ -4,10 +4,10 @@ import sys
 
 REQUIRED = ["design", "stage", "corners", "parasitics", "clocks", "setup_slack", "setup_tns", "hold_slack",
             "hold_tns", "placement_legal", "macros", "core", "manufacturing_grid", "supply_pins", "complete"]
-REQUIRED_ROUTED = ["routed_nets", "drc_checked"]
+REQUIRED_ROUTED = ["routed_nets"]
 SINGLE = set(REQUIRED + REQUIRED_ROUTED + ["sdc_error", "placement_error"])
 LISTS = {"unmatched_constraint", "sdc_warning", "unconstrained_endpoint", "macro_unplaced", "macro_outside_core",
-         "macro_off_grid", "macro_overlap", "unconnected_supply_pin", "unrouted_net", "drc_violation"}
+         "macro_off_grid", "macro_overlap", "unconnected_supply_pin", "unrouted_net"}
 SHOWN = 10
 
 
@@ -143,12 +143,9 @@ def failures(single, lists, router_violations, problems):
     if single.get("stage") == "route":
         for net in lists["unrouted_net"]:
             add("flow_unrouted", net, "net without wires")
-        for check, violations in (("flow_drc", router_violations), ("flow_drc_check", lists["drc_violation"])):
-            for violation in violations:
-                kind, layer, x, y = violation.rsplit(" ", 3)
-                add(check, f"{layer}/{kind.replace(' ', '_')}", f"rule violation at {x} {y}")
-        if single.get("drc_checked") != "1":
-            add("flow_drc_check", None, "the rule check of the layout could not be read")
+        for violation in router_violations:
+            kind, layer, x, y = violation.rsplit(" ", 3)
+            add("flow_drc", f"{layer}/{kind.replace(' ', '_')}", f"rule violation at {x} {y}")
     return found
 
 

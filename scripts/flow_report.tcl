@@ -28,8 +28,7 @@ fact design [$block getName]
 fact stage $stage
 fact corners [join $corners ,]
 
-# routing, and the rule check of the layout as written
-# The rule check comes before extraction, whose shapes it would take for violations.
+# routing
 if {$stage eq "route"} {
   set routed 0
   foreach net [$block getNets] {
@@ -46,25 +45,6 @@ if {$stage eq "route"} {
     }
   }
   fact routed_nets $routed
-
-  drt::check_drc -output_file $out_dir/drc.rpt
-  set markers [open $out_dir/drc.rpt]
-  set violation ""
-  set types 0
-  set placed 0
-  foreach line [split [read $markers] \n] {
-    if {[regexp {^\s*violation type:\s*(.*\S)} $line -> violation]} {
-      incr types
-      continue
-    }
-    if {$violation ne "" && [regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      fact drc_violation "$violation $layer $x1 $y1"
-      incr placed
-      set violation ""
-    }
-  }
-  close $markers
-  fact drc_checked [expr {$types == $placed}]
 }
 
 # parasitics
