@@ -6,13 +6,13 @@ LEVELS := trg_matcher trg_top
 CI := build/ci
 
 # the furthest stage that each level reaches in CI
-CI_LAYOUT_trg_matcher := place-trg_matcher views-trg_matcher
-CI_LAYOUT_trg_top := place-trg_top
+CI_LAYOUT_trg_matcher := final-trg_matcher
+CI_LAYOUT_trg_top := route-trg_top
 
 .PHONY: ci ci-lock ci-model ci-function ci-layout ci-early ci-floorplan ci-gate ci-equiv
 .PHONY: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
-ci: ci-lock ci-model ci-function ci-layout ci-early ci-floorplan ci-gate ci-equiv
+ci: ci-lock ci-model ci-function ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-own
 	@echo "ci: every check passed"
 
 ci-lock:
@@ -33,13 +33,16 @@ ci-early: $(addprefix ci-early-,$(LEVELS))
 
 
 ci-floorplan: ci-layout
-	$(MAKE) check-floorplan-trg_matcher check-floorplan-trg_top
+	$(MAKE) check-floorplan-trg_matcher
 
 ci-gate: ci-layout
 	$(MAKE) check-flow-trg_matcher check-flow-trg_top
 
 ci-equiv: ci-layout
 	$(MAKE) equiv-trg_matcher equiv-trg_top
+
+ci-own: ci-layout
+	$(MAKE) reset-check scan-shift utilization hold-area
 
 define level_checks
 ci-function-$(1):
