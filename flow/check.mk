@@ -39,3 +39,12 @@ check-flow-trg_matcher check-flow-trg_top: check-flow-%:
 	  || { tail -5 $(CHECK_FLOW)/$*/flow_report.log; exit 1; }
 	python3 scripts/check_flow.py $(CHECK_FLOW)/$*/report.txt --name $* --pending $(CHECK_FLOW_PENDING) \
 	  $(if $(filter route,$(call check_flow_stage,$*)),$(addprefix --drc ,$(call check_flow_router_reports,$*)))
+
+# the top's floorplan, wires and scan chains, on the routed layout or else the placed one
+CHECK_FLOORPLAN_TOP_DEF ?= $(firstword $(wildcard build/trg_top/final/trg_top.def build/trg_top/place/place.def))
+
+.PHONY: check-floorplan-trg_top
+check-floorplan-trg_top:
+	@test -n "$(CHECK_FLOORPLAN_TOP_DEF)" || { echo "check-floorplan-trg_top: no layout of trg_top"; exit 1; }
+	MATCHER_LEF=$(TOP_MATCHER_LEF) openroad -python -exit -threads 1 scripts/check_floorplan_top.py \
+	  $(CHECK_FLOORPLAN_TOP_DEF) flow/trg_top/config.mk
