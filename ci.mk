@@ -33,7 +33,7 @@ ci-early: $(addprefix ci-early-,$(LEVELS))
 
 
 ci-floorplan: ci-layout
-	$(MAKE) check-floorplan-trg_matcher
+	$(MAKE) check-floorplan-trg_matcher check-floorplan-trg_top
 
 ci-gate: ci-layout
 	$(MAKE) check-flow-trg_matcher check-flow-trg_top
