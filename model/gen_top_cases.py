@@ -79,6 +79,11 @@ def tick_words(t, hits):
     return words
 
 
+def collection_tick(t, count, seed):
+    rng = random.Random(seed)
+    return tick_words(t, [(c, rng.randint(0, 4095), rng.randint(0, 255)) for c in rng.sample(range(240), count)])
+
+
 def random_slots(rng, count, span, faces=(0, 1)):
     slots = []
     for s in range(4):
@@ -778,14 +783,15 @@ def dump_after_reset():
         if m != 1:
             case.configure(m, module)
 
-    # one record
+    # one record; stream 2 presents the first tick alone, so it sets the join tick
     case.enable(0xF)
     words = [[] for _ in range(4)]
     for m in range(4):
-        words[m] += tick_words(0x100, [])
-        words[m] += crossing.tick(0x103, 1) if m == 1 else tick_words(0x103, [])
-        words[m] += tick_words(0x106, [])
-    case.send(words)
+        words[m] += collection_tick(0x9100, 30, m)
+        words[m] += crossing.tick(0x9103, 1) if m == 1 else tick_words(0x9103, [])
+        words[m] += tick_words(0x9106, [])
+    case.send(words, idle=(3, 3, 0, 3))
+    assert case.model.join_tick == 0x9100
     assert case.model.written == 1
     case.dump()
     case.dump(READY_RANDOM, 50)
@@ -793,7 +799,7 @@ def dump_after_reset():
 
     # more than the buffer holds
     words = [[] for _ in range(4)]
-    for t in range(0x110, 0x128):
+    for t in range(0x9110, 0x9128):
         for m, module in enumerate(modules):
             if m == 1:
                 words[m] += crossing.tick(t, rng.randint(0, 4)) if t % 3 == 0 else tick_words(t, [])
@@ -809,13 +815,14 @@ def dump_after_reset():
     first_dump(case)
     case.read_registers()
 
-    # five records since that reset
+    # five records since that reset; stream 3 presents the first tick alone
     case.enable(0xF)
-    words = [[] for _ in range(4)]
-    for t in range(0x200, 0x20F, 3):
+    words = [collection_tick(0xA1FD, 30, 10 + m) for m in range(4)]
+    for t in range(0xA200, 0xA20F, 3):
         for m in range(4):
             words[m] += crossing.tick(t, 1) if m == 1 else tick_words(t, [])
-    case.send(words)
+    case.send(words, idle=(3, 3, 3, 0))
+    assert case.model.join_tick == 0xA1FD
     assert case.model.written == 5
     case.dump(READY_RANDOM, 50)
     case.dump()
@@ -891,6 +898,36 @@ def core_reset():
     for m in range(4):
         case.read_partition(m, ADDR_STATUS)
         case.read_partition(m, ADDR_WORDS)
+    case.dump()
+
+    # a reset while primitives are held and the merger is full, then traffic from a lower tick
+    case.op(OP_TP_LENIENT, data=1)
+    case.op(OP_TP_READY, arg=READY_LOW)
+    words = [[] for _ in range(4)]
+    last = last + 13
+    for t in range(last, last + 6):
+        for m, module in enumerate(modules):
+            words[m] += module.random_tick(t, 25, 8, 8)
+    case.send(words, settle=False)
+    tps = len(case.model.primitives)
+    case.wait_clk(200)
+    case.core_reset(10)
+    case.op(OP_TP_READY, arg=READY_HIGH)
+    case.wait_clk(50)
+    case.op(OP_TP_LENIENT, arg=tps, data=0)
+    for m, module in enumerate(modules):
+        case.write_thresholds(m, module.thresholds)
+        case.write_dead(m, module.dead)
+    case.window(3, 2)
+    case.enable(0xF)
+    case.read(ADDR_JOIN)
+    words = [[] for _ in range(4)]
+    for t in range(0x0100, 0x0108):
+        for m, module in enumerate(modules):
+            words[m] += module.random_tick(t, 25, 8, 8, below=0.2)
+    case.send(words, idle=(0, 3, 3, 3))
+    assert case.model.join_tick == 0x0100
+    case.read_registers()
     case.dump()
     case.finish()
 
@@ -1040,7 +1077,7 @@ def registers():
                 # a repeated channel and a channel beyond 639 count as order errors
                 tick = tick[:3] + [tick[2]] + tick[3:-1] + [tick[-1] & ~(1 << 47), hit_word(t, 700, 0, 4095, True)]
             words[m] += tick
-    case.send(words)
+    case.send(words, idle=(3, 0, 3, 3))
     case.read(ADDR_JOIN)
     for m in range(4):
         for addr in (ADDR_ORDER_ERRORS, ADDR_WORDS, ADDR_CANDIDATES, ADDR_STATUS):

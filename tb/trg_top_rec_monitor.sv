@@ -176,10 +176,10 @@ module trg_top_rec_monitor (
         if (core_reset && rec_valid) begin
           fail("rec_valid during core reset");
         end
-        if (held && (!rec_valid || rec_data !== held_data || rec_last !== held_last)) begin
+        if (held && !core_reset && (!rec_valid || rec_data !== held_data || rec_last !== held_last)) begin
           fail("record changed before it was taken");
         end
-        held      = rec_valid && !rec_ready;
+        held      = rec_valid && !rec_ready && !core_reset;
         held_data = rec_data;
         held_last = rec_last;
 

@@ -327,10 +327,10 @@ module trg_top_tb;
       if (core_in_reset && tp_valid) begin
         fail("tp_valid during core reset");
       end
-      if (tp_held && (!tp_valid || tp_data !== tp_held_data)) begin
+      if (tp_held && !core_in_reset && (!tp_valid || tp_data !== tp_held_data)) begin
         fail("trigger primitive changed before it was taken");
       end
-      tp_held      = tp_valid && !tp_ready;
+      tp_held      = tp_valid && !tp_ready && !core_in_reset;
       tp_held_data = tp_data;
 
       if (tp_valid && tp_fresh && latency_mode != 0) begin
@@ -483,7 +483,7 @@ module trg_top_tb;
       apb_penable = 1'b0;
       apb_pwrite  = write;
       apb_paddr   = address;
-      apb_pwdata  = wdata;
+      apb_pwdata  = write ? wdata : $urandom;
       @(negedge pclk or negedge presetn);
 
       // access phase, left at once when presetn falls
