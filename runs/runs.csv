@@ -27,3 +27,7 @@ trg_matcher/012,trg_matcher,8ed63af,global_route,0.085,0.00,0.100,6,,802451,4463
 trg_matcher/012,trg_matcher,8ed63af,route,0.128,0.00,0.104,,0,804002,44847,repair on extracted wires with the LEF's cut resistances; 646 hold cells 0.63% of cell area
 trg_matcher/012,trg_matcher,8ed63af,signoff,0.057,0.00,0.0995,,,,,slack electrical clocks constrained exceptions pass; sdc fails on scan and shift port budgets that the configuration lacks
 trg_top/008,trg_top,adca688,route,0.143,0.000,0.179,,0,569116,26125,sign-off slack clocks electrical grid routing antenna macros placement pass (+0.074 setup / +0.032 hold); fast hold +0.055; 681 hold cells 1.74%; skew 0.390 ns slow; taps within 8 ps; channel supply straps; pclk balanced to clk
+trg_matcher/013,trg_matcher,3ed4276,place,0.346,0.00,0.003,0.099,,773433,42630,RTL tree 931117f; rows 2.5 um from the SRAMs
+trg_matcher/013,trg_matcher,3ed4276,global_route,0.434,0.00,0.100,4,,798254,43933,after repair; overflow against the adjusted capacity
+trg_matcher/013,trg_matcher,3ed4276,route,0.181,0.00,0.068,,0,798265,43935,164 hold cells 0.15% of cell area; 63.3% of the logic rows
+trg_matcher/013,trg_matcher,3ed4276,signoff,0.070,0.00,0.069,,0,,,early and timing and layout groups SIGNOFF PARTIAL with no failure; drc clean

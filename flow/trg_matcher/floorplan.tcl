@@ -52,8 +52,10 @@ foreach {name orient gap} $::env(MACRO_STACK) {
 
 # rows under and beside the stack
 # The strip between the die edge and the stack is narrower than any useful placement
-# region and reaches no pin, so its rows go with those under the SRAMs.
-cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 30
+# region and reaches no pin, so its rows go with those under the SRAMs. Rows keep 2.5 um
+# above and below an SRAM: a flipped row 2.18 um away left 1.57 um of PWell between its
+# NWell and the SRAM's, where the kit asks for 1.8 (NW.b1).
+cut_rows -halo_width_x 2 -halo_width_y 2.5 -row_min_width 30
 
 # channels
 # Both pin rows of a channel open into it, and the read-capture flops are fixed there by

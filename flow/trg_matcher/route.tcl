@@ -32,8 +32,7 @@ repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
 check_placement -verbose
 
-# detailed route and fill
-# Decap cells break the kit's Metal1 spacing (M1.b), so the rows take plain fill only.
+# detailed route
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
 
 # setup and hold on extracted wires
@@ -43,6 +42,9 @@ use_lef_cut_resistance
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 check_antennas -report_file $::env(OUT)/antenna.rpt
+
+# fill
+# Decap cells break the kit's Metal1 spacing (M1.b), so the rows take plain fill only.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
