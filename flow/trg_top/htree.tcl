@@ -97,12 +97,24 @@ proc middles {gaps} {
   return [lmap gap $gaps { expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0} }]
 }
 
+# partitions
+set drops {}
+foreach iterm $partitions {
+  lassign [centre [$iterm getBBox]] x y
+  set half [expr {$x < $centre_x ? "west" : "east"}]
+  set side [expr {$y < $centre_y ? "south" : "north"}]
+  check_clearance TopMetal1 $x $spine_bottom $spine_top "the drop to [[$iterm getInst] getName]"
+  dict set drops $half $side [list $iterm $x $y]
+}
+
 # geometry
 # The trunk climbs from the clock pin to just below the die centre. The bar leaves the centre
 # both ways. East of the centre it rises before the keep-out to the first TopMetal2 gap 40 um
 # above it, passes the keep-out there and comes down in the first TopMetal1 gap 60 um beyond
-# it. The west half is the mirror image, so that both halves have the same wire on each layer.
+# it. The west half is its mirror image about the middle of the two drop columns, so that both
+# halves have the same wire on each layer.
 lassign [centre [$clock_port getBBox]] trunk_x
+set axis [expr {([lindex [dict get $drops west north] 1] + [lindex [dict get $drops east north] 1]) / 2.0}]
 check_clearance TopMetal1 $trunk_x $die_bottom $centre_y "the trunk"
 check_clearance TopMetal2 $centre_y $spine_left $spine_right "the bar"
 
@@ -122,23 +134,11 @@ foreach middle [middles [strap_gaps TopMetal1 x $centre_y $detour_y]] {
     set fall_x $middle
   }
 }
-set rise [expr {$rise_x - $centre_x}]
-set fall [expr {$fall_x - $centre_x}]
-foreach x [list $rise_x $fall_x [expr {$centre_x - $rise}] [expr {$centre_x - $fall}]] {
+foreach x [list $rise_x $fall_x [expr {2 * $axis - $rise_x}] [expr {2 * $axis - $fall_x}]] {
   check_clearance TopMetal1 $x $centre_y $detour_y "a detour"
 }
-check_clearance TopMetal2 $detour_y [expr {$centre_x - $fall}] [expr {$centre_x + $fall}] "the detour"
-puts "htree: trunk at x $trunk_x, bar at y $centre_y, detour from $rise to $fall um off the centre at y $detour_y"
-
-# partitions
-set drops {}
-foreach iterm $partitions {
-  lassign [centre [$iterm getBBox]] x y
-  set half [expr {$x < $centre_x ? "west" : "east"}]
-  set side [expr {$y < $centre_y ? "south" : "north"}]
-  check_clearance TopMetal1 $x $spine_bottom $spine_top "the drop to [[$iterm getInst] getName]"
-  dict set drops $half $side [list $iterm $x $y]
-}
+check_clearance TopMetal2 $detour_y [expr {2 * $axis - $fall_x}] $fall_x "the detour"
+puts "htree: trunk at x $trunk_x, bar at y $centre_y, detour from x $rise_x to $fall_x at y $detour_y, mirrored about x $axis"
 
 # tap sites
 # The floorplan holds each tap site with a placement blockage, which gives way to the buffer.
@@ -194,12 +194,16 @@ foreach iterm $top_sinks {
   $iterm disconnect
   $iterm connect $top_net
 }
-set tree_cells [list $root $west $east [add_diode $root]]
+set root_diode [add_diode $root]
+set tree_cells [list $root $west $east $root_diode]
 
-# The tap buffers stand in the logic band in front of each partition's clock pin.
+# The tap buffers stand in the logic band in front of each partition's clock pin, with their
+# input under the drop.
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set row_height [microns [$tap_master getHeight]]
+set tap_input_x [lindex [centre [[$tap_master findMTerm A] getBBox]] 0]
 set tap_nets {}
+set taps {}
 foreach half {west east} {
   set bar_net [add_net clk_bar_$half]
   [[set $half] findITerm X] connect $bar_net
@@ -207,14 +211,16 @@ foreach half {west east} {
     lassign [dict get $drops $half $side] iterm x y
     set name [[$iterm getInst] getName]
     set tap_y [expr {$side eq "south" ? $y : $y - $row_height}]
-    set tap [add_cell sg13g2_buf_8 clk_tap_$name [expr {$x - [microns [$tap_master getWidth]] / 2}] $tap_y]
+    set tap [add_cell sg13g2_buf_8 clk_tap_$name [expr {$x - $tap_input_x}] $tap_y]
     set tap_net [add_net clk_tap_$name]
     [$tap findITerm A] connect $bar_net
     [$tap findITerm X] connect $tap_net
     $iterm disconnect
     $iterm connect $tap_net
-    lappend tree_cells $tap [add_diode $tap]
+    set diode [add_diode $tap]
+    lappend tree_cells $tap $diode
     lappend tap_nets $tap_net
+    dict set taps $half $side [list $tap $diode]
   }
 }
 detailed_placement
@@ -223,25 +229,119 @@ foreach inst $tree_cells {
 }
 
 # wires
-# The router keeps wires drawn by script and joins the pins to their ends, which all lie on
-# TopMetal1.
-set via [$tech findVia TopVia2EWNS]
-proc draw {net paths {bterm ""}} {
-  upvar #0 via via tech tech
-  set wire [odb::dbWire_create $net]
+# The trunk, the bar and the drops are drawn from each driver's pin to its loads' pins, and
+# the route holds them as they are. A stack of vias joins each pin to its wire, with pads on
+# Metal2 to Metal4 of 0.2 by 0.76 um, over the least area of 0.144 um2.
+proc grid {value} {
+  set step [[ord::get_db_tech] getManufacturingGrid]
+  return [expr {$step * round($value / double($step))}]
+}
+proc snap {value} {
+  return [microns [grid [dbu $value]]]
+}
+
+# The place nearest to x y where a via from Metal1 fits inside one shape of the pin.
+proc pin_via {iterm x y} {
+  set tech [ord::get_db_tech]
+  set step [$tech getManufacturingGrid]
+  set transform [[$iterm getInst] getTransform]
+  set best {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "Metal1"} {
+        continue
+      }
+      set shape [odb::Rect]
+      $shape init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $shape
+      foreach name {Via1_XY Via1_YY} {
+        foreach part [[$tech findVia $name] getBoxes] {
+          if {[[$part getTechLayer] getName] eq "Metal1"} {
+            set enclosure $part
+          }
+        }
+        set low_x [expr {$step * int(ceil(double([$shape xMin] - [$enclosure xMin]) / $step))}]
+        set high_x [expr {$step * int(floor(double([$shape xMax] - [$enclosure xMax]) / $step))}]
+        set low_y [expr {$step * int(ceil(double([$shape yMin] - [$enclosure yMin]) / $step))}]
+        set high_y [expr {$step * int(floor(double([$shape yMax] - [$enclosure yMax]) / $step))}]
+        if {$low_x > $high_x || $low_y > $high_y} {
+          continue
+        }
+        set via_x [expr {min(max([grid [dbu $x]], $low_x), $high_x)}]
+        set via_y [expr {min(max([grid [dbu $y]], $low_y), $high_y)}]
+        set distance [expr {abs($via_x - [dbu $x]) + abs($via_y - [dbu $y])}]
+        if {$best eq "" || $distance < [lindex $best 3]} {
+          set best [list $name [microns $via_x] [microns $via_y] $distance]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "htree: no via fits the pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lrange $best 0 2]
+}
+
+proc stack {first x y top} {
+  set items [list [list via $first $x $y]]
+  foreach layer {Metal2 Metal3 Metal4} via {Via2_YX Via3_XY Via4_YX} {
+    lappend items [list pad $layer $x $y] [list via $via $x $y]
+  }
+  if {$top eq "TopMetal1"} {
+    lappend items [list via TopVia1EWNS $x $y]
+  }
+  return $items
+}
+
+proc path {layer points} {
+  set items {}
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    if {$from ne $to} {
+      lappend items [list wire $layer {*}$from {*}$to]
+    }
+  }
+  return $items
+}
+
+proc length {items layer} {
+  set total 0.0
+  foreach item $items {
+    lassign $item kind name x1 y1 x2 y2
+    if {$kind eq "wire" && $name eq $layer} {
+      set total [expr {$total + abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+  }
+  return $total
+}
+
+proc draw {net items} {
+  set tech [ord::get_db_tech]
   set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  foreach path $paths {
-    set steps [lassign $path layer]
-    $encoder newPath [$tech findLayer $layer] ROUTED
-    foreach step $steps {
-      if {$step eq "via"} {
+  $encoder begin [odb::dbWire_create $net]
+  foreach item $items {
+    lassign $item kind name x y x2 y2
+    switch $kind {
+      wire {
+        $encoder newPath [$tech findLayer $name] ROUTED
+        $encoder addPoint [dbu $x] [dbu $y]
+        $encoder addPoint [dbu $x2] [dbu $y2]
+      }
+      via {
+        set via [$tech findVia $name]
+        $encoder newPath [$via getBottomLayer] ROUTED
+        $encoder addPoint [dbu $x] [dbu $y]
         $encoder addTechVia $via
-      } else {
-        $encoder addPoint [dbu [lindex $step 0]] [dbu [lindex $step 1]]
-        if {$bterm ne ""} {
-          $encoder addBTerm $bterm
-          set bterm ""
+      }
+      pad {
+        set layer [$tech findLayer $name]
+        set across [expr {[$layer getWidth] / 2}]
+        set along [dbu 0.38]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint [dbu $x] [dbu $y]
+        if {[$layer getDirection] eq "VERTICAL"} {
+          $encoder addRect -$across -$along $across $along
+        } else {
+          $encoder addRect -$along -$across $along $across
         }
       }
     }
@@ -250,19 +350,91 @@ proc draw {net paths {bterm ""}} {
   set_dont_touch [$net getName]
 }
 
+# trunk
+# The root's input lies under the channel's VDD strap on TopMetal1, so the trunk steps down to
+# Metal5 at its top and runs east on it to the stacks of the root and its diode.
 set pin_y [lindex [centre [$clock_port getBBox]] 1]
-draw $clock_net [list [list TopMetal1 [list $trunk_x $pin_y] [list $trunk_x [expr {$centre_y - 16}]]]] $clock_port
-
-foreach half {west east} sign {-1 1} {
-  set x_at [lmap offset [list 10 $rise $fall] { expr {$centre_x + $sign * $offset} }]
-  lassign $x_at start_x rise_x fall_x
-  lassign [dict get $drops $half north] iterm drop_x
-  set bar [list TopMetal1 [list $start_x [expr {$centre_y - 6}]] [list $start_x $centre_y] via \
-    [list $rise_x $centre_y] via [list $rise_x $detour_y] via [list $fall_x $detour_y] via \
-    [list $fall_x $centre_y] via [list $drop_x $centre_y] via [list $drop_x [expr {$spine_top - 12}]]]
-  set south [list TopMetal1 [list $drop_x $centre_y] [list $drop_x [expr {$spine_bottom + 12}]]]
-  draw [$block findNet clk_bar_$half] [list $bar $south]
+set root_pin [$root findITerm A]
+lassign [pin_via $root_pin {*}[centre [$root_pin getBBox]]] root_via root_x root_y
+lassign [pin_via [$root_diode findITerm A] [lindex [centre [$root_diode getBBox]] 0] $root_y] diode_via diode_x diode_y
+if {$diode_y != $root_y} {
+  error "htree: the root's diode takes its via at y $diode_y, off the trunk's foot at y $root_y"
 }
+set trunk [concat [path TopMetal1 [list [list $trunk_x $pin_y] [list $trunk_x $root_y]]] \
+  [list [list via TopVia1EWNS $trunk_x $root_y]] \
+  [path Metal5 [list [list $trunk_x $root_y] [list $diode_x $root_y]]] \
+  [stack $root_via $root_x $root_y Metal5] [stack $diode_via $diode_x $diode_y Metal5]]
+draw $clock_net $trunk
+
+# bar and drops
+# Each half runs the same course from its first via onto TopMetal2, the west one mirrored.
+# The drop lands on the tap's stack and on its diode's, beside it on the same row.
+proc mirror {half x} {
+  upvar #0 axis axis
+  return [snap [expr {$half eq "west" ? 2 * $axis - $x : $x}]]
+}
+set start_x [snap [expr {$centre_x + 10}]]
+foreach half {west east} {
+  set x_at [lmap x [list $start_x $rise_x $fall_x] { mirror $half $x }]
+  lassign $x_at first_x up_x down_x
+  lassign [dict get $drops $half north] iterm drop_x
+  set items [list [list via TopVia2EWNS $first_x $centre_y]]
+  lappend items {*}[path TopMetal2 [list [list $first_x $centre_y] [list $up_x $centre_y]]] \
+    [list via TopVia2EWNS $up_x $centre_y] \
+    {*}[path TopMetal1 [list [list $up_x $centre_y] [list $up_x $detour_y]]] \
+    [list via TopVia2EWNS $up_x $detour_y] \
+    {*}[path TopMetal2 [list [list $up_x $detour_y] [list $down_x $detour_y]]] \
+    [list via TopVia2EWNS $down_x $detour_y] \
+    {*}[path TopMetal1 [list [list $down_x $detour_y] [list $down_x $centre_y]]] \
+    [list via TopVia2EWNS $down_x $centre_y] \
+    {*}[path TopMetal2 [list [list $down_x $centre_y] [list $drop_x $centre_y]]] \
+    [list via TopVia2EWNS $drop_x $centre_y]
+  foreach side {south north} {
+    lassign [dict get $taps $half $side] tap diode
+    set tap_pin [$tap findITerm A]
+    lassign [pin_via $tap_pin $drop_x [lindex [centre [$tap_pin getBBox]] 1]] tap_via tap_x tap_y
+    lassign [pin_via [$diode findITerm A] [lindex [centre [$diode getBBox]] 0] $tap_y] diode_via diode_x diode_y
+    if {$diode_y != $tap_y} {
+      error "htree: [$diode getName] takes its via at y $diode_y, off the drop's foot at y $tap_y"
+    }
+    lappend items {*}[path TopMetal1 [list [list $drop_x $centre_y] [list $drop_x $tap_y] [list $tap_x $tap_y] [list $diode_x $tap_y]]] \
+      {*}[stack $tap_via $tap_x $tap_y TopMetal1] {*}[stack $diode_via $diode_x $diode_y TopMetal1]
+  }
+  dict set bar $half $items
+  dict set bar_start $half $first_x
+}
+
+# stubs
+# Both bar buffers stand east of the centre. The west stub runs from its buffer's output to the
+# first via of its half on the buffer's row, the east one climbs from its buffer's output
+# and comes down onto the first via of its half, and the one that is shorter without it
+# goes out by half the difference and back, so that both halves take the same TopMetal1.
+foreach half {west east} {
+  set buffer [set $half]
+  set output [$buffer findITerm X]
+  lassign [pin_via $output [microns [[$buffer getBBox] xMin]] $centre_y] via x y
+  dict set outputs $half [list $via $x $y]
+}
+proc stub {half reach} {
+  upvar #0 outputs outputs bar_start bar_start centre_y centre_y
+  lassign [dict get $outputs $half] via x y
+  set sign [expr {$y < $centre_y ? -1 : 1}]
+  set turn_y [expr {$y + $sign * $reach}]
+  set first_x [dict get $bar_start $half]
+  return [concat [stack $via $x $y TopMetal1] \
+    [path TopMetal1 [list [list $x $y] [list $x $turn_y] [list $first_x $turn_y] [list $first_x $centre_y]]]]
+}
+set difference [expr {[length [concat [stub west 0] [dict get $bar west]] TopMetal1] \
+  - [length [concat [stub east 0] [dict get $bar east]] TopMetal1]}]
+set reach [snap [expr {abs($difference) / 2}]]
+foreach half {west east} {
+  set items [concat [stub $half [expr {($half eq "east") == ($difference > 0) ? $reach : 0}]] [dict get $bar $half]]
+  draw [$block findNet clk_bar_$half] $items
+  puts [format "htree: %s half %.3f um of TopMetal2 and %.3f um of TopMetal1, %d vias" $half \
+    [length $items TopMetal2] [length $items TopMetal1] [llength [lsearch -all -index 0 $items via]]]
+}
+puts [format "htree: trunk %.3f um of TopMetal1 and %.3f um of Metal5" [length $trunk TopMetal1] [length $trunk Metal5]]
+
 foreach inst $tree_cells {
   set_dont_touch [$inst getName]
 }

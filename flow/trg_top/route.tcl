@@ -89,6 +89,19 @@ repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_placement
 check_placement -verbose
 
+# clock tree wires
+# The router takes up any wire above its top layer and moves others to make way, so the nets
+# that the tree script drew in full, the only ones with wire before the route, are held as
+# special nets, which it leaves as they are, until the last route is done.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "route: [llength $held] drawn nets held, [lmap net $held { $net getName }]"
+
 # detailed route and repair on extracted wires
 # Sign-off extracts the slow corner with 12% more resistance and capacitance than these
 # rules give, which cost up to 0.3 ns on long wires, and read one net 1% over its load
@@ -96,6 +109,9 @@ check_placement -verbose
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
 repair_routed_timing -setup_margin 0.35 -design_args {-cap_margin 5} -more_rounds \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+foreach net $held {
+  $net clearSpecial
+}
 
 # fill, without decap cells, whose Metal1 breaks the rules
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
