@@ -414,7 +414,7 @@ and the rest belongs inside the partition.
 Power
 -----
 
-Partitions use Metal1 rails, Metal5 straps over their SRAMs and logic, and TopMetal1 straps that are their supply pins. The
+Partitions use Metal1 rails joined by via stacks to TopMetal1 straps, which are their supply pins, and Metal5 straps over their SRAMs, which cross the SRAMs' Metal4 supply pins. Metal5 straps over the logic would block the signal layers that the logic needs, and the grid generator rejected them. The
 top uses the same in the spine and TopMetal2 straps over the whole die, joined to the partitions' TopMetal1 pins. The block
 is fed at the TopMetal2 strap ends on its west and east edges. The static drop limit of 3% is shared, 1.5% at each level.
 

@@ -53,3 +53,7 @@ load_ff = 20
 what = "unread_input"
 names = ["hit_data[12]", "hit_data[13]", "hit_data[14]"]
 reason = "peak time bits 2:0; a candidate carries the peak time at eight-sample resolution"
+
+# the release bar leaves the kit's extra rules out above 10,000 cells, and they take most of the deck's time
+[decks]
+extra_rules = false
