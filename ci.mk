@@ -53,3 +53,10 @@ ci-early-$(1): ci-layout
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
+
+# layout picture of the README, from the routed top
+PICTURE_DEF ?= build/trg_top/final/trg_top.def
+doc/layout.png: scripts/layout_picture.tcl
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) build/trg_matcher/views/trg_matcher.lef" \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash scripts/layout_picture.tcl
