@@ -31,3 +31,5 @@ trg_matcher/013,trg_matcher,3ed4276,place,0.346,0.00,0.003,0.099,,773433,42630,R
 trg_matcher/013,trg_matcher,3ed4276,global_route,0.434,0.00,0.100,4,,798254,43933,after repair; overflow against the adjusted capacity
 trg_matcher/013,trg_matcher,3ed4276,route,0.181,0.00,0.068,,0,798265,43935,164 hold cells 0.15% of cell area; 63.3% of the logic rows
 trg_matcher/013,trg_matcher,3ed4276,signoff,0.070,0.00,0.069,,0,,,early and timing and layout groups SIGNOFF PARTIAL with no failure; drc clean
+trg_top/009,trg_top,96bdae4,route,0.199,0.000,0.133,,0,576201,26358,H-tree drawn pin to pin and held as special nets through the route; bar on TopMetal2 with equal halves; fast hold +0.042; 774 hold cells 1.81%; taps within 3 ps slow; skew 0.419 ns slow
+trg_top/009,trg_top,96bdae4,signoff,0.127,0.000,0.046,,,,,slack clocks electrical routing antenna placement macros grid pass; routing 0 opens 0 shorts 0 violations
