@@ -12,12 +12,12 @@ the numbers that verification needs, the floorplan and the clocking.
 Levels
 ------
 
-========= ============== ===================================================================
-level     module         contents
-========= ============== ===================================================================
-top       ``trg_top``    spine logic, six SRAMs, four ``trg_matcher`` instances as hard macros
-partition ``trg_matcher`` one module's matcher, four SRAMs
-========= ============== ===================================================================
+========= ================ ===================================================================
+level     module           contents
+========= ================ ===================================================================
+top       ``trg_top``      spine logic, six SRAMs, four ``trg_matcher`` instances as hard macros
+partition ``trg_matcher``  one module's matcher, four SRAMs
+========= ================ ===================================================================
 
 Instances ``u_matcher0`` to ``u_matcher3`` serve modules 0 to 3 and sit at NW, NE, SW and SE. The partition takes no module
 number. The top adds it when it merges.
@@ -339,12 +339,14 @@ The outline follows the cell area of the first synthesis at 62% utilization, and
 =================================================== ============== ==============
 figure                                              partition      top's logic
 =================================================== ============== ==============
-cells after synthesis (run trg_matcher/006, trg_top/004) 35,959     17,103
+cells after synthesis                               35,959         17,103
 registers                                           7,277          5,439
 cell area after synthesis                           614,900 um2    374,900 um2
 cell area with scan flops (about 10.5 um2 a flop)   691,000 um2    432,000 um2
 row area needed at 62%                              1.11 mm2       0.70 mm2
 =================================================== ============== ==============
+
+The synthesis figures come from runs trg_matcher/006 and trg_top/004.
 
 A partition holds its SRAM stack (805 x 632 um with its margin and channels) and 1.11 mm2 of rows, so it is 1420 x 1190 um
 (1.69 mm2). Two partitions side by side with a 40 um channel make the die 2880 um wide. The spine then needs two logic

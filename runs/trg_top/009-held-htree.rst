@@ -1,5 +1,5 @@
 H-tree held through routing
-==========================
+===========================
 
 In run 008's routed layout the bar no longer ran on TopMetal2. The router takes up any wire above its top layer,
 TopMetal1, and moves other wires to make way whatever their wire type, so it had routed ``clk_bar_east`` and
