@@ -18,17 +18,17 @@ since no candidate carries them, so nothing inside loads these pins and no layou
 without arcs at every stage. Every other data, scan and test input has a setup and a hold arc, and ``rst_n`` has a
 setup arc only, from its ``set_max_delay`` with no hold check.
 
-==================================  ============  ============  ============
-figure (at the smallest input slew)  slow          typical       fast
-==================================  ============  ============  ============
-``clk`` capacitance (pF)            0.0915        0.0921        0.0929
-min clock tree path (ns)            1.111         0.769         0.567
-max clock tree path (ns)            1.459         0.981         0.713
-minimum period (ns)                 6.386         4.110         2.776
-``hit_valid`` setup (ns)            0.279         0.121         0.046
-``hit_valid`` hold (ns)             0.636         0.465         0.348
-``cand_valid`` clock to output (ns) 1.847         1.202         0.825
-==================================  ============  ============  ============
+=====================================  ============  ============  ============
+figure (at the smallest input slew)    slow          typical       fast
+=====================================  ============  ============  ============
+``clk`` capacitance (pF)               0.0915        0.0921        0.0929
+min clock tree path (ns)               1.111         0.769         0.567
+max clock tree path (ns)               1.459         0.981         0.713
+minimum period (ns)                    6.386         4.110         2.776
+``hit_valid`` setup (ns)               0.279         0.121         0.046
+``hit_valid`` hold (ns)                0.636         0.465         0.348
+``cand_valid`` clock to output (ns)    1.847         1.202         0.825
+=====================================  ============  ============  ============
 
 A view written from the same database without the 5% derates kept the same output arcs and clock tree paths, but its
 setup and hold checks were smaller (0.153 and 0.542 ns for ``hit_valid`` at the slow corner). The views thus hold the
