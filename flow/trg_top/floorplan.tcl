@@ -22,6 +22,19 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# The cells' wells reach 0.24 um beyond their outlines, so each row stops a site short of the
+# die's west and east edges.
+foreach row [$block getRows] {
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set count [$row getSiteCount]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {$x + $spacing}] $y $orient HORIZONTAL [expr {$count - 2}] $spacing
+}
+
 # partitions
 # The partitions reach the die's edges, beyond the last whole site of the core, which the
 # macro placer refuses, so they are placed directly.
