@@ -103,12 +103,11 @@ foreach net [$block getNets] {
 puts "route: [llength $held] drawn nets held, [lmap net $held { $net getName }]"
 
 # detailed route and repair on extracted wires
-# Sign-off extracts the slow corner with 12% more resistance and capacitance than these
-# rules give, which cost up to 0.3 ns on long wires, read one net 1% over its load limit and
-# a weak gate's long wire 1.5% over its slew limit, so the repair keeps 0.35 ns, 5% of each
-# load limit and 10% of each slew limit in hand.
+# Sign-off extracts the slow corner with 12% more capacitance than these rules give, which
+# cost up to 0.3 ns on long wires and put single nets up to 1.5% over their load or slew
+# limits, so the repair keeps 0.35 ns and 12% of each load and slew limit in hand.
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
-repair_routed_timing -setup_margin 0.35 -design_args {-cap_margin 5 -slew_margin 10} -more_rounds \
+repair_routed_timing -setup_margin 0.35 -design_args {-cap_margin 12 -slew_margin 12} -more_rounds \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 foreach net $held {
   $net clearSpecial
