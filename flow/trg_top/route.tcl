@@ -114,7 +114,8 @@ foreach net $held {
 }
 
 # fill, without decap cells, whose Metal1 breaks the rules
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -125,6 +126,7 @@ drt::check_drc -output_file $::env(OUT)/drc.rpt
 puts "route: $antenna_count antenna violations, $wiring_faults wiring faults"
 write_db $::env(OUT)/trg_top.odb
 write_def $::env(OUT)/trg_top.def
+write_verilog -remove_cells $fillers $::env(OUT)/trg_top.v
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
