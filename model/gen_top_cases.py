@@ -922,11 +922,11 @@ def core_reset():
     case.enable(0xF)
     case.read(ADDR_JOIN)
     words = [[] for _ in range(4)]
-    for t in range(0x0100, 0x0108):
+    for t in range(0x0000, 0x0008):
         for m, module in enumerate(modules):
             words[m] += module.random_tick(t, 25, 8, 8, below=0.2)
     case.send(words, idle=(0, 3, 3, 3))
-    assert case.model.join_tick == 0x0100
+    assert case.model.join_tick == 0x0000
     case.read_registers()
     case.dump()
     case.finish()
@@ -1206,7 +1206,89 @@ def window():
     case.finish()
 
 
-RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window]
+def crossings():
+    case = Case("crossings", 20040, 12900, 21)
+    rng = case.rng
+
+    # each U slot holds one wire, so each candidate shows one wire's accept and assist; V hits only fire
+    tested = list(range(120))
+    for m in range(4):
+        for n in tested:
+            slots = []
+            for s in range(4):
+                w = (4 * n + s) % 240
+                slots.append(slot(w // 120, w % 120, w % 120))
+            case.write_entry(m, 0, n, table_entry(slots))
+
+        # entries of zero share one held half 0
+        case.write_partition(m, table_address(1, 0, 0), 0)
+        for n in range(200):
+            case.write_partition(m, table_address(1, n, 1), 0)
+    case.window(1, 1)
+    case.enable(0xF)
+
+    # a group of 60 channels tests every wire once. Over four rounds the collection and the
+    # other-plane channel of each wire take all four fire states, and the second phase inverts
+    # the dead state of both
+    collection_dead = [rng.randint(0, 1) for _ in range(240)]
+    other_dead = [rng.randint(0, 1) for _ in range(200)]
+    phases = [
+        ([w for w in range(240) if collection_dead[w]] + [V_START + o for o in range(200) if other_dead[o]], 0),
+        ([w for w in range(240) if not collection_dead[w]] + [V_START + o for o in range(200) if not other_dead[o]], 0),
+        (list(range(640)), 1),
+    ]
+    t = 0x4000
+    for dead, group in phases:
+        for m in range(4):
+            case.write_dead(m, dead)
+        channels = list(range(60 * group, 60 * group + 60))
+        collection_flip = [rng.randint(0, 1) for _ in range(240)]
+        other_flip = [rng.randint(0, 1) for _ in range(200)]
+        for r in range(4):
+            fired = [(w, rng.randint(0, 4095), rng.randint(0, 255)) for w in range(240) if (r & 1) ^ collection_flip[w]]
+            fired += [(V_START + o, rng.randint(0, 4095), rng.randint(0, 255)) for o in range(200)
+                      if ((r >> 1) & 1) ^ other_flip[o]]
+            # the fired tick, then two ticks of 30 tested channels each, so a dump holds every candidate
+            for half in (0, 1):
+                words = tick_words(t, fired) if half == 0 else []
+                tests = [(U_START + n, rng.randint(0, 4095), rng.randint(0, 255)) for n in channels[30 * half:30 * half + 30]]
+                words += tick_words(t + 1 + half, tests)
+                case.send([list(words) for _ in range(4)])
+                case.dump()
+            t += 5
+
+    # the tested channels again on both sides of a half of the stamp period, so the votes carry the flags
+    t = 0x47FE
+    for m in range(4):
+        case.write_dead(m, range(V_START, 640))
+    for tick in (t, t + 1, t + 2):
+        fired = [(c, 1000, 5) for c in rng.sample(range(240), 160)]
+        words = tick_words(tick, fired + [(U_START + n, 3000, 66) for n in rng.sample(tested, 40)])
+        case.send([list(words) for _ in range(4)])
+        case.dump()
+    t += 8
+
+    # long segments in all four lanes, with sparse and dense accepts for first, mask and more
+    long = list(range(0, 120, 4))
+    for m in range(4):
+        for n in long:
+            case.write_entry(m, 0, n, random_slots(rng, 4, 70))
+        case.write_dead(m, rng.sample(range(640), 40))
+    for density in (6, 15, 40, 90):
+        fired = [(c, rng.randint(0, 4095), 9) for c in rng.sample(range(240), density)]
+        fired += [(V_START + o, rng.randint(0, 4095), 9) for o in rng.sample(range(200), 120)]
+        words = tick_words(t, fired) + tick_words(t + 1, [(U_START + n, 2000, 77) for n in long])
+        case.send([list(words) for _ in range(4)])
+        case.dump()
+        t += 5
+    case.read_registers()
+    for m in range(4):
+        case.read_partition(m, ADDR_CANDIDATES)
+    case.finish()
+
+
+RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
+        crossings]
 
 
 def main():

@@ -13,7 +13,7 @@ module trg_top_rec_monitor (
   output int          failures
 );
 
-  localparam int DEPTH = 8192;
+  localparam int DEPTH = 32768;
 
   localparam logic [3:0] KIND_RECORD = 4'h0;
   localparam logic [3:0] KIND_DUMP   = 4'h1;
