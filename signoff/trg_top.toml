@@ -83,3 +83,7 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# the release bar leaves the kit's extra rules out above 10,000 cells, and they take most of the deck's time
+[decks]
+extra_rules = false
