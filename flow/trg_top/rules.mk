@@ -16,10 +16,11 @@ TOP_MATCHER_LIBS = $(foreach corner,$(CORNERS),$(TOP_MATCHER_VIEWS)/trg_matcher_
 
 # The level's settings and libraries are handed to its layout steps alone.
 TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TOP_CONFIG)) \
-	$(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIB_FILES='$($(call uppercase,$(corner))_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib')
+	$(foreach corner,$(VIEW_CORNERS),$(call uppercase,$(corner))_LIB_FILES='$($(call uppercase,$(corner))_LIB_FILES) $(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib')
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
-.PHONY: synth-trg_top floorplan-trg_top place-trg_top cts-trg_top repair-trg_top route-trg_top gds-trg_top clock-report-trg_top
+.PHONY: synth-trg_top floorplan-trg_top place-trg_top cts-trg_top repair-trg_top route-trg_top gds-trg_top clock-report-trg_top \
+	views-trg_top handoff-trg_top
 synth-trg_top: $(TOP_NETLIST)
 floorplan-trg_top: $(TOP)/floorplan/floorplan.odb
 place-trg_top: $(TOP)/place/place.def
@@ -27,6 +28,7 @@ cts-trg_top: $(TOP)/cts/cts.odb
 repair-trg_top: $(TOP)/repair/repair.odb
 route-trg_top: $(TOP)/final/trg_top.def
 gds-trg_top: $(TOP)/final/trg_top.gds
+views-trg_top: $(TOP)/views/trg_top.lef
 
 # synthesis from a copy of the committed rtl folder, with the partition as a black box timed by its abstract
 $(TOP)/synth/inputs.sha: force
@@ -108,6 +110,37 @@ $(TOP)/final/trg_top.gds: $(TOP)/final/trg_top.def $(TOP_MATCHER_GDS) scripts/st
 	  -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(abspath $(TOP_MATCHER_LEF))" \
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS) $(TOP_MATCHER_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream.log
 	@test -s $@
+
+# the block's views for the chip: Liberty of each corner, each in a session of its own, and the abstract
+$(TOP)/views/inputs.sha: $(TOP)/final/trg_top.def force
+	$(call stamp,$(TOP)/final/trg_top.odb $(foreach corner,$(VIEW_CORNERS),$(TOP)/final/trg_top_$(corner).spef \
+	  $(TOP_MATCHER_VIEWS)/trg_matcher_$(corner).lib) $(TOP_FLOW_SDC) flow/trg_top/views.tcl flow/trg_top/abstract.tcl $(TOP_CONFIG),VIEW_CORNERS)
+
+$(TOP)/views/trg_top.lef: $(TOP)/views/inputs.sha
+	for corner in $(VIEW_CORNERS); do \
+	  env $(TOP_SETTINGS) INPUT=$(TOP)/final/trg_top.odb SPEF=$(TOP)/final/trg_top_$$corner.spef SDC=$(TOP_FLOW_SDC) \
+	    OUT=$(@D) VIEW_CORNER=$$corner $(LAYOUT) -log $(@D)/views_$$corner.log flow/trg_top/views.tcl || exit 1; \
+	  test -s $(@D)/trg_top_$$corner.lib || { echo "views: no $(@D)/trg_top_$$corner.lib"; exit 1; }; \
+	done
+	env $(TOP_SETTINGS) INPUT=$(TOP)/final/trg_top.odb OUT=$(@D) $(LAYOUT) -log $(@D)/abstract.log flow/trg_top/abstract.tcl
+	@test -s $@
+
+# hand-off of the block, with the partition's parasitics where its route has written them
+HANDOFF := build/handoff
+TOP_MATCHER_FINAL ?= build/trg_matcher/final
+
+handoff-trg_top: $(TOP)/final/trg_top.gds $(TOP)/views/trg_top.lef
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/final/trg_top.gds $(TOP)/final/trg_top.v $(TOP)/views/trg_top.lef $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/trg_top_$(corner).lib $(TOP)/final/trg_top_$(corner).spef) $(HANDOFF)/
+	cp constraints/trg_top_func.sdc constraints/trg_top_shift.sdc flow/trg_top/htree.tcl $(HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+	  if test -s $(TOP_MATCHER_FINAL)/trg_matcher_$$corner.spef; then \
+	    cp $(TOP_MATCHER_FINAL)/trg_matcher_$$corner.spef $(HANDOFF)/; \
+	  else \
+	    echo "handoff: no $(TOP_MATCHER_FINAL)/trg_matcher_$$corner.spef, so the partition's parasitics are left out"; \
+	  fi; \
+	done
 
 # clock figures of the latest layout, one corner to a session
 CLOCK_REPORT_DB ?= $(TOP)/cts/cts.odb
