@@ -37,3 +37,4 @@ trg_matcher/014,trg_matcher,818a4c6,signoff,0.070,0.00,0.069,,0,798270,43935,SIG
 trg_top/010,trg_top,0d0248f,route,0.230,0.000,0.187,,0,573332,26579,rows a site short of the die's west and east edges; stream inside the die; repair keeps 12% of load and slew limits; fast hold +0.059; 690 hold cells 1.66%; taps within 4 ps slow
 trg_top/010,trg_top,0d0248f,signoff,0.073,0.000,0.044,,,,,slack clocks electrical routing antenna placement macros grid pass; worst load 283.7 of 300 fF
 trg_top/011,trg_top,6a9040f,route,0.230,0.000,0.187,,0,573332,26579,layout of run 010; routed netlist and slow typ fast SPEF written by the route target; SPEF equal to sign-off's extraction
+trg_top/012,trg_top,7e505e0,handoff,0.230,0.000,0.187,,0,573332,26579,layout of run 010; handoff-trg_top builds stream netlist abstract Liberty per corner SPEF SDC and H-tree script into build/handoff; partition SPEF absent
