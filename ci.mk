@@ -9,10 +9,13 @@ CI := build/ci
 CI_LAYOUT_trg_matcher := final-trg_matcher
 CI_LAYOUT_trg_top := route-trg_top
 
-.PHONY: ci ci-lock ci-model ci-function ci-layout ci-early ci-floorplan ci-gate ci-equiv
+.PHONY: ci ci-lock ci-model ci-function ci-backend ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-own
 .PHONY: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
-ci: ci-lock ci-model ci-function ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-own
+# benches and mutants run beside the layout; the checks of the layout run one after another,
+# since they share the layout's stage stamps
+ci: ci-lock ci-model
+	$(MAKE) -j 2 ci-function ci-backend
 	@echo "ci: every check passed"
 
 ci-lock:
@@ -21,9 +24,13 @@ ci-lock:
 ci-model:
 	python3 -m pytest -q model
 
-# benches, with mutants from the first landing whose benches pass
-ci-function: $(addprefix ci-function-,$(LEVELS))
+ci-function:
+	$(MAKE) ci-function-trg_matcher
+	$(MAKE) ci-function-trg_top
 
+ci-backend:
+	$(MAKE) -j 1 ci-layout
+	$(MAKE) -j 1 ci-early ci-floorplan ci-gate ci-equiv ci-own
 
 ci-layout:
 	$(MAKE) $(CI_LAYOUT_trg_matcher)
@@ -31,24 +38,23 @@ ci-layout:
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
-
-ci-floorplan: ci-layout
+ci-floorplan:
 	$(MAKE) check-floorplan-trg_matcher check-floorplan-trg_top
 
-ci-gate: ci-layout
+ci-gate:
 	$(MAKE) check-flow-trg_matcher check-flow-trg_top
 
-ci-equiv: ci-layout
+ci-equiv:
 	$(MAKE) equiv-trg_matcher equiv-trg_top
 
-ci-own: ci-layout
+ci-own:
 	$(MAKE) reset-check scan-shift utilization hold-area
 
 define level_checks
 ci-function-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j 4 --out $(CI)/$(1)/function
 
-ci-early-$(1): ci-layout
+ci-early-$(1):
 	signoff run signoff/$(1).toml --early build/$(1)/place/place.def -j 4 --out $(CI)/$(1)/early
 endef
 
