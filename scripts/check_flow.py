@@ -76,8 +76,10 @@ def read_pending(paths):
             if not line.strip() or line.lstrip().startswith("#"):
                 continue
             key, _, reason = line.strip().partition(" ")
-            parts = key.split(":", 2)
-            if len(parts) < 2:
+            if ":" in key:
+                continue
+            parts = key.split("/", 2)
+            if len(parts) < 2 or not parts[1].startswith("flow_"):
                 continue
             rows.append({"key": key, "name": parts[0], "check": parts[1],
                          "item": parts[2] if len(parts) == 3 else None, "reason": reason.strip(), "used": False})
@@ -182,7 +184,7 @@ def main():
     open_failures = {}
     pending = 0
     for check, item, detail in found:
-        key = f"{arguments.name}:{check}" + (f":{item}" if item is not None else "")
+        key = f"{arguments.name}/{check}" + (f"/{item}" if item is not None else "")
         row = pending_row(rows, arguments.name, check, item)
         if row:
             pending += 1
@@ -193,7 +195,7 @@ def main():
         for key, detail in entries[:SHOWN]:
             print(f"FAIL {key}  {detail}")
         if len(entries) > SHOWN:
-            print(f"FAIL {arguments.name}:{check}  and {len(entries) - SHOWN} more of this check")
+            print(f"FAIL {arguments.name}/{check}  and {len(entries) - SHOWN} more of this check")
     for row in rows:
         if matches(row["name"], arguments.name) and row["check"].startswith("flow_") and not row["used"]:
             print(f"note: the pending row {row['key']} matches no failure")
