@@ -12,6 +12,7 @@ MATCHER_CTS_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_
 MATCHER_ROUTE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS HOLD_SLACK_MARGIN \
 	HOLD_AREA_LIMIT ANTENNA_MARGIN ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
 MATCHER_FINAL := $(MATCHER)/final/trg_matcher
+MATCHER_SPEFS := $(foreach corner,slow typ fast,$(MATCHER_FINAL)_$(corner).spef)
 MATCHER_RTL_TREE := $(shell git rev-parse --verify --quiet $(MATCHER_COMMIT):rtl)
 MATCHER_RTL_COPY := $(MATCHER)/rtl_commit
 
@@ -22,7 +23,8 @@ floorplan-trg_matcher: $(MATCHER)/floorplan/floorplan.odb
 place-trg_matcher: $(MATCHER)/place/place.odb
 cts-trg_matcher: $(MATCHER)/cts/cts.odb
 route-trg_matcher: $(MATCHER)/route/route.odb
-final-trg_matcher: $(MATCHER_FINAL).def $(MATCHER_FINAL).gds $(MATCHER_FINAL).v $(MATCHER)/views/trg_matcher.lef
+final-trg_matcher: $(MATCHER_FINAL).def $(MATCHER_FINAL).gds $(MATCHER_FINAL).v $(MATCHER)/views/trg_matcher.lef \
+	$(MATCHER_SPEFS)
 views-trg_matcher: $(MATCHER)/views/trg_matcher.lef
 
 # synthesis, from a copy of the committed rtl folder
@@ -94,6 +96,18 @@ $(MATCHER_FINAL).gds: $(MATCHER_FINAL).def
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream.log
 	@test -s $@
 
+# parasitics of each corner, extracted from the routed DEF with the kit's rules as sign-off extracts them
+# They come from OpenROAD, as the router's own extraction of the same layout differs from sign-off's.
+MATCHER_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+$(MATCHER)/final/spef_inputs.sha: $(MATCHER_FINAL).def force
+	$(call stamp,$< flow/trg_matcher/spef.tcl $(MATCHER_RCX_RULES) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),)
+
+$(MATCHER_SPEFS) &: $(MATCHER)/final/spef_inputs.sha
+	DEF=$(MATCHER_FINAL).def RCX_RULES=$(MATCHER_RCX_RULES) OUT=$(@D) \
+	openroad -no_splash -no_init -exit -threads $(THREADS) -log $(@D)/spef.log flow/trg_matcher/spef.tcl
+	@for file in $(MATCHER_SPEFS); do test -s $$file || { echo "spef: no $$file"; exit 1; }; done
+
 # abstract views for the top, one session per corner
 MATCHER_VIEW_SOURCE := $(MATCHER_FINAL).odb
 
@@ -110,3 +124,4 @@ $(MATCHER)/views/trg_matcher.lef: $(MATCHER)/views/inputs.sha
 
 check-floorplan-trg_matcher: $(MATCHER_FINAL).def
 	openroad -python -exit scripts/check_floorplan.py $< flow/trg_matcher/config.mk
+
