@@ -155,6 +155,7 @@ foreach blockage [$block getBlockages] {
 }
 
 # cells
+# A cell never takes the name of a net, since a netlist cannot hold both.
 proc add_cell {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [dbu $x] [dbu $y]
@@ -178,10 +179,10 @@ proc add_diode {inst} {
 
 # The root, the two bar buffers and the branch to the top's own registers stand together
 # in the passage east of the centre, where the rows begin.
-set root [add_cell sg13g2_buf_16 clk_root [expr {$centre_x + 4}] [expr {$centre_y - 12}]]
-set west [add_cell sg13g2_buf_16 clk_bar_west [expr {$centre_x + 4}] [expr {$centre_y - 4}]]
-set east [add_cell sg13g2_buf_16 clk_bar_east [expr {$centre_x + 4}] [expr {$centre_y + 4}]]
-set branch [add_cell sg13g2_buf_16 clk_branch [expr {$centre_x + 30}] $centre_y]
+set root [add_cell sg13g2_buf_16 clk_root_buffer [expr {$centre_x + 4}] [expr {$centre_y - 12}]]
+set west [add_cell sg13g2_buf_16 clk_bar_west_buffer [expr {$centre_x + 4}] [expr {$centre_y - 4}]]
+set east [add_cell sg13g2_buf_16 clk_bar_east_buffer [expr {$centre_x + 4}] [expr {$centre_y + 4}]]
+set branch [add_cell sg13g2_buf_16 clk_branch_buffer [expr {$centre_x + 30}] $centre_y]
 set root_net [add_net clk_root]
 set top_net [add_net clk_top]
 [$root findITerm A] connect $clock_net
@@ -211,7 +212,7 @@ foreach half {west east} {
     lassign [dict get $drops $half $side] iterm x y
     set name [[$iterm getInst] getName]
     set tap_y [expr {$side eq "south" ? $y : $y - $row_height}]
-    set tap [add_cell sg13g2_buf_8 clk_tap_$name [expr {$x - $tap_input_x}] $tap_y]
+    set tap [add_cell sg13g2_buf_8 clk_tap_${name}_buffer [expr {$x - $tap_input_x}] $tap_y]
     set tap_net [add_net clk_tap_$name]
     [$tap findITerm A] connect $bar_net
     [$tap findITerm X] connect $tap_net
@@ -578,7 +579,7 @@ puts "htree: taps at [format %.3f [tap_arrival]] ns, the partitions' leaves at [
 balance clk_delay $root_net [list [$branch findITerm A]] [leaf_arrival] {register_arrival clk} \
   [expr {$centre_x + 12}] [expr {$centre_y - 16}]
 $branch setPlacementStatus FIRM
-set_dont_touch clk_branch
+set_dont_touch clk_branch_buffer
 
 set pclk_net [[$block findBTerm pclk] getNet]
 set pclk_loads {}
