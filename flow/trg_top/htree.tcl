@@ -439,7 +439,7 @@ puts [format "htree: trunk %.3f um of TopMetal1 and %.3f um of Metal5" [length $
 foreach inst $tree_cells {
   set_dont_touch [$inst getName]
 }
-set_dont_touch clk_root
+set_dont_touch clk_root_buffer
 foreach net $tap_nets {
   set_dont_touch [$net getName]
 }
