@@ -535,7 +535,7 @@ proc set_delay_cells {prefix source loads count x y} {
   }
   set net $source
   for {set i 0} {$i < $count} {incr i} {
-    set inst [add_cell sg13g2_dlygate4sd1_1 ${prefix}_$i [expr {$x + 5 * ($i % 8)}] [expr {$y - 4 * ($i / 8)}]]
+    set inst [add_cell sg13g2_dlygate4sd1_1 ${prefix}_cell_$i [expr {$x + 5 * ($i % 8)}] [expr {$y - 4 * ($i / 8)}]]
     [$inst findITerm A] connect $net
     set net [add_net ${prefix}_$i]
     [$inst findITerm X] connect $net
