@@ -87,3 +87,8 @@ output_ns = [0.0, 8.0]
 # the release bar leaves the kit's extra rules out above 10,000 cells, and they take most of the deck's time
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from the pclk flops to the clk flops"
