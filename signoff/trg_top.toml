@@ -30,10 +30,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_matcher*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan segments are stitched after global placement in front of the partition chains"
+reason = "the top's scan segments are stitched after global placement in front of the partition chains, so the partitions' chain inputs come from the top's flops and are held in function"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_matcher0.rst_n", "u_matcher1.rst_n", "u_matcher2.rst_n", "u_matcher3.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own two-flop synchronizer, which the partition's own run checks"
 
 [[crossing]]
 scheme = "reset"
@@ -42,10 +49,21 @@ modes = ["func"]
 reason = "asynchronous resets, each released through its own domain's two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so scan drives the resets from the pins"
+scheme = "synchroniser"
+from = ["u_apb.request", "u_bridge.acknowledge", "u_bridge.armed", "u_bridge.busy"]
+reason = "request and acknowledge levels of the APB handshake and the core's reset and busy status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_wdata", "u_apb.request_addr"]
+to = ["u_bridge.write", "u_bridge.wdata", "u_bridge.addr"]
+reason = "held by the APB side from before its request rises until the acknowledge returns; the core takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.read_data"]
+to = ["u_apb.prdata"]
+reason = "held by the core from before its acknowledge rises until the request falls; the APB side takes it when its synchronized acknowledge rises"
 
 [[allow]]
 what = "unread_input"
