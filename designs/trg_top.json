@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=window"
+      "+test=window",
+      "+test=crossings"
     ]
   },
   "spec": "doc/plan.rst",
