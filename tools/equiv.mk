@@ -32,6 +32,10 @@ EQUIV_VIEWS ?= $(or $(TOP_MATCHER_VIEWS),build/trg_matcher/views)
 equiv_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard build/$(1)/final/$(1).v build/$(1)/final/$(1).odb \
 	build/$(1)/repair/repair.odb build/$(1)/cts/cts.odb build/$(1)/place/place.odb build/$(1)/synth/$(1).v)))
 
+# the flow's synthesized netlist, the golden or candidate of the jobs that name in/synthesis.v
+equiv_synthesis = build/$(1)/synth/$(1).v
+equiv_through_synthesis = $(shell grep -ls in/synthesis.v tools/equiv/$(1)_*.yaml)
+
 # The checker refuses a path through a symbolic link and inputs in its working folder.
 equiv_folder = $(shell realpath -m build)/equiv/$(1)
 
@@ -45,6 +49,8 @@ equiv-trg_matcher equiv-trg_top: equiv-%:
 	@test -f "$(call equiv_netlist,$*)" || { echo "equiv-$*: no file $(call equiv_netlist,$*)"; exit 1; }
 	@test -f $(EQUIV_RTL_DIR)/$*.sv || { echo "equiv-$*: no $(EQUIV_RTL_DIR)/$*.sv"; exit 1; }
 	@test -n "$(wildcard tools/equiv/$*_*.yaml)" || { echo "equiv-$*: no job settings tools/equiv/$*_*.yaml"; exit 1; }
+	@test -z "$(call equiv_through_synthesis,$*)" || test -f $(call equiv_synthesis,$*) \
+	  || { echo "equiv-$*: no synthesized netlist $(call equiv_synthesis,$*)"; exit 1; }
 	@echo "equiv-$*: $(call equiv_netlist,$*) against $(EQUIV_RTL_DIR)"
 	rm -rf $(call equiv_folder,$*)
 	mkdir -p $(call equiv_folder,$*)/in
@@ -63,15 +69,15 @@ equiv-trg_matcher equiv-trg_top: equiv-%:
 # A failed run leaves the proof without hints.
 	EQUIV_STAGES=$(call equiv_folder,$*)/in/stages $(subst tools/synth.tcl,tools/equiv/hints.tcl,$(SYNTHESIZE)) \
 	  > $(call equiv_folder,$*)/synthesis.log 2>&1 || echo "equiv-$*: synthesis for hints failed, see $(call equiv_folder,$*)/synthesis.log"
-	@if cmp -s $(call equiv_folder,$*)/synthesis/$*.v build/$*/synth/$*.v; then \
+	@if cmp -s $(call equiv_folder,$*)/synthesis/$*.v $(call equiv_synthesis,$*); then \
 	  echo "equiv-$*: hints from a synthesis equal to the flow's"; \
 	else \
-	  echo "equiv-$*: note: the hints come from a synthesis that differs from build/$*/synth/$*.v"; \
+	  echo "equiv-$*: note: the hints come from a synthesis that differs from $(call equiv_synthesis,$*)"; \
 	fi
 	$(if $(EQUIV_BLACKBOXES_$*),for stage in $(call equiv_folder,$*)/in/stages/*.v; do \
 	  [ -f $$stage ] || continue; tail -n +2 $(call equiv_folder,$*)/in/reference.v.boxes >> $$stage; done)
 
-# netlist, written from the layout database if need be, without the scan outputs
+# netlists, the last one written from the layout database if need be, without the scan outputs
 	$(if $(filter %.odb,$(call equiv_netlist,$*)), \
 	  INPUT=$(call equiv_netlist,$*) OUTPUT=$(call equiv_folder,$*)/layout.v \
 	  $(LAYOUT) -log $(call equiv_folder,$*)/layout.log tools/equiv/netlist.tcl > /dev/null, \
@@ -80,17 +86,26 @@ equiv-trg_matcher equiv-trg_top: equiv-%:
 	  $(addprefix --remove-output ,$(EQUIV_SCAN_OUTPUTS)) $(addprefix --tie-box-input ,$(EQUIV_TIED_BOX_INPUTS_$*)) \
 	  --boxes $(call equiv_folder,$*)/in/reference.v.boxes
 
+	$(if $(call equiv_through_synthesis,$*), \
+	  python3 tools/equiv/functional_copy.py $(call equiv_synthesis,$*) $(call equiv_folder,$*)/in/synthesis.v --top $* \
+	    $(addprefix --remove-output ,$(EQUIV_SCAN_OUTPUTS)) $(addprefix --tie-box-input ,$(EQUIV_TIED_BOX_INPUTS_$*)) \
+	    --boxes $(call equiv_folder,$*)/in/reference.v.boxes)
+
 # one job for each settings file, all run, each passing on exit 0 alone
-# An x of the RTL may be any value only where the reference's findings report one.
-	@cd $(call equiv_folder,$*) && golden_x=free && \
-	if grep -qE '^(x|z|undriven|full_case|parallel_case) ' in/findings.txt; then golden_x=dont_care; fi && \
+# An x of the RTL may be any value only where the reference's findings report one, and the
+# stages of synthesis guide only the jobs whose golden is the reference.
+	@cd $(call equiv_folder,$*) && rtl_x=free && \
+	if grep -qE '^(x|z|undriven|full_case|parallel_case) ' in/findings.txt; then rtl_x=dont_care; fi && \
 	status=0 && \
 	for settings in $(abspath $(wildcard tools/equiv/$*_*.yaml)); do \
 	  job=$$(basename $$settings .yaml); \
+	  golden=$$(sed -n "s|^  - \['\(in/[a-z]*\.v\)'.*|\1|p" $$settings | head -1); \
+	  golden_x=free; \
+	  if [ "$$golden" = in/reference.v ]; then golden_x=$$rtl_x; fi; \
 	  sed -e "s|@TOP@|$*|; s|@LIBRARIES@|$(equiv_libraries)|; s|@GOLDEN_X@|$$golden_x|" \
 	      -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|; s|@THREADS@|$(THREADS)|; s|@JOB@|$$job|" $(abspath tools/equiv/job.yaml) > $$job.yaml; \
 	  cat $$settings >> $$job.yaml; \
-	  if [ -f in/stages/hints.lec ]; then echo "hints: ['in/stages']" >> $$job.yaml; fi; \
+	  if [ "$$golden" = in/reference.v ] && [ -f in/stages/hints.lec ]; then echo "hints: ['in/stages']" >> $$job.yaml; fi; \
 	  start=$$(date +%s); \
 	  code=0; \
 	  timeout $$(($(EQUIV_BUDGET_S) + 300)) $(EQUIV_TOOL) --config $$job.yaml > $$job.out 2>&1 || code=$$?; \
