@@ -367,11 +367,12 @@ monitor keep-out   (1740, 1340) to (1940, 1540)
 
 The keep-out sits 400 um east of the die centre (1440, 1440). It gets a hard placement blockage and routing blockages from
 Metal1 to TopMetal1, so that only TopMetal2 power crosses it. The channels between the west and east partitions are 40 um
-wide. The spine has an SRAM band from y 1321 to 1559 and a logic band of 131 um along each partition edge. Each SRAM row
+wide. The spine has an SRAM band from y 1319 to 1559 and logic bands of 129 and 131 um along the south and north partition edges. Each SRAM row
 holds, from the west, an aligner SRAM at x 20, a record SRAM at x 656 and an aligner SRAM at x 2263.5, which ends 20 um
 short of the east edge. The north row is mirrored so that its pins face the north band, and the south row is R0 with its
-pins facing the south band. Each aligner SRAM faces the partition its stream feeds. No SRAM stands within 40 um of the
-keep-out. The passage from x 1441 to 1740 joins the two bands for the merger.
+pins facing the south band. Each aligner SRAM faces the partition its stream feeds. The two rows stand 2.4 um apart, because the
+SRAMs' wells reach their edges and the kit asks 1.8 um of p-well between wells of different nets. No SRAM stands
+within 40 um of the keep-out. The passage from x 1441 to 1740 joins the two bands for the merger.
 
 Inside a partition (R0, spine edge at the bottom) the four SRAMs form a stack at the far edge from local x 20:
 ``u_utable`` with pins down, a 60 um channel, ``u_vtable`` mirrored with pins up, ``u_uvote`` with pins down, a 60 um

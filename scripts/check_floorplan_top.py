@@ -20,7 +20,7 @@ SPINE = (0, 1190, 2880, 1690)
 PARTITION_SIZE = (1420, 1190)
 PARTITIONS = {"u_matcher0": (0, 1690, "R0"), "u_matcher1": (1460, 1690, "R0"),
               "u_matcher2": (0, 0, "MX"), "u_matcher3": (1460, 0, "MX")}
-SRAM_BAND = (1321, 1559)
+SRAM_BAND = (1319, 1559)
 SRAMS_NORTH = [("u_aln_sram0", 20), ("u_rec_sram0", 656), ("u_aln_sram1", 2263.5)]
 SRAMS_SOUTH = [("u_aln_sram2", 20), ("u_rec_sram1", 656), ("u_aln_sram3", 2263.5)]
 KEEP_OUT = (1740, 1340, 1940, 1540)
