@@ -66,3 +66,20 @@ doc/layout.png: scripts/layout_picture.tcl
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) build/trg_matcher/views/trg_matcher.lef" \
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash scripts/layout_picture.tcl
+
+# hand-off views of the block and its partition
+.PHONY: handoff signoff signoff-own
+handoff:
+	$(MAKE) handoff-trg_matcher
+	$(MAKE) handoff-trg_top
+
+# the whole sign-off: both levels built to GDS, the partition judged before the top, then the project's own checks
+signoff:
+	$(MAKE) final-trg_matcher
+	signoff run signoff/trg_matcher.toml -j 6
+	$(MAKE) route-trg_top gds-trg_top
+	signoff run signoff/trg_top.toml -j 6
+	$(MAKE) signoff-own
+
+signoff-own:
+	$(MAKE) -k flat-timing clock-report-trg_top hold-area utilization scan-shift reset-check
