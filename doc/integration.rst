@@ -14,7 +14,7 @@ Views
 view                         content
 ============================ =============================================================================
 ``trg_top.gds``              the block with the partitions' and SRAMs' layouts merged
-``trg_top.lef``              outline, pins, TopMetal2 supply straps and the blockage over the keep-out
+``trg_top.lef``              outline, pins, TopMetal2 supply straps, and obstructions everywhere but the keep-out
 ``trg_top_<corner>.lib``     timing at the slow, typical and fast corners, one view per corner
 ``trg_top.v``                the routed netlist, with the partitions as instances
 ``trg_top_<corner>.spef``    parasitics of the top, and ``trg_matcher_<corner>.spef`` of the partition
@@ -32,7 +32,8 @@ ends of its TopMetal2 straps on the west and east edges. The chip's grid must jo
 static drop is held to 1.5% of the supply, and the chip has the other 1.5% of the 3% limit.
 
 Nothing of the block lies over the monitor keep-out from (1740, 1340) to (1940, 1540) um but TopMetal2 supply straps.
-The monitor is placed there by the chip.
+The monitor is placed there by the chip. The block's LEF leaves Metal1 to TopMetal1 open over the keep-out, and its
+overlap outline leaves the keep-out out, so that the monitor can be placed and wired there.
 
 Clocks and resets
 -----------------
