@@ -85,16 +85,20 @@ $(TOP)/repair/repair.odb: $(TOP)/repair/inputs.sha
 	$(LAYOUT) -log $(@D)/repair.log flow/trg_top/repair.tcl
 	@test -s $@
 
-# antenna diodes, routing, repair on extracted wires and fill, then the routed netlist and the
-# parasitics of each corner, extracted with the kit's rules as sign-off extracts them
+# antenna diodes, routing, repair on extracted wires and fill, an ECO on sign-off's parasitics,
+# then the routed netlist and the parasitics of each corner, extracted with the kit's rules as
+# sign-off extracts them
 TOP_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 $(TOP)/final/inputs.sha: $(TOP)/repair/repair.odb force
 	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF) $(TOP_RCX_RULES) $(TOP_SCRIPTS),THREADS CORNERS)
 
 $(TOP)/final/trg_top.def: $(TOP)/final/inputs.sha
-	env $(TOP_SETTINGS) INPUT=$(TOP)/repair/repair.odb SDC=$(TOP_FLOW_SDC) OUT=$(@D) \
-	$(LAYOUT) -log $(@D)/route.log flow/trg_top/route.tcl
+	mkdir -p $(TOP)/route
+	env $(TOP_SETTINGS) INPUT=$(TOP)/repair/repair.odb SDC=$(TOP_FLOW_SDC) OUT=$(TOP)/route \
+	$(LAYOUT) -log $(TOP)/route/route.log flow/trg_top/route.tcl
+	env $(TOP_SETTINGS) INPUT=$(TOP)/route/trg_top.odb SDC=$(TOP_FLOW_SDC) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
+	$(LAYOUT) -log $(@D)/eco.log flow/trg_top/eco.tcl
 	env $(TOP_SETTINGS) DEF=$@ MATCHER_LEF=$(TOP_MATCHER_LEF) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
 	openroad -no_splash -exit -threads $(THREADS) -log $(@D)/spef.log flow/trg_top/spef.tcl || { rm -f $@; exit 1; }
 	@for file in $@ $(@D)/trg_top.v $(foreach corner,$(VIEW_CORNERS),$(@D)/trg_top_$(corner).spef); do \

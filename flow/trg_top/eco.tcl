@@ -1,0 +1,193 @@
+source flow/common/libraries.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source flow/common/parasitics.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc report_slacks {stage} {
+  foreach corner $::env(CORNERS) {
+    puts "timing: $stage $corner setup wns [format %.3f [sta::worst_slack -max -scene $corner]]\
+      tns [format %.3f [sta::total_negative_slack -max -scene $corner]],\
+      hold wns [format %.3f [sta::worst_slack -min -scene $corner]] tns [format %.3f [sta::total_negative_slack -min -scene $corner]]"
+  }
+}
+
+# parasitics as sign-off extracts them
+# The kit's rules are nominal alone, so the slow corner takes 12% more capacitance and the fast
+# corner 12% less, by the unit of capacitance in the written file.
+use_lef_cut_resistance
+define_process_corner -ext_model_index 0 nominal
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(OUT)/eco_nominal.spef
+  write_spef $nominal
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  file delete $nominal
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "eco: $nominal gives no capacitance unit of 1 PF"
+    }
+    set spef $::env(OUT)/eco_$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+}
+read_extracted
+report_slacks extracted
+
+# placement and connections before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+remove_fillers
+
+# antenna diode on the partition output net
+set diode_master [$db findMaster sg13g2_antennanp]
+foreach {net_name pin_name} {hit2_data[33] rebuffer1654/A} {
+  set net [$block findNet $net_name]
+  set load [$block findITerm $pin_name]
+  set box [[$load getInst] getBBox]
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_[llength [$block getInsts]]]
+  $diode setLocation [$box xMax] [$box yMin]
+  $diode setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
+}
+global_connect
+global_route -start_incremental
+
+# setup on the failing paths
+# The flow's own estimate of these wires stays about 0.1 ns better than extraction, so the
+# repair keeps that much in hand.
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+
+# slew into the SRAM inputs
+# The SRAM's inputs are reached round its far edge, and its fast-corner limit of 0.38 ns binds
+# there. A buffer beside each pin that its driver feeds from more than 200 um away takes the
+# long wire, and the repair then aims 10% under each limit.
+set sram [$block findInst u_rec_sram0.u_sram]
+set micron [$block getDbUnitsPerMicron]
+foreach iterm [$sram getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![$iterm isInputSignal]} {
+    continue
+  }
+  set driver [lindex [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else { continue } }] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set driver_box [$driver getBBox]
+  set distance [expr {(abs([$pin_box xCenter] - [$driver_box xCenter]) + abs([$pin_box yCenter] - [$driver_box yCenter])) / double($micron)}]
+  if {$distance > 200} {
+    set name [[$iterm getMTerm] getName]
+    set location [list [expr {[$pin_box xCenter] / double($micron)}] [expr {[$pin_box yMax] / double($micron) + 6}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_rec_sram0.u_sram/$name] -location $location \
+      -buffer_name eco_sram_input -net_name eco_sram_input
+    puts "eco: buffer beside u_rec_sram0.u_sram/$name, [format %.0f $distance] um from [[$driver getInst] getName]"
+  }
+}
+repair_design -slew_margin 10
+
+# only new and changed cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# rewire the touched nets
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rewired, [lsort [dict keys $touched]]"
+global_route -end_incremental
+
+# detailed route, with the tree's drawn nets held as in the route
+set held {}
+foreach name {clk clk_bar_west clk_bar_east} {
+  set net [$block findNet $name]
+  $net setSpecial
+  lappend held $net
+}
+detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+set antenna_count [check_antennas -report_file $::env(OUT)/eco_antenna.rpt]
+if {$antenna_count > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_placement
+  detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+}
+foreach net $held {
+  $net clearSpecial
+}
+
+# fill, without decap cells
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# checks
+set antenna_count [check_antennas -report_file $::env(OUT)/antenna.rpt]
+set wiring_faults [check_wiring]
+drt::check_drc -output_file $::env(OUT)/drc.rpt
+puts "eco: $antenna_count antenna violations, $wiring_faults wiring faults"
+write_db $::env(OUT)/trg_top.odb
+write_def $::env(OUT)/trg_top.def
+write_verilog -remove_cells $fillers $::env(OUT)/trg_top.v
+
+# timing on extracted wires
+read_extracted
+report_slacks eco
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT)/eco_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/eco_electrical.rpt
