@@ -40,4 +40,4 @@ trg_top/011,trg_top,6a9040f,route,0.230,0.000,0.187,,0,573332,26579,layout of ru
 trg_top/012,trg_top,7e505e0,handoff,0.230,0.000,0.187,,0,573332,26579,layout of run 010; handoff-trg_top builds stream netlist abstract Liberty per corner SPEF SDC and H-tree script into build/handoff; partition SPEF absent
 trg_top/013,trg_top,7e505e0,density,,,,,,,,stream of run 010 without fill; kit density deck fails M1.j to M5.j TM1.c and Fil.h windows on Metal2 to Metal5; sign-off checks density only when asked
 trg_top/014,trg_top,d80f0a0,signoff,-0.021,-0.047,0.045,,0,572316,26272,SRAM rows 2.4 um apart; SIGNOFF FAIL on 3 NW.b1 markers, one slew, one antenna net and 3 setup endpoints
-trg_top/014,trg_top,d80f0a0,eco,0.169,0.000,0.055,,0,,,ECO after the route on sign-off scaled parasitics; 15 cells sized on the slow setup paths; 17 buffers beside far inputs of u_rec_sram0 and 11 from design repair; diode on hit2_data[33]; sign-off slack electrical antenna routing pass
+trg_top/015,trg_top,d80f0a0,eco,0.169,0.000,0.055,,0,,,ECO after the route on sign-off scaled parasitics; 15 cells sized on the slow setup paths; 17 buffers beside far inputs of u_rec_sram0 and 11 from design repair; diode on hit2_data[33]; sign-off slack electrical antenna routing pass

@@ -1,11 +1,11 @@
 ECO after the route
 ===================
 
-The routed top missed sign-off on three small items: setup at the slow corner, the slew into one
+The routed top of run 014 missed sign-off on three small items among others: setup at the slow corner, the slew into one
 address pin of the record SRAM at the fast corner, and one antenna. The route target now ends with an ECO stage
 (``flow/trg_top/eco.tcl``) that reads the routed database and writes the final database, DEF and netlist under their
 former names, ahead of the parasitics and the stream. The routed database before the ECO stays in
-``build/trg_top/route/``. This run has the flow of commit d80f0a0, on the RTL and partition views of the routed top before it.
+``build/trg_top/route/``. This run has the flow of commit d80f0a0, on the RTL and partition views of run 014.
 
 The stage extracts the routed nets with the kit's rules and times them with sign-off's scaling, 12% more capacitance at
 the slow corner and 12% less at the fast one. On these parasitics the flow saw a setup miss of 0.322 ns at the slow
