@@ -52,7 +52,7 @@ ci-own:
 
 define level_checks
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j 4 --out $(CI)/$(1)/function
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/$(1)/function
 
 ci-early-$(1):
 	signoff run signoff/$(1).toml --early build/$(1)/place/place.def -j 4 --out $(CI)/$(1)/early
