@@ -34,7 +34,8 @@ routing                                        pass                 pass, 0 mark
 
 After the ECO the worst slow setup path runs from ``u_rec_sram0.u_sram/A_DOUT[43]`` into ``u_records``, and the worst
 fast-corner slew is 0.186 ns on ``u_aln_sram2.u_sram/A_DIN[30]``. The flow's own figures after the stage are 0.074 ns
-of setup at the slow corner and 0.021 ns of hold at the fast one.
+of setup at the slow corner and 0.021 ns of hold at the fast one. Sign-off's DRC on the final stream finds the same 3
+NW.b1 markers at y 1559.99 as before the ECO, and no new one from the buffers beside the SRAM.
 
 The stage takes under a minute with 4 threads, 22 s of it in the detailed route, and the route target about
 5 minutes from the floorplan. Built from the floorplan by ``make route-trg_top gds-trg_top`` in a folder of its own,
