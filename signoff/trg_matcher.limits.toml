@@ -30,3 +30,8 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "bench_hits_per_tick"
 min = 75
+
+# outline at RTL freeze: 1420 x 1190 um, the first synthesis's cell area with scan flops at 62% beside the SRAM stack
+[[goal]]
+figure = "die_area_um2"
+max = 1689800

@@ -58,3 +58,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_hits_per_tick"
 min = 75
+
+# outline at RTL freeze: 2880 x 2880 um, two partitions and a channel wide, two partitions and the spine tall
+[[goal]]
+figure = "die_area_um2"
+max = 8294400
