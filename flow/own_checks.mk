@@ -87,11 +87,9 @@ FLAT_TIMING_ROOT ?= build
 flat_timing_netlist = $(FLAT_TIMING_ROOT)/$(1)/final/$(1).v
 flat_timing_spef = $(FLAT_TIMING_ROOT)/$(1)/final/$(1)_$(2).spef
 
-# Flat timing reads the libraries that sign-off reads, the platform's copy where it has one and the kit's
-# otherwise. The layout flow repairs against the kit's newer revision, which is the slower of the two.
-signoff_library = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(notdir $(1))) $(1))
-flat_timing_libraries_slow = $(foreach library,$(SLOW_LIB_FILES),$(call signoff_library,$(library)))
-flat_timing_libraries_fast = $(foreach library,$(FAST_LIB_FILES),$(call signoff_library,$(library)))
+# flat timing reads the libraries of the layout flow, which are sign-off's
+flat_timing_libraries_slow = $(SLOW_LIB_FILES)
+flat_timing_libraries_fast = $(FAST_LIB_FILES)
 flat_timing_inputs = $(foreach level,$(CHECK_LEVELS),$(call flat_timing_netlist,$(level)) $(call flat_timing_spef,$(level),$(1)))
 flat_timing_missing = $(filter-out $(wildcard $(call flat_timing_inputs,$(1))),$(call flat_timing_inputs,$(1)))
 

@@ -18,11 +18,17 @@ export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_.*
 # repair corners, and the corners of the partition's timing views
 export CORNERS := slow fast
 export VIEW_CORNERS := slow typ fast
-export SLOW_LIB_FILES := $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+
+# Sign-off times the cells on the platform's Liberty, revision 0.1.3, and not on the kit's
+# newer 0.1.4, so synthesis, repair and the views read the platform's too. For the SRAMs it
+# reads the kit's files, or copies equal to them byte for byte, since the platform's copies
+# quote one capacitance limit as a string.
+CELL_LIB_DIR := $(PLATFORM_DIR)/lib
+export SLOW_LIB_FILES := $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES := $(CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES := $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIB_FILES := $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
 # kept out of synthesis: clock gates and hold cells are placed by hand or by repair, scan flops by the scan step
