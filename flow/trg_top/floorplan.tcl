@@ -141,13 +141,43 @@ foreach x [list $partition_clock_x [expr {$channel_right + $partition_clock_x}]]
 # Rows left in the channels are removed, so that neither cells nor rails go there. The rows
 # of 18 um between the outer aligner SRAMs and the die's edges are cut too, as their rails
 # leave too little room for whole via stacks up to the straps.
-cut_rows -halo_width_x 2 -halo_width_y 1 -row_min_width 20
+# Rows keep 2.5 um above and below every SRAM, as in the partition: the first north row,
+# flipped 2.14 um above the north SRAMs, left too little PWell between its NWell and theirs
+# (NW.b1).
+set sram_row_gap 2.5
+cut_rows -halo_width_x 2 -halo_width_y $sram_row_gap -row_min_width 20
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[microns [$box xMin]] >= $channel_left && [microns [$box xMax]] <= $channel_right
       && ([microns [$box yMin]] < $spine_bottom || [microns [$box yMax]] > $spine_top)} {
     odb::dbRow_destroy $row
   }
+}
+
+# nearest rows above and below each SRAM
+foreach inst $srams {
+  set box [$inst getBBox]
+  set above {}
+  set below {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$row_box yMin] >= [$box yMax]} {
+      lappend above [microns [expr {[$row_box yMin] - [$box yMax]}]]
+    } elseif {[$row_box yMax] <= [$box yMin]} {
+      lappend below [microns [expr {[$box yMin] - [$row_box yMax]}]]
+    } else {
+      error "floorplan: row [$row getName] overlaps [$inst getName]"
+    }
+  }
+  set gaps [concat $above $below]
+  if {[llength $gaps] && [tcl::mathfunc::min {*}$gaps] < $sram_row_gap - 0.001} {
+    error "floorplan: a row lies [tcl::mathfunc::min {*}$gaps] um from [$inst getName]"
+  }
+  set nearest [lmap side [list $above $below] { expr {[llength $side] ? [format %.2f [tcl::mathfunc::min {*}$side]] : "no row"} }]
+  puts "floorplan: [$inst getName] rows [lindex $nearest 0] um above, [lindex $nearest 1] um below"
 }
 
 # pins
