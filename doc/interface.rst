@@ -58,7 +58,7 @@ port                dir   bits  use
 =================== ===== ===== ========================================================
 ``clk``             in    1     core clock
 ``rst_n``           in    1     core reset, active low, to the partition's synchronizer
-``hit_data``        in    48    hit word
+``hit_data``        in    48    hit word, with bit 12 the join flag in place of peak bit 0
 ``hit_valid``       in    1     hit word valid
 ``hit_ready``       out   1     the partition takes a word
 ``cand_data``       out   64    candidate or end-of-tick marker
@@ -114,6 +114,7 @@ address        name           access reset    fields
 0x420          THRESHOLD_C    RW     0        bits 11:0 collection charge threshold
 0x421          THRESHOLD_U    RW     0        bits 11:0 U charge threshold
 0x422          THRESHOLD_V    RW     0        bits 11:0 V charge threshold
+0x423          FRAME_HEIGHT   RW     0        bits 7:0 frame height *H* in induction pitches; above 200 acts as 200
 0x430          ORDER_ERRORS   RO     0        bits 15:0 words out of order, saturating
 0x431          WORDS          RO     0        bits 31:0 words taken at ``hit_*``, wrapping
 0x432          CANDIDATES     RO     0        bits 31:0 candidates emitted, wrapping
@@ -130,8 +131,8 @@ Requests that meet
 ================================================= ==========================================================================
 case                                              outcome
 ================================================= ==========================================================================
-table, dead mask or threshold write against hits  A hit taken after ``cfg_ack`` sees the new value. A hit taken before the
-                                                  request reached the partition and still in flight may see the old or the
+table, dead mask, threshold or frame height       A hit taken after ``cfg_ack`` sees the new value. A hit taken before the
+write against hits                                request reached the partition and still in flight may see the old or the
                                                   new value; the order is free for those hits only.
 two hits on one channel, any spacing              The later hit sees every update of the earlier one, as if hits were
                                                   processed one at a time.

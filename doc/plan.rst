@@ -54,6 +54,20 @@ P(c) is 5c/3 rounded to the nearest integer, so the predicted channel advances b
 is the same from U to V and from V to U. The offset of 100 is the back face's shift of half the wrap period. The model's
 test set checks O against crossings computed from wire coordinates.
 
+In face coordinates measured in induction pitches, collection wire *c* lies at x = 5c/6, U channel *n* runs along
+x - y = n + 50 f and V channel *m* along x + y = m + 50 f, both modulo the wrap period of 200, and the frame is *H* pitches
+tall, with *H* from 1 to 200. U channel *n* crosses wire *c* of face *f* inside the frame when its crossing height
+(5c/6 - n - 50 f) mod 200 is below *H*, which for whole *H* is the same as
+
+   k(n, f, c) = (floor(5c/6) - 50 f - n) mod 200 < H
+
+A U and V pair that crosses wire *c* is inside the frame when its U channel is, so V channel *m* crosses wire *c* inside the
+frame when k(O(m, f, c), f, c) < *H*. The V wire's own crossing height differs from the U wire's by at most 1/3 pitch, and
+one rule for the pair keeps a crossing near the frame's edges from being inside for one plane and outside for the other.
+As *c* runs along a face, k changes by at most 2 per wire and wraps at most once, so a channel crosses a face in at most
+two segments and the frame in at most four. The segment tables list these segments, and the configuration register
+``FRAME_HEIGHT`` holds *H* (*nemophila-trg interface*, section Partition registers). Both must describe the same frame.
+
 Words
 -----
 
@@ -94,7 +108,8 @@ bits     field            meaning
 4:0      peak             peak time bits 7:3 of the hit
 ======== ================ ==================================================================
 
-The partition reads no other peak time bit, so bits 14:12 of its hit port are unread.
+The partition reads no other peak time bit. On the partition's hit port, bit 12 is the join flag instead: the top sets it
+on the first word that a stream passes after it joins, and clears it on every other word. Bits 14:13 are unread.
 
 End-of-tick marker (64 bits), on the partition's candidate port after the last candidate of a tick:
 
@@ -120,22 +135,34 @@ Partition
 Intake
 ~~~~~~
 
-The hit port takes one word per cycle through a skid buffer. A word is a hit when ``empty`` is 0, its channel is below 640
-and its charge is at least the threshold of its plane (three thresholds: collection, U and V). Words pass one ordering
+The hit port takes one word per cycle through a skid buffer. A word is a hit when ``empty`` is 0, its channel is below 640,
+its channel is not dead and its charge is at least the threshold of its plane (three thresholds: collection, U and V). A
+word on a dead channel is therefore never tested and sets no mask bit. The crossings it would have made are still accepted
+through the dead channel, and a noisy channel in the dead mask cannot report a crossing twice. Words pass one ordering
 point, the extract stage, in stream order. There each word, in this order:
 
-#. Closes the previous tick. When the word's tick is later than the current tick *T* and tick *T* had no ``last`` word,
-   the partition first emits the end-of-tick marker of *T* and counts an order error.
+#. Closes the previous tick. When the word's tick is later than the current tick *T* and tick *T* has not ended, the
+   partition first emits the end-of-tick marker of *T* and counts an order error.
 #. Rolls the window. *T* is the tick of the last word that passed. A word of a later tick *t* shifts the window by
    (t - T) mod 2^16 ticks, so masks older than *t* - 2 are cleared, and *T* becomes *t*. A word of an earlier tick counts as
-   an order error and is processed as if it were of tick *T*. The first word after reset sets *T* without a shift.
-#. Is tested by the lanes, if it is a U or V hit, against the window as it stands.
+   an order error and is processed as if it were of tick *T*.
+#. Is tested against the window as it stands, by the lanes if it is a U or V hit, or by the collection test if it is a
+   collection hit.
 #. Sets its own bit in the mask of tick *T*, if it is a hit. Other words change no mask.
 #. Ends the tick, if ``last`` or ``empty`` is set, by emitting the end-of-tick marker of tick *T* after the word's
    candidates.
 
 Within a tick, a word whose channel is not above the previous word's channel counts as an order error. So does a word with
 a channel of 640 or more. Both are still processed by the rules above.
+
+Once tick *T* has ended, a word that is not later than *T* belongs to no open tick. It counts one order error and is
+discarded: it is not tested, sets no mask bit, gives no candidate and no marker, and is not counted in any marker's word
+count. It is still counted in ``WORDS``. The next word of a later tick opens that tick as usual.
+
+The first word after reset, and a word with the join flag, start the stream afresh. Such a word clears the window and the
+vote scorer's half flags, so every vote reads as fully decayed, and sets *T* to its own tick without a roll. It skips
+step 1 and the discard rule, counts no order error for its tick, and is then processed by steps 3 to 5. A stream that was
+disabled for longer than half the tick period therefore rejoins without reading its new ticks as earlier ones.
 
 The intake keeps the hit masks of ticks *T*, *T* - 1 and *T* - 2 (three masks of 640 bits) and the dead-channel mask (640 bits,
 set by configuration). A channel *fires in the window* when its bit is set in any of the three masks.
@@ -180,9 +207,60 @@ order. The rank orders the active segments by decayed vote, highest first, and t
 Candidates then leave in rank order. In that case, every hit waits before its table read until no older hit of the same
 plane and channel is still in flight, so that the rank uses every earlier update.
 
-A crossing is found by the later of its two induction hits, provided its collection hit came earlier. A crossing whose
-collection hit comes in a later tick than both induction hits is not found. This is listed as an open item in *nemophila-trg
-design review*.
+Crossings completed by a collection hit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Drifting charge passes the induction planes before it reaches the collection plane, so a crossing often has its U and V
+hits in tick *T* - 1 or *T* - 2 and its collection hit in tick *T*. A collection hit of wire *c* on face *f* therefore tests
+every U and V pair that crosses that wire inside the frame. For U channel *n* the V partner is m = O(n, f, c), and the pair
+is inside the frame when k(n, f, c) < *H*. The pairs inside the frame are numbered from the top of the frame down, pair *j*
+having U channel (s + j) mod 200 with s = (floor(5c/6) - 50 f - *H* + 1) mod 200, so they are exactly the pairs with j < *H*.
+The pair is accepted when, counting only the masks of ticks *T* - 1 and *T* - 2:
+
+* the U channel and the V channel both fire, or
+* one of them fires and the other is dead.
+
+Induction hits of tick *T* come after the collection hits of their tick, so they are not yet in the window and find the
+crossing themselves. A pair accepted with a dead channel is dead-assisted. A collection hit with at least one accepted
+pair gives one candidate, with these fields:
+
+========= ====================================================================
+field     value
+========= ====================================================================
+plane     0
+channel   U channel (s + j0) mod 200 of the accepted pair *j0* with the lowest number
+slot      0
+face      *f*
+first     *c*
+mask      bit *i* is set when pair j0 + *i* is accepted, that is U channel (s + j0 + i) mod 200
+assist    some accepted pair is dead-assisted
+vote      0
+more      an accepted pair has a number above j0 + 15
+peak      peak time bits 7:3 of the collection hit
+========= ====================================================================
+
+A candidate of an induction hit always has a vote of at least 4, so a vote of 0 marks a candidate of a collection hit. A
+collection hit reads and writes no vote. Votes rank the segments of an induction channel, and a collection hit expands no
+segment. With ``FRAME_HEIGHT`` at 0 no pair is inside the frame and collection hits give no candidate.
+
+The hardware forms the pairs by number. Bit *j* of the turned U masks holds U channel (s + j) mod 200, and bit *j* of the
+turned V masks holds V channel (P(c) + 100 f - s - j) mod 200, the partner O(s + j, f, c). The V masks take the face rotators,
+which an induction hit uses and a collection hit leaves free. The U masks take a second pair of rotators. Bits *j* of *H* and
+above are cleared.
+
+Which hit reports a crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A crossing event is one hit on each of the three channels of a crossing within three consecutive ticks, or hits on two of
+them with the third dead. It is reported by the last of its hits to pass the ordering point, so it gives one candidate.
+
+* The later induction hit reports it when the collection hit came earlier in the stream, in the same tick or one or two
+  ticks before.
+* The collection hit reports it when both induction hits, or one of them with the other channel dead, came one or two
+  ticks before.
+
+An induction hit that comes before the collection hit of its own tick, which is an order error, is missed by both rules.
+A hit that repeats on a channel in a later tick is a new event and reports again.
 
 Vote scorer
 ~~~~~~~~~~~
@@ -240,8 +318,12 @@ The vote loop runs from the table read (P1) to the write-back (P6), inside the l
 same channel sees the update. A configuration write to a table freezes P0 and P1 for one cycle, so that a bubble reaches P1
 and the write takes the SRAM port there.
 
-The other-plane masks are rotated once per face for each hit, by (100 f - n) mod 200, and the lanes pick the predicted bits
-at the fixed positions P(c). Both faces are rotated in P4, so every lane takes the rotation of its segment's face.
+For an induction hit of channel *n*, the other-plane masks are rotated once, so that bit *p* holds channel (p - n) mod 200,
+and the lane for wire *c* of face *f* takes bit (P(c) + 100 f) mod 200, which holds O(n, f, c). For a
+collection hit, P4 forms the 200 accepted pairs from the U masks, the reflected and rotated V masks and the frame
+thermometer, and P5 finds the lowest accepted U channel and the mask beside it. The collection hit's candidate enters the
+emitter in P6 as an induction hit's first candidate does, so a collection hit takes one cycle whatever the number of its
+crossings, and gives at most one candidate.
 
 Top
 ---
@@ -269,7 +351,9 @@ A disabled stream's words are taken and discarded. When streams are enabled by a
 aligner sets one join tick *J*, one later than the latest tick received on any stream since reset. A newly enabled stream
 discards words of ticks before *J* and joins at its first word of tick *J* or later. Its join tick is then passed to the merger
 and the window counter, which take the module in from that tick. When no word has been received since reset, *J* is the
-tick of the first word that an enabled stream presents. Disabling a stream discards its queued words at once.
+tick of the first word that an enabled stream presents. Disabling a stream discards its queued words at once. The first word
+that a stream passes to its partition after joining carries the join flag in bit 12, in place of peak time bit 0, which the
+partition does not read. Every other word passes with bit 12 cleared.
 
 Merger
 ~~~~~~
@@ -277,7 +361,8 @@ Merger
 The merger takes the four candidate streams through skid buffers and emits one merged stream in tick order, up to two
 candidates per cycle, with the module number added. For tick *t* it takes candidates of that tick from every joined
 module. Within a tick, each module's candidates keep their order, and the interleaving between modules is free. When every
-joined module's next word is its end-of-tick marker for *t*, the merger takes all of them and closes tick *t*. Candidates and
+joined module's next word is its end-of-tick marker for *t* or a word of a later tick, the merger takes those markers and
+closes tick *t*. A module whose next word is of a later tick has skipped *t* and counts no candidate for it. Candidates and
 markers of a disabled module, and those of ticks before a module's join tick, are taken and discarded.
 
 Window counter
@@ -317,6 +402,10 @@ the top before the partition, 9 in the partition with the emitter FIFO's head as
 fourth candidate of a hit leaves the partition three cycles after the first. The top bench measures at the trigger
 primitive port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The throughput
 workload keeps the candidate load below 0.5 per hit.
+
+A collection hit takes one cycle and gives at most one candidate, so collection hits leave the rate of 75 hits per tick as
+it is, and add at most one candidate per hit to the emitter and the merger. Its candidate follows the same stages as the first
+candidate of an induction hit, so the latency figures hold for it too.
 
 Resets
 ------
