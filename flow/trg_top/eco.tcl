@@ -58,54 +58,16 @@ foreach net [$block getNets] {
 
 remove_fillers
 
-# antenna diode on the partition output net
-set diode_master [$db findMaster sg13g2_antennanp]
-foreach {net_name pin_name} {hit2_data[33] rebuffer1654/A} {
-  set net [$block findNet $net_name]
-  set load [$block findITerm $pin_name]
-  set box [[$load getInst] getBBox]
-  set diode [odb::dbInst_create $block $diode_master eco_antenna_[llength [$block getInsts]]]
-  $diode setLocation [$box xMax] [$box yMin]
-  $diode setPlacementStatus PLACED
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$diode findITerm A] connect $net
-  $net setDoNotTouch $held
-}
-global_connect
 global_route -start_incremental
 
-# setup on the failing paths
-# The flow's own estimate of these wires stays about 0.1 ns better than extraction, so the
-# repair keeps that much in hand.
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+# antenna diodes at gates that the route's repair added
+source flow/trg_top/diodes.tcl
+puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
 
-# slew into the SRAM inputs
-# The SRAM's inputs are reached round its far edge, and its fast-corner limit of 0.38 ns binds
-# there. A buffer beside each pin that its driver feeds from more than 200 um away takes the
-# long wire, and the repair then aims 10% under each limit.
-set sram [$block findInst u_rec_sram0.u_sram]
-set micron [$block getDbUnitsPerMicron]
-foreach iterm [$sram getITerms] {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || ![$iterm isInputSignal]} {
-    continue
-  }
-  set driver [lindex [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else { continue } }] 0]
-  if {$driver eq ""} {
-    continue
-  }
-  set pin_box [$iterm getBBox]
-  set driver_box [$driver getBBox]
-  set distance [expr {(abs([$pin_box xCenter] - [$driver_box xCenter]) + abs([$pin_box yCenter] - [$driver_box yCenter])) / double($micron)}]
-  if {$distance > 200} {
-    set name [[$iterm getMTerm] getName]
-    set location [list [expr {[$pin_box xCenter] / double($micron)}] [expr {[$pin_box yMax] / double($micron) + 6}]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_rec_sram0.u_sram/$name] -location $location \
-      -buffer_name eco_sram_input -net_name eco_sram_input
-    puts "eco: buffer beside u_rec_sram0.u_sram/$name, [format %.0f $distance] um from [[$driver getInst] getName]"
-  }
-}
+# the last setup and limit misses
+# The flow's own estimate of these wires stays about 0.1 ns better than extraction, so the
+# repair keeps that much in hand, and 10% of each slew limit.
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_design -slew_margin 10
 
 # only new and changed cells move

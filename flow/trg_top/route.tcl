@@ -20,44 +20,8 @@ proc report_slacks {stage} {
   }
 }
 
-# antenna diodes at the partitions
-# A partition's abstract states no gate or diffusion area, so the router counts neither the
-# gates behind its inputs nor the wire inside it that its outputs drive. A diode stands
-# beside each partition input and beside each gate that a partition drives.
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  upvar #0 diode_master diode_master diodes diodes
-  set diode [odb::dbInst_create [ord::get_db_block] $diode_master antenna_partition_$diodes]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$diode findITerm A] connect $net
-  $net setDoNotTouch $held
-  incr diodes
-}
-foreach {name x y orient} $::env(PARTITIONS) {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMin]
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          set box [[$load getInst] getBBox]
-          add_diode $net [$box xMax] [$box yMin]
-        }
-      }
-    }
-  }
-}
-puts "route: $diodes antenna diodes at the partitions"
-global_connect
+source flow/trg_top/diodes.tcl
+puts "route: [protect_gates antenna_partition] antenna diodes at the partitions and input ports"
 detailed_placement
 
 # global route
@@ -77,6 +41,7 @@ report_slacks global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
+puts "route: [protect_gates antenna_repaired] antenna diodes at gates that repair added"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -106,6 +71,9 @@ puts "route: [llength $held] drawn nets held, [lmap net $held { $net getName }]"
 # Sign-off extracts the slow corner with 12% more capacitance than these rules give, which
 # cost up to 0.3 ns on long wires and put single nets up to 1.5% over their load or slew
 # limits, so the repair keeps 0.35 ns and 12% of each load and slew limit in hand.
+# The platform's wire values give the cuts a tenth of the technology LEF's resistance, which
+# sign-off extracts with, so the repair on extracted wires takes the LEF's too.
+use_lef_cut_resistance
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
 repair_routed_timing -setup_margin 0.35 -design_args {-cap_margin 12 -slew_margin 12} -more_rounds \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
