@@ -49,6 +49,11 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
+set worst_ends {}
+foreach delay {max min} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+  lappend worst_ends [expr {$path eq "" ? "no path" : [get_full_name [get_property $path endpoint]]}]
+}
 set report [open $::env(OUT) w]
 puts $report "flat timing $mode $corner: design setup [format %.3f $setup_worst] ns, hold [format %.3f $hold_worst] ns,\
   [format %.1f $annotated]% of $nets nets with parasitics\n"
@@ -135,7 +140,7 @@ if {[llength $untimed]} {
 foreach {check delay} {setup max hold min} {
   puts $report "\nworst $check path of the design"
   close $report
-  report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $::env(OUT)
+  report_checks -path_delay $delay -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $::env(OUT)
   set report [open $::env(OUT) a]
 }
 
@@ -147,7 +152,8 @@ foreach {check delay} {setup max hold min} {
     append summary ", worst $check [format %.3f $slack] ns at $pin"
   }
 }
-append summary "; design setup [format %.3f $setup_worst] ns, hold [format %.3f $hold_worst] ns"
+append summary "; design setup [format %.3f $setup_worst] ns at [lindex $worst_ends 0],\
+  hold [format %.3f $hold_worst] ns at [lindex $worst_ends 1]"
 set faults {}
 if {$failing} {
   lappend faults "$failing boundary checks fail"
