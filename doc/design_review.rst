@@ -1,8 +1,8 @@
 nemophila-trg design review
 ===========================
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the
-requirements and the plan. They worked concrete cases through it and reported faults they could show. Each row gives the
+The plan was reviewed twice before design work, and a third time before the change for crossings completed by a
+collection hit, each time by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults they could show. Each row gives the
 failing case, its severity, the fix now in *nemophila-trg implementation plan* or the reason for none, and the bench run or
 flow run that covers it. Bench runs are named ``bench:run`` after the bench of ``trg_matcher`` (partition) or ``trg_top``
 (top).
@@ -59,7 +59,7 @@ First review
        carried chain data, so partitions captured instead of shifting and SRAM enables opened.
      - Only data ports get boundary flops. ``rst_n`` goes to the partition's synchronizer, and ``scan_en`` and
        ``test_mode`` are buffered nets timed in shift mode.
-     - scan shift simulation of the assembled block (with the first full pass); four-state reset check
+     - scan shift simulation of the assembled block (``make scan-shift``); four-state reset check (``make reset-check``)
    * - DR7
      - serious
      - A table write took the single-port SRAM in the cycle in which an accepted hit sat in P1. With ``hit_ready`` flopped
@@ -83,7 +83,7 @@ First review
      - SRAM input hold at the slow corner is up to 1.05 ns on data and 0.85 ns on address. About 370 top-level SRAM inputs
        need a delay cell each, near 2% of the top's cell area before boundary fixes.
      - Figures corrected in the plan. Hold cells counted per level against 2%, with late-clocked driving flops first.
-     - hold-buffer area script at each level; sign-off slack at both corners (first full pass)
+     - hold-buffer area check at each level (``make hold-area``); sign-off slack at both corners
    * - DR11
      - rejected
      - East outputs were taken to launch at 3.5 ns of insertion and miss 2.7 ns of output delay.
@@ -118,15 +118,15 @@ Second review
        is checked against crossings computed from wire coordinates.
      - model geometry test; partition:geometry
    * - RV3
-     - open
+     - fixed
      - U and V fire in tick 10 and the collection wire at their crossing fires in tick 11. The requirements accept the
        crossing, because all three lie in the three-tick window, but the induction hits were tested before the collection
        bit was set and nothing tests them again. Drifting charge reaches the induction planes before the collection plane,
        so this order is normal.
-     - Not fixed. A collection hit would have to test every pair of U and V channels that cross its wire, up to 200 pairs,
-       and turn the pairs it finds into candidates with votes, within the hit rate. The plan states the limitation, and the
-       item stays open in the project's pending list.
-     - not covered by a bench run; listed as open
+     - A collection hit tests every U and V pair that crosses its wire inside the frame against the masks of the two
+       earlier ticks, in one cycle, and gives one candidate with a vote of 0 (plan, section Crossings completed by a
+       collection hit). The frame height is a register.
+     - partition:collection, top:collection; model test of one candidate per crossing event
    * - RV4
      - fixed
      - Streams enabled in different ticks joined at different ticks, so a merger waiting for every enabled module's marker
@@ -142,3 +142,81 @@ Second review
      - Address, write data and direction sit in flops that ``presetn`` does not clear. After ``presetn`` no request is sent
        and ``PREADY`` stays low until the acknowledge of the old access has fallen.
      - top:apb_reset
+
+Third review
+------------
+
+The third review read the plan with the design for RV3 and worked cases of order, dead masks, tick roll and wrap, rate
+and rejoin through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - RV6
+     - serious
+     - Frame height 100, wire 5 of face 0, U channel 4 and V channel 4. The U wire crosses 1/6 pitch inside the frame and
+       the V wire 1/6 pitch outside, so the V table has no wire 5. With all three hits in one tick the crossing was lost,
+       and with the collection hit a tick later it was found, so the result depended on the order of the hits.
+     - A pair is inside the frame when its U channel is. V channel *m* crosses wire *c* inside the frame when
+       k(O(m, f, c), f, c) < *H*, and the V tables follow that rule.
+     - model test of tables against the frame rule; partition:collection
+   * - RV7
+     - serious
+     - Collection channel 60 is dead and noisy. U and V fire in tick 10 and channel 60 in tick 11. The V hit accepted
+       wire 60 through the dead channel and the collection hit accepted the pair again, so one crossing gave two
+       candidates.
+     - A word on a dead channel is not a hit. It is not tested and sets no mask bit, and its crossings are still accepted
+       through the dead channel.
+     - model test of one candidate per crossing event for each dead plane; partition:tick_edges
+   * - RV8
+     - serious
+     - Stream 1 is disabled after tick 100 and enabled again at tick 40100. The partition read the new tick as earlier than
+       100, discarded every word, and the merger waited for its marker, so all four streams stopped.
+     - The aligner sets a join flag in bit 12 of the first word it passes after a join. The partition starts afresh on
+       that word as after reset, with the window and the vote flags cleared.
+     - top:long_disable; partition:tick_edges
+   * - RV9
+     - serious
+     - Wire 6 of face 0 with a frame height of 2 has pairs of U channels 4 and 5 inside the frame. Turning a thermometer
+       of two bits by floor(5c/6) = 5 gives 5 and 6 or 195 and 196, never 4 and 5.
+     - The pairs are numbered from the top of the frame, pair *j* with U channel (s + j) mod 200 and
+       s = (floor(5c/6) - 50 f - *H* + 1) mod 200, so the pairs inside are exactly those with j < *H*.
+     - partition:collection
+   * - RV10
+     - minor
+     - The induction hit's rotation and the collection hit's reflection were stated in opposite directions, so no single
+       rotator direction made both right.
+     - Each rotation states which channel bit *j* holds.
+     - partition:geometry, partition:collection
+   * - RV11
+     - serious
+     - Tick 5 ends with an empty word without ``last``. The first word of tick 6 found that tick 5 had no ``last`` word
+       and emitted a second marker of tick 5, which the merger could never close.
+     - Step 1 closes tick *T* only when it has not ended, by ``last`` or ``empty``.
+     - partition:tick_edges
+   * - RV12
+     - serious
+     - Stream 0 carries ticks 5 and 7 and skips 6. The merger waited for module 0's marker of tick 6 and all four streams
+       stopped.
+     - The merger closes tick *t* when every joined module's next word is its marker for *t* or a word of a later tick. A
+       module that skipped *t* counts no candidate for it.
+     - top:skipped_tick
+   * - RV13
+     - minor
+     - The first word after reset was exempt from the roll only, so a first word of tick 7 emitted a marker of tick 0 and
+       counted an order error.
+     - The first word after reset or a join skips step 1 and the discard rule.
+     - partition:tick_edges, partition:reset
+   * - RV14
+     - minor
+     - Frame height 10 on wire 0 has pairs of U channels 191 to 199 and 0. A track accepted 197, 198, 199 and 0, and the
+       candidate numbered by U channel reported 0 with ``more`` set, losing three adjacent crossings from its mask.
+     - The candidate reports the pairs in the order of their numbers *j* from the top of the frame, so a cluster across
+       channel 199 stays in one mask.
+     - partition:collection
