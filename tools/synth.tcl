@@ -30,6 +30,12 @@ foreach box $blackboxes {
 foreach folder $env(SYNTH_LIBRARY_DIRS) {
   read_rtl -library_dir $folder
 }
+# parameters of the top module, as name=value words
+if {[info exists env(SYNTH_PARAMETERS)]} {
+  foreach parameter $env(SYNTH_PARAMETERS) {
+    read_rtl -parameter $parameter
+  }
+}
 read_rtl -top $top {*}$env(SYNTH_FILES)
 
 read_sdc -read_dir [file dirname $env(SYNTH_SDC)] -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
