@@ -20,5 +20,6 @@ help:
 	@echo "make synth-trg_matcher place-trg_matcher cts-trg_matcher route-trg_matcher final-trg_matcher views-trg_matcher check-floorplan-trg_matcher handoff-trg_matcher"
 
 include flow/trg_matcher/rules.mk
+include flow/sizing.mk
 -include flow/trg_top/rules.mk
 -include ci.mk
