@@ -21,3 +21,27 @@ proc use_lef_cut_resistance {} {
   }
   close $lef
 }
+
+# Sign-off extracts the slow corner with 12% more capacitance than the kit's rules give, which
+# cost weak gates on long wires up to 0.3 ns. A copy of the rules with that capacitance lets
+# repair on extracted wires see the slow corner as sign-off does.
+proc slow_corner_rules {rules out} {
+  set source [open $rules]
+  set target [open $out w]
+  set table ""
+  while {[gets $source line] >= 0} {
+    if {[lindex $line 0] eq "Metal"} {
+      set table [lindex $line 2]
+    }
+    # resistance tables give two distances, then the resistance
+    if {$table ne "RESOVER" && [llength $line] == 4
+        && [string is double -strict [lindex $line 0]] && [string is double -strict [lindex $line 3]]} {
+      lassign $line distance coupling fringe resistance
+      set line "$distance [expr {$coupling * 1.12}] [expr {$fringe * 1.12}] $resistance"
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  return $out
+}

@@ -36,11 +36,14 @@ check_placement -verbose
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
 
 # setup and hold on extracted wires
-# Weak gates on long routed wires lost 0.4 ns against the global routes' estimate. Sign-off
-# adds 12% to the slow corner's wire capacitance, which the setup margin covers.
+# Weak gates on long routed wires lost 0.4 ns against the global routes' estimate. Setup and
+# limits are repaired on the slow corner's capacitance as sign-off extracts it, and hold then
+# on the rules' own, nearer the fast corner's.
 use_lef_cut_resistance
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_hold \
+  -extract_args [list -ext_model_file [slow_corner_rules $rules $::env(OUT)/rcx_slow.rules]]
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
 check_antennas -report_file $::env(OUT)/antenna.rpt
 
 # fill
