@@ -14,6 +14,7 @@ module trg_align_control (
   input  logic [3:0][15:0] next_tick,
   input  logic [3:0][8:0]  discarded,
   output logic [3:0]       keep,
+  output logic [3:0]       joining,
   output logic [3:0]       flush,
   output logic [15:0]      release_tick,
   output logic             release_valid,
@@ -95,8 +96,6 @@ module trg_align_control (
   end
 
   // word classes
-  logic [3:0] joining;
-
   for (genvar s = 0; s < 4; s++) begin : g_class
     assign joining[s] = first_candidates[s] & (~join_set | ~later(join_tick, port_tick[s]));
     assign keep[s] = port_valid[s] & enabled[s] & (joined[s] | joining[s]);

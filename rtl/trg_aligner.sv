@@ -13,6 +13,7 @@ module trg_aligner (
   output logic [15:0] last_tick,
   output logic [15:0] next_tick,
   input  logic        keep,
+  input  logic        joining,
   input  logic        flush,
   input  logic [15:0] release_tick,
   input  logic        release_valid,
@@ -81,6 +82,15 @@ module trg_aligner (
     end
   end
 
+  // join flag in place of peak time bit 0, set only on the word that joins; a stream waiting to
+  // join has nothing queued, so that word always moves on in the cycle that it joins
+  logic [47:0] port_word;
+
+  always_comb begin
+    port_word = port_data;
+    port_word[12] = joining;
+  end
+
   assign port_tick = port_data[45:30];
   assign last_tick = port_data[45:30];
   assign next_tick = take ? hit_data[45:30] : port_data[45:30];
@@ -147,12 +157,12 @@ module trg_aligner (
   assign spill_read = drain & ~spill_empty & (reserved < 4'd8) & ~flush;
 
   assign fifo_push = (capture_valid | port_to_fifo) & ~flush;
-  assign fifo_push_data = capture_valid ? capture_data : port_data;
+  assign fifo_push_data = capture_valid ? capture_data : port_word;
 
   assign sram_enable = port_to_sram | spill_read;
   assign sram_write = port_to_sram;
   assign sram_addr = port_to_sram ? spill_write_pointer : spill_read_pointer;
-  assign sram_wdata = port_data;
+  assign sram_wdata = port_word;
 
   trg_clock_gate u_capture_gate (
     .clk         (clk),

@@ -177,6 +177,7 @@ module trg_top (
   logic [3:0][15:0] last_tick;
   logic [3:0][15:0] next_tick;
   logic [3:0]       keep;
+  logic [3:0]       joining;
   logic [3:0]       flush;
   logic [3:0][8:0]  discarded;
   logic [15:0]      release_tick;
@@ -213,6 +214,7 @@ module trg_top (
     .next_tick        (next_tick),
     .discarded        (discarded),
     .keep             (keep),
+    .joining          (joining),
     .flush            (flush),
     .release_tick     (release_tick),
     .release_valid    (release_valid),
@@ -236,6 +238,7 @@ module trg_top (
     .last_tick     (last_tick[0]),
     .next_tick     (next_tick[0]),
     .keep          (keep[0]),
+    .joining       (joining[0]),
     .flush         (flush[0]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
@@ -263,6 +266,7 @@ module trg_top (
     .last_tick     (last_tick[1]),
     .next_tick     (next_tick[1]),
     .keep          (keep[1]),
+    .joining       (joining[1]),
     .flush         (flush[1]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
@@ -290,6 +294,7 @@ module trg_top (
     .last_tick     (last_tick[2]),
     .next_tick     (next_tick[2]),
     .keep          (keep[2]),
+    .joining       (joining[2]),
     .flush         (flush[2]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
@@ -317,6 +322,7 @@ module trg_top (
     .last_tick     (last_tick[3]),
     .next_tick     (next_tick[3]),
     .keep          (keep[3]),
+    .joining       (joining[3]),
     .flush         (flush[3]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
