@@ -18,7 +18,7 @@ module trg_fifo #(
 
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
-  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [WIDTH-1:0]   entry [2**POINTER];
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -44,6 +44,12 @@ module trg_fifo #(
     end
 
     assign entry[i] = value;
+  end
+
+  // pointers never pass DEPTH - 1; the codes above it read the last entry, which defines every read
+  // and keeps the read mux as small as an undefined read would
+  for (genvar i = DEPTH; i < 2**POINTER; i++) begin : g_unused
+    assign entry[i] = entry[DEPTH-1];
   end
 
   assign head_data = entry[read_pointer];
