@@ -225,8 +225,31 @@ foreach half {west east} {
   }
 }
 detailed_placement
+
+# Where a row is full, legalization can push a diode off its gate's row, and the wires then
+# miss one of the two stacks. Such a diode goes back beside its gate, and the cells it lands
+# on are placed again around the tree's fixed cells.
+set pairs [list $root $root_diode]
+dict for {half sides} $taps {
+  dict for {side pair} $sides {
+    lappend pairs {*}$pair
+  }
+}
+set moved 0
+foreach {inst diode} $pairs {
+  set box [$inst getBBox]
+  if {[[$diode getBBox] yMin] != [$box yMin]} {
+    $diode setOrient [$inst getOrient]
+    $diode setLocation [$box xMax] [$box yMin]
+    puts "htree: [$diode getName] back beside [$inst getName]"
+    incr moved
+  }
+}
 foreach inst $tree_cells {
   $inst setPlacementStatus FIRM
+}
+if {$moved} {
+  detailed_placement
 }
 
 # wires
