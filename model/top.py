@@ -1,3 +1,5 @@
+from collections import deque
+
 from matcher import MatcherModel, hit_fields, is_marker, tick_later
 
 MASK16 = 0xFFFF
@@ -18,6 +20,7 @@ WINDOW_TICKS = 16
 COUNT_MAX = 255
 SUM_MAX = 4095
 MODULES = 4
+JOIN_FLAG = 1 << 12
 
 
 def partition_address(module, cfg_addr):
@@ -66,8 +69,9 @@ class TopModel:
         self.join_tick = None
         self.enabled = [False] * MODULES
         self.joined = [False] * MODULES
+        self.flag_next = [False] * MODULES
         self.module_join = [None] * MODULES
-        self.queues = [[] for _ in range(MODULES)]
+        self.queues = [deque() for _ in range(MODULES)]
         self.merge_tick = None
         self.tick_counts = [0] * MODULES
         self.tick_records = []
@@ -128,7 +132,7 @@ class TopModel:
             if gone >> m & 1:
                 self.enabled[m] = False
                 self.joined[m] = False
-                self.queues[m] = []
+                self.queues[m] = deque()
         if newly:
             if self.latest is None:
                 self.pending_join = True
@@ -168,6 +172,13 @@ class TopModel:
                 self.count_discard()
                 return
             self.joined[stream] = True
+            self.flag_next[stream] = True
+
+        # join flag on the first word passed after joining
+        word &= ~JOIN_FLAG
+        if self.flag_next[stream]:
+            word |= JOIN_FLAG
+            self.flag_next[stream] = False
         for out in self.partitions[stream].push(word):
             if not tick_later(self.module_join[stream], word_tick(out)):
                 self.queues[stream].append(out)
@@ -203,18 +214,20 @@ class TopModel:
             ready = True
             for m in needed:
                 queue = self.queues[m]
-                while queue and not is_marker(queue[0]):
-                    word = queue.pop(0)
-                    assert word_tick(word) == t, f"module {m} candidate of tick {word_tick(word):#x} while merging {t:#x}"
-                    self.merge_candidate(m, word)
+                while queue and not is_marker(queue[0]) and word_tick(queue[0]) == t:
+                    self.merge_candidate(m, queue.popleft())
                 if not queue:
                     ready = False
                 else:
-                    assert word_tick(queue[0]) == t, f"module {m} marker of tick {word_tick(queue[0]):#x} while merging {t:#x}"
+                    head = word_tick(queue[0])
+                    assert head == t or tick_later(head, t), f"module {m} word of tick {head:#x} while merging {t:#x}"
             if not ready:
                 return
+
+            # a module whose next word is of a later tick skipped t and keeps that word
             for m in needed:
-                self.queues[m].pop(0)
+                if word_tick(self.queues[m][0]) == t:
+                    self.queues[m].popleft()
             self.close(t)
             self.merge_tick = None
 
