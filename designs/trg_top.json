@@ -77,7 +77,8 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=window",
-      "+test=crossings"
+      "+test=crossings",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/plan.rst",

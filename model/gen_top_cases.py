@@ -6,8 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from matcher import (ADDR_CANDIDATES, ADDR_DEAD, ADDR_ORDER_ERRORS, ADDR_STATUS, ADDR_THRESHOLD_C,
-                     ADDR_THRESHOLD_U, ADDR_THRESHOLD_V, ADDR_WORDS, U_START, V_START, empty_word,
+from matcher import (ADDR_CANDIDATES, ADDR_DEAD, ADDR_FRAME_HEIGHT, ADDR_ORDER_ERRORS, ADDR_STATUS,
+                     ADDR_THRESHOLD_C, ADDR_THRESHOLD_U, ADDR_THRESHOLD_V, ADDR_WORDS, U_START, V_START, empty_word,
                      hit_word, other_plane_channel, slot, table_address, table_entry)
 from top import (ADDR_CTRL, ADDR_DISCARDED, ADDR_DUMP, ADDR_JOIN, ADDR_RECORDS, ADDR_RECORDS_MISSED,
                  ADDR_THRESHOLD, ADDR_TRIGGERS, ADDR_WINDOW, TopModel, partition_address, record_module)
@@ -55,6 +55,7 @@ KIND_BARRIER = 0x1
 KIND_IDLE = 0x2
 KIND_GAP = 0x3
 KIND_REPEAT = 0x4
+KIND_TICKS = 0x5
 KIND_END = 0xF
 
 READY_LOW = 0
@@ -253,6 +254,13 @@ class Case:
         for _ in range(count):
             self.model.receive(s, word)
 
+    def stream_ticks(self, s, word, count):
+        self.streams[s].append((KIND_TICKS, count))
+        self.streams[s].append((KIND_WORD, word))
+        t = (word >> 30) & 0xFFFF
+        for i in range(count):
+            self.model.receive(s, (word & ~(0xFFFF << 30)) | (((t + i) & 0xFFFF) << 30))
+
     def send_pieces(self, pieces):
         # each stream gets a list of (word, count) pairs
         for s in range(4):
@@ -297,7 +305,7 @@ class Case:
         return start
 
     def settle(self, quiet=150):
-        self.op(OP_WAIT_TP, data=len(self.model.primitives), cycles=100)
+        self.op(OP_WAIT_TP, arg=20000, data=len(self.model.primitives), cycles=100)
         self.wait_clk(quiet)
 
     def core_reset(self, cycles=20, during=None, latest=None):
@@ -1107,8 +1115,8 @@ def window():
     case = Case("window", 20130, 17700, 20)
     rng = case.rng
 
-    # modules 0 and 1 have the other induction plane dead, so a segment over a fired wire gives a candidate
-    wide = [Module(rng, 8, 8, 30, slots=(4, 4), dead=range(240, 640)) for _ in range(2)]
+    # modules 0 and 1 have the V plane dead, so a U segment over a fired wire gives a candidate
+    wide = [Module(rng, 8, 8, 30, slots=(4, 4), dead=range(V_START, 640)) for _ in range(2)]
     narrow = [Module(rng, 6, 6, 12, slots=(1, 3), dead=range(240, 300)) for _ in range(2)]
     modules = wide + narrow
     for m, module in enumerate(modules):
@@ -1198,12 +1206,67 @@ def window():
 
     # a window sum beyond 4095, at the highest threshold
     case.window(16, 0xFFF)
-    run([[heavy(0x0050 + i, 0, 3), heavy(0x0050 + i, 1, 3), tick_words(0x0050 + i, []), tick_words(0x0050 + i, [])]
+    run([[heavy(0x0050 + i, 0, 5), heavy(0x0050 + i, 1, 5), tick_words(0x0050 + i, []), tick_words(0x0050 + i, [])]
          for i in range(17)], dump=False)
     run([light(0x0070 + i, 0xF) for i in range(3)], dump=False)
     case.read_registers()
     case.dump()
     case.finish()
+
+
+def frame_pair(rng, wire):
+    # a U and V pair crossing the wire, at a random height in the wrap period
+    f, c = divmod(wire, 120)
+    n = ((5 * c) // 6 - 50 * f - rng.randrange(200)) % 200
+    return n, other_plane_channel(n, f, c)
+
+
+def collection_crossings(case, t):
+    rng = random.Random(23)
+    heights = [200, 40, 1, 255]
+    dead = [
+        [],
+        [U_START + n for n in rng.sample(range(200), 12)],
+        [V_START + n for n in rng.sample(range(200), 12)] + rng.sample(range(240), 6),
+        [U_START + n for n in rng.sample(range(200), 6)] + [V_START + n for n in rng.sample(range(200), 6)],
+    ]
+    for m in range(4):
+        case.write_partition(m, ADDR_FRAME_HEIGHT, heights[m])
+        case.write_dead(m, dead[m])
+
+    # ticks before the collection tick of the U and of the V hits; 0 puts them after the collection hits of its tick
+    layouts = [(1, 1), (2, 1), (1, 2), (2, 2), (3, 3), (3, 1), (1, 3), (0, 0), (0, 1)]
+    for round_index in range(len(layouts) + 2):
+        if round_index < len(layouts):
+            u_back, v_back = layouts[round_index]
+            wires, per_wire, background = sorted(rng.sample(range(240), 10)), 3, 12
+        else:
+            u_back, v_back = 1, rng.choice((1, 2))
+            wires, per_wire, background = sorted(rng.sample(range(240), 40)), 2, 70
+        if round_index == len(layouts) + 1:
+            case.write_partition(3, ADDR_FRAME_HEIGHT, 0)
+            case.write_partition(1, ADDR_FRAME_HEIGHT, 130)
+        hits = [{} for _ in range(4)]
+        for wire in wires:
+            hits[0][wire] = (rng.randint(0, 4095), rng.randint(0, 255))
+            for _ in range(per_wire):
+                n, o = frame_pair(rng, wire)
+                hits[u_back][U_START + n] = (rng.randint(0, 4095), rng.randint(0, 255))
+                hits[v_back][V_START + o] = (rng.randint(0, 4095), rng.randint(0, 255))
+        for channel in rng.sample(range(U_START, 640), background):
+            hits[rng.choice((1, 2))][channel] = (rng.randint(0, 4095), rng.randint(0, 255))
+        words = []
+        for back in (3, 2, 1, 0):
+            words += tick_words(t - back, [(channel, charge, peak) for channel, (charge, peak) in hits[back].items()])
+        case.send([list(words) for _ in range(4)])
+        case.dump()
+        t += 4
+
+    for m in range(4):
+        case.read_partition(m, ADDR_FRAME_HEIGHT)
+        case.write_partition(m, ADDR_FRAME_HEIGHT, 0)
+        case.write_dead(m, [])
+    return t
 
 
 def crossings():
@@ -1227,6 +1290,9 @@ def crossings():
     case.window(1, 1)
     case.enable(0xF)
 
+    # crossings completed by a collection hit, under four frame heights and dead masks
+    collection_crossings(case, 0x3F03)
+
     # a group of 60 channels tests every wire once. Over four rounds the collection and the
     # other-plane channel of each wire take all four fire states, and the second phase inverts
     # the dead state of both
@@ -1235,7 +1301,7 @@ def crossings():
     phases = [
         ([w for w in range(240) if collection_dead[w]] + [V_START + o for o in range(200) if other_dead[o]], 0),
         ([w for w in range(240) if not collection_dead[w]] + [V_START + o for o in range(200) if not other_dead[o]], 0),
-        (list(range(640)), 1),
+        (list(range(240)) + list(range(V_START, 640)), 1),
     ]
     t = 0x4000
     for dead, group in phases:
@@ -1287,8 +1353,112 @@ def crossings():
     case.finish()
 
 
+def rejoin():
+    case = Case("rejoin", 20020, 8300, 22)
+    rng = case.rng
+    modules = [Module(rng, 10, 10, 12, slots=(1, 3)) for _ in range(4)]
+    for m, module in enumerate(modules):
+        case.configure(m, module)
+    crossing = Crossing(91)
+    crossing.configure(case, 2)
+    modules[2].v.pop(crossing.v, None)
+    for n in crossing.u + crossing.u_fill:
+        modules[2].u.pop(n, None)
+    case.window(3, 1)
+    case.enable(0xF)
+
+    def batch(plan, idle=None):
+        # plan: for each stream a list of ticks, each a word list; idle cycles before chosen ticks
+        start = case.gate
+        for s in range(4):
+            for index, words in enumerate(plan[s]):
+                if idle and (s, index) in idle:
+                    case.stream_idle(s, idle[(s, index)])
+                case.stream_words(s, words)
+        case.model.merge()
+        case.gate = case.new_barrier()
+        for s in range(4):
+            case.stream_barrier(s, case.gate)
+        case.release(start)
+        case.wait_streams(case.gate, cycles=sum(len(w) for p in plan for w in p) * 2 + 400)
+        case.settle()
+
+    # ticks that some streams skip, with the skipping module's next word a candidate or a marker
+    t = 0x6000
+    skipped = {2: {2}, 5: {2}, 7: {0, 1, 3}, 9: {1}, 10: {1}, 11: {1}, 13: {0, 3}, 14: {0, 1, 2, 3}}
+    plan = [[] for _ in range(4)]
+    for i in range(16):
+        for m in range(4):
+            if m in skipped.get(i, ()):
+                continue
+            if m == 2 and i in (3, 8):
+                plan[m].append(crossing.tick(t + i, 3))
+            elif m == 2 and i == 6:
+                plan[m].append(tick_words(t + i, []))
+            else:
+                plan[m].append(modules[m].random_tick(t + i, 12, 5, 5))
+    stream1_late = plan[1].index(next(w for w in plan[1] if (w[0] >> 30) & 0xFFFF == t + 12))
+    batch(plan, idle={(1, stream1_late): 300})
+    case.dump()
+    case.read_registers()
+
+    # stream 2 away for longer than half the tick period while the others run empty ticks
+    t += 16
+    stale = t - 1
+    case.enable(0xB)
+    count = 33000
+    start = case.gate
+    for m in (0, 1, 3):
+        case.stream_ticks(m, empty_word(t), count)
+        for i in range(3):
+            case.stream_words(m, modules[m].random_tick(t + count + i, 12, 5, 5))
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    case.wait_streams(case.gate, cycles=count * 3 + 400)
+    case.settle()
+    case.read(ADDR_DISCARDED)
+    case.dump()
+
+    # it rejoins past the join tick, after two words of earlier ticks, and all four go on
+    case.enable(0xF)
+    join = case.model.join_tick
+    assert join == (t + count + 3) & 0xFFFF and (join - stale) % 65536 > 32768
+    case.read(ADDR_JOIN)
+    plan = [[modules[m].random_tick((join + i) & 0xFFFF, 12, 5, 5) for i in range(8)] for m in range(4)]
+    plan[2] = ([tick_words((join - 2) & 0xFFFF, []), tick_words((join - 1) & 0xFFFF, [])]
+               + [crossing.tick((join + i) & 0xFFFF, 1 + i % 4) if i % 2 else modules[2].random_tick((join + i) & 0xFFFF, 12, 5, 5)
+                  for i in range(1, 8)])
+    batch(plan)
+    case.read(ADDR_DISCARDED)
+    for m in range(4):
+        case.read_partition(m, ADDR_ORDER_ERRORS)
+        case.read_partition(m, ADDR_WORDS)
+    case.dump()
+
+    # a short absence: the stream rejoins two ticks on, and its first word sees no mask of the ticks before
+    t = (join + 8) & 0xFFFF
+    batch([[modules[0].random_tick(t, 12, 5, 5)], [modules[1].random_tick(t, 12, 5, 5)],
+           [crossing.tick(t, 4)], [modules[3].random_tick(t, 12, 5, 5)]])
+    case.enable(0xB)
+    batch([[modules[m].random_tick(t + 1, 12, 5, 5)] if m != 2 else [] for m in range(4)])
+    case.enable(0xF)
+    join = case.model.join_tick
+    assert join == t + 2
+    case.read(ADDR_JOIN)
+    plan = [[modules[m].random_tick(join + i, 12, 5, 5) for i in range(4)] for m in range(4)]
+    plan[2] = [tick_words(join, [(V_START + crossing.v, 2000, 200)])] + [crossing.tick(join + i, 2) for i in (1, 2, 3)]
+    batch(plan)
+    case.read_partition(2, ADDR_ORDER_ERRORS)
+    case.dump()
+    case.read_registers()
+    case.finish()
+
+
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
-        crossings]
+        crossings, rejoin]
 
 
 def main():

@@ -19,6 +19,7 @@ module trg_top_stream #(
   localparam logic [3:0] KIND_IDLE    = 4'h2;
   localparam logic [3:0] KIND_GAP     = 4'h3;
   localparam logic [3:0] KIND_REPEAT  = 4'h4;
+  localparam logic [3:0] KIND_TICKS   = 4'h5;
   localparam logic [3:0] KIND_END     = 4'hF;
 
   logic [63:0] entries [DEPTH];
@@ -26,6 +27,8 @@ module trg_top_stream #(
   int          position;
   int          gap_percent;
   int          repeats;
+  logic        stepping;
+  logic [15:0] step;
   logic        taken;
 
   // source words leave at the falling edge and are taken at the rising edge
@@ -37,6 +40,8 @@ module trg_top_stream #(
     position    = 0;
     gap_percent = 0;
     repeats     = 1;
+    stepping    = 1'b0;
+    step        = '0;
     for (int i = 0; i < DEPTH; i++) begin
       entries[i] = {KIND_END, 60'd0};
     end
@@ -57,6 +62,7 @@ module trg_top_stream #(
             end
           end
           hit_data  = entries[position][47:0];
+          hit_data[45:30] = hit_data[45:30] + step;
           hit_valid = 1'b1;
           taken     = 1'b0;
           while (!taken) begin
@@ -65,13 +71,24 @@ module trg_top_stream #(
           end
           @(negedge clk);
           repeats--;
+          if (stepping) begin
+            step++;
+          end
           if (repeats == 0) begin
-            repeats = 1;
+            repeats  = 1;
+            stepping = 1'b0;
+            step     = '0;
             position++;
           end
         end
         KIND_REPEAT: begin
           repeats = int'(entries[position][31:0]);
+          position++;
+        end
+        // the next word again, one tick later each time
+        KIND_TICKS: begin
+          repeats  = int'(entries[position][31:0]);
+          stepping = 1'b1;
           position++;
         end
         KIND_BARRIER: begin

@@ -249,6 +249,12 @@ module trg_top_tb;
     while (cycle < longint'(settings[2])) begin
       @(posedge clk);
     end
+    for (int s = 0; s < 4; s++) begin
+      $display("stream %0d at barrier %0d, valid %0d, ready %0d, finished %0d", s, reached[s], hit_valid[s],
+               hit_ready[s], finished[s]);
+    end
+    $display("%0d of %0d trigger primitives, %0d of %0d dumps, operation %0d", tp_index, tp_count, dumps_done,
+             dumps_armed, op_index - 1);
     fail($sformatf("watchdog after %0d cycles", cycle));
     finish_run();
   end
@@ -636,6 +642,7 @@ module trg_top_tb;
 
   initial begin
     int     argument;
+    int     waited;
     longint rate;
     longint lowest;
     logic   any_stall;
@@ -701,7 +708,14 @@ module trg_top_tb;
           end
         end
         OP_WAIT_TP: begin
-          while (tp_index < int'(op[31:0])) @(posedge clk);
+          waited = 0;
+          while (tp_index < int'(op[31:0])) begin
+            @(posedge clk);
+            waited++;
+            if (argument != 0 && waited == argument) begin
+              fail($sformatf("%0d of %0d trigger primitives arrived in %0d cycles", tp_index, op[31:0], argument));
+            end
+          end
         end
         OP_ARM_DUMP: begin
           dumps_armed++;
