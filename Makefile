@@ -23,3 +23,4 @@ include flow/trg_matcher/rules.mk
 include flow/sizing.mk
 -include flow/trg_top/rules.mk
 -include ci.mk
+include flow/handoff.mk

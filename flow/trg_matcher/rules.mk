@@ -17,7 +17,7 @@ MATCHER_RTL_TREE := $(shell git rev-parse --verify --quiet $(MATCHER_COMMIT):rtl
 MATCHER_RTL_COPY := $(MATCHER)/rtl_commit
 
 .PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher cts-trg_matcher route-trg_matcher \
-	final-trg_matcher views-trg_matcher check-floorplan-trg_matcher handoff-trg_matcher
+	final-trg_matcher views-trg_matcher check-floorplan-trg_matcher
 synth-trg_matcher: $(MATCHER_NETLIST)
 floorplan-trg_matcher: $(MATCHER)/floorplan/floorplan.odb
 place-trg_matcher: $(MATCHER)/place/place.odb
@@ -124,15 +124,3 @@ $(MATCHER)/views/trg_matcher.lef: $(MATCHER)/views/inputs.sha
 
 check-floorplan-trg_matcher: $(MATCHER_FINAL).def
 	openroad -python -exit scripts/check_floorplan.py $< flow/trg_matcher/config.mk
-
-# hand-off of the partition
-# The mode constraints source trg_matcher.sdc from their own folder, so it goes with them.
-MATCHER_HANDOFF := build/handoff/trg_matcher
-MATCHER_HANDOFF_FILES := $(MATCHER_FINAL).gds $(MATCHER_FINAL).v $(MATCHER)/views/trg_matcher.lef \
-	$(foreach corner,slow typ fast,$(MATCHER)/views/trg_matcher_$(corner).lib) $(MATCHER_SPEFS) \
-	constraints/trg_matcher_func.sdc constraints/trg_matcher_shift.sdc constraints/trg_matcher.sdc
-
-handoff-trg_matcher: $(MATCHER_FINAL).gds $(MATCHER_FINAL).v $(MATCHER)/views/trg_matcher.lef $(MATCHER_SPEFS)
-	rm -rf $(MATCHER_HANDOFF)
-	mkdir -p $(MATCHER_HANDOFF)
-	cp $(MATCHER_HANDOFF_FILES) $(MATCHER_HANDOFF)/

@@ -20,7 +20,7 @@ TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TO
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
 .PHONY: synth-trg_top floorplan-trg_top place-trg_top cts-trg_top repair-trg_top route-trg_top gds-trg_top clock-report-trg_top \
-	views-trg_top handoff-trg_top
+	views-trg_top
 synth-trg_top: $(TOP_NETLIST)
 floorplan-trg_top: $(TOP)/floorplan/floorplan.odb
 place-trg_top: $(TOP)/place/place.def
@@ -128,23 +128,6 @@ $(TOP)/views/trg_top.lef: $(TOP)/views/inputs.sha
 	done
 	env $(TOP_SETTINGS) INPUT=$(TOP)/final/trg_top.odb OUT=$(@D) $(LAYOUT) -log $(@D)/abstract.log flow/trg_top/abstract.tcl
 	@test -s $@
-
-# hand-off of the block, with the partition's parasitics where its route has written them
-HANDOFF := build/handoff
-TOP_MATCHER_FINAL ?= build/trg_matcher/final
-
-handoff-trg_top: $(TOP)/final/trg_top.gds $(TOP)/views/trg_top.lef
-	mkdir -p $(HANDOFF)
-	cp $(TOP)/final/trg_top.gds $(TOP)/final/trg_top.v $(TOP)/views/trg_top.lef $(HANDOFF)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/trg_top_$(corner).lib $(TOP)/final/trg_top_$(corner).spef) $(HANDOFF)/
-	cp constraints/trg_top_func.sdc constraints/trg_top_shift.sdc flow/trg_top/htree.tcl $(HANDOFF)/
-	for corner in $(VIEW_CORNERS); do \
-	  if test -s $(TOP_MATCHER_FINAL)/trg_matcher_$$corner.spef; then \
-	    cp $(TOP_MATCHER_FINAL)/trg_matcher_$$corner.spef $(HANDOFF)/; \
-	  else \
-	    echo "handoff: no $(TOP_MATCHER_FINAL)/trg_matcher_$$corner.spef, so the partition's parasitics are left out"; \
-	  fi; \
-	done
 
 # clock figures of the latest layout, one corner to a session
 CLOCK_REPORT_DB ?= $(TOP)/cts/cts.odb
