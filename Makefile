@@ -22,5 +22,6 @@ help:
 include flow/trg_matcher/rules.mk
 include flow/sizing.mk
 -include flow/trg_top/rules.mk
+include flow/fill.mk
 -include ci.mk
 include flow/handoff.mk
