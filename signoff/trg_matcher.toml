@@ -4,7 +4,7 @@ design = "designs/trg_matcher.json"
 [files]
 synth = "build/trg_matcher/synth/trg_matcher.v"
 def = "build/trg_matcher/final/trg_matcher.def"
-gds = "build/trg_matcher/final/trg_matcher.gds"
+gds = "build/trg_matcher/fill/trg_matcher.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +57,4 @@ reason = "peak time bits 2:0; a candidate carries the peak time at eight-sample 
 # the release bar leaves the kit's extra rules out above 10,000 cells, and they take most of the deck's time
 [decks]
 extra_rules = false
+density = true
