@@ -4,7 +4,7 @@ design = "designs/trg_top.json"
 [files]
 synth = "build/trg_top/synth/trg_top.v"
 def = "build/trg_top/final/trg_top.def"
-gds = "build/trg_top/final/trg_top.gds"
+gds = "build/trg_top/fill/trg_top.gds"
 
 [[mode]]
 name = "func"
@@ -17,7 +17,7 @@ sdc = ["constraints/trg_top_shift.sdc"]
 [[macro]]
 name = "trg_matcher"
 lef = "build/trg_matcher/views/trg_matcher.lef"
-gds = "build/trg_matcher/final/trg_matcher.gds"
+gds = "build/trg_matcher/fill/trg_matcher.gds"
 lib = { slow = "build/trg_matcher/views/trg_matcher_slow.lib", typical = "build/trg_matcher/views/trg_matcher_typ.lib", fast = "build/trg_matcher/views/trg_matcher_fast.lib" }
 
 [[macro]]
@@ -105,6 +105,7 @@ output_ns = [0.0, 8.0]
 # the release bar leaves the kit's extra rules out above 10,000 cells, and they take most of the deck's time
 [decks]
 extra_rules = false
+density = true
 
 [[allow]]
 what = "latch"

@@ -107,7 +107,7 @@ $(TOP)/final/trg_top.def: $(TOP)/final/inputs.sha
 
 # layout with the cells', SRAMs' and partitions' own merged in
 # The stream finds LEF files from the DEF's folder, so the partition's is named in full.
-TOP_MATCHER_GDS ?= build/trg_matcher/final/trg_matcher.gds
+TOP_MATCHER_GDS ?= build/trg_matcher/fill/trg_matcher.gds
 
 $(TOP)/final/trg_top.gds: $(TOP)/final/trg_top.def $(TOP_MATCHER_GDS) scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd top=trg_top -rd out=$@ \
