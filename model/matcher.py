@@ -1,3 +1,5 @@
+import functools
+
 CHANNELS = 640
 COLLECTION_END = 240
 U_START = 240
@@ -13,6 +15,7 @@ DEAD_WORDS = 20
 ADDR_THRESHOLD_C = 0x420
 ADDR_THRESHOLD_U = 0x421
 ADDR_THRESHOLD_V = 0x422
+ADDR_FRAME_HEIGHT = 0x423
 ADDR_ORDER_ERRORS = 0x430
 ADDR_WORDS = 0x431
 ADDR_CANDIDATES = 0x432
@@ -36,13 +39,56 @@ def other_plane_channel(n, f, c):
     return (predicted_wire(c) + 100 * f - n) % PLANE_CHANNELS
 
 
+def frame_height_of(register):
+    return min(register & 0xFF, PLANE_CHANNELS)
+
+
+def crossing_height(n, f, c):
+    return ((5 * c) // 6 - 50 * f - n) % PLANE_CHANNELS
+
+
+def pair_height(plane, n, f, c):
+    # a pair is placed by its U channel, so a V channel takes its partner's height
+    u = n if plane == 0 else other_plane_channel(n, f, c)
+    return crossing_height(u, f, c)
+
+
+@functools.lru_cache(maxsize=None)
+def face_heights(plane, n, f):
+    return tuple(pair_height(plane, n, f, c) for c in range(FACE_WIRES))
+
+
+def inside_frame(plane, n, f, c, height):
+    return pair_height(plane, n, f, c) < height
+
+
+def frame_segments(plane, n, height):
+    segments = []
+    for f in range(2):
+        start = None
+        for c, k in enumerate(face_heights(plane, n, f) + (PLANE_CHANNELS,)):
+            if k < height and start is None:
+                start = c
+            elif k >= height and start is not None:
+                segments.append((f, start, c - 1))
+                start = None
+    return segments
+
+
+def first_pair_channel(f, c, height):
+    return ((5 * c) // 6 - 50 * f - height + 1) % PLANE_CHANNELS
+
+
 def tick_later(a, b):
     return 1 <= (a - b) % 65536 <= 32767
 
 
 # word builders
 
-def hit_word(tick, channel, peak=0, charge=0, last=False, empty=False):
+def hit_word(tick, channel, peak=0, charge=0, last=False, empty=False, join=None):
+    # on the partition's port bit 12 is the join flag in place of peak bit 0
+    if join is not None:
+        peak = (peak & 0xFE) | int(join)
     return ((int(last) << 47) | (int(empty) << 46) | ((tick & 0xFFFF) << 30)
             | ((channel & 0x3FF) << 20) | ((peak & 0xFF) << 12) | (charge & 0xFFF))
 
@@ -78,6 +124,7 @@ def hit_fields(word):
         "tick": (word >> 30) & 0xFFFF,
         "channel": (word >> 20) & 0x3FF,
         "peak": (word >> 12) & 0xFF,
+        "join": (word >> 12) & 1,
         "charge": word & 0xFFF,
     }
 
@@ -141,17 +188,19 @@ class MatcherModel:
         self.lanes = lanes
         self.tables = [[0] * TABLE_ENTRIES for _ in range(2)]
         self.held_half = 0
+        self.discarded = 0
         self.reset()
 
     def reset(self):
         self.dead = 0
         self.thresholds = [0, 0, 0]
+        self.frame_height = 0
         self.order_errors = 0
         self.words = 0
         self.candidates = 0
         self.masks = [0, 0, 0]
         self.tick = None
-        self.tick_had_last = False
+        self.tick_ended = False
         self.tick_candidates = 0
         self.tick_words = 0
         self.previous_channel = None
@@ -176,6 +225,8 @@ class MatcherModel:
             self.dead = (self.dead & ~(MASK32 << shift)) | (data << shift)
         elif ADDR_THRESHOLD_C <= addr <= ADDR_THRESHOLD_V:
             self.thresholds[addr - ADDR_THRESHOLD_C] = data & 0xFFF
+        elif addr == ADDR_FRAME_HEIGHT:
+            self.frame_height = data & 0xFF
 
     def read(self, addr):
         addr &= 0x7FF
@@ -187,6 +238,8 @@ class MatcherModel:
             return (self.dead >> (32 * (addr - ADDR_DEAD))) & MASK32
         if ADDR_THRESHOLD_C <= addr <= ADDR_THRESHOLD_V:
             return self.thresholds[addr - ADDR_THRESHOLD_C]
+        if addr == ADDR_FRAME_HEIGHT:
+            return self.frame_height
         if addr == ADDR_ORDER_ERRORS:
             return self.order_errors
         if addr == ADDR_WORDS:
@@ -222,6 +275,17 @@ class MatcherModel:
                 self.previous_half[plane] = [False] * TABLE_ENTRIES
                 self.current_half[plane] = [False] * TABLE_ENTRIES
         self.tick = t
+
+    def start_afresh(self, t):
+        self.masks = [0, 0, 0]
+        for plane in range(2):
+            self.previous_half[plane] = [False] * TABLE_ENTRIES
+            self.current_half[plane] = [False] * TABLE_ENTRIES
+        self.tick = t
+        self.tick_ended = False
+        self.tick_candidates = 0
+        self.tick_words = 0
+        self.previous_channel = None
 
     def close_tick(self):
         marker = marker_word(self.tick, self.tick_candidates, self.tick_words)
@@ -296,6 +360,41 @@ class MatcherModel:
                                       new_votes[s], more, peak))
         return out
 
+    # collection hits
+
+    def earlier_fires(self, channel):
+        return ((self.masks[1] | self.masks[2]) >> channel) & 1 == 1
+
+    def match_collection(self, channel, peak):
+        f, c = divmod(channel, FACE_WIRES)
+        height = frame_height_of(self.frame_height)
+        start = first_pair_channel(f, c, height)
+        accepted = []
+        assist = False
+        for j in range(height):
+            n = (start + j) % PLANE_CHANNELS
+            u = U_START + n
+            v = V_START + other_plane_channel(n, f, c)
+            u_fires = self.earlier_fires(u)
+            v_fires = self.earlier_fires(v)
+            if u_fires and v_fires:
+                accepted.append(j)
+            elif (u_fires and self.is_dead(v)) or (self.is_dead(u) and v_fires):
+                accepted.append(j)
+                assist = True
+        if not accepted:
+            return []
+        lowest = accepted[0]
+        mask = 0
+        more = False
+        for j in accepted:
+            if j - lowest < 16:
+                mask |= 1 << (j - lowest)
+            else:
+                more = True
+        return [candidate_word(self.tick, 0, (start + lowest) % PLANE_CHANNELS, 0, f, c, mask, assist, 0, more,
+                               peak)]
+
     # intake
 
     def push(self, word):
@@ -306,17 +405,22 @@ class MatcherModel:
         self.words = (self.words + 1) & MASK32
         error = False
 
-        if self.tick is None:
-            self.tick = t
+        if self.tick is None or fields["join"]:
+            self.start_afresh(t)
         elif tick_later(t, self.tick):
-            if not self.tick_had_last:
+            if not self.tick_ended:
                 out.append(self.close_tick())
                 self.count_order_error()
             self.roll(t)
-            self.tick_had_last = False
+            self.tick_ended = False
             self.tick_candidates = 0
             self.tick_words = 0
             self.previous_channel = None
+        elif self.tick_ended:
+            # no open tick takes the word
+            self.count_order_error()
+            self.discarded += 1
+            return out
         elif t != self.tick:
             error = True
 
@@ -329,21 +433,23 @@ class MatcherModel:
         self.previous_channel = channel
         self.tick_words += 1
 
-        if fields["empty"] == 0 and channel < CHANNELS:
+        if fields["empty"] == 0 and channel < CHANNELS and not self.is_dead(channel):
             plane_index = 0 if channel < COLLECTION_END else (1 if channel < V_START else 2)
             if fields["charge"] >= self.thresholds[plane_index]:
                 if plane_index > 0:
                     plane = plane_index - 1
                     n = channel - (U_START if plane == 0 else V_START)
                     candidates = self.match(plane, n, fields["peak"])
-                    self.candidates = (self.candidates + len(candidates)) & MASK32
-                    self.tick_candidates += len(candidates)
-                    out.extend(candidates)
+                else:
+                    candidates = self.match_collection(channel, fields["peak"])
+                self.candidates = (self.candidates + len(candidates)) & MASK32
+                self.tick_candidates += len(candidates)
+                out.extend(candidates)
                 self.masks[0] |= 1 << channel
 
         if fields["last"] or fields["empty"]:
             out.append(self.close_tick())
-            self.tick_had_last = True
+            self.tick_ended = True
         return out
 
     def count_order_error(self):

@@ -179,7 +179,7 @@ def vote_after(model, tick):
     coll, other, own = crossing()
     model.push(hit_word(tick, coll))
     model.push(hit_word(tick, other))
-    out = candidates(model.push(hit_word(tick, own, last=True)))
+    out = candidates(model.push(hit_word(tick, own)))
     return out[0]["vote"]
 
 
@@ -223,7 +223,7 @@ def test_window_rolls_on_tick_gaps():
     for gap, found in ((0, 1), (1, 1), (2, 1), (3, 0), (200, 0)):
         model = configured([(0, 10, table_entry([slot(0, 20, 40)]))])
         model.push(hit_word(50, coll))
-        model.push(hit_word(50, other, last=True))
+        model.push(hit_word(50, other, last=gap > 0))
         out = model.push(hit_word(50 + gap, own, last=True))
         assert len(candidates(out)) == found, gap
 
