@@ -41,17 +41,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=same_channel",
-      "+test=one_tick",
+      "+test=latency +then=same_channel",
+      "+test=one_tick +then=geometry",
       "+test=order",
       "+test=table_writes",
       "+test=stamp_wrap",
-      "+test=latency",
       "+test=backpressure",
       "+test=reset",
-      "+test=geometry",
       "+test=registers",
-      "+test=crossings"
+      "+test=crossings",
+      "+test=collection",
+      "+test=tick_edges"
     ]
   },
   "spec": "doc/plan.rst",

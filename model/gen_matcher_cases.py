@@ -5,6 +5,7 @@ import random
 from matcher import (
     ADDR_CANDIDATES,
     ADDR_DEAD,
+    ADDR_FRAME_HEIGHT,
     ADDR_ORDER_ERRORS,
     ADDR_STATUS,
     ADDR_THRESHOLD_C,
@@ -16,9 +17,12 @@ from matcher import (
     MatcherModel,
     U_START,
     V_START,
+    candidate_fields,
     empty_word,
     frame_segments,
     hit_word as stream_word,
+    first_pair_channel,
+    frame_height_of,
     is_marker,
     other_plane_channel,
     slot,
@@ -198,6 +202,9 @@ class Case:
         cfg_lines = [((op & 0xF) << 124) | ((addr & 0x7FF) << 112) | ((cond & MASK32) << 80)
                      | ((data & MASK32) << 32) | (mask & MASK32)
                      for op, addr, cond, data, mask in self.cfg_ops]
+        # the bench holds each file in an array of 8192, 4096 and 8192 words, the count included
+        assert len(hit_lines) < 8192 and len(cfg_lines) < 4096 and len(self.expect) < 8192, self.name
+        assert all(arg <= 0xFFF for op, arg, value in self.hit_ops if op == HIT_WORD), self.name
         for filename, lines, digits in (("hits.hex", hit_lines, 16), ("cfg.hex", cfg_lines, 32),
                                         ("expect.hex", self.expect, 16)):
             with open(os.path.join(folder, filename), "w") as handle:
@@ -1145,6 +1152,296 @@ def run_crossings():
     return case
 
 
+# collection hits
+
+FIRING = ("T-1", "T-2")
+DEAD = ("dead", "dead word")
+TICK_OFFSET = {"T-1": -1, "T-2": -2, "T-3": -3}
+
+
+def frame_pair(f, c, k):
+    n = ((5 * c) // 6 - 50 * f - k) % 200
+    return U_START + n, V_START + other_plane_channel(n, f, c)
+
+
+def check_collection(case, wire, out, height, is_hit):
+    f, c, pairs = wire
+    found = [candidate_fields(w) for w in out if not is_marker(w)]
+    accepted = []
+    assist = False
+    for k, u_state, v_state in pairs:
+        u_fires, v_fires = u_state in FIRING, v_state in FIRING
+        u_dead, v_dead = u_state in DEAD, v_state in DEAD
+        if k < height and ((u_fires and v_fires) or (u_fires and v_dead) or (u_dead and v_fires)):
+            accepted.append(height - 1 - k)
+            assist |= not (u_fires and v_fires)
+    label = (case.name, height, wire)
+    if not accepted or not is_hit:
+        assert found == [], label
+        return
+    lowest = min(accepted)
+    wanted = {
+        "plane": 0, "slot": 0, "face": f, "first": c, "vote": 0, "assist": int(assist),
+        "channel": (first_pair_channel(f, c, height) + lowest) % 200,
+        "mask": sum(1 << (j - lowest) for j in accepted if j - lowest < 16),
+        "more": int(any(j - lowest >= 16 for j in accepted)),
+    }
+    assert len(found) == 1, label
+    assert {key: found[0][key] for key in wanted} == wanted, (label, found[0])
+
+
+def collection_round(case, tick, wires, empty_ticks=True, close_by_word=False, charge=None):
+    # wires are (face, wire, pairs) and each pair is (crossing height, U state, V state)
+    height = frame_height_of(case.model.frame_height)
+    rng = case.rng
+    dead = []
+    earlier = {-3: [], -2: [], -1: []}
+    before, after = [], []
+    for f, c, pairs in wires:
+        for k, u_state, v_state in pairs:
+            for channel, state in zip(frame_pair(f, c, k), (u_state, v_state)):
+                if state in DEAD:
+                    dead.append(channel)
+                if state == "dead word":
+                    earlier[-1].append(channel)
+                elif state in TICK_OFFSET:
+                    earlier[TICK_OFFSET[state]].append(channel)
+                elif state == "T before":
+                    before.append(channel)
+                elif state == "T":
+                    after.append(channel)
+    case.set_dead(dead)
+    case.hits_wait_cfg()
+
+    for offset in (-3, -2, -1):
+        t = (tick + offset) & 0xFFFF
+        if earlier[offset]:
+            push_tick(case, t, earlier[offset], last=not (offset == -1 and close_by_word))
+        elif empty_ticks:
+            case.hit(empty_word(t))
+
+    # induction words of tick T ahead of its collection hits are out of channel order
+    sequence = [(channel, None) for channel in sorted(set(before))]
+    sequence += [(120 * f + c, (f, c, pairs)) for f, c, pairs in sorted(wires)]
+    sequence += [(channel, None) for channel in sorted(set(after))]
+    found = 0
+    for i, (channel, wire) in enumerate(sequence):
+        word_charge = rng.randint(0, 4095) if charge is None or wire is None else charge
+        out = case.hit(hit_word(tick, channel, rng.randint(0, 255), word_charge, last=i == len(sequence) - 1))
+        if wire is not None:
+            check_collection(case, wire, out, height, word_charge >= case.model.thresholds[0])
+        found += sum(1 for w in out if not is_marker(w))
+    return found
+
+
+def run_collection():
+    case = Case("collection", 1313)
+    write_tables(case, [geometry_entry(0, n, 200) for n in range(200)],
+                 [geometry_entry(1, n, 200) for n in range(200)])
+    case.hits_wait_cfg()
+
+    wires = [(0, 0), (0, 61), (1, 119), (1, 7), (0, 119), (1, 60), (0, 33), (1, 94)]
+    terms = [("T-1", "T-2"), ("T-2", "dead"), ("dead", "T-1"), ("dead word", "dead word")]
+    firing = [("T-1", "T-2"), ("T-2", "T-1"), ("T-1", "T-1"), ("T-2", "T-2")]
+    tick = [0x2000]
+
+    # empty ticks less than half the tick space apart, so that the target lies ahead
+    def walk_to(target):
+        t = case.model.tick
+        while (target - 8 - t) % 65536 > 0x7000:
+            t = (t + 0x7000) & 0xFFFF
+            case.hit(empty_word(t))
+
+    def play(round_wires, **options):
+        found = collection_round(case, tick[0], round_wires, **options)
+        tick[0] = (tick[0] + 7) & 0xFFFF
+        return found
+
+    # 40 is written with high bits set, which the register drops
+    for section, register in enumerate((200, 0xABCDE028, 1, 255, 130, 0)):
+        case.write(ADDR_FRAME_HEIGHT, register)
+        case.read(ADDR_FRAME_HEIGHT)
+        case.hits_wait_cfg()
+        height = frame_height_of(register)
+        inside = [k for k in (0, height - 1, height // 2) if 0 <= k < height] or [0]
+
+        # each accept term on its own, at the frame's edges and middle
+        for i, (u_state, v_state) in enumerate(terms):
+            if u_state == "T-1":
+                u_state, v_state = firing[section % 4]
+            f, c = wires[(section + i) % len(wires)]
+            k = inside[i % len(inside)]
+            play([(f, c, [(k, u_state, v_state)])])
+
+        # pairs just outside the frame fire beside the edge pair
+        if 0 < height < 200:
+            f, c = wires[(section + 4) % len(wires)]
+            outside = [(height, "T-1", "T-1"), (199, "T-2", "T-1")]
+            play([(f, c, outside)])
+            play([(f, c, outside + [(height - 1, "T-2", "T-2")])])
+
+        # ticks T - 3 and T are not counted
+        if section in (0, 4):
+            f, c = wires[(section + 5) % len(wires)]
+            play([(f, c, [(inside[-1], "T-3", "T-1"), (inside[0], "T-3", "dead")])])
+            play([(f, c, [(inside[-1], "T-2", "T-3"), (inside[0], "dead", "T-3")])])
+            play([(f, c, [(inside[-1], "T-3", "T-3")])])
+            play([(f, c, [(inside[0], "T before", "T before")])])
+            assert play([(f, c, [(inside[0], "T-1", "T")])]) == 1
+
+        # mask and more over sixteen pairs, with the lowest pair's channel above its neighbours' across 199 -> 0
+        if height >= 40:
+            f, c = (1, 0) if height == 200 else wires[section % len(wires)]
+            lowest = 40 if height >= 60 else 10
+            numbers = [lowest, lowest + 1, lowest + 15, lowest + 16, height - 1]
+            states = [("T-1", "T-2"), ("dead", "T-2"), ("T-2", "T-2"), ("T-1", "T-1"), ("T-2", "dead")]
+            play([(f, c, [(height - 1 - j, u, v) for j, (u, v) in zip(numbers, states)])])
+            play([(f, c, [(height - 1 - j, u, v) for j, (u, v) in zip(numbers[:3], states[:3])]
+                   + [(height - 1 - lowest + 1, "T-1", "T-1")])])
+
+        # two collection hits of one tick, each completing its own crossing
+        if height > 0:
+            play([(0, 30, [(inside[0], "T-1", "T-1")]), (1, 100, [(inside[-1], "T-2", "dead")])])
+
+        # the charge threshold holds for collection hits
+        if section == 0:
+            case.write(ADDR_THRESHOLD_C, 100)
+            case.hits_wait_cfg()
+            f, c = wires[2]
+            play([(f, c, [(10, "T-1", "T-2")])], charge=99)
+            play([(f, c, [(10, "T-1", "T-2")])], charge=100)
+            case.write(ADDR_THRESHOLD_C, 0)
+            case.hits_wait_cfg()
+
+        # rolls of one, two and three ticks across the tick wrap, one tick closed by the collection hit
+        if section == 4:
+            pair = [(inside[0], "T-2", "T-1")]
+            for target, pairs, options, count in (
+                    (0xFFF0, pair, {"close_by_word": True}, 1),
+                    (0x0000, pair, {}, 1),
+                    (0x0001, [(inside[-1], "T-2", "T-2")], {"empty_ticks": False}, 1),
+                    (0x0002, [(inside[-1], "T-3", "T-3")], {"empty_ticks": False}, 0)):
+                walk_to(target)
+                tick[0] = target
+                assert play([(0, 61, pairs)], **options) == count, target
+
+        # with a frame of 0 every pair is outside
+        if height == 0:
+            f, c = wires[3]
+            assert play([(f, c, [(0, "T-1", "T-1"), (1, "T-2", "dead"), (199, "dead", "T-2")])]) == 0
+
+    case.check_counters()
+    return case
+
+
+def run_tick_edges():
+    case = Case("tick_edges", 1414)
+    write_tables(case, [geometry_entry(0, n, 200) for n in range(200)],
+                 [geometry_entry(1, n, 200) for n in range(200)])
+    case.write(ADDR_FRAME_HEIGHT, 200)
+    case.hits_wait_cfg()
+
+    f, c = 0, 48
+    coll = 120 * f + c
+    u, v = frame_pair(f, c, 20)
+    u2, v2 = frame_pair(f, c, 21)
+    assert u2 < u
+
+    # the first word after reset opens a tick more than half the tick space from 0
+    case.hit(hit_word(0x9000, u, 0x40, 100))
+    case.hit(hit_word(0x9001, coll, 0x48, 100))
+    case.hit(hit_word(0x9001, v, 0x50, 100, last=True))
+    case.check_counters()
+
+    # words after their tick has ended: not tested, no mask bit, no marker
+    case.hit(hit_word(0x9010, coll, 0x10, 100, last=True))
+    case.hit(hit_word(0x9010, u, 0x18, 100))
+    case.hit(hit_word(0x900D, v, 0x20, 100, last=True))
+    case.hit(hit_word(0x9010, 700, empty=True, last=True))
+    case.hit(hit_word(0x9011, u2, 0x28, 100))
+    case.hit(hit_word(0x9011, u, 0x30, 100))
+    case.hit(hit_word(0x9011, v, 0x38, 100, last=True))
+    case.hit(hit_word(0x9011, v2, 0x40, 100))
+    case.hit(hit_word(0x9011, v2, 0x40, 100, last=True))
+    case.check_counters()
+
+    # a tick closed by a later word is not ended, so its late word is taken into the later tick
+    case.hit(hit_word(0x9020, coll, 0x60, 100))
+    case.hit(hit_word(0x9021, u, 0x68, 100))
+    case.hit(hit_word(0x9020, v, 0x70, 100, last=True))
+    case.check_counters()
+
+    # the join flag clears the window
+    case.hit(hit_word(0x9030, u, 0x80, 100))
+    case.hit(hit_word(0x9030, v, 0x88, 100, last=True))
+    case.hit(hit_word(0x9031, coll, 0x90, 100, join=True))
+    case.hit(hit_word(0x9031, u, 0x98, 100))
+    case.hit(hit_word(0x9031, v, 0xA0, 100, last=True))
+
+    # and the vote flags, so the second vote is 4 and not 6
+    case.hit(hit_word(0x9040, coll, 0xA8, 100))
+    case.hit(hit_word(0x9040, u, 0xB0, 100))
+    case.hit(hit_word(0x9040, v, 0xB8, 100, last=True))
+    case.hit(hit_word(0x9041, coll, 0xC0, 100, join=True))
+    case.hit(hit_word(0x9041, u, 0xC8, 100))
+    case.hit(hit_word(0x9041, v, 0xD0, 100, last=True))
+    case.check_counters()
+
+    # a join word of a tick half the tick space away, while a tick is open: no marker, no order error
+    case.hit(hit_word(0x9050, coll, 0xD8, 100))
+    case.hit(hit_word(0x9050, u, 0xE0, 100))
+    case.hit(hit_word(0x1050, v, 0xE8, 100, join=True, last=True))
+    case.hit(hit_word(0x1051, coll, 0xF0, 100))
+    case.hit(hit_word(0x1051, u, 0xF8, 100))
+    case.hit(hit_word(0x1051, v, 0x08, 100, last=True))
+
+    # a join word of a tick that has ended is not discarded
+    case.hit(hit_word(0x1051, coll, 0x10, 100, join=True))
+    case.hit(hit_word(0x1051, u, 0x18, 100))
+    case.hit(hit_word(0x1051, v, 0x20, 100, last=True))
+    case.hit(hit_word(0x1060, 0, join=True, empty=True, last=True))
+    case.check_counters()
+
+    # dead-channel words are not hits, and a dead channel cannot report a crossing twice
+    f3, c3 = 1, 75
+    coll3 = 120 * f3 + c3
+    u3, v3 = frame_pair(f3, c3, 50)
+    f4, c4 = 0, 90
+    coll4 = 120 * f4 + c4
+    u4, v4 = frame_pair(f4, c4, 30)
+    f5, c5 = 1, 20
+    coll5 = 120 * f5 + c5
+    u5, v5 = frame_pair(f5, c5, 80)
+    case.set_dead([coll3, u4, v5])
+    case.hits_wait_cfg()
+
+    case.hit(hit_word(0x1100, u3, 0x28, 100))
+    case.hit(hit_word(0x1100, v3, 0x30, 100, last=True))
+    case.hit(hit_word(0x1101, coll3, 0x38, 100))
+    case.hit(hit_word(0x1101, u3, 0x40, 100, last=True))
+    case.hit(hit_word(0x1108, coll4, 0x48, 100))
+    case.hit(hit_word(0x1108, u4, 0x50, 100))
+    case.hit(hit_word(0x1108, v4, 0x58, 100, last=True))
+    case.hit(hit_word(0x1110, coll5, 0x60, 100))
+    case.hit(hit_word(0x1110, u5, 0x68, 100))
+    case.hit(hit_word(0x1110, v5, 0x70, 100, last=True))
+    case.hit(hit_word(0x1111, coll3, 0x78, 100, join=True, last=True))
+    case.check_counters()
+
+    # after a reset, the first word of the tick that had ended is taken as a new start
+    case.reset(8)
+    case.cfg_wait_reset()
+    case.read(ADDR_FRAME_HEIGHT)
+    case.write(ADDR_FRAME_HEIGHT, 200)
+    case.poll(ADDR_STATUS, 1)
+    case.hits_wait_cfg()
+    case.hit(hit_word(0x1111, v, 0x80, 100, last=True))
+    case.hit(hit_word(0x1112, coll, 0x88, 100))
+    case.hit(hit_word(0x1112, u, 0x90, 100, last=True))
+    case.check_counters()
+    return case
+
+
 RUNS = [
     run_workload,
     run_same_channel,
@@ -1158,6 +1455,8 @@ RUNS = [
     run_geometry,
     run_registers,
     run_crossings,
+    run_collection,
+    run_tick_edges,
 ]
 
 

@@ -101,9 +101,10 @@ module trg_matcher_tb;
   int  reset_release_cycle;
   bit  released;
   int  resets;
-  bit  streams_start = 1'b0;
-  bit  hits_done;
-  bit  cfg_all_done;
+  int  resets_before;
+  int  case_number = 0;
+  int  hits_case;
+  int  cfg_case;
 
   // candidate port
   int          ready_mode;
@@ -497,7 +498,7 @@ module trg_matcher_tb;
           end
         end
         CFG_WAIT_RESET: begin
-          while (!(resets >= int'(condition) && cycle - reset_release_cycle >= 2)) begin
+          while (!(resets - resets_before >= int'(condition) && cycle - reset_release_cycle >= 2)) begin
             @(negedge clk);
           end
         end
@@ -551,17 +552,21 @@ module trg_matcher_tb;
 
   // both streams run on their own and meet through the progress counters
   initial begin
-    hits_done = 1'b0;
-    wait (streams_start);
-    run_hits();
-    hits_done = 1'b1;
+    hits_case = 0;
+    forever begin
+      wait (case_number > hits_case);
+      run_hits();
+      hits_case++;
+    end
   end
 
   initial begin
-    cfg_all_done = 1'b0;
-    wait (streams_start);
-    run_cfg();
-    cfg_all_done = 1'b1;
+    cfg_case = 0;
+    forever begin
+      wait (case_number > cfg_case);
+      run_cfg();
+      cfg_case++;
+    end
   end
 
   // watchdog
@@ -573,6 +578,57 @@ module trg_matcher_tb;
       $finish;
     end
   end
+
+  task automatic run_case(string name);
+    int errors_before;
+    errors_before = errors;
+    case_dir = {"tests/cases/trg_matcher/", name};
+    for (int i = 0; i < HIT_DEPTH; i++) hit_ops[i] = '0;
+    for (int i = 0; i < CFG_DEPTH; i++) cfg_ops[i] = '0;
+    for (int i = 0; i < EXPECT_DEPTH; i++) expected[i] = '0;
+    $readmemh({case_dir, "/hits.hex"}, hit_ops);
+    $readmemh({case_dir, "/cfg.hex"}, cfg_ops);
+    $readmemh({case_dir, "/expect.hex"}, expected);
+    hit_count = int'(hit_ops[0]);
+    cfg_count = int'(cfg_ops[0]);
+    expect_count = int'(expected[0]);
+    if (hit_count == 0 || expect_count == 0 || hit_count >= HIT_DEPTH || cfg_count >= CFG_DEPTH
+        || expect_count >= EXPECT_DEPTH) begin
+      $display("ERROR no usable cases for test %s in %s", name, case_dir);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s: %0d hit steps, %0d configuration steps, %0d words expected",
+             name, hit_count, cfg_count, expect_count);
+
+    hits_taken = 0;
+    out_index = 0;
+    out_limit = expect_count;
+    cfg_done = 0;
+    ready_mode = 0;
+    stall_left = 0;
+    window_arm = 1'b0;
+    window_open = 1'b0;
+    idle_hit();
+    idle_cfg();
+    repeat (3) @(negedge clk);
+    resets_before = resets;
+    apply_reset(6);
+
+    // the first access is sampled at the third rising edge after rst_n rises
+    repeat (2) @(negedge clk);
+
+    case_number++;
+    wait (hits_case == case_number && cfg_case == case_number);
+
+    while (out_index < expect_count) begin
+      @(negedge clk);
+    end
+    ready_mode = 0;
+    repeat (64) @(negedge clk);
+    $display("test %s: %0d hits taken, %0d words checked, %0d latencies checked, %0d errors",
+             name, hits_taken, out_index, latency_checked, errors - errors_before);
+  endtask
 
   initial begin
     test_mode = 1'b0;
@@ -608,40 +664,14 @@ module trg_matcher_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    case_dir = {"tests/cases/trg_matcher/", test_name};
-    hit_ops[0] = '0;
-    cfg_ops[0] = '0;
-    expected[0] = '0;
-    $readmemh({case_dir, "/hits.hex"}, hit_ops);
-    $readmemh({case_dir, "/cfg.hex"}, cfg_ops);
-    $readmemh({case_dir, "/expect.hex"}, expected);
-    hit_count = int'(hit_ops[0]);
-    cfg_count = int'(cfg_ops[0]);
-    expect_count = int'(expected[0]);
-    out_limit = expect_count;
-    if (hit_count == 0 || expect_count == 0) begin
-      $display("ERROR no cases for test %s in %s", test_name, case_dir);
-      $display("BENCH FAIL");
-      $finish;
+    run_case(test_name);
+
+    // a second case shares the run after a core reset, to keep the run count down
+    if ($value$plusargs("then=%s", test_name)) begin
+      run_case(test_name);
     end
-    $display("test %s: %0d hit steps, %0d configuration steps, %0d words expected",
-             test_name, hit_count, cfg_count, expect_count);
 
-    repeat (3) @(negedge clk);
-    apply_reset(6);
-
-    // the first access is sampled at the third rising edge after rst_n rises
-    repeat (2) @(negedge clk);
-
-    streams_start = 1'b1;
-    wait (hits_done && cfg_all_done);
-
-    while (out_index < expect_count) begin
-      @(negedge clk);
-    end
     ready_mode = 0;
-    repeat (64) @(negedge clk);
-
     if (latency_checked != latency_requested) begin
       report($sformatf("%0d of %0d latency measurements completed", latency_checked, latency_requested));
     end
@@ -650,8 +680,6 @@ module trg_matcher_tb;
       $display("FIGURE hit_to_fourth_candidate_cycles %0d", latency_worst);
     end
     $display("FIGURE cycles %0d", cycle);
-    $display("test %s: %0d hits taken, %0d words checked, %0d latencies checked, %0d errors",
-             test_name, hits_taken, out_index, latency_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
