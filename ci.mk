@@ -74,12 +74,13 @@ handoff:
 	$(MAKE) handoff-trg_top
 
 # the whole sign-off: both levels built to GDS, the partition judged before the top, then the project's own checks
+# Sign-off judges the filled streams, and the top's run reads the partition's verdict on the same file.
 signoff:
-	$(MAKE) final-trg_matcher
+	$(MAKE) final-trg_matcher fill-trg_matcher
 	signoff run signoff/trg_matcher.toml -j 6
-	$(MAKE) route-trg_top gds-trg_top
+	$(MAKE) route-trg_top gds-trg_top fill-trg_top
 	signoff run signoff/trg_top.toml -j 6
 	$(MAKE) signoff-own
 
 signoff-own:
-	$(MAKE) -k flat-timing clock-report-trg_top hold-area utilization scan-shift reset-check
+	$(MAKE) -k flat-timing clock-report-trg_top hold-area utilization scan-shift reset-check handoff-check

@@ -9,9 +9,8 @@ HANDOFF_TOP_FINAL := build/trg_top/final
 HANDOFF_MATCHER_FINAL := build/trg_matcher/final
 HANDOFF_MATCHER_VIEWS := build/trg_matcher/views
 
-# The block's stream has the partitions, SRAMs and cells merged, with metal fill in both
-# levels once the fill target has written it, and without it until then.
-HANDOFF_GDS ?= $(or $(wildcard $(TOP_FILLED)),$(HANDOFF_TOP_FINAL)/trg_top.gds)
+# the block's stream with the partitions, SRAMs and cells merged and the metal fill of both levels
+HANDOFF_GDS ?= $(TOP_FILLED)
 
 $(HANDOFF)/% $(HANDOFF_WORK)/%: THREADS = $(HANDOFF_THREADS)
 
@@ -116,8 +115,7 @@ $(HANDOFF)/trg_matcher_budgets.rst: force
 handoff-trg_top: $(HANDOFF)/trg_top.copied $(HANDOFF)/trg_top.lef $(HANDOFF)/trg_matcher_budgets.rst \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trg_top_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trg_top_$(mode)_$(corner).sdc))
-	@echo "handoff: $(HANDOFF) holds the block's views, its stream from $(HANDOFF_GDS)\
-	  $(if $(filter $(TOP_FILLED),$(HANDOFF_GDS)),with metal fill,without metal fill, as $(or $(TOP_FILLED),no filled stream) is not built)"
+	@echo "handoff: $(HANDOFF) holds the block's views, its stream from $(HANDOFF_GDS)"
 
 handoff-trg_matcher: $(HANDOFF)/trg_matcher/trg_matcher.copied
 
