@@ -26,11 +26,11 @@ WINDOW_UM, WINDOW_STEP_UM = 800.0, 400.0
 # name: layer, direction, fill-to-drawing space, fill-to-fill space, inset from the block's edge, and the limits
 # (global minimum and maximum, window minimum and maximum)
 METALS = {
-    "Metal1": (8, "horizontal", 0.5, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
-    "Metal2": (10, "vertical", 0.5, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
-    "Metal3": (30, "horizontal", 0.5, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
-    "Metal4": (50, "vertical", 0.5, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
-    "Metal5": (67, "horizontal", 0.5, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
+    "Metal1": (8, "horizontal", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
+    "Metal2": (10, "vertical", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
+    "Metal3": (30, "horizontal", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
+    "Metal4": (50, "vertical", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
+    "Metal5": (67, "horizontal", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
     "TopMetal1": (126, "vertical", 3.2, 3.2, 4.0, (0.25, 0.70, None, None)),
     "TopMetal2": (134, "horizontal", 3.2, 3.2, 4.0, (0.25, 0.70, None, None)),
 }
@@ -38,6 +38,9 @@ METALS = {
 # Squares on a grid take the open ground. Between wires they seldom fit, so what is left there
 # is filled whole and cut into pieces of the largest fill size (see rest_fill).
 METAL_STAGES = [(4.0, 4.0, 5.2, 5.2, 0.0, 0.0)]
+# Metal2 and Metal3 carry most of the logic's wires and have the least open ground, so their
+# squares stand at the fill-to-fill space to reach the global minimum.
+DENSE_METAL_STAGES = {"Metal2": [(4.0, 4.0, 4.6, 4.6, 0.0, 0.0)], "Metal3": [(4.0, 4.0, 4.6, 4.6, 0.0, 0.0)]}
 TOPMETAL_STAGES = [(10.0, 10.0, 13.2, 13.2, 0.0, 0.0), (5.0, 5.0, 8.2, 8.2, 0.0, 0.0)]
 # MFil.a1 and MFil.a2: fill from 1 to 5 um wide
 METAL_WIDTH = (1.0, 5.0)
@@ -166,7 +169,7 @@ def metal_fill(job):
         blocked += db.Region(db.DBox(*box).to_itype(layout.dbu)).sized(um(layout, inset))
     allowed = area - blocked
 
-    stages = TOPMETAL_STAGES if top_metal else METAL_STAGES
+    stages = TOPMETAL_STAGES if top_metal else DENSE_METAL_STAGES.get(name, METAL_STAGES)
     if name == "TopMetal2":
         # The top's TopMetal2 straps cross the block at LOW to HIGH in every PITCH of height, so fill
         # takes one row of squares in each gap, a fill space clear of both straps.
@@ -317,7 +320,7 @@ def main():
         sys.exit(f"fill: {options.input} has {len(layout.top_cells())} top cells")
     for number, _ in FILL_LAYER.values():
         index = layout.find_layer(number, PURPOSE_FILL)
-        if index is not None and not db.Region(top.begin_shapes_rec(index)).is_empty():
+        if index is not None and not top.shapes(index).is_empty():
             sys.exit(f"fill: {options.input} holds fill on {number}/{PURPOSE_FILL} already")
 
     with tempfile.TemporaryDirectory() as scratch:
