@@ -9,7 +9,7 @@ module trg_align_control (
 
   input  logic [3:0]       port_valid,
   input  logic [3:0][15:0] port_tick,
-  input  logic [3:0]       last_valid,
+  input  logic [3:0]       last_new,
   input  logic [3:0][15:0] last_tick,
   input  logic [3:0][15:0] next_tick,
   input  logic [3:0][8:0]  discarded,
@@ -48,33 +48,56 @@ module trg_align_control (
   logic [3:0]  waiting;
   logic [15:0] join_previous;
 
-  // join tick of a write, one later than the latest tick received
-  logic [3:0]       latest_select;
-  logic [3:0][15:0] following_tick;
+  // join tick of a write, one later than the latest tick received since reset
+  logic [15:0]      latest_kept;
+  logic             received_before;
+  logic [3:0]       ahead;
+  logic [3:0][15:0] last_following;
+  logic [1:0]       pair_second;
+  logic [1:0]       pair_valid;
+  logic [1:0][15:0] pair_tick;
+  logic [1:0][15:0] pair_following;
+  logic             arrived_high;
+  logic             arrived_later;
+  logic [15:0]      arrived_tick;
+  logic [15:0]      arrived_following;
   logic [15:0]      latest;
   logic [15:0]      latest_next;
   logic             received;
 
-  // all pairs compared at once, equal ticks may both be picked
-  always_comb begin
-    latest = '0;
-    latest_next = '0;
-    for (int i = 0; i < 4; i++) begin
-      latest_select[i] = last_valid[i];
-      for (int j = 0; j < 4; j++) begin
-        if (j != i && last_valid[j] && later(last_tick[j], last_tick[i])) begin
-          latest_select[i] = 1'b0;
-        end
-      end
-      following_tick[i] = last_tick[i] + 1'b1;
-      if (latest_select[i]) begin
-        latest = latest | last_tick[i];
-        latest_next = latest_next | following_tick[i];
-      end
-    end
+  // The held tick moves only to a later word, so the last word of a stream that was away for half
+  // the tick period cannot pull it back. Words are first compared with the held tick, and those
+  // ahead of it lie within half the period of each other, so the pairs below always agree.
+  for (genvar s = 0; s < 4; s++) begin : g_ahead
+    assign ahead[s] = last_new[s] & (~received_before | later(last_tick[s], latest_kept));
+    assign last_following[s] = last_tick[s] + 1'b1;
   end
 
-  assign received = |last_valid;
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    assign pair_second[p] = ahead[2*p+1] & (~ahead[2*p] | later(last_tick[2*p+1], last_tick[2*p]));
+    assign pair_valid[p] = ahead[2*p] | ahead[2*p+1];
+    assign pair_tick[p] = pair_second[p] ? last_tick[2*p+1] : last_tick[2*p];
+    assign pair_following[p] = pair_second[p] ? last_following[2*p+1] : last_following[2*p];
+  end
+
+  assign arrived_high = pair_valid[1] & (~pair_valid[0] | later(pair_tick[1], pair_tick[0]));
+  assign arrived_later = |pair_valid;
+  assign arrived_tick = arrived_high ? pair_tick[1] : pair_tick[0];
+  assign arrived_following = arrived_high ? pair_following[1] : pair_following[0];
+
+  assign latest = arrived_later ? arrived_tick : latest_kept;
+  assign latest_next = arrived_later ? arrived_following : latest_kept + 1'b1;
+  assign received = received_before | arrived_later;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latest_kept <= '0;
+      received_before <= 1'b0;
+    end else if (arrived_later) begin
+      latest_kept <= arrived_tick;
+      received_before <= 1'b1;
+    end
+  end
 
   // the first word after reset sets the join tick when nothing had been received, and words
   // of other streams presented in that same cycle join with it

@@ -9,7 +9,7 @@ module trg_aligner (
 
   output logic        port_valid,
   output logic [15:0] port_tick,
-  output logic        last_valid,
+  output logic        last_new,
   output logic [15:0] last_tick,
   output logic [15:0] next_tick,
   input  logic        keep,
@@ -75,10 +75,10 @@ module trg_aligner (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      last_valid <= 1'b0;
+      last_new <= 1'b0;
     end else begin
       port_valid <= take | (port_valid & ~port_move & ~flush);
-      last_valid <= last_valid | take;
+      last_new <= take;
     end
   end
 

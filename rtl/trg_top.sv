@@ -173,7 +173,7 @@ module trg_top (
   logic [3:0]       hit_ready;
   logic [3:0]       port_valid;
   logic [3:0][15:0] port_tick;
-  logic [3:0]       last_valid;
+  logic [3:0]       last_new;
   logic [3:0][15:0] last_tick;
   logic [3:0][15:0] next_tick;
   logic [3:0]       keep;
@@ -209,7 +209,7 @@ module trg_top (
     .enabled          (enabled),
     .port_valid       (port_valid),
     .port_tick        (port_tick),
-    .last_valid       (last_valid),
+    .last_new         (last_new),
     .last_tick        (last_tick),
     .next_tick        (next_tick),
     .discarded        (discarded),
@@ -234,7 +234,7 @@ module trg_top (
     .hit_ready     (hit_ready[0]),
     .port_valid    (port_valid[0]),
     .port_tick     (port_tick[0]),
-    .last_valid    (last_valid[0]),
+    .last_new      (last_new[0]),
     .last_tick     (last_tick[0]),
     .next_tick     (next_tick[0]),
     .keep          (keep[0]),
@@ -262,7 +262,7 @@ module trg_top (
     .hit_ready     (hit_ready[1]),
     .port_valid    (port_valid[1]),
     .port_tick     (port_tick[1]),
-    .last_valid    (last_valid[1]),
+    .last_new      (last_new[1]),
     .last_tick     (last_tick[1]),
     .next_tick     (next_tick[1]),
     .keep          (keep[1]),
@@ -290,7 +290,7 @@ module trg_top (
     .hit_ready     (hit_ready[2]),
     .port_valid    (port_valid[2]),
     .port_tick     (port_tick[2]),
-    .last_valid    (last_valid[2]),
+    .last_new      (last_new[2]),
     .last_tick     (last_tick[2]),
     .next_tick     (next_tick[2]),
     .keep          (keep[2]),
@@ -318,7 +318,7 @@ module trg_top (
     .hit_ready     (hit_ready[3]),
     .port_valid    (port_valid[3]),
     .port_tick     (port_tick[3]),
-    .last_valid    (last_valid[3]),
+    .last_new      (last_new[3]),
     .last_tick     (last_tick[3]),
     .next_tick     (next_tick[3]),
     .keep          (keep[3]),
