@@ -71,6 +71,8 @@ module trg_merger (
     logic        stale;
     logic        same;
     logic        ahead;
+    logic        reached;
+    logic        started;
 
     // the queue and the head are the registers beside the partition's candidate port
     assign in_take = cand_valid[m] & cand_ready[m];
@@ -137,7 +139,18 @@ module trg_merger (
     assign same = head_tick == tick;
     assign ahead = later(head_tick, tick);
     assign waiting[m] = enabled[m] & ~joined[m];
-    assign participating[m] = enabled[m] & joined[m] & tick_valid & ~later(stream_join_tick[m], tick);
+    assign reached = ~later(stream_join_tick[m], tick);
+    assign participating[m] = enabled[m] & joined[m] & tick_valid & (started | reached);
+
+    // the join tick is compared only until the merged tick reaches it, because after half the tick
+    // period of merging it would read as later than the merged tick again
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        started <= 1'b0;
+      end else begin
+        started <= participating[m];
+      end
+    end
 
     always_comb begin
       discard[m] = 1'b0;
