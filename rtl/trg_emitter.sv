@@ -12,10 +12,12 @@ module trg_emitter #(
   input  logic                  s5_valid,
   input  logic                  s5_first,
   input  logic                  s5_close,
+  input  logic                  s5_fresh,
   input  logic                  s5_end,
   input  logic [4:0]            s5_peak,
   input  logic                  s5_may_output,
   input  logic [LANE_COUNT-1:0] s6_gave,
+  input  logic                  s6_pair_gave,
   input  logic [LANE_COUNT-1:0] s7_lane_valid,
   input  logic [1:0]            s7_lane_slot [LANE_COUNT],
   input  logic                  s7_lane_face [LANE_COUNT],
@@ -27,6 +29,13 @@ module trg_emitter #(
   input  logic [15:0]           s7_tick,
   input  logic                  s7_plane_v,
   input  logic [7:0]            s7_index,
+  input  logic                  s7_pair_valid,
+  input  logic [7:0]            s7_pair_channel,
+  input  logic                  s7_pair_face,
+  input  logic [6:0]            s7_pair_first,
+  input  logic [15:0]           s7_pair_mask,
+  input  logic                  s7_pair_more,
+  input  logic                  s7_pair_assist,
   output logic [2:0]            candidates
 );
 
@@ -49,12 +58,14 @@ module trg_emitter #(
   logic        s6_valid;
   logic        s6_first;
   logic        s6_close;
+  logic        s6_fresh;
   logic        s6_end;
   logic [4:0]  s6_peak;
   logic        s6_may_output;
   logic        s7_valid;
   logic        s7_first;
   logic        s7_close;
+  logic        s7_fresh;
   logic        s7_end;
   logic [4:0]  s7_peak;
   logic        s7_may_output;
@@ -63,7 +74,7 @@ module trg_emitter #(
   logic        s6_clk;
   logic        s7_clk;
 
-  assign s6_keeps = (|s6_gave) | s6_close | s6_end;
+  assign s6_keeps = (|s6_gave) | s6_pair_gave | s6_close | s6_fresh | s6_end;
   assign refine6 = s6_valid & s6_may_output & ~s6_keeps;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,6 +108,7 @@ module trg_emitter #(
   always_ff @(posedge s6_clk) begin
     s6_first <= s5_first;
     s6_close <= s5_close;
+    s6_fresh <= s5_fresh;
     s6_end <= s5_end;
     s6_peak <= s5_peak;
   end
@@ -104,6 +116,7 @@ module trg_emitter #(
   always_ff @(posedge s7_clk) begin
     s7_first <= s6_first;
     s7_close <= s6_close;
+    s7_fresh <= s6_fresh;
     s7_end <= s6_end;
     s7_peak <= s6_peak;
   end
@@ -116,13 +129,14 @@ module trg_emitter #(
   logic [7:0] after_words;
 
   always_comb begin
-    candidates = 3'd0;
+    candidates = {2'd0, s7_valid & s7_pair_valid};
     for (int k = 0; k < LANE_COUNT; k++) begin
       candidates = candidates + {2'd0, s7_valid & s7_lane_valid[k]};
     end
   end
 
-  assign base_words = s7_close ? 8'd0 : tick_words;
+  // a fresh start drops the counts of a tick left open
+  assign base_words = (s7_close | s7_fresh) ? 8'd0 : tick_words;
   assign sum_words = {1'b0, base_words} + {8'd0, s7_first};
   assign after_words = sum_words[8] ? 8'd255 : sum_words[7:0];
 
@@ -140,30 +154,39 @@ module trg_emitter #(
   logic [BUNDLE_BITS-1:0] in_bundle;
   logic [ITEMS-1:0]       in_pending;
 
-  // a closed tick's words go with the bundle, and the new tick then holds this one word
+  // a closed tick's words go with the bundle, and the new tick then holds this one word.
+  // Item 0 of a fresh start is silent: it leaves no word and only clears the candidate count.
   assign in_bundle[15:0] = s7_tick;
   assign in_bundle[31:16] = last_tick;
-  assign in_bundle[32] = s7_plane_v;
-  assign in_bundle[40:33] = s7_index;
+  assign in_bundle[32] = s7_plane_v & ~s7_pair_valid;
+  assign in_bundle[40:33] = s7_pair_valid ? s7_pair_channel : s7_index;
   assign in_bundle[45:41] = s7_peak;
   assign in_bundle[53:46] = s7_close ? tick_words : after_words;
   assign in_bundle[54] = s7_close;
-  assign in_pending[0] = s7_valid & s7_close;
+  assign in_pending[0] = s7_valid & (s7_close | s7_fresh);
   assign in_pending[ITEMS-1] = s7_valid & s7_end;
 
+  // the candidate of a collection hit takes the place of lane 0, which has no segment then
   for (genvar k = 0; k < LANE_COUNT; k++) begin : g_lane
     localparam int AT = LANE_BASE + LANE_BITS * k;
     logic [1:0] slot;
+    logic       pair;
+
+    if (k == 0) begin : g_pair
+      assign pair = s7_pair_valid;
+    end else begin : g_segment
+      assign pair = 1'b0;
+    end
 
     assign slot = s7_lane_slot[k];
-    assign in_bundle[AT+1:AT] = slot;
-    assign in_bundle[AT+2] = s7_lane_face[k];
-    assign in_bundle[AT+9:AT+3] = s7_lane_first[k];
-    assign in_bundle[AT+25:AT+10] = s7_lane_mask[k];
-    assign in_bundle[AT+26] = s7_lane_more[k];
-    assign in_bundle[AT+27] = s7_lane_assist[k];
-    assign in_bundle[AT+32:AT+28] = s7_votes[5*slot+:5];
-    assign in_pending[k+1] = s7_valid & s7_lane_valid[k];
+    assign in_bundle[AT+1:AT] = pair ? 2'd0 : slot;
+    assign in_bundle[AT+2] = pair ? s7_pair_face : s7_lane_face[k];
+    assign in_bundle[AT+9:AT+3] = pair ? s7_pair_first : s7_lane_first[k];
+    assign in_bundle[AT+25:AT+10] = pair ? s7_pair_mask : s7_lane_mask[k];
+    assign in_bundle[AT+26] = pair ? s7_pair_more : s7_lane_more[k];
+    assign in_bundle[AT+27] = pair ? s7_pair_assist : s7_lane_assist[k];
+    assign in_bundle[AT+32:AT+28] = pair ? 5'd0 : s7_votes[5*slot+:5];
+    assign in_pending[k+1] = s7_valid & (s7_lane_valid[k] | pair);
   end
 
   // bundle queue
@@ -185,6 +208,7 @@ module trg_emitter #(
   logic                   from_queue;
   logic                   from_input;
   logic                   pop;
+  logic                   silent;
   logic                   write;
   logic [ITEMS-1:0]       write_pending;
 
@@ -195,6 +219,7 @@ module trg_emitter #(
   assign load_out = ~cand_valid | cand_ready;
   assign from_queue = load_out & ~queue_empty;
   assign from_input = load_out & queue_empty & (|in_pending);
+  assign silent = source_item[0] & ~source_bundle[54];
   assign pop = from_queue & (source_rest == '0);
   assign write = from_input ? (source_rest != '0) : (|in_pending);
   assign write_pending = from_input ? source_rest : in_pending;
@@ -210,7 +235,7 @@ module trg_emitter #(
 
   always_comb begin
     item_word = 64'd0;
-    if (source_item[0]) begin
+    if (source_item[0] & source_bundle[54]) begin
       item_word = {1'b1, source_bundle[31:16], out_candidates, marker_words, 31'd0};
     end
     if (source_item[ITEMS-1]) begin
@@ -250,7 +275,7 @@ module trg_emitter #(
     if (!rst_n) begin
       cand_valid <= 1'b0;
     end else if (load_out) begin
-      cand_valid <= from_queue | from_input;
+      cand_valid <= (from_queue | from_input) & ~silent;
     end
   end
 

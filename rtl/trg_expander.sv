@@ -11,11 +11,13 @@ module trg_expander #(
   input  logic [9:0]            p1_channel,
   input  logic [4:0]            p1_peak,
   input  logic                  p1_end,
+  input  logic                  p1_join,
   input  logic                  p1_is_hit,
   input  logic                  p1_induction,
   input  logic                  p1_plane_v,
   input  logic [7:0]            p1_index,
   input  logic                  p1_channel_invalid,
+  input  logic [639:0]          dead,
   input  logic                  slot_valid,
   input  logic                  slot_write,
   input  logic                  slot_plane_v,
@@ -34,6 +36,7 @@ module trg_expander #(
   output logic [9:0]            s3_channel,
   output logic [4:0]            s3_peak,
   output logic                  s3_end,
+  output logic                  s3_join,
   output logic                  s3_is_hit,
   output logic                  s3_induction,
   output logic                  s3_plane_v,
@@ -41,6 +44,8 @@ module trg_expander #(
   output logic                  s3_channel_invalid,
   input  logic [19:0]           s3_rank_votes,
   input  logic                  close3,
+  input  logic                  fresh3,
+  input  logic                  discard3,
   input  logic                  allow,
   output logic                  hold3,
   output logic                  issue3,
@@ -104,6 +109,7 @@ module trg_expander #(
   logic [9:0]  s2_channel;
   logic [4:0]  s2_peak;
   logic        s2_end;
+  logic        s2_join;
   logic        s2_is_hit;
   logic        s2_channel_invalid;
 
@@ -121,6 +127,13 @@ module trg_expander #(
     end
   end
 
+  // a word on a dead channel is no hit; the lookup waits for p1, away from the threshold compare
+  logic [1023:0] dead_padded;
+  logic          p1_dead;
+
+  assign dead_padded = {384'd0, dead};
+  assign p1_dead = dead_padded[p1_channel];
+
   logic s2_clk;
 
   trg_clock_gate u_s2_gate (
@@ -135,8 +148,9 @@ module trg_expander #(
     s2_channel <= p1_channel;
     s2_peak <= p1_peak;
     s2_end <= p1_end;
-    s2_is_hit <= p1_is_hit;
-    s2_induction <= p1_induction;
+    s2_join <= p1_join;
+    s2_is_hit <= p1_is_hit & ~p1_dead;
+    s2_induction <= p1_induction & ~p1_dead;
     s2_plane_v <= p1_plane_v;
     s2_index <= p1_index;
     s2_channel_invalid <= p1_channel_invalid;
@@ -202,6 +216,7 @@ module trg_expander #(
     s3_channel <= s2_channel;
     s3_peak <= s2_peak;
     s3_end <= s2_end;
+    s3_join <= s2_join;
     s3_is_hit <= s2_is_hit;
     s3_induction <= s2_induction;
     s3_plane_v <= s2_plane_v;
@@ -209,20 +224,26 @@ module trg_expander #(
     s3_channel_invalid <= s2_channel_invalid;
   end
 
-  // active slots of the entry
+  // active slots of the entry; a discarded word tests nothing
+  logic        tested;
+  logic        collection3;
+  logic        end3;
   logic [63:0] entry;
   logic [3:0]  active;
   logic        slot_face [4];
   logic [6:0]  slot_first [4];
   logic [6:0]  slot_last [4];
 
+  assign tested = ~discard3;
+  assign collection3 = s3_is_hit & ~s3_induction & tested;
+  assign end3 = s3_end & tested;
   assign entry = s3_plane_v ? vtable_entry : utable_entry;
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     assign slot_face[s] = entry[16*s+14];
     assign slot_first[s] = entry[16*s+13:16*s+7];
     assign slot_last[s] = entry[16*s+6:16*s];
-    assign active[s] = s3_induction & entry[16*s+15] & (slot_first[s] <= slot_last[s]) & (slot_last[s] <= 7'd119);
+    assign active[s] = s3_induction & tested & entry[16*s+15] & (slot_first[s] <= slot_last[s]) & (slot_last[s] <= 7'd119);
   end
 
   // lane assignment
@@ -234,7 +255,7 @@ module trg_expander #(
     for (genvar k = 0; k < 4; k++) begin : g_lane
       assign lane_slot[k] = 2'(k);
     end
-    assign output3 = (|active) | close3 | s3_end;
+    assign output3 = (|active) | close3 | fresh3 | collection3 | end3;
     assign issue3 = s3_valid & (~output3 | allow);
     assign hold3 = s3_valid & ~issue3;
     assign first3 = 1'b1;
@@ -290,7 +311,7 @@ module trg_expander #(
       end
     end
 
-    assign output3 = (|lane_valid) | ((pass == 2'd0) & close3) | (last_pass & s3_end);
+    assign output3 = (|lane_valid) | ((pass == 2'd0) & (close3 | fresh3 | collection3)) | (last_pass & end3);
     assign issue = s3_valid & (~output3 | allow);
     assign hold3 = s3_valid & ~(issue & last_pass);
     assign issue3 = issue;

@@ -17,6 +17,7 @@ module trg_intake (
   output logic [9:0]  p1_channel,
   output logic [4:0]  p1_peak,
   output logic        p1_end,
+  output logic        p1_join,
   output logic        p1_is_hit,
   output logic        p1_induction,
   output logic        p1_plane_v,
@@ -26,7 +27,7 @@ module trg_intake (
 
   // port register beside the pins, without the peak bits that no candidate carries
   logic        port_valid;
-  logic [44:0] port_data;
+  logic [45:0] port_data;
   logic        ready_q;
   logic        word_taken;
 
@@ -53,16 +54,16 @@ module trg_intake (
   );
 
   always_ff @(posedge port_clk) begin
-    port_data <= {hit_data[47:15], hit_data[11:0]};
+    port_data <= {hit_data[47:15], hit_data[12:0]};
   end
 
   // skid buffer of two words behind the port register
   logic [1:0]  skid_count;
-  logic [44:0] skid_head;
-  logic [44:0] skid_tail;
+  logic [45:0] skid_head;
+  logic [45:0] skid_tail;
   logic        skid_empty;
   logic        source_valid;
-  logic [44:0] source;
+  logic [45:0] source;
   logic        take;
   logic        pop;
   logic        push;
@@ -107,13 +108,15 @@ module trg_intake (
   logic [15:0] source_tick;
   logic [9:0]  source_channel;
   logic [4:0]  source_peak;
+  logic        source_join;
   logic [11:0] source_charge;
 
-  assign source_last = source[44];
-  assign source_empty = source[43];
-  assign source_tick = source[42:27];
-  assign source_channel = source[26:17];
-  assign source_peak = source[16:12];
+  assign source_last = source[45];
+  assign source_empty = source[44];
+  assign source_tick = source[43:28];
+  assign source_channel = source[27:18];
+  assign source_peak = source[17:13];
+  assign source_join = source[12];
   assign source_charge = source[11:0];
 
   // plane and charge threshold
@@ -162,6 +165,7 @@ module trg_intake (
     p1_channel <= source_channel;
     p1_peak <= source_peak;
     p1_end <= source_last | source_empty;
+    p1_join <= source_join;
     p1_is_hit <= is_hit;
     p1_induction <= induction;
     p1_plane_v <= is_v;

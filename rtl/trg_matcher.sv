@@ -52,6 +52,7 @@ module trg_matcher #(
   logic [11:0]  threshold_c;
   logic [11:0]  threshold_u;
   logic [11:0]  threshold_v;
+  logic [7:0]   frame_height;
   logic         table_request;
   logic         slot_valid;
   logic         slot_write;
@@ -80,6 +81,7 @@ module trg_matcher #(
     .threshold_c     (threshold_c),
     .threshold_u     (threshold_u),
     .threshold_v     (threshold_v),
+    .frame_height    (frame_height),
     .table_request   (table_request),
     .load1           (load1),
     .load2           (load2),
@@ -104,6 +106,7 @@ module trg_matcher #(
   logic [9:0]  p1_channel;
   logic [4:0]  p1_peak;
   logic        p1_end;
+  logic        p1_join;
   logic        p1_is_hit;
   logic        p1_induction;
   logic        p1_plane_v;
@@ -129,6 +132,7 @@ module trg_matcher #(
     .p1_channel         (p1_channel),
     .p1_peak            (p1_peak),
     .p1_end             (p1_end),
+    .p1_join            (p1_join),
     .p1_is_hit          (p1_is_hit),
     .p1_induction       (p1_induction),
     .p1_plane_v         (p1_plane_v),
@@ -147,6 +151,7 @@ module trg_matcher #(
   logic [9:0]            s3_channel;
   logic [4:0]            s3_peak;
   logic                  s3_end;
+  logic                  s3_join;
   logic                  s3_is_hit;
   logic                  s3_induction;
   logic                  s3_plane_v;
@@ -158,6 +163,8 @@ module trg_matcher #(
   logic                  last3;
   logic                  output3;
   logic                  close3;
+  logic                  fresh3;
+  logic                  discard3;
   logic [LANE_COUNT-1:0] s4_lane_valid;
   logic [1:0]            s4_lane_slot [LANE_COUNT];
   logic                  s4_lane_face [LANE_COUNT];
@@ -177,11 +184,13 @@ module trg_matcher #(
     .p1_channel         (p1_channel),
     .p1_peak            (p1_peak),
     .p1_end             (p1_end),
+    .p1_join            (p1_join),
     .p1_is_hit          (p1_is_hit),
     .p1_induction       (p1_induction),
     .p1_plane_v         (p1_plane_v),
     .p1_index           (p1_index),
     .p1_channel_invalid (p1_channel_invalid),
+    .dead               (dead),
     .slot_valid         (slot_valid),
     .slot_write         (slot_write),
     .slot_plane_v       (slot_plane_v),
@@ -200,6 +209,7 @@ module trg_matcher #(
     .s3_channel         (s3_channel),
     .s3_peak            (s3_peak),
     .s3_end             (s3_end),
+    .s3_join            (s3_join),
     .s3_is_hit          (s3_is_hit),
     .s3_induction       (s3_induction),
     .s3_plane_v         (s3_plane_v),
@@ -207,6 +217,8 @@ module trg_matcher #(
     .s3_channel_invalid (s3_channel_invalid),
     .s3_rank_votes      (s3_rank_votes),
     .close3             (close3),
+    .fresh3             (fresh3),
+    .discard3           (discard3),
     .allow              (allow),
     .hold3              (hold3),
     .issue3             (issue3),
@@ -226,11 +238,20 @@ module trg_matcher #(
   logic         s5_first;
   logic [15:0]  s5_tick;
   logic         s5_close;
+  logic         s5_fresh;
   logic         s5_end;
   logic [4:0]   s5_peak;
   logic         s5_may_output;
   logic [119:0] face_accepted [2];
   logic [119:0] face_assisted [2];
+  logic         s6_pair_gave;
+  logic         s7_pair_valid;
+  logic [7:0]   s7_pair_channel;
+  logic         s7_pair_face;
+  logic [6:0]   s7_pair_first;
+  logic [15:0]  s7_pair_mask;
+  logic         s7_pair_more;
+  logic         s7_pair_assist;
 
   trg_hit_window u_window (
     .clk                (clk),
@@ -245,6 +266,7 @@ module trg_matcher #(
     .s3_channel         (s3_channel),
     .s3_peak            (s3_peak),
     .s3_end             (s3_end),
+    .s3_join            (s3_join),
     .s3_is_hit          (s3_is_hit),
     .s3_induction       (s3_induction),
     .s3_plane_v         (s3_plane_v),
@@ -252,18 +274,30 @@ module trg_matcher #(
     .s3_channel_invalid (s3_channel_invalid),
     .output3            (output3),
     .dead               (dead),
+    .frame_height       (frame_height),
     .s3_tick_now        (s3_tick_now),
     .order_errors       (order_errors),
     .close3             (close3),
+    .fresh3             (fresh3),
+    .discard3           (discard3),
     .s5_valid           (s5_valid),
     .s5_first           (s5_first),
     .s5_tick            (s5_tick),
     .s5_close           (s5_close),
+    .s5_fresh           (s5_fresh),
     .s5_end             (s5_end),
     .s5_peak            (s5_peak),
     .s5_may_output      (s5_may_output),
     .s5_accepted        (face_accepted),
-    .s5_assisted        (face_assisted)
+    .s5_assisted        (face_assisted),
+    .s6_pair_gave       (s6_pair_gave),
+    .s7_pair_valid      (s7_pair_valid),
+    .s7_pair_channel    (s7_pair_channel),
+    .s7_pair_face       (s7_pair_face),
+    .s7_pair_first      (s7_pair_first),
+    .s7_pair_mask       (s7_pair_mask),
+    .s7_pair_more       (s7_pair_more),
+    .s7_pair_assist     (s7_pair_assist)
   );
 
   // p5: each lane takes its segment's span of its face
@@ -332,6 +366,8 @@ module trg_matcher #(
     .s3_tick_now   (s3_tick_now),
     .s3_rank_votes (s3_rank_votes),
     .issue3        (issue3),
+    .fresh3        (fresh3),
+    .discard3      (discard3),
     .first3        (first3),
     .last3         (last3),
     .s5_tick       (s5_tick),
@@ -358,10 +394,12 @@ module trg_matcher #(
     .s5_valid       (s5_valid),
     .s5_first       (s5_first),
     .s5_close       (s5_close),
+    .s5_fresh       (s5_fresh),
     .s5_end         (s5_end),
     .s5_peak        (s5_peak),
     .s5_may_output  (s5_may_output),
     .s6_gave        (s6_gave),
+    .s6_pair_gave   (s6_pair_gave),
     .s7_lane_valid  (s7_lane_valid),
     .s7_lane_slot   (s7_lane_slot),
     .s7_lane_face   (s7_lane_face),
@@ -373,6 +411,13 @@ module trg_matcher #(
     .s7_tick        (s7_tick),
     .s7_plane_v     (s7_plane_v),
     .s7_index       (s7_index),
+    .s7_pair_valid   (s7_pair_valid),
+    .s7_pair_channel (s7_pair_channel),
+    .s7_pair_face    (s7_pair_face),
+    .s7_pair_first   (s7_pair_first),
+    .s7_pair_mask    (s7_pair_mask),
+    .s7_pair_more    (s7_pair_more),
+    .s7_pair_assist  (s7_pair_assist),
     .candidates     (candidates)
   );
 

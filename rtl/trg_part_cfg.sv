@@ -12,6 +12,7 @@ module trg_part_cfg (
   output logic [11:0]  threshold_c,
   output logic [11:0]  threshold_u,
   output logic [11:0]  threshold_v,
+  output logic [7:0]   frame_height,
   output logic         table_request,
   input  logic         load1,
   input  logic         load2,
@@ -62,6 +63,7 @@ module trg_part_cfg (
   logic is_table;
   logic is_dead;
   logic is_threshold;
+  logic is_frame;
   logic is_counter;
   logic table_access;
   logic hold_write;
@@ -70,6 +72,7 @@ module trg_part_cfg (
   assign is_table = ~addr_q[10];
   assign is_dead = (addr_q[10:5] == 6'b100000) & (addr_q[4:0] < 5'd20);
   assign is_threshold = (addr_q[10:2] == 9'b100_0010_00) & (addr_q[1:0] != 2'd3);
+  assign is_frame = (addr_q[10:0] == 11'h423);
   assign is_counter = (addr_q[10:2] == 9'b100_0011_00);
   assign hold_write = request & is_table & write_q & ~addr_q[0];
   assign table_access = request & is_table & ~hold_write;
@@ -174,6 +177,24 @@ module trg_part_cfg (
     assign thresholds[t] = value;
   end
 
+  // frame height
+  logic frame_clk;
+
+  trg_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (register_access & write_q & is_frame),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_height <= 8'd0;
+    end else begin
+      frame_height <= wdata_q[7:0];
+    end
+  end
+
   assign threshold_c = thresholds[0];
   assign threshold_u = thresholds[1];
   assign threshold_v = thresholds[2];
@@ -221,6 +242,8 @@ module trg_part_cfg (
         2'd1: register_data = {20'd0, thresholds[1]};
         default: register_data = {20'd0, thresholds[2]};
       endcase
+    end else if (is_frame) begin
+      register_data = {24'd0, frame_height};
     end else if (is_counter) begin
       case (addr_q[1:0])
         2'd0: register_data = {16'd0, order_count};

@@ -23,6 +23,8 @@ module trg_scorer #(
   input  logic [15:0]           s3_tick_now,
   output logic [19:0]           s3_rank_votes,
   input  logic                  issue3,
+  input  logic                  fresh3,
+  input  logic                  discard3,
   input  logic                  first3,
   input  logic                  last3,
   input  logic [15:0]           s5_tick,
@@ -143,6 +145,9 @@ module trg_scorer #(
   logic        s5_first;
   logic [8:0]  s5_key;
   logic [31:0] s5_entry;
+  logic        s4_fresh;
+  logic        s5_fresh;
+  logic        s6_fresh;
   logic        s6_valid;
   logic        s6_induction;
   logic        s6_write;
@@ -160,23 +165,29 @@ module trg_scorer #(
       s4_valid <= 1'b0;
       s4_induction <= 1'b0;
       s4_write <= 1'b0;
+      s4_fresh <= 1'b0;
       s5_valid <= 1'b0;
       s5_induction <= 1'b0;
       s5_write <= 1'b0;
+      s5_fresh <= 1'b0;
       s6_valid <= 1'b0;
       s6_induction <= 1'b0;
       s6_write <= 1'b0;
+      s6_fresh <= 1'b0;
       s7_write <= 1'b0;
     end else begin
       s4_valid <= issue3;
-      s4_induction <= issue3 & s3_induction;
-      s4_write <= issue3 & s3_induction & last3;
+      s4_induction <= issue3 & s3_induction & ~discard3;
+      s4_write <= issue3 & s3_induction & ~discard3 & last3;
+      s4_fresh <= issue3 & fresh3;
       s5_valid <= s4_valid;
       s5_induction <= s4_induction;
       s5_write <= s4_write;
+      s5_fresh <= s4_fresh;
       s6_valid <= s5_valid;
       s6_induction <= s5_induction;
       s6_write <= s5_write;
+      s6_fresh <= s5_fresh;
       s7_write <= s6_write;
     end
   end
@@ -188,7 +199,7 @@ module trg_scorer #(
 
   trg_clock_gate u_s4_gate (
     .clk         (clk),
-    .enable      (issue3 & s3_induction),
+    .enable      (issue3 & s3_induction & ~discard3),
     .test_enable (scan_en),
     .gated_clk   (s4_clk)
   );
@@ -331,15 +342,22 @@ module trg_scorer #(
     end
   end
 
-  // half-period flags, two per channel
+  // half-period flags, two per channel, read over all 256 indices so that no read passes the end
   logic [199:0] current_half [2];
   logic [199:0] previous_half [2];
+  logic [255:0] current_read [2];
+  logic [255:0] previous_read [2];
   logic [4:0]   flag_half;
   logic         raw_current;
   logic         raw_previous;
 
-  assign raw_current = current_half[s5_key[8]][s5_key[7:0]];
-  assign raw_previous = previous_half[s5_key[8]][s5_key[7:0]];
+  for (genvar p = 0; p < 2; p++) begin : g_read
+    assign current_read[p] = {56'd0, current_half[p]};
+    assign previous_read[p] = {56'd0, previous_half[p]};
+  end
+
+  assign raw_current = current_read[s5_key[8]][s5_key[7:0]];
+  assign raw_previous = previous_read[s5_key[8]][s5_key[7:0]];
 
   // p6 selection register
   logic               s6_forward;
@@ -371,7 +389,7 @@ module trg_scorer #(
 
   assign half_step = s6_tick[15:11] - flag_half;
   assign shift_half = s6_valid & (half_step == 5'd1);
-  assign clear_half = s6_valid & (half_step > 5'd1);
+  assign clear_half = s6_valid & (s6_fresh | (half_step > 5'd1));
 
   always_comb begin
     logic current_after;
@@ -555,9 +573,15 @@ module trg_scorer #(
     assign rank_age = s3_tick_now[11:0] - s3_entry[11:0];
     assign rank_shift = (rank_age > 12'd5) ? 3'd5 : rank_age[2:0];
     assign rank_step = s3_tick_now[15:11] - flag_half;
-    assign rank_current = current_half[s3_plane_v][s3_index];
-    assign rank_previous = previous_half[s3_plane_v][s3_index];
-    assign rank_live = (rank_step == 5'd0) ? (rank_current | rank_previous) : ((rank_step == 5'd1) & rank_current);
+    assign rank_current = current_read[s3_plane_v][s3_index];
+    assign rank_previous = previous_read[s3_plane_v][s3_index];
+
+    // flags that a fresh start ahead will clear read as clear already
+    logic fresh_ahead;
+
+    assign fresh_ahead = fresh3 | s4_fresh | s5_fresh | s6_fresh;
+    assign rank_live = ~fresh_ahead
+                     & ((rank_step == 5'd0) ? (rank_current | rank_previous) : ((rank_step == 5'd1) & rank_current));
 
     for (genvar s = 0; s < 4; s++) begin : g_rank
       logic [4:0] stored;
