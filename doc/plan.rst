@@ -25,24 +25,6 @@ number. The top adds it when it merges.
 The sizing parameter ``LANES`` is the number of matcher lanes in a partition. It is planned at 4 and accepted from 2 to 6. A
 channel has at most four segments, so a hit takes one pass when ``LANES`` is 4 or more.
 
-``LANES`` takes the value whose partition comes nearest 30,000 cells after synthesis while the sustained workload
-still gives 75 hits per tick. That workload (``make sizing-workload``) holds the segment tables of a frame 198 pitches
-tall, which has the most segments of any frame (four on 94 of the 400 induction channels), and offers 75 hits per tick
-without a gap with ``cand_ready`` high.
-
-========= ========== ============== ========== ==============
-``LANES`` cells      cell area      registers  hits per tick
-========= ========== ============== ========== ==============
-2         45,604     685,224 um2    6,716      44.78
-3         48,111     724,929 um2    7,129      61.65
-4         51,663     769,359 um2    7,532      75.00
-========= ========== ============== ========== ==============
-
-The rates come from run trg_matcher/018, and the synthesis figures from ``make sizing`` on the partition RTL with the
-collection test before it was committed. Every lane count is above 30,000 cells, and only 4 keeps the rate, so
-``LANES`` is 4. Three lanes would keep it for frames below 152 pitches, in which no channel has four segments, and
-two lanes for frames below 102.
-
 Clocks are ``clk`` (core, 150 MHz) and ``pclk`` (APB, 50 MHz, asynchronous to ``clk``). Modes are ``func`` and ``shift``. In
 ``shift`` both clocks run at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and every flop shifts. Resets are ``rst_n`` for the
 core domain and ``presetn`` for the APB domain, both active low with asynchronous assertion. Each level synchronizes its own

@@ -5,7 +5,6 @@ import random
 from matcher import (
     ADDR_CANDIDATES,
     ADDR_DEAD,
-    ADDR_FRAME_HEIGHT,
     ADDR_ORDER_ERRORS,
     ADDR_STATUS,
     ADDR_THRESHOLD_C,
@@ -317,45 +316,6 @@ def run_workload():
             case.window_end()
     case.check_counters()
     return case
-
-
-# sustained rate
-
-# the frame height with the most segments, 2.97 a channel and four on 94 channels
-SUSTAINED_HEIGHT = 198
-
-
-def run_sustained(lanes=4, height=SUSTAINED_HEIGHT, frame_register=None):
-    case = Case("sustained", 1515)
-    case.model = MatcherModel(lanes)
-    rng = case.rng
-    write_tables(case, [geometry_entry(0, n, height) for n in range(200)],
-                 [geometry_entry(1, n, height) for n in range(200)])
-    case.write(ADDR_FRAME_HEIGHT, height if frame_register is None else frame_register)
-
-    # Frame segments span whole faces, so a firing collection wire completes crossings for most induction hits.
-    # The threshold passes about one collection hit in twenty to keep the load near 0.3 candidates a hit, so the
-    # lanes and not the candidate port set the rate.
-    case.write(ADDR_THRESHOLD_C, 3900)
-    case.hits_wait_cfg()
-
-    ticks = 40
-    first_tick = 0x1000
-    for k in range(ticks):
-        if k == 4:
-            case.window_start()
-        channels = rng.sample(range(0, 240), 6)
-        channels += rng.sample(range(U_START, V_START), 33)
-        channels += rng.sample(range(V_START, 640), 36)
-        for word in tick_words(first_tick + k, channels, rng, (1, 4095)):
-            case.hit(word)
-        if k == ticks - 3:
-            case.window_end()
-    case.check_counters()
-    return case
-
-
-SIZING_RUNS = {"sustained": run_sustained}
 
 
 def same_channel_entries():
@@ -1206,19 +1166,8 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases", "trg_matcher"))
     parser.add_argument("runs", nargs="*")
-    parser.add_argument("--lanes", type=int, default=4, help="lane count of the sizing runs")
-    parser.add_argument("--frame-height", type=int, default=SUSTAINED_HEIGHT, help="frame of the sizing runs' tables")
-    parser.add_argument("--frame-register", type=int, help="FRAME_HEIGHT of the sizing runs, the frame's by default")
     args = parser.parse_args()
-
-    # sizing runs are written only on request and never with the bench's own runs
-    sizing = [name for name in args.runs if name in SIZING_RUNS]
-    if sizing:
-        runs = [lambda name=name: SIZING_RUNS[name](args.lanes, args.frame_height, args.frame_register)
-                for name in sizing]
-    else:
-        runs = RUNS
-    for run in runs:
+    for run in RUNS:
         case = run()
         if args.runs and case.name not in args.runs:
             continue

@@ -47,5 +47,4 @@ trg_top/016,trg_top,842f981,route,0.114,0.000,0.073,,0,569845,25927,rows 5.92 um
 trg_top/016,trg_top,842f981,signoff,0.095,0.000,0.013,,8192,,,slack electrical antenna routing pass; NW.b1 0; DRC fails on metal1_pin_Offgrid inside the kit's SRAMs nested in the rebuilt partition; flat timing worst setup +0.057 hold +0.013
 trg_top/017,trg_top,3cf5972,bench,,,,,,,,bench with collection-hit crossings and run rejoin on the RTL before the new rules; 9 of 12 runs fail; crossings misses the first collection primitive; rejoin passes the skipped ticks and fails at JOIN 0x6010 for 0xE0FB after a 33003-tick absence
 trg_matcher/016,trg_matcher,415af83,fill,,,,,0,,,fill drawn in the streamed GDS: M1 43.8% M2 37.5% M3 36.1% M4 43.4% M5 49.4% TM1 41.2% TM2 29.5% Activ 36.8%; sign-off drc with density and lvs pass
-trg_matcher/018,trg_matcher,3595398,sizing,,,,,,,,sustained rate at frame 198 with the frame's own tables: LANES 2 44.78 LANES 3 61.65 LANES 4 75.00 hits per tick; RTL without the collection test; LANES stays 4
 trg_matcher/019,trg_matcher,97c67b1,trial,0.021,,0.070,,0,963443,61281,collection-hit RTL before its last function fixes; route clean at 76.4% of the logic rows; fill leaves Metal2 34.0% under the 35% minimum; no sign-off

@@ -1,8 +1,6 @@
 `timescale 1ns / 1ps
 
-module trg_matcher_tb #(
-  parameter int LANES = 4
-);
+module trg_matcher_tb;
 
   localparam int HIT_DEPTH = 8192;
   localparam int CFG_DEPTH = 4096;
@@ -57,9 +55,7 @@ module trg_matcher_tb #(
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
 
-  trg_matcher #(
-    .LANES (LANES)
-  ) dut (
+  trg_matcher dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
@@ -146,14 +142,6 @@ module trg_matcher_tb #(
     if (errors <= MAX_REPORTS) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
-  endfunction
-
-  function automatic string case_folder(string name);
-    string root;
-    if (!$value$plusargs("cases=%s", root)) begin
-      root = "tests/cases/trg_matcher";
-    end
-    return {root, "/", name};
   endfunction
 
   function automatic string describe(logic [63:0] word);
@@ -620,7 +608,7 @@ module trg_matcher_tb #(
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    case_dir = case_folder(test_name);
+    case_dir = {"tests/cases/trg_matcher/", test_name};
     hit_ops[0] = '0;
     cfg_ops[0] = '0;
     expected[0] = '0;

@@ -1,11 +1,9 @@
 SIMULATOR := poppy
 MODEL_TOOL := yosys
 
-# four-state run of a bench, $(call SIMULATE,TOP,DEFINES,LIBRARY FOLDERS,FILES), with the bench's parameters
-# from SIMULATE_PARAMETERS (NAME=VALUE)
+# four-state run of a bench, $(call SIMULATE,TOP,DEFINES,LIBRARY FOLDERS,FILES)
 # The kit's SRAM models take their functional form without timing checks.
 SIMULATE = $(SIMULATOR) sim --top $(1) $(addprefix -D,FUNCTIONAL $(2)) $(foreach dir,$(3),-y $(dir)) +libext+.sv \
-	$(addprefix -G,$(SIMULATE_PARAMETERS)) \
 	--threads $(THREADS) --build-threads $(THREADS) $(4)
 
 # two-state build of a netlist bench, $(call SIMULATE_NETLIST,TOP,DEFINES,FOLDER,FILES), and its program
