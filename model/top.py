@@ -71,6 +71,7 @@ class TopModel:
         self.joined = [False] * MODULES
         self.flag_next = [False] * MODULES
         self.module_join = [None] * MODULES
+        self.started = [False] * MODULES
         self.queues = [deque() for _ in range(MODULES)]
         self.merge_tick = None
         self.tick_counts = [0] * MODULES
@@ -132,6 +133,7 @@ class TopModel:
             if gone >> m & 1:
                 self.enabled[m] = False
                 self.joined[m] = False
+                self.started[m] = False
                 self.queues[m] = deque()
         if newly:
             if self.latest is None:
@@ -142,6 +144,7 @@ class TopModel:
                 self.set_join(join)
             for m in range(MODULES):
                 if newly >> m & 1:
+                    self.started[m] = False
                     self.enabled[m] = True
                     self.joined[m] = False
                     self.module_join[m] = join
@@ -180,7 +183,8 @@ class TopModel:
             word |= JOIN_FLAG
             self.flag_next[stream] = False
         for out in self.partitions[stream].push(word):
-            if not tick_later(self.module_join[stream], word_tick(out)):
+            if self.started[stream] or not tick_later(self.module_join[stream], word_tick(out)):
+                self.started[stream] = True
                 self.queues[stream].append(out)
 
     def note_received(self, tick):
@@ -191,7 +195,7 @@ class TopModel:
 
     def required(self, t):
         return [m for m in range(MODULES)
-                if self.enabled[m] and self.joined[m] and not tick_later(self.module_join[m], t)]
+                if self.enabled[m] and self.joined[m] and (self.started[m] or not tick_later(self.module_join[m], t))]
 
     def merge(self):
         while True:
