@@ -21,7 +21,9 @@ export SCAN_NOT_LAST := *sync*stage1*
 
 # placement
 export PLACE_DENSITY := 0.70
-export UTILIZATION_TARGET := 62
+# The collection-hit test adds about 15,000 cells in the fixed outline, and routing closed at
+# 76.4% of the logic rows (run trg_matcher/019), so the band is centred higher than the first 62%.
+export UTILIZATION_TARGET := 70
 export UTILIZATION_BOUND := 8
 
 # clock tree and hold
