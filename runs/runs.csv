@@ -39,7 +39,7 @@ trg_top/010,trg_top,0d0248f,signoff,0.073,0.000,0.044,,,,,slack clocks electrica
 trg_top/011,trg_top,6a9040f,route,0.230,0.000,0.187,,0,573332,26579,layout of run 010; routed netlist and slow typ fast SPEF written by the route target; SPEF equal to sign-off's extraction
 trg_top/012,trg_top,7e505e0,handoff,0.230,0.000,0.187,,0,573332,26579,layout of run 010; handoff-trg_top builds stream netlist abstract Liberty per corner SPEF SDC and H-tree script into build/handoff; partition SPEF absent
 trg_top/013,trg_top,7e505e0,density,,,,,,,,stream of run 010 without fill; kit density deck fails M1.j to M5.j TM1.c and Fil.h windows on Metal2 to Metal5; sign-off checks density only when asked
-trg_top/014,trg_top,d80f0a0,signoff,-0.021,-0.047,0.045,,0,572316,26272,SRAM rows 2.4 um apart; SIGNOFF FAIL on 3 NW.b1 markers, one slew, one antenna net and 3 setup endpoints
+trg_top/014,trg_top,d80f0a0,signoff,-0.021,-0.047,0.045,,0,572316,26272,"SRAM rows 2.4 um apart; SIGNOFF FAIL on 3 NW.b1 markers, one slew, one antenna net and 3 setup endpoints"
 trg_top/015,trg_top,d80f0a0,eco,0.169,0.000,0.055,,0,,,ECO after the route on sign-off scaled parasitics; 15 cells sized on the slow setup paths; 17 buffers beside far inputs of u_rec_sram0 and 11 from design repair; diode on hit2_data[33]; sign-off slack electrical antenna routing pass
 trg_matcher/015,trg_matcher,782b3c6,signoff,0.059,0.000,0.053,,,795720,43582,sign-off's Liberty in the flow (platform cells 0.1.3); slack electrical antenna routing pass; 253 hold cells 0.28%
 trg_matcher/015,trg_matcher,415af83,signoff,0.210,0.000,0.053,,,795725,43582,repair on extracted wires with the slow corner's capacitance (kit rules +12%); slack electrical antenna routing pass; 253 hold cells 0.28%
