@@ -7,7 +7,8 @@ Usage: python3 scripts/metal_fill.py --input IN.gds --top NAME --output OUT.gds 
 Widths, spaces and keep-outs are the IHP SG13G2 layout rules for filler as the kit's KLayout decks
 code them (libs.tech/klayout/tech/drc/rule_decks: the filler tables under feol and beol, and
 sg13g2_maximal.drc for widths and spaces between fill), with the larger value where the kit's rule
-table (sg13g2_tech_default.json) and its decks disagree. The density limits are those of the kit's
+table (sg13g2_tech_default.json) and its decks disagree, except the fill-to-fill space of Metal2
+and Metal3 (see DENSE_METAL_STAGES). The density limits are those of the kit's
 density.drc.
 """
 import argparse
@@ -27,8 +28,8 @@ WINDOW_UM, WINDOW_STEP_UM = 800.0, 400.0
 # (global minimum and maximum, window minimum and maximum)
 METALS = {
     "Metal1": (8, "horizontal", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
-    "Metal2": (10, "vertical", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
-    "Metal3": (30, "horizontal", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
+    "Metal2": (10, "vertical", 0.42, 0.42, 2.0, (0.35, 0.60, 0.25, 0.75)),
+    "Metal3": (30, "horizontal", 0.42, 0.42, 2.0, (0.35, 0.60, 0.25, 0.75)),
     "Metal4": (50, "vertical", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
     "Metal5": (67, "horizontal", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
     "TopMetal1": (126, "vertical", 3.2, 3.2, 4.0, (0.25, 0.70, None, None)),
@@ -39,8 +40,12 @@ METALS = {
 # is filled whole and cut into pieces of the largest fill size (see rest_fill).
 METAL_STAGES = [(4.0, 4.0, 5.2, 5.2, 0.0, 0.0)]
 # Metal2 and Metal3 carry most of the logic's wires and have the least open ground, so their
-# squares stand at the fill-to-fill space to reach the global minimum.
-DENSE_METAL_STAGES = {"Metal2": [(4.0, 4.0, 4.6, 4.6, 0.0, 0.0)], "Metal3": [(4.0, 4.0, 4.6, 4.6, 0.0, 0.0)]}
+# squares take the largest fill size at the fill-to-fill space that the kit's deck checks
+# (M2Fil.b and M3Fil.b, 0.42 um in sg13g2_maximal.drc; the rule table gives 0.6, which the
+# other metals keep). At 0.6 um and 4 um squares the partition's Metal2 came to 34.03% of
+# its area against the 35% global minimum, at 0.42 um and 5 um squares to 35.39% (layout of
+# run trg_matcher/020).
+DENSE_METAL_STAGES = {"Metal2": [(5.0, 5.0, 5.42, 5.42, 0.0, 0.0)], "Metal3": [(5.0, 5.0, 5.42, 5.42, 0.0, 0.0)]}
 TOPMETAL_STAGES = [(10.0, 10.0, 13.2, 13.2, 0.0, 0.0), (5.0, 5.0, 8.2, 8.2, 0.0, 0.0)]
 # MFil.a1 and MFil.a2: fill from 1 to 5 um wide
 METAL_WIDTH = (1.0, 5.0)
