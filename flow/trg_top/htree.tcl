@@ -245,6 +245,19 @@ foreach {inst diode} $pairs {
     incr moved
   }
 }
+# The bar buffers' outputs take their stacks at the pin ends nearest the centre line, so in
+# adjacent rows the two TopMetal1 landings met there (a short between clk_bar_west and
+# clk_bar_east): the east buffer keeps one free row above the west one, in the west one's
+# orientation.
+set west_box [$west getBBox]
+set east_box [$east getBBox]
+set row_dbu [$tap_master getHeight]
+if {[$east_box yMin] - [$west_box yMin] < 2 * $row_dbu} {
+  $east setOrient [$west getOrient]
+  $east setLocation [$east_box xMin] [expr {[$west_box yMin] + 2 * $row_dbu}]
+  puts "htree: clk_bar_east_buffer two rows above clk_bar_west_buffer"
+  incr moved
+}
 foreach inst $tree_cells {
   $inst setPlacementStatus FIRM
 }
