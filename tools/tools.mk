@@ -10,4 +10,7 @@ SYNTHESIZE = SYNTH_TOP='$(SYNTH_TOP)' SYNTH_FILES='$(SYNTH_FILES)' SYNTH_LIBRARY
 	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(THREADS)' SYNTH_OUT='$(SYNTH_OUT)' SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
 	$(SYNTHESIS_TOOL) tools/synth.tcl
 
+# procedures that the layout scripts call for the layout tool's own commands
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 LAYOUT = $(LAYOUT_TOOL) -no_splash -no_init -threads $(THREADS) -exit
