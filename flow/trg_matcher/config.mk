@@ -35,6 +35,7 @@ export HOLD_AREA_LIMIT := 2
 # routing
 export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.1
 export ANTENNA_MARGIN := 10
+export GLOBAL_ROUTE_SETUP_MARGIN ?= 0.4
 export ROUTED_SETUP_MARGIN := 0.1
 export ROUTED_HOLD_MARGIN := 0.05
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,4 +1,5 @@
 source flow/common/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -17,9 +18,12 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # setup and hold against the global routes
+# The global routes' estimate read the slow corner 0.67 ns better than the routed wires at
+# sign-off's capacitance (run trg_matcher/020: -0.028 against -0.699), and the repair on
+# extracted wires then gave up, so setup is repaired here with that much in hand.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
@@ -39,11 +43,12 @@ detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
 # Weak gates on long routed wires lost 0.4 ns against the global routes' estimate. Setup and
 # limits are repaired on the slow corner's capacitance as sign-off extracts it, and hold then
 # on the rules' own, nearer the fast corner's.
+# Setup takes every gain: with rounds kept only for large gains it stopped 0.70 ns short.
 use_lef_cut_resistance
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_hold \
-  -extract_args [list -ext_model_file [slow_corner_rules $rules $::env(OUT)/rcx_slow.rules]]
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
+set slow_rules [slow_corner_rules $rules $::env(OUT)/rcx_slow.rules]
+repair_on_extracted_wires -setup_margin $::env(ROUTED_SETUP_MARGIN) -setup_only -every_gain -rules $slow_rules
+repair_on_extracted_wires -hold_margin $::env(ROUTED_HOLD_MARGIN) -rules $rules
 check_antennas -report_file $::env(OUT)/antenna.rpt
 
 # fill
@@ -56,4 +61,8 @@ check_placement -verbose
 write_db $::env(OUT)/route.odb
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage route
+# The slow corner again at sign-off's capacitance, which decides setup.
+extract_parasitics -for_timing -ext_model_file $slow_rules
+puts "timing: route slow setup at sign-off capacitance wns [format %.3f [sta::worst_slack -max -scene slow]]\
+  tns [format %.3f [sta::total_negative_slack -max -scene slow]]"
 report_hold_cells

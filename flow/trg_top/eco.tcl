@@ -1,4 +1,5 @@
 source flow/common/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
@@ -141,7 +142,7 @@ check_placement -verbose
 
 # checks
 set antenna_count [check_antennas -report_file $::env(OUT)/antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 drt::check_drc -output_file $::env(OUT)/drc.rpt
 puts "eco: $antenna_count antenna violations, $wiring_faults wiring faults"
 write_db $::env(OUT)/trg_top.odb

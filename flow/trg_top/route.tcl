@@ -1,10 +1,11 @@
 source flow/common/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # The rows are little over half full, so the repairs may spend more area on each gain.
-set_opt_config -area_per_period 20
+set_repair_area_per_period 20
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -75,8 +76,7 @@ puts "route: [llength $held] drawn nets held, [lmap net $held { $net getName }]"
 # sign-off extracts with, so the repair on extracted wires takes the LEF's too.
 use_lef_cut_resistance
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
-repair_routed_timing -setup_margin 0.35 -design_args {-cap_margin 12 -slew_margin 12} -more_rounds \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_on_extracted_wires -setup_margin 0.35 -limit_margin 12 -rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach net $held {
   $net clearSpecial
 }
@@ -89,7 +89,7 @@ check_placement -verbose
 
 # checks
 set antenna_count [check_antennas -report_file $::env(OUT)/antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 drt::check_drc -output_file $::env(OUT)/drc.rpt
 puts "route: $antenna_count antenna violations, $wiring_faults wiring faults"
 write_db $::env(OUT)/trg_top.odb

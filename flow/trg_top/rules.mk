@@ -7,7 +7,7 @@ TOP_RTL_COPY := $(TOP)/rtl_commit
 TOP_NETLIST := $(TOP)/synth/trg_top.v
 TOP_FLOW_SDC := constraints/trg_top_func.sdc
 TOP_CONFIG ?= flow/trg_top/config.mk
-TOP_SCRIPTS = $(wildcard flow/common/*.tcl) $(wildcard flow/trg_top/*.tcl) $(TOP_CONFIG)
+TOP_SCRIPTS = $(wildcard flow/common/*.tcl) $(wildcard flow/trg_top/*.tcl) $(TOP_CONFIG) $(LAYOUT_HOOKS)
 
 # The partition's abstract: its LEF and one Liberty file per corner.
 TOP_MATCHER_VIEWS ?= build/trg_matcher/views
