@@ -26,6 +26,9 @@ export PLACE_DENSITY := 0.70
 export UTILIZATION_TARGET := 70
 export UTILIZATION_BOUND := 8
 
+# wire estimates of the slow corner at sign-off's extracted capacitance
+export SLOW_CAPACITANCE_SCALE ?= 1.12
+
 # clock tree and hold
 export CTS_CLUSTER_SIZE := 8
 export CTS_MAX_SKEW := 0.3
@@ -35,7 +38,7 @@ export HOLD_AREA_LIMIT := 2
 # routing
 export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.1
 export ANTENNA_MARGIN := 10
-export GLOBAL_ROUTE_SETUP_MARGIN ?= 0.4
+export GLOBAL_ROUTE_SETUP_MARGIN ?= 0
 export ROUTED_SETUP_MARGIN := 0.1
 export ROUTED_HOLD_MARGIN := 0.05
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -19,8 +19,10 @@ report_stage global_route
 
 # setup and hold against the global routes
 # The global routes' estimate read the slow corner 0.67 ns better than the routed wires at
-# sign-off's capacitance (run trg_matcher/020: -0.028 against -0.699), and the repair on
-# extracted wires then gave up, so setup is repaired here with that much in hand.
+# sign-off's capacitance (run trg_matcher/020: -0.028 against -0.699). A margin here made it
+# worse (0.4 ns in hand left -1.09 ns, 0.7 left -0.63 and 4,000 more cells), so the margin
+# stays 0 and the estimates of the slow corner take sign-off's capacitance instead
+# (SLOW_CAPACITANCE_SCALE).
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
