@@ -11,20 +11,21 @@
 #   -limit_margin PCT  load and slew limits kept this far in hand
 #   -every_gain        a round is kept for any gain, and late nets and clocks are worked on
 #                      at the end of a narrow miss
+#   -rounds N          rounds of repair before the extra ones, 3 unless given
 proc repair_on_extracted_wires {args} {
-  array set option {-rules "" -setup_margin 0 -hold_margin 0 -limit_margin "" -setup_only 0 -every_gain 0}
+  array set option {-rules "" -setup_margin 0 -hold_margin 0 -limit_margin "" -setup_only 0 -every_gain 0 -rounds 3}
   while {[llength $args]} {
     set args [lassign $args name]
     switch -- $name {
       -setup_only - -every_gain { set option($name) 1 }
-      -rules - -setup_margin - -hold_margin - -limit_margin { set args [lassign $args option($name)] }
+      -rules - -setup_margin - -hold_margin - -limit_margin - -rounds { set args [lassign $args option($name)] }
       default { error "repair_on_extracted_wires: unknown option $name" }
     }
   }
   if {$option(-rules) eq ""} {
     error "repair_on_extracted_wires: -rules names no extraction rules"
   }
-  set command [list repair_routed_timing -more_rounds -setup_margin $option(-setup_margin) \
+  set command [list repair_routed_timing -more_rounds -rounds $option(-rounds) -setup_margin $option(-setup_margin) \
     -hold_margin $option(-hold_margin) -extract_args [list -ext_model_file $option(-rules)]]
   if {$option(-setup_only)} {
     lappend command -skip_hold
