@@ -1,23 +1,6 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Sign-off extracts the slow corner with 12% more capacitance than the kit's rules give (see
-# slow_corner_rules). Where SLOW_CAPACITANCE_SCALE is set, the wire estimates of the slow corner
-# take the platform's capacitances times that factor, so that repair before routing sees what
-# sign-off will.
-if {[info exists ::env(SLOW_CAPACITANCE_SCALE)] && $::env(SLOW_CAPACITANCE_SCALE) != 1
-    && [lsearch -exact $::corners slow] >= 0} {
-  set scale $::env(SLOW_CAPACITANCE_SCALE)
-  set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
-  foreach line [split [read $platform_rc] \n] {
-    if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(-layer \S+|-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} \
-           $line -> command target resistance capacitance]} {
-      $command {*}$target -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner slow
-    }
-  }
-  close $platform_rc
-}
-
 # The platform's wire values also set every cut to 2 ohm or less, which the estimates were
 # fitted with. Extraction and sign-off take the technology LEF's cut resistances instead.
 proc use_lef_cut_resistance {} {

@@ -26,9 +26,6 @@ export PLACE_DENSITY := 0.70
 export UTILIZATION_TARGET := 70
 export UTILIZATION_BOUND := 8
 
-# wire estimates of the slow corner at sign-off's extracted capacitance
-export SLOW_CAPACITANCE_SCALE ?= 1.12
-
 # clock tree and hold
 export CTS_CLUSTER_SIZE := 8
 export CTS_MAX_SKEW := 0.3
@@ -40,5 +37,6 @@ export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.1
 export ANTENNA_MARGIN := 10
 export GLOBAL_ROUTE_SETUP_MARGIN ?= 0
 export ROUTED_SETUP_MARGIN := 0.1
+export ROUTED_SETUP_ROUNDS ?= 12
 export ROUTED_HOLD_MARGIN := 0.05
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

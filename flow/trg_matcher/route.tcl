@@ -20,9 +20,9 @@ report_stage global_route
 # setup and hold against the global routes
 # The global routes' estimate read the slow corner 0.67 ns better than the routed wires at
 # sign-off's capacitance (run trg_matcher/020: -0.028 against -0.699). A margin here made it
-# worse (0.4 ns in hand left -1.09 ns, 0.7 left -0.63 and 4,000 more cells), so the margin
-# stays 0 and the estimates of the slow corner take sign-off's capacitance instead
-# (SLOW_CAPACITANCE_SCALE).
+# worse (0.4 ns in hand left -1.09 ns, 0.7 left -0.63 and 4,000 more cells), and so did
+# estimates at sign-off's capacitance (-1.13 ns once routed, at 79.4% of the rows), so the
+# margin stays 0 and the repair on extracted wires closes the gap.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
@@ -45,11 +45,13 @@ detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
 # Weak gates on long routed wires lost 0.4 ns against the global routes' estimate. Setup and
 # limits are repaired on the slow corner's capacitance as sign-off extracts it, and hold then
 # on the rules' own, nearer the fast corner's.
-# Setup takes every gain: with rounds kept only for large gains it stopped 0.70 ns short.
+# Setup takes every gain: with rounds kept only for large gains it stopped 0.70 ns short,
+# and with every gain it gained about 0.035 ns a round and stood at -0.218 ns after three.
 use_lef_cut_resistance
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set slow_rules [slow_corner_rules $rules $::env(OUT)/rcx_slow.rules]
-repair_on_extracted_wires -setup_margin $::env(ROUTED_SETUP_MARGIN) -setup_only -every_gain -rules $slow_rules
+repair_on_extracted_wires -setup_margin $::env(ROUTED_SETUP_MARGIN) -setup_only -every_gain -rounds $::env(ROUTED_SETUP_ROUNDS) \
+  -rules $slow_rules
 repair_on_extracted_wires -hold_margin $::env(ROUTED_HOLD_MARGIN) -rules $rules
 check_antennas -report_file $::env(OUT)/antenna.rpt
 

@@ -15,10 +15,6 @@ export CLOCK_PIN_X := 1440
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := TopMetal1
 
-# the top's estimates keep the platform's capacitance; its repairs on extracted wires keep
-# their margins instead
-export SLOW_CAPACITANCE_SCALE := 1
-
 # scan
 export SCAN_CHAINS := 8
 
