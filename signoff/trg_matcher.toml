@@ -51,8 +51,8 @@ load_ff = 20
 
 [[allow]]
 what = "unread_input"
-names = ["hit_data[12]", "hit_data[13]", "hit_data[14]"]
-reason = "peak time bits 2:0; a candidate carries the peak time at eight-sample resolution"
+names = ["hit_data[13]", "hit_data[14]"]
+reason = "peak time bits 2:1; a candidate carries the peak time at eight-sample resolution, and bit 12 is the join flag"
 
 # the release bar leaves the kit's extra rules out above 10,000 cells, and they take most of the deck's time
 [decks]
