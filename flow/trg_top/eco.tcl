@@ -65,11 +65,14 @@ global_route -start_incremental
 source flow/trg_top/diodes.tcl
 puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
 
-# the last setup and limit misses
+# the last limit and setup misses
 # The flow's own estimate of these wires stays about 0.1 ns better than extraction, so the
-# repair keeps that much in hand, and 10% of each slew limit.
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+# repair keeps that much in hand, and 10% of each slew limit. Limits come first, so that the
+# setup repair sees their buffers: after the setup repair, one slew repair on the reset tree
+# put three buffers on long wires into the recovery paths of the aligners' registers and
+# took the slow corner from +0.002 to -0.344 ns.
 repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 
 # only new and changed cells move
 foreach inst [$block getInsts] {
