@@ -67,11 +67,12 @@ puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and inpu
 
 # the last limit and setup misses
 # The flow's own estimate of these wires stays about 0.1 ns better than extraction, so the
-# repair keeps that much in hand, and 10% of each slew limit. Limits come first, so that the
-# setup repair sees their buffers: after the setup repair, one slew repair on the reset tree
-# put three buffers on long wires into the recovery paths of the aligners' registers and
-# took the slow corner from +0.002 to -0.344 ns.
-repair_design -slew_margin 10
+# setup repair keeps that much in hand. Limits are repaired first, and only where they are
+# broken: the route stage already keeps 12% of each limit in hand, and a repair of one pin
+# within 10% of its slew limit put buffers on long wires into the recovery paths of the
+# aligners' registers, which took the slow corner from +0.002 to -0.344 ns after the setup
+# repair and to -0.218 ns before it.
+repair_design
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 
 # only new and changed cells move
