@@ -1,21 +1,21 @@
 name,figure,value
-trg_matcher,bench_cycles,5984
+trg_matcher,bench_cycles,5982
 trg_matcher,bench_hit_to_first_candidate_cycles,8
 trg_matcher,bench_hit_to_fourth_candidate_cycles,11
 trg_matcher,bench_hits_per_tick,75
-trg_matcher,cell_area_um2,798265
+trg_matcher,cell_area_um2,973264
 trg_matcher,core_area_um2,1.66851e+06
 trg_matcher,die_area_um2,1.6898e+06
-trg_matcher,excepted_endpoints,7486
+trg_matcher,excepted_endpoints,7516
 trg_matcher,exceptions,6
-trg_matcher,hold_slack_ns,0.069346
+trg_matcher,hold_slack_ns,0.055789
 trg_matcher,max_delays_ns,5
 trg_matcher,period_ns,6.666
-trg_matcher,power_mw,27.7223
-trg_matcher,setup_slack_ns,0.069808
-trg_matcher,synth_cells,36350
-trg_matcher,timed_endpoints,37729
-trg_matcher,wire_length_um,2.79588e+06
+trg_matcher,power_mw,32.477
+trg_matcher,setup_slack_ns,0.170413
+trg_matcher,synth_cells,51663
+trg_matcher,timed_endpoints,38435
+trg_matcher,wire_length_um,4.15652e+06
 trg_top,bench_hits_per_tick,75
 trg_top,bench_tp_latency_cycles,21
 trg_top,cell_area_um2,572316
