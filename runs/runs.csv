@@ -49,3 +49,5 @@ trg_top/017,trg_top,3cf5972,bench,,,,,,,,bench with collection-hit crossings and
 trg_matcher/016,trg_matcher,415af83,fill,,,,,0,,,fill drawn in the streamed GDS: M1 43.8% M2 37.5% M3 36.1% M4 43.4% M5 49.4% TM1 41.2% TM2 29.5% Activ 36.8%; sign-off drc with density and lvs pass
 trg_matcher/017,trg_matcher,3595398,bench,,,,,,,,bench of commit 6283ef2 with runs collection and tick_edges and every case regenerated from the new model on the RTL before the new rules; 9 of 12 runs fail; collection reads FRAME_HEIGHT as 0 and gets no collection candidate; tick_edges takes a word after its ended tick; dead-channel words still hits in 5 runs
 trg_matcher/019,trg_matcher,97c67b1,trial,0.021,,0.070,,0,963443,61281,collection-hit RTL before its last function fixes; route clean at 76.4% of the logic rows; fill leaves Metal2 34.0% under the 35% minimum; no sign-off
+trg_matcher/020,trg_matcher,4a8a386,signoff,-0.308,-34.0,0.071,,0,963440,61281,"first sign-off of the collection-hit RTL; FAIL slack (309 endpoints), structure (allow of hit_data[12]) and record; drc with density, lvs and the rest pass; fill at 0.42 um gives Metal2 35.39%"
+trg_matcher/021,trg_matcher,e26e87e,signoff,0.170,0.000,0.056,,0,973260,61854,"SIGNOFF PASS; routed repair for every gain in 12 rounds; Metal2 35.21%; IR 0.036%; mutants 86.7% and 90%"
