@@ -70,6 +70,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
+[[allow]]
+what = "unread_input"
+names = ["hit0_data[12]", "hit1_data[12]", "hit2_data[12]", "hit3_data[12]"]
+reason = "peak time bit 0; the aligner puts the join flag in its place, and a candidate carries the peak time at eight-sample resolution"
+
 # scan ports, at the tester's timing in each mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
