@@ -108,7 +108,13 @@ flat-timing-$(1)-$(2):
 endef
 $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(eval $(call flat_timing_session,$(mode),$(corner)))))
 
-# hold cells and utilization of each level's furthest database
+# hold cells and utilization of each level's furthest database, the partition against the band of
+# its floorplan check and the top against the first 62 +- 8%
+UTILIZATION_TARGET_trg_matcher := $(UTILIZATION_TARGET)
+UTILIZATION_BOUND_trg_matcher := $(UTILIZATION_BOUND)
+UTILIZATION_TARGET_trg_top := 62
+UTILIZATION_BOUND_trg_top := 8
+
 define level_area_checks
 .PHONY: hold-area-$(1) utilization-$(1)
 hold-area: hold-area-$(1)
@@ -125,6 +131,7 @@ utilization-$(1):
 	@test -n "$$(call check_database,$(1))" || $$(call check_no_database,utilization,$(1))
 	mkdir -p $(CHECKS)/utilization
 	INPUT=$$(call check_database,$(1)) STAGE=$$(call check_stage,$(1)) OUT=$(CHECKS)/utilization/$(1).rpt \
+	  UTILIZATION_TARGET=$$(UTILIZATION_TARGET_$(1)) UTILIZATION_BOUND=$$(UTILIZATION_BOUND_$(1)) \
 	  $$(LAYOUT) -log $(CHECKS)/utilization/$(1).log scripts/utilization.tcl | grep '^utilization\|^Error'
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call level_area_checks,$(level))))

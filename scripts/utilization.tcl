@@ -3,10 +3,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set level [$block getName]
 
-# The outline holds the cell area of synthesis at 62% of the free rows. The clock tree, scan
-# stitching and repairs may add up to 8 points before the rows are judged too full to route.
-set target 62.0
-set bound 70.0
+# The outline first held the cell area of synthesis at 62% of the free rows, and the clock tree,
+# scan stitching and repairs may add up to 8 points before the rows are judged too full to
+# route. A level whose settings centre its band elsewhere passes its own target and bound.
+set target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 62.0}]
+set bound [expr {$target + ([info exists ::env(UTILIZATION_BOUND)] ? $::env(UTILIZATION_BOUND) : 8.0)}]
 
 # macros, hardened partitions and hard blockages, each with its halo
 set blockers {}
