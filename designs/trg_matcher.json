@@ -45,12 +45,12 @@
       "+test=one_tick +then=geometry",
       "+test=order",
       "+test=table_writes",
-      "+test=stamp_wrap",
+      "+test=stamp_wrap +then=half_flags",
       "+test=backpressure",
       "+test=reset",
       "+test=registers",
       "+test=crossings",
-      "+test=collection",
+      "+test=collection +then=pair_edges",
       "+test=tick_edges"
     ]
   },

@@ -730,6 +730,49 @@ def run_stamp_wrap():
     return case
 
 
+def run_half_flags():
+    case = Case("half_flags", 1515)
+    for n in range(200):
+        entry = table_entry([slot(0, 60, 60) if s == n % 4 else 0 for s in range(4)])
+        case.write_entry(0, n, entry)
+        case.write_entry(1, n, entry)
+    case.hits_wait_cfg()
+
+    # wire 60 fires first in every tick and the other plane is dead, so every hit gives one candidate
+    for plane in range(2):
+        start = PLANE_START[plane]
+        case.set_dead(list(range(PLANE_START[1 - plane], PLANE_START[1 - plane] + 200)))
+        case.hits_wait_cfg()
+        even = [start + n for n in range(0, 200, 2)]
+        odd = [start + n for n in range(1, 200, 2)]
+        base = 0x0FFE + 0x4000 * plane
+
+        def vote(tick, channels):
+            push_tick(case, tick & 0xFFFF, [60] + channels, charge_range=(1, 9))
+
+        # one half step keeps the flags
+        vote(base, even + odd)
+        vote(base + 2, even + odd)
+        vote(base + 4, even + odd)
+
+        # two halves clear them though the stamps alias, and even and odd channels take separate ticks,
+        # so that every channel is read after its neighbours' flags were written
+        vote(base + 0x1004, even)
+        vote(base + 0x1005, odd)
+        vote(base + 0x2005, odd)
+        vote(base + 0x2006, even)
+
+        # one tick across a half
+        vote(base + 0x3001, even + odd)
+        vote(base + 0x3002, even + odd)
+
+    found = [candidate_fields(w) for w in case.expect if not is_marker(w)]
+    assert len(found) == 2 * 7 * 200, len(found)
+    assert {f["vote"] for f in found} == {4, 5, 6}, {f["vote"] for f in found}
+    case.check_counters()
+    return case
+
+
 def run_latency():
     case = Case("latency", 707)
     rng = case.rng
@@ -1334,6 +1377,72 @@ def run_collection():
     return case
 
 
+def run_pair_edges():
+    case = Case("pair_edges", 1616)
+    rng = case.rng
+    write_tables(case, [geometry_entry(0, n, 200) for n in range(200)],
+                 [geometry_entry(1, n, 200) for n in range(200)])
+    case.hits_wait_cfg()
+
+    firing = [("T-1", "T-2"), ("T-2", "T-1"), ("T-1", "T-1"), ("T-2", "T-2"), ("T-1", "dead"), ("dead", "T-2")]
+    tick = [0x3000]
+
+    def play(round_wires):
+        found = collection_round(case, tick[0], round_wires)
+        tick[0] = (tick[0] + 7) & 0xFFFF
+        return found
+
+    def wire():
+        f = rng.randint(0, 1)
+        return f, rng.randrange(120)
+
+    # pair j of the frame crosses at height (height - 1 - j) mod 200
+    def pairs(height, numbers):
+        return [((height - 1 - j) % 200, *firing[rng.randrange(len(firing))]) for j in numbers]
+
+    case.write(ADDR_FRAME_HEIGHT, 200)
+    case.hits_wait_cfg()
+
+    # every pair on its own
+    for j in range(200):
+        assert play([(*wire(), pairs(200, [j]))]) == 1, j
+
+    # the highest pair 15 and 16 above the lowest, with more set only for 16
+    for high in range(15, 200):
+        for low in (high - 15, high - 16):
+            if low >= 0:
+                play([(*wire(), pairs(200, [low, high]))])
+
+    # every frame height, with the pair at its edge inside and the next one outside
+    for height in range(1, 201):
+        case.write(ADDR_FRAME_HEIGHT, height)
+        case.hits_wait_cfg()
+        numbers = [height - 1] if height == 200 else [height - 1, height]
+        assert play([(*wire(), pairs(height, numbers))]) == 1, height
+
+    # collection channels 96 to 127 stay in the window for two later ticks, and rolls of one to three drop them.
+    # Rolls of at most three ticks keep the slot pointer in step with the tick modulo 3, so the three hits of
+    # each pattern are written to different slots.
+    channels = [96, 101, 107, 113, 119, 120, 123, 127]
+    for channel in channels:
+        f, c = divmod(channel, 120)
+        n = rng.randrange(200)
+        case.set_dead([V_START + other_plane_channel(n, f, c)])
+        case.hits_wait_cfg()
+        t = (tick[0] + 10) & 0xFFFF
+        for checks in ((1, 2, 3), (2, 4), (1, 3), (3,), (2, 3)):
+            for phase in range(3):
+                case.hit(hit_word(t, channel, rng.randint(0, 255), 100, last=True))
+                for d in checks:
+                    out = case.hit(hit_word((t + d) & 0xFFFF, U_START + n, rng.randint(0, 255), 100, last=True))
+                    assert sum(1 for w in out if not is_marker(w)) == int(d < 3), (channel, checks, d)
+                t = (t + checks[-1] + 1 + (phase == 2)) & 0xFFFF
+        tick[0] = (t + 10) & 0xFFFF
+
+    case.check_counters()
+    return case
+
+
 def run_tick_edges():
     case = Case("tick_edges", 1414)
     write_tables(case, [geometry_entry(0, n, 200) for n in range(200)],
@@ -1449,6 +1558,7 @@ RUNS = [
     run_order,
     run_table_writes,
     run_stamp_wrap,
+    run_half_flags,
     run_latency,
     run_backpressure,
     run_reset,
@@ -1456,6 +1566,7 @@ RUNS = [
     run_registers,
     run_crossings,
     run_collection,
+    run_pair_edges,
     run_tick_edges,
 ]
 
