@@ -49,3 +49,4 @@ trg_top/017,trg_top,3cf5972,bench,,,,,,,,bench with collection-hit crossings and
 trg_matcher/016,trg_matcher,415af83,fill,,,,,0,,,fill drawn in the streamed GDS: M1 43.8% M2 37.5% M3 36.1% M4 43.4% M5 49.4% TM1 41.2% TM2 29.5% Activ 36.8%; sign-off drc with density and lvs pass
 trg_matcher/017,trg_matcher,3595398,bench,,,,,,,,bench of commit 6283ef2 with runs collection and tick_edges and every case regenerated from the new model on the RTL before the new rules; 9 of 12 runs fail; collection reads FRAME_HEIGHT as 0 and gets no collection candidate; tick_edges takes a word after its ended tick; dead-channel words still hits in 5 runs
 trg_matcher/019,trg_matcher,97c67b1,trial,0.021,,0.070,,0,963443,61281,collection-hit RTL before its last function fixes; route clean at 76.4% of the logic rows; fill leaves Metal2 34.0% under the 35% minimum; no sign-off
+trg_matcher/022,trg_matcher,b7a89e5,mutants,,,,,,,,"cases pair_edges after collection and half_flags after stamp_wrap; mutants 30 of 30 all, 19 of 20 control; survivor s4_pointer stuck at 1 in slot 2 group 3 proved unobservable by a property check outside the project; simulation of all runs 2.7 s"
