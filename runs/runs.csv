@@ -51,3 +51,4 @@ trg_matcher/017,trg_matcher,3595398,bench,,,,,,,,bench of commit 6283ef2 with ru
 trg_matcher/019,trg_matcher,97c67b1,trial,0.021,,0.070,,0,963443,61281,collection-hit RTL before its last function fixes; route clean at 76.4% of the logic rows; fill leaves Metal2 34.0% under the 35% minimum; no sign-off
 trg_matcher/020,trg_matcher,4a8a386,signoff,-0.308,-34.0,0.071,,0,963440,61281,"first sign-off of the collection-hit RTL; FAIL slack (309 endpoints), structure (allow of hit_data[12]) and record; drc with density, lvs and the rest pass; fill at 0.42 um gives Metal2 35.39%"
 trg_matcher/021,trg_matcher,e26e87e,signoff,0.170,0.000,0.056,,0,973260,61854,"SIGNOFF PASS; routed repair for every gain in 12 rounds; Metal2 35.21%; IR 0.036%; mutants 86.7% and 90%"
+trg_matcher/022,trg_matcher,b7a89e5,mutants,,,,,,,,"cases pair_edges after collection and half_flags after stamp_wrap; mutants 30 of 30 all, 19 of 20 control; survivor s4_pointer stuck at 1 in slot 2 group 3 proved unobservable by a property check outside the project; simulation of all runs 2.7 s"
