@@ -1283,6 +1283,11 @@ def crossings():
                 slots.append(slot(w // 120, w % 120, w % 120))
             case.write_entry(m, 0, n, table_entry(slots))
 
+        # every other entry is written zero, as software must before a stream is enabled; the
+        # collection rounds hit U channels above 119
+        for n in range(120, 200):
+            case.write_entry(m, 0, n, 0)
+
         # entries of zero share one held half 0
         case.write_partition(m, table_address(1, 0, 0), 0)
         for n in range(200):
