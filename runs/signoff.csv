@@ -18,16 +18,16 @@ trg_matcher,timed_endpoints,38435
 trg_matcher,wire_length_um,4.15652e+06
 trg_top,bench_hits_per_tick,75
 trg_top,bench_tp_latency_cycles,21
-trg_top,cell_area_um2,572316
+trg_top,cell_area_um2,574190
 trg_top,core_area_um2,1.43653e+06
 trg_top,die_area_um2,8.2944e+06
-trg_top,excepted_endpoints,198
+trg_top,excepted_endpoints,202
 trg_top,exceptions,14
-trg_top,hold_slack_ns,0.055407
+trg_top,hold_slack_ns,0.019777
 trg_top,max_delays_ns,26.666
 trg_top,period_ns,6.666
-trg_top,power_mw,125.166
-trg_top,setup_slack_ns,0.168562
-trg_top,synth_cells,17232
-trg_top,timed_endpoints,29172
-trg_top,wire_length_um,2.68502e+06
+trg_top,power_mw,144.741
+trg_top,setup_slack_ns,0.167512
+trg_top,synth_cells,17319
+trg_top,timed_endpoints,29267
+trg_top,wire_length_um,2.68741e+06
