@@ -60,12 +60,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
-# layout picture of the README, from the routed top
-PICTURE_DEF ?= build/trg_top/final/trg_top.def
-doc/layout.png: scripts/layout_picture.tcl
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) build/trg_matcher/views/trg_matcher.lef" \
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
-	openroad -exit -no_splash scripts/layout_picture.tcl
+# layout picture of the README, from the top's merged stream before fill
+PICTURE_GDS ?= build/trg_top/final/trg_top.gds
+doc/layout.png: scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_GDS) $(PLATFORM_DIR)/sg13g2.lyp $(abspath $@) 560
 
 # hand-off views of the block and its partition
 .PHONY: handoff signoff signoff-own
@@ -82,5 +80,7 @@ signoff:
 	signoff run signoff/trg_top.toml -j 6
 	$(MAKE) signoff-own
 
+# the timing sessions of the flat block take minutes each, so they run four at a time
 signoff-own:
-	$(MAKE) -k flat-timing clock-report-trg_top hold-area utilization scan-shift reset-check handoff-check
+	$(MAKE) -k -j 4 flat-timing; status=$$?; \
+	  $(MAKE) -k -j 4 clock-report-trg_top hold-area utilization scan-shift reset-check handoff-check && exit $$status

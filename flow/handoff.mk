@@ -28,7 +28,7 @@ define handoff_corner
 $(HANDOFF_WORK)/timing_$(1).sha: force
 	$$(call handoff_need,$$(call handoff_timing_inputs,$(1)))
 	$$(call stamp,$$(call handoff_timing_inputs,$(1)) $$(call handoff_libraries,$(1)) constraints/trg_top_func.sdc \
-	  constraints/trg_top_shift.sdc scripts/handoff/sdc.tcl scripts/handoff/read_flat.tcl /opt/signoff/sdc.tcl,)
+	  constraints/trg_top_shift.sdc scripts/handoff/sdc.tcl scripts/handoff/read_flat.tcl /opt/signoff/sdc.tcl,TIMER)
 
 $(HANDOFF_WORK)/views_$(1).sha: force
 	$$(call handoff_need,$(HANDOFF_TOP_FINAL)/trg_top.odb $(HANDOFF_MATCHER_VIEWS)/trg_matcher_$(1).lib)
@@ -53,7 +53,7 @@ $(HANDOFF)/trg_top_$(1)_$(2).sdc $(HANDOFF_WORK)/sdc/$(1)_$(2).original &: $(HAN
 	  TOP_SPEF=$(HANDOFF_TOP_FINAL)/trg_top_$(2).spef PARTITION_SPEF=$(HANDOFF_MATCHER_FINAL)/trg_matcher_$(2).spef \
 	  OUT=$(HANDOFF)/trg_top_$(1)_$(2).sdc ORIGINAL=$(HANDOFF_WORK)/sdc/$(1)_$(2).original \
 	  LAYOUT_NOTE="$$(handoff_layout_note)" \
-	  $$(LAYOUT) -log $(HANDOFF_WORK)/sdc/$(1)_$(2).log scripts/handoff/sdc.tcl | grep '^sdc:\|^Error'
+	  $$(TIMER) scripts/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc/$(1)_$(2).log | grep '^sdc:\|^Error'
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
@@ -107,7 +107,7 @@ $(HANDOFF)/trg_matcher_budgets.rst: force
 	LIB_FILES='$(SLOW_LIB_FILES)' NETLIST=$(HANDOFF_MATCHER_FINAL)/trg_matcher.v SDC=constraints/trg_matcher_func.sdc \
 	  OUT=$(HANDOFF_WORK)/trg_matcher_budgets.sdc $(LAYOUT) -log $(HANDOFF_WORK)/budgets.log scripts/handoff/budgets.tcl > /dev/null
 	rm -f $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT_TIMING)/$(mode)_$(corner).rpt))
-	$(MAKE) -k flat-timing || echo "handoff: flat timing fails on this layout, and the budgets view shows by how much"
+	$(MAKE) -k -j 4 flat-timing || echo "handoff: flat timing fails on this layout, and the budgets view shows by how much"
 	python3 scripts/handoff/budgets.py --budgets $(HANDOFF_WORK)/trg_matcher_budgets.sdc --source constraints/trg_matcher.sdc \
 	  --note "Flat run of $(handoff_layout_note)." --out $@ \
 	  $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT_TIMING)/$(mode)_$(corner).rpt))
@@ -158,7 +158,7 @@ flat-figures-$(1)-$(2):
 	PARTITION=trg_matcher MODE=$(1) CORNER=$(2) SDC=constraints/trg_top_$(1).sdc LIB_FILES='$$(call handoff_libraries,$(2))' \
 	  TOP_NETLIST=$(HANDOFF_TOP_FINAL)/trg_top.v PARTITION_NETLIST=$(HANDOFF_MATCHER_FINAL)/trg_matcher.v \
 	  TOP_SPEF=$(HANDOFF_TOP_FINAL)/trg_top_$(2).spef PARTITION_SPEF=$(HANDOFF_MATCHER_FINAL)/trg_matcher_$(2).spef \
-	  OUT=$(FLAT_FIGURES)/$(1)_$(2).txt $$(LAYOUT) -log $(FLAT_FIGURES)/$(1)_$(2).log scripts/handoff/flat_figures.tcl \
+	  OUT=$(FLAT_FIGURES)/$(1)_$(2).txt $$(TIMER) scripts/handoff/flat_figures.tcl 2>&1 | tee $(FLAT_FIGURES)/$(1)_$(2).log \
 	  | grep '^flat figures\|^Error'
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_FIGURES_CORNERS),$(eval $(call flat_figures_session,$(mode),$(corner)))))

@@ -87,7 +87,9 @@ FLAT_TIMING_ROOT ?= build
 flat_timing_netlist = $(FLAT_TIMING_ROOT)/$(1)/final/$(1).v
 flat_timing_spef = $(FLAT_TIMING_ROOT)/$(1)/final/$(1)_$(2).spef
 
-# flat timing reads the libraries of the layout flow, which are sign-off's
+# flat timing reads the libraries of the layout flow, which are sign-off's, in OpenSTA, the timer
+# that sign-off and the read-back of the views use (tools/README.rst gives the reason)
+TIMER = sta -no_splash -threads $(THREADS) -exit
 flat_timing_libraries_slow = $(SLOW_LIB_FILES)
 flat_timing_libraries_fast = $(FAST_LIB_FILES)
 flat_timing_inputs = $(foreach level,$(CHECK_LEVELS),$(call flat_timing_netlist,$(level)) $(call flat_timing_spef,$(level),$(1)))
@@ -103,7 +105,7 @@ flat-timing-$(1)-$(2):
 	PARTITION=trg_matcher MODE=$(1) CORNER=$(2) SDC=constraints/trg_top_$(1).sdc LIB_FILES='$$(flat_timing_libraries_$(2))' \
 	  TOP_NETLIST=$$(call flat_timing_netlist,trg_top) PARTITION_NETLIST=$$(call flat_timing_netlist,trg_matcher) \
 	  TOP_SPEF=$$(call flat_timing_spef,trg_top,$(2)) PARTITION_SPEF=$$(call flat_timing_spef,trg_matcher,$(2)) \
-	  OUT=$(FLAT_TIMING)/$(1)_$(2).rpt $$(LAYOUT) -log $(FLAT_TIMING)/$(1)_$(2).log scripts/flat_timing.tcl \
+	  OUT=$(FLAT_TIMING)/$(1)_$(2).rpt $$(TIMER) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_TIMING)/$(1)_$(2).log \
 	  | grep '^flat timing\|^Error'
 endef
 $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(eval $(call flat_timing_session,$(mode),$(corner)))))
