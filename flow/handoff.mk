@@ -28,7 +28,7 @@ define handoff_corner
 $(HANDOFF_WORK)/timing_$(1).sha: force
 	$$(call handoff_need,$$(call handoff_timing_inputs,$(1)))
 	$$(call stamp,$$(call handoff_timing_inputs,$(1)) $$(call handoff_libraries,$(1)) constraints/trg_top_func.sdc \
-	  constraints/trg_top_shift.sdc scripts/handoff/sdc.tcl scripts/handoff/read_flat.tcl /opt/signoff/sdc.tcl,TIMER)
+	  constraints/trg_top_shift.sdc scripts/handoff/sdc.tcl scripts/handoff/read_flat.tcl /opt/signoff/sdc.tcl,LAYOUT)
 
 $(HANDOFF_WORK)/views_$(1).sha: force
 	$$(call handoff_need,$(HANDOFF_TOP_FINAL)/trg_top.odb $(HANDOFF_MATCHER_VIEWS)/trg_matcher_$(1).lib)
@@ -53,7 +53,7 @@ $(HANDOFF)/trg_top_$(1)_$(2).sdc $(HANDOFF_WORK)/sdc/$(1)_$(2).original &: $(HAN
 	  TOP_SPEF=$(HANDOFF_TOP_FINAL)/trg_top_$(2).spef PARTITION_SPEF=$(HANDOFF_MATCHER_FINAL)/trg_matcher_$(2).spef \
 	  OUT=$(HANDOFF)/trg_top_$(1)_$(2).sdc ORIGINAL=$(HANDOFF_WORK)/sdc/$(1)_$(2).original \
 	  LAYOUT_NOTE="$$(handoff_layout_note)" \
-	  $$(TIMER) scripts/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc/$(1)_$(2).log | grep '^sdc:\|^Error'
+	  $$(LAYOUT) -log $(HANDOFF_WORK)/sdc/$(1)_$(2).log scripts/handoff/sdc.tcl | grep '^sdc:\|^Error'
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 

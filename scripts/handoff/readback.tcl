@@ -72,18 +72,22 @@ if {![file readable $::env(FLAT_REPORT)]} {
   }
 }
 
+# The original constraints are timed in the layout tool's session, where the generated ones are
+# written, and its timer reads internal paths up to 10 ps apart from this one (tools/README.rst).
+# So the design's setup and hold are held to the flat run, timed here, and the port figures, which
+# the generated constraints set, to the original constraints; the other gaps are shown only.
 set rows {}
 dict for {name value} $figures {
   set row [list $name [format %.4f $value]]
-  foreach reference [list $original $flat] {
+  foreach reference [list $original $flat] judged [list [expr {$name ni {setup hold}}] 1] {
     if {![dict exists $reference $name]} {
       lappend row - -
       continue
     }
     set expected [dict get $reference $name]
     set gap [expr {$value - $expected}]
-    lappend row [format %.4f $expected] [format %+.4f $gap]
-    if {abs($gap) > $tolerance} {
+    lappend row [format %.4f $expected] [format %+.4f $gap][expr {$judged ? "" : "*"}]
+    if {$judged && abs($gap) > $tolerance} {
       lappend faults "$name [format %.4f $value] ns against [format %.4f $expected] ns, more than $tolerance ns apart"
     }
   }
@@ -112,7 +116,7 @@ foreach row $rows {
 if {[llength $faults]} {
   puts $handle "readback $mode $corner: FAIL: [join $faults {; }]"
 } else {
-  puts $handle "readback $mode $corner: pass, every figure within $tolerance ns"
+  puts $handle "readback $mode $corner: pass, every judged figure within $tolerance ns (* shown only)"
 }
 close $handle
 set handle [open $::env(OUT)]
