@@ -52,3 +52,5 @@ trg_matcher/019,trg_matcher,97c67b1,trial,0.021,,0.070,,0,963443,61281,collectio
 trg_matcher/020,trg_matcher,4a8a386,signoff,-0.308,-34.0,0.071,,0,963440,61281,"first sign-off of the collection-hit RTL; FAIL slack (309 endpoints), structure (allow of hit_data[12]) and record; drc with density, lvs and the rest pass; fill at 0.42 um gives Metal2 35.39%"
 trg_matcher/021,trg_matcher,e26e87e,signoff,0.170,0.000,0.056,,0,973260,61854,"SIGNOFF PASS; routed repair for every gain in 12 rounds; Metal2 35.21%; IR 0.036%; mutants 86.7% and 90%"
 trg_matcher/022,trg_matcher,b7a89e5,mutants,,,,,,,,"cases pair_edges after collection and half_flags after stamp_wrap; mutants 30 of 30 all, 19 of 20 control; survivor s4_pointer stuck at 1 in slot 2 group 3 proved unobservable by a property check outside the project; simulation of all runs 2.7 s"
+trg_top/018,trg_top,6795373,signoff,0.168,0.000,0.020,,0,574190,26114,"layout on the collection-hit partitions; FAIL structure (hit*_data[12] unread) and gatesim (crossings case left U entries 120-199 unwritten); drc with density, lvs and the rest pass; flat worst setup +0.168 hold +0.018"
+trg_matcher/023,trg_matcher,c1e7aee,release,0.170,0.000,0.056,,0,973260,61854,"release 1.0 of the partition; SIGNOFF PASS with --release, record within 2%; mutants 30 of 30 and 19 of 20"
