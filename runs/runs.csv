@@ -54,3 +54,4 @@ trg_matcher/021,trg_matcher,e26e87e,signoff,0.170,0.000,0.056,,0,973260,61854,"S
 trg_matcher/022,trg_matcher,b7a89e5,mutants,,,,,,,,"cases pair_edges after collection and half_flags after stamp_wrap; mutants 30 of 30 all, 19 of 20 control; survivor s4_pointer stuck at 1 in slot 2 group 3 proved unobservable by a property check outside the project; simulation of all runs 2.7 s"
 trg_top/018,trg_top,6795373,signoff,0.168,0.000,0.020,,0,574190,26114,"layout on the collection-hit partitions; FAIL structure (hit*_data[12] unread) and gatesim (crossings case left U entries 120-199 unwritten); drc with density, lvs and the rest pass; flat worst setup +0.168 hold +0.018"
 trg_matcher/023,trg_matcher,c1e7aee,release,0.170,0.000,0.056,,0,973260,61854,"release 1.0 of the partition; SIGNOFF PASS with --release, record within 2%; mutants 30 of 30 and 19 of 20"
+trg_top/019,trg_top,c1e7aee,release,0.168,0.000,0.020,,0,574190,26114,"release 1.0 of the top; SIGNOFF PASS with --release; gatesim and structure pass after the fixes of run 018; flat worst setup +0.168 hold +0.018"
