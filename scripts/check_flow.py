@@ -6,7 +6,7 @@ REQUIRED = ["design", "stage", "corners", "parasitics", "clocks", "setup_slack",
             "hold_tns", "placement_legal", "macros", "core", "manufacturing_grid", "supply_pins", "complete"]
 REQUIRED_ROUTED = ["routed_nets"]
 SINGLE = set(REQUIRED + REQUIRED_ROUTED + ["sdc_error", "placement_error"])
-LISTS = {"unmatched_constraint", "sdc_warning", "unconstrained_endpoint", "macro_unplaced", "macro_outside_core",
+LISTS = {"unmatched_constraint", "sdc_warning", "unconstrained_endpoint", "path_delay_endpoint", "macro_unplaced", "macro_outside_core",
          "macro_off_grid", "macro_overlap", "unconnected_supply_pin", "unrouted_net"}
 SHOWN = 10
 
@@ -177,6 +177,9 @@ def main():
           f"parasitics {single['parasitics']}, setup {single['setup_slack']} ns, hold {single['hold_slack']} ns, "
           f"{single['macros']} macros, {single['supply_pins']} supply pins"
           + (f", {single['routed_nets']} routed nets" if single["stage"] == "route" else ""))
+    for entry in lists["path_delay_endpoint"]:
+        endpoint, _, slack = entry.rpartition(" ")
+        print(f"note: {endpoint} is bounded only by a path delay, setup slack {slack} ns")
     for warning in lists["sdc_warning"]:
         print(f"note: constraint warning {warning}")
 

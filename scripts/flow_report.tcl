@@ -103,7 +103,22 @@ check_setup -verbose -unconstrained_endpoints > $out_dir/unconstrained.txt
 set listing [open $out_dir/unconstrained.txt]
 foreach line [split [read $listing] \n] {
   if {[regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
-    fact unconstrained_endpoint $endpoint
+    # The timer's list leaves out path delays: a pin with a setup check whose arrival has no
+    # clock is listed even where a set_max_delay bounds it, as a partition's reset pin is. Such
+    # a pin has a finite setup slack, and only a pin without one is unconstrained.
+    set objects [get_pins -quiet $endpoint]
+    if {$objects eq ""} {
+      set objects [get_ports -quiet $endpoint]
+    }
+    set slack INF
+    if {$objects ne ""} {
+      set slack [get_property [lindex $objects 0] slack_max]
+    }
+    if {$slack eq "INF" || abs($slack) >= 1e29} {
+      fact unconstrained_endpoint $endpoint
+    } else {
+      fact path_delay_endpoint "$endpoint [format %.4f $slack]"
+    }
   }
 }
 close $listing
