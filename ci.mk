@@ -73,11 +73,13 @@ handoff:
 
 # the whole sign-off: both levels built to GDS, the partition judged before the top, then the project's own checks
 # Sign-off judges the filled streams, and the top's run reads the partition's verdict on the same file.
+# SIGNOFF_FLAGS=--release judges both levels by the release bars.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final-trg_matcher fill-trg_matcher
-	signoff run signoff/trg_matcher.toml -j 6
+	signoff run signoff/trg_matcher.toml -j 6 $(SIGNOFF_FLAGS)
 	$(MAKE) route-trg_top gds-trg_top fill-trg_top
-	signoff run signoff/trg_top.toml -j 6
+	signoff run signoff/trg_top.toml -j 6 $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
 
 # the timing sessions of the flat block take minutes each, so they run four at a time
