@@ -23,5 +23,6 @@ include flow/trg_matcher/rules.mk
 include flow/sizing.mk
 -include flow/trg_top/rules.mk
 include flow/fill.mk
+include flow/formal.mk
 -include ci.mk
 include flow/handoff.mk

@@ -9,12 +9,12 @@ CI := build/ci
 CI_LAYOUT_trg_matcher := final-trg_matcher
 CI_LAYOUT_trg_top := route-trg_top
 
-.PHONY: ci ci-lock ci-model ci-function ci-backend ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-own
+.PHONY: ci ci-lock ci-model ci-formal ci-function ci-backend ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-own
 .PHONY: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
 # benches and mutants run beside the layout; the checks of the layout run one after another,
 # since they share the layout's stage stamps
-ci: ci-lock ci-model
+ci: ci-lock ci-model ci-formal
 	$(MAKE) -j 2 ci-function ci-backend
 	@echo "ci: every check passed"
 
@@ -23,6 +23,9 @@ ci-lock:
 
 ci-model:
 	python3 -m pytest -q model
+
+ci-formal:
+	$(MAKE) formal-slot-pointer FORMAL=$(CI)/formal
 
 ci-function:
 	$(MAKE) ci-function-trg_matcher
