@@ -13,8 +13,9 @@ that the crossings read of channels 0 to 239, does not change. Sign-off's own pr
 
 A property check was run outside the project on a miter of ``trg_hit_window`` and a copy with the mutant planted.
 Its tick and hit inputs were free after one reset cycle, scan was held low, and the OR of the slots on channels 96
-to 127 was compared. It proved the two equal in 33 s (PDR), also with the unreset flops of both copies started from
-any equal values. The same miter with the compare stuck at 0 instead gave a difference at step 7, so the check does
+to 127 was compared. It proved the two equal in 33 s (PDR). A second proof assumed the unreset flops of both copies
+equal at the start, but its script also set every initial value to 0, so it did not show the case of any equal start
+values (run 024 tried that case and stopped it undecided after 5.5 minutes). The same miter with the compare stuck at 0 instead gave a difference at step 7, so the check does
 see a lost write.
 
 The other five survivors could be reached, and two cases were added for them. They run after existing cases, so
