@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=window",
       "+test=crossings",
-      "+test=rejoin"
+      "+test=rejoin",
+      "+test=half_flags"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1462,8 +1462,88 @@ def rejoin():
     case.finish()
 
 
+def half_flags():
+    case = Case("half_flags", 20030, 6100, 24)
+    rng = case.rng
+
+    # one slot on wire 60 of face 0, which crosses channel 100 - n of the other plane
+    def single(n):
+        return table_entry([slot(0, 60, 60) if s == n % 4 else 0 for s in range(4)])
+
+    u_flagged = list(range(8))
+    v_flagged = list(range(96, 104))
+    u_window = list(range(30, 62, 4))
+    v_window = [(100 - n) % 200 for n in u_window]
+    for m in range(4):
+        for n in u_flagged + u_window:
+            case.write_entry(m, 0, n, single(n))
+        for n in v_flagged:
+            case.write_entry(m, 1, n, single(n))
+        for n in v_window:
+            case.write_entry(m, 1, n, 0)
+    case.window(3, 1)
+    case.enable(0xF)
+
+    def hits(t, channels, collection=True):
+        return tick_words(t, ([(60, 2000, 17)] if collection else [])
+                          + [(channel, rng.randint(1, 4095), rng.randint(0, 255)) for channel in channels])
+
+    def play(ticks):
+        # ticks: for each stream a list of word lists
+        case.send([[word for words in ticks[s] for word in words] for s in range(4)])
+
+    # wire 60 fires first in every tick and the other plane is dead, so every hit gives one candidate;
+    # even and odd channels also take separate ticks, so that a channel is read after its group's flags change
+    for plane, flagged in ((0, u_flagged), (1, v_flagged)):
+        start = (U_START, V_START)[plane]
+        channels = [start + n for n in flagged]
+        even = channels[0::2]
+        odd = channels[1::2]
+        other = (V_START, U_START)[plane]
+        for m in range(4):
+            case.write_dead(m, range(other, other + 200))
+        base = 0x07FE + 0x2000 * plane
+
+        # one half step keeps the flags, two clear them though the stamps alias, and one tick may cross a half.
+        # The core steps through every tick between, so each jump costs a cycle per tick.
+        play([[hits(base, channels), hits(base + 2, channels), hits(base + 4, channels)] for _ in range(4)])
+        play([[hits(base + 0x1004, even), hits(base + 0x1005, odd)] for _ in range(4)])
+        play([[hits(base + 0x1801, channels), hits(base + 0x1802, channels)] for _ in range(4)])
+    case.dump()
+
+    # streams 0, 1 and 3 away for one tick; the first word of each after the rejoin finds no mask and no
+    # flag of the tick two before
+    channels = [V_START + n for n in v_flagged]
+    t = base + 0x1805
+    play([[hits(t, channels)] for _ in range(4)])
+    case.enable(0x4)
+    play([[hits(t + 1, channels)] if s == 2 else [] for s in range(4)])
+    case.enable(0xF)
+    join = case.model.join_tick
+    assert join == t + 2
+    case.read(ADDR_JOIN)
+    play([[hits(join, channels, collection=s == 2), hits(join + 1, channels)] for s in range(4)])
+    t = join + 2
+    for m in range(4):
+        case.read_partition(m, ADDR_ORDER_ERRORS)
+
+    # U hits read the V mask of the ticks before, so that the V channels 40 to 71 are read from every slot
+    # of the window; a V hit in every fourth tick puts its mask in each slot in turn
+    for m in range(4):
+        case.write_dead(m, [])
+    u_channels = [U_START + n for n in u_window]
+    v_channels = [V_START + n for n in v_window]
+    ticks = []
+    for i in range(13):
+        ticks.append(hits(t + i, u_channels + (v_channels if i % 4 == 0 else [])))
+    play([ticks for _ in range(4)])
+    case.dump()
+    case.read_registers()
+    case.finish()
+
+
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
-        crossings, rejoin]
+        crossings, rejoin, half_flags]
 
 
 def main():
