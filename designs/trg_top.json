@@ -78,8 +78,7 @@
       "+test=registers",
       "+test=window",
       "+test=crossings",
-      "+test=rejoin",
-      "+test=half_flags"
+      "+test=rejoin"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1211,6 +1211,9 @@ def window():
     run([light(0x0070 + i, 0xF) for i in range(3)], dump=False)
     case.read_registers()
     case.dump()
+
+    # the half flags and a short rejoin, which the bench's limit on runs puts in this run
+    half_flags(case)
     case.finish()
 
 
@@ -1462,8 +1465,7 @@ def rejoin():
     case.finish()
 
 
-def half_flags():
-    case = Case("half_flags", 20030, 6100, 24)
+def half_flags(case):
     rng = case.rng
 
     # one slot on wire 60 of face 0, which crosses channel 100 - n of the other plane
@@ -1539,11 +1541,10 @@ def half_flags():
     play([ticks for _ in range(4)])
     case.dump()
     case.read_registers()
-    case.finish()
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
-        crossings, rejoin, half_flags]
+        crossings, rejoin]
 
 
 def main():

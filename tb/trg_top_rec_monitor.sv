@@ -38,6 +38,8 @@ module trg_top_rec_monitor (
   logic        group_partial;
   int          pointer [4];
   logic        started [4];
+  int          first_index [4];
+  logic [63:0] kept [4][$];
 
   // output hold
   logic        held;
@@ -86,8 +88,35 @@ module trg_top_rec_monitor (
     for (int m = 0; m < 4; m++) begin
       pointer[m] = 0;
       started[m] = 1'b0;
+      kept[m].delete();
     end
   endtask
+
+  // index of the last of the module's kept records when they are read on from a later copy of the first,
+  // or -1 when no copy fits
+  function automatic int realign(input logic [1:0] module_number);
+    int start;
+    int index;
+    start = next_of_module(first_index[module_number] + 1, module_number);
+    while (start >= 0) begin
+      index = start;
+      for (int k = 0; k < kept[module_number].size(); k++) begin
+        if (index < 0 || entries[group_start + index][63:0] !== kept[module_number][k]) begin
+          index = -2;
+          break;
+        end
+        if (k + 1 < kept[module_number].size()) begin
+          index = next_of_module(index + 1, module_number);
+        end
+      end
+      if (index >= 0) begin
+        first_index[module_number] = start;
+        return index;
+      end
+      start = next_of_module(start + 1, module_number);
+    end
+    return -1;
+  endfunction
 
   task automatic close_group();
     if (group_partial) begin
@@ -102,6 +131,7 @@ module trg_top_rec_monitor (
   task automatic take(input logic [63:0] record, input logic last);
     logic [1:0] module_number;
     int         index;
+    int         realigned;
     if (!active) begin
       fail($sformatf("record %016h outside a dump", record));
       return;
@@ -127,8 +157,21 @@ module trg_top_rec_monitor (
         index = group_size;
       end
       started[module_number] = 1'b1;
+      first_index[module_number] = index;
+      kept[module_number].push_back(record);
     end else begin
       index = next_of_module(pointer[module_number], module_number);
+      // The kept part of a tick may begin at any copy of a repeated run of records, and the search above takes
+      // the first copy, so a later copy is tried before a mismatch counts.
+      if (group_partial && started[module_number]) begin
+        kept[module_number].push_back(record);
+        if (index < 0 || entries[group_start + index][63:0] !== record) begin
+          realigned = realign(module_number);
+          if (realigned >= 0) begin
+            index = realigned;
+          end
+        end
+      end
       if (index < 0) begin
         fail($sformatf("record %016h beyond module %0d's records of tick %0h", record, module_number, group_tick));
         index = group_size;
