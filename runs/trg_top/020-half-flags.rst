@@ -43,3 +43,13 @@ the partition two edges before the top, which no port shows.
 
 The sign-off's bench (``--only bench``) passes all 13 runs in 35.2 s, against 30.9 s for the twelve runs before. The
 same twelve runs took between 31 and 41 s in earlier sign-off runs.
+
+Sign-off's design check then failed, because it takes at most 12 bench runs at a level (``bench/runs: 13 runs (at
+most 12)``, seen in CI at commit 3633a1f). The stimulus now continues the window run (commit 27b05c0), and the
+half_flags run is gone. That first failed on the original RTL with ``record 003021cb65555cea, expected
+0030190a40015fea``: the half-flag ticks left a later dump with only the last 112 of the 310 records of the window
+run's heavy tick 0x60, in which four records repeat with the vote saturated at 31, and the record monitor had matched
+the first kept record at its first copy. The monitor now tries the later copies before it counts a mismatch. The
+window run then passes on the original RTL and fails on the same four copies as before (primitive 117 is
+``4010018b``, expected ``4010020f``; primitive 106 is ``4005038f``, expected ``4005030f``; records with vote 4,
+expected 5). The sign-off's bench passes all 12 runs in 37.4 s.
