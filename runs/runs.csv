@@ -57,3 +57,5 @@ trg_matcher/023,trg_matcher,c1e7aee,release,0.170,0.000,0.056,,0,973260,61854,"r
 trg_top/019,trg_top,c1e7aee,release,0.168,0.000,0.020,,0,574190,26114,"release 1.0 of the top; SIGNOFF PASS with --release; gatesim and structure pass after the fixes of run 018; flat worst setup +0.168 hold +0.018"
 trg_matcher/024,trg_matcher,b32b9f6,formal,,,,,,,,"property check of the slot-pointer survivor: proved (PASS, 54 s) with every input free after the reset cycle and unreset flops started at 0; compare stuck at 0 fails at frame 7"
 trg_top/020,trg_top,3633a1f,bench,,,,,,,,"new run half_flags; fails on hand-planted copies of 4 of the 9 survivors of run 019 (roll_clear, p1_join, both shift_half); 13 runs pass in 35.2 s; at 27b05c0 the stimulus continues the window run (at most 12 runs), 12 runs pass in 37.4 s and window fails on the same 4 copies"
+trg_matcher/025,trg_matcher,705ff15,release,0.170,0.000,0.056,,0,973264,61854,"release 1.0: clean make signoff SIGNOFF_FLAGS=--release from a fresh clone; SIGNOFF PASS with release true and the lock compared; layout identical to run 021; mutants 30 of 30 and 19 of 20"
+trg_top/021,trg_top,705ff15,release,0.168,0.000,0.020,,0,574190,26114,"release 1.0: clean make signoff, after trg_matcher/025; SIGNOFF PASS with release true; layout identical to run 018; mutants 86.7% and 85%; signoff-own and the read-back pass; flat worst setup +0.168 hold +0.018"

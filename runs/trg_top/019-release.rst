@@ -1,5 +1,5 @@
-Top release 1.0
-===============
+Top release run in the work build
+=================================
 
 The release run of the top (``signoff run signoff/trg_top.toml -j 6 --release``) ran at commit c1e7aee on the layout
 of run 018, after the partition's release run (trg_matcher/023) on the same commit. The fixes of run 018 (the
@@ -32,3 +32,6 @@ survivors in the full draw and five in the control draw, among them the merger's
 scorer's half-shift select. These survivors are not yet reached by a bench run, and are left open. The density rules
 ran with the DRC deck, and the kit's extra rules did not, as the configuration says. The flat figures of this layout
 are in ``019-flat-figures.rst``, made by ``make flat-figures FLAT_FIGURES_RUN=trg_top/019``.
+
+This run was made in the work tree's build folder, not from a clean checkout. Release 1.0 is the clean ``make
+signoff`` of run trg_top/021, on the same layout.
