@@ -5,7 +5,9 @@ The plan was reviewed twice before design work, and a third time before the chan
 collection hit, each time by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults they could show. Each row gives the
 failing case, its severity, the fix now in *nemophila-trg implementation plan* or the reason for none, and the bench run or
 flow run that covers it. Bench runs are named ``bench:run`` after the bench of ``trg_matcher`` (partition) or ``trg_top``
-(top).
+(top). Some partition cases run after another in the same bench run, and are named by their own case: same_channel
+runs after latency, geometry after one_tick, half_flags after stamp_wrap and pair_edges after collection. Every named
+run passes in the partition's sign-off of run trg_matcher/025 and the top's of run trg_top/021.
 
 First review
 ------------
@@ -126,7 +128,7 @@ Second review
      - A collection hit tests every U and V pair that crosses its wire inside the frame against the masks of the two
        earlier ticks, in one cycle, and gives one candidate with a vote of 0 (plan, section Crossings completed by a
        collection hit). The frame height is a register.
-     - partition:collection, top:collection; model test of one candidate per crossing event
+     - partition:collection, top:crossings; model test of one candidate per crossing event
    * - RV4
      - fixed
      - Streams enabled in different ticks joined at different ticks, so a merger waiting for every enabled module's marker
@@ -180,7 +182,7 @@ and rejoin through it.
        100, discarded every word, and the merger waited for its marker, so all four streams stopped.
      - The aligner sets a join flag in bit 12 of the first word it passes after a join. The partition starts afresh on
        that word as after reset, with the window and the vote flags cleared.
-     - top:long_disable; partition:tick_edges
+     - top:rejoin (stream 2 away for 33,003 ticks); partition:tick_edges
    * - RV9
      - serious
      - Wire 6 of face 0 with a frame height of 2 has pairs of U channels 4 and 5 inside the frame. Turning a thermometer
@@ -206,7 +208,7 @@ and rejoin through it.
        stopped.
      - The merger closes tick *t* when every joined module's next word is its marker for *t* or a word of a later tick. A
        module that skipped *t* counts no candidate for it.
-     - top:skipped_tick
+     - top:rejoin (ticks that one, two, three or all streams skip)
    * - RV13
      - minor
      - The first word after reset was exempt from the roll only, so a first word of tick 7 emitted a marker of tick 0 and
