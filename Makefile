@@ -21,6 +21,7 @@ help:
 
 include flow/trg_matcher/rules.mk
 include flow/sizing.mk
+include flow/sizing_rates.mk
 -include flow/trg_top/rules.mk
 include flow/fill.mk
 include flow/formal.mk
