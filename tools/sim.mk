@@ -16,3 +16,8 @@ NETLIST_BENCH = $(2)/V$(1) +verilator+rand+reset+2
 # Liberty gives no function for a clock gate, so that model comes from the project.
 LIBERTY_MODELS = $(MODEL_TOOL) -q -p "read_liberty -ignore_miss_func $(1); read_liberty -lib $(2); \
 	write_verilog -noattr $(3); write_verilog -noattr -blackboxes $(4)"
+
+# four-state run of a netlist bench with the kit's cell models, $(call SIMULATE_GATES,TOP,DEFINES,INCLUDE FOLDERS,FILES)
+# Specify blocks are left out, so the netlist runs by cycles as the RTL does.
+SIMULATE_GATES = $(SIMULATOR) sim --top $(1) $(addprefix -D,FUNCTIONAL $(2)) $(addprefix +incdir+,$(3)) -nospecify \
+	--threads $(THREADS) --build-threads $(THREADS) $(4)
