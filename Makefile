@@ -22,6 +22,7 @@ help:
 include flow/trg_matcher/rules.mk
 include flow/sizing.mk
 include flow/sizing_rates.mk
+include flow/latency.mk
 -include flow/trg_top/rules.mk
 include flow/fill.mk
 include flow/formal.mk

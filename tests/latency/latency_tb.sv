@@ -1,0 +1,352 @@
+`timescale 1ns / 1ps
+
+module latency_tb;
+
+  localparam int STREAM_DEPTH = 4096;
+  localparam int EXPECT_DEPTH = 4096;
+  localparam int APB_DEPTH = 1024;
+  localparam int PHASES = 3;
+  localparam int IDLE_LIMIT = 5000;
+  localparam real PERIOD_NS = 6.666;
+  localparam real PCLK_NS = 20.0;
+
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic [7:0]  scan_out;
+  logic [3:0][47:0] hit_data = '0;
+  logic [3:0]  hit_valid = '0;
+  logic [3:0]  hit_ready;
+  logic [31:0] tp_data;
+  logic        tp_valid;
+  logic [63:0] rec_data;
+  logic        rec_valid;
+  logic        rec_last;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  trg_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out),
+    .hit0_data   (hit_data[0]),
+    .hit0_valid  (hit_valid[0]),
+    .hit0_ready  (hit_ready[0]),
+    .hit1_data   (hit_data[1]),
+    .hit1_valid  (hit_valid[1]),
+    .hit1_ready  (hit_ready[1]),
+    .hit2_data   (hit_data[2]),
+    .hit2_valid  (hit_valid[2]),
+    .hit2_ready  (hit_ready[2]),
+    .hit3_data   (hit_data[3]),
+    .hit3_valid  (hit_valid[3]),
+    .hit3_ready  (hit_ready[3]),
+    .tp_data     (tp_data),
+    .tp_valid    (tp_valid),
+    .tp_ready    (1'b1),
+    .rec_data    (rec_data),
+    .rec_valid   (rec_valid),
+    .rec_last    (rec_last),
+    .rec_ready   (1'b1),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // the merger's output inside the block
+  logic [1:0]       merged_valid;
+  logic [1:0][63:0] merged_data;
+`ifdef NETLIST
+  `include "merger_probe.svh"
+`else
+  assign merged_valid = dut.u_merger.record_valid;
+  assign merged_data = dut.u_merger.record_data;
+`endif
+
+  logic [63:0] apb_ops [APB_DEPTH];
+  logic [63:0] stream_ops [4][STREAM_DEPTH];
+  logic [63:0] expected [4][EXPECT_DEPTH];
+  logic [31:0] source [4][EXPECT_DEPTH];
+
+  int cycle = 0;
+  int errors = 0;
+  int last_progress = 0;
+  bit streaming = 1'b0;
+  int stalls [4];
+  int taken [4];
+  int accepted [4][STREAM_DEPTH];
+  int phase_of [4][STREAM_DEPTH];
+  int out_index [4];
+  int first_latency [4][STREAM_DEPTH];
+  int last_latency [4][STREAM_DEPTH];
+  int candidates [4][STREAM_DEPTH];
+  int first_limit;
+  int fourth_limit;
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  always #(PERIOD_NS / 2.0) clk = ~clk;
+  always #(PCLK_NS / 2.0) pclk = ~pclk;
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // a word shown at a falling edge with ready high is taken at the next rising edge
+  always @(negedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (streaming && hit_valid[s]) begin
+        if (hit_ready[s] === 1'b1) begin
+          accepted[s][taken[s]] = cycle + 1;
+          taken[s]++;
+          last_progress = cycle;
+        end else begin
+          stalls[s]++;
+        end
+      end
+    end
+
+    // merged candidates in slot order, each against its module's next expected record
+    for (int k = 0; k < 2; k++) begin
+      if (rst_n && merged_valid[k] === 1'b1) begin
+        logic [63:0] record;
+        int module_number;
+        int hit;
+        int latency;
+        record = merged_data[k];
+        module_number = {record[63], record[5]};
+        if (out_index[module_number] >= int'(expected[module_number][0])) begin
+          report($sformatf("unexpected record %h", record));
+        end else begin
+          if (record !== expected[module_number][out_index[module_number] + 1]) begin
+            report($sformatf("module %0d record %0d: expected %h got %h", module_number, out_index[module_number],
+                             expected[module_number][out_index[module_number] + 1], record));
+          end
+          hit = int'(source[module_number][out_index[module_number] + 1]);
+          if (hit >= taken[module_number]) begin
+            report($sformatf("module %0d record %0d before its hit %0d was taken", module_number,
+                             out_index[module_number], hit));
+          end else begin
+            latency = cycle - accepted[module_number][hit];
+            if (candidates[module_number][hit] == 0) begin
+              first_latency[module_number][hit] = latency;
+            end
+            last_latency[module_number][hit] = latency;
+            candidates[module_number][hit]++;
+          end
+        end
+        out_index[module_number]++;
+        last_progress = cycle;
+      end else if (rst_n && merged_valid[k] === 1'bx) begin
+        report("merger output valid unknown");
+      end
+    end
+  end
+
+  task automatic apb_write(logic [15:0] addr, logic [31:0] data);
+    int waited;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < 1000);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      report($sformatf("APB write of %h to %h: ready %b error %b", data, addr, apb_pready, apb_pslverr));
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic run_stream(int s);
+    for (int i = 1; i <= int'(stream_ops[s][0]); i++) begin
+      logic [63:0] op;
+      op = stream_ops[s][i];
+      if (op[63:60] == 4'd1) begin
+        hit_valid[s] = 1'b0;
+        repeat (int'(op[31:0])) @(negedge clk);
+      end else begin
+        phase_of[s][taken[s]] = int'(op[59:56]);
+        hit_data[s] = op[47:0];
+        hit_valid[s] = 1'b1;
+        @(negedge clk);
+        while (taken[s] == 0 || accepted[s][taken[s] - 1] != cycle) @(negedge clk);
+      end
+    end
+    hit_valid[s] = 1'b0;
+  endtask
+
+  always @(negedge clk) begin
+    if (streaming && cycle - last_progress > IDLE_LIMIT) begin
+      report($sformatf("no progress: words taken %0d %0d %0d %0d", taken[0], taken[1], taken[2], taken[3]));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // first and fourth candidate of each hit, over the hits of each phase
+  task automatic summarize();
+    string names [PHASES] = '{"sparse", "crowded", "load"};
+    for (int p = 0; p < PHASES; p++) begin
+      int first_min = 1 << 30;
+      int first_max = -1;
+      int fourth_min = 1 << 30;
+      int fourth_max = -1;
+      int hits = 0;
+      int fours = 0;
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < taken[s]; i++) begin
+          if (phase_of[s][i] == p && candidates[s][i] > 0) begin
+            hits++;
+            if (first_latency[s][i] < first_min) first_min = first_latency[s][i];
+            if (first_latency[s][i] > first_max) first_max = first_latency[s][i];
+            if (candidates[s][i] == 4) begin
+              fours++;
+              if (last_latency[s][i] < fourth_min) fourth_min = last_latency[s][i];
+              if (last_latency[s][i] > fourth_max) fourth_max = last_latency[s][i];
+            end
+            if (p < 2) begin
+              $display("latency %s: module %0d word %0d, %0d candidates, first %0d cycles, last %0d cycles", names[p],
+                       s, i, candidates[s][i], first_latency[s][i], last_latency[s][i]);
+            end
+          end
+        end
+      end
+      if (hits == 0) begin
+        report($sformatf("no hit with candidates in phase %s", names[p]));
+        continue;
+      end
+      $display("FIGURE %s_first_candidate_cycles min %0d max %0d over %0d hits", names[p], first_min, first_max, hits);
+      if (fours > 0) begin
+        $display("FIGURE %s_fourth_candidate_cycles min %0d max %0d over %0d hits", names[p], fourth_min, fourth_max,
+                 fours);
+      end
+      if (p == 0 && first_max > first_limit) begin
+        report($sformatf("first candidate of a sparse hit %0d cycles after the hit, limit %0d", first_max,
+                         first_limit));
+      end
+      if (p == 0 && fourth_max > fourth_limit) begin
+        report($sformatf("fourth candidate of a sparse hit %0d cycles after the hit, limit %0d", fourth_max,
+                         fourth_limit));
+      end
+    end
+  endtask
+
+  initial begin
+    string cases;
+    int words;
+    if (!$value$plusargs("cases=%s", cases)) begin
+      $display("ERROR no +cases folder");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("first_limit=%d", first_limit)) first_limit = 17;
+    if (!$value$plusargs("fourth_limit=%d", fourth_limit)) fourth_limit = 20;
+    for (int s = 0; s < 4; s++) begin
+      stalls[s] = 0;
+      taken[s] = 0;
+      out_index[s] = 0;
+      for (int i = 0; i < STREAM_DEPTH; i++) begin
+        stream_ops[s][i] = '0;
+        candidates[s][i] = 0;
+      end
+      for (int i = 0; i < EXPECT_DEPTH; i++) begin
+        expected[s][i] = '0;
+        source[s][i] = '0;
+      end
+    end
+    for (int i = 0; i < APB_DEPTH; i++) apb_ops[i] = '0;
+    $readmemh({cases, "/apb.hex"}, apb_ops);
+    $readmemh({cases, "/stream0.hex"}, stream_ops[0]);
+    $readmemh({cases, "/stream1.hex"}, stream_ops[1]);
+    $readmemh({cases, "/stream2.hex"}, stream_ops[2]);
+    $readmemh({cases, "/stream3.hex"}, stream_ops[3]);
+    $readmemh({cases, "/expect0.hex"}, expected[0]);
+    $readmemh({cases, "/expect1.hex"}, expected[1]);
+    $readmemh({cases, "/expect2.hex"}, expected[2]);
+    $readmemh({cases, "/expect3.hex"}, expected[3]);
+    $readmemh({cases, "/source0.hex"}, source[0]);
+    $readmemh({cases, "/source1.hex"}, source[1]);
+    $readmemh({cases, "/source2.hex"}, source[2]);
+    $readmemh({cases, "/source3.hex"}, source[3]);
+    words = int'(stream_ops[0][0]);
+    if (apb_ops[0] == 0 || words == 0 || words >= STREAM_DEPTH || apb_ops[0] >= APB_DEPTH) begin
+      $display("ERROR no usable case in %s", cases);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    repeat (8) @(negedge pclk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    for (int i = 1; i <= int'(apb_ops[0]); i++) begin
+      apb_write(apb_ops[i][47:32], apb_ops[i][31:0]);
+    end
+
+    // the streams start together once every partition has cleared its vote tables
+    while (hit_ready !== 4'hF) @(negedge clk);
+    repeat (300) @(negedge clk);
+    streaming = 1'b1;
+    last_progress = cycle;
+    fork
+      run_stream(0);
+      run_stream(1);
+      run_stream(2);
+      run_stream(3);
+    join
+    for (int s = 0; s < 4; s++) begin
+      while (out_index[s] < int'(expected[s][0])) @(negedge clk);
+    end
+    repeat (100) @(negedge clk);
+    streaming = 1'b0;
+
+    for (int s = 0; s < 4; s++) begin
+      if (stalls[s] != 0) begin
+        report($sformatf("stream %0d held %0d cycles by hit%0d_ready", s, stalls[s], s));
+      end
+      if (out_index[s] != int'(expected[s][0])) begin
+        report($sformatf("module %0d: %0d of %0d records", s, out_index[s], int'(expected[s][0])));
+      end
+    end
+    summarize();
+    $display("latency: %0d words a stream, %0d records checked, %0d errors", taken[0],
+             out_index[0] + out_index[1] + out_index[2] + out_index[3], errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
