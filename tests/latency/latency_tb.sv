@@ -100,6 +100,17 @@ module latency_tb;
   int first_limit;
   int fourth_limit;
 
+  // partition ports, for the split of a hit's first candidate by stage
+  int part_taken [4];
+  int part_repeats [4];
+  int stream_words [4];
+  logic [47:0] stream_word [4][STREAM_DEPTH];
+  int part_accepted [4][STREAM_DEPTH];
+  int cand_count [4];
+  int cand_seen [4][EXPECT_DEPTH];
+  int split_partition [4][STREAM_DEPTH];
+  int split_merger [4][STREAM_DEPTH];
+
   function automatic void report(string message);
     errors++;
     if (errors <= 20) begin
@@ -152,6 +163,11 @@ module latency_tb;
             latency = cycle - accepted[module_number][hit];
             if (candidates[module_number][hit] == 0) begin
               first_latency[module_number][hit] = latency;
+`ifndef NETLIST
+              split_partition[module_number][hit] = cand_seen[module_number][out_index[module_number]]
+                                                    - part_accepted[module_number][hit];
+              split_merger[module_number][hit] = cycle - cand_seen[module_number][out_index[module_number]];
+`endif
             end
             last_latency[module_number][hit] = latency;
             candidates[module_number][hit]++;
@@ -164,6 +180,31 @@ module latency_tb;
       end
     end
   end
+
+`ifndef NETLIST
+  always @(negedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      // the words reach the partition in stream order, the join flag aside, and a word seen again is counted
+      if (streaming && dut.part_hit_valid[m] === 1'b1 && dut.part_hit_ready[m] === 1'b1) begin
+        logic [47:0] word;
+        word = dut.part_hit_data[m];
+        word[12] = 1'b0;
+        if (part_taken[m] < stream_words[m] && word == stream_word[m][part_taken[m]]) begin
+          part_accepted[m][part_taken[m]] = cycle + 1;
+          part_taken[m]++;
+        end else begin
+          part_repeats[m]++;
+          $display("NOTE stream %0d: word %0d (%h) reached the partition again at cycle %0d", m, part_taken[m] - 1,
+                   dut.part_hit_data[m], cycle + 1);
+        end
+      end
+      if (streaming && dut.cand_valid[m] === 1'b1 && dut.cand_ready[m] === 1'b1 && !dut.cand_data[m][63]) begin
+        cand_seen[m][cand_count[m]] = cycle;
+        cand_count[m]++;
+      end
+    end
+  end
+`endif
 
   task automatic apb_write(logic [15:0] addr, logic [31:0] data);
     int waited;
@@ -238,6 +279,11 @@ module latency_tb;
             if (p < 2) begin
               $display("latency %s: module %0d word %0d, %0d candidates, first %0d cycles, last %0d cycles", names[p],
                        s, i, candidates[s][i], first_latency[s][i], last_latency[s][i]);
+`ifndef NETLIST
+              $display("latency %s: module %0d word %0d, first candidate %0d cycles to the partition, %0d in it, %0d from its port to the merger's output",
+                       names[p], s, i, first_latency[s][i] - split_partition[s][i] - split_merger[s][i],
+                       split_partition[s][i], split_merger[s][i]);
+`endif
             end
           end
         end
@@ -275,6 +321,10 @@ module latency_tb;
     for (int s = 0; s < 4; s++) begin
       stalls[s] = 0;
       taken[s] = 0;
+      part_taken[s] = 0;
+      part_repeats[s] = 0;
+      stream_words[s] = 0;
+      cand_count[s] = 0;
       out_index[s] = 0;
       for (int i = 0; i < STREAM_DEPTH; i++) begin
         stream_ops[s][i] = '0;
@@ -299,6 +349,15 @@ module latency_tb;
     $readmemh({cases, "/source1.hex"}, source[1]);
     $readmemh({cases, "/source2.hex"}, source[2]);
     $readmemh({cases, "/source3.hex"}, source[3]);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 1; i <= int'(stream_ops[s][0]) && i < STREAM_DEPTH; i++) begin
+        if (stream_ops[s][i][63:60] == 4'd0) begin
+          stream_word[s][stream_words[s]] = stream_ops[s][i][47:0];
+          stream_word[s][stream_words[s]][12] = 1'b0;
+          stream_words[s]++;
+        end
+      end
+    end
     words = int'(stream_ops[0][0]);
     if (apb_ops[0] == 0 || words == 0 || words >= STREAM_DEPTH || apb_ops[0] >= APB_DEPTH) begin
       $display("ERROR no usable case in %s", cases);
