@@ -49,3 +49,88 @@ proc count_wiring_faults {} {
 proc set_repair_area_per_period {area} {
   set_opt_config -area_per_period $area
 }
+
+# Functional ECO: the design takes on the registers', blocks' and ports' signals of a new
+# netlist and keeps the cells and wires that still serve. New cells stand near their loads,
+# not yet legal. Returns the number of nets whose pins changed.
+proc take_netlist {netlist} {
+  puts "hook: update_netlist $netlist"
+  return [update_netlist $netlist]
+}
+
+# The router's estimate of the glitch that switching neighbours put on a net, as a share of the
+# supply, for every net that it prices: a dict of net name and share. It is the figure that
+# repair_design prints for the worst net ahead of set or reset pins (RSZ-9971); laypnr has no
+# documented report of it, so this reads its routing-noise table (rc::thrown_nets) with no
+# floor. Nets held by a tie cell are not priced, see coupling_shares_behind_ties.
+proc coupling_shares {} {
+  set table [rc::thrown_nets 0]
+  if {[llength $table] < 1} {
+    error "coupling_shares: the router gave no noise table"
+  }
+  set shares {}
+  foreach entry [lrange $table 1 end] {
+    lassign $entry name share
+    if {![string is double -strict $share]} {
+      error "coupling_shares: no share in the entry '$entry'"
+    }
+    dict set shares $name $share
+  }
+  return $shares
+}
+
+# The same estimate for nets behind tie cells, which the router takes for constants and leaves
+# unpriced although their wires are as exposed as any. Within a trial that is undone, wires and
+# all, each tie cell that drives one of the trees is swapped for a buffer from the timed net
+# source, so that the nets behind it are priced, and the database is left as it was.
+proc coupling_shares_behind_ties {ties source} {
+  set block [ord::get_db_block]
+  set source_net [$block findNet $source]
+  if {$source_net eq "NULL"} {
+    error "coupling_shares_behind_ties: no net $source"
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+  begin_trial
+  set count 0
+  foreach tie $ties {
+    set output ""
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    $output disconnect
+    set probe [odb::dbInst_create $block $buffer_master coupling_probe_$count]
+    $probe setLocation {*}[$tie getLocation]
+    $probe setPlacementStatus PLACED
+    [$probe findITerm A] connect $source_net
+    [$probe findITerm X] connect $net
+    incr count
+  }
+  set shares [coupling_shares]
+  end_trial -undo
+  if {[$block findInst coupling_probe_0] ne "NULL"} {
+    error "coupling_shares_behind_ties: the trial was not undone"
+  }
+  return $shares
+}
+
+# The worst net ahead of set or reset pins as repair_design names it, with its share, from a
+# repair that is undone; empty if it names none. It serves to check the table above.
+proc coupling_worst_by_repair {} {
+  begin_trial
+  with_output_to_variable text { repair_design }
+  end_trial -undo
+  if {[regexp {RSZ-9971\][^:]*:\s+(\S+) may move by ([0-9.]+) of the supply} $text -> name share]} {
+    return [list $name $share]
+  }
+  return {}
+}
+
+# Clock nets that the clock tree's own reading of switching neighbours finds thrown too far.
+# The estimate above leaves propagated clock nets out, and this reading gives no share per net.
+proc clock_nets_thrown {} {
+  lassign [rc::thrown_trunks] nets worst
+  return [list $nets $worst]
+}
