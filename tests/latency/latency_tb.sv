@@ -102,7 +102,6 @@ module latency_tb;
 
   // partition ports, for the split of a hit's first candidate by stage
   int part_taken [4];
-  int part_repeats [4];
   int stream_words [4];
   logic [47:0] stream_word [4][STREAM_DEPTH];
   int part_accepted [4][STREAM_DEPTH];
@@ -125,19 +124,7 @@ module latency_tb;
     cycle++;
   end
 
-  // a word shown at a falling edge with ready high is taken at the next rising edge
   always @(negedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (streaming && hit_valid[s]) begin
-        if (hit_ready[s] === 1'b1) begin
-          accepted[s][taken[s]] = cycle + 1;
-          taken[s]++;
-          last_progress = cycle;
-        end else begin
-          stalls[s]++;
-        end
-      end
-    end
 
     // merged candidates in slot order, each against its module's next expected record
     for (int k = 0; k < 2; k++) begin
@@ -184,7 +171,7 @@ module latency_tb;
 `ifndef NETLIST
   always @(negedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      // the words reach the partition in stream order, the join flag aside, and a word seen again is counted
+      // the words reach the partition in stream order, the join flag aside
       if (streaming && dut.part_hit_valid[m] === 1'b1 && dut.part_hit_ready[m] === 1'b1) begin
         logic [47:0] word;
         word = dut.part_hit_data[m];
@@ -193,9 +180,8 @@ module latency_tb;
           part_accepted[m][part_taken[m]] = cycle + 1;
           part_taken[m]++;
         end else begin
-          part_repeats[m]++;
-          $display("NOTE stream %0d: word %0d (%h) reached the partition again at cycle %0d", m, part_taken[m] - 1,
-                   dut.part_hit_data[m], cycle + 1);
+          report($sformatf("stream %0d: word %h reached the partition out of order or again", m,
+                           dut.part_hit_data[m]));
         end
       end
       if (streaming && dut.cand_valid[m] === 1'b1 && dut.cand_ready[m] === 1'b1 && !dut.cand_data[m][63]) begin
@@ -237,11 +223,18 @@ module latency_tb;
         hit_valid[s] = 1'b0;
         repeat (int'(op[31:0])) @(negedge clk);
       end else begin
+        // a word shown at a falling edge with ready high is taken at the next rising edge
         phase_of[s][taken[s]] = int'(op[59:56]);
         hit_data[s] = op[47:0];
         hit_valid[s] = 1'b1;
+        while (hit_ready[s] !== 1'b1) begin
+          stalls[s]++;
+          @(negedge clk);
+        end
+        accepted[s][taken[s]] = cycle + 1;
+        taken[s]++;
+        last_progress = cycle;
         @(negedge clk);
-        while (taken[s] == 0 || accepted[s][taken[s] - 1] != cycle) @(negedge clk);
       end
     end
     hit_valid[s] = 1'b0;
@@ -288,6 +281,28 @@ module latency_tb;
           end
         end
       end
+`ifndef NETLIST
+      begin
+        int low [3] = '{1 << 30, 1 << 30, 1 << 30};
+        int high [3] = '{-1, -1, -1};
+        for (int s = 0; s < 4; s++) begin
+          for (int i = 0; i < taken[s]; i++) begin
+            if (phase_of[s][i] == p && candidates[s][i] > 0) begin
+              int part [3];
+              part[1] = split_partition[s][i];
+              part[2] = split_merger[s][i];
+              part[0] = first_latency[s][i] - part[1] - part[2];
+              for (int k = 0; k < 3; k++) begin
+                if (part[k] < low[k]) low[k] = part[k];
+                if (part[k] > high[k]) high[k] = part[k];
+              end
+            end
+          end
+        end
+        $display("split %s: first candidate %0d to %0d cycles to the partition, %0d to %0d in it, %0d to %0d to the merger's output",
+                 names[p], low[0], high[0], low[1], high[1], low[2], high[2]);
+      end
+`endif
       if (hits == 0) begin
         report($sformatf("no hit with candidates in phase %s", names[p]));
         continue;
@@ -322,7 +337,6 @@ module latency_tb;
       stalls[s] = 0;
       taken[s] = 0;
       part_taken[s] = 0;
-      part_repeats[s] = 0;
       stream_words[s] = 0;
       cand_count[s] = 0;
       out_index[s] = 0;
