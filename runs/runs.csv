@@ -59,3 +59,5 @@ trg_matcher/024,trg_matcher,b32b9f6,formal,,,,,,,,"property check of the slot-po
 trg_top/020,trg_top,3633a1f,bench,,,,,,,,"new run half_flags; fails on hand-planted copies of 4 of the 9 survivors of run 019 (roll_clear, p1_join, both shift_half); 13 runs pass in 35.2 s; at 27b05c0 the stimulus continues the window run (at most 12 runs), 12 runs pass in 37.4 s and window fails on the same 4 copies"
 trg_matcher/025,trg_matcher,705ff15,release,0.170,0.000,0.056,,0,973264,61854,"release 1.0: clean make signoff SIGNOFF_FLAGS=--release from a fresh clone; SIGNOFF PASS with release true and the lock compared; layout identical to run 021; mutants 30 of 30 and 19 of 20"
 trg_top/021,trg_top,705ff15,release,0.168,0.000,0.020,,0,574190,26114,"release 1.0: clean make signoff, after trg_matcher/025; SIGNOFF PASS with release true; layout identical to run 018; mutants 86.7% and 85%; signoff-own and the read-back pass; flat worst setup +0.168 hold +0.018"
+trg_matcher/026,trg_matcher,01d43a7,sizing,,,,,,,,"release 1.0 RTL with its own bench (make sizing, make sizing-rates): LANES 2 45604 cells 44.78 hits per tick, LANES 3 48111 cells 61.65, LANES 4 51663 cells 75.00 at frame 198; same rates as run 018; the collection test adds 15449 cells, 167 of them flops; LANES stays 4"
+trg_top/024,trg_top,01d43a7,latency,,,,,,,,"hit to merged candidate at the merger's output, aligned streams, no stall (make latency): sparse first 15-16, fourth 18 cycles; four modules with four candidates at once, fourth 21-22; full load first 13-30; RTL and synthesized netlists agree"
