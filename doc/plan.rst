@@ -25,6 +25,30 @@ number. The top adds it when it merges.
 The sizing parameter ``LANES`` is the number of matcher lanes in a partition. It is planned at 4 and accepted from 2 to 6. A
 channel has at most four segments, so a hit takes one pass when ``LANES`` is 4 or more.
 
+``LANES`` takes the lowest value at which a partition sustains 75 hits per tick in every frame. The workload holds the
+segment tables of a frame 198 pitches tall, which has the most segments of any frame (four on 94 of the 400 induction
+channels), and offers 75 hits in every tick without a gap, with ``cand_ready`` high.
+
+========= ========== ============== ========== ==================== ====================
+``LANES`` cells      cell area      registers  hits per tick,       hits per tick,
+                                               frame 198            frame 150
+========= ========== ============== ========== ==================== ====================
+2         45,604     685,224 um2    6,716      44.78                51.49
+3         48,111     724,929 um2    7,129      61.65                75.00
+4         51,663     769,359 um2    7,532      75.00                75.00
+========= ========== ============== ========== ==================== ====================
+
+The cells come from ``make sizing`` and the rates from ``make sizing-rates``, both on the release 1.0 RTL (run
+trg_matcher/026). A hit with more segments than lanes takes more than one pass, so three lanes keep the rate only in
+frames below 152 pitches and two lanes only below 102. ``LANES`` is therefore 4.
+
+The first estimate of a partition was about 30,000 cells, and the lane count was to come as near it as the rate allows.
+No lane count comes near it: a lane costs 2,500 to 3,600 cells, and two lanes still take 45,604. The difference lies in
+the rest of the partition. Without the collection-hit test it synthesized to 36,214 cells at four lanes, 7,365 of them
+flops. The test adds 15,449 cells but only 167 flops (7,538 and-or cells, 4,403 other gates, 1,275 inverters and 2,063
+buffers), most of them in the rotators that turn the U masks to the frame's pairs (run trg_matcher/019), which brings
+the partition to 51,663 cells.
+
 Clocks are ``clk`` (core, 150 MHz) and ``pclk`` (APB, 50 MHz, asynchronous to ``clk``). Modes are ``func`` and ``shift``. In
 ``shift`` both clocks run at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and every flop shifts. Resets are ``rst_n`` for the
 core domain and ``presetn`` for the APB domain, both active low with asynchronous assertion. Each level synchronizes its own
