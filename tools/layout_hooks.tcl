@@ -79,18 +79,21 @@ proc coupling_shares {} {
   return $shares
 }
 
-# The same estimate for nets behind tie cells, which the router takes for constants and leaves
-# unpriced although their wires are as exposed as any. Within a trial that is undone, wires and
-# all, each tie cell that drives one of the trees is swapped for a buffer from the timed net
-# source, so that the nets behind it are priced, and the database is left as it was.
-proc coupling_shares_behind_ties {ties source} {
+# The same estimate for nets that the router leaves unpriced because no timed path runs on them,
+# although their wires are as exposed as any: trees behind tie cells, which it takes for
+# constants, and nets that end only on pins of blocks whose views have no check there. Within a
+# trial that is undone, wires and all, each tie cell is swapped for a buffer from the timed net
+# source and each such block pin gets a path end, and the database is left as it was.
+proc coupling_shares_behind_ties {ties source {block_pins {}}} {
   set block [ord::get_db_block]
   set source_net [$block findNet $source]
   if {$source_net eq "NULL"} {
     error "coupling_shares_behind_ties: no net $source"
   }
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+  set held [$source_net isDoNotTouch]
   begin_trial
+  $source_net setDoNotTouch 0
   set count 0
   foreach tie $ties {
     set output ""
@@ -108,8 +111,12 @@ proc coupling_shares_behind_ties {ties source} {
     [$probe findITerm X] connect $net
     incr count
   }
+  foreach pin $block_pins {
+    set_max_delay 100 -to [get_pins $pin]
+  }
   set shares [coupling_shares]
   end_trial -undo
+  $source_net setDoNotTouch $held
   if {[$block findInst coupling_probe_0] ne "NULL"} {
     error "coupling_shares_behind_ties: the trial was not undone"
   }
