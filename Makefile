@@ -28,3 +28,4 @@ include flow/fill.mk
 include flow/formal.mk
 -include ci.mk
 include flow/handoff.mk
+include flow/coupling.mk

@@ -88,4 +88,4 @@ signoff:
 # the timing sessions of the flat block take minutes each, so they run four at a time
 signoff-own:
 	$(MAKE) -k -j 4 flat-timing; status=$$?; \
-	  $(MAKE) -k -j 4 clock-report-trg_top hold-area utilization scan-shift reset-check handoff-check && exit $$status
+	  $(MAKE) -k -j 4 clock-report-trg_top hold-area utilization scan-shift reset-check coupling-check handoff-check && exit $$status
