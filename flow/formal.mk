@@ -9,7 +9,8 @@ formal: formal-slot-pointer
 # slot-pointer survivor of the hit window, which must be proved, and the same compare stuck at 0,
 # a lost write that the miter must show
 SLOT_POINTER := $(FORMAL)/slot_pointer
-SLOT_POINTER_FILES := tests/formal/slot_pointer/miter.sv tests/formal/slot_pointer/slot_pointer.sby \
+SLOT_POINTER_FILES := tests/formal/slot_pointer/miter.sv tests/formal/slot_pointer/initial_step.v \
+	tests/formal/slot_pointer/slot_pointer.sby \
 	rtl/trg_face_rotator.sv rtl/trg_crossing.sv rtl/trg_clock_gate.sv tb/sg13g2_slgcp_1.sv
 
 formal-slot-pointer:
@@ -18,8 +19,9 @@ formal-slot-pointer:
 	cp $(SLOT_POINTER_FILES) $(SLOT_POINTER)
 	python3 tests/formal/slot_pointer/plant.py rtl/trg_hit_window.sv $(SLOT_POINTER)
 	cd $(SLOT_POINTER) && sby -j $(FORMAL_JOBS) slot_pointer.sby survivor lost_write > sby.log 2>&1 || true
-	@grep -h "summary: Elapsed clock\|DONE" $(SLOT_POINTER)/sby.log || true
+	@grep -h "summary: Elapsed clock\|failed assertion\|induction\.\|DONE" $(SLOT_POINTER)/sby.log || true
 	@grep -q '^PASS ' $(SLOT_POINTER)/slot_pointer_survivor/status || { echo "formal-slot-pointer: survivor not proved"; exit 1; }
 	@grep -q '^FAIL ' $(SLOT_POINTER)/slot_pointer_lost_write/status || { echo "formal-slot-pointer: lost write not seen"; exit 1; }
 	@test -n "$$(find $(SLOT_POINTER)/slot_pointer_lost_write/engine_0 -name '*.vcd')" || { echo "formal-slot-pointer: lost write has no counterexample"; exit 1; }
+	@grep -q 'lost_write.*failed assertion .* at miter.sv' $(SLOT_POINTER)/sby.log || { echo "formal-slot-pointer: lost write fails no compare"; exit 1; }
 	@echo "formal-slot-pointer: survivor proved, lost write fails with a counterexample"
