@@ -82,18 +82,14 @@ proc coupling_shares {} {
 # The same estimate for nets that the router leaves unpriced because no timed path runs on them,
 # although their wires are as exposed as any: trees behind tie cells, which it takes for
 # constants, and nets that end only on pins of blocks whose views have no check there. Within a
-# trial that is undone, wires and all, each tie cell is swapped for a buffer from the timed net
-# source and each such block pin gets a path end, and the database is left as it was.
-proc coupling_shares_behind_ties {ties source {block_pins {}}} {
+# trial that is undone, wires and all, each tie cell is swapped for a buffer fed from an input
+# port of its own, timed on the first clock, and each such block pin gets a path end, and the
+# database is left as it was.
+proc coupling_shares_behind_ties {ties {block_pins {}}} {
   set block [ord::get_db_block]
-  set source_net [$block findNet $source]
-  if {$source_net eq "NULL"} {
-    error "coupling_shares_behind_ties: no net $source"
-  }
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
-  set held [$source_net isDoNotTouch]
+  set clock [lindex [all_clocks] 0]
   begin_trial
-  $source_net setDoNotTouch 0
   set count 0
   foreach tie $ties {
     set output ""
@@ -103,12 +99,18 @@ proc coupling_shares_behind_ties {ties source {block_pins {}}} {
       }
     }
     set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
     $output disconnect
     set probe [odb::dbInst_create $block $buffer_master coupling_probe_$count]
     $probe setLocation {*}[$tie getLocation]
     $probe setPlacementStatus PLACED
-    [$probe findITerm A] connect $source_net
+    set source [odb::dbNet_create $block coupling_probe_in_$count]
+    [odb::dbBTerm_create $source coupling_probe_in_$count] setIoType INPUT
+    [$probe findITerm A] connect $source
     [$probe findITerm X] connect $net
+    set_input_delay 0 -clock $clock [get_ports coupling_probe_in_$count]
     incr count
   }
   foreach pin $block_pins {
@@ -116,7 +118,6 @@ proc coupling_shares_behind_ties {ties source {block_pins {}}} {
   }
   set shares [coupling_shares]
   end_trial -undo
-  $source_net setDoNotTouch $held
   if {[$block findInst coupling_probe_0] ne "NULL"} {
     error "coupling_shares_behind_ties: the trial was not undone"
   }
