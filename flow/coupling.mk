@@ -35,7 +35,7 @@ coupling-check-trg_matcher coupling-check-trg_top: coupling-check-%:
 	rm -f $(COUPLING)/$*.rpt
 	env $(COUPLING_SETTINGS_$*) LEVEL=$* INPUT=$(COUPLING_DATABASE_$*) SDC=$(COUPLING_SDC_$*) SPEF_PREFIX=$(COUPLING_SPEF_$*) \
 	  COUPLING_BAR=$(COUPLING_BAR) ASYNC_LIBERTY='$(firstword $(SLOW_LIB_FILES))' BLOCK_RESET_PINS='$(COUPLING_BLOCK_RESETS_$*)' \
-	  TIE_PROBE_SOURCE=rst_n OUT=$(COUPLING)/$*.rpt \
+	  OUT=$(COUPLING)/$*.rpt \
 	  $(LAYOUT) -log $(COUPLING)/$*.log scripts/coupling_check.tcl \
 	  > /dev/null || { tail -5 $(COUPLING)/$*.log; echo "coupling-check: $* did not run to its end"; exit 1; }
 	@test -s $(COUPLING)/$*.rpt || { echo "coupling-check: $* wrote no report"; exit 1; }

@@ -20,7 +20,7 @@ lassign [reset_trees $block [async_pins $::env(ASYNC_LIBERTY) $::env(BLOCK_RESET
 set clock_nets [clock_nets $block]
 
 # the estimate, and for the trees behind tie cells the same estimate with the ties driven
-lassign [reset_net_shares $reset_nets $ties $::env(TIE_PROBE_SOURCE) $::env(BLOCK_RESET_PINS)] figures missing shares
+lassign [reset_net_shares $reset_nets $ties $::env(BLOCK_RESET_PINS)] figures missing shares
 set clock_figures {}
 dict for {name net} $clock_nets {
   if {[dict exists $shares $name]} {
@@ -30,13 +30,13 @@ dict for {name net} $clock_nets {
 lassign [clock_nets_thrown] thrown_clocks thrown_worst
 set worst_by_repair [coupling_worst_by_repair]
 
-proc describe {block name share} {
+proc describe {block name share {note ""}} {
   set net [$block findNet $name]
   set driver [driver_of $net]
   set cell [expr {$driver eq "" ? "port" : [[[$driver getInst] getMaster] getName]}]
   set wire [$net getWire]
   set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
-  return [format "  %-40s %5.3f  %-16s %4d  %8.1f" $name $share $cell [llength [$net getITerms]] $length]
+  return [format "  %-40s %5.3f  %-16s %4d  %8.1f  %s" $name $share $cell [llength [$net getITerms]] $length $note]
 }
 
 # report
@@ -77,9 +77,19 @@ if {[llength $worst_by_repair]} {
   puts $report "repair's worst net ahead of set or reset pins: none named"
 }
 puts $report ""
-puts $report "worst reset nets (net, share, driver, pins, wire um)"
+set priced [dict filter $figures script {name share} {dict exists $shares $name}]
+set over_priced [dict filter $over script {name share} {dict exists $shares $name}]
+puts $report "priced as they stand: [dict size $priced] reset nets, [dict size $over_priced] over the bar;\
+  read in the trial: [expr {[dict size $figures] - [dict size $priced]}], [expr {[dict size $over] - [dict size $over_priced]}] over the bar"
+puts $report ""
+puts $report "worst reset nets (net, share, driver, pins, wire um, read in the trial)"
 set ranked [lsort -stride 2 -index 1 -real -decreasing $figures]
 foreach {name share} [lrange $ranked 0 39] {
+  puts $report [describe $block $name $share [expr {[dict exists $shares $name] ? "" : "trial"}]]
+}
+puts $report ""
+puts $report "worst reset nets priced as they stand"
+foreach {name share} [lrange [lsort -stride 2 -index 1 -real -decreasing [dict filter $figures script {name share} {dict exists $shares $name}]] 0 19] {
   puts $report [describe $block $name $share]
 }
 if {[dict size $clock_figures]} {

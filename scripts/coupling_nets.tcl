@@ -103,10 +103,9 @@ proc clock_nets {block} {
   return $nets
 }
 
-# the router's estimate for each reset net, those behind tie cells read with the ties driven
-# from the timed net source and those into blocks with a path end at the block's pin: a dict of
-# figures, and the nets that got none
-proc reset_net_shares {nets ties source block_pins} {
+# the router's estimate for each reset net, those behind tie cells read with the ties driven and
+# those into blocks with a path end at the block's pin: a dict of figures, and the nets that got none
+proc reset_net_shares {nets ties block_pins} {
   set shares [coupling_shares]
   set endpoints {}
   foreach entry $block_pins {
@@ -119,7 +118,7 @@ proc reset_net_shares {nets ties source block_pins} {
   }
   set tied {}
   if {[dict size $ties] || [llength $endpoints]} {
-    set tied [coupling_shares_behind_ties [dict values $ties] $source $endpoints]
+    set tied [coupling_shares_behind_ties [dict values $ties] $endpoints]
   }
   set figures {}
   set missing {}
