@@ -142,3 +142,11 @@ proc clock_nets_thrown {} {
   lassign [rc::thrown_trunks] nets worst
   return [list $nets $worst]
 }
+
+# Routing layers for single nets, which the routers keep to as far as they can (first-last, by
+# layer name). OpenROAD sets them only for all nets at once.
+proc keep_nets_on_layers {names layers} {
+  foreach name $names {
+    set_net_routing -layers $layers [get_nets $name]
+  }
+}
