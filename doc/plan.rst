@@ -534,6 +534,44 @@ Partitions use Metal1 rails joined by via stacks to TopMetal1 straps, which are 
 top uses the same in the spine and TopMetal2 straps over the whole die, joined to the partitions' TopMetal1 pins. The block
 is fed at the TopMetal2 strap ends on its west and east edges. The static drop limit of 3% is shared, 1.5% at each level.
 
+Coupled glitches on resets and clocks
+-------------------------------------
+
+A wire that runs beside switching neighbours takes a glitch from them. On a net that ends on an asynchronous clear or
+preset pin, a glitch that crosses the receiving input's threshold clears or sets the register, and on a clock net it
+clocks the register. Each level's routed layout is checked for both by ``make coupling-check``, which reads the
+router's estimate of the glitch on each such net as a share of the supply and fails on any net over the bar below.
+
+The kit's Liberty gives no noise immunity or noise margin data for its cells. It places every input's threshold at
+50% of the supply (``input_threshold_pct_rise`` and ``_fall``), so the bar starts there and takes off the other
+things that move a receiver towards switching.
+
+=========================================================== ================
+term                                                        share of supply
+=========================================================== ================
+threshold of the receiving input                            0.50
+static drop on both rails at the receiver, 3% each          -0.06
+spread of the threshold over cells and corners              -0.04
+bar                                                         0.40
+=========================================================== ================
+
+A reset net is every net that reaches a clear or preset pin of the Liberty through buffers, inverters and the data
+inputs of the test muxes, at the top also the partitions' ``rst_n`` pins. This includes the trees that hold the clear
+pins of registers without reset high from a tie cell. The router takes these for constants and gives them no figure,
+so the check reads them in a trial that is undone, with the tie cell driven from ``rst_n``. A reset net without a
+figure fails the check. The estimate gives propagated clock nets no figure. For them the check takes the clock
+tree's own reading, which lists the clock nets that neighbours could throw too far, and fails on any listed. No share
+per clock net is compared with the bar, and sign-off has no noise check of its own.
+
+Registers without reset hold their clear pin high from a tie cell. In release 1.0 one tie cell at the partition fed
+3,777 such pins through a tree of 700 inverters and buffers, and the estimate passes a glitch on through each of them.
+Release 1.1 ties these pins from tie cells near them, one for the pins within 20 um of each other, so that no tree
+and no long wire carries the constant. The reset trees of ``rst_n`` keep their form, with stronger drivers, split
+wires, double spacing or upper layers where a net was over the bar.
+
+Release 1.0 failed the check at both levels (run trg_matcher/027). Release 1.1 mends the partition by an ECO on its
+routed database (run trg_matcher/028) and the top by its own ECO.
+
 Test
 ----
 
