@@ -1,0 +1,274 @@
+source flow/common/libraries.tcl
+source $::env(LAYOUT_HOOKS)
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source flow/common/parasitics.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc report_slacks {stage} {
+  foreach corner $::env(CORNERS) {
+    puts "timing: $stage $corner setup wns [format %.3f [sta::worst_slack -max -scene $corner]]\
+      tns [format %.3f [sta::total_negative_slack -max -scene $corner]],\
+      hold wns [format %.3f [sta::worst_slack -min -scene $corner]] tns [format %.3f [sta::total_negative_slack -min -scene $corner]]"
+  }
+}
+
+# parasitics as sign-off extracts them
+# The kit's rules are nominal alone, so the slow corner takes 12% more capacitance and the fast
+# corner 12% less, by the unit of capacitance in the written file.
+use_lef_cut_resistance
+define_process_corner -ext_model_index 0 nominal
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(OUT)/eco_nominal.spef
+  write_spef $nominal
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  file delete $nominal
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "eco: $nominal gives no capacitance unit of 1 PF"
+    }
+    set spef $::env(OUT)/eco_$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+}
+read_extracted
+report_slacks extracted
+
+# placement and connections before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+
+remove_fillers
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+global_route -start_incremental
+
+# only new and changed cells move, also while the repairs legalize what they add
+proc hold_unchanged {status} {
+  global before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {$status eq "LOCKED" && [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } elseif {$status eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+proc place_new_cells {} {
+  hold_unchanged LOCKED
+  detailed_placement
+  hold_unchanged PLACED
+}
+
+# reset nets whose coupled glitch the router puts over the aim
+# The port nets of rst_n and presetn run 1.2 mm down the channels between the partitions,
+# which have no rows, so they get twice the spacing to their neighbours. Every other reset
+# net has its driver raised one size a round while it stays over the aim, and a net whose
+# driver is already the largest is split by a buffer halfway to its far loads.
+source scripts/coupling_nets.tcl
+set async [async_pins $::env(ASYNC_LIBERTY) $::env(BLOCK_RESET_PINS)]
+set aim [expr {$::env(COUPLING_BAR) - $::env(COUPLING_MARGIN)}]
+proc reset_figures {} {
+  lassign [reset_trees [ord::get_db_block] $::async] nets ties
+  return [lrange [reset_net_shares $nets $ties $::env(BLOCK_RESET_PINS)] 0 1]
+}
+proc next_size {master} {
+  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
+    set index [lsearch {1 2 4 8 16} $size]
+    if {$index >= 0 && $index < 4} {
+      return sg13g2_${kind}_[lindex {1 2 4 8 16} [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc split_far_loads {net name} {
+  set block [ord::get_db_block]
+  set driver [driver_of $net]
+  lassign [center [$driver getInst]] origin_x origin_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [center [$iterm getInst]] x y
+      lappend loads [list [expr {abs($x - $origin_x) + abs($y - $origin_y)}] $iterm $x $y]
+    }
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $far {
+    lassign $load distance iterm x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set x [expr {($origin_x + $sum_x / [llength $far]) / 2.0 / $units}]
+  set y [expr {($origin_y + $sum_y / [llength $far]) / 2.0 / $units}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+}
+
+lassign [reset_figures] figures missing
+puts "eco: [dict size [dict filter $figures script {name share} {expr {$share > $::env(COUPLING_BAR)}}]] reset nets over\
+  $::env(COUPLING_BAR), [llength $missing] without a figure, worst [lrange [lsort -stride 2 -index 1 -real -decreasing $figures] 0 1]"
+
+create_ndr -name RESET_SPACE -spacing *2
+set spaced {}
+foreach port {rst_n presetn} {
+  set net [[$block findBTerm $port] getNet]
+  $net setDoNotTouch 0
+  assign_ndr -ndr RESET_SPACE -net [$net getName]
+  $net setDoNotTouch 1
+  dict set spaced [$net getName] $net
+}
+
+# Nets that the router leaves unpriced, the feeds of the partitions' rst_n pins, are split
+# too, so that their parts are priced.
+set resizes 0
+set splits 0
+foreach name $missing {
+  split_far_loads [$block findNet $name] coupling_split_[incr splits]
+}
+for {set round 1} {$round <= 8} {incr round} {
+  lassign [reset_figures] figures missing
+  set over [dict filter $figures script {name share} {expr {$share > $::aim && ![dict exists $::spaced $name]}}]
+  puts "eco: coupling round $round, [dict size $over] reset nets over $aim, [llength $missing] without a figure"
+  if {![dict size $over]} {
+    break
+  }
+  dict for {name share} $over {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set larger [next_size [[[$driver getInst] getMaster] getName]]
+    if {$larger ne ""} {
+      [$driver getInst] swapMaster [$db findMaster $larger]
+      incr resizes
+    } else {
+      split_far_loads $net coupling_split_[incr splits]
+    }
+  }
+}
+puts "eco: coupling cure of $resizes resizes and $splits splits, rst_n and presetn spaced"
+
+# limits, setup and hold misses on extracted wires
+# As in the start's own repair round, setup keeps 0.1 ns in hand for the estimate's optimism.
+# The start's cells are held, as in the route stage, so only new cells are sized.
+hold_unchanged LOCKED
+repair_design
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_cell_moves
+repair_timing -hold
+hold_unchanged PLACED
+
+# antenna diodes at gates that the repairs added
+source flow/trg_top/diodes.tcl
+puts "eco: [protect_gates final_antenna] antenna diodes at gates of the repairs"
+place_new_cells
+check_placement -verbose
+
+# rewire the touched nets
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $spaced {
+  dict set touched $name $net
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rewired, [lsort [dict keys $touched]]"
+global_route -end_incremental
+
+# detailed route, with the tree's drawn nets held as in the start
+set held {}
+foreach name {clk clk_bar_west clk_bar_east} {
+  set net [$block findNet $name]
+  $net setSpecial
+  lappend held $net
+}
+detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+set antenna_count [check_antennas -report_file $::env(OUT)/eco_antenna.rpt]
+if {$antenna_count > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  place_new_cells
+  detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+}
+foreach net $held {
+  $net clearSpecial
+}
+
+# fill, without decap cells
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# checks
+set antenna_count [check_antennas -report_file $::env(OUT)/antenna.rpt]
+set wiring_faults [count_wiring_faults]
+drt::check_drc -output_file $::env(OUT)/drc.rpt
+puts "eco: $antenna_count antenna violations, $wiring_faults wiring faults"
+write_db $::env(OUT)/trg_top.odb
+write_def $::env(OUT)/trg_top.def
+write_verilog -remove_cells $fillers $::env(OUT)/trg_top.v
+
+# timing and coupling on extracted wires
+read_extracted
+report_slacks eco
+lassign [reset_figures] figures missing
+puts "eco: routed, [dict size [dict filter $figures script {name share} {expr {$share > $::env(COUPLING_BAR)}}]] reset nets over\
+  $::env(COUPLING_BAR), [llength $missing] without a figure, worst [lrange [lsort -stride 2 -index 1 -real -decreasing $figures] 0 5]"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT)/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $::env(OUT)/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/eco_electrical.rpt
