@@ -1,3 +1,20 @@
+# Release 1.1 is the layouts of release 1.0 with the ECOs of both levels on them, and the own
+# checks and hand-off read the ECO layouts. RELEASE=1.0 builds and judges release 1.0 alone.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_ROOT := build
+RELEASE_RTL := rtl
+else ifeq ($(RELEASE),1.1)
+RELEASE_ROOT := build/eco
+RELEASE_RTL := build/eco/source/rtl
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+COUPLING_ROOT ?= $(RELEASE_ROOT)
+ifeq ($(RELEASE),1.1)
+CLOCK_REPORT_DB := build/eco/trg_top/final/trg_top.odb
+endif
+
 -include tools/equiv.mk
 -include flow/check.mk
 -include flow/own_checks.mk
@@ -77,14 +94,25 @@ handoff:
 
 # the whole sign-off: both levels built to GDS, the partition judged before the top, then the project's own checks
 # Sign-off judges the filled streams, and the top's run reads the partition's verdict on the same file.
-# SIGNOFF_FLAGS=--release judges both levels by the release bars.
+# SIGNOFF_FLAGS=--release judges both levels by the release bars. Release 1.1 builds the 1.0
+# databases first, as the ECOs start from them, then the partition's ECO and the top's on it.
 SIGNOFF_FLAGS ?=
+ECO_MATCHER_TARGETS ?= eco-trg_matcher fill-eco-trg_matcher views-eco-trg_matcher
+ECO_MATCHER_OUTPUTS := ECO_MATCHER_VIEWS=build/eco/trg_matcher/views ECO_MATCHER_GDS=build/eco/trg_matcher/fill/trg_matcher.gds
 signoff:
+ifeq ($(RELEASE),1.0)
 	$(MAKE) final-trg_matcher fill-trg_matcher
 	signoff run signoff/trg_matcher.toml -j 6 $(SIGNOFF_FLAGS)
 	$(MAKE) route-trg_top gds-trg_top fill-trg_top
 	signoff run signoff/trg_top.toml -j 6 $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-own
+else
+	$(MAKE) final-trg_matcher fill-trg_matcher route-trg_top
+	$(MAKE) $(ECO_MATCHER_TARGETS)
+	signoff run signoff/trg_matcher_eco.toml -j 6 $(SIGNOFF_FLAGS)
+	$(MAKE) eco-trg_top gds-eco-trg_top fill-eco-trg_top views-eco-trg_top $(ECO_MATCHER_OUTPUTS)
+	signoff run signoff/trg_top_eco.toml -j 6 $(SIGNOFF_FLAGS)
+endif
+	$(MAKE) signoff-own RELEASE=$(RELEASE)
 
 # the timing sessions of the flat block take minutes each, so they run four at a time
 signoff-own:

@@ -5,14 +5,16 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_TOP_FINAL := build/trg_top/final
-HANDOFF_MATCHER_FINAL := build/trg_matcher/final
-HANDOFF_MATCHER_VIEWS := build/trg_matcher/views
+RELEASE_ROOT ?= build
+HANDOFF_TOP_FINAL := $(RELEASE_ROOT)/trg_top/final
+HANDOFF_MATCHER_FINAL := $(RELEASE_ROOT)/trg_matcher/final
+HANDOFF_MATCHER_VIEWS := $(RELEASE_ROOT)/trg_matcher/views
 
 # the block's stream with the partitions, SRAMs and cells merged and the metal fill of both levels
-HANDOFF_GDS ?= $(TOP_FILLED)
+HANDOFF_GDS ?= $(RELEASE_ROOT)/trg_top/fill/trg_top.gds
 
 $(HANDOFF)/% $(HANDOFF_WORK)/%: THREADS = $(HANDOFF_THREADS)
+$(HANDOFF)/% $(HANDOFF_WORK)/%: TOP_MATCHER_VIEWS = $(HANDOFF_MATCHER_VIEWS)
 
 handoff_libraries = $($(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYP))_LIB_FILES)
 handoff_timing_inputs = $(HANDOFF_TOP_FINAL)/trg_top.v $(HANDOFF_MATCHER_FINAL)/trg_matcher.v \

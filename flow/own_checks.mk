@@ -8,11 +8,15 @@ CHECK_TARGETS := scan-shift reset-check flat-timing hold-area utilization
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
+# layouts and RTL of the release that ci.mk names
+RELEASE_ROOT ?= build
+RELEASE_RTL ?= rtl
+
 # a database given as CHECK_DATABASE_<level>, else the level's furthest, and its stage by folder
-check_database = $(or $(CHECK_DATABASE_$(1)),$(firstword $(wildcard build/$(1)/final/$(1).odb build/$(1)/route/route.odb \
-	build/$(1)/cts/cts.odb build/$(1)/place/place.odb)))
+check_database = $(or $(CHECK_DATABASE_$(1)),$(firstword $(wildcard $(RELEASE_ROOT)/$(1)/final/$(1).odb $(RELEASE_ROOT)/$(1)/route/route.odb \
+	$(RELEASE_ROOT)/$(1)/cts/cts.odb $(RELEASE_ROOT)/$(1)/place/place.odb)))
 check_stage = $(notdir $(patsubst %/,%,$(dir $(call check_database,$(1)))))
-check_no_database = { echo "$(1): no layout database of $(2) under build/$(2)"; exit 1; }
+check_no_database = { echo "$(1): no layout database of $(2) under $(RELEASE_ROOT)/$(2)"; exit 1; }
 
 # scan shift through every chain, the partition alone and the assembled block
 SCAN_SHIFT := $(CHECKS)/scan_shift
@@ -21,7 +25,7 @@ MACRO_LIBERTY := $(wordlist 2,$(words $(SLOW_LIB_FILES)),$(SLOW_LIB_FILES))
 SCAN_SHIFT_MODELS := $(SCAN_SHIFT)/models/cells.v $(SCAN_SHIFT)/models/macros.v tb/sg13g2_slgcp_1.sv
 
 # a netlist given as SCAN_SHIFT_NETLIST_<level>, else the routed one, else one written from the furthest database
-scan_shift_source = $(or $(SCAN_SHIFT_NETLIST_$(1)),$(wildcard build/$(1)/final/$(1).v),$(call check_database,$(1)))
+scan_shift_source = $(or $(SCAN_SHIFT_NETLIST_$(1)),$(wildcard $(RELEASE_ROOT)/$(1)/final/$(1).v),$(call check_database,$(1)))
 scan_shift_netlist = $(if $(filter %.v,$(call scan_shift_source,$(1))), \
 	cp $(call scan_shift_source,$(1)) $(2)/$(1).v, \
 	INPUT=$(call scan_shift_source,$(1)) OUTPUT=$(2)/$(1).v \
@@ -60,7 +64,7 @@ $(eval $(call scan_shift_run,trg_top,trg_matcher trg_top,BLOCK,--partition trg_m
 
 # reset from an unknown state, in four states
 RESET_CHECK := $(CHECKS)/reset_check
-RESET_CHECK_RTL_DIR ?= rtl
+RESET_CHECK_RTL_DIR ?= $(RELEASE_RTL)
 SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
@@ -83,7 +87,7 @@ reset-check-trg_matcher reset-check-trg_top: reset-check-%:
 FLAT_TIMING := $(CHECKS)/flat_timing
 FLAT_TIMING_MODES := func shift
 FLAT_TIMING_CORNERS := slow fast
-FLAT_TIMING_ROOT ?= build
+FLAT_TIMING_ROOT ?= $(RELEASE_ROOT)
 flat_timing_netlist = $(FLAT_TIMING_ROOT)/$(1)/final/$(1).v
 flat_timing_spef = $(FLAT_TIMING_ROOT)/$(1)/final/$(1)_$(2).spef
 
