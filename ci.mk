@@ -106,13 +106,24 @@ ifeq ($(RELEASE),1.0)
 	$(MAKE) route-trg_top gds-trg_top fill-trg_top
 	signoff run signoff/trg_top.toml -j 6 $(SIGNOFF_FLAGS)
 else
-	$(MAKE) final-trg_matcher fill-trg_matcher route-trg_top
-	$(MAKE) $(ECO_MATCHER_TARGETS)
-	signoff run signoff/trg_matcher_eco.toml -j 6 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-trg_top gds-eco-trg_top fill-eco-trg_top views-eco-trg_top $(ECO_MATCHER_OUTPUTS)
+	$(MAKE) final-trg_matcher fill-trg_matcher views-trg_matcher
+	$(MAKE) -j 2 signoff-matcher-eco-build route-trg_top
+	$(MAKE) -j 2 signoff-matcher-eco signoff-top-eco-build
 	signoff run signoff/trg_top_eco.toml -j 6 $(SIGNOFF_FLAGS)
 endif
 	$(MAKE) signoff-own RELEASE=$(RELEASE)
+
+# Release 1.1 runs the partition's ECO beside the top's 1.0 layout, and the partition's sign-off
+# beside the top's ECO, which needs only the partition's views and stream.
+.PHONY: signoff-matcher-eco-build signoff-matcher-eco signoff-top-eco-build
+signoff-matcher-eco-build:
+	$(MAKE) $(ECO_MATCHER_TARGETS)
+
+signoff-matcher-eco:
+	signoff run signoff/trg_matcher_eco.toml -j 6 $(SIGNOFF_FLAGS)
+
+signoff-top-eco-build:
+	$(MAKE) eco-trg_top gds-eco-trg_top fill-eco-trg_top views-eco-trg_top $(ECO_MATCHER_OUTPUTS)
 
 # the timing sessions of the flat block take minutes each, so they run four at a time
 signoff-own:
