@@ -97,7 +97,7 @@ address  name              access reset    fields
 0x0014   RECORDS_MISSED    RO     0        bits 15:0 records merged during dumps and not stored, saturating
 0x0018   TRIGGERS          RO     0        bits 31:0 trigger primitives issued, wrapping
 0x001C   DISCARDED         RO     0        bits 15:0 hit words discarded by the aligner, saturating
-0x0020   JOIN              RO     0        bits 15:0 the last join tick, bit 16 set once a join tick is set
+0x0020   JOIN              RO     0        bits 15:0 the join tick set last, bit 16 set once a join tick is set
 ======== ================= ====== ======== ======================================================================
 
 Partition registers
@@ -142,7 +142,12 @@ dump against recording                            Records merged from the cycle 
                                                   the dump starts.
 DUMP write while a dump runs                      ignored
 WINDOW or THRESHOLD write during traffic          takes effect at the next tick close after the write
-CTRL write enabling streams                       one join tick for all streams enabled by the write, as in the plan
+CTRL write enabling streams                       One join tick for the streams that the write newly enables. A stream
+                                                  that still waits keeps the join tick of the write that enabled it.
+stream ticks exactly 32,768 apart                 Neither has reached the other. A waiting stream discards a word of its
+                                                  join tick plus 32,768, and the aligner and the merger wait as
+                                                  *nemophila-trg implementation plan* gives in section Ticks half the
+                                                  period apart.
 CTRL write disabling a stream                     its queued words are discarded at once, and its candidates from then on
 APB access during a core reset                    ends with ``PSLVERR`` and read data 0, and changes nothing
 APB access in flight when a core reset starts     ends with ``PSLVERR`` and read data 0; a write may or may not have taken

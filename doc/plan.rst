@@ -87,7 +87,8 @@ bits     field      meaning
 Every stream carries each tick in order, and every tick ends with a word whose ``last`` is set, so an end of tick costs no
 cycle. A tick with no hits is one word with ``empty`` and ``last`` set. Within a tick, words come in ascending channel order,
 so every collection hit comes before the induction hits of its tick. Tick *a* is later than tick *b* when (a - b) mod 2^16
-lies from 1 to 32767.
+lies from 1 to 32767. Tick *a* has reached tick *b* when it is *b* or later than *b*. Of two ticks exactly 32,768 apart
+neither is later, so neither has reached the other.
 
 Candidate word (64 bits), on the partition's candidate port:
 
@@ -340,30 +341,36 @@ the acknowledge arrives, and lowers the request. The next access waits until the
 Aligner
 ~~~~~~~
 
-Each stream has a flop FIFO of 8 words and a spill FIFO in one ``RM_IHPSG13_1P_256x48_c2_bm_bist``. A word of tick *t* leaves
-for its partition when every enabled and joined stream has started tick *t*, that is, has received a word of tick *t* or
-later. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead spills to the SRAM, which
-is written only while the stream's output is blocked. Once the output may advance, the SRAM is read every cycle and the
-stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back into the source and the
-stream realigns.
+Each stream has a flop FIFO of 8 words and a spill FIFO in one ``RM_IHPSG13_1P_256x48_c2_bm_bist``. A word of tick *t*
+leaves for its partition when every enabled and joined stream has started tick *t*, that is, has received a word of a tick
+that has reached *t*. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead spills to
+the SRAM, which is written only while the stream's output is blocked. Once the output may advance, the SRAM is read every
+cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back into the
+source and the stream realigns.
 
-A disabled stream's words are taken and discarded. When streams are enabled by a write of the control register, the
-aligner sets one join tick *J*, one later than the latest tick received on any stream since reset. A newly enabled stream
-discards words of ticks before *J* and joins at its first word of tick *J* or later. Its join tick is then passed to the merger
-and the window counter, which take the module in from that tick. When no word has been received since reset, *J* is the
-tick of the first word that an enabled stream presents. Disabling a stream discards its queued words at once. The first word
-that a stream passes to its partition after joining carries the join flag in bit 12, in place of peak time bit 0, which the
-partition does not read. Every other word passes with bit 12 cleared.
+A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly enables
+one join tick *J*, one later than the latest tick received on any stream since reset. When no word has been received since
+reset, *J* is the tick of the first word that one of these streams presents. A stream keeps the join tick of the write that
+enabled it until it joins, so a later write that enables other streams leaves it unchanged (release 1.0 gave it the join
+tick of the later write). A waiting stream discards every word whose tick has not reached its *J*, and joins at its first
+word whose tick has. Its join tick is then passed to the merger and the window counter, which take the module in from that
+tick. Until a stream joins, no word of a tick that has reached its *J* leaves the aligner on another stream, so a stream
+that is enabled and never sends holds the others at its join tick. Disabling a stream discards its queued words at once. The
+first word that a stream passes to its partition after joining carries the join flag in bit 12, in place of peak time bit 0,
+which the partition does not read. Every other word passes with bit 12 cleared.
 
 Merger
 ~~~~~~
 
 The merger takes the four candidate streams through skid buffers and emits one merged stream in tick order, up to two
-candidates per cycle, with the module number added. For tick *t* it takes candidates of that tick from every joined
-module. Within a tick, each module's candidates keep their order, and the interleaving between modules is free. When every
-joined module's next word is its end-of-tick marker for *t* or a word of a later tick, the merger takes those markers and
-closes tick *t*. A module whose next word is of a later tick has skipped *t* and counts no candidate for it. Candidates and
-markers of a disabled module, and those of ticks before a module's join tick, are taken and discarded.
+candidates per cycle, with the module number added. A joined module takes part from the merged tick that has reached its
+join tick. For tick *t* the merger takes candidates of that tick from every module that takes part. Within a tick, each
+module's candidates keep their order, and the interleaving between modules is free. When every such module's next word is
+its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and closes tick
+*t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the word. Words of a
+tick that is earlier than *t* are discarded, and so are the candidates and markers of a disabled module and those of ticks
+that have not reached a module's join tick. When no module takes part, the merger moves to the earliest join tick of the
+modules that wait or have joined, one tick per cycle when it lies 1 to 15 ticks ahead and at once otherwise.
 
 Window counter
 ~~~~~~~~~~~~~~
@@ -372,7 +379,25 @@ The window counter keeps the candidates of each module for each of the last 16 t
 close count 0. When tick *t* closes, the window sum is the count over all modules of ticks *t* - W + 1 to *t*, with *W* from 1
 to 16 set by register. When the sum is at least the threshold and above 0, one trigger primitive for tick *t* enters a
 four-word output FIFO, whose head drives ``tp_*``. The primitive appears at the port exactly 2 cycles after the tick closes
-when the FIFO is empty. When the FIFO is full, the merger waits before closing a tick.
+when the FIFO is empty. When the FIFO is full, the merger waits before closing a tick. A move of the merger other than 1 to
+15 ticks forward clears every count.
+
+Ticks half the period apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two ticks exactly 32,768 apart have not reached each other, so the top waits for either one rather than pass it:
+
+* A waiting stream discards a word of tick *J* + 32,768 and goes on waiting for its join.
+* A word of tick *t* stays in the aligner while a stream that takes part has started only tick *t* + 32,768. When two such
+  streams have started ticks 32,768 apart, no word leaves until one of them receives a later tick.
+* The merger does not take a module in at tick *t* when its join tick is *t* + 32,768.
+* A module that takes part and whose next word is of tick *t* + 32,768 skips tick *t* and keeps the word.
+* The window never counts a tick 32,768 before the closed tick, and a move of the merger to a join tick 32,768 away clears
+  every count.
+
+Nothing else is discarded for such ticks, and every stream keeps its order. Release 1.0 joined at a word of tick
+*J* + 32,768, released a word 32,768 ticks from the release tick, took a module in at a join tick 32,768 ahead of the
+merged tick and stalled the merger on a candidate 32,768 ticks ahead.
 
 Record buffer
 ~~~~~~~~~~~~~
