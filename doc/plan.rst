@@ -342,11 +342,11 @@ Aligner
 ~~~~~~~
 
 Each stream has a flop FIFO of 8 words and a spill FIFO in one ``RM_IHPSG13_1P_256x48_c2_bm_bist``. A word of tick *t*
-leaves for its partition when every enabled and joined stream has started tick *t*, that is, has received a word of a tick
-that has reached *t*. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead spills to
-the SRAM, which is written only while the stream's output is blocked. Once the output may advance, the SRAM is read every
-cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back into the
-source and the stream realigns.
+leaves for its partition when every stream that takes part in tick *t* has started it, that is, has received a word of a
+tick that has reached *t*. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead
+spills to the SRAM, which is written only while the stream's output is blocked. Once the output may advance, the SRAM is
+read every cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back
+into the source and the stream realigns.
 
 A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly enables
 one join tick *J*, one later than the latest tick received on any stream since reset. When no word has been received since
@@ -354,23 +354,24 @@ reset, *J* is the tick of the first word that one of these streams presents. A s
 enabled it until it joins, so a later write that enables other streams leaves it unchanged (release 1.0 gave it the join
 tick of the later write). A waiting stream discards every word whose tick has not reached its *J*, and joins at its first
 word whose tick has. Its join tick is then passed to the merger and the window counter, which take the module in from that
-tick. Until a stream joins, no word of a tick that has reached its *J* leaves the aligner on another stream, so a stream
-that is enabled and never sends holds the others at its join tick. Disabling a stream discards its queued words at once. The
-first word that a stream passes to its partition after joining carries the join flag in bit 12, in place of peak time bit 0,
-which the partition does not read. Every other word passes with bit 12 cleared.
+tick. A joined stream takes part in the aligner from the first tick that has reached its join tick on. A waiting stream
+takes part in every tick that has reached its *J* and has started none of them, so no word of such a tick leaves on another
+stream until it joins, and a stream that is enabled and never sends holds the others at its join tick. Disabling a stream
+discards its queued words at once. The first word that a stream passes to its partition after joining carries the join flag
+in bit 12, in place of peak time bit 0, which the partition does not read. Every other word passes with bit 12 cleared.
 
 Merger
 ~~~~~~
 
 The merger takes the four candidate streams through skid buffers and emits one merged stream in tick order, up to two
-candidates per cycle, with the module number added. A joined module takes part from the merged tick that has reached its
-join tick. For tick *t* the merger takes candidates of that tick from every module that takes part. Within a tick, each
-module's candidates keep their order, and the interleaving between modules is free. When every such module's next word is
-its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and closes tick
-*t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the word. Words of a
-tick that is earlier than *t* are discarded, and so are the candidates and markers of a disabled module and those of ticks
-that have not reached a module's join tick. When no module takes part, the merger moves to the earliest join tick of the
-modules that wait or have joined, one tick per cycle when it lies 1 to 15 ticks ahead and at once otherwise.
+candidates per cycle, with the module number added. A joined module takes part from the first merged tick that has reached
+its join tick on. For tick *t* the merger takes candidates of that tick from every module that takes part. Within a tick,
+each module's candidates keep their order, and the interleaving between modules is free. When every such module's next word
+is its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and closes
+tick *t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the word. Words
+of a tick that is earlier than *t* are discarded, and so are the candidates and markers of a disabled module and those of
+ticks that have not reached a module's join tick. When no module takes part, the merger moves to the earliest join tick of
+the modules that wait or have joined, one tick per cycle when it lies 1 to 15 ticks ahead and at once otherwise.
 
 Window counter
 ~~~~~~~~~~~~~~
@@ -388,6 +389,8 @@ Ticks half the period apart
 Two ticks exactly 32,768 apart have not reached each other, so the top waits for either one rather than pass it:
 
 * A waiting stream discards a word of tick *J* + 32,768 and goes on waiting for its join.
+* A stream that joins at tick *J* + 32,767 while another has started only *J* - 1 takes part neither in the aligner nor in
+  the merger before the tick *J* + 32,767, and its words wait in the aligner until the others have started that tick.
 * A word of tick *t* stays in the aligner while a stream that takes part has started only tick *t* + 32,768. When two such
   streams have started ticks 32,768 apart, no word leaves until one of them receives a later tick.
 * The merger does not take a module in at tick *t* when its join tick is *t* + 32,768.
@@ -395,9 +398,10 @@ Two ticks exactly 32,768 apart have not reached each other, so the top waits for
 * The window never counts a tick 32,768 before the closed tick, and a move of the merger to a join tick 32,768 away clears
   every count.
 
-Nothing else is discarded for such ticks, and every stream keeps its order. Release 1.0 joined at a word of tick
-*J* + 32,768, released a word 32,768 ticks from the release tick, took a module in at a join tick 32,768 ahead of the
-merged tick and stalled the merger on a candidate 32,768 ticks ahead.
+Nothing else is discarded for such ticks, and every stream keeps its order. Release 1.0 joined at a word of tick *J* +
+32,768, took the module in while its join tick was 32,768 ahead of the merged tick, and then stalled the merger on the
+module's first candidate (run trg_top/022). Its aligner also releases a word whose tick is 32,768 from the release tick,
+which was found by reading and is not seen at the ports.
 
 Record buffer
 ~~~~~~~~~~~~~
