@@ -670,7 +670,46 @@ def stream_enable():
     case.read_registers()
     case.read_partition(1, ADDR_WORDS)
     case.dump()
+    held_join(case, modules)
     case.finish()
+
+
+def held_join(case, modules):
+    # stream 2 waits for its join tick while a second write enables stream 1
+    model = case.model
+    t = (model.latest + 1) & 0xFFFF
+    case.enable(0x9)
+    case.send([[] if m in (1, 2) else modules[m].random_tick(t, 12, 5, 5) for m in range(4)])
+    case.enable(0xD)
+    first = model.module_join[2]
+    assert first == (t + 1) & 0xFFFF
+    case.read(ADDR_JOIN)
+
+    # three ticks of streams 0 and 3 stay in the aligner behind stream 2, and raise the latest tick
+    words = [[] for _ in range(4)]
+    for i in range(3):
+        for m in (0, 3):
+            words[m] += modules[m].random_tick((first + i) & 0xFFFF, 6, 3, 3)
+    case.send(words, settle=False)
+    case.enable(0xF)
+    second = model.module_join[1]
+    assert second == (first + 3) & 0xFFFF and model.module_join[2] == first
+    case.read(ADDR_JOIN)
+
+    # stream 2 joins at its own tick, stream 1 three ticks on, each after a word of the tick before
+    words = [[] for _ in range(4)]
+    for i in range(-1, 6):
+        for m in range(4):
+            if m == 2 and 0 <= i < 3:
+                words[m] += modules[m].random_tick((first + i) & 0xFFFF, 20, 8, 8)
+            elif m == 2 or (m == 1 and i >= 2) or i >= 3:
+                words[m] += modules[m].random_tick((first + i) & 0xFFFF, 12, 5, 5)
+    case.send(words)
+    case.read(ADDR_DISCARDED)
+    case.read(ADDR_JOIN)
+    for m in (1, 2):
+        case.read_partition(m, ADDR_WORDS)
+    case.dump()
 
 
 def stalls():
@@ -1462,7 +1501,61 @@ def rejoin():
     case.read_partition(2, ADDR_ORDER_ERRORS)
     case.dump()
     case.read_registers()
+    half_period(case, modules, crossing)
     case.finish()
+
+
+def half_period(case, modules, crossing):
+    # stream 2 back with a first tick exactly 32768 after its join tick, which it discards
+    model = case.model
+    t = (model.latest + 1) & 0xFFFF
+    case.enable(0xB)
+    case.send([[] if m == 2 else modules[m].random_tick(t, 12, 5, 5) for m in range(4)])
+    case.enable(0xF)
+    join = model.join_tick
+    assert join == (t + 1) & 0xFFFF
+    case.read(ADDR_JOIN)
+    case.send([[], [], crossing.tick((join + 32768) & 0xFFFF, 3), []])
+    words = [[w for i in range(3) for w in modules[m].random_tick((join + i) & 0xFFFF, 12, 5, 5)] for m in range(4)]
+    words[2] = [w for i in range(3) for w in crossing.tick((join + i) & 0xFFFF, 1 + i)]
+    case.send(words)
+    assert model.joined[2] and model.module_join[2] == join
+    case.read(ADDR_DISCARDED)
+    case.read_partition(2, ADDR_ORDER_ERRORS)
+    case.dump()
+
+    # it comes back 32767 ticks past its join tick while the merger waits on stream 0 in the tick before, so
+    # its start is 32768 from that tick and from the other streams' latest, and it waits for them
+    t = (join + 3) & 0xFFFF
+    case.enable(0xB)
+    ticks = [modules[m].random_tick(t, 12, 5, 5) for m in range(4)]
+    held = ticks[0][-3:]
+    ticks[0] = ticks[0][:-3]
+    ticks[2] = []
+    case.send(ticks, settle=False)
+    case.enable(0xF)
+    join = model.join_tick
+    assert join == (t + 1) & 0xFFFF
+    case.read(ADDR_JOIN)
+    start = (t + 32768) & 0xFFFF
+    words = [[] for _ in range(4)]
+    words[0] = held
+    for m in (0, 1, 3):
+        for step in (1, 16384, 32767, 32768, 32769, 32770):
+            words[m] += modules[m].random_tick((t + step) & 0xFFFF, 12, 5, 5)
+    words[2] = [w for i in range(3) for w in crossing.tick((start + i) & 0xFFFF, 3 - i)]
+    case.send(words, settle=False)
+
+    # the merger steps through the skipped ticks at one a cycle
+    case.op(OP_WAIT_TP, arg=60000, data=len(model.primitives), cycles=33000)
+    case.wait_clk(150)
+    assert model.joined[2]
+    case.read(ADDR_DISCARDED)
+    case.read(ADDR_JOIN)
+    for m in range(4):
+        case.read_partition(m, ADDR_ORDER_ERRORS)
+    case.dump()
+    case.read_registers()
 
 
 def half_flags(case):
