@@ -1,0 +1,57 @@
+Top bench join cases on the 1.0 RTL
+===================================
+
+The plan now specifies the two join cases of the integration notes (*nemophila-trg implementation plan*, sections
+Aligner, Merger and Ticks half the period apart). The stimulus continues two existing runs, since sign-off takes at most
+12 bench runs at a level, and its expected primitives, registers and records come from the top model through
+``model/gen_top_cases.py`` (commit 4d4b5a5).
+
+* ``stream_enable`` ends with a held join. Stream 2 is disabled and enabled again (join tick 0x811E), streams 0 and 3
+  send three ticks that wait in the aligner behind it, and a second CTRL write enables stream 1 (join tick 0x8121).
+  Stream 2 then sends from 0x811D and must join at 0x811E. Stream 1 sends from 0x8120.
+* ``rejoin`` ends with two half-period joins. In the first, stream 2 comes back with a tick of 3 candidates exactly
+  32,768 after its join tick 0xE10A, which it must discard, and joins at 0xE10A. In the second, stream 0 stops three
+  words before the end of tick 0xE10D, so the merger waits there, and stream 2 comes back at 0x610D, which is 32,767
+  after its join tick and 32,768 from the merged tick and from the other streams' latest tick. The others then send
+  0xE10E and skip to 0x210D, 0x610C and 0x610D, and the merger steps through the skipped ticks.
+
+Both runs were run on the 1.0 RTL (``rtl/`` of commit 7d7620e) with sign-off's bench (``--only bench``, two-state,
+2 cores), and alone in the four-state simulator. Both simulators stop at the same lines.
+
+============== ========= =============================================================================
+run            1.0 RTL   first failing line
+============== ========= =============================================================================
+stream_enable  fail      ``ERROR 100093000: trigger primitive 51 is 811e015d, expected 811e016d``
+rejoin         fail      ``ERROR 411735000: 32 of 35 trigger primitives arrived in 20000 cycles``
+other ten      pass
+============== ========= =============================================================================
+
+In ``stream_enable`` the second write gave stream 2 the join tick 0x8121 as well, since ``trg_align_control`` holds one
+join tick for every waiting stream (lines 172 to 185). Stream 2's words of ticks 0x811E to 0x8120 were discarded, and
+the merger closed those ticks without module 2, so the window sum of tick 0x811E is 0x15 against 0x16.
+
+In ``rejoin`` stream 2 joined at its word of tick 0x610A, because the join compares with ``~later(join_tick, tick)``
+(``trg_align_control`` line 123), which a tick 32,768 away passes. The merger took module 2 in at once at merged tick
+0xE10A (``trg_merger`` line 142, ``~later`` again). Its first candidate, of tick 0x610A, is neither earlier nor later than
+0xE10A, so the module is never done (line 169) and the merger stalled at 0xE10A for good, with every stream drained.
+A copy of the case without the first half-period join, generated in the build folder, shows the same stall in the
+second one. Stream 2 joined at 0x6109, module 2 was taken in at merged tick 0xE109, and the merger stopped on its
+candidate of 0x6109 after stream 0's marker had arrived (``31 of 36 trigger primitives arrived in 20000 cycles``).
+
+============================ ============================ ============================
+sign-off bench               before (commit 7d7620e)      after (commit 4d4b5a5)
+============================ ============================ ============================
+runs passing on 1.0 RTL      12 of 12                     10 of 12
+time, 2 cores                86 s                         104 s
+============================ ============================ ============================
+
+A sketch of the specified RTL, kept in the build folder and not committed, passes all 12 runs in the two-state
+simulation and both changed runs in the four-state simulator, with ``rejoin`` taking 9.5 s. So the stimulus and the
+model agree with the plan. That sketch is no fix. The runs on the fixed RTL go into run 026.
+
+Not checked here: the aligner's release of a word 32,768 ticks from the release tick (``trg_aligner`` line 125) and the
+bitwise OR that picks a release tick from two bounds 32,768 apart (``trg_align_control`` lines 212 to 222) were found
+by reading, and no port shows them in these runs. No run gives a module that already takes part a word 32,768 ticks
+from the merged tick, because the partition never moves its tick by exactly 32,768. The window is checked only through
+the primitives around the second join, and no run moves the merger straight to a join tick 32,768 away. Coverage,
+mutants and gate-level simulation were not run.
