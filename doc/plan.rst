@@ -386,7 +386,7 @@ when the FIFO is empty. When the FIFO is full, the merger waits before closing a
 Ticks half the period apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two ticks exactly 32,768 apart have not reached each other, so the top waits for either one rather than pass it:
+Two ticks exactly 32,768 apart have not reached each other. At the join, the aligner, the merger and the window this gives:
 
 * A waiting stream discards a word of tick *J* + 32,768 and goes on waiting for its join.
 * A stream that joins at tick *J* + 32,767 while another has started only *J* - 1 takes part neither in the aligner nor in
@@ -398,10 +398,10 @@ Two ticks exactly 32,768 apart have not reached each other, so the top waits for
 * The window never counts a tick 32,768 before the closed tick, and a move of the merger to a join tick 32,768 away clears
   every count.
 
-Nothing else is discarded for such ticks, and every stream keeps its order. Release 1.0 joined at a word of tick *J* +
-32,768, took the module in while its join tick was 32,768 ahead of the merged tick, and then stalled the merger on the
-module's first candidate (run trg_top/022). Its aligner also releases a word whose tick is 32,768 from the release tick,
-which was found by reading and is not seen at the ports.
+Nothing else is discarded for such ticks, every stream keeps its order, and none of these cases stalls the top while the
+streams go on to later ticks. Release 1.0 joined at a word of tick *J* + 32,768, took the module in while its join tick was
+32,768 ahead of the merged tick, and then stalled the merger on the module's first candidate (run trg_top/022). Its aligner
+also releases a word whose tick is 32,768 from the release tick, which was found by reading and is not seen at the ports.
 
 Record buffer
 ~~~~~~~~~~~~~
