@@ -370,8 +370,9 @@ each module's candidates keep their order, and the interleaving between modules 
 is its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and closes
 tick *t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the word. Words
 of a tick that is earlier than *t* are discarded, and so are the candidates and markers of a disabled module and those of
-ticks that have not reached a module's join tick. When no module takes part, the merger moves to the earliest join tick of
-the modules that wait or have joined, one tick per cycle when it lies 1 to 15 ticks ahead and at once otherwise.
+ticks that have not reached a module's join tick. When no module takes part and every waiting module has a join tick, the
+merger moves to the earliest join tick of the modules that wait or have joined, one tick per cycle when it lies 1 to 15
+ticks ahead and at once otherwise.
 
 Window counter
 ~~~~~~~~~~~~~~
