@@ -976,7 +976,34 @@ def core_reset():
     assert case.model.join_tick == 0x0000
     case.read_registers()
     case.dump()
+    first_word_join(case, modules)
     case.finish()
+
+
+def first_word_join(case, modules):
+    # stream 0 enabled with nothing received since the reset keeps its first word's tick, though a word of a
+    # disabled stream and a write that enables stream 1 come before that word
+    model = case.model
+    case.core_reset(10)
+    case.wait_clk(50)
+    for m, module in enumerate(modules):
+        case.write_thresholds(m, module.thresholds)
+        case.write_dead(m, module.dead)
+    case.window(3, 1)
+    case.enable(0x1)
+    case.send([[], [], [], [empty_word(0x0100)]])
+    case.enable(0x3)
+    assert model.module_join[0] is None and model.module_join[1] == 0x0101
+    case.read(ADDR_JOIN)
+    words = [[] for _ in range(4)]
+    for t in range(0x00FE, 0x0105):
+        words[0] += modules[0].random_tick(t, 25, 8, 8)
+        if t >= 0x0100:
+            words[1] += modules[1].random_tick(t, 25, 8, 8)
+    case.send(words)
+    assert model.module_join[0] == 0x00FE and model.module_join[1] == 0x0101
+    case.read_registers()
+    case.dump()
 
 
 def apb_reset():
