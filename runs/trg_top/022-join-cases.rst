@@ -4,31 +4,40 @@ Top bench join cases on the 1.0 RTL
 The plan now specifies the two join cases of the integration notes (*nemophila-trg implementation plan*, sections
 Aligner, Merger and Ticks half the period apart). The stimulus continues two existing runs, since sign-off takes at most
 12 bench runs at a level, and its expected primitives, registers and records come from the top model through
-``model/gen_top_cases.py`` (commit 4d4b5a5).
+``model/gen_top_cases.py`` (commits 4d4b5a5 and 9e6d91e).
 
 * ``stream_enable`` ends with a held join. Stream 2 is disabled and enabled again (join tick 0x811E), streams 0 and 3
   send three ticks that wait in the aligner behind it, and a second CTRL write enables stream 1 (join tick 0x8121).
   Stream 2 then sends from 0x811D and must join at 0x811E. Stream 1 sends from 0x8120.
+* ``core_reset`` ends with a join that waits for a first word (commit 9e6d91e). After a core reset stream 0 is enabled
+  while nothing has been received, a word of tick 0x0100 arrives on the disabled stream 3, and a second write enables
+  stream 1 (join tick 0x0101). Stream 0 then sends from 0x00FE and must join there.
 * ``rejoin`` ends with two half-period joins. In the first, stream 2 comes back with a tick of 3 candidates exactly
   32,768 after its join tick 0xE10A, which it must discard, and joins at 0xE10A. In the second, stream 0 stops three
   words before the end of tick 0xE10D, so the merger waits there, and stream 2 comes back at 0x610D, which is 32,767
   after its join tick and 32,768 from the merged tick and from the other streams' latest tick. The others then send
   0xE10E and skip to 0x210D, 0x610C and 0x610D, and the merger steps through the skipped ticks.
 
-Both runs were run on the 1.0 RTL (``rtl/`` of commit 7d7620e) with sign-off's bench (``--only bench``, two-state,
-2 cores), and alone in the four-state simulator. Both simulators stop at the same lines.
+The three runs were run on the 1.0 RTL (``rtl/`` of commit 7d7620e) with sign-off's bench (``--only bench``,
+two-state, 2 cores), and alone in the four-state simulator. Both simulators stop at the same lines, the ``core_reset``
+line at 70,863,000 ps in the four-state simulator.
 
 ============== ========= =============================================================================
 run            1.0 RTL   first failing line
 ============== ========= =============================================================================
 stream_enable  fail      ``ERROR 100093000: trigger primitive 51 is 811e015d, expected 811e016d``
+core_reset     fail      ``ERROR 70943000: trigger primitive 43 is 01010063, expected 00fe0031``
 rejoin         fail      ``ERROR 411735000: 32 of 35 trigger primitives arrived in 20000 cycles``
-other ten      pass
+other nine     pass
 ============== ========= =============================================================================
 
 In ``stream_enable`` the second write gave stream 2 the join tick 0x8121 as well, since ``trg_align_control`` holds one
 join tick for every waiting stream (lines 172 to 185). Stream 2's words of ticks 0x811E to 0x8120 were discarded, and
 the merger closed those ticks without module 2, so the window sum of tick 0x811E is 0x15 against 0x16.
+
+In ``core_reset`` the write that enabled stream 1 set that one join tick, 0x0101, and stream 0, which had been waiting
+for its first word, took it too. Its ticks 0x00FE to 0x0100 were discarded, so the first primitive is that of 0x0101
+with both modules, where the model has one of 0x00FE with module 0 alone.
 
 In ``rejoin`` stream 2 joined at its word of tick 0x610A, because the join compares with ``~later(join_tick, tick)``
 (``trg_align_control`` line 123), which a tick 32,768 away passes. The merger took module 2 in at once at merged tick
@@ -39,14 +48,14 @@ second one. Stream 2 joined at 0x6109, module 2 was taken in at merged tick 0xE1
 candidate of 0x6109 after stream 0's marker had arrived (``31 of 36 trigger primitives arrived in 20000 cycles``).
 
 ============================ ============================ ============================
-sign-off bench               before (commit 7d7620e)      after (commit 4d4b5a5)
+sign-off bench               before (commit 7d7620e)      after (commit 9e6d91e)
 ============================ ============================ ============================
-runs passing on 1.0 RTL      12 of 12                     10 of 12
-time, 2 cores                86 s                         104 s
+runs passing on 1.0 RTL      12 of 12                     9 of 12
+time, 2 cores                86 s                         95 s
 ============================ ============================ ============================
 
 A sketch of the specified RTL, kept in the build folder and not committed, passes all 12 runs in the two-state
-simulation and both changed runs in the four-state simulator, with ``rejoin`` taking 9.5 s. So the stimulus and the
+simulation and the three changed runs in the four-state simulator, with ``rejoin`` taking 9.5 s. So the stimulus and the
 model agree with the plan. That sketch is no fix. The runs on the fixed RTL go into run 026.
 
 Not checked here: the aligner's release of a word 32,768 ticks from the release tick (``trg_aligner`` line 125) and the
