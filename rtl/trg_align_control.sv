@@ -120,7 +120,7 @@ module trg_align_control (
 
   // word classes
   for (genvar s = 0; s < 4; s++) begin : g_class
-    assign joining[s] = first_candidates[s] & (~join_set | ~later(join_tick, port_tick[s]));
+    assign joining[s] = first_candidates[s] & (~join_set | ~later(stream_join_tick[s], port_tick[s]));
     assign keep[s] = port_valid[s] & enabled[s] & (joined[s] | joining[s]);
   end
 
@@ -147,13 +147,26 @@ module trg_align_control (
     end
   end
 
+  // A stream's join tick is the tick that it waits for, and once it joins the tick of its first
+  // word. A write gives its join tick only to the streams that it enables, and also to waiting
+  // streams while no join tick has been set.
+  logic        write_join;
+  logic        first_join;
+  logic [15:0] join_next;
+  logic [3:0]  join_given;
+
+  assign write_join = ctrl_write & (|newly) & received;
+  assign first_join = ~join_set & (|joining);
+  assign join_next = write_join ? latest_next : first_tick;
+  assign join_given = ({4{write_join}} & newly) | ({4{(write_join | first_join) & ~join_set}} & waiting);
+
   for (genvar s = 0; s < 4; s++) begin : g_stream_join
     logic        join_clk;
     logic [15:0] value;
 
     trg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (joining[s]),
+      .enable      (joining[s] | join_given[s]),
       .test_enable (scan_en),
       .gated_clk   (join_clk)
     );
@@ -161,8 +174,10 @@ module trg_align_control (
     always_ff @(posedge join_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else begin
+      end else if (joining[s]) begin
         value <= port_tick[s];
+      end else begin
+        value <= join_next;
       end
     end
 
@@ -174,11 +189,11 @@ module trg_align_control (
       join_tick <= '0;
       join_previous <= '0;
       join_set <= 1'b0;
-    end else if (ctrl_write && (|newly) && received) begin
+    end else if (write_join) begin
       join_tick <= latest_next;
       join_previous <= latest;
       join_set <= 1'b1;
-    end else if (!join_set && (|joining)) begin
+    end else if (first_join) begin
       join_tick <= first_tick;
       join_previous <= first_previous;
       join_set <= 1'b1;
@@ -187,7 +202,8 @@ module trg_align_control (
 
   // release tick, the slowest tick started by the streams that take part; the bounds are stale
   // in the cycle after a write or after the first join sets the join tick, so nothing is
-  // released from them then
+  // released from them then. A waiting stream's bound is loaded from join_previous in its first
+  // cycle of waiting and then held, so that a write for other streams does not move it.
   logic [3:0][15:0] bound;
   logic [3:0]       bound_valid;
   logic             bound_stale;
@@ -202,7 +218,11 @@ module trg_align_control (
     end else begin
       bound_stale <= ctrl_write | (~join_set & (|joining));
       for (int s = 0; s < 4; s++) begin
-        bound[s] <= (joined[s] | joining[s]) ? next_tick[s] : join_previous;
+        if (joined[s] || joining[s]) begin
+          bound[s] <= next_tick[s];
+        end else if (!bound_valid[s]) begin
+          bound[s] <= join_previous;
+        end
         bound_valid[s] <= enabled[s] & (joined[s] | joining[s] | (waiting[s] & join_set));
       end
     end

@@ -229,6 +229,27 @@ module trg_merger (
 
   assign changed = (enabled != enabled_before) | (joined != joined_before);
 
+  // While a module waits, the target is the earliest join tick of the modules that do not take
+  // part, since modules enabled by different writes wait for different join ticks.
+  logic [3:0]       pending;
+  logic [1:0]       pair_second;
+  logic [1:0]       pair_valid;
+  logic [1:0][15:0] pair_tick;
+  logic             earliest_high;
+  logic [15:0]      earliest;
+
+  assign pending = enabled & ~participating;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    assign pair_second[p] = pending[2*p+1]
+                          & (~pending[2*p] | later(stream_join_tick[2*p], stream_join_tick[2*p+1]));
+    assign pair_valid[p] = pending[2*p] | pending[2*p+1];
+    assign pair_tick[p] = pair_second[p] ? stream_join_tick[2*p+1] : stream_join_tick[2*p];
+  end
+
+  assign earliest_high = pair_valid[1] & (~pair_valid[0] | later(pair_tick[0], pair_tick[1]));
+  assign earliest = earliest_high ? pair_tick[1] : pair_tick[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled_before <= '0;
@@ -239,7 +260,7 @@ module trg_merger (
       enabled_before <= enabled;
       joined_before <= joined;
       if (join_set && (|waiting)) begin
-        target <= join_tick;
+        target <= earliest;
         target_valid <= ~changed;
       end else begin
         target_valid <= ~changed & (|(enabled & joined));
