@@ -45,6 +45,25 @@ module trg_align_control (
     return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
+  // a has reached b when it is b or later than b, so of two ticks 32,768 apart neither has
+  // reached the other
+  function automatic logic has_reached(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return ~(a[15] ^ b[15] ^ below);
+  endfunction
+
   logic [3:0]  waiting;
   logic [15:0] join_previous;
 
@@ -120,7 +139,7 @@ module trg_align_control (
 
   // word classes
   for (genvar s = 0; s < 4; s++) begin : g_class
-    assign joining[s] = first_candidates[s] & (~join_set | ~later(stream_join_tick[s], port_tick[s]));
+    assign joining[s] = first_candidates[s] & (~join_set | has_reached(port_tick[s], stream_join_tick[s]));
     assign keep[s] = port_valid[s] & enabled[s] & (joined[s] | joining[s]);
   end
 
@@ -209,6 +228,7 @@ module trg_align_control (
   logic             bound_stale;
   logic [3:0]       slowest_select;
   logic [15:0]      slowest;
+  logic [15:0]      slowest_common;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,8 +248,11 @@ module trg_align_control (
     end
   end
 
+  // Bounds 32,768 apart are all selected, and then no tick has been reached by every stream, so
+  // nothing is released until the selected bounds agree.
   always_comb begin
     slowest = '0;
+    slowest_common = '1;
     for (int i = 0; i < 4; i++) begin
       slowest_select[i] = bound_valid[i];
       for (int j = 0; j < 4; j++) begin
@@ -239,6 +262,7 @@ module trg_align_control (
       end
       if (slowest_select[i]) begin
         slowest = slowest | bound[i];
+        slowest_common = slowest_common & bound[i];
       end
     end
   end
@@ -249,7 +273,7 @@ module trg_align_control (
       release_valid <= 1'b0;
     end else begin
       release_tick <= slowest;
-      release_valid <= (|bound_valid) & ~bound_stale;
+      release_valid <= (|bound_valid) & ~bound_stale & (slowest == slowest_common);
     end
   end
 

@@ -49,6 +49,25 @@ module trg_aligner (
     return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
+  // a has reached b when it is b or later than b, so of two ticks 32,768 apart neither has
+  // reached the other
+  function automatic logic has_reached(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return ~(a[15] ^ b[15] ^ below);
+  endfunction
+
   // port register
   logic [47:0] port_data;
   logic        take;
@@ -122,7 +141,7 @@ module trg_aligner (
     .count      (fifo_count)
   );
 
-  assign released = release_valid & ~later(fifo_head_data[45:30], release_tick);
+  assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]);
   assign fifo_pop = fifo_head_valid & released & out_ready & ~flush;
   assign fifo_room = ~fifo_count[3] | fifo_pop;
 

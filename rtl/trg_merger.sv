@@ -42,6 +42,25 @@ module trg_merger (
     return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
+  // a has reached b when it is b or later than b, so of two ticks 32,768 apart neither has
+  // reached the other
+  function automatic logic has_reached(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return ~(a[15] ^ b[15] ^ below);
+  endfunction
+
   logic [15:0] tick;
   logic        tick_valid;
 
@@ -70,7 +89,6 @@ module trg_merger (
     logic        head_marker;
     logic        stale;
     logic        same;
-    logic        ahead;
     logic        reached;
     logic        started;
 
@@ -137,9 +155,8 @@ module trg_merger (
     assign head_marker = head_data[m][63];
     assign stale = later(tick, head_tick);
     assign same = head_tick == tick;
-    assign ahead = later(head_tick, tick);
     assign waiting[m] = enabled[m] & ~joined[m];
-    assign reached = ~later(stream_join_tick[m], tick);
+    assign reached = has_reached(tick, stream_join_tick[m]);
     assign participating[m] = enabled[m] & joined[m] & tick_valid & (started | reached);
 
     // the join tick is compared only until the merged tick reaches it, because after half the tick
@@ -160,13 +177,13 @@ module trg_merger (
       if (!enabled[m]) begin
         discard[m] = head_valid[m];
       end else if (waiting[m]) begin
-        discard[m] = head_valid[m] & join_set & later(join_tick, head_tick);
-        done[m] = ~join_set | ~tick_valid | later(join_tick, tick);
+        discard[m] = head_valid[m] & join_set & ~has_reached(head_tick, join_tick);
+        done[m] = ~join_set | ~tick_valid | ~has_reached(tick, join_tick);
       end else if (!participating[m]) begin
-        discard[m] = head_valid[m] & later(stream_join_tick[m], head_tick);
+        discard[m] = head_valid[m] & ~has_reached(head_tick, stream_join_tick[m]);
       end else begin
         discard[m] = head_valid[m] & stale;
-        done[m] = head_valid[m] & ~stale & (head_marker | ahead);
+        done[m] = head_valid[m] & ~stale & (head_marker | ~same);
         eligible[m] = head_valid[m] & same & ~head_marker;
         marker_now[m] = head_valid[m] & same & head_marker;
       end
