@@ -234,9 +234,6 @@ module trg_merger (
   logic [15:0] target;
   logic        target_valid;
   logic [15:0] distance;
-  logic [3:0]  joined_first;
-
-  assign joined_first = (enabled & joined) & ~((enabled & joined) - 4'd1);
 
   // the tick to move to when no module takes part is registered, and is not used in the cycle
   // after the enables or joins change, while it is stale
@@ -246,8 +243,9 @@ module trg_merger (
 
   assign changed = (enabled != enabled_before) | (joined != joined_before);
 
-  // While a module waits, the target is the earliest join tick of the modules that do not take
-  // part, since modules enabled by different writes wait for different join ticks.
+  // The target is the earliest join tick of the modules that do not take part, since modules
+  // enabled by different writes wait for different join ticks, and a module may join past the
+  // first tick of another.
   logic [3:0]       pending;
   logic [1:0]       pair_second;
   logic [1:0]       pair_valid;
@@ -276,16 +274,11 @@ module trg_merger (
     end else begin
       enabled_before <= enabled;
       joined_before <= joined;
+      target <= earliest;
       if (join_set && (|waiting)) begin
-        target <= earliest;
         target_valid <= ~changed;
       end else begin
         target_valid <= ~changed & (|(enabled & joined));
-        for (int m = 0; m < 4; m++) begin
-          if (joined_first[m]) begin
-            target <= stream_join_tick[m];
-          end
-        end
       end
     end
   end
