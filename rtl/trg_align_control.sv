@@ -118,13 +118,16 @@ module trg_align_control (
     end
   end
 
-  // the first word after reset sets the join tick when nothing had been received, and words
-  // of other streams presented in that same cycle join with it
+  // A stream enabled while nothing had been received has no join tick, and is neither waiting
+  // nor joined. The first word that such a stream presents sets the join tick, and words of
+  // other such streams presented in that same cycle join with it.
   logic [15:0] first_tick;
   logic [15:0] first_previous;
+  logic [3:0]  waiting_first;
   logic [3:0]  first_candidates;
 
-  assign first_candidates = port_valid & enabled & waiting;
+  assign waiting_first = enabled & ~joined & ~waiting;
+  assign first_candidates = port_valid & waiting_first;
 
   always_comb begin
     first_tick = port_tick[3];
@@ -139,7 +142,8 @@ module trg_align_control (
 
   // word classes
   for (genvar s = 0; s < 4; s++) begin : g_class
-    assign joining[s] = first_candidates[s] & (~join_set | has_reached(port_tick[s], stream_join_tick[s]));
+    assign joining[s] = first_candidates[s]
+                      | (port_valid[s] & waiting[s] & has_reached(port_tick[s], stream_join_tick[s]));
     assign keep[s] = port_valid[s] & enabled[s] & (joined[s] | joining[s]);
   end
 
@@ -151,6 +155,18 @@ module trg_align_control (
   assign dropped = enabled & ~ctrl_value;
   assign flush = {4{ctrl_write}} & dropped;
 
+  // A stream's join tick is the tick that it waits for, and once it joins the tick of its first
+  // word. A write gives its join tick only to the streams that it enables.
+  logic        write_join;
+  logic        first_join;
+  logic [15:0] join_next;
+  logic [3:0]  join_given;
+
+  assign write_join = ctrl_write & (|newly) & received;
+  assign first_join = |first_candidates;
+  assign join_next = write_join ? latest_next : first_tick;
+  assign join_given = ({4{write_join}} & newly) | ({4{first_join}} & waiting_first);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled <= '0;
@@ -158,26 +174,13 @@ module trg_align_control (
       joined <= '0;
     end else if (ctrl_write) begin
       enabled <= ctrl_value;
-      waiting <= ((waiting & ~joining) | newly) & ctrl_value;
+      waiting <= (waiting | join_given) & ~joining & ctrl_value;
       joined <= (joined | joining) & ctrl_value & ~newly;
     end else begin
-      waiting <= waiting & ~joining;
+      waiting <= (waiting | join_given) & ~joining;
       joined <= joined | joining;
     end
   end
-
-  // A stream's join tick is the tick that it waits for, and once it joins the tick of its first
-  // word. A write gives its join tick only to the streams that it enables, and also to waiting
-  // streams while no join tick has been set.
-  logic        write_join;
-  logic        first_join;
-  logic [15:0] join_next;
-  logic [3:0]  join_given;
-
-  assign write_join = ctrl_write & (|newly) & received;
-  assign first_join = ~join_set & (|joining);
-  assign join_next = write_join ? latest_next : first_tick;
-  assign join_given = ({4{write_join}} & newly) | ({4{(write_join | first_join) & ~join_set}} & waiting);
 
   for (genvar s = 0; s < 4; s++) begin : g_stream_join
     logic        join_clk;
@@ -236,7 +239,7 @@ module trg_align_control (
       bound_valid <= '0;
       bound_stale <= 1'b0;
     end else begin
-      bound_stale <= ctrl_write | (~join_set & (|joining));
+      bound_stale <= ctrl_write | first_join;
       for (int s = 0; s < 4; s++) begin
         if (joined[s] || joining[s]) begin
           bound[s] <= next_tick[s];
