@@ -23,6 +23,7 @@ module trg_align_control (
   output logic [3:0][15:0] stream_join_tick,
   output logic [15:0]      join_tick,
   output logic             join_set,
+  output logic             join_missing,
   output logic [15:0]      discarded_total
 );
 
@@ -128,6 +129,7 @@ module trg_align_control (
 
   assign waiting_first = enabled & ~joined & ~waiting;
   assign first_candidates = port_valid & waiting_first;
+  assign join_missing = |waiting_first;
 
   always_comb begin
     first_tick = port_tick[3];

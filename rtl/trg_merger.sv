@@ -12,6 +12,7 @@ module trg_merger (
   input  logic [3:0][15:0] stream_join_tick,
   input  logic [15:0]      join_tick,
   input  logic             join_set,
+  input  logic             join_missing,
 
   input  logic             close_allowed,
   output logic             close,
@@ -275,8 +276,10 @@ module trg_merger (
       enabled_before <= enabled;
       joined_before <= joined;
       target <= earliest;
+
+      // a module without a join tick may join at any tick, so the merger waits for it
       if (join_set && (|waiting)) begin
-        target_valid <= ~changed;
+        target_valid <= ~changed & ~join_missing;
       end else begin
         target_valid <= ~changed & (|(enabled & joined));
       end
