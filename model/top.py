@@ -209,12 +209,17 @@ class TopModel:
             if self.merge_tick is None:
                 heads = [word_tick(self.queues[m][0]) for m in range(MODULES)
                          if self.enabled[m] and self.joined[m] and self.queues[m]]
-                if not heads:
+                pending = [self.module_join[m] for m in range(MODULES) if self.enabled[m] and not self.joined[m]]
+                if not heads or None in pending:
                     return
                 t = heads[0]
                 for h in heads[1:]:
                     if tick_later(t, h):
                         t = h
+
+                # the merger waits at a waiting module's join tick when that comes first
+                if any(reached(t, join) for join in pending):
+                    return
                 self.merge_tick = t
                 self.tick_counts = [0] * MODULES
             t = self.merge_tick
