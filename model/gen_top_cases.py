@@ -671,6 +671,7 @@ def stream_enable():
     case.read_partition(1, ADDR_WORDS)
     case.dump()
     held_join(case, modules)
+    earliest_join(case, modules)
     case.finish()
 
 
@@ -709,6 +710,32 @@ def held_join(case, modules):
     case.read(ADDR_JOIN)
     for m in (1, 2):
         case.read_partition(m, ADDR_WORDS)
+    case.dump()
+
+
+def earliest_join(case, modules):
+    # streams 0 and 1 share a join tick but join 20 and 2 ticks past it, so the merger starts at stream 1's
+    model = case.model
+    case.enable(0x0)
+
+    # a far join tick, so that the window holds none of the earlier ticks
+    t = (model.latest + 0x40) & 0xFFFF
+    case.send([[], [], [empty_word(t)], []])
+    case.enable(0x3)
+    join = model.module_join[0]
+    assert join == (t + 1) & 0xFFFF and model.module_join[1] == join
+    case.read(ADDR_JOIN)
+
+    # both start together, stream 0 at 20 ticks past the join tick
+    words = [[] for _ in range(4)]
+    for i in range(2, 26):
+        if i >= 20:
+            words[0] += modules[0].random_tick((join + i) & 0xFFFF, 12, 5, 5)
+        words[1] += modules[1].random_tick((join + i) & 0xFFFF, 12, 5, 5)
+    primitives = len(model.primitives)
+    case.send(words)
+    assert ((model.primitives[primitives] >> 16) - join) & 0xFFFF < 20
+    case.read_registers()
     case.dump()
 
 
