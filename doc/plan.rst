@@ -372,7 +372,8 @@ tick *t*. A module whose next word is of such a tick has skipped *t*, counts no 
 of a tick that is earlier than *t* are discarded, and so are the candidates and markers of a disabled module and those of
 ticks that have not reached a module's join tick. When no module takes part and every waiting module has a join tick, the
 merger moves to the earliest join tick of the modules that wait or have joined, one tick per cycle when it lies 1 to 15
-ticks ahead and at once otherwise.
+ticks ahead and at once otherwise. Once no module waited, release 1.0 moved to the join tick of the lowest-numbered joined
+module instead, and then discarded the earlier ticks of a module that had joined nearer the join tick (run trg_top/022).
 
 Window counter
 ~~~~~~~~~~~~~~
