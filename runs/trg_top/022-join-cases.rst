@@ -64,3 +64,50 @@ by reading, and no port shows them in these runs. No run gives a module that alr
 from the merged tick, because the partition never moves its tick by exactly 32,768. The window is checked only through
 the primitives around the second join, and no run moves the merger straight to a join tick 32,768 away. Coverage,
 mutants and gate-level simulation were not run.
+
+Streams joining at different ticks
+----------------------------------
+
+A third difference was found by reading the merger (``trg_merger`` lines 222 and 241 to 249). Once no module waits,
+release 1.0 sets the idle target to the join tick of the lowest-numbered joined module, where the plan takes the
+earliest join tick of the modules that wait or have joined (section Merger). ``stream_enable`` now ends with this case
+(generator function ``earliest_join``, commit c9c92dc). Every stream is disabled, a word of tick 0x8163 on stream 2 puts
+the join tick 65 ticks past the last merged tick (0x8123), and one write enables streams 0 and 1 (join tick 0x8164).
+Both streams then start together, stream 0 at 0x8178 and stream 1 at 0x8166, and the first primitive expected is that of
+0x8166.
+
+On the 1.0 RTL the committed run stops earlier, at primitive 51 of the held join. The new stimulus was therefore also
+run from a copy of the case generated in the build folder without ``held_join``, in which the join tick is 0x815D,
+stream 0 starts at 0x8171 and stream 1 at 0x815F. As the first primitive shows, the merger jumped to stream 0's join
+tick and discarded stream 1's candidates of 0x815F to 0x8170 as earlier than the merged tick. The first primitive is
+that of 0x8171 with both modules, where the model has one of 0x8160 with module 1 alone (stream 1 has no candidate in
+0x815F).
+
+The fixed RTL is ``rtl/`` of branch join-int (commit 80f2ac4, which holds the merger change 0844463), copied into a
+scratch tree and not committed. The same bench and the same case files were used in both trees.
+
+=============================== ========= ======================================================================
+case                            RTL       result
+=============================== ========= ======================================================================
+stream_enable without held_join 1.0       ``ERROR 102260000: trigger primitive 50 is 81710053, expected 81600012``
+stream_enable                   1.0       ``ERROR 100093000: trigger primitive 51 is 811e015d, expected 811e016d``
+stream_enable without held_join join-int  pass
+stream_enable                   join-int  pass
+core_reset                      join-int  ``ERROR 70943000: trigger primitive 43 is 01010063, expected 00fe0031``
+other ten runs                  join-int  pass
+=============================== ========= ======================================================================
+
+Every row comes from sign-off's bench (``--only bench``, two-state, 2 cores). The four ``stream_enable`` rows were also
+run in the four-state simulator, which stops at the same lines and passes the same runs. The ``core_reset`` failure on
+join-int is the first-word join of ``first_word_join``, which is still open in that RTL, and the new stimulus lies in
+another run. The bench took 93 s on the 1.0 RTL and 86 s on join-int.
+
+The top model gave the expected primitives before this change too, but only because the generator hands it every
+stream's words before it merges. Given stream 0's words and a merge first, it chose stream 0's join tick while stream 1
+still waited, and its assertion stopped it on stream 1's first word. Its idle merger now stays at a waiting module's
+join tick when that comes first, and does not move while a waiting module has no join tick (commit ba934d4). The test
+``model/test_top.py`` feeds the two streams in both orders, and the previous model fails it. All twelve case files came
+out unchanged by that commit.
+
+Not run: the two join ticks at most 15 ticks apart, where the 1.0 merger steps rather than jumps and, by reading, takes
+stream 1 in on the way. Coverage, mutants and gate-level simulation were not run for this stimulus.
