@@ -372,17 +372,24 @@ spills to the SRAM, which is written only while the stream's output is blocked. 
 read every cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back
 into the source and the stream realigns.
 
-A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly enables
-one join tick *J*, one later than the latest tick received on any stream since reset. When no word has been received since
-reset, *J* is the tick of the first word that one of these streams presents. A stream keeps the join tick of the write that
-enabled it until it joins, so a later write that enables other streams leaves it unchanged (release 1.0 gave it the join
-tick of the later write). A waiting stream discards every word whose tick has not reached its *J*, and joins at its first
-word whose tick has. Its join tick is then passed to the merger and the window counter, which take the module in from that
-tick. A joined stream takes part in the aligner from the first tick that has reached its join tick on. A waiting stream
-takes part in every tick that has reached its *J* and has started none of them, so no word of such a tick leaves on another
-stream until it joins, and a stream that is enabled and never sends holds the others at its join tick. Disabling a stream
-discards its queued words at once. The first word that a stream passes to its partition after joining carries the join flag
-in bit 12, in place of peak time bit 0, which the partition does not read. Every other word passes with bit 12 cleared.
+A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly
+enables one join tick *J*, one later than the latest tick received since reset. The latest tick is set by the first word
+received on any stream and then moves only to a word of a later tick. Words of disabled and waiting streams count,
+whether kept or discarded, so a word of a tick that is not later, such as one exactly 32,768 ticks away, leaves it where
+it is. A write made while no word has been received since reset sets no *J*. The streams enabled by such writes share as
+*J* the tick of the first word that one of them presents, also when a later write has meanwhile set a *J* for other
+streams. When several of them present a first word in the same cycle, each joins at its own word, and *J* is the tick of
+the lowest-numbered one. A stream keeps the *J* of the write that enabled it until it joins, so a later write that
+enables other streams leaves it unchanged (release 1.0 gave it the join tick of the later write).
+
+A waiting stream discards every word whose tick has not reached its *J*, and joins at its first word whose tick has. The
+tick of that word, *J* or later, is then the stream's join tick, from which the merger and the window counter take the
+module in. A discarded word starts no tick. A waiting stream takes part in every tick that has reached its *J* and has
+started none of them, so no word of such a tick leaves on another stream until it joins, and a stream that is enabled
+and never sends holds the others at its *J*. A joined stream takes part in every tick until it is disabled, and has
+started every tick that its latest received word has reached. Disabling a stream discards its queued words at once. The
+first word that a stream passes to its partition after joining carries the join flag in bit 12, in place of peak time
+bit 0, which the partition does not read. Every other word passes with bit 12 cleared.
 
 Merger
 ~~~~~~
