@@ -395,15 +395,21 @@ Merger
 ~~~~~~
 
 The merger takes the four candidate streams through skid buffers and emits one merged stream in tick order, up to two
-candidates per cycle, with the module number added. A joined module takes part from the first merged tick that has reached
-its join tick on. For tick *t* the merger takes candidates of that tick from every module that takes part. Within a tick,
-each module's candidates keep their order, and the interleaving between modules is free. When every such module's next word
-is its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and closes
-tick *t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the word. Words
-of a tick that is earlier than *t* are discarded, and so are the candidates and markers of a disabled module and those of
-ticks that have not reached a module's join tick. When no module takes part and every waiting module has a join tick, the
-merger moves to the earliest join tick of the modules that wait or have joined, one tick per cycle when it lies 1 to 15
-ticks ahead and at once otherwise.
+candidates per cycle, with the module number added. A joined module takes part from the first merged tick that has
+reached its join tick, and then in every tick until it is disabled, so its join tick is no longer compared once it takes
+part. For tick *t* the merger takes candidates of that tick from every module that takes part. Within a tick, each
+module's candidates keep their order, and the interleaving between modules is free. When every such module's next word
+is its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and
+closes tick *t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the
+word. When every such module has skipped *t*, the merger passes *t* without a close. Words of a tick that is earlier
+than *t* are discarded, and so are the candidates and markers of a disabled module and, until a module takes part, those
+of ticks that have not reached its join tick (its *J* while it waits). A waiting module takes part in no tick, and no
+tick that has reached its *J* closes before it joins, since the aligner holds every other stream's words of such ticks.
+
+While no module takes part, the merger closes no tick. Once every waiting module has a *J*, it moves to the earliest of
+the *J* of the waiting modules and the join ticks of the joined modules, one tick per cycle when that tick lies 1 to 15
+ticks ahead and at once otherwise, and waits there. With no module waiting or joined it stays where it is. A move, like
+a passed tick, closes no tick, issues no trigger primitive and does not wait for room in the output FIFO.
 
 Window counter
 ~~~~~~~~~~~~~~
@@ -421,11 +427,13 @@ Ticks half the period apart
 Two ticks exactly 32,768 apart have not reached each other. At the join, the aligner, the merger and the window this gives:
 
 * A waiting stream discards a word of tick *J* + 32,768 and goes on waiting for its join.
-* A stream that joins at tick *J* + 32,767 while another has started only *J* - 1 takes part neither in the aligner nor in
-  the merger before the tick *J* + 32,767, and its words wait in the aligner until the others have started that tick.
+* A stream that joins at tick *J* + 32,767 has that tick as its join tick, so the merger takes it in only there. Its
+  words wait in the aligner until the others have started that tick. By the next rule, the words of *J* - 1 of a stream
+  that has started only that tick stay until it receives a word of a later tick.
 * A word of tick *t* stays in the aligner while a stream that takes part has started only tick *t* + 32,768. When two such
   streams have started ticks 32,768 apart, no word leaves until one of them receives a later tick.
 * The merger does not take a module in at tick *t* when its join tick is *t* + 32,768.
+* Of two join ticks exactly 32,768 apart, the merger with no module taking part moves to the lower-numbered module's.
 * A module that takes part and whose next word is of tick *t* + 32,768 skips tick *t* and keeps the word.
 * The window never counts a tick 32,768 before the closed tick, and a move of the merger to a join tick 32,768 away clears
   every count.
