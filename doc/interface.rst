@@ -97,7 +97,8 @@ address  name              access reset    fields
 0x0014   RECORDS_MISSED    RO     0        bits 15:0 records merged during dumps and not stored, saturating
 0x0018   TRIGGERS          RO     0        bits 31:0 trigger primitives issued, wrapping
 0x001C   DISCARDED         RO     0        bits 15:0 hit words discarded by the aligner, saturating
-0x0020   JOIN              RO     0        bits 15:0 the join tick set last, bit 16 set once a join tick is set
+0x0020   JOIN              RO     0        bits 15:0 the join tick *J* set last, by a write or a first word, bit 16
+                                           set once one is set
 ======== ================= ====== ======== ======================================================================
 
 Partition registers
@@ -142,12 +143,24 @@ dump against recording                            Records merged from the cycle 
                                                   the dump starts.
 DUMP write while a dump runs                      ignored
 WINDOW or THRESHOLD write during traffic          takes effect at the next tick close after the write
-CTRL write enabling streams                       One join tick for the streams that the write newly enables. A stream
-                                                  that still waits keeps the join tick of the write that enabled it.
-stream ticks exactly 32,768 apart                 Neither has reached the other. A waiting stream discards a word of its
-                                                  join tick plus 32,768, and the aligner and the merger wait as
-                                                  *nemophila-trg implementation plan* gives in section Ticks half the
-                                                  period apart.
+CTRL write enabling streams                       One join tick *J* for the streams that the write newly enables, one later
+                                                  than the latest tick received. Streams enabled before any word was
+                                                  received share the tick of the first word that one of them presents, and
+                                                  JOIN shows it. A stream that still waits keeps its own *J*. A stream joins
+                                                  at its first word that has reached its *J*, and its candidates count from
+                                                  that word's tick.
+stream ticks exactly 32,768 apart                 Neither has reached the other. A waiting stream discards a word of its *J*
+                                                  plus 32,768, counts it in DISCARDED and keeps waiting. A word of tick *t*
+                                                  stays in the aligner while another stream that takes part has started only
+                                                  *t* + 32,768, and leaves once its own stream receives a word of a later
+                                                  tick. That stream's ``hitN_ready`` falls once its FIFO and spill FIFO are
+                                                  full. A module whose next candidate is of tick *t* + 32,768 counts none in
+                                                  tick *t*. A move of the merger to a tick 32,768 away clears the window
+                                                  counts. None of these stops the block while the streams go on to later
+                                                  ticks.
+CTRL write leaving no stream taking part          No tick closes and no trigger primitive is issued until a stream takes
+                                                  part again. The window counts stay, unless the merger then moves to a join
+                                                  tick other than 1 to 15 ticks ahead.
 CTRL write disabling a stream                     its queued words are discarded at once, and its candidates from then on
 APB access during a core reset                    ends with ``PSLVERR`` and read data 0, and changes nothing
 APB access in flight when a core reset starts     ends with ``PSLVERR`` and read data 0; a write may or may not have taken
