@@ -222,3 +222,106 @@ and rejoin through it.
      - The candidate reports the pairs in the order of their numbers *j* from the top of the frame, so a cluster across
        channel 199 stays in one mask.
      - partition:collection
+
+Release 1.1 join review
+-----------------------
+
+The plan's text for the release 1.1 stream join (sections Words, Aligner, Merger, Window counter and Ticks half the
+period apart) was reviewed against the requirements and the plan alone. Each case was then worked through the RTL with
+the join fix and, where the behaviour mattered, simulated with the top bench in the two-state build that sign-off uses.
+Cases named *directed* were written with the model's case generator and run outside the bench's 12 runs. They are not
+in the tree. Severity *text* means the RTL and the model already did the sensible thing and only the plan or the interface
+was unclear, so the fix is in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - RV15
+     - text
+     - Stream 0 has joined and the latest tick is 100. A write enables stream 2 (*J* = 101) and its first word is of tick
+       140. Read literally, the merger took module 2 in at 101 and waited for a word that never came, while stream 0's
+       words of 101 to 139 backed up. The half-period bullet on a join at *J* + 32,767 read as a second rule.
+     - The tick of the word a stream joins at is its join tick for the aligner, the merger and the window, and the
+       half-period bullet now follows that rule. The RTL did this already. Stream 2 joined at 108c with *J* 1065, and
+       module 2 took part from 108c. Stream 0's ``hit_ready`` was low for 1,999 cycles while stream 2 waited and rose
+       after its join, and every primitive matched the model.
+     - directed late join (stream 0 with 20 collection hits a tick); top:rejoin
+   * - RV16
+     - text
+     - Module 0 joins at 100. From merged tick 32,869 on, the ticks no longer reach 100, so read literally the merger
+       dropped the module for half of every period and the aligner stopped holding for it.
+     - A module takes part from its join tick until it is disabled. The merger latches its taking part, and the aligner
+       compares no join tick for a joined stream.
+     - top:rejoin (three modules take part for 33,003 ticks); directed run of 33,000 empty ticks after a join at 0064
+   * - RV17
+     - text
+     - After a primitive the control register is written 0, so no module takes part. Read literally, the merger closed
+       ticks for no module and issued up to 15 primitives. On a restart with *J* = 101 a thousand cycles later, the
+       merged tick and the effect of a move on closes, primitives and the output FIFO were not given.
+     - While no module takes part the merger closes no tick. It moves to the earliest *J* or join tick and waits there,
+       and stays where it is with no module waiting or joined. A move closes no tick, issues no primitive and does not
+       wait for room in the FIFO. The RTL closes only while a module takes part, and the FIFO gates only a close. No
+       primitive and no TRIGGERS increment appeared in 1,000 idle cycles.
+     - directed idle merger
+   * - RV18
+     - minor
+     - A write that leaves no module taking part, 0x1 to 0x0 or 0x1 to 0x2, makes the idle merger jump back to module
+       0's old join tick in the next cycle (2065 to 2000) and clears every window count. The first primitives after a
+       restart at the next tick then miss up to 15 ticks of earlier counts: "trigger primitive 55 is 20680021, expected
+       20650011", and for 0x1 to 0x2 "trigger primitive 40 is 40290012, expected 40280071". Release 1.0 fails both in
+       the same way.
+     - Open, the RTL is unchanged. The idle move uses a target and a fresh flag registered in the cycle before the write,
+       when every enabled module took part, so the target was stream 0's old join tick. The move should be skipped in
+       the cycle in which the enables or joins change (in ``trg_merger``, the idle move's condition
+       ``target_valid && fresh`` gets ``&& !changed``). That change was not simulated.
+     - directed idle merger and stream swap, failing on both RTL versions in both simulators for the first, two-state
+       for the second; no bench run
+   * - RV19
+     - text
+     - The control register is written 0x1, then 0x3, before any word, and stream 0 presents 500. The *J* of stream 1 was
+       not given, and if stream 1 then presents 33,268 no earliest of 500 and 33,268 exists.
+     - Writes made before any word share one *J*, the tick of the first word that one of their streams presents. Stream
+       1 therefore has *J* 500. It discards 33,268 (81f4), joins at 501 and takes part from there. The join ticks of
+       separate writes come from a latest tick that only moves forward, so they lie within half the period unless a
+       disabled stream carries it on by half a period while a stream waits. Of two exactly 32,768 apart the merger takes
+       the lower-numbered module's. The proposed modular order from the merged tick was not taken. A stream that is
+       enabled and stays silent holds the others at its *J*.
+     - directed early writes; top:core_reset (fails on the fixed RTL at its known corner, a disabled stream's word before
+       the first word)
+   * - RV20
+     - text
+     - One write gives streams 0 and 1 *J* = a. Stream 0 starts at a + 200, and stream 1 first presents a + 32,768 and
+       discards it. Read literally, the discarded word started every tick up to a + 32,768, so stream 0's words left and
+       module 1's later candidates were lost.
+     - A discarded word starts no tick. A waiting stream holds the others at *J* - 1 whatever it discards. Stream 1 joined
+       at a + 100 and module 1 took part from there, and every primitive matched the model. Release 1.0 fails this case
+       ("trigger primitive 29 is 30a80018, expected 306f0012"), as it joins at a + 32,768.
+     - directed discarded wait word
+   * - RV21
+     - text
+     - "The latest tick received on any stream" did not say whether latest means in time or in tick order, or whether
+       discarded words count, and with latest ticks 100 and 32,868 none is latest in tick order.
+     - The latest tick is set by the first word since reset and moves only to a word of a later tick, from any stream,
+       discarded words included. After 0064 on stream 0, words 8064 and 0032 on a disabled stream left *J* at 0065. The
+       proposal to count only kept words was not taken, because a word on a disabled stream must set the join tick.
+     - directed latest tick; top:core_reset, top:stream_enable
+   * - RV22
+     - text
+     - After reset one write enables streams 0 and 1, and in the same cycle they present 998 and 1000. *J* was not given.
+     - Each joins at its own word, and *J* and JOIN take the lowest-numbered stream's tick. The proposal to take the latest
+       was not taken, since both words join either way. The model orders a cycle's words by stream, so with 1000 on
+       stream 0 and 998 on stream 1 it discards stream 1's ticks 998 and 999, which the RTL keeps ("trigger primitive 0
+       is 03e70022, expected 03ea0011"). No bench run has such a cycle, and the model is unchanged.
+     - directed same-cycle first words (998 on stream 0 passes, 998 on stream 1 differs from the model)
+   * - RV23
+     - text
+     - The interface's row for ticks exactly 32,768 apart referred to the plan for its outcome.
+     - The row gives the outcomes at the ports: the DISCARDED count, the held words and ``hitN_ready``, the candidates
+       counted and the window clear.
+     - top:rejoin
