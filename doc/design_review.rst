@@ -280,17 +280,17 @@ was unclear, so the fix is in the text.
        when every enabled module took part, so the target was stream 0's old join tick. The move should be skipped in
        the cycle in which the enables or joins change (in ``trg_merger``, the idle move's condition
        ``target_valid && fresh`` gets ``&& !changed``). That change was not simulated.
-     - directed idle merger and stream swap, failing on both RTL versions in both simulators for the first, two-state
-       for the second; no bench run
+     - directed idle merger and stream swap, both failing on the fixed and the 1.0 RTL, the first also in four-state
+       simulation; no bench run
    * - RV19
      - text
      - The control register is written 0x1, then 0x3, before any word, and stream 0 presents 500. The *J* of stream 1 was
        not given, and if stream 1 then presents 33,268 no earliest of 500 and 33,268 exists.
      - Writes made before any word share one *J*, the tick of the first word that one of their streams presents. Stream
        1 therefore has *J* 500. It discards 33,268 (81f4), joins at 501 and takes part from there. The join ticks of
-       separate writes come from a latest tick that only moves forward, so they lie within half the period unless a
-       disabled stream carries it on by half a period while a stream waits. Of two exactly 32,768 apart the merger takes
-       the lower-numbered module's. The proposed modular order from the merged tick was not taken. A stream that is
+       separate writes come from a latest tick that only moves forward, so they lie within half the period unless the
+       words received while a stream waits carry it on by half a period. Of two exactly 32,768 apart the merger takes
+       the lower-numbered module's (by reading the RTL). The proposed modular order from the merged tick was not taken. A stream that is
        enabled and stays silent holds the others at its *J*.
      - directed early writes; top:core_reset (fails on the fixed RTL at its known corner, a disabled stream's word before
        the first word)
