@@ -228,10 +228,11 @@ Release 1.1 join review
 
 The plan's text for the release 1.1 stream join (sections Words, Aligner, Merger, Window counter and Ticks half the
 period apart) was reviewed against the requirements and the plan alone. Each case was then worked through the RTL with
-the join fix and, where the behaviour mattered, simulated with the top bench in the two-state build that sign-off uses.
-Cases named *directed* were written with the model's case generator and run outside the bench's 12 runs. They are not
-in the tree. Severity *text* means the RTL and the model already did the sensible thing and only the plan or the interface
-was unclear, so the fix is in the text.
+the join fix and, where the behaviour mattered, simulated with the top bench in the two-state build that sign-off uses,
+on that RTL and again with its later change for a stream enabled before any word was received. Both gave the same
+results, except top:core_reset, which passes only with the change. Cases named *directed* were written with the model's
+case generator and run outside the bench's 12 runs. They are not in the tree. Severity *text* means the RTL and the
+model already did the sensible thing and only the plan or the interface was unclear, so the fix is in the text.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +293,7 @@ was unclear, so the fix is in the text.
        words received while a stream waits carry it on by half a period. Of two exactly 32,768 apart the merger takes
        the lower-numbered module's (by reading the RTL). The proposed modular order from the merged tick was not taken. A stream that is
        enabled and stays silent holds the others at its *J*.
-     - directed early writes; top:core_reset (fails on the fixed RTL at its known corner, a disabled stream's word before
-       the first word)
+     - directed early writes; top:core_reset (a disabled stream's word before the first word)
    * - RV20
      - text
      - One write gives streams 0 and 1 *J* = a. Stream 0 starts at a + 200, and stream 1 first presents a + 32,768 and
