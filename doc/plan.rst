@@ -372,32 +372,46 @@ spills to the SRAM, which is written only while the stream's output is blocked. 
 read every cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back
 into the source and the stream realigns.
 
-A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly enables
-one join tick *J*, one later than the latest tick received on any stream since reset. When no word has been received since
-reset, *J* is the tick of the first word that one of these streams presents. A stream keeps the join tick of the write that
-enabled it until it joins, so a later write that enables other streams leaves it unchanged (release 1.0 gave it the join
-tick of the later write). A waiting stream discards every word whose tick has not reached its *J*, and joins at its first
-word whose tick has. Its join tick is then passed to the merger and the window counter, which take the module in from that
-tick. A joined stream takes part in the aligner from the first tick that has reached its join tick on. A waiting stream
-takes part in every tick that has reached its *J* and has started none of them, so no word of such a tick leaves on another
-stream until it joins, and a stream that is enabled and never sends holds the others at its join tick. Disabling a stream
-discards its queued words at once. The first word that a stream passes to its partition after joining carries the join flag
-in bit 12, in place of peak time bit 0, which the partition does not read. Every other word passes with bit 12 cleared.
+A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly
+enables one join tick *J*, one later than the latest tick received since reset. The latest tick is set by the first word
+received on any stream and then moves only to a word of a later tick. Words of disabled and waiting streams count,
+whether kept or discarded, so a word of a tick that is not later, such as one exactly 32,768 ticks away, leaves it where
+it is. A write made while no word has been received since reset sets no *J*. The streams enabled by such writes share as
+*J* the tick of the first word that one of them presents, also when a later write has meanwhile set a *J* for other
+streams. When several of them present a first word in the same cycle, each joins at its own word, and *J* is the tick of
+the lowest-numbered one. A stream keeps the *J* of the write that enabled it until it joins, so a later write that
+enables other streams leaves it unchanged (release 1.0 gave it the join tick of the later write).
+
+A waiting stream discards every word whose tick has not reached its *J*, and joins at its first word whose tick has. The
+tick of that word, *J* or later, is then the stream's join tick, from which the merger and the window counter take the
+module in. A discarded word starts no tick. A waiting stream takes part in every tick that has reached its *J* and has
+started none of them, so no word of such a tick leaves on another stream until it joins, and a stream that is enabled
+and never sends holds the others at its *J*. A joined stream takes part in every tick until it is disabled, and has
+started every tick that its latest received word has reached. Disabling a stream discards its queued words at once. The
+first word that a stream passes to its partition after joining carries the join flag in bit 12, in place of peak time
+bit 0, which the partition does not read. Every other word passes with bit 12 cleared.
 
 Merger
 ~~~~~~
 
 The merger takes the four candidate streams through skid buffers and emits one merged stream in tick order, up to two
-candidates per cycle, with the module number added. A joined module takes part from the first merged tick that has reached
-its join tick on. For tick *t* the merger takes candidates of that tick from every module that takes part. Within a tick,
-each module's candidates keep their order, and the interleaving between modules is free. When every such module's next word
-is its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and closes
-tick *t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the word. Words
-of a tick that is earlier than *t* are discarded, and so are the candidates and markers of a disabled module and those of
-ticks that have not reached a module's join tick. When no module takes part and every waiting module has a join tick, the
-merger moves to the earliest join tick of the modules that wait or have joined, one tick per cycle when it lies 1 to 15
-ticks ahead and at once otherwise. Once no module waited, release 1.0 moved to the join tick of the lowest-numbered joined
-module instead, and then discarded the earlier ticks of a module that had joined nearer the join tick (run trg_top/022).
+candidates per cycle, with the module number added. A joined module takes part from the first merged tick that has
+reached its join tick, and then in every tick until it is disabled, so its join tick is no longer compared once it takes
+part. For tick *t* the merger takes candidates of that tick from every module that takes part. Within a tick, each
+module's candidates keep their order, and the interleaving between modules is free. When every such module's next word
+is its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and
+closes tick *t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the
+word. When every such module has skipped *t*, the merger passes *t* without a close. Words of a tick that is earlier
+than *t* are discarded, and so are the candidates and markers of a disabled module and, until a module takes part, those
+of ticks that have not reached its join tick (its *J* while it waits). A waiting module takes part in no tick, and no
+tick that has reached its *J* closes before it joins, since the aligner holds every other stream's words of such ticks.
+
+While no module takes part, the merger closes no tick. Once every waiting module has a *J*, it moves to the earliest of
+the *J* of the waiting modules and the join ticks of the joined modules, one tick per cycle when that tick lies 1 to 15
+ticks ahead and at once otherwise, and waits there. With no module waiting or joined it stays where it is. A move, like
+a passed tick, closes no tick, issues no trigger primitive and does not wait for room in the output FIFO. Once no module waited, release 1.0 moved to the join tick of the
+lowest-numbered joined module instead, and then discarded the earlier ticks of a module that had joined nearer the join
+tick (run trg_top/022).
 
 Window counter
 ~~~~~~~~~~~~~~
@@ -415,11 +429,13 @@ Ticks half the period apart
 Two ticks exactly 32,768 apart have not reached each other. At the join, the aligner, the merger and the window this gives:
 
 * A waiting stream discards a word of tick *J* + 32,768 and goes on waiting for its join.
-* A stream that joins at tick *J* + 32,767 while another has started only *J* - 1 takes part neither in the aligner nor in
-  the merger before the tick *J* + 32,767, and its words wait in the aligner until the others have started that tick.
+* A stream that joins at tick *J* + 32,767 has that tick as its join tick, so the merger takes it in only there. Its
+  words wait in the aligner until the others have started that tick. By the next rule, the words of *J* - 1 of a stream
+  that has started only that tick stay until it receives a word of a later tick.
 * A word of tick *t* stays in the aligner while a stream that takes part has started only tick *t* + 32,768. When two such
   streams have started ticks 32,768 apart, no word leaves until one of them receives a later tick.
 * The merger does not take a module in at tick *t* when its join tick is *t* + 32,768.
+* Of two join ticks exactly 32,768 apart, the merger with no module taking part moves to the lower-numbered module's.
 * A module that takes part and whose next word is of tick *t* + 32,768 skips tick *t* and keeps the word.
 * The window never counts a tick 32,768 before the closed tick, and a move of the merger to a join tick 32,768 away clears
   every count.
