@@ -1214,6 +1214,7 @@ def window():
 
     # the half flags and a short rejoin, which the bench's limit on runs puts in this run
     half_flags(case)
+    lone_channels(case)
     case.finish()
 
 
@@ -1541,6 +1542,43 @@ def half_flags(case):
     play([ticks for _ in range(4)])
     case.dump()
     case.read_registers()
+
+
+def lone_channels(case):
+    rng = case.rng
+
+    # U channel n has one slot on wire 60 of face 0, which crosses channel 100 - n of the other plane
+    def single(n):
+        return table_entry([slot(0, 60, 60) if s == n % 4 else 0 for s in range(4)])
+
+    def play(ticks):
+        case.send([[word for words in ticks for word in words] for _ in range(4)])
+
+    for m in range(4):
+        case.write_entry(m, 0, 1, single(1))
+        case.write_entry(m, 0, 45, single(45))
+        case.write_entry(m, 1, 55, 0)
+    case.window(3, 1)
+
+    # V channel 55, bit 15 of its mask group, is read by U channel 45 from every slot of the window in turn
+    t = 0x4020
+    ticks = []
+    for i in range(13):
+        channels = [U_START + 45] + ([V_START + 55] if i % 4 == 0 else [])
+        ticks.append(tick_words(t + i, [(60, 2000, 17)] + [(c, rng.randint(1, 4095), rng.randint(0, 255))
+                                                            for c in channels]))
+    play(ticks)
+
+    # U channel 1 votes alone in its flag group at the end of a half and again in the next, behind ten
+    # collection hits, so that it reads the previous-half flag after the step has been stored
+    for m in range(4):
+        case.write_dead(m, range(V_START, 640))
+    t = 0x47FF
+    play([tick_words(t, [(60, 2000, 17), (U_START + 1, 3000, 40)]),
+          tick_words(t + 1, [(60, 2000, 17)] + [(c, 1000, 5) for c in range(200, 210)] + [(U_START + 1, 3000, 40)])])
+    for m in range(4):
+        case.write_dead(m, [])
+    case.dump()
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
