@@ -315,7 +315,7 @@ module trg_merger (
         close_now = (|marker_now) & close_allowed;
         step_now = ~(|marker_now);
       end
-    end else if (target_valid && fresh) begin
+    end else if (target_valid && fresh && !changed) begin
       if (!tick_valid || !distance_near) begin
         clear_now = 1'b1;
       end else if (!distance_zero) begin
