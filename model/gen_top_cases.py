@@ -1004,6 +1004,7 @@ def core_reset():
     case.read_registers()
     case.dump()
     first_word_join(case, modules)
+    high_first_word_join(case, modules)
     case.finish()
 
 
@@ -1029,6 +1030,32 @@ def first_word_join(case, modules):
             words[1] += modules[1].random_tick(t, 25, 8, 8)
     case.send(words)
     assert model.module_join[0] == 0x00FE and model.module_join[1] == 0x0101
+    case.read_registers()
+    case.dump()
+
+
+def high_first_word_join(case, modules):
+    # the same join with every tick raised by 0x8F00, so the other streams' join tick lies in the half before the
+    # merger's reset tick 0
+    model = case.model
+    case.core_reset(10)
+    case.wait_clk(50)
+    for m, module in enumerate(modules):
+        case.write_thresholds(m, module.thresholds)
+        case.write_dead(m, module.dead)
+    case.window(3, 1)
+    case.enable(0x1)
+    case.send([[], [], [], [empty_word(0x9000)]])
+    case.enable(0x3)
+    assert model.module_join[0] is None and model.module_join[1] == 0x9001
+    case.read(ADDR_JOIN)
+    words = [[] for _ in range(4)]
+    for t in range(0x8FFE, 0x9005):
+        words[0] += modules[0].random_tick(t, 25, 8, 8)
+        if t >= 0x9000:
+            words[1] += modules[1].random_tick(t, 25, 8, 8)
+    case.send(words)
+    assert model.module_join[0] == 0x8FFE and model.module_join[1] == 0x9001
     case.read_registers()
     case.dump()
 
@@ -1308,7 +1335,50 @@ def window():
     # the half flags and a short rejoin, which the bench's limit on runs puts in this run
     half_flags(case)
     lone_channels(case)
+    idle_write(case, modules)
     case.finish()
+
+
+def idle_write(case, modules):
+    # stream 0 alone, then a write that leaves no module taking part; it comes back 1000 cycles later at the
+    # next tick, and the window must still hold its ticks from before
+    model = case.model
+    for m in range(4):
+        case.write_dead(m, [])
+    case.window(16, 1)
+    case.enable(0x1)
+    base = (model.latest + 0x40) & 0xFFFF
+    case.send([[w for i in range(40) for w in modules[0].random_tick((base + i) & 0xFFFF, 6, 3, 3)], [], [], []])
+    case.read(ADDR_TRIGGERS)
+    case.enable(0x0)
+    case.wait_clk(1000)
+    case.enable(0x1)
+    assert model.module_join[0] == (base + 40) & 0xFFFF
+    case.wait_clk(1000)
+    case.read(ADDR_TRIGGERS)
+    words = [w for i in range(35, 47) for w in modules[0].random_tick((base + i) & 0xFFFF, 12, 5, 5)]
+    case.send([words, [], [], []], idle=(1000, 0, 0, 0))
+    case.read(ADDR_TRIGGERS)
+    case.read(ADDR_DISCARDED)
+
+    # idle again, a disabled stream moves the latest tick 1000 on, and stream 0 rejoins there
+    case.enable(0x0)
+    case.send([[], [], [], [empty_word((base + 1046) & 0xFFFF)]])
+    case.enable(0x1)
+    case.wait_clk(500)
+    words = [w for i in range(1045, 1051) for w in modules[0].random_tick((base + i) & 0xFFFF, 12, 5, 5)]
+    case.send([words, [], [], []])
+    case.read(ADDR_TRIGGERS)
+
+    # one write takes stream 0 out while it takes part and lets stream 1 in at the next tick
+    base = (model.latest + 0x40) & 0xFFFF
+    case.send([[w for i in range(40) for w in modules[0].random_tick((base + i) & 0xFFFF, 12, 5, 5)], [], [], []])
+    case.enable(0x2)
+    assert model.module_join[1] == (base + 40) & 0xFFFF
+    words = [w for i in range(40, 46) for w in modules[1].random_tick((base + i) & 0xFFFF, 12, 5, 5)]
+    case.send([[], words, [], []])
+    case.read_registers()
+    case.dump()
 
 
 def frame_pair(rng, wire):
