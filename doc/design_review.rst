@@ -281,8 +281,8 @@ model already did the sensible thing and only the plan or the interface was uncl
        when every enabled module took part, so the target was stream 0's old join tick. The move should be skipped in
        the cycle in which the enables or joins change (in ``trg_merger``, the idle move's condition
        ``target_valid && fresh`` gets ``&& !changed``). That change was not simulated.
-     - directed idle merger and stream swap, both failing on the fixed and the 1.0 RTL, the first also in four-state
-       simulation; no bench run
+     - top:window (idle write, then a swap of the only stream taking part); directed idle merger and stream swap, both
+       failing on the fixed and the 1.0 RTL, the first also in four-state simulation
    * - RV19
      - text
      - The control register is written 0x1, then 0x3, before any word, and stream 0 presents 500. The *J* of stream 1 was

@@ -111,3 +111,37 @@ out unchanged by that commit.
 
 Not run: the two join ticks at most 15 ticks apart, where the 1.0 merger steps rather than jumps and, by reading, takes
 stream 1 in on the way. Coverage, mutants and gate-level simulation were not run for this stimulus.
+
+Idle write and high first-word join
+-----------------------------------
+
+Commit c740129 adds two cases to the bench, each for an RTL fix of release 1.1. ``window`` ends with ``idle_write``
+(generator ``model/gen_top_cases.py``). Stream 0 alone sends ticks 0x4840 to 0x4867, a write of 0 leaves no module
+taking part, and stream 0 comes back 1000 cycles later at 0x4868. The window must still hold the earlier ticks. The run
+then swaps the only stream taking part for stream 1 in one write (design review RV18). ``core_reset`` ends with
+``high_first_word_join``, the first-word join of ``first_word_join`` with every tick raised by 0x8F00, so the other
+streams' join tick 0x9001 lies in the half of the tick range before the merger's reset tick 0. Stream 0 must join at
+0x8FFE.
+
+Each case was run on the RTL before its fix, in a scratch tree that holds rel11's case files and model and another
+``rtl/``, with sign-off's bench (``--only bench``, two-state, 2 cores for the first tree and 1 for the second).
+
+=========== ===================================== ==========================================================================
+run         RTL                                   result
+=========== ===================================== ==========================================================================
+window      before eb80948 (``rtl/`` of 7064b50)  ``ERROR 422148000: trigger primitive 172 is 48690031, expected 48680041``
+core_reset  before 6336cb4 (``rtl/`` of ba5c47f)  ``ERROR 82502000: trigger primitive 50 is 900100c3, expected 8ffe0051``
+window      rel11 (c740129)                       pass
+core_reset  rel11 (c740129)                       pass
+=========== ===================================== ==========================================================================
+
+On the RTL before eb80948 the idle merger went back to stream 0's old join tick after the write of 0 and cleared the
+window counts, so primitive 172, that of 0x4868, lacks the counts of the ticks before the write. The RTL of ba5c47f
+also lacks eb80948, so its ``window`` fails at the same line. The other ten runs passed in both trees, and the earlier
+``core_reset`` join at 0x00FE passed on ba5c47f. On that RTL the high join gave stream 0 the join tick 0x9001 as well,
+so its ticks 0x8FFE to 0x9000 were discarded and the first primitive is that of 0x9001 with both modules.
+
+On rel11 all 12 bench runs pass, and ``window`` and ``core_reset`` also pass alone in the four-state simulator. The
+model tests (``python3 -m pytest -q model``) pass, 29 tests. The swap at the end of ``window`` is not reached on the
+RTL before eb80948, since the run stops at the idle write, so it was not seen to fail by itself. Coverage, mutants and
+gate-level simulation were not run.
