@@ -23,7 +23,11 @@ mutant  change in sign-off's mutated netlist
 Sign-off's mutant runs are two-state with random start values. Every survivor was planted in this form in a copy of
 ``rtl/`` by ``scripts/plant_top_survivors.py``, with the instance path limiting each change to the logic that the
 mutated netlist changes, and the bench was built from that copy as sign-off builds it. With the cases of release 1.0,
-all twelve runs passed on each of the seven, as in run 021 (``+verilator+seed+1 +verilator+rand+reset+1``).
+all twelve runs passed on each of the seven, as in run 021. A planted copy is run as follows, with the build line
+of sign-off's ``bench/build.log.cmd`` pointed at the copy::
+
+    python3 scripts/plant_top_survivors.py /tmp/mut/rtl
+    obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=window +period_ns=6.666 +mutant=5
 
 Killed by the window run
 ------------------------
