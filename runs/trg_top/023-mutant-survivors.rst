@@ -79,8 +79,9 @@ the reset has made 0. The discard in that cycle moves nothing else, because a di
 merge. A miter of the original merger and sign-off's copy, with the enables from a register on the same reset and
 every other input free, did not finish. With every clock edge and reset edge free, the prover stopped at frame 9 and
 was ended after 5 minutes. With the gated flops written as flops with an enable on the clock's steps, the task ran
-into its 600 s limit at frame 5, while a control with input 3's ready left out of reset failed in 6 s. That miter
-is not committed, and the mutant stays listed.
+into its 600 s limit at frame 5, while a control with input 3's ready left out of reset failed in 6 s. Run again
+for 40 minutes, with and without ``scan_en`` held at 0, it reached frame 6 and was ended undecided. That miter is
+not committed, and the mutant stays listed.
 
 Mutant 23 moves only the time at which partition 2 leaves reset, to two edges before the rest of the core. In those
 two cycles every input of the partition comes from top registers that are still in reset, so the only register that
