@@ -277,10 +277,11 @@ model already did the sensible thing and only the plan or the interface was uncl
        restart at the next tick then miss up to 15 ticks of earlier counts: "trigger primitive 55 is 20680021, expected
        20650011", and for 0x1 to 0x2 "trigger primitive 40 is 40290012, expected 40280071". Release 1.0 fails both in
        the same way.
-     - Open, the RTL is unchanged. The idle move uses a target and a fresh flag registered in the cycle before the write,
-       when every enabled module took part, so the target was stream 0's old join tick. The move should be skipped in
-       the cycle in which the enables or joins change (in ``trg_merger``, the idle move's condition
-       ``target_valid && fresh`` gets ``&& !changed``). That change was not simulated.
+     - Fixed in release 1.1's RTL. The idle move used a target and a fresh flag registered in the cycle before the
+       write, when every enabled module took part, so the target was stream 0's old join tick. The move is now skipped
+       in the cycle in which the enables or joins change (in ``trg_merger``, ``target_valid && fresh && !changed``).
+       With the fix top:window passes; on the RTL before it the window run fails with "trigger primitive 172 is
+       48690031, expected 48680041" (run trg_top/022).
      - top:window (idle write, then a swap of the only stream taking part); directed idle merger and stream swap, both
        failing on the fixed and the 1.0 RTL, the first also in four-state simulation
    * - RV19
