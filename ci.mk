@@ -27,7 +27,7 @@ CI_LAYOUT_trg_matcher := final-trg_matcher
 CI_LAYOUT_trg_top := route-trg_top
 
 .PHONY: ci ci-lock ci-model ci-formal ci-function ci-backend ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-own
-.PHONY: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+.PHONY: ci-function-trg_top_eco $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
 # benches and mutants run beside the layout; the checks of the layout run one after another,
 # since they share the layout's stage stamps
@@ -38,8 +38,11 @@ ci: ci-lock ci-model ci-formal
 ci-lock:
 	signoff lock
 
+# the model of release 1.0 and, in the patched copy, that of release 1.1
 ci-model:
 	python3 -m pytest -q model
+	$(MAKE) eco-source
+	cd build/eco/source && python3 -m pytest -q model
 
 ci-formal:
 	$(MAKE) formal-slot-pointer FORMAL=$(CI)/formal
@@ -48,6 +51,12 @@ ci-formal:
 ci-function:
 	$(MAKE) ci-function-trg_matcher
 	$(MAKE) ci-function-trg_top
+	$(MAKE) ci-function-trg_top_eco
+
+# the top's bench, coverage and mutants on release 1.1's patched RTL and bench cases
+ci-function-trg_top_eco:
+	$(MAKE) eco-source
+	signoff run signoff/trg_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/trg_top_eco/function
 
 ci-backend:
 	$(MAKE) -j 1 ci-layout
@@ -56,6 +65,7 @@ ci-backend:
 ci-layout:
 	$(MAKE) $(CI_LAYOUT_trg_matcher)
 	$(MAKE) $(CI_LAYOUT_trg_top)
+	$(MAKE) route-eco-trg_matcher
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
@@ -68,8 +78,11 @@ ci-gate:
 ci-equiv:
 	$(MAKE) equiv-trg_matcher equiv-trg_top
 
+# the layout checks read the 1.0 layouts that CI builds, and the reset check runs on both releases' RTL
 ci-own:
-	$(MAKE) reset-check scan-shift utilization hold-area
+	$(MAKE) reset-check scan-shift utilization hold-area RELEASE=1.0
+	$(MAKE) eco-source
+	$(MAKE) reset-check RELEASE=1.1 RESET_CHECK=$(CI)/reset_check_1.1
 
 define level_checks
 ci-function-$(1):
