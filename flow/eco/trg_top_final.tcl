@@ -57,12 +57,6 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }
 
-remove_fillers
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
-global_route -start_incremental
-
 # only new and changed cells move, also while the repairs legalize what they add
 proc hold_unchanged {status} {
   global before
@@ -84,14 +78,17 @@ proc place_new_cells {} {
 
 # reset nets whose coupled glitch the router puts over the aim
 # The port nets of rst_n and presetn run 1.2 mm down the channels between the partitions,
-# which have no rows, so they get twice the spacing to their neighbours. Every other reset
-# net has its driver raised one size a round while it stays over the aim, and a net whose
-# driver is already the largest is split by a buffer halfway to its far loads.
+# which have no rows, so they get twice the spacing to their neighbours, assigned before the
+# incremental route starts so that their new guides keep it. Every other reset net has its
+# driver raised one size a round while it stays over the aim. Only a net whose driver is
+# already the largest is split, because the reset tree of 1.0 holds recovery by 0.13 ns and
+# each new stage costs about 0.15.
 source scripts/coupling_nets.tcl
 set async [async_pins $::env(ASYNC_LIBERTY) $::env(BLOCK_RESET_PINS)]
 set aim [expr {$::env(COUPLING_BAR) - $::env(COUPLING_MARGIN)}]
 proc reset_figures {} {
   lassign [reset_trees [ord::get_db_block] $::async] nets ties
+  set ::reset_nets $nets
   return [lrange [reset_net_shares $nets $ties $::env(BLOCK_RESET_PINS)] 0 1]
 }
 proc next_size {master} {
@@ -148,8 +145,14 @@ foreach port {rst_n presetn} {
   dict set spaced [$net getName] $net
 }
 
+remove_fillers
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+global_route -start_incremental
+
 # Nets that the router leaves unpriced, the feeds of the partitions' rst_n pins, are split
-# too, so that their parts are priced.
+# too, so that their parts are priced. Their paths end on a 5 ns path delay with 3.6 ns to spare.
 set resizes 0
 set splits 0
 foreach name $missing {
@@ -172,21 +175,62 @@ for {set round 1} {$round <= 8} {incr round} {
     if {$larger ne ""} {
       [$driver getInst] swapMaster [$db findMaster $larger]
       incr resizes
-    } else {
+    } elseif {[regexp {^sg13g2_(buf|inv)_16$} [[[$driver getInst] getMaster] getName]]} {
       split_far_loads $net coupling_split_[incr splits]
     }
   }
 }
 puts "eco: coupling cure of $resizes resizes and $splits splits, rst_n and presetn spaced"
+report_slacks cured
+
+# The repairs leave the reset tree alone: on extracted wires they strung chains of some 30
+# buffers on it and lost recovery by 1 ns.
+set reset_held {}
+dict for {name net} $::reset_nets {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend reset_held $net
+  }
+}
+
+# cells of release 1.0 on the failing paths of the patch
+# Held at their sizes, the start's cells left the patched join paths 0.96 ns short on extracted
+# wires, so the combinational cells of 1.0 on every failing register path may be sized.
+proc failing_path_cells {} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 0.05] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match sg13g2_sdf* [[$inst getMaster] getName]]
+          || [string match clk* [$inst getName]]} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return $cells
+}
+hold_unchanged LOCKED
+set sizable [failing_path_cells]
+dict for {name inst} $sizable {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [dict size $sizable] cells of the start on failing paths may be sized"
 
 # limits, setup and hold misses on extracted wires
-# As in the start's own repair round, setup keeps 0.1 ns in hand for the estimate's optimism.
-# The start's cells are held, as in the route stage, so only new cells are sized.
-hold_unchanged LOCKED
+# As in the start's own repair round, setup keeps 0.05 ns in hand for the estimate's optimism.
 repair_design
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_cell_moves
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_cell_moves
+report_slacks sized
 repair_timing -hold
 hold_unchanged PLACED
+foreach net $reset_held {
+  $net setDoNotTouch 0
+}
 
 # antenna diodes at gates that the repairs added
 source flow/trg_top/diodes.tcl
@@ -227,7 +271,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rewired, [lsort [dict keys $touched]]"
+puts "eco: [dict size $touched] nets rewired"
 global_route -end_incremental
 
 # detailed route, with the tree's drawn nets held as in the start
@@ -238,8 +282,8 @@ foreach name {clk clk_bar_west clk_bar_east} {
   lappend held $net
 }
 detailed_route -output_drc $::env(OUT)/eco_drc.rpt
-set antenna_count [check_antennas -report_file $::env(OUT)/eco_antenna.rpt]
-if {$antenna_count > 0} {
+# Rerouted long nets can break antenna rules again, so the repair is repeated.
+for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(OUT)/eco_antenna.rpt] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   place_new_cells
   detailed_route -output_drc $::env(OUT)/eco_drc.rpt
