@@ -61,3 +61,8 @@ trg_matcher/025,trg_matcher,705ff15,release,0.170,0.000,0.056,,0,973264,61854,"r
 trg_top/021,trg_top,705ff15,release,0.168,0.000,0.020,,0,574190,26114,"release 1.0: clean make signoff, after trg_matcher/025; SIGNOFF PASS with release true; layout identical to run 018; mutants 86.7% and 85%; signoff-own and the read-back pass; flat worst setup +0.168 hold +0.018"
 trg_matcher/026,trg_matcher,01d43a7,sizing,,,,,,,,"release 1.0 RTL with its own bench (make sizing, make sizing-rates): LANES 2 45604 cells 44.78 hits per tick, LANES 3 48111 cells 61.65, LANES 4 51663 cells 75.00 at frame 198; same rates as run 018; the collection test adds 15449 cells, 167 of them flops; LANES stays 4"
 trg_top/024,trg_top,01d43a7,latency,,,,,,,,"hit to merged candidate at the merger's output, aligned streams, no stall (make latency): sparse first 15-16, fourth 18 cycles; four modules with four candidates at once, fourth 21-22; full load first 13-30; RTL and synthesized netlists agree"
+trg_top/022,trg_top,8c78ab4,bench,,,,,,,,"release 1.1 join cases on the 1.0 RTL: stream_enable (held join, earliest join), core_reset (first-word join, also raised by 0x8F00), rejoin (half period) and window (idle write, RV18) fail; each passes on the fixed RTL of eco/trg_top.patch"
+trg_top/023,trg_top,9f14587,mutants,,,,,,,,"seven top survivors as sign-off plants them: window run kills 5 and 108 on planted copies, 98 proved by make formal-align-keep, 2 8 23 91 listed; sign-off 27 of 30 and 18 of 20 on the 1.0 RTL with the new window cases"
+trg_top/026,trg_top,3f703d0,bench,,,,,,,,"release 1.1 RTL and cases (make eco-source): bench 12 runs pass in 44 s, coverage pass, mutants 86.7% and 85%; sign-off ran survivors 5 and 108 in crossings only"
+trg_matcher/027,trg_matcher,09adb5a,coupling,,,,,,,,"coupling check on the 1.0 layouts: partition 270 reset nets over 0.40 (worst 1.228 in the constant tree), top 99 over and 3 without a figure (presetn 0.747, rst_n 0.734); both fail"
+trg_matcher/029,trg_matcher,06f9fdf,formal,,,,,,,,"slot-pointer survivor proved from any equal start by k-induction with invariants (55 s and 72 s); stuck-at-0 copy fails the compare at step 7"
