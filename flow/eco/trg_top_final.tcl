@@ -80,9 +80,9 @@ proc place_new_cells {} {
 # The port nets of rst_n and presetn run 1.2 mm down the channels between the partitions,
 # which have no rows, so they get twice the spacing to their neighbours, assigned before the
 # incremental route starts so that their new guides keep it. Every other reset net has its
-# driver raised one size a round while it stays over the aim. Only a net whose driver is
-# already the largest is split, because the reset tree of 1.0 holds recovery by 0.13 ns and
-# each new stage costs about 0.15.
+# driver raised one size a round while it stays over the aim, and a net whose driver is
+# already the largest is spaced too. No net is split: the reset tree of 1.0 holds recovery by
+# 0.13 ns, and seven splits on its trunk left it 0.20 ns short at sign-off.
 source scripts/coupling_nets.tcl
 set async [async_pins $::env(ASYNC_LIBERTY) $::env(BLOCK_RESET_PINS)]
 set aim [expr {$::env(COUPLING_BAR) - $::env(COUPLING_MARGIN)}]
@@ -104,33 +104,6 @@ proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc split_far_loads {net name} {
-  set block [ord::get_db_block]
-  set driver [driver_of $net]
-  lassign [center [$driver getInst]] origin_x origin_y
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [center [$iterm getInst]] x y
-      lappend loads [list [expr {abs($x - $origin_x) + abs($y - $origin_y)}] $iterm $x $y]
-    }
-  }
-  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set pins {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load $far {
-    lassign $load distance iterm x y
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set units [$block getDbUnitsPerMicron]
-  set x [expr {($origin_x + $sum_x / [llength $far]) / 2.0 / $units}]
-  set y [expr {($origin_y + $sum_y / [llength $far]) / 2.0 / $units}]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
-}
-
 lassign [reset_figures] figures missing
 puts "eco: [dict size [dict filter $figures script {name share} {expr {$share > $::env(COUPLING_BAR)}}]] reset nets over\
   $::env(COUPLING_BAR), [llength $missing] without a figure, worst [lrange [lsort -stride 2 -index 1 -real -decreasing $figures] 0 1]"
@@ -151,13 +124,9 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 global_route -start_incremental
 
-# Nets that the router leaves unpriced, the feeds of the partitions' rst_n pins, are split
-# too, so that their parts are priced. Their paths end on a 5 ns path delay with 3.6 ns to spare.
+# The feeds of the partitions' rst_n pins get no figure from the router. Split, their parts
+# got none either, so they stay as they are.
 set resizes 0
-set splits 0
-foreach name $missing {
-  split_far_loads [$block findNet $name] coupling_split_[incr splits]
-}
 for {set round 1} {$round <= 8} {incr round} {
   lassign [reset_figures] figures missing
   set over [dict filter $figures script {name share} {expr {$share > $::aim && ![dict exists $::spaced $name]}}]
@@ -175,12 +144,14 @@ for {set round 1} {$round <= 8} {incr round} {
     if {$larger ne ""} {
       [$driver getInst] swapMaster [$db findMaster $larger]
       incr resizes
-    } elseif {[regexp {^sg13g2_(buf|inv)_16$} [[[$driver getInst] getMaster] getName]]} {
-      split_far_loads $net coupling_split_[incr splits]
+    } elseif {![dict exists $::spaced $name]} {
+      $net setDoNotTouch 0
+      assign_ndr -ndr RESET_SPACE -net $name
+      dict set ::spaced $name $net
     }
   }
 }
-puts "eco: coupling cure of $resizes resizes and $splits splits, rst_n and presetn spaced"
+puts "eco: coupling cure of $resizes resizes, [dict size $spaced] nets spaced"
 report_slacks cured
 
 # The repairs leave the reset tree alone: on extracted wires they strung chains of some 30
@@ -225,6 +196,67 @@ puts "eco: [dict size $sizable] cells of the start on failing paths may be sized
 # As in the start's own repair round, setup keeps 0.05 ns in hand for the estimate's optimism.
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_cell_moves
+
+# On extracted wires the repair took back every step it tried on the join paths, so the
+# cells on failing paths are raised a size at a time and kept where total slack improves.
+proc larger_master {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+_)(\d+)$} $master -> stem size]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $size} {
+      set larger [[ord::get_db] findMaster $stem$next]
+      if {$larger ne "NULL"} {
+        return $larger
+      }
+    }
+  }
+  return ""
+}
+proc size_failing_paths {sizable rounds} {
+  set sized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set tried {}
+    set gained 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $tried $name] || ![dict exists $sizable $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set inst [dict get $sizable $name]
+        set master [$inst getMaster]
+        set larger [larger_master [$master getName]]
+        if {$larger eq ""} {
+          continue
+        }
+        set worst [sta::worst_slack -max]
+        set total [sta::total_negative_slack -max]
+        $inst swapMaster $larger
+        if {[sta::total_negative_slack -max] > $total + 0.001 && [sta::worst_slack -max] >= $worst} {
+          incr gained
+        } else {
+          $inst swapMaster $master
+        }
+      }
+    }
+    incr sized $gained
+    puts "eco: sizing round $round, $gained cells raised"
+    if {!$gained} {
+      break
+    }
+  }
+  return $sized
+}
+dict for {name inst} [failing_path_cells] {
+  dict set sizable $name $inst
+}
+puts "eco: [size_failing_paths $sizable 4] cells on failing paths raised"
 report_slacks sized
 repair_timing -hold
 hold_unchanged PLACED
