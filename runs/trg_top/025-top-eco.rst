@@ -2,79 +2,131 @@ Run trg_top/025: top ECO, functional and coupling (work in progress)
 ====================================================================
 
 The ECO takes the routed top of release 1.0 (build/trg_top/final/trg_top.odb) to release 1.1 by
-the stages of flow/eco/trg_top.mk. These runs used a provisional patch, the RTL diff of branch
-join-rtl at de235c7, eb9c173 and 0844463 (rtl/trg_align_control.sv, rtl/trg_aligner.sv,
-rtl/trg_merger.sv), in place of eco/trg_top.patch, with ECO_PATCH pointing at it and THREADS=6.
-The partition views were the partition ECO's of 13:43 (build/eco/trg_matcher/views).
+the stages of flow/eco/trg_top.mk. The runs below are of two kinds. The runs of 13:00 to 14:47
+used a provisional patch, the RTL diff of branch join-rtl at de235c7, eb9c173 and 0844463, with
+ECO_PATCH pointing at it. The runs from 15:14 on used the committed eco/trg_top.patch (3f703d0),
+which also changes rtl/trg_top.sv. All ran with THREADS=6 and the partition ECO's views
+(build/eco/trg_matcher/views).
+
+========= ================================================================================
+run       what
+========= ================================================================================
+P         provisional patch, route stage and final stage of 14:47 (final did not extract)
+R         real patch, route stage of 15:21 (rebuilt at 15:59 with the same figures)
+F1        real patch, final stage of 15:45 at 99b2866, checks in build/signoff_topeco2/final1
+F2        real patch, final stage of 16:00 at 2a0e458, checks in build/signoff_topeco2/final2,
+          frozen with the except list of 323b757 in build/signoff_topeco2/final2_frozen
+========= ================================================================================
 
 Method
 ------
 
-Synthesis of the patched RTL with the 1.0 script gave 17,479 cells and 5,532 registers, the
-same register count as 1.0. Eighty registers come under new names (an enable was inferred, so
-``$_DFF_PP0_`` became ``$_DFFE_PP0P_``) and keep their routed names and places. The target
-netlist is the 1.0 routed netlist in which every register, macro and output input whose cone
-differs from 1.0's synthesis takes the new cone. The layout tool's netlist update then found
-149 inputs with another function, brought 963 gates and removed the old gates that no longer
-serve; the other candidate cones were proved equal and kept.
+Synthesis of the patched RTL with the 1.0 script gives the target cones. The target netlist is
+the 1.0 routed netlist in which every register, macro and output input whose cone differs from
+1.0's synthesis takes the new cone. With the real patch the layout tool's netlist update found
+2,504 nets with other pins. The start's cells are held (LOCKED) through placement and repair, and
+new cells are placed by an incremental, timing- and routability-driven global placement around
+them.
 
-The start's cells are LOCKED through placement and repair. New cells are placed by an
-incremental, timing- and routability-driven global placement around them, then legalized.
+The final stage reads parasitics extracted as sign-off extracts them and cures the reset nets.
+A net over the aim of 0.36 has its driver raised one size a round. A net whose driver is already
+sg13g2_buf_16 gets double spacing (rule RESET_SPACE), as do the port nets rst_n and presetn, and
+the rule is assigned before the incremental route starts. No reset net is split: in F1 the splits
+put seven new stages on the trunk from u_core_reset.stage2 and recovery failed by 0.198 ns. The
+reset nets are dont_touch through the repairs. Then the cells on failing setup paths, the start's
+included, are raised a size at a time where total negative slack improves, because on extracted
+wires repair_timing took back every step it tried (F1: -0.956 ns before and after). Only the nets
+of changed cells are rerouted, and antenna repair is repeated up to three times.
 
 Results
 -------
 
-Frozen check of the route stage (build/eco/trg_top/route/trg_top.def, configuration
-signoff/trg_top_eco.toml with that DEF, ``--only frozen``):
+Slow corner setup, worst and total negative slack in ns:
 
-============== =====
-figure         value
-============== =====
-cells_added    3,061
-cells_removed  436
-cells_resized  0
-cells_moved    0
-nets_rerouted  7,084
-============== =====
+=================================================== ===== ======= =======
+stage                                               run   WNS     TNS
+=================================================== ===== ======= =======
+start, 1.0 parasitics                               R     +0.158  0
+patched, global routes                              P     -0.559  -18.9
+patched, global routes                              R     -0.463  -6.2
+repaired, global routes                             P     -0.424  -7.5
+repaired, global routes                             R     -0.138  -1.4
+route stage, extracted                              P     -0.981  -156.0
+route stage, extracted                              R     -0.956  -120.0
+final, sized, before routing                        F2    -0.751  -41.9
+final, routed and extracted                         F1    -0.985  -110.7
+final, routed and extracted                         F2    -0.935  -73.8
+sign-off slack check                                F1    -0.897  -82.2
+sign-off slack check                                F2    -0.851  -60.0
+=================================================== ===== ======= =======
 
-Ports, pins, pin order, outline and clock tree held. Placement failed only on the 436 removed
-cells of the replaced cones; no start cell moved.
+Sign-off checks (``--only frozen,slack,electrical,routing,antenna``):
 
-Timing, slow corner setup worst slack in ns:
+============ ======================================== ========================================
+check        F1                                       F2
+============ ======================================== ========================================
+frozen       fail, placement 397 changes              pass 7 of 7 with the except list
+slack        fail, setup -0.897, recovery -0.198      fail, setup -0.851 (283 ends); recovery
+                                                      +0.295, removal +0.320, hold +0.031
+electrical   pass                                     pass
+routing      pass                                     pass
+antenna      pass                                     pass
+============ ======================================== ========================================
 
-======================================= ======= =====
-stage                                   WNS     TNS
-======================================= ======= =====
-start, 1.0 parasitics                   +0.158  0
-patched, global routes                  -0.559  -18.9
-repaired, global routes                 -0.424  -7.5
-route stage, extracted                  -0.981  -156.0
-======================================= ======= =====
+Frozen figures of F2: 2,408 cells added, 297 removed, 331 resized, 198 moved and 7,023 nets
+rerouted. The 495 start cells that placement lists (the 297 removed cells of replaced cones and
+the raised cells that legalization moved) are the except list of signoff/trg_top_eco.toml,
+written by flow/eco/frozen_except.py. It must be written again whenever the final layout changes.
 
-Hold held at both corners (fast +0.048 ns extracted). The patch makes a new path from one
-aligner's port data through the join logic of trg_align_control to another aligner's
-hit_ready (u_aligner3.port_data to u_aligner0.hit_ready, about 45 gates across the spine),
-which did not exist in 1.0. Synthesis estimated it met with 0.07 ns to spare, but with the
-start's cells held it misses by about 1 ns once extracted.
+The route stage of R and both final stages ended with 0 routing violations, 0 antenna
+violations and 0 wiring faults in the layout tool's own checks. F2 rerouted 879 nets. The
+recovery, removal and hold figures of F2 are the worst over the three corners and both modes.
 
-The route stage took 2 to 12 minutes, the final stage 8 to 12.
+Coupling check (``make coupling-check-trg_top COUPLING_ROOT=build/eco``), FAIL on both:
+
+====================================== ============ ============
+figure                                 F1           F2
+====================================== ============ ============
+reset nets over 0.40                   26           32
+reset nets without a figure            6            3
+worst                                  rst_n 0.729  rst_n 0.729
+====================================== ============ ============
+
+Before routing, F2's cure left no reset net over 0.36 but those it spaced. Routed, 32 are over
+the bar: rst_n 0.729 and presetn 0.727 with double spacing, and nets of 290 to 910 um driven by
+sg13g2_buf_16 (net13123 0.649, net8260 0.615, net4924 0.536). Spacing barely moves the estimate,
+and the drivers raised by the cure are legalized elsewhere, so their rerouted wires differ from
+the ones that were priced. The three feeds of the partitions' rst_n pins (net8420, net8421,
+net8855) get no figure. In F1 they were split, and the six new nets got none either.
+
+Timing
+------
+
+The worst paths are new cones of the patch and are listed with a proposed RTL restructure in the
+top ECO timing notes. Two groups fail:
+
+- u_aligner2.port_data[44] to u_aligner2.hit_ready (F2, -0.851): the port tick's join compare
+  in trg_align_control (``has_reached(port_tick, stream_join_tick)``, then ``keep``) and the
+  aligner's spill count to ``hit_ready``.
+- u_align.g_stream_join[0].value[12] to u_merger.target[7] (F1, -0.897): the merger's
+  ``has_reached`` of each join tick, ``pending``, the pair mux and a second 16-bit compare of the
+  pair ticks in series before ``earliest``.
+
+Sizing alone gains about 0.2 ns, and rerouting the raised cells gives some of it back.
 
 What failed on the way
 ----------------------
 
-- New cells legalized where the netlist update put them, in the middle of the spine, left
-  12,000 routing violations that did not clear. Incremental global placement cured that.
-- Without timing-driven placement the patched paths missed by 4.1 ns on global routes.
-- The repairs moved 470 start cells though cell moves were off, so the start's cells are held
-  during them. Letting the repairs size them and putting the moved cells back cost 2 ns more.
-- The final stage (coupling cure and repair on extracted wires) did not finish. Its coupling
-  rounds took the reset nets over 0.36 from 154 to 3 (276 resizes, 39 splits, rst_n and presetn
-  on a double-spacing rule), but the rerouting of 8,573 nets left 8,952 wiring faults. In the
-  last run the route stage itself ended with 26 violations and 6 antenna violations, so
-  extraction stopped.
+- P: new cells legalized where the netlist update put them left 12,000 routing violations;
+  incremental global placement cured that. Without timing-driven placement the patched paths
+  missed by 4.1 ns on global routes.
+- P: the final stage's repair_design and repair_timing strung chains of about 30 buffers on the
+  reset tree and rerouted 8,573 nets with 8,952 wiring faults, and the route stage ended with 26
+  violations, so extraction stopped.
+- F1: seven reset splits cost recovery; splitting the unpriced partition feeds gave unpriced nets.
 
 Not run
 -------
 
-No final layout exists, so the coupling check, equiv, rtl, slack, electrical and routing checks,
-the stream, fill and views of the ECO top were not run. The real eco/trg_top.patch was not used.
+The stream, fill and views of the ECO top, and the equiv, rtl, drc and lvs checks. Hold in shift
+mode and the other corners were read only from the slack check.
