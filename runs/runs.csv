@@ -66,3 +66,4 @@ trg_top/023,trg_top,9f14587,mutants,,,,,,,,"seven top survivors as sign-off plan
 trg_top/026,trg_top,3f703d0,bench,,,,,,,,"release 1.1 RTL and cases (make eco-source): bench 12 runs pass in 44 s, coverage pass, mutants 86.7% and 85%; sign-off ran survivors 5 and 108 in crossings only"
 trg_matcher/027,trg_matcher,09adb5a,coupling,,,,,,,,"coupling check on the 1.0 layouts: partition 270 reset nets over 0.40 (worst 1.228 in the constant tree), top 99 over and 3 without a figure (presetn 0.747, rst_n 0.734); both fail"
 trg_matcher/029,trg_matcher,06f9fdf,formal,,,,,,,,"slot-pointer survivor proved from any equal start by k-induction with invariants (55 s and 72 s); stuck-at-0 copy fails the compare at step 7"
+trg_matcher/030,trg_matcher,11cbd30,signoff,0.030,0.000,0.058,,0,982314,62832,"partition coupling ECO judged whole in the work build: SIGNOFF PASS (30 checks, frozen against the 1.0 DEF), after a first run failed only record; func slow setup +0.167, shift +0.030"

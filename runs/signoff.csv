@@ -16,6 +16,23 @@ trg_matcher,setup_slack_ns,0.170413
 trg_matcher,synth_cells,51663
 trg_matcher,timed_endpoints,38435
 trg_matcher,wire_length_um,4.15652e+06
+trg_matcher_eco,bench_cycles,5982
+trg_matcher_eco,bench_hit_to_first_candidate_cycles,8
+trg_matcher_eco,bench_hit_to_fourth_candidate_cycles,11
+trg_matcher_eco,bench_hits_per_tick,75
+trg_matcher_eco,cell_area_um2,982314
+trg_matcher_eco,core_area_um2,1.66851e+06
+trg_matcher_eco,die_area_um2,1.6898e+06
+trg_matcher_eco,excepted_endpoints,7516
+trg_matcher_eco,exceptions,6
+trg_matcher_eco,hold_slack_ns,0.057749
+trg_matcher_eco,max_delays_ns,5
+trg_matcher_eco,period_ns,6.666
+trg_matcher_eco,power_mw,32.4752
+trg_matcher_eco,setup_slack_ns,0.029592
+trg_matcher_eco,synth_cells,51663
+trg_matcher_eco,timed_endpoints,38435
+trg_matcher_eco,wire_length_um,4.12324e+06
 trg_top,bench_hits_per_tick,75
 trg_top,bench_tp_latency_cycles,21
 trg_top,cell_area_um2,574190
