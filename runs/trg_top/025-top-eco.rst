@@ -124,6 +124,11 @@ What failed on the way
   reset tree and rerouted 8,573 nets with 8,952 wiring faults, and the route stage ended with 26
   violations, so extraction stopped.
 - F1: seven reset splits cost recovery; splitting the unpriced partition feeds gave unpriced nets.
+- A trial of F2 in a scratch folder that also kept the spaced buf_16 nets on Metal5 and TopMetal1
+  gave 28 nets over 0.40 in place of 32 and setup -0.984 ns in place of -0.935 (layout tool's
+  extraction), with 0 routing and antenna violations. It is not in the flow. On the routed F2, the
+  same layers alone took net13123 from 0.656 to 0.455 and net8260 from 0.616 to 0.423, and rst_n
+  and presetn did not move (0.738, 0.742).
 
 Not run
 -------
