@@ -67,3 +67,5 @@ trg_top/026,trg_top,3f703d0,bench,,,,,,,,"release 1.1 RTL and cases (make eco-so
 trg_matcher/027,trg_matcher,09adb5a,coupling,,,,,,,,"coupling check on the 1.0 layouts: partition 270 reset nets over 0.40 (worst 1.228 in the constant tree), top 99 over and 3 without a figure (presetn 0.747, rst_n 0.734); both fail"
 trg_matcher/029,trg_matcher,06f9fdf,formal,,,,,,,,"slot-pointer survivor proved from any equal start by k-induction with invariants (55 s and 72 s); stuck-at-0 copy fails the compare at step 7"
 trg_matcher/030,trg_matcher,11cbd30,signoff,0.030,0.000,0.058,,0,982314,62832,"partition coupling ECO judged whole in the work build: SIGNOFF PASS (30 checks, frozen against the 1.0 DEF), after a first run failed only record; func slow setup +0.167, shift +0.030"
+trg_matcher/028,trg_matcher,587dc38,eco,0.003,0.000,0.055,,0,982314,62832,"partition coupling ECO on the 1.0 layout: 1653 tie cells for the constant tree, rst_n tree drivers raised, split or spaced; coupling check PASS worst 0.392; frozen, slack and electrical pass; slack from the stage's own report at sign-off capacitance"
+trg_top/025,trg_top,2abfbd8,eco,-0.851,-60.0,0.031,,0,,,"top functional and coupling ECO on the 1.0 layout with the real patch: 0 routing and antenna violations, frozen 7 of 7 with 495 excepted cells, setup -0.851 on new join cones, coupling check FAIL (32 nets over 0.40, 3 without a figure); not signed off"

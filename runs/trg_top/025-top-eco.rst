@@ -135,3 +135,15 @@ Not run
 
 The stream, fill and views of the ECO top, and the equiv, rtl, drc and lvs checks. Hold in shift
 mode and the other corners were read only from the slack check.
+
+Patch change after these runs
+-----------------------------
+
+Commit 5839b16 changes the patch's merger so that the pair winners of the join ticks are compared by selecting among
+four cross compares made beside the pair compares, as the second timing group above proposes. The next state of
+``target`` was proved equal to that of the previous patch with Yosys (``equiv_make``, ``equiv_simple``,
+``equiv_status -assert``: 3,825 cells proven, 0 unproven), and the proof was seen to fail, with ``earliest_high``
+unproven, when the select indices were swapped. All twelve top bench runs pass on it. A generic-gate estimate of the
+cone to ``target`` falls from 43 to 32 levels. The ECO layout was not built again with it, so its slack is not
+known, and the first timing group (port tick to ``hit_ready``) is unchanged: registering its compare as proposed
+would put a third 16-bit compare in series on the CTRL write's path to the join tick, so it was not made.
