@@ -20,6 +20,11 @@ ECO_START := build/trg_top/final
 ECO_TOP_SCRIPTS = $(wildcard flow/eco/trg_top*.tcl) flow/eco/trg_top_netlist.py $(wildcard flow/common/*.tcl) \
 	flow/trg_top/diodes.tcl scripts/coupling_nets.tcl $(TOP_CONFIG) $(LAYOUT_HOOKS)
 
+# The top's ECO runs beside the partition's on a share of the cores. Its thread count is pinned
+# here, over the command line's too, since the router's results depend on it.
+ECO_TOP_THREADS := 6
+$(ECO_TOP)/%: override THREADS = $(ECO_TOP_THREADS)
+
 # reset nets are cured this far below the coupling check's bar
 ECO_TOP_COUPLING_MARGIN := 0.04
 ECO_TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TOP_CONFIG)) \
