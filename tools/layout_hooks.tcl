@@ -150,3 +150,11 @@ proc keep_nets_on_layers {names layers} {
     set_net_routing -layers $layers [get_nets $name]
   }
 }
+
+# Estimates of wires from the extraction rules that sign-off's parasitics come from, in place of
+# the platform's wire values. On the top's ECO the platform's values read the slow corner's
+# setup 0.8 ns better than extraction, the rules 0.25 ns.
+proc estimate_by_rules {rules} {
+  set_estimate_model forecast
+  set_extraction_rules_file -flow $rules
+}
