@@ -83,11 +83,11 @@ $(ECO_TOP)/netlist/trg_top.v: $(ECO_TOP)/netlist/inputs.sha
 # the start takes the netlist; new cells are placed, clocked and routed
 $(ECO_TOP)/route/inputs.sha: $(ECO_TOP)/netlist/trg_top.v force
 	$(call stamp,$< $(ECO_START)/trg_top.odb $(foreach corner,$(CORNERS),$(ECO_START)/trg_top_$(corner).spef) $(TOP_FLOW_SDC) \
-	  $(ECO_MATCHER_LIBS) $(ECO_TOP_SCRIPTS),THREADS CORNERS)
+	  $(ECO_MATCHER_LIBS) $(TOP_RCX_RULES) $(ECO_TOP_SCRIPTS),THREADS CORNERS)
 
 $(ECO_TOP)/route/trg_top.odb: $(ECO_TOP)/route/inputs.sha
 	env $(ECO_TOP_SETTINGS) INPUT=$(ECO_START)/trg_top.odb START_SPEF_DIR=$(ECO_START) NETLIST=$(ECO_TOP)/netlist/trg_top.v \
-	  SDC=$(TOP_FLOW_SDC) OUT=$(@D) $(LAYOUT) -log $(@D)/eco.log flow/eco/trg_top.tcl
+	  SDC=$(TOP_FLOW_SDC) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) $(LAYOUT) -log $(@D)/eco.log flow/eco/trg_top.tcl
 	@test -s $@
 
 # the reset coupling fix and a repair round on extracted wires, then the routed netlist and the

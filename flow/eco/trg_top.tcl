@@ -3,6 +3,8 @@ source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
+use_lef_cut_resistance
+estimate_by_rules [slow_corner_rules $::env(RCX_RULES) $::env(OUT)/rcx_slow.rules]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -151,8 +153,9 @@ global_route -start_incremental
 # The repairs legalize what they add by moving neighbours aside, which moved 470 cells of the
 # start even without cell moves, so the start's cells are held through them and only new cells
 # are sized. Sizing them too and putting the moved cells back pushed the sized ones far off,
-# and the patched paths lost 2 ns more. The margin stands for the global routes' optimism on
-# the patched paths, about 0.9 ns against extraction.
+# and the patched paths lost 2 ns more. The estimates follow the slow corner's extraction rules,
+# since the platform's wire values read the patched paths 0.8 ns better than extraction. The
+# margin stands for what they still miss, detours and the clock's own wires, about 0.3 ns.
 hold_unchanged LOCKED
 repair_design
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_cell_moves
@@ -203,7 +206,6 @@ foreach name {clk clk_bar_west clk_bar_east} {
   $net setSpecial
   lappend held $net
 }
-use_lef_cut_resistance
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
 set antenna_count [check_antennas -report_file $::env(OUT)/route_antenna.rpt]
 if {$antenna_count > 0} {

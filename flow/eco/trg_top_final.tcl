@@ -22,6 +22,7 @@ proc report_slacks {stage} {
 # The kit's rules are nominal alone, so the slow corner takes 12% more capacitance and the fast
 # corner 12% less, by the unit of capacitance in the written file.
 use_lef_cut_resistance
+estimate_by_rules [slow_corner_rules $::env(RCX_RULES) $::env(OUT)/rcx_slow.rules]
 define_process_corner -ext_model_index 0 nominal
 proc read_extracted {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
