@@ -47,6 +47,7 @@ ci-model:
 ci-formal:
 	$(MAKE) formal-slot-pointer FORMAL=$(CI)/formal
 	$(MAKE) formal-align-keep FORMAL=$(CI)/formal
+	$(MAKE) formal-eco-restructure FORMAL=$(CI)/formal
 
 ci-function:
 	$(MAKE) ci-function-trg_matcher

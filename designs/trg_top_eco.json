@@ -67,18 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=skew",
-      "+test=latency",
-      "+test=stream_enable",
-      "+test=stalls",
-      "+test=dump_after_reset",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=registers",
-      "+test=window",
-      "+test=crossings",
-      "+test=rejoin"
+      "+test=workload +cases=build/eco/source/tests/cases/trg_top",
+      "+test=skew +cases=build/eco/source/tests/cases/trg_top",
+      "+test=latency +cases=build/eco/source/tests/cases/trg_top",
+      "+test=stream_enable +cases=build/eco/source/tests/cases/trg_top",
+      "+test=stalls +cases=build/eco/source/tests/cases/trg_top",
+      "+test=dump_after_reset +cases=build/eco/source/tests/cases/trg_top",
+      "+test=core_reset +cases=build/eco/source/tests/cases/trg_top",
+      "+test=apb_reset +cases=build/eco/source/tests/cases/trg_top",
+      "+test=registers +cases=build/eco/source/tests/cases/trg_top",
+      "+test=window +cases=build/eco/source/tests/cases/trg_top",
+      "+test=crossings +cases=build/eco/source/tests/cases/trg_top",
+      "+test=rejoin +cases=build/eco/source/tests/cases/trg_top"
     ]
   },
   "spec": "doc/plan.rst",

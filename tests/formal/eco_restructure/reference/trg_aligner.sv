@@ -1,0 +1,273 @@
+module trg_aligner (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [47:0] hit_data,
+  input  logic        hit_valid,
+  output logic        hit_ready,
+
+  output logic        port_valid,
+  output logic [15:0] port_tick,
+  output logic        last_new,
+  output logic [15:0] last_tick,
+  output logic [15:0] next_tick,
+  input  logic        keep,
+  input  logic        joining,
+  input  logic        flush,
+  input  logic [15:0] release_tick,
+  input  logic        release_valid,
+  output logic [8:0]  discarded,
+
+  output logic        sram_enable,
+  output logic        sram_write,
+  output logic [7:0]  sram_addr,
+  output logic [47:0] sram_wdata,
+  input  logic [47:0] sram_rdata,
+
+  output logic [47:0] part_data,
+  output logic        part_valid,
+  input  logic        part_ready
+);
+
+  // a is later than b when (a - b) mod 2^16 lies from 1 to 32767; the borrow into bit 15 comes
+  // from a compare of the low bits in five groups of three, so that no carry ripples
+  function automatic logic later(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return (a != b) & ~(a[15] ^ b[15] ^ below);
+  endfunction
+
+  // a has reached b when it is b or later than b, so of two ticks 32,768 apart neither has
+  // reached the other
+  function automatic logic has_reached(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return ~(a[15] ^ b[15] ^ below);
+  endfunction
+
+  // port register
+  logic [47:0] port_data;
+  logic        take;
+  logic        port_clk;
+  logic        port_move;
+
+  assign take = hit_valid & hit_ready;
+
+  trg_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+    end else begin
+      port_data <= hit_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      last_new <= 1'b0;
+    end else begin
+      port_valid <= take | (port_valid & ~port_move & ~flush);
+      last_new <= take;
+    end
+  end
+
+  // join flag in place of peak time bit 0, set only on the word that joins; a stream waiting to
+  // join has nothing queued, so that word always moves on in the cycle that it joins
+  logic [47:0] port_word;
+
+  always_comb begin
+    port_word = port_data;
+    port_word[12] = joining;
+  end
+
+  assign port_tick = port_data[45:30];
+  assign last_tick = port_data[45:30];
+  assign next_tick = take ? hit_data[45:30] : port_data[45:30];
+
+  // flop fifo
+  logic        fifo_push;
+  logic [47:0] fifo_push_data;
+  logic        fifo_pop;
+  logic        fifo_head_valid;
+  logic [47:0] fifo_head_data;
+  logic [3:0]  fifo_count;
+  logic        fifo_room;
+  logic        released;
+  logic        out_ready;
+
+  trg_fifo #(
+    .WIDTH (48),
+    .DEPTH (8)
+  ) u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .flush      (flush),
+    .push       (fifo_push),
+    .push_data  (fifo_push_data),
+    .pop        (fifo_pop),
+    .head_valid (fifo_head_valid),
+    .head_data  (fifo_head_data),
+    .count      (fifo_count)
+  );
+
+  assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]);
+  assign fifo_pop = fifo_head_valid & released & out_ready & ~flush;
+  assign fifo_room = ~fifo_count[3] | fifo_pop;
+
+  // spill fifo in the sram
+  logic        drain;
+  logic [8:0]  spill_count;
+  logic [7:0]  spill_write_pointer;
+  logic [7:0]  spill_read_pointer;
+  logic        read_issued;
+  logic        capture_valid;
+  logic [47:0] capture_data;
+  logic        capture_clk;
+  logic        spill_empty;
+  logic        port_keep;
+  logic        port_discard;
+  logic        port_to_fifo;
+  logic        port_to_sram;
+  logic        spill_read;
+  logic [3:0]  reserved;
+  logic [8:0]  spill_count_next;
+  logic        drain_next;
+
+  assign spill_empty = spill_count == 9'd0;
+  assign port_keep = port_valid & keep & ~flush;
+  assign port_discard = port_valid & ~keep;
+  assign port_to_fifo = port_keep & ~drain & spill_empty & ~read_issued & ~capture_valid & fifo_room;
+  assign port_to_sram = port_keep & ~drain & ~port_to_fifo & ~spill_count[8];
+  assign port_move = port_to_fifo | port_to_sram | port_discard;
+
+  // reads are issued only while the fifo can take every word in flight
+  assign reserved = fifo_count + 4'(read_issued) + 4'(capture_valid);
+  assign spill_read = drain & ~spill_empty & (reserved < 4'd8) & ~flush;
+
+  assign fifo_push = (capture_valid | port_to_fifo) & ~flush;
+  assign fifo_push_data = capture_valid ? capture_data : port_word;
+
+  assign sram_enable = port_to_sram | spill_read;
+  assign sram_write = port_to_sram;
+  assign sram_addr = port_to_sram ? spill_write_pointer : spill_read_pointer;
+  assign sram_wdata = port_word;
+
+  trg_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // sram read data goes straight into this register
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_data <= '0;
+    end else begin
+      capture_data <= sram_rdata;
+    end
+  end
+
+  assign spill_count_next = spill_count + 9'(port_to_sram) - 9'(spill_read);
+
+  always_comb begin
+    drain_next = drain;
+    if (flush) begin
+      drain_next = 1'b0;
+    end else if (drain) begin
+      drain_next = ~(spill_empty & ~read_issued & ~capture_valid);
+    end else begin
+      drain_next = ~spill_empty & fifo_pop;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= 1'b0;
+      spill_count <= '0;
+      spill_write_pointer <= '0;
+      spill_read_pointer <= '0;
+      read_issued <= 1'b0;
+      capture_valid <= 1'b0;
+      hit_ready <= 1'b0;
+    end else if (flush) begin
+      drain <= 1'b0;
+      spill_count <= '0;
+      spill_write_pointer <= '0;
+      spill_read_pointer <= '0;
+      read_issued <= 1'b0;
+      capture_valid <= 1'b0;
+      hit_ready <= 1'b1;
+    end else begin
+      drain <= drain_next;
+      spill_count <= spill_count_next;
+      if (port_to_sram) begin
+        spill_write_pointer <= spill_write_pointer + 1'b1;
+      end
+      if (spill_read) begin
+        spill_read_pointer <= spill_read_pointer + 1'b1;
+      end
+      read_issued <= spill_read;
+      capture_valid <= read_issued;
+      hit_ready <= ~drain_next & (spill_count_next < 9'd255);
+    end
+  end
+
+  // discarded words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discarded <= '0;
+    end else if (flush) begin
+      discarded <= 9'(port_valid) + 9'(fifo_count) + spill_count + 9'(read_issued) + 9'(capture_valid);
+    end else begin
+      discarded <= 9'(port_discard);
+    end
+  end
+
+  // output beside the partition
+  trg_skid #(
+    .WIDTH (48)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (fifo_pop),
+    .in_data   (fifo_head_data),
+    .in_ready  (out_ready),
+    .out_valid (part_valid),
+    .out_data  (part_data),
+    .out_ready (part_ready)
+  );
+
+endmodule
