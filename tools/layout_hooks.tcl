@@ -158,3 +158,38 @@ proc estimate_by_rules {rules} {
   set_estimate_model forecast
   set_extraction_rules_file -flow $rules
 }
+
+# The same estimate for nets that end on reset pins of blocks, whose views give those pins no
+# recovery check, so that the router does not take the nets for reset nets and leaves them out
+# even with a path end at the pin. Within a trial that is undone, each such pin gets a register
+# beside it whose reset pin joins the pin's net, clocked by the first clock's source net.
+proc coupling_shares_at_block_resets {block_pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dfrbp_1]
+  set clock [$block findNet [get_full_name [get_nets -of_objects [lindex [get_property [lindex [all_clocks] 0] sources] 0]]]]
+  begin_trial
+  $clock setDoNotTouch 0
+  set count 0
+  foreach pin $block_pins {
+    lassign [split $pin /] name terminal
+    set iterm [[$block findInst $name] findITerm $terminal]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set probe [odb::dbInst_create $block $master coupling_reset_probe_$count]
+    set box [$iterm getBBox]
+    $probe setLocation [$box xMin] [$box yMin]
+    $probe setPlacementStatus PLACED
+    $net setDoNotTouch 0
+    [$probe findITerm RESET_B] connect $net
+    [$probe findITerm CLK] connect $clock
+    incr count
+  }
+  set shares [coupling_shares]
+  end_trial -undo
+  if {[$block findInst coupling_reset_probe_0] ne "NULL"} {
+    error "coupling_shares_at_block_resets: the trial was not undone"
+  }
+  return $shares
+}
