@@ -193,3 +193,20 @@ proc coupling_shares_at_block_resets {block_pins} {
   }
   return $shares
 }
+
+# Effort of the session's repairs and placements (low, normal, high or top).
+proc set_layout_effort {level} {
+  set_effort $level
+}
+
+# A try on the design that can be taken back, wires and all.
+proc try_begin {} {
+  begin_trial
+}
+proc try_end {undo} {
+  if {$undo} {
+    end_trial -undo
+  } else {
+    end_trial -keep
+  }
+}
