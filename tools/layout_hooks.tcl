@@ -50,14 +50,6 @@ proc set_repair_area_per_period {area} {
   set_opt_config -area_per_period $area
 }
 
-# Functional ECO: the design takes on the registers', blocks' and ports' signals of a new
-# netlist and keeps the cells and wires that still serve. New cells stand near their loads,
-# not yet legal. Returns the number of nets whose pins changed.
-proc take_netlist {netlist} {
-  puts "hook: update_netlist $netlist"
-  return [update_netlist $netlist]
-}
-
 # The router's estimate of the glitch that switching neighbours put on a net, as a share of the
 # supply, for every net that it prices: a dict of net name and share. It is the figure that
 # repair_design prints for the worst net ahead of set or reset pins (RSZ-9971); laypnr has no
