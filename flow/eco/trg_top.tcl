@@ -47,7 +47,11 @@ global_route -start_incremental
 
 # the patched netlist
 # Its registers, blocks and ports take their new signals, and what still serves stays.
-puts "eco: [take_netlist $::env(NETLIST)] nets with other pins"
+# The update by proven-equal nets joined cones that the logic keeps apart (the merger's input
+# fifos came to wait for the aligners' tick compares, -0.63 ns), so the edits are made cell by
+# cell as the target netlist has them.
+source flow/eco/trg_top_apply.tcl
+puts "eco: [apply_netlist $::env(EDITS)] pins connected by the edit list"
 global_connect
 
 # only new and resized cells move
@@ -158,7 +162,8 @@ global_route -start_incremental
 # margin stands for what they still miss, detours and the clock's own wires, about 0.3 ns.
 hold_unchanged LOCKED
 repair_design
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_cell_moves
+set_layout_effort high
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_cell_moves -skip_pin_swap
 hold_unchanged PLACED
 puts "eco: [protect_gates patch_repair_antenna] antenna diodes at gates of the repair"
 place_new_cells
