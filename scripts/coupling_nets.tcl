@@ -120,6 +120,11 @@ proc reset_net_shares {nets ties block_pins} {
   if {[dict size $ties] || [llength $endpoints]} {
     set tied [coupling_shares_behind_ties [dict values $ties] $endpoints]
   }
+  # the partitions' views give their reset pins no check, so their feeds are read with a probe
+  set at_blocks {}
+  if {[llength $endpoints]} {
+    set at_blocks [coupling_shares_at_block_resets $endpoints]
+  }
   set figures {}
   set missing {}
   foreach name [dict keys $nets] {
@@ -127,6 +132,8 @@ proc reset_net_shares {nets ties block_pins} {
       dict set figures $name [dict get $shares $name]
     } elseif {[dict exists $tied $name]} {
       dict set figures $name [dict get $tied $name]
+    } elseif {[dict exists $at_blocks $name]} {
+      dict set figures $name [dict get $at_blocks $name]
     } else {
       lappend missing $name
     }

@@ -85,6 +85,7 @@ proc place_new_cells {} {
 # already the largest is spaced too. No net is split: the reset tree of 1.0 holds recovery by
 # 0.13 ns, and seven splits on its trunk left it 0.20 ns short at sign-off.
 source scripts/coupling_nets.tcl
+source flow/eco/trg_top_coupling.tcl
 set async [async_pins $::env(ASYNC_LIBERTY) $::env(BLOCK_RESET_PINS)]
 set aim [expr {$::env(COUPLING_BAR) - $::env(COUPLING_MARGIN)}]
 proc reset_figures {} {
@@ -196,7 +197,7 @@ puts "eco: [dict size $sizable] cells of the start on failing paths may be sized
 # limits, setup and hold misses on extracted wires
 # As in the start's own repair round, setup keeps 0.05 ns in hand for the estimate's optimism.
 repair_design
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_cell_moves
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_cell_moves -skip_pin_swap
 
 # On extracted wires the repair took back every step it tried on the join paths, so the
 # cells on failing paths are raised a size at a time and kept where total slack improves.
@@ -260,9 +261,17 @@ dict for {name inst} [failing_path_cells] {
 puts "eco: [size_failing_paths $sizable 4] cells on failing paths raised"
 report_slacks sized
 repair_timing -hold
+# hold buffers of size 1 at the SRAMs' data pins broke their slew limit
+repair_design
 hold_unchanged PLACED
 foreach net $reset_held {
   $net setDoNotTouch 0
+}
+
+# reset nets still over the aim on the repaired design
+set coupling_rewire [cure_reset_coupling $async $aim]
+dict for {name net} $spaced {
+  dict set coupling_rewire $name $net
 }
 
 # antenna diodes at gates that the repairs added
@@ -271,67 +280,207 @@ puts "eco: [protect_gates final_antenna] antenna diodes at gates of the repairs"
 place_new_cells
 check_placement -verbose
 
-# rewire the touched nets
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
+# cells and connections, to find what a round changed
+proc snapshot {} {
+  set cells {}
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  return [list $cells $pins]
+}
+
+# rewire the nets of changed cells and connections, with the tree's drawn nets held as in the start
+proc route_changes {cells_before pins_before extra} {
+  set block [ord::get_db_block]
+  set touched $extra
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name $net
+    }
   }
-  set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name $net
+  # the cure's tie cells remove nets that it had named, so nets are found again by name
+  set rewired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rewired
   }
-}
-dict for {name net} $spaced {
-  dict set touched $name $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rewired"
-global_route -end_incremental
+  puts "eco: $rewired nets rewired"
+  global_route -end_incremental
 
-# detailed route, with the tree's drawn nets held as in the start
-set held {}
-foreach name {clk clk_bar_west clk_bar_east} {
-  set net [$block findNet $name]
-  $net setSpecial
-  lappend held $net
-}
-detailed_route -output_drc $::env(OUT)/eco_drc.rpt
-# Rerouted long nets can break antenna rules again, so the repair is repeated.
-for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(OUT)/eco_antenna.rpt] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  place_new_cells
+  set held {}
+  foreach name {clk clk_bar_west clk_bar_east} {
+    set net [$block findNet $name]
+    $net setSpecial
+    lappend held $net
+  }
   detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+  # Rerouted long nets can break antenna rules again, so the repair is repeated.
+  for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(OUT)/eco_antenna.rpt] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    place_new_cells
+    detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+  }
+  foreach net $held {
+    $net clearSpecial
+  }
+
+  # fill, without decap cells
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
 }
-foreach net $held {
-  $net clearSpecial
+route_changes $before $pins_before $coupling_rewire
+check_placement -verbose
+read_extracted
+report_slacks routed
+
+# Pins over their slew limit on routed wires get a buffer six sevenths along their wire, near the
+# pin: the SRAMs' data nets went round the SRAM band for up to 1.8 mm, and a buffer halfway left
+# the second half over the limit.
+set ::slew_splits 0
+proc split_slew_nets {} {
+  set block [ord::get_db_block]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set iterm [[$block findInst $name] findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set point [lindex [coupling_wire_points $net 7] end]
+    set buffer slew_split_$::slew_splits
+    insert_buffer -buffer_cell sg13g2_buf_8 -location $point -buffer_name $buffer -net_name ${buffer}_net \
+      -load_pins [get_pins $name/$pin]
+    incr ::slew_splits
+    incr count
+  }
+  puts "eco: $count pins over their slew limit take a buffer on their wire"
+
+  # drivers over their load limit are raised a size
+  with_output_to_variable text { report_check_types -max_capacitance -violators }
+  set raised 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set larger [larger_master [[$inst getMaster] getName]]
+    if {$larger ne "" && ![$inst isDoNotTouch]} {
+      $inst swapMaster $larger
+      incr raised
+    }
+  }
+  puts "eco: $raised drivers over their load limit raised"
+  return [expr {$count + $raised}]
 }
 
-# fill, without decap cells
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+# rounds on extracted wires
+# Rerouting the nets of the raised cells gave back about 0.25 ns of what sizing gained, and the
+# SRAMs' data pins broke their slew limit only on the routed wires, so the cells still on failing
+# paths are raised and the limits repaired again there. A round that loses slack or mends no
+# limit and no slack is taken back.
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)} {incr round} {
+  set worst [sta::worst_slack -max]
+  set total [sta::total_negative_slack -max]
+  set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set hold [sta::worst_slack -min]
+  try_begin
+  lassign [snapshot] cells_before pins_before
+  remove_fillers
+  global_route -start_incremental
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set sizable [failing_path_cells]
+  dict for {name inst} $sizable {
+    $inst setPlacementStatus PLACED
+  }
+  # the reset nets by name, since the cure's tie cells removed some of those first found
+  set held_names {}
+  foreach name [dict keys [lindex [reset_trees [ord::get_db_block] $::async] 0]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_names $name
+    }
+  }
+  set raised [size_failing_paths $sizable 3]
+  set split [split_slew_nets]
+  repair_timing -hold
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach name $held_names {
+    [[ord::get_db_block] findNet $name] setDoNotTouch 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  route_changes $cells_before $pins_before {}
+  read_extracted
+  set now_worst [sta::worst_slack -max]
+  set now_total [sta::total_negative_slack -max]
+  set now_slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set now_hold [sta::worst_slack -min]
+  set undo [expr {($now_worst < $worst && $now_worst < 0) || $now_total < $total || $now_slews > $slews
+    || ($now_hold < $hold && $now_hold < 0)
+    || ($now_slews == $slews && $now_worst <= $worst && $now_total <= $total)}]
+  puts "eco: round $round on extracted wires, $raised cells raised, setup [format %.3f $now_worst] total\
+    [format %.3f $now_total], $now_slews slew and load limits broken, [expr {$undo ? "taken back" : "kept"}]"
+  try_end $undo
+  if {$undo} {
+    read_extracted
+    break
+  }
+}
 
 # checks
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
 set antenna_count [check_antennas -report_file $::env(OUT)/antenna.rpt]
 set wiring_faults [count_wiring_faults]
 drt::check_drc -output_file $::env(OUT)/drc.rpt
@@ -341,7 +490,6 @@ write_def $::env(OUT)/trg_top.def
 write_verilog -remove_cells $fillers $::env(OUT)/trg_top.v
 
 # timing and coupling on extracted wires
-read_extracted
 report_slacks eco
 lassign [reset_figures] figures missing
 puts "eco: routed, [dict size [dict filter $figures script {name share} {expr {$share > $::env(COUPLING_BAR)}}]] reset nets over\
