@@ -1,6 +1,14 @@
 source flow/common/libraries.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
+
+# the macros and other fixed cells of the start stay fixed
+set ::fixed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] in {LOCKED FIRM COVER}} {
+    dict set ::fixed_cells [$inst getName] 1
+  }
+}
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 use_lef_cut_resistance
@@ -62,7 +70,7 @@ proc hold_unchanged {status} {
     if {$status eq "LOCKED" && [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
-    } elseif {$status eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED"} {
+    } elseif {$status eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED" && ![dict exists $::fixed_cells $name]} {
       $inst setPlacementStatus PLACED
     }
   }

@@ -55,6 +55,30 @@ if len(sys.argv) != 4:
     sys.exit('usage: trg_top_edits.py START.v TARGET.v EDITS.tcl')
 old, old_nets = read(sys.argv[1])
 new, new_nets = read(sys.argv[2])
+
+# The start's port buffers stay on their ports, with the target's loads and drivers of a port
+# moved behind them; the cones from synthesis meet the ports directly.
+ports = set(re.findall(r"^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s*)?(\S+)\s*;", open(sys.argv[1]).read(), re.M))
+port_bits = {net for net in old_nets if net.split("[")[0] in ports or net in ports}
+kept_buffers = 0
+for name, (master, pins) in old.items():
+    if not re.fullmatch(r"(input|output)\d+", name) or not master.startswith("sg13g2_buf_"):
+        continue
+    if name.startswith("input") and pins.get("A") in port_bits:
+        port, inner, side = pins["A"], pins["X"], "A"
+    elif name.startswith("output") and pins.get("X") in port_bits:
+        port, inner, side = pins["X"], pins["A"], "X"
+    else:
+        continue
+    new[name] = (master, dict(pins))
+    new_nets.add(inner)
+    for other, (other_master, other_pins) in new.items():
+        if other == name:
+            continue
+        for pin, net in other_pins.items():
+            if net == port:
+                other_pins[pin] = inner
+    kept_buffers += 1
 removed = sorted(name for name in old if name not in new or old[name][0] != new[name][0])
 added = sorted(name for name in new if name not in old or old[name][0] != new[name][0])
 rewired = sorted(name for name in new if name in old and old[name][0] == new[name][0] and old[name][1] != new[name][1])
@@ -72,5 +96,5 @@ with open(sys.argv[3], "w") as out:
             if pins.get(pin) != old_pins.get(pin):
                 out.write(f"{brace(name)} {pin} {brace(pins.get(pin, ''))}\n")
     out.write("}\n")
-print(f"old {len(old)} new {len(new)} removed {len(removed)} added {len(added)} rewired {len(rewired)} "
+print(f"port buffers {kept_buffers} old {len(old)} new {len(new)} removed {len(removed)} added {len(added)} rewired {len(rewired)} "
       f"new nets {len(new_nets - old_nets)} gone nets {len(old_nets - new_nets)}")

@@ -1,6 +1,14 @@
 source flow/common/libraries.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
+
+# the macros and other fixed cells of the start stay fixed
+set ::fixed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] in {LOCKED FIRM COVER}} {
+    dict set ::fixed_cells [$inst getName] 1
+  }
+}
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -66,7 +74,7 @@ proc hold_unchanged {status} {
     if {$status eq "LOCKED" && [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
-    } elseif {$status eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED"} {
+    } elseif {$status eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED" && ![dict exists $::fixed_cells $name]} {
       $inst setPlacementStatus PLACED
     }
   }
@@ -439,9 +447,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 
   }
   set raised [size_failing_paths $sizable 3]
   set split [split_slew_nets]
-  repair_timing -hold
+  # the reroute of a round took up to 0.02 ns of hold at the fast corner
+  repair_timing -hold -hold_margin 0.03
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $::fixed_cells [$inst getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
@@ -456,12 +465,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 
   }
   detailed_placement
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $::fixed_cells [$inst getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
   route_changes $cells_before $pins_before {}
   read_extracted
+
+  # hold that the reroute lost is repaired on the extracted wires, and those nets routed again
+  if {[sta::worst_slack -min] < 0} {
+    lassign [snapshot] cells_before pins_before
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0.01
+    place_new_cells
+    route_changes $cells_before $pins_before {}
+    read_extracted
+  }
   set now_worst [sta::worst_slack -max]
   set now_total [sta::total_negative_slack -max]
   set now_slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -470,7 +490,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 
     || ($now_hold < $hold && $now_hold < 0)
     || ($now_slews == $slews && $now_worst <= $worst && $now_total <= $total)}]
   puts "eco: round $round on extracted wires, $raised cells raised, setup [format %.3f $now_worst] total\
-    [format %.3f $now_total], $now_slews slew and load limits broken, [expr {$undo ? "taken back" : "kept"}]"
+    [format %.3f $now_total], hold [format %.3f $now_hold], $now_slews slew and load limits broken, [expr {$undo ? "taken back" : "kept"}]"
   try_end $undo
   if {$undo} {
     read_extracted
