@@ -605,7 +605,9 @@ bar                                                         0.40
 A reset net is every net that reaches a clear or preset pin of the Liberty through buffers, inverters and the data
 inputs of the test muxes, at the top also the partitions' ``rst_n`` pins. This includes the trees that hold the clear
 pins of registers without reset high from a tie cell. The router takes these for constants and gives them no figure,
-so the check reads them in a trial that is undone, with the tie cell driven from ``rst_n``. A reset net without a
+so the check reads them in a trial that is undone, with the tie cell driven from ``rst_n``. The partitions' views give
+their ``rst_n`` pins no timing check, so the router leaves the top's nets into them out as well, and the check reads
+these in the same kind of trial, with a register beside each pin whose clear pin joins the net. A reset net without a
 figure fails the check. The estimate gives propagated clock nets no figure. For them the check takes the clock
 tree's own reading, which lists the clock nets that neighbours could throw too far, and fails on any listed. No share
 per clock net is compared with the bar, and sign-off has no noise check of its own.
@@ -616,8 +618,15 @@ Release 1.1 ties these pins from tie cells near them, one for the pins within 20
 and no long wire carries the constant. The reset trees of ``rst_n`` keep their form, with stronger drivers, split
 wires, double spacing or upper layers where a net was over the bar.
 
+The estimate rises with a net's own capacitance and falls with the strength of its driver, and the coupling capacitance
+of the extracted wires adds to it. Trials on the top's layout showed this (run trg_top/025). On a long net behind a
+strong buffer it is the length that counts, so such nets are split. An input port's net has the driving cell of the
+constraints (``sg13g2_buf_4``) as its driver. ``rst_n`` and ``presetn`` run 1.2 mm down the channels between the
+partitions, which have no cell rows, so they read 0.73 and 0.75 with almost no coupling capacitance. Only a buffer
+within about 60 um of each pin, and repeaters down the channel, would bring them under the bar.
+
 Release 1.0 failed the check at both levels (run trg_matcher/027). Release 1.1 mends the partition by an ECO on its
-routed database (run trg_matcher/028) and the top by its own ECO.
+routed database (run trg_matcher/028) and the top by its own ECO, which leaves the two port nets over the bar.
 
 Test
 ----

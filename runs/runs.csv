@@ -63,9 +63,10 @@ trg_matcher/026,trg_matcher,01d43a7,sizing,,,,,,,,"release 1.0 RTL with its own 
 trg_top/024,trg_top,01d43a7,latency,,,,,,,,"hit to merged candidate at the merger's output, aligned streams, no stall (make latency): sparse first 15-16, fourth 18 cycles; four modules with four candidates at once, fourth 21-22; full load first 13-30; RTL and synthesized netlists agree"
 trg_top/022,trg_top,8c78ab4,bench,,,,,,,,"release 1.1 join cases on the 1.0 RTL: stream_enable (held join, earliest join), core_reset (first-word join, also raised by 0x8F00), rejoin (half period) and window (idle write, RV18) fail; each passes on the fixed RTL of eco/trg_top.patch"
 trg_top/023,trg_top,9f14587,mutants,,,,,,,,"seven top survivors as sign-off plants them: window run kills 5 and 108 on planted copies, 98 proved by make formal-align-keep, 2 8 23 91 listed; sign-off 27 of 30 and 18 of 20 on the 1.0 RTL with the new window cases"
-trg_top/026,trg_top,3f703d0,bench,,,,,,,,"release 1.1 RTL and cases (make eco-source): bench 12 runs pass in 44 s, coverage pass, mutants 86.7% and 85%; sign-off ran survivors 5 and 108 in crossings only"
+trg_top/026,trg_top,3f703d0,bench,,,,,,,,"release 1.1 RTL (make eco-source), bench read the frozen tree's 1.0 cases (see the record's correction): bench 12 runs pass in 44 s, coverage pass, mutants 86.7% and 85%; sign-off ran survivors 5 and 108 in crossings only"
 trg_matcher/027,trg_matcher,09adb5a,coupling,,,,,,,,"coupling check on the 1.0 layouts: partition 270 reset nets over 0.40 (worst 1.228 in the constant tree), top 99 over and 3 without a figure (presetn 0.747, rst_n 0.734); both fail"
 trg_matcher/029,trg_matcher,06f9fdf,formal,,,,,,,,"slot-pointer survivor proved from any equal start by k-induction with invariants (55 s and 72 s); stuck-at-0 copy fails the compare at step 7"
 trg_matcher/030,trg_matcher,11cbd30,signoff,0.030,0.000,0.058,,0,982314,62832,"partition coupling ECO judged whole in the work build: SIGNOFF PASS (30 checks, frozen against the 1.0 DEF), after a first run failed only record; func slow setup +0.167, shift +0.030"
 trg_matcher/028,trg_matcher,587dc38,eco,0.003,0.000,0.055,,0,982314,62832,"partition coupling ECO on the 1.0 layout: 1653 tie cells for the constant tree, rst_n tree drivers raised, split or spaced; coupling check PASS worst 0.392; frozen, slack and electrical pass; slack from the stage's own report at sign-off capacitance"
 trg_top/025,trg_top,2abfbd8,eco,-0.851,-60.0,0.031,,0,,,"top functional and coupling ECO on the 1.0 layout with the real patch: 0 routing and antenna violations, frozen 7 of 7 with 495 excepted cells, setup -0.851 on new join cones, coupling check FAIL (32 nets over 0.40, 3 without a figure); not signed off"
+trg_top/027,trg_top,fcf04e7,bench,,,,,,,,"release 1.1 RTL with the patched cases read through +cases= (whole sign-off of ECO layout R7): bench 12 runs, coverage, rtl, crossings, gatesim pass; mutants 90% and 90%, survivors 2 8 23 91 98"

@@ -1,5 +1,5 @@
-Run trg_top/025: top ECO, functional and coupling (work in progress)
-====================================================================
+Run trg_top/025: top ECO, functional and coupling
+=================================================
 
 The ECO takes the routed top of release 1.0 (build/trg_top/final/trg_top.odb) to release 1.1 by
 the stages of flow/eco/trg_top.mk. The runs below are of two kinds. The runs of 13:00 to 14:47
@@ -147,3 +147,84 @@ unproven, when the select indices were swapped. All twelve top bench runs pass o
 cone to ``target`` falls from 43 to 32 levels. The ECO layout was not built again with it, so its slack is not
 known, and the first timing group (port tick to ``hit_ready``) is unchanged: registering its compare as proposed
 would put a third 16-bit compare in series on the CTRL write's path to the join tick, so it was not made.
+
+Closing runs
+------------
+
+The runs below followed the ones above, all with the route stage at 6 threads. Each row names the change that it
+added, and the figures are the layout tool's at the slow corner on extracted wires at the end of the final stage.
+
+===== ======================================================================= ======== ======== ==========
+run   change                                                                  WNS ns   TNS ns   ends
+===== ======================================================================= ======== ======== ==========
+F2    as above                                                                -0.935   -73.8    283
+R2    estimates by the slow corner's extraction rules, merger cone of 5839b16  -0.609   -40.6    133
+R3    patch with keep and push selected last and the join tick's select       -0.966   -86.7    246
+R4    cross compares in the stream control taken out again, post-route rounds  -0.869   -32.8    119
+R5    route-stage repair at high effort, without pin swaps                     -0.747   -24.1    91
+R7    target netlist applied cell by cell, coupling cure, limit rounds         +0.021   0        0
+R8    port buffers kept, fixed cells kept fixed, hold mended within a round    +0.066   0        0
+===== ======================================================================= ======== ======== ==========
+
+R8 (commit 795df32) ends with hold +0.075 ns at the fast corner in the layout tool's reading and no slew, load or
+fanout limit broken.
+
+The estimates were the first cause. With the platform's wire values, a placement estimate of F2's final layout read
+the worst setup as -0.036 ns where extraction read -0.851 ns. Estimated wire capacitance was about 0.7 of the
+extracted one at the slow corner, so the route stage's repair stopped 0.8 ns short. Estimates from the slow corner's
+extraction rules read -0.600 ns on the same layout, and the rest was detours and the clock's own wires.
+
+The netlist update was the second. It keeps every net that it proves equal to one of the target's, and so joined
+cones that the logic keeps apart. The structural fan-in of ``u_aligner0.hit_ready`` held 212 registers in the new
+synthesis and in the target netlist, and 296 after the update, ``u_align.latest_kept`` among them. One 1.0 gate of the
+merger, whose input had been ``u_align.join_tick[8]``, came to read a net of the join-tick chain, and the merger's input
+fifos missed by 0.63 ns from ``u_align.latest_kept``. Neither path exists in the RTL. The route stage now applies the
+target netlist cell by cell from an edit list (``flow/eco/trg_top_edits.py``, ``flow/eco/trg_top_apply.tcl``). That
+replaces each changed cone whole, so 11,929 cells of the start go and about 14,000 come, where the update had changed
+about 2,800. In R7 the start's fan-in counts held at every register and macro input of the route stage. The RTL
+restructures of the patch (commit 9084755, proved by ``make formal-eco-restructure``) were judged before this change.
+The cross compares in the stream control lengthened the join-tick paths under the update, so they were taken out
+again (commit fcf04e7).
+
+The final stage then cures the reset nets (run trg_top/025's flow with the procedures of
+``flow/eco/trg_top_coupling.tcl``), and up to three rounds on extracted wires raise cells on failing paths, put a buffer
+near each pin over its slew limit and raise drivers over their load limit. A round that loses setup, hold or limits is
+taken back. The SRAMs' data pins of ``u_rec_sram0`` broke the slew limit only on routed wires, where their nets go round
+the SRAM band for up to 1.8 mm.
+
+The whole sign-off of R7 (``signoff run signoff/trg_top_eco.toml -j 6`` in the work build) passed slack (42 of 42),
+frozen (7 of 7), equiv, rtl, gatesim, routing, antenna, bench, coverage and the other checks, and failed three:
+
+- placement: the padding check named both south partitions. The stages had set every locked cell back to placed after
+  each legalization, the macros included, so the DEF gave them as placed, not fixed. The stages now keep the start's
+  fixed cells fixed.
+- electrical, port buffers: 86 ports met logic directly. The new cones came from synthesis, which has no port buffers.
+  The edit list now keeps the start's 202 port buffers and moves the target's loads and drivers of a port behind them.
+- lvs: the partition's verdict named another stream. Its route stage stamps the layout hooks, and a change of the hooks
+  rebuilt it. The DEF came out the same (same sha256), but the stream carries its writing time, so its sum differed.
+
+The coupling check on R8 (``make coupling-check-trg_top COUPLING_ROOT=build/eco``) fails with 11 of 1,265 reset nets
+over 0.40, where F2 had 32 and three without a figure. Every reset net has a figure now, the partitions' feeds read
+with a probe register (worst of them 0.39). The nets over the bar:
+
+================================ ====== ================ ======= ================================================
+net                              share  driver           wire um cause
+================================ ====== ================ ======= ================================================
+rst_n                            0.722  input port       1,219   driving cell of the constraints behind the channel
+presetn                          0.706  input port       1,279   the same, north channel
+coupling_split_1_net18209        0.555  sg13g2_buf_16    954     split net that goes round the SRAM band
+net9519                          0.480  sg13g2_buf_16    632     long net behind the largest buffer
+coupling_split_2_net18210        0.451  sg13g2_buf_16    621     split net round the SRAM band
+coupling_tie_16/17/22 nets       0.43   sg13g2_tiehi     43-69   tie cells of the cure, read in the trial
+coupling_split_0_net18208        0.412  sg13g2_buf_16    617     split net round the SRAM band
+net5055, net5037                 0.405  buf_4, buf_2     145-221 small drivers beside switching nets
+================================ ====== ================ ======= ================================================
+
+Trials on a copy of F2 showed what the estimate follows. It did not move when all 40 neighbours of ``rst_n`` were
+deleted (0.729), fell to 0.60 with a ``sg13g2_buf_16`` as the port's driving cell and rose to 0.80 with a
+``sg13g2_buf_1``, and fell to 0.35 only with the wire's resistance and capacitance cut to 5%. ``rst_n`` has no
+coupling capacitance in the SPEF, ``presetn`` 0.03 of 0.18 pF. A port net passes only below about 7 fF, some 60 um
+of wire, and the channels have no cell rows to hold a buffer nearer the pins.
+
+Not run on R8: a whole sign-off, LVS and DRC. The checks of run R7's whole sign-off that read the layout are listed
+above; those that read only the RTL (bench, coverage, rtl, crossings, design) hold for R8, whose patch is the same.

@@ -29,3 +29,15 @@ both (run 023). Why the choice of run changed was not found. Mutant 98 is proved
 one, whose ``keep`` is unchanged in form but whose ``joining`` is new.
 
 Not run here: gatesim, equivalence and every layout check, which need the ECO layout of the top (run 025).
+
+Correction
+----------
+
+The bench of this run did not read the patched copy's cases. Sign-off runs the bench from the project's root, and the
+bench opened ``tests/cases/trg_top/<run>/`` there, which holds the frozen tree's cases of release 1.0. The
+configuration's ``data`` entry named the patched copy's folder, but the bench never read it. So the runs above were
+the patched RTL on the 1.0 cases, and the new join stimulus of run 022 was not run by sign-off here. Run 022 is not
+affected: its runs failed on the 1.0 RTL with the lines of the new cases, so the tree it ran from held them in place.
+
+Since commit 9084755 the patch's bench takes its case folder from ``+cases=``, and signoff/trg_top_eco.toml's design
+gives the patched copy's folder to every run. Run 027 repeats the function checks that way.
