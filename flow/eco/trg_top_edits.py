@@ -56,28 +56,26 @@ if len(sys.argv) != 4:
 old, old_nets = read(sys.argv[1])
 new, new_nets = read(sys.argv[2])
 
-# The start's port buffers stay on their ports, with the target's loads and drivers of a port
-# moved behind them; the cones from synthesis meet the ports directly.
-ports = set(re.findall(r"^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s*)?(\S+)\s*;", open(sys.argv[1]).read(), re.M))
-port_bits = {net for net in old_nets if net.split("[")[0] in ports or net in ports}
+# The start's buffers on its input ports stay, with the target's loads of a port moved behind them;
+# the cones from synthesis meet the ports directly. Output buffers are already in the target.
+header = open(sys.argv[1]).read()
+inputs = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s*)?(\S+)\s*;", header, re.M))
 kept_buffers = 0
-for name, (master, pins) in old.items():
-    if not re.fullmatch(r"(input|output)\d+", name) or not master.startswith("sg13g2_buf_"):
+for port in sorted(net for net in old_nets if net.split("[")[0] in inputs):
+    loads = [(name, pin) for name, (master, pins) in old.items() for pin, net in pins.items()
+             if net == port and master != "sg13g2_antennanp"]
+    if len(loads) != 1 or loads[0][1] != "A" or not old[loads[0][0]][0].startswith("sg13g2_buf_"):
         continue
-    if name.startswith("input") and pins.get("A") in port_bits:
-        port, inner, side = pins["A"], pins["X"], "A"
-    elif name.startswith("output") and pins.get("X") in port_bits:
-        port, inner, side = pins["X"], pins["A"], "X"
-    else:
-        continue
-    new[name] = (master, dict(pins))
+    buffer = loads[0][0]
+    inner = old[buffer][1]["X"]
+    new[buffer] = (old[buffer][0], dict(old[buffer][1]))
     new_nets.add(inner)
-    for other, (other_master, other_pins) in new.items():
-        if other == name:
+    for name, (master, pins) in new.items():
+        if name == buffer or master == "sg13g2_antennanp":
             continue
-        for pin, net in other_pins.items():
+        for pin, net in pins.items():
             if net == port:
-                other_pins[pin] = inner
+                pins[pin] = inner
     kept_buffers += 1
 removed = sorted(name for name in old if name not in new or old[name][0] != new[name][0])
 added = sorted(name for name in new if name not in old or old[name][0] != new[name][0])
