@@ -164,6 +164,7 @@ R4    cross compares in the stream control taken out again, post-route rounds  -
 R5    route-stage repair at high effort, without pin swaps                     -0.747   -24.1    91
 R7    target netlist applied cell by cell, coupling cure, limit rounds         +0.021   0        0
 R8    port buffers kept, fixed cells kept fixed, hold mended within a round    +0.066   0        0
+R9    input-port buffers kept, output buffers as the target has them           +0.075   0        0
 ===== ======================================================================= ======== ======== ==========
 
 R8 (commit 795df32) ends with hold +0.075 ns at the fast corner in the layout tool's reading and no slew, load or
@@ -228,3 +229,15 @@ of wire, and the channels have no cell rows to hold a buffer nearer the pins.
 
 Not run on R8: a whole sign-off, LVS and DRC. The checks of run R7's whole sign-off that read the layout are listed
 above; those that read only the RTL (bench, coverage, rtl, crossings, design) hold for R8, whose patch is the same.
+
+R8 kept the start's output buffers too, which left 65 of them undriven, since the target netlist already drives them
+from the new cones. R9 (commit ba1dc12) keeps only the input-port buffers. Sign-off's checks of the layout on R9
+(``signoff run signoff/trg_top_eco.toml --only placement,electrical,slack,frozen,routing,antenna,equiv,structure,
+parasitics,corners,clocks,size -j 8``) passed 11 of 12: placement, structure, equiv, slack (42 of 42), frozen (7 of 7,
+12,028 cells excepted), routing, antenna, parasitics, corners, clocks and size. Electrical failed on one pin,
+``u_rec_sram0.u_sram/A_DIN[43]``, with a slew of 0.385 ns against 0.38 ns at the fast corner, where the final stage read
+none. The final stage then got a margin of 5% on the SRAMs' pin slews (run R10, started at the session's end; its
+result is not part of this record). The coupling check on R9 read 13 reset nets over the bar in the final stage's
+own reading; the check itself ran on R8 (11).
+
+Not run on R9: DRC, LVS, gatesim, power, IR drop and the other checks of a whole sign-off.
