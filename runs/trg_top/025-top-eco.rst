@@ -236,8 +236,8 @@ from the new cones. R9 (commit ba1dc12) keeps only the input-port buffers. Sign-
 parasitics,corners,clocks,size -j 8``) passed 11 of 12: placement, structure, equiv, slack (42 of 42), frozen (7 of 7,
 12,028 cells excepted), routing, antenna, parasitics, corners, clocks and size. Electrical failed on one pin,
 ``u_rec_sram0.u_sram/A_DIN[43]``, with a slew of 0.385 ns against 0.38 ns at the fast corner, where the final stage read
-none. The final stage then got a margin of 5% on the SRAMs' pin slews (run R10, started at the session's end; its
-result is not part of this record). The coupling check on R9 read 13 reset nets over the bar in the final stage's
+none. A margin of 5% on the SRAMs' pin slews in the final stage (``set_max_transition 0.36`` on their pins) was tried
+and stopped the stage with STA-0100 at that command, so it is not in the flow and the pin stays open. The coupling check on R9 read 13 reset nets over the bar in the final stage's
 own reading; the check itself ran on R8 (11).
 
 Not run on R9: DRC, LVS, gatesim, power, IR drop and the other checks of a whole sign-off.
