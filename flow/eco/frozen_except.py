@@ -24,6 +24,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--start', required=True)
     parser.add_argument('--final', required=True)
+    parser.add_argument('--toml', help='configuration whose except list is written over')
     args = parser.parse_args()
     start = placements(args.start)
     final = placements(args.final)
@@ -35,10 +36,20 @@ def main():
             continue
         if name not in final or final[name][1:] != (x, y, orient):
             changed.append(name)
-    print('except = [')
-    for name in sorted(changed):
-        print(f'  "{name}",')
-    print(']')
+    block = 'except = [\n' + ''.join(f'  "{name}",\n' for name in sorted(changed)) + ']\n'
+    if not args.toml:
+        print(block, end='')
+        return
+    with open(args.toml) as file:
+        text = file.read()
+    marker = '# except: written by flow/eco/frozen_except.py'
+    start = text.find('\n', text.find(marker)) + 1
+    end = text.find('\n]\n', start) + 3
+    if text.find(marker) < 0 or not text.startswith('except = [', start) or end < 3:
+        raise SystemExit(f'frozen_except: no except list after "{marker}" in {args.toml}')
+    with open(args.toml, 'w') as file:
+        file.write(text[:start] + block + text[end:])
+    print(f'frozen_except: {len(changed)} cells in {args.toml}')
 
 
 if __name__ == '__main__':

@@ -369,18 +369,37 @@ check_placement -verbose
 read_extracted
 report_slacks routed
 
-# Pins over their slew limit on routed wires get a buffer six sevenths along their wire, near the
-# pin: the SRAMs' data nets went round the SRAM band for up to 1.8 mm, and a buffer halfway left
-# the second half over the limit.
+# Pins over their slew limit, or within the margin of it, on routed wires get a buffer six
+# sevenths along their wire, near the pin: the SRAMs' data nets went round the SRAM band for up
+# to 1.8 mm, and a buffer halfway left the second half over the limit. The margin is there since
+# sign-off's extraction read an SRAM data pin 0.005 ns over its limit at the fast corner where this
+# stage's read it under.
+proc near_slew_pins {} {
+  with_output_to_variable text { report_check_types -max_slew -max_count 1000 }
+  set pins {}
+  set rows 0
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit slew slack]} {
+      incr rows
+      if {$slack < $::env(SLEW_MARGIN)} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {$rows == 0} {
+    error "eco: no row of the slew report was read"
+  }
+  return [lsort -unique $pins]
+}
+proc near_limits {} {
+  return [expr {[llength [near_slew_pins]] + [sta::max_capacitance_violation_count]}]
+}
 set ::slew_splits 0
 proc split_slew_nets {} {
   set block [ord::get_db_block]
-  with_output_to_variable text { report_check_types -max_slew -violators }
   set count 0
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
-      continue
-    }
+  foreach full [near_slew_pins] {
+    regexp {^(.*)/([^/]+)$} $full -> name pin
     set iterm [[$block findInst $name] findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isDoNotTouch]} {
@@ -393,7 +412,7 @@ proc split_slew_nets {} {
     incr ::slew_splits
     incr count
   }
-  puts "eco: $count pins over their slew limit take a buffer on their wire"
+  puts "eco: $count pins over or near their slew limit take a buffer on their wire"
 
   # drivers over their load limit are raised a size
   with_output_to_variable text { report_check_types -max_capacitance -violators }
@@ -418,10 +437,11 @@ proc split_slew_nets {} {
 # SRAMs' data pins broke their slew limit only on the routed wires, so the cells still on failing
 # paths are raised and the limits repaired again there. A round that loses slack or mends no
 # limit and no slack is taken back.
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)} {incr round} {
+puts "eco: [near_limits] pins within [format %.3f $::env(SLEW_MARGIN)] ns of their slew limit or over their load limit"
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 || [near_limits] > 0)} {incr round} {
   set worst [sta::worst_slack -max]
   set total [sta::total_negative_slack -max]
-  set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set slews [near_limits]
   set hold [sta::worst_slack -min]
   try_begin
   lassign [snapshot] cells_before pins_before
@@ -484,13 +504,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 
   }
   set now_worst [sta::worst_slack -max]
   set now_total [sta::total_negative_slack -max]
-  set now_slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set now_slews [near_limits]
   set now_hold [sta::worst_slack -min]
   set undo [expr {($now_worst < $worst && $now_worst < 0) || $now_total < $total || $now_slews > $slews
     || ($now_hold < $hold && $now_hold < 0)
     || ($now_slews == $slews && $now_worst <= $worst && $now_total <= $total)}]
   puts "eco: round $round on extracted wires, $raised cells raised, setup [format %.3f $now_worst] total\
-    [format %.3f $now_total], hold [format %.3f $now_hold], $now_slews slew and load limits broken, [expr {$undo ? "taken back" : "kept"}]"
+    [format %.3f $now_total], hold [format %.3f $now_hold], $now_slews pins near their slew limit or over their load limit, [expr {$undo ? "taken back" : "kept"}]"
   try_end $undo
   if {$undo} {
     read_extracted
