@@ -518,6 +518,48 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 
   }
 }
 
+# reset nets over the aim on their extracted wires
+# The cure went by the estimate before routing, and eight nets read over the bar on the routed
+# wires, so the cure takes them a step further there. The step is taken back if it loses setup,
+# hold or limits, or brings no net under the aim.
+proc nets_over_aim {} {
+  lassign [reset_figures] figures missing
+  return [dict filter $figures script {name share} {expr {$share > $::aim && ![dict exists $::spaced $name]}}]
+}
+set over [nets_over_aim]
+puts "eco: [dict size $over] reset nets over $aim on extracted wires"
+if {[dict size $over]} {
+  set worst [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [near_limits]
+  try_begin
+  lassign [snapshot] cells_before pins_before
+  remove_fillers
+  global_route -start_incremental
+  set rewire [cure_reset_coupling $async $aim -tie_radius 0]
+  place_new_cells
+  route_changes $cells_before $pins_before $rewire
+  read_extracted
+  if {[sta::worst_slack -min] < 0} {
+    lassign [snapshot] cells_before pins_before
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0.01
+    place_new_cells
+    route_changes $cells_before $pins_before {}
+    read_extracted
+  }
+  set now_over [nets_over_aim]
+  set undo [expr {[sta::worst_slack -max] < min(0, $worst) || [sta::worst_slack -min] < min(0, $hold)
+    || [near_limits] > $slews || [dict size $now_over] >= [dict size $over]}]
+  puts "eco: coupling step on extracted wires, [dict size $now_over] reset nets over $aim, setup\
+    [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]], [expr {$undo ? "taken back" : "kept"}]"
+  try_end $undo
+  if {$undo} {
+    read_extracted
+  }
+}
+
 # checks
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
