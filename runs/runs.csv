@@ -70,3 +70,4 @@ trg_matcher/030,trg_matcher,11cbd30,signoff,0.030,0.000,0.058,,0,982314,62832,"p
 trg_matcher/028,trg_matcher,587dc38,eco,0.003,0.000,0.055,,0,982314,62832,"partition coupling ECO on the 1.0 layout: 1653 tie cells for the constant tree, rst_n tree drivers raised, split or spaced; coupling check PASS worst 0.392; frozen, slack and electrical pass; slack from the stage's own report at sign-off capacitance"
 trg_top/025,trg_top,2abfbd8,eco,-0.851,-60.0,0.031,,0,,,"top functional and coupling ECO on the 1.0 layout with the real patch: 0 routing and antenna violations, frozen 7 of 7 with 495 excepted cells, setup -0.851 on new join cones, coupling check FAIL (32 nets over 0.40, 3 without a figure); not signed off"
 trg_top/027,trg_top,fcf04e7,bench,,,,,,,,"release 1.1 RTL with the patched cases read through +cases= (whole sign-off of ECO layout R7): bench 12 runs, coverage, rtl, crossings, gatesim pass; mutants 90% and 90%, survivors 2 8 23 91 98"
+trg_top/028,trg_top,401003e,eco,0.081,0.000,0.013,,0,601091,,"top ECO R11: clean run of R9 failed only electrical (A_DIN[43] 0.385 ns fast) and record; slew margin 0.02 ns and a second coupling step on extracted wires; sign-off --only 11 checks pass, coupling check 7 nets over 0.40 (rst_n 0.722); figures recorded"
