@@ -47,6 +47,8 @@ ci-model:
 ci-formal:
 	$(MAKE) formal-slot-pointer FORMAL=$(CI)/formal
 	$(MAKE) formal-align-keep FORMAL=$(CI)/formal
+	$(MAKE) eco-source
+	$(MAKE) formal-align-keep FORMAL=$(CI)/formal_eco ALIGN_KEEP_RTL=build/eco/source/rtl
 	$(MAKE) formal-eco-restructure FORMAL=$(CI)/formal
 
 ci-function:

@@ -29,14 +29,15 @@ formal-slot-pointer:
 # top survivor 98 (stream 2's keep without its valid and enable), which must be proved, and the same keep stuck
 # at 1, which must fail
 ALIGN_KEEP := $(FORMAL)/align_keep
-ALIGN_KEEP_FILES := tests/formal/align_keep/keep.sv tests/formal/align_keep/keep.sby rtl/trg_clock_gate.sv \
+ALIGN_KEEP_RTL ?= rtl
+ALIGN_KEEP_FILES := tests/formal/align_keep/keep.sv tests/formal/align_keep/keep.sby $(ALIGN_KEEP_RTL)/trg_clock_gate.sv \
 	tb/sg13g2_slgcp_1.sv
 
 formal-align-keep:
 	rm -rf $(ALIGN_KEEP)
 	mkdir -p $(ALIGN_KEEP)
 	cp $(ALIGN_KEEP_FILES) $(ALIGN_KEEP)
-	python3 tests/formal/align_keep/plant.py rtl/trg_align_control.sv $(ALIGN_KEEP)
+	python3 tests/formal/align_keep/plant.py $(ALIGN_KEEP_RTL)/trg_align_control.sv $(ALIGN_KEEP)
 	cd $(ALIGN_KEEP) && sby -j $(FORMAL_JOBS) keep.sby survivor control > sby.log 2>&1 || true
 	@grep -h "summary: Elapsed clock\|DONE" $(ALIGN_KEEP)/sby.log || true
 	@grep -q '^PASS ' $(ALIGN_KEEP)/keep_survivor/status || { echo "formal-align-keep: survivor not proved"; exit 1; }
