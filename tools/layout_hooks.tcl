@@ -143,6 +143,14 @@ proc keep_nets_on_layers {names layers} {
   }
 }
 
+# Hold repair of the ends that miss the margin alone. Without -hold_missed_only the repair also
+# pads ends that meet hold narrowly, for up to 0.6% of the area a call, and in the top's ECO the
+# rounds on extracted wires padded 366 ends that met their margin, which took the hold cells over
+# 2% of the cell area.
+proc repair_hold_misses {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Estimates of wires from the extraction rules that sign-off's parasitics come from, in place of
 # the platform's wire values. On the top's ECO the platform's values read the slow corner's
 # setup 0.8 ns better than extraction, the rules 0.25 ns.
