@@ -468,7 +468,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 
   set raised [size_failing_paths $sizable 3]
   set split [split_slew_nets]
   # the reroute of a round took up to 0.02 ns of hold at the fast corner
-  repair_timing -hold -hold_margin 0.03
+  repair_hold_misses 0.03
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $::fixed_cells [$inst getName]]} {
       $inst setPlacementStatus PLACED
@@ -497,7 +497,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sta::worst_slack -max] < 0 
     lassign [snapshot] cells_before pins_before
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin 0.01
+    repair_hold_misses 0.01
     place_new_cells
     route_changes $cells_before $pins_before {}
     read_extracted
@@ -544,7 +544,7 @@ if {[dict size $over]} {
     lassign [snapshot] cells_before pins_before
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin 0.01
+    repair_hold_misses 0.01
     place_new_cells
     route_changes $cells_before $pins_before {}
     read_extracted
