@@ -81,3 +81,44 @@ written by ``--record`` with design, bench, size, power, slack, routing, sdc, co
 parasitics, with the partition's sign-off report of the clean run beside it so that the partitions' power is counted
 as in a whole run (144.8 mW; without it the run gave 14.9 mW). DRC, LVS, gatesim, mutants and the rest of a whole
 sign-off were not run on R11 here. Release 1.1's clean run judges them (run trg_top/029).
+
+Hold cells and the hand-off read-back
+-------------------------------------
+
+``make signoff-own`` on R11 failed three checks besides the coupling check::
+
+    hold area trg_top at final: 1171 hold cells and 87 other delay cells of 29019, 12757 um2 of 601091 um2, 2.12% against a limit of 2.0%
+    readback shift slow: FAIL: output_setup 26.1213 ns against 26.1152 ns, more than 0.002 ns apart
+    readback shift fast: FAIL: output_setup 28.4923 ns against 28.4892 ns, more than 0.002 ns apart
+
+R9 had failed the hold-area check too (2.16%). Of the 1,171 hold cells, 384 were release 1.0's and 787 new, most of
+them ``sg13g2_buf_1`` in the logic bands beside the SRAMs. The hold repairs of the rounds on extracted wires had
+found no end under their margin in round 1 and one in round 2, and still inserted 258 and 108 buffers. The layout
+tool pads ends that meet hold narrowly, for up to 0.6% of the area a call (RSZ-9495). The rounds and the mends after a
+reroute now repair only the ends under their margin (hook ``repair_hold_misses``), and the first hold repair, which
+mends 77 ends that miss by up to 0.119 ns, is left as it was.
+
+The read-back compares the port figures of the hand-off constraints, timed in the open timer, with those of the
+original constraints, timed in the layout tool where the hand-off constraints are written, within 2 ps. A first guess,
+that the clock-path credit folded into each port group's plain delay no longer fitted every port of a group, was
+tried by writing a delay for each port where they differ. No group differed, so the constraints came out the same,
+and the change was taken out. An open-timer session of the original constraints on R12 read func slow input_setup
+0.3468 ns, equal to the read-back, where the layout tool read 0.3498 ns, so that gap is between the two timers. The
+same session read output_setup 0.592 ns against 0.403 ns from the read-back and 0.402 ns from the layout tool, which
+was not explained. On R12 the read-back fails func slow input_setup by 3.0 ps and shift slow output_setup by 6.2 ps.
+Both stand in ``signoff/pending``.
+
+On the resulting layout R12 (commit 0093261 with the final stage's change) the stage read setup +0.048 ns
+slow and hold +0.034 ns fast. Sign-off's placement, structure, equiv, antenna, electrical, parasitics, corners,
+slack, frozen, routing and clocks checks passed (``--only``, work build).
+
+================================== =================== ===================
+figure                              R11                 R12
+================================== =================== ===================
+hold cells                         1,171, 2.12%        805, 1.68%
+setup, sign-off                    +0.081 ns           +0.070 ns
+hold, func, fast, sign-off         +0.072 ns           +0.032 ns
+hold, shift, fast, sign-off        +0.013 ns           +0.014 ns
+reset nets over 0.40               7                   6
+``[frozen]`` except list           12,043 cells        12,042 cells
+================================== =================== ===================
