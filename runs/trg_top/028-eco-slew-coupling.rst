@@ -105,8 +105,8 @@ tried by writing a delay for each port where they differ. No group differed, so 
 and the change was taken out. An open-timer session of the original constraints on R12 read func slow input_setup
 0.3468 ns, equal to the read-back, where the layout tool read 0.3498 ns, so that gap is between the two timers. The
 same session read output_setup 0.592 ns against 0.403 ns from the read-back and 0.402 ns from the layout tool, which
-was not explained. On R12 the read-back fails func slow input_setup by 3.0 ps and shift slow output_setup by 6.2 ps.
-Both stand in ``signoff/pending``.
+was not explained. On R12 the read-back fails func slow input_setup by 3.0 ps, shift slow output_setup by 6.2 ps and
+shift fast output_setup by 3.0 ps, and passes func fast. The three stand in ``signoff/pending``.
 
 On the resulting layout R12 (commit 0093261 with the final stage's change) the stage read setup +0.048 ns
 slow and hold +0.034 ns fast. Sign-off's placement, structure, equiv, antenna, electrical, parasitics, corners,
