@@ -25,6 +25,7 @@ def main():
     parser.add_argument('--start', required=True)
     parser.add_argument('--final', required=True)
     parser.add_argument('--toml', help='configuration whose except list is written over')
+    parser.add_argument('--extra', action='append', default=[], help='another name to except, such as core')
     args = parser.parse_args()
     start = placements(args.start)
     final = placements(args.final)
@@ -36,7 +37,7 @@ def main():
             continue
         if name not in final or final[name][1:] != (x, y, orient):
             changed.append(name)
-    block = 'except = [\n' + ''.join(f'  "{name}",\n' for name in sorted(changed)) + ']\n'
+    block = 'except = [\n' + ''.join(f'  "{name}",\n' for name in args.extra + sorted(changed)) + ']\n'
     if not args.toml:
         print(block, end='')
         return

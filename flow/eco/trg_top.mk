@@ -20,7 +20,7 @@ ECO_START := build/trg_top/final
 ECO_TOP_SCRIPTS = $(wildcard flow/eco/trg_top*.tcl) flow/eco/trg_top_netlist.py flow/eco/trg_top_edits.py $(wildcard flow/common/*.tcl) \
 	flow/trg_top/diodes.tcl scripts/coupling_nets.tcl $(TOP_CONFIG) $(LAYOUT_HOOKS)
 # the route stage reads all but the final stage's own scripts
-ECO_TOP_ROUTE_SCRIPTS = $(filter-out flow/eco/trg_top_final.tcl flow/eco/trg_top_coupling.tcl,$(ECO_TOP_SCRIPTS))
+ECO_TOP_ROUTE_SCRIPTS = $(filter-out flow/eco/trg_top_final.tcl flow/eco/trg_top_coupling.tcl flow/eco/trg_top_channels.tcl,$(ECO_TOP_SCRIPTS))
 
 # The top's ECO runs beside the partition's on a share of the cores. Its thread count is pinned
 # here, over the command line's too, since the router's results depend on it.
@@ -33,6 +33,10 @@ ECO_TOP_COUPLING_MARGIN := 0.04
 ECO_TOP_ROUNDS := 3
 # pins this close to their slew limit (ns) are mended in those rounds as if over it
 ECO_TOP_SLEW_MARGIN := 0.02
+# 1 puts buffer chains on rst_n and presetn in rows inside the channels, raises the reset
+# synchronizers' bypass multiplexers and splits long reset nets every 300 um on extracted wires;
+# release 1.1 was built with 0
+ECO_TOP_RESET_CHAINS ?= 0
 ECO_TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TOP_CONFIG)) \
 	$(foreach corner,$(VIEW_CORNERS),$(call uppercase,$(corner))_LIB_FILES='$($(call uppercase,$(corner))_LIB_FILES) $(ECO_MATCHER_VIEWS)/trg_matcher_$(corner).lib')
 
@@ -104,11 +108,11 @@ $(ECO_TOP)/route/trg_top.odb: $(ECO_TOP)/route/inputs.sha
 # parasitics of each corner, extracted as sign-off extracts them
 $(ECO_TOP)/final/inputs.sha: $(ECO_TOP)/route/trg_top.odb force
 	$(call stamp,$< $(TOP_FLOW_SDC) $(ECO_MATCHER_LIBS) $(ECO_MATCHER_LEF) $(TOP_RCX_RULES) flow/trg_top/spef.tcl $(ECO_TOP_SCRIPTS),THREADS CORNERS \
-	  COUPLING_BAR ECO_TOP_COUPLING_MARGIN ECO_TOP_ROUNDS ECO_TOP_SLEW_MARGIN)
+	  COUPLING_BAR ECO_TOP_COUPLING_MARGIN ECO_TOP_ROUNDS ECO_TOP_SLEW_MARGIN ECO_TOP_RESET_CHAINS)
 
 $(ECO_TOP)/final/trg_top.def: $(ECO_TOP)/final/inputs.sha
 	env $(ECO_TOP_SETTINGS) INPUT=$(ECO_TOP)/route/trg_top.odb SDC=$(TOP_FLOW_SDC) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
-	  COUPLING_BAR=$(COUPLING_BAR) COUPLING_MARGIN=$(ECO_TOP_COUPLING_MARGIN) ECO_ROUNDS=$(ECO_TOP_ROUNDS) SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) ASYNC_LIBERTY='$(firstword $(SLOW_LIB_FILES))' \
+	  COUPLING_BAR=$(COUPLING_BAR) COUPLING_MARGIN=$(ECO_TOP_COUPLING_MARGIN) ECO_ROUNDS=$(ECO_TOP_ROUNDS) SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) RESET_CHAINS=$(ECO_TOP_RESET_CHAINS) ASYNC_LIBERTY='$(firstword $(SLOW_LIB_FILES))' \
 	  BLOCK_RESET_PINS='$(COUPLING_BLOCK_RESETS_trg_top)' $(LAYOUT) -log $(@D)/eco.log flow/eco/trg_top_final.tcl
 	env $(ECO_TOP_SETTINGS) DEF=$@ MATCHER_LEF=$(ECO_MATCHER_LEF) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
 	openroad -no_splash -exit -threads $(THREADS) -log $(@D)/spef.log flow/trg_top/spef.tcl || { rm -f $@; exit 1; }
@@ -149,6 +153,9 @@ $(ECO_TOP)/views/trg_top.lef: $(ECO_TOP)/views/inputs.sha
 
 # The [frozen] except list of the top's sign-off is written from the start and the ECO's layout,
 # and committed, so it is written again whenever the ECO's layout changes.
+# The channel rows of ECO_TOP_RESET_CHAINS=1 widen the core's bounding box, so core is excepted too.
+FROZEN_TOML ?= signoff/trg_top_eco.toml
 .PHONY: frozen-except-trg_top
 frozen-except-trg_top: $(ECO_TOP)/final/trg_top.def
-	python3 flow/eco/frozen_except.py --start $(ECO_START)/trg_top.def --final $< --toml signoff/trg_top_eco.toml
+	python3 flow/eco/frozen_except.py --start $(ECO_START)/trg_top.def --final $< --toml $(FROZEN_TOML) \
+	  $(if $(filter 1,$(ECO_TOP_RESET_CHAINS)),--extra core)

@@ -40,9 +40,13 @@ proc coupling_over {figures aim} {
   return [lsort -stride 2 -index 1 -real -decreasing [dict filter $figures script {name share} {expr {$share > $aim}}]]
 }
 
-# Only buffers and inverters are raised. Hold is repaired before the cure, and a faster
-# register at the root of a reset tree would take hold slack that nothing gives back.
+# Only buffers and inverters are raised, and after release 1.1 the reset synchronizers' test
+# bypass multiplexers too. Hold is repaired before the cure, and a faster register at the root
+# of a reset tree would take hold slack that nothing gives back.
 proc coupling_next_size {master} {
+  if {$master eq "sg13g2_mux2_1" && $::env(RESET_CHAINS)} {
+    return sg13g2_mux2_2
+  }
   if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
     set index [lsearch {1 2 4 8 16} $size]
     if {$index >= 0 && $index < 4} {

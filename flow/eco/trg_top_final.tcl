@@ -536,7 +536,7 @@ if {[dict size $over]} {
   lassign [snapshot] cells_before pins_before
   remove_fillers
   global_route -start_incremental
-  set rewire [cure_reset_coupling $async $aim -tie_radius 0]
+  set rewire [cure_reset_coupling $async $aim -tie_radius 0 -max_length [expr {$::env(RESET_CHAINS) ? 300 : 500}]]
   place_new_cells
   route_changes $cells_before $pins_before $rewire
   read_extracted
@@ -558,6 +558,16 @@ if {[dict size $over]} {
   if {$undo} {
     read_extracted
   }
+}
+
+# buffer chains on the reset ports in rows inside the channels, after release 1.1
+if {$::env(RESET_CHAINS)} {
+  source flow/eco/trg_top_channels.tcl
+  lassign [snapshot] cells_before pins_before
+  global_route -start_incremental
+  route_changes $cells_before $pins_before [channel_reset_chains]
+  read_extracted
+  report_slacks channels
 }
 
 # checks
