@@ -21,10 +21,13 @@ $(LATENCY_CASE)/apb.hex: tests/latency/gen_latency.py force
 	rm -rf $(@D)
 	python3 tests/latency/gen_latency.py --out $(@D)
 
+# LATENCY_RTL names a folder to read in place of the committed RTL, such as build/eco/source/rtl
+LATENCY_RTL ?=
+
 $(LATENCY)/rtl/latency.log: $(LATENCY_CASE)/apb.hex
 	@test -n '$(TOP_RTL_TREE)' || { echo "latency: $(TOP_COMMIT) has no rtl folder"; exit 1; }
 	rm -rf $(@D) && mkdir -p $(@D)/rtl_commit
-	git archive $(TOP_RTL_TREE) | tar -x -C $(@D)/rtl_commit
+	$(if $(LATENCY_RTL),cp $(LATENCY_RTL)/*.sv $(@D)/rtl_commit,git archive $(TOP_RTL_TREE) | tar -x -C $(@D)/rtl_commit)
 	$(call SIMULATE,latency_tb,,$(@D)/rtl_commit,$(@D)/rtl_commit/trg_top.sv tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) \
 	  tests/latency/latency_tb.sv +cases=$(LATENCY_CASE) $(LATENCY_ARGUMENTS)) > $@ 2>&1 || { tail -30 $@; exit 1; }
 	@grep -q '^BENCH PASS' $@ || { grep '^ERROR' $@ | head; echo "latency: failed, see $@"; exit 1; }
