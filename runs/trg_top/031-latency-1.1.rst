@@ -1,5 +1,5 @@
 Run trg_top/031: hit to merged candidate on release 1.1
-======================================================
+=======================================================
 
 ``make latency`` (run trg_top/024) was run again on release 1.1, with ``LATENCY_RTL=build/eco/source/rtl`` for the
 patched RTL and ``LATENCY_TOP_NETLIST=build/eco/trg_top/synth/trg_top.v`` for the top's ECO synthesis, beside the
