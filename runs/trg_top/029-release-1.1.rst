@@ -34,3 +34,7 @@ mutants, all / control                   90% / 90%
 The mutant survivors are 2, 8, 23, 91 and 98, as in run trg_top/027. An earlier clean run of commit 5f87b8c, on
 layout R11, also passed the top's sign-off with ``--release`` (32 checks). Its ``make signoff-own`` was stopped, since
 R11's hold cells took 2.12% of the cell area.
+
+The same clone, moved to commit 6486b98 (which adds ``ECO_TOP_RESET_CHAINS``, default 0), rebuilt the top's final
+stage, and its final DEF had the same sha256 as in this run (6eaba8d8...), so later commits still build release 1.1
+by default.
