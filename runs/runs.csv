@@ -73,5 +73,5 @@ trg_top/027,trg_top,fcf04e7,bench,,,,,,,,"release 1.1 RTL with the patched cases
 trg_top/028,trg_top,401003e,eco,0.081,0.000,0.013,,0,601091,,"top ECO R11: clean run of R9 failed only electrical (A_DIN[43] 0.385 ns fast) and record; slew margin 0.02 ns and a second coupling step on extracted wires; sign-off --only 11 checks pass, coupling check 7 nets over 0.40 (rst_n 0.722); figures recorded"
 trg_matcher/031,trg_matcher,6ee976e,signoff,0.030,0.000,0.058,,0,982314,62832,"release 1.1 clean make signoff --release: partition coupling ECO SIGNOFF PASS (31 checks, frozen against the 1.0 layout, record 19 of 19); func slow setup +0.167"
 trg_top/029,trg_top,6ee976e,signoff,0.070,0.000,0.014,,0,598389,28653,"release 1.1 clean make signoff --release: top ECO R12 SIGNOFF PASS (32 checks, frozen against the 1.0 layout); signoff-own fails coupling (6 nets over 0.40) and read-back (3 port figures 3.0 to 6.2 ps over 2 ps)"
-trg_top/030,trg_top,324f072,eco,0.082,0.000,0.011,,0,598790,28662,"ECO_TOP_RESET_CHAINS=1 (R13): rst_n and presetn chains in channel rows; coupling 2 nets over 0.40; sign-off --only 13 checks pass with core excepted in frozen; not a clean run"
+trg_top/030,trg_top,324f072,eco,0.082,0.000,0.011,,0,598790,28662,"ECO_TOP_RESET_CHAINS=1 (R13): rst_n and presetn chains in channel rows; coupling 2 nets over 0.40; sign-off --only 13 checks, DRC and LVS pass, core excepted in frozen; not a clean run"
 trg_top/031,trg_top,1c58686,latency,,,,,,,,"make latency on release 1.1's patched RTL and ECO synthesis: fourth merged candidate 18 cycles, crowded 21 to 22, as 1.0"
