@@ -143,3 +143,160 @@ proc channel_reset_chains {} {
   global_connect
   return $touched
 }
+
+# Feeds of the west partitions' rst_n pins through the gap between the alignment and record
+# SRAMs. Both pins sit at x 583.68 um on either side of the SRAM band, and the nets that the
+# cure splits kept their first wires, which went round the band by the die's west edge (1.76 mm
+# to u_matcher0/rst_n). The gap has rows, so a feed over the aim that enters it gets a buffer at
+# the gap's end nearer its driver, and one at its head drives u_matcher0/rst_n from the
+# northernmost buffer of that pin's feed in the gap.
+set gap_box {616480 1319000 656000 1559000}
+set gap_buffer_x 630720
+set gap_foot_row 1
+set gap_head_row 63
+set gap_pin u_matcher0/rst_n
+set gap_antenna_radius 20000
+set gap_band_step 300000
+
+proc in_gap {inst} {
+  lassign [$inst getLocation] x y
+  lassign $::gap_box x1 y1 x2 y2
+  return [expr {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2}]
+}
+
+proc gap_row_y {index} {
+  set block [ord::get_db_block]
+  set gap_rows [lsort -real -index 1 [lmap gap_row [$block getRows] {
+    set box [$gap_row getBBox]
+    if {[$box xMin] < [lindex $::gap_box 0] || [$box xMax] > [lindex $::gap_box 2]} {
+      continue
+    }
+    list $gap_row [$box yMin]
+  }]]
+  return [lindex $gap_rows $index 1]
+}
+
+proc gap_buffer {name net loads x y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  $net setDoNotTouch 0
+  set made [insert_buffer -buffer_cell $::channel_buffer -location [list [expr {$x / double($units)}] \
+    [expr {$y / double($units)}]] -buffer_name $name -net_name ${name}_net -load_pins [get_pins $loads]]
+  return [$block findInst [get_full_name $made]]
+}
+
+proc gap_reset_feeds {} {
+  set block [ord::get_db_block]
+  set touched {}
+
+  # The cure's splits left some antenna cells of the partitions' rst_n pins on the nets ahead of
+  # them, away from the pins that they guard, so they go back to the pins' nets.
+  set moved 0
+  foreach partition {u_matcher0 u_matcher1 u_matcher2 u_matcher3} {
+    set pin [[$block findInst $partition] findITerm rst_n]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || abs($x - $pin_x) + abs($y - $pin_y) >= $::gap_antenna_radius} {
+        continue
+      }
+      set diode [$inst findITerm A]
+      set net [$diode getNet]
+      if {$net ne "NULL" && $net ne [$pin getNet] && [dict exists $::reset_nets [$net getName]]} {
+        $diode disconnect
+        $diode connect [$pin getNet]
+        dict set touched [$net getName] $net
+        dict set touched [[$pin getNet] getName] [$pin getNet]
+        incr moved
+      }
+    }
+  }
+
+  # feeds into the gap from a band, over the aim, buffered at the gap's end nearer their driver
+  lassign [reset_figures] figures missing
+  set feeds 0
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [in_gap [$driver getInst]] || ![dict exists $figures [$net getName]]
+        || [dict get $figures [$net getName]] <= $::aim} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [in_gap [$iterm getInst]]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set y [gap_row_y [expr {$driver_y < [lindex $::gap_box 1] ? $::gap_foot_row : $::gap_head_row}]]
+    set inst [gap_buffer reset_gap_feed_$feeds $net $loads $::gap_buffer_x $y]
+    dict set touched [[[$inst findITerm X] getNet] getName] [[$inst findITerm X] getNet]
+
+    # a far driver gets a buffer halfway along the band as well
+    if {abs($driver_x - $::gap_buffer_x) + abs($driver_y - $y) > $::gap_band_step} {
+      set half [gap_buffer reset_gap_band_$feeds $net [list [$inst getName]/A] \
+        [expr {($driver_x + $::gap_buffer_x) / 2}] $driver_y]
+      dict set touched [[[$half findITerm X] getNet] getName] [[$half findITerm X] getNet]
+    }
+    dict set touched [$net getName] $net
+    incr feeds
+  }
+
+  # the pin's feed, upwards to its northernmost buffer in the gap, inverters counted
+  lassign [split $::gap_pin /] pin_inst pin_name
+  set pin [[$block findInst $pin_inst] findITerm $pin_name]
+  set pin_net [$pin getNet]
+  set net $pin_net
+  set inverted 0
+  set source ""
+  for {set step 0} {$step < 20} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      break
+    }
+    if {[in_gap $inst] && ($source eq "" || [lindex [$inst getLocation] 1] > [lindex [[lindex $source 0] getLocation] 1])} {
+      set source [list $inst $inverted]
+    }
+    if {$kind eq "inv"} {
+      incr inverted
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$source eq ""} {
+    error "gap feeds: no buffer of the feed of $::gap_pin lies in the gap"
+  }
+  lassign $source source_inst parity
+  if {$parity % 2} {
+    error "gap feeds: [$source_inst getName] drives $::gap_pin through an odd number of inverters"
+  }
+
+  # the pin and the antenna cells beside it move to the head buffer
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set loads [list $::gap_pin]
+  foreach iterm [$pin_net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"
+        && abs($x - $pin_x) + abs($y - $pin_y) < $::gap_antenna_radius} {
+      lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set head [gap_buffer reset_gap_head $pin_net $loads $::gap_buffer_x [gap_row_y $::gap_head_row]]
+  set input [$head findITerm A]
+  $input disconnect
+  set source_net [[$source_inst findITerm X] getNet]
+  $input connect $source_net
+  foreach net [list $pin_net $source_net [[$head findITerm X] getNet]] {
+    dict set touched [$net getName] $net
+  }
+  puts "gap feeds: $moved antenna cells back at their pins, $feeds feeds into the gap buffered, $::gap_pin from [$source_inst getName] through reset_gap_head"
+  return $touched
+}

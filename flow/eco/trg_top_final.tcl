@@ -526,9 +526,12 @@ proc nets_over_aim {} {
   lassign [reset_figures] figures missing
   return [dict filter $figures script {name share} {expr {$share > $::aim && ![dict exists $::spaced $name]}}]
 }
-set over [nets_over_aim]
-puts "eco: [dict size $over] reset nets over $aim on extracted wires"
-if {[dict size $over]} {
+proc coupling_step {} {
+  set over [nets_over_aim]
+  puts "eco: [dict size $over] reset nets over $::aim on extracted wires"
+  if {![dict size $over]} {
+    return
+  }
   set worst [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set slews [near_limits]
@@ -536,7 +539,7 @@ if {[dict size $over]} {
   lassign [snapshot] cells_before pins_before
   remove_fillers
   global_route -start_incremental
-  set rewire [cure_reset_coupling $async $aim -tie_radius 0 -max_length [expr {$::env(RESET_CHAINS) ? 300 : 500}]]
+  set rewire [cure_reset_coupling $::async $::aim -tie_radius 0 -max_length [expr {$::env(RESET_CHAINS) ? 300 : 500}]]
   place_new_cells
   route_changes $cells_before $pins_before $rewire
   read_extracted
@@ -552,22 +555,30 @@ if {[dict size $over]} {
   set now_over [nets_over_aim]
   set undo [expr {[sta::worst_slack -max] < min(0, $worst) || [sta::worst_slack -min] < min(0, $hold)
     || [near_limits] > $slews || [dict size $now_over] >= [dict size $over]}]
-  puts "eco: coupling step on extracted wires, [dict size $now_over] reset nets over $aim, setup\
+  puts "eco: coupling step on extracted wires, [dict size $now_over] reset nets over $::aim, setup\
     [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]], [expr {$undo ? "taken back" : "kept"}]"
   try_end $undo
   if {$undo} {
     read_extracted
   }
 }
+coupling_step
 
 # buffer chains on the reset ports in rows inside the channels, after release 1.1
 if {$::env(RESET_CHAINS)} {
   source flow/eco/trg_top_channels.tcl
   lassign [snapshot] cells_before pins_before
+  remove_fillers
   global_route -start_incremental
-  route_changes $cells_before $pins_before [channel_reset_chains]
+  set rewire [channel_reset_chains]
+  dict for {name net} [gap_reset_feeds] {
+    dict set rewire $name $net
+  }
+  place_new_cells
+  route_changes $cells_before $pins_before $rewire
   read_extracted
   report_slacks channels
+  coupling_step
 }
 
 # checks
