@@ -123,24 +123,37 @@ handoff-trg_matcher: $(HANDOFF)/trg_matcher/trg_matcher.copied
 
 # read-back of the views in a fresh timing session of the open timer, the partitions as their
 # own netlist and parasitics, against the original constraints and make flat-timing
-# The two timers differ by under 1 ps on the same parasitics and the delays are written to
-# 0.1 ps, while a view of another corner or layout moves the slack by tens of ps.
+# Each figure is held to one of the same timer, so the same files are also read back in the layout
+# tool, which times the original constraints. The two timers read some paths of this block 2 to 6 ps
+# apart: the open timer drops coupling capacitance at the partition's ports (up to 5 fF a net, so 6 ps
+# on scan_out[0] through u_matcher0), and its effective capacitance on long nets differs (2 ps on
+# hit3_data[42]). It also times an output delay with a reference pin from the reference's late clock
+# arrival without the shared clock path's credit, 0.19 ns above the layout tool at the slow corner,
+# so it can't time the original constraints as they are meant. The delays are written to 0.1 ps,
+# while a view of another corner or layout moves the slack by tens of ps.
 HANDOFF_TOLERANCE := 0.002
 HANDOFF_CHECK_CORNERS := slow fast
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 HANDOFF_CHECK := $(HANDOFF_WORK)/readback
 
+handoff_readback_inputs = PARTITION=trg_matcher MODE=$(1) CORNER=$(2) LIB_FILES='$(call handoff_libraries,$(2))' \
+	SDC=$(HANDOFF_CHECK_DIR)/trg_top_$(1)_$(2).sdc TOP_NETLIST=$(HANDOFF_CHECK_DIR)/trg_top.v \
+	PARTITION_NETLIST=$(HANDOFF_CHECK_DIR)/trg_matcher/trg_matcher.v TOP_SPEF=$(HANDOFF_CHECK_DIR)/trg_top_$(2).spef \
+	PARTITION_SPEF=$(HANDOFF_CHECK_DIR)/trg_matcher/trg_matcher_$(2).spef
+
 define handoff_readback
 .PHONY: handoff-check-$(1)-$(2)
 handoff-check: handoff-check-$(1)-$(2)
+handoff-check-$(1)-$(2): THREADS = $(HANDOFF_THREADS)
 handoff-check-$(1)-$(2): handoff-trg_top handoff-trg_matcher
 	mkdir -p $(HANDOFF_CHECK)
-	PARTITION=trg_matcher MODE=$(1) CORNER=$(2) LIB_FILES='$$(call handoff_libraries,$(2))' \
-	  SDC=$(HANDOFF_CHECK_DIR)/trg_top_$(1)_$(2).sdc BLOCK_LEF=$(HANDOFF_CHECK_DIR)/trg_top.lef \
-	  BLOCK_LIBERTY=$(HANDOFF_CHECK_DIR)/trg_top_$(2).lib TOP_NETLIST=$(HANDOFF_CHECK_DIR)/trg_top.v \
-	  PARTITION_NETLIST=$(HANDOFF_CHECK_DIR)/trg_matcher/trg_matcher.v TOP_SPEF=$(HANDOFF_CHECK_DIR)/trg_top_$(2).spef \
-	  PARTITION_SPEF=$(HANDOFF_CHECK_DIR)/trg_matcher/trg_matcher_$(2).spef ORIGINAL=$(HANDOFF_WORK)/sdc/$(1)_$(2).original \
-	  FLAT_REPORT=$(FLAT_TIMING)/$(1)_$(2).rpt TOLERANCE=$(HANDOFF_TOLERANCE) OUT=$(HANDOFF_CHECK)/$(1)_$(2).rpt \
+	rm -f $(HANDOFF_CHECK)/$(1)_$(2).layout
+	$$(call handoff_readback_inputs,$(1),$(2)) OUT=$(HANDOFF_CHECK)/$(1)_$(2).layout \
+	  $$(LAYOUT) -log $(HANDOFF_CHECK)/$(1)_$(2).layout.log scripts/handoff/figures.tcl | grep '^figures:\|^Error' || true
+	$$(call handoff_readback_inputs,$(1),$(2)) BLOCK_LEF=$(HANDOFF_CHECK_DIR)/trg_top.lef \
+	  BLOCK_LIBERTY=$(HANDOFF_CHECK_DIR)/trg_top_$(2).lib ORIGINAL=$(HANDOFF_WORK)/sdc/$(1)_$(2).original \
+	  LAYOUT_FIGURES=$(HANDOFF_CHECK)/$(1)_$(2).layout FLAT_REPORT=$(FLAT_TIMING)/$(1)_$(2).rpt \
+	  TOLERANCE=$(HANDOFF_TOLERANCE) OUT=$(HANDOFF_CHECK)/$(1)_$(2).rpt \
 	  sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback.tcl > $(HANDOFF_CHECK)/$(1)_$(2).log 2>&1 \
 	  || { grep '^Error' $(HANDOFF_CHECK)/$(1)_$(2).log; cat $(HANDOFF_CHECK)/$(1)_$(2).rpt 2>/dev/null; exit 1; }
 	cat $(HANDOFF_CHECK)/$(1)_$(2).rpt

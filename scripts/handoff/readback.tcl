@@ -1,4 +1,4 @@
-foreach name {SDC MODE CORNER BLOCK_LEF BLOCK_LIBERTY ORIGINAL FLAT_REPORT TOLERANCE OUT} {
+foreach name {SDC MODE CORNER BLOCK_LEF BLOCK_LIBERTY ORIGINAL LAYOUT_FIGURES FLAT_REPORT TOLERANCE OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "readback: FAIL: $name is not set"
     exit 1
@@ -53,10 +53,19 @@ if {[llength [info commands at_mean_arrival]] || [llength [info commands mean_cl
 }
 set figures [slack_figures]
 
-# references: the original constraints on the same layout, and make flat-timing's report
+# references: the original constraints on the same layout, the same files read back in the layout
+# tool, and make flat-timing's report
 set handle [open $::env(ORIGINAL)]
 set original [read $handle]
 close $handle
+if {![file readable $::env(LAYOUT_FIGURES)]} {
+  lappend faults "no figures of the layout tool's read-back $::env(LAYOUT_FIGURES)"
+  set layout {}
+} else {
+  set handle [open $::env(LAYOUT_FIGURES)]
+  set layout [read $handle]
+  close $handle
+}
 if {![file readable $::env(FLAT_REPORT)]} {
   lappend faults "no flat timing report $::env(FLAT_REPORT)"
   set flat {}
@@ -72,26 +81,36 @@ if {![file readable $::env(FLAT_REPORT)]} {
   }
 }
 
-# The original constraints are timed in the layout tool's session, where the generated ones are
-# written, and its timer reads internal paths up to 10 ps apart from this one (tools/README.rst).
-# So the design's setup and hold are held to the flat run, timed here, and the port figures, which
-# the generated constraints set, to the original constraints; the other gaps are shown only.
+# The original constraints are timed in the layout tool, where the generated ones are written. The
+# two timers read the same paths up to 6 ps apart (flow/handoff.mk), so each figure is held only to one
+# of the same timer: the layout tool's read-back of these files to the original constraints, and this
+# session's setup and hold to the flat run. This session's gaps to the original are shown only.
+proc compare {name timed reference judged where} {
+  upvar faults faults
+  if {![dict exists $reference $name] || ![string is double -strict $timed]} {
+    return -
+  }
+  set expected [dict get $reference $name]
+  set gap [expr {$timed - $expected}]
+  if {$judged && abs($gap) > $::tolerance} {
+    lappend faults "$name [format %.4f $timed] ns $where against [format %.4f $expected] ns, more than $::tolerance ns apart"
+  }
+  return [format %+.4f $gap][expr {$judged ? "" : "*"}]
+}
+
+proc shown {figures name} {
+  if {![dict exists $figures $name]} {
+    return -
+  }
+  return [dict get $figures $name]
+}
+
 set rows {}
 dict for {name value} $figures {
-  set row [list $name [format %.4f $value]]
-  foreach reference [list $original $flat] judged [list [expr {$name ni {setup hold}}] 1] {
-    if {![dict exists $reference $name]} {
-      lappend row - -
-      continue
-    }
-    set expected [dict get $reference $name]
-    set gap [expr {$value - $expected}]
-    lappend row [format %.4f $expected] [format %+.4f $gap][expr {$judged ? "" : "*"}]
-    if {$judged && abs($gap) > $tolerance} {
-      lappend faults "$name [format %.4f $value] ns against [format %.4f $expected] ns, more than $tolerance ns apart"
-    }
-  }
-  lappend rows $row
+  set layout_value [shown $layout $name]
+  lappend rows [list $name [format %.4f $value] [shown $original $name] [compare $name $value $original 0 here] \
+    $layout_value [compare $name $layout_value $original 1 "in the layout tool"] \
+    [shown $flat $name] [compare $name $value $flat 1 "here, in the flat run"]]
 }
 
 # the block's Liberty of this corner
@@ -109,9 +128,9 @@ if {$lib_pins ne $ports} {
 
 set handle [open $::env(OUT) w]
 puts $handle "readback $mode $corner: $::env(SDC), [format %.1f $annotated]% of the nets with parasitics, in ns"
-puts $handle [format "%-14s %9s %9s %9s %9s %9s" figure readback original gap flat gap]
+puts $handle [format "%-14s %9s %9s %9s %9s %9s %9s %9s" figure readback original gap layout gap flat gap]
 foreach row $rows {
-  puts $handle [format "%-14s %9s %9s %9s %9s %9s" {*}$row]
+  puts $handle [format "%-14s %9s %9s %9s %9s %9s %9s %9s" {*}$row]
 }
 if {[llength $faults]} {
   puts $handle "readback $mode $corner: FAIL: [join $faults {; }]"
