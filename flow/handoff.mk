@@ -130,7 +130,8 @@ handoff-trg_matcher: $(HANDOFF)/trg_matcher/trg_matcher.copied
 # hit3_data[42]). It also times an output delay with a reference pin from the reference's late clock
 # arrival without the shared clock path's credit, 0.19 ns above the layout tool at the slow corner,
 # so it can't time the original constraints as they are meant. The delays are written to 0.1 ps,
-# while a view of another corner or layout moves the slack by tens of ps.
+# while a view of another corner or layout moves the slack by tens of ps. Besides the worst
+# figures, each port's worst path is held to the original in the layout tool.
 HANDOFF_TOLERANCE := 0.002
 HANDOFF_CHECK_CORNERS := slow fast
 HANDOFF_CHECK_DIR ?= $(HANDOFF)

@@ -15,7 +15,7 @@ set figures [dict map {name value} [slack_figures] {
 }]
 
 set handle [open $::env(OUT) w]
-puts $handle $figures
+puts $handle [dict merge $figures [port_slacks]]
 close $handle
 puts "figures: $::env(SDC) times $::env(MODE) $::env(CORNER) at\
   [join [lmap {name value} $figures { format "%s %s" $name $value }] {, }] ns"

@@ -68,3 +68,18 @@ proc slack_figures {} {
   }
   return $figures
 }
+
+# slack of each port's worst path, keyed by figure and port, in ns
+proc port_slacks {} {
+  set slacks {}
+  foreach {name delay side} {input_setup max from input_hold min from output_setup max to output_hold min to} {
+    set ports [expr {$side eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
+    foreach port $ports {
+      set ends [find_timing_paths -$side $port -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends]} {
+        dict set slacks [list $name [get_full_name $port]] [format %.4f [get_property [lindex $ends 0] slack]]
+      }
+    }
+  }
+  return $slacks
+}

@@ -113,6 +113,37 @@ dict for {name value} $figures {
     [shown $flat $name] [compare $name $value $flat 1 "here, in the flat run"]]
 }
 
+# each port's worst path, in the layout tool, against the original constraints
+# A delay written from a group's worst path can be wrong for the group's other ports while the
+# group's worst figure still agrees.
+set port_count 0
+set port_worst {}
+dict for {key expected} $original {
+  if {[llength $key] != 2} {
+    continue
+  }
+  incr port_count
+  if {![dict exists $layout $key]} {
+    lappend faults "[join $key] has no figure in the layout tool's read-back"
+    continue
+  }
+  set gap [expr {[dict get $layout $key] - $expected}]
+  if {$port_worst eq "" || abs($gap) > abs([lindex $port_worst 1])} {
+    set port_worst [list $key $gap]
+  }
+  if {abs($gap) > $tolerance} {
+    lappend faults "[join $key] [dict get $layout $key] ns in the layout tool against [format %.4f $expected] ns, more than $tolerance ns apart"
+  }
+}
+if {!$port_count} {
+  lappend faults "$::env(ORIGINAL) gives no port's figure"
+}
+foreach key [dict keys $layout] {
+  if {[llength $key] == 2 && ![dict exists $original $key]} {
+    lappend faults "[join $key] is timed in the layout tool's read-back and not in the original"
+  }
+}
+
 # the block's Liberty of this corner
 read_liberty $::env(BLOCK_LIBERTY)
 if {[get_lib_cells -quiet trg_top_$corner/trg_top] eq ""} {
@@ -131,6 +162,10 @@ puts $handle "readback $mode $corner: $::env(SDC), [format %.1f $annotated]% of 
 puts $handle [format "%-14s %9s %9s %9s %9s %9s %9s %9s" figure readback original gap layout gap flat gap]
 foreach row $rows {
   puts $handle [format "%-14s %9s %9s %9s %9s %9s %9s %9s" {*}$row]
+}
+if {[llength $port_worst]} {
+  lassign $port_worst key gap
+  puts $handle "ports: $port_count figures of single ports in the layout tool, largest gap [format %+.4f $gap] at [join $key]"
 }
 if {[llength $faults]} {
   puts $handle "readback $mode $corner: FAIL: [join $faults {; }]"

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set original [slack_figures]
+set original_ports [port_slacks]
 
 # reference registers
 # The project's constraints give each port budget against the register nearest the mean clock
@@ -16,7 +17,9 @@ set original [slack_figures]
 # clock edge: an input launches after the late arrival (early for hold), and an output is
 # captured at the early arrival (late for hold). The timer also credits the pessimism of the
 # clock path that the reference register shares with the port's own register, which a plain
-# delay can't share, so the credit of each group's worst path is folded into its delay.
+# delay can't share, so the credit of each port's worst path is folded into its own delay. A
+# group's worst credit given to every port of the group left a port with less credit up to
+# 25 ps optimistic (scan_out[3], shift, fast).
 set handle [open $::env(SDC)]
 set lines [split [string trimright [read $handle] \n] \n]
 close $handle
@@ -76,9 +79,18 @@ foreach line $lines {
       error "sdc: line $number of $::env(SDC) uses \$$variable before it is set"
     }
     set clock [dict get $bound $variable]
+    set ports {}
+    foreach port [subst $objects] {
+      dict set ports [get_full_name $port] $port
+    }
+    if {![dict size $ports]} {
+      error "sdc: line $number of $::env(SDC) names no port"
+    }
     foreach side [expr {$side eq "" ? {max min} : $side}] {
-      lappend out [format "%s%s -clock %s -%s %.4f %s" $indent $command $clock $side \
-        [delay $command $side $value [dict get $arrivals $clock] [subst $objects]] $objects]
+      foreach name [lsort -dictionary [dict keys $ports]] {
+        lappend out [format "%s%s -clock %s -%s %.4f \[get_ports {%s}\]" $indent $command $clock $side \
+          [delay $command $side $value [dict get $arrivals $clock] [dict get $ports $name]] $name]
+      }
     }
     continue
   }
@@ -93,7 +105,7 @@ puts $handle [join $out \n]
 close $handle
 
 set handle [open $::env(ORIGINAL) w]
-puts $handle [dict map {name value} $original { format %.4f $value }]
+puts $handle [dict merge [dict map {name value} $original { format %.4f $value }] $original_ports]
 close $handle
 puts "sdc: $::env(OUT) written; original constraints time $::env(MODE) $::env(CORNER) at\
   [join [lmap {name value} $original { format "%s %.4f" $name $value }] {, }] ns"
