@@ -50,16 +50,16 @@ trg_top,timed_endpoints,29267
 trg_top,wire_length_um,2.68741e+06
 trg_top_eco,bench_hits_per_tick,75
 trg_top_eco,bench_tp_latency_cycles,21
-trg_top_eco,cell_area_um2,598389
-trg_top_eco,core_area_um2,1.43653e+06
+trg_top_eco,cell_area_um2,598975
+trg_top_eco,core_area_um2,8.26002e+06
 trg_top_eco,die_area_um2,8.2944e+06
 trg_top_eco,excepted_endpoints,204
 trg_top_eco,exceptions,14
-trg_top_eco,hold_slack_ns,0.014291
+trg_top_eco,hold_slack_ns,0.012768
 trg_top_eco,max_delays_ns,26.666
 trg_top_eco,period_ns,6.666
-trg_top_eco,power_mw,144.831
-trg_top_eco,setup_slack_ns,0.070233
+trg_top_eco,power_mw,144.828
+trg_top_eco,setup_slack_ns,0.082965
 trg_top_eco,synth_cells,17761
 trg_top_eco,timed_endpoints,29268
-trg_top_eco,wire_length_um,2.88634e+06
+trg_top_eco,wire_length_um,2.88147e+06

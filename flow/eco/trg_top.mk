@@ -33,10 +33,11 @@ ECO_TOP_COUPLING_MARGIN := 0.04
 ECO_TOP_ROUNDS := 3
 # pins this close to their slew limit (ns) are mended in those rounds as if over it
 ECO_TOP_SLEW_MARGIN := 0.02
-# 1 puts buffer chains on rst_n and presetn in rows inside the channels, raises the reset
-# synchronizers' bypass multiplexers and splits long reset nets every 300 um on extracted wires;
-# release 1.1 was built with 0
-ECO_TOP_RESET_CHAINS ?= 0
+# 1 puts buffer chains on rst_n and presetn in rows inside the channels, feeds the west
+# partitions' rst_n pins through the gap between the SRAMs, raises the reset synchronizers'
+# bypass multiplexers and splits long reset nets every 300 um on extracted wires; the first
+# release 1.1 run (commit 6ee976e) was built with 0
+ECO_TOP_RESET_CHAINS ?= 1
 ECO_TOP_SETTINGS = $(shell sed -n "s/^export \([A-Z_]*\) := \(.*\)$$/\1='\2'/p" $(TOP_CONFIG)) \
 	$(foreach corner,$(VIEW_CORNERS),$(call uppercase,$(corner))_LIB_FILES='$($(call uppercase,$(corner))_LIB_FILES) $(ECO_MATCHER_VIEWS)/trg_matcher_$(corner).lib')
 
