@@ -24,17 +24,18 @@ The hand-off constraints gave each group of ports the credit of the group's wors
 out optimistic, which no worst figure shows. Each port now gets a delay from its own worst path, and the read-back holds
 each port's worst path in the layout tool to the original within 2 ps (commit 3822a57).
 
-======================================  =================================  ===============================
-input                                    check as before                    check now
-======================================  =================================  ===============================
-release 1.1 views, 4 reports             fail (3.0, 6.2, 3.0 ps)            pass, within 0.1 ps
-func slow SDC as func fast               fail                               fail
-one scan_out delay 5 ps off (shift slow) pass (+1.2 ps)                     fail (-5.0 ps)
-group delays on R14 (shift fast)         pass                               fail, 35.5 ps at scan_out[2]
-per-port delays on R14, 4 reports        (not run)                          pass, 792 to 793 ports, 0.1 ps
-======================================  =================================  ===============================
+========================================  =======================  ==============================
+input                                     check as before          check now
+========================================  =======================  ==============================
+release 1.1 views, 4 reports              fail (3.0, 6.2, 3.0 ps)  pass, within 0.1 ps
+func slow SDC as func fast                fail                     fail
+one scan_out delay 5 ps off (shift slow)  pass (+1.2 ps)           fail (-5.0 ps)
+group delays on R14 (shift fast)          (not run)                fail, 35.5 ps at scan_out[2]
+per-port delays on R14, 4 reports         (not run)                pass, 792 to 793 ports, 0.1 ps
+========================================  =======================  ==============================
 
 The first three rows come from the release 1.1 hand-off of run trg_top/029, checked as at commit 1d184e9 (before the
-per-port figures), and the last two from the work build's layout R14 (run trg_top/032) with both changes. The typ corner is not read back. The open timer's flat timing (``make flat-timing``)
-still times an output delay with a reference pin in its own way, so its output figures read about 0.19 ns above the
+per-port figures), and the last two from the work build's layout R14 (run trg_top/032) with both changes. The
+group delays' worst figures agree with the original, so the earlier check would not have seen them. The typ corner is not
+read back. The open timer's flat timing (``make flat-timing``) still times an output delay with a reference pin in its own way, so its output figures read about 0.19 ns above the
 layout tool's at the slow corner.
