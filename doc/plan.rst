@@ -527,7 +527,8 @@ monitor keep-out   (1740, 1340) to (1940, 1540)
 
 The keep-out sits 400 um east of the die centre (1440, 1440). It gets a hard placement blockage and routing blockages from
 Metal1 to TopMetal1, so that only TopMetal2 power crosses it. The channels between the west and east partitions are 40 um
-wide. The spine has an SRAM band from y 1319 to 1559 and logic bands of 129 and 131 um along the south and north partition edges. Each SRAM row
+wide, and release 1.1 puts four short rows in each for the reset ports' repeaters (section Coupled glitches on resets
+and clocks). The spine has an SRAM band from y 1319 to 1559 and logic bands of 129 and 131 um along the south and north partition edges. Each SRAM row
 holds, from the west, an aligner SRAM at x 20, a record SRAM at x 656 and an aligner SRAM at x 2263.5, which ends 20 um
 short of the east edge. The north row is mirrored so that its pins face the north band, and the south row is R0 with its
 pins facing the south band. Each aligner SRAM faces the partition its stream feeds. The two rows stand 2.4 um apart, because the
@@ -622,11 +623,16 @@ The estimate rises with a net's own capacitance and falls with the strength of i
 of the extracted wires adds to it. Trials on the top's layout showed this (run trg_top/025). On a long net behind a
 strong buffer it is the length that counts, so such nets are split. An input port's net has the driving cell of the
 constraints (``sg13g2_buf_4``) as its driver. ``rst_n`` and ``presetn`` run 1.2 mm down the channels between the
-partitions, which have no cell rows, so they read 0.73 and 0.75 with almost no coupling capacitance. Only a buffer
-within about 60 um of each pin, and repeaters down the channel, would bring them under the bar.
+partitions, which have no cell rows in release 1.0, so they read 0.73 and 0.75 with almost no coupling capacitance.
+Release 1.1 adds four short rows of 74 sites to each channel between its TopMetal1 straps, about 300 um apart and
+powered from the straps by via stacks, and chains each port through a ``sg13g2_buf_16`` in every row. The feeds of the
+west partitions' ``rst_n`` pins cross the SRAM band through the rows of the gap between the alignment and record SRAMs,
+with a ``sg13g2_buf_16`` at each end of the gap, since the SRAMs block Metal1 to Metal4 and a feed round the band ran
+1.8 mm.
 
 Release 1.0 failed the check at both levels (run trg_matcher/027). Release 1.1 mends the partition by an ECO on its
-routed database (run trg_matcher/028) and the top by its own ECO, which leaves the two port nets over the bar.
+routed database (run trg_matcher/028) and the top by its own ECO, and passes it at both levels (worst 0.392 and
+0.364, run trg_top/034).
 
 Test
 ----
