@@ -670,7 +670,73 @@ def stream_enable():
     case.read_registers()
     case.read_partition(1, ADDR_WORDS)
     case.dump()
+    held_join(case, modules)
+    earliest_join(case, modules)
     case.finish()
+
+
+def held_join(case, modules):
+    # stream 2 waits for its join tick while a second write enables stream 1
+    model = case.model
+    t = (model.latest + 1) & 0xFFFF
+    case.enable(0x9)
+    case.send([[] if m in (1, 2) else modules[m].random_tick(t, 12, 5, 5) for m in range(4)])
+    case.enable(0xD)
+    first = model.module_join[2]
+    assert first == (t + 1) & 0xFFFF
+    case.read(ADDR_JOIN)
+
+    # three ticks of streams 0 and 3 stay in the aligner behind stream 2, and raise the latest tick
+    words = [[] for _ in range(4)]
+    for i in range(3):
+        for m in (0, 3):
+            words[m] += modules[m].random_tick((first + i) & 0xFFFF, 6, 3, 3)
+    case.send(words, settle=False)
+    case.enable(0xF)
+    second = model.module_join[1]
+    assert second == (first + 3) & 0xFFFF and model.module_join[2] == first
+    case.read(ADDR_JOIN)
+
+    # stream 2 joins at its own tick, stream 1 three ticks on, each after a word of the tick before
+    words = [[] for _ in range(4)]
+    for i in range(-1, 6):
+        for m in range(4):
+            if m == 2 and 0 <= i < 3:
+                words[m] += modules[m].random_tick((first + i) & 0xFFFF, 20, 8, 8)
+            elif m == 2 or (m == 1 and i >= 2) or i >= 3:
+                words[m] += modules[m].random_tick((first + i) & 0xFFFF, 12, 5, 5)
+    case.send(words)
+    case.read(ADDR_DISCARDED)
+    case.read(ADDR_JOIN)
+    for m in (1, 2):
+        case.read_partition(m, ADDR_WORDS)
+    case.dump()
+
+
+def earliest_join(case, modules):
+    # streams 0 and 1 share a join tick but join 20 and 2 ticks past it, so the merger starts at stream 1's
+    model = case.model
+    case.enable(0x0)
+
+    # a far join tick, so that the window holds none of the earlier ticks
+    t = (model.latest + 0x40) & 0xFFFF
+    case.send([[], [], [empty_word(t)], []])
+    case.enable(0x3)
+    join = model.module_join[0]
+    assert join == (t + 1) & 0xFFFF and model.module_join[1] == join
+    case.read(ADDR_JOIN)
+
+    # both start together, stream 0 at 20 ticks past the join tick
+    words = [[] for _ in range(4)]
+    for i in range(2, 26):
+        if i >= 20:
+            words[0] += modules[0].random_tick((join + i) & 0xFFFF, 12, 5, 5)
+        words[1] += modules[1].random_tick((join + i) & 0xFFFF, 12, 5, 5)
+    primitives = len(model.primitives)
+    case.send(words)
+    assert ((model.primitives[primitives] >> 16) - join) & 0xFFFF < 20
+    case.read_registers()
+    case.dump()
 
 
 def stalls():
@@ -937,7 +1003,61 @@ def core_reset():
     assert case.model.join_tick == 0x0000
     case.read_registers()
     case.dump()
+    first_word_join(case, modules)
+    high_first_word_join(case, modules)
     case.finish()
+
+
+def first_word_join(case, modules):
+    # stream 0 enabled with nothing received since the reset keeps its first word's tick, though a word of a
+    # disabled stream and a write that enables stream 1 come before that word
+    model = case.model
+    case.core_reset(10)
+    case.wait_clk(50)
+    for m, module in enumerate(modules):
+        case.write_thresholds(m, module.thresholds)
+        case.write_dead(m, module.dead)
+    case.window(3, 1)
+    case.enable(0x1)
+    case.send([[], [], [], [empty_word(0x0100)]])
+    case.enable(0x3)
+    assert model.module_join[0] is None and model.module_join[1] == 0x0101
+    case.read(ADDR_JOIN)
+    words = [[] for _ in range(4)]
+    for t in range(0x00FE, 0x0105):
+        words[0] += modules[0].random_tick(t, 25, 8, 8)
+        if t >= 0x0100:
+            words[1] += modules[1].random_tick(t, 25, 8, 8)
+    case.send(words)
+    assert model.module_join[0] == 0x00FE and model.module_join[1] == 0x0101
+    case.read_registers()
+    case.dump()
+
+
+def high_first_word_join(case, modules):
+    # the same join with every tick raised by 0x8F00, so the other streams' join tick lies in the half before the
+    # merger's reset tick 0
+    model = case.model
+    case.core_reset(10)
+    case.wait_clk(50)
+    for m, module in enumerate(modules):
+        case.write_thresholds(m, module.thresholds)
+        case.write_dead(m, module.dead)
+    case.window(3, 1)
+    case.enable(0x1)
+    case.send([[], [], [], [empty_word(0x9000)]])
+    case.enable(0x3)
+    assert model.module_join[0] is None and model.module_join[1] == 0x9001
+    case.read(ADDR_JOIN)
+    words = [[] for _ in range(4)]
+    for t in range(0x8FFE, 0x9005):
+        words[0] += modules[0].random_tick(t, 25, 8, 8)
+        if t >= 0x9000:
+            words[1] += modules[1].random_tick(t, 25, 8, 8)
+    case.send(words)
+    assert model.module_join[0] == 0x8FFE and model.module_join[1] == 0x9001
+    case.read_registers()
+    case.dump()
 
 
 def apb_reset():
@@ -1214,7 +1334,51 @@ def window():
 
     # the half flags and a short rejoin, which the bench's limit on runs puts in this run
     half_flags(case)
+    lone_channels(case)
+    idle_write(case, modules)
     case.finish()
+
+
+def idle_write(case, modules):
+    # stream 0 alone, then a write that leaves no module taking part; it comes back 1000 cycles later at the
+    # next tick, and the window must still hold its ticks from before
+    model = case.model
+    for m in range(4):
+        case.write_dead(m, [])
+    case.window(16, 1)
+    case.enable(0x1)
+    base = (model.latest + 0x40) & 0xFFFF
+    case.send([[w for i in range(40) for w in modules[0].random_tick((base + i) & 0xFFFF, 6, 3, 3)], [], [], []])
+    case.read(ADDR_TRIGGERS)
+    case.enable(0x0)
+    case.wait_clk(1000)
+    case.enable(0x1)
+    assert model.module_join[0] == (base + 40) & 0xFFFF
+    case.wait_clk(1000)
+    case.read(ADDR_TRIGGERS)
+    words = [w for i in range(35, 47) for w in modules[0].random_tick((base + i) & 0xFFFF, 12, 5, 5)]
+    case.send([words, [], [], []], idle=(1000, 0, 0, 0))
+    case.read(ADDR_TRIGGERS)
+    case.read(ADDR_DISCARDED)
+
+    # idle again, a disabled stream moves the latest tick 1000 on, and stream 0 rejoins there
+    case.enable(0x0)
+    case.send([[], [], [], [empty_word((base + 1046) & 0xFFFF)]])
+    case.enable(0x1)
+    case.wait_clk(500)
+    words = [w for i in range(1045, 1051) for w in modules[0].random_tick((base + i) & 0xFFFF, 12, 5, 5)]
+    case.send([words, [], [], []])
+    case.read(ADDR_TRIGGERS)
+
+    # one write takes stream 0 out while it takes part and lets stream 1 in at the next tick
+    base = (model.latest + 0x40) & 0xFFFF
+    case.send([[w for i in range(40) for w in modules[0].random_tick((base + i) & 0xFFFF, 12, 5, 5)], [], [], []])
+    case.enable(0x2)
+    assert model.module_join[1] == (base + 40) & 0xFFFF
+    words = [w for i in range(40, 46) for w in modules[1].random_tick((base + i) & 0xFFFF, 12, 5, 5)]
+    case.send([[], words, [], []])
+    case.read_registers()
+    case.dump()
 
 
 def frame_pair(rng, wire):
@@ -1462,7 +1626,61 @@ def rejoin():
     case.read_partition(2, ADDR_ORDER_ERRORS)
     case.dump()
     case.read_registers()
+    half_period(case, modules, crossing)
     case.finish()
+
+
+def half_period(case, modules, crossing):
+    # stream 2 back with a first tick exactly 32768 after its join tick, which it discards
+    model = case.model
+    t = (model.latest + 1) & 0xFFFF
+    case.enable(0xB)
+    case.send([[] if m == 2 else modules[m].random_tick(t, 12, 5, 5) for m in range(4)])
+    case.enable(0xF)
+    join = model.join_tick
+    assert join == (t + 1) & 0xFFFF
+    case.read(ADDR_JOIN)
+    case.send([[], [], crossing.tick((join + 32768) & 0xFFFF, 3), []])
+    words = [[w for i in range(3) for w in modules[m].random_tick((join + i) & 0xFFFF, 12, 5, 5)] for m in range(4)]
+    words[2] = [w for i in range(3) for w in crossing.tick((join + i) & 0xFFFF, 1 + i)]
+    case.send(words)
+    assert model.joined[2] and model.module_join[2] == join
+    case.read(ADDR_DISCARDED)
+    case.read_partition(2, ADDR_ORDER_ERRORS)
+    case.dump()
+
+    # it comes back 32767 ticks past its join tick while the merger waits on stream 0 in the tick before, so
+    # its start is 32768 from that tick and from the other streams' latest, and it waits for them
+    t = (join + 3) & 0xFFFF
+    case.enable(0xB)
+    ticks = [modules[m].random_tick(t, 12, 5, 5) for m in range(4)]
+    held = ticks[0][-3:]
+    ticks[0] = ticks[0][:-3]
+    ticks[2] = []
+    case.send(ticks, settle=False)
+    case.enable(0xF)
+    join = model.join_tick
+    assert join == (t + 1) & 0xFFFF
+    case.read(ADDR_JOIN)
+    start = (t + 32768) & 0xFFFF
+    words = [[] for _ in range(4)]
+    words[0] = held
+    for m in (0, 1, 3):
+        for step in (1, 16384, 32767, 32768, 32769, 32770):
+            words[m] += modules[m].random_tick((t + step) & 0xFFFF, 12, 5, 5)
+    words[2] = [w for i in range(3) for w in crossing.tick((start + i) & 0xFFFF, 3 - i)]
+    case.send(words, settle=False)
+
+    # the merger steps through the skipped ticks at one a cycle
+    case.op(OP_WAIT_TP, arg=60000, data=len(model.primitives), cycles=33000)
+    case.wait_clk(150)
+    assert model.joined[2]
+    case.read(ADDR_DISCARDED)
+    case.read(ADDR_JOIN)
+    for m in range(4):
+        case.read_partition(m, ADDR_ORDER_ERRORS)
+    case.dump()
+    case.read_registers()
 
 
 def half_flags(case):
@@ -1541,6 +1759,43 @@ def half_flags(case):
     play([ticks for _ in range(4)])
     case.dump()
     case.read_registers()
+
+
+def lone_channels(case):
+    rng = case.rng
+
+    # U channel n has one slot on wire 60 of face 0, which crosses channel 100 - n of the other plane
+    def single(n):
+        return table_entry([slot(0, 60, 60) if s == n % 4 else 0 for s in range(4)])
+
+    def play(ticks):
+        case.send([[word for words in ticks for word in words] for _ in range(4)])
+
+    for m in range(4):
+        case.write_entry(m, 0, 1, single(1))
+        case.write_entry(m, 0, 45, single(45))
+        case.write_entry(m, 1, 55, 0)
+    case.window(3, 1)
+
+    # V channel 55, bit 15 of its mask group, is read by U channel 45 from every slot of the window in turn
+    t = 0x4020
+    ticks = []
+    for i in range(13):
+        channels = [U_START + 45] + ([V_START + 55] if i % 4 == 0 else [])
+        ticks.append(tick_words(t + i, [(60, 2000, 17)] + [(c, rng.randint(1, 4095), rng.randint(0, 255))
+                                                            for c in channels]))
+    play(ticks)
+
+    # U channel 1 votes alone in its flag group at the end of a half and again in the next, behind ten
+    # collection hits, so that it reads the previous-half flag after the step has been stored
+    for m in range(4):
+        case.write_dead(m, range(V_START, 640))
+    t = 0x47FF
+    play([tick_words(t, [(60, 2000, 17), (U_START + 1, 3000, 40)]),
+          tick_words(t + 1, [(60, 2000, 17)] + [(c, 1000, 5) for c in range(200, 210)] + [(U_START + 1, 3000, 40)])])
+    for m in range(4):
+        case.write_dead(m, [])
+    case.dump()
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,

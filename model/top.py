@@ -44,6 +44,11 @@ def ticks_back(t, older):
     return (t - older) % 65536
 
 
+# of two ticks exactly 32768 apart neither has reached the other
+def reached(a, b):
+    return a == b or tick_later(a, b)
+
+
 class TopModel:
     def __init__(self, lanes=4):
         self.partitions = [MatcherModel(lanes) for _ in range(MODULES)]
@@ -169,9 +174,9 @@ class TopModel:
             if self.module_join[stream] is None:
                 self.set_join(t)
                 for m in range(MODULES):
-                    if self.enabled[m] and not self.joined[m]:
+                    if self.enabled[m] and not self.joined[m] and self.module_join[m] is None:
                         self.module_join[m] = t
-            if tick_later(self.module_join[stream], t):
+            if not reached(t, self.module_join[stream]):
                 self.count_discard()
                 return
             self.joined[stream] = True
@@ -183,7 +188,7 @@ class TopModel:
             word |= JOIN_FLAG
             self.flag_next[stream] = False
         for out in self.partitions[stream].push(word):
-            if self.started[stream] or not tick_later(self.module_join[stream], word_tick(out)):
+            if self.started[stream] or reached(word_tick(out), self.module_join[stream]):
                 self.started[stream] = True
                 self.queues[stream].append(out)
 
@@ -193,21 +198,28 @@ class TopModel:
 
     # merger
 
+    # a waiting module holds back the ticks from its join tick on
     def required(self, t):
         return [m for m in range(MODULES)
-                if self.enabled[m] and self.joined[m] and (self.started[m] or not tick_later(self.module_join[m], t))]
+                if self.enabled[m] and (self.started[m] or (self.module_join[m] is not None
+                                                            and reached(t, self.module_join[m])))]
 
     def merge(self):
         while True:
             if self.merge_tick is None:
                 heads = [word_tick(self.queues[m][0]) for m in range(MODULES)
                          if self.enabled[m] and self.joined[m] and self.queues[m]]
-                if not heads:
+                pending = [self.module_join[m] for m in range(MODULES) if self.enabled[m] and not self.joined[m]]
+                if not heads or None in pending:
                     return
                 t = heads[0]
                 for h in heads[1:]:
                     if tick_later(t, h):
                         t = h
+
+                # the merger waits at a waiting module's join tick when that comes first
+                if any(reached(t, join) for join in pending):
+                    return
                 self.merge_tick = t
                 self.tick_counts = [0] * MODULES
             t = self.merge_tick
@@ -224,7 +236,7 @@ class TopModel:
                     ready = False
                 else:
                     head = word_tick(queue[0])
-                    assert head == t or tick_later(head, t), f"module {m} word of tick {head:#x} while merging {t:#x}"
+                    assert not tick_later(t, head), f"module {m} word of tick {head:#x} while merging {t:#x}"
             if not ready:
                 return
 

@@ -23,6 +23,7 @@ module trg_align_control (
   output logic [3:0][15:0] stream_join_tick,
   output logic [15:0]      join_tick,
   output logic             join_set,
+  output logic             join_missing,
   output logic [15:0]      discarded_total
 );
 
@@ -43,6 +44,25 @@ module trg_align_control (
           | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
           | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
     return (a != b) & ~(a[15] ^ b[15] ^ below);
+  endfunction
+
+  // a has reached b when it is b or later than b, so of two ticks 32,768 apart neither has
+  // reached the other
+  function automatic logic has_reached(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return ~(a[15] ^ b[15] ^ below);
   endfunction
 
   logic [3:0]  waiting;
@@ -99,13 +119,17 @@ module trg_align_control (
     end
   end
 
-  // the first word after reset sets the join tick when nothing had been received, and words
-  // of other streams presented in that same cycle join with it
+  // A stream enabled while nothing had been received has no join tick, and is neither waiting
+  // nor joined. The first word that such a stream presents sets the join tick, and words of
+  // other such streams presented in that same cycle join with it.
   logic [15:0] first_tick;
   logic [15:0] first_previous;
+  logic [3:0]  waiting_first;
   logic [3:0]  first_candidates;
 
-  assign first_candidates = port_valid & enabled & waiting;
+  assign waiting_first = enabled & ~joined & ~waiting;
+  assign first_candidates = port_valid & waiting_first;
+  assign join_missing = |waiting_first;
 
   always_comb begin
     first_tick = port_tick[3];
@@ -120,7 +144,8 @@ module trg_align_control (
 
   // word classes
   for (genvar s = 0; s < 4; s++) begin : g_class
-    assign joining[s] = first_candidates[s] & (~join_set | ~later(join_tick, port_tick[s]));
+    assign joining[s] = first_candidates[s]
+                      | (port_valid[s] & waiting[s] & has_reached(port_tick[s], stream_join_tick[s]));
     assign keep[s] = port_valid[s] & enabled[s] & (joined[s] | joining[s]);
   end
 
@@ -132,6 +157,18 @@ module trg_align_control (
   assign dropped = enabled & ~ctrl_value;
   assign flush = {4{ctrl_write}} & dropped;
 
+  // A stream's join tick is the tick that it waits for, and once it joins the tick of its first
+  // word. A write gives its join tick only to the streams that it enables.
+  logic        write_join;
+  logic        first_join;
+  logic [15:0] join_next;
+  logic [3:0]  join_given;
+
+  assign write_join = ctrl_write & (|newly) & received;
+  assign first_join = |first_candidates;
+  assign join_next = write_join ? latest_next : first_tick;
+  assign join_given = ({4{write_join}} & newly) | ({4{first_join}} & waiting_first);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled <= '0;
@@ -139,21 +176,25 @@ module trg_align_control (
       joined <= '0;
     end else if (ctrl_write) begin
       enabled <= ctrl_value;
-      waiting <= ((waiting & ~joining) | newly) & ctrl_value;
+      waiting <= (waiting | join_given) & ~joining & ctrl_value;
       joined <= (joined | joining) & ctrl_value & ~newly;
     end else begin
-      waiting <= waiting & ~joining;
+      waiting <= (waiting | join_given) & ~joining;
       joined <= joined | joining;
     end
   end
 
+  // While the gate is open, joining equals ~join_given | first_candidates, since a stream given a
+  // join tick is never waiting. The value is selected by that, which keeps the join compare out of
+  // its data path. A gate opened by scan_en alone now loads port_tick in place of join_next, which
+  // only test mode sees.
   for (genvar s = 0; s < 4; s++) begin : g_stream_join
     logic        join_clk;
     logic [15:0] value;
 
     trg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (joining[s]),
+      .enable      (joining[s] | join_given[s]),
       .test_enable (scan_en),
       .gated_clk   (join_clk)
     );
@@ -161,8 +202,10 @@ module trg_align_control (
     always_ff @(posedge join_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else begin
+      end else if (~join_given[s] | first_candidates[s]) begin
         value <= port_tick[s];
+      end else begin
+        value <= join_next;
       end
     end
 
@@ -174,11 +217,11 @@ module trg_align_control (
       join_tick <= '0;
       join_previous <= '0;
       join_set <= 1'b0;
-    end else if (ctrl_write && (|newly) && received) begin
+    end else if (write_join) begin
       join_tick <= latest_next;
       join_previous <= latest;
       join_set <= 1'b1;
-    end else if (!join_set && (|joining)) begin
+    end else if (first_join) begin
       join_tick <= first_tick;
       join_previous <= first_previous;
       join_set <= 1'b1;
@@ -187,12 +230,14 @@ module trg_align_control (
 
   // release tick, the slowest tick started by the streams that take part; the bounds are stale
   // in the cycle after a write or after the first join sets the join tick, so nothing is
-  // released from them then
+  // released from them then. A waiting stream's bound is loaded from join_previous in its first
+  // cycle of waiting and then held, so that a write for other streams does not move it.
   logic [3:0][15:0] bound;
   logic [3:0]       bound_valid;
   logic             bound_stale;
   logic [3:0]       slowest_select;
   logic [15:0]      slowest;
+  logic [15:0]      slowest_common;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,16 +245,23 @@ module trg_align_control (
       bound_valid <= '0;
       bound_stale <= 1'b0;
     end else begin
-      bound_stale <= ctrl_write | (~join_set & (|joining));
+      bound_stale <= ctrl_write | first_join;
       for (int s = 0; s < 4; s++) begin
-        bound[s] <= (joined[s] | joining[s]) ? next_tick[s] : join_previous;
+        if (joined[s] || joining[s]) begin
+          bound[s] <= next_tick[s];
+        end else if (!bound_valid[s]) begin
+          bound[s] <= join_previous;
+        end
         bound_valid[s] <= enabled[s] & (joined[s] | joining[s] | (waiting[s] & join_set));
       end
     end
   end
 
+  // Bounds 32,768 apart are all selected, and then no tick has been reached by every stream, so
+  // nothing is released until the selected bounds agree.
   always_comb begin
     slowest = '0;
+    slowest_common = '1;
     for (int i = 0; i < 4; i++) begin
       slowest_select[i] = bound_valid[i];
       for (int j = 0; j < 4; j++) begin
@@ -219,6 +271,7 @@ module trg_align_control (
       end
       if (slowest_select[i]) begin
         slowest = slowest | bound[i];
+        slowest_common = slowest_common & bound[i];
       end
     end
   end
@@ -229,7 +282,7 @@ module trg_align_control (
       release_valid <= 1'b0;
     end else begin
       release_tick <= slowest;
-      release_valid <= (|bound_valid) & ~bound_stale;
+      release_valid <= (|bound_valid) & ~bound_stale & (slowest == slowest_common);
     end
   end
 

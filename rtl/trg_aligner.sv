@@ -49,11 +49,30 @@ module trg_aligner (
     return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
+  // a has reached b when it is b or later than b, so of two ticks 32,768 apart neither has
+  // reached the other
+  function automatic logic has_reached(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return ~(a[15] ^ b[15] ^ below);
+  endfunction
+
   // port register
   logic [47:0] port_data;
   logic        take;
   logic        port_clk;
-  logic        port_move;
+  logic        kept_move;
 
   assign take = hit_valid & hit_ready;
 
@@ -77,7 +96,7 @@ module trg_aligner (
       port_valid <= 1'b0;
       last_new <= 1'b0;
     end else begin
-      port_valid <= take | (port_valid & ~port_move & ~flush);
+      port_valid <= keep ? take | (port_valid & ~kept_move & ~flush) : take;
       last_new <= take;
     end
   end
@@ -122,7 +141,7 @@ module trg_aligner (
     .count      (fifo_count)
   );
 
-  assign released = release_valid & ~later(fifo_head_data[45:30], release_tick);
+  assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]);
   assign fifo_pop = fifo_head_valid & released & out_ready & ~flush;
   assign fifo_room = ~fifo_count[3] | fifo_pop;
 
@@ -136,32 +155,32 @@ module trg_aligner (
   logic [47:0] capture_data;
   logic        capture_clk;
   logic        spill_empty;
-  logic        port_keep;
-  logic        port_discard;
-  logic        port_to_fifo;
-  logic        port_to_sram;
+  logic        kept_to_fifo;
+  logic        kept_to_sram;
   logic        spill_read;
   logic [3:0]  reserved;
-  logic [8:0]  spill_count_next;
+  logic [8:0]  spill_count_kept;
+  logic [8:0]  spill_count_discarded;
+  logic [7:0]  spill_write_pointer_kept;
   logic        drain_next;
 
+  // keep comes late from the join compare, so each move, next state and sram pin is made for a
+  // kept and for a discarded word, and keep selects between them last
   assign spill_empty = spill_count == 9'd0;
-  assign port_keep = port_valid & keep & ~flush;
-  assign port_discard = port_valid & ~keep;
-  assign port_to_fifo = port_keep & ~drain & spill_empty & ~read_issued & ~capture_valid & fifo_room;
-  assign port_to_sram = port_keep & ~drain & ~port_to_fifo & ~spill_count[8];
-  assign port_move = port_to_fifo | port_to_sram | port_discard;
+  assign kept_to_fifo = port_valid & ~flush & ~drain & spill_empty & ~read_issued & ~capture_valid & fifo_room;
+  assign kept_to_sram = port_valid & ~flush & ~drain & ~kept_to_fifo & ~spill_count[8];
+  assign kept_move = kept_to_fifo | kept_to_sram;
 
   // reads are issued only while the fifo can take every word in flight
   assign reserved = fifo_count + 4'(read_issued) + 4'(capture_valid);
   assign spill_read = drain & ~spill_empty & (reserved < 4'd8) & ~flush;
 
-  assign fifo_push = (capture_valid | port_to_fifo) & ~flush;
+  assign fifo_push = keep ? (capture_valid | kept_to_fifo) & ~flush : capture_valid & ~flush;
   assign fifo_push_data = capture_valid ? capture_data : port_word;
 
-  assign sram_enable = port_to_sram | spill_read;
-  assign sram_write = port_to_sram;
-  assign sram_addr = port_to_sram ? spill_write_pointer : spill_read_pointer;
+  assign sram_enable = keep ? kept_to_sram | spill_read : spill_read;
+  assign sram_write = keep & kept_to_sram;
+  assign sram_addr = keep ? (kept_to_sram ? spill_write_pointer : spill_read_pointer) : spill_read_pointer;
   assign sram_wdata = port_word;
 
   trg_clock_gate u_capture_gate (
@@ -180,7 +199,9 @@ module trg_aligner (
     end
   end
 
-  assign spill_count_next = spill_count + 9'(port_to_sram) - 9'(spill_read);
+  assign spill_count_kept = spill_count + 9'(kept_to_sram) - 9'(spill_read);
+  assign spill_count_discarded = spill_count - 9'(spill_read);
+  assign spill_write_pointer_kept = kept_to_sram ? spill_write_pointer + 1'b1 : spill_write_pointer;
 
   always_comb begin
     drain_next = drain;
@@ -212,16 +233,14 @@ module trg_aligner (
       hit_ready <= 1'b1;
     end else begin
       drain <= drain_next;
-      spill_count <= spill_count_next;
-      if (port_to_sram) begin
-        spill_write_pointer <= spill_write_pointer + 1'b1;
-      end
+      spill_count <= keep ? spill_count_kept : spill_count_discarded;
+      spill_write_pointer <= keep ? spill_write_pointer_kept : spill_write_pointer;
       if (spill_read) begin
         spill_read_pointer <= spill_read_pointer + 1'b1;
       end
       read_issued <= spill_read;
       capture_valid <= read_issued;
-      hit_ready <= ~drain_next & (spill_count_next < 9'd255);
+      hit_ready <= keep ? ~drain_next & (spill_count_kept < 9'd255) : ~drain_next & (spill_count_discarded < 9'd255);
     end
   end
 
@@ -232,7 +251,7 @@ module trg_aligner (
     end else if (flush) begin
       discarded <= 9'(port_valid) + 9'(fifo_count) + spill_count + 9'(read_issued) + 9'(capture_valid);
     end else begin
-      discarded <= 9'(port_discard);
+      discarded <= {8'd0, port_valid & ~keep};
     end
   end
 

@@ -62,6 +62,13 @@ module trg_fifo #(
     return pointer + 1'b1;
   endfunction
 
+  // push may come late, so it selects between counts made without it
+  logic [COUNT-1:0] count_pushed;
+  logic [COUNT-1:0] count_held;
+
+  assign count_pushed = count + 1'b1 - COUNT'(pop);
+  assign count_held = count - COUNT'(pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -80,8 +87,8 @@ module trg_fifo #(
       if (pop) begin
         read_pointer <= next_pointer(read_pointer);
       end
-      count <= count + COUNT'(push) - COUNT'(pop);
-      head_valid <= (count + COUNT'(push) - COUNT'(pop)) != '0;
+      count <= push ? count_pushed : count_held;
+      head_valid <= push ? count_pushed != '0 : count_held != '0;
     end
   end
 

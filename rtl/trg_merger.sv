@@ -12,6 +12,7 @@ module trg_merger (
   input  logic [3:0][15:0] stream_join_tick,
   input  logic [15:0]      join_tick,
   input  logic             join_set,
+  input  logic             join_missing,
 
   input  logic             close_allowed,
   output logic             close,
@@ -42,6 +43,25 @@ module trg_merger (
     return (a != b) & ~(a[15] ^ b[15] ^ below);
   endfunction
 
+  // a has reached b when it is b or later than b, so of two ticks 32,768 apart neither has
+  // reached the other
+  function automatic logic has_reached(input logic [15:0] a, input logic [15:0] b);
+    logic [4:0] group_below;
+    logic [4:1] group_equal;
+    logic       below;
+    group_below[0] = a[2:0] < b[2:0];
+    for (int g = 1; g < 5; g++) begin
+      group_below[g] = a[3*g +: 3] < b[3*g +: 3];
+      group_equal[g] = a[3*g +: 3] == b[3*g +: 3];
+    end
+    below = group_below[4]
+          | (group_equal[4] & group_below[3])
+          | (group_equal[4] & group_equal[3] & group_below[2])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_below[1])
+          | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+    return ~(a[15] ^ b[15] ^ below);
+  endfunction
+
   logic [15:0] tick;
   logic        tick_valid;
 
@@ -70,7 +90,6 @@ module trg_merger (
     logic        head_marker;
     logic        stale;
     logic        same;
-    logic        ahead;
     logic        reached;
     logic        started;
 
@@ -137,9 +156,8 @@ module trg_merger (
     assign head_marker = head_data[m][63];
     assign stale = later(tick, head_tick);
     assign same = head_tick == tick;
-    assign ahead = later(head_tick, tick);
     assign waiting[m] = enabled[m] & ~joined[m];
-    assign reached = ~later(stream_join_tick[m], tick);
+    assign reached = has_reached(tick, stream_join_tick[m]);
     assign participating[m] = enabled[m] & joined[m] & tick_valid & (started | reached);
 
     // the join tick is compared only until the merged tick reaches it, because after half the tick
@@ -160,13 +178,13 @@ module trg_merger (
       if (!enabled[m]) begin
         discard[m] = head_valid[m];
       end else if (waiting[m]) begin
-        discard[m] = head_valid[m] & join_set & later(join_tick, head_tick);
-        done[m] = ~join_set | ~tick_valid | later(join_tick, tick);
+        discard[m] = head_valid[m] & join_set & ~has_reached(head_tick, join_tick);
+        done[m] = ~join_set | ~tick_valid | ~has_reached(tick, join_tick);
       end else if (!participating[m]) begin
-        discard[m] = head_valid[m] & later(stream_join_tick[m], head_tick);
+        discard[m] = head_valid[m] & ~has_reached(head_tick, stream_join_tick[m]);
       end else begin
         discard[m] = head_valid[m] & stale;
-        done[m] = head_valid[m] & ~stale & (head_marker | ahead);
+        done[m] = head_valid[m] & ~stale & (head_marker | ~same);
         eligible[m] = head_valid[m] & same & ~head_marker;
         marker_now[m] = head_valid[m] & same & head_marker;
       end
@@ -217,9 +235,6 @@ module trg_merger (
   logic [15:0] target;
   logic        target_valid;
   logic [15:0] distance;
-  logic [3:0]  joined_first;
-
-  assign joined_first = (enabled & joined) & ~((enabled & joined) - 4'd1);
 
   // the tick to move to when no module takes part is registered, and is not used in the cycle
   // after the enables or joins change, while it is stale
@@ -228,6 +243,38 @@ module trg_merger (
   logic       changed;
 
   assign changed = (enabled != enabled_before) | (joined != joined_before);
+
+  // The target is the earliest join tick of the modules that do not take part, since modules
+  // enabled by different writes wait for different join ticks, and a module may join past the
+  // first tick of another.
+  logic [3:0]       pending;
+  logic [1:0]       pair_second;
+  logic [1:0]       pair_valid;
+  logic [1:0][15:0] pair_tick;
+  logic [1:0][1:0]  cross_later;
+  logic             earliest_high;
+  logic [15:0]      earliest;
+
+  assign pending = enabled & ~participating;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    assign pair_second[p] = pending[2*p+1]
+                          & (~pending[2*p] | later(stream_join_tick[2*p], stream_join_tick[2*p+1]));
+    assign pair_valid[p] = pending[2*p] | pending[2*p+1];
+    assign pair_tick[p] = pair_second[p] ? stream_join_tick[2*p+1] : stream_join_tick[2*p];
+  end
+
+  // the pair winners are compared through all four cross compares, made beside the pair
+  // compares and selected by them, to keep a second compare out of the path to target
+  for (genvar i = 0; i < 2; i++) begin : g_cross
+    for (genvar j = 0; j < 2; j++) begin : g_high
+      assign cross_later[i][j] = later(stream_join_tick[i], stream_join_tick[2+j]);
+    end
+  end
+
+  assign earliest_high = pair_valid[1]
+                       & (~pair_valid[0] | cross_later[pair_second[0]][pair_second[1]]);
+  assign earliest = earliest_high ? pair_tick[1] : pair_tick[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,16 +285,13 @@ module trg_merger (
     end else begin
       enabled_before <= enabled;
       joined_before <= joined;
+      target <= earliest;
+
+      // a module without a join tick may join at any tick, so the merger waits for it
       if (join_set && (|waiting)) begin
-        target <= join_tick;
-        target_valid <= ~changed;
+        target_valid <= ~changed & ~join_missing;
       end else begin
         target_valid <= ~changed & (|(enabled & joined));
-        for (int m = 0; m < 4; m++) begin
-          if (joined_first[m]) begin
-            target <= stream_join_tick[m];
-          end
-        end
       end
     end
   end
@@ -281,7 +325,7 @@ module trg_merger (
         close_now = (|marker_now) & close_allowed;
         step_now = ~(|marker_now);
       end
-    end else if (target_valid && fresh) begin
+    end else if (target_valid && fresh && !changed) begin
       if (!tick_valid || !distance_near) begin
         clear_now = 1'b1;
       end else if (!distance_zero) begin

@@ -143,6 +143,7 @@ module trg_top (
   logic [15:0] discarded_total;
   logic [15:0] join_tick;
   logic        join_set;
+  logic        join_missing;
 
   trg_regs u_regs (
     .clk            (clk),
@@ -222,6 +223,7 @@ module trg_top (
     .stream_join_tick (stream_join_tick),
     .join_tick        (join_tick),
     .join_set         (join_set),
+    .join_missing     (join_missing),
     .discarded_total  (discarded_total)
   );
 
@@ -499,6 +501,7 @@ module trg_top (
     .stream_join_tick (stream_join_tick),
     .join_tick        (join_tick),
     .join_set         (join_set),
+    .join_missing     (join_missing),
     .close_allowed    (close_allowed),
     .close            (close),
     .step             (step),

@@ -22,6 +22,7 @@ module trg_top_rec_monitor (
 
   logic [95:0] entries [DEPTH];
   string       test;
+  string       cases;
   int          position;
 
   // dump in progress
@@ -53,7 +54,10 @@ module trg_top_rec_monitor (
     if (!$value$plusargs("test=%s", test)) begin
       test = "registers";
     end
-    $readmemh($sformatf("tests/cases/trg_top/%0s/records.hex", test), entries);
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/trg_top";
+    end
+    $readmemh($sformatf("%0s/%0s/records.hex", cases, test), entries);
   end
 
   task automatic fail(input string message);

@@ -24,6 +24,7 @@ module trg_top_stream #(
 
   logic [63:0] entries [DEPTH];
   string       test;
+  string       cases;
   int          position;
   int          gap_percent;
   int          repeats;
@@ -48,7 +49,10 @@ module trg_top_stream #(
     if (!$value$plusargs("test=%s", test)) begin
       test = "registers";
     end
-    $readmemh($sformatf("tests/cases/trg_top/%0s/stream%0d.hex", test, INDEX), entries);
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/trg_top";
+    end
+    $readmemh($sformatf("%0s/%0s/stream%0d.hex", cases, test, INDEX), entries);
 
     @(negedge clk);
     forever begin

@@ -108,6 +108,7 @@ module trg_top_tb;
 
   // run files
   string        test;
+  string        cases;
   logic [127:0] ops [OPS_DEPTH];
   logic [63:0]  settings [16];
   logic [63:0]  tp_expected [TP_DEPTH];
@@ -189,10 +190,13 @@ module trg_top_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "registers";
     end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/trg_top";
+    end
     for (int i = 0; i < 16; i++) begin
       settings[i] = '0;
     end
-    $readmemh($sformatf("tests/cases/trg_top/%0s/settings.hex", test), settings);
+    $readmemh($sformatf("%0s/%0s/settings.hex", cases, test), settings);
     pclk_period = real'(settings[0]) / 1000.0;
     pclk_offset = real'(settings[1]) / 1000.0;
     if (pclk_period < 1.0) begin
@@ -312,7 +316,7 @@ module trg_top_tb;
       tp_expected[i] = 64'hF000_0000_0000_0000;
     end
     #0;
-    $readmemh($sformatf("tests/cases/trg_top/%0s/primitives.hex", test), tp_expected);
+    $readmemh($sformatf("%0s/%0s/primitives.hex", cases, test), tp_expected);
     while (tp_count < TP_DEPTH && tp_expected[tp_count][63:60] == 4'h0) begin
       tp_count++;
     end
@@ -657,7 +661,7 @@ module trg_top_tb;
       ops[i] = '0;
     end
     #0;
-    $readmemh($sformatf("tests/cases/trg_top/%0s/ops.hex", test), ops);
+    $readmemh($sformatf("%0s/%0s/ops.hex", cases, test), ops);
     apb_idle();
 
     // both resets fall only after the synchronizers have run, so that every asynchronous reset sees an edge
