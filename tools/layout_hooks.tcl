@@ -94,6 +94,9 @@ proc coupling_shares_behind_ties {ties {block_pins {}}} {
     if {$net eq "NULL"} {
       continue
     }
+    # the trial is undone, so tie cells and nets held by dont_touch are freed within it
+    $tie setDoNotTouch 0
+    $net setDoNotTouch 0
     $output disconnect
     set probe [odb::dbInst_create $block $buffer_master coupling_probe_$count]
     $probe setLocation {*}[$tie getLocation]
