@@ -295,6 +295,17 @@ needed = LAYERS[:LAYERS.index(TOP_SIGNAL_LAYER) + 1]
 check(all(layer in blocked for layer in needed), f"routing blockages over the keep-out on "
       f"{' '.join(layer for layer in needed if layer in blocked) or 'no layer'}, {needed[0]} to {needed[-1]} expected")
 
+# channels between the partitions, which hold no cells
+channels = [(CHANNEL[0], DIE[1], CHANNEL[1], SPINE[1]), (CHANNEL[0], SPINE[3], CHANNEL[1], DIE[3])]
+for channel in channels:
+    inside = [inst.getName() for inst in block.getInsts()
+              if not inst.getMaster().isBlock() and overlaps(microns(inst.getBBox()), channel)]
+    check(not inside, f"no cell in the channel {text(channel)}"
+          + (f", {len(inside)} inside: {' '.join(sorted(inside)[:4])}" if inside else ""))
+    hard = [blockage for blockage in block.getBlockages()
+            if not blockage.isSoft() and contains(microns(blockage.getBBox()), channel)]
+    check(bool(hard), f"hard placement blockage over the channel {text(channel)}")
+
 # clock H-tree, from each partition's clk pin back through its buffers to the port
 tree = set()
 for name in PARTITIONS:

@@ -121,6 +121,13 @@ foreach inst $srams {
 lassign $::env(CHANNEL) channel_left channel_right
 create_blockage -region [list $channel_left $spine_bottom $channel_right $band_bottom]
 
+# channels
+# The channels between the partitions hold no cells. They have no rows, and a hard blockage
+# over each keeps out any cell that a later stage inserts by location.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+create_blockage -region [list $channel_left $die_bottom $channel_right $spine_bottom]
+create_blockage -region [list $channel_left $spine_top $channel_right $die_top]
+
 # The grid joins the straps over the south partitions to the spine's rails by short TopMetal1
 # straps in the channel, which would stand on the trunk's column. The column is blocked on
 # TopMetal1 until the grid is built.
