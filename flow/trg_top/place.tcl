@@ -1,4 +1,5 @@
 source flow/common/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
@@ -13,6 +14,9 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven
 source flow/trg_top/stitch.tcl
 global_connect
 global_placement -incremental -density $::env(PLACE_DENSITY)
+
+# reset trees
+source flow/trg_top/resets.tcl
 
 # port buffers and electrical repair
 # scan_en and test_mode are constant under the functional SDC, which would leave their nets
