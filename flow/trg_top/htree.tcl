@@ -627,6 +627,14 @@ foreach iterm [$pclk_net getITerms] {
 lassign [centre [[[lindex $pclk_loads 0] getInst] getBBox]] pclk_x pclk_y
 balance pclk_delay $pclk_net $pclk_loads [register_arrival clk] {register_arrival pclk} $pclk_x $pclk_y
 
+# The spare flops join the tree as registers, which the tree builder refuses for dont_touch
+# cells (ODB-0370), so they are held only once it is built.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
 report_clock_latency -include_internal_latency -digits 3
 check_placement
 report_design_area

@@ -26,6 +26,9 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
+# spare cells
+source flow/trg_top/spares.tcl
+
 # Sign-off asks for a buffer at every port, which setup repair took away from some inputs
 # with long budgets, so the wire between each port and its buffer is left as it is. The
 # clock ports are left to the clock trees.
