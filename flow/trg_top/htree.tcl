@@ -268,7 +268,11 @@ if {$moved} {
 # wires
 # The trunk, the bar and the drops are drawn from each driver's pin to its loads' pins, and
 # the route holds them as they are. A stack of vias joins each pin to its wire, with pads on
-# Metal2 to Metal4 of 0.2 by 0.76 um, over the least area of 0.144 um2.
+# Metal2 to Metal4 of 0.2 by 0.76 um, over the least area of 0.144 um2. The wires take the
+# clock trunks' rule of double spacing.
+create_ndr -name CLOCK_TRUNK -spacing *2
+set clock_rule [$block findNonDefaultRule CLOCK_TRUNK]
+set drawn_segments {}
 proc grid {value} {
   set step [[ord::get_db_tech] getManufacturingGrid]
   return [expr {$step * round($value / double($step))}]
@@ -359,9 +363,11 @@ proc draw {net items} {
     lassign $item kind name x y x2 y2
     switch $kind {
       wire {
-        $encoder newPath [$tech findLayer $name] ROUTED
+        set layer [$tech findLayer $name]
+        $encoder newPath $layer ROUTED
         $encoder addPoint [dbu $x] [dbu $y]
         $encoder addPoint [dbu $x2] [dbu $y2]
+        lappend ::drawn_segments [list $layer $x $y $x2 $y2]
       }
       via {
         set via [$tech findVia $name]
@@ -384,6 +390,7 @@ proc draw {net items} {
     }
   }
   $encoder end
+  $net setNonDefaultRule $::clock_rule
   set_dont_touch [$net getName]
 }
 
@@ -434,7 +441,11 @@ foreach half {west east} {
     if {$diode_y != $tap_y} {
       error "htree: [$diode getName] takes its via at y $diode_y, off the drop's foot at y $tap_y"
     }
-    lappend items {*}[path TopMetal1 [list [list $drop_x $centre_y] [list $drop_x $tap_y] [list $tap_x $tap_y] [list $diode_x $tap_y]]] \
+    # The foot runs once across the drop, the tap's stack and the diode's, whichever side of
+    # the drop legalization left the tap.
+    set foot [list $drop_x $tap_x $diode_x]
+    lappend items {*}[path TopMetal1 [list [list $drop_x $centre_y] [list $drop_x $tap_y]]] \
+      {*}[path TopMetal1 [list [list [tcl::mathfunc::min {*}$foot] $tap_y] [list [tcl::mathfunc::max {*}$foot] $tap_y]]] \
       {*}[stack $tap_via $tap_x $tap_y TopMetal1] {*}[stack $diode_via $diode_x $diode_y TopMetal1]
   }
   dict set bar $half $items
@@ -471,6 +482,43 @@ foreach half {west east} {
     [length $items TopMetal2] [length $items TopMetal1] [llength [lsearch -all -index 0 $items via]]]
 }
 puts [format "htree: trunk %.3f um of TopMetal1 and %.3f um of Metal5" [length $trunk TopMetal1] [length $trunk Metal5]]
+
+# spacing of the drawn wires
+# The route holds the drawn nets as they are and keeps only the default spacing from them, so
+# a narrow TopMetal1 obstruction runs beside each drawn TopMetal1 segment at the default
+# spacing from its edge, which keeps other wires at twice the spacing. The strips stop short
+# of the segment's ends, where the wire turns or meets a stack. TopMetal2 carries no other
+# signal wire.
+set strip 0.1
+foreach segment $drawn_segments {
+  lassign $segment layer x1 y1 x2 y2
+  if {[$layer getName] ne "TopMetal1"} {
+    continue
+  }
+  set rule [$clock_rule getLayerRule $layer]
+  set half [expr {[microns [$rule getWidth]] / 2}]
+  set space [microns [$layer getSpacing]]
+  set shrink [expr {$half + 2 * $space + $strip}]
+  set vertical [expr {$x1 == $x2}]
+  if {$vertical} {
+    lassign [list $x1 [expr {min($y1, $y2) + $shrink}] [expr {max($y1, $y2) - $shrink}]] centre low high
+  } else {
+    lassign [list $y1 [expr {min($x1, $x2) + $shrink}] [expr {max($x1, $x2) - $shrink}]] centre low high
+  }
+  if {$high <= $low} {
+    continue
+  }
+  foreach side {-1 1} {
+    set near [expr {$centre + $side * ($half + $space)}]
+    set far [expr {$near + $side * $strip}]
+    lassign [lsort -real [list $near $far]] across_low across_high
+    if {$vertical} {
+      odb::dbObstruction_create $block $layer [dbu $across_low] [dbu $low] [dbu $across_high] [dbu $high]
+    } else {
+      odb::dbObstruction_create $block $layer [dbu $low] [dbu $across_low] [dbu $high] [dbu $across_high]
+    }
+  }
+}
 
 foreach inst $tree_cells {
   set_dont_touch [$inst getName]
@@ -626,6 +674,31 @@ foreach iterm [$pclk_net getITerms] {
 }
 lassign [centre [[[lindex $pclk_loads 0] getInst] getBBox]] pclk_x pclk_y
 balance pclk_delay $pclk_net $pclk_loads [register_arrival clk] {register_arrival pclk} $pclk_x $pclk_y
+
+# clock trunks
+# The nets that this script builds up to the tree builder's roots, the taps and the delay
+# chains take the drawn wires' rule. The builder gives its own upper levels a rule of its
+# own, 2.1 to 2.9 times the spacing on Metal1 to Metal5, which they keep: with the double
+# spacing in its place, global routing led the leaf net of u_aligner0's port gate round the
+# SRAM band (0.35 pF, 0.13 pF with the builder's rule), and fast-corner hold fell from -0.04
+# to -0.37 ns. Leaf nets keep the default rule.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(sg13g2_s?df|sg13g2_dl[^y]|RM_)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule $clock_rule
+    incr trunk_nets
+  }
+}
+puts "htree: $trunk_nets clock trunk nets take CLOCK_TRUNK"
 
 # The spare flops join the tree as registers, which the tree builder refuses for dont_touch
 # cells (ODB-0370), so they are held only once it is built.
