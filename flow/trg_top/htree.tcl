@@ -680,8 +680,8 @@ balance pclk_delay $pclk_net $pclk_loads [register_arrival clk] {register_arriva
 # chains take the drawn wires' rule. The builder gives its own upper levels a rule of its
 # own, 2.1 to 2.9 times the spacing on Metal1 to Metal5, which they keep: with the double
 # spacing in its place, global routing led the leaf net of u_aligner0's port gate round the
-# SRAM band (0.35 pF, 0.13 pF with the builder's rule), and fast-corner hold fell from -0.04
-# to -0.37 ns. Leaf nets keep the default rule.
+# SRAM band (0.35 pF, 0.13 pF with no rule on those nets), and fast-corner hold fell from
+# -0.04 to -0.37 ns. Leaf nets keep the default rule.
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL" || [$net getNonDefaultRule] ne "NULL"} {
