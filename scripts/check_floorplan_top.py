@@ -43,9 +43,8 @@ PIN_GROUPS = [
     ("hit0_* hit1_*", r"hit[01]_", "left", (SRAM_BAND[1], SPINE[3])),
     ("hit2_* hit3_*", r"hit[23]_", "left", (SPINE[1], SRAM_BAND[0])),
     ("tp_* rec_*", r"(tp|rec)_", "right", (SPINE[1], SPINE[3])),
-    ("apb_* pclk", r"(apb_|pclk$)", "top", CHANNEL),
-    ("clk test_mode scan_*", r"(clk|test_mode|scan_en)$|scan_(in|out)\[", "bottom", CHANNEL),
-    ("rst_n presetn", r"(rst_n|presetn)$", "right", (SPINE[1], SPINE[3])),
+    ("apb_* pclk presetn", r"(apb_|pclk$|presetn$)", "top", CHANNEL),
+    ("clk rst_n test_mode scan_*", r"(clk|rst_n|test_mode|scan_en)$|scan_(in|out)\[", "bottom", CHANNEL),
 ]
 
 failures = []

@@ -12,7 +12,6 @@ export SRAMS_SOUTH := u_aln_sram2 20 u_rec_sram1 656 u_aln_sram3 2263.5
 export KEEP_OUT := 1740 1340 1940 1540
 export CHANNEL := 1420 1460
 export CLOCK_PIN_X := 1440
-export RESET_PINS := rst_n 1299.9 presetn 1579.2
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := TopMetal1
 

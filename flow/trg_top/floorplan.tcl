@@ -200,16 +200,9 @@ set spine_side "[expr {$spine_bottom + $pin_inset}]-[expr {$spine_top - $pin_ins
 set_io_pin_constraint -pin_names [get_ports {hit0_* hit1_*}] -region left:$north_band
 set_io_pin_constraint -pin_names [get_ports {hit2_* hit3_*}] -region left:$south_band
 set_io_pin_constraint -pin_names [get_ports {tp_* rec_*}] -region right:$spine_side
-set_io_pin_constraint -pin_names [get_ports {pclk apb_*}] -region top:$channel_mouth
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*]}] -region bottom:$channel_mouth
+set_io_pin_constraint -pin_names [get_ports {pclk presetn apb_*}] -region top:$channel_mouth
+set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_en scan_in[*] scan_out[*]}] -region bottom:$channel_mouth
 place_pin -pin_name clk -layer TopMetal1 -location [list $::env(CLOCK_PIN_X) 2.0] -pin_size {1.64 4.0}
-
-# The reset ports stand on the spine's east edge, where their buffers can stand at the pins.
-# Up a channel, which holds no cell, a port's wire reads 0.69 of the supply in the coupling
-# check, and the bar is 0.40.
-foreach {name y} $::env(RESET_PINS) {
-  place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_right - 0.36}] $y] -pin_size {0.72 0.2}
-}
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 
 # scan flops
