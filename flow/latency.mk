@@ -30,7 +30,7 @@ $(LATENCY)/rtl/latency.log: $(LATENCY_CASE)/apb.hex
 	$(if $(LATENCY_RTL),cp $(LATENCY_RTL)/*.sv $(@D)/rtl_commit,git archive $(TOP_RTL_TREE) | tar -x -C $(@D)/rtl_commit)
 	$(call SIMULATE,latency_tb,,$(@D)/rtl_commit,$(@D)/rtl_commit/trg_top.sv tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) \
 	  tests/latency/latency_tb.sv +cases=$(LATENCY_CASE) $(LATENCY_ARGUMENTS)) > $@ 2>&1 || { tail -30 $@; exit 1; }
-	@grep -q '^BENCH PASS' $@ || { grep '^ERROR' $@ | head; echo "latency: failed, see $@"; exit 1; }
+	@grep -q '^BENCH PASS' $@ || { grep '^FIGURE\|^ERROR' $@ | head -30; echo "latency: failed, see $@"; exit 1; }
 
 $(LATENCY)/netlist/latency.log: $(LATENCY_CASE)/apb.hex
 	@for netlist in $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST); do \
@@ -40,4 +40,4 @@ $(LATENCY)/netlist/latency.log: $(LATENCY_CASE)/apb.hex
 	$(call SIMULATE_GATES,latency_tb,NETLIST,$(@D),$(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST) $(CELL_MODELS) \
 	  $(SRAM_MODELS) tests/latency/latency_tb.sv +cases=$(LATENCY_CASE) $(LATENCY_ARGUMENTS)) > $@ 2>&1 \
 	  || { tail -30 $@; exit 1; }
-	@grep -q '^BENCH PASS' $@ || { grep '^ERROR' $@ | head; echo "latency: failed, see $@"; exit 1; }
+	@grep -q '^BENCH PASS' $@ || { grep '^FIGURE\|^ERROR' $@ | head -30; echo "latency: failed, see $@"; exit 1; }

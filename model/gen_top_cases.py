@@ -502,7 +502,7 @@ def latency():
     # candidates of each module's last hit, one tick each
     judged = [(4, 0, 0, 0), (0, 4, 0, 0), (0, 0, 4, 0), (0, 0, 0, 4), (1, 0, 0, 0), (0, 0, 1, 0),
               (1, 1, 1, 1), (1, 1, 1, 1), (4, 0, 0, 4), (0, 4, 4, 0), (4, 4, 0, 0), (0, 0, 0, 0)]
-    crowded = [(4, 4, 4, 4), (4, 4, 4, 4)]
+    crowded = [(4, 4, 4, 4)] * 4
     t = 0x3000
     for batch, mode in ((judged, 1), (crowded, 2)):
         case.op(OP_LATENCY, arg=mode, data=23)

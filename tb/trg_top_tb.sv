@@ -293,12 +293,14 @@ module trg_top_tb;
   logic        tp_fresh;
   logic        tp_lenient;
 
-  // latency from the last word of a tick to its primitive
+  // latency from the last word of a tick to its primitive, mode 1 for sparse ticks and 2 for crowded ones
   longint      last_word_cycle [int];
   int          latency_mode;
   int          latency_limit;
-  int          latency_worst;
-  int          latency_count;
+  int          latency_worst [3];
+  int          latency_count [3];
+  int          latency_over [3];
+  int          latency_bound [3];
 
   initial begin
     tp_index      = 0;
@@ -309,8 +311,10 @@ module trg_top_tb;
     tp_lenient    = 1'b0;
     latency_mode  = 0;
     latency_limit = 0;
-    latency_worst = 0;
-    latency_count = 0;
+    latency_worst = '{0, 0, 0};
+    latency_count = '{0, 0, 0};
+    latency_over  = '{0, 0, 0};
+    latency_bound = '{0, 0, 0};
     tp_count      = 0;
     for (int i = 0; i < TP_DEPTH; i++) begin
       tp_expected[i] = 64'hF000_0000_0000_0000;
@@ -350,13 +354,14 @@ module trg_top_tb;
         end else begin
           latency = cycle - 1 - last_word_cycle[tick];
           $display("latency tick %0h %0d cycles", tick, latency);
-          if (latency_mode == 1) begin
-            latency_count++;
-            if (latency > latency_worst) begin
-              latency_worst = int'(latency);
+          if (latency_mode == 1 || latency_mode == 2) begin
+            latency_count[latency_mode]++;
+            if (latency > latency_worst[latency_mode]) begin
+              latency_worst[latency_mode] = int'(latency);
             end
             if (latency > latency_limit) begin
-              fail($sformatf("tick %0h primitive %0d cycles after its last word, limit %0d", tick, latency, latency_limit));
+              latency_over[latency_mode]++;
+              latency_bound[latency_mode] = latency_limit;
             end
           end
         end
@@ -802,10 +807,20 @@ module trg_top_tb;
           latency_limit = int'(op[31:0]);
         end
         OP_LATENCY_SHOW: begin
-          if (latency_count == 0) begin
-            fail("no primitive was timed");
+          if (latency_count[1] == 0 || latency_count[2] == 0) begin
+            fail($sformatf("%0d sparse and %0d crowded primitives timed", latency_count[1], latency_count[2]));
           end
-          $display("FIGURE tp_latency_cycles %0d", latency_worst);
+          $display("FIGURE tp_latency_cycles %0d", latency_worst[1]);
+          $display("FIGURE tp_latency_crowded_cycles %0d", latency_worst[2]);
+
+          // ticks over the limit fail here, so that the run still times every tick
+          for (int mode = 1; mode <= 2; mode++) begin
+            if (latency_over[mode] != 0) begin
+              fail($sformatf("%0s ticks: %0d of %0d primitives over %0d cycles after the last word, worst %0d",
+                             mode == 2 ? "crowded" : "sparse", latency_over[mode], latency_count[mode],
+                             latency_bound[mode], latency_worst[mode]));
+            end
+          end
         end
         OP_END: begin
           while (apb_busy) @(negedge pclk);

@@ -20,7 +20,8 @@ PHASES = ("sparse", "crowded", "load")
 # candidates of each module's V hit, one tick each, as in the top bench's latency run
 SPARSE = [(4, 0, 0, 0), (0, 4, 0, 0), (0, 0, 4, 0), (0, 0, 0, 4), (1, 0, 0, 0), (0, 0, 1, 0),
           (1, 1, 1, 1), (1, 1, 1, 1), (4, 0, 0, 4), (0, 4, 4, 0), (4, 4, 0, 0), (0, 0, 0, 0)]
-CROWDED = [(4, 4, 4, 4), (4, 4, 4, 4)]
+# all four modules at once, four candidates each
+CROWDED = [(4, 4, 4, 4)] * 6
 LOAD_TICKS = 20
 DRAIN = 60
 

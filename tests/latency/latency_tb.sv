@@ -6,6 +6,12 @@ module latency_tb;
   localparam int EXPECT_DEPTH = 4096;
   localparam int APB_DEPTH = 1024;
   localparam int PHASES = 3;
+  localparam int CROWDED = 1;
+  localparam int CROWDED_TICKS = 6;
+
+  // The load phase queues candidates behind earlier hits of the same stream, so its figures are printed and not
+  // held to the limits.
+  localparam logic [PHASES-1:0] HELD = 3'b011;
   localparam int IDLE_LIMIT = 5000;
   localparam real PERIOD_NS = 6.666;
   localparam real PCLK_NS = 20.0;
@@ -248,7 +254,29 @@ module latency_tb;
     end
   end
 
-  // first and fourth candidate of each hit, over the hits of each phase
+  // a crowded hit is one of four, one per module, taken in the same cycle, each with four candidates
+  task automatic check_crowded(int p, int s, int i);
+    int others;
+    if (candidates[s][i] != 4) begin
+      report($sformatf("crowded: module %0d word %0d gave %0d candidates, not 4", s, i, candidates[s][i]));
+    end
+    others = 0;
+    for (int t = 0; t < 4; t++) begin
+      if (t == s) continue;
+      for (int j = 0; j < taken[t]; j++) begin
+        if (phase_of[t][j] == p && candidates[t][j] > 0 && accepted[t][j] == accepted[s][i]) begin
+          others++;
+          break;
+        end
+      end
+    end
+    if (others != 3) begin
+      report($sformatf("crowded: module %0d word %0d taken in cycle %0d with hits of %0d other modules, not 3", s, i,
+                       accepted[s][i], others));
+    end
+  endtask
+
+  // first, fourth and last candidate of each hit, over the hits of each phase
   task automatic summarize();
     string names [PHASES] = '{"sparse", "crowded", "load"};
     for (int p = 0; p < PHASES; p++) begin
@@ -256,19 +284,36 @@ module latency_tb;
       int first_max = -1;
       int fourth_min = 1 << 30;
       int fourth_max = -1;
+      int last_min = 1 << 30;
+      int last_max = -1;
       int hits = 0;
       int fours = 0;
+      int first_over = 0;
+      int last_over = 0;
+      string first_worst = "";
+      string last_worst = "";
       for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < taken[s]; i++) begin
           if (phase_of[s][i] == p && candidates[s][i] > 0) begin
             hits++;
             if (first_latency[s][i] < first_min) first_min = first_latency[s][i];
-            if (first_latency[s][i] > first_max) first_max = first_latency[s][i];
+            if (first_latency[s][i] > first_max) begin
+              first_max = first_latency[s][i];
+              first_worst = $sformatf("module %0d word %0d", s, i);
+            end
+            if (last_latency[s][i] < last_min) last_min = last_latency[s][i];
+            if (last_latency[s][i] > last_max) begin
+              last_max = last_latency[s][i];
+              last_worst = $sformatf("module %0d word %0d, %0d candidates", s, i, candidates[s][i]);
+            end
             if (candidates[s][i] == 4) begin
               fours++;
               if (last_latency[s][i] < fourth_min) fourth_min = last_latency[s][i];
               if (last_latency[s][i] > fourth_max) fourth_max = last_latency[s][i];
             end
+            if (HELD[p] && first_latency[s][i] > first_limit) first_over++;
+            if (HELD[p] && last_latency[s][i] > fourth_limit) last_over++;
+            if (p == CROWDED) check_crowded(p, s, i);
             if (p < 2) begin
               $display("latency %s: module %0d word %0d, %0d candidates, first %0d cycles, last %0d cycles", names[p],
                        s, i, candidates[s][i], first_latency[s][i], last_latency[s][i]);
@@ -312,13 +357,19 @@ module latency_tb;
         $display("FIGURE %s_fourth_candidate_cycles min %0d max %0d over %0d hits", names[p], fourth_min, fourth_max,
                  fours);
       end
-      if (p == 0 && first_max > first_limit) begin
-        report($sformatf("first candidate of a sparse hit %0d cycles after the hit, limit %0d", first_max,
-                         first_limit));
+      $display("FIGURE %s_last_candidate_cycles min %0d max %0d over %0d hits", names[p], last_min, last_max, hits);
+      if (p == CROWDED && hits < 4 * CROWDED_TICKS) begin
+        report($sformatf("crowded: %0d hits with candidates, fewer than %0d ticks of four", hits, CROWDED_TICKS));
       end
-      if (p == 0 && fourth_max > fourth_limit) begin
-        report($sformatf("fourth candidate of a sparse hit %0d cycles after the hit, limit %0d", fourth_max,
-                         fourth_limit));
+
+      // every hit of a held phase against both limits
+      if (first_over > 0) begin
+        report($sformatf("%s: first candidate over %0d cycles in %0d of %0d hits, worst %0d cycles (%s)", names[p],
+                         first_limit, first_over, hits, first_max, first_worst));
+      end
+      if (last_over > 0) begin
+        report($sformatf("%s: last candidate over %0d cycles in %0d of %0d hits, worst %0d cycles (%s)", names[p],
+                         fourth_limit, last_over, hits, last_max, last_worst));
       end
     end
   endtask
