@@ -79,3 +79,4 @@ trg_top/032,trg_top,bf65f4d,eco,0.083,0.000,0.013,,0,598975,28666,"R14: west par
 trg_top/033,trg_top,3822a57,handoff,,,,,,,,"read-back held to the same timer (layout tool read-back against the original) and each port's delay from its own worst path; release 1.1 views pass at 2 ps, wrong corner, 5 ps edit and group delays fail"
 trg_matcher/032,trg_matcher,bf65f4d,signoff,0.030,0.000,0.058,,0,982314,62832,"release 1.1 clean make signoff --release: partition coupling ECO SIGNOFF PASS (31 checks, frozen, record 19 of 19); same DEF as trg_matcher/031"
 trg_top/034,trg_top,bf65f4d,signoff,0.083,0.000,0.013,,0,598975,28666,"release 1.1 clean make signoff --release: top ECO R14 SIGNOFF PASS (32 checks, frozen, record 17 of 17); make signoff-own passes (coupling worst 0.364 top, 0.392 partition; read-back all four); release 1.1 signed off"
+trg_top/035,trg_top,9ce7675,latency,,,,,,,,"make latency holds every sparse and crowded hit to 17 and 20 cycles: release 1.1 RTL fails on all 24 crowded hits (fourth candidate 21 to 22, RTL and synthesized netlists); top bench latency run fails on 4 crowded ticks (primitive 25 cycles against 23, listed in signoff/pending)"
