@@ -45,37 +45,37 @@ formal-align-keep:
 	@test -n "$$(find $(ALIGN_KEEP)/keep_control/engine_0 -name '*.vcd')" || { echo "formal-align-keep: stuck keep has no counterexample"; exit 1; }
 	@echo "formal-align-keep: survivor proved, stuck keep fails with a counterexample"
 
-# The patch's restructured late cones against the join-fixed RTL before them: the aligner and the fifo
-# by a combinational equivalence with registers matched, which must fail with either swapped mux,
-# and the stream control by a sequential miter from reset, which must fail with its value arms
-# swapped. The RTL is the patched copy, so make eco-source comes first.
-ECO_RESTRUCTURE := $(FORMAL)/eco_restructure
-ECO_RESTRUCTURE_RTL ?= build/eco/source/rtl
-ECO_RESTRUCTURE_TESTS := tests/formal/eco_restructure
-ECO_RESTRUCTURE_FILES := $(ECO_RESTRUCTURE_TESTS)/equivalence.ys $(ECO_RESTRUCTURE_TESTS)/fifo_set.sv \
-	$(ECO_RESTRUCTURE_TESTS)/gate_cell.sv $(ECO_RESTRUCTURE_RTL)/trg_skid.sv $(ECO_RESTRUCTURE_RTL)/trg_clock_gate.sv
-ECO_RESTRUCTURE_CONTROL_FILES := $(ECO_RESTRUCTURE_TESTS)/miter.sv $(ECO_RESTRUCTURE_TESTS)/control.sby \
-	$(ECO_RESTRUCTURE_RTL)/trg_clock_gate.sv tb/sg13g2_slgcp_1.sv
+# The restructured late cones of the join fix against the join-fixed RTL before them: the aligner and
+# the fifo by a combinational equivalence with registers matched, which must fail with either swapped
+# mux, and the stream control by a sequential miter from reset, which must fail with its value arms
+# swapped.
+RESTRUCTURE := $(FORMAL)/eco_restructure
+RESTRUCTURE_RTL ?= rtl
+RESTRUCTURE_TESTS := tests/formal/eco_restructure
+RESTRUCTURE_FILES := $(RESTRUCTURE_TESTS)/equivalence.ys $(RESTRUCTURE_TESTS)/fifo_set.sv \
+	$(RESTRUCTURE_TESTS)/gate_cell.sv $(RESTRUCTURE_RTL)/trg_skid.sv $(RESTRUCTURE_RTL)/trg_clock_gate.sv
+RESTRUCTURE_CONTROL_FILES := $(RESTRUCTURE_TESTS)/miter.sv $(RESTRUCTURE_TESTS)/control.sby \
+	$(RESTRUCTURE_RTL)/trg_clock_gate.sv tb/sg13g2_slgcp_1.sv
 
-formal-eco-restructure: $(if $(filter build/eco/source/rtl,$(ECO_RESTRUCTURE_RTL)),eco-source)
-	rm -rf $(ECO_RESTRUCTURE)
-	python3 $(ECO_RESTRUCTURE_TESTS)/variants.py $(ECO_RESTRUCTURE_RTL) $(ECO_RESTRUCTURE_TESTS)/reference $(ECO_RESTRUCTURE)
-	cp $(ECO_RESTRUCTURE_FILES) $(ECO_RESTRUCTURE)/equivalence
-	cp $(ECO_RESTRUCTURE_FILES) $(ECO_RESTRUCTURE)/equivalence_aligner_swapped
-	cp $(ECO_RESTRUCTURE_FILES) $(ECO_RESTRUCTURE)/equivalence_fifo_swapped
-	cp $(ECO_RESTRUCTURE_CONTROL_FILES) $(ECO_RESTRUCTURE)/control
-	cd $(ECO_RESTRUCTURE)/equivalence && { timeout 600 yosys -q -l yosys.log equivalence.ys > /dev/null 2>&1; echo $$? > exit_code; }
-	cd $(ECO_RESTRUCTURE)/equivalence_aligner_swapped && { timeout 600 yosys -q -l yosys.log equivalence.ys > /dev/null 2>&1; echo $$? > exit_code; }
-	cd $(ECO_RESTRUCTURE)/equivalence_fifo_swapped && { timeout 600 yosys -q -l yosys.log equivalence.ys > /dev/null 2>&1; echo $$? > exit_code; }
-	cd $(ECO_RESTRUCTURE)/control && sby -j $(FORMAL_JOBS) control.sby proof swapped > sby.log 2>&1 || true
-	@grep -h "proven and\|Found a total" $(ECO_RESTRUCTURE)/equivalence*/yosys.log || true
-	@grep -h "summary: Elapsed clock\|failed assertion\|induction successful\|DONE" $(ECO_RESTRUCTURE)/control/sby.log || true
-	@test "$$(cat $(ECO_RESTRUCTURE)/equivalence/exit_code)" = 0 || { echo "formal-eco-restructure: aligner or fifo not proved"; exit 1; }
-	@test "$$(grep -c 'Equivalence successfully proven' $(ECO_RESTRUCTURE)/equivalence/yosys.log)" = 2 || { echo "formal-eco-restructure: aligner or fifo not proved"; exit 1; }
-	@grep -q "Unproven .* .spill_count_gold" $(ECO_RESTRUCTURE)/equivalence_aligner_swapped/yosys.log || { echo "formal-eco-restructure: swapped aligner mux not seen"; exit 1; }
-	@grep -q "Unproven .* .u_[a-z]*.count_gold" $(ECO_RESTRUCTURE)/equivalence_fifo_swapped/yosys.log || { echo "formal-eco-restructure: swapped fifo mux not seen"; exit 1; }
-	@grep -q '^PASS ' $(ECO_RESTRUCTURE)/control/control_proof/status || { echo "formal-eco-restructure: stream control not proved"; exit 1; }
-	@grep -q '^FAIL ' $(ECO_RESTRUCTURE)/control/control_swapped/status || { echo "formal-eco-restructure: swapped value arms not seen"; exit 1; }
-	@test -n "$$(find $(ECO_RESTRUCTURE)/control/control_swapped/engine_0 -name '*.vcd')" || { echo "formal-eco-restructure: swapped value arms have no counterexample"; exit 1; }
-	@grep -q 'swapped.*failed assertion .* at miter.sv' $(ECO_RESTRUCTURE)/control/sby.log || { echo "formal-eco-restructure: swapped value arms fail no compare"; exit 1; }
+formal-eco-restructure:
+	rm -rf $(RESTRUCTURE)
+	python3 $(RESTRUCTURE_TESTS)/variants.py $(RESTRUCTURE_RTL) $(RESTRUCTURE_TESTS)/reference $(RESTRUCTURE)
+	cp $(RESTRUCTURE_FILES) $(RESTRUCTURE)/equivalence
+	cp $(RESTRUCTURE_FILES) $(RESTRUCTURE)/equivalence_aligner_swapped
+	cp $(RESTRUCTURE_FILES) $(RESTRUCTURE)/equivalence_fifo_swapped
+	cp $(RESTRUCTURE_CONTROL_FILES) $(RESTRUCTURE)/control
+	cd $(RESTRUCTURE)/equivalence && { timeout 600 yosys -q -l yosys.log equivalence.ys > /dev/null 2>&1; echo $$? > exit_code; }
+	cd $(RESTRUCTURE)/equivalence_aligner_swapped && { timeout 600 yosys -q -l yosys.log equivalence.ys > /dev/null 2>&1; echo $$? > exit_code; }
+	cd $(RESTRUCTURE)/equivalence_fifo_swapped && { timeout 600 yosys -q -l yosys.log equivalence.ys > /dev/null 2>&1; echo $$? > exit_code; }
+	cd $(RESTRUCTURE)/control && sby -j $(FORMAL_JOBS) control.sby proof swapped > sby.log 2>&1 || true
+	@grep -h "proven and\|Found a total" $(RESTRUCTURE)/equivalence*/yosys.log || true
+	@grep -h "summary: Elapsed clock\|failed assertion\|induction successful\|DONE" $(RESTRUCTURE)/control/sby.log || true
+	@test "$$(cat $(RESTRUCTURE)/equivalence/exit_code)" = 0 || { echo "formal-eco-restructure: aligner or fifo not proved"; exit 1; }
+	@test "$$(grep -c 'Equivalence successfully proven' $(RESTRUCTURE)/equivalence/yosys.log)" = 2 || { echo "formal-eco-restructure: aligner or fifo not proved"; exit 1; }
+	@grep -q "Unproven .* .spill_count_gold" $(RESTRUCTURE)/equivalence_aligner_swapped/yosys.log || { echo "formal-eco-restructure: swapped aligner mux not seen"; exit 1; }
+	@grep -q "Unproven .* .u_[a-z]*.count_gold" $(RESTRUCTURE)/equivalence_fifo_swapped/yosys.log || { echo "formal-eco-restructure: swapped fifo mux not seen"; exit 1; }
+	@grep -q '^PASS ' $(RESTRUCTURE)/control/control_proof/status || { echo "formal-eco-restructure: stream control not proved"; exit 1; }
+	@grep -q '^FAIL ' $(RESTRUCTURE)/control/control_swapped/status || { echo "formal-eco-restructure: swapped value arms not seen"; exit 1; }
+	@test -n "$$(find $(RESTRUCTURE)/control/control_swapped/engine_0 -name '*.vcd')" || { echo "formal-eco-restructure: swapped value arms have no counterexample"; exit 1; }
+	@grep -q 'swapped.*failed assertion .* at miter.sv' $(RESTRUCTURE)/control/sby.log || { echo "formal-eco-restructure: swapped value arms fail no compare"; exit 1; }
 	@echo "formal-eco-restructure: aligner, fifo and stream control proved, each swapped mux fails"
