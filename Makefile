@@ -25,8 +25,6 @@ include flow/sizing_rates.mk
 include flow/latency.mk
 -include flow/trg_top/rules.mk
 include flow/fill.mk
-include flow/eco/trg_matcher.mk
-include flow/eco/trg_top.mk
 include flow/formal.mk
 -include ci.mk
 include flow/handoff.mk

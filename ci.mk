@@ -1,18 +1,9 @@
-# Release 1.1 is the layouts of release 1.0 with the ECOs of both levels on them, and the own
-# checks and hand-off read the ECO layouts. RELEASE=1.0 builds and judges release 1.0 alone.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-RELEASE_ROOT := build
-RELEASE_RTL := rtl
-else ifeq ($(RELEASE),1.1)
-RELEASE_ROOT := build/eco
-RELEASE_RTL := build/eco/source/rtl
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
-COUPLING_ROOT ?= $(RELEASE_ROOT)
-ifeq ($(RELEASE),1.1)
-CLOCK_REPORT_DB := build/eco/trg_top/final/trg_top.odb
+# Release 2.0 is built from this tree. The signed-off releases are built from their own commits.
+RELEASE ?= 2.0
+RELEASE_COMMIT_1.0 := 705ff15a0a02d27dcbc94fdb0dfc2ca4b2b1e41e
+RELEASE_COMMIT_1.1 := bf65f4d8e0d1fe01c615e8c2fdd519ae9cb34cae
+ifeq ($(filter 2.0 1.0 1.1,$(RELEASE)),)
+$(error RELEASE is 2.0, 1.0 or 1.1, not $(RELEASE))
 endif
 
 -include tools/equiv.mk
@@ -27,7 +18,7 @@ CI_LAYOUT_trg_matcher := final-trg_matcher
 CI_LAYOUT_trg_top := route-trg_top
 
 .PHONY: ci ci-lock ci-model ci-formal ci-function ci-backend ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-own
-.PHONY: ci-function-trg_top_eco $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+.PHONY: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
 # benches and mutants run beside the layout; the checks of the layout run one after another,
 # since they share the layout's stage stamps
@@ -38,28 +29,17 @@ ci: ci-lock ci-model ci-formal
 ci-lock:
 	signoff lock
 
-# the model of release 1.0 and, in the patched copy, that of release 1.1
 ci-model:
 	python3 -m pytest -q model
-	$(MAKE) eco-source
-	cd build/eco/source && python3 -m pytest -q model
 
 ci-formal:
 	$(MAKE) formal-slot-pointer FORMAL=$(CI)/formal
 	$(MAKE) formal-align-keep FORMAL=$(CI)/formal
-	$(MAKE) eco-source
-	$(MAKE) formal-align-keep FORMAL=$(CI)/formal_eco ALIGN_KEEP_RTL=build/eco/source/rtl
 	$(MAKE) formal-eco-restructure FORMAL=$(CI)/formal
 
 ci-function:
 	$(MAKE) ci-function-trg_matcher
 	$(MAKE) ci-function-trg_top
-	$(MAKE) ci-function-trg_top_eco
-
-# the top's bench, coverage and mutants on release 1.1's patched RTL and bench cases
-ci-function-trg_top_eco:
-	$(MAKE) eco-source
-	signoff run signoff/trg_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/trg_top_eco/function
 
 ci-backend:
 	$(MAKE) -j 1 ci-layout
@@ -68,7 +48,6 @@ ci-backend:
 ci-layout:
 	$(MAKE) $(CI_LAYOUT_trg_matcher)
 	$(MAKE) $(CI_LAYOUT_trg_top)
-	$(MAKE) route-eco-trg_matcher
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
@@ -81,11 +60,8 @@ ci-gate:
 ci-equiv:
 	$(MAKE) equiv-trg_matcher equiv-trg_top
 
-# the layout checks read the 1.0 layouts that CI builds, and the reset check runs on both releases' RTL
 ci-own:
-	$(MAKE) reset-check scan-shift utilization hold-area RELEASE=1.0
-	$(MAKE) eco-source
-	$(MAKE) reset-check RELEASE=1.1 RESET_CHECK=$(CI)/reset_check_1.1
+	$(MAKE) reset-check scan-shift utilization hold-area
 
 define level_checks
 ci-function-$(1):
@@ -103,45 +79,71 @@ doc/layout.png: scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_GDS) $(PLATFORM_DIR)/sg13g2.lyp $(abspath $@) 560
 
 # hand-off views of the block and its partition
-.PHONY: handoff signoff signoff-own
+.PHONY: handoff signoff signoff-own signoff-trg_matcher signoff-build-trg_top release-tree release-defs
 handoff:
 	$(MAKE) handoff-trg_matcher
 	$(MAKE) handoff-trg_top
 
-# the whole sign-off: both levels built to GDS, the partition judged before the top, then the project's own checks
+# the whole sign-off of release 2.0: both levels built to GDS, the partition judged while the top is
+# built, then the top, then the project's own checks on the same layouts
 # Sign-off judges the filled streams, and the top's run reads the partition's verdict on the same file.
-# SIGNOFF_FLAGS=--release judges both levels by the release bars. Release 1.1 builds the 1.0
-# databases first, as the ECOs start from them, then the partition's ECO and the top's on it.
+# SIGNOFF_FLAGS=--release judges both levels by the release bars.
 SIGNOFF_FLAGS ?=
-ECO_MATCHER_TARGETS ?= eco-trg_matcher fill-eco-trg_matcher views-eco-trg_matcher
-ECO_MATCHER_OUTPUTS := ECO_MATCHER_VIEWS=build/eco/trg_matcher/views ECO_MATCHER_GDS=build/eco/trg_matcher/fill/trg_matcher.gds
+
+ifeq ($(RELEASE),2.0)
 signoff:
-ifeq ($(RELEASE),1.0)
 	$(MAKE) final-trg_matcher fill-trg_matcher
-	signoff run signoff/trg_matcher.toml -j 6 $(SIGNOFF_FLAGS)
-	$(MAKE) route-trg_top gds-trg_top fill-trg_top
+	$(MAKE) -j 2 signoff-trg_matcher signoff-build-trg_top
 	signoff run signoff/trg_top.toml -j 6 $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-own
 else
-	$(MAKE) final-trg_matcher fill-trg_matcher views-trg_matcher
-	$(MAKE) -j 2 signoff-matcher-eco-build route-trg_top
-	$(MAKE) -j 2 signoff-matcher-eco signoff-top-eco-build
-	signoff run signoff/trg_top_eco.toml -j 6 $(SIGNOFF_FLAGS)
+signoff: release-tree
+	$(release_make) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 endif
-	$(MAKE) signoff-own RELEASE=$(RELEASE)
 
-# Release 1.1 runs the partition's ECO beside the top's 1.0 layout, and the partition's sign-off
-# beside the top's ECO, which needs only the partition's views and stream.
-.PHONY: signoff-matcher-eco-build signoff-matcher-eco signoff-top-eco-build
-signoff-matcher-eco-build:
-	$(MAKE) $(ECO_MATCHER_TARGETS)
+signoff-trg_matcher:
+	signoff run signoff/trg_matcher.toml -j 6 $(SIGNOFF_FLAGS)
 
-signoff-matcher-eco:
-	signoff run signoff/trg_matcher_eco.toml -j 6 $(SIGNOFF_FLAGS)
-
-signoff-top-eco-build:
-	$(MAKE) eco-trg_top gds-eco-trg_top fill-eco-trg_top views-eco-trg_top $(ECO_MATCHER_OUTPUTS)
+signoff-build-trg_top:
+	$(MAKE) route-trg_top gds-trg_top fill-trg_top
 
 # the timing sessions of the flat block take minutes each, so they run four at a time
+# The clock report reads the routed top.
 signoff-own:
 	$(MAKE) -k -j 4 flat-timing; status=$$?; \
-	  $(MAKE) -k -j 4 clock-report-trg_top hold-area utilization scan-shift reset-check coupling-check handoff-check && exit $$status
+	  $(MAKE) -k -j 4 clock-report-trg_top hold-area utilization scan-shift reset-check coupling-check handoff-check \
+	  CLOCK_REPORT_DB=$(TOP)/final/trg_top.odb && exit $$status
+
+# A signed-off release is built and judged in a worktree of its own commit, by that commit's
+# makefiles, flow scripts, RTL and bench cases.
+RELEASE_TREE := build/release/$(RELEASE)
+RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
+
+# The release's make starts from a clean environment: what this tree's makefiles and command line
+# set or export is taken out. THREADS is left to the release's own default (8), since a value from
+# the command line would also override the thread counts that its makefiles pin on single stages.
+release_unset = MAKEFLAGS MFLAGS MAKELEVEL THREADS \
+	$(foreach name,$(.VARIABLES),$(if $(filter file override command line,$(origin $(name))),$(name)))
+release_make = env $(foreach name,$(sort $(release_unset)),-u '$(name)') $(MAKE) -C $(RELEASE_TREE) RELEASE=$(RELEASE)
+
+release-tree:
+	@test -n '$(RELEASE_COMMIT)' || { echo "release-tree: release $(RELEASE) is the main tree"; exit 1; }
+	if [ "$$(git -C $(RELEASE_TREE) rev-parse --show-toplevel 2> /dev/null)" != "$$(realpath -m $(RELEASE_TREE))" ]; then \
+	  rm -rf $(RELEASE_TREE) && mkdir -p $(dir $(RELEASE_TREE)) && git worktree add -f --detach $(RELEASE_TREE) $(RELEASE_COMMIT); \
+	fi
+	@test -z "$$(git -C $(RELEASE_TREE) status --porcelain)" || { echo "release-tree: $(RELEASE_TREE) has changes"; exit 1; }
+	git -C $(RELEASE_TREE) checkout -q --detach $(RELEASE_COMMIT)
+	@echo "release-tree: $(RELEASE_TREE) at $$(git -C $(RELEASE_TREE) rev-parse --short HEAD)"
+
+# the final DEFs of a release, by the steps of its own make signoff, and their sums
+# Release 1.1 is built on release 1.0's layouts, so both are listed.
+release-defs: release-tree
+ifeq ($(RELEASE),1.0)
+	$(release_make) final-trg_matcher
+	$(release_make) route-trg_top
+else ifeq ($(RELEASE),1.1)
+	$(release_make) final-trg_matcher
+	$(release_make) -j 2 signoff-matcher-eco-build route-trg_top
+	$(release_make) signoff-top-eco-build
+endif
+	cd $(RELEASE_TREE) && sha256sum $$(find build -path '*/final/*.def' | sort)

@@ -5,7 +5,7 @@ COUPLING_BAR := 0.40
 COUPLING_THREADS ?= 4
 COUPLING_LEVELS := trg_matcher trg_top
 
-# 1.0 layouts unless given, such as COUPLING_ROOT=build/eco for the ECO layouts
+# the layouts in build/ unless another folder is given
 COUPLING_ROOT ?= build
 COUPLING_DATABASE_trg_matcher ?= $(COUPLING_ROOT)/trg_matcher/final/trg_matcher.odb
 COUPLING_DATABASE_trg_top ?= $(COUPLING_ROOT)/trg_top/final/trg_top.odb

@@ -21,7 +21,7 @@ $(LATENCY_CASE)/apb.hex: tests/latency/gen_latency.py force
 	rm -rf $(@D)
 	python3 tests/latency/gen_latency.py --out $(@D)
 
-# LATENCY_RTL names a folder to read in place of the committed RTL, such as build/eco/source/rtl
+# LATENCY_RTL names a folder to read in place of the committed RTL
 LATENCY_RTL ?=
 
 $(LATENCY)/rtl/latency.log: $(LATENCY_CASE)/apb.hex

@@ -8,7 +8,7 @@ CHECK_TARGETS := scan-shift reset-check flat-timing hold-area utilization
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
-# layouts and RTL of the release that ci.mk names
+# layouts and RTL that the checks read
 RELEASE_ROOT ?= build
 RELEASE_RTL ?= rtl
 
