@@ -13,59 +13,78 @@ endif
 LEVELS := trg_matcher trg_top
 CI := build/ci
 
-# the furthest stage that each level reaches in CI
-CI_LAYOUT_trg_matcher := final-trg_matcher
-CI_LAYOUT_trg_top := route-trg_top
+# parts of CI that run side by side, and the jobs of each level's bench, coverage and mutants
+CI_PARTS := 8
+CI_FUNCTION_JOBS_trg_matcher := 4
+CI_FUNCTION_JOBS_trg_top := 6
 
-.PHONY: ci ci-lock ci-model ci-formal ci-function ci-backend ci-layout ci-early ci-floorplan ci-gate ci-equiv ci-own
-.PHONY: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+CI_PART_NAMES := lock model formal reset $(addprefix function-,$(LEVELS)) $(addprefix layout-,$(LEVELS)) \
+	$(addprefix checks-,$(LEVELS)) own
+.PHONY: ci ci-parts $(addprefix ci-,$(CI_PART_NAMES)) $(addprefix ci-early-,$(LEVELS))
 
-# benches and mutants run beside the layout; the checks of the layout run one after another,
-# since they share the layout's stage stamps
-ci: ci-lock ci-model ci-formal
-	$(MAKE) -j 2 ci-function ci-backend
+# The benches, mutants and property checks need no layout, so they run beside it from the start, the
+# top's mutants first, as they take longest. Each level's layout is built by a make of its own, and
+# the checks that read it start when it is done. No two makes read one level's stage stamps at once,
+# since every make that reads a stamp writes it again.
+ci:
+	$(MAKE) -k -j $(CI_PARTS) ci-parts
 	@echo "ci: every check passed"
 
+ci-parts: ci-function-trg_top ci-function-trg_matcher ci-layout-trg_matcher ci-lock ci-model ci-formal ci-reset \
+	ci-checks-trg_matcher ci-checks-trg_top ci-own
+
+# time of each part
+ci_start = @mkdir -p $(CI)/time && date +%s > $(CI)/time/$@
+ci_done = @echo "ci: $@ passed in $$(( $$(date +%s) - $$(cat $(CI)/time/$@) )) s"
+
 ci-lock:
+	$(ci_start)
 	signoff lock
+	$(ci_done)
 
 ci-model:
+	$(ci_start)
 	python3 -m pytest -q model
+	$(ci_done)
 
 ci-formal:
-	$(MAKE) formal-slot-pointer FORMAL=$(CI)/formal
-	$(MAKE) formal-align-keep FORMAL=$(CI)/formal
-	$(MAKE) formal-eco-restructure FORMAL=$(CI)/formal
+	$(ci_start)
+	$(MAKE) -j 1 formal-slot-pointer formal-align-keep formal-eco-restructure FORMAL=$(CI)/formal
+	$(ci_done)
 
-ci-function:
-	$(MAKE) ci-function-trg_matcher
-	$(MAKE) ci-function-trg_top
+ci-reset:
+	$(ci_start)
+	$(MAKE) -j 1 reset-check
+	$(ci_done)
 
-ci-backend:
-	$(MAKE) -j 1 ci-layout
-	$(MAKE) -j 1 ci-early ci-floorplan ci-gate ci-equiv ci-own
+ci-layout-trg_matcher:
+	$(ci_start)
+	$(MAKE) -j 1 final-trg_matcher
+	$(ci_done)
 
-ci-layout:
-	$(MAKE) $(CI_LAYOUT_trg_matcher)
-	$(MAKE) $(CI_LAYOUT_trg_top)
+ci-layout-trg_top: ci-layout-trg_matcher
+	$(ci_start)
+	$(MAKE) -j 1 route-trg_top
+	$(ci_done)
 
-ci-early: $(addprefix ci-early-,$(LEVELS))
+# early sign-off, floorplan and scan check, flow gate and equivalence of each level's layout
+ci-checks-trg_matcher: ci-layout-trg_matcher
+ci-checks-trg_top: ci-layout-trg_top
+ci-checks-trg_matcher ci-checks-trg_top: ci-checks-%:
+	$(ci_start)
+	$(MAKE) -k -j 1 ci-early-$* check-floorplan-$* check-flow-$* equiv-$*
+	$(ci_done)
 
-ci-floorplan:
-	$(MAKE) check-floorplan-trg_matcher check-floorplan-trg_top
-
-ci-gate:
-	$(MAKE) check-flow-trg_matcher check-flow-trg_top
-
-ci-equiv:
-	$(MAKE) equiv-trg_matcher equiv-trg_top
-
-ci-own:
-	$(MAKE) reset-check scan-shift utilization hold-area
+ci-own: ci-layout-trg_top
+	$(ci_start)
+	$(MAKE) -k -j 1 scan-shift utilization hold-area
+	$(ci_done)
 
 define level_checks
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/$(1)/function
+	$$(ci_start)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS_$(1)) --out $(CI)/$(1)/function
+	$$(ci_done)
 
 ci-early-$(1):
 	signoff run signoff/$(1).toml --early build/$(1)/place/place.def -j 4 --out $(CI)/$(1)/early
