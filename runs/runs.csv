@@ -80,3 +80,4 @@ trg_top/033,trg_top,3822a57,handoff,,,,,,,,"read-back held to the same timer (la
 trg_matcher/032,trg_matcher,bf65f4d,signoff,0.030,0.000,0.058,,0,982314,62832,"release 1.1 clean make signoff --release: partition coupling ECO SIGNOFF PASS (31 checks, frozen, record 19 of 19); same DEF as trg_matcher/031"
 trg_top/034,trg_top,bf65f4d,signoff,0.083,0.000,0.013,,0,598975,28666,"release 1.1 clean make signoff --release: top ECO R14 SIGNOFF PASS (32 checks, frozen, record 17 of 17); make signoff-own passes (coupling worst 0.364 top, 0.392 partition; read-back all four); release 1.1 signed off"
 trg_top/036,trg_top,d6a8dd4,release,,,,,,,,"make release-defs RELEASE=1.0 and RELEASE=1.1 in worktrees of 705ff15 and bf65f4d, one at a time at the releases' own 8 threads: final DEFs 0f326676 and cdc3ba9b (1.0), c87600a9 and 07ed102c (1.1), each the sha256 of release 1.1's clean run; release 1.0's own records give no sha256"
+trg_top/037,trg_top,4596933,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME): every check passed in 1058 s; critical path the top's bench, coverage and mutants (1052 s), layout path of both levels with the top's checks 834 s"
