@@ -17,6 +17,7 @@ module trg_merger (
   input  logic             close_allowed,
   output logic             close,
   output logic             step,
+  output logic [3:0]       passed,
   output logic             clear,
   output logic [15:0]      close_tick,
   output logic [3:0]       taken,
@@ -65,6 +66,11 @@ module trg_merger (
   logic [15:0] tick;
   logic        tick_valid;
 
+  // leap to the nearest head tick
+  logic        leap;
+  logic [3:0]  nearest;
+  logic [3:0]  nearest_ready;
+
   // module inputs
   logic [3:0]       head_valid;
   logic [3:0][63:0] head_data;
@@ -75,6 +81,8 @@ module trg_merger (
   logic [3:0]       marker_now;
   logic [3:0]       participating;
   logic [3:0]       waiting;
+  logic [3:0]       started;
+  logic [3:0]       ahead;
 
   for (genvar m = 0; m < 4; m++) begin : g_input
     logic        in_take;
@@ -91,7 +99,6 @@ module trg_merger (
     logic        stale;
     logic        same;
     logic        reached;
-    logic        started;
 
     // the queue and the head are the registers beside the partition's candidate port
     assign in_take = cand_valid[m] & cand_ready[m];
@@ -158,15 +165,15 @@ module trg_merger (
     assign same = head_tick == tick;
     assign waiting[m] = enabled[m] & ~joined[m];
     assign reached = has_reached(tick, stream_join_tick[m]);
-    assign participating[m] = enabled[m] & joined[m] & tick_valid & (started | reached);
+    assign participating[m] = enabled[m] & joined[m] & tick_valid & (started[m] | reached);
 
     // the join tick is compared only until the merged tick reaches it, because after half the tick
     // period of merging it would read as later than the merged tick again
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        started <= 1'b0;
+        started[m] <= 1'b0;
       end else begin
-        started <= participating[m];
+        started[m] <= participating[m];
       end
     end
 
@@ -189,42 +196,101 @@ module trg_merger (
         marker_now[m] = head_valid[m] & same & head_marker;
       end
     end
+
+    assign ahead[m] = head_valid[m] & ~stale & ~same;
+    assign nearest_ready[m] = head_valid[m] & ~head_marker & nearest[m];
   end
 
-  // candidate choice, two modules in turn from a rotating start
-  logic [1:0] turn;
-  logic [3:0] rotated;
-  logic [3:0] rotated_first;
-  logic [3:0] rotated_second;
-  logic [3:0] remaining;
-  logic [3:0] first;
-  logic [3:0] second;
-  logic [1:0] last_module;
+  // Once every enabled module takes part and every head is of a later tick, the merger passes
+  // straight to the nearest head tick and takes its candidates in the same cycle. A module
+  // still waiting or short of its join tick could take part in a tick in between, so the
+  // merger then passes one tick a cycle as before.
+  logic             leap_allowed;
+  logic [3:0][15:0] head_ticks;
+  logic [15:0]      nearest_tick;
 
-  assign rotated = 4'({eligible, eligible} >> turn);
-  assign rotated_first = rotated & ~(rotated - 4'd1);
-  assign remaining = rotated & ~rotated_first;
-  assign rotated_second = remaining & ~(remaining - 4'd1);
-  assign first = 4'({rotated_first, rotated_first} >> (3'd4 - 3'(turn)));
-  assign second = 4'({rotated_second, rotated_second} >> (3'd4 - 3'(turn)));
+  assign leap_allowed = (|enabled) & (&(~enabled | (joined & started)));
+  assign leap = leap_allowed & (&(~enabled | ahead));
 
+  // Under a leap the heads lie within half the tick period ahead of the merged tick, so of two
+  // unequal heads exactly one is later, and one compare serves both of a pair.
+  logic [3:0][3:0] not_after;
+
+  for (genvar m = 0; m < 4; m++) begin : g_nearest
+    assign head_ticks[m] = head_data[m][62:47];
+    assign not_after[m][m] = 1'b1;
+
+    for (genvar n = m + 1; n < 4; n++) begin : g_pair
+      logic pair_later;
+      logic pair_equal;
+
+      assign pair_later = later(head_ticks[m], head_ticks[n]);
+      assign pair_equal = head_ticks[m] == head_ticks[n];
+      assign not_after[m][n] = ~enabled[n] | ~pair_later;
+      assign not_after[n][m] = ~enabled[m] | pair_later | pair_equal;
+    end
+
+    assign nearest[m] = enabled[m] & (&not_after[m]);
+  end
+
+  // heads that tie carry the same tick, so an and-or picks it
   always_comb begin
-    last_module = turn;
+    nearest_tick = '0;
     for (int m = 0; m < 4; m++) begin
-      if (rotated_first[m] && !(|rotated_second)) begin
-        last_module = turn + 2'(m);
-      end
-      if (rotated_second[m]) begin
-        last_module = turn + 2'(m);
+      nearest_tick = nearest_tick | (head_ticks[m] & {16{nearest[m]}});
+    end
+  end
+
+  // candidate choice, two modules in turn from a rotating start; the choice among the heads of
+  // the nearest tick is made beside the one for the merged tick, so that a leap adds only a
+  // select to the path
+  logic [1:0]      turn;
+  logic [1:0][3:0] offered;
+  logic [1:0][3:0] offered_first;
+  logic [1:0][3:0] offered_second;
+  logic [1:0][1:0] offered_last;
+  logic [3:0]      chosen;
+  logic [3:0]      first;
+  logic [3:0]      second;
+
+  assign offered[0] = eligible;
+  assign offered[1] = nearest_ready;
+
+  for (genvar c = 0; c < 2; c++) begin : g_choice
+    logic [3:0] rotated;
+    logic [3:0] rotated_first;
+    logic [3:0] rotated_second;
+    logic [3:0] remaining;
+
+    assign rotated = 4'({offered[c], offered[c]} >> turn);
+    assign rotated_first = rotated & ~(rotated - 4'd1);
+    assign remaining = rotated & ~rotated_first;
+    assign rotated_second = remaining & ~(remaining - 4'd1);
+    assign offered_first[c] = 4'({rotated_first, rotated_first} >> (3'd4 - 3'(turn)));
+    assign offered_second[c] = 4'({rotated_second, rotated_second} >> (3'd4 - 3'(turn)));
+
+    always_comb begin
+      offered_last[c] = turn;
+      for (int m = 0; m < 4; m++) begin
+        if (rotated_first[m] && !(|rotated_second)) begin
+          offered_last[c] = turn + 2'(m);
+        end
+        if (rotated_second[m]) begin
+          offered_last[c] = turn + 2'(m);
+        end
       end
     end
   end
 
+  assign chosen = leap ? offered[1] : offered[0];
+  assign first = leap ? offered_first[1] : offered_first[0];
+  assign second = leap ? offered_second[1] : offered_second[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
-    end else if (|eligible) begin
-      turn <= last_module + 1'b1;
+    end else if (|chosen) begin
+      turn <= (leap ? offered_last[1] : offered_last[0]) + 1'b1;
     end
   end
 
@@ -343,6 +409,8 @@ module trg_merger (
     end else if (clear_now) begin
       tick <= target;
       tick_valid <= 1'b1;
+    end else if (leap) begin
+      tick <= nearest_tick;
     end else if (close_now || step_now) begin
       tick <= tick + 1'b1;
     end
@@ -363,6 +431,21 @@ module trg_merger (
       record_valid <= {|second, |first};
     end
   end
+
+  // ticks moved in the last cycle, for the window; 15 or more empty it, so 15 stands for them all
+  logic [15:0] tick_before;
+  logic [15:0] moved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_before <= '0;
+    end else begin
+      tick_before <= tick;
+    end
+  end
+
+  assign moved = tick - tick_before;
+  assign passed = moved[15:4] != 12'd0 ? 4'd15 : moved[3:0];
 
   // merged records, the module number replaces bits 63 and 5
   logic [1:0]  first_module;

@@ -483,6 +483,7 @@ module trg_top (
   logic             close_allowed;
   logic             close;
   logic             step;
+  logic [3:0]       passed;
   logic             clear;
   logic [15:0]      close_tick;
   logic [3:0]       taken;
@@ -505,6 +506,7 @@ module trg_top (
     .close_allowed    (close_allowed),
     .close            (close),
     .step             (step),
+    .passed           (passed),
     .clear            (clear),
     .close_tick       (close_tick),
     .taken            (taken),
@@ -518,6 +520,7 @@ module trg_top (
     .scan_en       (scan_en),
     .close         (close),
     .step          (step),
+    .passed        (passed),
     .clear         (clear),
     .close_tick    (close_tick),
     .taken         (taken),

@@ -5,6 +5,8 @@ module trg_window (
 
   input  logic        close,
   input  logic        step,
+  // ticks that a close or step moves, 1 unless a step leaps
+  input  logic [3:0]  passed,
   input  logic        clear,
   input  logic [15:0] close_tick,
   input  logic [3:0]  taken,
@@ -21,7 +23,7 @@ module trg_window (
 
   localparam int HISTORY = 15;
 
-  // candidates of the open tick per module
+  // candidates of the open tick per module; a step may bring the first ones of the next tick
   logic [3:0][7:0] current;
   logic            shift;
 
@@ -33,7 +35,7 @@ module trg_window (
     end else begin
       for (int m = 0; m < 4; m++) begin
         if (shift) begin
-          current[m] <= '0;
+          current[m] <= 8'(taken[m]);
         end else if (taken[m] && current[m] != 8'hff) begin
           current[m] <= current[m] + 1'b1;
         end
@@ -44,13 +46,18 @@ module trg_window (
   logic [9:0] current_total;
   logic [3:0] current_modules;
   logic [2:0] counted_now;
+  logic [2:0] taken_count;
 
   // the tick's total grows with the counts, so that the close needs no adder on the counts
   always_comb begin
     counted_now = '0;
+    taken_count = '0;
     for (int m = 0; m < 4; m++) begin
       if (taken[m] && current[m] != 8'hff) begin
         counted_now = counted_now + 1'b1;
+      end
+      if (taken[m]) begin
+        taken_count = taken_count + 1'b1;
       end
     end
   end
@@ -59,7 +66,7 @@ module trg_window (
     if (!rst_n) begin
       current_total <= '0;
     end else if (shift) begin
-      current_total <= '0;
+      current_total <= 10'(taken_count);
     end else begin
       current_total <= current_total + 10'(counted_now);
     end
@@ -73,6 +80,23 @@ module trg_window (
   logic [HISTORY-1:0][9:0] total;
   logic [HISTORY-1:0][3:0] modules;
   logic                    history_clk;
+
+  // a close passes one tick and a step 1 to 15, in four shift stages
+  logic [4:0][HISTORY-1:0][9:0] total_stage;
+  logic [4:0][HISTORY-1:0][3:0] modules_stage;
+
+  always_comb begin
+    total_stage[0] = total;
+    modules_stage[0] = modules;
+    for (int s = 0; s < 4; s++) begin
+      total_stage[s+1] = total_stage[s];
+      modules_stage[s+1] = modules_stage[s];
+      if (passed[s]) begin
+        total_stage[s+1] = total_stage[s] << (10 << s);
+        modules_stage[s+1] = modules_stage[s] << (4 << s);
+      end
+    end
+  end
 
   trg_clock_gate u_history_gate (
     .clk         (clk),
@@ -89,8 +113,12 @@ module trg_window (
       total <= '0;
       modules <= '0;
     end else begin
-      total <= {total[HISTORY-2:0], close ? current_total : 10'd0};
-      modules <= {modules[HISTORY-2:0], close ? current_modules : 4'd0};
+      total <= total_stage[4];
+      modules <= modules_stage[4];
+      if (close) begin
+        total[0] <= current_total;
+        modules[0] <= current_modules;
+      end
     end
   end
 
