@@ -1627,7 +1627,28 @@ def rejoin():
     case.dump()
     case.read_registers()
     half_period(case, modules, crossing)
+    leaps(case, modules, crossing)
     case.finish()
+
+
+def leaps(case, modules, crossing):
+    # after a tick that no stream carries, one stream's next tick comes before the others', and the merger
+    # must pass to that tick, not to theirs; stream 2's crossing gives candidates in the tick before, so that
+    # the lone tick's close has a primitive under a window of 3
+    model = case.model
+    assert all(model.joined)
+    case.window(3, 1)
+    t = (model.latest + 1) & 0xFFFF
+    for lone in range(4):
+        words = [modules[m].random_tick(t, 12, 5, 5) for m in range(4)]
+        words[2] = crossing.tick(t, 4)
+        words[lone] += modules[lone].random_tick((t + 2) & 0xFFFF, 12, 5, 5)
+        for m in range(4):
+            words[m] += modules[m].random_tick((t + 4) & 0xFFFF, 12, 5, 5)
+        case.send(words)
+        t = (t + 5) & 0xFFFF
+    case.read(ADDR_DISCARDED)
+    case.dump()
 
 
 def half_period(case, modules, crossing):
