@@ -401,7 +401,10 @@ part. For tick *t* the merger takes candidates of that tick from every module th
 module's candidates keep their order, and the interleaving between modules is free. When every such module's next word
 is its end-of-tick marker for *t* or a word of a tick that *t* has not reached, the merger takes those markers and
 closes tick *t*. A module whose next word is of such a tick has skipped *t*, counts no candidate for it and keeps the
-word. When every such module has skipped *t*, the merger passes *t* without a close. Words of a tick that is earlier
+word. When every such module has skipped *t*, the merger passes *t* without a close. Once every enabled module has
+joined and takes part, it passes at once every tick up to the nearest tick of the modules' next words, and takes that
+tick's candidates in the same cycle. While a module waits or has not reached its join tick, it passes one tick a
+cycle, since such a module may take part in a tick in between. Words of a tick that is earlier
 than *t* are discarded, and so are the candidates and markers of a disabled module and, until a module takes part, those
 of ticks that have not reached its join tick (its *J* while it waits). A waiting module takes part in no tick, and no
 tick that has reached its *J* closes before it joins, since the aligner holds every other stream's words of such ticks.
@@ -417,7 +420,8 @@ Window counter
 ~~~~~~~~~~~~~~
 
 The window counter keeps the candidates of each module for each of the last 16 ticks (saturating at 255). Ticks with no
-close count 0. When tick *t* closes, the window sum is the count over all modules of ticks *t* - W + 1 to *t*, with *W* from 1
+close count 0, so a pass of several ticks shifts the counts by as many ticks, and the candidates taken in the cycle of
+the pass count for the tick passed to. When tick *t* closes, the window sum is the count over all modules of ticks *t* - W + 1 to *t*, with *W* from 1
 to 16 set by register. When the sum is at least the threshold and above 0, one trigger primitive for tick *t* enters a
 four-word output FIFO, whose head drives ``tp_*``. The primitive appears at the port exactly 2 cycles after the tick closes
 when the FIFO is empty. When the FIFO is full, the merger waits before closing a tick. A move of the merger other than 1 to
@@ -468,11 +472,34 @@ sustained input per module, aligned streams, no stall                      75 hi
 sustained merged candidates, all modules                                   2 per cycle
 ========================================================================== =================
 
-The latency figures hold when streams are aligned and nothing stalls. The budget for the first candidate is 5 cycles in
-the top before the partition, 9 in the partition with the emitter FIFO's head as the output flop, and 3 in the merger. The
-fourth candidate of a hit leaves the partition three cycles after the first. The top bench measures at the trigger
-primitive port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The throughput
-workload keeps the candidate load below 0.5 per hit.
+The latency figures hold for every hit while the streams are aligned and no port holds a transfer back, the
+partitions' candidate ports included, provided that no candidate of an earlier hit still waits in its partition's
+emitter or in the merger. That includes a cycle in which all four modules take a hit and each hit gives four
+candidates. A hit's candidates leave its partition one a cycle, so a hit that follows an earlier hit of its module
+within the cycles that the earlier hit's candidates take waits for them. Under sustained load this queueing sets the
+latency, and only the throughput figures apply.
+
+========================================================= ====== ====================================================
+part of the path                                          cycles stages
+========================================================= ====== ====================================================
+top, ``hitN_*`` to the partition's ``hit_*``              3      hit port register, aligner, boundary flop
+partition, ``hit_*`` to the first candidate at ``cand_*`` 8      P0 to P6, and the emitter FIFO's head as output flop
+merger, ``cand_*`` to the merged stream                   2      port head, choice with the module number
+first merged candidate                                    13
+========================================================= ====== ====================================================
+
+The top takes 5 cycles before the partition for the first tick after a join, which still leaves the first candidate
+at 15. A partition gives the four candidates of a hit in four consecutive cycles. When all four modules take such a
+hit in the same cycle, their 16 candidates meet the merger's two a cycle, so the first pair leaves at 13 cycles and the
+last at 13 + 7 = 20. That case meets the fourth-candidate limit with no cycle to spare, and any cycle added between
+a hit and the merger would break it. The first budget of 5 cycles in the top, 9 in the partition and 3 in the merger
+gave 17 for the first candidate but 24 for the fourth of a crowded hit, so the stage counts above replace it.
+
+The merger passes ticks that no stream carries without a cycle each, once every enabled module has joined (section
+Merger). Release 1.1 passed them one a cycle, and with ticks three apart its merger took 4 to 5 cycles, so the fourth
+candidate of a crowded hit came at 21 to 22 cycles (run trg_top/035). The top bench measures at the trigger primitive
+port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The throughput workload
+keeps the candidate load below 0.5 per hit.
 
 A collection hit takes one cycle and gives at most one candidate, so collection hits leave the rate of 75 hits per tick as
 it is, and add at most one candidate per hit to the emitter and the merger. Its candidate follows the same stages as the first

@@ -82,3 +82,4 @@ trg_top/034,trg_top,bf65f4d,signoff,0.083,0.000,0.013,,0,598975,28666,"release 1
 trg_top/035,trg_top,9ce7675,latency,,,,,,,,"make latency holds every sparse and crowded hit to 17 and 20 cycles: release 1.1 RTL fails on all 24 crowded hits (fourth candidate 21 to 22, RTL and synthesized netlists); top bench latency run fails on 4 crowded ticks (primitive 25 cycles against 23, listed in signoff/pending)"
 trg_top/036,trg_top,d6a8dd4,release,,,,,,,,"make release-defs RELEASE=1.0 and RELEASE=1.1 in worktrees of 705ff15 and bf65f4d, one at a time at the releases' own 8 threads: final DEFs 0f326676 and cdc3ba9b (1.0), c87600a9 and 07ed102c (1.1), each the sha256 of release 1.1's clean run; release 1.0's own records give no sha256"
 trg_top/037,trg_top,4596933,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME): every check passed in 1058 s; critical path the top's bench, coverage and mutants (1052 s), layout path of both levels with the top's checks 834 s"
+trg_top/038,trg_top,78eaf26,latency,,,,,,,,"merger passes ticks without words at once: make latency passes, crowded hit first 13 to 14 and fourth 19 to 20 cycles (RTL and synthesized netlists); top bench passes, crowded tick primitive 23 cycles; top cells after synthesis 19,688"
