@@ -326,3 +326,82 @@ model already did the sensible thing and only the plan or the interface was uncl
      - The row gives the outcomes at the ports: the DISCARDED count, the held words and ``hitN_ready``, the candidates
        counted and the window clear.
      - top:rejoin
+
+Release 2.0 latency review
+--------------------------
+
+The plan's text for the merger's pass of ticks without words and the latency statement of release 2.0 (sections
+Merger, Window counter and Latency and throughput) was reviewed against the requirements and the plan alone, with a
+cycle model of the merger that the review wrote. Its figures count from the hit at ``hitN_*`` in cycle 0. The fixes
+below are in the text. None of these cases was simulated on the RTL, except the crowded ticks of ``make latency``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - RV24
+     - serious
+     - Four modules give four candidates each from cycle 12 and the merger takes two a cycle, so its inputs must hold
+       10 words in cycle 15 and a partition's ``cand_ready`` goes low. The condition "no port holds a transfer back,
+       the partitions' candidate ports included" excluded the crowded case that it claimed, and "aligned" was not
+       defined.
+     - The condition is stated at the block's ports: every enabled stream carries the same ticks and presents each
+       tick's first word in the same cycle, ``tp_ready`` is high and no dump runs. The merger's own hold-back in a
+       crowded cycle is part of the case.
+     - ``make latency``, crowded phase (fourth candidate 19 to 20 cycles, run trg_top/038)
+   * - RV25
+     - serious
+     - Module 0's last word of tick *t* gives one candidate, and the crowded hits of *t* + 1 follow a cycle later.
+       Module 0's marker reaches the merger a cycle after the others', *t* closes at 12, and the crowded candidates
+       leave at 14 to 21, the primitive at 24.
+     - The statement holds for a hit that finds no candidate of an earlier hit still on its way to the merged stream,
+       which excludes this case. A merger that closes a tick and takes the next tick's candidates in one cycle would
+       admit it. Release 2.0 does not change that.
+     - open: no bench case
+   * - RV26
+     - serious
+     - A crowded hit in the first tick after a join, where the top takes 5 cycles before the partition: candidates leave
+       at 15 to 22 and the primitive comes at 25.
+     - The statement excludes the first tick after the join, and the plan gives the figures there (first candidate 15,
+       a single hit's fourth 18, a crowded hit's fourth 22 by the review's count).
+     - ``make latency``, sparse phase (join tick at 15 and 18); crowded join tick not run
+   * - RV27
+     - minor
+     - After reset, with the first words 15 ticks ahead of the merger's tick, the merger moves one tick a cycle and
+       reaches the join tick at cycle 16, so the first candidate leaves at 17 and a crowded hit's fourth at 24.
+     - The statement holds once the merger has reached the join tick. The move to a join tick is kept as release 1.1
+       has it.
+     - open: no bench case
+   * - RV28
+     - minor
+     - While stream 3 waits for its join, the merger passes ticks one a cycle, so with ticks 6 apart a hit of module 0
+       gives its first candidate at 18 and its fourth at 21. The plan's reason, that a waiting module may take part in
+       a tick in between, was wrong.
+     - The statement holds while no enabled stream waits, and the plan gives the reason for the one-a-cycle pass as
+       keeping release 1.1's join. A pass up to the earliest join tick would admit the case. Release 2.0 does not
+       change that.
+     - open: no bench case
+   * - RV29
+     - minor
+     - A pass that reaches a tick with markers alone does not say when that tick closes. If a cycle later, a crowded
+       tick right behind it leaves at 14 to 21 and its primitive at 24.
+     - The plan says that a pass takes the candidates of the tick it reaches and closes that tick in a later cycle.
+       Such a crowded tick is not excluded by the statement and misses the limits by a cycle, by the review's count.
+     - open: no bench case
+   * - RV30
+     - minor
+     - A close cycle takes no candidate, so four modules give at most 148 merged candidates in a tick of 75 cycles, not
+       2 per cycle. The workload's bound of 0.5 per hit allows 150.
+     - The table gives 148 per tick. The workload's candidates per tick were not read against 148.
+     - top:workload (75 hits per tick)
+   * - RV31
+     - text
+     - "The interleaving between modules is free" allows a choice that serves modules 0 to 2 first, which leaves module
+       3's candidates at 19 to 22.
+     - The plan gives the choice: two candidates a cycle from a rotating start among the modules of the tick.
+     - ``make latency``, crowded phase

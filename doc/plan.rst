@@ -404,7 +404,8 @@ closes tick *t*. A module whose next word is of such a tick has skipped *t*, cou
 word. When every such module has skipped *t*, the merger passes *t* without a close. Once every enabled module has
 joined and takes part, it passes at once every tick up to the nearest tick of the modules' next words, and takes that
 tick's candidates in the same cycle. While a module waits or has not reached its join tick, it passes one tick a
-cycle, since such a module may take part in a tick in between. Words of a tick that is earlier
+cycle, as in release 1.1, whose join this keeps. A pass takes the candidates of the tick that it reaches, and closes
+that tick in a later cycle. Words of a tick that is earlier
 than *t* are discarded, and so are the candidates and markers of a disabled module and, until a module takes part, those
 of ticks that have not reached its join tick (its *J* while it waits). A waiting module takes part in no tick, and no
 tick that has reached its *J* closes before it joins, since the aligner holds every other stream's words of such ticks.
@@ -469,15 +470,17 @@ top: hit merged, counted from ``hitN_*``, first candidate                  at mo
 top: hit merged, counted from ``hitN_*``, fourth candidate                 at most 20 cycles
 top: last hit of a tick at ``hitN_*`` to that tick's primitive at ``tp_*``   at most 23 cycles
 sustained input per module, aligned streams, no stall                      75 hits per tick
-sustained merged candidates, all modules                                   2 per cycle
+sustained merged candidates, all modules                                   148 per tick
 ========================================================================== =================
 
-The latency figures hold for every hit while the streams are aligned and no port holds a transfer back, the
-partitions' candidate ports included, provided that no candidate of an earlier hit still waits in its partition's
-emitter or in the merger. That includes a cycle in which all four modules take a hit and each hit gives four
-candidates. A hit's candidates leave its partition one a cycle, so a hit that follows an earlier hit of its module
-within the cycles that the earlier hit's candidates take waits for them. Under sustained load this queueing sets the
-latency, and only the throughput figures apply.
+The latency figures hold for every hit of a tick when, at the block's ports, every enabled stream carries the same
+ticks and presents the first word of each tick in the same cycle, ``tp_ready`` is high, no dump runs, every enabled
+stream has joined and the merger has reached the join tick, and the hit is not of the first tick after the join. The
+hit must also find no candidate of an earlier hit still on its way to the merged stream. That includes a cycle in which
+all four modules take a hit and each hit gives four candidates, in which the merger holds the partitions' candidate
+ports back for a few cycles. A hit's candidates leave its partition one a cycle, so a hit that follows an earlier hit
+with candidates waits for them. Under sustained load this queueing sets the latency, and only the throughput figures
+apply. The merger takes two candidates a cycle from a rotating start among the modules of the tick.
 
 ========================================================= ====== ====================================================
 part of the path                                          cycles stages
@@ -488,8 +491,8 @@ merger, ``cand_*`` to the merged stream                   2      port head, choi
 first merged candidate                                    13
 ========================================================= ====== ====================================================
 
-The top takes 5 cycles before the partition for the first tick after a join, which still leaves the first candidate
-at 15. A partition gives the four candidates of a hit in four consecutive cycles. When all four modules take such a
+The top takes 5 cycles before the partition for the first tick after a join, which leaves a single hit's first
+candidate at 15 and its fourth at 18, but a crowded hit's fourth at 22. A partition gives the four candidates of a hit in four consecutive cycles. When all four modules take such a
 hit in the same cycle, their 16 candidates meet the merger's two a cycle, so the first pair leaves at 13 cycles and the
 last at 13 + 7 = 20. That case meets the fourth-candidate limit with no cycle to spare, and any cycle added between
 a hit and the merger would break it. The first budget of 5 cycles in the top, 9 in the partition and 3 in the merger
@@ -498,8 +501,9 @@ gave 17 for the first candidate but 24 for the fourth of a crowded hit, so the s
 The merger passes ticks that no stream carries without a cycle each, once every enabled module has joined (section
 Merger). Release 1.1 passed them one a cycle, and with ticks three apart its merger took 4 to 5 cycles, so the fourth
 candidate of a crowded hit came at 21 to 22 cycles (run trg_top/035). The top bench measures at the trigger primitive
-port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The throughput workload
-keeps the candidate load below 0.5 per hit.
+port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The merger takes two
+candidates a cycle except in the cycle that closes a tick, so four modules give at most 148 merged candidates in a
+tick of 75 cycles. The throughput workload keeps the candidate load below 0.5 per hit.
 
 A collection hit takes one cycle and gives at most one candidate, so collection hits leave the rate of 75 hits per tick as
 it is, and add at most one candidate per hit to the emitter and the merger. Its candidate follows the same stages as the first
