@@ -8,16 +8,17 @@
 #   -setup_margin NS   setup slack to aim for
 #   -hold_margin NS    hold slack to aim for
 #   -setup_only        no hold repair
+#   -hold_missed_only  hold repair pads no end that meets the hold margin
 #   -limit_margin PCT  load and slew limits kept this far in hand
 #   -every_gain        a round is kept for any gain, and late nets and clocks are worked on
 #                      at the end of a narrow miss
 #   -rounds N          rounds of repair before the extra ones, 3 unless given
 proc repair_on_extracted_wires {args} {
-  array set option {-rules "" -setup_margin 0 -hold_margin 0 -limit_margin "" -setup_only 0 -every_gain 0 -rounds 3}
+  array set option {-rules "" -setup_margin 0 -hold_margin 0 -limit_margin "" -setup_only 0 -hold_missed_only 0 -every_gain 0 -rounds 3}
   while {[llength $args]} {
     set args [lassign $args name]
     switch -- $name {
-      -setup_only - -every_gain { set option($name) 1 }
+      -setup_only - -hold_missed_only - -every_gain { set option($name) 1 }
       -rules - -setup_margin - -hold_margin - -limit_margin - -rounds { set args [lassign $args option($name)] }
       default { error "repair_on_extracted_wires: unknown option $name" }
     }
@@ -29,6 +30,9 @@ proc repair_on_extracted_wires {args} {
     -hold_margin $option(-hold_margin) -extract_args [list -ext_model_file $option(-rules)]]
   if {$option(-setup_only)} {
     lappend command -skip_hold
+  }
+  if {$option(-hold_missed_only)} {
+    lappend command -hold_args -hold_missed_only
   }
   if {$option(-every_gain)} {
     lappend command -all_gains
