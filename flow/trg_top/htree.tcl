@@ -487,9 +487,49 @@ puts [format "htree: trunk %.3f um of TopMetal1 and %.3f um of Metal5" [length $
 # The route holds the drawn nets as they are and keeps only the default spacing from them, so
 # a narrow TopMetal1 obstruction runs beside each drawn TopMetal1 segment at the default
 # spacing from its edge, which keeps other wires at twice the spacing. The strips stop short
-# of the segment's ends, where the wire turns or meets a stack. TopMetal2 carries no other
-# signal wire.
+# of the segment's ends, where the wire turns or meets a stack, and leave out the spans that
+# come within the spacing of a power strap, which the router counts as a spacing fault. TopMetal2
+# carries no other signal wire.
 set strip 0.1
+proc strap_free_spans {layer across_low across_high low high vertical} {
+  set space [microns [$layer getSpacing]]
+  set spans [list [list $low $high]]
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$vertical} {
+          lassign [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [microns [$box yMax]]] box_across_low box_across_high box_low box_high
+        } else {
+          lassign [list [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMin]] [microns [$box xMax]]] box_across_low box_across_high box_low box_high
+        }
+        if {$box_across_high + $space <= $across_low || $box_across_low - $space >= $across_high} {
+          continue
+        }
+        set cut_low [expr {$box_low - $space}]
+        set cut_high [expr {$box_high + $space}]
+        set kept {}
+        foreach span $spans {
+          lassign $span span_low span_high
+          if {$cut_high <= $span_low || $cut_low >= $span_high} {
+            lappend kept $span
+            continue
+          }
+          if {$cut_low > $span_low} {
+            lappend kept [list $span_low $cut_low]
+          }
+          if {$cut_high < $span_high} {
+            lappend kept [list $cut_high $span_high]
+          }
+        }
+        set spans $kept
+      }
+    }
+  }
+  return $spans
+}
 foreach segment $drawn_segments {
   lassign $segment layer x1 y1 x2 y2
   if {[$layer getName] ne "TopMetal1"} {
@@ -512,10 +552,13 @@ foreach segment $drawn_segments {
     set near [expr {$centre + $side * ($half + $space)}]
     set far [expr {$near + $side * $strip}]
     lassign [lsort -real [list $near $far]] across_low across_high
-    if {$vertical} {
-      odb::dbObstruction_create $block $layer [dbu $across_low] [dbu $low] [dbu $across_high] [dbu $high]
-    } else {
-      odb::dbObstruction_create $block $layer [dbu $low] [dbu $across_low] [dbu $high] [dbu $across_high]
+    foreach span [strap_free_spans $layer $across_low $across_high $low $high $vertical] {
+      lassign $span span_low span_high
+      if {$vertical} {
+        odb::dbObstruction_create $block $layer [dbu $across_low] [dbu $span_low] [dbu $across_high] [dbu $span_high]
+      } else {
+        odb::dbObstruction_create $block $layer [dbu $span_low] [dbu $across_low] [dbu $span_high] [dbu $across_high]
+      }
     }
   }
 }
