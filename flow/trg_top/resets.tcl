@@ -15,11 +15,12 @@ lassign $::env(SRAM_BAND) band_bottom band_top
 # geometry
 # A trunk repeater stands every 160 um of a band. Leaves take at most 8 pins within 60 um
 # (width plus height) and middle buffers at most 8 leaves within 160 um, so that no tree
-# net of a sg13g2_buf_4 carries more than about 100 um of wire, and none of a
-# sg13g2_buf_16 more than about 250 um.
+# net of a leaf carries more than about 100 um of wire, and none of a sg13g2_buf_16 more
+# than about 250 um. A sg13g2_buf_2 leaf reads at most 0.33 of the supply on such a net,
+# against 0.28 for a sg13g2_buf_4, and takes 5.4 um2 less, which the rows need.
 set reset_pitch 160.0
 set reset_levels {
-  leaf sg13g2_buf_4 8 60
+  leaf sg13g2_buf_2 8 60
   middle sg13g2_buf_16 8 160
 }
 set reset_trunk_master sg13g2_buf_16

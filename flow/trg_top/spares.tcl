@@ -9,10 +9,10 @@ lassign $::env(SPINE) spine_left spine_bottom spine_right spine_top
 
 # lattice
 # Release 1.1's join fix added 777 gates (stand-alone synthesis of the four changed modules),
-# so about 160 groups of five gates take a fix of that size, one every 75 um in x and 65 um
+# so about 160 groups of five gates take a fix of that size, one every 75 um in x and 70 um
 # in y over the spine's rows.
 set spare_pitch_x 75.0
-set spare_pitch_y 65.0
+set spare_pitch_y 70.0
 set spare_reach 25.0
 # The flop's clear pin is a reset net, which the coupling check reads with its tie cell
 # driven, so the flop's own high tie abuts it. Each low tie holds at most 8 inputs, the
