@@ -1,22 +1,17 @@
 source flow/common/libraries.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
+set_mode func
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/trg_top/modes.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-proc report_slacks {stage} {
-  foreach corner $::env(CORNERS) {
-    puts "timing: $stage $corner setup wns [format %.3f [sta::worst_slack -max -scene $corner]]\
-      tns [format %.3f [sta::total_negative_slack -max -scene $corner]],\
-      hold wns [format %.3f [sta::worst_slack -min -scene $corner]] tns [format %.3f [sta::total_negative_slack -min -scene $corner]]"
-  }
-}
 
 # parasitics as sign-off extracts them
 # The kit's rules are nominal alone, so the slow corner takes 12% more capacitance and the fast
@@ -41,101 +36,128 @@ proc read_extracted {} {
     puts -nonewline $file $scaled
     close $file
     read_spef -corner $corner $spef
+    read_spef -corner ${corner}_shift $spef
     file delete $spef
   }
 }
 read_extracted
 report_slacks extracted
 
-# placement and connections before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
+# An edit on the routed layout: the repairs run, new and changed cells are placed, and only
+# the nets that they touch are routed again.
+proc edit_routed {repairs} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+  }
+
+  global_route -start_incremental
+  uplevel #0 $repairs
+
+  # only new and changed cells move
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # rewire the touched nets
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets rewired, [lsort [dict keys $touched]]"
+  global_route -end_incremental
+
+  # detailed route, with the tree's drawn nets held as in the route
+  set held {}
+  foreach name {clk clk_bar_west clk_bar_east} {
+    set net [$block findNet $name]
+    $net setSpecial
+    lappend held $net
+  }
+  detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+  set antenna_count [check_antennas -report_file $::env(OUT)/eco_antenna.rpt]
+  if {$antenna_count > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+  }
+  foreach net $held {
+    $net clearSpecial
+  }
 }
 
 remove_fillers
 
-global_route -start_incremental
-
-# antenna diodes at gates that the route's repair added
-source flow/trg_top/diodes.tcl
-puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
-
-# the last limit and setup misses
+# the last limit, setup and hold misses
 # The flow's own estimate of these wires stays about 0.1 ns better than extraction, so the
 # setup repair keeps that much in hand. Limits are repaired first, and only where they are
 # broken: the route stage already keeps 12% of each limit in hand, and a repair of one pin
 # within 10% of its slew limit put buffers on long wires into the recovery paths of the
 # aligners' registers, which took the slow corner from +0.002 to -0.344 ns after the setup
-# repair and to -0.218 ns before it.
-repair_design
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+# repair and to -0.218 ns before it. Hold is repaired in both modes, to the route's margin.
+edit_routed {
+  source flow/trg_top/diodes.tcl
+  puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
+  repair_design
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.02 -hold_missed_only
+}
+read_extracted
+report_slacks edit
 
-# only new and changed cells move
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# limits broken by the reroute
+# A rewired net can go round the SRAM band, where its first route went past it, and the global
+# route moves neighbours of the rewired nets round congestion too: one register output rose
+# from 580 to 1,285 um of wire and 311 fF against 300, and an a22oi_1 output from 280 um to
+# 0.23 pF and 2.9 ns of slew against 2.5. Such nets are repaired and routed again, up to three
+# times.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set limit_misses [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+  puts "eco: $limit_misses pins over their load or slew limits after reroute $pass"
+  if {$limit_misses == 0} {
+    break
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  edit_routed {
+    repair_design
   }
-}
-check_placement -verbose
-
-# rewire the touched nets
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rewired, [lsort [dict keys $touched]]"
-global_route -end_incremental
-
-# detailed route, with the tree's drawn nets held as in the route
-set held {}
-foreach name {clk clk_bar_west clk_bar_east} {
-  set net [$block findNet $name]
-  $net setSpecial
-  lappend held $net
-}
-detailed_route -output_drc $::env(OUT)/eco_drc.rpt
-set antenna_count [check_antennas -report_file $::env(OUT)/eco_antenna.rpt]
-if {$antenna_count > 0} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_placement
-  detailed_route -output_drc $::env(OUT)/eco_drc.rpt
-}
-foreach net $held {
-  $net clearSpecial
+  read_extracted
 }
 
 # fill, without decap cells
@@ -156,5 +178,6 @@ write_verilog -remove_cells $fillers $::env(OUT)/trg_top.v
 # timing on extracted wires
 read_extracted
 report_slacks eco
+puts "eco: [sta::max_capacitance_violation_count] pins over their load limits, [sta::max_slew_violation_count] over their slew limits"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT)/eco_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/eco_electrical.rpt

@@ -1,6 +1,7 @@
 source flow/common/libraries.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(INPUT)
+set_mode func
 read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -10,16 +11,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/trg_top/modes.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-proc report_slacks {stage} {
-  foreach corner $::env(CORNERS) {
-    puts "timing: $stage $corner setup wns [format %.3f [sta::worst_slack -max -scene $corner]]\
-      tns [format %.3f [sta::total_negative_slack -max -scene $corner]],\
-      hold wns [format %.3f [sta::worst_slack -min -scene $corner]] tns [format %.3f [sta::total_negative_slack -min -scene $corner]]"
-  }
-}
 
 source flow/trg_top/diodes.tcl
 puts "route: [protect_gates antenna_partition] antenna diodes at the partitions and input ports"
@@ -74,9 +69,12 @@ puts "route: [llength $held] drawn nets held, [lmap net $held { $net getName }]"
 # limits, so the repair keeps 0.35 ns and 12% of each load and slew limit in hand.
 # The platform's wire values give the cuts a tenth of the technology LEF's resistance, which
 # sign-off extracts with, so the repair on extracted wires takes the LEF's too.
+# Hold is aimed at 0.02 ns, the margin of release 1.0, and ends that meet it are not padded
+# further: that padding took 322 hold cells (3,800 um2) and put the rows over their band.
 use_lef_cut_resistance
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
-repair_on_extracted_wires -setup_margin 0.35 -limit_margin 12 -rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_on_extracted_wires -setup_margin 0.35 -hold_margin 0.02 -hold_missed_only -limit_margin 12 \
+  -rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach net $held {
   $net clearSpecial
 }

@@ -6,6 +6,7 @@ TOP_RTL_TREE := $(shell git rev-parse --verify --quiet $(TOP_COMMIT):rtl)
 TOP_RTL_COPY := $(TOP)/rtl_commit
 TOP_NETLIST := $(TOP)/synth/trg_top.v
 TOP_FLOW_SDC := constraints/trg_top_func.sdc
+TOP_SHIFT_SDC := constraints/trg_top_shift.sdc
 TOP_CONFIG ?= flow/trg_top/config.mk
 TOP_SCRIPTS = $(wildcard flow/common/*.tcl) $(wildcard flow/trg_top/*.tcl) $(TOP_CONFIG) $(LAYOUT_HOOKS)
 
@@ -85,19 +86,19 @@ $(TOP)/repair/repair.odb: $(TOP)/repair/inputs.sha
 	$(LAYOUT) -log $(@D)/repair.log flow/trg_top/repair.tcl
 	@test -s $@
 
-# antenna diodes, routing, repair on extracted wires and fill, an ECO on sign-off's parasitics,
+# antenna diodes, routing, repair on extracted wires in both modes and fill, an ECO on sign-off's parasitics,
 # then the routed netlist and the parasitics of each corner, extracted with the kit's rules as
 # sign-off extracts them
 TOP_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 $(TOP)/final/inputs.sha: $(TOP)/repair/repair.odb force
-	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF) $(TOP_RCX_RULES) $(TOP_SCRIPTS),THREADS CORNERS)
+	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF) $(TOP_RCX_RULES) $(TOP_SCRIPTS),THREADS CORNERS)
 
 $(TOP)/final/trg_top.def: $(TOP)/final/inputs.sha
 	mkdir -p $(TOP)/route
-	env $(TOP_SETTINGS) INPUT=$(TOP)/repair/repair.odb SDC=$(TOP_FLOW_SDC) OUT=$(TOP)/route \
+	env $(TOP_SETTINGS) INPUT=$(TOP)/repair/repair.odb SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT=$(TOP)/route \
 	$(LAYOUT) -log $(TOP)/route/route.log flow/trg_top/route.tcl
-	env $(TOP_SETTINGS) INPUT=$(TOP)/route/trg_top.odb SDC=$(TOP_FLOW_SDC) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
+	env $(TOP_SETTINGS) INPUT=$(TOP)/route/trg_top.odb SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
 	$(LAYOUT) -log $(@D)/eco.log flow/trg_top/eco.tcl
 	env $(TOP_SETTINGS) DEF=$@ MATCHER_LEF=$(TOP_MATCHER_LEF) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
 	openroad -no_splash -exit -threads $(THREADS) -log $(@D)/spef.log flow/trg_top/spef.tcl || { rm -f $@; exit 1; }
