@@ -76,7 +76,7 @@ proc coupling_shares {} {
 # constants, and nets that end only on pins of blocks whose views have no check there. Within a
 # trial that is undone, wires and all, each tie cell is swapped for a buffer fed from an input
 # port of its own, timed on the first clock, and each such block pin gets a path end, and the
-# database is left as it was.
+# database is left as it was. Ties and their nets may be dont_touch, which the trial lifts.
 proc coupling_shares_behind_ties {ties {block_pins {}}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -94,6 +94,8 @@ proc coupling_shares_behind_ties {ties {block_pins {}}} {
     if {$net eq "NULL"} {
       continue
     }
+    $tie setDoNotTouch 0
+    $net setDoNotTouch 0
     $output disconnect
     set probe [odb::dbInst_create $block $buffer_master coupling_probe_$count]
     $probe setLocation {*}[$tie getLocation]
