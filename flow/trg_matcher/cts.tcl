@@ -11,6 +11,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 detailed_placement
 
+# the spare flops hang on the tree now, and are kept from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -4,13 +4,51 @@ read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 source flow/common/report.tcl
 
+# Nets into clear pins, and into the data inputs of the test multiplexer that drives them, are
+# held through the repairs of timing-driven placement, which would buffer them, and are built
+# by reset_tree.tcl.
+source scripts/coupling_nets.tcl
+set async [async_pins [lindex $::env(SLOW_LIB_FILES) 0] {}]
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      dict exists $async [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] }] 0]]} {
+    continue
+  }
+  lappend held $net
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_mux2_* [[$driver getMaster] getName]]} {
+      foreach pin {A0 A1} {
+        lappend held [[$driver findITerm $pin] getNet]
+      }
+    }
+  }
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+
 # global placement and scan chains
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach net $held {
+  $net setDoNotTouch 0
+}
 source flow/common/scan_stitch.tcl
-global_placement -incremental -density $::env(PLACE_DENSITY)
 
 # a buffer at every port, so that the top drives one pin and sees one cell's drive
 buffer_ports
+
+# reset distribution, then the last placement pass
+source flow/trg_matcher/reset_tree.tcl
+global_placement -incremental -density $::env(PLACE_DENSITY)
+
+# spare cells, on a legal placement
+detailed_placement
+source flow/trg_matcher/reset_reassign.tcl
+source flow/trg_matcher/spares.tcl
+detailed_placement
+check_placement -verbose
 
 # electrical repair, with the buffer tree of scan_en
 estimate_parasitics -placement
