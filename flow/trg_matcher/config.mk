@@ -26,19 +26,9 @@ export PLACE_DENSITY := 0.70
 export SPARE_PITCH := 130
 export SPARE_REACH := 60
 
-# reset distribution
+# reset ties
 export TIE_GROUP := 4
 export TIE_REACH := 20
-export RESET_LEAF_FANOUT := 8
-export RESET_LEAF_LENGTH := 100
-export RESET_NODE_FANOUT := 8
-export RESET_NODE_LENGTH := 120
-export RESET_BRANCH_LINK := 50
-export RESET_SEGMENT := 100
-export RESET_SHORT_NET := 50
-export RESET_SHORT_CELL := sg13g2_buf_4
-export RESET_LONG_CELL := sg13g2_buf_8
-export RESET_STAGE_CELL := sg13g2_inv_8
 export RESET_REASSIGN_REACH := 40
 # The collection-hit test adds about 15,000 cells in the fixed outline, and routing closed at
 # 76.4% of the logic rows (run trg_matcher/019), so the band is centred higher than the first 62%.

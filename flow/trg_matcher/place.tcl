@@ -4,24 +4,21 @@ read_sdc $::env(SDC)
 source flow/common/parasitics.tcl
 source flow/common/report.tcl
 
-# Nets into clear pins, and into the data inputs of the test multiplexer that drives them, are
-# held through the repairs of timing-driven placement, which would buffer them, and are built
-# by reset_tree.tcl.
+# Tie nets into clear pins are held through the repairs of timing-driven placement, which
+# would otherwise buffer them into large trees of their own, and reset_ties.tcl gives them
+# tie cells near their pins.
 source scripts/coupling_nets.tcl
 set async [async_pins [lindex $::env(SLOW_LIB_FILES) 0] {}]
 set held {}
 foreach net [[ord::get_db_block] getNets] {
-  if {![llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-      dict exists $async [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] }] 0]]} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  lappend held $net
   foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match sg13g2_mux2_* [[$driver getMaster] getName]]} {
-      foreach pin {A0 A1} {
-        lappend held [[$driver findITerm $pin] getNet]
-      }
+    if {[dict exists $async [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]} {
+      lappend held $net
+      break
     }
   }
 }
@@ -39,8 +36,8 @@ source flow/common/scan_stitch.tcl
 # a buffer at every port, so that the top drives one pin and sees one cell's drive
 buffer_ports
 
-# reset distribution, then the last placement pass
-source flow/trg_matcher/reset_tree.tcl
+# reset ties, then the last placement pass
+source flow/trg_matcher/reset_ties.tcl
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
 # spare cells, on a legal placement

@@ -1,5 +1,5 @@
 # Clear pins that the last placement pass moved are handed to the nearest tie of the same
-# value, or the nearest leaf, in the same channel and with room, nearest pairs first, so that no
+# value in the same channel and with room, nearest pairs first, so that no
 # pin keeps a long wire to the driver that the plan gave it. A driver left without pins goes.
 set block [ord::get_db_block]
 set reach [um $::env(RESET_REASSIGN_REACH)]
@@ -13,7 +13,7 @@ proc bin_of {point reach} {
   return [list [expr {[lindex $point 0] / $reach}] [expr {[lindex $point 1] / $reach}]]
 }
 
-foreach {kind pattern limit} [list tie reset_tie_* $::env(TIE_GROUP) leaf reset_leaf_* $::env(RESET_LEAF_FANOUT)] {
+foreach {kind pattern limit} [list tie reset_tie_* $::env(TIE_GROUP)] {
   # drivers by the value or polarity that they give, binned by place, and their pins
   set drivers {}
   set bins {}
@@ -27,7 +27,7 @@ foreach {kind pattern limit} [list tie reset_tie_* $::env(TIE_GROUP) leaf reset_
         set net [$iterm getNet]
       }
     }
-    set class [expr {$kind eq "tie" ? [[$inst getMaster] getName] : "leaf"}]
+    set class [[$inst getMaster] getName]
     set place [centre_of $inst]
     dict set drivers [$inst getName] [list $inst $net $class $place [region_of $place]]
     dict lappend bins [bin_of $place $reach] [$inst getName]
@@ -138,34 +138,7 @@ foreach {kind pattern limit} [list tie reset_tie_* $::env(TIE_GROUP) leaf reset_
       incr removed
     }
   }
-  # cells of the tree that then drive nothing go as well
-  set dead 1
-  while {$dead} {
-    set dead 0
-    foreach inst [$block getInsts] {
-      if {![string match reset_* [$inst getName]]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-          if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-            set input [[$inst findITerm A] getNet]
-            $input setDoNotTouch 0
-            $net setDoNotTouch 0
-            $inst setDoNotTouch 0
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            $input setDoNotTouch 1
-            incr removed
-            set dead 1
-            break
-          }
-        }
-      }
-    }
-  }
   set most [tcl::mathfunc::max 0 {*}[dict values $load]]
-  puts "reset tree: [llength $pins] pins of [dict size $drivers] ${kind}s, $moved moved to a nearer one,\
+  puts "reset ties: [llength $pins] pins of [dict size $drivers] ${kind}s, $moved moved to a nearer one,\
     $removed cells left without loads removed, at most $most pins a $kind"
 }
