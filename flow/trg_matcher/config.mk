@@ -23,7 +23,7 @@ export SCAN_NOT_LAST := *sync*stage1*
 export PLACE_DENSITY := 0.70
 
 # spare cells
-export SPARE_PITCH := 130
+export SPARE_PITCH := 200
 export SPARE_REACH := 60
 
 # reset ties
