@@ -44,6 +44,10 @@ export HOLD_AREA_LIMIT := 2
 # routing
 export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.1
 export ANTENNA_MARGIN := 10
+export RESET_COUPLING_AIM := 0.34
+export RESET_COUPLING_ROUNDS := 3
+export RESET_SPLIT_LENGTH := 250
+export RESET_SPLIT_CELL := sg13g2_buf_16
 export GLOBAL_ROUTE_SETUP_MARGIN ?= 0
 export ROUTED_SETUP_MARGIN := 0.1
 export ROUTED_SETUP_ROUNDS ?= 12

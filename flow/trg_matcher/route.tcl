@@ -33,6 +33,9 @@ estimate_parasitics -global_routing
 report_stage global_route_repair
 report_hold_cells
 
+# reset nets against the coupling bar
+source flow/trg_matcher/reset_coupling.tcl
+
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
