@@ -74,6 +74,23 @@ proc off_macros {x y} {
   return [list $x $y]
 }
 
+# The estimate at global route read some nets far lower than the check reads them once
+# routed (up to 0.49 against 0.25), all of them tie nets of some tens of um or nets behind
+# sg13g2_buf_1 and buf_2 drivers. A first pass therefore edits such nets by rule, where the
+# estimate is over RESET_RULE_FLOOR.
+proc breaks_rules {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  set span [expr {[span_of $net] / double($::dbu)}]
+  if {[string match sg13g2_tie* $master]} {
+    return [expr {$span > $::env(RESET_TIE_SPAN)}]
+  }
+  return [expr {[regexp {^sg13g2_(buf|inv)_[12]$} $master] && $span > $::env(RESET_WEAK_SPAN)}]
+}
+
 proc read_shares {} {
   lassign [reset_trees $::block $::async] nets ties
   set ::reset_nets $nets
@@ -98,10 +115,15 @@ set figures [read_shares]
 report_worst "global route" $figures
 set new_count 0
 set edits {resize 0 split 0 tie 0}
-for {set round 1} {$round <= $::env(RESET_COUPLING_ROUNDS)} {incr round} {
-  set over [dict filter $figures script {name share} {expr {$share > $aim}}]
+set floor $::env(RESET_RULE_FLOOR)
+for {set round 0} {$round <= $::env(RESET_COUPLING_ROUNDS)} {incr round} {
+  if {$round == 0} {
+    set over [dict filter $figures script {name share} {expr {$share > $floor && [breaks_rules [dict get $reset_nets $name]]}}]
+  } else {
+    set over [dict filter $figures script {name share} {expr {$share > $aim}}]
+  }
   if {![dict size $over]} {
-    break
+    continue
   }
 
   # edits
@@ -221,11 +243,23 @@ for {set round 1} {$round <= $::env(RESET_COUPLING_ROUNDS)} {incr round} {
   estimate_parasitics -global_routing
 
   set figures [read_shares]
-  report_worst "round $round ([dict size $over] nets edited)" $figures
+  report_worst "[expr {$round ? "round $round" : "pass by rule"}] ([dict size $over] nets edited)" $figures
 }
-# Later setup repair would buffer the reset nets again with weak cells, so they are kept.
+# Later setup repair would buffer the reset nets again with weak cells, and downsize their
+# drivers, so the nets are kept, and the drivers of those over RESET_RULE_FLOOR as well where
+# they have 0.3 ns of setup slack or more. Drivers on rst_n's tightest paths stay free, since
+# only upsizing there met the shift-mode bound once routed.
 dict for {name net} $reset_nets {
   $net setDoNotTouch 1
+  set driver [driver_of $net]
+  if {$driver eq "" || ![dict exists $figures $name] || [dict get $figures $name] <= $floor} {
+    continue
+  }
+  set inst [$driver getInst]
+  set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
+  if {$pin eq "NULL" || $pin eq "" || [get_property $pin slack_max] >= 0.3} {
+    $inst setDoNotTouch 1
+  }
 }
 
 dict for {name share} [dict filter $figures script {name share} {expr {$share > $aim}}] {
