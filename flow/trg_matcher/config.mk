@@ -21,6 +21,15 @@ export SCAN_NOT_LAST := *sync*stage1*
 
 # placement
 export PLACE_DENSITY := 0.70
+
+# spare cells
+export SPARE_PITCH := 200
+export SPARE_REACH := 60
+
+# reset ties
+export TIE_GROUP := 4
+export TIE_REACH := 20
+export RESET_REASSIGN_REACH := 40
 # The collection-hit test adds about 15,000 cells in the fixed outline, and routing closed at
 # 76.4% of the logic rows (run trg_matcher/019), so the band is centred higher than the first 62%.
 export UTILIZATION_TARGET := 70
@@ -35,6 +44,13 @@ export HOLD_AREA_LIMIT := 2
 # routing
 export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.1
 export ANTENNA_MARGIN := 10
+export RESET_COUPLING_AIM := 0.34
+export RESET_COUPLING_ROUNDS := 3
+export RESET_SPLIT_LENGTH := 250
+export RESET_SPLIT_CELL := sg13g2_buf_16
+export RESET_RULE_FLOOR := 0.20
+export RESET_TIE_SPAN := 40
+export RESET_WEAK_SPAN := 60
 export GLOBAL_ROUTE_SETUP_MARGIN ?= 0
 export ROUTED_SETUP_MARGIN := 0.1
 export ROUTED_SETUP_ROUNDS ?= 12

@@ -6,11 +6,15 @@ MATCHER_FLOW_SDC := constraints/trg_matcher.sdc
 MATCHER_SCRIPTS = $(wildcard flow/common/*.tcl) flow/trg_matcher/config.mk $(LAYOUT_HOOKS)
 MATCHER_FLOORPLAN_SETTINGS := THREADS CORNERS DIE_AREA CORE_AREA MACRO_LEFT MACRO_STACK PIN_EDGE PIN_SPAN CLOCK_PIN_X \
 	PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-MATCHER_PLACE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_NOT_LAST PLACE_DENSITY
+MATCHER_PLACE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_NOT_LAST PLACE_DENSITY \
+	SPARE_PITCH SPARE_REACH TIE_GROUP TIE_REACH RESET_REASSIGN_REACH
+MATCHER_PLACE_SCRIPTS := flow/trg_matcher/place.tcl flow/trg_matcher/spares.tcl flow/trg_matcher/reset_ties.tcl flow/trg_matcher/reset_reassign.tcl \
+	flow/trg_matcher/free_sites.tcl scripts/coupling_nets.tcl
 MATCHER_CTS_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN \
 	HOLD_AREA_LIMIT
 MATCHER_ROUTE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS HOLD_SLACK_MARGIN \
-	HOLD_AREA_LIMIT ANTENNA_MARGIN GLOBAL_ROUTE_SETUP_MARGIN ROUTED_SETUP_MARGIN ROUTED_SETUP_ROUNDS ROUTED_HOLD_MARGIN FILL_CELLS
+	HOLD_AREA_LIMIT ANTENNA_MARGIN GLOBAL_ROUTE_SETUP_MARGIN ROUTED_SETUP_MARGIN ROUTED_SETUP_ROUNDS ROUTED_HOLD_MARGIN FILL_CELLS \
+	RESET_COUPLING_AIM RESET_COUPLING_ROUNDS RESET_SPLIT_LENGTH RESET_SPLIT_CELL RESET_RULE_FLOOR RESET_TIE_SPAN RESET_WEAK_SPAN
 MATCHER_FINAL := $(MATCHER)/final/trg_matcher
 MATCHER_SPEFS := $(foreach corner,slow typ fast,$(MATCHER_FINAL)_$(corner).spef)
 MATCHER_RTL_TREE := $(shell git rev-parse --verify --quiet $(MATCHER_COMMIT):rtl)
@@ -57,7 +61,7 @@ $(MATCHER)/floorplan/floorplan.odb: $(MATCHER)/floorplan/inputs.sha
 
 # placement with scan stitching and timing repair
 $(MATCHER)/place/inputs.sha: $(MATCHER)/floorplan/floorplan.odb force
-	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/place.tcl $(MATCHER_SCRIPTS),$(MATCHER_PLACE_SETTINGS))
+	$(call stamp,$< $(MATCHER_FLOW_SDC) $(MATCHER_PLACE_SCRIPTS) $(MATCHER_SCRIPTS),$(MATCHER_PLACE_SETTINGS))
 
 $(MATCHER)/place/place.odb: $(MATCHER)/place/inputs.sha
 	INPUT=$(MATCHER)/floorplan/floorplan.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) \
@@ -75,7 +79,7 @@ $(MATCHER)/cts/cts.odb: $(MATCHER)/cts/inputs.sha
 
 # global route, repair, antennas, detailed route and fill
 $(MATCHER)/route/inputs.sha: $(MATCHER)/cts/cts.odb force
-	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/route.tcl $(MATCHER_SCRIPTS),$(MATCHER_ROUTE_SETTINGS))
+	$(call stamp,$< $(MATCHER_FLOW_SDC) flow/trg_matcher/route.tcl flow/trg_matcher/reset_coupling.tcl scripts/coupling_nets.tcl $(MATCHER_SCRIPTS),$(MATCHER_ROUTE_SETTINGS))
 
 $(MATCHER)/route/route.odb: $(MATCHER)/route/inputs.sha
 	INPUT=$(MATCHER)/cts/cts.odb SDC=$(MATCHER_FLOW_SDC) OUT=$(@D) \
