@@ -40,4 +40,4 @@ coupling-check-trg_matcher coupling-check-trg_top: coupling-check-%:
 	  > /dev/null || { tail -5 $(COUPLING)/$*.log; echo "coupling-check: $* did not run to its end"; exit 1; }
 	@test -s $(COUPLING)/$*.rpt || { echo "coupling-check: $* wrote no report"; exit 1; }
 	@sed -n '1,4p;$$p' $(COUPLING)/$*.rpt
-	@tail -1 $(COUPLING)/$*.rpt | grep -q '^coupling check: PASS'
+	@python3 scripts/own_pending.py $(COUPLING)/$*.rpt --key $*/coupling-check --verdict '^coupling check: '

@@ -136,8 +136,10 @@ hold-area-$(1):
 utilization-$(1):
 	@test -n "$$(call check_database,$(1))" || $$(call check_no_database,utilization,$(1))
 	mkdir -p $(CHECKS)/utilization
-	INPUT=$$(call check_database,$(1)) STAGE=$$(call check_stage,$(1)) OUT=$(CHECKS)/utilization/$(1).rpt \
+	rm -f $(CHECKS)/utilization/$(1).rpt
+	-INPUT=$$(call check_database,$(1)) STAGE=$$(call check_stage,$(1)) OUT=$(CHECKS)/utilization/$(1).rpt \
 	  UTILIZATION_TARGET=$$(UTILIZATION_TARGET_$(1)) UTILIZATION_BOUND=$$(UTILIZATION_BOUND_$(1)) \
 	  $$(LAYOUT) -log $(CHECKS)/utilization/$(1).log scripts/utilization.tcl | grep '^utilization\|^Error'
+	python3 scripts/own_pending.py $(CHECKS)/utilization/$(1).rpt --key $(1)/utilization --verdict '^utilization [a-z_]+: '
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call level_area_checks,$(level))))

@@ -105,6 +105,9 @@ foreach name [lrange $missing 0 19] {
 foreach name $thrown_clocks {
   puts $report "thrown: clock net $name"
 }
+foreach {name share} $over {
+  puts $report "over: $name [format %.3f $share]"
+}
 puts $report ""
 if {[llength $failures]} {
   puts $report "coupling check: FAIL, [join $failures {; }]"
