@@ -558,8 +558,8 @@ monitor keep-out   (1740, 1340) to (1940, 1540)
 
 The keep-out sits 400 um east of the die centre (1440, 1440). It gets a hard placement blockage and routing blockages from
 Metal1 to TopMetal1, so that only TopMetal2 power crosses it. The channels between the west and east partitions are 40 um
-wide, and release 1.1 puts four short rows in each for the reset ports' repeaters (section Coupled glitches on resets
-and clocks). The spine has an SRAM band from y 1319 to 1559 and logic bands of 129 and 131 um along the south and north partition edges. Each SRAM row
+wide and hold no cells: hard placement blockages cover both from the floorplan on, and the floorplan check fails on a
+cell in a channel. Release 1.1 put four short rows in each for the reset ports' repeaters, and release 2.0 has none. The spine has an SRAM band from y 1319 to 1559 and logic bands of 129 and 131 um along the south and north partition edges. Each SRAM row
 holds, from the west, an aligner SRAM at x 20, a record SRAM at x 656 and an aligner SRAM at x 2263.5, which ends 20 um
 short of the east edge. The north row is mirrored so that its pins face the north band, and the south row is R0 with its
 pins facing the south band. Each aligner SRAM faces the partition its stream feeds. The two rows stand 2.4 um apart, because the
@@ -644,26 +644,118 @@ figure fails the check. The estimate gives propagated clock nets no figure. For 
 tree's own reading, which lists the clock nets that neighbours could throw too far, and fails on any listed. No share
 per clock net is compared with the bar, and sign-off has no noise check of its own.
 
-Registers without reset hold their clear pin high from a tie cell. In release 1.0 one tie cell at the partition fed
-3,777 such pins through a tree of 700 inverters and buffers, and the estimate passes a glitch on through each of them.
-Release 1.1 ties these pins from tie cells near them, one for the pins within 20 um of each other, so that no tree
-and no long wire carries the constant. The reset trees of ``rst_n`` keep their form, with stronger drivers, split
-wires, double spacing or upper layers where a net was over the bar.
+The estimate follows a net's own capacitance against the strength of its driver, and hardly the coupling capacitance
+of its wires. On release 1.0's ``rst_n`` (1,211 um, 136 fF, driving cell ``sg13g2_buf_4``) it read 0.734 as routed,
+0.722 with the coupling capacitance taken out, 0.729 with a hundredth of the resistance, 0.659 with half the
+capacitance and 0.613 behind a ``sg13g2_buf_16``. A net into several pins reads about a third lower than a net of the
+same length into one pin. The estimate carries about 0.7 of a glitch through an inverter and none through a buffer,
+so trees are built of buffers. With an aim of 0.35 under the bar, this gives the rules below (run trg_top/039).
 
-The estimate rises with a net's own capacitance and falls with the strength of its driver, and the coupling capacitance
-of the extracted wires adds to it. Trials on the top's layout showed this (run trg_top/025). On a long net behind a
-strong buffer it is the length that counts, so such nets are split. An input port's net has the driving cell of the
-constraints (``sg13g2_buf_4``) as its driver. ``rst_n`` and ``presetn`` run 1.2 mm down the channels between the
-partitions, which have no cell rows in release 1.0, so they read 0.73 and 0.75 with almost no coupling capacitance.
-Release 1.1 adds four short rows of 74 sites to each channel between its TopMetal1 straps, about 300 um apart and
-powered from the straps by via stacks, and chains each port through a ``sg13g2_buf_16`` in every row. The feeds of the
-west partitions' ``rst_n`` pins cross the SRAM band through the rows of the gap between the alignment and record SRAMs,
-with a ``sg13g2_buf_16`` at each end of the gap, since the SRAMs block Metal1 to Metal4 and a feed round the band ran
-1.8 mm.
+====================================================== ==================================================
+driver and net                                          longest net under the aim
+====================================================== ==================================================
+input port (the limits' ``sg13g2_buf_4``)               about 9 fF, 60 to 80 um of wire
+tie cell (priced as ``sg13g2_buf_1``), 2 to 8 pins      about 40 um
+``sg13g2_buf_2`` into up to 8 clear pins                about 60 um
+``sg13g2_buf_8`` into several pins                      about 150 um
+``sg13g2_buf_16``, point to point                       about 30 fF: 200 um on Metal2 to Metal4, 350 um above
+====================================================== ==================================================
 
-Release 1.0 failed the check at both levels (run trg_matcher/027). Release 1.1 mends the partition by an ECO on its
-routed database (run trg_matcher/028) and the top by its own ECO, and passes it at both levels (worst 0.392 and
-0.364, run trg_top/034).
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Registers without reset hold their clear pin high from tie cells near them, at both levels, and no buffer tree carries
+the constant. At the partition a tie serves at most 4 clear pins within 20 um, never across an SRAM channel's edge,
+which gives about 1,200 ties for 3,777 pins (8,700 um2). The nets into these pins are held by dont_touch through the
+timing-driven placement, whose repair had built release 1.0's tree of 700 cells behind one tie. At the top a tie serves
+at most 8 pins within 40 um.
+
+The partition's ``rst_n`` tree is the buffer tree that repair builds from the synchronizer's test multiplexer, as in
+release 1.0, since it meets the shift mode's bound of 5.0 ns from the pin, which leaves about 3 ns for up to 1.9 mm.
+A deeper tree of its own, with every net planned short, was built first and dropped: the last placement pass stretched
+its nets to 300 to 1,800 um, and its stages missed the bound by 0.49 ns. After global routing, ahead of antenna repair
+and detailed routing, ``flow/trg_matcher/reset_coupling.tcl`` reads the estimate on every net ahead of a clear pin at
+the global route's parasitics and designs the nets against the bar. A pass by rule splits tie nets that span more than
+40 um and raises weak drivers (``sg13g2_buf_1``, ``buf_2``, ``inv_1``, ``inv_2``) on nets over 60 um. Up to three
+rounds then take every net over 0.34: its driver is raised to ``sg13g2_buf_8`` or ``buf_16``, and a net that spans
+more than 250 um, or is already behind a ``sg13g2_buf_16``, is split by a chain of ``sg13g2_buf_16`` every 250 um. Only
+the new and resized cells are legalized, and global routing runs again for the changed nets. The reset nets are then
+held by dont_touch, so that the repair on extracted wires neither puts weak buffers into them nor makes their drivers
+smaller. On the nets of one layout the routed reading differed from the global route's by 0.000 on average, and by at
+most +0.093 for nets read at 0.30 or more, except nets that the routed repair changed and wires that went round an SRAM
+(run trg_matcher/033).
+
+At the top, ``flow/trg_top/resets.tcl`` builds both trees after global placement and scan stitching, before port
+buffering and repair, and stops if a tree leaves out a pin that it took.
+
+================== ====================== ================================================================
+part               cell                   rule
+================== ====================== ================================================================
+port buffer        ``sg13g2_buf_16``      at the spine end of the port's channel wire
+synchronizer       two scan flops, mux    together, with a ``sg13g2_buf_16`` between the second flop and the bypass multiplexer
+root               ``sg13g2_buf_16``      beside the bypass multiplexer
+trunk              ``sg13g2_buf_16``      a repeater every 160 um along the middle of each logic band, the other band reached through the rows across the SRAM band
+rib                ``sg13g2_buf_16``      one for each 160 um tile of a band
+middle             ``sg13g2_buf_16``      at most 8 leaves within 160 um
+leaf               ``sg13g2_buf_2``       at most 8 clear pins within 60 um
+partition feed     leaf buffer            one at each partition's ``rst_n`` pin, fed from the raw ``rst_n`` tree
+================== ====================== ================================================================
+
+The raw ``rst_n`` reaches the core synchronizer and the four partitions' ``rst_n`` pins, and the raw ``presetn`` the
+APB synchronizer, in the same form. Nets of ``sg13g2_buf_16`` that span more than 50 um keep to Metal5 and TopMetal1
+with the non-default rule RESET_TRUNK (double spacing), which lowers the real coupling that the estimate hardly
+counts. The trees are held by dont_touch. The core tree has about 900 leaves, 145 middle buffers, 36 ribs and 34 trunk
+repeaters, 21,900 um2 with the ports' buffers, synchronizers, feeds and ties.
+
+The reset ports stand where the specification puts them, ``rst_n`` on the south edge and ``presetn`` on the north edge
+with the APB, each at the mouth of a channel. The 1,190 um from the mouth to the spine hold no cell, so each port
+drives about 1.2 mm of wire from the limits' driving cell. On Metal5 and TopMetal1 at double spacing they read 0.69 of
+the supply, and no layer or spacing brings them under the bar, which needs a buffer within about 80 um of the pin. They
+are the two nets over the bar at the top, listed in ``signoff/pending``. Release 1.1 met the bar with rows inside the
+channels and a buffer every 300 um, which the plain channels of release 2.0 leave out. The chip should drive both
+ports from a strong buffer close to the pins.
+
+Clock nets and the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The H-tree's drawn nets and the nets that the tree script builds up to the tree builder's roots take the non-default
+rule CLOCK_TRUNK, double spacing, from the clock tree step on. The router keeps only the default spacing from drawn
+wires, so a 0.1 um TopMetal1 obstruction runs beside each drawn TopMetal1 segment at the default spacing from its edge,
+except where that would come within spacing of a power strap. TopMetal2 carries no other signal. The tree builder's own
+upper levels keep its rule, 2.1 to 2.9 times the spacing on Metal1 to Metal5. Double width on the drawn wires was
+tried and dropped, because the wide tap feet overlapped themselves. The router's estimate gives propagated clock nets no
+figure, so for them the coupling check reads only the clock tree's list of nets that neighbours could throw, which is
+empty at both levels. That list is a yes or no per net and no share of the supply.
+
+Release 1.0 failed the check at both levels (run trg_matcher/027). Release 1.1 mended both by ECOs after routing and
+passed it (worst 0.392 and 0.364, run trg_top/034). Release 2.0 designs the nets before detailed routing, and its first
+routed layouts are judged with no step after routing.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. A group is a ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_inv_1``, a buffer (``sg13g2_buf_2`` at the top, ``sg13g2_buf_1`` in the partition), ``sg13g2_mux2_1`` and
+``sg13g2_dfrbp_1``, with tie cells: inputs are tied low, and the NAND2's inputs and the flop's clear pin high. A script
+places the groups after the first legalization of placement, at lattice points over the logic rows, each cell on the
+nearest free sites found by query, and skips points over macros, SRAM channels, channels and the keep-out. The cells are
+fixed and held by dont_touch. The flops hang on the clock tree and are held once the tree is built, since the tree
+builder refuses a dont_touch sink. They have no scan input, so no chain takes them, and they count in the utilization.
+Cells are named ``spare_<group>_<cell>``.
+
+The largest late fix so far was release 1.1's join fix, in four modules of the top. Each synthesized alone before and
+after the fix, they grew by 777 gates. At five logic gates a group that is about 160 groups, one every 75 um in x and
+70 um in y over the spine's rows, which gives 161 groups (1,449 cells, 19,600 um2). The partition's RTL took no late
+fix, and its rows are the tightest, so it gets a group every 200 um, 30 groups (240 cells, 3,375 um2), which puts a
+group within about 100 um of any logic row.
+
+Margins
+-------
+
+The flow aims at release 1.0's sign-off figures at each level: setup at least +0.17 ns at the slow corner, hold at
+least +0.02 ns in both modes at both corners, and hold cells under 1.61% of the cell area, against the limit of 2%.
+Release 1.1 had +0.083 ns, +0.013 ns and 1.68% at the top. Hold on extracted wires is repaired to 0.02 ns, in both
+modes at the top, and ends that meet it are not padded further.
 
 Test
 ----
