@@ -14,6 +14,13 @@ lassign $::env(SPINE) spine_left spine_bottom spine_right spine_top
 set spare_pitch_x 75.0
 set spare_pitch_y 70.0
 set spare_reach 25.0
+# The H-tree's root and bar buffers are placed at the die's centre once the tree is built, and
+# legalization moves them round fixed cells, which can bring a bar's wire across the trunk: no
+# group stands within 60 um of the centre.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+set spare_clear 60.0
+set centre_x [expr {($die_left + $die_right) / 2.0}]
+set centre_y [expr {($die_bottom + $die_top) / 2.0}]
 # The flop's clear pin is a reset net, which the coupling check reads with its tie cell
 # driven, so the flop's own high tie abuts it. Each low tie holds at most 8 inputs, the
 # fanout limit.
@@ -99,6 +106,10 @@ set groups 0
 set skipped 0
 for {set y [expr {$spine_bottom + $spare_pitch_y / 2}]} {$y < $spine_top} {set y [expr {$y + $spare_pitch_y}]} {
   for {set x [expr {$spine_left + $spare_pitch_x / 2}]} {$x < $spine_right} {set x [expr {$x + $spare_pitch_x}]} {
+    if {abs($x - $centre_x) < $spare_clear && abs($y - $centre_y) < $spare_clear} {
+      incr skipped
+      continue
+    }
     set target_x [expr {int($x * $units)}]
     set target_y [expr {int($y * $units)}]
     set places {}
