@@ -26,9 +26,12 @@ WINDOW_UM, WINDOW_STEP_UM = 800.0, 400.0
 
 # name: layer, direction, fill-to-drawing space, fill-to-fill space, inset from the block's edge, and the limits
 # (global minimum and maximum, window minimum and maximum)
+# Metal2 comes within the fill-to-drawing space of the block's edge, since fill in the block and
+# around it then stands twice that apart, and the partition's Metal2 needs the room: with 2 um it
+# read 34.73% of the area against the 35% minimum on release 2.0's partition, with 0.42 um 35.08%.
 METALS = {
     "Metal1": (8, "horizontal", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
-    "Metal2": (10, "vertical", 0.42, 0.42, 2.0, (0.35, 0.60, 0.25, 0.75)),
+    "Metal2": (10, "vertical", 0.42, 0.42, 0.42, (0.35, 0.60, 0.25, 0.75)),
     "Metal3": (30, "horizontal", 0.42, 0.42, 2.0, (0.35, 0.60, 0.25, 0.75)),
     "Metal4": (50, "vertical", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
     "Metal5": (67, "horizontal", 0.42, 0.6, 2.0, (0.35, 0.60, 0.25, 0.75)),
