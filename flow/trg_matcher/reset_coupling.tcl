@@ -52,10 +52,8 @@ proc span_of {net} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# A point over a macro or in an SRAM channel moves 5 um out past the edge that faces the loads
-# it drives, and never onto another macro, since the legalizer would otherwise take the cell to
-# any free site around the macro. W9's one chain buffer over the bar stood past the nearest
-# edge, below an SRAM whose far side held its load, and its 110 um span was routed as 424 um.
+# A point over a macro moves 5 um out past its nearest edge, since the legalizer would
+# otherwise take the cell to any free site around the macro.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -63,39 +61,15 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set core [$block getCoreArea]
-set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-proc inside_box {x y} {
+proc off_macros {x y} {
+  set margin [expr {5 * $::dbu}]
   foreach box $::macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return $box
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+      return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
     }
-  }
-  return ""
-}
-proc off_macros {x y target} {
-  set margin [expr {5 * $::dbu}]
-  for {set step 0} {$step < 4} {incr step} {
-    set box [inside_box $x $y]
-    if {$box eq ""} {
-      break
-    }
-    lassign $box x0 y0 x1 y1
-    set moves {}
-    foreach point [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
-        [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
-      lassign $point px py
-      lassign $::core_box cx0 cy0 cx1 cy1
-      set clear [expr {[inside_box $px $py] eq "" && $px >= $cx0 && $px <= $cx1 && $py >= $cy0 && $py <= $cy1}]
-      lappend moves [list [expr {!$clear}] [gap $point $target] [gap $point [list $x $y]] {*}$point]
-    }
-    set best [lindex [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -index 2 $moves]]] 0]
-    lassign [lrange $best 3 4] x y
   }
   return [list $x $y]
 }
@@ -236,7 +210,7 @@ for {set round 0} {$round <= $::env(RESET_COUPLING_ROUNDS)} {incr round} {
     }
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
       set fraction [expr {$stage / double($stages + 1)}]
-      set point [off_macros [expr {$x0 + ($x - $x0) * $fraction}] [expr {$y0 + ($y - $y0) * $fraction}] [list $x $y]]
+      set point [off_macros [expr {$x0 + ($x - $x0) * $fraction}] [expr {$y0 + ($y - $y0) * $fraction}]]
       set location [lmap value $point { expr {$value / double($dbu)} }]
       set buffer_name reset_coupling_buffer_[incr new_count]
       set buffer [insert_buffer -buffer_cell $::env(RESET_SPLIT_CELL) -load_pins $pins -location $location \

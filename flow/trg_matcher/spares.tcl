@@ -1,9 +1,7 @@
 # Spare cells for metal-only changes, placed after global placement and a first legalization.
 # A group stands at each point of a square grid of SPARE_PITCH um that falls in the logic rows,
 # its cells in the free sites nearest the point. Logic inputs are tied low, and the NAND2's
-# inputs and the flop's clear pin high, so that every output is steady. The clear pin has a
-# tiehi of its own in the site nearest the flop, because a shared tie net reaching it is a reset
-# net and read over the coupling bar at 58 um. The flop hangs on the
+# inputs and the flop's clear pin high, so that every output is steady. The flop hangs on the
 # clock tree like any register and is dont_touch only once the tree is built (cts.tcl), since
 # the tree builder stops on a dont_touch sink.
 source flow/trg_matcher/free_sites.tcl
@@ -49,10 +47,6 @@ proc kept_out {x y boxes} {
   return 0
 }
 
-proc centre_of_box {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set clock [$block findNet clk]
 if {$clock eq "NULL"} {
   error "spares: no clock net clk"
@@ -96,26 +90,6 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
       if {![place_at_free_site $inst $x $y $reach]} {
         incr missed
       }
-    }
-
-    # clear tie beside the flop
-    set flop [$block findInst ${prefix}_dfrbp]
-    set clear [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tieclear]
-    set clear_net [odb::dbNet_create $block ${prefix}_tieclear_net]
-    foreach iterm [$clear getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $clear_net
-      }
-    }
-    [$flop findITerm RESET_B] disconnect
-    [$flop findITerm RESET_B] connect $clear_net
-    lassign [centre_of_box [$flop getBBox]] flop_x flop_y
-    if {![place_at_free_site $clear $flop_x $flop_y $reach]} {
-      incr missed
-    }
-    lappend members $clear
-
-    foreach inst $members {
       set master [$inst getMaster]
       set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
       incr cells
