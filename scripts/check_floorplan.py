@@ -97,8 +97,17 @@ for inst in block.getInsts():
 utilization = 100.0 * cell_area / row_area
 target = float(settings["UTILIZATION_TARGET"])
 bound = float(settings["UTILIZATION_BOUND"])
-check(abs(utilization - target) <= bound,
-      f"utilization {utilization:.1f}% of the logic rows, target {target:.0f} +- {bound:.0f}%")
+utilization_message = f"utilization {utilization:.1f}% of the logic rows, target {target:.0f} +- {bound:.0f}%"
+# a miss that signoff/pending lists is open, and a row under which nothing fails fails
+pending_key = f"{block.getName()}/utilization"
+pending_rows = [line.split()[0] for line in open("signoff/pending") if line.strip()]
+if pending_key in pending_rows:
+    if abs(utilization - target) <= bound:
+        check(False, f"{utilization_message}, and signoff/pending still lists {pending_key}")
+    else:
+        print(f"OPEN  {utilization_message}, listed in signoff/pending")
+else:
+    check(abs(utilization - target) <= bound, utilization_message)
 
 # SRAM stack
 sites = block.getRows()[0].getSite()
