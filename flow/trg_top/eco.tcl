@@ -135,7 +135,10 @@ remove_fillers
 edit_routed {
   source flow/trg_top/diodes.tcl
   puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
-  repair_design
+  # scan_en and test_mode are constant in both modes, so only -case_ports takes their trees,
+  # whose nets the route can lead round the SRAM band (a chain of sg13g2_buf_1 on scan_en
+  # reached 3.0 ns of slew at sign-off against 2.5)
+  repair_design -case_ports
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
   repair_timing -hold -hold_margin 0.02 -hold_missed_only
 }
@@ -155,7 +158,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
   edit_routed {
-    repair_design
+    repair_design -case_ports
   }
   read_extracted
 }

@@ -35,7 +35,7 @@ report_slacks global_route
 # Hold waits for extracted wires, as the global routes' estimate called for 528 hold cells
 # where extraction found no miss.
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -skip_last_gasp
 puts "route: [protect_gates antenna_repaired] antenna diodes at gates that repair added"
 detailed_placement
