@@ -45,6 +45,36 @@ report_slacks extracted
 
 # An edit on the routed layout: the repairs run, new and changed cells are placed, and only
 # the nets that they touch are routed again.
+proc raise_case_tree_buffers {ports master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set nets {}
+  foreach port $ports {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set raised 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* $cell]} {
+        continue
+      }
+      if {$cell in {sg13g2_buf_1 sg13g2_buf_2} && ![$inst isDoNotTouch]} {
+        $inst swapMaster $master
+        incr raised
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $raised
+}
+
 proc edit_routed {repairs} {
   set block [ord::get_db_block]
   set before {}
@@ -135,9 +165,10 @@ remove_fillers
 edit_routed {
   source flow/trg_top/diodes.tcl
   puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
-  # scan_en and test_mode are constant in both modes, so only -case_ports takes their trees,
-  # whose nets the route can lead round the SRAM band (a chain of sg13g2_buf_1 on scan_en
-  # reached 3.0 ns of slew at sign-off against 2.5)
+  # Both modes hold scan_en and test_mode constant, so no repair sees their trees' slews, while
+  # sign-off times them: setup repair had left sg13g2_buf_1 cells on scan_en driving routed wires
+  # at 2.6 to 3.0 ns against 2.5. Their small buffers are raised to sg13g2_buf_4.
+  puts "eco: [raise_case_tree_buffers {scan_en test_mode} sg13g2_buf_4] buffers raised on the scan_en and test_mode trees"
   repair_design -case_ports
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
   repair_timing -hold -hold_margin 0.02 -hold_missed_only
