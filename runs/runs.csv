@@ -83,3 +83,5 @@ trg_top/035,trg_top,9ce7675,latency,,,,,,,,"make latency holds every sparse and 
 trg_top/036,trg_top,d6a8dd4,release,,,,,,,,"make release-defs RELEASE=1.0 and RELEASE=1.1 in worktrees of 705ff15 and bf65f4d, one at a time at the releases' own 8 threads: final DEFs 0f326676 and cdc3ba9b (1.0), c87600a9 and 07ed102c (1.1), each the sha256 of release 1.1's clean run; release 1.0's own records give no sha256"
 trg_top/037,trg_top,4596933,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME): every check passed in 1058 s; critical path the top's bench, coverage and mutants (1052 s), layout path of both levels with the top's checks 834 s"
 trg_top/038,trg_top,78eaf26,latency,,,,,,,,"merger passes ticks without words at once: make latency passes, crowded hit first 13 to 14 and fourth 19 to 20 cycles (RTL and synthesized netlists); top bench passes, crowded tick primitive 23 cycles; top cells after synthesis 19,688"
+trg_matcher/033,trg_matcher,3c35a00,route,0.047,0.000,0.018,,0,991014,63841,"release 2.0 partition: reset ties and the coupling pass before detailed routing, 30 spare groups; builds W1 to W10 and the work build; coupling 2 nets over 0.40 (0.478, 0.402), rows 78.6%, Metal2 with fill 35.08% after the narrower edge; whole sign-off in the work build SIGNOFF PASS (29 checks, --record)"
+trg_top/039,trg_top,5062835,route,0.137,0.000,0.043,,0,634142,30313,"release 2.0 top: reset trees before routing, clock-trunk rule, 161 spare groups, plain channels; coupling only the two port nets over (0.670, 0.685, listed); centre kept clear of spares (7 router violations before), scan_en and test_mode trees raised (16 slew misses before); sign-off --only 26 checks pass with --record, rows 73.4%"

@@ -3,19 +3,19 @@ trg_matcher,bench_cycles,5982
 trg_matcher,bench_hit_to_first_candidate_cycles,8
 trg_matcher,bench_hit_to_fourth_candidate_cycles,11
 trg_matcher,bench_hits_per_tick,75
-trg_matcher,cell_area_um2,973264
+trg_matcher,cell_area_um2,991014
 trg_matcher,core_area_um2,1.66851e+06
 trg_matcher,die_area_um2,1.6898e+06
 trg_matcher,excepted_endpoints,7516
 trg_matcher,exceptions,6
-trg_matcher,hold_slack_ns,0.055789
+trg_matcher,hold_slack_ns,0.018379
 trg_matcher,max_delays_ns,5
 trg_matcher,period_ns,6.666
-trg_matcher,power_mw,32.477
-trg_matcher,setup_slack_ns,0.170413
+trg_matcher,power_mw,33.0874
+trg_matcher,setup_slack_ns,0.046647
 trg_matcher,synth_cells,51663
 trg_matcher,timed_endpoints,38435
-trg_matcher,wire_length_um,4.15652e+06
+trg_matcher,wire_length_um,4.20288e+06
 trg_matcher_eco,bench_cycles,5982
 trg_matcher_eco,bench_hit_to_first_candidate_cycles,8
 trg_matcher_eco,bench_hit_to_fourth_candidate_cycles,11
@@ -34,20 +34,21 @@ trg_matcher_eco,synth_cells,51663
 trg_matcher_eco,timed_endpoints,38435
 trg_matcher_eco,wire_length_um,4.12324e+06
 trg_top,bench_hits_per_tick,75
+trg_top,bench_tp_latency_crowded_cycles,23
 trg_top,bench_tp_latency_cycles,21
-trg_top,cell_area_um2,574190
+trg_top,cell_area_um2,634142
 trg_top,core_area_um2,1.43653e+06
 trg_top,die_area_um2,8.2944e+06
 trg_top,excepted_endpoints,202
 trg_top,exceptions,14
-trg_top,hold_slack_ns,0.019777
+trg_top,hold_slack_ns,0.043454
 trg_top,max_delays_ns,26.666
 trg_top,period_ns,6.666
-trg_top,power_mw,144.741
-trg_top,setup_slack_ns,0.167512
-trg_top,synth_cells,17319
-trg_top,timed_endpoints,29267
-trg_top,wire_length_um,2.68741e+06
+trg_top,power_mw,149.112
+trg_top,setup_slack_ns,0.136837
+trg_top,synth_cells,19714
+trg_top,timed_endpoints,29347
+trg_top,wire_length_um,2.84113e+06
 trg_top_eco,bench_hits_per_tick,75
 trg_top_eco,bench_tp_latency_cycles,21
 trg_top_eco,cell_area_um2,598975
