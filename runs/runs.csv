@@ -86,3 +86,5 @@ trg_top/038,trg_top,78eaf26,latency,,,,,,,,"merger passes ticks without words at
 trg_matcher/033,trg_matcher,3c35a00,route,0.047,0.000,0.018,,0,991014,63841,"release 2.0 partition: reset ties and the coupling pass before detailed routing, 30 spare groups; builds W1 to W10 and the work build; coupling 2 nets over 0.40 (0.478, 0.402), rows 78.6%, Metal2 with fill 35.08% after the narrower edge; whole sign-off in the work build SIGNOFF PASS (29 checks, --record)"
 trg_top/039,trg_top,5062835,route,0.137,0.000,0.043,,0,634142,30313,"release 2.0 top: reset trees before routing, clock-trunk rule, 161 spare groups, plain channels; coupling only the two port nets over (0.670, 0.685, listed); centre kept clear of spares (7 router violations before), scan_en and test_mode trees raised (16 slew misses before); sign-off --only 26 checks pass with --record, rows 73.4%"
 trg_top/041,trg_top,d7bb968,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME) on release 2.0's flow: every check passed in 984 s; critical path the top's bench, coverage and mutants (979 s), the partition's layout 356 s and the top's 304 s"
+trg_matcher/034,trg_matcher,c6b46e6,signoff,0.047,0.000,0.018,,0,991014,63841,"release 2.0 clean make signoff --release: partition SIGNOFF PASS (30 checks, record 19 of 19), same DEF as the work build; coupling 2 nets and utilization 78.6% open in signoff/pending"
+trg_top/040,trg_top,c6b46e6,signoff,0.137,0.000,0.043,,0,634142,30313,"release 2.0 clean make signoff --release: top SIGNOFF PASS (31 checks, record 18 of 18); make signoff-own ran to its end with flat timing and read-back passing, coupling (port nets 0.685, 0.684) and utilization 73.4% open in signoff/pending"
