@@ -88,3 +88,4 @@ trg_top/039,trg_top,5062835,route,0.137,0.000,0.043,,0,634142,30313,"release 2.0
 trg_top/041,trg_top,d7bb968,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME) on release 2.0's flow: every check passed in 984 s; critical path the top's bench, coverage and mutants (979 s), the partition's layout 356 s and the top's 304 s"
 trg_matcher/034,trg_matcher,c6b46e6,signoff,0.047,0.000,0.018,,0,991014,63841,"release 2.0 clean make signoff --release: partition SIGNOFF PASS (30 checks, record 19 of 19), same DEF as the work build; coupling 2 nets and utilization 78.6% open in signoff/pending"
 trg_top/040,trg_top,c6b46e6,signoff,0.137,0.000,0.043,,0,634142,30313,"release 2.0 clean make signoff --release: top SIGNOFF PASS (31 checks, record 18 of 18); make signoff-own ran to its end with flat timing and read-back passing, coupling (port nets 0.685, 0.684) and utilization 73.4% open in signoff/pending"
+trg_top/044,trg_top,e183801,release,,,,,,,,"make release-defs RELEASE=2.0 in a worktree of c6b46e6 at the release's own 8 threads, 595 s (partition 343 s, top 252 s): final DEFs 80dcf2b1 and 49a819a0, the sha256 of the clean release run (runs trg_matcher/034 and trg_top/040); routed netlists equal too; 1.0 and 1.1 checked by make -n only"
