@@ -618,8 +618,8 @@ Coupled glitches on resets and clocks
 
 A wire that runs beside switching neighbours takes a glitch from them. On a net that ends on an asynchronous clear or
 preset pin, a glitch that crosses the receiving input's threshold clears or sets the register, and on a clock net it
-clocks the register. Each level's routed layout is checked for both by ``make coupling-check``, which reads the
-router's estimate of the glitch on each such net as a share of the supply and fails on any net over the bar below.
+clocks the register. Each level's routed layout is checked for both by ``make coupling-check``, which bounds the
+glitch on each reset net from the layout's extracted coupling and fails on any net over the bar below.
 
 The kit's Liberty gives no noise immunity or noise margin data for its cells. It places every input's threshold at
 50% of the supply (``input_threshold_pct_rise`` and ``_fall``), so the bar starts there and takes off the other
@@ -636,16 +636,40 @@ bar                                                         0.40
 
 A reset net is every net that reaches a clear or preset pin of the Liberty through buffers, inverters and the data
 inputs of the test muxes, at the top also the partitions' ``rst_n`` pins. This includes the trees that hold the clear
-pins of registers without reset high from a tie cell. The router takes these for constants and gives them no figure,
-so the check reads them in a trial that is undone, with the tie cell driven from ``rst_n``. The partitions' views give
-their ``rst_n`` pins no timing check, so the router leaves the top's nets into them out as well, and the check reads
-these in the same kind of trial, with a register beside each pin whose clear pin joins the net. A reset net without a
-figure fails the check. The estimate gives propagated clock nets no figure. For them the check takes the clock
-tree's own reading, which lists the clock nets that neighbours could throw too far, and fails on any listed. No share
-per clock net is compared with the bar, and sign-off has no noise check of its own.
+pins of registers without reset high from a tie cell.
+
+The bound reads each corner's SPEF of the routed layout and keeps the highest figure. A coupling capacitor is a
+``*CAP`` entry with two nodes. The supply nets are not extracted, so a shield or strap beside a wire appears as
+grounded capacitance of that wire. Every net coupled to the victim is an aggressor, except nets driven by tie cells.
+A victim held at its rail takes the lower of two bounds, both as a share of the supply:
+
+* Charge sharing, ``sum(Cc) / C``. The driver can only draw charge back towards its rail, so with every aggressor
+  swinging the whole supply the victim's charge stays within ``Vdd * sum(Cc)``. ``C`` is the victim's whole
+  capacitance, grounded and coupled, with the receiving pins' least Liberty capacitance. The term needs no driver,
+  and it is the only one for tie nets, whose Liberty gives no drive.
+* Held term, ``(R_hold + R_wire) * sum(Cc_a / t_a)``. The response of an RC tree to an aggressor edge is never
+  negative, so its peak is at most the edge's steepest slope times the step response's integral, which is the
+  resistance to the rail times ``Cc``. ``R_hold`` is the steepest rise of the driving cell's delay over ln 2, or
+  transition over ln 4, against load in the fast corner's tables at the fastest input edge. A held output is in its
+  linear region and below that switching mean. ``R_wire`` is the sum of the net's resistors. ``t_a`` is the timer's
+  fastest 20-80% transition at the aggressor's driver, over ln 4, the ramp as steep as the start of an RC edge. An
+  aggressor that the timer gives no edge takes the fastest transition in its cell's tables. Input ports are held by
+  the constraints' driving cell ``sg13g2_buf_4``.
+
+The charge-sharing term takes the net as one node, so a far segment of a resistive wire can lead it for the length
+of an edge. The corners' SPEFs differ only by a capacitance scale, so the term reads the same in all of them, and the
+held term is highest with the slow corner's capacitance. A reset net without parasitics fails the check.
+
+The router's estimate is printed beside each net as the drive estimate and decides nothing. The router takes the
+trees behind tie cells for constants and gives them no estimate, so the check reads them in a trial that is undone,
+with the tie cell driven from ``rst_n``. The partitions' views give their ``rst_n`` pins no timing check, so the router
+leaves the top's nets into them out as well, and the check reads these in the same kind of trial, with a register
+beside each pin whose clear pin joins the net. The estimate gives propagated clock nets no figure. For them the check
+takes the clock tree's own reading, which lists the clock nets that neighbours could throw too far, and fails on any
+listed. No share per clock net is compared with the bar, and sign-off has no noise check of its own.
 
 The estimate follows a net's own capacitance against the strength of its driver, and hardly the coupling capacitance
-of its wires. On release 1.0's ``rst_n`` (1,211 um, 136 fF, driving cell ``sg13g2_buf_4``) it read 0.734 as routed,
+of its wires, which is why the check no longer judges by it. The flow's coupling pass still designs the nets against it. On release 1.0's ``rst_n`` (1,211 um, 136 fF, driving cell ``sg13g2_buf_4``) it read 0.734 as routed,
 0.722 with the coupling capacitance taken out, 0.729 with a hundredth of the resistance, 0.659 with half the
 capacitance and 0.613 behind a ``sg13g2_buf_16``. A net into several pins reads about a third lower than a net of the
 same length into one pin. The estimate carries about 0.7 of a glitch through an inverter and none through a buffer,
@@ -709,11 +733,10 @@ repeaters, 21,900 um2 with the ports' buffers, synchronizers, feeds and ties.
 
 The reset ports stand where the specification puts them, ``rst_n`` on the south edge and ``presetn`` on the north edge
 with the APB, each at the mouth of a channel. The 1,190 um from the mouth to the spine hold no cell, so each port
-drives about 1.2 mm of wire from the limits' driving cell. On Metal5 and TopMetal1 at double spacing they read 0.69 of
-the supply, and no layer or spacing brings them under the bar, which needs a buffer within about 80 um of the pin. They
-are the two nets over the bar at the top, listed in ``signoff/pending``. Release 1.1 met the bar with rows inside the
-channels and a buffer every 300 um, which the plain channels of release 2.0 leave out. The chip should drive both
-ports from a strong buffer close to the pins.
+drives about 1.2 mm of wire from the limits' driving cell. The router's estimate reads them at 0.68 of the supply
+whatever their layer or spacing. Their wires run alone in the channels, so the bound reads 0.005 and 0.019 (run
+trg_top/043). The bound rests on the neighbours that the layout gives them, so a wire that later runs beside these
+nets in a channel must be judged again.
 
 Clock nets and the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,9 +750,10 @@ tried and dropped, because the wide tap feet overlapped themselves. The router's
 figure, so for them the coupling check reads only the clock tree's list of nets that neighbours could throw, which is
 empty at both levels. That list is a yes or no per net and no share of the supply.
 
-Release 1.0 failed the check at both levels (run trg_matcher/027). Release 1.1 mended both by ECOs after routing and
-passed it (worst 0.392 and 0.364, run trg_top/034). Release 2.0 designs the nets before detailed routing, and its first
-routed layouts are judged with no step after routing.
+Release 1.0 failed the router's estimate at both levels (run trg_matcher/027). Release 1.1 mended both by ECOs after
+routing and passed it (worst 0.392 and 0.364, run trg_top/034). Release 2.0 designs the nets before detailed routing.
+Its routed layouts pass the bound at both levels, worst 0.365 in the partition and 0.356 at the top, both on spare tie
+nets read by charge sharing alone (run trg_top/043).
 
 Spare cells
 -----------

@@ -88,3 +88,4 @@ trg_top/039,trg_top,5062835,route,0.137,0.000,0.043,,0,634142,30313,"release 2.0
 trg_top/041,trg_top,d7bb968,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME) on release 2.0's flow: every check passed in 984 s; critical path the top's bench, coverage and mutants (979 s), the partition's layout 356 s and the top's 304 s"
 trg_matcher/034,trg_matcher,c6b46e6,signoff,0.047,0.000,0.018,,0,991014,63841,"release 2.0 clean make signoff --release: partition SIGNOFF PASS (30 checks, record 19 of 19), same DEF as the work build; coupling 2 nets and utilization 78.6% open in signoff/pending"
 trg_top/040,trg_top,c6b46e6,signoff,0.137,0.000,0.043,,0,634142,30313,"release 2.0 clean make signoff --release: top SIGNOFF PASS (31 checks, record 18 of 18); make signoff-own ran to its end with flat timing and read-back passing, coupling (port nets 0.685, 0.684) and utilization 73.4% open in signoff/pending"
+trg_top/043,trg_top,a7d86bb,coupling,,,,,,,,"coupling check by a bound from extracted coupling on release 2.0 layouts (final DEFs of trg_top/040, trg_matcher/034): both levels pass, worst 0.356 (spare_107_high) and 0.365 (spare_24_tiehi_net); ports rst_n 0.005, presetn 0.019 against drive estimates 0.684, 0.685; four coupling rows of signoff/pending removed"

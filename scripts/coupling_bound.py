@@ -284,7 +284,8 @@ def main():
                 aggressor = max(((name, value) for name, (value, time) in switching.items()),
                                 key=lambda item: item[1], default=("-", 0.0))
                 worst = {"bound": bound, "sharing": sharing, "driven": driven, "coupling": coupling, "total": total,
-                         "aggressor": aggressor, "aggressors": len(switching), "resistance": resistance}
+                         "aggressor": aggressor, "aggressors": len(switching), "resistance": resistance,
+                         "lead": figure["resistance"] * coupling * 1e-3}
         if worst is not None:
             results[key] = worst
 
@@ -324,6 +325,10 @@ def main():
         lines.append(f"repair's worst net ahead of set or reset pins: {repair[0]} at {repair[1]}, bound here {bound}")
     else:
         lines.append("repair's worst net ahead of set or reset pins: none named")
+    if results:
+        lead = max(results, key=lambda key: results[key]["lead"])
+        lines.append(f"largest wire resistance times switching coupling: {results[lead]['lead']:.1f} ps"
+                     f" ({nets[lead]['name']})")
     lines.append("")
     lines.append(f"worst reset nets by the bound {columns}")
     lines.extend(row(key) for key in ranked[:40])
