@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--key", required=True, help="LEVEL/CHECK")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--verdict", required=True, help="regular expression of the report's verdict line")
+    parser.add_argument("--items-verdict", default=r"FAIL, \d+ reset net\(s\) over [0-9.]+ of the supply$",
+                        help="regular expression of a verdict that the 'over:' lines explain in full")
     arguments = parser.parse_args()
 
     try:
@@ -51,7 +53,7 @@ def main():
     if whole:
         print(f"{arguments.key}: OPEN, listed in signoff/pending ({verdict})")
         return 0
-    only_items = re.search(r"FAIL, \d+ reset net\(s\) over [0-9.]+ of the supply$", verdict)
+    only_items = re.search(arguments.items_verdict, verdict)
     unlisted = [item for item in items if item not in item_rows]
     stale = sorted(item_rows - set(items))
     if only_items and items and not unlisted and not stale:
