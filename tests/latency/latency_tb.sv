@@ -5,13 +5,18 @@ module latency_tb;
   localparam int STREAM_DEPTH = 4096;
   localparam int EXPECT_DEPTH = 4096;
   localparam int APB_DEPTH = 1024;
-  localparam int PHASES = 3;
+  localparam int CONTROL_DEPTH = 256;
+  localparam int PRIMITIVE_DEPTH = 256;
+  localparam int PHASES = 8;
   localparam int CROWDED = 1;
+  localparam int LOAD = 2;
   localparam int CROWDED_TICKS = 6;
 
   // The load phase queues candidates behind earlier hits of the same stream, so its figures are printed and not
-  // held to the limits.
-  localparam logic [PHASES-1:0] HELD = 3'b011;
+  // held to the limits. The waiting-stream case lies outside the statement of the limits, so its misses are
+  // printed apart and fail nothing.
+  localparam logic [PHASES-1:0] HELD = 8'b1011_1011;
+  localparam logic [PHASES-1:0] OUTSIDE = 8'b0100_0000;
   localparam int IDLE_LIMIT = 5000;
   localparam real PERIOD_NS = 6.666;
   localparam real PCLK_NS = 20.0;
@@ -87,6 +92,8 @@ module latency_tb;
 `endif
 
   logic [63:0] apb_ops [APB_DEPTH];
+  logic [63:0] control_ops [CONTROL_DEPTH];
+  logic [31:0] primitive_expected [PRIMITIVE_DEPTH];
   logic [63:0] stream_ops [4][STREAM_DEPTH];
   logic [63:0] expected [4][EXPECT_DEPTH];
   logic [31:0] source [4][EXPECT_DEPTH];
@@ -105,12 +112,29 @@ module latency_tb;
   int candidates [4][STREAM_DEPTH];
   int first_limit;
   int fourth_limit;
+  int primitive_limit;
+
+  // barriers between the streams and the control steps
+  int reached [4];
+  int released = 0;
+
+  // last word of each tick, and the primitives against it
+  int tick_last [int];
+  int tick_phase [int];
+  int primitive_index = 0;
+  int primitive_count [PHASES];
+  int primitive_min [PHASES];
+  int primitive_max [PHASES];
+  int primitive_over [PHASES];
+  string primitive_worst [PHASES];
 
   // partition ports, for the split of a hit's first candidate by stage
   int part_taken [4];
   int stream_words [4];
   logic [47:0] stream_word [4][STREAM_DEPTH];
   int part_accepted [4][STREAM_DEPTH];
+  int part_index [4][STREAM_DEPTH];
+  int kept [4];
   int cand_count [4];
   int cand_seen [4][EXPECT_DEPTH];
   int split_partition [4][STREAM_DEPTH];
@@ -158,7 +182,7 @@ module latency_tb;
               first_latency[module_number][hit] = latency;
 `ifndef NETLIST
               split_partition[module_number][hit] = cand_seen[module_number][out_index[module_number]]
-                                                    - part_accepted[module_number][hit];
+                                                    - part_accepted[module_number][part_index[module_number][hit]];
               split_merger[module_number][hit] = cycle - cand_seen[module_number][out_index[module_number]];
 `endif
             end
@@ -171,6 +195,42 @@ module latency_tb;
       end else if (rst_n && merged_valid[k] === 1'bx) begin
         report("merger output valid unknown");
       end
+    end
+  end
+
+  // trigger primitives in order, each timed from the last word of its tick
+  always @(negedge clk) begin
+    if (rst_n && tp_valid === 1'b1) begin
+      int tick;
+      int phase;
+      int latency;
+      tick = int'(tp_data[31:16]);
+      if (primitive_index >= int'(primitive_expected[0])) begin
+        report($sformatf("unexpected primitive %h", tp_data));
+      end else if (tp_data !== primitive_expected[primitive_index + 1]) begin
+        report($sformatf("primitive %0d: expected %h got %h", primitive_index, primitive_expected[primitive_index + 1],
+                         tp_data));
+      end
+      primitive_index++;
+      last_progress = cycle;
+      if (!tick_last.exists(tick)) begin
+        report($sformatf("primitive of tick %h before any word of it", tick));
+      end else begin
+        phase = tick_phase[tick];
+        latency = cycle - tick_last[tick];
+        primitive_count[phase]++;
+        if (latency < primitive_min[phase]) primitive_min[phase] = latency;
+        if (latency > primitive_max[phase]) begin
+          primitive_max[phase] = latency;
+          primitive_worst[phase] = $sformatf("tick %h", tick);
+        end
+        if (latency > primitive_limit) primitive_over[phase]++;
+        if (phase != LOAD) begin
+          $display("latency primitive: tick %h, %0d cycles after its last word", tick, latency);
+        end
+      end
+    end else if (rst_n && tp_valid === 1'bx) begin
+      report("tp_valid unknown");
     end
   end
 
@@ -228,6 +288,10 @@ module latency_tb;
       if (op[63:60] == 4'd1) begin
         hit_valid[s] = 1'b0;
         repeat (int'(op[31:0])) @(negedge clk);
+      end else if (op[63:60] == 4'd2) begin
+        hit_valid[s] = 1'b0;
+        reached[s] = int'(op[31:0]);
+        while (released < reached[s]) @(negedge clk);
       end else begin
         // a word shown at a falling edge with ready high is taken at the next rising edge
         phase_of[s][taken[s]] = int'(op[59:56]);
@@ -238,12 +302,48 @@ module latency_tb;
           @(negedge clk);
         end
         accepted[s][taken[s]] = cycle + 1;
+        if (!op[55]) begin
+          part_index[s][taken[s]] = kept[s];
+          kept[s]++;
+          tick_last[int'(op[45:30])] = cycle + 1;
+          tick_phase[int'(op[45:30])] = int'(op[59:56]);
+        end
         taken[s]++;
         last_progress = cycle;
         @(negedge clk);
       end
     end
     hit_valid[s] = 1'b0;
+  endtask
+
+  // Releases come just after a rising edge, so that every stream leaves its barrier at the same falling edge.
+  task automatic run_control();
+    for (int i = 1; i <= int'(control_ops[0]); i++) begin
+      logic [63:0] op;
+      op = control_ops[i];
+      case (op[63:60])
+        4'd0: begin
+          for (int s = 0; s < 4; s++) begin
+            while (reached[s] < int'(op[31:0])) @(negedge clk);
+          end
+        end
+        4'd1: apb_write(op[47:32], op[31:0]);
+        // core reset, then the vote tables' clear
+        4'd2: begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (8) @(negedge clk);
+          rst_n = 1'b1;
+          repeat (400) @(negedge clk);
+          last_progress = cycle;
+        end
+        4'd3: begin
+          @(posedge clk);
+          released = int'(op[31:0]);
+        end
+        default: report($sformatf("unknown control step %h", op));
+      endcase
+    end
   endtask
 
   always @(negedge clk) begin
@@ -276,9 +376,13 @@ module latency_tb;
     end
   endtask
 
-  // first, fourth and last candidate of each hit, over the hits of each phase
+  // first, fourth and last candidate of each hit and the primitive of each tick, over the hits of each phase
+  int misses = 0;
+
   task automatic summarize();
-    string names [PHASES] = '{"sparse", "crowded", "load"};
+    string names [PHASES] = '{"sparse", "crowded", "load", "rv25_behind_candidate", "rv26_join_tick",
+                              "rv27_start_ahead", "rv28_waiting_stream", "rv29_behind_markers"};
+    string items [PHASES] = '{"sparse", "crowded", "load", "rv25", "rv26", "rv27", "rv28", "rv29"};
     for (int p = 0; p < PHASES; p++) begin
       int first_min = 1 << 30;
       int first_max = -1;
@@ -292,6 +396,7 @@ module latency_tb;
       int last_over = 0;
       string first_worst = "";
       string last_worst = "";
+      string over [$];
       for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < taken[s]; i++) begin
           if (phase_of[s][i] == p && candidates[s][i] > 0) begin
@@ -311,10 +416,10 @@ module latency_tb;
               if (last_latency[s][i] < fourth_min) fourth_min = last_latency[s][i];
               if (last_latency[s][i] > fourth_max) fourth_max = last_latency[s][i];
             end
-            if (HELD[p] && first_latency[s][i] > first_limit) first_over++;
-            if (HELD[p] && last_latency[s][i] > fourth_limit) last_over++;
+            if (first_latency[s][i] > first_limit) first_over++;
+            if (last_latency[s][i] > fourth_limit) last_over++;
             if (p == CROWDED) check_crowded(p, s, i);
-            if (p < 2) begin
+            if (p != LOAD) begin
               $display("latency %s: module %0d word %0d, %0d candidates, first %0d cycles, last %0d cycles", names[p],
                        s, i, candidates[s][i], first_latency[s][i], last_latency[s][i]);
 `ifndef NETLIST
@@ -358,18 +463,39 @@ module latency_tb;
                  fours);
       end
       $display("FIGURE %s_last_candidate_cycles min %0d max %0d over %0d hits", names[p], last_min, last_max, hits);
+      if (primitive_count[p] > 0) begin
+        $display("FIGURE %s_primitive_cycles min %0d max %0d over %0d ticks", names[p], primitive_min[p],
+                 primitive_max[p], primitive_count[p]);
+      end else if (p != LOAD) begin
+        report($sformatf("no primitive timed in phase %s", names[p]));
+      end
       if (p == CROWDED && hits < 4 * CROWDED_TICKS) begin
         report($sformatf("crowded: %0d hits with candidates, fewer than %0d ticks of four", hits, CROWDED_TICKS));
       end
 
-      // every hit of a held phase against both limits
+      // every hit and tick of a held phase against the limits, one line for each phase that misses
       if (first_over > 0) begin
-        report($sformatf("%s: first candidate over %0d cycles in %0d of %0d hits, worst %0d cycles (%s)", names[p],
-                         first_limit, first_over, hits, first_max, first_worst));
+        over.push_back($sformatf("first candidate over %0d cycles in %0d of %0d hits, worst %0d (%s)", first_limit,
+                                 first_over, hits, first_max, first_worst));
       end
       if (last_over > 0) begin
-        report($sformatf("%s: last candidate over %0d cycles in %0d of %0d hits, worst %0d cycles (%s)", names[p],
-                         fourth_limit, last_over, hits, last_max, last_worst));
+        over.push_back($sformatf("last candidate over %0d cycles in %0d of %0d hits, worst %0d (%s)", fourth_limit,
+                                 last_over, hits, last_max, last_worst));
+      end
+      if (primitive_over[p] > 0) begin
+        over.push_back($sformatf("primitive over %0d cycles in %0d of %0d ticks, worst %0d (%s)", primitive_limit,
+                                 primitive_over[p], primitive_count[p], primitive_max[p], primitive_worst[p]));
+      end
+      if (over.size() > 0 && (HELD[p] || OUTSIDE[p])) begin
+        string line;
+        line = over[0];
+        for (int k = 1; k < over.size(); k++) line = {line, "; ", over[k]};
+        if (HELD[p]) begin
+          misses++;
+          $display("over: %s %s: %s", items[p], names[p], line);
+        end else begin
+          $display("outside: %s %s, outside the statement of the limits: %s", items[p], names[p], line);
+        end
       end
     end
   endtask
@@ -384,9 +510,18 @@ module latency_tb;
     end
     if (!$value$plusargs("first_limit=%d", first_limit)) first_limit = 17;
     if (!$value$plusargs("fourth_limit=%d", fourth_limit)) fourth_limit = 20;
+    if (!$value$plusargs("primitive_limit=%d", primitive_limit)) primitive_limit = 23;
+    for (int p = 0; p < PHASES; p++) begin
+      primitive_count[p] = 0;
+      primitive_min[p] = 1 << 30;
+      primitive_max[p] = -1;
+      primitive_over[p] = 0;
+    end
     for (int s = 0; s < 4; s++) begin
       stalls[s] = 0;
       taken[s] = 0;
+      reached[s] = 0;
+      kept[s] = 0;
       part_taken[s] = 0;
       stream_words[s] = 0;
       cand_count[s] = 0;
@@ -401,7 +536,11 @@ module latency_tb;
       end
     end
     for (int i = 0; i < APB_DEPTH; i++) apb_ops[i] = '0;
+    for (int i = 0; i < CONTROL_DEPTH; i++) control_ops[i] = '0;
+    for (int i = 0; i < PRIMITIVE_DEPTH; i++) primitive_expected[i] = '0;
     $readmemh({cases, "/apb.hex"}, apb_ops);
+    $readmemh({cases, "/control.hex"}, control_ops);
+    $readmemh({cases, "/primitives.hex"}, primitive_expected);
     $readmemh({cases, "/stream0.hex"}, stream_ops[0]);
     $readmemh({cases, "/stream1.hex"}, stream_ops[1]);
     $readmemh({cases, "/stream2.hex"}, stream_ops[2]);
@@ -416,7 +555,7 @@ module latency_tb;
     $readmemh({cases, "/source3.hex"}, source[3]);
     for (int s = 0; s < 4; s++) begin
       for (int i = 1; i <= int'(stream_ops[s][0]) && i < STREAM_DEPTH; i++) begin
-        if (stream_ops[s][i][63:60] == 4'd0) begin
+        if (stream_ops[s][i][63:60] == 4'd0 && !stream_ops[s][i][55]) begin
           stream_word[s][stream_words[s]] = stream_ops[s][i][47:0];
           stream_word[s][stream_words[s]][12] = 1'b0;
           stream_words[s]++;
@@ -424,7 +563,8 @@ module latency_tb;
       end
     end
     words = int'(stream_ops[0][0]);
-    if (apb_ops[0] == 0 || words == 0 || words >= STREAM_DEPTH || apb_ops[0] >= APB_DEPTH) begin
+    if (apb_ops[0] == 0 || words == 0 || words >= STREAM_DEPTH || apb_ops[0] >= APB_DEPTH
+        || control_ops[0] >= CONTROL_DEPTH || primitive_expected[0] == 0 || primitive_expected[0] >= PRIMITIVE_DEPTH) begin
       $display("ERROR no usable case in %s", cases);
       $display("BENCH FAIL");
       $finish;
@@ -447,10 +587,12 @@ module latency_tb;
       run_stream(1);
       run_stream(2);
       run_stream(3);
+      run_control();
     join
     for (int s = 0; s < 4; s++) begin
       while (out_index[s] < int'(expected[s][0])) @(negedge clk);
     end
+    while (primitive_index < int'(primitive_expected[0])) @(negedge clk);
     repeat (100) @(negedge clk);
     streaming = 1'b0;
 
@@ -462,10 +604,22 @@ module latency_tb;
         report($sformatf("module %0d: %0d of %0d records", s, out_index[s], int'(expected[s][0])));
       end
     end
+    if (primitive_index != int'(primitive_expected[0])) begin
+      report($sformatf("%0d of %0d primitives", primitive_index, int'(primitive_expected[0])));
+    end
     summarize();
-    $display("latency: %0d words a stream, %0d records checked, %0d errors", taken[0],
-             out_index[0] + out_index[1] + out_index[2] + out_index[3], errors);
-    if (errors == 0) begin
+    $display("latency: %0d words a stream, %0d records and %0d primitives checked, %0d errors", taken[0],
+             out_index[0] + out_index[1] + out_index[2] + out_index[3], primitive_index, errors);
+
+    // signoff/pending may list a phase's misses, so they are counted apart from the bench's errors
+    if (errors != 0) begin
+      $display("latency check: FAIL, %0d errors", errors);
+    end else if (misses != 0) begin
+      $display("latency check: FAIL, %0d case(s) over the limits", misses);
+    end else begin
+      $display("latency check: pass");
+    end
+    if (errors == 0 && misses == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
