@@ -29,3 +29,4 @@ include flow/formal.mk
 -include ci.mk
 include flow/handoff.mk
 include flow/coupling.mk
+include flow/eco.mk
