@@ -26,7 +26,7 @@ CONTROL_RESET = 2
 CONTROL_RELEASE = 3
 
 PHASES = ("sparse", "crowded", "load", "rv25_behind_candidate", "rv26_join_tick", "rv27_start_ahead",
-          "rv28_waiting_stream", "rv29_behind_markers")
+          "rv28_waiting_stream", "rv29_behind_markers", "rv33_pass_after_uneven", "rv34_markers_after_uneven")
 
 # candidates of each module's V hit, one tick each, as in the top bench's latency run
 SPARSE = [(4, 0, 0, 0), (0, 4, 0, 0), (0, 0, 4, 0), (0, 0, 0, 4), (1, 0, 0, 0), (0, 0, 1, 0),
@@ -219,6 +219,35 @@ def review(stimulus, crossings, second, t):
     stimulus.sync(stimulus.enable(0xF))
     assert stimulus.send([x.tick(t + 16, 4) for x in crossings], "rv27_start_ahead") == [[0] * 8 + [4]] * 4
     stimulus.idle(DRAIN)
+
+    # rv33, the last word of tick t gives a candidate on modules 0 and 1 only, no stream carries t + 1, and the
+    # crowded tick t + 2 follows a cycle later (review's count: candidates at 14 to 21, primitive at 24). The review
+    # put the crowded tick at t + 3, where the partition's window of three ticks has lost the hits of tick t.
+    t += 100
+    for _ in range(3):
+        words = []
+        for m, x in enumerate(crossings):
+            extra = u2 if m < 2 else x.u_fill[0]
+            words.append(tick_words(t, crossing_hits(x) + [(U_START + extra, 2000, 33), v_hit(v2)])
+                         + tick_words(t + 2, [v_hit(x.v)]))
+        given = stimulus.send(words, "rv33_pass_after_uneven")
+        assert [g[-2:] for g in given] == [[1, 4]] * 2 + [[0, 4]] * 2 and not any(sum(g[:-2]) for g in given)
+        stimulus.idle(DRAIN)
+        t += 6
+
+    # rv34, as rv33 with an empty tick t + 1 a cycle after tick t, so modules 2 and 3 reach t + 1 by markers alone,
+    # and the crowded tick t + 2 a cycle later (review's count: candidates at 14 to 21). Steps of 7 close both odd
+    # and even ticks.
+    for _ in range(3):
+        words = []
+        for m, x in enumerate(crossings):
+            extra = u2 if m < 2 else x.u_fill[0]
+            words.append(tick_words(t, crossing_hits(x) + [(U_START + extra, 2000, 33), v_hit(v2)])
+                         + [empty_word(t + 1)] + tick_words(t + 2, [v_hit(x.v)]))
+        given = stimulus.send(words, "rv34_markers_after_uneven")
+        assert [g[-3:] for g in given] == [[1, 0, 4]] * 2 + [[0, 0, 4]] * 2 and not any(sum(g[:-3]) for g in given)
+        stimulus.idle(DRAIN)
+        t += 7
 
 
 def build(seed):

@@ -7,7 +7,7 @@ module latency_tb;
   localparam int APB_DEPTH = 1024;
   localparam int CONTROL_DEPTH = 256;
   localparam int PRIMITIVE_DEPTH = 256;
-  localparam int PHASES = 8;
+  localparam int PHASES = 10;
   localparam int CROWDED = 1;
   localparam int LOAD = 2;
   localparam int CROWDED_TICKS = 6;
@@ -15,8 +15,8 @@ module latency_tb;
   // The load phase queues candidates behind earlier hits of the same stream, so its figures are printed and not
   // held to the limits. The waiting-stream case lies outside the statement of the limits, so its misses are
   // printed apart and fail nothing.
-  localparam logic [PHASES-1:0] HELD = 8'b1011_1011;
-  localparam logic [PHASES-1:0] OUTSIDE = 8'b0100_0000;
+  localparam logic [PHASES-1:0] HELD = 10'b11_1011_1011;
+  localparam logic [PHASES-1:0] OUTSIDE = 10'b00_0100_0000;
   localparam int IDLE_LIMIT = 5000;
   localparam real PERIOD_NS = 6.666;
   localparam real PCLK_NS = 20.0;
@@ -381,8 +381,10 @@ module latency_tb;
 
   task automatic summarize();
     string names [PHASES] = '{"sparse", "crowded", "load", "rv25_behind_candidate", "rv26_join_tick",
-                              "rv27_start_ahead", "rv28_waiting_stream", "rv29_behind_markers"};
-    string items [PHASES] = '{"sparse", "crowded", "load", "rv25", "rv26", "rv27", "rv28", "rv29"};
+                              "rv27_start_ahead", "rv28_waiting_stream", "rv29_behind_markers",
+                              "rv33_pass_after_uneven", "rv34_markers_after_uneven"};
+    string items [PHASES] = '{"sparse", "crowded", "load", "rv25", "rv26", "rv27", "rv28", "rv29", "rv33",
+                              "rv34"};
     for (int p = 0; p < PHASES; p++) begin
       int first_min = 1 << 30;
       int first_max = -1;
