@@ -29,11 +29,12 @@ equiv-%: SYNTH_OUT = $(call equiv_folder,$*)/synthesis
 EQUIV_VIEWS ?= $(or $(TOP_MATCHER_VIEWS),build/trg_matcher/views)
 
 # the furthest stage that the flow has written, unless EQUIV_NETLIST names a netlist
-equiv_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard build/$(1)/final/$(1).v build/$(1)/final/$(1).odb \
-	build/$(1)/repair/repair.odb build/$(1)/cts/cts.odb build/$(1)/place/place.odb build/$(1)/synth/$(1).v)))
+equiv_root = $(or $(EQUIV_ROOT_$(1)),build/$(1))
+equiv_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard $(addprefix $(call equiv_root,$(1))/,final/$(1).v final/$(1).odb \
+	repair/repair.odb cts/cts.odb place/place.odb synth/$(1).v))))
 
 # the flow's synthesized netlist, the golden or candidate of the jobs that name in/synthesis.v
-equiv_synthesis = build/$(1)/synth/$(1).v
+equiv_synthesis = $(call equiv_root,$(1))/synth/$(1).v
 equiv_through_synthesis = $(shell grep -ls in/synthesis.v tools/equiv/$(1)_*.yaml)
 
 # The checker refuses a path through a symbolic link and inputs in its working folder.
