@@ -11,11 +11,13 @@ check_flow_block_lib_trg_top = $(CHECK_FLOW_VIEWS)/trg_matcher_$(1).lib
 
 # the furthest stage of the layout, the clock tree's repair counted with the tree, unless
 # CHECK_FLOW_DEF and CHECK_FLOW_STAGE name another
-check_flow_stage = $(or $(CHECK_FLOW_STAGE),$(if $(wildcard build/$(1)/final/$(1).def),route,$(if $(wildcard build/$(1)/repair/repair.def build/$(1)/cts/cts.def),cts,place)))
-check_flow_def = $(or $(CHECK_FLOW_DEF),$(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/repair/repair.def build/$(1)/cts/cts.def build/$(1)/place/place.def)))
+# the level's build folder, build/<level> unless CHECK_FLOW_ROOT_<level> names another
+check_flow_root = $(or $(CHECK_FLOW_ROOT_$(1)),build/$(1))
+check_flow_stage = $(or $(CHECK_FLOW_STAGE),$(if $(wildcard $(call check_flow_root,$(1))/final/$(1).def),route,$(if $(wildcard $(call check_flow_root,$(1))/repair/repair.def $(call check_flow_root,$(1))/cts/cts.def),cts,place)))
+check_flow_def = $(or $(CHECK_FLOW_DEF),$(firstword $(wildcard $(addprefix $(call check_flow_root,$(1))/,final/$(1).def repair/repair.def cts/cts.def place/place.def))))
 
 # the router's own rule reports, from the route and after the fill
-check_flow_router_reports = $(or $(CHECK_FLOW_DRC),$(wildcard build/$(1)/route/*drc*.rpt build/$(1)/final/*drc*.rpt))
+check_flow_router_reports = $(or $(CHECK_FLOW_DRC),$(wildcard $(call check_flow_root,$(1))/route/*drc*.rpt $(call check_flow_root,$(1))/final/*drc*.rpt))
 
 # the floorplan's core, which is the whole die where the floorplan names no other
 check_flow_setting = $(shell sed -n 's/^export $(2) := //p' flow/$(1)/config.mk)
@@ -34,7 +36,7 @@ check-flow-trg_matcher check-flow-trg_top: check-flow-%:
 	mkdir -p $(CHECK_FLOW)/$*
 	env $(call check_flow_libraries,$*) STAGE=$(call check_flow_stage,$*) DEF=$(call check_flow_def,$*) \
 	  SDC=$(CHECK_FLOW_SDC_$*) BLOCK_LEFS='$(CHECK_FLOW_BLOCK_LEFS_$*)' CORE_AREA='$(call check_flow_core,$*)' REPORT=$(CHECK_FLOW)/$*/report.txt \
-	  $(if $(wildcard build/$*/final/$*.spef),SPEF=build/$*/final/$*.spef) \
+	  $(if $(wildcard $(call check_flow_root,$*)/final/$*.spef),SPEF=$(call check_flow_root,$*)/final/$*.spef) \
 	  openroad -no_splash -threads $(THREADS) -exit -log $(CHECK_FLOW)/$*/flow_report.log scripts/flow_report.tcl > /dev/null \
 	  || { tail -5 $(CHECK_FLOW)/$*/flow_report.log; exit 1; }
 	python3 scripts/check_flow.py $(CHECK_FLOW)/$*/report.txt --name $* --pending $(CHECK_FLOW_PENDING) \

@@ -1,8 +1,8 @@
 FILL_THREADS ?= 4
 MATCHER_STREAM := build/trg_matcher/final/trg_matcher.gds
 MATCHER_FILLED := build/trg_matcher/fill/trg_matcher.gds
-TOP_STREAM := build/trg_top/final/trg_top.gds
-TOP_FILLED := build/trg_top/fill/trg_top.gds
+TOP_STREAM = $(TOP)/final/trg_top.gds
+TOP_FILLED = $(TOP)/fill/trg_top.gds
 FILL_MEMORIES := RM_IHPSG13_*
 
 # The top's TopMetal2 straps, 8 um wide on a 25 um pitch, cross every partition from 8.5 to
@@ -28,10 +28,10 @@ $(MATCHER_FILLED): build/trg_matcher/fill/inputs.sha
 # the top fills the spine and the channels, around the filled partitions that its stream merged
 # Its own density figures are left to sign-off's density deck, as measuring them over the flat
 # die took 20 minutes against 2 for the fill.
-build/trg_top/fill/inputs.sha: $(TOP_STREAM) force
+$(TOP)/fill/inputs.sha: $(TOP_STREAM) force
 	$(call stamp,$< scripts/metal_fill.py flow/trg_top/config.mk,FILL_THREADS FILL_MEMORIES TOP_KEEP_OUT)
 
-$(TOP_FILLED): build/trg_top/fill/inputs.sha
+$(TOP_FILLED): $(TOP)/fill/inputs.sha
 	@test -n '$(TOP_KEEP_OUT)' || { echo "fill: no KEEP_OUT in flow/trg_top/config.mk"; exit 1; }
 	python3 scripts/metal_fill.py --input $(TOP_STREAM) --top trg_top --output $@ --threads $(FILL_THREADS) \
 	  --blocks trg_matcher --memories '$(FILL_MEMORIES)' --keep-out '$(TOP_KEEP_OUT)' 2>&1 | tee $(@D)/fill.log

@@ -1,8 +1,11 @@
-TOP := build/trg_top
+TOP ?= build/trg_top
 # The top is built from the RTL of a commit, HEAD unless named, and never from the work tree,
 # where the RTL changes under the layout.
 TOP_COMMIT ?= HEAD
-TOP_RTL_TREE := $(shell git rev-parse --verify --quiet $(TOP_COMMIT):rtl)
+# TOP_RTL_FOLDER names a folder to build from in place of the commit's rtl, as release 2.1 builds
+# from the patched copy; its content's sum stands for the tree then.
+TOP_RTL_FOLDER ?=
+TOP_RTL_TREE := $(if $(TOP_RTL_FOLDER),$(shell cat $(TOP_RTL_FOLDER)/*.sv 2>/dev/null | sha256sum | cut -c1-40),$(shell git rev-parse --verify --quiet $(TOP_COMMIT):rtl))
 TOP_RTL_COPY := $(TOP)/rtl_commit
 TOP_NETLIST := $(TOP)/synth/trg_top.v
 TOP_FLOW_SDC := constraints/trg_top_func.sdc
@@ -46,7 +49,7 @@ $(TOP_NETLIST): SYNTH_OUT = $(TOP)/synth
 $(TOP_NETLIST): $(TOP)/synth/inputs.sha
 	@test -n '$(TOP_RTL_TREE)' || { echo "synthesis: $(TOP_COMMIT) has no rtl folder"; exit 1; }
 	rm -rf $(TOP_RTL_COPY) && mkdir -p $(TOP_RTL_COPY)
-	git archive $(TOP_RTL_TREE) | tar -x -C $(TOP_RTL_COPY)
+	$(if $(TOP_RTL_FOLDER),cp $(TOP_RTL_FOLDER)/*.sv $(TOP_RTL_COPY),git archive $(TOP_RTL_TREE) | tar -x -C $(TOP_RTL_COPY))
 	$(SYNTHESIZE) 2>&1 | tee $(TOP)/synth/synth.log
 	@test -s $@
 
