@@ -7,6 +7,27 @@ ifeq ($(filter 2.1 2.0 1.0 1.1,$(RELEASE)),)
 $(error RELEASE is 2.1, 2.0, 1.0 or 1.1, not $(RELEASE))
 endif
 
+# Release 2.1 is release 2.0's partition and a top built by release 2.0's flow from the patched
+# RTL (eco/trg_top.patch), in build/eco beside a link to the partition. The own checks, the
+# hand-off, the latency cases and equivalence read that pair.
+ifeq ($(RELEASE),2.1)
+RELEASE_ROOT := build/eco
+RELEASE_RTL := build/eco/source/rtl
+COUPLING_ROOT := build/eco
+EQUIV_RTL_DIR := build/eco/source/rtl
+EQUIV_ROOT_trg_top := build/eco/trg_top
+CHECK_FLOW_ROOT_trg_top := build/eco/trg_top
+CHECK_FLOORPLAN_TOP_DEF := $(firstword $(wildcard build/eco/trg_top/final/trg_top.def build/eco/trg_top/place/place.def))
+LATENCY_RTL := build/eco/source/rtl
+LATENCY_TOP_NETLIST := build/eco/trg_top/synth/trg_top.v
+ALIGN_KEEP_RTL := build/eco/source/rtl
+TOP_SIGNOFF := signoff/trg_top_eco.toml
+TOP_LAYOUT := build/eco/trg_top
+else
+TOP_SIGNOFF := signoff/trg_top.toml
+TOP_LAYOUT := build/trg_top
+endif
+
 -include tools/equiv.mk
 -include flow/check.mk
 -include flow/own_checks.mk
@@ -48,12 +69,12 @@ ci-model:
 	python3 -m pytest -q model
 	$(ci_done)
 
-ci-formal:
+ci-formal: eco-source
 	$(ci_start)
 	$(MAKE) -j 1 formal-slot-pointer formal-align-keep formal-eco-restructure FORMAL=$(CI)/formal
 	$(ci_done)
 
-ci-reset:
+ci-reset: eco-source
 	$(ci_start)
 	$(MAKE) -j 1 reset-check
 	$(ci_done)
@@ -63,9 +84,9 @@ ci-layout-trg_matcher:
 	$(MAKE) -j 1 final-trg_matcher
 	$(ci_done)
 
-ci-layout-trg_top: ci-layout-trg_matcher
+ci-layout-trg_top: ci-layout-trg_matcher eco-source eco-release-root
 	$(ci_start)
-	$(MAKE) -j 1 route-trg_top
+	$(MAKE) -j 1 route-trg_top $(if $(filter 2.1,$(RELEASE)),TOP=$(TOP_LAYOUT) TOP_RTL_FOLDER=build/eco/source/rtl)
 	$(ci_done)
 
 # early sign-off, floorplan and scan check, flow gate and equivalence of each level's layout
@@ -81,20 +102,25 @@ ci-own: ci-layout-trg_top
 	$(MAKE) -k -j 1 scan-shift utilization hold-area
 	$(ci_done)
 
+SIGNOFF_CONFIG_trg_matcher := signoff/trg_matcher.toml
+SIGNOFF_CONFIG_trg_top := $(TOP_SIGNOFF)
+LAYOUT_ROOT_trg_matcher := build/trg_matcher
+LAYOUT_ROOT_trg_top := $(TOP_LAYOUT)
+
 define level_checks
-ci-function-$(1):
+ci-function-$(1): eco-source
 	$$(ci_start)
-	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS_$(1)) --out $(CI)/$(1)/function
+	signoff run $(SIGNOFF_CONFIG_$(1)) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS_$(1)) --out $(CI)/$(1)/function
 	$$(ci_done)
 
 ci-early-$(1):
-	signoff run signoff/$(1).toml --early build/$(1)/place/place.def -j 4 --out $(CI)/$(1)/early
+	signoff run $(SIGNOFF_CONFIG_$(1)) --early $(LAYOUT_ROOT_$(1))/place/place.def -j 4 --out $(CI)/$(1)/early
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # layout picture of the README, from the top's merged stream before fill
-PICTURE_GDS ?= build/trg_top/final/trg_top.gds
+PICTURE_GDS ?= $(TOP_LAYOUT)/final/trg_top.gds
 doc/layout.png: scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_GDS) $(PLATFORM_DIR)/sg13g2.lyp $(abspath $@) 560
 
@@ -114,7 +140,7 @@ ifeq ($(RELEASE),2.1)
 signoff:
 	$(MAKE) final-trg_matcher fill-trg_matcher
 	$(MAKE) -j 2 signoff-trg_matcher signoff-build-trg_top
-	signoff run signoff/trg_top.toml -j 6 $(SIGNOFF_FLAGS)
+	signoff run $(TOP_SIGNOFF) -j 6 $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
 else
 signoff: release-tree
@@ -124,15 +150,17 @@ endif
 signoff-trg_matcher:
 	signoff run signoff/trg_matcher.toml -j 6 $(SIGNOFF_FLAGS)
 
+# release 2.0's top first, the start that the [frozen] table compares with, then release 2.1's
 signoff-build-trg_top:
-	$(MAKE) route-trg_top gds-trg_top fill-trg_top
+	$(MAKE) route-trg_top
+	$(MAKE) build-eco-trg_top
 
 # the timing sessions of the flat block take minutes each, so they run four at a time
 # The clock report reads the routed top.
 signoff-own:
 	$(MAKE) -k -j 4 flat-timing; status=$$?; \
-	  $(MAKE) -k -j 4 clock-report-trg_top hold-area utilization scan-shift reset-check coupling-check handoff-check \
-	  CLOCK_REPORT_DB=$(TOP)/final/trg_top.odb && exit $$status
+	  $(MAKE) -k -j 4 clock-report-trg_top hold-area utilization scan-shift reset-check coupling-check handoff-check latency \
+	  CLOCK_REPORT_DB=$(TOP_LAYOUT)/final/trg_top.odb && exit $$status
 
 # A signed-off release is built and judged in a worktree of its own commit, by that commit's
 # makefiles, flow scripts, RTL and bench cases.

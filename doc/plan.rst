@@ -391,6 +391,13 @@ started every tick that its latest received word has reached. Disabling a stream
 first word that a stream passes to its partition after joining carries the join flag in bit 12, in place of peak time
 bit 0, which the partition does not read. Every other word passes with bit 12 cleared.
 
+A stream counts as having started the tick of the word that joins it from the cycle in which that word is taken at the
+port, as a joined stream does for every word. The word that joins is known then: for a stream without a *J* it is the
+first word presented, and for a waiting stream the first word whose tick has reached its *J*. The first tick after a
+join thus leaves for the partitions 3 cycles after its words arrive, as every other tick does. Release 2.0 started it
+only from the cycle after the join and, after a first join, held every stream one cycle more, so that tick took 5
+cycles to the partitions (review row RV26).
+
 Merger
 ~~~~~~
 
@@ -405,14 +412,26 @@ word. When every such module has skipped *t*, the merger passes *t* without a cl
 joined and takes part, it passes at once every tick up to the nearest tick of the modules' next words, and takes that
 tick's candidates in the same cycle. While a module waits or has not reached its join tick, it passes one tick a
 cycle, as in release 1.1, whose join this keeps. A pass takes the candidates of the tick that it reaches, and closes
-that tick in a later cycle. Words of a tick that is earlier
+that tick in a later cycle.
+
+A module's marker for *t* leaves its port head in the cycle in which it is seen, provided a word follows it in the
+module's queue or at its port, and a flag holds the module's part in *t* until the close. The words of the next tick
+then come forward while the other modules finish *t*. The cycle that closes *t* also takes the candidates of tick
+*t* + 1 that stand at the heads, two at most and from the same rotating start, and those candidates count for *t* + 1.
+No pass is made while a module's flag is set, so a tick that is closing is never passed over. A pass that reaches a
+tick of markers alone takes those markers from the heads in the same cycle, so that tick closes in the next cycle,
+together with the first candidates of the tick after it. Release 2.0 held each marker at its head until the close and
+took no candidate in a close cycle, which cost a crowded tick behind another tick one cycle (review rows RV25 and
+RV29). Words of a tick that is earlier
 than *t* are discarded, and so are the candidates and markers of a disabled module and, until a module takes part, those
 of ticks that have not reached its join tick (its *J* while it waits). A waiting module takes part in no tick, and no
 tick that has reached its *J* closes before it joins, since the aligner holds every other stream's words of such ticks.
 
 While no module takes part, the merger closes no tick. Once every waiting module has a *J*, it moves to the earliest of
-the *J* of the waiting modules and the join ticks of the joined modules, one tick per cycle when that tick lies 1 to 15
-ticks ahead and at once otherwise, and waits there. With no module waiting or joined it stays where it is. A move, like
+the *J* of the waiting modules and the join ticks of the joined modules in one move, and waits there. A move of 1 to 15
+ticks keeps the window counter's counts, shifted by the ticks moved, and a longer move clears them. Release 2.0 moved
+one tick every second cycle over 1 to 15 ticks, so a start 15 ticks short of the streams cost up to 30 cycles (review
+row RV27). With no module waiting or joined it stays where it is. A move, like
 a passed tick, closes no tick, issues no trigger primitive and does not wait for room in the output FIFO. Once no module waited, release 1.0 moved to the join tick of the
 lowest-numbered joined module instead, and then discarded the earlier ticks of a module that had joined nearer the join
 tick (run trg_top/022).
@@ -473,14 +492,16 @@ sustained input per module, aligned streams, no stall                      75 hi
 sustained merged candidates, all modules                                   148 per tick
 ========================================================================== =================
 
-The latency figures hold for every hit of a tick when, at the block's ports, every enabled stream carries the same
-ticks and presents the first word of each tick in the same cycle, ``tp_ready`` is high, no dump runs, every enabled
-stream has joined and the merger has reached the join tick, and the hit is not of the first tick after the join. The
-hit must also find no candidate of an earlier hit still on its way to the merged stream. That includes a cycle in which
-all four modules take a hit and each hit gives four candidates, in which the merger holds the partitions' candidate
-ports back for a few cycles. A hit's candidates leave its partition one a cycle, so a hit that follows an earlier hit
-with candidates waits for them. Under sustained load this queueing sets the latency, and only the throughput figures
-apply. The merger takes two candidates a cycle from a rotating start among the modules of the tick.
+The latency figures hold for every hit while, at the block's ports, every enabled stream carries the same ticks and
+presents the first word of each tick in the same cycle, ``tp_ready`` is high and no dump runs. That includes the first
+tick after reset and after a join, a tick reached by a pass, a tick of markers alone, and a crowded tick in the cycle
+after a tick whose last word gives a candidate. A crowded tick is one in which all four modules take a hit that gives
+four candidates, and the merger then holds the partitions' candidate ports back for a few cycles. A partition emits one
+candidate a cycle, so a hit's candidates wait behind those of earlier hits that its partition still holds. With hits in
+consecutive cycles that each give four candidates, that queue and the latency grow by three cycles a hit, and only the
+throughput figures apply. While an enabled stream waits for its join, the merger passes ticks one a cycle, and the
+statement does not hold (review row RV28). The merger takes two candidates a cycle from a rotating start among the
+modules of the tick.
 
 ========================================================= ====== ====================================================
 part of the path                                          cycles stages
@@ -491,19 +512,21 @@ merger, ``cand_*`` to the merged stream                   2      port head, choi
 first merged candidate                                    13
 ========================================================= ====== ====================================================
 
-The top takes 5 cycles before the partition for the first tick after a join, which leaves a single hit's first
-candidate at 15 and its fourth at 18, but a crowded hit's fourth at 22. A partition gives the four candidates of a hit in four consecutive cycles. When all four modules take such a
-hit in the same cycle, their 16 candidates meet the merger's two a cycle, so the first pair leaves at 13 cycles and the
-last at 13 + 7 = 20. That case meets the fourth-candidate limit with no cycle to spare, and any cycle added between
-a hit and the merger would break it. The first budget of 5 cycles in the top, 9 in the partition and 3 in the merger
-gave 17 for the first candidate but 24 for the fourth of a crowded hit, so the stage counts above replace it.
+A partition gives the four candidates of a hit in four consecutive cycles. When all four modules take such a hit in the
+same cycle, their 16 candidates meet the merger's two a cycle, so the first pair leaves at 13 cycles and the last at
+13 + 7 = 20. That case meets the fourth-candidate limit with no cycle to spare, and any cycle added between a hit and
+the merger would break it. The first budget of 5 cycles in the top, 9 in the partition and 3 in the merger gave 17 for
+the first candidate but 24 for the fourth of a crowded hit, so the stage counts above replace it. Release 2.1 takes
+the candidates of the next tick in the cycle that closes a tick and starts the first tick after a join in 3 cycles, so
+the crowded cases of review rows RV25 to RV27 and RV29 leave at 13 to 20 cycles with the primitive at 23 (run
+trg_top/045).
 
 The merger passes ticks that no stream carries without a cycle each, once every enabled module has joined (section
 Merger). Release 1.1 passed them one a cycle, and with ticks three apart its merger took 4 to 5 cycles, so the fourth
 candidate of a crowded hit came at 21 to 22 cycles (run trg_top/035). The top bench measures at the trigger primitive
 port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The merger takes two
-candidates a cycle except in the cycle that closes a tick, so four modules give at most 148 merged candidates in a
-tick of 75 cycles. The throughput workload keeps the candidate load below 0.5 per hit.
+candidates in every cycle, a cycle that closes a tick included, so four modules give at most 150 merged candidates
+in a tick of 75 cycles. Release 2.0 took none in a close cycle, which left 148. The throughput workload keeps the candidate load below 0.5 per hit.
 
 A collection hit takes one cycle and gives at most one candidate, so collection hits leave the rate of 75 hits per tick as
 it is, and add at most one candidate per hit to the emitter and the merger. Its candidate follows the same stages as the first
