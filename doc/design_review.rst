@@ -359,40 +359,39 @@ below are in the text. None of these cases was simulated on the RTL, except the 
      - Module 0's last word of tick *t* gives one candidate, and the crowded hits of *t* + 1 follow a cycle later.
        Module 0's marker reaches the merger a cycle after the others', *t* closes at 12, and the crowded candidates
        leave at 14 to 21, the primitive at 24.
-     - The statement holds for a hit that finds no candidate of an earlier hit still on its way to the merged stream,
-       which excludes this case. A merger that closes a tick and takes the next tick's candidates in one cycle would
-       admit it. Release 2.0 does not change that.
-     - open: no bench case
+     - Release 2.1 pops each module's marker as soon as a word follows it and takes the next tick's candidates in the
+       cycle that closes a tick (plan, section Merger).
+     - ``make latency`` rv25 and top:latency, 19 to 20 and 23 on release 2.1, 20 to 21 and 24 on release 2.0 (run
+       trg_top/042)
    * - RV26
      - serious
      - A crowded hit in the first tick after a join, where the top takes 5 cycles before the partition: candidates leave
        at 15 to 22 and the primitive comes at 25.
-     - The statement excludes the first tick after the join, and the plan gives the figures there (first candidate 15,
-       a single hit's fourth 18, a crowded hit's fourth 22 by the review's count).
-     - ``make latency``, sparse phase (join tick at 15 and 18); crowded join tick not run
+     - Release 2.1 counts a joining stream as started from the cycle its word is taken, so that tick reaches the
+       partitions in 3 cycles (plan, section Aligner).
+     - ``make latency`` rv26 and top:latency, 19 to 20 and 23 on release 2.1, 21 to 22 and 25 on release 2.0
    * - RV27
      - minor
      - After reset, with the first words 15 ticks ahead of the merger's tick, the merger moves one tick a cycle and
        reaches the join tick at cycle 16, so the first candidate leaves at 17 and a crowded hit's fourth at 24.
-     - The statement holds once the merger has reached the join tick. The move to a join tick is kept as release 1.1
-       has it.
-     - open: no bench case
+     - Release 2.1 moves to a target within 15 ticks in one step that keeps the window counts, and the aligner takes a
+       waiting stream's joining word as started when it is taken.
+     - ``make latency`` rv27 and top:latency, 19 to 20 and 23 on release 2.1, 31 to 32 and 35 on release 2.0
    * - RV28
      - minor
      - While stream 3 waits for its join, the merger passes ticks one a cycle, so with ticks 6 apart a hit of module 0
        gives its first candidate at 18 and its fourth at 21. The plan's reason, that a waiting module may take part in
        a tick in between, was wrong.
-     - The statement holds while no enabled stream waits, and the plan gives the reason for the one-a-cycle pass as
-       keeping release 1.1's join. A pass up to the earliest join tick would admit the case. Release 2.0 does not
-       change that.
-     - open: no bench case
+     - The statement does not hold while an enabled stream waits for its join, and says so. A pass up to the earliest
+       join tick would admit the case; release 2.1 does not change that.
+     - ``make latency`` rv28, reported outside the statement: 18, 21 and 24 on release 2.1, 19, 22 and 25 on release 2.0
    * - RV29
      - minor
      - A pass that reaches a tick with markers alone does not say when that tick closes. If a cycle later, a crowded
        tick right behind it leaves at 14 to 21 and its primitive at 24.
-     - The plan says that a pass takes the candidates of the tick it reaches and closes that tick in a later cycle.
-       Such a crowded tick is not excluded by the statement and misses the limits by a cycle, by the review's count.
-     - open: no bench case
+     - Release 2.1's pass takes the markers of the tick it reaches, which then closes together with the next tick's
+       first candidates.
+     - ``make latency`` rv29 and top:latency, 19 to 20 and 23 on release 2.1, 20 to 21 and 24 on release 2.0
    * - RV30
      - minor
      - A close cycle takes no candidate, so four modules give at most 148 merged candidates in a tick of 75 cycles, not
@@ -405,3 +404,52 @@ below are in the text. None of these cases was simulated on the RTL, except the 
        3's candidates at 19 to 22.
      - The plan gives the choice: two candidates a cycle from a rotating start among the modules of the tick.
      - ``make latency``, crowded phase
+
+Review of release 2.1's change
+------------------------------
+
+A reviewer who had no part in the change read only the requirements, the plan and the RTL change of the merger and the
+aligner, and worked cases through it with small simulations of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - RV32
+     - serious
+     - Streams 0 and 1 enabled before any word, stream 0 sends from tick *t*, stream 1 is silent. The first change
+       counted stream 0's bound from its first word while stream 1 was not yet waiting, so tick *t* left at once; with a
+       later write for stream 2, *t* closed with module 0 alone and stream 1's candidate of *t* was lost.
+     - No release is computed in the cycle of a first join that leaves a stream waiting.
+     - top:stream_enable (run trg_top/046)
+   * - RV33
+     - serious
+     - The last word of tick *t* gives a candidate on modules 0 and 1 only, no stream carries *t* + 1, and a crowded
+       tick *t* + 2 follows a cycle later. The close of *t* takes nothing and the pass to *t* + 2 costs a cycle: fourth
+       candidate 21, primitive 24.
+     - Open. The close would have to pass to the nearest tick in the same cycle, which needs the window counter to
+       place the closed tick's count behind a pass of several ticks. Listed in signoff/pending.
+     - ``make latency`` rv33 (run trg_top/046), fails on releases 2.0 and 2.1
+   * - RV34
+     - serious
+     - As RV33, with an empty tick *t* + 1 between: its markers stood at the heads while *t* closed, so its close took
+       nothing and the crowded tick came a cycle late.
+     - A close also takes the next tick's markers that have a word behind them. The run also found a next-tick compare
+       that failed after an odd tick, fixed before release.
+     - ``make latency`` rv34 (run trg_top/046)
+   * - RV35
+     - minor
+     - A stream without a join tick takes its first word while another stream runs two ticks ahead; the running
+       stream's words left before the new stream had started their tick (release 2.0 let two out).
+     - No release is computed in the cycle in which a stream without a join tick takes its first word.
+     - top:stream_enable (run trg_top/046)
+   * - RV36
+     - minor
+     - The plan's "two candidates in every cycle, at most 150 a tick" holds only while two modules offer a candidate.
+     - The plan gives the saturated rates, 149.8 a tick with even loads and 147.3 with random loads.
+     - the reviewer's own rate runs; top:workload (75 hits per tick)
