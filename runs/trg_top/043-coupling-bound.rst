@@ -1,4 +1,9 @@
 Run trg_top/043: coupling check by a bound from extracted coupling
+==================================================================
+
+The coupling check now bounds the glitch on every reset net from the extracted coupling capacitance (plan, section
+Coupled glitches on resets and clocks). On release 2.0's layouts both levels pass; the worst nets are:
+
 ====================================== =========== ============== ===================== ======================================
 net                                    level       drive estimate bound (sharing, held) cause of the bound
 ====================================== =========== ============== ===================== ======================================
