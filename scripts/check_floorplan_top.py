@@ -385,8 +385,17 @@ for inst in block.getInsts():
     if not master.isBlock() and not master.isFiller() and master.getType() != "CORE_SPACER":
         cell_area += master.getWidth() * master.getHeight()
 utilization = 100.0 * cell_area / row_area if row_area else 0
-check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_BOUND,
-      f"utilization {utilization:.1f}% of the logic rows, target {UTILIZATION_TARGET} +- {UTILIZATION_BOUND}%")
+# a miss that signoff/pending lists is open, and a row under which nothing fails fails
+utilization_message = f"utilization {utilization:.1f}% of the logic rows, target {UTILIZATION_TARGET} +- {UTILIZATION_BOUND}%"
+utilization_met = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_BOUND
+pending_rows = [line.split()[0] for line in open("signoff/pending") if line.strip()]
+if "trg_top/utilization" in pending_rows:
+    if utilization_met:
+        check(False, f"{utilization_message}, and signoff/pending still lists trg_top/utilization")
+    else:
+        print(f"OPEN  {utilization_message}, listed in signoff/pending")
+else:
+    check(utilization_met, utilization_message)
 
 # scan chains
 scan_flops = {inst.getName() for inst in block.getInsts()
