@@ -392,9 +392,13 @@ first word that a stream passes to its partition after joining carries the join 
 bit 0, which the partition does not read. Every other word passes with bit 12 cleared.
 
 A stream counts as having started the tick of the word that joins it from the cycle in which that word is taken at the
-port, as a joined stream does for every word. The word that joins is known then: for a stream without a *J* it is the
-first word presented, and for a waiting stream the first word whose tick has reached its *J*. The first tick after a
-join thus leaves for the partitions 3 cycles after its words arrive, as every other tick does. Release 2.0 started it
+port, as a joined stream does for every word. For a stream without a *J* that is its first word. A waiting stream's
+bound takes the tick of each word as it is taken, without a compare with its *J* on the hit port's path: a word that
+turns out not to join only holds the other streams back for its one cycle at the port, and the bound returns to the
+tick before *J* as the word is discarded. No release is computed in the cycle in which a stream without a *J* takes
+its first word, nor in the cycle of a first join that leaves a stream waiting, since those streams' bounds are valid
+only a cycle later (review rows RV32 and RV35). The first tick after a join thus leaves for the partitions 3 cycles
+after its words arrive, as every other tick does. Release 2.0 started it
 only from the cycle after the join and, after a first join, held every stream one cycle more, so that tick took 5
 cycles to the partitions (review row RV26).
 
