@@ -34,3 +34,8 @@ this layout. None of these was repaired: release 2.1 is not signed off, and rele
 The remaining checks of the run (coverage, mutants, rtl, macros, ir, drc, lvs, levels, record) had not finished when
 this record was written. CI of commit 06de30f ran the top's bench, coverage and mutants on the patched RTL, and
 equivalence of this layout's netlist to the patched RTL (both passed in an earlier CI run of commit 4a47013).
+
+The coupling check (``make coupling-check``, bound from the extracted coupling) on release 2.1's top gives one reset
+net over the bar, ``reset_core_leaf_735_net`` at 0.427 of the supply (a buf_2 leaf of the record bank's reset, 1,584
+um), listed in signoff/pending. The reset port nets ``rst_n`` and ``presetn`` bound at 0.002 and 0.024; the partition
+of release 2.0 passes at 0.365.
