@@ -31,9 +31,9 @@ the pins even on the same outline and floorplan; release 2.1's top therefore doe
 chip has of release 2.0. The scan stitching by location likewise ended a chain on a synchronizer's first stage in
 this layout. None of these was repaired: release 2.1 is not signed off, and release 2.0 stays the hand-off.
 
-The remaining checks of the run (coverage, mutants, rtl, macros, ir, drc, lvs, levels, record) had not finished when
-this record was written. CI of commit 06de30f ran the top's bench, coverage and mutants on the patched RTL, and
-equivalence of this layout's netlist to the patched RTL (both passed in an earlier CI run of commit 4a47013).
+Of the remaining checks, ir, coverage, rtl and lvs passed; mutants, drc, macros, levels and record had not finished
+when this record was written. CI of commit 06de30f on a clean clone passed every check in 1,228 s (run trg_top/050), the
+top's bench, coverage and mutants on the patched RTL and equivalence of the re-laid-out top to it among them.
 
 The coupling check (``make coupling-check``, bound from the extracted coupling) on release 2.1's top gives one reset
 net over the bar, ``reset_core_leaf_735_net`` at 0.427 of the supply (a buf_2 leaf of the record bank's reset, 1,584
