@@ -24,10 +24,8 @@ include flow/sizing.mk
 include flow/sizing_rates.mk
 include flow/latency.mk
 -include flow/trg_top/rules.mk
--include flow/trg_top_eco/rules.mk
 include flow/fill.mk
 include flow/formal.mk
 -include ci.mk
 include flow/handoff.mk
 include flow/coupling.mk
-include flow/eco.mk

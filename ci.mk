@@ -7,26 +7,10 @@ ifeq ($(filter 2.1 2.0 1.0 1.1,$(RELEASE)),)
 $(error RELEASE is 2.1, 2.0, 1.0 or 1.1, not $(RELEASE))
 endif
 
-# Release 2.1 is release 2.0's partition and a top built by release 2.0's flow from the patched
-# RTL (eco/trg_top.patch), in build/eco beside a link to the partition. The own checks, the
-# hand-off, the latency cases and equivalence read that pair.
-ifeq ($(RELEASE),2.1)
-RELEASE_ROOT := build/eco
-RELEASE_RTL := build/eco/source/rtl
-COUPLING_ROOT := build/eco
-EQUIV_RTL_DIR := build/eco/source/rtl
-EQUIV_ROOT_trg_top := build/eco/trg_top
-CHECK_FLOW_ROOT_trg_top := build/eco/trg_top
-CHECK_FLOORPLAN_TOP_DEF := $(firstword $(wildcard build/eco/trg_top/final/trg_top.def build/eco/trg_top/place/place.def))
-LATENCY_RTL := build/eco/source/rtl
-LATENCY_TOP_NETLIST := build/eco/trg_top/synth/trg_top.v
-ALIGN_KEEP_RTL := build/eco/source/rtl
-TOP_SIGNOFF := signoff/trg_top_eco.toml
-TOP_LAYOUT := build/eco/trg_top
-else
+# Release 2.1 is built from this tree: release 2.0's partition, as its RTL is unchanged, and a top
+# laid out from this tree's RTL by the top's flow.
 TOP_SIGNOFF := signoff/trg_top.toml
 TOP_LAYOUT := build/trg_top
-endif
 
 -include tools/equiv.mk
 -include flow/check.mk
@@ -69,12 +53,12 @@ ci-model:
 	python3 -m pytest -q model
 	$(ci_done)
 
-ci-formal: eco-source
+ci-formal:
 	$(ci_start)
-	$(MAKE) -j 1 formal-slot-pointer formal-align-keep formal-eco-restructure FORMAL=$(CI)/formal
+	$(MAKE) -j 1 formal-slot-pointer formal-align-keep FORMAL=$(CI)/formal
 	$(ci_done)
 
-ci-reset: eco-source
+ci-reset:
 	$(ci_start)
 	$(MAKE) -j 1 reset-check
 	$(ci_done)
@@ -84,9 +68,9 @@ ci-layout-trg_matcher:
 	$(MAKE) -j 1 final-trg_matcher
 	$(ci_done)
 
-ci-layout-trg_top: ci-layout-trg_matcher eco-source eco-release-root
+ci-layout-trg_top: ci-layout-trg_matcher
 	$(ci_start)
-	$(MAKE) -j 1 route-trg_top $(if $(filter 2.1,$(RELEASE)),TOP=$(TOP_LAYOUT) TOP_RTL_FOLDER=build/eco/source/rtl)
+	$(MAKE) -j 1 route-trg_top
 	$(ci_done)
 
 # early sign-off, floorplan and scan check, flow gate and equivalence of each level's layout
@@ -108,7 +92,7 @@ LAYOUT_ROOT_trg_matcher := build/trg_matcher
 LAYOUT_ROOT_trg_top := $(TOP_LAYOUT)
 
 define level_checks
-ci-function-$(1): eco-source
+ci-function-$(1):
 	$$(ci_start)
 	signoff run $(SIGNOFF_CONFIG_$(1)) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS_$(1)) --out $(CI)/$(1)/function
 	$$(ci_done)
@@ -150,10 +134,8 @@ endif
 signoff-trg_matcher:
 	signoff run signoff/trg_matcher.toml -j 6 $(SIGNOFF_FLAGS)
 
-# release 2.0's top first, the start that the [frozen] table compares with, then release 2.1's
 signoff-build-trg_top:
-	$(MAKE) route-trg_top
-	$(MAKE) build-eco-trg_top
+	$(MAKE) route-trg_top gds-trg_top fill-trg_top
 
 # the timing sessions of the flat block take minutes each, so they run four at a time
 # The clock report reads the routed top.

@@ -36,6 +36,7 @@ OP_MEASURE_END = 0x0F
 OP_TP_LENIENT = 0x10
 OP_LATENCY = 0x11
 OP_LATENCY_SHOW = 0x12
+OP_LATENCY_ROWS = 0x13
 
 APB_WRITE = 1 << 0
 APB_ERROR = 1 << 1
@@ -524,7 +525,102 @@ def latency():
     case.op(OP_LATENCY_SHOW)
     case.read_registers()
     case.dump()
+
+    # the bench has its twelve runs, so the review's rows follow here
+    review_rows(case, crossings)
+    case.op(OP_LATENCY_ROWS)
     case.finish()
+
+
+# a V channel with one segment, on wire 10 of face 0, whose U channel is in no other table
+def lone_crossing(crossings, used_u=(), used_v=()):
+    used_u = set(used_u)
+    used_v = set(used_v) | {x.v for x in crossings}
+    for x in crossings:
+        used_u |= set(x.u) | set(x.u_fill)
+    for v in range(199, 0, -1):
+        u = other_plane_channel(v, 0, 10)
+        if v not in used_v and u not in used_u:
+            return v, u
+    raise RuntimeError("no free channel pair")
+
+
+def crossing_hits(crossing):
+    return [(c, 2000, 17) for c in crossing.collection] + [(U_START + n, 2000, 33) for n in crossing.u]
+
+
+def v_hit(channel):
+    return (V_START + channel, 2000, 200)
+
+
+# The design review's latency rows RV25 to RV29 on joined streams with the crossings configured, each timed from
+# the last word of a tick to its primitive at tp_* (mode 3 holds a row to 23 cycles, mode 4 prints it). The cycle
+# counts are the review's.
+def review_rows(case, crossings):
+    v2, u2 = lone_crossing(crossings)
+    for m in range(4):
+        case.write_entry(m, 1, v2, table_entry([slot(0, 10, 10)]))
+        case.write_entry(m, 0, u2, 0)
+
+    def play(words, row, mode=3):
+        case.wait_clk(1)
+        case.op(OP_LATENCY, addr=row, arg=mode, data=23)
+        case.send(words)
+        case.op(OP_LATENCY, arg=0)
+
+    def after_reset():
+        case.core_reset(10)
+        case.wait_clk(400)
+
+    # join tick, not timed
+    t = 0x5000
+    case.send([[empty_word(t)] for _ in range(4)])
+    t += 4
+
+    # rv25, module 0's last word of tick t gives one candidate and the crowded hits of t + 1 follow a cycle later
+    # (primitive at 24)
+    for _ in range(3):
+        words = []
+        for m, x in enumerate(crossings):
+            extra = u2 if m == 0 else x.u_fill[0]
+            words.append(tick_words(t, crossing_hits(x) + [(U_START + extra, 2000, 33), v_hit(v2)])
+                         + tick_words(t + 1, [v_hit(x.v)]))
+        play(words, 25)
+        t += 4
+
+    # rv29, tick t has words but no candidate and the crowded tick t + 1 follows a cycle later (primitive at 24)
+    for _ in range(3):
+        play([tick_words(t, crossing_hits(x)) + tick_words(t + 1, [v_hit(x.v)]) for x in crossings], 29)
+        t += 4
+
+    # rv28, ticks 6 apart with a hit on module 0, and stream 3 enabled again between two of them, so that it waits
+    # for its join while the merger passes 5 ticks one a cycle (first candidate 18, fourth 21). A stream that has
+    # not joined is outside the statement of the limits, so the row is printed and fails nothing.
+    t += 2
+    for _ in range(3):
+        case.enable(0x7)
+        play([crossings[m].tick(t, 4 if m == 0 else 0) if m < 3 else [] for m in range(4)], 28, mode=4)
+        t += 6
+        case.enable(0xF)
+        play([crossings[m].tick(t, 4 if m == 0 else 0) for m in range(4)], 28, mode=4)
+        t += 6
+
+    # rv26, after reset a crowded hit in the join tick (primitive at 25)
+    t += 100
+    after_reset()
+    case.enable(0xF)
+    play([x.tick(t, 4) for x in crossings], 26)
+
+    # rv27, after reset a word of tick t on the disabled streams sets the join tick of the next write to t + 1,
+    # where the merger goes at once, and the first words kept are 15 ticks on, with a crowded hit (first
+    # candidate 17, fourth 24)
+    t += 100
+    after_reset()
+    case.send([[empty_word(t)] for _ in range(4)])
+    case.enable(0xF)
+    play([x.tick(t + 16, 4) for x in crossings], 27)
+    case.read_registers()
+    case.dump()
 
 
 def stream_enable():
@@ -672,6 +768,8 @@ def stream_enable():
     case.dump()
     held_join(case, modules)
     earliest_join(case, modules)
+    first_join_waiting(case)
+    join_behind_running(case)
     case.finish()
 
 
@@ -736,6 +834,80 @@ def earliest_join(case, modules):
     case.send(words)
     assert ((model.primitives[primitives] >> 16) - join) & 0xFFFF < 20
     case.read_registers()
+    case.dump()
+
+
+def first_join_waiting(case):
+    # design review RV32: streams 0 and 1 enabled before any word share the join tick of stream 0's first word,
+    # so stream 0's ticks stay in the aligner until stream 1 joins, and a later write lets stream 2 in behind them
+    model = case.model
+
+    # the partitions clear their vote tables after the reset before they take a word
+    case.core_reset(10)
+    case.wait_clk(400)
+    crossing = Crossing(150)
+    crossing.configure(case, 1)
+    case.window(4, 1)
+    case.enable(0x3)
+    t = 0x2100
+    case.send([[empty_word(t + i) for i in range(4)], [], [], []], settle=False)
+    assert model.module_join[0] == t and model.module_join[1] == t
+    case.wait_clk(100)
+    case.read(partition_address(0, ADDR_WORDS), expected=0)
+    case.enable(0x7)
+    assert model.module_join[2] == t + 4
+    case.read(ADDR_JOIN)
+
+    # stream 1 joins at the shared tick with two candidates there, which tick t's primitive must count
+    primitives = len(model.primitives)
+    words = [[empty_word(t + i) for i in range(4, 8)],
+             crossing.tick(t, 2) + [empty_word(t + i) for i in range(1, 8)],
+             [empty_word(t + i) for i in range(4, 8)], []]
+    case.send(words)
+    assert model.primitives[primitives] >> 16 == t and model.primitives[primitives] & 0xF == 0x2
+    case.read_registers()
+    for m in range(3):
+        case.read_partition(m, ADDR_WORDS)
+    case.dump()
+
+
+def join_behind_running(case):
+    # design review RV35: stream 1, enabled before any word, has no join tick and holds nothing while stream 0
+    # runs; its first word, of tick t + 5, comes a cycle after stream 0 has taken a word of t + 7, and from then
+    # on no word of stream 0 past t + 6 may leave while stream 1 has started only t + 6
+    model = case.model
+
+    # the partitions clear their vote tables after the reset before they take a word
+    case.core_reset(10)
+    case.wait_clk(400)
+    case.enable(0x2)
+    t = 0x2300
+    case.send([[], [], [], [empty_word(t - 1)]], settle=False)
+    case.enable(0x3)
+    assert model.module_join[0] == t and model.module_join[1] is None
+
+    early = [empty_word(t + i) for i in range(7)]
+    late = [empty_word(t + i) for i in range(7, 16)]
+    start = case.gate
+    case.stream_words(0, early)
+    case.stream_idle(0, 6)
+    case.stream_words(0, late)
+    case.stream_idle(1, 14)
+    case.stream_words(1, [empty_word(t + 5), empty_word(t + 6)])
+    model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    case.wait_streams(case.gate, cycles=200)
+    assert model.module_join[1] == t + 5
+    case.wait_clk(200)
+    case.read(partition_address(0, ADDR_WORDS), expected=len(early))
+
+    case.send([[], [empty_word(t + i) for i in range(7, 16)], [], []])
+    case.read_registers()
+    for m in range(2):
+        case.read_partition(m, ADDR_WORDS)
     case.dump()
 
 

@@ -12,6 +12,7 @@ module trg_align_control (
   input  logic [3:0]       last_new,
   input  logic [3:0][15:0] last_tick,
   input  logic [3:0][15:0] next_tick,
+  input  logic [3:0]       taking,
   input  logic [3:0][8:0]  discarded,
   output logic [3:0]       keep,
   output logic [3:0]       joining,
@@ -234,10 +235,31 @@ module trg_align_control (
   // cycle of waiting and then held, so that a write for other streams does not move it.
   logic [3:0][15:0] bound;
   logic [3:0]       bound_valid;
+  logic [3:0]       first_taking;
+  logic [3:0]       bound_discard;
+  logic [3:0]       bound_follows;
+  logic             first_stale;
+  logic             release_ready;
   logic             bound_stale;
   logic [3:0]       slowest_select;
   logic [15:0]      slowest;
   logic [15:0]      slowest_common;
+
+  // A stream without a join tick joins at the first word that it presents, so that word's tick
+  // bounds the stream from the cycle that it is taken, as for a joined stream. A waiting stream's
+  // bound takes each word's tick as it is taken too, without the compare with its join tick on the
+  // hit port's path, which missed the clock: a word that turns out not to join only holds the
+  // other streams back for its one cycle at the port, and the bound returns to the tick before the
+  // join tick as the word is discarded.
+  assign first_taking = taking & ((waiting_first & ~port_valid) | waiting);
+  assign bound_discard = waiting & port_valid & ~joining;
+  assign bound_follows = joined | joining | first_taking;
+
+  // The bound of a stream without a join tick is valid only from the cycle after its first word
+  // is taken, and the bound of a stream left waiting by a first join only two cycles after the
+  // join, so no release is computed in either cycle.
+  assign first_stale = (|(waiting_first & first_taking)) | (first_join & (|(waiting_first & ~first_candidates)));
+  assign release_ready = (|bound_valid) & ~bound_stale & (slowest == slowest_common);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,14 +267,14 @@ module trg_align_control (
       bound_valid <= '0;
       bound_stale <= 1'b0;
     end else begin
-      bound_stale <= ctrl_write | first_join;
+      bound_stale <= ctrl_write | (first_join & (|(waiting_first & ~first_candidates)));
       for (int s = 0; s < 4; s++) begin
-        if (joined[s] || joining[s]) begin
+        if (bound_follows[s]) begin
           bound[s] <= next_tick[s];
-        end else if (!bound_valid[s]) begin
+        end else if (!bound_valid[s] || bound_discard[s]) begin
           bound[s] <= join_previous;
         end
-        bound_valid[s] <= enabled[s] & (joined[s] | joining[s] | (waiting[s] & join_set));
+        bound_valid[s] <= enabled[s] & (bound_follows[s] | (waiting[s] & join_set));
       end
     end
   end
@@ -282,7 +304,7 @@ module trg_align_control (
       release_valid <= 1'b0;
     end else begin
       release_tick <= slowest;
-      release_valid <= (|bound_valid) & ~bound_stale & (slowest == slowest_common);
+      release_valid <= release_ready & ~first_stale;
     end
   end
 

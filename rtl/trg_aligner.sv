@@ -12,6 +12,7 @@ module trg_aligner (
   output logic        last_new,
   output logic [15:0] last_tick,
   output logic [15:0] next_tick,
+  output logic        taking,
   input  logic        keep,
   input  logic        joining,
   input  logic        flush,
@@ -113,6 +114,7 @@ module trg_aligner (
   assign port_tick = port_data[45:30];
   assign last_tick = port_data[45:30];
   assign next_tick = take ? hit_data[45:30] : port_data[45:30];
+  assign taking = take;
 
   // flop fifo
   logic        fifo_push;

@@ -63,6 +63,18 @@ module trg_merger (
     return ~(a[15] ^ b[15] ^ below);
   endfunction
 
+  // a is the tick after b when a ^ b sets exactly the bits that b + 1 flips, the lowest zero of b
+  // and the ones below it, which an and of the lower bits gives for each bit without the carry
+  // chain
+  function automatic logic is_next(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] flips;
+    flips[0] = 1'b1;
+    for (int i = 1; i < 16; i++) begin
+      flips[i] = &(b | ~((16'd1 << i) - 16'd1));
+    end
+    return (a ^ b) == flips;
+  endfunction
+
   logic [15:0] tick;
   logic        tick_valid;
 
@@ -75,6 +87,7 @@ module trg_merger (
   logic [3:0]       head_valid;
   logic [3:0][63:0] head_data;
   logic [3:0]       pop;
+  logic [3:0]       pop_chosen;
   logic [3:0]       discard;
   logic [3:0]       done;
   logic [3:0]       eligible;
@@ -83,6 +96,20 @@ module trg_merger (
   logic [3:0]       waiting;
   logic [3:0]       started;
   logic [3:0]       ahead;
+  logic [3:0]       marked;
+  logic [3:0]       early;
+  logic [3:0]       leap_marker;
+  logic [3:0]       next_ready;
+  logic [15:0]      tick_following;
+  logic             finishing;
+  logic             advance;
+  logic             close_now;
+  logic             step_now;
+  logic             jump_now;
+  logic             clear_now;
+  logic             move_now;
+
+  assign tick_following = tick + 1'b1;
 
   for (genvar m = 0; m < 4; m++) begin : g_input
     logic        in_take;
@@ -91,6 +118,7 @@ module trg_merger (
     logic [63:0] queued_data;
     logic        queue_pop;
     logic        head_load;
+    logic        head_load_chosen;
     logic        head_clk;
     logic        head_present;
     logic [63:0] head_value;
@@ -98,11 +126,14 @@ module trg_merger (
     logic        head_marker;
     logic        stale;
     logic        same;
+    logic        following;
+    logic        follows;
     logic        reached;
 
     // the queue and the head are the registers beside the partition's candidate port
     assign in_take = cand_valid[m] & cand_ready[m];
-    assign head_load = ~head_valid[m] | pop[m];
+    assign head_load_chosen = ~head_valid[m] | pop_chosen[m];
+    assign head_load = head_load_chosen | early[m] | leap_marker[m];
     assign queue_pop = head_load & queued;
 
     trg_fifo #(
@@ -163,6 +194,7 @@ module trg_merger (
     assign head_marker = head_data[m][63];
     assign stale = later(tick, head_tick);
     assign same = head_tick == tick;
+    assign following = is_next(head_tick, tick);
     assign waiting[m] = enabled[m] & ~joined[m];
     assign reached = has_reached(tick, stream_join_tick[m]);
     assign participating[m] = enabled[m] & joined[m] & tick_valid & (started[m] | reached);
@@ -199,7 +231,29 @@ module trg_merger (
 
     assign ahead[m] = head_valid[m] & ~stale & ~same;
     assign nearest_ready[m] = head_valid[m] & ~head_marker & nearest[m];
+    assign next_ready[m] = participating[m] & head_valid[m] & ~head_marker & following;
+
+    // A module's marker leaves its port head as soon as a word follows it, so that the words of
+    // the next tick come forward while other modules finish, and the flag stands for it until the
+    // close. A marker with nothing behind it stays, so that a flagged module's head is never empty.
+    // A pass takes the markers of the tick that it reaches, and a close those of the next tick.
+    assign follows = queued | in_take;
+    assign early[m] = marker_now[m] & follows;
+    assign leap_marker[m] = ((leap & nearest[m]) | (close_now & participating[m] & following)) & head_valid[m]
+                          & head_marker & follows;
+
+    // no reset: the flag clears in the first cycle of a core reset, as every module is then
+    // disabled, and it is held on a spare flop whose clear pin is tied off
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        marked[m] <= leap_marker[m];
+      end else begin
+        marked[m] <= enabled[m] & (marked[m] | early[m]);
+      end
+    end
   end
+
+  assign finishing = |((marker_now | marked) & enabled);
 
   // Once every enabled module takes part and every head is of a later tick, the merger passes
   // straight to the nearest head tick and takes its candidates in the same cycle. A module
@@ -210,7 +264,7 @@ module trg_merger (
   logic [15:0]      nearest_tick;
 
   assign leap_allowed = (|enabled) & (&(~enabled | (joined & started)));
-  assign leap = leap_allowed & (&(~enabled | ahead));
+  assign leap = leap_allowed & (&(~enabled | ahead)) & ~(|marked);
 
   // Under a leap the heads lie within half the tick period ahead of the merged tick, so of two
   // unequal heads exactly one is later, and one compare serves both of a pair.
@@ -245,18 +299,19 @@ module trg_merger (
   // the nearest tick is made beside the one for the merged tick, so that a leap adds only a
   // select to the path
   logic [1:0]      turn;
-  logic [1:0][3:0] offered;
-  logic [1:0][3:0] offered_first;
-  logic [1:0][3:0] offered_second;
-  logic [1:0][1:0] offered_last;
+  logic [2:0][3:0] offered;
+  logic [2:0][3:0] offered_first;
+  logic [2:0][3:0] offered_second;
+  logic [2:0][1:0] offered_last;
   logic [3:0]      chosen;
   logic [3:0]      first;
   logic [3:0]      second;
 
   assign offered[0] = eligible;
   assign offered[1] = nearest_ready;
+  assign offered[2] = next_ready;
 
-  for (genvar c = 0; c < 2; c++) begin : g_choice
+  for (genvar c = 0; c < 3; c++) begin : g_choice
     logic [3:0] rotated;
     logic [3:0] rotated_first;
     logic [3:0] rotated_second;
@@ -282,22 +337,35 @@ module trg_merger (
     end
   end
 
-  assign chosen = leap ? offered[1] : offered[0];
-  assign first = leap ? offered_first[1] : offered_first[0];
-  assign second = leap ? offered_second[1] : offered_second[0];
+  // A close takes the candidates of the next tick, which stand at the heads of the modules
+  // that finished earlier. No module has a candidate of the closing tick left then, so the
+  // close's choice is made beside the other two and joins them last.
+  logic [3:0] chosen_base;
+  logic [3:0] chosen_close;
+  logic [3:0] first_base;
+  logic [3:0] second_base;
+  logic [1:0] turn_base;
+
+  assign chosen_base = leap ? offered[1] : offered[0];
+  assign first_base = leap ? offered_first[1] : offered_first[0];
+  assign second_base = leap ? offered_second[1] : offered_second[0];
+  assign chosen_close = offered[2] & {4{close_now}};
+  assign chosen = chosen_base | chosen_close;
+  assign first = first_base | (offered_first[2] & {4{close_now}});
+  assign second = second_base | (offered_second[2] & {4{close_now}});
+  assign turn_base = |chosen_base ? (leap ? offered_last[1] : offered_last[0]) + 1'b1 : turn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
-    end else if (|chosen) begin
-      turn <= (leap ? offered_last[1] : offered_last[0]) + 1'b1;
+    end else if (|chosen_close) begin
+      turn <= offered_last[2] + 1'b1;
+    end else begin
+      turn <= turn_base;
     end
   end
 
   // tick advance
-  logic        close_now;
-  logic        step_now;
-  logic        clear_now;
   logic [15:0] target;
   logic        target_valid;
   logic [15:0] distance;
@@ -378,41 +446,46 @@ module trg_merger (
       fresh <= 1'b0;
     end else begin
       distance_held <= distance;
-      fresh <= ~(close_now | step_now | clear_now) & ~changed;
+      fresh <= ~advance & ~changed;
     end
   end
 
+  // A target within the window's history is reached in one move that keeps the history.
   always_comb begin
     close_now = 1'b0;
     step_now = 1'b0;
+    jump_now = 1'b0;
     clear_now = 1'b0;
     if (|participating) begin
       if (&done) begin
-        close_now = (|marker_now) & close_allowed;
-        step_now = ~(|marker_now);
+        close_now = finishing & close_allowed;
+        step_now = ~finishing;
       end
     end else if (target_valid && fresh && !changed) begin
       if (!tick_valid || !distance_near) begin
         clear_now = 1'b1;
       end else if (!distance_zero) begin
-        step_now = 1'b1;
+        jump_now = 1'b1;
       end
     end
   end
 
-  assign pop = discard | first | second | (marker_now & {4{close_now}});
+  assign move_now = clear_now | jump_now;
+  assign advance = close_now | step_now | move_now;
+  assign pop_chosen = discard | first | second | (marker_now & {4{close_now}});
+  assign pop = pop_chosen | early | leap_marker;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick <= '0;
       tick_valid <= 1'b0;
-    end else if (clear_now) begin
+    end else if (move_now) begin
       tick <= target;
       tick_valid <= 1'b1;
     end else if (leap) begin
       tick <= nearest_tick;
     end else if (close_now || step_now) begin
-      tick <= tick + 1'b1;
+      tick <= tick_following;
     end
   end
 
@@ -425,7 +498,7 @@ module trg_merger (
       record_valid <= '0;
     end else begin
       close <= close_now;
-      step <= step_now;
+      step <= step_now | jump_now;
       clear <= clear_now;
       taken <= first | second;
       record_valid <= {|second, |first};

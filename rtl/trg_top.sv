@@ -177,6 +177,7 @@ module trg_top (
   logic [3:0]       last_new;
   logic [3:0][15:0] last_tick;
   logic [3:0][15:0] next_tick;
+  logic [3:0]       taking;
   logic [3:0]       keep;
   logic [3:0]       joining;
   logic [3:0]       flush;
@@ -213,6 +214,7 @@ module trg_top (
     .last_new         (last_new),
     .last_tick        (last_tick),
     .next_tick        (next_tick),
+    .taking           (taking),
     .discarded        (discarded),
     .keep             (keep),
     .joining          (joining),
@@ -239,6 +241,7 @@ module trg_top (
     .last_new      (last_new[0]),
     .last_tick     (last_tick[0]),
     .next_tick     (next_tick[0]),
+    .taking        (taking[0]),
     .keep          (keep[0]),
     .joining       (joining[0]),
     .flush         (flush[0]),
@@ -267,6 +270,7 @@ module trg_top (
     .last_new      (last_new[1]),
     .last_tick     (last_tick[1]),
     .next_tick     (next_tick[1]),
+    .taking        (taking[1]),
     .keep          (keep[1]),
     .joining       (joining[1]),
     .flush         (flush[1]),
@@ -295,6 +299,7 @@ module trg_top (
     .last_new      (last_new[2]),
     .last_tick     (last_tick[2]),
     .next_tick     (next_tick[2]),
+    .taking        (taking[2]),
     .keep          (keep[2]),
     .joining       (joining[2]),
     .flush         (flush[2]),
@@ -323,6 +328,7 @@ module trg_top (
     .last_new      (last_new[3]),
     .last_tick     (last_tick[3]),
     .next_tick     (next_tick[3]),
+    .taking        (taking[3]),
     .keep          (keep[3]),
     .joining       (joining[3]),
     .flush         (flush[3]),

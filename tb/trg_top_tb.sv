@@ -24,6 +24,7 @@ module trg_top_tb;
   localparam logic [7:0] OP_TP_LENIENT    = 8'h10;
   localparam logic [7:0] OP_LATENCY       = 8'h11;
   localparam logic [7:0] OP_LATENCY_SHOW  = 8'h12;
+  localparam logic [7:0] OP_LATENCY_ROWS  = 8'h13;
 
   localparam int APB_WRITE      = 0;
   localparam int APB_ERROR      = 1;
@@ -302,6 +303,14 @@ module trg_top_tb;
   int          latency_over [3];
   int          latency_bound [3];
 
+  // the design review's rows, mode 3 held to the limit and mode 4 outside the statement of the limits
+  int          latency_row;
+  int          row_mode [int];
+  int          row_limit [int];
+  int          row_worst [int];
+  int          row_count [int];
+  int          row_over [int];
+
   initial begin
     tp_index      = 0;
     tp_received   = 0;
@@ -311,6 +320,7 @@ module trg_top_tb;
     tp_lenient    = 1'b0;
     latency_mode  = 0;
     latency_limit = 0;
+    latency_row   = 0;
     latency_worst = '{0, 0, 0};
     latency_count = '{0, 0, 0};
     latency_over  = '{0, 0, 0};
@@ -362,6 +372,21 @@ module trg_top_tb;
             if (latency > latency_limit) begin
               latency_over[latency_mode]++;
               latency_bound[latency_mode] = latency_limit;
+            end
+          end else if (latency_mode == 3 || latency_mode == 4) begin
+            if (!row_count.exists(latency_row)) begin
+              row_count[latency_row] = 0;
+              row_worst[latency_row] = 0;
+              row_over[latency_row]  = 0;
+            end
+            row_mode[latency_row]  = latency_mode;
+            row_limit[latency_row] = latency_limit;
+            row_count[latency_row]++;
+            if (latency > row_worst[latency_row]) begin
+              row_worst[latency_row] = int'(latency);
+            end
+            if (latency > latency_limit) begin
+              row_over[latency_row]++;
             end
           end
         end
@@ -805,6 +830,7 @@ module trg_top_tb;
         OP_LATENCY: begin
           latency_mode  = argument;
           latency_limit = int'(op[31:0]);
+          latency_row   = int'(op[95:80]);
         end
         OP_LATENCY_SHOW: begin
           if (latency_count[1] == 0 || latency_count[2] == 0) begin
@@ -819,6 +845,21 @@ module trg_top_tb;
               fail($sformatf("%0s ticks: %0d of %0d primitives over %0d cycles after the last word, worst %0d",
                              mode == 2 ? "crowded" : "sparse", latency_over[mode], latency_count[mode],
                              latency_bound[mode], latency_worst[mode]));
+            end
+          end
+        end
+        OP_LATENCY_ROWS: begin
+          if (row_count.num() == 0) begin
+            fail("no row of the review timed");
+          end
+          foreach (row_count[row]) begin
+            $display("FIGURE tp_latency_rv%0d_cycles %0d", row, row_worst[row]);
+            if (row_over[row] != 0 && row_mode[row] == 4) begin
+              $display("outside: rv%0d, outside the statement of the limits: %0d of %0d primitives over %0d cycles after the last word, worst %0d",
+                       row, row_over[row], row_count[row], row_limit[row], row_worst[row]);
+            end else if (row_over[row] != 0) begin
+              fail($sformatf("rv%0d: %0d of %0d primitives over %0d cycles after the last word, worst %0d", row,
+                             row_over[row], row_count[row], row_limit[row], row_worst[row]));
             end
           end
         end
