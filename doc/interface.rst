@@ -50,11 +50,12 @@ The APB slave follows the AMBA APB protocol with wait states. ``apb_pready`` is 
 performed the access, and high for one ``pclk`` cycle to end it. An access takes about 8 ``pclk`` cycles, or longer when it
 reaches a partition or waits for an earlier access to finish.
 
-A hit's candidates are counted in the window within fixed latencies while the four streams are aligned, no port holds
-a transfer back and no candidate of an earlier hit still waits in its partition or the merger. Each hit's first
-candidate is merged at most 17 cycles after the hit is taken at ``hitN_*``, and its fourth at most 20, also when all
-four modules take a hit with four candidates in the same cycle. A tick's trigger primitive is valid at ``tp_*`` at
-most 23 cycles after its last hit is taken (*nemophila-trg implementation plan*, section Latency and throughput).
+A hit's candidates are counted in the window within fixed latencies while the four streams are aligned, no port holds a
+transfer back and no candidate of an earlier hit still waits in its partition or the merger, other than one candidate on
+each of at most two modules from the last word of the tick before. Each hit's first candidate is merged at most 17
+cycles after the hit is taken at ``hitN_*``, and its fourth at most 20, also when all four modules take a hit with four
+candidates in the same cycle. A tick's trigger primitive is valid at ``tp_*`` at most 23 cycles after its last hit is
+taken (*nemophila-trg implementation plan*, section Latency and throughput).
 
 Partition ports (``trg_matcher``)
 ---------------------------------
