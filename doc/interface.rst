@@ -141,7 +141,10 @@ case                                              outcome
 ================================================= ==========================================================================
 table, dead mask, threshold or frame height       A hit taken after ``cfg_ack`` sees the new value. A hit taken before the
 write against hits                                request reached the partition and still in flight may see the old or the
-                                                  new value; the order is free for those hits only.
+                                                  new value; the order is free for those hits only. A dead-mask write may
+                                                  reach such a hit between the test of its own channel and the test of its
+                                                  crossings, or between two of its passes (``LANES`` below 4), so that the
+                                                  hit sees it in part.
 two hits on one channel, any spacing              The later hit sees every update of the earlier one, as if hits were
                                                   processed one at a time.
 dump against recording                            Records merged from the cycle in which the core performs the DUMP write
