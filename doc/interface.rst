@@ -84,7 +84,9 @@ port                dir   bits  use
 =================== ===== ===== ========================================================
 
 At most one configuration request is outstanding. The acknowledge follows the request by at least 2 cycles. A write has
-taken effect for every hit taken at ``hit_*`` after the cycle of ``cfg_ack``.
+taken effect for every hit taken at ``hit_*`` after the cycle of ``cfg_ack``. The partition leaves reset at the second
+rising edge of ``clk`` after ``rst_n`` rises. A ``cfg_req`` sampled at that edge or an earlier one is ignored, with no
+``cfg_ack``.
 
 Block registers
 ---------------
