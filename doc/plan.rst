@@ -529,9 +529,11 @@ The merger passes ticks that no stream carries without a cycle each, once every 
 Merger). Release 1.1 passed them one a cycle, and with ticks three apart its merger took 4 to 5 cycles, so the fourth
 candidate of a crowded hit came at 21 to 22 cycles (run trg_top/035). The top bench measures at the trigger primitive
 port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The merger takes two
-candidates a cycle while at least two modules offer one, in a cycle that closes a tick too, where the candidates of
-the next tick count. Saturated, four modules give 149.8 merged candidates a tick with even loads and 147.3 with
-independent random loads, against 147.9 and 145.7 for release 2.0 (design review RV36). The throughput workload keeps the candidate load below 0.5 per hit.
+candidates a cycle while at least two modules offer one, in a cycle that closes a tick too, where the candidates of the
+next tick count. Saturated, four modules give 149.8 merged candidates a tick with even loads and 147.3 with independent
+random loads, against 147.9 and 145.7 for release 2.0 (design review RV36). With random channels, the rate of 75 hits
+per tick holds up to 0.35 candidates per hit on average. Above that, candidates come in bursts beyond the merger's two a
+cycle, which lowers the rate. The top's throughput workload gives 0.23 candidates per hit.
 
 A collection hit takes one cycle and gives at most one candidate, so collection hits leave the rate of 75 hits per tick as
 it is, and add at most one candidate per hit to the emitter and the merger. Its candidate follows the same stages as the first
