@@ -108,11 +108,11 @@ bits     field      meaning
 11:0     charge     integrated charge
 ======== ========== ===========================================================
 
-Every stream carries each tick in order, and every tick ends with a word whose ``last`` is set, so an end of tick costs no
-cycle. A tick with no hits is one word with ``empty`` and ``last`` set. Within a tick, words come in ascending channel order,
-so every collection hit comes before the induction hits of its tick. Tick *a* is later than tick *b* when (a - b) mod 2^16
-lies from 1 to 32767. Tick *a* has reached tick *b* when it is *b* or later than *b*. Of two ticks exactly 32,768 apart
-neither is later, so neither has reached the other.
+Every stream carries its ticks in order, and may leave out ticks. Every tick that it carries ends with a word whose
+``last`` is set, so an end of tick costs no cycle. A tick with no hits is one word with ``empty`` and ``last`` set. Within
+a tick, words come in ascending channel order, so every collection hit comes before the induction hits of its tick. Tick
+*a* is later than tick *b* when (a - b) mod 2^16 lies from 1 to 32767. Tick *a* has reached tick *b* when it is *b* or
+later than *b*. Of two ticks exactly 32,768 apart neither is later, so neither has reached the other.
 
 Candidate word (64 bits), on the partition's candidate port:
 
