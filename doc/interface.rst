@@ -83,9 +83,9 @@ port                dir   bits  use
 ``scan_out``        out   4     scan chain outputs
 =================== ===== ===== ========================================================
 
-At most one configuration request is outstanding. The acknowledge follows the request by at least 2 cycles. A write has
-taken effect for every hit taken at ``hit_*`` after the cycle of ``cfg_ack``. The partition leaves reset at the second
-rising edge of ``clk`` after ``rst_n`` rises. A ``cfg_req`` sampled at that edge or an earlier one is ignored, with no
+At most one configuration request is outstanding. The acknowledge follows the request by at least 2 cycles. Every hit
+taken at ``hit_*`` after the cycle of ``cfg_req`` sees the written value. The partition leaves reset at the second rising
+edge of ``clk`` after ``rst_n`` rises. A ``cfg_req`` sampled at that edge or an earlier one is ignored, with no
 ``cfg_ack``.
 
 Block registers
@@ -141,12 +141,11 @@ Requests that meet
 ================================================= ==========================================================================
 case                                              outcome
 ================================================= ==========================================================================
-table, dead mask, threshold or frame height       A hit taken after ``cfg_ack`` sees the new value. A hit taken before the
-write against hits                                request reached the partition and still in flight may see the old or the
-                                                  new value; the order is free for those hits only. A dead-mask write may
-                                                  reach such a hit between the test of its own channel and the test of its
-                                                  crossings, or between two of its passes (``LANES`` below 4), so that the
-                                                  hit sees it in part.
+table, dead mask, threshold or frame height       A hit taken after the cycle of ``cfg_req`` sees the new value. An earlier
+write against hits                                hit still in flight may see the old or the new value, and the order is
+                                                  free for those hits only. A dead-mask write may reach such a hit between
+                                                  the test of its own channel and the test of its crossings, or between two
+                                                  of its passes (``LANES`` below 4), so that the hit sees it in part.
 two hits on one channel, any spacing              The later hit sees every update of the earlier one, as if hits were
                                                   processed one at a time.
 dump against recording                            Records merged from the cycle in which the core performs the DUMP write
@@ -172,7 +171,8 @@ stream ticks exactly 32,768 apart                 Neither has reached the other.
                                                   ticks.
 CTRL write leaving no stream taking part          No tick closes and no trigger primitive is issued until a stream takes
                                                   part again. The window counts stay, unless the merger then moves to a join
-                                                  tick other than 1 to 15 ticks ahead.
+                                                  tick other than 1 to 15 ticks ahead. A join tick equal to the merger's
+                                                  tick is no move and keeps the counts.
 CTRL write disabling a stream                     its queued words are discarded at once, and its candidates from then on
 APB access during a core reset                    ends with ``PSLVERR`` and read data 0, and changes nothing
 APB access in flight when a core reset starts     ends with ``PSLVERR`` and read data 0; a write may or may not have taken

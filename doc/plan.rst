@@ -169,8 +169,8 @@ point, the extract stage, in stream order. There each word, in this order:
 #. Closes the previous tick. When the word's tick is later than the current tick *T* and tick *T* has not ended, the
    partition first emits the end-of-tick marker of *T* and counts an order error.
 #. Rolls the window. *T* is the tick of the last word that passed. A word of a later tick *t* shifts the window by
-   (t - T) mod 2^16 ticks, so masks older than *t* - 2 are cleared, and *T* becomes *t*. A word of an earlier tick counts as
-   an order error and is processed as if it were of tick *T*.
+   (t - T) mod 2^16 ticks, so masks older than *t* - 2 are cleared, and *T* becomes *t*. A word of an earlier tick or of
+   tick *T* + 32,768 counts as an order error and is processed as if it were of tick *T*.
 #. Is tested against the window as it stands, by the lanes if it is a U or V hit, or by the collection test if it is a
    collection hit.
 #. Sets its own bit in the mask of tick *T*, if it is a hit. Other words change no mask.
@@ -186,8 +186,9 @@ count. It is still counted in ``WORDS``. The next word of a later tick opens tha
 
 The first word after reset, and a word with the join flag, start the stream afresh. Such a word clears the window and the
 vote scorer's half flags, so every vote reads as fully decayed, and sets *T* to its own tick without a roll. It skips
-step 1 and the discard rule, counts no order error for its tick, and is then processed by steps 3 to 5. A stream that was
-disabled for longer than half the tick period therefore rejoins without reading its new ticks as earlier ones.
+step 1 and the discard rule and is then processed by steps 3 to 5. It counts no order error for its tick or its channel
+order, though a channel of 640 or more still counts one. A stream that was disabled for longer than half the tick period
+therefore rejoins without reading its new ticks as earlier ones.
 
 The intake keeps the hit masks of ticks *T*, *T* - 1 and *T* - 2 (three masks of 640 bits) and the dead-channel mask (640 bits,
 set by configuration). A channel *fires in the window* when its bit is set in any of the three masks.
@@ -304,11 +305,12 @@ bits     field    meaning
 
 Every U or V hit updates its channel's entry once, after all its passes. A vote halves each tick. The decayed vote of a
 slot at tick *T* is vote >> min(age, 5), where age = (T - stamp) mod 4096. Each channel has two flags that mark an update
-in the current half and the previous half of the stamp period (a half is 2048 ticks, numbered by tick bits 15:11). When a
-word's tick falls in a later half than the previous word's, the flags shift by one half, or are all cleared when two or more
-halves have passed. An entry with neither flag set reads as fully decayed, all votes 0. The update writes, for each slot,
-min(decayed + 4, 31) if the slot's segment gave a candidate and the decayed vote otherwise, with the stamp of tick *T*, and sets
-the channel's current-half flag. The candidate's ``vote`` field is the slot's new vote.
+in the current half and the previous half of the stamp period (a half is 2048 ticks, numbered by tick bits 15:11). When
+the tick *T* of a word at the ordering point falls in a later half than that of the previous word there, the flags shift
+by one half, or are all cleared when two or more halves have passed. A discarded word leaves the flags as they are. An
+entry with neither flag set reads as fully decayed, all votes 0. The update writes, for each slot, min(decayed + 4, 31) if
+the slot's segment gave a candidate and the decayed vote otherwise, with the stamp of tick *T*, and sets the channel's
+current-half flag. The candidate's ``vote`` field is the slot's new vote.
 
 The update is a read-modify-write in one stage. Its base entry is the previous stage's result when the hit one ahead had the
 same plane and channel, else the newest match among the last four write-backs, else the SRAM word. The SRAM returns a
