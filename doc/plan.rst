@@ -108,11 +108,11 @@ bits     field      meaning
 11:0     charge     integrated charge
 ======== ========== ===========================================================
 
-Every stream carries each tick in order, and every tick ends with a word whose ``last`` is set, so an end of tick costs no
-cycle. A tick with no hits is one word with ``empty`` and ``last`` set. Within a tick, words come in ascending channel order,
-so every collection hit comes before the induction hits of its tick. Tick *a* is later than tick *b* when (a - b) mod 2^16
-lies from 1 to 32767. Tick *a* has reached tick *b* when it is *b* or later than *b*. Of two ticks exactly 32,768 apart
-neither is later, so neither has reached the other.
+Every stream carries its ticks in order, and may leave out ticks. Every tick that it carries ends with a word whose
+``last`` is set, so an end of tick costs no cycle. A tick with no hits is one word with ``empty`` and ``last`` set. Within
+a tick, words come in ascending channel order, so every collection hit comes before the induction hits of its tick. Tick
+*a* is later than tick *b* when (a - b) mod 2^16 lies from 1 to 32767. Tick *a* has reached tick *b* when it is *b* or
+later than *b*. Of two ticks exactly 32,768 apart neither is later, so neither has reached the other.
 
 Candidate word (64 bits), on the partition's candidate port:
 
@@ -169,8 +169,8 @@ point, the extract stage, in stream order. There each word, in this order:
 #. Closes the previous tick. When the word's tick is later than the current tick *T* and tick *T* has not ended, the
    partition first emits the end-of-tick marker of *T* and counts an order error.
 #. Rolls the window. *T* is the tick of the last word that passed. A word of a later tick *t* shifts the window by
-   (t - T) mod 2^16 ticks, so masks older than *t* - 2 are cleared, and *T* becomes *t*. A word of an earlier tick counts as
-   an order error and is processed as if it were of tick *T*.
+   (t - T) mod 2^16 ticks, so masks older than *t* - 2 are cleared, and *T* becomes *t*. A word of an earlier tick or of
+   tick *T* + 32,768 counts as an order error and is processed as if it were of tick *T*.
 #. Is tested against the window as it stands, by the lanes if it is a U or V hit, or by the collection test if it is a
    collection hit.
 #. Sets its own bit in the mask of tick *T*, if it is a hit. Other words change no mask.
@@ -186,8 +186,9 @@ count. It is still counted in ``WORDS``. The next word of a later tick opens tha
 
 The first word after reset, and a word with the join flag, start the stream afresh. Such a word clears the window and the
 vote scorer's half flags, so every vote reads as fully decayed, and sets *T* to its own tick without a roll. It skips
-step 1 and the discard rule, counts no order error for its tick, and is then processed by steps 3 to 5. A stream that was
-disabled for longer than half the tick period therefore rejoins without reading its new ticks as earlier ones.
+step 1 and the discard rule and is then processed by steps 3 to 5. It counts no order error for its tick or its channel
+order, though a channel of 640 or more still counts one. A stream that was disabled for longer than half the tick period
+therefore rejoins without reading its new ticks as earlier ones.
 
 The intake keeps the hit masks of ticks *T*, *T* - 1 and *T* - 2 (three masks of 640 bits) and the dead-channel mask (640 bits,
 set by configuration). A channel *fires in the window* when its bit is set in any of the three masks.
@@ -304,11 +305,12 @@ bits     field    meaning
 
 Every U or V hit updates its channel's entry once, after all its passes. A vote halves each tick. The decayed vote of a
 slot at tick *T* is vote >> min(age, 5), where age = (T - stamp) mod 4096. Each channel has two flags that mark an update
-in the current half and the previous half of the stamp period (a half is 2048 ticks, numbered by tick bits 15:11). When a
-word's tick falls in a later half than the previous word's, the flags shift by one half, or are all cleared when two or more
-halves have passed. An entry with neither flag set reads as fully decayed, all votes 0. The update writes, for each slot,
-min(decayed + 4, 31) if the slot's segment gave a candidate and the decayed vote otherwise, with the stamp of tick *T*, and sets
-the channel's current-half flag. The candidate's ``vote`` field is the slot's new vote.
+in the current half and the previous half of the stamp period (a half is 2048 ticks, numbered by tick bits 15:11). When
+the tick *T* of a word at the ordering point falls in a later half than that of the previous word there, the flags shift
+by one half, or are all cleared when two or more halves have passed. A discarded word leaves the flags as they are. An
+entry with neither flag set reads as fully decayed, all votes 0. The update writes, for each slot, min(decayed + 4, 31) if
+the slot's segment gave a candidate and the decayed vote otherwise, with the stamp of tick *T*, and sets the channel's
+current-half flag. The candidate's ``vote`` field is the slot's new vote.
 
 The update is a read-modify-write in one stage. Its base entry is the previous stage's result when the hit one ahead had the
 same plane and channel, else the newest match among the last four write-backs, else the SRAM word. The SRAM returns a
@@ -499,13 +501,13 @@ sustained merged candidates, all modules                                   148 p
 The latency figures hold for every hit while, at the block's ports, every enabled stream carries the same ticks and
 presents the first word of each tick in the same cycle, ``tp_ready`` is high and no dump runs. That includes the first
 tick after reset and after a join, a tick reached by a pass, a tick of markers alone, and a crowded tick in the cycle
-after a tick whose last word gives a candidate. A crowded tick is one in which all four modules take a hit that gives
-four candidates, and the merger then holds the partitions' candidate ports back for a few cycles. A partition emits one
-candidate a cycle, so a hit's candidates wait behind those of earlier hits that its partition still holds. With hits in
-consecutive cycles that each give four candidates, that queue and the latency grow by three cycles a hit, and only the
-throughput figures apply. While an enabled stream waits for its join, the merger passes ticks one a cycle, and the
-statement does not hold (review row RV28). The merger takes two candidates a cycle from a rotating start among the
-modules of the tick.
+after a tick whose last word gives one candidate on each of at most two modules. A crowded tick is one in which all four
+modules take a hit that gives four candidates, and the merger then holds the partitions' candidate ports back for a few
+cycles. A partition emits one candidate a cycle, so a hit's candidates wait behind those of earlier hits that its
+partition still holds, and more candidates from that last word hold the crowded tick back. With hits in consecutive
+cycles that each give four candidates, that queue and the latency grow by three cycles a hit, and only the throughput
+figures apply. While an enabled stream waits for its join, the merger passes ticks one a cycle, and the statement does
+not hold (review row RV28). The merger takes two candidates a cycle from a rotating start among the modules of the tick.
 
 ========================================================= ====== ====================================================
 part of the path                                          cycles stages
@@ -529,9 +531,11 @@ The merger passes ticks that no stream carries without a cycle each, once every 
 Merger). Release 1.1 passed them one a cycle, and with ticks three apart its merger took 4 to 5 cycles, so the fourth
 candidate of a crowded hit came at 21 to 22 cycles (run trg_top/035). The top bench measures at the trigger primitive
 port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The merger takes two
-candidates a cycle while at least two modules offer one, in a cycle that closes a tick too, where the candidates of
-the next tick count. Saturated, four modules give 149.8 merged candidates a tick with even loads and 147.3 with
-independent random loads, against 147.9 and 145.7 for release 2.0 (design review RV36). The throughput workload keeps the candidate load below 0.5 per hit.
+candidates a cycle while at least two modules offer one, in a cycle that closes a tick too, where the candidates of the
+next tick count. Saturated, four modules give 149.8 merged candidates a tick with even loads and 147.3 with independent
+random loads, against 147.9 and 145.7 for release 2.0 (design review RV36). With random channels, the rate of 75 hits
+per tick holds up to 0.35 candidates per hit on average. Above that, candidates come in bursts beyond the merger's two a
+cycle, which lowers the rate. The top's throughput workload gives 0.23 candidates per hit.
 
 A collection hit takes one cycle and gives at most one candidate, so collection hits leave the rate of 75 hits per tick as
 it is, and add at most one candidate per hit to the emitter and the merger. Its candidate follows the same stages as the first
