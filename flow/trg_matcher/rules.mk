@@ -18,6 +18,9 @@ MATCHER_ROUTE_SETTINGS := THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RO
 MATCHER_FINAL := $(MATCHER)/final/trg_matcher
 MATCHER_SPEFS := $(foreach corner,slow typ fast,$(MATCHER_FINAL)_$(corner).spef)
 MATCHER_RTL_TREE := $(shell git rev-parse --verify --quiet $(MATCHER_COMMIT):rtl)
+# The stamp holds the partition's own sources, so an edit of the top's RTL leaves the partition as it is.
+MATCHER_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/trg_matcher.json"))["files"]))')
+MATCHER_RTL_SUM := $(shell git ls-tree $(MATCHER_COMMIT) $(MATCHER_RTL_FILES) | sha256sum | cut -c1-40)
 MATCHER_RTL_COPY := $(MATCHER)/rtl_commit
 
 .PHONY: synth-trg_matcher floorplan-trg_matcher place-trg_matcher cts-trg_matcher route-trg_matcher \
@@ -33,7 +36,7 @@ views-trg_matcher: $(MATCHER)/views/trg_matcher.lef
 
 # synthesis, from a copy of the committed rtl folder
 $(MATCHER)/synth/inputs.sha: force
-	$(call stamp,$(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),MATCHER_RTL_TREE SYNTH_EFFORT SYNTH_DONT_USE THREADS)
+	$(call stamp,$(MATCHER_FLOW_SDC) tools/synth.tcl $(SLOW_LIB_FILES),MATCHER_RTL_SUM SYNTH_EFFORT SYNTH_DONT_USE THREADS)
 
 $(MATCHER_NETLIST): SYNTH_TOP = trg_matcher
 $(MATCHER_NETLIST): SYNTH_FILES = $(MATCHER_RTL_COPY)/trg_matcher.sv
