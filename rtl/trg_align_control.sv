@@ -14,11 +14,14 @@ module trg_align_control (
   input  logic [3:0][15:0] next_tick,
   input  logic [3:0]       taking,
   input  logic [3:0][8:0]  discarded,
+  input  logic [3:0][15:0] floor_tick,
+  input  logic [3:0]       floor_valid,
   output logic [3:0]       keep,
   output logic [3:0]       joining,
   output logic [3:0]       flush,
   output logic [15:0]      release_tick,
   output logic             release_valid,
+  output logic [3:0]       hold,
 
   output logic [3:0]       joined,
   output logic [3:0][15:0] stream_join_tick,
@@ -269,7 +272,7 @@ module trg_align_control (
     end else begin
       bound_stale <= ctrl_write | (first_join & (|(waiting_first & ~first_candidates)));
       for (int s = 0; s < 4; s++) begin
-        if (bound_follows[s]) begin
+        if (bound_follows[s] && !hold[s]) begin
           bound[s] <= next_tick[s];
         end else if (!bound_valid[s] || bound_discard[s]) begin
           bound[s] <= join_previous;
@@ -277,6 +280,48 @@ module trg_align_control (
         bound_valid[s] <= enabled[s] & (bound_follows[s] | (waiting[s] & join_set));
       end
     end
+  end
+
+  // A stream whose latest tick lies half the tick period or more past its floor, the earlier of
+  // the release tick and its oldest queued word, is held: its bound stays, it counts as having
+  // started only the ticks up to half a period past the floor, and it takes no word until the
+  // floor has moved on. Each compare of a queued word with the release tick, and of two bounds,
+  // then lies within half the period. A bound moves only while it is not held, by less than half
+  // the period, so it never lies a whole period past the floor, and the word taken in the cycle
+  // that the hold starts waits in the port register. The floor is a cycle old, which only lowers
+  // it, and it is used once the stream's bound has been in the release tick that it reads.
+  logic [3:0][15:0] floor_held;
+  logic [3:0][15:0] cap;
+  logic [3:0]       floor_ready;
+  logic [3:0]       bound_before;
+  logic [3:0][15:0] capped;
+  logic             release_known;
+
+  for (genvar s = 0; s < 4; s++) begin : g_hold
+    logic        floor_earlier;
+    logic [15:0] floor;
+    logic [15:0] lead;
+
+    assign floor_earlier = floor_valid[s] & later(release_tick, floor_tick[s]);
+    assign floor = floor_earlier ? floor_tick[s] : release_tick;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        floor_held[s] <= '0;
+        cap[s] <= '0;
+        floor_ready[s] <= 1'b0;
+        bound_before[s] <= 1'b0;
+      end else begin
+        floor_held[s] <= floor;
+        cap[s] <= floor + 16'h7fff;
+        floor_ready[s] <= bound_valid[s] & bound_before[s] & release_known;
+        bound_before[s] <= bound_valid[s];
+      end
+    end
+
+    assign lead = bound[s] - floor_held[s];
+    assign hold[s] = floor_ready[s] & lead[15];
+    assign capped[s] = hold[s] ? cap[s] : bound[s];
   end
 
   // Bounds 32,768 apart are all selected, and then no tick has been reached by every stream, so
@@ -287,13 +332,13 @@ module trg_align_control (
     for (int i = 0; i < 4; i++) begin
       slowest_select[i] = bound_valid[i];
       for (int j = 0; j < 4; j++) begin
-        if (j != i && bound_valid[j] && later(bound[i], bound[j])) begin
+        if (j != i && bound_valid[j] && later(capped[i], capped[j])) begin
           slowest_select[i] = 1'b0;
         end
       end
       if (slowest_select[i]) begin
-        slowest = slowest | bound[i];
-        slowest_common = slowest_common & bound[i];
+        slowest = slowest | capped[i];
+        slowest_common = slowest_common & capped[i];
       end
     end
   end
@@ -302,9 +347,11 @@ module trg_align_control (
     if (!rst_n) begin
       release_tick <= '0;
       release_valid <= 1'b0;
+      release_known <= 1'b0;
     end else begin
       release_tick <= slowest;
       release_valid <= release_ready & ~first_stale;
+      release_known <= |bound_valid;
     end
   end
 

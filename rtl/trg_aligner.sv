@@ -18,6 +18,13 @@ module trg_aligner (
   input  logic        flush,
   input  logic [15:0] release_tick,
   input  logic        release_valid,
+  input  logic        hold,
+  input  logic        starved,
+  input  logic [15:0]  merge_tick,
+  output logic [15:0] floor_tick,
+  output logic        floor_valid,
+  output logic        sent_end,
+  output logic        sent_open,
   output logic [8:0]  discarded,
 
   output logic        sram_enable,
@@ -143,9 +150,45 @@ module trg_aligner (
     .count      (fifo_count)
   );
 
-  assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]);
+  // A word of a tick later than the merger's goes at once when the merger waits on its module with
+  // nothing at the module's port. The merger then learns that the stream left out the ticks in
+  // between, where waiting for the other streams to start the word's tick could stop the block.
+  assign released = (release_valid & has_reached(release_tick, fifo_head_data[45:30]))
+                  | (starved & later(fifo_head_data[45:30], merge_tick));
   assign fifo_pop = fifo_head_valid & released & out_ready & ~flush;
   assign fifo_room = ~fifo_count[3] | fifo_pop;
+
+  // oldest word that may still be compared with the release tick, the head or else the last word
+  // that left, as every queued word is of that tick or later
+  logic [15:0] left_tick;
+  logic        left_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_tick <= '0;
+      left_valid <= 1'b0;
+    end else if (flush) begin
+      left_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      left_tick <= fifo_head_data[45:30];
+      left_valid <= 1'b1;
+    end
+  end
+
+  // words that end a tick, each of which gives one marker from the partition, and a tick begun
+  // but not ended
+  assign sent_end = fifo_pop & (fifo_head_data[47] | fifo_head_data[46]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_open <= 1'b0;
+    end else if (fifo_pop) begin
+      sent_open <= ~(fifo_head_data[47] | fifo_head_data[46]);
+    end
+  end
+
+  assign floor_tick = fifo_head_valid ? fifo_head_data[45:30] : left_tick;
+  assign floor_valid = fifo_head_valid | left_valid;
 
   // spill fifo in the sram
   logic        drain;
@@ -205,12 +248,30 @@ module trg_aligner (
   assign spill_count_discarded = spill_count - 9'(spill_read);
   assign spill_write_pointer_kept = kept_to_sram ? spill_write_pointer + 1'b1 : spill_write_pointer;
 
+  // A drain ends once its output has been held with the fifo full for 256 cycles, longer than
+  // any lead that the queues hold takes to pass. The stream then takes words into the sram again,
+  // since a source may hold back the other streams' next tick until this one finishes its own.
+  logic       drain_blocked;
+  logic [7:0] held_cycles;
+
+  assign drain_blocked = ~fifo_pop & (reserved >= 4'd8) & (&held_cycles);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_cycles <= '0;
+    end else if (!drain || fifo_pop || flush) begin
+      held_cycles <= '0;
+    end else if (!(&held_cycles)) begin
+      held_cycles <= held_cycles + 1'b1;
+    end
+  end
+
   always_comb begin
     drain_next = drain;
     if (flush) begin
       drain_next = 1'b0;
     end else if (drain) begin
-      drain_next = ~(spill_empty & ~read_issued & ~capture_valid);
+      drain_next = ~(spill_empty & ~read_issued & ~capture_valid) & ~drain_blocked;
     end else begin
       drain_next = ~spill_empty & fifo_pop;
     end
@@ -242,7 +303,7 @@ module trg_aligner (
       end
       read_issued <= spill_read;
       capture_valid <= read_issued;
-      hit_ready <= keep ? ~drain_next & (spill_count_kept < 9'd255) : ~drain_next & (spill_count_discarded < 9'd255);
+      hit_ready <= ~hold & (keep ? ~drain_next & (spill_count_kept < 9'd255) : ~drain_next & (spill_count_discarded < 9'd255));
     end
   end
 

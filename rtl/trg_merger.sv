@@ -21,6 +21,10 @@ module trg_merger (
   output logic             clear,
   output logic [15:0]      close_tick,
   output logic [3:0]       taken,
+  input  logic [3:0]       sent_end,
+  input  logic [3:0]       sent_open,
+  output logic [3:0]       starved,
+  output logic [15:0]      merge_tick,
   output logic [1:0]       record_valid,
   output logic [1:0][63:0] record_data
 );
@@ -100,6 +104,7 @@ module trg_merger (
   logic [3:0]       early;
   logic [3:0]       leap_marker;
   logic [3:0]       next_ready;
+  logic [3:0]       drained;
   logic [15:0]      tick_following;
   logic             finishing;
   logic             advance;
@@ -110,6 +115,7 @@ module trg_merger (
   logic             move_now;
 
   assign tick_following = tick + 1'b1;
+  assign merge_tick = tick;
 
   for (genvar m = 0; m < 4; m++) begin : g_input
     logic        in_take;
@@ -188,6 +194,27 @@ module trg_merger (
         cand_ready[m] <= (3'(count) + 3'(cand_ready[m])) <= 3'd2;
       end
     end
+
+    // Ticks sent to the partition whose markers have not come back. Once none is left and no
+    // tick is begun, an empty port means that the module has nothing before its stream's next
+    // word. A stream that breaks the word order can make the partition add or drop a marker, so
+    // the count holds at zero and at its top.
+    logic [9:0] ticks_out;
+    logic       marker_in;
+
+    assign marker_in = in_take & cand_data[m][63];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ticks_out <= '0;
+      end else if (sent_end[m] && !marker_in && !(&ticks_out)) begin
+        ticks_out <= ticks_out + 1'b1;
+      end else if (!sent_end[m] && marker_in && ticks_out != '0) begin
+        ticks_out <= ticks_out - 1'b1;
+      end
+    end
+
+    assign drained[m] = (ticks_out == '0) & ~sent_open[m] & ~sent_end[m] & ~in_take;
 
     // head classes against the tick being merged
     assign head_tick = head_data[m][62:47];
@@ -496,7 +523,9 @@ module trg_merger (
       clear <= 1'b0;
       taken <= '0;
       record_valid <= '0;
+      starved <= '0;
     end else begin
+      starved <= participating & ~head_valid & drained;
       close <= close_now;
       step <= step_now | jump_now;
       clear <= clear_now;

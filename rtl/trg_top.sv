@@ -184,6 +184,13 @@ module trg_top (
   logic [3:0][8:0]  discarded;
   logic [15:0]      release_tick;
   logic             release_valid;
+  logic [3:0]       starved;
+  logic [3:0]       hold;
+  logic [15:0]      merge_tick;
+  logic [3:0]       sent_end;
+  logic [3:0]       sent_open;
+  logic [3:0][15:0] floor_tick;
+  logic [3:0]       floor_valid;
   logic [3:0]       joined;
   logic [3:0][15:0] stream_join_tick;
   logic [3:0]       aln_enable;
@@ -216,11 +223,14 @@ module trg_top (
     .next_tick        (next_tick),
     .taking           (taking),
     .discarded        (discarded),
+    .floor_tick       (floor_tick),
+    .floor_valid      (floor_valid),
     .keep             (keep),
     .joining          (joining),
     .flush            (flush),
     .release_tick     (release_tick),
     .release_valid    (release_valid),
+    .hold             (hold),
     .joined           (joined),
     .stream_join_tick (stream_join_tick),
     .join_tick        (join_tick),
@@ -247,6 +257,13 @@ module trg_top (
     .flush         (flush[0]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
+    .hold          (hold[0]),
+    .starved       (starved[0]),
+    .merge_tick    (merge_tick),
+    .floor_tick    (floor_tick[0]),
+    .sent_end      (sent_end[0]),
+    .sent_open     (sent_open[0]),
+    .floor_valid   (floor_valid[0]),
     .discarded     (discarded[0]),
     .sram_enable   (aln_enable[0]),
     .sram_write    (aln_write[0]),
@@ -276,6 +293,13 @@ module trg_top (
     .flush         (flush[1]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
+    .hold          (hold[1]),
+    .starved       (starved[1]),
+    .merge_tick    (merge_tick),
+    .floor_tick    (floor_tick[1]),
+    .sent_end      (sent_end[1]),
+    .sent_open     (sent_open[1]),
+    .floor_valid   (floor_valid[1]),
     .discarded     (discarded[1]),
     .sram_enable   (aln_enable[1]),
     .sram_write    (aln_write[1]),
@@ -305,6 +329,13 @@ module trg_top (
     .flush         (flush[2]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
+    .hold          (hold[2]),
+    .starved       (starved[2]),
+    .merge_tick    (merge_tick),
+    .floor_tick    (floor_tick[2]),
+    .sent_end      (sent_end[2]),
+    .sent_open     (sent_open[2]),
+    .floor_valid   (floor_valid[2]),
     .discarded     (discarded[2]),
     .sram_enable   (aln_enable[2]),
     .sram_write    (aln_write[2]),
@@ -334,6 +365,13 @@ module trg_top (
     .flush         (flush[3]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
+    .hold          (hold[3]),
+    .starved       (starved[3]),
+    .merge_tick    (merge_tick),
+    .floor_tick    (floor_tick[3]),
+    .sent_end      (sent_end[3]),
+    .sent_open     (sent_open[3]),
+    .floor_valid   (floor_valid[3]),
     .discarded     (discarded[3]),
     .sram_enable   (aln_enable[3]),
     .sram_write    (aln_write[3]),
@@ -516,6 +554,10 @@ module trg_top (
     .clear            (clear),
     .close_tick       (close_tick),
     .taken            (taken),
+    .sent_end         (sent_end),
+    .sent_open        (sent_open),
+    .starved          (starved),
+    .merge_tick       (merge_tick),
     .record_valid     (record_valid),
     .record_data      (record_data)
   );
