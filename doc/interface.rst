@@ -170,7 +170,9 @@ CTRL write leaving no stream taking part          No tick closes and no trigger 
 CTRL write disabling a stream                     its queued words are discarded at once, and its candidates from then on
 APB access during a core reset                    ends with ``PSLVERR`` and read data 0, and changes nothing
 APB access in flight when a core reset starts     ends with ``PSLVERR`` and read data 0; a write may or may not have taken
-                                                  effect
+                                                  effect. A reset that starts less than two ``pclk`` cycles before
+                                                  ``PREADY`` would rise, or later, lets the access end normally with its
+                                                  read data.
 ``presetn`` during an APB access                  the access takes effect whole or not at all; the first access after
                                                   ``presetn`` waits until the old one has finished in the core
 simultaneous CTRL write and stream words          the write acts between two cycles; words taken before it follow the old

@@ -543,7 +543,10 @@ Resets
 A core reset (``rst_n``) alone clears the core domain of both levels: masks, votes (by the 256-cycle clear), queues,
 aligner, merger, window, record count and the core registers. While the core is in reset, no ``hitN_ready``,
 ``tp_valid`` or ``rec_valid`` is high, and an APB access to any core register ends with ``PSLVERR``. An APB access in
-flight when the core reset starts also ends with ``PSLVERR`` and read data 0.
+flight when the core reset starts also ends with ``PSLVERR`` and read data 0, unless the reset starts too late for the
+APB side to see it (*nemophila-trg interface*, section Requests that meet). The APB side answers two ``pclk`` cycles after
+the acknowledge arrives, so that its synchronizers show a reset that cleared the acknowledge while it crossed. The core
+reset does not clear the read data, which no access loads before the request falls.
 
 An APB reset (``presetn``) alone clears the APB slave and changes no core register. An access that ``presetn`` interrupts
 may take effect in the core, whole and with its own address and data, or not at all. After ``presetn``, ``PREADY`` stays

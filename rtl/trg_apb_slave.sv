@@ -93,12 +93,26 @@ module trg_apb_slave (
   end
 
   // response
-  logic response_clk;
-  logic finish;
-  logic fail;
+  logic       response_clk;
+  logic       finish;
+  logic       fail;
+  logic [1:0] acknowledge_age;
 
-  assign finish = request & acknowledge_sync;
-  assign fail = (request & ~acknowledge_sync & ~core_running_sync) | (start & refuse);
+  // A core reset clears the acknowledge and the running status together, and either may show here a cycle before the
+  // other. The response waits two cycles after the acknowledge arrives, so that a reset that starts while the
+  // acknowledge crosses still ends the access with an error.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge_age <= '0;
+    end else if (!(request && acknowledge_sync)) begin
+      acknowledge_age <= '0;
+    end else if (acknowledge_age != 2'd2) begin
+      acknowledge_age <= acknowledge_age + 1'b1;
+    end
+  end
+
+  assign finish = request & acknowledge_sync & core_running_sync & (acknowledge_age == 2'd2);
+  assign fail = (request & ~core_running_sync) | (start & refuse);
 
   trg_clock_gate u_response_gate (
     .clk         (pclk),

@@ -181,11 +181,10 @@ module trg_cfg_bridge (
     .gated_clk   (respond_clk)
   );
 
-  // read data is stable a cycle before the acknowledge rises
-  always_ff @(posedge respond_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (write) begin
+  // Read data is stable a cycle before the acknowledge rises. It has no reset, so that a core reset cannot change it
+  // while the apb side may take it, and no new access loads it before the request falls.
+  always_ff @(posedge respond_clk) begin
+    if (write) begin
       read_data <= '0;
     end else begin
       read_data <= respond_data;

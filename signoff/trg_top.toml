@@ -63,7 +63,7 @@ reason = "held by the APB side from before its request rises until the acknowled
 scheme = "qualified"
 from = ["u_bridge.read_data"]
 to = ["u_apb.prdata"]
-reason = "held by the core from before its acknowledge rises until the request falls; the APB side takes it when its synchronized acknowledge rises"
+reason = "held by the core from before its acknowledge rises until the request falls, since no reset clears it and no access loads it earlier; the APB side takes it two cycles after its synchronized acknowledge rises, while the synchronized running status is high"
 
 [[allow]]
 what = "unread_input"
