@@ -161,14 +161,16 @@ CTRL write enabling streams                       One join tick *J* for the stre
                                                   at its first word that has reached its *J*, and its candidates count from
                                                   that word's tick.
 stream ticks exactly 32,768 apart                 Neither has reached the other. A waiting stream discards a word of its *J*
-                                                  plus 32,768, counts it in DISCARDED and keeps waiting. A word of tick *t*
-                                                  stays in the aligner while another stream that takes part has started only
-                                                  *t* + 32,768, and leaves once its own stream receives a word of a later
-                                                  tick. That stream's ``hitN_ready`` falls once its FIFO and spill FIFO are
-                                                  full. A module whose next candidate is of tick *t* + 32,768 counts none in
-                                                  tick *t*. A move of the merger to a tick 32,768 away clears the window
-                                                  counts. None of these stops the block while the streams go on to later
-                                                  ticks.
+                                                  plus 32,768, counts it in DISCARDED and keeps waiting. A module whose next
+                                                  candidate is of tick *t* + 32,768 counts none in tick *t*. A move of the
+                                                  merger to a tick 32,768 away clears the window counts. None of these stops
+                                                  the block while the streams go on to later ticks.
+stream 32,768 ticks or more past a queued word    ``hitN_ready`` of that stream stays low until the queued word, or the
+                                                  slowest stream, has moved to within 32,767 ticks of the stream's latest
+                                                  word. Every word still leaves in order.
+stream that leaves out ticks                      The ticks are passed once the stream's next word is taken, whatever the
+                                                  other streams send. A stream whose output waits 256 cycles with its FIFO
+                                                  full takes words again while its spill FIFO has room.
 CTRL write leaving no stream taking part          No tick closes and no trigger primitive is issued until a stream takes
                                                   part again. The window counts stay, unless the merger then moves to a join
                                                   tick other than 1 to 15 ticks ahead. A join tick equal to the merger's

@@ -372,7 +372,20 @@ leaves for its partition when every stream that takes part in tick *t* has start
 tick that has reached *t*. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead
 spills to the SRAM, which is written only while the stream's output is blocked. Once the output may advance, the SRAM is
 read every cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back
-into the source and the stream realigns.
+into the source and the stream realigns. When the output has been held with the flop FIFO full for 256 cycles, longer than
+any lead that the queues hold takes to pass, the drain ends and the stream takes words into the SRAM again. A source that
+finishes a tick on every stream before it starts the next, while another stream leaves that tick out, therefore still
+finishes it, as long as the tick has no more than 264 words on one stream.
+
+A word of a tick later than the merger's tick leaves at once when the merger waits on its module with nothing at the
+module's port and none of the stream's ticks left in the partition: every tick-ending word sent has given its marker
+back, and no tick is begun. The merger then learns that the stream left out the ticks in between (section Merger).
+
+A stream whose latest tick lies 32,768 ticks or more past its floor, the earlier of the release tick and its oldest queued
+word, is held. It counts as having started the ticks up to 32,767 past the floor, it takes no word, and its bound moves on
+only once the floor has. A word taken in the cycle in which the hold starts is kept and counts once the hold ends. Every
+compare of a queued word with the release tick, and of two streams' ticks, therefore lies within half the tick period,
+and words queued across more ticks than that still leave in order.
 
 A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly
 enables one join tick *J*, one later than the latest tick received since reset. The latest tick is set by the first word
@@ -382,7 +395,7 @@ it is. A write made while no word has been received since reset sets no *J*. The
 *J* the tick of the first word that one of them presents, also when a later write has meanwhile set a *J* for other
 streams. When several of them present a first word in the same cycle, each joins at its own word, and *J* is the tick of
 the lowest-numbered one. A stream keeps the *J* of the write that enabled it until it joins, so a later write that
-enables other streams leaves it unchanged (release 1.0 gave it the join tick of the later write).
+enables other streams leaves it unchanged.
 
 A waiting stream discards every word whose tick has not reached its *J*, and joins at its first word whose tick has. The
 tick of that word, *J* or later, is then the stream's join tick, from which the merger and the window counter take the
@@ -400,9 +413,7 @@ turns out not to join only holds the other streams back for its one cycle at the
 tick before *J* as the word is discarded. No release is computed in the cycle in which a stream without a *J* takes
 its first word, nor in the cycle of a first join that leaves a stream waiting, since those streams' bounds are valid
 only a cycle later (review rows RV32 and RV35). The first tick after a join thus leaves for the partitions 3 cycles
-after its words arrive, as every other tick does. Release 2.0 started it
-only from the cycle after the join and, after a first join, held every stream one cycle more, so that tick took 5
-cycles to the partitions (review row RV26).
+after its words arrive, as every other tick does.
 
 Merger
 ~~~~~~
@@ -417,8 +428,14 @@ closes tick *t*. A module whose next word is of such a tick has skipped *t*, cou
 word. When every such module has skipped *t*, the merger passes *t* without a close. Once every enabled module has
 joined and takes part, it passes at once every tick up to the nearest tick of the modules' next words, and takes that
 tick's candidates in the same cycle. While a module waits or has not reached its join tick, it passes one tick a
-cycle, as in release 1.1, whose join this keeps. A pass takes the candidates of the tick that it reaches, and closes
-that tick in a later cycle.
+cycle. A pass takes the candidates of the tick that it reaches, and closes that tick in a later cycle.
+
+The merger counts, for each module, the tick-ending words that the aligner has sent to the partition and the markers
+that have come back. When it waits on a module whose port is empty, with no tick of the module left in its partition,
+it asks that stream's aligner for its next word as soon as that word's tick is later than the merged tick, so a stream
+that leaves out ticks while the others wait for it never holds the merger. A stream that breaks the word order can make
+its partition add or drop a marker. The count then stays at zero or above, and the merger learns of a left-out tick only
+from the module's next word, as it does without the count.
 
 A module's marker for *t* leaves its port head in the cycle in which it is seen, provided a word follows it in the
 module's queue or at its port, and a flag holds the module's part in *t* until the close. The words of the next tick
@@ -426,21 +443,20 @@ then come forward while the other modules finish *t*. The cycle that closes *t* 
 *t* + 1 that stand at the heads, two at most and from the same rotating start, and those candidates count for *t* + 1.
 No pass is made while a module's flag is set, so a tick that is closing is never passed over. A pass that reaches a
 tick of markers alone takes those markers from the heads in the same cycle, so that tick closes in the next cycle,
-together with the first candidates of the tick after it. Release 2.0 held each marker at its head until the close and
-took no candidate in a close cycle, which cost a crowded tick behind another tick one cycle (review rows RV25 and
-RV29). Words of a tick that is earlier
-than *t* are discarded, and so are the candidates and markers of a disabled module and, until a module takes part, those
-of ticks that have not reached its join tick (its *J* while it waits). A waiting module takes part in no tick, and no
-tick that has reached its *J* closes before it joins, since the aligner holds every other stream's words of such ticks.
+together with the first candidates of the tick after it. Words of a tick that is earlier than *t* are discarded, and so
+are the candidates and markers of a disabled module and, until a module takes part, those of ticks that have not reached
+its join tick (its *J* while it waits). A waiting module takes part in no tick, and no tick that has reached its *J*
+closes before it joins, since the merger waits for a waiting module at every such tick.
+
+A module's words reach the merger in tick order, and every tick that its stream carries gives a marker, so each head lies
+less than half the tick period past the merged tick, and the compares of heads with the merged tick and with each other
+hold however far the streams run while the merger waits.
 
 While no module takes part, the merger closes no tick. Once every waiting module has a *J*, it moves to the earliest of
 the *J* of the waiting modules and the join ticks of the joined modules in one move, and waits there. A move of 1 to 15
-ticks keeps the window counter's counts, shifted by the ticks moved, and a longer move clears them. Release 2.0 moved
-one tick every second cycle over 1 to 15 ticks, so a start 15 ticks short of the streams cost up to 30 cycles (review
-row RV27). With no module waiting or joined it stays where it is. A move, like
-a passed tick, closes no tick, issues no trigger primitive and does not wait for room in the output FIFO. Once no module waited, release 1.0 moved to the join tick of the
-lowest-numbered joined module instead, and then discarded the earlier ticks of a module that had joined nearer the join
-tick (run trg_top/022).
+ticks keeps the window counter's counts, shifted by the ticks moved, and a longer move clears them. With no module
+waiting or joined it stays where it is. A move, like a passed tick, closes no tick, issues no trigger primitive and does
+not wait for room in the output FIFO.
 
 Window counter
 ~~~~~~~~~~~~~~
@@ -460,10 +476,9 @@ Two ticks exactly 32,768 apart have not reached each other. At the join, the ali
 
 * A waiting stream discards a word of tick *J* + 32,768 and goes on waiting for its join.
 * A stream that joins at tick *J* + 32,767 has that tick as its join tick, so the merger takes it in only there. Its
-  words wait in the aligner until the others have started that tick. By the next rule, the words of *J* - 1 of a stream
-  that has started only that tick stay until it receives a word of a later tick.
-* A word of tick *t* stays in the aligner while a stream that takes part has started only tick *t* + 32,768. When two such
-  streams have started ticks 32,768 apart, no word leaves until one of them receives a later tick.
+  words wait in the aligner until the others have started that tick.
+* A stream that receives a word 32,768 or more past the earlier of the release tick and its oldest queued word is held
+  (section Aligner), so no two streams' ticks and no queued word and release tick lie half the period apart.
 * The merger does not take a module in at tick *t* when its join tick is *t* + 32,768.
 * Of two join ticks exactly 32,768 apart, the merger with no module taking part moves to the lower-numbered module's.
 * A module that takes part and whose next word is of tick *t* + 32,768 skips tick *t* and keeps the word.
@@ -471,9 +486,7 @@ Two ticks exactly 32,768 apart have not reached each other. At the join, the ali
   every count.
 
 Nothing else is discarded for such ticks, every stream keeps its order, and none of these cases stalls the top while the
-streams go on to later ticks. Release 1.0 joined at a word of tick *J* + 32,768, took the module in while its join tick was
-32,768 ahead of the merged tick, and then stalled the merger on the module's first candidate (run trg_top/022). Its aligner
-also releases a word whose tick is 32,768 from the release tick, which was found by reading and is not seen at the ports.
+streams go on to later ticks.
 
 Record buffer
 ~~~~~~~~~~~~~
