@@ -188,22 +188,9 @@ foreach inst $srams {
 }
 
 # pins
-# The clock pin is on TopMetal1, the trunk's layer.
-# Each region stands 1 um inside its band: the placer centres a pin on a track at the region's
-# end, so a pin's shape can reach 0.1 um past it (hit0_data[12] at 1558.94 with the band's
-# bottom at 1559).
-set pin_inset 1.0
-set north_band "[expr {$band_top + $pin_inset}]-[expr {$spine_top - $pin_inset}]"
-set south_band "[expr {$spine_bottom + $pin_inset}]-[expr {$band_bottom - $pin_inset}]"
-set channel_mouth "[expr {$channel_left + $pin_inset}]-[expr {$channel_right - $pin_inset}]"
-set spine_side "[expr {$spine_bottom + $pin_inset}]-[expr {$spine_top - $pin_inset}]"
-set_io_pin_constraint -pin_names [get_ports {hit0_* hit1_*}] -region left:$north_band
-set_io_pin_constraint -pin_names [get_ports {hit2_* hit3_*}] -region left:$south_band
-set_io_pin_constraint -pin_names [get_ports {tp_* rec_*}] -region right:$spine_side
-set_io_pin_constraint -pin_names [get_ports {pclk presetn apb_*}] -region top:$channel_mouth
-set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_en scan_in[*] scan_out[*]}] -region bottom:$channel_mouth
-place_pin -pin_name clk -layer TopMetal1 -location [list $::env(CLOCK_PIN_X) 2.0] -pin_size {1.64 4.0}
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# The chip's pins keep their places from one release to the next, so they come from a file
+# written from the layout that fixed them. The clock pin is on TopMetal1, the trunk's layer.
+source flow/trg_top/pins.tcl
 
 # scan flops
 # Scan flops go in before the power grid, over which the swap is not safe.
