@@ -153,13 +153,23 @@ module trg_aligner (
   // A word of a tick later than the merger's goes at once when the merger waits on its module with
   // nothing at the module's port. The merger then learns that the stream left out the ticks in
   // between, where waiting for the other streams to start the word's tick could stop the block.
-  assign released = (release_valid & has_reached(release_tick, fifo_head_data[45:30]))
-                  | (starved & later(fifo_head_data[45:30], merge_tick));
+  // The choice is registered, off the pop's path, and not carried past a pop.
+  logic early;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early <= 1'b0;
+    end else begin
+      early <= starved & fifo_head_valid & ~fifo_pop & ~flush & later(fifo_head_data[45:30], merge_tick);
+    end
+  end
+
+  assign released = (release_valid & has_reached(release_tick, fifo_head_data[45:30])) | early;
   assign fifo_pop = fifo_head_valid & released & out_ready & ~flush;
   assign fifo_room = ~fifo_count[3] | fifo_pop;
 
-  // oldest word that may still be compared with the release tick, the head or else the last word
-  // that left, as every queued word is of that tick or later
+  // oldest word that may still be compared with the release tick, the head or else the last head,
+  // as every queued word is of that tick or later
   logic [15:0] left_tick;
   logic        left_valid;
 
@@ -169,7 +179,7 @@ module trg_aligner (
       left_valid <= 1'b0;
     end else if (flush) begin
       left_valid <= 1'b0;
-    end else if (fifo_pop) begin
+    end else if (fifo_head_valid) begin
       left_tick <= fifo_head_data[45:30];
       left_valid <= 1'b1;
     end
