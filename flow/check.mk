@@ -1,9 +1,14 @@
 CHECK_FLOW := build/check_flow
 CHECK_FLOW_PENDING ?= signoff/pending
 
-# the constraints and abstract views that the flow uses
-CHECK_FLOW_SDC_trg_matcher = $(MATCHER_FLOW_SDC)
-CHECK_FLOW_SDC_trg_top = $(TOP_FLOW_SDC)
+# the modes and constraints that the flow uses, the main mode first, and its abstract views
+# The partition's constraints leave test_mode and scan_en free, so its one mode times the shift
+# paths as well.
+CHECK_FLOW_MODES_trg_matcher = func
+CHECK_FLOW_MODES_trg_top = func shift
+CHECK_FLOW_SDC_trg_matcher_func = $(MATCHER_FLOW_SDC)
+CHECK_FLOW_SDC_trg_top_func = $(TOP_FLOW_SDC)
+CHECK_FLOW_SDC_trg_top_shift = $(TOP_SHIFT_SDC)
 
 CHECK_FLOW_VIEWS ?= $(or $(TOP_MATCHER_VIEWS),build/trg_matcher/views)
 CHECK_FLOW_BLOCK_LEFS_trg_top = $(CHECK_FLOW_VIEWS)/trg_matcher.lef
@@ -25,22 +30,39 @@ check_flow_core = $(or $(call check_flow_setting,$(1),CORE_AREA),$(call check_fl
 check_flow_upper = $(shell echo $(1) | tr a-z A-Z)
 check_flow_libraries = $(foreach corner,$(CORNERS),$(call check_flow_upper,$(corner))_LIB_FILES='$($(call check_flow_upper,$(corner))_LIB_FILES) $(call check_flow_block_lib_$(1),$(corner))')
 
+# the parasitics of each corner, which the flow extracts from the routed layout
+check_flow_routed = $(filter route,$(call check_flow_stage,$(1)))
+check_flow_spef = $(call check_flow_root,$(1))/final/$(1)_$(2).spef
+
+# one timing session for each mode and corner, of which the first also checks the layout
+check_flow_scenes = $(foreach mode,$(CHECK_FLOW_MODES_$(1)),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+define check_flow_session
+	env $(call check_flow_libraries,$(1)) STAGE=$(call check_flow_stage,$(1)) DEF=$(call check_flow_def,$(1)) \
+	  MODE=$(2) SDC=$(CHECK_FLOW_SDC_$(1)_$(2)) CORNER=$(3) $(if $(call check_flow_routed,$(1)),SPEF=$(call check_flow_spef,$(1),$(3))) \
+	  LAYOUT_CHECKS=$(if $(filter $(2)_$(3),$(firstword $(call check_flow_scenes,$(1)))),1,0) \
+	  BLOCK_LEFS='$(CHECK_FLOW_BLOCK_LEFS_$(1))' CORE_AREA='$(call check_flow_core,$(1))' REPORT=$(CHECK_FLOW)/$(1)/$(2)_$(3).txt \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/flow_report.tcl > $(CHECK_FLOW)/$(1)/$(2)_$(3).log 2>&1 \
+	  || { tail -5 $(CHECK_FLOW)/$(1)/$(2)_$(3).log; exit 1; }
+
+endef
+
 .PHONY: check-flow-trg_matcher check-flow-trg_top
 check-flow-trg_matcher check-flow-trg_top: check-flow-%:
 	@test -n "$(call check_flow_def,$*)" || { echo "check-flow-$*: no layout of $*"; exit 1; }
 	@test -f "$(call check_flow_def,$*)" || { echo "check-flow-$*: no file $(call check_flow_def,$*)"; exit 1; }
-	@test -f "$(CHECK_FLOW_SDC_$*)" || { echo "check-flow-$*: no constraints '$(CHECK_FLOW_SDC_$*)'"; exit 1; }
+	@for sdc in $(foreach mode,$(CHECK_FLOW_MODES_$*),'$(CHECK_FLOW_SDC_$*_$(mode))'); do \
+	  test -f "$$sdc" || { echo "check-flow-$*: no constraints '$$sdc'"; exit 1; }; \
+	done
+	@for spef in $(if $(call check_flow_routed,$*),$(foreach corner,$(CORNERS),$(call check_flow_spef,$*,$(corner)))); do \
+	  test -f $$spef || { echo "check-flow-$*: no parasitics $$spef of the routed layout"; exit 1; }; \
+	done
 	@test -n "$(call check_flow_core,$*)" || { echo "check-flow-$*: flow/$*/config.mk gives no core"; exit 1; }
-	@echo "check-flow-$*: $(call check_flow_stage,$*) stage, $(call check_flow_def,$*)"
+	@echo "check-flow-$*: $(call check_flow_stage,$*) stage, $(call check_flow_def,$*), modes $(CHECK_FLOW_MODES_$*)"
 	rm -rf $(CHECK_FLOW)/$*
 	mkdir -p $(CHECK_FLOW)/$*
-	env $(call check_flow_libraries,$*) STAGE=$(call check_flow_stage,$*) DEF=$(call check_flow_def,$*) \
-	  SDC=$(CHECK_FLOW_SDC_$*) BLOCK_LEFS='$(CHECK_FLOW_BLOCK_LEFS_$*)' CORE_AREA='$(call check_flow_core,$*)' REPORT=$(CHECK_FLOW)/$*/report.txt \
-	  $(if $(wildcard $(call check_flow_root,$*)/final/$*.spef),SPEF=$(call check_flow_root,$*)/final/$*.spef) \
-	  openroad -no_splash -threads $(THREADS) -exit -log $(CHECK_FLOW)/$*/flow_report.log scripts/flow_report.tcl > /dev/null \
-	  || { tail -5 $(CHECK_FLOW)/$*/flow_report.log; exit 1; }
-	python3 scripts/check_flow.py $(CHECK_FLOW)/$*/report.txt --name $* --pending $(CHECK_FLOW_PENDING) \
-	  $(if $(filter route,$(call check_flow_stage,$*)),$(addprefix --drc ,$(call check_flow_router_reports,$*)))
+	$(foreach mode,$(CHECK_FLOW_MODES_$*),$(foreach corner,$(CORNERS),$(call check_flow_session,$*,$(mode),$(corner))))
+	python3 scripts/check_flow.py $(foreach scene,$(call check_flow_scenes,$*),$(CHECK_FLOW)/$*/$(scene).txt) \
+	  --name $* --pending $(CHECK_FLOW_PENDING) $(if $(call check_flow_routed,$*),$(addprefix --drc ,$(call check_flow_router_reports,$*)))
 
 # the top's floorplan, wires and scan chains, on the routed layout or else the placed one
 CHECK_FLOORPLAN_TOP_DEF ?= $(firstword $(wildcard build/trg_top/final/trg_top.def build/trg_top/place/place.def))

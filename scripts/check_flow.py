@@ -2,10 +2,11 @@ import argparse
 import re
 import sys
 
-REQUIRED = ["design", "stage", "corners", "parasitics", "clocks", "setup_slack", "setup_tns", "hold_slack",
-            "hold_tns", "placement_legal", "macros", "core", "manufacturing_grid", "supply_pins", "complete"]
+REQUIRED = ["design", "stage", "mode", "corner", "parasitics", "clocks", "setup_slack", "setup_tns", "hold_slack",
+            "hold_tns", "complete"]
+REQUIRED_LAYOUT = ["placement_legal", "macros", "core", "manufacturing_grid", "supply_pins"]
 REQUIRED_ROUTED = ["routed_nets"]
-SINGLE = set(REQUIRED + REQUIRED_ROUTED + ["sdc_error", "placement_error"])
+SINGLE = set(REQUIRED + REQUIRED_LAYOUT + REQUIRED_ROUTED + ["layout_checks", "sdc_error", "placement_error"])
 LISTS = {"unmatched_constraint", "sdc_warning", "unconstrained_endpoint", "path_delay_endpoint", "macro_unplaced", "macro_outside_core",
          "macro_off_grid", "macro_overlap", "unconnected_supply_pin", "unrouted_net"}
 SHOWN = 10
@@ -23,20 +24,50 @@ def read_report(path):
     for number, line in enumerate(lines, 1):
         key, equals, value = line.partition("=")
         if not equals:
-            problems.append(f"line {number} is not key=value: {line!r}")
+            problems.append(f"{path} line {number} is not key=value: {line!r}")
         elif key in LISTS:
             lists[key].append(value)
         elif key in SINGLE and key not in single:
             single[key] = value
         else:
-            problems.append(f"line {number} has an unknown or repeated key: {line!r}")
-    needed = REQUIRED + (REQUIRED_ROUTED if single.get("stage") == "route" else [])
+            problems.append(f"{path} line {number} has an unknown or repeated key: {line!r}")
+    needed = list(REQUIRED)
+    if single.get("layout_checks") == "1":
+        needed += REQUIRED_LAYOUT + (REQUIRED_ROUTED if single.get("stage") == "route" else [])
     for key in needed:
         if key not in single:
-            problems.append(f"the report has no {key}")
+            problems.append(f"{path} has no {key}")
     if single.get("stage") not in ("place", "cts", "route"):
-        problems.append(f"unknown stage {single.get('stage')!r}")
+        problems.append(f"{path} gives an unknown stage {single.get('stage')!r}")
     return single, lists, problems
+
+
+# one report for each mode and corner, every mode at every corner, and the layout checked in one
+def read_reports(paths):
+    reports = []
+    problems = []
+    for path in paths:
+        single, lists, found = read_report(path)
+        reports.append((single, lists))
+        problems += found
+    if problems:
+        return reports, problems
+    for key in ("design", "stage"):
+        values = sorted({single[key] for single, _ in reports})
+        if len(values) > 1:
+            problems.append(f"the reports give different values of {key}: {', '.join(values)}")
+    scenes = [(single["mode"], single["corner"]) for single, _ in reports]
+    if len(set(scenes)) != len(scenes):
+        problems.append("two reports time the same mode and corner")
+    modes = {mode for mode, _ in scenes}
+    corners = {corner for _, corner in scenes}
+    for mode in sorted(modes):
+        for corner in sorted(corners - {c for m, c in scenes if m == mode}):
+            problems.append(f"mode {mode} is not timed at the {corner} corner")
+    layouts = [single for single, _ in reports if single.get("layout_checks") == "1"]
+    if len(layouts) != 1:
+        problems.append(f"{len(layouts)} reports check the layout, where one must")
+    return reports, problems
 
 
 def read_rule_report(path, problems):
@@ -109,26 +140,31 @@ def number(single, key, problems):
         return None
 
 
-def failures(single, lists, router_violations, problems):
+def failures(reports, router_violations, problems):
     found = []
 
     def add(check, item, detail):
-        found.append((check, item, detail))
+        if (check, item, detail) not in found:
+            found.append((check, item, detail))
 
-    if "sdc_error" in single:
-        add("flow_sdc", None, f"the constraints stopped with an error: {single['sdc_error']}")
-    for message in lists["unmatched_constraint"]:
-        quoted = re.search(r"'([^']*)'", message)
-        add("flow_unmatched", quoted.group(1) if quoted else message.split()[0], f"a constraint matches nothing: {message}")
-    for endpoint in lists["unconstrained_endpoint"]:
-        add("flow_unconstrained", endpoint, "unconstrained endpoint")
+    for single, lists in reports:
+        mode = single["mode"]
+        scene = f"{mode}/{single['corner']}"
+        if "sdc_error" in single:
+            add("flow_sdc", mode, f"the constraints of mode {mode} stopped with an error: {single['sdc_error']}")
+        for message in lists["unmatched_constraint"]:
+            quoted = re.search(r"'([^']*)'", message)
+            add("flow_unmatched", quoted.group(1) if quoted else message.split()[0],
+                f"a constraint of mode {mode} matches nothing: {message}")
+        for endpoint in lists["unconstrained_endpoint"]:
+            add("flow_unconstrained", endpoint, f"unconstrained endpoint in mode {mode}")
+        for check, key in (("flow_setup", "setup_slack"), ("flow_hold", "hold_slack")):
+            slack = number(single, key, problems)
+            if slack is not None and slack < 0:
+                total = single.get(key.replace("slack", "tns"), "?")
+                add(check, scene, f"worst slack {slack:.3f} ns, total {total} ns at the {single['stage']} stage")
 
-    for check, key in (("flow_setup", "setup_slack"), ("flow_hold", "hold_slack")):
-        slack = number(single, key, problems)
-        if slack is not None and slack < 0:
-            total = single.get(key.replace("slack", "tns"), "?")
-            add(check, None, f"worst slack {slack:.3f} ns, total {total} ns at the {single.get('stage')} stage")
-
+    single, lists = next(report for report in reports if report[0].get("layout_checks") == "1")
     if single.get("placement_legal") != "1":
         add("flow_placement", None, f"the placement is not legal: {single.get('placement_error', '')}")
     for name in lists["macro_unplaced"]:
@@ -142,7 +178,7 @@ def failures(single, lists, router_violations, problems):
     for pin in lists["unconnected_supply_pin"]:
         add("flow_supply", pin, "supply pin without a net")
 
-    if single.get("stage") == "route":
+    if single["stage"] == "route":
         for net in lists["unrouted_net"]:
             add("flow_unrouted", net, "net without wires")
         for violation in router_violations:
@@ -153,35 +189,40 @@ def failures(single, lists, router_violations, problems):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report")
+    parser.add_argument("reports", nargs="+", help="the flow report of each mode and corner")
     parser.add_argument("--name", required=True)
     parser.add_argument("--pending", action="append", default=[])
     parser.add_argument("--drc", action="append", default=[], help="the router's rule report")
     arguments = parser.parse_args()
 
-    single, lists, problems = read_report(arguments.report)
-    router_violations = []
-    if single.get("stage") == "route":
+    reports, problems = read_reports(arguments.reports)
+    routed = not problems and reports[0][0]["stage"] == "route"
+    violations = []
+    if routed:
         if not arguments.drc:
             problems.append("a routed layout needs the router's rule report")
         for path in arguments.drc:
-            router_violations += read_rule_report(path, problems)
-    found = failures(single, lists, router_violations, problems) if not problems else []
+            violations += read_rule_report(path, problems)
+    found = failures(reports, violations, problems) if not problems else []
     for problem in problems:
         print(f"check_flow: {problem}")
     if problems:
-        print(f"check_flow {arguments.name}: FAIL, the report {arguments.report} is incomplete")
+        print(f"check_flow {arguments.name}: FAIL, the reports {' '.join(arguments.reports)} are incomplete")
         return 1
 
-    print(f"check_flow {arguments.name}: {single['stage']} stage of {single['design']}, corners {single['corners']}, "
-          f"parasitics {single['parasitics']}, setup {single['setup_slack']} ns, hold {single['hold_slack']} ns, "
-          f"{single['macros']} macros, {single['supply_pins']} supply pins"
-          + (f", {single['routed_nets']} routed nets" if single["stage"] == "route" else ""))
-    for entry in lists["path_delay_endpoint"]:
-        endpoint, _, slack = entry.rpartition(" ")
-        print(f"note: {endpoint} is bounded only by a path delay, setup slack {slack} ns")
-    for warning in lists["sdc_warning"]:
-        print(f"note: constraint warning {warning}")
+    layout = next(single for single, _ in reports if single.get("layout_checks") == "1")
+    print(f"check_flow {arguments.name}: {layout['stage']} stage of {layout['design']}, {layout['macros']} macros, "
+          f"{layout['supply_pins']} supply pins" + (f", {layout['routed_nets']} routed nets" if routed else "")
+          + (f", {len(violations)} router violations" if routed else ""))
+    for single, lists in reports:
+        scene = f"{single['mode']}/{single['corner']}"
+        print(f"check_flow {arguments.name} {scene}: setup {single['setup_slack']} ns, hold {single['hold_slack']} ns, "
+              f"parasitics {single['parasitics']}")
+        for entry in lists["path_delay_endpoint"]:
+            endpoint, _, slack = entry.rpartition(" ")
+            print(f"note: {scene} {endpoint} is bounded only by a path delay, setup slack {slack} ns")
+        for warning in lists["sdc_warning"]:
+            print(f"note: {scene} constraint warning {warning}")
 
     rows = read_pending(arguments.pending)
     open_failures = {}

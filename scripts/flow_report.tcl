@@ -1,17 +1,19 @@
 set stage $::env(STAGE)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set layout_checks $::env(LAYOUT_CHECKS)
 set out_dir [file dirname $::env(REPORT)]
+set scene ${mode}_$corner
 set facts {}
 proc fact {key value} {
   lappend ::facts "$key=$value"
 }
 
 # libraries and layout
-set corners $::env(CORNERS)
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
+# Each session times one mode at one corner, as sign-off does.
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
 }
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -26,39 +28,31 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 fact design [$block getName]
 fact stage $stage
-fact corners [join $corners ,]
-
-# routing
-if {$stage eq "route"} {
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      fact unrouted_net [$net getName]
-    } else {
-      incr routed
-    }
-  }
-  fact routed_nets $routed
-}
+fact mode $mode
+fact corner $corner
 
 # parasitics
-# A routed layout is extracted unless the flow gives its SPEF. Before routing the wires are
-# estimated from the placement.
-if {$stage eq "route" && [info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
-  read_spef $::env(SPEF)
-  fact parasitics spef
-} elseif {$stage eq "route"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $out_dir/extracted.spef
-  read_spef $out_dir/extracted.spef
-  fact parasitics extracted
+# A routed layout is timed on the flow's extraction for this corner. The flow scales the
+# nominal capacitance unit by 1.12 at the slow corner and 0.88 at the fast one, so the unit
+# tells the corner a file was written for. Before routing the wires are estimated.
+if {$stage eq "route"} {
+  set spef $::env(SPEF)
+  set spef_units {slow 1.12 typ 1 fast 0.88}
+  if {![file exists $spef]} {
+    error "flow report: no parasitics $spef for the $corner corner"
+  }
+  set handle [open $spef]
+  set header [read $handle 2000]
+  close $handle
+  if {![regexp {\*DESIGN "([^"]*)"} $header -> name] || $name ne [$block getName]} {
+    error "flow report: $spef is no extraction of [$block getName]"
+  }
+  if {![regexp {\*C_UNIT\s+(\S+)\s+PF} $header -> unit] || $unit != [dict get $spef_units $corner]} {
+    error "flow report: $spef has a capacitance unit of [expr {[info exists unit] ? $unit : {none}}] PF,\
+      not the [dict get $spef_units $corner] PF of the $corner corner"
+  }
+  read_spef $spef
+  fact parasitics "spef $spef"
 } else {
   estimate_parasitics -placement
   fact parasitics estimated
@@ -99,8 +93,8 @@ if {$stage ne "place"} {
 fact clocks [join [lmap clock [all_clocks] { get_name $clock }] ,]
 
 # unconstrained endpoints
-check_setup -verbose -unconstrained_endpoints > $out_dir/unconstrained.txt
-set listing [open $out_dir/unconstrained.txt]
+check_setup -verbose -unconstrained_endpoints > $out_dir/unconstrained_$scene.txt
+set listing [open $out_dir/unconstrained_$scene.txt]
 foreach line [split [read $listing] \n] {
   if {[regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
     # The timer's list leaves out path delays: a pin with a setup check whose arrival has no
@@ -128,72 +122,97 @@ fact setup_slack [format %.4f [sta::worst_slack -max]]
 fact setup_tns [format %.4f [sta::total_negative_slack -max]]
 fact hold_slack [format %.4f [sta::worst_slack -min]]
 fact hold_tns [format %.4f [sta::total_negative_slack -min]]
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out_dir/setup.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out_dir/hold.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out_dir/setup_$scene.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out_dir/hold_$scene.rpt
 
-# placement
-set placement_failed [catch {check_placement -verbose -report_file_name $out_dir/placement.rpt} placement_error]
-fact placement_legal [expr {!$placement_failed}]
-if {$placement_failed} {
-  fact placement_error [string map {\n " "} $placement_error]
-}
+# layout checks
+# The layout is the same in every session, so the main mode's first corner checks it alone.
+if {$layout_checks} {
+  fact layout_checks 1
 
-# macros against the core, the manufacturing grid and each other
-# A DEF holds no core area, so the floorplan's is given in microns.
-set core [odb::Rect]
-$core init {*}[lmap value $::env(CORE_AREA) { expr {round($value * $dbu)} }]
-set grid [$tech getManufacturingGrid]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
+  # routing
+  if {$stage eq "route"} {
+    set routed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      if {[$net getWire] eq "NULL"} {
+        fact unrouted_net [$net getName]
+      } else {
+        incr routed
+      }
+    }
+    fact routed_nets $routed
   }
-}
-fact macros [llength $macros]
-fact core "[$core xMin] [$core yMin] [$core xMax] [$core yMax]"
-fact manufacturing_grid $grid
-foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
-    fact macro_unplaced $name
-    continue
+
+  # placement
+  set placement_failed [catch {check_placement -verbose -report_file_name $out_dir/placement.rpt} placement_error]
+  fact placement_legal [expr {!$placement_failed}]
+  if {$placement_failed} {
+    fact placement_error [string map {\n " "} $placement_error]
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fact macro_outside_core $name
-  }
-  foreach coordinate [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-    if {$coordinate % $grid != 0} {
-      fact macro_off_grid $name
-      break
+
+  # macros against the core, the manufacturing grid and each other
+  # A DEF holds no core area, so the floorplan's is given in microns.
+  set core [odb::Rect]
+  $core init {*}[lmap value $::env(CORE_AREA) { expr {round($value * $dbu)} }]
+  set grid [$tech getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
     }
   }
-}
-for {set i 0} {$i < [llength $macros]} {incr i} {
-  set first [[lindex $macros $i] getBBox]
-  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
-    set second [[lindex $macros $j] getBBox]
-    if {max([$first xMin], [$second xMin]) < min([$first xMax], [$second xMax])
-        && max([$first yMin], [$second yMin]) < min([$first yMax], [$second yMax])} {
-      fact macro_overlap "[[lindex $macros $i] getName] [[lindex $macros $j] getName]"
-    }
-  }
-}
-
-# supply pins
-set supply_pins 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} {
+  fact macros [llength $macros]
+  fact core "[$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+  fact manufacturing_grid $grid
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      fact macro_unplaced $name
       continue
     }
-    incr supply_pins
-    if {[$iterm getNet] eq "NULL"} {
-      fact unconnected_supply_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fact macro_outside_core $name
+    }
+    foreach coordinate [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$coordinate % $grid != 0} {
+        fact macro_off_grid $name
+        break
+      }
     }
   }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set first [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set second [[lindex $macros $j] getBBox]
+      if {max([$first xMin], [$second xMin]) < min([$first xMax], [$second xMax])
+          && max([$first yMin], [$second yMin]) < min([$first yMax], [$second yMax])} {
+        fact macro_overlap "[[lindex $macros $i] getName] [[lindex $macros $j] getName]"
+      }
+    }
+  }
+
+  # supply pins
+  set supply_pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      incr supply_pins
+      if {[$iterm getNet] eq "NULL"} {
+        fact unconnected_supply_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  fact supply_pins $supply_pins
 }
-fact supply_pins $supply_pins
 
 fact complete 1
 set report [open $::env(REPORT) w]
