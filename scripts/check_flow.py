@@ -9,7 +9,12 @@ REQUIRED_ROUTED = ["routed_nets"]
 SINGLE = set(REQUIRED + REQUIRED_LAYOUT + REQUIRED_ROUTED + ["layout_checks", "sdc_error", "placement_error"])
 LISTS = {"unmatched_constraint", "sdc_warning", "unconstrained_endpoint", "path_delay_endpoint", "macro_unplaced", "macro_outside_core",
          "macro_off_grid", "macro_overlap", "unconnected_supply_pin", "unrouted_net"}
+ROUTED_CHECKS = {"flow_drc", "flow_unrouted"}
 SHOWN = 10
+
+# A row gives a router violation's place to 0.1 um, so it matches a fault whose box it lies in or
+# within 0.1 um of.
+PLACE_MARGIN = 0.1
 
 
 def read_report(path):
@@ -78,21 +83,35 @@ def read_rule_report(path, problems):
     except OSError as error:
         problems.append(f"the router's rule report can't be read: {error}")
         return violations
-    kind = None
+    violation = None
     kinds = 0
     for line in lines:
         found = re.match(r"\s*violation type:\s*(.*\S)", line)
         if found:
-            kind = found.group(1)
+            violation = {"kind": found.group(1).replace(" ", "_"), "sources": ""}
             kinds += 1
             continue
-        found = re.search(r"bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - .* on Layer (\S+)", line)
-        if found and kind:
-            violations.append(f"{kind} {found.group(3)} {found.group(1)} {found.group(2)}")
-            kind = None
+        found = re.match(r"\s*srcs:\s*(.*)", line)
+        if found and violation:
+            violation["sources"] = found.group(1).strip()
+            continue
+        found = re.search(r"bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)", line)
+        if found and violation:
+            violation["box"] = tuple(float(found.group(index)) for index in range(1, 5))
+            violation["layer"] = found.group(5)
+            violations.append(violation)
+            violation = None
     if kinds != len(violations):
         problems.append(f"{path} has {kinds} violations, of which {len(violations)} could be read")
     return violations
+
+
+# A fault that stays through later steps stands in each of their reports, and counts once.
+def distinct_faults(violations):
+    faults = {}
+    for violation in violations:
+        faults.setdefault((violation["kind"], violation["layer"], violation["box"]), violation)
+    return list(faults.values())
 
 
 def read_pending(paths):
@@ -112,8 +131,13 @@ def read_pending(paths):
             parts = key.split("/", 2)
             if len(parts) < 2 or not parts[1].startswith("flow_"):
                 continue
-            rows.append({"key": key, "name": parts[0], "check": parts[1],
-                         "item": parts[2] if len(parts) == 3 else None, "reason": reason.strip(), "used": False})
+            row = {"key": key, "name": parts[0], "check": parts[1], "item": parts[2] if len(parts) == 3 else None,
+                   "reason": reason.strip(), "used": False, "place": None}
+            if row["check"] == "flow_drc":
+                found = re.fullmatch(r"([^/*]+)/([^/*]+)/(-?[0-9.]+),(-?[0-9.]+)", row["item"] or "")
+                if found:
+                    row["place"] = (found.group(1), found.group(2), float(found.group(3)), float(found.group(4)))
+            rows.append(row)
     return rows
 
 
@@ -122,14 +146,17 @@ def matches(pattern, text):
     return re.fullmatch(expression, text) is not None
 
 
-def pending_row(rows, name, check, item):
-    for row in rows:
-        if not matches(row["name"], name) or row["check"] != check:
-            continue
-        if row["item"] is None or (item is not None and matches(row["item"], item)):
-            row["used"] = True
-            return row
-    return None
+def row_covers(row, name, check, item, fault):
+    if not matches(row["name"], name) or row["check"] != check:
+        return False
+    if check == "flow_drc":
+        if row["place"] is None:
+            return False
+        layer, kind, x, y = row["place"]
+        left, bottom, right, top = fault["box"]
+        return (layer == fault["layer"] and kind == fault["kind"]
+                and left - PLACE_MARGIN <= x <= right + PLACE_MARGIN and bottom - PLACE_MARGIN <= y <= top + PLACE_MARGIN)
+    return row["item"] is None or (item is not None and matches(row["item"], item))
 
 
 def number(single, key, problems):
@@ -140,12 +167,12 @@ def number(single, key, problems):
         return None
 
 
-def failures(reports, router_violations, problems):
+def failures(reports, faults, problems):
     found = []
 
-    def add(check, item, detail):
-        if (check, item, detail) not in found:
-            found.append((check, item, detail))
+    def add(check, item, detail, fault=None):
+        if not any(entry[:3] == (check, item, detail) for entry in found):
+            found.append((check, item, detail, fault))
 
     for single, lists in reports:
         mode = single["mode"]
@@ -181,9 +208,10 @@ def failures(reports, router_violations, problems):
     if single["stage"] == "route":
         for net in lists["unrouted_net"]:
             add("flow_unrouted", net, "net without wires")
-        for violation in router_violations:
-            kind, layer, x, y = violation.rsplit(" ", 3)
-            add("flow_drc", f"{layer}/{kind.replace(' ', '_')}", f"rule violation at {x} {y}")
+        for fault in faults:
+            left, bottom, right, top = fault["box"]
+            add("flow_drc", f"{fault['layer']}/{fault['kind']}/{left:.1f},{bottom:.1f}",
+                f"rule violation in ({left}, {bottom}) - ({right}, {top}), {fault['sources'] or 'no sources given'}", fault)
     return found
 
 
@@ -203,7 +231,8 @@ def main():
             problems.append("a routed layout needs the router's rule report")
         for path in arguments.drc:
             violations += read_rule_report(path, problems)
-    found = failures(reports, violations, problems) if not problems else []
+    faults = distinct_faults(violations)
+    found = failures(reports, faults, problems) if not problems else []
     for problem in problems:
         print(f"check_flow: {problem}")
     if problems:
@@ -213,7 +242,7 @@ def main():
     layout = next(single for single, _ in reports if single.get("layout_checks") == "1")
     print(f"check_flow {arguments.name}: {layout['stage']} stage of {layout['design']}, {layout['macros']} macros, "
           f"{layout['supply_pins']} supply pins" + (f", {layout['routed_nets']} routed nets" if routed else "")
-          + (f", {len(violations)} router violations" if routed else ""))
+          + (f", {len(faults)} router violations" if routed else ""))
     for single, lists in reports:
         scene = f"{single['mode']}/{single['corner']}"
         print(f"check_flow {arguments.name} {scene}: setup {single['setup_slack']} ns, hold {single['hold_slack']} ns, "
@@ -224,29 +253,42 @@ def main():
         for warning in lists["sdc_warning"]:
             print(f"note: {scene} constraint warning {warning}")
 
-    rows = read_pending(arguments.pending)
+    rows = [row for row in read_pending(arguments.pending) if matches(row["name"], arguments.name)]
     open_failures = {}
-    pending = 0
-    for check, item, detail in found:
+    listed = []
+    for check, item, detail, fault in found:
         key = f"{arguments.name}/{check}" + (f"/{item}" if item is not None else "")
-        row = pending_row(rows, arguments.name, check, item)
-        if row:
-            pending += 1
-            continue
-        open_failures.setdefault(check, []).append((key, detail))
+        covering = [row for row in rows if row_covers(row, arguments.name, check, item, fault)]
+        for row in covering:
+            row["used"] = True
+        if covering:
+            listed.append((key, detail))
+        else:
+            open_failures.setdefault(check, []).append((key, detail))
 
+    for key, detail in listed:
+        print(f"OPEN {key}  {detail}, listed in signoff/pending")
     for check, entries in open_failures.items():
         for key, detail in entries[:SHOWN]:
             print(f"FAIL {key}  {detail}")
         if len(entries) > SHOWN:
             print(f"FAIL {arguments.name}/{check}  and {len(entries) - SHOWN} more of this check")
-    for row in rows:
-        if matches(row["name"], arguments.name) and row["check"].startswith("flow_") and not row["used"]:
-            print(f"note: the pending row {row['key']} matches no failure")
 
-    count = sum(len(entries) for entries in open_failures.values())
+    # A row whose check this stage does not run is left to the routed layout.
+    row_faults = 0
+    for row in rows:
+        if row["check"] in ROUTED_CHECKS and not routed:
+            print(f"note: the pending row {row['key']} is not judged before routing")
+        elif row["check"] == "flow_drc" and row["place"] is None:
+            print(f"FAIL {row['key']}  a pending row of a router violation must name its place, as LAYER/KIND/X,Y in um")
+            row_faults += 1
+        elif not row["used"]:
+            print(f"FAIL {row['key']}  the pending row matches no failure: remove it")
+            row_faults += 1
+
+    count = sum(len(entries) for entries in open_failures.values()) + row_faults
     verdict = "FAIL" if count else "PASS"
-    print(f"check_flow {arguments.name}: {verdict}, {count} failures, {pending} pending")
+    print(f"check_flow {arguments.name}: {verdict}, {count} failures, {len(listed)} pending")
     return 1 if count else 0
 
 
