@@ -21,8 +21,11 @@ check_flow_root = $(or $(CHECK_FLOW_ROOT_$(1)),build/$(1))
 check_flow_stage = $(or $(CHECK_FLOW_STAGE),$(if $(wildcard $(call check_flow_root,$(1))/final/$(1).def),route,$(if $(wildcard $(call check_flow_root,$(1))/repair/repair.def $(call check_flow_root,$(1))/cts/cts.def),cts,place)))
 check_flow_def = $(or $(CHECK_FLOW_DEF),$(firstword $(wildcard $(addprefix $(call check_flow_root,$(1))/,final/$(1).def repair/repair.def cts/cts.def place/place.def))))
 
-# the router's own rule reports, from the route and after the fill
-check_flow_router_reports = $(or $(CHECK_FLOW_DRC),$(wildcard $(call check_flow_root,$(1))/route/*drc*.rpt $(call check_flow_root,$(1))/final/*drc*.rpt))
+# the router's own rule reports of the final layout, from the final step where it writes them
+# and else from the route
+# The top's ECO routes the layout again and checks it, so a fault in the route's reports may
+# be gone from the final layout.
+check_flow_router_reports = $(or $(CHECK_FLOW_DRC),$(wildcard $(call check_flow_root,$(1))/final/*drc*.rpt),$(wildcard $(call check_flow_root,$(1))/route/*drc*.rpt))
 
 # the floorplan's core, which is the whole die where the floorplan names no other
 check_flow_setting = $(shell sed -n 's/^export $(2) := //p' flow/$(1)/config.mk)
