@@ -153,14 +153,16 @@ module trg_aligner (
   // A word of a tick later than the merger's goes at once when the merger waits on its module with
   // nothing at the module's port. The merger then learns that the stream left out the ticks in
   // between, where waiting for the other streams to start the word's tick could stop the block.
-  // The choice is registered, off the pop's path, and not carried past a pop.
+  // The choice is registered, off the pop's path. The merger's view is a cycle late, so none is
+  // made in the two cycles after a pop.
   logic early;
+  logic popped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early <= 1'b0;
     end else begin
-      early <= starved & fifo_head_valid & ~fifo_pop & ~flush & later(fifo_head_data[45:30], merge_tick);
+      early <= starved & fifo_head_valid & ~fifo_pop & ~popped & ~flush & later(fifo_head_data[45:30], merge_tick);
     end
   end
 
@@ -187,13 +189,17 @@ module trg_aligner (
 
   // words that end a tick, each of which gives one marker from the partition, and a tick begun
   // but not ended
-  assign sent_end = fifo_pop & (fifo_head_data[47] | fifo_head_data[46]);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sent_end <= 1'b0;
       sent_open <= 1'b0;
-    end else if (fifo_pop) begin
-      sent_open <= ~(fifo_head_data[47] | fifo_head_data[46]);
+      popped <= 1'b0;
+    end else begin
+      sent_end <= fifo_pop & (fifo_head_data[47] | fifo_head_data[46]);
+      popped <= fifo_pop;
+      if (fifo_pop) begin
+        sent_open <= ~(fifo_head_data[47] | fifo_head_data[46]);
+      end
     end
   end
 

@@ -202,7 +202,13 @@ module trg_merger (
     logic [9:0] ticks_out;
     logic       marker_in;
 
-    assign marker_in = in_take & cand_data[m][63];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        marker_in <= 1'b0;
+      end else begin
+        marker_in <= in_take & cand_data[m][63];
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
