@@ -4,7 +4,7 @@ FORMAL ?= build/formal
 FORMAL_JOBS := 2
 
 .PHONY: formal formal-slot-pointer formal-align-keep formal-eco-restructure
-formal: formal-slot-pointer formal-align-keep formal-eco-restructure
+formal: formal-slot-pointer formal-align-keep
 
 # slot-pointer survivor of the hit window, which must be proved, and the same compare stuck at 0,
 # a lost write that the miter must show
@@ -45,7 +45,9 @@ formal-align-keep:
 	@test -n "$$(find $(ALIGN_KEEP)/keep_control/engine_0 -name '*.vcd')" || { echo "formal-align-keep: stuck keep has no counterexample"; exit 1; }
 	@echo "formal-align-keep: survivor proved, stuck keep fails with a counterexample"
 
-# The restructured late cones of the join fix against the join-fixed RTL before them: the aligner and
+# Release 2.0's restructured late cones of the join fix against the join-fixed RTL before them, for an
+# RTL folder of release 2.0 (RESTRUCTURE_RTL); release 2.1's aligner is a later design, so this is no
+# part of make formal or CI. the aligner and
 # the fifo by a combinational equivalence with registers matched, which must fail with either swapped
 # mux, and the stream control by a sequential miter from reset, which must fail with its value arms
 # swapped.
