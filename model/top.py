@@ -222,6 +222,9 @@ class TopModel:
                     return
                 self.merge_tick = t
                 self.tick_counts = [0] * MODULES
+
+                # a tick number comes round again every 65536 ticks, and only its latest records are kept
+                self.tick_history[t] = []
             t = self.merge_tick
             needed = self.required(t)
             if not needed:
