@@ -25,6 +25,8 @@ module trg_top_tb;
   localparam logic [7:0] OP_LATENCY       = 8'h11;
   localparam logic [7:0] OP_LATENCY_SHOW  = 8'h12;
   localparam logic [7:0] OP_LATENCY_ROWS  = 8'h13;
+  localparam logic [7:0] OP_CUT_READ      = 8'h14;
+  localparam logic [7:0] OP_CUT_VERDICT   = 8'h15;
 
   localparam int APB_WRITE      = 0;
   localparam int APB_ERROR      = 1;
@@ -117,8 +119,10 @@ module trg_top_tb;
 
   // stream sources
   int   released;
+  int   aligned;
   int   reached [4];
   logic finished [4];
+  int   to_send [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_stream
     trg_top_stream #(.INDEX(s)) u_stream (
@@ -127,9 +131,20 @@ module trg_top_tb;
       .hit_valid (hit_valid[s]),
       .hit_ready (hit_ready[s]),
       .released  (released),
+      .aligned   (aligned),
       .reached   (reached[s]),
-      .finished  (finished[s])
+      .finished  (finished[s]),
+      .to_send   (to_send[s])
     );
+  end
+
+  always_comb begin
+    aligned = reached[0];
+    for (int s = 1; s < 4; s++) begin
+      if (reached[s] < aligned) begin
+        aligned = reached[s];
+      end
+    end
   end
 
   // record port
@@ -246,6 +261,52 @@ module trg_top_tb;
 
   // the synchronizer holds the core two edges beyond the pin
   assign core_in_reset = !rst_n || edges_since_release < 2;
+
+  // cycles since each port last took a word, and for how long its ready has been low
+  longint idle_cycles [4];
+  longint refused_cycles [4];
+  longint quiet_cycles;
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      idle_cycles[s]    = 0;
+      refused_cycles[s] = 0;
+    end
+    quiet_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    logic any_taken;
+    any_taken = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (hit_valid[s] && hit_ready[s]) begin
+        idle_cycles[s] = 0;
+        any_taken      = 1'b1;
+      end else begin
+        idle_cycles[s]++;
+      end
+      refused_cycles[s] = hit_ready[s] === 1'b1 ? 0 : refused_cycles[s] + 1;
+    end
+
+    // cycles in which the bench holds tp_ready low do not count
+    if (any_taken || (tp_valid && tp_ready)) begin
+      quiet_cycles = 0;
+    end else if (tp_ready) begin
+      quiet_cycles++;
+    end
+  end
+
+  task automatic report_streams();
+    for (int s = 0; s < 4; s++) begin
+      if (finished[s] || to_send[s] == 0) begin
+        $display("stream %0d: nothing left to send, ready %0d", s, hit_ready[s]);
+      end else begin
+        $display("stream %0d: %0d words still to send, next of tick %04h, valid %0d, hit%0d_ready low for %0d cycles, last word taken %0d cycles ago",
+                 s, to_send[s], hit_data[s][45:30], hit_valid[s], s, refused_cycles[s], idle_cycles[s]);
+      end
+    end
+    $display("%0d trigger primitives taken, %0d expected in the run", tp_index, tp_count);
+  endtask
 
   // watchdog
   initial begin
@@ -665,6 +726,77 @@ module trg_top_tb;
     end
   end
 
+  // reads cut by a core reset
+  int      cut_count;
+  int      cut_wrong;
+  int      cut_late;
+  realtime cut_first;
+  realtime clk_rise;
+  realtime pready_rise;
+
+  initial begin
+    cut_count   = 0;
+    cut_wrong   = 0;
+    cut_late    = 0;
+    cut_first   = 0.0;
+    clk_rise    = 0.0;
+    pready_rise = 0.0;
+  end
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  always @(posedge apb_pready) begin
+    pready_rise = $realtime;
+  end
+
+  // rst_n falls a set time after the read's setup edge and stays low. The read ends with PSLVERR and read data 0, or
+  // normally with its own word when PREADY rose less than the given number of pclk cycles after the cut.
+  task automatic cut_read(input logic [15:0] address, input logic [31:0] expected, input realtime delay,
+                          input int late_cycles, input logic start_now);
+    realtime cut_time;
+    realtime phase;
+    realtime lead;
+    logic    wrong;
+    cut_time = 0.0;
+    phase    = 0.0;
+    fork
+      apb_transfer(1'b0, address, '0, start_now);
+      begin
+        do begin
+          @(posedge pclk);
+        end while (!(apb_psel && !apb_penable));
+        phase = $realtime - clk_rise;
+        #(delay);
+
+        // a cut on a clk edge would race the bench's checks of the ports in reset, so it moves 50 ps
+        if ($realtime - clk_rise < 0.01 || clk_rise + clk_period - $realtime < 0.01) begin
+          #0.05;
+        end
+        cut_time = $realtime;
+        rst_n    = 1'b0;
+      end
+    join
+    cut_count++;
+    lead  = pready_rise - cut_time;
+    wrong = apb_error ? apb_rdata != 0 : apb_rdata != expected || lead >= late_cycles * pclk_period;
+    if (!wrong && !apb_error) begin
+      cut_late++;
+    end
+    if (wrong) begin
+      cut_wrong++;
+      if (cut_wrong == 1) begin
+        cut_first = delay;
+      end
+      $display("%t read %04h cut %0.3f ns after its setup edge (clk rose %0.3f ns before it): PSLVERR %0d, data %08h, PREADY rose %0.3f ns after the cut",
+               $time, address, delay, phase, apb_error, apb_rdata, lead);
+    end else if (verbose) begin
+      $display("%t read %04h cut %0.3f ns after its setup edge (clk rose %0.3f ns before it): PSLVERR %0d, PREADY rose %0.3f ns after the cut",
+               $time, address, delay, phase, apb_error, lead);
+    end
+  endtask
+
   // sequencer
   int          op_index;
   logic [127:0] op;
@@ -718,8 +850,9 @@ module trg_top_tb;
             background_request = 1'b1;
             #0;
           end else begin
-            apb_run(op, ops[op_index][127:120] == OP_APB && ops[op_index][104 + APB_BACKGROUND] == 1'b0
-                        && ops[op_index][104 + APB_START_NOW] == 1'b0 && ($urandom % 2) == 1);
+            apb_run(op, ops[op_index][127:120] == OP_CUT_READ
+                        || (ops[op_index][127:120] == OP_APB && ops[op_index][104 + APB_BACKGROUND] == 1'b0
+                            && ops[op_index][104 + APB_START_NOW] == 1'b0 && ($urandom % 2) == 1));
           end
         end
         OP_APB_JOIN: begin
@@ -734,10 +867,20 @@ module trg_top_tb;
         OP_RELEASE: begin
           released = int'(op[31:0]);
         end
+        // with a limit, the wait fails once no port has taken a word for that many cycles
         OP_WAIT_STREAMS: begin
+          if (argument != 0) begin
+            quiet_cycles = 0;
+          end
           for (int s = 0; s < 4; s++) begin
             if (op[80 + s]) begin
-              while (reached[s] < int'(op[31:0])) @(posedge clk);
+              while (reached[s] < int'(op[31:0]) && failures == 0) begin
+                @(posedge clk);
+                if (argument != 0 && quiet_cycles >= argument) begin
+                  report_streams();
+                  fail($sformatf("streams stopped: no word taken for %0d cycles with words still to send", argument));
+                end
+              end
             end
           end
         end
@@ -747,6 +890,7 @@ module trg_top_tb;
             @(posedge clk);
             waited++;
             if (argument != 0 && waited == argument) begin
+              report_streams();
               fail($sformatf("%0d of %0d trigger primitives arrived in %0d cycles", tp_index, op[31:0], argument));
             end
           end
@@ -861,6 +1005,21 @@ module trg_top_tb;
               fail($sformatf("rv%0d: %0d of %0d primitives over %0d cycles after the last word, worst %0d", row,
                              row_over[row], row_count[row], row_limit[row], row_worst[row]));
             end
+          end
+        end
+        OP_CUT_READ: begin
+          cut_read(op[95:80], op[31:0], realtime'(argument) / 1000.0, int'(op[119:104]), apb_chained);
+          apb_chained = 1'b0;
+        end
+        OP_CUT_VERDICT: begin
+          $display("%0d reads cut by the core reset, %0d of them ended normally as PREADY rose soon after the cut, %0d wrongly",
+                   cut_count, cut_late, cut_wrong);
+          if (cut_count == 0) begin
+            fail("no read was cut by the core reset");
+          end
+          if (cut_wrong != 0) begin
+            fail($sformatf("%0d of %0d reads cut by the core reset ended neither with PSLVERR and read data 0 nor in time with their own word, first at %0.3f ns after the setup edge",
+                           cut_wrong, cut_count, cut_first));
           end
         end
         OP_END: begin
