@@ -37,6 +37,8 @@ OP_TP_LENIENT = 0x10
 OP_LATENCY = 0x11
 OP_LATENCY_SHOW = 0x12
 OP_LATENCY_ROWS = 0x13
+OP_CUT_READ = 0x14
+OP_CUT_VERDICT = 0x15
 
 APB_WRITE = 1 << 0
 APB_ERROR = 1 << 1
@@ -57,6 +59,9 @@ KIND_IDLE = 0x2
 KIND_GAP = 0x3
 KIND_REPEAT = 0x4
 KIND_TICKS = 0x5
+KIND_WITHDRAW = 0x6
+KIND_ALIGN = 0x7
+KIND_SEED = 0x8
 KIND_END = 0xF
 
 READY_LOW = 0
@@ -133,8 +138,9 @@ class Module:
 
 
 class Case:
-    def __init__(self, name, pclk_ps, offset_ps, seed):
+    def __init__(self, name, pclk_ps, offset_ps, seed, folder=CASES):
         self.name = name
+        self.folder = folder
         self.pclk_ps = pclk_ps
         self.offset_ps = offset_ps
         self.rng = random.Random(seed)
@@ -243,6 +249,15 @@ class Case:
     def stream_gap(self, s, percent):
         self.streams[s].append((KIND_GAP, percent))
 
+    def stream_withdraw(self, s, percent):
+        self.streams[s].append((KIND_WITHDRAW, percent))
+
+    def stream_align(self, s, point):
+        self.streams[s].append((KIND_ALIGN, point))
+
+    def stream_seed(self, s, seed):
+        self.streams[s].append((KIND_SEED, seed))
+
     def stream_words(self, s, words, model=True):
         for word in words:
             self.streams[s].append((KIND_WORD, word))
@@ -282,13 +297,16 @@ class Case:
     def release(self, barrier):
         self.op(OP_RELEASE, data=barrier)
 
-    def wait_streams(self, barrier, mask=0xF, cycles=0):
-        self.op(OP_WAIT_STREAMS, addr=mask, data=barrier, cycles=cycles)
+    def wait_streams(self, barrier, mask=0xF, cycles=0, limit=0):
+        self.op(OP_WAIT_STREAMS, addr=mask, arg=limit, data=barrier, cycles=cycles)
 
-    def send(self, words, idle=(0, 0, 0, 0), gap=None, settle=True, wait=True):
+    def send(self, words, idle=(0, 0, 0, 0), gap=None, settle=True, wait=True, withdraw=None):
         if gap is not None:
             for s in range(4):
                 self.stream_gap(s, gap[s])
+        if withdraw is not None:
+            for s in range(4):
+                self.stream_withdraw(s, withdraw[s])
         for s in range(4):
             self.stream_idle(s, idle[s])
             self.stream_words(s, words[s])
@@ -305,8 +323,8 @@ class Case:
                 self.settle()
         return start
 
-    def settle(self, quiet=150):
-        self.op(OP_WAIT_TP, arg=20000, data=len(self.model.primitives), cycles=100)
+    def settle(self, quiet=150, limit=20000):
+        self.op(OP_WAIT_TP, arg=limit, data=len(self.model.primitives), cycles=100)
         self.wait_clk(quiet)
 
     def core_reset(self, cycles=20, during=None, latest=None):
@@ -350,7 +368,7 @@ class Case:
         self.release(self.gate)
         self.wait_streams(self.barrier + 1)
         self.op(OP_END)
-        os.makedirs(os.path.join(CASES, self.name), exist_ok=True)
+        os.makedirs(os.path.join(self.folder, self.name), exist_ok=True)
         self.save("settings.hex", [self.pclk_ps, self.offset_ps, 2 * self.cycles + 5000], 16)
         lines = []
         for code, flags, addr, arg, data in self.ops:
@@ -379,7 +397,7 @@ class Case:
               f"{len(self.dumps)} dumps of {records} records, about {self.cycles} cycles")
 
     def save(self, name, values, digits):
-        with open(os.path.join(CASES, self.name, name), "w") as f:
+        with open(os.path.join(self.folder, self.name, name), "w") as f:
             f.write(HEADER)
             for value in values:
                 f.write(f"{value:0{digits}x}\n")
@@ -1177,6 +1195,7 @@ def core_reset():
     case.dump()
     first_word_join(case, modules)
     high_first_word_join(case, modules)
+    cut_reads(case)
     case.finish()
 
 
@@ -1991,11 +2010,43 @@ def lone_channels(case):
     case.dump()
 
 
+def cut_reads(case, late_cycles=2):
+    # a write of THRESHOLD and, back to back, a read of it cut by the core reset 0 to 139 ns after its setup
+    # edge. pclk is not quite three clk periods, so the phase of the clocks moves from cut to cut. The read may
+    # end normally only when the cut comes less than two pclk cycles before PREADY rises.
+    def sweep(delays):
+        for delay in delays:
+            case.write(ADDR_THRESHOLD, 0x123)
+            case.op(OP_CUT_READ, flags=late_cycles, addr=ADDR_THRESHOLD, arg=delay * 1000, data=0x123, cycles=60)
+            case.wait_clk(6)
+            case.op(OP_CORE_RESET, data=1)
+            case.model.reset()
+            case.wait_pclk(3)
+
+    sweep(range(140))
+
+    # the later cuts again, at phases about half a clk period away
+    case.wait_pclk(35)
+    sweep(range(60, 140))
+    case.op(OP_CUT_VERDICT)
+
+
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
         crossings, rejoin]
 
 
+# one part alone in a case of its own: gen_top_cases.py PART FOLDER, then the bench with +test=PART
+# +cases=FOLDER
+def part_case(name, folder):
+    case = Case(name, 19950, 5100, 17, folder)
+    {"cut_reads": cut_reads}[name](case)
+    case.finish()
+
+
 def main():
+    if len(sys.argv) > 1:
+        part_case(sys.argv[1], sys.argv[2])
+        return
     for run in RUNS:
         run()
 
