@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from matcher import (ADDR_CANDIDATES, ADDR_DEAD, ADDR_FRAME_HEIGHT, ADDR_ORDER_ERRORS, ADDR_STATUS,
                      ADDR_THRESHOLD_C, ADDR_THRESHOLD_U, ADDR_THRESHOLD_V, ADDR_WORDS, U_START, V_START, empty_word,
-                     hit_word, other_plane_channel, slot, table_address, table_entry)
+                     frame_segments, hit_word, inside_frame, other_plane_channel, slot, table_address, table_entry)
 from top import (ADDR_CTRL, ADDR_DISCARDED, ADDR_DUMP, ADDR_JOIN, ADDR_RECORDS, ADDR_RECORDS_MISSED,
                  ADDR_THRESHOLD, ADDR_TRIGGERS, ADDR_WINDOW, TopModel, partition_address, record_module)
 
@@ -1819,6 +1819,12 @@ def rejoin():
     case.read_registers()
     half_period(case, modules, crossing)
     leaps(case, modules, crossing)
+
+    # streams that leave out ticks, each part from a core reset
+    frame = Frame(27)
+    frame.configure(case)
+    for part in SPARSE_PARTS:
+        part(case, frame)
     case.finish()
 
 
@@ -2010,6 +2016,159 @@ def lone_channels(case):
     case.dump()
 
 
+# segment tables of a frame 198 pitches tall, written only for the channels that the traffic below hits,
+# since no other entry is read
+FRAME = 198
+
+
+def frame_entry(plane, n):
+    return table_entry([slot(f, first, last) for f, first, last in frame_segments(plane, n, FRAME)])
+
+
+class Frame:
+    def __init__(self, seed, crossings=16, spare=8):
+        rng = random.Random(seed)
+        self.crossings = []
+        u = set()
+        v = set()
+        while len(self.crossings) < crossings:
+            f, c, n = rng.randint(0, 1), rng.randrange(120), rng.randrange(200)
+            m = other_plane_channel(n, f, c)
+            if n not in u and m not in v and inside_frame(0, n, f, c, FRAME):
+                u.add(n)
+                v.add(m)
+                self.crossings.append((120 * f + c, U_START + n, V_START + m))
+        self.u = sorted(u | set(rng.sample(range(200), spare)))
+        self.v = sorted(v | set(rng.sample(range(200), spare)))
+        self.channels = list(range(240)) + [U_START + n for n in self.u] + [V_START + n for n in self.v]
+
+    def configure(self, case):
+        for m in range(4):
+            for n in self.u:
+                case.write_entry(m, 0, n, frame_entry(0, n))
+            for n in self.v:
+                case.write_entry(m, 1, n, frame_entry(1, n))
+
+    # whole crossings, each a collection, a U and a V hit, and single hits beside them
+    def tick(self, rng, t, crossings=1, extra=2, pairs=0):
+        channels = set()
+        for triple in rng.sample(self.crossings, crossings):
+            channels.update(triple)
+        for triple in rng.sample(self.crossings, pairs):
+            channels.update(triple[:2])
+        channels.update(rng.sample(self.channels, extra))
+        return tick_words(t, [(c, rng.randint(1, 4095), rng.randint(0, 255)) for c in channels])
+
+    def few(self, rng, t):
+        if rng.random() < 0.1:
+            return self.tick(rng, t, crossings=3, extra=rng.randint(4, 10))
+        return self.tick(rng, t, crossings=rng.choice((0, 1, 1, 2)), extra=rng.randint(0, 3))
+
+
+def restart(case, window):
+    case.core_reset(10)
+    case.wait_clk(300)
+    for m in range(4):
+        case.write_partition(m, ADDR_FRAME_HEIGHT, FRAME)
+    case.window(window)
+    case.enable(0xF)
+
+
+# each stream carries its own share of the ticks, and all carry the first and the last. A stream keeps a
+# tick that it would otherwise leave when its next step would then be longer than the longest given.
+def shares(rng, ticks, share=0.7, longest=65535):
+    carried = []
+    for _ in range(4):
+        chosen = {ticks[0], ticks[-1]}
+        last = ticks[0]
+        for t, following in zip(ticks[1:-1], ticks[2:]):
+            if rng.random() < share or (following - last) % 65536 > longest:
+                chosen.add(t)
+                last = t
+        carried.append(chosen)
+    return carried
+
+
+def wait_round(case, limit=3000):
+    case.wait_streams(case.gate, cycles=4000, limit=limit)
+    case.settle(limit=limit)
+    case.dump()
+
+
+# every word taken reached its partition, in order
+def count_words(case):
+    case.read_registers()
+    for m in range(4):
+        case.read_partition(m, ADDR_WORDS)
+        case.read_partition(m, ADDR_ORDER_ERRORS)
+
+
+def free_round(case, rng, frame, t, window, gaps, size):
+    # a gap names a stream, its last tick before the gap and the number of ticks that it leaves out, and size
+    # gives the ranges of crossings and of single hits in a tick
+    case.window(window)
+    ticks = [(t + i) & 0xFFFF for i in range(40)]
+    carried = shares(rng, ticks)
+    for stream, start, count in gaps:
+        carried[stream] -= set(ticks[start + 1:start + 1 + count])
+        carried[stream].add(ticks[start + 1 + count])
+    words = [[w for tick in ticks if tick in carried[s]
+              for w in frame.tick(rng, tick, crossings=rng.randint(*size[:2]), extra=rng.randint(*size[2:]))]
+             for s in range(4)]
+    for s in range(4):
+        case.stream_seed(s, rng.getrandbits(32))
+    case.send(words, gap=(90, 5, 5, 5), withdraw=(3, 3, 3, 3), wait=False)
+    wait_round(case)
+
+
+def free_sources(case, frame):
+    # sources that wait for nobody, with stream 0 slow and streams that leave out several ticks in a row. In
+    # the first round stream 3 leaves out eight.
+    rng = random.Random(14)
+    restart(case, 1)
+    free_round(case, rng, frame, 41440, 1, [(3, 8, 8)], (1, 4, 0, 10))
+    for window in range(2, 9):
+        gaps = [(rng.randint(1, 3), rng.randint(3, 28), rng.randint(4, 9)) for _ in range(rng.randint(1, 3))]
+        free_round(case, rng, frame, 41440 + 40 * window, window, gaps, (0, 2, 1, 4))
+    count_words(case)
+
+
+def aligned_round(case, rng, frame, ticks, carried, tick_words_of):
+    start = case.gate
+    for t in ticks:
+        point = case.new_barrier()
+        for s in range(4):
+            case.stream_align(s, point)
+            if t in carried[s]:
+                case.stream_words(s, tick_words_of(rng, t))
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+
+
+def aligned_sources(case, frame):
+    # every tick starts on all streams in the same cycle once all have finished the one before
+    rng = random.Random(2702)
+    restart(case, 1)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    case.op(OP_TP_READY, arg=READY_RANDOM, data=70)
+    t = 0x1200
+    for window in range(1, 9):
+        case.window(window)
+        ticks = []
+        for _ in range(40):
+            ticks.append(t)
+            t = (t + rng.randint(1, 100)) & 0xFFFF
+        aligned_round(case, rng, frame, ticks, shares(rng, ticks), frame.few)
+        wait_round(case)
+    case.op(OP_TP_READY, arg=READY_HIGH)
+    count_words(case)
+
+
 def cut_reads(case, late_cycles=2):
     # a write of THRESHOLD and, back to back, a read of it cut by the core reset 0 to 139 ns after its setup
     # edge. pclk is not quite three clk periods, so the phase of the clocks moves from cut to cut. The read may
@@ -2031,6 +2190,9 @@ def cut_reads(case, late_cycles=2):
     case.op(OP_CUT_VERDICT)
 
 
+SPARSE_PARTS = [free_sources, aligned_sources]
+
+
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
         crossings, rejoin]
 
@@ -2038,8 +2200,14 @@ RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_r
 # one part alone in a case of its own: gen_top_cases.py PART FOLDER, then the bench with +test=PART
 # +cases=FOLDER
 def part_case(name, folder):
-    case = Case(name, 19950, 5100, 17, folder)
-    {"cut_reads": cut_reads}[name](case)
+    if name == "cut_reads":
+        case = Case(name, 19950, 5100, 17, folder)
+        cut_reads(case)
+    else:
+        case = Case(name, 20020, 8300, 22, folder)
+        frame = Frame(27)
+        frame.configure(case)
+        dict((part.__name__, part) for part in SPARSE_PARTS)[name](case, frame)
     case.finish()
 
 
