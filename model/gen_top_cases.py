@@ -1820,7 +1820,7 @@ def rejoin():
     half_period(case, modules, crossing)
     leaps(case, modules, crossing)
 
-    # streams that leave out ticks, each part from a core reset
+    # streams that leave out ticks or move far ahead, each part from a core reset
     frame = Frame(27)
     frame.configure(case)
     for part in SPARSE_PARTS:
@@ -2169,6 +2169,104 @@ def aligned_sources(case, frame):
     count_words(case)
 
 
+def restart_far(case, frame):
+    # after a core reset the streams queue 20 ticks while the partitions clear their vote tables, and the
+    # last three lie more than half the tick period past the first
+    rng = random.Random(2703)
+    case.core_reset(10)
+    case.model.apb_write(ADDR_CTRL, 0xF)
+    case.op(OP_APB, APB_WRITE | APB_START_NOW | APB_RETRY, ADDR_CTRL, 0, 0xF, cycles=100)
+    while True:
+        cuts = sorted(rng.sample(range(1, 135), 15))
+        steps = [b - a for a, b in zip([0] + cuts, cuts + [135])]
+        if max(steps) <= 100:
+            break
+    ticks = [41844]
+    for step in steps:
+        ticks.append(ticks[-1] + step)
+    ticks += [9210, 9310, 9311]
+    assert ticks[16] == 41979 and (9210 - 41979) % 65536 == 32767
+
+    # the frame height reaches the partitions while they still clear their vote tables
+    for m in range(4):
+        case.model.apb_write(partition_address(m, ADDR_FRAME_HEIGHT), FRAME)
+    before = len(case.model.primitives)
+    start = case.gate
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+        case.stream_words(s, [w for t in ticks for w in frame.tick(rng, t, extra=rng.randint(0, 1))])
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    for m in range(4):
+        case.op(OP_APB, APB_WRITE, partition_address(m, ADDR_FRAME_HEIGHT), 0, FRAME, cycles=40)
+    assert len(case.model.primitives) - before == 20
+    wait_round(case)
+    count_words(case)
+
+
+def stalled_far(case, frame):
+    # eight ticks fill the primitive FIFO behind a low tp_ready, then 40 ticks 2048 apart queue behind them
+    rng = random.Random(2704)
+    restart(case, 1)
+    for m in range(4):
+        case.write_dead(m, range(V_START, 640))
+    case.op(OP_TP_READY, arg=READY_LOW)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    t = 0xDFF0
+    ticks = [t + i for i in range(8)] + [(t + 7 + 2048 * i) & 0xFFFF for i in range(1, 41)]
+
+    # one or two hits a stream, and on at least one stream of each tick a collection and a U hit that
+    # cross with the dead V plane
+    paired = {}
+
+    def light(rng, tick):
+        if tick in ticks[:8]:
+            return frame.tick(rng, tick, extra=1)
+        paired[tick] = paired.get(tick, 0) + 1
+        if rng.random() < 0.5 or paired[tick] == 4:
+            paired[tick] = 5
+            return frame.tick(rng, tick, crossings=0, extra=0, pairs=1)
+        return frame.tick(rng, tick, crossings=0, extra=rng.randint(1, 2))
+
+    before = len(case.model.primitives)
+    aligned_round(case, rng, frame, ticks, [set(ticks)] * 4, light)
+    assert len(case.model.primitives) - before == len(ticks)
+    case.wait_clk(400 + 3000)
+    case.op(OP_TP_READY, arg=READY_HIGH)
+    wait_round(case)
+    count_words(case)
+
+
+def random_far(case, frame):
+    # free sources with tick steps up to 32767, and tp_ready low for 1400 cycles once traffic runs
+    rng = random.Random(2705)
+    restart(case, 1)
+    t = 0x0100
+    for window in (3, 8, 1):
+        case.window(window)
+        ticks = []
+        for _ in range(24):
+            ticks.append(t)
+            t = (t + rng.randint(1, 32767)) & 0xFFFF
+        carried = shares(rng, ticks, longest=32767)
+        words = [[w for tick in ticks if tick in carried[s] for w in frame.few(rng, tick)] for s in range(4)]
+        for s in range(4):
+            case.stream_seed(s, rng.getrandbits(32))
+        case.send(words, gap=(20, 5, 30, 10), withdraw=(3, 3, 3, 3), wait=False)
+        case.wait_clk(80)
+        case.op(OP_TP_READY, arg=READY_LOW)
+        case.wait_clk(1400)
+        case.op(OP_TP_READY, arg=READY_HIGH)
+        wait_round(case)
+    count_words(case)
+
+
 def cut_reads(case, late_cycles=2):
     # a write of THRESHOLD and, back to back, a read of it cut by the core reset 0 to 139 ns after its setup
     # edge. pclk is not quite three clk periods, so the phase of the clocks moves from cut to cut. The read may
@@ -2190,7 +2288,7 @@ def cut_reads(case, late_cycles=2):
     case.op(OP_CUT_VERDICT)
 
 
-SPARSE_PARTS = [free_sources, aligned_sources]
+SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far]
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
