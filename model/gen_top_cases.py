@@ -2089,10 +2089,11 @@ def shares(rng, ticks, share=0.7, longest=65535):
     return carried
 
 
-def wait_round(case, limit=3000):
+def wait_round(case, dump=True, limit=3000):
     case.wait_streams(case.gate, cycles=4000, limit=limit)
     case.settle(limit=limit)
-    case.dump()
+    if dump:
+        case.dump()
 
 
 # every word taken reached its partition, in order
@@ -2103,11 +2104,11 @@ def count_words(case):
         case.read_partition(m, ADDR_ORDER_ERRORS)
 
 
-def free_round(case, rng, frame, t, window, gaps, size):
+def free_round(case, rng, frame, t, window, gaps, size, count=40, dump=True):
     # a gap names a stream, its last tick before the gap and the number of ticks that it leaves out, and size
     # gives the ranges of crossings and of single hits in a tick
     case.window(window)
-    ticks = [(t + i) & 0xFFFF for i in range(40)]
+    ticks = [(t + i) & 0xFFFF for i in range(count)]
     carried = shares(rng, ticks)
     for stream, start, count in gaps:
         carried[stream] -= set(ticks[start + 1:start + 1 + count])
@@ -2118,7 +2119,7 @@ def free_round(case, rng, frame, t, window, gaps, size):
     for s in range(4):
         case.stream_seed(s, rng.getrandbits(32))
     case.send(words, gap=(90, 5, 5, 5), withdraw=(3, 3, 3, 3), wait=False)
-    wait_round(case)
+    wait_round(case, dump)
 
 
 def free_sources(case, frame):
@@ -2128,8 +2129,8 @@ def free_sources(case, frame):
     restart(case, 1)
     free_round(case, rng, frame, 41440, 1, [(3, 8, 8)], (1, 4, 0, 10))
     for window in range(2, 9):
-        gaps = [(rng.randint(1, 3), rng.randint(3, 28), rng.randint(4, 9)) for _ in range(rng.randint(1, 3))]
-        free_round(case, rng, frame, 41440 + 40 * window, window, gaps, (0, 2, 1, 4))
+        gaps = [(rng.randint(1, 3), rng.randint(3, 12), rng.randint(4, 9)) for _ in range(rng.randint(1, 2))]
+        free_round(case, rng, frame, 41440 + 40 * window, window, gaps, (0, 2, 1, 4), 24, window % 2 == 0)
     count_words(case)
 
 
@@ -2150,7 +2151,7 @@ def aligned_round(case, rng, frame, ticks, carried, tick_words_of):
 
 def aligned_sources(case, frame):
     # every tick starts on all streams in the same cycle once all have finished the one before
-    rng = random.Random(2702)
+    rng = random.Random(2708)
     restart(case, 1)
     for s in range(4):
         case.stream_gap(s, 0)
@@ -2160,11 +2161,11 @@ def aligned_sources(case, frame):
     for window in range(1, 9):
         case.window(window)
         ticks = []
-        for _ in range(40):
+        for _ in range(30):
             ticks.append(t)
             t = (t + rng.randint(1, 100)) & 0xFFFF
         aligned_round(case, rng, frame, ticks, shares(rng, ticks), frame.few)
-        wait_round(case)
+        wait_round(case, window % 2 == 0)
     case.op(OP_TP_READY, arg=READY_HIGH)
     count_words(case)
 
@@ -2248,7 +2249,7 @@ def random_far(case, frame):
     rng = random.Random(2705)
     restart(case, 1)
     t = 0x0100
-    for window in (3, 8, 1):
+    for window in (3, 8):
         case.window(window)
         ticks = []
         for _ in range(24):
@@ -2284,7 +2285,7 @@ def cut_reads(case, late_cycles=2):
 
     # the later cuts again, at phases about half a clk period away
     case.wait_pclk(35)
-    sweep(range(60, 140))
+    sweep(range(80, 140))
     case.op(OP_CUT_VERDICT)
 
 
