@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from matcher import (ADDR_CANDIDATES, ADDR_DEAD, ADDR_FRAME_HEIGHT, ADDR_ORDER_ERRORS, ADDR_STATUS,
                      ADDR_THRESHOLD_C, ADDR_THRESHOLD_U, ADDR_THRESHOLD_V, ADDR_WORDS, U_START, V_START, empty_word,
-                     hit_word, other_plane_channel, slot, table_address, table_entry)
+                     frame_segments, hit_word, inside_frame, other_plane_channel, slot, table_address, table_entry)
 from top import (ADDR_CTRL, ADDR_DISCARDED, ADDR_DUMP, ADDR_JOIN, ADDR_RECORDS, ADDR_RECORDS_MISSED,
                  ADDR_THRESHOLD, ADDR_TRIGGERS, ADDR_WINDOW, TopModel, partition_address, record_module)
 
@@ -37,6 +37,8 @@ OP_TP_LENIENT = 0x10
 OP_LATENCY = 0x11
 OP_LATENCY_SHOW = 0x12
 OP_LATENCY_ROWS = 0x13
+OP_CUT_READ = 0x14
+OP_CUT_VERDICT = 0x15
 
 APB_WRITE = 1 << 0
 APB_ERROR = 1 << 1
@@ -57,6 +59,9 @@ KIND_IDLE = 0x2
 KIND_GAP = 0x3
 KIND_REPEAT = 0x4
 KIND_TICKS = 0x5
+KIND_WITHDRAW = 0x6
+KIND_ALIGN = 0x7
+KIND_SEED = 0x8
 KIND_END = 0xF
 
 READY_LOW = 0
@@ -133,8 +138,9 @@ class Module:
 
 
 class Case:
-    def __init__(self, name, pclk_ps, offset_ps, seed):
+    def __init__(self, name, pclk_ps, offset_ps, seed, folder=CASES):
         self.name = name
+        self.folder = folder
         self.pclk_ps = pclk_ps
         self.offset_ps = offset_ps
         self.rng = random.Random(seed)
@@ -243,6 +249,15 @@ class Case:
     def stream_gap(self, s, percent):
         self.streams[s].append((KIND_GAP, percent))
 
+    def stream_withdraw(self, s, percent):
+        self.streams[s].append((KIND_WITHDRAW, percent))
+
+    def stream_align(self, s, point):
+        self.streams[s].append((KIND_ALIGN, point))
+
+    def stream_seed(self, s, seed):
+        self.streams[s].append((KIND_SEED, seed))
+
     def stream_words(self, s, words, model=True):
         for word in words:
             self.streams[s].append((KIND_WORD, word))
@@ -282,13 +297,16 @@ class Case:
     def release(self, barrier):
         self.op(OP_RELEASE, data=barrier)
 
-    def wait_streams(self, barrier, mask=0xF, cycles=0):
-        self.op(OP_WAIT_STREAMS, addr=mask, data=barrier, cycles=cycles)
+    def wait_streams(self, barrier, mask=0xF, cycles=0, limit=0):
+        self.op(OP_WAIT_STREAMS, addr=mask, arg=limit, data=barrier, cycles=cycles)
 
-    def send(self, words, idle=(0, 0, 0, 0), gap=None, settle=True, wait=True):
+    def send(self, words, idle=(0, 0, 0, 0), gap=None, settle=True, wait=True, withdraw=None):
         if gap is not None:
             for s in range(4):
                 self.stream_gap(s, gap[s])
+        if withdraw is not None:
+            for s in range(4):
+                self.stream_withdraw(s, withdraw[s])
         for s in range(4):
             self.stream_idle(s, idle[s])
             self.stream_words(s, words[s])
@@ -305,8 +323,8 @@ class Case:
                 self.settle()
         return start
 
-    def settle(self, quiet=150):
-        self.op(OP_WAIT_TP, arg=20000, data=len(self.model.primitives), cycles=100)
+    def settle(self, quiet=150, limit=20000):
+        self.op(OP_WAIT_TP, arg=limit, data=len(self.model.primitives), cycles=100)
         self.wait_clk(quiet)
 
     def core_reset(self, cycles=20, during=None, latest=None):
@@ -350,7 +368,7 @@ class Case:
         self.release(self.gate)
         self.wait_streams(self.barrier + 1)
         self.op(OP_END)
-        os.makedirs(os.path.join(CASES, self.name), exist_ok=True)
+        os.makedirs(os.path.join(self.folder, self.name), exist_ok=True)
         self.save("settings.hex", [self.pclk_ps, self.offset_ps, 2 * self.cycles + 5000], 16)
         lines = []
         for code, flags, addr, arg, data in self.ops:
@@ -379,7 +397,7 @@ class Case:
               f"{len(self.dumps)} dumps of {records} records, about {self.cycles} cycles")
 
     def save(self, name, values, digits):
-        with open(os.path.join(CASES, self.name, name), "w") as f:
+        with open(os.path.join(self.folder, self.name, name), "w") as f:
             f.write(HEADER)
             for value in values:
                 f.write(f"{value:0{digits}x}\n")
@@ -1177,6 +1195,7 @@ def core_reset():
     case.dump()
     first_word_join(case, modules)
     high_first_word_join(case, modules)
+    cut_reads(case)
     case.finish()
 
 
@@ -1800,6 +1819,12 @@ def rejoin():
     case.read_registers()
     half_period(case, modules, crossing)
     leaps(case, modules, crossing)
+
+    # streams that leave out ticks or move far ahead, each part from a core reset
+    frame = Frame(27)
+    frame.configure(case)
+    for part in SPARSE_PARTS:
+        part(case, frame)
     case.finish()
 
 
@@ -1991,11 +2016,304 @@ def lone_channels(case):
     case.dump()
 
 
+# segment tables of a frame 198 pitches tall, written only for the channels that the traffic below hits,
+# since no other entry is read
+FRAME = 198
+
+
+def frame_entry(plane, n):
+    return table_entry([slot(f, first, last) for f, first, last in frame_segments(plane, n, FRAME)])
+
+
+class Frame:
+    def __init__(self, seed, crossings=16, spare=8):
+        rng = random.Random(seed)
+        self.crossings = []
+        u = set()
+        v = set()
+        while len(self.crossings) < crossings:
+            f, c, n = rng.randint(0, 1), rng.randrange(120), rng.randrange(200)
+            m = other_plane_channel(n, f, c)
+            if n not in u and m not in v and inside_frame(0, n, f, c, FRAME):
+                u.add(n)
+                v.add(m)
+                self.crossings.append((120 * f + c, U_START + n, V_START + m))
+        self.u = sorted(u | set(rng.sample(range(200), spare)))
+        self.v = sorted(v | set(rng.sample(range(200), spare)))
+        self.channels = list(range(240)) + [U_START + n for n in self.u] + [V_START + n for n in self.v]
+
+    def configure(self, case):
+        for m in range(4):
+            for n in self.u:
+                case.write_entry(m, 0, n, frame_entry(0, n))
+            for n in self.v:
+                case.write_entry(m, 1, n, frame_entry(1, n))
+
+    # whole crossings, each a collection, a U and a V hit, and single hits beside them
+    def tick(self, rng, t, crossings=1, extra=2, pairs=0):
+        channels = set()
+        for triple in rng.sample(self.crossings, crossings):
+            channels.update(triple)
+        for triple in rng.sample(self.crossings, pairs):
+            channels.update(triple[:2])
+        channels.update(rng.sample(self.channels, extra))
+        return tick_words(t, [(c, rng.randint(1, 4095), rng.randint(0, 255)) for c in channels])
+
+    def few(self, rng, t):
+        if rng.random() < 0.1:
+            return self.tick(rng, t, crossings=3, extra=rng.randint(4, 10))
+        return self.tick(rng, t, crossings=rng.choice((0, 1, 1, 2)), extra=rng.randint(0, 3))
+
+
+def restart(case, window):
+    case.core_reset(10)
+    case.wait_clk(300)
+    for m in range(4):
+        case.write_partition(m, ADDR_FRAME_HEIGHT, FRAME)
+    case.window(window)
+    case.enable(0xF)
+
+
+# each stream carries its own share of the ticks, and all carry the first and the last. A stream keeps a
+# tick that it would otherwise leave when its next step would then be longer than the longest given.
+def shares(rng, ticks, share=0.7, longest=65535):
+    carried = []
+    for _ in range(4):
+        chosen = {ticks[0], ticks[-1]}
+        last = ticks[0]
+        for t, following in zip(ticks[1:-1], ticks[2:]):
+            if rng.random() < share or (following - last) % 65536 > longest:
+                chosen.add(t)
+                last = t
+        carried.append(chosen)
+    return carried
+
+
+def wait_round(case, dump=True, limit=3000):
+    case.wait_streams(case.gate, cycles=4000, limit=limit)
+    case.settle(limit=limit)
+    if dump:
+        case.dump()
+
+
+# every word taken reached its partition, in order
+def count_words(case):
+    case.read_registers()
+    for m in range(4):
+        case.read_partition(m, ADDR_WORDS)
+        case.read_partition(m, ADDR_ORDER_ERRORS)
+
+
+def free_round(case, rng, frame, t, window, gaps, size, count=40, dump=True):
+    # a gap names a stream, its last tick before the gap and the number of ticks that it leaves out, and size
+    # gives the ranges of crossings and of single hits in a tick
+    case.window(window)
+    ticks = [(t + i) & 0xFFFF for i in range(count)]
+    carried = shares(rng, ticks)
+    for stream, start, count in gaps:
+        carried[stream] -= set(ticks[start + 1:start + 1 + count])
+        carried[stream].add(ticks[start + 1 + count])
+    words = [[w for tick in ticks if tick in carried[s]
+              for w in frame.tick(rng, tick, crossings=rng.randint(*size[:2]), extra=rng.randint(*size[2:]))]
+             for s in range(4)]
+    for s in range(4):
+        case.stream_seed(s, rng.getrandbits(32))
+    case.send(words, gap=(90, 5, 5, 5), withdraw=(3, 3, 3, 3), wait=False)
+    wait_round(case, dump)
+
+
+def free_sources(case, frame):
+    # sources that wait for nobody, with stream 0 slow and streams that leave out several ticks in a row. In
+    # the first round stream 3 leaves out eight.
+    rng = random.Random(14)
+    restart(case, 1)
+    free_round(case, rng, frame, 41440, 1, [(3, 8, 8)], (1, 4, 0, 10))
+    for window in range(2, 9):
+        gaps = [(rng.randint(1, 3), rng.randint(3, 12), rng.randint(4, 9)) for _ in range(rng.randint(1, 2))]
+        free_round(case, rng, frame, 41440 + 40 * window, window, gaps, (0, 2, 1, 4), 24, window % 2 == 0)
+    count_words(case)
+
+
+def aligned_round(case, rng, frame, ticks, carried, tick_words_of):
+    start = case.gate
+    for t in ticks:
+        point = case.new_barrier()
+        for s in range(4):
+            case.stream_align(s, point)
+            if t in carried[s]:
+                case.stream_words(s, tick_words_of(rng, t))
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+
+
+def aligned_sources(case, frame):
+    # every tick starts on all streams in the same cycle once all have finished the one before
+    rng = random.Random(2708)
+    restart(case, 1)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    case.op(OP_TP_READY, arg=READY_RANDOM, data=70)
+    t = 0x1200
+    for window in range(1, 9):
+        case.window(window)
+        ticks = []
+        for _ in range(30):
+            ticks.append(t)
+            t = (t + rng.randint(1, 100)) & 0xFFFF
+        aligned_round(case, rng, frame, ticks, shares(rng, ticks), frame.few)
+        wait_round(case, window % 2 == 0)
+    case.op(OP_TP_READY, arg=READY_HIGH)
+    count_words(case)
+
+
+def restart_far(case, frame):
+    # after a core reset the streams queue 20 ticks while the partitions clear their vote tables, and the
+    # last three lie more than half the tick period past the first
+    rng = random.Random(2703)
+    case.core_reset(10)
+    case.model.apb_write(ADDR_CTRL, 0xF)
+    case.op(OP_APB, APB_WRITE | APB_START_NOW | APB_RETRY, ADDR_CTRL, 0, 0xF, cycles=100)
+    while True:
+        cuts = sorted(rng.sample(range(1, 135), 15))
+        steps = [b - a for a, b in zip([0] + cuts, cuts + [135])]
+        if max(steps) <= 100:
+            break
+    ticks = [41844]
+    for step in steps:
+        ticks.append(ticks[-1] + step)
+    ticks += [9210, 9310, 9311]
+    assert ticks[16] == 41979 and (9210 - 41979) % 65536 == 32767
+
+    # the frame height reaches the partitions while they still clear their vote tables
+    for m in range(4):
+        case.model.apb_write(partition_address(m, ADDR_FRAME_HEIGHT), FRAME)
+    before = len(case.model.primitives)
+    start = case.gate
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+        case.stream_words(s, [w for t in ticks for w in frame.tick(rng, t, extra=rng.randint(0, 1))])
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    for m in range(4):
+        case.op(OP_APB, APB_WRITE, partition_address(m, ADDR_FRAME_HEIGHT), 0, FRAME, cycles=40)
+    assert len(case.model.primitives) - before == 20
+    wait_round(case)
+    count_words(case)
+
+
+def stalled_far(case, frame):
+    # eight ticks fill the primitive FIFO behind a low tp_ready, then 40 ticks 2048 apart queue behind them
+    rng = random.Random(2704)
+    restart(case, 1)
+    for m in range(4):
+        case.write_dead(m, range(V_START, 640))
+    case.op(OP_TP_READY, arg=READY_LOW)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    t = 0xDFF0
+    ticks = [t + i for i in range(8)] + [(t + 7 + 2048 * i) & 0xFFFF for i in range(1, 41)]
+
+    # one or two hits a stream, and on at least one stream of each tick a collection and a U hit that
+    # cross with the dead V plane
+    paired = {}
+
+    def light(rng, tick):
+        if tick in ticks[:8]:
+            return frame.tick(rng, tick, extra=1)
+        paired[tick] = paired.get(tick, 0) + 1
+        if rng.random() < 0.5 or paired[tick] == 4:
+            paired[tick] = 5
+            return frame.tick(rng, tick, crossings=0, extra=0, pairs=1)
+        return frame.tick(rng, tick, crossings=0, extra=rng.randint(1, 2))
+
+    before = len(case.model.primitives)
+    aligned_round(case, rng, frame, ticks, [set(ticks)] * 4, light)
+    assert len(case.model.primitives) - before == len(ticks)
+    case.wait_clk(400 + 3000)
+    case.op(OP_TP_READY, arg=READY_HIGH)
+    wait_round(case)
+    count_words(case)
+
+
+def random_far(case, frame):
+    # free sources with tick steps up to 32767, and tp_ready low for 1400 cycles once traffic runs
+    rng = random.Random(2705)
+    restart(case, 1)
+    t = 0x0100
+    for window in (3, 8):
+        case.window(window)
+        ticks = []
+        for _ in range(24):
+            ticks.append(t)
+            t = (t + rng.randint(1, 32767)) & 0xFFFF
+        carried = shares(rng, ticks, longest=32767)
+        words = [[w for tick in ticks if tick in carried[s] for w in frame.few(rng, tick)] for s in range(4)]
+        for s in range(4):
+            case.stream_seed(s, rng.getrandbits(32))
+        case.send(words, gap=(20, 5, 30, 10), withdraw=(3, 3, 3, 3), wait=False)
+        case.wait_clk(80)
+        case.op(OP_TP_READY, arg=READY_LOW)
+        case.wait_clk(1400)
+        case.op(OP_TP_READY, arg=READY_HIGH)
+        wait_round(case)
+    count_words(case)
+
+
+def cut_reads(case, late_cycles=2):
+    # a write of THRESHOLD and, back to back, a read of it cut by the core reset 0 to 139 ns after its setup
+    # edge. pclk is not quite three clk periods, so the phase of the clocks moves from cut to cut. The read may
+    # end normally only when the cut comes less than two pclk cycles before PREADY rises.
+    def sweep(delays):
+        for delay in delays:
+            case.write(ADDR_THRESHOLD, 0x123)
+            case.op(OP_CUT_READ, flags=late_cycles, addr=ADDR_THRESHOLD, arg=delay * 1000, data=0x123, cycles=60)
+            case.wait_clk(6)
+            case.op(OP_CORE_RESET, data=1)
+            case.model.reset()
+            case.wait_pclk(3)
+
+    sweep(range(140))
+
+    # the later cuts again, at phases about half a clk period away
+    case.wait_pclk(35)
+    sweep(range(80, 140))
+    case.op(OP_CUT_VERDICT)
+
+
+SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far]
+
+
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
         crossings, rejoin]
 
 
+# one part alone in a case of its own: gen_top_cases.py PART FOLDER, then the bench with +test=PART
+# +cases=FOLDER
+def part_case(name, folder):
+    if name == "cut_reads":
+        case = Case(name, 19950, 5100, 17, folder)
+        cut_reads(case)
+    else:
+        case = Case(name, 20020, 8300, 22, folder)
+        frame = Frame(27)
+        frame.configure(case)
+        dict((part.__name__, part) for part in SPARSE_PARTS)[name](case, frame)
+    case.finish()
+
+
 def main():
+    if len(sys.argv) > 1:
+        part_case(sys.argv[1], sys.argv[2])
+        return
     for run in RUNS:
         run()
 
