@@ -95,3 +95,4 @@ trg_top/042,trg_top,8094669,latency,,,,,,,,"design review RV25 to RV29 at the po
 trg_top/045,trg_top,4a47013,latency,,,,,,,,"make latency on release 2.1 RTL and synthesized top: crowded, RV25, RV26, RV27, RV29, RV34 at 13 to 14, 19 to 20 and 23; RV33 20 to 21 and 24, listed; RV28 outside the statement at 21 and 24"
 trg_top/049,trg_top,4a47013,signoff,-0.167,,0.025,,1,,,"release 2.1 top laid out again by release 2.0s flow from the patched RTL; fix stage -0.250 ns slow, flow gate +0.017; work-build sign-off fails slack, electrical (3 slews), clocks (1 slew), crossings (chain on a synchronizer stage), frozen (343 pins moved), routing (1 TopMetal1 spacing at the H-tree root)"
 trg_top/050,trg_top,06de30f,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME) on release 2.1: every check passed in 1228 s; the top bench, coverage and mutants on the patched RTL 1019 s, the partition layout 372 s and release 2.1 top layout 741 s, the top flow gate with its DRC and utilization rows listed, equivalence of the top to the patched RTL passed"
+trg_top/051,trg_top,8626d16,bench,,,,,,,,"streams that leave out ticks, queues across half the tick period and reads cut by a core reset: six new bench parts fail at 050d0af (stops with words to send, 0 of 20 and 16 of 48 primitives, 80 of 200 cut reads OKAY with 0) and pass on the fixed RTL; latency figures as run 045"
