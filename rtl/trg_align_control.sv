@@ -11,17 +11,18 @@ module trg_align_control (
   input  logic [3:0][15:0] port_tick,
   input  logic [3:0]       last_new,
   input  logic [3:0][15:0] last_tick,
-  input  logic [3:0][15:0] next_tick,
   input  logic [3:0]       taking,
   input  logic [3:0][8:0]  discarded,
-  input  logic [3:0][15:0] floor_tick,
-  input  logic [3:0]       floor_valid,
+  input  logic [3:0][15:0] cap,
   output logic [3:0]       keep,
   output logic [3:0]       joining,
   output logic [3:0]       flush,
   output logic [15:0]      release_tick,
   output logic             release_valid,
-  output logic [3:0]       hold,
+  output logic             release_known,
+  output logic [3:0]       floor_ready,
+  output logic [3:0]       following,
+  output logic [3:0]       holding,
 
   output logic [3:0]       joined,
   output logic [3:0][15:0] stream_join_tick,
@@ -237,6 +238,8 @@ module trg_align_control (
   // released from them then. A waiting stream's bound is loaded from join_previous in its first
   // cycle of waiting and then held, so that a write for other streams does not move it.
   logic [3:0][15:0] bound;
+  logic [3:0][15:0] bound_held;
+  logic [3:0]       hold;
   logic [3:0]       bound_valid;
   logic [3:0]       first_taking;
   logic [3:0]       bound_discard;
@@ -264,63 +267,60 @@ module trg_align_control (
   assign first_stale = (|(waiting_first & first_taking)) | (first_join & (|(waiting_first & ~first_candidates)));
   assign release_ready = (|bound_valid) & ~bound_stale & (slowest == slowest_common);
 
+  // A bound that follows its stream is the tick of the stream's port register, which holds the
+  // last word taken, so the hit port's path ends in the aligner; other bounds are held here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bound <= '0;
+      bound_held <= '0;
+      following <= '0;
       bound_valid <= '0;
       bound_stale <= 1'b0;
     end else begin
       bound_stale <= ctrl_write | (first_join & (|(waiting_first & ~first_candidates)));
       for (int s = 0; s < 4; s++) begin
-        if (bound_follows[s] && !hold[s]) begin
-          bound[s] <= next_tick[s];
-        end else if (!bound_valid[s] || bound_discard[s]) begin
-          bound[s] <= join_previous;
+        following[s] <= bound_follows[s] & ~hold[s];
+        if (!bound_follows[s] || hold[s]) begin
+          if (!bound_valid[s] || bound_discard[s]) begin
+            bound_held[s] <= join_previous;
+          end else begin
+            bound_held[s] <= bound[s];
+          end
         end
         bound_valid[s] <= enabled[s] & (bound_follows[s] | (waiting[s] & join_set));
       end
     end
   end
 
+  for (genvar s = 0; s < 4; s++) begin : g_bound
+    assign bound[s] = following[s] ? port_tick[s] : bound_held[s];
+  end
+
   // A stream whose latest tick lies half the tick period or more past its floor, the earlier of
   // the release tick and its oldest queued word, is held: its bound stays, it counts as having
-  // started only the ticks up to half a period past the floor, and it takes no word until the
-  // floor has moved on. Each compare of a queued word with the release tick, and of two bounds,
-  // then lies within half the period. A bound moves only while it is not held, by less than half
-  // the period, so it never lies a whole period past the floor, and the word taken in the cycle
-  // that the hold starts waits in the port register. The floor is a cycle old, which only lowers
-  // it, and it is used once the stream's bound has been in the release tick that it reads.
-  logic [3:0][15:0] floor_held;
-  logic [3:0][15:0] cap;
-  logic [3:0]       floor_ready;
+  // started only the ticks up to half a period past the floor (the cap, which its aligner keeps),
+  // and it takes no word until the floor has moved on. Each compare of a queued word with the
+  // release tick, and of two bounds, then lies within half the period. A bound moves only while
+  // it is not held, by less than half the period, so it never lies a whole period past the floor,
+  // and the word taken in the cycle that the hold starts waits in the port register. The cap is
+  // a cycle old, which only lowers it, and it is used once the stream's bound has been in the
+  // release tick that it reads.
   logic [3:0]       bound_before;
   logic [3:0][15:0] capped;
-  logic             release_known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_ready <= '0;
+      bound_before <= '0;
+      holding <= '0;
+    end else begin
+      floor_ready <= bound_valid & bound_before & {4{release_known}};
+      bound_before <= bound_valid;
+      holding <= hold;
+    end
+  end
 
   for (genvar s = 0; s < 4; s++) begin : g_hold
-    logic        floor_earlier;
-    logic [15:0] floor;
-    logic [15:0] lead;
-
-    assign floor_earlier = floor_valid[s] & later(release_tick, floor_tick[s]);
-    assign floor = floor_earlier ? floor_tick[s] : release_tick;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        floor_held[s] <= '0;
-        cap[s] <= '0;
-        floor_ready[s] <= 1'b0;
-        bound_before[s] <= 1'b0;
-      end else begin
-        floor_held[s] <= floor;
-        cap[s] <= floor + 16'h7fff;
-        floor_ready[s] <= bound_valid[s] & bound_before[s] & release_known;
-        bound_before[s] <= bound_valid[s];
-      end
-    end
-
-    assign lead = bound[s] - floor_held[s];
-    assign hold[s] = floor_ready[s] & lead[15];
+    assign hold[s] = floor_ready[s] & later(bound[s], cap[s]);
     assign capped[s] = hold[s] ? cap[s] : bound[s];
   end
 

@@ -11,18 +11,19 @@ module trg_aligner (
   output logic [15:0] port_tick,
   output logic        last_new,
   output logic [15:0] last_tick,
-  output logic [15:0] next_tick,
   output logic        taking,
   input  logic        keep,
   input  logic        joining,
   input  logic        flush,
   input  logic [15:0] release_tick,
   input  logic        release_valid,
-  input  logic        hold,
+  input  logic        release_known,
+  input  logic        floor_ready,
+  input  logic        following,
+  input  logic        holding,
   input  logic        starved,
   input  logic [15:0]  merge_tick,
-  output logic [15:0] floor_tick,
-  output logic        floor_valid,
+  output logic [15:0] cap,
   output logic        sent_end,
   output logic        sent_open,
   output logic [8:0]  discarded,
@@ -120,7 +121,6 @@ module trg_aligner (
 
   assign port_tick = port_data[45:30];
   assign last_tick = port_data[45:30];
-  assign next_tick = take ? hit_data[45:30] : port_data[45:30];
   assign taking = take;
 
   // flop fifo
@@ -203,8 +203,30 @@ module trg_aligner (
     end
   end
 
+  // The cap lies half the tick period, less one tick, past the floor, the earlier of the release
+  // tick and the oldest word here. A stream whose bound follows its port and has passed the cap
+  // is held, and takes no word from the next cycle on, as the aligner control reports while the
+  // hold lasts.
+  logic [15:0] floor_tick;
+  logic        floor_valid;
+  logic        floor_earlier;
+  logic [15:0] floor;
+  logic        hold;
+
   assign floor_tick = fifo_head_valid ? fifo_head_data[45:30] : left_tick;
   assign floor_valid = fifo_head_valid | left_valid;
+  assign floor_earlier = floor_valid & (~release_known | later(release_tick, floor_tick));
+  assign floor = floor_earlier ? floor_tick : release_tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap <= '0;
+    end else begin
+      cap <= floor + 16'h7fff;
+    end
+  end
+
+  assign hold = following & floor_ready & later(port_data[45:30], cap);
 
   // spill fifo in the sram
   logic        drain;
@@ -319,7 +341,7 @@ module trg_aligner (
       end
       read_issued <= spill_read;
       capture_valid <= read_issued;
-      hit_ready <= ~hold & (keep ? ~drain_next & (spill_count_kept < 9'd255) : ~drain_next & (spill_count_discarded < 9'd255));
+      hit_ready <= ~hold & ~holding & (keep ? ~drain_next & (spill_count_kept < 9'd255) : ~drain_next & (spill_count_discarded < 9'd255));
     end
   end
 

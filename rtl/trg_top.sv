@@ -176,7 +176,6 @@ module trg_top (
   logic [3:0][15:0] port_tick;
   logic [3:0]       last_new;
   logic [3:0][15:0] last_tick;
-  logic [3:0][15:0] next_tick;
   logic [3:0]       taking;
   logic [3:0]       keep;
   logic [3:0]       joining;
@@ -185,12 +184,14 @@ module trg_top (
   logic [15:0]      release_tick;
   logic             release_valid;
   logic [3:0]       starved;
-  logic [3:0]       hold;
+  logic             release_known;
+  logic [3:0]       floor_ready;
+  logic [3:0]       following;
+  logic [3:0]       holding;
+  logic [3:0][15:0] cap;
   logic [15:0]      merge_tick;
   logic [3:0]       sent_end;
   logic [3:0]       sent_open;
-  logic [3:0][15:0] floor_tick;
-  logic [3:0]       floor_valid;
   logic [3:0]       joined;
   logic [3:0][15:0] stream_join_tick;
   logic [3:0]       aln_enable;
@@ -220,17 +221,18 @@ module trg_top (
     .port_tick        (port_tick),
     .last_new         (last_new),
     .last_tick        (last_tick),
-    .next_tick        (next_tick),
     .taking           (taking),
     .discarded        (discarded),
-    .floor_tick       (floor_tick),
-    .floor_valid      (floor_valid),
+    .cap              (cap),
     .keep             (keep),
     .joining          (joining),
     .flush            (flush),
     .release_tick     (release_tick),
     .release_valid    (release_valid),
-    .hold             (hold),
+    .release_known    (release_known),
+    .floor_ready      (floor_ready),
+    .following        (following),
+    .holding          (holding),
     .joined           (joined),
     .stream_join_tick (stream_join_tick),
     .join_tick        (join_tick),
@@ -250,20 +252,21 @@ module trg_top (
     .port_tick     (port_tick[0]),
     .last_new      (last_new[0]),
     .last_tick     (last_tick[0]),
-    .next_tick     (next_tick[0]),
     .taking        (taking[0]),
     .keep          (keep[0]),
     .joining       (joining[0]),
     .flush         (flush[0]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
-    .hold          (hold[0]),
+    .release_known (release_known),
+    .floor_ready   (floor_ready[0]),
+    .following     (following[0]),
+    .holding       (holding[0]),
     .starved       (starved[0]),
     .merge_tick    (merge_tick),
-    .floor_tick    (floor_tick[0]),
+    .cap           (cap[0]),
     .sent_end      (sent_end[0]),
     .sent_open     (sent_open[0]),
-    .floor_valid   (floor_valid[0]),
     .discarded     (discarded[0]),
     .sram_enable   (aln_enable[0]),
     .sram_write    (aln_write[0]),
@@ -286,20 +289,21 @@ module trg_top (
     .port_tick     (port_tick[1]),
     .last_new      (last_new[1]),
     .last_tick     (last_tick[1]),
-    .next_tick     (next_tick[1]),
     .taking        (taking[1]),
     .keep          (keep[1]),
     .joining       (joining[1]),
     .flush         (flush[1]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
-    .hold          (hold[1]),
+    .release_known (release_known),
+    .floor_ready   (floor_ready[1]),
+    .following     (following[1]),
+    .holding       (holding[1]),
     .starved       (starved[1]),
     .merge_tick    (merge_tick),
-    .floor_tick    (floor_tick[1]),
+    .cap           (cap[1]),
     .sent_end      (sent_end[1]),
     .sent_open     (sent_open[1]),
-    .floor_valid   (floor_valid[1]),
     .discarded     (discarded[1]),
     .sram_enable   (aln_enable[1]),
     .sram_write    (aln_write[1]),
@@ -322,20 +326,21 @@ module trg_top (
     .port_tick     (port_tick[2]),
     .last_new      (last_new[2]),
     .last_tick     (last_tick[2]),
-    .next_tick     (next_tick[2]),
     .taking        (taking[2]),
     .keep          (keep[2]),
     .joining       (joining[2]),
     .flush         (flush[2]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
-    .hold          (hold[2]),
+    .release_known (release_known),
+    .floor_ready   (floor_ready[2]),
+    .following     (following[2]),
+    .holding       (holding[2]),
     .starved       (starved[2]),
     .merge_tick    (merge_tick),
-    .floor_tick    (floor_tick[2]),
+    .cap           (cap[2]),
     .sent_end      (sent_end[2]),
     .sent_open     (sent_open[2]),
-    .floor_valid   (floor_valid[2]),
     .discarded     (discarded[2]),
     .sram_enable   (aln_enable[2]),
     .sram_write    (aln_write[2]),
@@ -358,20 +363,21 @@ module trg_top (
     .port_tick     (port_tick[3]),
     .last_new      (last_new[3]),
     .last_tick     (last_tick[3]),
-    .next_tick     (next_tick[3]),
     .taking        (taking[3]),
     .keep          (keep[3]),
     .joining       (joining[3]),
     .flush         (flush[3]),
     .release_tick  (release_tick),
     .release_valid (release_valid),
-    .hold          (hold[3]),
+    .release_known (release_known),
+    .floor_ready   (floor_ready[3]),
+    .following     (following[3]),
+    .holding       (holding[3]),
     .starved       (starved[3]),
     .merge_tick    (merge_tick),
-    .floor_tick    (floor_tick[3]),
+    .cap           (cap[3]),
     .sent_end      (sent_end[3]),
     .sent_open     (sent_open[3]),
-    .floor_valid   (floor_valid[3]),
     .discarded     (discarded[3]),
     .sram_enable   (aln_enable[3]),
     .sram_write    (aln_write[3]),
