@@ -2268,6 +2268,35 @@ def random_far(case, frame):
     count_words(case)
 
 
+def left_out_pause(case, frame):
+    # stream 3 leaves out seven ticks and its word of the tick after them is taken while stream 0, which
+    # carries every tick, pauses before that tick. The ticks between must close during the pause, as the
+    # merger then learns from module 3's next word that it left them out.
+    rng = random.Random(2709)
+    restart(case, 1)
+    t = 0x5A10
+    ticks = [(t + i) & 0xFFFF for i in range(10)]
+    carried = [set(ticks), set(ticks), set(ticks), {ticks[0], ticks[8], ticks[9]}]
+    start = case.gate
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+        for i, tick in enumerate(ticks):
+            if s == 0 and i == 8:
+                case.stream_idle(0, 3000)
+            if tick in carried[s]:
+                case.stream_words(s, frame.tick(rng, tick, crossings=1 if s == 1 else 0, extra=rng.randint(0, 2)))
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    case.wait_clk(1500)
+    case.read(ADDR_TRIGGERS, expected=8)
+    wait_round(case)
+    count_words(case)
+
+
 def cut_reads(case, late_cycles=2):
     # a write of THRESHOLD and, back to back, a read of it cut by the core reset 0 to 139 ns after its setup
     # edge. pclk is not quite three clk periods, so the phase of the clocks moves from cut to cut. The read may
@@ -2289,7 +2318,7 @@ def cut_reads(case, late_cycles=2):
     case.op(OP_CUT_VERDICT)
 
 
-SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far]
+SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far, left_out_pause]
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
