@@ -787,6 +787,7 @@ def stream_enable():
     held_join(case, modules)
     earliest_join(case, modules)
     first_join_waiting(case)
+    last_stream_waiting(case)
     join_behind_running(case)
     case.finish()
 
@@ -887,6 +888,25 @@ def first_join_waiting(case):
     for m in range(3):
         case.read_partition(m, ADDR_WORDS)
     case.dump()
+
+
+def last_stream_waiting(case):
+    # as RV32, with stream 3 enabled beside stream 0 before any word and silent: stream 0's ticks stay in the
+    # aligner until stream 3 joins
+    model = case.model
+    case.core_reset(10)
+    case.wait_clk(400)
+    case.window(4, 1)
+    case.enable(0x9)
+    t = 0x2200
+    case.send([[empty_word(t + i) for i in range(4)], [], [], []], settle=False)
+    assert model.module_join[0] == t and model.module_join[3] == t
+    case.wait_clk(100)
+    case.read(partition_address(0, ADDR_WORDS), expected=0)
+    case.send([[empty_word(t + i) for i in range(4, 8)], [], [], [empty_word(t + i) for i in range(8)]])
+    case.read_registers()
+    for m in (0, 3):
+        case.read_partition(m, ADDR_WORDS)
 
 
 def join_behind_running(case):
@@ -2269,31 +2289,36 @@ def random_far(case, frame):
 
 
 def left_out_pause(case, frame):
-    # stream 3 leaves out seven ticks and its word of the tick after them is taken while stream 0, which
-    # carries every tick, pauses before that tick. The ticks between must close during the pause, as the
-    # merger then learns from module 3's next word that it left them out.
+    # a stream leaves out seven ticks and its word of the tick after them is taken while another stream,
+    # which carries every tick, pauses before that tick. The ticks between must close during the pause, as
+    # the merger then learns from the first stream's next word that it left them out. Each module leaves
+    # the ticks out once.
     rng = random.Random(2709)
     restart(case, 1)
+    issued = len(case.model.primitives)
     t = 0x5A10
-    ticks = [(t + i) & 0xFFFF for i in range(10)]
-    carried = [set(ticks), set(ticks), set(ticks), {ticks[0], ticks[8], ticks[9]}]
-    start = case.gate
-    for s in range(4):
-        case.stream_gap(s, 0)
-        case.stream_withdraw(s, 0)
-        for i, tick in enumerate(ticks):
-            if s == 0 and i == 8:
-                case.stream_idle(0, 3000)
-            if tick in carried[s]:
-                case.stream_words(s, frame.tick(rng, tick, crossings=1 if s == 1 else 0, extra=rng.randint(0, 2)))
-    case.model.merge()
-    case.gate = case.new_barrier()
-    for s in range(4):
-        case.stream_barrier(s, case.gate)
-    case.release(start)
-    case.wait_clk(1500)
-    case.read(ADDR_TRIGGERS, expected=8)
-    wait_round(case)
+    for skipping, pausing in ((3, 0), (0, 1), (1, 2), (2, 3)):
+        ticks = [(t + i) & 0xFFFF for i in range(10)]
+        t += 10
+        before = len(case.model.primitives)
+        start = case.gate
+        for s in range(4):
+            case.stream_gap(s, 0)
+            case.stream_withdraw(s, 0)
+            for i, tick in enumerate(ticks):
+                if s == pausing and i == 8:
+                    case.stream_idle(s, 3000)
+                if s != skipping or i in (0, 8, 9):
+                    crossings = 1 if s == (skipping + 2) % 4 else 0
+                    case.stream_words(s, frame.tick(rng, tick, crossings=crossings, extra=rng.randint(0, 2)))
+        case.model.merge()
+        case.gate = case.new_barrier()
+        for s in range(4):
+            case.stream_barrier(s, case.gate)
+        case.release(start)
+        case.wait_clk(300)
+        case.read(ADDR_TRIGGERS, expected=before - issued + 8)
+        wait_round(case, dump=skipping == 2)
     count_words(case)
 
 
