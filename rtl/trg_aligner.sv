@@ -21,11 +21,13 @@ module trg_aligner (
   input  logic        floor_ready,
   input  logic        following,
   input  logic        holding,
-  input  logic        starved,
-  input  logic [15:0]  merge_tick,
   output logic [15:0] cap,
-  output logic        sent_end,
   output logic        sent_open,
+  output logic [15:0] sent_tick,
+  output logic        end_valid,
+  output logic [15:0] end_tick,
+  output logic        queue_valid,
+  output logic [15:0] queue_tick,
   output logic [8:0]  discarded,
 
   output logic        sram_enable,
@@ -150,23 +152,7 @@ module trg_aligner (
     .count      (fifo_count)
   );
 
-  // A word of a tick later than the merger's goes at once when the merger waits on its module with
-  // nothing at the module's port. The merger then learns that the stream left out the ticks in
-  // between, where waiting for the other streams to start the word's tick could stop the block.
-  // The choice is registered, off the pop's path. The merger's view is a cycle late, so none is
-  // made in the two cycles after a pop.
-  logic early;
-  logic popped;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      early <= 1'b0;
-    end else begin
-      early <= starved & fifo_head_valid & ~fifo_pop & ~popped & ~flush & later(fifo_head_data[45:30], merge_tick);
-    end
-  end
-
-  assign released = (release_valid & has_reached(release_tick, fifo_head_data[45:30])) | early;
+  assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]);
   assign fifo_pop = fifo_head_valid & released & out_ready & ~flush;
   assign fifo_room = ~fifo_count[3] | fifo_pop;
 
@@ -187,18 +173,26 @@ module trg_aligner (
     end
   end
 
-  // words that end a tick, each of which gives one marker from the partition, and a tick begun
-  // but not ended
+  // what the merger may learn of the stream's next tick: the last word sent, whether it left its
+  // tick open, the last word sent that ended a tick, and the queue's head
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_end <= 1'b0;
       sent_open <= 1'b0;
-      popped <= 1'b0;
+      sent_tick <= '0;
+      end_valid <= 1'b0;
+      end_tick <= '0;
+      queue_valid <= 1'b0;
+      queue_tick <= '0;
     end else begin
-      sent_end <= fifo_pop & (fifo_head_data[47] | fifo_head_data[46]);
-      popped <= fifo_pop;
+      queue_valid <= fifo_head_valid & ~fifo_pop & ~flush;
+      queue_tick <= fifo_head_data[45:30];
       if (fifo_pop) begin
         sent_open <= ~(fifo_head_data[47] | fifo_head_data[46]);
+        sent_tick <= fifo_head_data[45:30];
+        if (fifo_head_data[47] || fifo_head_data[46]) begin
+          end_valid <= 1'b1;
+          end_tick <= fifo_head_data[45:30];
+        end
       end
     end
   end

@@ -21,10 +21,12 @@ module trg_merger (
   output logic             clear,
   output logic [15:0]      close_tick,
   output logic [3:0]       taken,
-  input  logic [3:0]       sent_end,
   input  logic [3:0]       sent_open,
-  output logic [3:0]       starved,
-  output logic [15:0]      merge_tick,
+  input  logic [3:0][15:0] sent_tick,
+  input  logic [3:0]       end_valid,
+  input  logic [3:0][15:0] end_tick,
+  input  logic [3:0]       queue_valid,
+  input  logic [3:0][15:0] queue_tick,
   output logic [1:0]       record_valid,
   output logic [1:0][63:0] record_data
 );
@@ -104,7 +106,7 @@ module trg_merger (
   logic [3:0]       early;
   logic [3:0]       leap_marker;
   logic [3:0]       next_ready;
-  logic [3:0]       drained;
+  logic [3:0]       skipped;
   logic [15:0]      tick_following;
   logic             finishing;
   logic             advance;
@@ -115,7 +117,6 @@ module trg_merger (
   logic             move_now;
 
   assign tick_following = tick + 1'b1;
-  assign merge_tick = tick;
 
   for (genvar m = 0; m < 4; m++) begin : g_input
     logic        in_take;
@@ -195,32 +196,40 @@ module trg_merger (
       end
     end
 
-    // Ticks sent to the partition whose markers have not come back. Once none is left and no
-    // tick is begun, an empty port means that the module has nothing before its stream's next
-    // word. A stream that breaks the word order can make the partition add or drop a marker, so
-    // the count holds at zero and at its top.
-    logic [9:0] ticks_out;
-    logic       marker_in;
+    // A module with nothing at its port whose partition has given the marker of the last tick
+    // that its stream ended has nothing before the tick that its stream began, or else before its
+    // aligner's queue head. When that tick is later than the merged tick, the module has skipped
+    // the merged tick. A stream that breaks the word order can end its ticks out of step with the
+    // markers, and the merger may then pass a tick before such a module's candidates of it.
+    logic        marker_valid;
+    logic [15:0] marker_tick;
+    logic        flight_clear;
+    logic        hint_valid;
+    logic [15:0] hint_tick;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        marker_in <= 1'b0;
+        marker_valid <= 1'b0;
+        marker_tick <= '0;
+      end else if (in_take && cand_data[m][63]) begin
+        marker_valid <= 1'b1;
+        marker_tick <= cand_data[m][62:47];
+      end
+    end
+
+    assign flight_clear = ~end_valid[m] | (marker_valid & has_reached(marker_tick, end_tick[m]));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hint_valid <= 1'b0;
+        hint_tick <= '0;
       end else begin
-        marker_in <= in_take & cand_data[m][63];
+        hint_valid <= flight_clear & (sent_open[m] | queue_valid[m]);
+        hint_tick <= sent_open[m] ? sent_tick[m] : queue_tick[m];
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        ticks_out <= '0;
-      end else if (sent_end[m] && !marker_in && !(&ticks_out)) begin
-        ticks_out <= ticks_out + 1'b1;
-      end else if (!sent_end[m] && marker_in && ticks_out != '0) begin
-        ticks_out <= ticks_out - 1'b1;
-      end
-    end
-
-    assign drained[m] = (ticks_out == '0) & ~sent_open[m] & ~sent_end[m] & ~in_take;
+    assign skipped[m] = ~head_valid[m] & ~queued & ~in_take & hint_valid & later(hint_tick, tick);
 
     // head classes against the tick being merged
     assign head_tick = head_data[m][62:47];
@@ -256,7 +265,7 @@ module trg_merger (
         discard[m] = head_valid[m] & ~has_reached(head_tick, stream_join_tick[m]);
       end else begin
         discard[m] = head_valid[m] & stale;
-        done[m] = head_valid[m] & ~stale & (head_marker | ~same);
+        done[m] = (head_valid[m] & ~stale & (head_marker | ~same)) | skipped[m];
         eligible[m] = head_valid[m] & same & ~head_marker;
         marker_now[m] = head_valid[m] & same & head_marker;
       end
@@ -529,9 +538,7 @@ module trg_merger (
       clear <= 1'b0;
       taken <= '0;
       record_valid <= '0;
-      starved <= '0;
     end else begin
-      starved <= participating & ~head_valid & drained;
       close <= close_now;
       step <= step_now | jump_now;
       clear <= clear_now;

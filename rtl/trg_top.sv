@@ -183,15 +183,17 @@ module trg_top (
   logic [3:0][8:0]  discarded;
   logic [15:0]      release_tick;
   logic             release_valid;
-  logic [3:0]       starved;
   logic             release_known;
   logic [3:0]       floor_ready;
   logic [3:0]       following;
   logic [3:0]       holding;
   logic [3:0][15:0] cap;
-  logic [15:0]      merge_tick;
-  logic [3:0]       sent_end;
   logic [3:0]       sent_open;
+  logic [3:0][15:0] sent_tick;
+  logic [3:0]       end_valid;
+  logic [3:0][15:0] end_tick;
+  logic [3:0]       queue_valid;
+  logic [3:0][15:0] queue_tick;
   logic [3:0]       joined;
   logic [3:0][15:0] stream_join_tick;
   logic [3:0]       aln_enable;
@@ -262,11 +264,13 @@ module trg_top (
     .floor_ready   (floor_ready[0]),
     .following     (following[0]),
     .holding       (holding[0]),
-    .starved       (starved[0]),
-    .merge_tick    (merge_tick),
     .cap           (cap[0]),
-    .sent_end      (sent_end[0]),
     .sent_open     (sent_open[0]),
+    .sent_tick     (sent_tick[0]),
+    .end_valid     (end_valid[0]),
+    .end_tick      (end_tick[0]),
+    .queue_valid   (queue_valid[0]),
+    .queue_tick    (queue_tick[0]),
     .discarded     (discarded[0]),
     .sram_enable   (aln_enable[0]),
     .sram_write    (aln_write[0]),
@@ -299,11 +303,13 @@ module trg_top (
     .floor_ready   (floor_ready[1]),
     .following     (following[1]),
     .holding       (holding[1]),
-    .starved       (starved[1]),
-    .merge_tick    (merge_tick),
     .cap           (cap[1]),
-    .sent_end      (sent_end[1]),
     .sent_open     (sent_open[1]),
+    .sent_tick     (sent_tick[1]),
+    .end_valid     (end_valid[1]),
+    .end_tick      (end_tick[1]),
+    .queue_valid   (queue_valid[1]),
+    .queue_tick    (queue_tick[1]),
     .discarded     (discarded[1]),
     .sram_enable   (aln_enable[1]),
     .sram_write    (aln_write[1]),
@@ -336,11 +342,13 @@ module trg_top (
     .floor_ready   (floor_ready[2]),
     .following     (following[2]),
     .holding       (holding[2]),
-    .starved       (starved[2]),
-    .merge_tick    (merge_tick),
     .cap           (cap[2]),
-    .sent_end      (sent_end[2]),
     .sent_open     (sent_open[2]),
+    .sent_tick     (sent_tick[2]),
+    .end_valid     (end_valid[2]),
+    .end_tick      (end_tick[2]),
+    .queue_valid   (queue_valid[2]),
+    .queue_tick    (queue_tick[2]),
     .discarded     (discarded[2]),
     .sram_enable   (aln_enable[2]),
     .sram_write    (aln_write[2]),
@@ -373,11 +381,13 @@ module trg_top (
     .floor_ready   (floor_ready[3]),
     .following     (following[3]),
     .holding       (holding[3]),
-    .starved       (starved[3]),
-    .merge_tick    (merge_tick),
     .cap           (cap[3]),
-    .sent_end      (sent_end[3]),
     .sent_open     (sent_open[3]),
+    .sent_tick     (sent_tick[3]),
+    .end_valid     (end_valid[3]),
+    .end_tick      (end_tick[3]),
+    .queue_valid   (queue_valid[3]),
+    .queue_tick    (queue_tick[3]),
     .discarded     (discarded[3]),
     .sram_enable   (aln_enable[3]),
     .sram_write    (aln_write[3]),
@@ -560,10 +570,12 @@ module trg_top (
     .clear            (clear),
     .close_tick       (close_tick),
     .taken            (taken),
-    .sent_end         (sent_end),
     .sent_open        (sent_open),
-    .starved          (starved),
-    .merge_tick       (merge_tick),
+    .sent_tick        (sent_tick),
+    .end_valid        (end_valid),
+    .end_tick         (end_tick),
+    .queue_valid      (queue_valid),
+    .queue_tick       (queue_tick),
     .record_valid     (record_valid),
     .record_data      (record_data)
   );
