@@ -2297,6 +2297,200 @@ def left_out_pause(case, frame):
     count_words(case)
 
 
+def left_out_open_tick(case, frame):
+    # as left_out_pause, but stream 3's tick after the seven that it leaves out is a whole crossing. Its first
+    # word, the collection hit, gives no candidate, as the stream's window is empty, and leaves the tick begun
+    # in the partition. The ticks between must still close during the pause.
+    rng = random.Random(2709)
+    restart(case, 1)
+    t = 0x5A10
+    ticks = [(t + i) & 0xFFFF for i in range(10)]
+    carried = [set(ticks), set(ticks), set(ticks), {ticks[0], ticks[8], ticks[9]}]
+    start = case.gate
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+        for i, tick in enumerate(ticks):
+            if s == 0 and i == 8:
+                case.stream_idle(0, 3000)
+            if tick in carried[s]:
+                if s == 3 and i == 8:
+                    case.stream_words(s, frame.tick(rng, tick, crossings=1, extra=0))
+                else:
+                    case.stream_words(s, frame.tick(rng, tick, crossings=1 if s == 1 else 0,
+                                                    extra=rng.randint(0, 2)))
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    case.wait_clk(1500)
+    case.read(ADDR_TRIGGERS, expected=8)
+    wait_round(case)
+    count_words(case)
+
+
+def left_out_loaded(case, frame):
+    # sources that wait for nobody: streams 0 to 2 carry eight ticks of about 70 hits, near the plan's load of
+    # 75, and stream 3 leaves out the five after the first. Its next tick is a crossing, whose first word gives
+    # no candidate.
+    rng = random.Random(2711)
+    restart(case, 1)
+    t = 0x4400
+    ticks = [(t + i) & 0xFFFF for i in range(8)]
+    words = [[] for _ in range(4)]
+    for s in range(3):
+        for tick in ticks:
+            words[s] += frame.tick(rng, tick, crossings=5, extra=60)
+    words[3] = frame.tick(rng, ticks[0], crossings=1, extra=0)
+    for tick in ticks[6:]:
+        words[3] += frame.tick(rng, tick, crossings=1, extra=0)
+    for s in range(4):
+        case.stream_seed(s, rng.getrandbits(32))
+    case.send(words, gap=(0, 0, 0, 0), withdraw=(0, 0, 0, 0), wait=False)
+    wait_round(case)
+    count_words(case)
+
+
+def left_out_run(case, frame, words_after, order_error):
+    # sources that wait for nobody: streams 0 to 2 carry 400 ticks of one or two words, more than their
+    # aligners and partitions hold, and stream 3 leaves them all out. Its next tick has the given words. With
+    # order_error it first repeats the last word of a tick that has ended, which its partition discards
+    # without a marker.
+    rng = random.Random(2710)
+    restart(case, 1)
+    t = 0x3000
+    count = 400
+    ticks = [(t + i) & 0xFFFF for i in range(count + 3)]
+    words = [[] for _ in range(4)]
+    for s in range(3):
+        for tick in ticks:
+            words[s] += frame.tick(rng, tick, crossings=int(rng.random() < 0.2), extra=rng.randint(0, 1))
+    words[3] = frame.tick(rng, ticks[0], crossings=1, extra=0)
+    if order_error:
+        words[3].append(words[3][-1])
+    words[3] += words_after(rng, ticks[count + 1])
+    words[3] += frame.tick(rng, ticks[count + 2], crossings=1, extra=1)
+    for s in range(4):
+        case.stream_seed(s, rng.getrandbits(32))
+    case.send(words, gap=(0, 0, 0, 0), withdraw=(0, 0, 0, 0), wait=False)
+    wait_round(case)
+    count_words(case)
+
+
+def left_out_long(case, frame):
+    left_out_run(case, frame, lambda rng, tick: frame.tick(rng, tick, crossings=1, extra=0), False)
+
+
+def left_out_long_single(case, frame):
+    left_out_run(case, frame, lambda rng, tick: frame.tick(rng, tick, crossings=0, extra=1), False)
+
+
+def left_out_after_order_error(case, frame):
+    left_out_run(case, frame, lambda rng, tick: frame.tick(rng, tick, crossings=0, extra=1), True)
+
+
+def early_past_hold(case, frame):
+    # every stream closes a tick and the merger waits with all ports empty. Streams 1 to 3 then send ten ticks
+    # 20,000 apart, the first of one word, while stream 0 pauses for 3000 cycles before it sends the same. The
+    # fast streams must stay held at the second, 40,000 past stream 0's tick, until stream 0 moves on.
+    rng = random.Random(2714)
+    restart(case, 1)
+    t = 0x2200
+    ticks = [t] + [(t + 20000 * i) & 0xFFFF for i in range(1, 11)]
+    start = case.gate
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+        case.stream_words(s, frame.tick(rng, ticks[0], crossings=1, extra=1))
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    wait_round(case, dump=False)
+    start = case.gate
+    for s in range(4):
+        if s == 0:
+            case.stream_idle(0, 3000)
+        for i, tick in enumerate(ticks[1:]):
+            case.stream_words(s, frame.tick(rng, tick, crossings=0 if i == 0 else 1, extra=1))
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    wait_round(case)
+    count_words(case)
+
+
+def far_slow_stream(case, frame):
+    # as random_far, with stream 0 presenting in one cycle of ten and each stream carrying about half of 24
+    # ticks up to 32,767 apart, behind a tp_ready stall of 1400 cycles in each round
+    rng = random.Random(22)
+    restart(case, 1)
+    t = rng.randrange(65536)
+    for window in (rng.randint(1, 8), rng.randint(1, 8)):
+        case.window(window)
+        ticks = []
+        for _ in range(24):
+            ticks.append(t)
+            t = (t + rng.randint(1, 32767)) & 0xFFFF
+        carried = shares(rng, ticks, share=0.5, longest=32767)
+        words = [[w for tick in ticks if tick in carried[s] for w in frame.few(rng, tick)] for s in range(4)]
+        for s in range(4):
+            case.stream_seed(s, rng.getrandbits(32))
+        case.send(words, gap=(90, 5, 0, 30), withdraw=(3, 3, 3, 3), wait=False)
+        case.wait_clk(rng.randint(0, 200))
+        case.op(OP_TP_READY, arg=READY_LOW)
+        case.wait_clk(1400)
+        case.op(OP_TP_READY, arg=READY_HIGH)
+        wait_round(case)
+    count_words(case)
+
+
+def flipped_tick_bit(case, frame):
+    # every stream carries twelve ticks of about 70 hits. In the first tick one of stream 1's hit words has tick
+    # bit 3 flipped, which puts it eight ticks on, an order error that the partition processes as of the open
+    # tick. The word waits in the aligner for the release tick to reach its own tick.
+    rng = random.Random(2712)
+    restart(case, 1)
+    t = 0x4400
+    ticks = [(t + i) & 0xFFFF for i in range(12)]
+    words = [[w for tick in ticks for w in frame.tick(rng, tick, crossings=5, extra=60)] for s in range(4)]
+    flipped = 20
+    assert not (words[1][flipped] >> 46) & 3
+    words[1][flipped] ^= 8 << 30
+    for s in range(4):
+        case.stream_seed(s, rng.getrandbits(32))
+    case.send(words, gap=(0, 0, 0, 0), withdraw=(0, 0, 0, 0), wait=False)
+    wait_round(case)
+    count_words(case)
+
+
+def aligned_long_tick(case, frame):
+    # sources that start each tick on every stream in the same cycle once all have finished the one before.
+    # Streams 0 to 2 carry 265 hits in the middle tick and stream 3 leaves it out, one word more than an
+    # aligner holds while no stream has started the tick after.
+    rng = random.Random(2713)
+    restart(case, 1)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    ticks = [0x2000, 0x2001, 0x2002]
+    carried = [set(ticks), set(ticks), set(ticks), {ticks[0], ticks[2]}]
+
+    def words_of(rng, tick):
+        if tick == ticks[1]:
+            channels = sorted(rng.sample(frame.channels, 265))
+            return tick_words(tick, [(c, rng.randint(1, 4095), rng.randint(0, 255)) for c in channels])
+        return frame.tick(rng, tick, crossings=1, extra=1)
+
+    aligned_round(case, rng, frame, ticks, carried, words_of)
+    wait_round(case)
+    count_words(case)
+
+
 def cut_reads(case, late_cycles=2):
     # a write of THRESHOLD and, back to back, a read of it cut by the core reset 0 to 139 ns after its setup
     # edge. pclk is not quite three clk periods, so the phase of the clocks moves from cut to cut. The read may
@@ -2320,6 +2514,11 @@ def cut_reads(case, late_cycles=2):
 
 SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far, left_out_pause]
 
+# parts that run alone and not in the bench's runs, the cases of design review rows RV37 to RV41; all but
+# left_out_long_single stop the block or miss the plan on the RTL that the rows review
+ALONE_PARTS = [left_out_open_tick, left_out_loaded, left_out_long, left_out_long_single, left_out_after_order_error,
+               early_past_hold, far_slow_stream, flipped_tick_bit, aligned_long_tick]
+
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
         crossings, rejoin]
@@ -2335,7 +2534,7 @@ def part_case(name, folder):
         case = Case(name, 20020, 8300, 22, folder)
         frame = Frame(27)
         frame.configure(case)
-        dict((part.__name__, part) for part in SPARSE_PARTS)[name](case, frame)
+        dict((part.__name__, part) for part in SPARSE_PARTS + ALONE_PARTS)[name](case, frame)
     case.finish()
 
 
