@@ -453,3 +453,99 @@ aligner, and worked cases through it with small simulations of its own.
      - The plan's "two candidates in every cycle, at most 150 a tick" holds only while two modules offer a candidate.
      - The plan gives the saturated rates, 149.8 a tick with even loads and 147.3 with random loads.
      - the reviewer's own rate runs; top:workload (75 hits per tick)
+
+Review of the mend of left-out ticks, far ticks and cut reads
+-------------------------------------------------------------
+
+A reviewer who had no part in the change read the requirements, the plan, the interface and the RTL change of the
+aligner, the aligner control, the merger and the APB side since commit 050d0af, and worked cases through it in parts of
+the top bench. The parts run alone (``gen_top_cases.py PART FOLDER``, then the bench with ``+test=PART``) and are not in
+the bench's runs. Each gives the same result in Verilator and in the simulator. The twelve bench runs still pass, and
+``make latency-rtl`` gives 13 to 14, 19 to 20 and 23 cycles in the latency statement's cases, with row RV33 still over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - RV37
+     - serious
+     - Sources that wait for nobody. Streams 0 to 2 carry ticks *t* to *t* + 7 with about 70 hits each, and stream 3
+       carries *t*, leaves out *t* + 1 to *t* + 5 and starts *t* + 6 with the collection hit of a crossing. The early
+       word sends that hit alone. It gives no candidate, as the stream's window is empty, and leaves *t* + 6 begun,
+       so the merger still waits at *t* + 1 for module 3. The rest of *t* + 6 waits for the other streams to start it,
+       while their partitions and queues fill with *t* + 2 and later. Every port stops for good with 126 to 150 words
+       still to send and 1 of 8 primitives. With 400 one-word ticks on streams 0 to 2 the same happens. A single word
+       in stream 3's next tick passes. With stream 0 pausing before *t* + 8, as in the part left_out_pause, TRIGGERS
+       reads 1 during the pause where the interface's row for a stream that leaves out ticks gives 8.
+     - Open. The merger could take a module as having skipped *t* when its port is empty, no ended tick is left in
+       its partition and the tick of the last word sent (a begun tick) or of the aligner's head is later than *t*,
+       with no word back from the partition. Or the early release could go on through the begun tick to its last
+       word.
+     - top parts left_out_loaded, left_out_long and left_out_open_tick, run alone; left_out_long_single passes
+   * - RV38
+     - serious
+     - Every stream closes tick *t* and the merger waits with all ports empty. Streams 1 to 3 then send ticks 20,000
+       apart, the first of one word, while stream 0 pauses. They are held at *t* + 40,000, with that word queued.
+       The early word sends their word of *t* + 20,000, so the held word becomes the queue's head. Lying more than
+       half the period past the release tick, it reads as earlier than it, and the floor and the cap follow it. The
+       hold ends, and the release tick moves to *t* + 40,000 and on while stream 0 is still at *t*, so words leave
+       before stream 0 has started their ticks. The fast streams then run more than a whole period ahead, and stream
+       0 is refused for good with 6 words still to send (6 of 10 primitives). Free traffic with ticks up to 32,767
+       apart, stream 0 presenting in one cycle of ten and a ``tp_ready`` stall of 1,400 cycles stopped in 3 of 24
+       of the reviewer's seeds. One is the part far_slow_stream, one ended with all four streams held at once, and
+       one with a module's tick begun as in RV37.
+     - Open. A word taken past the cap must not become the floor. The floor could stay at the release tick while
+       the word taken in the hold cycle is queued, or a word sent early could count in the floor until the release
+       tick reaches it.
+     - top parts early_past_hold and far_slow_stream, run alone
+   * - RV39
+     - serious
+     - Stream 3 repeats the last word of tick *t* after *t* has ended, which its partition discards without a
+       marker, then leaves out 400 ticks that streams 0 to 2 carry and sends one word of the next. Module 3's count
+       of ticks out stays at 1, so no early word is sent and the block stops for good, as at commit 050d0af. The
+       same traffic without the repeated word passes. The count comes back to zero only at a core reset, not at a
+       disable or a join, while the Merger section reads as if an order error cost the early word only for a while.
+     - Open. Bring the count back in step, for example by clearing it when the merger takes the marker of the tick
+       of the last tick-ending word sent, with no later one sent. The Merger section should state what an order
+       error leaves.
+     - top parts left_out_after_order_error (stops) and left_out_long_single (passes), run alone
+   * - RV40
+     - serious
+     - Every stream carries twelve ticks of about 70 hits. In the first tick *t* a hit word of stream 1 has tick bit
+       3 flipped, so it reads *t* + 8 amid *t*. The word waits in stream 1's queue for the release tick to reach
+       *t* + 8, and the stream's bound falls back to *t* with its next word. The merger waits at *t* for module 1's
+       marker, which the partition emits only at that word or at the tick's last word behind it, and the other
+       streams fill their queues with *t* + 1 to *t* + 7. Every port stops with 0 of 12 primitives. The plan
+       processes such a word as an order error. The block stops the same way at commit 050d0af, so the cause is
+       older than this change.
+     - Open. A word of a later tick that follows a word without ``last`` could leave with the begun tick's words,
+       since its partition closes that tick at it, and a stream's bound could move only to a later tick. Otherwise
+       the plan and the interface should state that such an order error can stop the block.
+     - top part flipped_tick_bit, run alone
+   * - RV41
+     - minor
+     - Sources that start each tick on every stream in the same cycle, streams 0 to 2 with 265 hits in tick *t* and
+       stream 3 leaving *t* out. No stream starts *t* + 1 before *t* is finished, and an aligner holds 264 words, so
+       the block stops for good (1 of 3 primitives). 264 words pass. The plan gives the limit in the Aligner
+       section, but the interface's row for a stream that leaves out ticks does not, and a tick may carry 640 words.
+     - Open. The interface should give the limit as a rule for sources that wait for every stream.
+     - top part aligned_long_tick, run alone
+   * - RV42
+     - text
+     - Top register reads back to back take 200 ns (10 ``pclk`` cycles) against 160 ns at commit 050d0af, as the
+       APB side now answers two cycles after the acknowledge arrives. The interface still gives about 8 cycles, and
+       the plan's APB section says that the access completes once the acknowledge arrives, while the Resets section
+       gives the two cycles.
+     - The interface should give about 10 cycles, and the APB section the two-cycle answer, once.
+     - top:registers with ``+verbose``, at both commits
+   * - RV43
+     - text
+     - The section Latency and throughput still tells the history of releases 1.1, 2.0 and 2.1 and of the first
+       latency budget, with their runs, beside the figures that hold now.
+     - The section should give the stage counts and the figures, and leave the history to the run records.
+     - reading
