@@ -17,6 +17,7 @@ export MAX_ROUTING_LAYER := TopMetal1
 
 # scan
 export SCAN_CHAINS := 8
+export SYNC_FIRST_STAGES := *.stage1*
 
 # placement
 export PLACE_DENSITY := 0.62

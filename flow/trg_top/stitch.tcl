@@ -115,6 +115,46 @@ foreach inst [$block getInsts] {
   dict lappend flops $source $inst
 }
 
+# synchronizer stages
+# A first stage must feed its second stage and nothing else, in every mode. Its scan output
+# therefore goes straight to its own second stage, which takes the same net on D and SCD; a
+# first stage at the end of a segment would feed the lockup latch or a partition pin.
+# Timing-driven placement may have buffered the net between the stages, and placed them in
+# different strips, so a second stage joins the segment of its first.
+proc second_stage {inst} {
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [[$load getMaster] findMTerm SCD] ne "NULL"} {
+        return $load
+      }
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      }
+    }
+  }
+  error "stitch: [$inst getName] drives no scan flop on D"
+}
+proc follow_first_stages {order} {
+  set paired 0
+  foreach inst [lsearch -all -inline -not $order lockup] {
+    if {![string match $::env(SYNC_FIRST_STAGES) [$inst getName]]} {
+      continue
+    }
+    set second [second_stage $inst]
+    set at [lsearch -exact $order $second]
+    if {$at < 0} {
+      error "stitch: [$second getName] is not in the segment of [$inst getName]"
+    }
+    set order [lreplace $order $at $at]
+    set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
+    incr paired
+  }
+  return [list $order $paired]
+}
+
 # strips of the spine, one for each chain
 set core_flops [lsort -real -index 1 [lmap inst [dict get $flops clk] { list $inst [lindex [location $inst] 0] }]]
 set entries [lsort -real -index 1 $entries]
@@ -124,6 +164,23 @@ for {set k 0} {$k < $chains} {incr k} {
   set first [expr {int(round($k * $per_chain))}]
   set last [expr {int(round(($k + 1) * $per_chain)) - 1}]
   dict set segments [lindex $entries $k 0] [lmap pair [lrange $core_flops $first $last] { lindex $pair 0 }]
+}
+
+# synchronizers' second stages
+dict for {chain insts} $segments {
+  foreach inst $insts {
+    if {![string match $::env(SYNC_FIRST_STAGES) [$inst getName]]} {
+      continue
+    }
+    set second [second_stage $inst]
+    dict for {other other_insts} $segments {
+      set at [lsearch -exact $other_insts $second]
+      if {$other != $chain && $at >= 0} {
+        dict set segments $other [lreplace $other_insts $at $at]
+        dict lappend segments $chain $second
+      }
+    }
+  }
 }
 
 # the chain that takes the pclk flops
@@ -159,8 +216,10 @@ set report [open $::env(OUT)/scan_chains.txt w]
 foreach entry $entries {
   lassign $entry chain pin_x pin_y pin port_net
   set order [serpentine [dict get $segments $chain] $pin_y]
+  lassign [follow_first_stages $order] order paired
   if {$chain eq $apb_chain} {
-    set apb_order [serpentine $apb_flops $pin_y]
+    lassign [follow_first_stages [serpentine $apb_flops $pin_y]] apb_order apb_paired
+    incr paired $apb_paired
     set order [concat $apb_order [list lockup] $order]
   }
 
@@ -202,6 +261,7 @@ foreach entry $entries {
   lassign $previous px py
   set length [expr {$length + abs($pin_x - $px) + abs($pin_y - $py)}]
   set count [llength [lsearch -all -inline -not $order lockup]]
-  puts "stitch: chain $chain has $count top flops ending at [[$pin getInst] getName]/[[$pin getMTerm] getName], about [expr {round($length / 1000.0)}] um of chain wire"
+  puts "stitch: chain $chain has $count top flops ending at [[$pin getInst] getName]/[[$pin getMTerm] getName], about [expr {round($length / 1000.0)}] um of chain wire,\
+    $paired synchronizers shifting into their own second stage"
 }
 close $report
