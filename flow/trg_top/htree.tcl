@@ -273,6 +273,7 @@ if {$moved} {
 create_ndr -name CLOCK_TRUNK -spacing *2
 set clock_rule [$block findNonDefaultRule CLOCK_TRUNK]
 set drawn_segments {}
+set drawn_pads {}
 proc grid {value} {
   set step [[ord::get_db_tech] getManufacturingGrid]
   return [expr {$step * round($value / double($step))}]
@@ -374,6 +375,12 @@ proc draw {net items} {
         $encoder newPath [$via getBottomLayer] ROUTED
         $encoder addPoint [dbu $x] [dbu $y]
         $encoder addTechVia $via
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal1"} {
+            lappend ::drawn_pads [list [expr {$x + [microns [$box xMin]]}] [expr {$y + [microns [$box yMin]]}] \
+              [expr {$x + [microns [$box xMax]]}] [expr {$y + [microns [$box yMax]]}]]
+          }
+        }
       }
       pad {
         set layer [$tech findLayer $name]
@@ -488,53 +495,77 @@ puts [format "htree: trunk %.3f um of TopMetal1 and %.3f um of Metal5" [length $
 # a narrow TopMetal1 obstruction runs beside each drawn TopMetal1 segment at the default
 # spacing from its edge, which keeps other wires at twice the spacing. The strips stop short
 # of the segment's ends, where the wire turns or meets a stack, and leave out the spans that
-# come within the spacing of a power strap, which the router counts as a spacing fault. TopMetal2
-# carries no other signal wire.
+# come within the spacing of another TopMetal1 shape, which the router counts as a spacing
+# fault. TopMetal2 carries no other signal wire.
 set strip 0.1
-proc strap_free_spans {layer across_low across_high low high vertical} {
-  set space [microns [$layer getSpacing]]
+proc free_spans {boxes space across_low across_high low high vertical} {
   set spans [list [list $low $high]]
-  foreach name {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} {
-          continue
-        }
-        if {$vertical} {
-          lassign [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [microns [$box yMax]]] box_across_low box_across_high box_low box_high
-        } else {
-          lassign [list [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMin]] [microns [$box xMax]]] box_across_low box_across_high box_low box_high
-        }
-        if {$box_across_high + $space <= $across_low || $box_across_low - $space >= $across_high} {
-          continue
-        }
-        set cut_low [expr {$box_low - $space}]
-        set cut_high [expr {$box_high + $space}]
-        set kept {}
-        foreach span $spans {
-          lassign $span span_low span_high
-          if {$cut_high <= $span_low || $cut_low >= $span_high} {
-            lappend kept $span
-            continue
-          }
-          if {$cut_low > $span_low} {
-            lappend kept [list $span_low $cut_low]
-          }
-          if {$cut_high < $span_high} {
-            lappend kept [list $cut_high $span_high]
-          }
-        }
-        set spans $kept
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    if {$vertical} {
+      lassign [list $x_low $x_high $y_low $y_high] box_across_low box_across_high box_low box_high
+    } else {
+      lassign [list $y_low $y_high $x_low $x_high] box_across_low box_across_high box_low box_high
+    }
+    if {$box_across_high + $space <= $across_low || $box_across_low - $space >= $across_high} {
+      continue
+    }
+    set cut_low [expr {$box_low - $space}]
+    set cut_high [expr {$box_high + $space}]
+    set kept {}
+    foreach span $spans {
+      lassign $span span_low span_high
+      if {$cut_high <= $span_low || $cut_low >= $span_high} {
+        lappend kept $span
+        continue
+      }
+      if {$cut_low > $span_low} {
+        lappend kept [list $span_low $cut_low]
+      }
+      if {$cut_high < $span_high} {
+        lappend kept [list $cut_high $span_high]
       }
     }
+    set spans $kept
   }
   return $spans
 }
+
+# TopMetal1 shapes that the strips keep their spacing from: the power straps, and the drawn
+# wires and via pads of the tree. Strips that kept clear of the straps alone left a spacing
+# fault between clk and a strip at the die centre, where the trunk, the stubs and their via
+# stacks meet.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set strap_boxes {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm1} {
+        lappend strap_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+}
+set wire_boxes {}
+set index 0
 foreach segment $drawn_segments {
   lassign $segment layer x1 y1 x2 y2
-  if {[$layer getName] ne "TopMetal1"} {
+  if {$layer eq $tm1} {
+    set half [expr {[microns [[$clock_rule getLayerRule $layer] getWidth]] / 2}]
+    dict set wire_boxes $index [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+      [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+  }
+  incr index
+}
+
+set index -1
+foreach segment $drawn_segments {
+  lassign $segment layer x1 y1 x2 y2
+  incr index
+  if {$layer ne $tm1} {
     continue
   }
+  set others [concat $strap_boxes $drawn_pads [dict values [dict remove $wire_boxes $index]]]
   set rule [$clock_rule getLayerRule $layer]
   set half [expr {[microns [$rule getWidth]] / 2}]
   set space [microns [$layer getSpacing]]
@@ -552,7 +583,7 @@ foreach segment $drawn_segments {
     set near [expr {$centre + $side * ($half + $space)}]
     set far [expr {$near + $side * $strip}]
     lassign [lsort -real [list $near $far]] across_low across_high
-    foreach span [strap_free_spans $layer $across_low $across_high $low $high $vertical] {
+    foreach span [free_spans $others $space $across_low $across_high $low $high $vertical] {
       lassign $span span_low span_high
       if {$vertical} {
         odb::dbObstruction_create $block $layer [dbu $across_low] [dbu $span_low] [dbu $across_high] [dbu $span_high]
