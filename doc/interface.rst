@@ -47,7 +47,7 @@ port                dir   bits  clock        use
 =================== ===== ===== ============ ========================================================
 
 The APB slave follows the AMBA APB protocol with wait states. ``apb_pready`` is low in the access phase until the core has
-performed the access, and high for one ``pclk`` cycle to end it. An access takes about 8 ``pclk`` cycles, or longer when it
+performed the access, and high for one ``pclk`` cycle to end it. An access takes about 10 ``pclk`` cycles, or longer when it
 reaches a partition or waits for an earlier access to finish.
 
 A hit's candidates are counted in the window within fixed latencies while the four streams are aligned, no port holds a
@@ -170,7 +170,10 @@ stream 32,768 ticks or more past a queued word    ``hitN_ready`` of that stream 
                                                   word. Every word still leaves in order.
 stream that leaves out ticks                      The ticks are passed once the stream's next word is taken, whatever the
                                                   other streams send. A stream whose output waits 256 cycles with its FIFO
-                                                  full takes words again while its spill FIFO has room.
+                                                  full takes words again while its spill FIFO has room. With sources that
+                                                  start a tick only once every stream has finished the one before, a tick
+                                                  of more than 264 words on a stream that another stream leaves out stops
+                                                  the block, as that stream's queues fill before the tick can leave.
 CTRL write leaving no stream taking part          No tick closes and no trigger primitive is issued until a stream takes
                                                   part again. The window counts stay, unless the merger then moves to a join
                                                   tick other than 1 to 15 ticks ahead. A join tick equal to the merger's

@@ -361,8 +361,8 @@ APB slave and configuration bus
 The APB slave runs on ``pclk``. An access holds its address, write data and direction in flops that ``presetn`` does not
 clear, raises a request level, and waits for the acknowledge level from the core domain. Both cross through two-flop
 synchronizers. The core performs the access on the configuration bus, which reaches the top's registers and, through a
-request and acknowledge pulse pair, each partition. The APB side completes the access (``PREADY`` high for one cycle) once
-the acknowledge arrives, and lowers the request. The next access waits until the acknowledge has fallen.
+request and acknowledge pulse pair, each partition. The APB side completes the access (``PREADY`` high for one cycle) two
+cycles after the acknowledge arrives, and lowers the request. The next access waits until the acknowledge has fallen.
 
 Aligner
 ~~~~~~~
@@ -376,10 +376,6 @@ into the source and the stream realigns. When the output has been held with the 
 any lead that the queues hold takes to pass, the drain ends and the stream takes words into the SRAM again. A source that
 finishes a tick on every stream before it starts the next, while another stream leaves that tick out, therefore still
 finishes it, as long as the tick has no more than 264 words on one stream.
-
-A word of a tick later than the merger's tick leaves at once when the merger waits on its module with nothing at the
-module's port and none of the stream's ticks left in the partition: every tick-ending word sent has given its marker
-back, and no tick is begun. The merger then learns that the stream left out the ticks in between (section Merger).
 
 A stream whose latest tick lies 32,768 ticks or more past its floor, the earlier of the release tick and its oldest queued
 word, is held. It counts as having started the ticks up to 32,767 past the floor, it takes no word, and its bound moves on
@@ -430,12 +426,14 @@ joined and takes part, it passes at once every tick up to the nearest tick of th
 tick's candidates in the same cycle. While a module waits or has not reached its join tick, it passes one tick a
 cycle. A pass takes the candidates of the tick that it reaches, and closes that tick in a later cycle.
 
-The merger counts, for each module, the tick-ending words that the aligner has sent to the partition and the markers
-that have come back. When it waits on a module whose port is empty, with no tick of the module left in its partition,
-it asks that stream's aligner for its next word as soon as that word's tick is later than the merged tick, so a stream
-that leaves out ticks while the others wait for it never holds the merger. A stream that breaks the word order can make
-its partition add or drop a marker. The count then stays at zero or above, and the merger learns of a left-out tick only
-from the module's next word, as it does without the count.
+A module whose port and queue are empty has skipped *t* also when its stream's next word is known to be of a tick
+that *t* has not reached. The aligner reports, each a cycle late, the tick of the last word sent to the partition,
+whether that word left its tick open, the tick of the last word sent that ended a tick, and the tick of its queue's
+head. Once the partition's last marker has reached the tick of the last tick-ending word, the partition holds nothing
+before the open tick, or before the queue's head when no tick is open, so that tick stands for the module's next word.
+A stream that leaves out ticks while its next word waits in the aligner for the others therefore never holds the
+merger. A stream that breaks the word order can end its ticks out of step with the markers, and the merger may then
+pass a tick before that module's candidates of it, which are then discarded as earlier.
 
 A module's marker for *t* leaves its port head in the cycle in which it is seen, provided a word follows it in the
 module's queue or at its port, and a flag holds the module's part in *t* until the close. The words of the next tick
@@ -535,18 +533,17 @@ A partition gives the four candidates of a hit in four consecutive cycles. When 
 same cycle, their 16 candidates meet the merger's two a cycle, so the first pair leaves at 13 cycles and the last at
 13 + 7 = 20. That case meets the fourth-candidate limit with no cycle to spare, and any cycle added between a hit and
 the merger would break it. The first budget of 5 cycles in the top, 9 in the partition and 3 in the merger gave 17 for
-the first candidate but 24 for the fourth of a crowded hit, so the stage counts above replace it. Release 2.1 takes
-the candidates of the next tick in the cycle that closes a tick and starts the first tick after a join in 3 cycles, so
-the crowded cases of review rows RV25 to RV27 and RV29 leave at 13 to 20 cycles with the primitive at 23 (run
-trg_top/045).
+the first candidate but 24 for the fourth of a crowded hit, so the stage counts above replace it. The merger takes the
+candidates of the next tick in the cycle that closes a tick, and the first tick after a join leaves for the partitions
+3 cycles after its words arrive, so the crowded cases of review rows RV25 to RV27 and RV29 leave at 13 to 20 cycles
+with the primitive at 23 (``make latency``).
 
 The merger passes ticks that no stream carries without a cycle each, once every enabled module has joined (section
-Merger). Release 1.1 passed them one a cycle, and with ticks three apart its merger took 4 to 5 cycles, so the fourth
-candidate of a crowded hit came at 21 to 22 cycles (run trg_top/035). The top bench measures at the trigger primitive
+Merger). The top bench measures at the trigger primitive
 port with a threshold of 1, where the primitive follows the close of the tick by 2 cycles. The merger takes two
 candidates a cycle while at least two modules offer one, in a cycle that closes a tick too, where the candidates of the
 next tick count. Saturated, four modules give 149.8 merged candidates a tick with even loads and 147.3 with independent
-random loads, against 147.9 and 145.7 for release 2.0 (design review RV36). With random channels, the rate of 75 hits
+random loads (design review RV36). With random channels, the rate of 75 hits
 per tick holds up to 0.35 candidates per hit on average. Above that, candidates come in bursts beyond the merger's two a
 cycle, which lowers the rate. The top's throughput workload gives 0.23 candidates per hit.
 
