@@ -482,11 +482,10 @@ the bench's runs. Each gives the same result in Verilator and in the simulator. 
        still to send and 1 of 8 primitives. With 400 one-word ticks on streams 0 to 2 the same happens. A single word
        in stream 3's next tick passes. With stream 0 pausing before *t* + 8, as in the part left_out_pause, TRIGGERS
        reads 1 during the pause where the interface's row for a stream that leaves out ticks gives 8.
-     - Open. The merger could take a module as having skipped *t* when its port is empty, no ended tick is left in
-       its partition and the tick of the last word sent (a begun tick) or of the aligner's head is later than *t*,
-       with no word back from the partition. Or the early release could go on through the begun tick to its last
-       word.
-     - top parts left_out_loaded, left_out_long and left_out_open_tick, run alone; left_out_long_single passes
+     - Fixed. The merger takes a module as having skipped *t* when its port is empty, the partition's last marker
+       has reached the stream's last ended tick and the tick of the last word sent, if it left its tick open, or
+       else of the aligner's head is later than *t*. The early word is gone.
+     - top:rejoin (left_out_open_tick); left_out_loaded and left_out_long pass run alone
    * - RV38
      - serious
      - Every stream closes tick *t* and the merger waits with all ports empty. Streams 1 to 3 then send ticks 20,000
@@ -499,10 +498,9 @@ the bench's runs. Each gives the same result in Verilator and in the simulator. 
        apart, stream 0 presenting in one cycle of ten and a ``tp_ready`` stall of 1,400 cycles stopped in 3 of 24
        of the reviewer's seeds. One is the part far_slow_stream, one ended with all four streams held at once, and
        one with a module's tick begun as in RV37.
-     - Open. A word taken past the cap must not become the floor. The floor could stay at the release tick while
-       the word taken in the hold cycle is queued, or a word sent early could count in the floor until the release
-       tick reaches it.
-     - top parts early_past_hold and far_slow_stream, run alone
+     - Fixed with RV37: every word leaves by the release rule, so a queue's head lies within half the period of the
+       release tick.
+     - top:rejoin (early_past_hold); far_slow_stream passes run alone
    * - RV39
      - serious
      - Stream 3 repeats the last word of tick *t* after *t* has ended, which its partition discards without a
@@ -510,10 +508,9 @@ the bench's runs. Each gives the same result in Verilator and in the simulator. 
        of ticks out stays at 1, so no early word is sent and the block stops for good, as at commit 050d0af. The
        same traffic without the repeated word passes. The count comes back to zero only at a core reset, not at a
        disable or a join, while the Merger section reads as if an order error cost the early word only for a while.
-     - Open. Bring the count back in step, for example by clearing it when the merger takes the marker of the tick
-       of the last tick-ending word sent, with no later one sent. The Merger section should state what an order
-       error leaves.
-     - top parts left_out_after_order_error (stops) and left_out_long_single (passes), run alone
+     - Fixed with RV37: the merger compares the tick of the partition's last marker with that of the last
+       tick-ending word sent, in place of a count, and the Merger section states what an order error leaves.
+     - top:rejoin (left_out_after_order_error); left_out_long_single passes run alone
    * - RV40
      - serious
      - Every stream carries twelve ticks of about 70 hits. In the first tick *t* a hit word of stream 1 has tick bit
@@ -533,7 +530,7 @@ the bench's runs. Each gives the same result in Verilator and in the simulator. 
        stream 3 leaving *t* out. No stream starts *t* + 1 before *t* is finished, and an aligner holds 264 words, so
        the block stops for good (1 of 3 primitives). 264 words pass. The plan gives the limit in the Aligner
        section, but the interface's row for a stream that leaves out ticks does not, and a tick may carry 640 words.
-     - Open. The interface should give the limit as a rule for sources that wait for every stream.
+     - Fixed in the text: the interface's row for a stream that leaves out ticks gives the limit.
      - top part aligned_long_tick, run alone
    * - RV42
      - text
@@ -541,11 +538,11 @@ the bench's runs. Each gives the same result in Verilator and in the simulator. 
        APB side now answers two cycles after the acknowledge arrives. The interface still gives about 8 cycles, and
        the plan's APB section says that the access completes once the acknowledge arrives, while the Resets section
        gives the two cycles.
-     - The interface should give about 10 cycles, and the APB section the two-cycle answer, once.
+     - Fixed in the text.
      - top:registers with ``+verbose``, at both commits
    * - RV43
      - text
      - The section Latency and throughput still tells the history of releases 1.1, 2.0 and 2.1 and of the first
        latency budget, with their runs, beside the figures that hold now.
-     - The section should give the stage counts and the figures, and leave the history to the run records.
+     - Fixed in the text.
      - reading
