@@ -200,22 +200,30 @@ module trg_aligner (
   // The cap lies half the tick period, less one tick, past the floor, the earlier of the release
   // tick and the oldest word here. A stream whose bound follows its port and has passed the cap
   // is held, and takes no word from the next cycle on, as the aligner control reports while the
-  // hold lasts.
+  // hold lasts. The release tick, the floor and the cap each take a register, as the release tick
+  // comes from across the die; a floor three cycles old only lowers the cap.
   logic [15:0] floor_tick;
   logic        floor_valid;
+  logic [15:0] release_seen;
+  logic        release_seen_known;
   logic        floor_earlier;
   logic [15:0] floor;
   logic        hold;
 
   assign floor_tick = fifo_head_valid ? fifo_head_data[45:30] : left_tick;
   assign floor_valid = fifo_head_valid | left_valid;
-  assign floor_earlier = floor_valid & (~release_known | later(release_tick, floor_tick));
-  assign floor = floor_earlier ? floor_tick : release_tick;
+  assign floor_earlier = floor_valid & (~release_seen_known | later(release_seen, floor_tick));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      release_seen <= '0;
+      release_seen_known <= 1'b0;
+      floor <= '0;
       cap <= '0;
     end else begin
+      release_seen <= release_tick;
+      release_seen_known <= release_known;
+      floor <= floor_earlier ? floor_tick : release_seen;
       cap <= floor + 16'h7fff;
     end
   end
