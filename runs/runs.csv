@@ -96,3 +96,4 @@ trg_top/045,trg_top,4a47013,latency,,,,,,,,"make latency on release 2.1 RTL and 
 trg_top/049,trg_top,4a47013,signoff,-0.167,,0.025,,1,,,"release 2.1 top laid out again by release 2.0s flow from the patched RTL; fix stage -0.250 ns slow, flow gate +0.017; work-build sign-off fails slack, electrical (3 slews), clocks (1 slew), crossings (chain on a synchronizer stage), frozen (343 pins moved), routing (1 TopMetal1 spacing at the H-tree root)"
 trg_top/050,trg_top,06de30f,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME) on release 2.1: every check passed in 1228 s; the top bench, coverage and mutants on the patched RTL 1019 s, the partition layout 372 s and release 2.1 top layout 741 s, the top flow gate with its DRC and utilization rows listed, equivalence of the top to the patched RTL passed"
 trg_top/051,trg_top,8626d16,bench,,,,,,,,"streams that leave out ticks, queues across half the tick period and reads cut by a core reset: six new bench parts fail at 050d0af (stops with words to send, 0 of 20 and 16 of 48 primitives, 80 of 200 cut reads OKAY with 0) and pass on the fixed RTL; latency figures as run 045"
+trg_top/052,trg_top,9913db7,review,,,,,,,,"design review RV37 to RV43 of the left-out-tick mend: the early word, a held word at the queue head and a dropped marker stopped the block (parts fail at ef6a0b4); the merger now learns of a left-out tick from the aligner report of the stream next tick, and the parts pass; RV40 (flipped tick bit) open, RV41 a documented limit"
