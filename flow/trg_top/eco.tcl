@@ -45,36 +45,6 @@ report_slacks extracted
 
 # An edit on the routed layout: the repairs run, new and changed cells are placed, and only
 # the nets that they touch are routed again.
-proc raise_case_tree_buffers {ports master_name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set nets {}
-  foreach port $ports {
-    lappend nets [[$block findBTerm $port] getNet]
-  }
-  set raised 0
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* $cell]} {
-        continue
-      }
-      if {$cell in {sg13g2_buf_1 sg13g2_buf_2} && ![$inst isDoNotTouch]} {
-        $inst swapMaster $master
-        incr raised
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $raised
-}
-
 proc edit_routed {repairs} {
   set block [ord::get_db_block]
   set before {}
@@ -162,13 +132,12 @@ remove_fillers
 # within 10% of its slew limit put buffers on long wires into the recovery paths of the
 # aligners' registers, which took the slow corner from +0.002 to -0.344 ns after the setup
 # repair and to -0.218 ns before it. Hold is repaired in both modes, to the route's margin.
+# The scan_en and test_mode trees are built for their wires at placement, and are no longer
+# raised here as a whole: raising 545 small buffers of theirs to sg13g2_buf_4 moved so many
+# neighbours that 10,178 nets were rewired, and the slow corner fell from -0.24 to -3.17 ns.
 edit_routed {
   source flow/trg_top/diodes.tcl
   puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
-  # Both modes hold scan_en and test_mode constant, so no repair sees their trees' slews, while
-  # sign-off times them: setup repair had left sg13g2_buf_1 cells on scan_en driving routed wires
-  # at 2.6 to 3.0 ns against 2.5. Their small buffers are raised to sg13g2_buf_4.
-  puts "eco: [raise_case_tree_buffers {scan_en test_mode} sg13g2_buf_4] buffers raised on the scan_en and test_mode trees"
   repair_design -case_ports
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
   repair_timing -hold -hold_margin 0.02 -hold_missed_only

@@ -19,11 +19,16 @@ global_placement -incremental -density $::env(PLACE_DENSITY)
 source flow/trg_top/resets.tcl
 
 # port buffers and electrical repair
-# scan_en and test_mode are constant under the functional SDC, which would leave their nets
-# unbuffered: -case_ports buffers them too, and scan_en reaches every flop.
+# scan_en and test_mode are constant under the functional SDC, and the estimates give the nets
+# of constant ports no wire, so even repair_design -case_ports built the scan_en tree by fanout
+# alone and left test_mode one net from its port to the four partitions (2.86 ns of slew
+# against 2.51 at their pins in release 2.1's first layout). Their case analysis is lifted for
+# this repair.
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+read_sdc $::env(SDC)
 detailed_placement
 
 # spare cells
