@@ -64,17 +64,21 @@ foreach net [$block getNets] {
 puts "route: [llength $held] drawn nets held, [lmap net $held { $net getName }]"
 
 # detailed route and repair on extracted wires
-# Sign-off extracts the slow corner with 12% more capacitance than these rules give, which
-# cost up to 0.3 ns on long wires and put single nets up to 1.5% over their load or slew
-# limits, so the repair keeps 0.35 ns and 12% of each load and slew limit in hand.
+# Setup and limits are repaired first, on the slow corner's capacitance as sign-off extracts
+# it (the rules plus 12%), with 12% of each load and slew limit in hand. In one call with hold
+# the repair spent its rounds on the few hold and limit misses that routing left and never
+# repaired setup: on release 2.1 it stood at -0.73 ns after three rounds. Hold follows on the
+# rules' own capacitance.
 # The platform's wire values give the cuts a tenth of the technology LEF's resistance, which
 # sign-off extracts with, so the repair on extracted wires takes the LEF's too.
 # Hold is aimed at 0.02 ns, the margin of release 1.0, and ends that meet it are not padded
 # further: that padding took 322 hold cells (3,800 um2) and put the rows over their band.
 use_lef_cut_resistance
 detailed_route -output_drc $::env(OUT)/route_drc.rpt
-repair_on_extracted_wires -setup_margin 0.35 -hold_margin 0.02 -hold_missed_only -limit_margin 12 \
-  -rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set slow_rules [slow_corner_rules $rules $::env(OUT)/rcx_slow.rules]
+repair_on_extracted_wires -setup_only -every_gain -setup_margin 0.1 -limit_margin 12 -rounds 6 -rules $slow_rules
+repair_on_extracted_wires -hold_margin 0.02 -hold_missed_only -limit_margin 12 -rules $rules
 foreach net $held {
   $net clearSpecial
 }
