@@ -154,7 +154,20 @@ module trg_aligner (
 
   assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]);
   assign fifo_pop = fifo_head_valid & released & out_ready & ~flush;
-  assign fifo_room = ~fifo_count[3] | fifo_pop;
+  // A word joins the flop fifo only while it has room before this cycle's pop, and a drain starts
+  // a cycle after the pop that lets the output advance, which keeps the release compare off the
+  // push and the ready.
+  logic popped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= fifo_pop & ~flush;
+    end
+  end
+
+  assign fifo_room = ~fifo_count[3];
 
   // oldest word that may still be compared with the release tick, the head or else the last head,
   // as every queued word is of that tick or later
@@ -294,12 +307,12 @@ module trg_aligner (
   logic       drain_blocked;
   logic [7:0] held_cycles;
 
-  assign drain_blocked = ~fifo_pop & (reserved >= 4'd8) & (&held_cycles);
+  assign drain_blocked = ~popped & (reserved >= 4'd8) & (&held_cycles);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_cycles <= '0;
-    end else if (!drain || fifo_pop || flush) begin
+    end else if (!drain || popped || flush) begin
       held_cycles <= '0;
     end else if (!(&held_cycles)) begin
       held_cycles <= held_cycles + 1'b1;
@@ -313,7 +326,7 @@ module trg_aligner (
     end else if (drain) begin
       drain_next = ~(spill_empty & ~read_issued & ~capture_valid) & ~drain_blocked;
     end else begin
-      drain_next = ~spill_empty & fifo_pop;
+      drain_next = ~spill_empty & popped;
     end
   end
 
