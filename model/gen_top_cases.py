@@ -2538,11 +2538,11 @@ def cut_reads(case, late_cycles=2):
 
 
 SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far, left_out_pause, left_out_open_tick,
-                left_out_after_order_error, early_past_hold]
+                left_out_after_order_error, early_past_hold, far_slow_stream]
 
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
 # flipped_tick_bit and aligned_long_tick stop the block (rows RV40 and RV41, open)
-ALONE_PARTS = [left_out_loaded, left_out_long, left_out_long_single, far_slow_stream, flipped_tick_bit, aligned_long_tick]
+ALONE_PARTS = [left_out_loaded, left_out_long, left_out_long_single, flipped_tick_bit, aligned_long_tick]
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,

@@ -302,25 +302,19 @@ module trg_align_control (
   // release tick, and of two bounds, then lies within half the period. A bound moves only while
   // it is not held, by less than half the period, so it never lies a whole period past the floor,
   // and the word taken in the cycle that the hold starts waits in the port register. The cap is
-  // a few cycles old, which only lowers it, and it is used once the stream's bound has been in
-  // the release tick that it was made from.
-  logic [3:0][2:0]  bound_age;
+  // a cycle old, which only lowers it, and it is used once the stream's bound has been in the
+  // release tick that it was made from.
+  logic [3:0]       bound_before;
   logic [3:0][15:0] capped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       floor_ready <= '0;
-      bound_age <= '0;
+      bound_before <= '0;
       holding <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        floor_ready[s] <= (bound_age[s] == 3'd5) & release_known;
-        if (!bound_valid[s]) begin
-          bound_age[s] <= '0;
-        end else if (bound_age[s] != 3'd5) begin
-          bound_age[s] <= bound_age[s] + 1'b1;
-        end
-      end
+      floor_ready <= bound_valid & bound_before & {4{release_known}};
+      bound_before <= bound_valid;
       holding <= hold;
     end
   end

@@ -22,12 +22,10 @@ module trg_aligner (
   input  logic        following,
   input  logic        holding,
   output logic [15:0] cap,
-  output logic        sent_open,
-  output logic [15:0] sent_tick,
   output logic        end_valid,
   output logic [15:0] end_tick,
-  output logic        queue_valid,
-  output logic [15:0] queue_tick,
+  output logic        next_valid,
+  output logic [15:0] next_tick,
   output logic [8:0]  discarded,
 
   output logic        sram_enable,
@@ -186,57 +184,60 @@ module trg_aligner (
     end
   end
 
-  // what the merger may learn of the stream's next tick: the last word sent, whether it left its
-  // tick open, the last word sent that ended a tick, and the queue's head
+  // what the merger may learn of the stream's next tick: the last word sent that ended a tick,
+  // and the tick of the stream's next word, the last word sent if it left its tick open, or else
+  // the queue's head
+  logic        sent_open;
+  logic [15:0] sent_tick;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_open <= 1'b0;
       sent_tick <= '0;
       end_valid <= 1'b0;
       end_tick <= '0;
-      queue_valid <= 1'b0;
-      queue_tick <= '0;
-    end else begin
-      queue_valid <= fifo_head_valid & ~fifo_pop & ~flush;
-      queue_tick <= fifo_head_data[45:30];
-      if (fifo_pop) begin
-        sent_open <= ~(fifo_head_data[47] | fifo_head_data[46]);
-        sent_tick <= fifo_head_data[45:30];
-        if (fifo_head_data[47] || fifo_head_data[46]) begin
-          end_valid <= 1'b1;
-          end_tick <= fifo_head_data[45:30];
-        end
+    end else if (fifo_pop) begin
+      sent_open <= ~(fifo_head_data[47] | fifo_head_data[46]);
+      sent_tick <= fifo_head_data[45:30];
+      if (fifo_head_data[47] || fifo_head_data[46]) begin
+        end_valid <= 1'b1;
+        end_tick <= fifo_head_data[45:30];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_tick <= '0;
+    end else if (fifo_pop) begin
+      next_valid <= 1'b1;
+      next_tick <= fifo_head_data[45:30];
+    end else begin
+      next_valid <= sent_open | (fifo_head_valid & ~flush);
+      next_tick <= sent_open ? sent_tick : fifo_head_data[45:30];
     end
   end
 
   // The cap lies half the tick period, less one tick, past the floor, the earlier of the release
   // tick and the oldest word here. A stream whose bound follows its port and has passed the cap
   // is held, and takes no word from the next cycle on, as the aligner control reports while the
-  // hold lasts. The release tick, the floor and the cap each take a register, as the release tick
-  // comes from across the die; a floor three cycles old only lowers the cap.
+  // hold lasts.
   logic [15:0] floor_tick;
   logic        floor_valid;
-  logic [15:0] release_seen;
-  logic        release_seen_known;
   logic        floor_earlier;
   logic [15:0] floor;
   logic        hold;
 
   assign floor_tick = fifo_head_valid ? fifo_head_data[45:30] : left_tick;
   assign floor_valid = fifo_head_valid | left_valid;
-  assign floor_earlier = floor_valid & (~release_seen_known | later(release_seen, floor_tick));
+  assign floor_earlier = floor_valid & (~release_known | later(release_tick, floor_tick));
+  assign floor = floor_earlier ? floor_tick : release_tick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_seen <= '0;
-      release_seen_known <= 1'b0;
-      floor <= '0;
       cap <= '0;
     end else begin
-      release_seen <= release_tick;
-      release_seen_known <= release_known;
-      floor <= floor_earlier ? floor_tick : release_seen;
       cap <= floor + 16'h7fff;
     end
   end

@@ -21,12 +21,10 @@ module trg_merger (
   output logic             clear,
   output logic [15:0]      close_tick,
   output logic [3:0]       taken,
-  input  logic [3:0]       sent_open,
-  input  logic [3:0][15:0] sent_tick,
   input  logic [3:0]       end_valid,
   input  logic [3:0][15:0] end_tick,
-  input  logic [3:0]       queue_valid,
-  input  logic [3:0][15:0] queue_tick,
+  input  logic [3:0]       next_valid,
+  input  logic [3:0][15:0] next_tick,
   output logic [1:0]       record_valid,
   output logic [1:0][63:0] record_data
 );
@@ -224,8 +222,8 @@ module trg_merger (
         hint_valid <= 1'b0;
         hint_tick <= '0;
       end else begin
-        hint_valid <= flight_clear & (sent_open[m] | queue_valid[m]);
-        hint_tick <= sent_open[m] ? sent_tick[m] : queue_tick[m];
+        hint_valid <= flight_clear & next_valid[m];
+        hint_tick <= next_tick[m];
       end
     end
 

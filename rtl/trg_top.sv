@@ -188,12 +188,10 @@ module trg_top (
   logic [3:0]       following;
   logic [3:0]       holding;
   logic [3:0][15:0] cap;
-  logic [3:0]       sent_open;
-  logic [3:0][15:0] sent_tick;
   logic [3:0]       end_valid;
   logic [3:0][15:0] end_tick;
-  logic [3:0]       queue_valid;
-  logic [3:0][15:0] queue_tick;
+  logic [3:0]       next_valid;
+  logic [3:0][15:0] next_tick;
   logic [3:0]       joined;
   logic [3:0][15:0] stream_join_tick;
   logic [3:0]       aln_enable;
@@ -265,12 +263,10 @@ module trg_top (
     .following     (following[0]),
     .holding       (holding[0]),
     .cap           (cap[0]),
-    .sent_open     (sent_open[0]),
-    .sent_tick     (sent_tick[0]),
     .end_valid     (end_valid[0]),
     .end_tick      (end_tick[0]),
-    .queue_valid   (queue_valid[0]),
-    .queue_tick    (queue_tick[0]),
+    .next_valid    (next_valid[0]),
+    .next_tick     (next_tick[0]),
     .discarded     (discarded[0]),
     .sram_enable   (aln_enable[0]),
     .sram_write    (aln_write[0]),
@@ -304,12 +300,10 @@ module trg_top (
     .following     (following[1]),
     .holding       (holding[1]),
     .cap           (cap[1]),
-    .sent_open     (sent_open[1]),
-    .sent_tick     (sent_tick[1]),
     .end_valid     (end_valid[1]),
     .end_tick      (end_tick[1]),
-    .queue_valid   (queue_valid[1]),
-    .queue_tick    (queue_tick[1]),
+    .next_valid    (next_valid[1]),
+    .next_tick     (next_tick[1]),
     .discarded     (discarded[1]),
     .sram_enable   (aln_enable[1]),
     .sram_write    (aln_write[1]),
@@ -343,12 +337,10 @@ module trg_top (
     .following     (following[2]),
     .holding       (holding[2]),
     .cap           (cap[2]),
-    .sent_open     (sent_open[2]),
-    .sent_tick     (sent_tick[2]),
     .end_valid     (end_valid[2]),
     .end_tick      (end_tick[2]),
-    .queue_valid   (queue_valid[2]),
-    .queue_tick    (queue_tick[2]),
+    .next_valid    (next_valid[2]),
+    .next_tick     (next_tick[2]),
     .discarded     (discarded[2]),
     .sram_enable   (aln_enable[2]),
     .sram_write    (aln_write[2]),
@@ -382,12 +374,10 @@ module trg_top (
     .following     (following[3]),
     .holding       (holding[3]),
     .cap           (cap[3]),
-    .sent_open     (sent_open[3]),
-    .sent_tick     (sent_tick[3]),
     .end_valid     (end_valid[3]),
     .end_tick      (end_tick[3]),
-    .queue_valid   (queue_valid[3]),
-    .queue_tick    (queue_tick[3]),
+    .next_valid    (next_valid[3]),
+    .next_tick     (next_tick[3]),
     .discarded     (discarded[3]),
     .sram_enable   (aln_enable[3]),
     .sram_write    (aln_write[3]),
@@ -570,12 +560,10 @@ module trg_top (
     .clear            (clear),
     .close_tick       (close_tick),
     .taken            (taken),
-    .sent_open        (sent_open),
-    .sent_tick        (sent_tick),
     .end_valid        (end_valid),
     .end_tick         (end_tick),
-    .queue_valid      (queue_valid),
-    .queue_tick       (queue_tick),
+    .next_valid       (next_valid),
+    .next_tick        (next_tick),
     .record_valid     (record_valid),
     .record_data      (record_data)
   );
