@@ -195,7 +195,6 @@ source flow/trg_top/pins.tcl
 # scan flops
 # Scan flops go in before the power grid, over which the swap is not safe.
 source flow/common/scan_replace.tcl
-source flow/trg_top/sram_captures.tcl
 
 # power grid
 source flow/trg_top/pdn.tcl

@@ -15,14 +15,6 @@ source flow/trg_top/stitch.tcl
 global_connect
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
-# The SRAMs' read-capture flops were fixed for global placement alone. Repairs resize them,
-# and legalization must then be free to move them a little.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # reset trees
 source flow/trg_top/resets.tcl
 
