@@ -222,24 +222,15 @@ module trg_aligner (
   // The cap lies half the tick period, less one tick, past the floor, the earlier of the release
   // tick and the oldest word here. A stream whose bound follows its port and has passed the cap
   // is held, and takes no word from the next cycle on, as the aligner control reports while the
-  // hold lasts. The oldest word is the previous cycle's, which keeps the fifo's read mux off the
-  // cap's adder and only lowers the cap.
+  // hold lasts.
   logic [15:0] floor_tick;
   logic        floor_valid;
   logic        floor_earlier;
   logic [15:0] floor;
   logic        hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      floor_tick <= '0;
-      floor_valid <= 1'b0;
-    end else begin
-      floor_tick <= fifo_head_valid ? fifo_head_data[45:30] : left_tick;
-      floor_valid <= (fifo_head_valid | left_valid) & ~flush;
-    end
-  end
-
+  assign floor_tick = fifo_head_valid ? fifo_head_data[45:30] : left_tick;
+  assign floor_valid = fifo_head_valid | left_valid;
   assign floor_earlier = floor_valid & (~release_known | later(release_tick, floor_tick));
   assign floor = floor_earlier ? floor_tick : release_tick;
 
