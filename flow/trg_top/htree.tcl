@@ -179,9 +179,10 @@ proc add_diode {inst} {
 
 # The root, the two bar buffers and the branch to the top's own registers stand together
 # in the passage east of the centre, where the rows begin.
-set root [add_cell sg13g2_buf_16 clk_root_buffer [expr {$centre_x + 4}] [expr {$centre_y - 12}]]
-set west [add_cell sg13g2_buf_16 clk_bar_west_buffer [expr {$centre_x + 4}] [expr {$centre_y - 4}]]
-set east [add_cell sg13g2_buf_16 clk_bar_east_buffer [expr {$centre_x + 4}] [expr {$centre_y + 4}]]
+# The bar buffers stand two rows off the centre line, as the bar's first vias stand on it.
+set root [add_cell sg13g2_buf_16 clk_root_buffer [expr {$centre_x + 4}] [expr {$centre_y - 16}]]
+set west [add_cell sg13g2_buf_16 clk_bar_west_buffer [expr {$centre_x + 4}] [expr {$centre_y - 8}]]
+set east [add_cell sg13g2_buf_16 clk_bar_east_buffer [expr {$centre_x + 4}] [expr {$centre_y + 8}]]
 set branch [add_cell sg13g2_buf_16 clk_branch_buffer [expr {$centre_x + 30}] $centre_y]
 set root_net [add_net clk_root]
 set top_net [add_net clk_top]
@@ -257,6 +258,12 @@ if {[$east_box yMin] - [$west_box yMin] < 2 * $row_dbu} {
   $east setLocation [$east_box xMin] [expr {[$west_box yMin] + 2 * $row_dbu}]
   puts "htree: clk_bar_east_buffer two rows above clk_bar_west_buffer"
   incr moved
+}
+# Legalization once left the west buffer on the row across the centre line, and its landing
+# met the east half's first via there.
+set clear [dbu 2.6]
+if {[$west_box yMax] > [dbu $centre_y] - $clear || [[$east getBBox] yMin] < [dbu $centre_y] + $clear} {
+  error "htree: the bar buffers stand within 2.6 um of the centre line, where the bar's first vias stand"
 }
 foreach inst $tree_cells {
   $inst setPlacementStatus FIRM
@@ -783,7 +790,7 @@ foreach inst [$block getInsts] {
 }
 
 report_clock_latency -include_internal_latency -digits 3
-check_placement
+check_placement -verbose
 report_design_area
 puts "timing: setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]],\
   hold wns [format %.3f [sta::worst_slack -min]]"
