@@ -125,6 +125,17 @@ proc edit_routed {repairs} {
 
 remove_fillers
 
+# Both modes hold scan_en and test_mode constant, and the timer gives a constant net no slew,
+# while sign-off checks the slew at every pin: routed round the SRAM band, scan_en leaves reached
+# 3.5 to 3.7 ns at the record bank's SCE pins against 2.5 with none reported here. Their trees'
+# limits are repaired and counted with the case analysis lifted.
+proc with_scan_ports_free {script} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set result [uplevel 1 $script]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $result
+}
+
 # the last limit, setup and hold misses
 # The flow's own estimate of these wires stays about 0.1 ns better than extraction, so the
 # setup repair keeps that much in hand. Limits are repaired first, and only where they are
@@ -138,7 +149,7 @@ remove_fillers
 edit_routed {
   source flow/trg_top/diodes.tcl
   puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
-  repair_design -case_ports
+  with_scan_ports_free { repair_design -case_ports }
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
   repair_timing -hold -hold_margin 0.02 -hold_missed_only
 }
@@ -150,15 +161,17 @@ report_slacks edit
 # route moves neighbours of the rewired nets round congestion too: one register output rose
 # from 580 to 1,285 um of wire and 311 fF against 300, and an a22oi_1 output from 280 um to
 # 0.23 pF and 2.9 ns of slew against 2.5. Such nets are repaired and routed again, up to three
-# times.
+# times, and so are hold misses that the reroute leaves (-0.002 ns at the fast corner once).
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set limit_misses [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
-  puts "eco: $limit_misses pins over their load or slew limits after reroute $pass"
-  if {$limit_misses == 0} {
+  set limit_misses [with_scan_ports_free { expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]} }]
+  set hold_slack [sta::worst_slack -min]
+  puts "eco: $limit_misses pins over their load or slew limits, hold slack [format %.3f $hold_slack] ns after reroute $pass"
+  if {$limit_misses == 0 && $hold_slack >= 0} {
     break
   }
   edit_routed {
-    repair_design -case_ports
+    with_scan_ports_free { repair_design -case_ports }
+    repair_timing -hold -hold_margin 0.02 -hold_missed_only
   }
   read_extracted
 }
@@ -181,6 +194,8 @@ write_verilog -remove_cells $fillers $::env(OUT)/trg_top.v
 # timing on extracted wires
 read_extracted
 report_slacks eco
-puts "eco: [sta::max_capacitance_violation_count] pins over their load limits, [sta::max_slew_violation_count] over their slew limits"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT)/eco_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/eco_electrical.rpt
+with_scan_ports_free {
+  puts "eco: [sta::max_capacitance_violation_count] pins over their load limits, [sta::max_slew_violation_count] over their slew limits"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/eco_electrical.rpt
+}
