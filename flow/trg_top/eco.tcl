@@ -150,11 +150,32 @@ edit_routed {
   source flow/trg_top/diodes.tcl
   puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
   with_scan_ports_free { repair_design -case_ports }
-  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
   repair_timing -hold -hold_margin 0.02 -hold_missed_only
 }
 read_extracted
 report_slacks edit
+
+# Setup is repaired in an edit of its own, which is taken back if the setup or hold slack that
+# extraction reads after it is worse than before. The repair takes out the detailed wires of
+# every net that it changes, and once changed a few cells for no gain, which left 2,019 nets to
+# route again and took the slow corner from -0.076 to -0.626 ns.
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+try_begin
+edit_routed {
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+}
+read_extracted
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+if {$setup_after < $setup_before || ($hold_after < 0 && $hold_after < $hold_before)} {
+  try_end 1
+  read_extracted
+  puts "eco: setup edit taken back, setup [format %.3f $setup_after] against [format %.3f $setup_before] ns"
+} else {
+  try_end 0
+}
+report_slacks setup_edit
 
 # limits broken by the reroute
 # A rewired net can go round the SRAM band, where its first route went past it, and the global
