@@ -146,10 +146,42 @@ proc with_scan_ports_free {script} {
 # The scan_en and test_mode trees are built for their wires at placement, and are no longer
 # raised here as a whole: raising 545 small buffers of theirs to sg13g2_buf_4 moved so many
 # neighbours that 10,178 nets were rewired, and the slow corner fell from -0.24 to -3.17 ns.
+# Registers behind a clock gate whose data come late while their outputs have time to spare
+# take a delay cell behind the gate, as the repair does not move their clock: the record bank
+# of the north SRAM, placed across the SRAM row, missed setup by 0.054 ns at sign-off on the
+# SRAM's read data with 0.97 ns to spare on its outputs.
+proc skew_late_gates {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set data_in 1e9
+    set data_out 1e9
+    foreach pin [get_fanout -from [get_pins [$inst getName]/GCLK] -endpoints_only] {
+      set register [get_name [$pin instance]]
+      foreach {name side} {D data_in Q data_out} {
+        set slack [get_property [get_pins $register/$name] slack_max]
+        if {$slack ne "" && $slack < [set $side]} {
+          set $side $slack
+        }
+      }
+    }
+    if {$data_in < 0 && $data_out > 0.5} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_name [get_nets -of_objects [get_pins [$inst getName]/GCLK]]] \
+        -buffer_name clk_skew_$count -net_name clk_skew_$count
+      puts "eco: a delay cell behind [$inst getName], its registers' data [format %.3f $data_in] ns, outputs [format %.3f $data_out] ns"
+      incr count
+    }
+  }
+  return $count
+}
+
 edit_routed {
   source flow/trg_top/diodes.tcl
   puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
   with_scan_ports_free { repair_design -case_ports }
+  puts "eco: [skew_late_gates] clock gates take a delay cell"
   repair_timing -hold -hold_margin 0.02 -hold_missed_only
 }
 read_extracted
