@@ -8,8 +8,9 @@ module keep_check (
   input  logic [3:0][15:0] port_tick,
   input  logic [3:0]       last_new,
   input  logic [3:0][15:0] last_tick,
-  input  logic [3:0][15:0] next_tick,
-  input  logic [3:0][8:0]  discarded
+  input  logic [3:0]       taking,
+  input  logic [3:0][8:0]  discarded,
+  input  logic [3:0][15:0] cap
 );
 
   logic [3:0] keep;
@@ -20,10 +21,10 @@ module keep_check (
   // keep is an output that the stream control does not read, so the changed copy keeps the original's state,
   // and the original's keep can be formed from the same outputs
   trg_align_control_changed u_changed (
-    .clk, .rst_n, .scan_en, .ctrl_write, .ctrl_value, .port_valid, .port_tick, .last_new, .last_tick, .next_tick,
-    .discarded, .keep, .enabled, .joined, .joining,
-    .flush (), .release_tick (), .release_valid (), .stream_join_tick (), .join_tick (), .join_set (),
-    .discarded_total ()
+    .clk, .rst_n, .scan_en, .ctrl_write, .ctrl_value, .port_valid, .port_tick, .last_new, .last_tick, .taking,
+    .discarded, .cap, .keep, .enabled, .joined, .joining,
+    .flush (), .release_tick (), .release_valid (), .release_known (), .floor_ready (), .following (), .holding (),
+    .stream_join_tick (), .join_tick (), .join_set (), .join_missing (), .discarded_total ()
   );
 
   // reset in the first cycle, free afterwards
