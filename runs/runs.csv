@@ -97,3 +97,6 @@ trg_top/049,trg_top,4a47013,signoff,-0.167,,0.025,,1,,,"release 2.1 top laid out
 trg_top/050,trg_top,06de30f,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME) on release 2.1: every check passed in 1228 s; the top bench, coverage and mutants on the patched RTL 1019 s, the partition layout 372 s and release 2.1 top layout 741 s, the top flow gate with its DRC and utilization rows listed, equivalence of the top to the patched RTL passed"
 trg_top/051,trg_top,8626d16,bench,,,,,,,,"streams that leave out ticks, queues across half the tick period and reads cut by a core reset: six new bench parts fail at 050d0af (stops with words to send, 0 of 20 and 16 of 48 primitives, 80 of 200 cut reads OKAY with 0) and pass on the fixed RTL; latency figures as run 045"
 trg_top/052,trg_top,9913db7,review,,,,,,,,"design review RV37 to RV43 of the left-out-tick mend: the early word, a held word at the queue head and a dropped marker stopped the block (parts fail at ef6a0b4); the merger now learns of a left-out tick from the aligner report of the stream next tick, and the parts pass; RV40 (flipped tick bit) open, RV41 a documented limit"
+trg_top/053,trg_top,13ec2da,route,-0.234,-13.7,0.015,,0,695547,34773,"release 2.1 top from this tree: pins from release 2.0, synchronizer stages paired, H-tree strips clear of its own wires, scan_en trees at placement, no fixed SRAM read flops; flow gate -0.121 ns; the SRAM-flop floorplan (run 8) and a 17-flop larger aligner (run C) did not route"
+trg_matcher/035,trg_matcher,13ec2da,signoff,0.047,,0.018,,0,,,"work-build sign-off of release 2.1 partition (release 2.0 final DEF), --release: SIGNOFF PASS, 30 checks"
+trg_top/054,trg_top,13ec2da,signoff,-0.121,-4.17,0.038,,0,695547,34773,"work-build sign-off of release 2.1 top, --release: FAIL slack (SRAM read data to record bank), electrical (10 scan_en slews), record (not re-recorded); 28 checks pass incl. crossings, routing, clocks, drc, lvs, mutants"
