@@ -100,3 +100,4 @@ trg_top/052,trg_top,9913db7,review,,,,,,,,"design review RV37 to RV43 of the lef
 trg_top/053,trg_top,13ec2da,route,-0.234,-13.7,0.015,,0,695547,34773,"release 2.1 top from this tree: pins from release 2.0, synchronizer stages paired, H-tree strips clear of its own wires, scan_en trees at placement, no fixed SRAM read flops; flow gate -0.121 ns; the SRAM-flop floorplan (run 8) and a 17-flop larger aligner (run C) did not route"
 trg_matcher/035,trg_matcher,13ec2da,signoff,0.047,,0.018,,0,,,"work-build sign-off of release 2.1 partition (release 2.0 final DEF), --release: SIGNOFF PASS, 30 checks"
 trg_top/054,trg_top,13ec2da,signoff,-0.121,-4.17,0.038,,0,695547,34773,"work-build sign-off of release 2.1 top, --release: FAIL slack (SRAM read data to record bank), electrical (10 scan_en slews), record (not re-recorded); 28 checks pass incl. crossings, routing, clocks, drc, lvs, mutants"
+trg_top/055,trg_top,834f620,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME) on release 2.1: every check passed in 1290 s; top bench, coverage and mutants 1281 s, top layout 461 s, flow gate with the setup row listed, equivalence passed"

@@ -33,4 +33,5 @@ and one new one, the aligner's ``reserved >= 8`` inverted in the end of a held d
 setup +0.156 ns, worst boundary hold +0.156 ns), and passes the other three sessions; the clock report gives insertion
 2.749 and 1.276 ns, skew 0.400 and 0.265 ns and taps within 4 ps; the coupling check passes at both levels (0.365 and
 0.354); scan shift, the reset check, hold area (1.55%) and the latency cases pass, with RV33 and utilization listed.
-The hand-off read-back had not finished when this record was written.
+The hand-off read-back passes all four sessions, every judged figure within 0.002 ns. ``make signoff-own`` exits 2
+for the flat timing miss alone.
