@@ -2516,6 +2516,54 @@ def aligned_long_tick(case, frame):
     count_words(case)
 
 
+def held_drain(case, frame):
+    # sources that finish each tick on every stream before they start the next. Behind a low tp_ready, 24 ticks
+    # stop the partitions, and stream 0 then queues tick t and the first 30 words of t + 1, which stream 3 leaves
+    # out. Its last 10 words of t + 1 come 600 cycles after tp_ready rises, by which time its drain has filled the
+    # fifo with t + 1, which waits for stream 3's next tick, so they are taken only if the drain ends. Stream 0
+    # sends a word every 13 cycles while the partitions fill, so that no drain starts while they still take a
+    # word now and then.
+    rng = random.Random(2715)
+    restart(case, 1)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    case.op(OP_TP_READY, arg=READY_LOW)
+    t = 0x7300
+    ticks = [(t + i) & 0xFFFF for i in range(27)]
+    start = case.gate
+    for tick in ticks:
+        point = case.new_barrier()
+        for s in range(4):
+            case.stream_align(s, point)
+            if tick == ticks[25] and s == 0:
+                words = frame.tick(rng, tick, crossings=1, extra=37)
+                assert len(words) == 40
+                case.stream_words(s, words[:30])
+                pause = case.new_barrier()
+                case.stream_barrier(s, pause)
+                case.stream_words(s, words[30:])
+            elif tick == ticks[25] and s == 3:
+                continue
+            elif s == 0 and tick in ticks[:24]:
+                for word in frame.tick(rng, tick, extra=1):
+                    case.stream_idle(s, 12)
+                    case.stream_words(s, [word])
+            else:
+                case.stream_words(s, frame.tick(rng, tick, extra=1))
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    case.wait_streams(pause, mask=1, cycles=3000)
+    case.op(OP_TP_READY, arg=READY_HIGH)
+    case.wait_clk(600)
+    case.release(pause)
+    wait_round(case)
+    count_words(case)
+
+
 def cut_reads(case, late_cycles=2):
     # a write of THRESHOLD and, back to back, a read of it cut by the core reset 0 to 139 ns after its setup
     # edge. pclk is not quite three clk periods, so the phase of the clocks moves from cut to cut. The read may
@@ -2538,7 +2586,7 @@ def cut_reads(case, late_cycles=2):
 
 
 SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far, left_out_pause, left_out_open_tick,
-                left_out_after_order_error, early_past_hold, far_slow_stream]
+                left_out_after_order_error, early_past_hold, far_slow_stream, held_drain]
 
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
 # flipped_tick_bit and aligned_long_tick stop the block (rows RV40 and RV41, open)
