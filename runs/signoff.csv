@@ -35,20 +35,25 @@ trg_matcher_eco,timed_endpoints,38435
 trg_matcher_eco,wire_length_um,4.12324e+06
 trg_top,bench_hits_per_tick,75
 trg_top,bench_tp_latency_crowded_cycles,23
-trg_top,bench_tp_latency_cycles,21
-trg_top,cell_area_um2,634142
+trg_top,bench_tp_latency_cycles,19
+trg_top,bench_tp_latency_rv25_cycles,23
+trg_top,bench_tp_latency_rv26_cycles,23
+trg_top,bench_tp_latency_rv27_cycles,23
+trg_top,bench_tp_latency_rv28_cycles,19
+trg_top,bench_tp_latency_rv29_cycles,23
+trg_top,cell_area_um2,696035
 trg_top,core_area_um2,1.43653e+06
 trg_top,die_area_um2,8.2944e+06
 trg_top,excepted_endpoints,202
 trg_top,exceptions,14
-trg_top,hold_slack_ns,0.043454
+trg_top,hold_slack_ns,0.026268
 trg_top,max_delays_ns,26.666
 trg_top,period_ns,6.666
-trg_top,power_mw,149.112
-trg_top,setup_slack_ns,0.136837
-trg_top,synth_cells,19714
-trg_top,timed_endpoints,29347
-trg_top,wire_length_um,2.84113e+06
+trg_top,power_mw,152.405
+trg_top,setup_slack_ns,0.003709
+trg_top,synth_cells,23246
+trg_top,timed_endpoints,31966
+trg_top,wire_length_um,3.21528e+06
 trg_top_eco,bench_hits_per_tick,75
 trg_top_eco,bench_tp_latency_cycles,21
 trg_top_eco,cell_area_um2,598975
