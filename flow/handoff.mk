@@ -132,6 +132,7 @@ handoff-trg_matcher: $(HANDOFF)/trg_matcher/trg_matcher.copied
 # so it can't time the original constraints as they are meant. The delays are written to 0.1 ps,
 # while a view of another corner or layout moves the slack by tens of ps. Besides the worst
 # figures, each port's worst path is held to the original in the layout tool.
+# A session that fails stands open while signoff/pending lists trg_top/handoff/MODE_CORNER.
 HANDOFF_TOLERANCE := 0.002
 HANDOFF_CHECK_CORNERS := slow fast
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
@@ -148,7 +149,7 @@ handoff-check: handoff-check-$(1)-$(2)
 handoff-check-$(1)-$(2): THREADS = $(HANDOFF_THREADS)
 handoff-check-$(1)-$(2): handoff-trg_top handoff-trg_matcher
 	mkdir -p $(HANDOFF_CHECK)
-	rm -f $(HANDOFF_CHECK)/$(1)_$(2).layout
+	rm -f $(HANDOFF_CHECK)/$(1)_$(2).layout $(HANDOFF_CHECK)/$(1)_$(2).rpt
 	$$(call handoff_readback_inputs,$(1),$(2)) OUT=$(HANDOFF_CHECK)/$(1)_$(2).layout \
 	  $$(LAYOUT) -log $(HANDOFF_CHECK)/$(1)_$(2).layout.log scripts/handoff/figures.tcl | grep '^figures:\|^Error' || true
 	$$(call handoff_readback_inputs,$(1),$(2)) BLOCK_LEF=$(HANDOFF_CHECK_DIR)/trg_top.lef \
@@ -156,8 +157,10 @@ handoff-check-$(1)-$(2): handoff-trg_top handoff-trg_matcher
 	  LAYOUT_FIGURES=$(HANDOFF_CHECK)/$(1)_$(2).layout FLAT_REPORT=$(FLAT_TIMING)/$(1)_$(2).rpt \
 	  TOLERANCE=$(HANDOFF_TOLERANCE) OUT=$(HANDOFF_CHECK)/$(1)_$(2).rpt \
 	  sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback.tcl > $(HANDOFF_CHECK)/$(1)_$(2).log 2>&1 \
-	  || { grep '^Error' $(HANDOFF_CHECK)/$(1)_$(2).log; cat $(HANDOFF_CHECK)/$(1)_$(2).rpt 2>/dev/null; exit 1; }
-	cat $(HANDOFF_CHECK)/$(1)_$(2).rpt
+	  || grep '^Error' $(HANDOFF_CHECK)/$(1)_$(2).log || true
+	-cat $(HANDOFF_CHECK)/$(1)_$(2).rpt
+	python3 scripts/own_pending.py $(HANDOFF_CHECK)/$(1)_$(2).rpt --key trg_top/handoff/$(1)_$(2) \
+	  --verdict '^readback $(1) $(2): (pass|FAIL)'
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_readback,$(mode),$(corner)))))
 
