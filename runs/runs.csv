@@ -101,3 +101,8 @@ trg_top/053,trg_top,13ec2da,route,-0.234,-13.7,0.015,,0,695547,34773,"release 2.
 trg_matcher/035,trg_matcher,13ec2da,signoff,0.047,,0.018,,0,,,"work-build sign-off of release 2.1 partition (release 2.0 final DEF), --release: SIGNOFF PASS, 30 checks"
 trg_top/054,trg_top,13ec2da,signoff,-0.121,-4.17,0.038,,0,695547,34773,"work-build sign-off of release 2.1 top, --release: FAIL slack (SRAM read data to record bank), electrical (10 scan_en slews), record (not re-recorded); 28 checks pass incl. crossings, routing, clocks, drc, lvs, mutants"
 trg_top/055,trg_top,834f620,ci,,,,,,,,"clean clone, .ci/run (make ci THREADS=8, empty HOME) on release 2.1: every check passed in 1290 s; top bench, coverage and mutants 1281 s, top layout 461 s, flow gate with the setup row listed, equivalence passed"
+trg_top/056,trg_top,7c93dd1,route,0.004,,0.026,,0,696035,34695,"release 2.1 top fix stage: scan_en and test_mode limits repaired with case analysis lifted, bar buffers off the H-tree centre line, setup edit taken back if worse, delay cell behind late-data clock gates; sign-off's slack, electrical, clocks, crossings, routing pass (+0.004 ns slow setup, +0.026 ns fast hold); fix stage reads -0.072 ns"
+trg_top/057,trg_top,7c93dd1,signoff,0.004,,0.026,,0,696035,34695,"work-build sign-off of release 2.1 top with --record (no --release): SIGNOFF PASS, 30 checks; figures written to runs/signoff.csv; mutant 105 survives on the bench before held_drain"
+trg_matcher/036,trg_matcher,52f5a0b,signoff,0.047,,0.018,,0,991014,63841,"clean release run of release 2.1 (fresh clone, empty build and home, make signoff SIGNOFF_FLAGS=--release): partition SIGNOFF PASS, 30 checks; final DEF sha256 80dcf2b1 as release 2.0"
+trg_top/058,trg_top,52f5a0b,signoff,0.004,,0.026,,0,696035,34695,"clean release run of release 2.1: top SIGNOFF PASS, 31 checks incl. record and mutants (105 killed by held_drain); final DEF sha256 0945fa7d as the work build; make signoff-own: flat timing, clocks (skew 0.651 slow), coupling (0.355/0.365) pass; hand-off read-back fails func slow and fast on hit1_ready (-0.039 ns as handed off), listed; 82 min"
+trg_top/059,trg_top,52f5a0b,route,-0.003,,0.025,,0,,,"larger buffers on output paths at the fix stage (3 tries, 3 to 42 cells): flow gate func slow -0.0056, -0.0030, -0.0063 ns on the aligner control release path; not kept"
