@@ -52,10 +52,11 @@ reaches a partition or waits for an earlier access to finish.
 
 A hit's candidates are counted in the window within fixed latencies while the four streams are aligned, no port holds a
 transfer back and no candidate of an earlier hit still waits in its partition or the merger, other than one candidate on
-each of at most two modules from the last word of the tick before. Each hit's first candidate is merged at most 17
-cycles after the hit is taken at ``hitN_*``, and its fourth at most 20, also when all four modules take a hit with four
-candidates in the same cycle. A tick's trigger primitive is valid at ``tp_*`` at most 23 cycles after its last hit is
-taken (*nemophila-trg implementation plan*, section Latency and throughput).
+each of at most two modules from the last word of the tick before, with no tick passed between that tick and the hit's.
+Each hit's first candidate is merged at most 17 cycles after the hit is taken at ``hitN_*``, and its fourth at most 20,
+also when all four modules take a hit with four candidates in the same cycle. A tick's trigger primitive is valid at
+``tp_*`` at most 23 cycles after its last hit is taken (*nemophila-trg implementation plan*, section Latency and
+throughput).
 
 Partition ports (``trg_matcher``)
 ---------------------------------

@@ -512,13 +512,14 @@ sustained merged candidates, all modules                                   148 p
 The latency figures hold for every hit while, at the block's ports, every enabled stream carries the same ticks and
 presents the first word of each tick in the same cycle, ``tp_ready`` is high and no dump runs. That includes the first
 tick after reset and after a join, a tick reached by a pass, a tick of markers alone, and a crowded tick in the cycle
-after a tick whose last word gives one candidate on each of at most two modules. A crowded tick is one in which all four
-modules take a hit that gives four candidates, and the merger then holds the partitions' candidate ports back for a few
-cycles. A partition emits one candidate a cycle, so a hit's candidates wait behind those of earlier hits that its
-partition still holds, and more candidates from that last word hold the crowded tick back. With hits in consecutive
-cycles that each give four candidates, that queue and the latency grow by three cycles a hit, and only the throughput
-figures apply. While an enabled stream waits for its join, the merger passes ticks one a cycle, and the statement does
-not hold (review row RV28). The merger takes two candidates a cycle from a rotating start among the modules of the tick.
+after a tick whose last word gives one candidate on each of at most two modules, unless the crowded tick is reached by a
+pass (review row RV33). A crowded tick is one in which all four modules take a hit that gives four candidates, and the
+merger then holds the partitions' candidate ports back for a few cycles. A partition emits one candidate a cycle, so a
+hit's candidates wait behind those of earlier hits that its partition still holds, and more candidates from that last
+word hold the crowded tick back. With hits in consecutive cycles that each give four candidates, that queue and the
+latency grow by three cycles a hit, and only the throughput figures apply. While an enabled stream waits for its join,
+the merger passes ticks one a cycle, and the statement does not hold (review row RV28). The merger takes two candidates
+a cycle from a rotating start among the modules of the tick.
 
 ========================================================= ====== ====================================================
 part of the path                                          cycles stages
