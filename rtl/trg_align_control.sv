@@ -325,10 +325,17 @@ module trg_align_control (
   end
 
   // Bounds 32,768 apart are all selected, and then no tick has been reached by every stream, so
-  // nothing is released until the selected bounds agree.
+  // nothing is released until the selected bounds agree. The release tick, from which the floors
+  // start, is then the lowest-numbered selected stream's bound, as the merger moves to the
+  // lower-numbered module's of two join ticks 32,768 apart.
+  logic [15:0] slowest_first;
+  logic        slowest_found;
+
   always_comb begin
     slowest = '0;
     slowest_common = '1;
+    slowest_first = '0;
+    slowest_found = 1'b0;
     for (int i = 0; i < 4; i++) begin
       slowest_select[i] = bound_valid[i];
       for (int j = 0; j < 4; j++) begin
@@ -340,6 +347,10 @@ module trg_align_control (
         slowest = slowest | capped[i];
         slowest_common = slowest_common & capped[i];
       end
+      if (slowest_select[i] && !slowest_found) begin
+        slowest_first = capped[i];
+        slowest_found = 1'b1;
+      end
     end
   end
 
@@ -349,7 +360,7 @@ module trg_align_control (
       release_valid <= 1'b0;
       release_known <= 1'b0;
     end else begin
-      release_tick <= slowest;
+      release_tick <= slowest_first;
       release_valid <= release_ready & ~first_stale;
       release_known <= |bound_valid;
     end

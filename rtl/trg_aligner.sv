@@ -150,8 +150,16 @@ module trg_aligner (
     .count      (fifo_count)
   );
 
-  assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]);
-  assign fifo_pop = fifo_head_valid & released & out_ready & ~flush;
+  // A word leaves once the release tick has reached it and it lies within the cap, so a word taken
+  // half the period or more past the floor, whose compare with the release tick could read either
+  // way, waits until the floor has moved on. A word of a later tick than the last word sent, when
+  // that word left its tick open, leaves at once: the partition closes the open tick only at such
+  // a word, and the merger may be waiting for that close.
+  logic        head_within;
+  logic        closing;
+
+  assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]) & head_within;
+  assign fifo_pop = fifo_head_valid & (released | closing) & out_ready & ~flush;
   // A word joins the flop fifo only while it has room before this cycle's pop, and a drain starts
   // a cycle after the pop that lets the output advance, which keeps the release compare off the
   // push and the ready.
@@ -202,7 +210,22 @@ module trg_aligner (
       if (fifo_head_data[47] || fifo_head_data[46]) begin
         end_valid <= 1'b1;
         end_tick <= fifo_head_data[45:30];
+      end else if (closing) begin
+        end_valid <= 1'b1;
+        end_tick <= sent_tick;
       end
+    end
+  end
+
+  // closing word: the head is of a later tick than the last word sent, which left its tick open,
+  // and is no join word, as a join starts the partition afresh; chosen a cycle ahead, for a head
+  // that no pop replaces
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+    end else begin
+      closing <= fifo_head_valid & ~fifo_pop & ~flush & sent_open & ~fifo_head_data[12]
+               & later(fifo_head_data[45:30], sent_tick);
     end
   end
 
@@ -222,25 +245,41 @@ module trg_aligner (
   // The cap lies half the tick period, less one tick, past the floor, the earlier of the release
   // tick and the oldest word here. A stream whose bound follows its port and has passed the cap
   // is held, and takes no word from the next cycle on, as the aligner control reports while the
-  // hold lasts.
+  // hold lasts. Once the stream's bound is in use, the floor moves only forward, to a tick from
+  // the floor to half the period past it: a release tick or a word further away, whose order the
+  // modular compare cannot tell, leaves the floor where it is. Each candidate is compared with
+  // the cap, one cycle old, and has its own adder, which keeps the adders off the compares' path.
   logic [15:0] floor_tick;
   logic        floor_valid;
   logic        floor_earlier;
-  logic [15:0] floor;
+  logic [15:0] cap_after;
+  logic        oldest_near;
+  logic        release_near;
+  logic        floor_moves;
+  logic [15:0] oldest_cap;
+  logic [15:0] release_cap;
   logic        hold;
 
   assign floor_tick = fifo_head_valid ? fifo_head_data[45:30] : left_tick;
   assign floor_valid = fifo_head_valid | left_valid;
   assign floor_earlier = floor_valid & (~release_known | later(release_tick, floor_tick));
-  assign floor = floor_earlier ? floor_tick : release_tick;
+
+  assign cap_after = cap + 1'b1;
+  assign oldest_near = has_reached(cap, floor_tick) | (floor_tick == cap_after);
+  assign release_near = has_reached(cap, release_tick) | (release_tick == cap_after);
+  assign floor_moves = ~floor_ready | (floor_earlier ? oldest_near : release_near);
+  assign oldest_cap = floor_tick + 16'h7fff;
+  assign release_cap = release_tick + 16'h7fff;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap <= '0;
-    end else begin
-      cap <= floor + 16'h7fff;
+    end else if (floor_moves) begin
+      cap <= floor_earlier ? oldest_cap : release_cap;
     end
   end
+
+  assign head_within = has_reached(cap, fifo_head_data[45:30]);
 
   assign hold = following & floor_ready & later(port_data[45:30], cap);
 
