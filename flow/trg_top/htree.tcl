@@ -246,22 +246,34 @@ foreach {inst diode} $pairs {
     incr moved
   }
 }
+# Legalization can push the west bar buffer onto the row across the centre line, where its
+# landing meets the east half's first via: it goes back down by an even number of rows, which
+# keeps its orientation, to stand clear of the line.
+set row_dbu [$tap_master getHeight]
+set clear [dbu 2.6]
+set west_box [$west getBBox]
+set over [expr {[$west_box yMax] - ([dbu $centre_y] - $clear)}]
+if {$over > 0} {
+  set rows [expr {int(ceil(double($over) / $row_dbu))}]
+  incr rows [expr {$rows % 2}]
+  $west setLocation [$west_box xMin] [expr {[$west_box yMin] - $rows * $row_dbu}]
+  puts "htree: clk_bar_west_buffer $rows rows down, clear of the centre line"
+  incr moved
+}
+
 # The bar buffers' outputs take their stacks at the pin ends nearest the centre line, so in
 # adjacent rows the two TopMetal1 landings met there (a short between clk_bar_west and
 # clk_bar_east): the east buffer keeps one free row above the west one, in the west one's
 # orientation.
 set west_box [$west getBBox]
 set east_box [$east getBBox]
-set row_dbu [$tap_master getHeight]
 if {[$east_box yMin] - [$west_box yMin] < 2 * $row_dbu} {
   $east setOrient [$west getOrient]
   $east setLocation [$east_box xMin] [expr {[$west_box yMin] + 2 * $row_dbu}]
   puts "htree: clk_bar_east_buffer two rows above clk_bar_west_buffer"
   incr moved
 }
-# Legalization once left the west buffer on the row across the centre line, and its landing
-# met the east half's first via there.
-set clear [dbu 2.6]
+set west_box [$west getBBox]
 if {[$west_box yMax] > [dbu $centre_y] - $clear || [[$east getBBox] yMin] < [dbu $centre_y] + $clear} {
   error "htree: the bar buffers stand within 2.6 um of the centre line, where the bar's first vias stand"
 }
