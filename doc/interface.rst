@@ -164,11 +164,15 @@ CTRL write enabling streams                       One join tick *J* for the stre
 stream ticks exactly 32,768 apart                 Neither has reached the other. A waiting stream discards a word of its *J*
                                                   plus 32,768, counts it in DISCARDED and keeps waiting. A module whose next
                                                   candidate is of tick *t* + 32,768 counts none in tick *t*. A move of the
-                                                  merger to a tick 32,768 away clears the window counts. None of these stops
-                                                  the block while the streams go on to later ticks.
+                                                  merger to a tick 32,768 away clears the window counts. Of two join ticks
+                                                  32,768 apart, the lower-numbered stream's ticks leave first, and the
+                                                  other stream's words wait until it has moved on. None of these stops the
+                                                  block while the streams go on to later ticks.
 stream 32,768 ticks or more past a queued word    ``hitN_ready`` of that stream stays low until the queued word, or the
                                                   slowest stream, has moved to within 32,767 ticks of the stream's latest
                                                   word. Every word still leaves in order.
+word of a later tick before the open tick's last  The word leaves for its partition without waiting for the other streams,
+word                                              and closes the open tick there with an order error. The block goes on.
 stream that leaves out ticks                      The ticks are passed once the stream's next word is taken, whatever the
                                                   other streams send. A stream whose output waits 256 cycles with its FIFO
                                                   full takes words again while its spill FIFO has room. With sources that

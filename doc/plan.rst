@@ -369,7 +369,9 @@ Aligner
 
 Each stream has a flop FIFO of 8 words and a spill FIFO in one ``RM_IHPSG13_1P_256x48_c2_bm_bist``. A word of tick *t*
 leaves for its partition when every stream that takes part in tick *t* has started it, that is, has received a word of a
-tick that has reached *t*. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead
+tick that has reached *t*. A word of a later tick than the last word sent, when that word left its tick open (neither
+``last`` nor ``empty``), leaves at once, since the partition closes the open tick only at such a word (section Intake,
+step 1) and the merger may wait for that close. A join word is never such a word. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead
 spills to the SRAM, which is written only while the stream's output is blocked. Once the output may advance, the SRAM is
 read every cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back
 into the source and the stream realigns. When the output has been held with the flop FIFO full for 256 cycles, longer than
@@ -377,11 +379,17 @@ any lead that the queues hold takes to pass, the drain ends and the stream takes
 finishes a tick on every stream before it starts the next, while another stream leaves that tick out, therefore still
 finishes it, as long as the tick has no more than 264 words on one stream.
 
-A stream whose latest tick lies 32,768 ticks or more past its floor, the earlier of the release tick and its oldest queued
-word, is held. It counts as having started the ticks up to 32,767 past the floor, it takes no word, and its bound moves on
-only once the floor has. A word taken in the cycle in which the hold starts is kept and counts once the hold ends. Every
-compare of a queued word with the release tick, and of two streams' ticks, therefore lies within half the tick period,
-and words queued across more ticks than that still leave in order.
+Each stream has a floor. Until the stream's bound has been valid for two cycles with a release tick known, the floor is
+the earlier of the release tick and the stream's oldest queued word. From then on it moves only forward, to that earlier tick when it lies from the
+floor to 32,768 ticks past it. A release tick or word further away, whose order the modular compare cannot tell, leaves
+the floor where it is. A stream whose latest tick lies 32,768 ticks or more past its floor is held. It counts as having
+started the ticks up to 32,767 past the floor, it takes no word, and its bound moves on only once the floor has. A queued
+word leaves only while it lies within 32,767 ticks past the floor, so a word taken in the cycle in which the hold starts
+waits until the hold ends. Every compare of a queued word with the release tick, and of two streams' ticks, therefore
+lies within half the tick period, and words queued across more ticks than that still leave in order. Of two bounds
+exactly 32,768 apart, which have not reached each other and release nothing, the lower-numbered stream's is the release
+tick from which the floors start. The other stream is then held until the lower-numbered one has moved on, so the aligner
+takes two such streams in the merger's order.
 
 A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly
 enables one join tick *J*, one later than the latest tick received since reset. The latest tick is set by the first word
@@ -428,12 +436,13 @@ cycle. A pass takes the candidates of the tick that it reaches, and closes that 
 
 A module whose port and queue are empty has skipped *t* also when its stream's next word is known to be of a tick
 that *t* has not reached. The aligner reports, each a cycle late, the tick of the last word sent to the partition,
-whether that word left its tick open, the tick of the last word sent that ended a tick, and the tick of its queue's
-head. Once the partition's last marker has reached the tick of the last tick-ending word, the partition holds nothing
+whether that word left its tick open, the tick of the last tick that a word sent ended, by its ``last`` or ``empty`` flag
+or by closing an open tick, and the tick of its queue's head. Once the partition's last marker has reached the tick of the last tick-ending word, the partition holds nothing
 before the open tick, or before the queue's head when no tick is open, so that tick stands for the module's next word.
 A stream that leaves out ticks while its next word waits in the aligner for the others therefore never holds the
-merger. A stream that breaks the word order can end its ticks out of step with the markers, and the merger may then
-pass a tick before that module's candidates of it, which are then discarded as earlier.
+merger. A stream that breaks the word order with a word of an earlier tick can end its ticks out of step with the
+markers, and the merger may then pass a tick before that module's candidates of it, which are then discarded as
+earlier.
 
 A module's marker for *t* leaves its port head in the cycle in which it is seen, provided a word follows it in the
 module's queue or at its port, and a flag holds the module's part in *t* until the close. The words of the next tick
@@ -475,8 +484,10 @@ Two ticks exactly 32,768 apart have not reached each other. At the join, the ali
 * A waiting stream discards a word of tick *J* + 32,768 and goes on waiting for its join.
 * A stream that joins at tick *J* + 32,767 has that tick as its join tick, so the merger takes it in only there. Its
   words wait in the aligner until the others have started that tick.
-* A stream that receives a word 32,768 or more past the earlier of the release tick and its oldest queued word is held
-  (section Aligner), so no two streams' ticks and no queued word and release tick lie half the period apart.
+* A stream that receives a word 32,768 or more past its floor is held and the word waits (section Aligner), so no two
+  streams' ticks and no word that leaves and release tick lie half the period apart.
+* Of two streams' bounds exactly 32,768 apart, as at two join ticks 32,768 apart, the aligner takes the lower-numbered
+  stream's as the earlier and holds the other stream until that one has moved on.
 * The merger does not take a module in at tick *t* when its join tick is *t* + 32,768.
 * Of two join ticks exactly 32,768 apart, the merger with no module taking part moves to the lower-numbered module's.
 * A module that takes part and whose next word is of tick *t* + 32,768 skips tick *t* and keeps the word.

@@ -295,15 +295,14 @@ module trg_align_control (
     assign bound[s] = following[s] ? port_tick[s] : bound_held[s];
   end
 
-  // A stream whose latest tick lies half the tick period or more past its floor, the earlier of
-  // the release tick and its oldest queued word, is held: its bound stays, it counts as having
-  // started only the ticks up to half a period past the floor (the cap, which its aligner keeps),
-  // and it takes no word until the floor has moved on. Each compare of a queued word with the
-  // release tick, and of two bounds, then lies within half the period. A bound moves only while
-  // it is not held, by less than half the period, so it never lies a whole period past the floor,
-  // and the word taken in the cycle that the hold starts waits in the port register. The cap is
-  // a cycle old, which only lowers it, and it is used once the stream's bound has been in the
-  // release tick that it was made from.
+  // A stream whose latest tick lies half the tick period or more past its floor, which its aligner
+  // keeps, is held: its bound stays, it counts as having started only the ticks up to half a
+  // period past the floor (the cap), and it takes no word until the floor has moved on. Each
+  // compare of a released word with the release tick, and of two bounds, then lies within half
+  // the period. A bound moves only while it is not held, by less than half the period, so it never
+  // lies a whole period past the floor, and the word taken in the cycle that the hold starts waits
+  // in its queue until it lies within the cap. The cap is a cycle old, which only lowers it, and it
+  // is used once the stream's bound has been in the release tick that it was made from.
   logic [3:0]       bound_before;
   logic [3:0][15:0] capped;
 
