@@ -73,6 +73,12 @@ EMPTY_DUMP_WAIT = 300
 TOP_REGISTERS = [ADDR_CTRL, ADDR_WINDOW, ADDR_THRESHOLD, ADDR_DUMP, ADDR_RECORDS, ADDR_RECORDS_MISSED,
                  ADDR_TRIGGERS, ADDR_DISCARDED, ADDR_JOIN]
 
+# sizes of the bench's tables
+OPS_DEPTH = 8192
+PRIMITIVES_DEPTH = 4096
+STREAM_DEPTH = 32768
+RECORDS_DEPTH = 32768
+
 
 # stimulus pieces
 
@@ -391,6 +397,8 @@ class Case:
                 entries.extend(group["records"])
         entries.append(KIND_END << 92)
         self.save("records.hex", entries, 24)
+        assert len(self.ops) <= OPS_DEPTH and len(self.model.primitives) < PRIMITIVES_DEPTH
+        assert max(len(s) for s in self.streams) < STREAM_DEPTH and len(entries) <= RECORDS_DEPTH
         records = sum(sum(g["kept"] for g in d) for d in self.dumps)
         print(f"{self.name}: {len(self.ops)} operations, {max(len(s) for s in self.streams)} stream entries, "
               f"{self.model.merged} candidates merged, {len(self.model.primitives)} primitives, "

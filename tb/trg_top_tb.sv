@@ -2,7 +2,7 @@
 
 module trg_top_tb;
 
-  localparam int OPS_DEPTH = 4096;
+  localparam int OPS_DEPTH = 8192;
   localparam int TP_DEPTH  = 4096;
 
   localparam logic [7:0] OP_END           = 8'h00;
