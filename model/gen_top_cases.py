@@ -2093,13 +2093,26 @@ class Frame:
         return self.tick(rng, t, crossings=rng.choice((0, 1, 1, 2)), extra=rng.randint(0, 3))
 
 
-def restart(case, window):
+def restart(case, window, streams=0xF):
     case.core_reset(10)
     case.wait_clk(300)
     for m in range(4):
         case.write_partition(m, ADDR_FRAME_HEIGHT, FRAME)
     case.window(window)
-    case.enable(0xF)
+    case.enable(streams)
+
+
+# the given entries, by default every one that a hit reads, hold the frame's segments; an entry that already does
+# is not written again
+def frame_tables(case, u=range(200), v=range(200)):
+    for m in range(4):
+        tables = case.model.partitions[m].tables
+        for plane, channels in enumerate((u, v)):
+            for n in channels:
+                entry = frame_entry(plane, n)
+                assert entry
+                if tables[plane][n] != entry:
+                    case.write_entry(m, plane, n, entry)
 
 
 # each stream carries its own share of the ticks, and all carry the first and the last. A stream keeps a
@@ -2482,6 +2495,74 @@ def far_slow_stream(case, frame):
     count_words(case)
 
 
+def half_period_round(case, frame, rng, x):
+    def few(t):
+        return frame.tick(rng, t & 0xFFFF, crossings=rng.randint(0, 1), extra=rng.randint(0, 2))
+
+    restart(case, rng.randint(1, 3), streams=0x3)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    case.send([[w for i in range(6) for w in few(x + i)] if s < 2 else [] for s in range(4)])
+    case.enable(0x0)
+    case.enable(0x1)
+    assert case.model.module_join[0] == (x + 6) & 0xFFFF
+    case.read(ADDR_JOIN)
+
+    # disabled stream 2 moves the latest tick received on by two steps below half the period
+    words = [w for i in (20000, 32773) for w in frame.tick(rng, (x + i) & 0xFFFF, crossings=0, extra=1)]
+    case.send([[], [], words, []])
+    assert case.model.latest == (x + 32773) & 0xFFFF
+    case.read(ADDR_DISCARDED)
+    case.enable(0x3)
+    assert case.model.module_join == [(x + 6) & 0xFFFF, (x + 32774) & 0xFFFF, None, None]
+    case.read(ADDR_JOIN)
+
+    # stream 1 joins with two ticks, and 200 cycles later stream 0 joins and steps up to them. Then both carry
+    # every tick.
+    start = case.gate
+    case.stream_words(1, [w for i in (32774, 32775) for w in few(x + i)])
+    case.stream_idle(0, 200)
+    case.stream_idle(1, 200)
+    steps = [6, 7, 8, 9, 20007, 20008, 20009] + list(range(32770, 32776))
+    case.stream_words(0, [w for i in steps for w in few(x + i)])
+    for i in range(32776, 33186):
+        for s in range(2):
+            case.stream_words(s, few(x + i))
+    case.model.merge()
+    assert case.model.joined[:2] == [True, True]
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    case.wait_streams(case.gate, cycles=40000, limit=30000)
+    case.settle(limit=30000)
+    case.dump()
+    count_words(case)
+
+
+# the tables of 24 crossings, the first 16 of which are the run's frame's
+def frame_of_24(case, frame):
+    wider = Frame(27, crossings=24, spare=0)
+    assert wider.crossings[:16] == frame.crossings
+    frame_tables(case, wider.u, wider.v)
+    return wider
+
+
+def half_period_join(case, frame):
+    # stream 0 waits to join at J while stream 1 is enabled with a J exactly 32,768 later, and joins first. The
+    # merger moves to stream 0's J, the lower-numbered module's, and passes the ticks up to stream 1's join tick
+    # at one a cycle, so the ports may take nothing for about 20,000 cycles.
+    rng = random.Random(2716)
+    half_period_round(case, frame_of_24(case, frame), rng, rng.randrange(0x7000))
+
+
+def half_period_join_wrapped(case, frame):
+    # as half_period_join, with stream 1's J past the wrap of the tick number, so that it reads below stream 0's
+    rng = random.Random(2716)
+    half_period_round(case, frame_of_24(case, frame), rng, rng.randrange(0x7000) + 0x8000)
+
+
 def flipped_tick_bit(case, frame):
     # every stream carries twelve ticks of about 70 hits. In the first tick one of stream 1's hit words has tick
     # bit 3 flipped, which puts it eight ticks on, an order error that the partition processes as of the open
@@ -2594,11 +2675,13 @@ def cut_reads(case, late_cycles=2):
 
 
 SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far, left_out_pause, left_out_open_tick,
-                left_out_after_order_error, early_past_hold, far_slow_stream, held_drain]
+                left_out_after_order_error, early_past_hold, far_slow_stream, held_drain, half_period_join]
 
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
-# flipped_tick_bit and aligned_long_tick stop the block (rows RV40 and RV41, open)
-ALONE_PARTS = [left_out_loaded, left_out_long, left_out_long_single, flipped_tick_bit, aligned_long_tick]
+# flipped_tick_bit and aligned_long_tick stop the block (rows RV40 and RV41, open). half_period_join_wrapped
+# repeats half_period_join with the other order of the tick numbers, and stays out of the rejoin run for its time.
+ALONE_PARTS = [left_out_loaded, left_out_long, left_out_long_single, flipped_tick_bit, aligned_long_tick,
+               half_period_join_wrapped]
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
