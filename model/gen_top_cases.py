@@ -2563,6 +2563,58 @@ def half_period_join_wrapped(case, frame):
     half_period_round(case, frame_of_24(case, frame), rng, rng.randrange(0x7000) + 0x8000)
 
 
+def later_word_in_tick(case, frame):
+    # sources that start each tick on every stream in the same cycle once all have finished the one before, with
+    # 60 to 74 hits a tick on any channel. In the first tick one hit word of one stream carries a tick eight on,
+    # as a flipped tick bit would. Its partition closes the tick at that word, takes the rest of it as of the
+    # later tick and discards its words of the eight ticks after, each an order error. A second round repeats
+    # this with sources that wait for nobody.
+    rng = random.Random(2712)
+    frame_tables(case)
+    restart(case, 1)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+
+    def hits(t):
+        channels = sorted(rng.sample(range(640), rng.randint(60, 74)))
+        return tick_words(t, [(c, rng.randint(1, 4095), rng.randint(0, 255)) for c in channels])
+
+    def flip(words, t):
+        index = rng.randint(19, 39)
+        assert (words[index] >> 30) & 0xFFFF == t and not (words[index] >> 46) & 3
+        words[index] ^= 8 << 30
+
+    t = rng.randrange(65536) & ~8
+    ticks = [(t + i) & 0xFFFF for i in range(12)]
+    flipped = rng.randrange(4)
+    start = case.gate
+    for tick in ticks:
+        point = case.new_barrier()
+        for s in range(4):
+            case.stream_align(s, point)
+            words = hits(tick)
+            if tick == t and s == flipped:
+                flip(words, t)
+            case.stream_words(s, words)
+    case.model.merge()
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    wait_round(case)
+    count_words(case)
+
+    t = (t + 16) & 0xFFFF
+    ticks = [(t + i) & 0xFFFF for i in range(12)]
+    flipped = (flipped + 1 + rng.randrange(3)) % 4
+    words = [[w for tick in ticks for w in hits(tick)] for s in range(4)]
+    flip(words[flipped], t)
+    case.send(words, wait=False)
+    wait_round(case)
+    count_words(case)
+
+
 def flipped_tick_bit(case, frame):
     # every stream carries twelve ticks of about 70 hits. In the first tick one of stream 1's hit words has tick
     # bit 3 flipped, which puts it eight ticks on, an order error that the partition processes as of the open
@@ -2675,7 +2727,8 @@ def cut_reads(case, late_cycles=2):
 
 
 SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far, left_out_pause, left_out_open_tick,
-                left_out_after_order_error, early_past_hold, far_slow_stream, held_drain, half_period_join]
+                left_out_after_order_error, early_past_hold, far_slow_stream, held_drain, half_period_join,
+                later_word_in_tick]
 
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
 # flipped_tick_bit and aligned_long_tick stop the block (rows RV40 and RV41, open). half_period_join_wrapped
