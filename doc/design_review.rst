@@ -520,10 +520,10 @@ the bench's runs. Each gives the same result in Verilator and in the simulator. 
        streams fill their queues with *t* + 1 to *t* + 7. Every port stops with 0 of 12 primitives. The plan
        processes such a word as an order error. The block stops the same way at commit 050d0af, so the cause is
        older than this change.
-     - Open. A word of a later tick that follows a word without ``last`` could leave with the begun tick's words,
-       since its partition closes that tick at it, and a stream's bound could move only to a later tick. Otherwise
-       the plan and the interface should state that such an order error can stop the block.
-     - top part flipped_tick_bit, run alone
+     - Fixed in release 2.2: a word of a later tick than the last word sent, when that word left its tick open,
+       leaves at once, since its partition closes the open tick at it, and it counts as ending that tick in the
+       report to the merger.
+     - top:rejoin (later_word_in_tick); flipped_tick_bit passes run alone (run trg_top/061)
    * - RV41
      - minor
      - Sources that start each tick on every stream in the same cycle, streams 0 to 2 with 265 hits in tick *t* and

@@ -2731,7 +2731,7 @@ SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_
                 later_word_in_tick]
 
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
-# flipped_tick_bit and aligned_long_tick stop the block (rows RV40 and RV41, open). half_period_join_wrapped
+# aligned_long_tick stops the block (row RV41, the interface's limit). half_period_join_wrapped
 # repeats half_period_join with the other order of the tick numbers, and stays out of the rejoin run for its time.
 ALONE_PARTS = [left_out_loaded, left_out_long, left_out_long_single, flipped_tick_bit, aligned_long_tick,
                half_period_join_wrapped]

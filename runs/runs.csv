@@ -107,3 +107,4 @@ trg_matcher/036,trg_matcher,52f5a0b,signoff,0.047,,0.018,,0,991014,63841,"clean 
 trg_top/058,trg_top,52f5a0b,signoff,0.004,,0.026,,0,696035,34695,"clean release run of release 2.1: top SIGNOFF PASS, 31 checks incl. record and mutants (105 killed by held_drain); final DEF sha256 0945fa7d as the work build; make signoff-own: flat timing, clocks (skew 0.651 slow), coupling (0.355/0.365) pass; hand-off read-back fails func slow and fast on hit1_ready (-0.039 ns as handed off), listed; 82 min"
 trg_top/059,trg_top,52f5a0b,route,-0.003,,0.025,,0,,,"larger buffers on output paths at the fix stage (3 tries, 3 to 42 cells): flow gate func slow -0.0056, -0.0030, -0.0063 ns on the aligner control release path; not kept"
 trg_top/060,trg_top,3999f45,ci,,,,,,,,"clean clone, .ci/run (empty HOME) on release 2.1 as signed off: every check passed in 1073 s; top bench, coverage and mutants 1070 s, top layout 469 s, flow gate, equivalence and formal passed"
+trg_top/061,trg_top,a49f421,bench,,,,,,,,"issue 32 mends: half_period_join and later_word_in_tick in the rejoin run fail on c354994 (5 of 404 and 0 of 12 primitives, ports refused) and pass on 05093aa; sign-off bench 16 of 16, latency figures unchanged; rejoin run 302,079 cycles"
