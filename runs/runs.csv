@@ -108,3 +108,4 @@ trg_top/058,trg_top,52f5a0b,signoff,0.004,,0.026,,0,696035,34695,"clean release 
 trg_top/059,trg_top,52f5a0b,route,-0.003,,0.025,,0,,,"larger buffers on output paths at the fix stage (3 tries, 3 to 42 cells): flow gate func slow -0.0056, -0.0030, -0.0063 ns on the aligner control release path; not kept"
 trg_top/060,trg_top,3999f45,ci,,,,,,,,"clean clone, .ci/run (empty HOME) on release 2.1 as signed off: every check passed in 1073 s; top bench, coverage and mutants 1070 s, top layout 469 s, flow gate, equivalence and formal passed"
 trg_top/061,trg_top,a49f421,bench,,,,,,,,"issue 32 mends: half_period_join and later_word_in_tick in the rejoin run fail on c354994 (5 of 404 and 0 of 12 primitives, ports refused) and pass on 05093aa; sign-off bench 16 of 16, latency figures unchanged; rejoin run 302,079 cycles"
+trg_top/062,trg_top,d914dd8,signoff,0.019,,0.036,,0,709111,36133,"release 2.2 top laid out again (htree bar buffer fix), work-build sign-off with --record: SIGNOFF PASS, 30 checks, mutant survivors 2 9 23 91 99; signoff-own passes but for listed utilization (82.1% top), RV33 and hand-off func slow (hit3_ready -0.020 ns)"
