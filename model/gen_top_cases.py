@@ -2634,10 +2634,9 @@ def flipped_tick_bit(case, frame):
     count_words(case)
 
 
-def aligned_long_tick(case, frame):
+def aligned_middle_tick(case, frame, count):
     # sources that start each tick on every stream in the same cycle once all have finished the one before.
-    # Streams 0 to 2 carry 265 hits in the middle tick and stream 3 leaves it out, one word more than an
-    # aligner holds while no stream has started the tick after.
+    # Streams 0 to 2 carry the given number of hits in the middle tick and stream 3 leaves it out.
     rng = random.Random(2713)
     restart(case, 1)
     for s in range(4):
@@ -2648,13 +2647,23 @@ def aligned_long_tick(case, frame):
 
     def words_of(rng, tick):
         if tick == ticks[1]:
-            channels = sorted(rng.sample(frame.channels, 265))
+            channels = sorted(rng.sample(frame.channels, count))
             return tick_words(tick, [(c, rng.randint(1, 4095), rng.randint(0, 255)) for c in channels])
         return frame.tick(rng, tick, crossings=1, extra=1)
 
     aligned_round(case, rng, frame, ticks, carried, words_of)
     wait_round(case)
     count_words(case)
+
+
+def aligned_long_tick(case, frame):
+    # one word more than an aligner holds while no stream has started the tick after
+    aligned_middle_tick(case, frame, 265)
+
+
+def aligned_tick_264(case, frame):
+    # exactly as many words as an aligner holds, the limit that the documents give
+    aligned_middle_tick(case, frame, 264)
 
 
 def held_drain(case, frame):
@@ -2731,10 +2740,11 @@ SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_
                 later_word_in_tick]
 
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
-# aligned_long_tick stops the block (row RV41, the interface's limit). half_period_join_wrapped
-# repeats half_period_join with the other order of the tick numbers, and stays out of the rejoin run for its time.
+# aligned_long_tick stops the block (row RV41, the interface's limit), and aligned_tick_264, at the limit, must
+# pass. half_period_join_wrapped repeats half_period_join with the other order of the tick numbers, and stays out
+# of the rejoin run for its time.
 ALONE_PARTS = [left_out_loaded, left_out_long, left_out_long_single, flipped_tick_bit, aligned_long_tick,
-               half_period_join_wrapped]
+               half_period_join_wrapped, aligned_tick_264]
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
