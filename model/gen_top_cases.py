@@ -2495,7 +2495,10 @@ def far_slow_stream(case, frame):
     count_words(case)
 
 
-def half_period_round(case, frame, rng, x):
+def half_period_round(case, frame, rng, x, first=0):
+    # stream first waits at J = X + 6, and the other of streams 0 and 1 later waits at X + 32,774
+    second = 1 - first
+
     def few(t):
         return frame.tick(rng, t & 0xFFFF, crossings=rng.randint(0, 1), extra=rng.randint(0, 2))
 
@@ -2505,8 +2508,8 @@ def half_period_round(case, frame, rng, x):
         case.stream_withdraw(s, 0)
     case.send([[w for i in range(6) for w in few(x + i)] if s < 2 else [] for s in range(4)])
     case.enable(0x0)
-    case.enable(0x1)
-    assert case.model.module_join[0] == (x + 6) & 0xFFFF
+    case.enable(1 << first)
+    assert case.model.module_join[first] == (x + 6) & 0xFFFF
     case.read(ADDR_JOIN)
 
     # disabled stream 2 moves the latest tick received on by two steps below half the period
@@ -2515,27 +2518,42 @@ def half_period_round(case, frame, rng, x):
     assert case.model.latest == (x + 32773) & 0xFFFF
     case.read(ADDR_DISCARDED)
     case.enable(0x3)
-    assert case.model.module_join == [(x + 6) & 0xFFFF, (x + 32774) & 0xFFFF, None, None]
+    joins = [None] * 4
+    joins[first], joins[second] = (x + 6) & 0xFFFF, (x + 32774) & 0xFFFF
+    assert case.model.module_join == joins
     case.read(ADDR_JOIN)
 
-    # stream 1 joins with two ticks, and 200 cycles later stream 0 joins and steps up to them. Then both carry
-    # every tick.
+    # the second stream joins with two ticks, and 200 cycles later the first joins and steps up to them. Then both
+    # carry every tick.
     start = case.gate
-    case.stream_words(1, [w for i in (32774, 32775) for w in few(x + i)])
+    case.stream_words(second, [w for i in (32774, 32775) for w in few(x + i)])
     case.stream_idle(0, 200)
     case.stream_idle(1, 200)
     steps = [6, 7, 8, 9, 20007, 20008, 20009] + list(range(32770, 32776))
-    case.stream_words(0, [w for i in steps for w in few(x + i)])
+    case.stream_words(first, [w for i in steps for w in few(x + i)])
     for i in range(32776, 33186):
         for s in range(2):
             case.stream_words(s, few(x + i))
+    cycles = 40000
+
+    # With stream 1 first the merger moves to module 0's join tick, and takes module 1 in only once the merged
+    # tick has come round to X + 6 a period later. Stream 0 therefore carries empty ticks up to X + 32,769 of
+    # the next period, and then X + 32,770 to X + 33,185 again beside stream 1's. These carry a crossing each, so
+    # that the dump holds no tick of the period before, whose records the model no longer keeps by tick.
+    if first:
+        case.stream_ticks(0, empty_word((x + 33186) & 0xFFFF), 65536 - 416)
+        for i in range(32770, 33186):
+            case.stream_words(0, frame.tick(rng, (x + i) & 0xFFFF, crossings=1, extra=rng.randint(0, 2)))
+        cycles += 3 * 65536
     case.model.merge()
     assert case.model.joined[:2] == [True, True]
+    oldest = case.model.records[0]
+    assert oldest in case.model.all_of_tick((oldest >> 47) & 0xFFFF)
     case.gate = case.new_barrier()
     for s in range(4):
         case.stream_barrier(s, case.gate)
     case.release(start)
-    case.wait_streams(case.gate, cycles=40000, limit=30000)
+    case.wait_streams(case.gate, cycles=cycles, limit=30000)
     case.settle(limit=30000)
     case.dump()
     count_words(case)
@@ -2561,6 +2579,13 @@ def half_period_join_wrapped(case, frame):
     # as half_period_join, with stream 1's J past the wrap of the tick number, so that it reads below stream 0's
     rng = random.Random(2716)
     half_period_round(case, frame_of_24(case, frame), rng, rng.randrange(0x7000) + 0x8000)
+
+
+def half_period_join_reversed(case, frame):
+    # half_period_join with the streams' roles swapped: stream 1 waits at J and stream 0 later joins at J + 32,768.
+    # The merger moves to module 0's join tick, so stream 1 is held while stream 0 carries a whole tick period.
+    rng = random.Random(2716)
+    half_period_round(case, frame_of_24(case, frame), rng, rng.randrange(0x7000), first=1)
 
 
 def later_word_in_tick(case, frame):
@@ -2742,9 +2767,9 @@ SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
 # aligned_long_tick stops the block (row RV41, the interface's limit), and aligned_tick_264, at the limit, must
 # pass. half_period_join_wrapped repeats half_period_join with the other order of the tick numbers, and stays out
-# of the rejoin run for its time.
+# of the rejoin run for its time, as does half_period_join_reversed, which takes about 70,000 cycles of traffic.
 ALONE_PARTS = [left_out_loaded, left_out_long, left_out_long_single, flipped_tick_bit, aligned_long_tick,
-               half_period_join_wrapped, aligned_tick_264]
+               half_period_join_wrapped, aligned_tick_264, half_period_join_reversed]
 
 
 RUNS = [workload, skew, latency, stream_enable, stalls, dump_after_reset, core_reset, apb_reset, registers, window,
