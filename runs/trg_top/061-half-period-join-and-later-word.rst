@@ -63,3 +63,15 @@ and RV29).
 Not covered: ``later_word_in_tick`` gives far more candidates per tick than the documented load (about 420 a tick
 against 148), and the reference model has no merger move rule, so ``half_period_join`` feeds
 steps 5 to 7 to the model in one batch, in the plan's order.
+
+Two probes were added later as parts that run alone, written from the plan (commits 784fb34 and 7abeffd), and both
+pass on the mended RTL. ``half_period_join_reversed`` swaps the streams' roles: stream 1 waits first with *J* = *X* + 6
+and stream 0 is given *X* + 32,774. The merger moves to module 0's join tick, stream 1's words wait until stream 0
+has come round to *X* + 5, a period later (cycle 51,562 of 87,244), and all 746 primitives match the model, for *X* =
+0x0092, 0x8092, 0xF9E7, 0x7FF0 and 0xFFF0. ``aligned_tick_264`` passes with 264 hits in a tick that stream 3 leaves
+out, where ``aligned_long_tick`` with 265 still stops every port (row RV41).
+
+The first form of the reversed probe failed only at its record dump: the reference model looks up a tick's records
+by tick number alone, so a dump that reaches back across a tick number that recurs a period later expects the other
+period's records. The probe gives its second-period ticks a crossing so that the dump stays within one period. The
+model is unchanged.
