@@ -112,3 +112,4 @@ trg_top/062,trg_top,d914dd8,signoff,0.019,,0.036,,0,709111,36133,"release 2.2 to
 trg_matcher/037,trg_matcher,4f961ed,signoff,0.047,,0.018,,0,991014,63841,"clean release run of release 2.2 (fresh clone, empty build and home, make signoff SIGNOFF_FLAGS=--release): partition SIGNOFF PASS, 30 checks; final DEF sha256 80dcf2b1 as release 2.0"
 trg_top/063,trg_top,4f961ed,signoff,0.019,,0.036,,0,709111,36133,"clean release run of release 2.2: top SIGNOFF PASS, 31 checks incl. record (23 of 23) and mutants; final DEF sha256 83633734 as the work build (run 062); make signoff-own: flat timing, clocks (skew 0.411 slow), coupling (0.353/0.365) pass; hand-off read-back fails func slow on hit3_ready (-0.0185 ns), listed; 90 min"
 trg_top/064,trg_top,ccd9df4,ci,,,,,,,,"clean clone, .ci/run (empty HOME) on release 2.2: every check passed in 1313 s; top bench, coverage and mutants 1307 s, top layout 627 s, flow gate, equivalence and formal passed"
+trg_top/065,trg_top,c354994,release-defs,,,,,,,,"make release-defs RELEASE=2.1 from the main tree: worktree of c354994, final DEFs rebuilt with release 2.1 clean run sha256 (partition 80dcf2b1, top 0945fa7d)"
