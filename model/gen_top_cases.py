@@ -2588,6 +2588,47 @@ def half_period_join_reversed(case, frame):
     half_period_round(case, frame_of_24(case, frame), rng, rng.randrange(0x7000), first=1)
 
 
+def lagging_round(case, frame, rng, before, after, early, lagging, behind=0):
+    # With CTRL at before, the early streams carry X to X + 10 and the block goes idle. A lagging stream sends
+    # nothing then, or with behind stops that many ticks short. The write of after gives the streams that it
+    # enables J = X + 11. From the same cycle the early streams carry X + 11 to X + 30 and each lagging source
+    # goes on from where it stopped to X + 30 as fast as its ready lets it, so it offers words before J.
+    x = rng.randrange(65536)
+
+    def few(t):
+        return frame.tick(rng, t & 0xFFFF, crossings=rng.randint(0, 1), extra=rng.randint(0, 2))
+
+    restart(case, rng.randint(1, 3), streams=before)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    stop = {s: 11 for s in early}
+    stop.update({s: 11 - behind if behind else 0 for s in lagging})
+    case.send([[w for i in range(stop.get(s, 0)) for w in few(x + i)] for s in range(4)])
+    case.enable(after)
+    for s in range(4):
+        if (after & ~before) >> s & 1:
+            assert case.model.module_join[s] == (x + 11) & 0xFFFF
+    case.read(ADDR_JOIN)
+
+    case.send([[w for i in range(stop[s], 31) for w in few(x + i)] if s in stop else [] for s in range(4)],
+              wait=False)
+    wait_round(case)
+    count_words(case)
+
+
+def lagging_join(case, frame):
+    # a stream enabled while its source still sends ticks before its join tick must discard them and join at
+    # J, in four cases: stream 0 joining beside stream 1, the roles swapped, both enabled by one write after
+    # stream 1's words were discarded, and streams 1 to 3 enabled by one write with stream 3 four ticks behind
+    rng = random.Random(2717)
+    frame = frame_of_24(case, frame)
+    lagging_round(case, frame, rng, 0x2, 0x3, [1], [0])
+    lagging_round(case, frame, rng, 0x1, 0x3, [0], [1])
+    lagging_round(case, frame, rng, 0x0, 0x3, [1], [0])
+    lagging_round(case, frame, rng, 0x1, 0xF, [0, 1, 2], [3], behind=4)
+
+
 def later_word_in_tick(case, frame):
     # sources that start each tick on every stream in the same cycle once all have finished the one before, with
     # 60 to 74 hits a tick on any channel. In the first tick one hit word of one stream carries a tick eight on,
@@ -2657,6 +2698,77 @@ def flipped_tick_bit(case, frame):
     case.send(words, gap=(0, 0, 0, 0), withdraw=(0, 0, 0, 0), wait=False)
     wait_round(case)
     count_words(case)
+
+
+def disturbed_rounds(case, seed, disturb):
+    # Twelve ticks t to t + 11 of 60 to 74 hits a stream on any channel, first from sources that start each
+    # tick on every stream in the same cycle once all have finished the one before, then from sources that
+    # wait for nobody. In tick t of each round disturb changes one stream's words.
+    rng = random.Random(seed)
+    frame_tables(case)
+    restart(case, 1)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+
+    def hits(t):
+        channels = sorted(rng.sample(range(640), rng.randint(60, 74)))
+        return tick_words(t, [(c, rng.randint(1, 4095), rng.randint(0, 255)) for c in channels])
+
+    t = rng.randrange(65536)
+    disturbed = rng.randrange(4)
+    for aligned in (True, False):
+        ticks = [(t + i) & 0xFFFF for i in range(12)]
+        words = [[hits(tick) for tick in ticks] for _ in range(4)]
+        disturb(rng, words[disturbed][0], t, aligned)
+        if aligned:
+            start = case.gate
+            for i in range(len(ticks)):
+                point = case.new_barrier()
+                for s in range(4):
+                    case.stream_align(s, point)
+                    case.stream_words(s, words[s][i])
+            case.model.merge()
+            case.gate = case.new_barrier()
+            for s in range(4):
+                case.stream_barrier(s, case.gate)
+            case.release(start)
+        else:
+            case.send([[w for tick in words[s] for w in tick] for s in range(4)], wait=False)
+        wait_round(case)
+        count_words(case)
+        t = (t + 16) & 0xFFFF
+        disturbed = (disturbed + 1 + rng.randrange(3)) % 4
+
+
+# one of the 21st to 40th words of the tick moved to the given tick
+def moved_word(rng, words, tick):
+    index = rng.randint(20, 39)
+    assert not (words[index] >> 46) & 3
+    words[index] = (words[index] & ~(0xFFFF << 30)) | ((tick & 0xFFFF) << 30)
+
+
+def earlier_word_in_tick(case, frame):
+    # a hit word amid tick t carries t - 8, an order error that the partition processes as of tick t
+    disturbed_rounds(case, 2718, lambda rng, words, t, aligned: moved_word(rng, words, t - 8))
+
+
+def earlier_word_after_tick(case, frame):
+    # a hit word of tick t - 2 follows the stream's last word of t, and the partition discards it as an order
+    # error; it leaves its tick open in the first round and carries last in the second
+    def extra(rng, words, t, aligned):
+        word = words[rng.randrange(len(words) - 1)] & ~(3 << 46)
+        if not aligned:
+            word |= 1 << 47
+        words.append((word & ~(0xFFFF << 30)) | (((t - 2) & 0xFFFF) << 30))
+
+    disturbed_rounds(case, 2719, extra)
+
+
+def half_period_word_in_tick(case, frame):
+    # a hit word amid tick t carries t + 32,768, as a flipped tick bit 15 would, which the partition processes
+    # as of tick t
+    disturbed_rounds(case, 2720, lambda rng, words, t, aligned: moved_word(rng, words, t + 32768))
 
 
 def aligned_middle_tick(case, frame, count):
@@ -2760,9 +2872,12 @@ def cut_reads(case, late_cycles=2):
     case.op(OP_CUT_VERDICT)
 
 
+# lagging_join, earlier_word_in_tick, earlier_word_after_tick and half_period_word_in_tick add about 70,000
+# cycles to the run, a second or so, so they run here
 SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far, left_out_pause, left_out_open_tick,
                 left_out_after_order_error, early_past_hold, far_slow_stream, held_drain, half_period_join,
-                later_word_in_tick]
+                later_word_in_tick, lagging_join, earlier_word_in_tick, earlier_word_after_tick,
+                half_period_word_in_tick]
 
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
 # aligned_long_tick stops the block (row RV41, the interface's limit), and aligned_tick_264, at the limit, must
