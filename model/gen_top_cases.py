@@ -548,12 +548,13 @@ def latency():
         case.wait_streams(case.gate, cycles=len(batch) * 80)
         case.settle()
     case.op(OP_LATENCY, arg=0)
-    case.op(OP_LATENCY_SHOW)
     case.read_registers()
     case.dump()
 
-    # the bench has its twelve runs, so the review's rows follow here
+    # the bench has its twelve runs, so the review's rows and the first ticks after reset follow here
     review_rows(case, crossings)
+    first_tick_after_reset(case, crossings)
+    case.op(OP_LATENCY_SHOW)
     case.op(OP_LATENCY_ROWS)
     case.finish()
 
@@ -645,6 +646,43 @@ def review_rows(case, crossings):
     case.send([[empty_word(t)] for _ in range(4)])
     case.enable(0xF)
     play([x.tick(t + 16, 4) for x in crossings], 27)
+    case.read_registers()
+    case.dump()
+
+
+# After a reset with CTRL 0xF before any word, every stream carries the same three ticks from T0 in the same
+# cycles: an empty word, then the four collection wires and the four V channels that cross U channel x with its
+# four segments, and then x alone, a crowded tick. Six of the eight T0 are 32,768 or more, where the first word
+# may wait a cycle on a cap made from the release tick's reset value. The ticks follow with no cycle between
+# them, since the idle cycle that aligned sources leave between ticks would hide that wait.
+def first_tick_after_reset(case, crossings):
+    wires = ((0, 10), (0, 40), (1, 75), (1, 105))
+    v2, u2 = lone_crossing(crossings)
+    used_u = {n for crossing in crossings for n in crossing.u + crossing.u_fill} | {u2}
+    used_v = {crossing.v for crossing in crossings} | {v2}
+    for x in range(200):
+        partners = [other_plane_channel(x, f, c) for f, c in wires]
+        if x not in used_u and len(set(partners)) == 4 and not used_v & set(partners):
+            break
+    for m in range(4):
+        case.write_entry(m, 0, x, table_entry([slot(f, c, c) for f, c in wires]))
+        for v in partners:
+            case.write_entry(m, 1, v, 0)
+
+    rng = random.Random(2721)
+    firsts = [rng.randrange(0x8000, 0xFFFE) for _ in range(6)] + [rng.randrange(0x7FFE) for _ in range(2)]
+    rng.shuffle(firsts)
+    for t in firsts:
+        restart(case, 1)
+        case.op(OP_LATENCY, arg=2, data=23)
+        ticks = [[empty_word(t)],
+                 tick_words(t + 1, [(120 * f + c, 2000, 17) for f, c in wires]
+                            + [(V_START + v, 2000, 200) for v in partners]),
+                 tick_words(t + 2, [(U_START + x, 2000, 33)])]
+        before = len(case.model.primitives)
+        case.send([[w for words in ticks for w in words] for _ in range(4)])
+        assert case.model.primitives[before:] == [((t + 2) << 16) | (16 << 4) | 0xF]
+        case.op(OP_LATENCY, arg=0)
     case.read_registers()
     case.dump()
 
