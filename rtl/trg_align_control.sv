@@ -22,6 +22,7 @@ module trg_align_control (
   output logic             release_known,
   output logic [3:0]       floor_ready,
   output logic [3:0]       following,
+  output logic [3:0]       hold,
   output logic [3:0]       holding,
 
   output logic [3:0]       joined,
@@ -239,7 +240,10 @@ module trg_align_control (
   // cycle of waiting and then held, so that a write for other streams does not move it.
   logic [3:0][15:0] bound;
   logic [3:0][15:0] bound_held;
-  logic [3:0]       hold;
+  logic [3:0][15:0] reference;
+  logic [3:0]       forward;
+  logic [3:0]       excursion;
+  logic             excursion_any;
   logic [3:0]       bound_valid;
   logic [3:0]       first_taking;
   logic [3:0]       bound_discard;
@@ -254,9 +258,9 @@ module trg_align_control (
   // A stream without a join tick joins at the first word that it presents, so that word's tick
   // bounds the stream from the cycle that it is taken, as for a joined stream. A waiting stream's
   // bound takes each word's tick as it is taken too, without the compare with its join tick on the
-  // hit port's path, which missed the clock: a word that turns out not to join only holds the
-  // other streams back for its one cycle at the port, and the bound returns to the tick before the
-  // join tick as the word is discarded.
+  // hit port's path, which missed the clock: a word that turns out not to join is an excursion for
+  // its one cycle at the port, in which nothing is released, and the bound returns to the tick
+  // before the join tick as the word is discarded.
   assign first_taking = taking & ((waiting_first & ~port_valid) | waiting);
   assign bound_discard = waiting & port_valid & ~joining;
   assign bound_follows = joined | joining | first_taking;
@@ -268,23 +272,34 @@ module trg_align_control (
   assign release_ready = (|bound_valid) & ~bound_stale & (slowest == slowest_common);
 
   // A bound that follows its stream is the tick of the stream's port register, which holds the
-  // last word taken, so the hit port's path ends in the aligner; other bounds are held here.
+  // last word taken, so the hit port's path ends in the aligner; other bounds are held here. A
+  // joined stream whose port holds an excursion is parked at its reference until it takes its
+  // next word, so that a stream that goes quiet after an order error holds nothing back.
+  logic [3:0] parked;
+  logic [3:0] parking;
+
+  assign parking = (excursion | parked) & ~taking;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_held <= '0;
       following <= '0;
+      parked <= '0;
       bound_valid <= '0;
       bound_stale <= 1'b0;
     end else begin
       bound_stale <= ctrl_write | (first_join & (|(waiting_first & ~first_candidates)));
       for (int s = 0; s < 4; s++) begin
-        following[s] <= bound_follows[s] & ~hold[s];
+        following[s] <= bound_follows[s] & ~hold[s] & ~parking[s];
+        parked[s] <= parking[s] & enabled[s];
         if (!bound_follows[s] || hold[s]) begin
           if (!bound_valid[s] || bound_discard[s]) begin
             bound_held[s] <= join_previous;
           end else begin
             bound_held[s] <= bound[s];
           end
+        end else if (parking[s]) begin
+          bound_held[s] <= reference[s];
         end
         bound_valid[s] <= enabled[s] & (bound_follows[s] | (waiting[s] & join_set));
       end
@@ -303,6 +318,11 @@ module trg_align_control (
   // lies a whole period past the floor, and the word taken in the cycle that the hold starts waits
   // in its queue until it lies within the cap. The cap is a cycle old, which only lowers it, and it
   // is used once the stream's bound has been in the release tick that it was made from.
+  //
+  // Only a forward move holds: a word that joins, or a joined stream's word of a later tick than
+  // its reference, the latest tick that it has started. A discarded word or an order error (an
+  // earlier tick, or one 32,768 on) would read as half a period past the floor, so such a word is
+  // an excursion instead: in its cycle at the port the release tick stays and nothing is released.
   logic [3:0]       bound_before;
   logic [3:0][15:0] capped;
 
@@ -319,9 +339,28 @@ module trg_align_control (
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_hold
-    assign hold[s] = floor_ready[s] & later(bound[s], cap[s]);
+    logic advances;
+
+    assign advances = joining[s] | (joined[s] & later(bound[s], reference[s]));
+    assign forward[s] = ~following[s] | advances;
+    assign excursion[s] = following[s] & bound_valid[s] & ~advances
+                        & (waiting[s] ? bound[s] != bound_held[s] : bound[s] != reference[s]);
+
+    assign hold[s] = floor_ready[s] & later(bound[s], cap[s]) & forward[s];
     assign capped[s] = hold[s] ? cap[s] : bound[s];
+
+    // the reference takes each forward move, also one that holds, since a held bound no longer
+    // follows its port
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reference[s] <= '0;
+      end else if (following[s] && advances) begin
+        reference[s] <= bound[s];
+      end
+    end
   end
+
+  assign excursion_any = |excursion;
 
   // Bounds 32,768 apart are all selected, and then no tick has been reached by every stream, so
   // nothing is released until the selected bounds agree. The release tick, from which the floors
@@ -359,8 +398,10 @@ module trg_align_control (
       release_valid <= 1'b0;
       release_known <= 1'b0;
     end else begin
-      release_tick <= slowest_first;
-      release_valid <= release_ready & ~first_stale;
+      if (!excursion_any) begin
+        release_tick <= slowest_first;
+      end
+      release_valid <= release_ready & ~first_stale & ~excursion_any;
       release_known <= |bound_valid;
     end
   end

@@ -20,6 +20,7 @@ module trg_aligner (
   input  logic        release_known,
   input  logic        floor_ready,
   input  logic        following,
+  input  logic        hold,
   input  logic        holding,
   output logic [15:0] cap,
   output logic        end_valid,
@@ -152,14 +153,15 @@ module trg_aligner (
 
   // A word leaves once the release tick has reached it and it lies within the cap, so a word taken
   // half the period or more past the floor, whose compare with the release tick could read either
-  // way, waits until the floor has moved on. A word of a later tick than the last word sent, when
-  // that word left its tick open, leaves at once: the partition closes the open tick only at such
-  // a word, and the merger may be waiting for that close.
+  // way, waits until the floor has moved on. Two kinds of word leave at once, since the partition
+  // may owe the merger a close that only such a word makes: a word of a later tick than the
+  // partition's open tick, and an order error, a word of an earlier tick than the partition's
+  // current tick or of that tick plus 32,768, which the partition takes as of its current tick.
   logic        head_within;
-  logic        closing;
+  logic        at_once;
 
   assign released = release_valid & has_reached(release_tick, fifo_head_data[45:30]) & head_within;
-  assign fifo_pop = fifo_head_valid & (released | closing) & out_ready & ~flush;
+  assign fifo_pop = fifo_head_valid & (released | at_once) & out_ready & ~flush;
   // A word joins the flop fifo only while it has room before this cycle's pop, and a drain starts
   // a cycle after the pop that lets the output advance, which keeps the release compare off the
   // push and the ready.
@@ -192,11 +194,20 @@ module trg_aligner (
     end
   end
 
-  // what the merger may learn of the stream's next tick: the last word sent that ended a tick,
-  // and the tick of the stream's next word, the last word sent if it left its tick open, or else
-  // the queue's head
+  // The partition's current tick and whether it is open, as the words sent leave them: a join word
+  // or a word of a later tick makes its tick current, a word of a later tick closes an open tick
+  // first, and an order error is taken as of the current tick, or discarded once that tick has
+  // ended. From these the merger learns the last tick that a word sent ended, and the tick of the
+  // stream's next word, the current tick while it is open or else the queue's head.
   logic        sent_open;
   logic [15:0] sent_tick;
+  logic        head_join;
+  logic        head_ends;
+  logic        head_later;
+
+  assign head_join = fifo_head_data[12];
+  assign head_ends = fifo_head_data[47] | fifo_head_data[46];
+  assign head_later = head_join | later(fifo_head_data[45:30], sent_tick);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,27 +216,34 @@ module trg_aligner (
       end_valid <= 1'b0;
       end_tick <= '0;
     end else if (fifo_pop) begin
-      sent_open <= ~(fifo_head_data[47] | fifo_head_data[46]);
-      sent_tick <= fifo_head_data[45:30];
-      if (fifo_head_data[47] || fifo_head_data[46]) begin
-        end_valid <= 1'b1;
-        end_tick <= fifo_head_data[45:30];
-      end else if (closing) begin
-        end_valid <= 1'b1;
-        end_tick <= sent_tick;
+      if (head_later) begin
+        sent_open <= ~head_ends;
+        sent_tick <= fifo_head_data[45:30];
+        if (head_ends) begin
+          end_valid <= 1'b1;
+          end_tick <= fifo_head_data[45:30];
+        end else if (sent_open && !head_join) begin
+          end_valid <= 1'b1;
+          end_tick <= sent_tick;
+        end
+      end else begin
+        sent_open <= sent_open & ~head_ends;
+        if (head_ends && sent_open) begin
+          end_valid <= 1'b1;
+          end_tick <= sent_tick;
+        end
       end
     end
   end
 
-  // closing word: the head is of a later tick than the last word sent, which left its tick open,
-  // and is no join word, as a join starts the partition afresh; chosen a cycle ahead, for a head
-  // that no pop replaces
+  // words that leave at once, chosen a cycle ahead, for a head that no pop replaces; a join word
+  // starts the partition afresh and is never one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      closing <= 1'b0;
+      at_once <= 1'b0;
     end else begin
-      closing <= fifo_head_valid & ~fifo_pop & ~flush & sent_open & ~fifo_head_data[12]
-               & later(fifo_head_data[45:30], sent_tick);
+      at_once <= fifo_head_valid & ~fifo_pop & ~flush & ~head_join
+               & (head_later ? sent_open : fifo_head_data[45:30] != sent_tick);
     end
   end
 
@@ -235,9 +253,9 @@ module trg_aligner (
       next_tick <= '0;
     end else if (fifo_pop) begin
       next_valid <= 1'b1;
-      next_tick <= fifo_head_data[45:30];
+      next_tick <= head_later ? fifo_head_data[45:30] : sent_tick;
     end else begin
-      next_valid <= sent_open | (fifo_head_valid & ~flush);
+      next_valid <= sent_open | (fifo_head_valid & ~flush & head_later);
       next_tick <= sent_open ? sent_tick : fifo_head_data[45:30];
     end
   end
@@ -246,19 +264,21 @@ module trg_aligner (
   // tick and the oldest word here. A stream whose bound follows its port and has passed the cap
   // is held, and takes no word from the next cycle on, as the aligner control reports while the
   // hold lasts. Once the stream's bound is in use, the floor moves only forward, to a tick from
-  // the floor to half the period past it: a release tick or a word further away, whose order the
-  // modular compare cannot tell, leaves the floor where it is. Each candidate is compared with
-  // the cap, one cycle old, and has its own adder, which keeps the adders off the compares' path.
+  // the floor to half the period past it: to the oldest word when that is the earlier and lies
+  // there, or else to the release tick when that lies there. An order error behind the floor or
+  // the word that started a hold is thus passed over, and a release tick further away, whose
+  // order the modular compare cannot tell, leaves the floor where it is. Each candidate is
+  // compared with the cap, one cycle old, and has its own adder, which keeps the adders off the
+  // compares' path. Until the floor is in use the cap may come from a release tick that was not
+  // yet the stream's, so a queued word is within it then.
   logic [15:0] floor_tick;
   logic        floor_valid;
   logic        floor_earlier;
   logic [15:0] cap_after;
   logic        oldest_near;
   logic        release_near;
-  logic        floor_moves;
   logic [15:0] oldest_cap;
   logic [15:0] release_cap;
-  logic        hold;
 
   assign floor_tick = fifo_head_valid ? fifo_head_data[45:30] : left_tick;
   assign floor_valid = fifo_head_valid | left_valid;
@@ -267,21 +287,22 @@ module trg_aligner (
   assign cap_after = cap + 1'b1;
   assign oldest_near = has_reached(cap, floor_tick) | (floor_tick == cap_after);
   assign release_near = has_reached(cap, release_tick) | (release_tick == cap_after);
-  assign floor_moves = ~floor_ready | (floor_earlier ? oldest_near : release_near);
   assign oldest_cap = floor_tick + 16'h7fff;
   assign release_cap = release_tick + 16'h7fff;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap <= '0;
-    end else if (floor_moves) begin
+    end else if (!floor_ready) begin
       cap <= floor_earlier ? oldest_cap : release_cap;
+    end else if (floor_earlier && oldest_near) begin
+      cap <= oldest_cap;
+    end else if (release_near) begin
+      cap <= release_cap;
     end
   end
 
-  assign head_within = has_reached(cap, fifo_head_data[45:30]);
-
-  assign hold = following & floor_ready & later(port_data[45:30], cap);
+  assign head_within = ~floor_ready | has_reached(cap, fifo_head_data[45:30]);
 
   // spill fifo in the sram
   logic        drain;

@@ -186,6 +186,7 @@ module trg_top (
   logic             release_known;
   logic [3:0]       floor_ready;
   logic [3:0]       following;
+  logic [3:0]       hold;
   logic [3:0]       holding;
   logic [3:0][15:0] cap;
   logic [3:0]       end_valid;
@@ -232,6 +233,7 @@ module trg_top (
     .release_known    (release_known),
     .floor_ready      (floor_ready),
     .following        (following),
+    .hold             (hold),
     .holding          (holding),
     .joined           (joined),
     .stream_join_tick (stream_join_tick),
@@ -261,6 +263,7 @@ module trg_top (
     .release_known (release_known),
     .floor_ready   (floor_ready[0]),
     .following     (following[0]),
+    .hold          (hold[0]),
     .holding       (holding[0]),
     .cap           (cap[0]),
     .end_valid     (end_valid[0]),
@@ -298,6 +301,7 @@ module trg_top (
     .release_known (release_known),
     .floor_ready   (floor_ready[1]),
     .following     (following[1]),
+    .hold          (hold[1]),
     .holding       (holding[1]),
     .cap           (cap[1]),
     .end_valid     (end_valid[1]),
@@ -335,6 +339,7 @@ module trg_top (
     .release_known (release_known),
     .floor_ready   (floor_ready[2]),
     .following     (following[2]),
+    .hold          (hold[2]),
     .holding       (holding[2]),
     .cap           (cap[2]),
     .end_valid     (end_valid[2]),
@@ -372,6 +377,7 @@ module trg_top (
     .release_known (release_known),
     .floor_ready   (floor_ready[3]),
     .following     (following[3]),
+    .hold          (hold[3]),
     .holding       (holding[3]),
     .cap           (cap[3]),
     .end_valid     (end_valid[3]),
