@@ -240,7 +240,7 @@ module trg_align_control (
   // cycle of waiting and then held, so that a write for other streams does not move it.
   logic [3:0][15:0] bound;
   logic [3:0][15:0] bound_held;
-  logic [3:0][15:0] reference;
+  logic [3:0]       advances;
   logic [3:0]       forward;
   logic [3:0]       excursion;
   logic             excursion_any;
@@ -273,7 +273,7 @@ module trg_align_control (
 
   // A bound that follows its stream is the tick of the stream's port register, which holds the
   // last word taken, so the hit port's path ends in the aligner; other bounds are held here. A
-  // joined stream whose port holds an excursion is parked at its reference until it takes its
+  // joined stream whose port holds an excursion is parked at its held bound until it takes its
   // next word, so that a stream that goes quiet after an order error holds nothing back.
   logic [3:0] parked;
   logic [3:0] parking;
@@ -298,8 +298,8 @@ module trg_align_control (
           end else begin
             bound_held[s] <= bound[s];
           end
-        end else if (parking[s]) begin
-          bound_held[s] <= reference[s];
+        end else if (following[s] && advances[s]) begin
+          bound_held[s] <= bound[s];
         end
         bound_valid[s] <= enabled[s] & (bound_follows[s] | (waiting[s] & join_set));
       end
@@ -320,7 +320,8 @@ module trg_align_control (
   // is used once the stream's bound has been in the release tick that it was made from.
   //
   // Only a forward move holds: a word that joins, or a joined stream's word of a later tick than
-  // its reference, the latest tick that it has started. A discarded word or an order error (an
+  // its held bound, which takes each forward move, also one that holds, and so is the latest tick
+  // that the stream has started. A discarded word or an order error (an
   // earlier tick, or one 32,768 on) would read as half a period past the floor, so such a word is
   // an excursion instead: in its cycle at the port the release tick stays and nothing is released.
   logic [3:0]       bound_before;
@@ -339,25 +340,12 @@ module trg_align_control (
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_hold
-    logic advances;
-
-    assign advances = joining[s] | (joined[s] & later(bound[s], reference[s]));
-    assign forward[s] = ~following[s] | advances;
-    assign excursion[s] = following[s] & bound_valid[s] & ~advances
-                        & (waiting[s] ? bound[s] != bound_held[s] : bound[s] != reference[s]);
+    assign advances[s] = joining[s] | (joined[s] & later(bound[s], bound_held[s]));
+    assign forward[s] = ~following[s] | advances[s];
+    assign excursion[s] = following[s] & bound_valid[s] & ~advances[s] & (bound[s] != bound_held[s]);
 
     assign hold[s] = floor_ready[s] & later(bound[s], cap[s]) & forward[s];
     assign capped[s] = hold[s] ? cap[s] : bound[s];
-
-    // the reference takes each forward move, also one that holds, since a held bound no longer
-    // follows its port
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        reference[s] <= '0;
-      end else if (following[s] && advances) begin
-        reference[s] <= bound[s];
-      end
-    end
   end
 
   assign excursion_any = |excursion;
