@@ -250,10 +250,9 @@ module trg_align_control (
   logic [3:0]       bound_follows;
   logic             first_stale;
   logic             release_ready;
+  logic             selected_apart;
   logic             bound_stale;
   logic [3:0]       slowest_select;
-  logic [15:0]      slowest;
-  logic [15:0]      slowest_common;
 
   // A stream without a join tick joins at the first word that it presents, so that word's tick
   // bounds the stream from the cycle that it is taken, as for a joined stream. A waiting stream's
@@ -269,7 +268,7 @@ module trg_align_control (
   // is taken, and the bound of a stream left waiting by a first join only two cycles after the
   // join, so no release is computed in either cycle.
   assign first_stale = (|(waiting_first & first_taking)) | (first_join & (|(waiting_first & ~first_candidates)));
-  assign release_ready = (|bound_valid) & ~bound_stale & (slowest == slowest_common);
+  assign release_ready = (|bound_valid) & ~bound_stale & (|slowest_select) & ~selected_apart;
 
   // A bound that follows its stream is the tick of the stream's port register, which holds the
   // last word taken, so the hit port's path ends in the aligner; other bounds are held here. A
@@ -351,17 +350,18 @@ module trg_align_control (
   assign excursion_any = |excursion;
 
   // Bounds 32,768 apart are all selected, and then no tick has been reached by every stream, so
-  // nothing is released until the selected bounds agree. The release tick, from which the floors
+  // nothing is released until the selected bounds agree. Two selected bounds that differ lie exactly
+  // 32,768 apart, so the agreement is found from the pairs' half-period compares, which run beside
+  // the pairs' order compares and keep the selected bounds' reduction off the release path. The release tick, from which the floors
   // start, is then the lowest-numbered selected stream's bound, as the merger moves to the
   // lower-numbered module's of two join ticks 32,768 apart.
   logic [15:0] slowest_first;
   logic        slowest_found;
 
   always_comb begin
-    slowest = '0;
-    slowest_common = '1;
     slowest_first = '0;
     slowest_found = 1'b0;
+    selected_apart = 1'b0;
     for (int i = 0; i < 4; i++) begin
       slowest_select[i] = bound_valid[i];
       for (int j = 0; j < 4; j++) begin
@@ -369,13 +369,16 @@ module trg_align_control (
           slowest_select[i] = 1'b0;
         end
       end
-      if (slowest_select[i]) begin
-        slowest = slowest | capped[i];
-        slowest_common = slowest_common & capped[i];
-      end
       if (slowest_select[i] && !slowest_found) begin
         slowest_first = capped[i];
         slowest_found = 1'b1;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (slowest_select[i] && slowest_select[j] && (capped[i] ^ capped[j]) == 16'h8000) begin
+          selected_apart = 1'b1;
+        end
       end
     end
   end
