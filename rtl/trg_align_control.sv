@@ -20,6 +20,7 @@ module trg_align_control (
   output logic [15:0]      release_tick,
   output logic             release_valid,
   output logic             release_known,
+  output logic             release_steady,
   output logic [3:0]       floor_ready,
   output logic [3:0]       following,
   output logic [3:0]       hold,
@@ -246,7 +247,6 @@ module trg_align_control (
   logic             excursion_any;
   logic [3:0]       bound_valid;
   logic [3:0]       first_taking;
-  logic [3:0]       bound_discard;
   logic [3:0]       bound_follows;
   logic             first_stale;
   logic             release_ready;
@@ -261,7 +261,6 @@ module trg_align_control (
   // its one cycle at the port, in which nothing is released, and the bound returns to the tick
   // before the join tick as the word is discarded.
   assign first_taking = taking & ((waiting_first & ~port_valid) | waiting);
-  assign bound_discard = waiting & port_valid & ~joining;
   assign bound_follows = joined | joining | first_taking;
 
   // The bound of a stream without a join tick is valid only from the cycle after its first word
@@ -291,13 +290,9 @@ module trg_align_control (
       for (int s = 0; s < 4; s++) begin
         following[s] <= bound_follows[s] & ~hold[s] & ~parking[s];
         parked[s] <= parking[s] & enabled[s];
-        if (!bound_follows[s] || hold[s]) begin
-          if (!bound_valid[s] || bound_discard[s]) begin
-            bound_held[s] <= join_previous;
-          end else begin
-            bound_held[s] <= bound[s];
-          end
-        end else if (following[s] && advances[s]) begin
+        if (!bound_valid[s]) begin
+          bound_held[s] <= join_previous;
+        end else if (hold[s] || (following[s] && advances[s])) begin
           bound_held[s] <= bound[s];
         end
         bound_valid[s] <= enabled[s] & (bound_follows[s] | (waiting[s] & join_set));
@@ -322,7 +317,8 @@ module trg_align_control (
   // its held bound, which takes each forward move, also one that holds, and so is the latest tick
   // that the stream has started. A discarded word or an order error (an
   // earlier tick, or one 32,768 on) would read as half a period past the floor, so such a word is
-  // an excursion instead: in its cycle at the port the release tick stays and nothing is released.
+  // an excursion instead: the release tick made in its cycle at the port releases nothing, and the
+  // floors do not move to it (release_steady low).
   logic [3:0]       bound_before;
   logic [3:0][15:0] capped;
 
@@ -388,12 +384,12 @@ module trg_align_control (
       release_tick <= '0;
       release_valid <= 1'b0;
       release_known <= 1'b0;
+      release_steady <= 1'b0;
     end else begin
-      if (!excursion_any) begin
-        release_tick <= slowest_first;
-      end
+      release_tick <= slowest_first;
       release_valid <= release_ready & ~first_stale & ~excursion_any;
       release_known <= |bound_valid;
+      release_steady <= ~excursion_any;
     end
   end
 

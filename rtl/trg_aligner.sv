@@ -18,6 +18,7 @@ module trg_aligner (
   input  logic [15:0] release_tick,
   input  logic        release_valid,
   input  logic        release_known,
+  input  logic        release_steady,
   input  logic        floor_ready,
   input  logic        following,
   input  logic        hold,
@@ -270,7 +271,8 @@ module trg_aligner (
   // order the modular compare cannot tell, leaves the floor where it is. Each candidate is
   // compared with the cap, one cycle old, and has its own adder, which keeps the adders off the
   // compares' path. Until the floor is in use the cap may come from a release tick that was not
-  // yet the stream's, so a queued word is within it then.
+  // yet the stream's, so a queued word is within it then. A release tick made from an excursion
+  // moves no floor.
   logic [15:0] floor_tick;
   logic        floor_valid;
   logic        floor_earlier;
@@ -293,12 +295,14 @@ module trg_aligner (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap <= '0;
-    end else if (!floor_ready) begin
-      cap <= floor_earlier ? oldest_cap : release_cap;
-    end else if (floor_earlier && oldest_near) begin
-      cap <= oldest_cap;
-    end else if (release_near) begin
-      cap <= release_cap;
+    end else if (release_steady) begin
+      if (!floor_ready) begin
+        cap <= floor_earlier ? oldest_cap : release_cap;
+      end else if (floor_earlier && oldest_near) begin
+        cap <= oldest_cap;
+      end else if (release_near) begin
+        cap <= release_cap;
+      end
     end
   end
 

@@ -187,6 +187,7 @@ module trg_top (
   logic [3:0]       floor_ready;
   logic [3:0]       following;
   logic [3:0]       hold;
+  logic             release_steady;
   logic [3:0]       holding;
   logic [3:0][15:0] cap;
   logic [3:0]       end_valid;
@@ -231,6 +232,7 @@ module trg_top (
     .release_tick     (release_tick),
     .release_valid    (release_valid),
     .release_known    (release_known),
+    .release_steady   (release_steady),
     .floor_ready      (floor_ready),
     .following        (following),
     .hold             (hold),
@@ -261,6 +263,7 @@ module trg_top (
     .release_tick  (release_tick),
     .release_valid (release_valid),
     .release_known (release_known),
+    .release_steady (release_steady),
     .floor_ready   (floor_ready[0]),
     .following     (following[0]),
     .hold          (hold[0]),
@@ -299,6 +302,7 @@ module trg_top (
     .release_tick  (release_tick),
     .release_valid (release_valid),
     .release_known (release_known),
+    .release_steady (release_steady),
     .floor_ready   (floor_ready[1]),
     .following     (following[1]),
     .hold          (hold[1]),
@@ -337,6 +341,7 @@ module trg_top (
     .release_tick  (release_tick),
     .release_valid (release_valid),
     .release_known (release_known),
+    .release_steady (release_steady),
     .floor_ready   (floor_ready[2]),
     .following     (following[2]),
     .hold          (hold[2]),
@@ -375,6 +380,7 @@ module trg_top (
     .release_tick  (release_tick),
     .release_valid (release_valid),
     .release_known (release_known),
+    .release_steady (release_steady),
     .floor_ready   (floor_ready[3]),
     .following     (following[3]),
     .hold          (hold[3]),
