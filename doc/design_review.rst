@@ -520,10 +520,12 @@ the bench's runs. Each gives the same result in Verilator and in the simulator. 
        streams fill their queues with *t* + 1 to *t* + 7. Every port stops with 0 of 12 primitives. The plan
        processes such a word as an order error. The block stops the same way at commit 050d0af, so the cause is
        older than this change.
-     - Fixed in release 2.2: a word of a later tick than the last word sent, when that word left its tick open,
-       leaves at once, since its partition closes the open tick at it, and it counts as ending that tick in the
-       report to the merger.
-     - top:rejoin (later_word_in_tick); flipped_tick_bit passes run alone (run trg_top/061)
+     - Fixed in release 2.2 for a word of a later tick: a word of a later tick than the partition's current tick,
+       while that tick is open, leaves at once, since its partition closes the open tick at it, and it counts as
+       ending that tick in the report to the merger. The same wait followed a word of an earlier tick or of *t* +
+       32,768 amid *t* until release 2.3, where such an order error leaves at once too and holds no stream.
+     - top:rejoin (later_word_in_tick, earlier_word_in_tick, earlier_word_after_tick, half_period_word_in_tick);
+       flipped_tick_bit passes run alone (runs trg_top/061 and 066)
    * - RV41
      - minor
      - Sources that start each tick on every stream in the same cycle, streams 0 to 2 with 265 hits in tick *t* and

@@ -170,9 +170,16 @@ stream ticks exactly 32,768 apart                 Neither has reached the other.
                                                   block while the streams go on to later ticks.
 stream 32,768 ticks or more past a queued word    ``hitN_ready`` of that stream stays low until the queued word, or the
                                                   slowest stream, has moved to within 32,767 ticks of the stream's latest
-                                                  word. Every word still leaves in order.
+                                                  tick, the latest tick of its words in their order. Every word still
+                                                  leaves in order. A discarded word or an order error never lowers
+                                                  ``hitN_ready`` this way.
 word of a later tick before the open tick's last  The word leaves for its partition without waiting for the other streams,
 word                                              and closes the open tick there with an order error. The block goes on.
+word of an earlier tick, or of the current tick   The word leaves for its partition without waiting for the other streams
+plus 32,768                                       and counts an order error there. The partition takes it as of its
+                                                  current tick, or discards it once that tick has ended. The block goes
+                                                  on, and the other streams are held back for that word's one cycle at
+                                                  the port.
 stream that leaves out ticks                      The ticks are passed once the stream's next word is taken, whatever the
                                                   other streams send. A stream whose output waits 256 cycles with its FIFO
                                                   full takes words again while its spill FIFO has room. With sources that

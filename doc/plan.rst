@@ -369,9 +369,13 @@ Aligner
 
 Each stream has a flop FIFO of 8 words and a spill FIFO in one ``RM_IHPSG13_1P_256x48_c2_bm_bist``. A word of tick *t*
 leaves for its partition when every stream that takes part in tick *t* has started it, that is, has received a word of a
-tick that has reached *t*. A word of a later tick than the last word sent, when that word left its tick open (neither
-``last`` nor ``empty``), leaves at once, since the partition closes the open tick only at such a word (section Intake,
-step 1) and the merger may wait for that close. A join word is never such a word. A lead of up to 6 words over the slowest stream passes at one word per cycle. A longer lead
+tick that has reached *t*. Two kinds of word leave at once, because the partition may owe the merger a close that only
+such a word makes. A word of a later tick than the partition's current tick, while that tick is open, leaves at once,
+since the partition closes the open tick only at such a word (section Intake, step 1). So does an order error, a word
+of an earlier tick than the partition's current tick or of that tick plus 32,768, which the partition takes as of its
+current tick or discards (step 2 and the discard rule). A join word is never such a word. Each aligner follows the
+partition's current tick, and whether it is open, by these rules as its words leave. A lead of up to 6 words over the
+slowest stream passes at one word per cycle. A longer lead
 spills to the SRAM, which is written only while the stream's output is blocked. Once the output may advance, the SRAM is
 read every cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back
 into the source and the stream realigns. When the output has been held with the flop FIFO full for 256 cycles, longer than
@@ -379,14 +383,25 @@ any lead that the queues hold takes to pass, the drain ends and the stream takes
 finishes a tick on every stream before it starts the next, while another stream leaves that tick out, therefore still
 finishes it, as long as the tick has no more than 264 words on one stream.
 
-Each stream has a floor. Until the stream's bound has been valid for two cycles with a release tick known, the floor is
-the earlier of the release tick and the stream's oldest queued word. From then on it moves only forward, to that earlier tick when it lies from the
-floor to 32,768 ticks past it. A release tick or word further away, whose order the modular compare cannot tell, leaves
-the floor where it is. A stream whose latest tick lies 32,768 ticks or more past its floor is held. It counts as having
-started the ticks up to 32,767 past the floor, it takes no word, and its bound moves on only once the floor has. A queued
-word leaves only while it lies within 32,767 ticks past the floor, so a word taken in the cycle in which the hold starts
-waits until the hold ends. Every compare of a queued word with the release tick, and of two streams' ticks, therefore
-lies within half the tick period, and words queued across more ticks than that still leave in order. Of two bounds
+A stream's latest tick is the latest tick that it has started. It moves to the tick of the word that joins the stream,
+and then to the tick of each later word. An order error leaves it where it is. Each stream has a floor. Until the
+stream's bound has been valid for two cycles with a release tick known, the floor is the earlier of the release tick and
+the stream's oldest queued word, and every queued word lies within it. From then on the floor moves only forward, by at
+most 32,768 ticks. It moves to the oldest queued word when that is the earlier and lies that close past the floor, and
+otherwise to the release tick when that lies that close. An order error behind the floor, and a word that started a
+hold, are thus passed over, and a release tick further away, whose order the modular compare cannot tell, leaves the
+floor where it is. A stream whose latest tick moves to 32,768 ticks or more past its floor is held. It counts as having
+started the ticks up to 32,767 past the floor, it takes no word, and its bound moves on only once the floor has. A word
+is released by the release tick only while it lies within 32,767 ticks past the floor, so a word taken in the cycle in
+which the hold starts waits until the hold ends. Every compare of a released word with the release tick, and of two
+streams' ticks, therefore lies within half the tick period, and words queued across more ticks than that still leave in
+order.
+
+A word that does not move its stream's latest tick, a discarded word of a waiting stream or an order error of a joined
+stream, holds no stream, although its tick may read as half a period or more past the floor. In its cycle at the port
+it is an excursion: the release tick made in that cycle releases no word and moves no floor. A joined stream's bound
+then returns to its latest tick until the stream takes its next word, so a stream that goes quiet after an order error
+holds the others back for one cycle only. Of two bounds
 exactly 32,768 apart, which have not reached each other and release nothing, the lower-numbered stream's is the release
 tick from which the floors start. The other stream is then held until the lower-numbered one has moved on, so the aligner
 takes two such streams in the merger's order.
@@ -406,15 +421,15 @@ tick of that word, *J* or later, is then the stream's join tick, from which the 
 module in. A discarded word starts no tick. A waiting stream takes part in every tick that has reached its *J* and has
 started none of them, so no word of such a tick leaves on another stream until it joins, and a stream that is enabled
 and never sends holds the others at its *J*. A joined stream takes part in every tick until it is disabled, and has
-started every tick that its latest received word has reached. Disabling a stream discards its queued words at once. The
+started every tick that its latest tick has reached. Disabling a stream discards its queued words at once. The
 first word that a stream passes to its partition after joining carries the join flag in bit 12, in place of peak time
 bit 0, which the partition does not read. Every other word passes with bit 12 cleared.
 
 A stream counts as having started the tick of the word that joins it from the cycle in which that word is taken at the
 port, as a joined stream does for every word. For a stream without a *J* that is its first word. A waiting stream's
-bound takes the tick of each word as it is taken, without a compare with its *J* on the hit port's path: a word that
-turns out not to join only holds the other streams back for its one cycle at the port, and the bound returns to the
-tick before *J* as the word is discarded. No release is computed in the cycle in which a stream without a *J* takes
+bound takes the tick of each word as it is taken, without a compare with its *J* on the hit port's path. A word that
+turns out not to join is an excursion for its one cycle at the port, and the bound returns to the tick before *J* as the
+word is discarded. No release is computed in the cycle in which a stream without a *J* takes
 its first word, nor in the cycle of a first join that leaves a stream waiting, since those streams' bounds are valid
 only a cycle later (review rows RV32 and RV35). The first tick after a join thus leaves for the partitions 3 cycles
 after its words arrive, as every other tick does.
@@ -435,14 +450,13 @@ tick's candidates in the same cycle. While a module waits or has not reached its
 cycle. A pass takes the candidates of the tick that it reaches, and closes that tick in a later cycle.
 
 A module whose port and queue are empty has skipped *t* also when its stream's next word is known to be of a tick
-that *t* has not reached. The aligner reports, each a cycle late, the tick of the last word sent to the partition,
-whether that word left its tick open, the tick of the last tick that a word sent ended, by its ``last`` or ``empty`` flag
-or by closing an open tick, and the tick of its queue's head. Once the partition's last marker has reached the tick of the last tick-ending word, the partition holds nothing
+that *t* has not reached. The aligner reports, each a cycle late, the partition's current tick and whether it is open
+(section Aligner), the last tick that a word sent ended, by its ``last`` or ``empty`` flag or by closing an open tick,
+and the tick of its queue's head unless that word is an order error. Once the partition's last marker has reached the tick of the last tick-ending word, the partition holds nothing
 before the open tick, or before the queue's head when no tick is open, so that tick stands for the module's next word.
 A stream that leaves out ticks while its next word waits in the aligner for the others therefore never holds the
-merger. A stream that breaks the word order with a word of an earlier tick can end its ticks out of step with the
-markers, and the merger may then pass a tick before that module's candidates of it, which are then discarded as
-earlier.
+merger. These reports follow the partition's rules for order errors, so they keep in step with its markers also for a
+stream that breaks the word order.
 
 A module's marker for *t* leaves its port head in the cycle in which it is seen, provided a word follows it in the
 module's queue or at its port, and a flag holds the module's part in *t* until the close. The words of the next tick
@@ -484,8 +498,10 @@ Two ticks exactly 32,768 apart have not reached each other. At the join, the ali
 * A waiting stream discards a word of tick *J* + 32,768 and goes on waiting for its join.
 * A stream that joins at tick *J* + 32,767 has that tick as its join tick, so the merger takes it in only there. Its
   words wait in the aligner until the others have started that tick.
-* A stream that receives a word 32,768 or more past its floor is held and the word waits (section Aligner), so no two
-  streams' ticks and no word that leaves and release tick lie half the period apart.
+* A stream whose latest tick moves to 32,768 or more past its floor is held and the word waits (section Aligner), so no
+  two streams' ticks and no word released by the release tick and that tick lie half the period apart.
+* A joined stream's word of its latest tick plus 32,768 is an order error. It holds no stream, leaves its aligner at once
+  and is taken by the partition as of its current tick (section Intake, step 2).
 * Of two streams' bounds exactly 32,768 apart, as at two join ticks 32,768 apart, the aligner takes the lower-numbered
   stream's as the earlier and holds the other stream until that one has moved on.
 * The merger does not take a module in at tick *t* when its join tick is *t* + 32,768.
