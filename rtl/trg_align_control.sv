@@ -23,7 +23,6 @@ module trg_align_control (
   output logic             release_steady,
   output logic [3:0]       floor_ready,
   output logic [3:0]       following,
-  output logic [3:0]       hold,
   output logic [3:0]       holding,
 
   output logic [3:0]       joined,
@@ -241,6 +240,8 @@ module trg_align_control (
   // cycle of waiting and then held, so that a write for other streams does not move it.
   logic [3:0][15:0] bound;
   logic [3:0][15:0] bound_held;
+  logic [3:0]       hold;
+  logic [3:0]       past_cap;
   logic [3:0]       advances;
   logic [3:0]       forward;
   logic [3:0]       excursion;
@@ -318,7 +319,9 @@ module trg_align_control (
   // that the stream has started. A discarded word or an order error (an
   // earlier tick, or one 32,768 on) would read as half a period past the floor, so such a word is
   // an excursion instead: the release tick made in its cycle at the port releases nothing, and the
-  // floors do not move to it (release_steady low).
+  // floors do not move to it (release_steady low). The bounds are capped for the release tick
+  // without the forward test, which keeps it off the release path, as no release tick made in an
+  // excursion's cycle is used.
   logic [3:0]       bound_before;
   logic [3:0][15:0] capped;
 
@@ -339,8 +342,9 @@ module trg_align_control (
     assign forward[s] = ~following[s] | advances[s];
     assign excursion[s] = following[s] & bound_valid[s] & ~advances[s] & (bound[s] != bound_held[s]);
 
-    assign hold[s] = floor_ready[s] & later(bound[s], cap[s]) & forward[s];
-    assign capped[s] = hold[s] ? cap[s] : bound[s];
+    assign past_cap[s] = floor_ready[s] & later(bound[s], cap[s]);
+    assign hold[s] = past_cap[s] & forward[s];
+    assign capped[s] = past_cap[s] ? cap[s] : bound[s];
   end
 
   assign excursion_any = |excursion;

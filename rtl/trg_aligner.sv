@@ -21,7 +21,6 @@ module trg_aligner (
   input  logic        release_steady,
   input  logic        floor_ready,
   input  logic        following,
-  input  logic        hold,
   input  logic        holding,
   output logic [15:0] cap,
   output logic        end_valid,
@@ -307,6 +306,13 @@ module trg_aligner (
   end
 
   assign head_within = ~floor_ready | has_reached(cap, fifo_head_data[45:30]);
+
+  // The hold is tested here on the port register, without the aligner control's forward test,
+  // which would bring the control's compares onto the ready. A discarded word or an order error
+  // past the cap therefore lowers the ready for one cycle, until the control stops following it.
+  logic hold;
+
+  assign hold = following & floor_ready & later(port_data[45:30], cap);
 
   // spill fifo in the sram
   logic        drain;

@@ -186,7 +186,6 @@ module trg_top (
   logic             release_known;
   logic [3:0]       floor_ready;
   logic [3:0]       following;
-  logic [3:0]       hold;
   logic             release_steady;
   logic [3:0]       holding;
   logic [3:0][15:0] cap;
@@ -235,7 +234,6 @@ module trg_top (
     .release_steady   (release_steady),
     .floor_ready      (floor_ready),
     .following        (following),
-    .hold             (hold),
     .holding          (holding),
     .joined           (joined),
     .stream_join_tick (stream_join_tick),
@@ -266,7 +264,6 @@ module trg_top (
     .release_steady (release_steady),
     .floor_ready   (floor_ready[0]),
     .following     (following[0]),
-    .hold          (hold[0]),
     .holding       (holding[0]),
     .cap           (cap[0]),
     .end_valid     (end_valid[0]),
@@ -305,7 +302,6 @@ module trg_top (
     .release_steady (release_steady),
     .floor_ready   (floor_ready[1]),
     .following     (following[1]),
-    .hold          (hold[1]),
     .holding       (holding[1]),
     .cap           (cap[1]),
     .end_valid     (end_valid[1]),
@@ -344,7 +340,6 @@ module trg_top (
     .release_steady (release_steady),
     .floor_ready   (floor_ready[2]),
     .following     (following[2]),
-    .hold          (hold[2]),
     .holding       (holding[2]),
     .cap           (cap[2]),
     .end_valid     (end_valid[2]),
@@ -383,7 +378,6 @@ module trg_top (
     .release_steady (release_steady),
     .floor_ready   (floor_ready[3]),
     .following     (following[3]),
-    .hold          (hold[3]),
     .holding       (holding[3]),
     .cap           (cap[3]),
     .end_valid     (end_valid[3]),
