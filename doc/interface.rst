@@ -171,8 +171,8 @@ stream ticks exactly 32,768 apart                 Neither has reached the other.
 stream 32,768 ticks or more past a queued word    ``hitN_ready`` of that stream stays low until the queued word, or the
                                                   slowest stream, has moved to within 32,767 ticks of the stream's latest
                                                   tick, the latest tick of its words in their order. Every word still
-                                                  leaves in order. A discarded word or an order error never lowers
-                                                  ``hitN_ready`` this way.
+                                                  leaves in order. A discarded word or an order error lowers
+                                                  ``hitN_ready`` for one cycle at most.
 word of a later tick before the open tick's last  The word leaves for its partition without waiting for the other streams,
 word                                              and closes the open tick there with an order error. The block goes on.
 word of an earlier tick, or of the current tick   The word leaves for its partition without waiting for the other streams

@@ -401,7 +401,8 @@ A word that does not move its stream's latest tick, a discarded word of a waitin
 stream, holds no stream, although its tick may read as half a period or more past the floor. In its cycle at the port
 it is an excursion: the release tick made in that cycle releases no word and moves no floor. A joined stream's bound
 then returns to its latest tick until the stream takes its next word, so a stream that goes quiet after an order error
-holds the others back for one cycle only. Of two bounds
+holds the others back for one cycle only. Each aligner lowers its ``hit_ready`` on its own compare of the port's word
+with the cap, so such a word whose tick reads as past the cap costs its stream one cycle of ``hit_ready``. Of two bounds
 exactly 32,768 apart, which have not reached each other and release nothing, the lower-numbered stream's is the release
 tick from which the floors start. The other stream is then held until the lower-numbered one has moved on, so the aligner
 takes two such streams in the merger's order.
