@@ -209,6 +209,81 @@ if {$setup_after < $setup_before || ($hold_after < 0 && $hold_after < $hold_befo
 }
 report_slacks setup_edit
 
+# registers far from their leaf buffer
+# The tree's clusters can take registers from both sides of the SRAM band, and a leaf wire across
+# the band is long: in release 2.3's first layout a register 313 um from its leaf buffer read
+# 323 ps of slew at its clock pin at sign-off's typical corner, against 150. A register more than
+# 250 um from its leaf buffer moves to the nearest leaf net of the same tree that lies within half
+# that distance and has fewer than 8 sinks, so that its clock arrives with its new neighbours'.
+proc regroup_far_registers {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} {
+      continue
+    }
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr sinks
+      }
+    }
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] found x y
+      dict set leaves [$net getName] [list $tree $x $y $sinks]
+    }
+  }
+
+  set moves {}
+  dict for {name leaf} $leaves {
+    lassign $leaf tree driver_x driver_y
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal] || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > 250000} {
+        lappend moves [list $iterm $name $tree $x $y $distance]
+      }
+    }
+  }
+
+  set count 0
+  foreach move $moves {
+    lassign $move iterm name tree x y distance
+    set best ""
+    set best_distance [expr {$distance / 2}]
+    dict for {other leaf} $leaves {
+      lassign $leaf other_tree other_x other_y sinks
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other ne $name && $other_tree eq $tree && $sinks < 8 && $other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: [[$iterm getInst] getName] stays on $name, [expr {$distance / 1000}] um from its buffer"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+    puts "eco: [[$iterm getInst] getName] moves from $name, [expr {$distance / 1000}] um from its buffer, to $best, [expr {$best_distance / 1000}] um"
+    incr count
+  }
+  return $count
+}
+
+edit_routed {
+  puts "eco: [regroup_far_registers] registers take a nearer leaf buffer"
+}
+read_extracted
+report_slacks regroup
+
 # limits broken by the reroute
 # A rewired net can go round the SRAM band, where its first route went past it, and the global
 # route moves neighbours of the rewired nets round congestion too: one register output rose
