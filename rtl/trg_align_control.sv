@@ -316,12 +316,12 @@ module trg_align_control (
   //
   // Only a forward move holds: a word that joins, or a joined stream's word of a later tick than
   // its held bound, which takes each forward move, also one that holds, and so is the latest tick
-  // that the stream has started. A discarded word or an order error (an
-  // earlier tick, or one 32,768 on) would read as half a period past the floor, so such a word is
-  // an excursion instead: the release tick made in its cycle at the port releases nothing, and the
-  // floors do not move to it (release_steady low). The bounds are capped for the release tick
-  // without the forward test, which keeps it off the release path, as no release tick made in an
-  // excursion's cycle is used.
+  // that the stream has started. A discarded word or an order error (an earlier tick, or one
+  // 32,768 on) would read as half a period past the floor, so such a word is an excursion instead:
+  // the release tick made in its cycle at the port releases nothing, and the floors do not move to
+  // it (release_steady low). The bounds are capped for the release tick without the forward test,
+  // which keeps that test off the release path, as no release tick made in an excursion's cycle is
+  // used.
   logic [3:0]       bound_before;
   logic [3:0][15:0] capped;
 
@@ -350,11 +350,11 @@ module trg_align_control (
   assign excursion_any = |excursion;
 
   // Bounds 32,768 apart are all selected, and then no tick has been reached by every stream, so
-  // nothing is released until the selected bounds agree. Two selected bounds that differ lie exactly
-  // 32,768 apart, so the agreement is found from the pairs' half-period compares, which run beside
-  // the pairs' order compares and keep the selected bounds' reduction off the release path. The release tick, from which the floors
-  // start, is then the lowest-numbered selected stream's bound, as the merger moves to the
-  // lower-numbered module's of two join ticks 32,768 apart.
+  // nothing is released until the selected bounds agree. Two selected bounds that differ lie
+  // exactly 32,768 apart, so the agreement is found from the pairs' half-period compares, which run
+  // beside the pairs' order compares and keep the selected bounds' reduction off the release path.
+  // The release tick, from which the floors start, is then the lowest-numbered selected stream's
+  // bound, as the merger moves to the lower-numbered module's of two join ticks 32,768 apart.
   logic [15:0] slowest_first;
   logic        slowest_found;
 
