@@ -214,7 +214,9 @@ report_slacks setup_edit
 # the band is long: in release 2.3's first layout a register 313 um from its leaf buffer read
 # 323 ps of slew at its clock pin at sign-off's typical corner, against 150. A register more than
 # 250 um from its leaf buffer moves to the nearest leaf net of the same tree that lies within half
-# that distance and has fewer than 8 sinks, so that its clock arrives with its new neighbours'.
+# that distance, has fewer than 8 sinks and whose buffer's clock arrives within 0.05 ns of its own
+# buffer's: leaf nets also feed clock gates higher up the tree, and a register moved to one of
+# those arrived 1.07 ns before the latest one at the slow corner.
 proc regroup_far_registers {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -233,7 +235,8 @@ proc regroup_far_registers {} {
     }
     if {$driver ne ""} {
       lassign [$driver getAvgXY] found x y
-      dict set leaves [$net getName] [list $tree $x $y $sinks]
+      set arrival [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] arrival_max_rise]
+      dict set leaves [$net getName] [list $tree $x $y $sinks $arrival]
     }
   }
 
@@ -255,12 +258,14 @@ proc regroup_far_registers {} {
   set count 0
   foreach move $moves {
     lassign $move iterm name tree x y distance
+    set arrival [lindex [dict get $leaves $name] 4]
     set best ""
     set best_distance [expr {$distance / 2}]
     dict for {other leaf} $leaves {
-      lassign $leaf other_tree other_x other_y sinks
+      lassign $leaf other_tree other_x other_y sinks other_arrival
       set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-      if {$other ne $name && $other_tree eq $tree && $sinks < 8 && $other_distance < $best_distance} {
+      if {$other ne $name && $other_tree eq $tree && $sinks < 8 && $other_distance < $best_distance
+          && abs($other_arrival - $arrival) <= 0.05} {
         set best $other
         set best_distance $other_distance
       }
