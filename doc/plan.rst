@@ -375,9 +375,9 @@ since the partition closes the open tick only at such a word (section Intake, st
 of an earlier tick than the partition's current tick or of that tick plus 32,768, which the partition takes as of its
 current tick or discards (step 2 and the discard rule). A join word is never such a word. Each aligner follows the
 partition's current tick, and whether it is open, by these rules as its words leave. A lead of up to 6 words over the
-slowest stream passes at one word per cycle. A longer lead
-spills to the SRAM, which is written only while the stream's output is blocked. Once the output may advance, the SRAM is
-read every cycle and the stream's ``hit_ready`` stays low until the spill FIFO is empty. A long lead is thus pushed back
+slowest stream passes at one word per cycle. A longer lead spills to the SRAM, which is written only while the stream's
+output is blocked. Once the output may advance, the SRAM is read every cycle and the stream's ``hit_ready`` stays low
+until the spill FIFO is empty. A long lead is thus pushed back
 into the source and the stream realigns. When the output has been held with the flop FIFO full for 256 cycles, longer than
 any lead that the queues hold takes to pass, the drain ends and the stream takes words into the SRAM again. A source that
 finishes a tick on every stream before it starts the next, while another stream leaves that tick out, therefore still
@@ -395,17 +395,16 @@ started the ticks up to 32,767 past the floor, it takes no word, and its bound m
 is released by the release tick only while it lies within 32,767 ticks past the floor, so a word taken in the cycle in
 which the hold starts waits until the hold ends. Every compare of a released word with the release tick, and of two
 streams' ticks, therefore lies within half the tick period, and words queued across more ticks than that still leave in
-order.
+order. Of two bounds exactly 32,768 apart, which have not reached each other and release nothing, the lower-numbered
+stream's is the release tick from which the floors start. The other stream is then held until the lower-numbered one
+has moved on, so the aligner takes two such streams in the merger's order.
 
 A word that does not move its stream's latest tick, a discarded word of a waiting stream or an order error of a joined
 stream, holds no stream, although its tick may read as half a period or more past the floor. In its cycle at the port
 it is an excursion: the release tick made in that cycle releases no word and moves no floor. A joined stream's bound
 then returns to its latest tick until the stream takes its next word, so a stream that goes quiet after an order error
 holds the others back for one cycle only. Each aligner lowers its ``hit_ready`` on its own compare of the port's word
-with the cap, so such a word whose tick reads as past the cap costs its stream one cycle of ``hit_ready``. Of two bounds
-exactly 32,768 apart, which have not reached each other and release nothing, the lower-numbered stream's is the release
-tick from which the floors start. The other stream is then held until the lower-numbered one has moved on, so the aligner
-takes two such streams in the merger's order.
+with the cap, so such a word whose tick reads as past the cap costs its stream one cycle of ``hit_ready``.
 
 A disabled stream's words are taken and discarded. A write of the control register gives the streams that it newly
 enables one join tick *J*, one later than the latest tick received since reset. The latest tick is set by the first word
