@@ -115,3 +115,5 @@ trg_top/064,trg_top,ccd9df4,ci,,,,,,,,"clean clone, .ci/run (empty HOME) on rele
 trg_top/065,trg_top,c354994,release-defs,,,,,,,,"make release-defs RELEASE=2.1 from the main tree: worktree of c354994, final DEFs rebuilt with release 2.1 clean run sha256 (partition 80dcf2b1, top 0945fa7d)"
 trg_top/066,trg_top,0ea6784,bench,,,,,,,,"issue 36 aligner mends (forward-only hold, excursions, order errors leave at once, floor passes over words behind it, cap not binding before the floor is in use); new parts lagging_join, earlier_word_in_tick, earlier_word_after_tick, half_period_word_in_tick and first_tick_after_reset fail on release 2.2 and pass; 12 bench runs and the parts run alone pass"
 trg_top/067,trg_top,abaa9b1,signoff,0.019,,0.026,,0,722307,37496,"release 2.3 top layout (layouts a to g; a failed global route, b to d missed setup, e and f missed the clock checks), fix stage moves registers far from their leaf clock buffer; work-build sign-off --record: SIGNOFF PASS, 30 checks, mutant survivors 2 9 23 91 99; signoff-own passes but for listed utilization (83.6% top) and RV33; hand-off read-back passes at both corners"
+trg_matcher/038,trg_matcher,194a140,signoff,0.047,,0.018,,0,991014,63841,"clean release run of release 2.3 (fresh clone, empty build and home, make signoff SIGNOFF_FLAGS=--release): partition SIGNOFF PASS, 30 checks; final DEF sha256 80dcf2b1 as release 2.0"
+trg_top/068,trg_top,194a140,signoff,0.019,,0.026,,0,722307,37496,"clean release run of release 2.3: top SIGNOFF PASS, 31 checks incl. record (23 of 23) and mutants; final DEF sha256 44074e5f as the work build (run 067); make signoff-own: flat timing, clocks (skew 0.523 slow), coupling (0.387/0.365), hand-off read-back at both corners pass; utilization and RV33 listed; 82 min"
