@@ -352,7 +352,7 @@ module trg_align_control (
   // Bounds 32,768 apart are all selected, and then no tick has been reached by every stream, so
   // nothing is released until the selected bounds agree. Two selected bounds that differ lie
   // exactly 32,768 apart, so the agreement is found from the pairs' half-period compares, which run
-  // beside the pairs' order compares and keep the selected bounds' reduction off the release path.
+  // beside the pairs' order compares and take the selected bounds' reduction off the release path.
   // The release tick, from which the floors start, is then the lowest-numbered selected stream's
   // bound, as the merger moves to the lower-numbered module's of two join ticks 32,768 apart.
   logic [15:0] slowest_first;
