@@ -31,3 +31,9 @@ hand-off read-back           pass in both modes at both corners
 
 Not run: ``make signoff RELEASE=2.2`` and ``make release-defs RELEASE=2.2``, which build release 2.2 from commit
 4f961ed.
+
+CI's property checks then stopped on commit 194a140: the script that plants the keep survivor for ``make
+formal-align-keep`` counts the word keep in the aligner control to see that nothing inside reads that output, and a
+comment of commit 63f0d7d used it. Commit 19ecf32 rewords the comment. Synthesis of its RTL gives a netlist byte for
+byte equal to the signed-off one, and ``make formal-align-keep`` proves the survivor and fails on the stuck keep again.
+
