@@ -9,7 +9,8 @@ code them (libs.tech/klayout/tech/drc/rule_decks: the filler tables under feol a
 sg13g2_maximal.drc for widths and spaces between fill), with the larger value where the kit's rule
 table (sg13g2_tech_default.json) and its decks disagree, except the fill-to-fill space of Metal2
 and Metal3 (see DENSE_METAL_STAGES). The density limits are those of the kit's
-density.drc.
+density.drc. Metal1 to Metal5 fill is cut back where it would break the minimum fill width or
+fill-to-fill space as sg13g2_maximal.drc measures them (see fill_rules).
 """
 import argparse
 import fnmatch
@@ -152,6 +153,57 @@ def rest_fill(layout, room, fill_space, narrowest, widest):
                       and all(point.x % step == 0 and point.y % step == 0 for point in piece.each_point_hull())])
 
 
+def on_grid_box(layout, box, grow):
+    """The box on the grid outward, grown by at least grow and one step more all round (a touch point
+    gives a box of no area)."""
+    step = um(layout, GRID_UM)
+    grow += step + (-grow) % step
+    return db.Box(box.left - box.left % step - grow, box.bottom - box.bottom % step - grow,
+                  box.right + (-box.right) % step + grow, box.top + (-box.top) % step + grow)
+
+
+def fill_cuts(layout, fill, fill_space, narrowest):
+    """Where fill breaks the kit's fill width or fill-to-fill space rule, the fill to cut away.
+
+    The checks are set as sg13g2_maximal.drc sets MnFil.a1 and MnFil.b: Euclidian distance, edges
+    at 90 degrees or more left out, and touch points counted. Width reads fill merged across touch
+    points, space reads each touching piece on its own. A width conflict is a neck between two
+    corners of one piece: a fill space is cut through it. A space conflict pushes both pieces back
+    by half of what the fill space lacks.
+    """
+    merged = fill.dup()
+    merged.min_coherence = False
+    separate = fill.dup()
+    separate.min_coherence = True
+    space = um(layout, fill_space)
+    cuts = db.Region()
+    for pair in merged.width_check(um(layout, narrowest), False, db.Region.Euclidian).each():
+        cuts.insert(on_grid_box(layout, pair.bbox(), space // 2))
+    for pair in separate.space_check(space, False, db.Region.Euclidian).each():
+        cuts.insert(on_grid_box(layout, pair.bbox(), (space - pair.distance() + 1) // 2))
+    return cuts
+
+
+def fill_rules(layout, fill, fill_space, narrowest, rounds=6):
+    """Fill cut back around each conflict and opened to the narrowest width, until none is left.
+
+    Opening the room to the narrowest width keeps every piece that wide along x and y, but where
+    drawn shapes stand nearly corner to corner it leaves pieces closer than the fill space, or
+    joined by a diagonal neck narrower than the narrowest width. After the last round any piece
+    that still takes part in a conflict is dropped whole.
+    """
+    half = um(layout, narrowest / 2)
+    for _ in range(rounds):
+        cuts = fill_cuts(layout, fill, fill_space, narrowest)
+        if cuts.is_empty():
+            return fill
+        fill = (fill - cuts).sized(-half).sized(half)
+    cuts = fill_cuts(layout, fill, fill_space, narrowest)
+    separate = fill.dup()
+    separate.min_coherence = True
+    return separate.not_interacting(cuts)
+
+
 def metal_fill(job):
     name, settings = job
     layout = load(settings["input"])
@@ -195,6 +247,7 @@ def metal_fill(job):
     placed = staged(layout, allowed, stages, fill_space)
     if not top_metal:
         placed += rest_fill(layout, allowed - placed.sized(um(layout, fill_space)), fill_space, *METAL_WIDTH)
+        placed = fill_rules(layout, placed, fill_space, METAL_WIDTH[0])
     return name, placed
 
 
