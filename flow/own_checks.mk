@@ -143,3 +143,35 @@ utilization-$(1):
 	python3 scripts/own_pending.py $(CHECKS)/utilization/$(1).rpt --key $(1)/utilization --verdict '^utilization [a-z_]+: '
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call level_area_checks,$(level))))
+
+# The kit's filler rules on each level's filled stream (scripts/fill_drc.py). Sign-off's release
+# leaves the kit's extra rules out above 10,000 cells, and the fill width and fill-to-fill space rules
+# are among them: the whole die's fill layers go through the kit's sg13g2_maximal.drc.
+FILL_DRC := $(CHECKS)/fill_drc
+.PHONY: fill-drc $(addprefix fill-drc-,$(CHECK_LEVELS))
+fill-drc: $(addprefix fill-drc-,$(CHECK_LEVELS))
+$(addprefix fill-drc-,$(CHECK_LEVELS)): fill-drc-%:
+	@test -s $(RELEASE_ROOT)/$*/fill/$*.gds || { echo "fill-drc: no filled stream $(RELEASE_ROOT)/$*/fill/$*.gds"; exit 1; }
+	rm -rf $(FILL_DRC)/$*
+	python3 scripts/fill_drc.py --gds $(RELEASE_ROOT)/$*/fill/$*.gds --top $* --out $(FILL_DRC)/$* --threads $(CHECK_THREADS)
+
+# Places where the fill of releases up to 2.3 broke the kit's fill width and fill-to-fill space
+# rules, as x,y in um of each level's own origin: a window of 60 um around each is cut out with every
+# layer and goes through the kit's main deck and sg13g2_maximal.drc.
+FILL_DRC_PLACES_trg_matcher := 12.240,57.330 396.660,247.380 908.640,1069.088 11.550,458.640 366.207,202.230 \
+	874.240,343.560 9.223,35.073 361.200,393.540 1096.560,35.490 12.082,515.967 388.360,361.200 950.880,1183.140 \
+	58.580,266.910 516.225,57.540 966.600,35.800 20.148,176.373 466.127,177.240 20.200,35.800 423.345,462.105 \
+	868.977,669.915 633.602,294.000 1006.010,680.400
+FILL_DRC_PLACES_trg_top := 33.843,1207.290 1006.077,1302.630 2062.130,1454.670 2.400,1222.200 1156.322,1212.120 \
+	2092.830,1335.600 6.480,1260.003 1667.280,1534.680 2218.320,1413.300 30.240,1654.382 1960.800,1411.620 \
+	2218.560,1504.860 23.172,1206.660 1081.443,1666.285 2053.807,1193.640 69.597,1564.500 765.122,1205.190 \
+	1711.678,1667.190 48.960,1648.290 628.320,1541.610 1549.200,1201.410 19.742,1351.530 1061.215,1536.675 \
+	1835.108,1632.435
+fill_drc_comma := ,
+.PHONY: fill-drc-places $(addprefix fill-drc-places-,$(CHECK_LEVELS))
+fill-drc-places: $(addprefix fill-drc-places-,$(CHECK_LEVELS))
+$(addprefix fill-drc-places-,$(CHECK_LEVELS)): fill-drc-places-%:
+	@test -s $(RELEASE_ROOT)/$*/fill/$*.gds || { echo "fill-drc-places: no filled stream $(RELEASE_ROOT)/$*/fill/$*.gds"; exit 1; }
+	rm -rf $(FILL_DRC)/$*_places
+	python3 scripts/fill_drc.py --gds $(RELEASE_ROOT)/$*/fill/$*.gds --top $* --out $(FILL_DRC)/$*_places \
+	  --threads $(CHECK_THREADS) $(foreach place,$(FILL_DRC_PLACES_$*),--window '$(subst $(fill_drc_comma), ,$(place))')
