@@ -9,14 +9,16 @@ rules (M1Fil.a1 to M5Fil.b, AFil and GFil among them) are only in that deck.
 
 Whole die: the fill layers (purpose 22) of every cell, the TRANS marking and PWell:block are
 written flat into a stream of their own, and the kit's sg13g2_maximal.drc runs on it unchanged.
-Each rule of that deck named with 'Fil.' reads only these layers, so it is judged in full this way. Every marker of a rule named with 'Fil.' fails the
-check; the deck's other rules read layers that this stream leaves out, so their markers are listed
-and not judged. A report without the filler rules, or a deck that stops, fails.
+Each of that deck's 30 rules named with 'Fil.' reads only these layers, so it is judged in full
+this way, and any of its markers fails the check. The deck's other rules read layers that this
+stream leaves out, so their markers are listed and not judged. A report that lacks one of the 30
+filler rules, or a deck that stops, fails.
 
 Windows (--window, centres in um): each window of --size um is cut out of the stream with every
 layer, and the kit's run_drc.py runs its main deck and sg13g2_maximal.drc on it (density left out,
-as a window is not the die), --threads windows at a time. A marker that comes within --margin um of the cut is listed apart, as
-the cut itself makes shapes narrow and leaves taps and neighbours out; every other marker fails.
+as a window is not the die), --threads windows at a time. A marker that comes within --margin um
+of the cut is listed apart, as the cut itself makes shapes narrow and leaves taps and neighbours
+out; every other marker fails.
 """
 import argparse
 import multiprocessing
@@ -35,8 +37,10 @@ FILL_PURPOSE = 22
 FILL_LAYERS = [1, 5, 8, 10, 30, 50, 67, 126, 134]   # Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2
 TRANS, PWELL_BLOCK = (26, 0), (46, 21)
 FILLER_RULE = re.compile(r"Fil\.")
-# rules the whole-die check must find in the deck's report, or it fails
-EXPECTED = [f"M{n}Fil.{rule}" for n in range(1, 6) for rule in ("a1", "b")]
+# the filler rules that the whole-die check must find in the deck's report, or it fails
+EXPECTED = (["AFil.a", "AFil.a1", "AFil.b", "AFil.i", "GFil.a", "GFil.b", "GFil.c", "GFil.f", "GFil.j"]
+            + [f"M{n}Fil.{rule}" for n in range(1, 6) for rule in ("a1", "b", "d")]
+            + [f"TM{n}Fil.{rule}" for n in (1, 2) for rule in ("a", "b", "d")])
 
 
 def markers(report):
