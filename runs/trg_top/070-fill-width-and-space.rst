@@ -51,3 +51,12 @@ piece alone lost slightly more than cutting half of it from each.
   ``sg13g2_maximal.drc`` (about 4 and 11 minutes, six windows at a time). Markers within 8 um of a cut are listed apart.
 * ``signoff run signoff/trg_matcher.toml --only drc``: the drc check passes on the mended partition stream, the kit's
   density rules included (SIGNOFF PARTIAL, 1 passed).
+
+The kit's extra rules over the partition's whole die
+----------------------------------------------------
+
+A copy of ``signoff/trg_matcher.toml`` with ``extra_rules = true``, kept out of the tree, ran ``signoff run ... --only
+drc -j 4`` on the work build's mended partition stream, outside a release, so that sign-off ran the kit's extra rules
+too. The drc check passed, 3 of 3 items, in 1,311 s (SIGNOFF PARTIAL, 1 passed), with no note that extra rules were
+left out. The kit's main deck and extra rules, filler rules among them, find nothing in the partition's stream outside
+the SRAMs, which sign-off takes as the kit's black boxes.
