@@ -37,3 +37,10 @@ fill-drc-places              pass in all 46 windows (22 partition, 24 top), the 
 
 Not run: ``make signoff RELEASE=2.3`` and ``make release-defs RELEASE=2.3``, which build release 2.3 from commit
 194a140.
+
+After the run, a copy of ``signoff/trg_top.toml`` with ``extra_rules = true``, kept out of the tree, ran ``signoff run
+... --only drc -j 8`` in the same clone and build folder, outside a release, so that sign-off ran the kit's extra rules
+on the top's release stream too. The drc check passed, 3 of 3 items, in 2,058 s (SIGNOFF PARTIAL, 1 passed), with the
+partition taken as a black box that passed in that run's partition sign-off, and the SRAMs as the kit's. With the
+partition's own run of run trg_top/070, on a stream from the same script and final stream, the kit's main deck and
+extra rules have now been run over both levels outside the SRAMs.
