@@ -236,8 +236,12 @@ module trg_align_control (
 
   // release tick, the slowest tick started by the streams that take part; the bounds are stale
   // in the cycle after a write or after the first join sets the join tick, so nothing is
-  // released from them then. A waiting stream's bound is loaded from join_previous in its first
-  // cycle of waiting and then held, so that a write for other streams does not move it.
+  // released from them then. A waiting stream's held bound is the tick before its own join tick:
+  // it is loaded from join_previous in the stream's first cycle of waiting, and again from the
+  // stream's join tick in each later cycle in which no word joins it and it is not held. A write
+  // for other streams does not move it, and a stream that takes its first word in the cycle of
+  // the first join, while its bound is not yet valid and join_previous not yet set, has it from
+  // the next cycle on.
   logic [3:0][15:0] bound;
   logic [3:0][15:0] bound_held;
   logic [3:0]       hold;
@@ -295,6 +299,8 @@ module trg_align_control (
           bound_held[s] <= join_previous;
         end else if (hold[s] || (following[s] && advances[s])) begin
           bound_held[s] <= bound[s];
+        end else if (waiting[s]) begin
+          bound_held[s] <= stream_join_tick[s] - 1'b1;
         end
         bound_valid[s] <= enabled[s] & (bound_follows[s] | (waiting[s] & join_set));
       end
