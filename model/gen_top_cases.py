@@ -2667,6 +2667,88 @@ def lagging_join(case, frame):
     lagging_round(case, frame, rng, 0x1, 0xF, [0, 1, 2], [3], behind=4)
 
 
+def first_join_round(case, frame, rng, x, ctrl, early, behind, pause=None, free=False):
+    # CTRL is written before any word. The early streams take their first words, of tick X, in one cycle, and
+    # each lagging stream takes its first in the next, the cycle in which the early words at their ports set
+    # J = X. A lagging stream's first four words are of the one or two ticks before X; its source then pauses
+    # while the early ones go on, and all carry up to X + 20 as fast as their ready lets them, from X + 1 on
+    # with gaps where free. Every tick carries a crossing on at least one stream.
+    streams = list(early) + list(behind)
+    crossed = [{streams[i % len(streams)]} | {s for s in streams if rng.random() < 0.4} for i in range(21)]
+
+    def tick(s, i):
+        t = (x + i) & 0xFFFF
+        if s in crossed[i]:
+            return frame.tick(rng, t, crossings=1, extra=0)
+        return frame.tick(rng, t, crossings=0, extra=rng.randint(1, 2))
+
+    def free_from_here(s):
+        if free:
+            case.stream_seed(s, rng.getrandbits(32))
+            case.stream_gap(s, 10)
+            case.stream_withdraw(s, 3)
+
+    restart(case, rng.randint(1, 3), streams=ctrl)
+    for s in range(4):
+        case.stream_gap(s, 0)
+        case.stream_withdraw(s, 0)
+    assert case.model.pending_join
+    before = len(case.model.primitives)
+    start = case.gate
+    point = case.new_barrier()
+    for s in range(4):
+        case.stream_align(s, point)
+
+    # first words. The early sources take X + 1 from the first cycle of the lagging ones' pause, so that a
+    # pause of 8 cycles holds their words of X + 1 and X + 2.
+    for s in early:
+        words = tick(s, 0)
+        case.stream_words(s, words)
+        case.stream_idle(s, 5 - len(words))
+    for s, count in behind.items():
+        words = [w for i in range(count, 0, -1)
+                 for w in frame.tick(rng, (x - i) & 0xFFFF, crossings=0, extra=4 // count)]
+        assert len(words) == 4
+        case.stream_idle(s, 1)
+        case.stream_words(s, words)
+        case.stream_idle(s, pause or rng.randint(3, 8))
+    assert case.model.join_register == (1 << 16) | x
+
+    for s in early:
+        free_from_here(s)
+        case.stream_words(s, [w for i in range(1, 21) for w in tick(s, i)])
+    for s in behind:
+        free_from_here(s)
+        case.stream_words(s, [w for i in range(21) for w in tick(s, i)])
+    case.model.merge()
+    assert case.model.module_join == [x if ctrl >> s & 1 else None for s in range(4)]
+    assert [p >> 16 for p in case.model.primitives[before:]] == [(x + i) & 0xFFFF for i in range(21)]
+    case.gate = case.new_barrier()
+    for s in range(4):
+        case.stream_barrier(s, case.gate)
+    case.release(start)
+    wait_round(case)
+    case.read(ADDR_JOIN)
+    case.read(ADDR_DISCARDED)
+    for s in streams:
+        case.read_partition(s, ADDR_WORDS)
+
+
+def lagging_first_join(case, frame):
+    # streams enabled before any word, whose lagging sources offer their first words of ticks before J in the
+    # cycle in which J is set: stream 1 one tick behind at X = 7,593, the roles swapped, X of 32,769 or more with
+    # stream 0 taking X + 1 and X + 2 during stream 1's pause, stream 1 two ticks behind, and with CTRL 0xF free
+    # sources with streams 0 and 2 early and streams 1 and 3 one or two ticks behind, at a low X and at 48,418
+    rng = random.Random(2722)
+    frame = frame_of_24(case, frame)
+    first_join_round(case, frame, rng, 7593, 0x3, [0], {1: 1})
+    first_join_round(case, frame, rng, rng.randint(2, 32768), 0x3, [1], {0: 1})
+    first_join_round(case, frame, rng, rng.randint(32769, 65535), 0x3, [0], {1: 1}, pause=8)
+    first_join_round(case, frame, rng, rng.randint(2, 32768), 0x3, [0], {1: 2})
+    first_join_round(case, frame, rng, rng.randint(2, 32768), 0xF, [0, 2], {1: 2, 3: 1}, free=True)
+    first_join_round(case, frame, rng, 48418, 0xF, [0, 2], {1: 1, 3: 2}, free=True)
+
+
 def later_word_in_tick(case, frame):
     # sources that start each tick on every stream in the same cycle once all have finished the one before, with
     # 60 to 74 hits a tick on any channel. In the first tick one hit word of one stream carries a tick eight on,
@@ -2910,11 +2992,11 @@ def cut_reads(case, late_cycles=2):
     case.op(OP_CUT_VERDICT)
 
 
-# lagging_join, earlier_word_in_tick, earlier_word_after_tick and half_period_word_in_tick add about 70,000
-# cycles to the run, a second or so, so they run here
+# lagging_join, lagging_first_join, earlier_word_in_tick, earlier_word_after_tick and half_period_word_in_tick
+# add about 40,000 cycles to the run, some 3.5 s in sign-off, so they run here
 SPARSE_PARTS = [free_sources, aligned_sources, restart_far, stalled_far, random_far, left_out_pause, left_out_open_tick,
                 left_out_after_order_error, early_past_hold, far_slow_stream, held_drain, half_period_join,
-                later_word_in_tick, lagging_join, earlier_word_in_tick, earlier_word_after_tick,
+                later_word_in_tick, lagging_join, lagging_first_join, earlier_word_in_tick, earlier_word_after_tick,
                 half_period_word_in_tick]
 
 # parts that run alone and not in the bench's runs, further cases of design review rows RV37 to RV41;
