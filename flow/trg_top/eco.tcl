@@ -247,6 +247,11 @@ proc regroup_far_registers {} {
       if {[$iterm isOutputSignal] || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
+
+      # spare flops are dont_touch, and the database refuses to rewire them
+      if {[[$iterm getInst] isDoNotTouch]} {
+        continue
+      }
       lassign [$iterm getAvgXY] found x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance > 250000} {
