@@ -429,10 +429,11 @@ A stream counts as having started the tick of the word that joins it from the cy
 port, as a joined stream does for every word. For a stream without a *J* that is its first word. A waiting stream's
 bound takes the tick of each word as it is taken, without a compare with its *J* on the hit port's path. A word that
 turns out not to join is an excursion for its one cycle at the port, and the bound returns to the tick before *J* as the
-word is discarded. No release is computed in the cycle in which a stream without a *J* takes
-its first word, nor in the cycle of a first join that leaves a stream waiting, since those streams' bounds are valid
-only a cycle later (review rows RV32 and RV35). The first tick after a join thus leaves for the partitions 3 cycles
-after its words arrive, as every other tick does.
+word is discarded. Between words a waiting stream's bound is the tick before its own *J*, whether a write or another
+stream's first word gave it that *J*, and also when the stream took its first word in the cycle in which *J* was set.
+No release is computed in the cycle in which a stream without a *J* takes its first word, nor in the cycle of a first
+join that leaves a stream waiting, since those streams' bounds are valid only a cycle later (review rows RV32 and RV35).
+The first tick after a join thus leaves for the partitions 3 cycles after its words arrive, as every other tick does.
 
 Merger
 ~~~~~~
