@@ -236,12 +236,11 @@ module trg_align_control (
 
   // release tick, the slowest tick started by the streams that take part; the bounds are stale
   // in the cycle after a write or after the first join sets the join tick, so nothing is
-  // released from them then. A waiting stream's held bound is the tick before its own join tick:
-  // it is loaded from join_previous in the stream's first cycle of waiting, and again from the
-  // stream's join tick in each later cycle in which no word joins it and it is not held. A write
-  // for other streams does not move it, and a stream that takes its first word in the cycle of
-  // the first join, while its bound is not yet valid and join_previous not yet set, has it from
-  // the next cycle on.
+  // released from them then. A waiting stream's held bound is the tick before its own join tick,
+  // which join_previous holds in the stream's first cycle of waiting, whichever join gave it.
+  // It is loaded then, also when the bound is already valid because the stream took its first
+  // word in the cycle of the first join, and held after, so that a write for other streams
+  // does not move it.
   logic [3:0][15:0] bound;
   logic [3:0][15:0] bound_held;
   logic [3:0]       hold;
@@ -280,6 +279,7 @@ module trg_align_control (
   // next word, so that a stream that goes quiet after an order error holds nothing back.
   logic [3:0] parked;
   logic [3:0] parking;
+  logic [3:0] waited;
 
   assign parking = (excursion | parked) & ~taking;
 
@@ -288,10 +288,12 @@ module trg_align_control (
       bound_held <= '0;
       following <= '0;
       parked <= '0;
+      waited <= '0;
       bound_valid <= '0;
       bound_stale <= 1'b0;
     end else begin
       bound_stale <= ctrl_write | (first_join & (|(waiting_first & ~first_candidates)));
+      waited <= waiting;
       for (int s = 0; s < 4; s++) begin
         following[s] <= bound_follows[s] & ~hold[s] & ~parking[s];
         parked[s] <= parking[s] & enabled[s];
@@ -299,8 +301,8 @@ module trg_align_control (
           bound_held[s] <= join_previous;
         end else if (hold[s] || (following[s] && advances[s])) begin
           bound_held[s] <= bound[s];
-        end else if (waiting[s]) begin
-          bound_held[s] <= stream_join_tick[s] - 1'b1;
+        end else if (waiting[s] && !waited[s]) begin
+          bound_held[s] <= join_previous;
         end
         bound_valid[s] <= enabled[s] & (bound_follows[s] | (waiting[s] & join_set));
       end
