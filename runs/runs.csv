@@ -122,4 +122,4 @@ trg_top/070,trg_top,b7012d0,fill,,,,,,,,"fill width and space (work build rebuil
 trg_matcher/039,trg_matcher,898d87e,signoff,0.047,,0.018,,0,991014,63841,"clean release run of release 2.4 (fresh clone, empty build and home, make signoff SIGNOFF_FLAGS=--release): partition SIGNOFF PASS, 30 checks; final DEF sha256 80dcf2b1 as release 2.0; mended fill, Metal2 35.01%"
 trg_top/071,trg_top,898d87e,signoff,0.019,,0.026,,0,722307,37496,"clean release run of release 2.4: top SIGNOFF PASS, 31 checks incl. record (23 of 23) and mutants; final DEF sha256 44074e5f as release 2.3; make signoff-own: flat timing, clocks, coupling, hand-off read-back, fill-drc and fill-drc-places (46 windows) pass; utilization and RV33 listed; 81 min"
 trg_top/072,trg_top,462c6ea,ci,,,,,,,,"clean clone, .ci/run (empty HOME) on release 2.4: every check passed in 1346 s; top bench, coverage and mutants 1249 s, top layout 627 s, the top's checks with its filled stream and fill-drc 336 s; fill-drc passes at both levels"
-trg_top/073,trg_top,a4b416f,rtl,,,,,,,,"held bound of a waiting stream at the first join (b9c51d5): new part lagging_first_join in the rejoin run, six rounds; all stop the block on the aligner control of 273c730 (rejoin run fails, 1433 of 1631 primitives; other runs pass) and pass on b9c51d5; sign-off bench 16 of 16, 79 s; model tests pass"
+trg_top/073,trg_top,a4b416f,rtl,,,,,,,,"held bound of a waiting stream at the first join, loaded from join_previous in its first cycle of waiting (aad31dd; first form b9c51d5): new part lagging_first_join in the rejoin run, six rounds; all stop the block on the aligner control of 273c730 (rejoin run fails, 1433 of 1631 primitives; other runs pass) and pass on b9c51d5; sign-off bench 16 of 16 on both forms; model tests pass"

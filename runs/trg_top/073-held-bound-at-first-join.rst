@@ -16,12 +16,18 @@ more the release tick and the floor passed *J* - 1, and the stream's word of *J*
 Fix
 ---
 
-Commit b9c51d5 loads a waiting stream's held bound from its own join tick less one in every cycle in which no word
-joins the stream and it is not held, after the first cycle's load from ``join_previous``. A waiting stream's *J* does
-not change until it joins, whichever event set it, so the held bound is right from the stream's second valid cycle.
-A hold cannot start before then, since ``floor_ready`` needs two valid cycles. The mend covers every way in which a
-waiting stream's held bound could differ from the tick before its *J*, not only the first join. Synthesis gives 24,866
-cells against release 2.4's 24,785.
+Commit aad31dd loads a waiting stream's held bound from ``join_previous`` in the stream's first cycle of waiting, also
+where its bound is already valid, unless a word joins the stream in that cycle. A registered copy of the waiting flags
+(``waited``) marks that cycle. The join that gives a stream its *J*, a write or another stream's first word, sets
+``join_previous`` to the tick before that *J* in the same cycle, so in the stream's first cycle of waiting it holds
+exactly the stream's *J* - 1. The held bound then stays until the stream joins, since a hold cannot start before the
+bound has been valid for two cycles and a discarded word does not load it. This covers every way in which a waiting
+stream's held bound could miss the tick before its *J*, not only the first join. Synthesis gives 24,631 cells against
+release 2.4's 24,785.
+
+The first form of the mend, commit b9c51d5, loaded the held bound from the stream's own join tick less one in every cycle
+of waiting. It passed the same bench, but it put a 16-bit decrement of each join-tick register into the held bounds'
+next state (24,866 cells), and its layouts read -0.169 and -0.241 ns of setup at sign-off (run trg_top/074).
 
 Test
 ----
@@ -39,7 +45,7 @@ early streams take their first word at an edge, and at the next the lagging stre
 is made, and the lagging stream's held bound then reads 0. Each round was also run alone as a case of its own.
 
 =========================================== ===================================== ===========
-round                                       aligner control of commit 273c730     commit b9c51d5
+round                                       aligner control of commit 273c730     first form b9c51d5
 =========================================== ===================================== ===========
 stream 1 one tick behind, *X* = 7,593       stops, ``hit1_ready`` low for good    pass
 the roles swapped                           stops, ``hit0_ready`` low for good    pass
@@ -56,7 +62,9 @@ lock,design,bench -j 6`` on a copy of the tree with commit 273c730's aligner con
 primitives taken of 1,631 expected, at the first round), and the other eleven runs passed. The earlier rejoin cases pass
 on that RTL. On commit a4b416f all twelve runs pass (bench 16 of 16) in 79 s, with the figures
 ``bench_hits_per_tick=75``, 19 cycles to the primitive, 23 for a crowded tick and in cases RV25 to RV27 and RV29, and
-19 in RV28. ``python3 -m pytest -q model`` passes (30 tests).
+19 in RV28. ``python3 -m pytest -q model`` passes (30 tests). With the final mend's aligner control (the RTL of commit
+aad31dd), the same bench run passes all twelve runs again, 16 of 16, with the same figures. Its rounds were not run
+alone as cases of their own.
 
 Not checked
 -----------
