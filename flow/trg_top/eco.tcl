@@ -177,35 +177,157 @@ proc skew_late_gates {} {
   return $count
 }
 
+# A clock gate whose enable comes late takes a delay cell ahead of its clock pin where its
+# registers' outputs have time to spare: a delay cell where they have 0.4 ns, a buffer of about
+# 0.15 ns where they have 0.25 ns. The tree balances a gate's registers, so the gate's own
+# clock pin sits 0.7 to 1.3 ns ahead of them, and an enable that crosses the die misses there
+# first: on a layout of release 2.5 the merger's input gates missed by up to 0.16 ns on the fix
+# stage's extraction, with their registers' outputs 0.5 ns and more to spare. The cell moves the
+# gate's registers too, which the skew check after this stage bounds.
+proc delay_early_gates {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [get_property [get_pins [$inst getName]/GATE] slack_max]
+    if {$enable eq "" || $enable >= 0} {
+      continue
+    }
+    set data_out 1e9
+    foreach pin [get_fanout -from [get_pins [$inst getName]/GCLK] -endpoints_only] {
+      set slack [get_property [get_pins [get_name [$pin instance]]/Q] slack_max]
+      if {$slack ne "" && $slack < $data_out} {
+        set data_out $slack
+      }
+    }
+    if {$data_out > 0.4} {
+      set cell sg13g2_dlygate4sd1_1
+    } elseif {$data_out > 0.25} {
+      set cell sg13g2_buf_2
+    } else {
+      puts "eco: no cell ahead of [$inst getName], its enable [format %.3f $enable] ns, its registers' outputs [format %.3f $data_out] ns"
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/CLK] \
+      -buffer_name clk_gate_late_$count -net_name clk_gate_late_$count
+    puts "eco: $cell ahead of [$inst getName], its enable [format %.3f $enable] ns, its registers' outputs [format %.3f $data_out] ns"
+    incr count
+  }
+  return $count
+}
+
+# The delay cells move registers' clocks, and the fix stage is run again without them where the
+# project's clock report then finds the skew over its limit (SKEW_CELLS=0).
+set skew_cells [expr {![info exists ::env(SKEW_CELLS)] || $::env(SKEW_CELLS)}]
+
 edit_routed {
   source flow/trg_top/diodes.tcl
   puts "eco: [protect_gates eco_antenna] antenna diodes at the partitions and input ports"
   with_scan_ports_free { repair_design -case_ports }
-  puts "eco: [skew_late_gates] clock gates take a delay cell"
+  if {$skew_cells} {
+    puts "eco: [skew_late_gates] clock gates take a delay cell"
+    puts "eco: [delay_early_gates] clock gates take a delay cell ahead"
+  } else {
+    puts "eco: no delay cells at the clock gates"
+  }
   repair_timing -hold -hold_margin 0.02 -hold_missed_only
 }
 read_extracted
 report_slacks edit
 
+# weak drivers of long wires on late paths
+# A buffer or inverter of size 1 to 4 on a late path whose output slews over 0.8 ns drives a long
+# wire, and takes the size 8 in an edit of its own. The larger inputs load other paths a little,
+# so the edit is kept where extraction then reads less negative slack in all and the worst slack
+# no more than 0.01 ns worse.
+# On a layout of release 2.5 an input of the hit port reached its port register through a
+# sg13g2_buf_1 and a sg13g2_buf_2 with 1.0 ns of slew each, and missed by 0.10 ns at sign-off,
+# where the repairs, which price whole paths, had left them.
+set weak {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)_[124]$} [[$inst getMaster] getName] -> kind]} {
+    continue
+  }
+  set output [get_pins [$inst getName]/[expr {$kind eq "buf" ? "X" : "Y"}]]
+  set slack [get_property $output slack_max]
+  set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+  if {$slack ne "" && $slack < 0 && $slew > 0.8} {
+    lappend weak [$inst getName] sg13g2_${kind}_8
+  }
+}
+puts "eco: [expr {[llength $weak] / 2}] weak drivers on late paths, [join $weak { }]"
+if {[llength $weak]} {
+  set setup_before [sta::worst_slack -max]
+  set total_before [sta::total_negative_slack -max]
+  set hold_before [sta::worst_slack -min]
+  try_begin
+  edit_routed {
+    foreach {name master} $weak {
+      [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  read_extracted
+  set setup_after [sta::worst_slack -max]
+  set total_after [sta::total_negative_slack -max]
+  set hold_after [sta::worst_slack -min]
+  puts "eco: weak drivers sized up, setup [format %.3f $setup_after] ns and [format %.3f $total_after] ns in all,\
+    against [format %.3f $setup_before] and [format %.3f $total_before] ns"
+  if {$setup_after < $setup_before - 0.01 || $total_after < $total_before || ($hold_after < 0 && $hold_after < $hold_before)} {
+    try_end 1
+    read_extracted
+    puts "eco: weak drivers taken back"
+  } else {
+    try_end 0
+  }
+}
+report_slacks drivers
+
 # Setup is repaired in an edit of its own, which is taken back if the setup or hold slack that
 # extraction reads after it is worse than before. The repair takes out the detailed wires of
-# every net that it changes, and once changed a few cells for no gain, which left 2,019 nets to
-# route again and took the slow corner from -0.076 to -0.626 ns.
+# every net that it tries, also where it takes the try back: on release 2.3 it left 2,019 nets
+# to route again for a few cells and took the slow corner from -0.076 to -0.626 ns, and on a
+# layout of release 2.5 it resized six cells and took out the wires of 1,923 nets, which read
+# 0.07 ns worse routed again. The repair therefore sizes cells alone, in a trial that is taken
+# back, and the edit then gives the chosen cells their new sizes, so that only their own nets
+# are routed again.
+set block [ord::get_db_block]
+set sizes_before {}
+foreach inst [$block getInsts] {
+  dict set sizes_before [$inst getName] [[$inst getMaster] getName]
+}
+try_begin
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -sequence size
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name [[$inst getMaster] getName]
+  }
+}
+try_end 1
+read_extracted
+puts "eco: the setup repair resizes [expr {[llength $resized] / 2}] cells, [join $resized { }]"
+
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-try_begin
-edit_routed {
-  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
-}
-read_extracted
-set setup_after [sta::worst_slack -max]
-set hold_after [sta::worst_slack -min]
-if {$setup_after < $setup_before || ($hold_after < 0 && $hold_after < $hold_before)} {
-  try_end 1
+if {[llength $resized]} {
+  try_begin
+  edit_routed {
+    foreach {name master} $resized {
+      [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
   read_extracted
-  puts "eco: setup edit taken back, setup [format %.3f $setup_after] against [format %.3f $setup_before] ns"
-} else {
-  try_end 0
+  set setup_after [sta::worst_slack -max]
+  set hold_after [sta::worst_slack -min]
+  if {$setup_after < $setup_before || ($hold_after < 0 && $hold_after < $hold_before)} {
+    try_end 1
+    read_extracted
+    puts "eco: setup edit taken back, setup [format %.3f $setup_after] against [format %.3f $setup_before] ns"
+  } else {
+    try_end 0
+  }
 }
 report_slacks setup_edit
 

@@ -95,14 +95,24 @@ $(TOP)/repair/repair.odb: $(TOP)/repair/inputs.sha
 TOP_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 $(TOP)/final/inputs.sha: $(TOP)/repair/repair.odb force
-	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF) $(TOP_RCX_RULES) $(TOP_SCRIPTS),THREADS CORNERS)
+	$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) $(TOP_MATCHER_LIBS) $(TOP_MATCHER_LEF) $(TOP_RCX_RULES) $(TOP_SCRIPTS) \
+	  scripts/clock_report.tcl,THREADS CORNERS)
 
+# The fix stage's delay cells at the clock gates move registers' clocks, so the clock report
+# checks the skew after it, and where that is over its limit the stage runs again without them.
 $(TOP)/final/trg_top.def: $(TOP)/final/inputs.sha
 	mkdir -p $(TOP)/route
 	env $(TOP_SETTINGS) INPUT=$(TOP)/repair/repair.odb SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) OUT=$(TOP)/route \
 	$(LAYOUT) -log $(TOP)/route/route.log flow/trg_top/route.tcl
 	env $(TOP_SETTINGS) INPUT=$(TOP)/route/trg_top.odb SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
 	$(LAYOUT) -log $(@D)/eco.log flow/trg_top/eco.tcl
+	env $(TOP_SETTINGS) CLOCK_DB=$(@D)/trg_top.odb SDC=$(TOP_FLOW_SDC) VIEW_CORNER=slow \
+	$(LAYOUT) -log $(@D)/clock_check.log scripts/clock_report.tcl || true
+	@grep -q '^\(PASS\|FAIL\)  skew' $(@D)/clock_check.log || { echo "route: the clock report gave no skew"; rm -f $@; exit 1; }
+	if grep -q '^FAIL  skew' $(@D)/clock_check.log; then \
+	  env $(TOP_SETTINGS) INPUT=$(TOP)/route/trg_top.odb SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) RCX_RULES=$(TOP_RCX_RULES) \
+	  OUT=$(@D) SKEW_CELLS=0 $(LAYOUT) -log $(@D)/eco.log flow/trg_top/eco.tcl; \
+	fi
 	env $(TOP_SETTINGS) DEF=$@ MATCHER_LEF=$(TOP_MATCHER_LEF) RCX_RULES=$(TOP_RCX_RULES) OUT=$(@D) \
 	openroad -no_splash -exit -threads $(THREADS) -log $(@D)/spef.log flow/trg_top/spef.tcl || { rm -f $@; exit 1; }
 	@for file in $@ $(@D)/trg_top.v $(foreach corner,$(VIEW_CORNERS),$(@D)/trg_top_$(corner).spef); do \
