@@ -35,9 +35,9 @@ report_slacks global_route
 # Hold waits for extracted wires, as the global routes' estimate called for 528 hold cells
 # where extraction found no miss.
 # The repair keeps 0.3 ns in hand, as the estimate on global routes runs ahead of the wires that
-# follow: on the first layouts of release 2.5 it read +0.05 ns at the repair's end, -0.35 to
-# -1.22 ns once the changed nets were routed again, and -0.29 to -0.38 ns on extracted wires
-# after the route's own repair.
+# follow: on the first layouts of release 2.5 it read +0.17 to +0.32 ns at the repair's end,
+# -0.35 to -1.22 ns once the changed nets were routed again, and -0.29 to -0.38 ns on extracted
+# wires after the route's own repair.
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -skip_last_gasp -setup_margin 0.3
