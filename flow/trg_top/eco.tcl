@@ -416,6 +416,106 @@ edit_routed {
 read_extracted
 report_slacks regroup
 
+# TopMetal1 pieces of one net closer than the layer's spacing
+# The router joins two TopMetal1 pieces of a net through Metal5 where they run closer than
+# TopMetal1's spacing, which its own check passes and sign-off's routing check does not: on the
+# layout of release 2.5 two pieces of a record bank output ran 0.64 um apart. Such a net is routed
+# again with Metal5 as its top layer. A piece is taken as the wire's path widened by half the
+# layer's width, pieces that touch are joined, and two pieces of different groups count where they
+# run side by side, closer than the spacing across their length. Pieces end to end on one track
+# are joined by their vias' pads. Nets with a non-default rule, whose wires are wider, are left to
+# the router.
+proc top_metal_gaps {} {
+  set layer [[[ord::get_db] getTech] findLayer TopMetal1]
+  set half [expr {[$layer getWidth] / 2}]
+  set spacing [$layer getSpacing]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set pieces {}
+    set last ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+        set last ""
+        continue
+      }
+      if {[[$decoder getLayer] getName] ne "TopMetal1"} {
+        set last ""
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if {$last ne ""} {
+        lassign $last x0 y0
+        lappend pieces [list [expr {min($x, $x0) - $half}] [expr {min($y, $y0) - $half}] \
+          [expr {max($x, $x0) + $half}] [expr {max($y, $y0) + $half}]]
+      }
+      set last [list $x $y]
+    }
+    $decoder -delete
+
+    # pieces that touch are joined on the layer, and only pieces of different groups count
+    set count [llength $pieces]
+    set group {}
+    for {set i 0} {$i < $count} {incr i} {
+      lappend group $i
+    }
+    set gaps {}
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $pieces $i] ax0 ay0 ax1 ay1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $pieces $j] bx0 by0 bx1 by1
+        set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+        set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        if {$dx <= 0 && $dy <= 0} {
+          set from [lindex $group $j]
+          set to [lindex $group $i]
+          set group [lmap g $group { expr {$g == $from ? $to : $g} }]
+        } elseif {$dx > 0 && $dy <= 0 && $dx < $spacing && $ay1 - $ay0 > $ax1 - $ax0 && $by1 - $by0 > $bx1 - $bx0} {
+          lappend gaps $i $j
+        } elseif {$dy > 0 && $dx <= 0 && $dy < $spacing && $ax1 - $ax0 > $ay1 - $ay0 && $bx1 - $bx0 > $by1 - $by0} {
+          lappend gaps $i $j
+        }
+      }
+    }
+    foreach {i j} $gaps {
+      if {[lindex $group $i] != [lindex $group $j]} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set gaps [top_metal_gaps]
+puts "eco: [llength $gaps] nets with TopMetal1 pieces closer than its spacing, [lmap net $gaps { $net getName }]"
+if {[llength $gaps]} {
+  global_route -start_incremental
+  foreach net $gaps {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-Metal5
+  global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set held {}
+  foreach name {clk clk_bar_west clk_bar_east} {
+    set net [$block findNet $name]
+    $net setSpecial
+    lappend held $net
+  }
+  detailed_route -output_drc $::env(OUT)/eco_drc.rpt
+  foreach net $held {
+    $net clearSpecial
+  }
+  read_extracted
+  puts "eco: [llength [top_metal_gaps]] nets with TopMetal1 pieces closer than its spacing after the reroute"
+}
+report_slacks top_metal
+
 # limits broken by the reroute
 # A rewired net can go round the SRAM band, where its first route went past it, and the global
 # route moves neighbours of the rewired nets round congestion too: one register output rose
