@@ -1,16 +1,17 @@
-# Release 2.4 is built from this tree. The signed-off releases are built from their own commits.
-RELEASE ?= 2.4
+# Release 2.5 is built from this tree. The signed-off releases are built from their own commits.
+RELEASE ?= 2.5
 RELEASE_COMMIT_1.0 := 705ff15a0a02d27dcbc94fdb0dfc2ca4b2b1e41e
 RELEASE_COMMIT_1.1 := bf65f4d8e0d1fe01c615e8c2fdd519ae9cb34cae
 RELEASE_COMMIT_2.0 := c6b46e6516c2eeca1797b76bd6c0efe2a4323f29
 RELEASE_COMMIT_2.1 := c35499485a1f9b7fe6c029854ff771355a3c3b76
 RELEASE_COMMIT_2.2 := 4f961edd0e5228718b50e2872d018948d6d5e4a2
 RELEASE_COMMIT_2.3 := 194a140f3ce42d7072dacefd6c08f04fc61ac8d0
-ifeq ($(filter 2.4 2.3 2.2 2.1 2.0 1.0 1.1,$(RELEASE)),)
-$(error RELEASE is 2.4, 2.3, 2.2, 2.1, 2.0, 1.0 or 1.1, not $(RELEASE))
+RELEASE_COMMIT_2.4 := 898d87ea4098e80462aa4570ed7a670f4c840b74
+ifeq ($(filter 2.5 2.4 2.3 2.2 2.1 2.0 1.0 1.1,$(RELEASE)),)
+$(error RELEASE is 2.5, 2.4, 2.3, 2.2, 2.1, 2.0, 1.0 or 1.1, not $(RELEASE))
 endif
 
-# Release 2.4 is built from this tree: release 2.0's partition, as its RTL is unchanged, and a top
+# Release 2.5 is built from this tree: release 2.0's partition, as its RTL is unchanged, and a top
 # laid out from this tree's RTL by the top's flow, both filled by this tree's fill script.
 TOP_SIGNOFF := signoff/trg_top.toml
 TOP_LAYOUT := build/trg_top
@@ -128,13 +129,13 @@ handoff:
 	$(MAKE) handoff-trg_matcher
 	$(MAKE) handoff-trg_top
 
-# the whole sign-off of release 2.4: both levels built to GDS, the partition judged while the top is
+# the whole sign-off of release 2.5: both levels built to GDS, the partition judged while the top is
 # built, then the top, then the project's own checks on the same layouts
 # Sign-off judges the filled streams, and the top's run reads the partition's verdict on the same file.
 # SIGNOFF_FLAGS=--release judges both levels by the release bars.
 SIGNOFF_FLAGS ?=
 
-ifeq ($(RELEASE),2.4)
+ifeq ($(RELEASE),2.5)
 signoff:
 	$(MAKE) final-trg_matcher fill-trg_matcher
 	$(MAKE) -j 2 signoff-trg_matcher signoff-build-trg_top
@@ -183,7 +184,7 @@ release-tree:
 # the final DEFs of a release, by the steps of its own make signoff, and their sums
 # Release 1.1 is built on release 1.0's layouts, so both are listed.
 release-defs: release-tree
-ifneq ($(filter 1.0 2.0 2.1 2.2 2.3,$(RELEASE)),)
+ifneq ($(filter 1.0 2.0 2.1 2.2 2.3 2.4,$(RELEASE)),)
 	$(release_make) final-trg_matcher
 	$(release_make) route-trg_top
 else ifeq ($(RELEASE),1.1)
