@@ -41,19 +41,19 @@ trg_top,bench_tp_latency_rv26_cycles,23
 trg_top,bench_tp_latency_rv27_cycles,23
 trg_top,bench_tp_latency_rv28_cycles,19
 trg_top,bench_tp_latency_rv29_cycles,23
-trg_top,cell_area_um2,722307
+trg_top,cell_area_um2,720642
 trg_top,core_area_um2,1.43653e+06
 trg_top,die_area_um2,8.2944e+06
-trg_top,excepted_endpoints,202
+trg_top,excepted_endpoints,204
 trg_top,exceptions,14
-trg_top,hold_slack_ns,0.026022
+trg_top,hold_slack_ns,0.022486
 trg_top,max_delays_ns,26.666
 trg_top,period_ns,6.666
-trg_top,power_mw,152.576
-trg_top,setup_slack_ns,0.01946
-trg_top,synth_cells,24785
-trg_top,timed_endpoints,32011
-trg_top,wire_length_um,3.38123e+06
+trg_top,power_mw,152.28
+trg_top,setup_slack_ns,0.042671
+trg_top,synth_cells,24621
+trg_top,timed_endpoints,32032
+trg_top,wire_length_um,3.33045e+06
 trg_top_eco,bench_hits_per_tick,75
 trg_top_eco,bench_tp_latency_cycles,21
 trg_top_eco,cell_area_um2,598975
