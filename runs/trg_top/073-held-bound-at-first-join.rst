@@ -22,7 +22,7 @@ where its bound is already valid, unless a word joins the stream in that cycle. 
 ``join_previous`` to the tick before that *J* in the same cycle, so in the stream's first cycle of waiting it holds
 exactly the stream's *J* - 1. The held bound then stays until the stream joins, since a hold cannot start before the
 bound has been valid for two cycles and a discarded word does not load it. This covers every way in which a waiting
-stream's held bound could miss the tick before its *J*, not only the first join. Synthesis gives 24,631 cells against
+stream's held bound could miss the tick before its *J*, not only the first join. Synthesis gives 24,621 cells against
 release 2.4's 24,785.
 
 The first form of the mend, commit b9c51d5, loaded the held bound from the stream's own join tick less one in every cycle
