@@ -123,3 +123,7 @@ trg_matcher/039,trg_matcher,898d87e,signoff,0.047,,0.018,,0,991014,63841,"clean 
 trg_top/071,trg_top,898d87e,signoff,0.019,,0.026,,0,722307,37496,"clean release run of release 2.4: top SIGNOFF PASS, 31 checks incl. record (23 of 23) and mutants; final DEF sha256 44074e5f as release 2.3; make signoff-own: flat timing, clocks, coupling, hand-off read-back, fill-drc and fill-drc-places (46 windows) pass; utilization and RV33 listed; 81 min"
 trg_top/072,trg_top,462c6ea,ci,,,,,,,,"clean clone, .ci/run (empty HOME) on release 2.4: every check passed in 1346 s; top bench, coverage and mutants 1249 s, top layout 627 s, the top's checks with its filled stream and fill-drc 336 s; fill-drc passes at both levels"
 trg_top/073,trg_top,a4b416f,rtl,,,,,,,,"held bound of a waiting stream at the first join, loaded from join_previous in its first cycle of waiting (aad31dd; first form b9c51d5): new part lagging_first_join in the rejoin run, six rounds; all stop the block on the aligner control of 273c730 (rejoin run fails, 1433 of 1631 primitives; other runs pass) and pass on b9c51d5; sign-off bench 16 of 16 on both forms; model tests pass"
+trg_top/074,trg_top,af18c10,layout,0.043,,0.022,,0,720642,37478,"release 2.5's top layouts: nine failed (four at -0.10 to -0.24 ns at sign-off on paths the change does not touch, one no global route, three worse in or before the fix stage, one a TopMetal1 spacing fault that the router passed); flow mends: 0.3 ns margin on the global routes' repair, delay cells ahead of clock gates with late enables, weak drivers sized up, the setup repair's sizes applied alone, spare flops left on their leaf, a skew check after the fix stage and a reroute of nets with close TopMetal1 pieces; layout j: slack and routing pass by hand, skew 0.602 ns"
+trg_matcher/040,trg_matcher,07a31d7,signoff,0.047,,0.018,,0,991014,63841,"release 2.5 from a fresh clone of 07a31d7 with an empty build folder: partition SIGNOFF PASS by the release bars, 30 checks incl. record 19 of 19; final DEF sha256 80dcf2b1 as release 2.0"
+trg_top/075,trg_top,07a31d7,signoff,0.043,,0.022,,0,720642,37478,"release 2.5 from the same clone and build: top record run SIGNOFF PASS, 30 checks, then the release run release run SIGNOFF PASS, 31 checks incl. record 23 of 23 and mutants; final DEF sha256 bef3e28f; make signoff-own: flat timing, clocks (skew 0.602 ns), coupling, hold area, scan shift, reset check, fill-drc and 46 windows pass; utilization 83.4%, RV33 and the hand-off read-back at func fast listed"
+trg_top/076,trg_top,07a31d7,ci,,,,,,,,"clean clone, .ci/run (empty HOME) on release 2.5: every check passed in 1399 s, beside the release build; top bench, coverage and mutants 1393 s, top layout 490 s, the top's checks with its filled stream and fill-drc 390 s"

@@ -16,15 +16,15 @@ b       b9c51d5      a whole global route after the repair    no route         t
                      on the global routes                                      die's south-west quarter
 c       b9c51d5      the repair on the global routes run      -0.291 ns        -0.241 ns, 77 endpoints; a hit port
                      up to three times                                         register to its ready; skew 0.717 ns
-d       7384e71      release 2.4's, and the first form of     -0.295 ns        -0.226 ns, 49 endpoints; a
+d       aad31dd      release 2.4's, and the first form of     -0.295 ns        -0.226 ns, 49 endpoints; a
                      a skew guard on the fix stage's cells                     configuration address register to a
                                                                                ready
 e       b9c51d5      0.3 ns kept in hand by the repair on     -0.297 ns        not run (stopped)
                      the global routes
-f       7384e71      as e                                     -0.192 ns        -0.104 ns, 21 endpoints; the merger's
+f       aad31dd      as e                                     -0.192 ns        -0.104 ns, 21 endpoints; the merger's
                                                                                head to the record capture
-g       7384e71      as e, with no cell sized down            -1.030 ns        not run
-h       7384e71      0.5 ns in hand                           route stage      not run
+g       aad31dd      as e, with no cell sized down            -1.030 ns        not run
+h       aad31dd      0.5 ns in hand                           route stage      not run
                                                               -0.818 ns
 i       aad31dd      as e, and the fix stage of commit        -0.031 ns        +0.046 ns, hold +0.024 ns; one
                      ba1a27f                                                   TopMetal1 spacing fault
@@ -32,7 +32,7 @@ j       aad31dd      as i, and the fix stage of commit        -0.032 ns        +
                      af18c10                                                   passes
 ======= ============ ======================================== ================ ======================================
 
-Commit 7384e71 holds the same aligner control as aad31dd.
+Layouts d to h were built in a worktree of their own, from a commit with the aligner control of aad31dd.
 
 Layout a stopped in the fix stage's step that moves far registers to a nearer leaf clock net, at a spare flop that the
 database would not rewire, and commit d9c4982 leaves spare flops alone. Its figures come from the fix stage run by
